@@ -1,0 +1,498 @@
+Interface
+=========
+
+This document gives what is seen at the ports of ``prx_top`` and ``prx_part``:
+the port lists, the MCU packet formats, the register map, the result frame and
+the outcome wherever two requests can meet on one register, address or
+resource. Arithmetic and behaviour behind the ports are in the specification.
+
+Conventions
+-----------
+
+* Cycle *n* of a clock is the period that ends at its rising edge *n*. A
+  register loaded at edge *n* holds its new value in cycle *n* + 1.
+* A *stamp* is a 32-bit count of ``clk_smp`` rising edges. Stamp 0 is the first
+  rising edge at which the ``smp_rst_n`` pin is sampled high. Stamps wrap.
+* Every port is synchronous to the clock named in its row. Inputs are sampled
+  at the rising edge and outputs change after it.
+* ``LANES`` is the package parameter (1 or 2, built as 2). Lane *k* of the top
+  belongs to partition *k* / ``LANES``, and is lane *k* mod ``LANES`` there.
+* Bit fields are written ``[msb:lsb]``. Multi-bin buses hold bin *b* at bits
+  ``[W*b+W-1:W*b]``.
+
+Ports of ``prx_top``
+--------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 6 12 60
+
+   * - Port
+     - Dir
+     - Clock
+     - Function
+   * - ``clk_smp``
+     - in
+     -
+     - 153.6 MHz sample clock
+   * - ``clk_sys``
+     - in
+     -
+     - 96 MHz MCU fabric clock, asynchronous to ``clk_smp``
+   * - ``tck``
+     - in
+     -
+     - 25 MHz test clock, TAP and scan shift
+   * - ``smp_rst_n``
+     - in
+     - async
+     - Reset of the ``clk_smp`` domain, active low
+   * - ``sys_rst_n``
+     - in
+     - async
+     - Reset of the ``clk_sys`` domain, active low
+   * - ``tap_trst_n``
+     - in
+     - async
+     - TAP reset, active low
+   * - ``afe_valid[4*LANES-1:0]``
+     - in
+     - clk_smp
+     - Sample valid, one bit per lane
+   * - ``afe_electrode[24*LANES-1:0]``
+     - in
+     - clk_smp
+     - Electrode index within the partition, 6 bits per lane
+   * - ``afe_sample[48*LANES-1:0]``
+     - in
+     - clk_smp
+     - Sample, 12-bit two's complement per lane
+   * - ``ftb_in[192:0]``
+     - in
+     - clk_smp
+     - Finger-touch scan bus from the chip
+   * - ``ftb_out[192:0]``
+     - out
+     - clk_smp
+     - ``ftb_in`` delayed by exactly two cycles
+   * - ``mcu_rx_valid``, ``mcu_rx_data[31:0]``
+     - in
+     - clk_sys
+     - Packet words from the MCU
+   * - ``mcu_rx_ready``
+     - out
+     - clk_sys
+     - A word transfers when valid and ready are both high at an edge
+   * - ``mcu_tx_valid``, ``mcu_tx_data[31:0]``
+     - out
+     - clk_sys
+     - Reply and result-frame words to the MCU
+   * - ``mcu_tx_ready``
+     - in
+     - clk_sys
+     - The MCU takes a word when valid and ready are both high
+   * - ``tap_tms``, ``tap_tdi``
+     - in
+     - tck
+     - IEEE 1149.1 inputs, sampled on the rising edge of ``tck``
+   * - ``tap_tdo``
+     - out
+     - tck
+     - IEEE 1149.1 output, changes on the falling edge of ``tck``
+   * - ``test_mode``
+     - in
+     - static
+     - 1 in scan shift and capture: ``tck`` drives every clock tree
+   * - ``scan_en``
+     - in
+     - tck
+     - 1 shifts the scan chains
+   * - ``scan_in[7:0]``, ``scan_out[7:0]``
+     - in, out
+     - tck
+     - Scan chains. Chains 2*p* and 2*p* + 1 pass through partition *p*
+
+Ports of ``prx_part``
+---------------------
+
+Every port of the partition is registered at its boundary, inputs in the first
+register and outputs straight from a register.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 6 70
+
+   * - Port
+     - Dir
+     - Function
+   * - ``clk_smp``
+     - in
+     - Clock (``tck`` in scan shift, through the top's clock mux)
+   * - ``smp_rst_n``
+     - in
+     - Reset, active low, from the top's ``clk_smp`` reset synchronizer. The partition
+       releases it again through a synchronizer of its own (bypassed in test mode)
+   * - ``test_mode``, ``scan_en``
+     - in
+     - As at the top
+   * - ``scan_in[1:0]``, ``scan_out[1:0]``
+     - in, out
+     - The partition's two scan chains. ``scan_out`` is tied low in the RTL and
+       driven by the chains after scan insertion
+   * - ``afe_valid[LANES-1:0]``, ``afe_electrode[6*LANES-1:0]``, ``afe_sample[12*LANES-1:0]``
+     - in
+     - The partition's lanes, as at the top
+   * - ``osc_freq[127:0]``, ``osc_phase[127:0]``
+     - in
+     - Frequency word and phase of the four bins
+   * - ``osc_load_frame``
+     - in
+     - One-cycle strobe: every bin loads frequency word and phase (frame start)
+   * - ``osc_load_freq[3:0]``
+     - in
+     - One-cycle strobe per bin: that bin loads the frequency word (loop correction)
+   * - ``cfg_valid``, ``cfg_write``, ``cfg_addr[7:0]``, ``cfg_wdata[31:0]``
+     - in
+     - Configuration request, taken when ``cfg_valid`` and ``cfg_ready`` are high
+   * - ``cfg_ready``
+     - out
+     - Low while a request cannot be taken (a baseline commit waiting for the close pipeline)
+   * - ``cfg_rvalid``, ``cfg_rdata[31:0]``
+     - out
+     - Read data, one cycle per read request, in request order
+   * - ``trk_valid``
+     - out
+     - One-cycle strobe: both lanes have closed a window, and ``trk_*`` hold its tracked sums
+   * - ``trk_restart``
+     - out
+     - With ``trk_valid``: the window follows a reset, a BIST run or a change of window length
+   * - ``trk_i[95:0]``, ``trk_q[95:0]``
+     - out
+     - Tracked window sums per bin, 24-bit two's complement
+   * - ``trk_electrode[23:0]``
+     - out
+     - Tracked electrode per bin, 6 bits
+   * - ``trk_window[2:0]``
+     - out
+     - With ``trk_valid``: the window length code *w* of the window
+   * - ``trk_osc_ack[3:0]``
+     - out
+     - One-cycle strobe in the cycle after bin *b*'s frequency register loaded an ``osc_load_freq`` word
+   * - ``rpt_valid``, ``rpt_beat[3:0]``, ``rpt_data[29:0]``
+     - out
+     - Window report, 16 beats in consecutive cycles, beat *j* for bin *j* / 4 and rank *j* mod 4
+   * - ``bist_start``
+     - in
+     - One-cycle strobe: run March C+ on the partition's five macros
+   * - ``bist_busy``
+     - out
+     - High from the cycle after ``bist_start`` until the run ends
+   * - ``bist_done``
+     - out
+     - High from the end of a run until the next ``bist_start`` or reset
+   * - ``bist_fail[4:0]``
+     - out
+     - Per macro, valid with ``bist_done``: accumulator macros 0 to 2, baseline macros 3 and 4
+
+Oscillator path timing
+~~~~~~~~~~~~~~~~~~~~~~
+
+The path from the top's NCO bank to a partition's oscillator registers has
+exactly three register stages: the top's repeater register, the partition's
+input register and the oscillator register. A frame-start load therefore
+carries the NCO phase plus three frequency words, so that every partition
+phase equals the NCO bank's phase in every cycle. ``OSC_LATENCY`` in
+``prx_pkg`` holds this count.
+
+Report beats
+~~~~~~~~~~~~
+
+``rpt_data`` is ``{electrode[5:0], magnitude[23:0]}``. Beats come in order 0
+to 15, rank 0 being the strongest electrode of the bin. No report is sent for a
+discarded window.
+
+Partition configuration bus
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 20 8 60
+
+   * - Address
+     - Name
+     - Access
+     - Content
+   * - 0x00
+     - ``WINDOW``
+     - RW
+     - [2:0] window length code *w*, W = 2\ :sup:`w` sweeps, 1 to 4. Other codes are ignored
+   * - 0x10
+     - ``DROP_LANE0``
+     - RO
+     - [15:0] bursts dropped on lane 0, saturating at 0xFFFF; [31:16] samples dropped during BIST, saturating
+   * - 0x11
+     - ``DROP_LANE1``
+     - RO
+     - The same for lane 1 (zero with one lane)
+   * - 0x12
+     - ``STATUS``
+     - RO
+     - [0] BIST busy, [1] BIST done, [6:2] BIST fail bits, [7] discard pending
+   * - 0x40 to 0x43
+     - ``BASE_DATA0`` to ``BASE_DATA3``
+     - WO
+     - Staged baselines: word *k* holds baseline 2\ *k* in [15:0] and 2\ *k* + 1 in [31:16]
+   * - 0x44
+     - ``BASE_COMMIT``
+     - WO
+     - [5:0] electrode: writes the staged baselines to it
+
+Baselines are ordered I0, Q0, I1, Q1, I2, Q2, I3, Q3 (bin, then phase). A read
+of a write-only or unused address returns zero.
+
+MCU packets
+-----------
+
+Each packet starts with a header word whose bits [31:28] are the opcode.
+Reserved bits are sent as zero and ignored.
+
+Received packets (``mcu_rx``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 40 10 38
+
+   * - Opcode
+     - Header
+     - Data words
+     - Action
+   * - 0x1 write
+     - [15:0] register byte address
+     - 1
+     - Writes the register
+   * - 0x2 read
+     - [15:0] register byte address
+     - 0
+     - Sends a read reply
+   * - 0x3 baseline
+     - [9:8] partition, [5:0] electrode
+     - 4
+     - Loads the eight baselines of one electrode, in the ``BASE_DATA`` order
+   * - 0x4 BIST
+     - none
+     - 0
+     - Starts memory BIST
+   * - others
+     - none
+     - 0
+     - Ignored and counted in ``LINK_DROP`` [31:24]
+
+Sent packets (``mcu_tx``)
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 50 36
+
+   * - Packet
+     - Words
+     - Notes
+   * - Read reply
+     - ``{0x2, 12'h0, address[15:0]}``, then the data word
+     - In the order of the read requests
+   * - Result frame
+     - ``{0x8, 4'h0, sequence[7:0], count[15:0]}``, then *count* data words,
+       then the trailer ``{0xF, 11'h0, error, count[15:0]}``
+     - *count* is F * 128. ``error`` is set when filler words stand in the frame
+
+A read reply is never sent inside a frame packet. When both wait, the one that
+was ready first goes first. A frame that is cut by a reset or a BIST start is
+completed with filler words (0xDEAD_0000 plus the word's offset) and its trailer
+has ``error`` set.
+
+Registers
+---------
+
+Registers are 32 bits wide at byte addresses and live in the ``clk_smp``
+domain. ``smp_rst_n`` returns them to the values shown. Writes to read-only
+registers, and writes or reads of unused addresses, are ignored (reads return
+zero).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 18 8 12 52
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Content
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x5052_5801
+     - Block identity
+   * - 0x004
+     - ``WINDOW``
+     - RW
+     - 0x0000_0001
+     - [2:0] window code *w* (W = 2\ :sup:`w` sweeps, 1 to 4), [5:4] F - 1 (frame of 1 to 4
+       windows). A write with an invalid code is ignored whole
+   * - 0x008
+     - ``LOOP_CTRL``
+     - RW
+     - 0x0000_2100
+     - [3:0] loop enable per bin, [11:8] proportional shift *kp*, [15:12] integral shift *ki*
+   * - 0x00C
+     - ``LOOP_THRESHOLD``
+     - RW
+     - 0x0000_1000
+     - [23:0] least tracked magnitude for a loop update
+   * - 0x010 + 4\ *b*
+     - ``OSC_FREQ[b]``
+     - RW
+     - 0
+     - Write: frequency word of bin *b*, applied at the next frame start. Read: the NCO bank's current word
+   * - 0x020 + 4\ *b*
+     - ``OSC_PHASE[b]``
+     - RW
+     - 0
+     - Write: phase of bin *b*, applied at the next frame start. Read: the last value written
+   * - 0x030
+     - ``STATUS``
+     - RO
+     - 0
+     - [0] BIST busy, [1] BIST done, [2] BIST passed, [3] link up (both FIFO sides out of reset)
+   * - 0x034
+     - ``BIST_FAIL``
+     - RO
+     - 0
+     - Bit 5\ *p* + *m*: macro *m* of partition *p*; bits 20 to 23: result buffer macros 0 to 3
+   * - 0x040 + 4\ *p*
+     - ``DROP[p]``
+     - RO
+     - 0
+     - [15:0] and [31:16]: bursts dropped on lanes 0 and 1 of partition *p*, saturating
+   * - 0x050
+     - ``OVERRUN``
+     - RO
+     - 0
+     - [15:0] result frames dropped because both buffer halves were full, saturating
+   * - 0x054
+     - ``LINK_DROP``
+     - RO
+     - 0
+     - [7:0] received commands dropped by a reset, [15:8] sent frames cut by a reset,
+       [23:16] frames discarded by BIST, [31:24] packets with an unknown opcode
+   * - 0x058
+     - ``BIST_DISCARD``
+     - RO
+     - 0
+     - [15:0] samples dropped on all lanes while BIST ran, saturating
+   * - 0x05C
+     - ``STAMP``
+     - RO
+     -
+     - The stamp of the edge at which the read was taken
+
+Result frame
+------------
+
+A result frame holds F windows. For window slot *s* (0 to F - 1) and bin *b*,
+32 words stand in result buffer macro *b* at address ``half*128 + s*32 + k``, and
+the frame packet sends them in the order *s*, then *b*, then *k*.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Word *k*
+     - Content
+   * - 0 to 15
+     - Report entry of partition *k* / 4, rank *k* mod 4: ``{2'b00, electrode[5:0], magnitude[23:0]}``.
+       Zero for a window without a report
+   * - 16
+     - Frequency word of the bin after the window's loop update
+   * - 17
+     - [15:0] CORDIC angle of the selected tracked vector, [16] loop update applied, [17] update
+       conditions met, [19:18] selected partition, [25:20] tracked electrode, [26] window follows
+       a restart or an oscillator write
+   * - 18
+     - Loop integrator after the update
+   * - 19
+     - Stamp of the window event (the edge at which the last partition's ``trk_valid`` was taken)
+   * - 20 to 23
+     - Stamp of the edge at which partition 0 to 3 loaded this window's corrected word, or zero
+   * - 24
+     - [23:0] magnitude of the selected tracked vector
+   * - 25 to 31
+     - Zero
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Requests
+     - Outcome
+   * - MCU write of ``OSC_FREQ[b]`` or ``OSC_PHASE[b]`` and a loop update of bin *b*
+     - The written values apply at the next frame start and load bin *b*'s integrator. Updates
+       of bin *b* still in the loop pipeline at that frame start are cancelled, and the next
+       update needs two windows that both start after it
+   * - Two writes of one register before it takes effect
+     - The later one wins
+   * - ``WINDOW`` write and a window close
+     - Each lane takes the new length at its next window close. The first window with the new
+       length is marked restart
+   * - Baseline load and the close pipeline on the same partition
+     - The commit waits (``cfg_ready`` low) while the close pipeline reads baselines. A dump whose
+       baseline read has issued uses the old baselines
+   * - Register read and a counter increment in one cycle
+     - The read returns the value before the increment
+   * - BIST start from the TAP and from a packet in one cycle
+     - One run. Both the TAP status and ``STATUS`` report it
+   * - BIST start while BIST runs
+     - Ignored
+   * - BIST start and a frame being sent
+     - BIST starts at once. The frame being sent is completed with filler and marked. Every other
+       buffered frame is discarded and counted in ``LINK_DROP`` [23:16]
+   * - Read reply and frame ready together
+     - The one that was ready first goes first. A packet is never interleaved
+   * - ``mcu_tx_ready`` held low
+     - Frames wait in the buffer. When both halves are full, a new frame is dropped and counted
+       in ``OVERRUN``
+   * - A transfer in the first cycle after a reset ends
+     - ``mcu_rx_ready`` stays low until both FIFO sides are out of reset, so no word is taken
+       early. ``cfg_ready`` and the lanes take nothing while the partition is in reset
+
+Resets
+------
+
+Each domain's reset is asserted asynchronously and released through a
+synchronizer. A reset shorter than its minimum length is not supported.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 70
+
+   * - Reset
+     - Minimum length
+     - Effect alone
+   * - ``smp_rst_n``
+     - 4 cycles of ``clk_sys``
+     - Resets every ``clk_smp`` register: partitions, NCO bank, loop, registers, result buffer
+       control, frame reader and the ``clk_smp`` sides of the crossing FIFOs. Both sides of each
+       FIFO are held; words in flight are dropped and counted. Packet framing on ``clk_sys`` is
+       kept: a frame being sent is completed with filler and marked, and the rest of a received
+       packet is discarded up to its end. The first window after the reset is discarded
+   * - ``sys_rst_n``
+     - 4 cycles of ``clk_sys``
+     - Resets the MCU link and the ``clk_sys`` sides of the FIFOs, and holds the ``clk_smp`` sides.
+       A frame being sent is dropped and counted, and its buffer half is freed. Registers and
+       the datapath run on
+   * - ``tap_trst_n``
+     - 1 cycle of ``tck``
+     - Resets the TAP to Test-Logic-Reset. A BIST run in progress goes on
