@@ -156,10 +156,13 @@ register and outputs straight from a register.
      - Configuration request, taken when ``cfg_valid`` and ``cfg_ready`` are high
    * - ``cfg_ready``
      - out
-     - Low while a request cannot be taken (a baseline commit waiting for the close pipeline)
+     - Low in reset and while a request cannot be taken. After a ``BASE_COMMIT`` taken at edge
+       *e* it is low from cycle *e* + 2 until the close pipeline has taken the commit, and a
+       request taken at edge *e* + 1 waits behind the commit
    * - ``cfg_rvalid``, ``cfg_rdata[31:0]``
      - out
-     - Read data, one cycle per read request, in request order
+     - Read data, one cycle per read request, in request order. A read taken at edge *e* returns
+       in cycle *e* + 2 unless it waits behind a commit. A write takes effect at edge *e* + 1
    * - ``trk_valid``
      - out
      - One-cycle strobe: both lanes have closed a window, and ``trk_*`` hold its tracked sums
@@ -172,6 +175,9 @@ register and outputs straight from a register.
    * - ``trk_electrode[23:0]``
      - out
      - Tracked electrode per bin, 6 bits
+   * - ``trk_magnitude[95:0]``
+     - out
+     - Magnitude of each bin's tracked sums, 24-bit unsigned
    * - ``trk_window[2:0]``
      - out
      - With ``trk_valid``: the window length code *w* of the window
@@ -186,7 +192,8 @@ register and outputs straight from a register.
      - One-cycle strobe: run March C+ on the partition's five macros
    * - ``bist_busy``
      - out
-     - High from the cycle after ``bist_start`` until the run ends
+     - High from the second cycle after ``bist_start`` (the strobe passes the input register)
+       until the run ends
    * - ``bist_done``
      - out
      - High from the end of a run until the next ``bist_start`` or reset
@@ -225,11 +232,13 @@ Partition configuration bus
    * - 0x00
      - ``WINDOW``
      - RW
-     - [2:0] window length code *w*, W = 2\ :sup:`w` sweeps, 1 to 4. Other codes are ignored
+     - [2:0] window length code *w*, W = 2\ :sup:`w` sweeps, 1 to 4, reset 1. Other codes are
+       ignored
    * - 0x10
      - ``DROP_LANE0``
      - RO
-     - [15:0] bursts dropped on lane 0, saturating at 0xFFFF; [31:16] samples dropped during BIST, saturating
+     - [15:0] bursts dropped on lane 0, saturating at 0xFFFF; [31:16] samples dropped while BIST
+       starts and runs, saturating
    * - 0x11
      - ``DROP_LANE1``
      - RO
@@ -288,6 +297,20 @@ Received packets (``mcu_rx``)
      - 0
      - Ignored and counted in ``LINK_DROP`` [31:24]
 
+The receive decoder runs on ``clk_sys`` and keeps each packet's framing (its
+opcode and the data words still due), which ``smp_rst_n`` does not clear. A
+command crosses to ``clk_smp`` whole, after its last word is taken.
+``mcu_rx_ready`` is low while either side of the receive FIFO is held in reset
+and while the FIFO is full (four commands).
+
+When the link goes down in the middle of a packet, the decoder takes the rest
+of that packet once ``mcu_rx_ready`` is high again and discards it.
+``LINK_DROP`` [7:0] counts that packet and every command that was still in the
+receive FIFO. The ``clk_sys`` side learns that a command was taken about four
+of its cycles late, so a command that ``clk_smp`` took just before a
+``smp_rst_n`` is counted too. Its register write is undone by the reset
+anyway, but a baseline commit that had reached the partition stays written.
+
 Sent packets (``mcu_tx``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -307,9 +330,18 @@ Sent packets (``mcu_tx``)
      - *count* is F * 128. ``error`` is set when filler words stand in the frame
 
 A read reply is never sent inside a frame packet. When both wait, the one that
-was ready first goes first. A frame that is cut by a reset or a BIST start is
-completed with filler words (0xDEAD_0000 plus the word's offset) and its trailer
-has ``error`` set.
+was ready first goes first, and a read reply goes first when both became ready
+in the same cycle. A frame that is cut by ``smp_rst_n`` or a BIST start is
+completed with filler words (0xDEAD_0000 plus the data word's index, counted from 0) and
+its trailer has ``error`` set.
+
+The transmit packetizer runs on ``clk_sys`` and takes each packet's length from
+its header: two words for a read reply, *count* + 2 for a frame. The word on
+``mcu_tx_data`` is held in ``clk_sys`` logic and stays offered through a
+``smp_rst_n``. If ``smp_rst_n`` empties the transmit FIFO in the middle of a
+packet, the packetizer completes it: a frame with filler words and a trailer
+with ``error`` set, and a read reply with the data word 0xDEAD_0000. A read
+reply that finds the transmit FIFO held in reset is dropped.
 
 Registers
 ---------
@@ -363,12 +395,14 @@ zero).
      - ``STATUS``
      - RO
      - 0
-     - [0] BIST busy, [1] BIST done, [2] BIST passed, [3] link up (both FIFO sides out of reset)
+     - [0] BIST busy, [1] BIST done, [2] BIST passed (done and no fail bit set), [3] link up
+       (both sides of both FIFOs out of reset)
    * - 0x034
      - ``BIST_FAIL``
      - RO
      - 0
-     - Bit 5\ *p* + *m*: macro *m* of partition *p*; bits 20 to 23: result buffer macros 0 to 3
+     - Bit 5\ *p* + *m*: macro *m* of partition *p*; bits 20 to 23: result buffer macros 0 to 3.
+       Set at the end of a run and held until the end of the next
    * - 0x040 + 4\ *p*
      - ``DROP[p]``
      - RO
@@ -383,8 +417,10 @@ zero).
      - ``LINK_DROP``
      - RO
      - 0
-     - [7:0] received commands dropped by a reset, [15:8] sent frames cut by a reset,
-       [23:16] frames discarded by BIST, [31:24] packets with an unknown opcode
+     - [7:0] received commands dropped by a ``smp_rst_n``, [15:8] sent frames cut by a
+       ``sys_rst_n``, [23:16] frames discarded by BIST, [31:24] packets with an unknown opcode.
+       Each field saturates at 0xFF. [7:0] is kept on ``clk_sys``, so ``smp_rst_n`` leaves it
+       and ``sys_rst_n`` clears it
    * - 0x058
      - ``BIST_DISCARD``
      - RO
@@ -399,9 +435,17 @@ zero).
 Result frame
 ------------
 
-A result frame holds F windows. For window slot *s* (0 to F - 1) and bin *b*,
-32 words stand in result buffer macro *b* at address ``half*128 + s*32 + k``, and
-the frame packet sends them in the order *s*, then *b*, then *k*.
+A result frame holds F windows, and the frame packet sends 32 words for each
+window slot *s* (0 to F - 1) and bin *b* in the order *s*, then *b*, then *k*.
+The report entry of partition *p*, bin *b* and rank *r* stands in result buffer
+macro *p* at address ``half*128 + s*32 + 4b + r``, so that the four partitions'
+beats, which can come in the same cycle, are written at once into different
+macros. Words 16 to 24 of bin *b* stand in macro *b* at ``half*128 + s*32 + k``.
+Words 25 to 31, and the report entries of a partition that sent no report for
+the window, are not stored, and the frame reader sends zero for them.
+
+``sequence`` counts frames from reset and from the end of a BIST run, those
+dropped or discarded included, so a gap in the sequence shows a lost frame.
 
 .. list-table::
    :header-rows: 1
@@ -429,6 +473,49 @@ the frame packet sends them in the order *s*, then *b*, then *k*.
    * - 25 to 31
      - Zero
 
+Test access port
+----------------
+
+The TAP is an IEEE 1149.1 controller on ``tck`` with a 4-bit instruction
+register and no boundary-scan register. Test-Logic-Reset selects ``IDCODE``,
+Capture-IR loads 0b0001, and codes that the table does not list select
+``BYPASS``. Data registers shift least significant bit first. ``tap_tdo``
+changes on the falling edge of ``tck`` and is low outside Shift-IR and
+Shift-DR, because the block has no output enable.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 16 10 66
+
+   * - Code
+     - Instruction
+     - Length
+     - Data register
+   * - 0x1
+     - ``IDCODE``
+     - 32
+     - 0x1505_8001
+   * - 0x8
+     - ``BIST_CTRL``
+     - 1
+     - Capture: 1 while a start from the TAP is on its way to ``clk_smp``. Update-DR with a 1
+       starts memory BIST
+   * - 0x9
+     - ``BIST_STATUS``
+     - 32
+     - [0] busy, [1] done, [2] passed, [31:8] the fail bits in the ``BIST_FAIL`` order.
+       Passed and fail bits read zero until done is set
+   * - 0xF
+     - ``BYPASS``
+     - 1
+     - Captures 0
+
+A start from the TAP reaches ``clk_smp`` through a request and acknowledge
+handshake, so it works while the MCU link is stalled or ``clk_sys`` is in reset.
+BIST starts about two ``tck`` cycles after Update-DR. A second start written
+before the first has been acknowledged gives one run. ``BIST_STATUS`` shows
+busy and done two to three ``tck`` cycles after ``STATUS`` does.
+
 Requests that meet
 ------------------
 
@@ -444,12 +531,16 @@ Requests that meet
        update needs two windows that both start after it
    * - Two writes of one register before it takes effect
      - The later one wins
+   * - ``OSC_FREQ[b]`` or ``OSC_PHASE[b]`` write reaching the NCO bank at the edge at which
+       it applies a frame start
+     - The write applies at the following frame start
    * - ``WINDOW`` write and a window close
-     - Each lane takes the new length at its next window close. The first window with the new
-       length is marked restart
+     - The length of a window is the code held at the first lane close of the window before it,
+       and both lanes use it. The first window with the new length is marked restart
    * - Baseline load and the close pipeline on the same partition
-     - The commit waits (``cfg_ready`` low) while the close pipeline reads baselines. A dump whose
-       baseline read has issued uses the old baselines
+     - The commit waits (``cfg_ready`` low) while the close pipeline reads baselines, from a
+       lane's window close until the last dump of that window, and while BIST runs. A dump
+       whose baseline read has issued uses the old baselines
    * - Register read and a counter increment in one cycle
      - The read returns the value before the increment
    * - BIST start from the TAP and from a packet in one cycle
@@ -467,6 +558,8 @@ Requests that meet
    * - A transfer in the first cycle after a reset ends
      - ``mcu_rx_ready`` stays low until both FIFO sides are out of reset, so no word is taken
        early. ``cfg_ready`` and the lanes take nothing while the partition is in reset
+   * - BIST start from the TAP and a ``smp_rst_n``
+     - A start whose request is on its way to ``clk_smp`` when the reset comes is dropped
 
 Resets
 ------
@@ -484,15 +577,28 @@ synchronizer. A reset shorter than its minimum length is not supported.
    * - ``smp_rst_n``
      - 4 cycles of ``clk_sys``
      - Resets every ``clk_smp`` register: partitions, NCO bank, loop, registers, result buffer
-       control, frame reader and the ``clk_smp`` sides of the crossing FIFOs. Both sides of each
-       FIFO are held; words in flight are dropped and counted. Packet framing on ``clk_sys`` is
-       kept: a frame being sent is completed with filler and marked, and the rest of a received
-       packet is discarded up to its end. The first window after the reset is discarded
+       control, frame reader and the ``clk_smp`` sides of the crossing FIFOs. The ``clk_sys``
+       sides are held within three ``clk_sys`` cycles, and words in flight are dropped and
+       counted. Packet framing on ``clk_sys`` is kept: a frame being sent is completed with
+       filler and marked, and the rest of a received packet is discarded up to its end.
+       ``LINK_DROP`` [7:0] is kept. The first window after the reset is discarded
    * - ``sys_rst_n``
      - 4 cycles of ``clk_sys``
-     - Resets the MCU link and the ``clk_sys`` sides of the FIFOs, and holds the ``clk_smp`` sides.
-       A frame being sent is dropped and counted, and its buffer half is freed. Registers and
-       the datapath run on
+     - Resets the MCU link and the ``clk_sys`` sides of the FIFOs, and holds the ``clk_smp`` sides
+       within three ``clk_smp`` cycles. A frame being sent is dropped and counted, and its buffer
+       half is freed. Commands still in the receive FIFO are lost, and ``LINK_DROP`` [7:0] is
+       cleared. Registers and the datapath run on
    * - ``tap_trst_n``
      - 1 cycle of ``tck``
-     - Resets the TAP to Test-Logic-Reset. A BIST run in progress goes on
+     - Resets the TAP to Test-Logic-Reset. ``tap_tms`` is ignored at the first two rising edges
+       of ``tck`` after the pin rises. A BIST run in progress goes on, and a start from the TAP
+       that is still on its way to ``clk_smp`` can be lost
+
+Each side of a crossing FIFO is held by its own domain's reset at once, and by
+the other domain's reset through a two-stage synchronizer, so that no side is
+cleared asynchronously while the logic it feeds runs on. The minimum length of
+``smp_rst_n`` and ``sys_rst_n`` follows from this. The other domain must sample
+the pin low, which takes one of its clock periods, and its FIFO side must be held
+(within three of its cycles, 31.3 ns on ``clk_sys``) before this side leaves
+reset, which it does at least three of its own cycles after the pin rises. Four
+``clk_sys`` cycles (41.7 ns) meet both conditions with more than 20 ns to spare.

@@ -18,6 +18,12 @@ A lane presents one 12-bit sample per cycle with ``valid`` and a 6-bit
 electrode index. With two lanes, lane 0 owns electrodes 0 to 31 of its
 partition and lane 1 owns 32 to 63. With one lane, lane 0 owns all 64.
 
+The number of lanes is ``LANES`` in ``prx_pkg``, and the design is built with
+one lane. The first synthesis of the partition gave 36,122 cells with two lanes
+and 27,684 with one (buffers and ties not counted), and one lane comes nearest
+the planned 26,000 cells a partition. One lane halves the electrode rate from
+4.8 MS/s to 2.4 MS/s. The RTL, the model and the testbenches keep both sizes.
+
 Samples are grouped into bursts of eight valid samples of one electrode. Each
 lane keeps a count *k* of the valid samples in its current burst and the
 burst's electrode *e*. For each valid sample with index *x*:
@@ -35,10 +41,27 @@ aligned with the sweep when data is lost. Only the partial burst is lost: a
 lane that starts mid-burst (after a reset or BIST) loses at most the samples
 before the first index change.
 
-A sweep is ``LANE_ELECTRODES`` bursts (32 with two lanes). A window is W
-sweeps, W = 2\ :sup:`w` with the code *w* of ``WINDOW`` (1 to 4), so a lane's
-window has W * 32 bursts and lasts W * 256 cycles at full rate. A frame is F
-windows. Window and burst counters restart at reset and after BIST.
+A sweep is ``LANE_ELECTRODES`` bursts (64 with one lane, 32 with two). A window
+is W sweeps, W = 2\ :sup:`w` with the code *w* of ``WINDOW`` (1 to 4), so a
+lane's window has W * ``LANE_ELECTRODES`` bursts and lasts W * 512 cycles at
+full rate with one lane (W * 256 with two). A frame is F
+windows. Window and burst counters restart at reset and after BIST. The lanes
+take no sample before edge 2 after the partition's reset pin is sampled high,
+because of the partition's own two-stage reset synchronizer.
+
+The length of each window is the ``WINDOW`` code held when the first lane
+closes the window before it, and the other lane uses the same length for that
+window index. A ``WINDOW`` write taken at edge *e*, and not held behind a
+baseline commit, therefore sets the length
+of window *k* + 1 when the earlier lane's last sample of window *k* is taken
+at edge *e* - 1 or later, and of a later window otherwise.
+
+While BIST starts and runs, the lanes drop their samples. A valid sample taken
+at edge *e* is dropped, and counted in ``DROP_LANE`` [31:16], when
+``bist_start`` was taken at edge *e* or *e* - 1 or ``bist_busy`` is high at
+edge *e*. A burst whose last sample is taken at edge *n* is still handed to
+the accumulators when ``bist_start`` is taken at edge *n* + 3 or later. An
+earlier start abandons it without a count.
 
 Local oscillators
 -----------------
@@ -49,7 +72,36 @@ words f\ :sub:`b`. Every cycle θ\ :sub:`b` ← θ\ :sub:`b` + f\ :sub:`b` (mod
 correction sets f of one bin, in the cycle after the partition's input
 register takes the strobe. The top sends the NCO phase plus ``OSC_LATENCY``
 (3) frequency words, so a partition's θ\ :sub:`b` equals the NCO bank's in
-every cycle.
+every cycle. Reset clears θ and f in the partitions and in the NCO bank, and
+BIST leaves them running.
+
+The top's phase register for bin *b* runs ``OSC_LATENCY`` cycles ahead of the
+partitions, so it already holds the NCO phase plus three words and is sent
+unchanged. The table gives the edges of the two loads, counted from the window
+event *E* (see "Tracking loop").
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Load
+     - Top repeater register
+     - Partition oscillator register
+     - First cycle with the new value
+   * - Frame start
+     - *E* + 2
+     - *E* + 4
+     - *E* + 5
+   * - Loop correction
+     - *E* + 11
+     - *E* + 13
+     - *E* + 14
+
+A written phase P and frequency word of bin *b* apply at the frame start after
+the write. Let F be the bin's word after that frame start and f the word before
+it. With a phase write the partitions load θ = P + 3F, and with a frequency
+write alone they load the running θ plus 3(F - f). Both make θ equal the phase of an NCO that took P and F at edge *E* + 1.
+A write taken at edge *E* + 1 itself applies at the following frame start.
 
 The sample captured by a lane's input register at edge *n* is mixed with
 θ\ :sub:`b`\ (*n*), the oscillator value held in cycle *n* + 1. The table
@@ -92,9 +144,27 @@ electrode that is in a burst or waiting for its read-modify-write on either
 lane, so two accesses to one address never interleave. Every electrode is thus
 dumped exactly once per window, within one sweep of the close.
 
+The three accumulator macros take one access per cycle. A read-modify-write
+reads in cycle *r*, adds in cycle *r* + 2 when the read data is back, and
+writes in cycle *r* + 3. A sweeper dump reads and writes zero in the same way.
+Each cycle goes first to the write of the access that read three cycles
+earlier, then to lane 0, lane 1 and the sweeper in that order. A kept burst
+presented in cycle *t* therefore reads in one of the cycles *t* + 1 to *t* + 5,
+and its write is done before the lane's next event can read, so no burst is
+lost at full rate on both lanes. The lanes then use half of the cycles, which
+leaves the sweeper room for 64 dumps in one sweep.
+
+The fresh bits of a lane are set at the edge that ends the read cycle of its
+last burst of the window, so that burst's own read-modify-write still belongs
+to the closing window. If the last burst was dropped, they are set at the edge
+after the one that takes its event. When a lane's close and the dump of one of
+its electrodes fall on the same edge, the electrode stays fresh.
+
 Reset and the end of a BIST run set every fresh bit and the discard flag. The
 first dump after them clears the SRAMs and sends no report, and its window is
-marked restart on ``trk_restart``.
+marked restart on ``trk_restart``. That dump carries what the SRAMs held before,
+so window 0, the first window of bursts after the reset or BIST, is itself
+dumped and reported as usual.
 
 Window close
 ------------
@@ -112,6 +182,17 @@ ties going to the lower electrode index. When all 64 electrodes of the window
 are dumped it sends the report (16 beats). The next window close comes at least
 two sweeps later, after the dump has ended.
 
+The close pipeline takes one dump per cycle. The first beat of a report is on
+the ``rpt_`` ports nine cycles after the read of the window's last dump, and
+the other 15 follow in consecutive cycles. Rank 0 of each bin becomes the
+latest completed report for the tracked sums in the cycle of beat 15.
+
+A baseline commit is taken only in a cycle that follows one with no fresh
+electrode and no window close, so it never meets the baseline read of a dump.
+It therefore waits from a lane's window close until the last dump of that
+window has read its baselines, which is at most one sweep, and while BIST
+runs.
+
 Tracked sums
 ------------
 
@@ -119,19 +200,40 @@ For each bin the partition keeps the I and Q window sums of one tracked
 electrode in registers, with the same saturating arithmetic as the
 accumulators, so that they equal that electrode's dumped totals. The tracked
 electrode of bin *b* is rank 0 of bin *b* in the latest completed report,
-latched by each lane at its own window close, so it never changes inside a
-window. Before the first report it is electrode 0. When both lanes have closed
-window *n*, the partition presents the sums with ``trk_valid`` in a fixed
-number of cycles (six registers from the lane input register to the output
-register).
+latched at the first lane close of the window before, and both lanes use it,
+so it never changes inside a window and is the same on both lanes. Before the
+first report after a reset or a BIST run it is electrode 0. Window *n*
+therefore tracks rank 0 of the report of window *n* - 2. Only the lane that
+owns the tracked electrode adds to a bin's sums, with the *c* of each of its
+kept bursts.
+
+When both lanes have closed window *n*, the partition presents the sums with
+``trk_valid``, seven registers after the lane input register: ``trk_valid`` is
+high in cycle *n*\ :sub:`last` + 7, where *n*\ :sub:`last` is the edge at which
+the later lane took the last sample of the window. The last two of these
+registers form each bin's tracked magnitude, max(\|I\|, \|Q\|) + ((3 *
+min(\|I\|, \|Q\|)) >> 3) of the tracked sums, on ``trk_magnitude``, so that
+the top compares magnitudes without computing them. The other ``trk_`` outputs
+hold their values until the next ``trk_valid``. ``trk_restart`` is set for the
+first window after a reset or a BIST run and for a window whose length code
+differs from that of the window before.
+
+The sums are kept in two banks that alternate by window, so that the earlier
+lane can accumulate window *n* + 1 while window *n* waits for the later lane.
+Each lane counts its own windows from reset or BIST, and the lanes are paired
+by that count. Both lanes must therefore carry the sweep, which they do even
+when bursts are dropped, because dropped bursts count. A lane that closes
+window *n* + 1 before the other lane has closed window *n* takes over the bank
+of window *n*, whose tracked vectors are then never sent. An idle lane thus
+stops ``trk_valid``, and when it resumes its windows are paired with the other
+lane's by their count modulo four.
 
 Tracking loop
 -------------
 
 The *window event* is the edge at which the top has taken ``trk_valid`` of
 window *n* from all four partitions. For each bin the top selects the
-partition with the largest tracked magnitude, max + 3/8 min of \|I\| and
-\|Q\| as above, ties to the lower partition. A CORDIC in vectoring mode (12
+partition with the largest ``trk_magnitude``, ties to the lower partition. A CORDIC in vectoring mode (12
 iterations, 16-bit angle in units of 2\ :sup:`-16` turn) gives the angle
 *z*\ :sub:`n`:
 
@@ -148,18 +250,165 @@ value, and the frequency error is *e* = *d* << (8 - *w*) with two lanes (7 -
 
     integ ← integ + (*e* >>> *ki*),   f ← integ + (*e* >>> *kp*)   (mod 2\ :sup:`32`)
 
+where f takes the integrator after its update.
+
 The update of bin *b* is applied only when its enable bit is set, the tracked
 magnitudes of windows *n* - 1 and *n* both exceed ``LOOP_THRESHOLD``, the
 selected partition and electrode are the same in both, and neither window is
 marked restart or started before an oscillator write of bin *b* took effect.
-The corrected word goes to the NCO bank and to the four partitions in the same
-cycle. The loop latency, from the cycle in which the last sample of the window
-on the latest lane is at the ports to the first cycle in which every
-partition's oscillator register holds the corrected word, is 20 cycles: 6 in
-the partition, 2 for the top's input register and selection, 6 for the CORDIC,
-2 for the phase difference and filter, 2 for the frequency register and the
-repeater, and 2 for the partition's input and oscillator registers.
+The window code *w* is that of partition 0, and a window whose four codes
+differ is marked restart. The corrected word goes to the NCO bank and to the
+four partitions in the same cycle. The loop latency, from the cycle in which
+the last sample of the window on the latest lane is at the ports to the first
+cycle in which every partition's oscillator register holds the corrected word,
+is 20 cycles. With *E* = *n* + 7 the edges are:
 
-At each frame start (every F window events, counted from reset) the NCO bank
-applies pending oscillator writes, loads the written bins' integrators, and
-sends frequency words and phases to every partition with ``osc_load_frame``.
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Edge
+     - Register
+   * - *n* + 5, *n* + 6
+     - Partition: tracked magnitudes, then the ``trk_`` output register
+   * - *n* + 7
+     - Top input register, the window event *E*
+   * - *n* + 8
+     - Selected vector, negated when I < 0
+   * - *n* + 9 to *n* + 14
+     - CORDIC, two iterations per stage
+   * - *n* + 15
+     - Phase advance, error scaling and shifts, update conditions
+   * - *n* + 16
+     - Integrator and the NCO bank's frequency word
+   * - *n* + 17
+     - Repeater register of each partition (``osc_load_freq``)
+   * - *n* + 18, *n* + 19
+     - Partition input register and oscillator register
+
+The selection reads the input registers for two cycles after the window event,
+so the four partitions must close each window within W * 256 - 3 cycles of one
+another. A later ``trk_valid`` of one partition replaces the vector that it
+holds.
+
+Frames are counted from reset and from the end of the top's BIST run, F
+windows a frame, the first frame beginning with the first window. F is taken
+from ``WINDOW`` at reset, at the end of BIST and at each frame boundary, for
+the frame that follows. A frame start is the window event of the last window of
+a frame, after which the next frame's windows run. There the NCO bank applies
+pending oscillator writes, loads each written bin's integrator with the bin's
+new word (the current word when only the phase was written), and sends
+frequency words and phases to every partition with ``osc_load_frame``. The loop
+update of that window is cancelled for the written bins, and the next window is
+marked, since it started before the new words reached the partitions. The first
+update after a write therefore comes three windows after it. Word 17 of the
+result frame shows both the window of that frame start and the next one as
+following an oscillator write (bit 26), and the update conditions as not met
+(bit 17) for them and for the window after.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 74
+
+   * - Clock
+     - Period
+     - Use
+   * - ``clk_smp``
+     - 6.5104 ns
+     - Every partition register and the top's datapath, registers, result buffer (both ports)
+       and frame reader
+   * - ``clk_sys``
+     - 10.4167 ns
+     - MCU link: receive decoder, transmit packetizer and the ``clk_sys`` sides of the crossing
+       FIFOs. Asynchronous to ``clk_smp``
+   * - ``tck``
+     - 40 ns
+     - TAP, and every scan flop in scan shift and capture
+
+In test mode (``test_mode`` = 1) a clock mux at the root of the ``clk_smp`` and
+``clk_sys`` trees selects ``tck``, so every tree carries ``tck``. The three modes
+are signed off separately.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 28 60
+
+   * - Mode
+     - Case analysis
+     - What is timed
+   * - ``func``
+     - ``test_mode`` = 0, ``scan_en`` = 0
+     - Every path at speed. Crossings between ``clk_smp``, ``clk_sys`` and ``tck`` keep a bound
+       of one ``clk_smp`` period and are no hold paths
+   * - ``shift``
+     - ``test_mode`` = 1
+     - Every flop on ``tck`` at 40 ns. ``scan_en`` is left free, so shift paths and capture paths
+       (``scan_en`` = 0) are both timed, including capture between the ``clk_smp`` and
+       ``clk_sys`` trees, for setup and hold
+   * - ``bist``
+     - ``test_mode`` = 0, ``scan_en`` = 0
+     - ``clk_smp`` at speed with the macros' BIST ports and the result buffer's port B read
+       paths
+
+Setup uncertainty is 0.2 ns on ``clk_smp`` and 0.3 ns on ``clk_sys`` and
+``tck``. Hold uncertainty is 50 ps on every clock. Timing is signed off at the
+slow corner (1.08 V, 125 C) with 5% on-chip variation, and hold also at the
+fast corner.
+
+Resets
+------
+
+``smp_rst_n``, ``sys_rst_n`` and ``tap_trst_n`` are asserted asynchronously and
+released through a synchronizer in their own domain (``RESET_SYNC_STAGES`` = 2).
+Each partition synchronizes the top's ``clk_smp`` reset again. In test mode the
+synchronizers are bypassed, so the reset pins control the scan flops. The
+effect of each reset alone and its minimum length are given in the interface
+document. While a domain is in reset, no port behind it accepts a transfer:
+``mcu_rx_ready`` is low, the lanes' samples are ignored and ``cfg_ready`` is low.
+
+Memory BIST
+-----------
+
+March C+ (14N) runs on all 24 macros through their BIST ports: w0, up (r0, w1,
+r1), up (r1, w0, r0), down (r0, w1, r1), down (r1, w0, r0), r0, with solid
+backgrounds of zeros and ones. This follows the algorithm of "Design of an SRAM
+Test System Based on a Single-Chip Microcomputer" (Electronic Production, 2023,
+No. 16), section 1. Each partition runs its five macros in parallel, and the top
+runs its four macros on port A and then on port B. Read data is compared
+against the background in a register beside each macro, and only a sticky fail
+bit per macro travels to the BIST control.
+
+A run starts from the TAP's ``BIST_CTRL`` instruction or a BIST packet, and
+starts at once, whatever the MCU link is doing. The lanes' samples are dropped
+and counted while it runs. A frame being sent is completed with filler words,
+and every other buffered frame is discarded and counted. When every engine has
+finished, done and the 24 fail bits are reported in ``STATUS`` and
+``BIST_FAIL`` and in the TAP's ``BIST_STATUS`` register. The end of a run sets
+every fresh bit and the discard flag, as a reset does.
+
+A partition's engine first waits until the read-modify-writes of the bursts
+already presented have written back, and then switches its five macros to the
+BIST ports. The run, with the switch in and out, takes about 910 cycles.
+A window whose last dump was read before the switch still sends its report
+during the run, and a window with dumps still to come sends none.
+March C+ ends with zeros in every macro, so the baselines read as zero until
+you load them again. In test mode the partition holds every macro enable low,
+because scan shift scrambles the wrapper's record of the port select that its
+guard depends on.
+
+Scan
+----
+
+Every flop is a mux-D scan flop except the synchronizers' first stages and the
+TAP, which stay plain flops. A synchronizer's first stage must not capture scan
+data, and the TAP must keep working while the chains shift, because it runs on
+the same ``tck``. Clock gates are the kit's test-enabled gate behind the
+``prx_clock_gate`` wrapper, with the test enable held high in test mode. The
+top has eight chains at ``scan_in[7:0]`` and ``scan_out[7:0]``. Chains 2\ *p*
+and 2\ *p* + 1 pass through partition *p*, whose two chains are balanced within
+10%, and are completed by the top's own flops. No chain ends on a
+synchronizer's first stage. The chains are stitched by location after global
+placement.

@@ -3,7 +3,7 @@
 package prx_pkg;
 
   // sizing
-  localparam int LANES = 2;
+  localparam int LANES = 1;
   localparam int PARTS = 4;
   localparam int ELECTRODES = 64;
   localparam int BINS = 4;

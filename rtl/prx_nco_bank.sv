@@ -1,0 +1,129 @@
+// NCO bank and frame count
+
+module prx_nco_bank
+  import prx_pkg::*;
+(
+  input  logic clk,
+  input  logic rst_n,
+
+  input  logic       window_event,
+  input  logic       frame_restart,
+  input  logic [1:0] frame_length_m1,
+
+  // oscillator writes from the registers
+  input  logic [BINS-1:0] osc_freq_write,
+  input  logic [BINS-1:0] osc_phase_write,
+  input  logic [31:0]     osc_write_data,
+
+  // loop corrections
+  input  logic [BINS-1:0]             loop_load,
+  input  logic [BINS-1:0][FREQ_W-1:0] loop_freq,
+
+  // frame position of the window that this event closes
+  output logic       frame_start,
+  output logic [1:0] frame_slot,
+  output logic [1:0] frame_windows_m1,
+  output logic       frame_launch,
+
+  // writes applied at this frame start, for the loop integrators
+  output logic [BINS-1:0]             osc_written,
+  output logic [BINS-1:0][FREQ_W-1:0] osc_written_freq,
+
+  // master words
+  output logic [BINS-1:0][FREQ_W-1:0]  nco_freq,
+  output logic [BINS-1:0][PHASE_W-1:0] nco_phase,
+  output logic [BINS-1:0][31:0]        osc_phase_written
+);
+
+  logic       frame_boundary;
+  logic [1:0] slot;
+  logic [1:0] windows_m1;
+
+  logic [BINS-1:0]              freq_pending;
+  logic [BINS-1:0]              phase_pending;
+  logic [BINS-1:0][FREQ_W-1:0]  freq_written;
+
+  // count windows into frames of F, taking F for the next frame at each boundary
+  assign frame_start = window_event && slot == 2'd0;
+  assign frame_boundary = window_event && slot == windows_m1;
+  assign frame_slot = slot;
+  assign frame_windows_m1 = windows_m1;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slot <= '0;
+      windows_m1 <= '0;
+      frame_launch <= 1'b0;
+    end else begin
+      frame_launch <= frame_boundary;
+      if (frame_restart) begin
+        slot <= '0;
+        windows_m1 <= frame_length_m1;
+      end else if (frame_boundary) begin
+        slot <= '0;
+        windows_m1 <= frame_length_m1;
+      end else if (window_event) begin
+        slot <= slot + 2'd1;
+      end
+    end
+  end
+
+  // hold writes until the next frame boundary, a later write replacing an earlier one
+  for (genvar bin = 0; bin < BINS; bin++) begin : g_bin
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        freq_pending[bin] <= 1'b0;
+        phase_pending[bin] <= 1'b0;
+        freq_written[bin] <= '0;
+        osc_phase_written[bin] <= '0;
+      end else begin
+        if (osc_freq_write[bin]) begin
+          freq_pending[bin] <= 1'b1;
+          freq_written[bin] <= osc_write_data;
+        end else if (frame_boundary) begin
+          freq_pending[bin] <= 1'b0;
+        end
+        if (osc_phase_write[bin]) begin
+          phase_pending[bin] <= 1'b1;
+          osc_phase_written[bin] <= osc_write_data;
+        end else if (frame_boundary) begin
+          phase_pending[bin] <= 1'b0;
+        end
+      end
+    end
+
+    logic               apply_phase;
+    logic [FREQ_W-1:0]  freq_next;
+    logic [PHASE_W-1:0] phase_base;
+    logic [PHASE_W-1:0] phase_less;
+
+    assign osc_written[bin] = frame_boundary && (freq_pending[bin] || phase_pending[bin]);
+    assign osc_written_freq[bin] = freq_next;
+
+    // The phase register runs OSC_LATENCY cycles ahead of the partitions and is
+    // sent unchanged at a frame boundary. A write there moves it to the NCO
+    // phase plus three new words: the written phase, or the running phase with
+    // three cycles of the new word in place of the old. Without a write the sum
+    // reduces to phase + word.
+    assign apply_phase = frame_boundary && phase_pending[bin];
+    assign freq_next = (frame_boundary && freq_pending[bin]) ? freq_written[bin] : nco_freq[bin];
+    assign phase_base = apply_phase ? osc_phase_written[bin] : nco_phase[bin];
+    assign phase_less = apply_phase ? '0 : ~{nco_freq[bin][FREQ_W-2:0], 1'b0};
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        nco_freq[bin] <= '0;
+        nco_phase[bin] <= '0;
+      end else begin
+        if (loop_load[bin]) begin
+          nco_freq[bin] <= loop_freq[bin];
+        end else begin
+          nco_freq[bin] <= freq_next;
+        end
+        nco_phase[bin] <= phase_base + phase_less + freq_next + {freq_next[FREQ_W-2:0], 1'b0}
+                          + PHASE_W'(!apply_phase);
+      end
+    end
+  end
+
+endmodule
