@@ -1,0 +1,179 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work, by
+reviewers who had no part in it, and reviewed again later by reading the plan
+and the requirements. Each row gives the failing case that was shown, its
+severity, the fix now in the specification (or the reason for none) and the
+test or run that covers it. Runs are named as the testbench selects them
+(``prx_top_tb +test=resets``). A covering test that fails stays listed in
+``tb/pending`` with its figure.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 30 25
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1
+     - high
+     - A reset of one clock domain alone in mid-traffic leaves the two sides of a crossing FIFO
+       with different pointers, so stale words are popped out of order and payload is decoded
+       as headers. The frame count mismatch lets the writer fill a half that is being read.
+     - Each crossing FIFO is reset as one unit: either reset, brought into the other domain,
+       holds both sides. ``mcu_rx_ready`` and the frame hand-off stay low until both sides are
+       out of reset, and words in flight are dropped and counted.
+     - ``prx_top_tb +test=resets``: each reset alone in mid-traffic at its minimum length, in
+       each cycle of a transfer between clocks, from a random start state.
+   * - R2
+     - high
+     - BIST started by a packet during traffic changes ``BIST_EN`` while read-modify-writes or
+       the frame reader still access the macros, which the macro datasheet forbids.
+     - Lane samples are dropped and counted and the frame reader stops before BIST starts. The
+       SRAM wrappers hold both memory enables low from one cycle before to one cycle after every
+       change of ``BIST_EN``, and an assertion in each wrapper checks it.
+     - ``prx_top_tb +test=bist`` and ``prx_part_tb +test=bist``; the wrapper assertion is shown
+       to fire by a planted fault in the sign-off configuration.
+   * - R3
+     - high
+     - With port B of the result buffer on ``clk_sys``, BIST reads through port B were never
+       timed, and a compare at the east end misses by 0.7 to 1.0 ns.
+     - Both ports run on ``clk_smp``. Frames reach ``clk_sys`` through an asynchronous FIFO.
+       Read data is captured and compared beside each macro, and only fail bits travel.
+     - Sign-off timing in mode ``bist`` at the slow corner, and the BIST simulation of the final
+       netlist.
+   * - R4
+     - high
+     - The loop corrects on windows with no valid phase: a lifted pen, the first window after a
+       reset or BIST, and a change of window length.
+     - A valid flag per bin. An update needs both windows' tracked magnitudes above
+       ``LOOP_THRESHOLD``, the same tracked electrode, and neither window after a reset, BIST, a
+       window-length change or an oscillator write.
+     - ``prx_top_tb +test=tracking``.
+   * - R5
+     - medium
+     - The SRAMs are not reset, so the first window after power-up or a ``clk_smp`` reset
+       accumulates onto old contents and reports arbitrary magnitudes.
+     - Reset and the end of BIST set every fresh bit and the discard flag, so the first dump
+       clears the SRAMs and sends no report.
+     - ``prx_part_tb +test=resets`` and ``+test=bist`` (first report against the model); gate
+       simulation from random start states.
+   * - R6
+     - high
+     - The sweeper and a lane's read-modify-write interleave on one electrode, so a total is
+       carried into the next window or dumped twice.
+     - The sweeper clears the fresh bit with its read and skips an electrode that is in a burst
+       or waiting for its read-modify-write on either lane. An assertion in the accumulator
+       control checks that no two accesses to one address overlap.
+     - ``prx_part_tb +test=skew`` (lanes skewed by 0 to 7 cycles, random electrode order).
+   * - R7
+     - medium
+     - Fresh bits set at window close, before the window's last bursts reach the SRAM, give the
+       last electrode of each lane a total that belongs to the next window.
+     - Each lane closes at the read-modify-write stage, and its tracked sums end at the same
+       burst. The report waits for both lanes.
+     - ``prx_part_tb +test=skew``: every window total equals the sum of that window's bursts,
+       and the tracked sums equal the dumped totals.
+   * - R8
+     - medium
+     - The frame-start phase load lands several registers after it was read, so every
+       partition's phase steps back at each frame start and the loop settles off frequency.
+     - The top sends the NCO phase advanced by ``OSC_LATENCY`` frequency words.
+     - ``prx_top_tb +test=frames`` (F = 1, W = 2, bit-exact sums across frame starts) and
+       ``prx_part_tb +test=osc``.
+   * - R9
+     - medium
+     - An MCU oscillator write races the loop: the correction computed from the old word
+       overwrites the new one.
+     - The write loads the bin's integrator and cancels the bin's updates in flight. The next
+       update needs two windows that both start after the write took effect.
+     - ``prx_top_tb +test=tracking`` (oscillator write during tracking).
+   * - R10
+     - rejected
+     - The ``ftb_out`` budget, computed from the ideal clock edge with 2.0 to 2.4 ns of
+       insertion, showed up to 0.35 ns of negative slack.
+     - No change. Port budgets count from the mean clock arrival at the level's registers, and
+       port registers must lie within 2% of the period or 300 ps of that mean.
+     - Sign-off timing (port budgets, clocks, slack) at the top level in every mode.
+   * - R11
+     - medium
+     - Two parallel TopMetal2 trunks along an edge cannot join side-by-side VDD and VSS taps, so
+       the inner net keeps as few as two of its six taps.
+     - Bands of about 30 um along the north and south edges belong to the top. The outer trunk
+       is broken by 5 um gaps at the other net's taps, whose stubs pass through to the inner
+       trunk.
+     - The top's floorplan check (each of the 12 taps on its net and joined to the grid), and
+       sign-off grid and drop with the taps as the only sources.
+   * - R12
+     - low
+     - The tracked electrode switched when a report completed, inside the next window, so the
+       tracked sums were partial.
+     - The tracked electrode is latched at window close from the latest completed report.
+     - ``prx_part_tb +test=skew`` (tracked sums equal the dumped totals).
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 30 25
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - S1
+     - high
+     - With no start-of-burst signal and ``valid`` never falling, a lane that starts mid-burst
+       (after a reset or BIST) or loses one valid sample drops every later burst, because each
+       group of eight samples spans two electrodes.
+     - An index change before the eighth sample drops only the partial burst, and the sample
+       with the new index is sample 1 of the next burst.
+     - ``prx_part_tb +test=bursts`` (a lane starting mid-burst, a lost valid).
+   * - S2
+     - high
+     - ``smp_rst_n`` alone in the middle of a result frame empties the FIFO, so the MCU takes
+       the next header as frame data. On receive, the rest of a cut baseline load is decoded as
+       headers.
+     - Packet framing and the offered transmit word are kept in ``clk_sys`` logic that
+       ``smp_rst_n`` does not clear. A started frame is completed with filler and marked in its
+       trailer, and received words are discarded up to the packet's end.
+     - ``prx_top_tb +test=resets``.
+   * - S3
+     - medium
+     - A dropped last burst issues no read, so its window either never closes or closes a burst
+       late on that lane, and the lanes drift apart until reports mix two windows.
+     - A dropped burst counts as a burst of the window, and the close goes through the
+       read-modify-write stage in the slot of the dropped burst.
+     - ``prx_part_tb +test=bursts`` (dropped last burst of a window).
+   * - S4
+     - high
+     - BIST started from the TAP waits for the frame reader, which cannot finish while the MCU
+       holds ``mcu_tx_ready`` low or ``sys_rst_n`` is low. If it does finish, the half left
+       marked full holds March C+ zeros and is sent as a frame.
+     - BIST starts at once. The frame being sent is completed with marked filler words that do
+       not come from the SRAMs, and every other buffered frame is discarded and counted.
+     - ``prx_top_tb +test=bist`` (TAP start with the link stalled and with ``sys_rst_n`` low).
+   * - S5
+     - medium
+     - An oscillator write takes effect at a frame boundary, but window *n*'s vector reaches the
+       filter after that boundary, so an error measured against the old word is added to the
+       new integrator.
+     - When a write takes effect, the bin's updates still in the loop pipeline are cancelled and
+       its previous-window record is cleared.
+     - ``prx_top_tb +test=tracking`` (oscillator write during tracking).
+   * - S6
+     - high
+     - Scan capture with ``test_mode`` = 1 and ``scan_en`` = 0 clocks both domains from ``tck``,
+       but shift analysis times only scan paths and functional analysis treats the domains as
+       asynchronous, so hold between them is never checked.
+     - The shift-mode constraints leave ``scan_en`` free, so capture paths between the
+       ``clk_smp`` and ``clk_sys`` trees are timed on ``tck`` for setup and hold at both corners.
+     - Sign-off timing in mode ``shift`` at the slow and fast corners.

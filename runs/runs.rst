@@ -1,0 +1,42 @@
+Runs
+====
+
+One row per run that reached a result. Slack figures are at the slow corner
+(1.08 V, 125 C) with 5% OCV and the specification's uncertainties unless a row
+says otherwise. The record of a run that decided something is named in the
+last column.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 10 12 9 9 9 9 9 11 16
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - trial-synth-1
+     - prx_part
+     - synthesis
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - trial_synthesis
+   * - trial-synth-2
+     - prx_top
+     - synthesis
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - trial_synthesis
