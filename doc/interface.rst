@@ -581,7 +581,8 @@ synchronizer. A reset shorter than its minimum length is not supported.
        sides are held within three ``clk_sys`` cycles, and words in flight are dropped and
        counted. Packet framing on ``clk_sys`` is kept: a frame being sent is completed with
        filler and marked, and the rest of a received packet is discarded up to its end.
-       ``LINK_DROP`` [7:0] is kept. The first window after the reset is discarded
+       ``LINK_DROP`` [7:0] is kept. The first dump after the reset, of what the SRAMs
+       held before it, sends no report
    * - ``sys_rst_n``
      - 4 cycles of ``clk_sys``
      - Resets the MCU link and the ``clk_sys`` sides of the FIFOs, and holds the ``clk_smp`` sides

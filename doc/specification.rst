@@ -47,7 +47,8 @@ lane's window has W * ``LANE_ELECTRODES`` bursts and lasts W * 512 cycles at
 full rate with one lane (W * 256 with two). A frame is F
 windows. Window and burst counters restart at reset and after BIST. The lanes
 take no sample before edge 2 after the partition's reset pin is sampled high,
-because of the partition's own two-stage reset synchronizer.
+because of the partition's own two-stage reset synchronizer. A ``WINDOW`` write
+of the code already in use changes nothing and marks no restart.
 
 The length of each window is the ``WINDOW`` code held when the first lane
 closes the window before it, and the other lane uses the same length for that

@@ -1,0 +1,344 @@
+"""Partition datapath model"""
+
+from arith import (
+    ACC_W, BASE_SHIFT, BINS, BURST_LEN, COSINE, ELECTRODES, FIRST_SAMPLE, LANES,
+    LANE_ELECTRODES, MASK32, RANKS, SINE, SWEEP_CYCLES, TRK_LATENCY, contribution, magnitude, sat,
+)
+
+# A baseline commit this close to a lane's window close may be used by that
+# window's dump or by the next one, so both reports are given. A later commit
+# waits for the dump to end.
+BASE_GUARD_BEFORE = 8
+BASE_GUARD_AFTER = 8
+
+# A report is never complete sooner than this after the later lane's close,
+# because 64 dumps must read first, and is always complete within a sweep.
+REPORT_EARLIEST = 80
+REPORT_LATEST = SWEEP_CYCLES + 40
+
+COUNTER_MAX = 0xFFFF
+WINDOW_RESET_CODE = 1
+
+
+class Oscillators:
+    """Phase accumulators and frequency words of the four bins"""
+
+    def __init__(self):
+        self.theta = [0] * BINS
+        self.freq = [0] * BINS
+        self.loads = {}
+
+    def reset(self):
+        self.theta = [0] * BINS
+        self.freq = [0] * BINS
+        self.loads = {}
+
+    def schedule(self, edge, bin_index, theta=None, offset=0, freq=None):
+        self.loads.setdefault(edge, []).append((bin_index, theta, offset, freq))
+
+    def step(self, edge):
+        for b in range(BINS):
+            self.theta[b] = (self.theta[b] + self.freq[b]) & MASK32
+        for bin_index, theta, offset, freq in self.loads.pop(edge, []):
+            if theta is not None:
+                self.theta[bin_index] = theta & MASK32
+            else:
+                self.theta[bin_index] = (self.theta[bin_index] + offset) & MASK32
+            if freq is not None:
+                self.freq[bin_index] = freq & MASK32
+
+    def lo_values(self):
+        values = []
+        for b in range(BINS):
+            index = self.theta[b] >> 22
+            values.append((COSINE[index], SINE[index]))
+        return values
+
+
+class Lane:
+    def __init__(self, index):
+        self.index = index
+        self.owned = range(index * LANE_ELECTRODES, (index + 1) * LANE_ELECTRODES)
+        self.drops = 0
+        self.bist_drops = 0
+        self.restart()
+
+    def restart(self):
+        self.count = 0
+        self.electrode = 0
+        self.sums = [0] * (2 * BINS)
+        self.bursts = 0
+        self.window = 0
+        self.totals = {}
+
+
+class Partition:
+    """One partition: lanes, accumulators, window close and tracked sums"""
+
+    def __init__(self, index, oscillators, lanes=LANES):
+        self.index = index
+        self.lo = oscillators
+        self.lane_count = lanes
+        self.baselines = [[0] * (2 * BINS) for _ in range(ELECTRODES)]
+        self.base_history = [[(-1, None)] for _ in range(ELECTRODES)]
+        self.staged = [0] * (2 * BINS)
+        self.epoch = -1
+        self.trk_events = []
+        self.reports = []
+        self.counter_log = []
+        self.in_reset = True
+        self.in_bist = False
+        self.bist_done = False
+        self.window_code = WINDOW_RESET_CODE
+        self.lanes = [Lane(k) for k in range(lanes)]
+        self.new_epoch(0)
+
+    # reset and BIST
+
+    def new_epoch(self, accept_from):
+        self.epoch += 1
+        self.accept_from = accept_from
+        for lane in self.lanes:
+            lane.restart()
+        self.closed = {}
+        self.window_reports = {}
+        self.code_schedule = [(0, self.window_code)]
+
+    def cut(self, edge, lenient=False):
+        kept = []
+        for event in self.trk_events:
+            if abs(event["cycle"] - edge) <= 2 and not lenient:
+                raise ValueError("reset or BIST meets trk_valid of window %d" % event["window"])
+            if event["cycle"] < edge - 2:
+                kept.append(event)
+        self.trk_events = kept
+        kept = []
+        for report in self.reports:
+            last = max(report["closes"].values())
+            if edge - last < REPORT_EARLIEST:
+                continue
+            if edge - last <= REPORT_LATEST:
+                if not lenient:
+                    raise ValueError("reset or BIST meets the report of window %d" % report["window"])
+                continue
+            kept.append(report)
+        self.reports = kept
+
+    def reset_assert(self, edge):
+        self.cut(edge)
+        self.in_reset = True
+        self.in_bist = False
+        self.bist_done = False
+        self.window_code = WINDOW_RESET_CODE
+        for lane in self.lanes:
+            lane.drops = 0
+            lane.bist_drops = 0
+        self.log_counters(edge)
+        self.staged = [0] * (2 * BINS)
+
+    def reset_release(self, edge):
+        self.in_reset = False
+        self.window_code = WINDOW_RESET_CODE
+        self.new_epoch(edge + FIRST_SAMPLE)
+
+    def bist_start(self, edge, lenient=False):
+        if self.in_reset or self.in_bist:
+            return False
+        self.cut(edge, lenient)
+        self.in_bist = True
+        self.bist_done = False
+        return True
+
+    def bist_end(self, edge):
+        self.in_bist = False
+        self.bist_done = True
+        for e in range(ELECTRODES):
+            self.set_baseline(e, [0] * (2 * BINS), edge)
+        self.new_epoch(edge)
+
+    # configuration
+
+    def set_baseline(self, electrode, values, edge):
+        self.baselines[electrode] = list(values)
+        self.base_history[electrode].append((edge, list(values)))
+
+    def cfg_write(self, edge, address, data):
+        if 0x40 <= address <= 0x43:
+            k = address - 0x40
+            self.staged[2 * k] = sign16(data & 0xFFFF)
+            self.staged[2 * k + 1] = sign16((data >> 16) & 0xFFFF)
+        elif address == 0x44:
+            self.set_baseline(data & 0x3F, self.staged, edge)
+        elif address == 0x00:
+            code = data & 7
+            if 1 <= code <= 4 and code != self.window_code:
+                self.window_code = code
+                first = 1 + max(lane.window for lane in self.lanes)
+                self.code_schedule.append((first, code))
+
+    def code_of(self, window):
+        code = self.code_schedule[0][1]
+        for first, value in self.code_schedule:
+            if window >= first:
+                code = value
+        return code
+
+    def log_counters(self, edge):
+        words = [(lane.drops & 0xFFFF) | ((lane.bist_drops & 0xFFFF) << 16) for lane in self.lanes]
+        self.counter_log.append((edge, words))
+
+    def counters_at(self, edge):
+        value = None
+        for when, words in self.counter_log:
+            if when < edge:
+                value = words
+        return value
+
+    def counter_changes(self, first, last):
+        return [when for when, _ in self.counter_log if first <= when <= last]
+
+    # lanes
+
+    def step(self, edge, inputs):
+        if self.in_reset or edge < self.accept_from:
+            return
+        lo = None
+        for lane, (valid, electrode, sample) in zip(self.lanes, inputs):
+            if not valid:
+                continue
+            if self.in_bist:
+                lane.bist_drops = min(lane.bist_drops + 1, COUNTER_MAX)
+                self.log_counters(edge)
+                continue
+            if lo is None:
+                lo = self.lo.lo_values()
+            products = []
+            for cosine, sine in lo:
+                products.append(sample * cosine)
+                products.append(sample * sine)
+            if lane.count == 0:
+                self.start_burst(lane, electrode, products)
+            elif electrode == lane.electrode:
+                lane.count += 1
+                lane.sums = [a + b for a, b in zip(lane.sums, products)]
+                if lane.count == BURST_LEN:
+                    self.end_burst(lane, edge, lane.electrode in lane.owned)
+            else:
+                self.end_burst(lane, edge, False)
+                self.start_burst(lane, electrode, products)
+
+    def start_burst(self, lane, electrode, products):
+        lane.count = 1
+        lane.electrode = electrode
+        lane.sums = products
+
+    def end_burst(self, lane, edge, kept):
+        if kept:
+            total = lane.totals.setdefault(lane.electrode, [0] * (2 * BINS))
+            for n in range(2 * BINS):
+                total[n] = sat(total[n] + contribution(lane.sums[n]), ACC_W)
+        else:
+            lane.drops = min(lane.drops + 1, COUNTER_MAX)
+            self.log_counters(edge)
+        lane.count = 0
+        lane.bursts += 1
+        code = self.code_of(lane.window)
+        if lane.bursts == (1 << code) * LANE_ELECTRODES:
+            self.close_window(lane, edge)
+
+    def close_window(self, lane, edge):
+        window = lane.window
+        self.closed.setdefault(window, {})[lane.index] = (edge, lane.totals)
+        lane.window += 1
+        lane.bursts = 0
+        lane.totals = {}
+        if len(self.closed[window]) == self.lane_count:
+            self.finish_window(window)
+
+    def tracked_electrodes(self, window):
+        report = self.window_reports.get(window - 2)
+        if report is None:
+            return [0] * BINS
+        return [report[b][0][0] for b in range(BINS)]
+
+    def finish_window(self, window):
+        lanes = self.closed[window]
+        totals = {}
+        for _, lane_totals in lanes.values():
+            totals.update(lane_totals)
+        code = self.code_of(window)
+        restart = window == 0 or code != self.code_of(window - 1)
+        tracked = self.tracked_electrodes(window)
+        zero = [0] * (2 * BINS)
+        trk = []
+        for b in range(BINS):
+            total = totals.get(tracked[b], zero)
+            trk.append((tracked[b], total[2 * b], total[2 * b + 1]))
+        last = max(edge for edge, _ in lanes.values())
+        self.trk_events.append({
+            "epoch": self.epoch, "window": window, "cycle": last + TRK_LATENCY,
+            "last": last, "restart": int(restart), "code": code, "bins": trk,
+        })
+        closes = {k: edge for k, (edge, _) in lanes.items()}
+        report, alternative = self.make_report(totals, closes)
+        self.window_reports[window] = report
+        self.reports.append({
+            "epoch": self.epoch, "window": window, "beats": report_beats(report),
+            "alternative": report_beats(alternative) if alternative else None,
+            "closes": closes,
+        })
+
+    def make_report(self, totals, closes):
+        zero = [0] * (2 * BINS)
+        baseline_now = []
+        baseline_alt = []
+        uncertain = 0
+        for e in range(ELECTRODES):
+            close = closes[e // LANE_ELECTRODES]
+            before = None
+            late = None
+            for when, values in self.base_history[e]:
+                if when < close - BASE_GUARD_BEFORE:
+                    before = values
+                elif when <= close + BASE_GUARD_AFTER:
+                    late = values
+            baseline_now.append(before)
+            baseline_alt.append(late if late is not None else before)
+            if late is not None and late != before:
+                uncertain += 1
+        if uncertain > 1:
+            raise ValueError("more than one baseline load meets window close in partition %d" % self.index)
+        if None in baseline_now or None in baseline_alt:
+            raise ValueError("a report of partition %d uses a baseline that was never loaded" % self.index)
+        report = rank(totals, baseline_now, zero)
+        alternative = rank(totals, baseline_alt, zero) if uncertain else None
+        if alternative == report:
+            alternative = None
+        return report, alternative
+
+
+def rank(totals, baselines, zero):
+    report = []
+    for b in range(BINS):
+        entries = []
+        for e in range(ELECTRODES):
+            total = totals.get(e, zero)
+            base = baselines[e]
+            d_i = sat(total[2 * b] - (base[2 * b] << BASE_SHIFT), ACC_W)
+            d_q = sat(total[2 * b + 1] - (base[2 * b + 1] << BASE_SHIFT), ACC_W)
+            entries.append((magnitude(d_i, d_q), e))
+        entries.sort(key=lambda item: (-item[0], item[1]))
+        report.append([(e, m) for m, e in entries[:RANKS]])
+    return report
+
+
+def report_beats(report):
+    beats = []
+    for b in range(BINS):
+        for electrode, value in report[b]:
+            beats.append((electrode << 24) | (value & 0xFFFFFF))
+    return beats
+
+
+def sign16(value):
+    return value - 0x10000 if value & 0x8000 else value

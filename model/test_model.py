@@ -1,0 +1,199 @@
+#!/usr/bin/env python3
+"""Reference model self-test"""
+
+import argparse
+import math
+import os
+import random
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import arith  # noqa: E402
+from afe import Lanes, Pen, Scene, Sweeper  # noqa: E402
+from arith import (  # noqa: E402
+    BINS, CLK_SMP_MHZ, COSINE, LANES, PARTS, QUARTER, SINE, SWEEP_CYCLES, cordic_angle,
+    frequency_word, magnitude, sat, word_hertz, wrap,
+)
+from part_run import PartitionRun  # noqa: E402
+import top_run  # noqa: E402
+from top_run import TopRun  # noqa: E402
+
+FAILURES = []
+PASSED = []
+
+
+def check(name, condition, detail=""):
+    status = "pass" if condition else "FAIL"
+    print("test_model: %-44s %s %s" % (name, status, detail), flush=True)
+    if condition:
+        PASSED.append(name)
+    else:
+        FAILURES.append(name)
+
+
+def test_table():
+    expected = [round(2047 * math.sin(2 * math.pi * (i + 0.5) / 1024)) for i in range(256)]
+    check("quarter-wave table values", QUARTER == expected)
+    symmetric = all(SINE[p] == -SINE[(p + 512) % 1024] for p in range(1024))
+    mirrored = all(SINE[p] == SINE[511 - p] for p in range(512))
+    shifted = all(COSINE[p] == SINE[(p + 256) % 1024] for p in range(1024))
+    bounded = max(abs(v) for v in SINE) == 2047
+    check("sine odd about a half turn", symmetric)
+    check("sine even about a quarter turn", mirrored)
+    check("cosine is the sine a quarter turn on", shifted)
+    check("table peak is 2047", bounded)
+
+
+def test_cordic():
+    rng = random.Random(7)
+    worst = 0
+    for _ in range(4000):
+        radius = rng.uniform(2000, 2 ** 23 - 1)
+        angle = rng.uniform(-math.pi, math.pi)
+        i_value = int(radius * math.cos(angle))
+        q_value = int(radius * math.sin(angle))
+        reference = math.atan2(q_value, i_value) / (2 * math.pi) * 65536
+        error = wrap(cordic_angle(i_value, q_value) - round(reference), 16)
+        worst = max(worst, abs(error))
+    check("CORDIC angle against atan2", worst <= 12, "(worst %d of 2^-16 turn)" % worst)
+    for quadrant, (i_value, q_value) in enumerate([(1 << 20, 0), (0, 1 << 20), (-(1 << 20), 0), (0, -(1 << 20))]):
+        angle = cordic_angle(i_value, q_value)
+        error = wrap(angle - quadrant * 0x4000, 16)
+        check("CORDIC axis %d" % quadrant, abs(error) <= 12, "(%04x)" % angle)
+
+
+def test_arithmetic():
+    worst_low = 1.0
+    worst_high = 1.0
+    for step in range(0, 4096):
+        angle = 2 * math.pi * step / 4096
+        i_value = int(1e6 * math.cos(angle))
+        q_value = int(1e6 * math.sin(angle))
+        ratio = magnitude(i_value, q_value) / math.hypot(i_value, q_value)
+        worst_low = min(worst_low, ratio)
+        worst_high = max(worst_high, ratio)
+    check("magnitude within the max + 3/8 min bounds", 0.97 < worst_low and worst_high < 1.07,
+          "(%.4f to %.4f)" % (worst_low, worst_high))
+    check("sat24 clamps", sat(1 << 23) == (1 << 23) - 1 and sat(-(1 << 23) - 5) == -(1 << 23))
+    check("burst contribution rounds down", arith.contribution(-1) == -1 and arith.contribution(63) == 0)
+    advance = arith.frequency_error(0x0100, 0x0000, 1)
+    check("frequency error scaling", advance == 0x0100 << (8 if LANES == 2 else 7) - 1)
+
+
+def tone_run(offset_hz, code, windows, base_hz):
+    cycles = 600 + windows * (1 << code) * SWEEP_CYCLES + 400
+    pen = Pen(4.0, 1.0, base_hz + offset_hz, base_hz, 1000.0, 0.0, spread=1.0)
+    scene = Scene([pen], seed=3, noise=0.0, offset=0)
+    lanes = Lanes(LANES, cycles)
+    for k in range(LANES):
+        Sweeper(scene, lanes, k, 0, k).sweeps(600, windows * (1 << code))
+    actions = [(8, "osc_frame", [frequency_word(base_hz)] * BINS, [0] * BINS), (9, "cfg_write", 0x00, code)]
+    for electrode in range(64):
+        for k in range(4):
+            actions.append((12, "cfg_write", 0x40 + k, 0))
+        actions.append((12, "cfg_write", 0x44, electrode))
+    return PartitionRun(lanes, actions, cycles).run()
+
+
+def test_phase_advance(inject):
+    # The tone's image product lands exactly on a null of the four-sweep sum.
+    offset = 5e3
+    code = 2
+    run = tone_run(offset, code, 6, 222.5e3)
+    events = [event for event in run.part.trk_events if not event["restart"]]
+    window_cycles = (1 << code) * SWEEP_CYCLES
+    expected = offset * window_cycles / (CLK_SMP_MHZ * 1e6) * 65536
+    if inject == "advance":
+        expected *= 1.1
+    worst = 0
+    for before, now in zip(events, events[1:]):
+        electrode, i_before, q_before = before["bins"][0]
+        _, i_now, q_now = now["bins"][0]
+        advance = -wrap(cordic_angle(i_now, q_now) - cordic_angle(i_before, q_before), 16)
+        worst = max(worst, abs(advance - expected))
+    # The 10-bit table index quantizes the LO phase to 64 units of 2^-16 turn.
+    check("phase advance of a tone 5 kHz above its bin", len(events) >= 3 and worst <= 48,
+          "(expected %.1f, worst error %.1f)" % (expected, worst))
+    report = run.part.reports[-1]["beats"]
+    check("strongest electrode under the pen", report[0] >> 24 == 20, "(electrode %d)" % (report[0] >> 24))
+
+
+def test_burst_rule():
+    cycles = 1400
+    pen = Pen(4.0, 1.0, 225e3, 225e3, 500.0, 0.0)
+    scene = Scene([pen], seed=4, noise=0.0, offset=0)
+    lanes = Lanes(LANES, cycles)
+    sweeper = Sweeper(scene, lanes, 0, 0, 0)
+    # five samples of electrode 7, then whole bursts from electrode 8 on
+    cycle = sweeper.burst(100, 7, length=5)
+    for electrode in range(8, 8 + 20):
+        cycle = sweeper.burst(cycle, electrode % 32)
+    actions = [(8, "osc_frame", [frequency_word(225e3)] * BINS, [0] * BINS)]
+    run = PartitionRun(lanes, actions, cycles).run()
+    drops = run.part.lanes[0].drops
+    kept = sorted(run.part.lanes[0].totals)
+    check("partial burst drops once, next burst kept", drops == 1 and kept == sorted(e % 32 for e in range(8, 28)),
+          "(drops %d, kept %d)" % (drops, len(kept)))
+
+
+def test_loop(inject):
+    code = 2
+    windows = 26
+    window_cycles = (1 << code) * SWEEP_CYCLES
+    start = 640
+    cycles = start + windows * window_cycles + 200
+    pen_hz = 225e3
+    start_hz = pen_hz + 20e3
+    pen = Pen(4.3, 5.6, pen_hz, pen_hz, 1200.0, 0.0, spread=1.0)
+    scene = Scene([pen], seed=5, noise=2.0, offset=0)
+    lanes = Lanes(PARTS * LANES, cycles)
+    for p in range(PARTS):
+        for k in range(LANES):
+            Sweeper(scene, lanes, p * LANES + k, p, k).sweeps(start, windows * (1 << code))
+    actions = [
+        (8, "write", 0x004, code),
+        (12, "write", 0x008, 0x2101),
+        (16, "write", 0x010, frequency_word(start_hz)),
+    ]
+    for p in range(PARTS):
+        for electrode in range(64):
+            actions.append((20, "baseline", p, electrode, [0, 0, 0, 0]))
+    run = TopRun(lanes, actions, cycles, bist_bound=9000).run()
+    words = [frame["words"][16] for frame in run.listed]
+    final_hz = word_hertz(run.bins[0].word)
+    error_hz = final_hz - pen_hz
+    check("loop converges from 20 kHz off", abs(error_hz) < 500, "(%.0f Hz off after %d windows)" % (error_hz, windows))
+    updates = sum(1 for frame in run.listed if frame["words"][17] >> 16 & 1)
+    check("loop updates on valid windows", updates >= windows - 8, "(%d updates)" % updates)
+    check("frames listed", len(words) >= windows - 4, "(%d frames)" % len(words))
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Self-test of the reference model.")
+    parser.add_argument("--inject", choices=["table", "cordic", "advance", "loop"],
+                        help="break one value on purpose to see the test fail")
+    arguments = parser.parse_args()
+    if arguments.inject == "table":
+        QUARTER[17] += 1
+    if arguments.inject == "cordic":
+        arith.CORDIC_ANGLES[3] += 40
+    if arguments.inject == "loop":
+        # a loop that corrects the wrong way
+        top_run.frequency_error = lambda before, now, code: wrap(-arith.frequency_error(before, now, code), 32)
+    test_table()
+    test_cordic()
+    test_arithmetic()
+    test_burst_rule()
+    test_phase_advance(arguments.inject)
+    test_loop(arguments.inject)
+    print("test_model: %d passed, %d failed" % (len(PASSED), len(FAILURES)))
+    if FAILURES:
+        print("test_model: FAIL (%s)" % ", ".join(FAILURES))
+        return 1
+    print("test_model: PASS")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
