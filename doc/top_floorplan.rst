@@ -1,0 +1,292 @@
+Top-level floorplan
+===================
+
+The top level is a die about twice as wide as tall. The four partitions
+stand in a row along the south edge, ``u_part0`` at the west, with plain
+channels of 38.4 um between them. The top strip north of them holds the
+top's own logic, and the four result-buffer macros stand along the north edge
+with their pins facing south and a central gap between the two pairs. A band
+of 30.24 um along the north and south edges carries the supply trunks, and
+the twelve TopMetal2 taps on those edges are the top's only supply pins.
+
+The stages are scripts of their own in ``flow/prx_top/``, with their settings
+in ``flow/prx_top/settings.tcl``: ``floorplan.tcl``, ``macros.tcl`` (which
+places the pins too, since they follow the macros), ``grid.tcl`` (which adds
+the taps), then the shared scan swap ``flow/scan.tcl``, ``gplace.tcl`` and
+``dplace.tcl``. Each reads the database of the one before from
+``build/prx_top`` and writes its own, ``1_floorplan.odb`` to ``6_dplace.odb``,
+and the last also writes ``6_dplace.def``. The partition enters as the
+abstract that ``flow/prx_top/abstract.tcl`` writes from the partition's
+database (see `Partition abstract`_).
+
+Outline
+-------
+
+The outline follows from the partitions and the top's free area, which is
+the core less the four partitions. The free area holds the standard cells,
+with every flop counted as its scan flop and 10% added for the port buffers
+and placement repair (8% and 12% on the trial netlists), and the four
+result-buffer macros, at 60%:
+
+    *A*\ :sub:`core` = 4 *A*\ :sub:`part` + (1.10 *A*\ :sub:`cells` + *A*\ :sub:`SRAM`) / 0.60
+
+With the core a band *b* = 30.24 um inside the die and a width twice the
+height *H*, (2 *H* - 2 *b*)(*H* - 2 *b*) = *A*\ :sub:`core`. The die is
+widened if the partition row, its channels and a side margin of 50 um for the
+wide straps do not fit, and raised if the strip cannot hold the result buffer,
+its keep-out and 12 rows. Core and die are then rounded up to whole sites
+(0.48 um) and rows (3.78 um). ``build/prx_top/floorplan.rpt`` records each
+figure. A trial synthesis of the top at ``LANES`` = 1, with the partition
+placed at the same size, gave:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Figure
+     - Value
+   * - Standard cells, flops as scan flops
+     - 703,902 um²
+   * - Result-buffer macros
+     - 385,067 um²
+   * - Partition
+     - 896.64 x 1428.84 um
+   * - Die, widened for the partition row
+     - 3863.04 x 1916.46 um (2.016 to 1)
+   * - Core
+     - 3802.56 x 1855.98 um
+   * - Free area
+     - 1,932,855 um²
+   * - Free-area utilization, synthesized and placed
+     - 56.3% and 60.8%
+
+The outline is frozen at RTL freeze by setting ``outline`` in the settings.
+
+Macros
+------
+
+The partitions are found by master name and placed R0 in name order from
+west to east, four rows (15.12 um) above the south band and centred on the
+die, at a pitch of the partition width plus the channel. The rows under them
+hold the buffers of the south pins, because the channels keep no rows.
+
+The result-buffer macros (702.83 x 136.97 um) are found by master name and
+placed R0, so that every signal pin lies on the south edge, against the
+core's north edge. They stand in name order, two west and two east of a
+central gap of 300 um, 20 um apart within a pair.
+
+Rows stop 20 um from a macro's sides and 3.5 um from its ends. The side halo
+is wider than half a channel, so no row is left in a channel, and a hard
+placement blockage over each channel keeps global placement from putting
+cells there. A hard blockage of 10 um keeps cells off the result buffer's pin
+edge.
+
+Pins
+----
+
+Pins are found by name and placed on Metal2 and Metal4 on the north and south
+edges and on Metal3 and Metal5 on the east edge, at least 2 um from a macro
+edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 58
+
+   * - Ports
+     - Edge
+     - Place
+   * - ``afe_*`` of lane *k*
+     - south
+     - Under partition *k* / ``LANES``
+   * - ``ftb_in[64:0]``, ``[128:65]``, ``[192:129]``
+     - south
+     - In the channels east of ``u_part0``, ``u_part1`` and ``u_part2``
+   * - ``ftb_out[192:0]``
+     - north
+     - In the central gap of the result buffer
+   * - ``clk_smp``
+     - north
+     - At the centre of the edge
+   * - All others
+     - east
+     - Beside the top strip, from the partitions' north edge to the core's north edge
+
+Power grid
+----------
+
+The grid has these parts:
+
+* Metal1 rails of 0.44 um along the rows, joined by stacked vias of two cuts
+  across a strap to every TopMetal1 strap that crosses them.
+* TopMetal1 pairs of 6 um straps, 2 um apart, repeated 16 times per partition
+  pitch and set half a pitch off the channels. Over the partitions they are
+  cut away, since a partition's TopMetal1 is its own grid.
+* One TopMetal1 pair of 14 um straps, 2.4 um apart, centred in each channel and
+  in each side margin. A pair stands 4 um clear of the partitions.
+* TopMetal2 straps of 16 um over the whole die, a VDD and a VSS strap about
+  every 60 um. The pitch is stretched so that the partition height is a whole
+  number of half pitches (59.54 um on the trial layout), which puts both
+  partition edges in the middle of a gap between straps.
+* A ring in the edge bands, whose TopMetal2 sides are the north and south
+  trunks: VSS outside on 11.5 um, 5 um of space, VDD inside on 11.5 um. Its
+  TopMetal1 sides close it on the east and west.
+* A macro grid of Metal5 straps of 1.6 um every 20 um over each result-buffer
+  macro, joining its Metal4 VDD!, VDDARRAY! and VSS! pins to the TopMetal1
+  straps above.
+* A macro grid over each partition that joins the TopMetal2 straps to the
+  partition's TopMetal1 supply pins with TopVia2.
+* A TopMetal1 stub from every partition supply strap that reaches the
+  partition's south edge down to the trunk of its net, with a column of
+  TopVia2 cuts on the trunk, so that the south taps feed the partitions from
+  below as well as through the channels.
+
+Every TopMetal2 line wider than 5 um keeps 5 um from its neighbours, as the
+kit's TM2.bR asks for runs over 50 um. The floorplan check measures it.
+
+Supply taps
+~~~~~~~~~~~
+
+Each tap is a TopMetal2 pin of 20 um by 11.5 um on the die edge. At each of
+20, 50 and 80% of the die width, on the north and on the south edge, a VDD
+tap stands 20 um west of that point and a VSS tap 20 um east of it. A VSS tap
+is part of the outer trunk. A VDD tap is the end of a 20 um stub that passes
+through a 30 um break in the outer trunk (5 um of space on each side) to the
+inner trunk, so that every tap of both nets reaches the grid. The breaks also
+drop the outer trunk's vias there. With the trial die of 3863.04 um:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 26 27 27
+
+   * - Site
+     - Nominal point
+     - VDD tap
+     - VSS tap
+   * - 20%
+     - 772.61 um
+     - 742.61 to 762.61 um
+     - 782.61 to 802.61 um
+   * - 50%
+     - 1931.52 um
+     - 1901.52 to 1921.52 um
+     - 1941.52 to 1961.52 um
+   * - 80%
+     - 3090.43 um
+     - 3060.43 to 3080.43 um
+     - 3100.43 to 3120.43 um
+
+The taps of the north edge stand at the same x as those of the south edge.
+The grid stage checks that every shape of both nets is connected. It also
+counts the vias that the grid builder could not make, in
+``build/prx_top/reports/grid_failed_vias.rpt``, and goes on: such a via lies
+where a strap end was trimmed short of a crossing, and the strap stays joined
+at its other crossings (one on the trial layout).
+
+Sizing
+~~~~~~
+
+The sizes come from the power estimate of the specification's supply grid
+section, 0.60 W at 1.25 times peak, or 0.56 A a rail at 1.08 V. The limits are
+70% of the technology LEF's DCCURRENTDENSITY: 11.2 mA/um on TopMetal2,
+10.5 mA/um on TopMetal1 and 7 mA a TopVia2 cut. The drop share of the top is
+1.25% of 1.08 V, 13.5 mV.
+
+The current is largest where the taps join the trunks, up to 74 mA, which is
+3.7 mA/um on a 20 um tap and 6.4 mA/um if it all ran in an 11.5 um trunk. A
+channel strap carries up to 82 mA, 5.8 mA/um on 14 um, and no TopVia2 array
+carries more than 24 mA, well under 7 mA a cut. The drop is set by the
+vertical path into the middle of the partition row. A channel strap of 14 um
+over the partition height of 1429 um has 2.1 ohm, and the TopMetal1 supply
+straps of one partition (2.2 um every 36 um) have about 0.57 ohm in parallel,
+so the partitions carry most of the vertical current themselves. Feeding
+them from both ends, through the south stubs as well as from the strip,
+halves the length that it runs. With the partitions alone drawing current
+(125 mW each, on the trial layout at ``LANES`` = 2), the stubs took the drop
+from 23.3 to 18.3 mV on VDD and from 30.0 to 22.5 mV on VSS, and TopMetal2 straps
+of 16 um in place of 10 um took it on to 13.9 and 20.3 mV.
+
+Scan
+----
+
+The shared scan swap replaces every flop by its scan twin, except these,
+which stay plain flops:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Flops
+     - Reason
+   * - ``*sync.stage[0]``, ``u_*_reset_in_*.stage[0]``
+     - First stage of a synchronizer, which samples an asynchronous signal
+   * - ``u_tap.*``
+     - The TAP, which runs on ``tck`` while the chains shift
+
+Placement
+---------
+
+Global placement fences the finger-touch bus. The first-stage register of
+each bit stands in a box of 160 x 60 um in the strip just north of the
+channel that its bit crosses, and the second stage in a box of 200 x 80 um at
+the north end of the central gap, by the ``ftb_out`` pins. Without the fences
+the placer spreads the stages between their ends, and the bus missed by
+2.9 ns.
+
+The stage then buffers every port, places for timing at a density of 0.70,
+repairs slew and load, legalizes, repairs setup, repairs the slews that the
+new buffers leave and legalizes again.
+Legalizing before the setup repair matters here, because global placement
+leaves some cells over the partitions, which legalization moves by up to
+800 um. Placement runs use 8 threads. Signals are routed on Metal1 to
+TopMetal1, and TopMetal2 carries only the supplies. Timing is reported after
+each placement stage in ``build/prx_top/reports/5_gplace.rpt`` and
+``6_dplace.rpt``.
+
+Partition abstract
+------------------
+
+``flow/prx_top/abstract.tcl`` reads the partition's database
+(``PRX_PART_DB``, by default ``build/prx_part/6_final.odb``) and writes into
+``build/prx_part/abstract``. With ``PRX_ABSTRACT_VIEW=lef`` it writes
+``prx_part.lef``, with every layer that the partition uses blocked over its
+area and its TopMetal1 straps as supply pins. With ``slow``, ``typ`` or
+``fast`` it writes ``prx_part_CORNER.lib`` from that corner's libraries
+alone, so that you run it once per corner, each in a session of its own. A
+view written with several corners loaded takes the slow clock-to-output and
+hides hold misses at the top. The constraints are read in the functional mode
+without their ``set_driving_cell`` lines, which would count the clock port's
+driver into every arc. The view reads the partition's extracted parasitics
+from ``build/signoff/prx_part/parasitics/CORNER.spef``. For an unrouted
+partition it takes placement estimates only when you set
+``PRX_ABSTRACT_ESTIMATE=1``, so that such a view never stands in for a routed
+one unnoticed.
+
+Checks
+------
+
+``scripts/prx_top_check_floorplan.tcl`` reads ``build/prx_top/6_dplace.def``
+in OpenROAD and holds it to the floorplan targets. It prints a line for each
+item and ends with ``FLOORPLAN PASS``, or with ``FLOORPLAN FAIL`` and exit
+code 1. It fails on any of these:
+
+* the free-area utilization lies more than 1.5 points from 60%,
+* a partition is missing, out of name order, not R0, or its south edge is not
+  30 to 50 um from the die's south edge,
+* a channel is wider than 40 um, holds a row or a cell, or a cell stands in a
+  macro's keep-out,
+* a result-buffer macro is not R0 on the core's north edge, has a signal pin
+  off its south edge, or stands on the wrong side of the centre,
+* a pin is off its edge as in the pin table, or on TopMetal2,
+* the signal layers do not stop at TopMetal1, or a signal has a TopMetal2
+  shape,
+* two TopMetal2 supply lines break TM2.bR,
+* a supply net has other than six taps, or a tap is not on TopMetal2, not on
+  the north or south edge, more than 25 um from 20, 50 or 80% of the width,
+  not on a wire of its own net, or on one of the other net, or any other pin
+  is a supply pin.
+
+With ``PRX_CHECK_EDIT=tests/cases/prx_top_floorplan_wrong.tcl`` the check
+first applies five faults to the layout: a channel widened to 48.4 um, a
+macro turned MX, a VSS tap moved 60 um, an ``ftb_out`` pin on the east edge
+and an 8 um TopMetal2 line 3 um from a strap. It must then fail on each of
+them.

@@ -1,0 +1,65 @@
+# Partition abstract and timing views
+
+source flow/prx_top/settings.tcl
+set part_db [setting_from_env PRX_PART_DB build/prx_part/6_final.odb]
+set part_sdc [setting_from_env PRX_PART_SDC constraints/prx_part.sdc]
+set part_spef_dir [setting_from_env PRX_PART_SPEF_DIR build/signoff/prx_part/parasitics]
+set view [setting_from_env PRX_ABSTRACT_VIEW lef]
+file mkdir $abstract_dir
+
+# Each corner's view is written in a session of its own, because with several
+# corners loaded every view takes the slow corner's clock-to-output.
+set view_libs [dict create \
+  slow [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+             $kit/sg13g2_sram/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_slow_1p08V_125C.lib] \
+  typ  [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+             $kit/sg13g2_sram/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_typ_1p20V_25C.lib] \
+  fast [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+             $kit/sg13g2_sram/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_fast_1p32V_m55C.lib]]
+
+# write the block's LEF, with every layer that it uses blocked over its area
+if {$view eq "lef"} {
+  read_db $part_db
+  write_abstract_lef -bloat_occupied_layers $abstract_dir/$part_master.lef
+  puts "abstract: wrote $abstract_dir/$part_master.lef"
+} else {
+  if {![dict exists $view_libs $view]} {
+    error "abstract: unknown view '$view', expected lef, slow, typ or fast"
+  }
+  foreach lib [dict get $view_libs $view] {
+    read_liberty $lib
+  }
+  read_db $part_db
+
+  # Read the constraints without their driving cells, since the model would
+  # otherwise count the clock port's driver into every arc.
+  set plain_sdc $abstract_dir/${part_master}_no_driver.sdc
+  set input [open $part_sdc]
+  set output [open $plain_sdc w]
+  foreach line [split [read $input] \n] {
+    if {![regexp {^\s*set_driving_cell\M} $line]} {
+      puts $output $line
+    }
+  }
+  close $input
+  close $output
+  set ::env(PRX_MODE) func
+  read_sdc $plain_sdc
+  set_propagated_clock [all_clocks]
+
+  # read the partition's extracted parasitics
+  # An unrouted partition gets placement estimates only when asked for, so that
+  # such a view never stands in for a routed one unnoticed.
+  set spef $part_spef_dir/$view.spef
+  if {[file exists $spef]} {
+    read_spef $spef
+  } elseif {[setting_from_env PRX_ABSTRACT_ESTIMATE 0]} {
+    puts "abstract: no $spef, so the $view view uses parasitics estimated from placement"
+    estimate_parasitics -placement
+  } else {
+    error "abstract: no $spef (set PRX_ABSTRACT_ESTIMATE=1 for a view of an unrouted partition)"
+  }
+
+  write_timing_model -library_name ${part_master}_$view -cell_name $part_master $abstract_dir/${part_master}_$view.lib
+  puts "abstract: wrote $abstract_dir/${part_master}_$view.lib"
+}

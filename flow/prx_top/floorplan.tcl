@@ -1,0 +1,104 @@
+# Top-level floorplan
+
+source flow/prx_top/load.tcl
+
+# sum the areas that the outline must hold
+set cell_area 0.0
+set sram_area 0.0
+set parts {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set name [$master getName]
+  if {$name eq $part_master} {
+    lappend parts $inst
+    set part_width [expr {[$master getWidth] / double($dbu)}]
+    set part_height [expr {[$master getHeight] / double($dbu)}]
+  } elseif {[$master isBlock]} {
+    set sram_area [expr {$sram_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+  } else {
+    set excepted 0
+    foreach {pattern reason} $scan_exceptions {
+      if {[regexp $pattern [string map {\\ {}} [$inst getName]]]} {
+        set excepted 1
+      }
+    }
+    if {[dict exists $scan_twins $name] && !$excepted} {
+      set master [[ord::get_db] findMaster [dict get $scan_twins $name]]
+    }
+    set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+  }
+}
+set part_count [llength $parts]
+if {$part_count != 4} {
+  error "floorplan: expected 4 instances of $part_master, found $part_count"
+}
+set part_area [expr {$part_count * $part_width * $part_height}]
+set core_needed [expr {$part_area + ($placement_growth * $cell_area + $sram_area) / $free_utilization}]
+
+# solve the outline for the aspect ratio, with the core a band inside the die
+if {[llength $outline] == 2} {
+  lassign $outline die_width die_height
+} else {
+  set a $aspect_ratio
+  set b $band
+  set die_height [expr {(2 * $b * ($a + 1) + sqrt(4 * $b * $b * ($a + 1) ** 2 - 4 * $a * (4 * $b * $b - $core_needed))) / (2 * $a)}]
+  set die_width [expr {$a * $die_height}]
+}
+
+# widen the outline if the partition row and its side straps do not fit
+set row_width [expr {$part_count * $part_width + ($part_count - 1) * $channel}]
+set side_margin [expr {$halo_x + 2 * $channel_strap_width + $channel_strap_spacing}]
+set least_width [expr {$row_width + 2 * ($band + $side_margin)}]
+if {$die_width < $least_width} {
+  puts "floorplan: widening the die from $die_width to $least_width um for the partition row"
+  set die_width $least_width
+  set die_height [expr {$core_needed / ($die_width - 2 * $band) + 2 * $band}]
+}
+
+# raise the outline if the strip cannot hold the result buffer and a band of rows
+set result_height 0.0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $result_master} {
+    set result_height [expr {[[$inst getMaster] getHeight] / double($dbu)}]
+  }
+}
+set least_strip [expr {$result_height + $result_pin_keep_out + $strip_rows_min * $row_height}]
+set least_height [expr {2 * $band + $south_rows * $row_height + $part_height + $least_strip}]
+if {$die_height < $least_height} {
+  puts "floorplan: raising the die from $die_height to $least_height um for the top strip"
+  set die_height $least_height
+}
+
+# snap the core to whole rows and sites
+set rows [expr {int(ceil(($die_height - 2 * $band) / $row_height))}]
+set sites [expr {int(ceil(($die_width - 2 * $band) / $site_width))}]
+set core_width [expr {$sites * $site_width}]
+set core_height [expr {$rows * $row_height}]
+set die_width [expr {$core_width + 2 * $band}]
+set die_height [expr {$core_height + 2 * $band}]
+set free_area [expr {$core_width * $core_height - $part_area}]
+
+initialize_floorplan -site $site \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $band $band [expr {$band + $core_width}] [expr {$band + $core_height}]]
+make_tracks
+
+# record the derivation
+set report [open $build_dir/floorplan.rpt w]
+foreach {label value} [list \
+    "standard cells, scan flops counted (um2)" [format %.0f $cell_area] \
+    "top SRAMs (um2)" [format %.0f $sram_area] \
+    "partitions (um2)" [format %.0f $part_area] \
+    "partition (um)" [format "%.2f x %.2f" $part_width $part_height] \
+    "die (um)" [format "%.2f x %.2f" $die_width $die_height] \
+    "aspect ratio" [format %.3f [expr {$die_width / $die_height}]] \
+    "core (um)" [format "%.2f x %.2f" $core_width $core_height] \
+    "free area (um2)" [format %.0f $free_area] \
+    "free area utilization at synthesis (%)" [format %.1f [expr {100 * ($cell_area + $sram_area) / $free_area}]] \
+    "free area utilization expected placed (%)" [format %.1f [expr {100 * ($placement_growth * $cell_area + $sram_area) / $free_area}]]] {
+  puts $report [format "%-42s %s" $label $value]
+  puts [format "floorplan: %-42s %s" $label $value]
+}
+close $report
+
+write_db $build_dir/1_floorplan.odb

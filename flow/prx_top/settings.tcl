@@ -1,0 +1,130 @@
+# Top-level layout settings
+
+# Inputs and outputs
+proc setting_from_env {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+set build_dir [setting_from_env PRX_BUILD build/prx_top]
+set netlist [setting_from_env PRX_NETLIST $build_dir/synth/synth.v]
+set sdc_file [setting_from_env PRX_SDC constraints/prx_top.sdc]
+set abstract_dir [setting_from_env PRX_PART_ABSTRACT build/prx_part/abstract]
+file mkdir $build_dir/reports
+
+# Kit views, slow corner for every placement step
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set tech_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
+set cell_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+set result_master RM_IHPSG13_2P_256x32_c2_bm_bist
+set macro_masters [list $result_master]
+set part_master prx_part
+set macro_lefs [list $kit/sg13g2_sram/lef/$result_master.lef $abstract_dir/$part_master.lef]
+set corner slow
+set corner_libs [dict create \
+  slow [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+             $kit/sg13g2_sram/lib/${result_master}_slow_1p08V_125C.lib \
+             $abstract_dir/${part_master}_slow.lib] \
+  fast [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+             $kit/sg13g2_sram/lib/${result_master}_fast_1p32V_m55C.lib \
+             $abstract_dir/${part_master}_fast.lib]]
+set dont_use {
+  sg13g2_decap_* sg13g2_fill_* sg13g2_antennanp sg13g2_sighold
+  sg13g2_dlygate4sd* sg13g2_ebufn_* sg13g2_einvn_*
+  sg13g2_lgcp_1 sg13g2_dfrbp_2
+}
+
+# Floorplan
+# The outline holds the partitions and 60% of the top's free area (the core
+# less the partitions), with the top's own SRAMs counted as used area.
+set site CoreSite
+set row_height 3.78
+set site_width 0.48
+set free_utilization 0.60
+# Port buffers and placement repair add this share to the synthesized area
+# (8 and 12% on the trial netlists).
+set placement_growth 1.10
+set aspect_ratio 2.0
+# Edge bands of 8 rows, so that the core and the partitions start on a row.
+set band 30.24
+set channel 38.4
+# Fixed at RTL freeze as {width height} in um; empty derives it from the netlist.
+set outline {}
+
+# Macros
+set result_gap 300.0
+set result_pair_space 20.0
+# The partitions stand this many rows above the south band. The rows under
+# them hold the buffers of the south pins, since the channels have no rows.
+set south_rows 4
+# Rows stop this far from a macro. The side halo is wider than half a channel,
+# so the channels keep no rows.
+set halo_x 20.0
+set halo_y 3.5
+# No cell stands this close to the result buffer's pin edge.
+set result_pin_keep_out 10.0
+# The strip keeps at least this many rows under the result buffer.
+set strip_rows_min 12
+
+# Pins
+set edge_layers_vertical {Metal2 Metal4}
+set edge_layers_horizontal {Metal3 Metal5}
+set clock_pin clk_smp
+
+# Routing layers
+set signal_layers Metal1-TopMetal1
+
+# Power grid
+set power_net VDD
+set ground_net VSS
+set rail_width 0.44
+# TopMetal1 pairs on the strip, repeated 16 times per partition pitch and set
+# half a pitch off the channels, so that none lands in a channel.
+set strap1_width 6.0
+set strap1_spacing 2.0
+set strap1_per_part 16
+# One wide TopMetal1 pair in each channel and in each side margin.
+set channel_strap_width 14.0
+set channel_strap_spacing 2.4
+# TopMetal2 straps wider than 5 um keep 5 um apart (TM2.bR).
+set strap2_width 16.0
+set strap2_pitch 60.0
+set trunk_width 11.5
+set trunk_spacing 5.0
+set trunk_offset [expr {$band - 2 * $trunk_width - $trunk_spacing}]
+set result_strap_width 1.6
+set result_strap_pitch 20.0
+
+# Supply taps
+# Each site holds a VDD and a VSS tap, VDD to the west, at the given fractions
+# of the north and south edges. The outer trunk is VSS on both edges, and it
+# is broken by trunk_spacing on each side of a VDD stub.
+set tap_fractions {0.2 0.5 0.8}
+set tap_width 20.0
+set tap_offset 20.0
+
+# Scan
+# Plain flops become these scan flops, and the outline counts them so. A
+# synchronizer's first stage samples an asynchronous signal, and the TAP must
+# keep working on tck while the chains shift, so both stay plain flops.
+set scan_twins {
+  sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+  sg13g2_dfrbp_1 sg13g2_sdfrbp_1
+  sg13g2_dfrbp_2 sg13g2_sdfrbp_2
+}
+set scan_exceptions {
+  {(^|\.)u_[a-z_]*(sync|reset_in_[a-z]+)\.stage\[0\]} "first stage of a synchronizer, which samples an asynchronous signal"
+  {^u_tap\.} "test access port, which runs on tck while the chains shift"
+}
+
+# Placement
+set place_threads 8
+set place_density 0.70
+# The finger-touch bus's first stage stands in the strip above the channel
+# that its bit crosses, and its second stage in the central gap by its pins.
+set ftb_first_stage {^u_ftb_pipe\.stage_south\[(\d+)\]}
+set ftb_second_stage {^u_ftb_pipe\.stage_north\[(\d+)\]}
+set ftb_first_fence {160.0 60.0}
+set ftb_second_fence {200.0 80.0}
