@@ -40,3 +40,13 @@ last column.
      - n/a
      - n/a
      - trial_synthesis
+   * - partition-place-1
+     - prx_part
+     - detailed placement
+     - +0.513
+     - 0.000
+     - -0.704 (before the tree)
+     - n/a
+     - n/a
+     - 849,131
+     - partition_placement

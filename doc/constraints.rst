@@ -1,0 +1,175 @@
+Constraints
+===========
+
+Each level has one SDC file, ``constraints/prx_part.sdc`` and
+``constraints/prx_top.sdc``, that holds all three modes. You select the mode
+with the environment variable ``PRX_MODE`` (``func``, ``shift`` or ``bist``).
+Without it the file takes the sign-off run's own mode name, and with neither
+it stops with an error, so a mode is never guessed. The flow closes ``func``.
+
+Both files are arranged the same way: clocks, test pins, the electrical
+environment of the ports, on-chip variation, port budgets by interface, then
+the exceptions. Port budgets count from the mean clock arrival at the level's
+registers, through ``at_mean_arrival`` of the sign-off helper, so the
+insertion delay of a balanced tree does not reduce them.
+
+Modes and clocks
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 30 60
+
+   * - Mode
+     - Clocks
+     - Case analysis
+   * - ``func``
+     - ``clk_smp`` 6.5104 ns, and at the top ``clk_sys`` 10.4167 ns and ``tck`` 40 ns
+     - ``test_mode`` = 0, ``scan_en`` = 0
+   * - ``shift``
+     - ``tck`` 40 ns on every tree
+     - ``test_mode`` = 1, ``scan_en`` free
+   * - ``bist``
+     - as ``func``
+     - as ``func``
+
+In ``shift`` the clock muxes at the roots of the ``clk_smp`` and ``clk_sys``
+trees select ``tck``, so ``tck`` is the only clock. In the partition the clock
+is declared on the ``clk_smp`` pin under the name ``tck``. ``scan_en`` is left
+free on purpose: capture paths between the ``clk_smp`` and ``clk_sys`` trees,
+which are then both clocked by ``tck``, are timed for setup and hold like the
+shift paths, and a chain that crosses between the trees is checked in both
+directions.
+
+``bist`` times the same paths as ``func``, since the macros' BIST pins, the
+result buffer's ``B_DOUT`` included, are timed at speed in both. It stands as
+a mode of its own so that sign-off reports the BIST paths under their name.
+
+Every mode uses the specification's uncertainties (setup 0.2 ns on
+``clk_smp``, 0.3 ns on ``clk_sys`` and ``tck``, hold 0.05 ns on every clock),
+derates of 0.95 early and 1.05 late on cell and net delays, ``sg13g2_buf_4``
+driving every input and 20 fF on every output.
+
+Exceptions
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 14 54
+
+   * - Exception
+     - Modes
+     - Reason
+   * - ``set_max_delay 6.5104 -ignore_clock_latency`` and ``set_false_path -hold`` from the reset pins
+     - ``func``, ``bist``
+     - The resets are asserted asynchronously and released through a synchronizer. The bound
+       keeps the recovery paths within one ``clk_smp`` period of the pin.
+   * - The same pair between each two of ``clk_smp``, ``clk_sys`` and ``tck`` (top only)
+     - ``func``, ``bist``
+     - The clocks are asynchronous, and every crossing ends in a synchronizer or a Gray-coded
+       FIFO pointer. The bound of one ``clk_smp`` period keeps the bits of a pointer together.
+   * - Reset pins as inputs on ``tck`` with the scan budget
+     - ``shift``
+     - With ``test_mode`` high the reset pins drive the registers directly, and the tester
+       moves them on ``tck``.
+
+No clock groups and no full false paths are used, so every crossing keeps a
+bound.
+
+Top port budgets
+----------------
+
+The top's budgets are the specification's, as outside delay from the mean
+clock arrival.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 18 18 28
+
+   * - Ports
+     - ``func``, ``bist``
+     - ``shift``
+     - Clock
+   * - ``afe_*``
+     - in 2.9 ns
+     - in 12 ns
+     - ``clk_smp`` (``tck`` in shift)
+   * - ``ftb_in*``, ``ftb_out*``
+     - in 3.3 ns, out 3.5 ns
+     - 12 ns
+     - ``clk_smp``
+   * - ``mcu_*``
+     - 4.2 ns in and out
+     - 12 ns
+     - ``clk_sys``
+   * - ``tap_*``, ``scan_*``, ``test_mode``
+     - 12 ns in and out
+     - 12 ns
+     - ``tck``
+
+Partition port budgets
+----------------------
+
+A partition's ports are registered at its boundary, inputs in the first
+register and outputs straight from a register, so the inside of every port
+path needs about 1 ns at the slow corner: an input buffer or a clock-to-output
+delay, a wire from the edge and a setup time. The outside takes the rest of
+the period, less the uncertainty, in the shares below. The estimates come from
+the top's floorplan: partitions in a row along the south edge, the top strip
+north of them with the loop logic at its centre and the control logic at its
+east end. A buffered wire costs about 0.5 ns per millimetre at the slow
+corner, and a clock-to-output delay about 0.45 ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 8 36 12 12 12
+
+   * - Ports
+     - Dir
+     - Outside path
+     - Estimate
+     - Share
+     - Budget
+   * - ``afe_*``
+     - in
+     - The chip's 2.9 ns, then the top's port buffer and the wire through its 30 um south band
+     - 3.2 ns
+     - 52%
+     - 3.39 ns
+   * - ``osc_*``
+     - in
+     - Repeater register in the top strip north of the partition, 100 um of wire
+     - 0.8 ns
+     - 20%
+     - 1.30 ns
+   * - ``cfg_*``, ``bist_start``, ``scan_in*``
+     - in
+     - Control logic at the east end, up to 3.3 mm away
+     - 2.2 ns
+     - 60%
+     - 3.91 ns
+   * - ``cfg_ready``, ``cfg_rvalid``, ``cfg_rdata*``, ``bist_busy``, ``bist_done``, ``bist_fail*``, ``scan_out*``
+     - out
+     - The same wire to the control logic, and its setup
+     - 2.3 ns
+     - 60%
+     - 3.91 ns
+   * - ``trk_*``, ``rpt_*``
+     - out
+     - Up to 1.7 mm to the top's input registers at the centre of the strip, and their setup
+     - 1.0 ns
+     - 50%
+     - 3.26 ns
+   * - every port
+     - both
+     - In ``shift``: the top's 12 ns at its own ports and up to 3.3 mm across the top
+     - 14 ns
+     - 40%
+     - 16 ns
+
+The least time left inside is 2.40 ns, for the configuration and BIST ports.
+Every hold budget (``-min``) is 0, which gives the inside the whole hold
+margin. ``test_mode`` is held by case analysis in every mode and needs no
+budget. ``scan_en`` is held at 0 in ``func`` and ``bist`` and takes the shift
+budget in ``shift``. ``smp_rst_n`` is asynchronous in ``func`` and ``bist``
+and takes the shift budget in ``shift``.

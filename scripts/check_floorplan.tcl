@@ -1,0 +1,274 @@
+# Partition floorplan check
+
+set level $::env(PRX_LEVEL)
+set build $::env(PRX_BUILD)
+set settings flow/$level/settings.tcl
+if {[info exists ::env(PRX_SETTINGS)]} {
+  set settings $::env(PRX_SETTINGS)
+}
+set def $build/6_dplace.def
+if {[info exists ::env(PRX_DEF)]} {
+  set def $::env(PRX_DEF)
+}
+puts "check_floorplan: $def against $settings"
+source $settings
+
+# Targets of the specification
+set target_utilization 0.62
+set target_channel_max 40.0
+set target_signal_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
+set target_supply_layer TopMetal1
+
+set failures 0
+proc fail {text} {
+  global failures
+  puts "fail: $text"
+  incr failures
+}
+proc pass {text} {
+  puts "pass: $text"
+}
+
+# Load the placed partition
+source flow/kit.tcl
+read_lef $kit_tech_lef
+read_lef $kit_cell_lef
+foreach master $macro_masters {
+  read_lef [kit_macro_view $master lef]
+}
+read_def $def
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+proc um {value} {
+  global dbu
+  expr {double($value) / $dbu}
+}
+
+# Settings against the targets
+if {abs($utilization - $target_utilization) > 1e-9} {
+  fail "utilization setting $utilization is not the target $target_utilization"
+} else {
+  pass "utilization setting $utilization"
+}
+if {![regexp {^(\w+)-(\w+)$} $signal_layers -> low high]} {
+  fail "signal layers '$signal_layers' are not a range"
+} else {
+  set layers {}
+  set inside 0
+  foreach layer [[[ord::get_db] getTech] getLayers] {
+    if {[$layer getType] ne "ROUTING"} {
+      continue
+    }
+    if {[$layer getName] eq $low} {
+      set inside 1
+    }
+    if {$inside} {
+      lappend layers [$layer getName]
+    }
+    if {[$layer getName] eq $high} {
+      set inside 0
+    }
+  }
+  if {$layers ne $target_signal_layers} {
+    fail "signal layers $signal_layers give {$layers}, not {$target_signal_layers}"
+  } else {
+    pass "signal layers $signal_layers"
+  }
+}
+foreach layer [concat $pin_hor_layers $pin_ver_layers] {
+  if {$layer ni {Metal2 Metal3 Metal4 Metal5}} {
+    fail "pin layer $layer is outside Metal2 to Metal5"
+  }
+}
+if {$channel_max > $target_channel_max} {
+  fail "channel setting $channel_max um is wider than $target_channel_max um"
+}
+
+# Utilization of the placed cells and macros over the core
+set core [$block getCoreArea]
+set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
+set used 0.0
+set cells 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] in {CORE_SPACER CORE_WELLTAP}} {
+    continue
+  }
+  set used [expr {$used + [um [$master getWidth]] * [um [$master getHeight]]}]
+  incr cells
+}
+set placed_utilization [expr {$used / $core_area}]
+set utilization_max [expr {$target_utilization + $placement_growth}]
+if {$placed_utilization < $target_utilization - 0.005 || $placed_utilization > $utilization_max} {
+  fail [format "placed utilization %.1f%% is outside %.1f%% to %.1f%%" [expr {100 * $placed_utilization}] \
+    [expr {100 * $target_utilization - 0.5}] [expr {100 * $utilization_max}]]
+} else {
+  pass [format "placed utilization %.1f%% of %d cells and macros" [expr {100 * $placed_utilization}] $cells]
+}
+
+# Macros: count, orientation, pairs facing a channel
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $macro_master} {
+    lappend macros $inst
+  }
+}
+if {[llength $macros] != $macro_count} {
+  fail "found [llength $macros] macros of $macro_master, expected $macro_count"
+}
+set macros [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} $macros]
+foreach inst $macros {
+  if {[$inst getOrient] ni {R90 R270}} {
+    fail "[$inst getName] stands in [$inst getOrient], not as a column in R90 or R270"
+  }
+  if {[$inst getPlacementStatus] ni {FIRM LOCKED FIXED}} {
+    fail "[$inst getName] is not fixed"
+  }
+}
+for {set index 0} {$index + 1 < [llength $macros]} {incr index 2} {
+  set west [lindex $macros $index]
+  set east [lindex $macros [expr {$index + 1}]]
+  set channel [um [expr {[[$east getBBox] xMin] - [[$west getBBox] xMax]}]]
+  if {[$west getOrient] ne "R90" || [$east getOrient] ne "R270"} {
+    fail "[$west getName] and [$east getName] do not turn their pin edges to the channel between them"
+  } elseif {$channel > $target_channel_max || $channel < $channel_min} {
+    fail [format "channel of %.2f um between %s and %s is outside %.1f to %.1f um" $channel \
+      [$west getName] [$east getName] $channel_min $target_channel_max]
+  } else {
+    pass [format "%s and %s face a channel of %.2f um" [$west getName] [$east getName] $channel]
+  }
+}
+
+# Keep-outs: a hard blockage over each macro and its halo, and no cell in it
+set blockages [$block getBlockages]
+foreach inst $macros {
+  set box [$inst getBBox]
+  set low_x [expr {[$box xMin] - round($macro_halo_x * $dbu)}]
+  set low_y [expr {[$box yMin] - round($macro_halo_y * $dbu)}]
+  set high_x [expr {[$box xMax] + round($macro_halo_x * $dbu)}]
+  set high_y [expr {[$box yMax] + round($macro_halo_y * $dbu)}]
+  set covered 0
+  foreach blockage $blockages {
+    set area [$blockage getBBox]
+    if {![$blockage isSoft] && [$area xMin] <= $low_x && [$area yMin] <= $low_y && [$area xMax] >= $high_x && [$area yMax] >= $high_y} {
+      set covered 1
+    }
+  }
+  if {!$covered} {
+    fail "[$inst getName] has no hard blockage over its halo of $macro_halo_x by $macro_halo_y um"
+  }
+  set intruders 0
+  foreach other [$block getInsts] {
+    if {[[$other getMaster] isBlock]} {
+      continue
+    }
+    set cell [$other getBBox]
+    if {[$cell xMax] > $low_x && [$cell xMin] < $high_x && [$cell yMax] > $low_y && [$cell yMin] < $high_y} {
+      incr intruders
+    }
+  }
+  if {$intruders} {
+    fail "$intruders cells stand in the halo of [$inst getName]"
+  } elseif {$covered} {
+    pass "[$inst getName] keeps its halo clear"
+  }
+}
+
+# Pins: AFE lanes on the south edge in lane order, all else on the north edge
+set die [$block getDieArea]
+set lane_spans {}
+set wrong_side 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set name [$bterm getName]
+  set bpins [$bterm getBPins]
+  if {![llength $bpins]} {
+    fail "port $name has no pin"
+    continue
+  }
+  set box [[lindex $bpins 0] getBBox]
+  set layer [[[lindex [[lindex $bpins 0] getBoxes] 0] getTechLayer] getName]
+  if {$layer ni {Metal2 Metal3 Metal4 Metal5}} {
+    fail "port $name is on $layer"
+  }
+  if {[$box yMin] == [$die yMin]} {
+    set side south
+  } elseif {[$box yMax] == [$die yMax]} {
+    set side north
+  } else {
+    set side other
+  }
+  set wanted north
+  if {[regexp {^afe_(valid|electrode|sample)\[(\d+)\]$} $name -> kind bit]} {
+    set wanted south
+    set lane [expr {$bit / [dict get {valid 1 electrode 6 sample 12} $kind]}]
+    dict lappend lane_spans $lane [um [$box xMin]]
+  }
+  if {$side ne $wanted} {
+    incr wrong_side
+    if {$wrong_side <= 5} {
+      fail "port $name is on the $side side, not the $wanted"
+    }
+  }
+}
+if {$wrong_side} {
+  fail "$wrong_side ports in all stand on the wrong side"
+} else {
+  pass "AFE ports on the south edge, all others on the north edge"
+}
+set previous_east -1e9
+foreach lane [lsort -integer [dict keys $lane_spans]] {
+  set xs [dict get $lane_spans $lane]
+  set west [tcl::mathfunc::min {*}$xs]
+  set east [tcl::mathfunc::max {*}$xs]
+  if {$west < $previous_east} {
+    fail "lane $lane pins are not east of the lane before"
+  } else {
+    pass [format "lane %d pins from %.1f to %.1f um" $lane $west $east]
+  }
+  set previous_east $east
+}
+
+# Supply: TopMetal1 straps are the supply pins, and Metal5 has no straps
+foreach net {VDD VSS} {
+  set found [$block findNet $net]
+  if {$found eq "NULL"} {
+    fail "no supply net $net"
+    continue
+  }
+  set pin_layers {}
+  foreach bterm [$found getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        lappend pin_layers [[$box getTechLayer] getName]
+      }
+    }
+  }
+  if {[lsort -unique $pin_layers] ne [list $target_supply_layer]} {
+    fail "$net pins are on {[lsort -unique $pin_layers]}, not $target_supply_layer"
+  }
+  set straps 0
+  foreach swire [$found getSWires] {
+    foreach wire [$swire getWires] {
+      if {[$wire isVia]} {
+        continue
+      }
+      if {[[$wire getTechLayer] getName] eq "Metal5" && max([$wire getDX], [$wire getDY]) > 10 * $dbu} {
+        incr straps
+      }
+    }
+  }
+  if {$straps} {
+    fail "$net has $straps straps on Metal5"
+  } else {
+    pass "$net pins on $target_supply_layer and no Metal5 straps"
+  }
+}
+
+if {$failures} {
+  puts "FLOORPLAN FAIL: $failures findings"
+  exit 1
+}
+puts "FLOORPLAN PASS"
