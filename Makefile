@@ -10,6 +10,8 @@ RTL_DIRS ?= rtl
 LEVELS := prx_part prx_top
 
 include tools/tools.mk
+include model/model.mk
+include ci.mk
 
 STAMP := python3 scripts/stamp.py
 RTL_FILES := $(sort $(foreach dir,$(RTL_DIRS),$(wildcard $(dir)/*.sv)))
