@@ -94,9 +94,9 @@ event *E* (see "Tracking loop").
      - *E* + 4
      - *E* + 5
    * - Loop correction
-     - *E* + 11
+     - *E* + 10
+     - *E* + 12
      - *E* + 13
-     - *E* + 14
 
 A written phase P and frequency word of bin *b* apply at the frame start after
 the write. Let F be the bin's word after that frame start and f the word before
@@ -214,18 +214,21 @@ high in cycle *n*\ :sub:`last` + 7, where *n*\ :sub:`last` is the edge at which
 the later lane took the last sample of the window. The last two of these
 registers form each bin's tracked magnitude, max(\|I\|, \|Q\|) + ((3 *
 min(\|I\|, \|Q\|)) >> 3) of the tracked sums, on ``trk_magnitude``, so that
-the top compares magnitudes without computing them. The other ``trk_`` outputs
-hold their values until the next ``trk_valid``. ``trk_restart`` is set for the
+the top compares magnitudes without computing them. Every ``trk_`` output
+holds its value until the next ``trk_valid``. ``trk_restart`` is set for the
 first window after a reset or a BIST run and for a window whose length code
-differs from that of the window before.
+differs from that of the window before. A BIST start taken at edge
+*n*\ :sub:`last` + 4 or earlier clears both banks before the output register
+reads them, so that window is not sent. From edge *n*\ :sub:`last` + 5 on it is.
 
 The sums are kept in two banks that alternate by window, so that the earlier
 lane can accumulate window *n* + 1 while window *n* waits for the later lane.
 Each lane counts its own windows from reset or BIST, and the lanes are paired
 by that count. Both lanes must therefore carry the sweep, which they do even
-when bursts are dropped, because dropped bursts count. A lane that closes
-window *n* + 1 before the other lane has closed window *n* takes over the bank
-of window *n*, whose tracked vectors are then never sent. An idle lane thus
+when bursts are dropped, because dropped bursts count. A lane that takes the
+last sample of window *n* + 1 before, or at most two edges after, the edge at
+which the other lane took the last sample of window *n* takes over the bank of
+window *n*, whose tracked vectors are then never sent. An idle lane thus
 stops ``trk_valid``, and when it resumes its windows are paired with the other
 lane's by their count modulo four.
 
@@ -413,3 +416,39 @@ and 2\ *p* + 1 pass through partition *p*, whose two chains are balanced within
 10%, and are completed by the top's own flops. No chain ends on a
 synchronizer's first stage. The chains are stitched by location after global
 placement.
+
+Supply grid
+-----------
+
+VDD and VSS each enter at six TopMetal2 taps, at 20, 50 and 80% of the north
+and south edges, with the VDD tap 20 um west and the VSS tap 20 um east of
+each point. They are the top's only supply pins. A partition's supply pins
+are its TopMetal1 straps over its full height. The static drop at 1.25 times
+peak power is shared out as 0.75% in a partition and 1.25% in the top, and
+current density stays under 70% of the technology LEF's DCCURRENTDENSITY on
+every supply wire and via. The grid itself is described in the top-level
+floorplan document.
+
+The grid is sized for this estimate of the peak power, from a vectorless
+analysis of the placed trial netlists (``LANES`` = 1) at the slow corner with
+an activity of 0.2 on every net:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Part
+     - Peak
+     - Basis
+   * - Partition
+     - 95 mW
+     - 81 mW placed (46 mW of it in the five SRAMs), and 14 mW allowed for its clock tree
+   * - Top's own logic and result buffer
+     - 101 mW
+     - Placed, with its clock nets not yet buffered
+   * - Block
+     - 481 mW
+     - Four partitions and the top
+
+At 1.25 times peak this is 0.60 W, 0.56 A a rail at 1.08 V. The estimate
+stands until the workload's own activity gives the power.

@@ -37,8 +37,8 @@ CORDIC_ITER = 12
 CORDIC_W = 27
 
 # pipeline depths in cycles
-TRK_LATENCY = 6
-LOOP_LOAD = 13
+TRK_LATENCY = 7
+LOOP_LOAD = 12
 FRAME_LOAD = 4
 FIRST_SAMPLE = 2
 
