@@ -10,8 +10,8 @@ it stops with an error, so a mode is never guessed. The flow closes ``func``.
 Both files are arranged the same way: clocks, test pins, the electrical
 environment of the ports, on-chip variation, port budgets by interface, then
 the exceptions. Port budgets count from the mean clock arrival at the level's
-registers, through ``at_mean_arrival`` of the sign-off helper, so the
-insertion delay of a balanced tree does not reduce them.
+registers, through the ``at_mean_arrival`` procedure that the sign-off command
+provides, so the insertion delay of a balanced tree does not reduce them.
 
 Modes and clocks
 ----------------
@@ -79,8 +79,8 @@ bound.
 Top port budgets
 ----------------
 
-The top's budgets are the specification's, as outside delay from the mean
-clock arrival.
+The top's budgets are the specification's limits, as outside delay from the
+mean clock arrival (Integration notes, "Port budgets").
 
 .. list-table::
    :header-rows: 1

@@ -1,10 +1,13 @@
 Interface
 =========
 
-This document gives what is seen at the ports of ``prx_top`` and ``prx_part``:
-the port lists, the MCU packet formats, the register map, the result frame and
-the outcome wherever two requests can meet on one register, address or
-resource. Arithmetic and behaviour behind the ports are in the specification.
+The block meets the chip at the ports of ``prx_top``: the AFE lanes, the
+finger-touch bus, the MCU link and the test ports. Configuration is in-band.
+Register writes and reads, baseline loads and BIST starts travel as packets on
+the MCU link, which also carries the result frames back. Inside, the top meets
+each partition at the registered ports of ``prx_part``. Wherever two requests
+can meet on one register, address or resource, the outcome is given here. The
+arithmetic and the behaviour behind the ports are in the specification.
 
 Conventions
 -----------
@@ -15,7 +18,7 @@ Conventions
   rising edge at which the ``smp_rst_n`` pin is sampled high. Stamps wrap.
 * Every port is synchronous to the clock named in its row. Inputs are sampled
   at the rising edge and outputs change after it.
-* ``LANES`` is the package parameter (1 or 2, built as 2). Lane *k* of the top
+* ``LANES`` is the package parameter (1 or 2, built as 1). Lane *k* of the top
   belongs to partition *k* / ``LANES``, and is lane *k* mod ``LANES`` there.
 * Bit fields are written ``[msb:lsb]``. Multi-bin buses hold bin *b* at bits
   ``[W*b+W-1:W*b]``.

@@ -14,7 +14,7 @@ the stages one at a time: ``floorplan``, ``macros``, ``grid``, ``scan``,
 and writes its own, ``build/prx_part/1_floorplan.odb`` to ``6_dplace.odb``,
 and the last also writes ``6_dplace.def`` for the sign-off's early run. A
 stage runs again exactly when the content of one of its inputs changes: the
-netlist or database before it, its script, the shared set-up, the level's
+netlist or database before it, its script, the common set-up, the level's
 settings and scripts, the constraints or a tool version. The settings of
 every stage are in ``flow/prx_part/settings.tcl``.
 
@@ -186,14 +186,15 @@ Placement
 Each register that captures a macro's read data is placed first, beside its
 pin on the channel side and in the pin's row, and held there while the rest is
 placed. The macro's clock-to-output is 5.41 ns at the slow corner with the
-late derate, which leaves about 0.6 ns for the wire and the register's setup,
-and left to itself timing-driven placement set these registers up to 177 um
-away and put buffers in front of some. Global placement then puts a buffer on
-every port, places for timing at a target density of 0.70 and repairs slew,
-capacitance and fanout. A setup repair on the placement's wires follows, with
-the logic left as synthesized, and a second one after legalization wins back
-what legalization costs. Placement runs use 8 threads. Signals are routed on
-Metal1 to Metal5.
+late derate, which leaves about 0.6 ns for the wire and the clock skew once
+the register's setup is taken (Specification, "Sizes and margins"). Left to
+itself, timing-driven placement set these registers up to 177 um away and put
+buffers in front of some. Global placement then puts a buffer on every port,
+places for timing at a target density of 0.70 and repairs slew, capacitance
+and fanout. A setup repair on the placement's wires follows, with the logic
+left as synthesized, and a second one after legalization wins back what
+legalization costs. Placement runs use 8 threads. Signals are routed on Metal1
+to Metal5.
 
 Timing is reported after each placement stage at the slow corner, with the
 derates and uncertainties of the constraints, in

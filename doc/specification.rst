@@ -7,9 +7,8 @@ controller. Four partitions (``prx_part``, instances ``u_part0`` to
 frequency bins, the tip and ring frequencies of two pens. The top level
 (``prx_top``) holds the oscillators, the frequency-locked loop that tracks pen
 clock drift, the result buffer, the MCU link, memory BIST and the test access
-port. Ports, registers and packets are given in the interface document; this
-document gives the behaviour behind them, with the numbers that verification
-needs.
+port. The interface document specifies the ports, registers and packets, and
+this document the behaviour behind them.
 
 Lanes and bursts
 ----------------
@@ -19,10 +18,9 @@ electrode index. With two lanes, lane 0 owns electrodes 0 to 31 of its
 partition and lane 1 owns 32 to 63. With one lane, lane 0 owns all 64.
 
 The number of lanes is ``LANES`` in ``prx_pkg``, and the design is built with
-one lane. The first synthesis of the partition gave 36,122 cells with two lanes
-and 27,684 with one (buffers and ties not counted), and one lane comes nearest
-the planned 26,000 cells a partition. One lane halves the electrode rate from
-4.8 MS/s to 2.4 MS/s. The RTL, the model and the testbenches keep both sizes.
+one lane, the size that comes nearest the planned 26,000 cells a partition
+(see "Sizes and margins"). One lane halves the electrode rate from 4.8 MS/s to
+2.4 MS/s. The RTL, the model and the testbenches keep both sizes.
 
 Samples are grouped into bursts of eight valid samples of one electrode. Each
 lane keeps a count *k* of the valid samples in its current burst and the
@@ -291,9 +289,9 @@ is 20 cycles. With *E* = *n* + 7 the edges are:
      - Partition input register and oscillator register
 
 The selection reads the input registers for two cycles after the window event,
-so the four partitions must close each window within W * 256 - 3 cycles of one
-another. A later ``trk_valid`` of one partition replaces the vector that it
-holds.
+so the four partitions must close each window within W * 512 - 3 cycles of one
+another at full rate with one lane (W * 256 - 3 with two). A later
+``trk_valid`` of one partition replaces the vector that it holds.
 
 Frames are counted from reset and from the end of the top's BIST run, F
 windows a frame, the first frame beginning with the first window. F is taken
@@ -417,17 +415,282 @@ and 2\ *p* + 1 pass through partition *p*, whose two chains are balanced within
 synchronizer's first stage. The chains are stitched by location after global
 placement.
 
+Floorplan and clocking
+----------------------
+
+The block is a die about twice as wide as tall. The four partitions stand in a
+row along its south edge, ``u_part0`` at the west, and the top's own logic and
+result buffer fill the strip north of them. The edges follow the data flow.
+The AFE lanes and the finger-touch bus enter at the south edge, the bus leaves
+at the north edge, and the MCU link, the test ports, ``clk_sys``, ``tck`` and
+the resets are on the east edge. The partition floorplan and top-level
+floorplan documents give the detail and the scripts that build it.
+
+Partition
+~~~~~~~~~
+
+A partition is a tall block, 918.24 um wide and 1462.86 um high at ``LANES`` =
+1 (run partition-place-1), with a core 1.60 times as high as it is wide. Its
+five 64x64 macros stand as columns in the middle, turned R90 or R270 so that
+the pin edges of each pair face a channel of standard cells 34.18 um wide. The
+two baseline macros form one pair and two accumulator macros the other, and
+the read-data capture registers and the write-data drivers stand in their
+channels. The third accumulator macro stands alone with its pins towards the
+east band. The lanes, the oscillators and the mixers fill the south band
+(332.6 um), and the window-close logic and the port registers to the top fill
+the north band (338.2 um). Because a macro obstructs Metal1 to Metal4, vertical
+traffic runs in the channels, and Metal5 is the only layer that crosses a
+column (Partition floorplan, "Outline" and "Macro columns").
+
+The lane pins stand on the south edge, grouped by lane, and every other pin on
+the north edge towards the top logic that it talks to (Partition floorplan,
+"Pins"). The partition's grid is Metal1 rails under TopMetal1 straps of 2.2 um
+over its full height, a VDD strap every 36 um with its VSS strap 13 um east of
+it. These straps are the partition's supply pins. The strap pitch also fixes
+the column positions, so that a VDD strap lies over every macro's array supply
+pins. Metal5 carries no straps, to keep it for the signals that cross the
+columns (Partition floorplan, "Power grid").
+
+Top level
+~~~~~~~~~
+
+On the trial layout of the top (Top-level floorplan, "Outline") the die is
+3863.04 um by 1916.46 um. The partitions stand R0 four rows above the south
+band, with plain channels of 38.4 um between them. The channels hold no rows.
+Each carries about 65 bits of the finger-touch bus on Metal2 and Metal4 and a
+pair of 14 um TopMetal1 supply straps. The four two-port result-buffer macros
+(702.83 um by 136.97 um) stand R0 along the north edge with their pins facing
+south, two on each side of a central gap of 300 um. The gap holds the
+``ftb_out`` pins and the bus's second register stage, and the first stage
+stands in the strip just north of the channel that its bit crosses
+(Top-level floorplan, "Macros", "Pins" and "Placement").
+
+The NCO bank and the tracking loop belong at the centre of the strip, at about
+the same distance from every partition, and the MCU link, the crossing FIFOs,
+the TAP and the BIST control at its east end. The partitions' port budgets
+assume these places (Constraints, "Partition port budgets").
+
 Supply grid
------------
+~~~~~~~~~~~
 
 VDD and VSS each enter at six TopMetal2 taps, at 20, 50 and 80% of the north
 and south edges, with the VDD tap 20 um west and the VSS tap 20 um east of
-each point. They are the top's only supply pins. A partition's supply pins
-are its TopMetal1 straps over its full height. The static drop at 1.25 times
-peak power is shared out as 0.75% in a partition and 1.25% in the top, and
-current density stays under 70% of the technology LEF's DCCURRENTDENSITY on
-every supply wire and via. The grid itself is described in the top-level
-floorplan document.
+each point. They are the top's only supply pins. Bands of 30.24 um along the
+north and south edges belong to the top and hold a ring whose TopMetal2 sides
+are the trunks, VSS outside and VDD inside. The outer trunk is broken at each
+VDD tap, whose stub passes through to the inner trunk, so every tap of both
+nets reaches the grid. TopMetal2 straps of 16 um cross the whole die, a VDD and
+a VSS strap about every 60 um, and join each partition's TopMetal1 straps
+through TopVia2. TopMetal1 straps cover the strip, the channels and the side
+margins. Stubs from the partitions' straps reach the south trunks, so that the
+partition row is fed from both ends (Top-level floorplan, "Power grid" and
+"Supply taps").
+
+Every TopMetal2 line wider than 5 um keeps 5 um from its neighbours where they
+run side by side for over 50 um, as the kit's rule TM2.bR asks, in the trunks
+and straps as well.
+
+Clock trees
+~~~~~~~~~~~
+
+``clk_smp`` enters at the centre of the north edge, close to the loop logic
+and at about the same distance from the four partitions. ``clk_sys`` and
+``tck`` enter at the east edge. A clock mux (``prx_clock_mux``) stands at the
+root of the ``clk_smp`` tree and of the ``clk_sys`` tree and selects ``tck`` in
+test mode, so each tree serves both modes and only the mux stands ahead of it.
+Each clock net has at most eight sinks, the kit's fanout limit.
+
+The trees are balanced across the levels. Each partition builds its own tree
+from its ``clk_smp`` pin, and the top's tree reaches each partition's clock pin
+earlier than the top's own registers by that partition's insertion delay, as
+its timing view gives it. Registers on both sides of a partition boundary
+therefore see the same mean clock arrival. The SRAM clock pins hang on the
+register tree, each beside a leaf buffer of the registers around it, because
+a macro on a tree of its own arrives apart from the registers that capture its
+read data.
+
+Port budgets count from the mean clock arrival at the level's registers, so
+the insertion delay of a balanced tree does not reduce them. In exchange,
+every register on a port path must lie within 2% of the period or 300 ps of
+that mean. The flat timing of the assembled layout, each level with its own
+netlist and parasitics, is the check that the levels fit together.
+
+Sizes and margins
+-----------------
+
+The main sizes follow from the cell counts of synthesis, the macros, the
+utilization targets and the limits. A figure measured on a layout names its
+run in the run records, and a figure that rests on an abstract, a wire
+estimate or a vectorless power analysis is marked as an estimate.
+
+Cells
+~~~~~
+
+Cells are counted after synthesis, without buffers and ties.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 30 15 15
+
+   * - Level
+     - ``LANES``
+     - Run
+     - Cells
+     - Plan
+   * - ``prx_part``
+     - 2
+     - trial-synth-1
+     - 36,122
+     - 26,000
+   * - ``prx_part``
+     - 1
+     - trial-synth-1
+     - 27,684
+     - 26,000
+   * - ``prx_part``
+     - 1
+     - partition-place-1
+     - 30,182
+     - 26,000
+   * - ``prx_top``, partitions as black boxes
+     - 2
+     - trial-synth-2
+     - 66,205
+     - 20,000
+   * - ``prx_top``, partitions as black boxes
+     - 1
+     - top placement
+     - 32,787
+     - 20,000
+
+One lane comes nearest the planned partition, so ``LANES`` is 1. With the
+latest netlists the block holds 4 x 30,182 + 32,787 = 153,515 cells against
+the planned 124,000, the partition 16% and the top 64% over its plan. No
+function is cut and nothing is added to reach the plan.
+
+Areas and utilization
+~~~~~~~~~~~~~~~~~~~~~
+
+The partition's core holds its cells, with every flop counted as the scan flop
+that replaces it, and its five macros at the target of 62%:
+
+    (565,730 + 252,446) um² / 0.62 = 1,319,639 um²
+
+At a height of 1.60 times the width, rounded up to whole sites and rows, the
+core is 908.64 um by 1455.30 um (1,322,344 um²), which the netlist fills to
+61.9%. After placement the cells and macros take 849,131 um², 64.2% of the
+core (run partition-place-1). The floorplan check allows 4% of growth above
+the target for the port buffers and the repair of placement.
+
+The top's core holds the four partitions and its free area. The free area
+holds the top's own cells, with 10% added for port buffers and repair, and the
+result buffer at the target of 60%:
+
+    *A*\ :sub:`core` = 4 *A*\ :sub:`part` + (1.10 *A*\ :sub:`cells` + *A*\ :sub:`SRAM`) / 0.60
+
+On the trial layout the cells take 703,902 um² and the result buffer
+385,067 um², so the free area must be 1,932,265 um². A die twice as wide as
+tall would then have a core about 3787 um wide. The partition row needs more, four
+partitions of 896.64 um, three channels of 38.4 um and two side margins of
+50 um for the wide straps (3801.76 um), so the core is widened to
+3802.56 um by 1855.98 um and the die, with its bands, is 3863.04 um by
+1916.46 um (2.016 to 1). Its free area of 1,932,855 um² is 56.3% used after
+synthesis and 60.8% after placement (the top placement run, whose record is
+"Top placement").
+
+That trial placed an earlier, smaller placement of the partition. The
+partition of run partition-place-1 is 918.24 um wide, and its row needs a core
+of 3888.16 um, so the top's outline grows when it is placed with that
+partition. The outline is fixed at RTL freeze and has not been frozen.
+
+The partition's height of 1.60 times its width comes from the top's outline.
+With partitions of width *w* in a row and a top strip of height *s*, the die is
+twice as wide as tall when a partition is 2 - *s* / *w* times as high as wide,
+and the strip is about 0.4 *w* (Partition floorplan, "Outline").
+
+The channels between partitions are 38.4 um, within the limit of 40 um. They
+hold the pair of 14 um TopMetal1 straps, 2.4 um apart, with 4 um of clearance
+to each partition.
+
+SRAM read path
+~~~~~~~~~~~~~~
+
+A 64x64 macro's clock-to-output is 5.15 ns at the slow corner, 5.41 ns with
+the late derate of 5%. Of the 6.51 ns period, less the setup uncertainty of
+0.2 ns, this leaves 0.90 ns. The setup time of the capture register (about
+0.3 ns for a scan flop) leaves about 0.6 ns for the wire and for the skew
+between the macro's clock pin and the register. Every read-data pin is
+therefore captured in a register beside it with no logic between, in the
+wrapper and in placement. After placement the read paths kept +0.54 ns with
+ideal clocks (run partition-place-1), which is what the clock tree may spend on
+that skew. The result buffer's two-port macros have a clock-to-output of
+5.25 ns (5.51 ns derated) and leave 0.80 ns, so their BIST compare stands
+beside each macro too.
+
+Tracking loop latency
+~~~~~~~~~~~~~~~~~~~~~
+
+The corrected frequency word must reach every partition's oscillator
+registers within 24 cycles of the last sample of a window. The loop takes 20
+cycles (see "Tracking loop"): seven registers in the partition up to the
+``trk_`` outputs, eleven in the top from its input register to the repeater
+register of the ``osc_`` path, and two in the partition. That leaves 4 cycles
+(26.0 ns) spare. Each crossing between the levels is a whole cycle from
+register to register: the ``trk_`` outputs have 50% of the period for up to
+1.7 mm of wire to the centre of the strip, and the ``osc_`` inputs have 20%
+from a repeater register just north of each partition.
+
+The finger-touch bus is exactly two ``clk_smp`` cycles from port to port. Its
+first stage stands north of its channel, about 1.5 mm of wire from its pin,
+and its second stage by the ``ftb_out`` pins, so each of the three paths has a
+cycle of its own.
+
+Port budgets
+~~~~~~~~~~~~
+
+The top's port budgets are the chip's delays outside the block, counted from
+the mean clock arrival, with a ``sg13g2_buf_4`` driving every input and 20 fF
+on every output (Integration notes, "Port budgets"). What is left inside is the
+period less the budget and the setup uncertainty:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 16 34
+
+   * - Interface
+     - Budget
+     - Clock
+     - Left inside
+   * - AFE lanes in
+     - 2.9 ns
+     - ``clk_smp``
+     - 3.41 ns
+   * - Finger-touch bus in
+     - 3.3 ns
+     - ``clk_smp``
+     - 3.01 ns
+   * - Finger-touch bus out
+     - 3.5 ns
+     - ``clk_smp``
+     - 2.81 ns
+   * - MCU link in and out
+     - 4.2 ns
+     - ``clk_sys``
+     - 5.92 ns
+   * - Test ports in and out
+     - 12 ns
+     - ``tck``
+     - 27.7 ns
+
+The partition's budgets follow from the top's floorplan as shares of the
+period (Constraints, "Partition port budgets"). An AFE input takes 52%
+(3.39 ns), of which the chip takes 2.9 ns and the top's port buffer and band
+wire the rest. The least time left inside a partition is 2.40 ns, for the
+configuration and BIST ports, whose outside path runs up to 3.3 mm to the east
+end. These shares are estimates from a wire delay of about 0.5 ns a millimetre.
+
+Power, static drop and current density
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The grid is sized for this estimate of the peak power, from a vectorless
 analysis of the placed trial netlists (``LANES`` = 1) at the slow corner with
@@ -452,3 +715,72 @@ an activity of 0.2 on every net:
 
 At 1.25 times peak this is 0.60 W, 0.56 A a rail at 1.08 V. The estimate
 stands until the workload's own activity gives the power.
+
+The static drop of the two levels adds, because a partition's grid hangs from
+the top's at its TopMetal1 pins. The limit of 2% of 1.08 V at 1.25 times peak
+power is therefore shared out, and the top takes the larger share because its
+current runs from the edge taps into the middle of the partition row. A static
+drop scales with the current, so at the workload's own power each share is
+divided by 1.25. Sign-off reads the drop at the workload's own power.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Level
+     - At 1.25 times peak
+     - At the workload's power
+     - Drop at 1.25 times peak
+   * - Partition
+     - 0.75%
+     - 0.6%
+     - 8.1 mV
+   * - Top
+     - 1.25%
+     - 1.0%
+     - 13.5 mV
+   * - Both
+     - 2%
+     - 1.6%
+     - 21.6 mV
+
+Current density must stay under 70% of the technology LEF's
+DCCURRENTDENSITY on every supply wire and via, at 1.25 times peak power:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Layer
+     - LEF limit
+     - 70%
+   * - TopMetal2
+     - 16 mA/um
+     - 11.2 mA/um
+   * - TopVia2
+     - 10 mA a cut
+     - 7 mA a cut
+   * - TopMetal1
+     - 15 mA/um
+     - 10.5 mA/um
+   * - TopVia1
+     - 1.4 mA a cut
+     - 0.98 mA a cut
+   * - Metal2 to Metal5
+     - 2 mA/um
+     - 1.4 mA/um
+   * - Via1 to Via4
+     - 0.4 mA a cut
+     - 0.28 mA a cut
+   * - Metal1
+     - 1 mA/um
+     - 0.7 mA/um
+
+On the placed top, with the twelve taps as the only sources and 0.59 W drawn
+(an estimate, without clock trees), the drop at the partitions' supply pins
+was 17.4 mV on VDD and 20.5 mV on VSS, against the top's 13.5 mV (top placement
+run). The largest currents were 74 mA on a TopMetal2 trunk of 11.5 um, whose
+limit is 129 mA, and 82 mA on a 14 um TopMetal1 channel strap, whose limit is
+147 mA. The vertical path into the partition row limits the drop, and the
+grid is not yet sized for the share. The partition's own drop has not been
+analysed.

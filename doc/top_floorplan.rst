@@ -12,7 +12,7 @@ the twelve TopMetal2 taps on those edges are the top's only supply pins.
 The stages are scripts of their own in ``flow/prx_top/``, with their settings
 in ``flow/prx_top/settings.tcl``: ``floorplan.tcl``, ``macros.tcl`` (which
 places the pins too, since they follow the macros), ``grid.tcl`` (which adds
-the taps), then the shared scan swap ``flow/scan.tcl``, ``gplace.tcl`` and
+the taps), then the common scan swap ``flow/scan.tcl``, ``gplace.tcl`` and
 ``dplace.tcl``. Each reads the database of the one before from
 ``build/prx_top`` and writes its own, ``1_floorplan.odb`` to ``6_dplace.odb``,
 and the last also writes ``6_dplace.def``. The partition enters as the
@@ -36,8 +36,8 @@ widened if the partition row, its channels and a side margin of 50 um for the
 wide straps do not fit, and raised if the strip cannot hold the result buffer,
 its keep-out and 12 rows. Core and die are then rounded up to whole sites
 (0.48 um) and rows (3.78 um). ``build/prx_top/floorplan.rpt`` records each
-figure. A trial synthesis of the top at ``LANES`` = 1, with the partition
-placed at the same size, gave:
+figure. A trial synthesis of the top at ``LANES`` = 1, with an earlier
+placement of the partition at the same lane count, gave:
 
 .. list-table::
    :header-rows: 1
@@ -136,7 +136,7 @@ The grid has these parts:
 * A macro grid over each partition that joins the TopMetal2 straps to the
   partition's TopMetal1 supply pins with TopVia2.
 * A TopMetal1 stub from every partition supply strap that reaches the
-  partition's south edge down to the trunk of its net, with a column of
+  partition's south edge down to the trunk of its net, with an array of
   TopVia2 cuts on the trunk, so that the south taps feed the partitions from
   below as well as through the channels.
 
@@ -185,11 +185,9 @@ at its other crossings (one on the trial layout).
 Sizing
 ~~~~~~
 
-The sizes come from the power estimate of the specification's supply grid
-section, 0.60 W at 1.25 times peak, or 0.56 A a rail at 1.08 V. The limits are
-70% of the technology LEF's DCCURRENTDENSITY: 11.2 mA/um on TopMetal2,
-10.5 mA/um on TopMetal1 and 7 mA a TopVia2 cut. The drop share of the top is
-1.25% of 1.08 V, 13.5 mV.
+The sizes come from the power estimate and the limits of the specification
+("Sizes and margins"): 0.56 A a rail at 1.25 times peak, 70% of the technology
+LEF's DCCURRENTDENSITY, and the top's drop share of 13.5 mV.
 
 The current is largest where the taps join the trunks, up to 74 mA, which is
 3.7 mA/um on a 20 um tap and 6.4 mA/um if it all ran in an 11.5 um trunk. A
@@ -208,7 +206,7 @@ of 16 um in place of 10 um took it on to 13.9 and 20.3 mV.
 Scan
 ----
 
-The shared scan swap replaces every flop by its scan twin, except these,
+The common scan swap replaces every flop by its scan twin, except these,
 which stay plain flops:
 
 .. list-table::
@@ -245,20 +243,24 @@ each placement stage in ``build/prx_top/reports/5_gplace.rpt`` and
 Partition abstract
 ------------------
 
-``flow/prx_top/abstract.tcl`` reads the partition's database
-(``PRX_PART_DB``, by default ``build/prx_part/6_final.odb``) and writes into
-``build/prx_part/abstract``. With ``PRX_ABSTRACT_VIEW=lef`` it writes
-``prx_part.lef``, with every layer that the partition uses blocked over its
-area and its TopMetal1 straps as supply pins. With ``slow``, ``typ`` or
-``fast`` it writes ``prx_part_CORNER.lib`` from that corner's libraries
-alone, so that you run it once per corner, each in a session of its own. A
-view written with several corners loaded takes the slow clock-to-output and
-hides hold misses at the top. The constraints are read in the functional mode
-without their ``set_driving_cell`` lines, which would count the clock port's
-driver into every arc. The view reads the partition's extracted parasitics
-from ``build/signoff/prx_part/parasitics/CORNER.spef``. For an unrouted
-partition it takes placement estimates only when you set
-``PRX_ABSTRACT_ESTIMATE=1``, so that such a view never stands in for a routed
+``make abstract-prx_part`` runs ``flow/prx_top/abstract.tcl`` on the
+partition's database and writes into ``build/prx_part/abstract``. With
+``PRX_ABSTRACT_VIEW=lef`` the script writes ``prx_part.lef``, with every layer
+that the partition uses blocked over its area and its TopMetal1 straps as
+supply pins. With ``slow``, ``typ`` or ``fast`` it writes
+``prx_part_CORNER.lib`` from that corner's libraries alone, so make runs it
+once per corner, each in a run of its own. A view written with several
+corners loaded takes the slow clock-to-output and hides hold misses at the
+top. The constraints are read in the functional mode without their
+``set_driving_cell`` lines, which would count the clock port's driver into
+every arc.
+
+When the routed partition ``build/prx_part/11_final.odb`` exists, the views
+are written from it with the extracted parasitics of
+``build/prx_part/spef/CORNER.spef``. Until then make sets
+``PRX_ABSTRACT_ESTIMATE=1`` and the views come from the placed partition with
+parasitics estimated from placement. Without that setting and without the
+SPEF the script stops, so that an estimated view never stands in for a routed
 one unnoticed.
 
 Checks
