@@ -272,13 +272,13 @@ is 20 cycles. With *E* = *n* + 7 the edges are:
    * - Edge
      - Register
    * - *n* + 5, *n* + 6
-     - Partition: tracked magnitudes, then the ``trk_`` output register
+     - Partition: the two magnitude stages, the second of them the ``trk_`` output register
    * - *n* + 7
      - Top input register, the window event *E*
    * - *n* + 8
      - Selected vector, negated when I < 0
    * - *n* + 9 to *n* + 14
-     - CORDIC, two iterations per stage
+     - CORDIC, two iterations a cycle in one stage used six times
    * - *n* + 15
      - Phase advance, error scaling and shifts, update conditions
    * - *n* + 16
@@ -288,10 +288,14 @@ is 20 cycles. With *E* = *n* + 7 the edges are:
    * - *n* + 18, *n* + 19
      - Partition input register and oscillator register
 
-The selection reads the input registers for two cycles after the window event,
-so the four partitions must close each window within W * 512 - 3 cycles of one
-another at full rate with one lane (W * 256 - 3 with two). A later
-``trk_valid`` of one partition replaces the vector that it holds.
+The selection reads the input registers only in the cycle after the window
+event, and the result writer files each report beat under the window of the
+latest window event. A partition's report comes at least 64 cycles after its
+own ``trk_valid`` of the same window, because the 64 dumps of the window take a
+cycle each. The four partitions must therefore close each window within 64
+cycles of one another, so that every report of window *n* reaches the top after
+the window event of window *n*. A later ``trk_valid`` of one partition replaces
+the vector that it holds.
 
 Frames are counted from reset and from the end of the top's BIST run, F
 windows a frame, the first frame beginning with the first window. F is taken

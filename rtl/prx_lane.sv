@@ -66,7 +66,8 @@ module prx_lane
   assign starts = accepted & (~in_burst | ~same);
   assign completes = accepted & in_burst & same & (count_q == LAST_COUNT);
   assign breaks = accepted & in_burst & ~same;
-  assign owned = (electrode_q / INDEX_W'(LANE_ELECTRODES)) == INDEX_W'(LANE);
+  // Divide in 32 bits, because 64 electrodes a lane do not fit the index width.
+  assign owned = (32'(electrode_q) / LANE_ELECTRODES) == LANE;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

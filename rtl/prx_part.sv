@@ -36,6 +36,7 @@ module prx_part
   output logic [BINS*ACC_W-1:0]       trk_i,
   output logic [BINS*ACC_W-1:0]       trk_q,
   output logic [BINS*INDEX_W-1:0]     trk_electrode,
+  output logic [BINS*MAG_W-1:0]       trk_magnitude,
   output logic [2:0]                  trk_window,
   output logic [BINS-1:0]             trk_osc_ack,
 
@@ -88,6 +89,7 @@ module prx_part
   logic                                       base_commit_ready;
   logic [INDEX_W-1:0]                         base_commit_electrode;
   logic [127:0]                               base_commit_data;
+  logic                                       report_done;
   logic [BINS-1:0][INDEX_W-1:0]               report_rank0;
   logic                                       discard_pending;
 
@@ -199,6 +201,7 @@ module prx_part
     .test_enable(test_enable),
     .blocked(blocked),
     .window_code(window_code),
+    .report_done(report_done),
     .report_rank0(report_rank0),
     .event_next(event_next),
     .burst_valid(burst_valid),
@@ -211,6 +214,7 @@ module prx_part
     .trk_i(trk_i),
     .trk_q(trk_q),
     .trk_electrode(trk_electrode),
+    .trk_magnitude(trk_magnitude),
     .trk_window(trk_window)
   );
 
@@ -255,7 +259,7 @@ module prx_part
     .base_commit_ready(base_commit_ready),
     .base_commit_electrode(base_commit_electrode),
     .base_commit_data(base_commit_data),
-    .report_done(),
+    .report_done(report_done),
     .report_rank0(report_rank0),
     .rpt_valid(rpt_valid),
     .rpt_beat(rpt_beat),

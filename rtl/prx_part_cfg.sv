@@ -43,6 +43,7 @@ module prx_part_cfg
   logic                               ready_seen_q;
   logic                               taken;
   logic                               skid_full_q;
+  logic                               skid_clk;
   logic                               skid_write_q;
   logic [7:0]                         skid_addr_q;
   logic [31:0]                        skid_wdata_q;
@@ -62,6 +63,7 @@ module prx_part_cfg
   logic [LANES-1:0][COUNTER_W-1:0]    sample_count_q;
   logic [1:0][31:0]                   drop_word;
   logic [31:0]                        read_data;
+  logic                               read_clk;
 
   // A request transfers at the edge where cfg_valid and cfg_ready are both
   // high, so the ready level seen at that edge travels with the request.
@@ -89,16 +91,29 @@ module prx_part_cfg
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       skid_full_q <= 1'b0;
+    end else if (park) begin
+      skid_full_q <= 1'b1;
+    end else if (serve) begin
+      skid_full_q <= 1'b0;
+    end
+  end
+
+  prx_clock_gate u_skid_gate (
+    .clk(clk),
+    .enable(park),
+    .test_enable(test_enable),
+    .gclk(skid_clk)
+  );
+
+  always_ff @(posedge skid_clk or negedge rst_n) begin
+    if (!rst_n) begin
       skid_write_q <= 1'b0;
       skid_addr_q <= '0;
       skid_wdata_q <= '0;
-    end else if (park) begin
-      skid_full_q <= 1'b1;
+    end else begin
       skid_write_q <= request_write;
       skid_addr_q <= request_addr;
       skid_wdata_q <= request_wdata;
-    end else if (serve) begin
-      skid_full_q <= 1'b0;
     end
   end
 
@@ -164,19 +179,43 @@ module prx_part_cfg
 
   // count dropped bursts and samples, saturating
   for (genvar i = 0; i < LANES; i++) begin : g_counter
-    always_ff @(posedge clk or negedge rst_n) begin
+    logic                  burst_clk;
+    logic                  sample_clk;
+    logic [COUNTER_W-1:0]  bursts_q;
+    logic [COUNTER_W-1:0]  samples_q;
+
+    prx_clock_gate u_burst_gate (
+      .clk(clk),
+      .enable(burst_dropped[i] & ~&bursts_q),
+      .test_enable(test_enable),
+      .gclk(burst_clk)
+    );
+
+    always_ff @(posedge burst_clk or negedge rst_n) begin
       if (!rst_n) begin
-        burst_count_q[i] <= '0;
-        sample_count_q[i] <= '0;
+        bursts_q <= '0;
       end else begin
-        if (burst_dropped[i] && !(&burst_count_q[i])) begin
-          burst_count_q[i] <= burst_count_q[i] + 1'b1;
-        end
-        if (sample_dropped[i] && !(&sample_count_q[i])) begin
-          sample_count_q[i] <= sample_count_q[i] + 1'b1;
-        end
+        bursts_q <= bursts_q + 1'b1;
       end
     end
+
+    prx_clock_gate u_sample_gate (
+      .clk(clk),
+      .enable(sample_dropped[i] & ~&samples_q),
+      .test_enable(test_enable),
+      .gclk(sample_clk)
+    );
+
+    always_ff @(posedge sample_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        samples_q <= '0;
+      end else begin
+        samples_q <= samples_q + 1'b1;
+      end
+    end
+
+    assign burst_count_q[i] = bursts_q;
+    assign sample_count_q[i] = samples_q;
   end
 
   always_comb begin
@@ -200,12 +239,23 @@ module prx_part_cfg
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       cfg_rvalid <= 1'b0;
-      cfg_rdata <= '0;
     end else begin
       cfg_rvalid <= read;
-      if (read) begin
-        cfg_rdata <= read_data;
-      end
+    end
+  end
+
+  prx_clock_gate u_read_gate (
+    .clk(clk),
+    .enable(read),
+    .test_enable(test_enable),
+    .gclk(read_clk)
+  );
+
+  always_ff @(posedge read_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cfg_rdata <= '0;
+    end else begin
+      cfg_rdata <= read_data;
     end
   end
 

@@ -8,6 +8,7 @@ module prx_tracker
   input  logic                                       test_enable,
   input  logic                                       blocked,
   input  logic [2:0]                                 window_code,
+  input  logic                                       report_done,
   input  logic [BINS-1:0][INDEX_W-1:0]               report_rank0,
 
   // ended bursts of the lanes
@@ -24,6 +25,7 @@ module prx_tracker
   output logic [BINS-1:0][ACC_W-1:0]                 trk_i,
   output logic [BINS-1:0][ACC_W-1:0]                 trk_q,
   output logic [BINS-1:0][INDEX_W-1:0]               trk_electrode,
+  output logic [BINS-1:0][MAG_W-1:0]                 trk_magnitude,
   output logic [2:0]                                 trk_window
 );
 
@@ -32,11 +34,14 @@ module prx_tracker
   localparam int CODE_W = 3;
   localparam int COUNT_W = $clog2(16 * LANE_ELECTRODES);
   localparam int TERM_W = BURST_W - BURST_SHIFT;
+  localparam int ROW_W = MAG_W + 3;
   localparam logic signed [ACC_W-1:0] SUM_MAX = {1'b0, {(ACC_W-1){1'b1}}};
   localparam logic signed [ACC_W-1:0] SUM_MIN = {1'b1, {(ACC_W-1){1'b0}}};
 
   logic                                     starting_q;
   logic                                     restart;
+  logic                                     report_seen_q;
+  logic [BINS-1:0][INDEX_W-1:0]             rank0;
 
   logic [LANES-1:0][COUNT_W-1:0]            count_q;
   logic [LANES-1:0][TAG_W-1:0]              index_q;
@@ -63,7 +68,18 @@ module prx_tracker
 
   logic                                     out_request_q;
   logic                                     out_slot_q;
+  logic [BINS-1:0]                          bin_slot_q;
+  logic [BINS-1:0][ACC_W-1:0]               selected_i;
+  logic [BINS-1:0][ACC_W-1:0]               selected_q;
+  logic [BINS-1:0]                          sign_i;
+  logic [BINS-1:0]                          sign_q;
+  logic [BINS-1:0][ACC_W-2:0]               ones_i;
+  logic [BINS-1:0][ACC_W-2:0]               ones_q;
+  logic                                     fold_clk;
+  logic [BINS-1:0]                          i_larger_q;
+  logic                                     present_q;
   logic                                     out_clk;
+  logic [BINS-1:0][MAG_W-1:0]               magnitude;
 
   // hold the window state at its start during reset release and BIST
   always_ff @(posedge clk or negedge rst_n) begin
@@ -75,6 +91,19 @@ module prx_tracker
   end
 
   assign restart = starting_q | blocked;
+
+  // track electrode 0 until a report completes after the reset or BIST run
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      report_seen_q <= 1'b0;
+    end else if (restart) begin
+      report_seen_q <= 1'b0;
+    end else if (report_done) begin
+      report_seen_q <= 1'b1;
+    end
+  end
+
+  assign rank0 = ((report_seen_q | report_done) & ~restart) ? report_rank0 : '0;
 
   // count each lane's bursts into windows
   for (genvar i = 0; i < LANES; i++) begin : g_lane
@@ -135,20 +164,45 @@ module prx_tracker
   end
 
   for (genvar s = 0; s < SLOTS; s++) begin : g_slot
+    logic                               slot_clk;
+    logic [TAG_W-1:0]                   slot_tag_q;
+    logic [CODE_W-1:0]                  slot_code_q;
+    logic                               slot_restart_q;
+    logic [BINS-1:0][INDEX_W-1:0]       slot_electrode_q;
+
+    // open the slot's window on its own gated clock
+    prx_clock_gate u_slot_gate (
+      .clk(clk),
+      .enable(init[s]),
+      .test_enable(test_enable),
+      .gclk(slot_clk)
+    );
+
+    always_ff @(posedge slot_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        slot_tag_q <= TAG_W'(-s);
+        slot_code_q <= '0;
+        slot_restart_q <= 1'b1;
+        slot_electrode_q <= '0;
+      end else begin
+        slot_tag_q <= init_tag[s];
+        slot_code_q <= window_code;
+        slot_restart_q <= init_restart[s];
+        slot_electrode_q <= rank0;
+      end
+    end
+
+    assign tag_q[s] = slot_tag_q;
+    assign code_q[s] = slot_code_q;
+    assign restart_q[s] = slot_restart_q;
+    assign electrode_q[s] = slot_electrode_q;
+
     // Restart leaves slot 1 tagged as the window before window 0 and fully
     // closed, so the first close opens it and it never reports.
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        tag_q[s] <= TAG_W'(-s);
-        code_q[s] <= '0;
-        restart_q[s] <= 1'b1;
-        electrode_q[s] <= '0;
         closed_q[s] <= (s == 0) ? '0 : '1;
       end else if (init[s]) begin
-        tag_q[s] <= init_tag[s];
-        code_q[s] <= window_code;
-        restart_q[s] <= init_restart[s];
-        electrode_q[s] <= report_rank0;
         closed_q[s] <= (restart && s != 0) ? '1 : '0;
       end else begin
         closed_q[s] <= closed_q[s] | close_set[s];
@@ -161,56 +215,68 @@ module prx_tracker
     end
 
     assign completes[s] = ~init[s] & |close_set[s] & ~&closed_q[s] & &(closed_q[s] | close_set[s]);
+  end
 
-    // accumulate the tracked electrode of each bin
-    for (genvar b = 0; b < BINS; b++) begin : g_bin
-      logic [LANES-1:0]           match;
-      logic                       add;
-      logic                       sum_clk;
-      logic [INDEX_W-1:0]         owner;
+  // accumulate the tracked electrode of each bin
+  // Each lane adds to the slot of its own window. A tracked electrode is kept
+  // only by the lane that owns it, so at most one lane adds to a slot and bin
+  // in a cycle, and one adder a lane serves both slots.
+  for (genvar b = 0; b < BINS; b++) begin : g_bin
+    logic [LANES-1:0]             hit;
+    logic [LANES-1:0]             lane_slot;
+    logic [LANES-1:0][ACC_W-1:0]  next_i;
+    logic [LANES-1:0][ACC_W-1:0]  next_q;
+
+    for (genvar i = 0; i < LANES; i++) begin : g_add
       logic signed [TERM_W-1:0]   term_i;
       logic signed [TERM_W-1:0]   term_q;
-      logic [ACC_W-1:0]           bin_i_q;
-      logic [ACC_W-1:0]           bin_q_q;
       logic signed [ACC_W:0]      wide_i;
       logic signed [ACC_W:0]      wide_q;
-      logic signed [ACC_W-1:0]    next_i;
-      logic signed [ACC_W-1:0]    next_q;
 
-      for (genvar i = 0; i < LANES; i++) begin : g_match
-        assign match[i] = burst_valid[i] & burst_keep[i] & (event_index_q[i] == tag_q[s])
-                          & (burst_electrode[i] == electrode_q[s][b]);
-      end
+      assign lane_slot[i] = event_index_q[i][0];
+      assign hit[i] = burst_valid[i] & burst_keep[i] & (event_index_q[i] == tag_q[lane_slot[i]])
+                      & (burst_electrode[i] == electrode_q[lane_slot[i]][b]);
 
-      assign add = |match & ~restart;
-      // take c = B >>> 6 from the lane that owns the tracked electrode
-      assign owner = electrode_q[s][b] / INDEX_W'(LANE_ELECTRODES);
-
-      always_comb begin
-        term_i = burst_sum[0][2*b][BURST_W-1:BURST_SHIFT];
-        term_q = burst_sum[0][2*b+1][BURST_W-1:BURST_SHIFT];
-        for (int i = 1; i < LANES; i++) begin
-          if (owner == INDEX_W'(i)) begin
-            term_i = burst_sum[i][2*b][BURST_W-1:BURST_SHIFT];
-            term_q = burst_sum[i][2*b+1][BURST_W-1:BURST_SHIFT];
-          end
-        end
-      end
-
-      assign wide_i = (ACC_W+1)'($signed(bin_i_q)) + (ACC_W+1)'(term_i);
-      assign wide_q = (ACC_W+1)'($signed(bin_q_q)) + (ACC_W+1)'(term_q);
+      // add c = B >>> 6 to the slot's sum
+      assign term_i = burst_sum[i][2*b][BURST_W-1:BURST_SHIFT];
+      assign term_q = burst_sum[i][2*b+1][BURST_W-1:BURST_SHIFT];
+      assign wide_i = (ACC_W+1)'($signed(sum_i_q[lane_slot[i]][b])) + (ACC_W+1)'(term_i);
+      assign wide_q = (ACC_W+1)'($signed(sum_q_q[lane_slot[i]][b])) + (ACC_W+1)'(term_q);
 
       // saturate to the accumulator width
       always_comb begin
         if (wide_i[ACC_W] != wide_i[ACC_W-1]) begin
-          next_i = wide_i[ACC_W] ? SUM_MIN : SUM_MAX;
+          next_i[i] = wide_i[ACC_W] ? SUM_MIN : SUM_MAX;
         end else begin
-          next_i = wide_i[ACC_W-1:0];
+          next_i[i] = wide_i[ACC_W-1:0];
         end
         if (wide_q[ACC_W] != wide_q[ACC_W-1]) begin
-          next_q = wide_q[ACC_W] ? SUM_MIN : SUM_MAX;
+          next_q[i] = wide_q[ACC_W] ? SUM_MIN : SUM_MAX;
         end else begin
-          next_q = wide_q[ACC_W-1:0];
+          next_q[i] = wide_q[ACC_W-1:0];
+        end
+      end
+    end
+
+    for (genvar s = 0; s < SLOTS; s++) begin : g_sum
+      logic              add;
+      logic              sum_clk;
+      logic [ACC_W-1:0]  value_i;
+      logic [ACC_W-1:0]  value_q;
+      logic [ACC_W-1:0]  bin_i_q;
+      logic [ACC_W-1:0]  bin_q_q;
+
+      // take the sum of the lane that adds to this slot
+      always_comb begin
+        add = 1'b0;
+        value_i = next_i[0];
+        value_q = next_q[0];
+        for (int i = 0; i < LANES; i++) begin
+          if (hit[i] && (lane_slot[i] == 1'(s))) begin
+            add = ~restart;
+            value_i = next_i[i];
+            value_q = next_q[i];
+          end
         end
       end
 
@@ -226,8 +292,8 @@ module prx_tracker
           bin_i_q <= '0;
           bin_q_q <= '0;
         end else begin
-          bin_i_q <= next_i;
-          bin_q_q <= next_q;
+          bin_i_q <= value_i;
+          bin_q_q <= value_q;
         end
       end
 
@@ -237,20 +303,93 @@ module prx_tracker
   end
 
   // request the output once both lanes have closed a slot's window
+  // The slot select holds until the next request, so one slot mux feeds both
+  // the magnitude stage and the output register a cycle later. Each bin has
+  // its own copy of the select to keep its fan-out short.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       out_request_q <= 1'b0;
       out_slot_q <= 1'b0;
+      bin_slot_q <= '0;
     end else begin
       out_request_q <= |completes;
-      out_slot_q <= completes[1];
+      if (|completes) begin
+        out_slot_q <= completes[1];
+        bin_slot_q <= {BINS{completes[1]}};
+      end
     end
+  end
+
+  // check that no window completes while the slot select is still in use
+  assert property (@(posedge clk) disable iff (!rst_n) !(out_request_q && |completes))
+    else $error("tracked window completed in the cycle after another");
+
+  // fold each bin's sums to ones' complements and compare them
+  // The slot sums hold through the output cycle, so the first stage keeps only
+  // the compare and the second folds the sums again. With the sign below the
+  // ones' complement the compare orders the magnitudes, and equal magnitudes
+  // may pick either side.
+  for (genvar b = 0; b < BINS; b++) begin : g_fold
+    assign selected_i[b] = sum_i_q[bin_slot_q[b]][b];
+    assign selected_q[b] = sum_q_q[bin_slot_q[b]][b];
+    assign sign_i[b] = selected_i[b][ACC_W-1];
+    assign sign_q[b] = selected_q[b][ACC_W-1];
+    assign ones_i[b] = selected_i[b][ACC_W-2:0] ^ {(ACC_W-1){sign_i[b]}};
+    assign ones_q[b] = selected_q[b][ACC_W-2:0] ^ {(ACC_W-1){sign_q[b]}};
+  end
+
+  prx_clock_gate u_fold_gate (
+    .clk(clk),
+    .enable(out_request_q),
+    .test_enable(test_enable),
+    .gclk(fold_clk)
+  );
+
+  always_ff @(posedge fold_clk) begin
+    for (int b = 0; b < BINS; b++) begin
+      i_larger_q[b] <= {ones_i[b], sign_i[b]} > {ones_q[b], sign_q[b]};
+    end
+  end
+
+  // A lane that opens the slot again in this cycle clears its sums before
+  // the output register can read them, so the window is not presented.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      present_q <= 1'b0;
+    end else begin
+      present_q <= out_request_q & ~init[out_slot_q];
+    end
+  end
+
+  // add the larger and three eighths of the smaller
+  // With |x| = ones + sign, 8 * larger + 3 * smaller is the sum of four rows,
+  // and the magnitude is that sum without its three low bits.
+  for (genvar b = 0; b < BINS; b++) begin : g_magnitude
+    logic [ACC_W-2:0]  larger;
+    logic [ACC_W-2:0]  smaller;
+    logic              larger_sign;
+    logic              smaller_sign;
+    logic [ROW_W-1:0]  row_larger;
+    logic [ROW_W-1:0]  row_double;
+    logic [ROW_W-1:0]  row_single;
+    logic [ROW_W-1:0]  row_signs;
+
+    assign larger = i_larger_q[b] ? ones_i[b] : ones_q[b];
+    assign smaller = i_larger_q[b] ? ones_q[b] : ones_i[b];
+    assign larger_sign = i_larger_q[b] ? sign_i[b] : sign_q[b];
+    assign smaller_sign = i_larger_q[b] ? sign_q[b] : sign_i[b];
+
+    assign row_larger = ROW_W'({larger, 3'b000});
+    assign row_double = ROW_W'({smaller, 1'b0});
+    assign row_single = ROW_W'(smaller);
+    assign row_signs = ROW_W'({larger_sign, 1'b0, smaller_sign, smaller_sign});
+    assign magnitude[b] = MAG_W'((row_larger + row_double + row_single + row_signs) >> 3);
   end
 
   // present the tracked vectors
   prx_clock_gate u_out_gate (
     .clk(clk),
-    .enable(out_request_q),
+    .enable(present_q),
     .test_enable(test_enable),
     .gclk(out_clk)
   );
@@ -261,12 +400,14 @@ module prx_tracker
       trk_i <= '0;
       trk_q <= '0;
       trk_electrode <= '0;
+      trk_magnitude <= '0;
       trk_window <= '0;
     end else begin
       trk_restart <= restart_q[out_slot_q];
-      trk_i <= sum_i_q[out_slot_q];
-      trk_q <= sum_q_q[out_slot_q];
+      trk_i <= selected_i;
+      trk_q <= selected_q;
       trk_electrode <= electrode_q[out_slot_q];
+      trk_magnitude <= magnitude;
       trk_window <= code_q[out_slot_q];
     end
   end
@@ -275,7 +416,7 @@ module prx_tracker
     if (!rst_n) begin
       trk_valid <= 1'b0;
     end else begin
-      trk_valid <= out_request_q;
+      trk_valid <= present_q;
     end
   end
 
