@@ -50,3 +50,43 @@ last column.
      - n/a
      - 849,131
      - partition_placement
+   * - partition-route-1
+     - prx_part
+     - GDS
+     - +0.134
+     - 0.000
+     - +0.121 (sign-off +0.007, fast)
+     - 0
+     - 0
+     - 856,194
+     - partition_route
+   * - partition-route-2
+     - prx_part
+     - GDS
+     - -0.195
+     - -2.226
+     - +0.049
+     - 0
+     - 0
+     - 853,263
+     - partition_route
+   * - partition-route-3
+     - prx_part
+     - GDS
+     - +0.001 (sign-off +0.036)
+     - 0.000
+     - +0.076 (sign-off -0.025, fast)
+     - 0
+     - 0
+     - 856,803
+     - partition_route
+   * - partition-route-4
+     - prx_part
+     - GDS
+     - +0.179 (sign-off +0.249)
+     - 0.000
+     - +0.084 (sign-off +0.003, fast)
+     - 0
+     - 0
+     - 853,766
+     - partition_route

@@ -4,7 +4,8 @@ design = "designs/prx_part.json"
 
 [files]
 synth = "build/prx_part/synth/synth.v"
-def = "build/prx_part/6_dplace.def"
+def = "build/prx_part/11_final.def"
+gds = "build/prx_part/11_final.gds"
 
 # Modes, one constraint file read with the mode's name
 [[mode]]

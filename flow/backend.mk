@@ -1,0 +1,32 @@
+# Back-end stages, GDS and picture
+
+$(eval $(call layout_stage,stitch,$(BUILD_ROOT)/%/6_dplace.odb,flow/$$*/backend.tcl flow/report.tcl,7_stitch))
+$(eval $(call layout_stage,cts,$(BUILD_ROOT)/%/7_stitch.odb,flow/$$*/backend.tcl flow/report.tcl flow/clocks.tcl flow/hold.tcl flow/scan_enable.tcl,8_cts))
+$(eval $(call layout_stage,groute,$(BUILD_ROOT)/%/8_cts.odb,flow/$$*/backend.tcl flow/timing.tcl flow/hold.tcl flow/scan_enable.tcl,9_groute))
+$(eval $(call layout_stage,droute,$(BUILD_ROOT)/%/9_groute.odb,flow/$$*/backend.tcl flow/timing.tcl,10_droute))
+$(eval $(call layout_stage,finish,$(BUILD_ROOT)/%/10_droute.odb,flow/$$*/backend.tcl flow/timing.tcl flow/clocks.tcl,11_final))
+
+# The finish stage writes the DEF, netlist and parasitics beside its database
+$(BUILD_ROOT)/%/11_final.def $(BUILD_ROOT)/%/11_final.v: $(BUILD_ROOT)/%/11_final.odb ;
+
+# GDS: the routed DEF with the kit's cell and SRAM layouts, merged by KLayout
+GDS_RUN = python3 flow/gds.py
+
+$(BUILD_ROOT)/%/.stamps/gds: $(BUILD_ROOT)/%/11_final.def FORCE
+	@$(STAMP) $@ $< flow/gds.py
+
+$(BUILD_ROOT)/%/11_final.gds: $(BUILD_ROOT)/%/.stamps/gds
+	$(GDS_RUN) $(BUILD_ROOT)/$*/11_final.def $@ $* 2>&1 | tee $(BUILD_ROOT)/$*/logs/gds.log
+
+.PHONY: route-prx_part gds-prx_part
+route-prx_part: $(BUILD_ROOT)/prx_part/11_final.def
+	@grep -h "setup WNS" $(addprefix $(BUILD_ROOT)/prx_part/logs/,cts.log groute.log droute.log finish.log)
+gds-prx_part: $(BUILD_ROOT)/prx_part/11_final.gds
+
+# Picture of the routed layout, drawn by OpenROAD from the router's DEF
+IMAGE_WIDTH := 330
+.PHONY: $(addprefix picture-,$(LEVELS))
+$(addprefix picture-,$(LEVELS)): picture-%: $(BUILD_ROOT)/%/11_final.def
+	QT_QPA_PLATFORM=offscreen PRX_LEVEL=$* PRX_BUILD=$(BUILD_ROOT)/$* PRX_IMAGE_WIDTH=$(IMAGE_WIDTH) \
+	  openroad -exit -no_init flow/picture.tcl 2>&1 | tee $(BUILD_ROOT)/$*/logs/picture.log
+	@ls -l $(BUILD_ROOT)/$*/$*.png
