@@ -1,0 +1,178 @@
+# Own netlist checks
+
+OWN_SIM_DIR := $(BUILD_ROOT)/own_sim
+
+# hooks of the simulator and of the equivalence check, and own scripts
+NETLIST_SIM = SIM="$(SIM)" timeout $(OWN_SIM_TIMEOUT_S) tools/netlist_sim.sh
+OWN_SIM_TIMEOUT_S := 1800
+EQUIV_RUN = SYNTH="$(SYNTH)" EQUIV="$(EQUIV)" python3 tools/equiv.py
+SCAN_CHAINS = python3 scripts/scan_chains.py
+NETLIST_FAULTS = python3 tests/cases/netlist_faults.py
+
+# kit models: cells, then the SRAMs in their functional view
+KIT_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+KIT_SRAM := $(KIT_REF)/sg13g2_sram
+CELL_MODELS := $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v
+SRAM_1P_CORE := $(KIT_SRAM)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+SRAM_2P_CORE := $(KIT_SRAM)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+SRAM_MODELS_prx_part := $(KIT_SRAM)/verilog/RM_IHPSG13_1P_64x64_c2_bm_bist.v $(SRAM_1P_CORE)
+SRAM_MODELS_prx_top := $(SRAM_MODELS_prx_part) $(KIT_SRAM)/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v $(SRAM_2P_CORE)
+
+# Macros with one stuck cell, for the BIST failure tests
+STUCK_MODELS_prx_part := tests/cases/sram_1p64x64_stuck.v $(SRAM_1P_CORE)
+STUCK_MODELS_prx_top := $(STUCK_MODELS_prx_part) tests/cases/sram_2p256x32_stuck.v $(SRAM_2P_CORE)
+
+# Liberty for the equivalence check, the macros' slow corner beside the cells
+EQUIV_CELL_LIB := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+EQUIV_MACRO_LIBS := \
+  --macro-lib RM_IHPSG13_1P_64x64_c2_bm_bist=$(KIT_SRAM)/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_slow_1p08V_125C.lib \
+  --macro-lib RM_IHPSG13_2P_256x32_c2_bm_bist=$(KIT_SRAM)/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
+EQUIV_WALL_S := 1800
+
+# Netlists. Scan and BIST need each level's final netlist. The four-state
+# check and the equivalence check take the top's synthesized netlist until
+# its final one exists, and say so.
+PART_NETLIST ?= $(BUILD_ROOT)/prx_part/11_final.v
+TOP_FINAL_NETLIST ?= $(BUILD_ROOT)/prx_top/11_final.v
+TOP_LATEST_NETLIST ?= $(if $(wildcard $(TOP_FINAL_NETLIST)),$(TOP_FINAL_NETLIST),$(BUILD_ROOT)/prx_top/synth/synth.v)
+TOP_BIST_NETLIST ?= $(TOP_FINAL_NETLIST)
+PART_SCAN_REPORT ?= $(BUILD_ROOT)/prx_part/reports/scan_chains.rpt
+TOP_SCAN_REPORT ?= $(BUILD_ROOT)/prx_top/reports/scan_chains.rpt
+
+# write a bench's file list: $(1) files, $(2) list
+define sim_files
+mkdir -p $(dir $(2)); printf '%s\n' +define+FUNCTIONAL +incdir+tb/netlist rtl/prx_pkg.sv $(1) > $(2)
+endef
+
+# run a bench, keep its log, and pass only on a clean exit with its verdict
+# line: $(1) bench, $(2) file list, $(3) log, $(4) verdict, $(5) plusargs
+define run_bench
+set -o pipefail; start=$$(date +%s); status=0; \
+$(NETLIST_SIM) $(1) $(2) $(5) 2>&1 | tee $(3) || status=$$?; \
+echo "$(1): exit $$status after $$(( $$(date +%s) - start )) s, log $(3)"; \
+test $$status -eq 0 && grep -q "^$(4)$$" $(3)
+endef
+
+# run a bench that must fail: the same, with the verdict reversed
+define run_bench_failing
+start=$$(date +%s); status=0; \
+$(NETLIST_SIM) $(1) $(2) $(5) > $(3) 2>&1 || status=$$?; \
+echo "$(1): exit $$status after $$(( $$(date +%s) - start )) s, log $(3)"; \
+test $$status -ne 0 && grep -q "$(4)" $(3)
+endef
+
+.PHONY: own-sim test-own-sim \
+	scan-sim-prx_part scan-sim-prx_top xprop-sim-prx_part xprop-sim-prx_top \
+	bist-sim-prx_part bist-sim-prx_top equiv-prx_part equiv-prx_top \
+	test-scan-sim test-xprop-sim test-bist-sim test-bist-sim-prx_top test-equiv
+
+own-sim: scan-sim-prx_part xprop-sim-prx_part bist-sim-prx_part equiv-prx_part \
+	scan-sim-prx_top xprop-sim-prx_top bist-sim-prx_top equiv-prx_top
+
+test-own-sim: test-scan-sim test-xprop-sim test-bist-sim test-bist-sim-prx_top test-equiv
+
+# Scan shift through every chain of the final netlists
+$(OWN_SIM_DIR)/prx_part/scan.args: $(PART_NETLIST) $(PART_SCAN_REPORT)
+	@mkdir -p $(dir $@)
+	$(SCAN_CHAINS) $(PART_SCAN_REPORT) 2 prx_part $(PART_NETLIST) --out $@
+
+$(OWN_SIM_DIR)/prx_top/scan.args: $(TOP_FINAL_NETLIST) $(TOP_SCAN_REPORT) $(PART_NETLIST)
+	@mkdir -p $(dir $@)
+	$(SCAN_CHAINS) $(TOP_SCAN_REPORT) 8 prx_top $(TOP_FINAL_NETLIST) $(PART_NETLIST) --out $@
+
+scan-sim-prx_part: $(OWN_SIM_DIR)/prx_part/scan.args
+	@$(call sim_files,tb/netlist/prx_part_scan_tb.sv $(PART_NETLIST) $(CELL_MODELS) $(SRAM_MODELS_prx_part),$(OWN_SIM_DIR)/prx_part/scan.f)
+	@$(call run_bench,prx_part_scan_tb,$(OWN_SIM_DIR)/prx_part/scan.f,$(OWN_SIM_DIR)/prx_part/scan.log,SCAN PASS,$$(cat $<))
+
+scan-sim-prx_top: $(OWN_SIM_DIR)/prx_top/scan.args
+	@$(call sim_files,tb/netlist/prx_top_scan_tb.sv $(TOP_FINAL_NETLIST) $(PART_NETLIST) $(CELL_MODELS) $(SRAM_MODELS_prx_top),$(OWN_SIM_DIR)/prx_top/scan.f)
+	@$(call run_bench,prx_top_scan_tb,$(OWN_SIM_DIR)/prx_top/scan.f,$(OWN_SIM_DIR)/prx_top/scan.log,SCAN PASS,$$(cat $<))
+
+# Four-state run: no control output unknown after each reset
+xprop-sim-prx_part: $(PART_NETLIST)
+	@$(call sim_files,tb/netlist/prx_part_xprop_tb.sv $(PART_NETLIST) $(CELL_MODELS) $(SRAM_MODELS_prx_part),$(OWN_SIM_DIR)/prx_part/xprop.f)
+	@$(call run_bench,prx_part_xprop_tb,$(OWN_SIM_DIR)/prx_part/xprop.f,$(OWN_SIM_DIR)/prx_part/xprop.log,XPROP PASS,)
+
+xprop-sim-prx_top: $(TOP_LATEST_NETLIST) $(PART_NETLIST)
+	@test "$(TOP_LATEST_NETLIST)" = "$(TOP_FINAL_NETLIST)" || echo "xprop-sim-prx_top: no final netlist of prx_top, so the run takes $(TOP_LATEST_NETLIST)"
+	@$(call sim_files,tb/netlist/prx_top_xprop_tb.sv $(TOP_LATEST_NETLIST) $(PART_NETLIST) $(CELL_MODELS) $(SRAM_MODELS_prx_top),$(OWN_SIM_DIR)/prx_top/xprop.f)
+	@$(call run_bench,prx_top_xprop_tb,$(OWN_SIM_DIR)/prx_top/xprop.f,$(OWN_SIM_DIR)/prx_top/xprop.log,XPROP PASS,)
+
+# March C+ on the final netlists, all fail bits clear
+bist-sim-prx_part: $(PART_NETLIST)
+	@$(call sim_files,tb/netlist/prx_part_mbist_tb.sv $(PART_NETLIST) $(CELL_MODELS) $(SRAM_MODELS_prx_part),$(OWN_SIM_DIR)/prx_part/bist.f)
+	@$(call run_bench,prx_part_mbist_tb,$(OWN_SIM_DIR)/prx_part/bist.f,$(OWN_SIM_DIR)/prx_part/bist.log,MBIST PASS,)
+
+bist-sim-prx_top: $(TOP_BIST_NETLIST) $(PART_NETLIST)
+	@test "$(TOP_BIST_NETLIST)" = "$(TOP_FINAL_NETLIST)" || echo "bist-sim-prx_top: the run takes $(TOP_BIST_NETLIST), not the final netlist"
+	@$(call sim_files,tb/netlist/prx_top_mbist_tb.sv $(TOP_BIST_NETLIST) $(PART_NETLIST) $(CELL_MODELS) $(SRAM_MODELS_prx_top),$(OWN_SIM_DIR)/prx_top/bist.f)
+	@$(call run_bench,prx_top_mbist_tb,$(OWN_SIM_DIR)/prx_top/bist.f,$(OWN_SIM_DIR)/prx_top/bist.log,MBIST PASS,)
+
+# Equivalence of the last netlist of each level with its RTL
+equiv-prx_part: $(PART_NETLIST)
+	@mkdir -p $(OWN_SIM_DIR)/prx_part
+	set -o pipefail; $(EQUIV_RUN) prx_part $(PART_NETLIST) $(OWN_SIM_DIR)/prx_part/equiv --design designs/prx_part.json \
+	  --cell-lib $(EQUIV_CELL_LIB) $(EQUIV_MACRO_LIBS) --wall $(EQUIV_WALL_S) 2>&1 | tee $(OWN_SIM_DIR)/prx_part/equiv.log
+
+equiv-prx_top: $(TOP_LATEST_NETLIST)
+	@test "$(TOP_LATEST_NETLIST)" = "$(TOP_FINAL_NETLIST)" || echo "equiv-prx_top: no final netlist of prx_top, so the check takes $(TOP_LATEST_NETLIST)"
+	@mkdir -p $(OWN_SIM_DIR)/prx_top
+	set -o pipefail; $(EQUIV_RUN) prx_top $(TOP_LATEST_NETLIST) $(OWN_SIM_DIR)/prx_top/equiv --design designs/prx_top.json \
+	  --cell-lib $(EQUIV_CELL_LIB) $(EQUIV_MACRO_LIBS) --wall $(EQUIV_WALL_S) 2>&1 | tee $(OWN_SIM_DIR)/prx_top/equiv.log
+
+# Each check must fail on a bad input of its own
+FAULT_DIR := $(OWN_SIM_DIR)/prx_part/faults
+
+# a flop taken out of a chain: exactly one chain fails, the other passes
+test-scan-sim: $(OWN_SIM_DIR)/prx_part/scan.args
+	@mkdir -p $(FAULT_DIR)
+	$(NETLIST_FAULTS) scan_skip $(PART_NETLIST) $(FAULT_DIR)/scan_skip.v
+	@$(call sim_files,tb/netlist/prx_part_scan_tb.sv $(FAULT_DIR)/scan_skip.v $(CELL_MODELS) $(SRAM_MODELS_prx_part),$(FAULT_DIR)/scan.f)
+	@$(call run_bench_failing,prx_part_scan_tb,$(FAULT_DIR)/scan.f,$(FAULT_DIR)/scan.log,SCAN FAIL: ,$$(cat $<))
+	@test $$(grep -c "flops, .* FAIL$$" $(FAULT_DIR)/scan.log) -eq 1 && test $$(grep -c "flops, .* pass$$" $(FAULT_DIR)/scan.log) -eq 1
+	@grep "flops, " $(FAULT_DIR)/scan.log
+	@echo "test-scan-sim: the chain without one flop fails as it must"
+
+# an output buffer without a driver: cfg_ready is named unknown
+test-xprop-sim: $(PART_NETLIST)
+	@mkdir -p $(FAULT_DIR)
+	$(NETLIST_FAULTS) float_output $(PART_NETLIST) $(FAULT_DIR)/float_cfg_ready.v --port cfg_ready
+	@$(call sim_files,tb/netlist/prx_part_xprop_tb.sv $(FAULT_DIR)/float_cfg_ready.v $(CELL_MODELS) $(SRAM_MODELS_prx_part),$(FAULT_DIR)/xprop.f)
+	@$(call run_bench_failing,prx_part_xprop_tb,$(FAULT_DIR)/xprop.f,$(FAULT_DIR)/xprop.log,XPROP FAIL: ,)
+	@grep -q "): cfg_ready is x" $(FAULT_DIR)/xprop.log
+	@! grep "): " $(FAULT_DIR)/xprop.log | grep -v "cfg_ready is x"
+	@echo "test-xprop-sim: the floating cfg_ready fails as it must"
+
+# One stuck cell in each macro in turn sets exactly that macro's fail bit, and
+# the check of a clean run fails on it.
+PART_MACRO_NAMES := 'g_acc[0]' 'g_acc[1]' 'g_acc[2]' 'g_base[0]' 'g_base[1]'
+
+test-bist-sim: $(PART_NETLIST)
+	@mkdir -p $(FAULT_DIR)
+	@$(call sim_files,tb/netlist/prx_part_mbist_tb.sv $(PART_NETLIST) $(CELL_MODELS) $(STUCK_MODELS_prx_part),$(FAULT_DIR)/bist.f)
+	@index=0; for macro in $(PART_MACRO_NAMES); do \
+	  mask=$$(printf '%02x' $$((1 << index))); \
+	  $(call run_bench,prx_part_mbist_tb,$(FAULT_DIR)/bist.f,$(FAULT_DIR)/bist_$$index.log,MBIST PASS,"+stuck_macro=u_accum.$$macro" +stuck_bit=$$((7 + 13 * index)) +stuck_value=$$((index % 2)) +expect_fail=$$mask) || exit 1; \
+	  index=$$((index + 1)); \
+	done
+	@$(call run_bench_failing,prx_part_mbist_tb,$(FAULT_DIR)/bist.f,$(FAULT_DIR)/bist_clean_check.log,MBIST FAIL: fail bits 00010,"+stuck_macro=u_accum.g_acc[1]")
+	@echo "test-bist-sim: each stuck cell sets its own macro's fail bit, and the clean check fails on one"
+
+# the same on the top through the TAP, in a partition macro and a result macro
+test-bist-sim-prx_top: $(TOP_BIST_NETLIST) $(PART_NETLIST)
+	@test "$(TOP_BIST_NETLIST)" = "$(TOP_FINAL_NETLIST)" || echo "test-bist-sim-prx_top: the run takes $(TOP_BIST_NETLIST), not the final netlist"
+	@mkdir -p $(OWN_SIM_DIR)/prx_top/faults
+	@$(call sim_files,tb/netlist/prx_top_mbist_tb.sv $(TOP_BIST_NETLIST) $(PART_NETLIST) $(CELL_MODELS) $(STUCK_MODELS_prx_top),$(OWN_SIM_DIR)/prx_top/faults/bist.f)
+	@$(call run_bench,prx_top_mbist_tb,$(OWN_SIM_DIR)/prx_top/faults/bist.f,$(OWN_SIM_DIR)/prx_top/faults/bist_part2.log,MBIST PASS,"+stuck_macro=u_part2.u_accum.g_acc[1]" +expect_fail=000800)
+	@$(call run_bench,prx_top_mbist_tb,$(OWN_SIM_DIR)/prx_top/faults/bist.f,$(OWN_SIM_DIR)/prx_top/faults/bist_result2.log,MBIST PASS,"+stuck_macro=g_macro[2]" +expect_fail=400000)
+	@echo "test-bist-sim-prx_top: each stuck cell sets its own macro's bit in BIST_STATUS"
+
+# a NAND turned into a NOR: the check must find the difference (exit 1)
+test-equiv: $(PART_NETLIST)
+	@mkdir -p $(FAULT_DIR)
+	$(NETLIST_FAULTS) swap_gate $(PART_NETLIST) $(FAULT_DIR)/swap_gate.v
+	@status=0; $(EQUIV_RUN) prx_part $(FAULT_DIR)/swap_gate.v $(FAULT_DIR)/equiv --design designs/prx_part.json \
+	  --cell-lib $(EQUIV_CELL_LIB) $(EQUIV_MACRO_LIBS) --wall $(EQUIV_WALL_S) > $(FAULT_DIR)/equiv.log 2>&1 || status=$$?; \
+	grep "Verdict" $(FAULT_DIR)/equiv.log; \
+	test $$status -eq 1 && grep -q "NOT-EQUIVALENT" $(FAULT_DIR)/equiv.log
+	@echo "test-equiv: the changed gate is found as it must"
