@@ -1,0 +1,1962 @@
+// Partition testbench
+
+`timescale 1ns/1ps
+
+module prx_part_tb;
+
+  import prx_pkg::*;
+
+  localparam int LANE_SLOTS = LANE_ELECTRODES;
+
+  // Lane queues come in twos, because Verilator 5.046 loses entries of an unpacked array of one queue.
+  localparam int LANE_QUEUES = (LANES > 1) ? LANES : 2;
+  localparam int SWEEP_CYCLES = LANE_ELECTRODES * BURST_LEN;
+  localparam int RESET_CYCLES = 7;
+  localparam int BASELINE_SETTLE = 16;
+  localparam int TRK_DELAY = 6;
+  localparam int ACK_DELAY = 1;
+  localparam int READ_LIMIT = 400;
+
+  // run control
+  string test_name;
+  real period_ns = 6.5104;
+  int seed;
+  bit trace;
+  int errors = 0;
+  int checks = 0;
+  longint edge_count;
+  longint cycle_limit;
+
+  // design ports
+  logic clk_smp;
+  logic smp_rst_n;
+  logic test_mode;
+  logic scan_en;
+  logic [1:0] scan_in;
+  logic [1:0] scan_out;
+  logic [LANES-1:0] afe_valid;
+  logic [6*LANES-1:0] afe_electrode;
+  logic [12*LANES-1:0] afe_sample;
+  logic [127:0] osc_freq;
+  logic [127:0] osc_phase;
+  logic osc_load_frame;
+  logic [3:0] osc_load_freq;
+  logic cfg_valid;
+  logic cfg_write;
+  logic [7:0] cfg_addr;
+  logic [31:0] cfg_wdata;
+  logic cfg_ready;
+  logic cfg_rvalid;
+  logic [31:0] cfg_rdata;
+  logic trk_valid;
+  logic trk_restart;
+  logic [95:0] trk_i;
+  logic [95:0] trk_q;
+  logic [23:0] trk_electrode;
+  logic [95:0] trk_magnitude;
+  logic [2:0] trk_window;
+  logic [3:0] trk_osc_ack;
+  logic rpt_valid;
+  logic [3:0] rpt_beat;
+  logic [29:0] rpt_data;
+  logic bist_start;
+  logic bist_busy;
+  logic bist_done;
+  logic [4:0] bist_fail;
+
+  prx_part dut (
+    .clk_smp(clk_smp),
+    .smp_rst_n(smp_rst_n),
+    .test_mode(test_mode),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out),
+    .afe_valid(afe_valid),
+    .afe_electrode(afe_electrode),
+    .afe_sample(afe_sample),
+    .osc_freq(osc_freq),
+    .osc_phase(osc_phase),
+    .osc_load_frame(osc_load_frame),
+    .osc_load_freq(osc_load_freq),
+    .cfg_valid(cfg_valid),
+    .cfg_write(cfg_write),
+    .cfg_addr(cfg_addr),
+    .cfg_wdata(cfg_wdata),
+    .cfg_ready(cfg_ready),
+    .cfg_rvalid(cfg_rvalid),
+    .cfg_rdata(cfg_rdata),
+    .trk_valid(trk_valid),
+    .trk_restart(trk_restart),
+    .trk_i(trk_i),
+    .trk_q(trk_q),
+    .trk_electrode(trk_electrode),
+    .trk_magnitude(trk_magnitude),
+    .trk_window(trk_window),
+    .trk_osc_ack(trk_osc_ack),
+    .rpt_valid(rpt_valid),
+    .rpt_beat(rpt_beat),
+    .rpt_data(rpt_data),
+    .bist_start(bist_start),
+    .bist_busy(bist_busy),
+    .bist_done(bist_done),
+    .bist_fail(bist_fail)
+  );
+
+  // clock
+  initial begin
+    clk_smp = 1'b0;
+    if ($value$plusargs("period_ns=%f", period_ns)) begin
+      if (period_ns < 1.0) period_ns = 6.5104;
+    end
+    forever #(period_ns / 2.0) clk_smp = ~clk_smp;
+  end
+
+  // outputs are judged only once a clock edge has applied the reset
+  bit reset_acted;
+
+  always @(posedge clk_smp) begin
+    edge_count <= edge_count + 1;
+    if (!smp_rst_n) reset_acted <= 1'b1;
+  end
+
+  // report a mismatch
+  function automatic void fail(input string message);
+    errors++;
+    $display("BENCH FAIL cycle %0d: %s", edge_count, message);
+    $error("%s", message);
+  endfunction
+
+  function automatic void expect_equal(input string what, input longint seen, input longint wanted);
+    checks++;
+    if (seen != wanted) fail($sformatf("%s: expected %0d (0x%0h), seen %0d (0x%0h)", what, wanted, wanted, seen, seen));
+  endfunction
+
+  // Reference arithmetic
+
+  int sine_table [256];
+
+  function automatic void build_table();
+    for (int i = 0; i < 256; i++) begin
+      sine_table[i] = int'(2047.0 * $sin(2.0 * 3.14159265358979323846 * (real'(i) + 0.5) / 1024.0));
+    end
+  endfunction
+
+  function automatic int lo_sine(input logic [9:0] p);
+    logic [7:0] i;
+    i = p[7:0];
+    case (p[9:8])
+      2'd0: return sine_table[i];
+      2'd1: return sine_table[255 - i];
+      2'd2: return -sine_table[i];
+      default: return -sine_table[255 - i];
+    endcase
+  endfunction
+
+  function automatic int lo_cosine(input logic [9:0] p);
+    return lo_sine(p + 10'd256);
+  endfunction
+
+  function automatic longint sat24(input longint value);
+    if (value > 64'sd8388607) return 64'sd8388607;
+    if (value < -64'sd8388608) return -64'sd8388608;
+    return value;
+  endfunction
+
+  function automatic longint abs64(input longint value);
+    return (value < 0) ? -value : value;
+  endfunction
+
+  function automatic longint magnitude(input longint i_value, input longint q_value);
+    longint a;
+    longint b;
+    a = abs64(i_value);
+    b = abs64(q_value);
+    if (a >= b) return a + ((3 * b) >>> 3);
+    return b + ((3 * a) >>> 3);
+  endfunction
+
+  function automatic longint sext24(input logic [23:0] value);
+    return longint'(signed'(value));
+  endfunction
+
+  // Stimulus: pen tones and lane slots
+
+  typedef struct packed {
+    logic       valid;
+    logic [5:0] electrode;
+    logic       fixed;
+    logic [11:0] value;
+  } slot_t;
+
+  slot_t lane_queue [LANE_QUEUES][$];
+  bit lane_stream [LANES];
+  bit lane_shuffle [LANES];
+
+  real tone_step [BINS];
+  real tone_gain [ELECTRODES][BINS];
+  real tone_phase [ELECTRODES][BINS];
+  int noise_span;
+  bit pen_down;
+
+  function automatic void set_pens(input real scale, input int profile);
+    for (int e = 0; e < ELECTRODES; e++) begin
+      for (int b = 0; b < BINS; b++) begin
+        real gain;
+        if (profile == 0) begin
+          gain = 380.0 + real'((e * 53 + b * 17) % 128);
+        end else begin
+          int centre;
+          int distance;
+          centre = (b < 2) ? 21 : 44;
+          distance = (e > centre) ? e - centre : centre - e;
+          gain = 500.0 / (1.0 + 0.15 * real'(distance * distance)) + 12.0;
+        end
+        tone_gain[e][b] = gain * scale;
+        tone_phase[e][b] = 2.0 * 3.14159265358979323846 * real'((e * 29 + b * 71) % 97) / 97.0;
+      end
+    end
+  endfunction
+
+  function automatic logic [11:0] sample_value(input int electrode, input longint cycle);
+    real total;
+    int value;
+    total = 0.0;
+    if (pen_down) begin
+      for (int b = 0; b < BINS; b++) begin
+        real angle;
+        angle = 2.0 * 3.14159265358979323846 * (tone_step[b] * real'(cycle)) + tone_phase[electrode][b];
+        total += tone_gain[electrode][b] * $cos(angle);
+      end
+    end
+    value = int'(total);
+    if (noise_span > 0) value += int'($urandom_range(2 * noise_span)) - noise_span;
+    if (value > 2047) value = 2047;
+    if (value < -2047) value = -2047;
+    return value[11:0];
+  endfunction
+
+  function automatic void push_burst(input int lane, input int electrode, input int count, input int gap_every);
+    slot_t slot;
+    for (int k = 0; k < count; k++) begin
+      if (gap_every > 0 && k > 0 && (k % gap_every) == 0) begin
+        slot = '0;
+        lane_queue[lane].push_back(slot);
+      end
+      slot.valid = 1'b1;
+      slot.electrode = electrode[5:0];
+      slot.fixed = 1'b0;
+      slot.value = '0;
+      lane_queue[lane].push_back(slot);
+    end
+  endfunction
+
+  function automatic void push_idle(input int lane, input int count);
+    slot_t slot;
+    slot = '0;
+    for (int k = 0; k < count; k++) lane_queue[lane].push_back(slot);
+  endfunction
+
+  function automatic void push_sweep(input int lane, input bit shuffle);
+    int order [LANE_SLOTS];
+    for (int k = 0; k < LANE_SLOTS; k++) order[k] = k;
+    if (shuffle) begin
+      for (int k = LANE_SLOTS - 1; k > 0; k--) begin
+        int j;
+        int t;
+        j = $urandom_range(k);
+        t = order[k];
+        order[k] = order[j];
+        order[j] = t;
+      end
+    end
+    for (int k = 0; k < LANE_SLOTS; k++) push_burst(lane, lane * LANE_ELECTRODES + order[k], BURST_LEN, 0);
+  endfunction
+
+  // Reference model of the partition
+
+  class window_rec;
+    int epoch;
+    int index;
+    bit closed [LANES];
+    bit restart;
+    bit exact_timing;
+    int code;
+    longint last_edge;
+    longint close_edge [LANES];
+    longint total [ELECTRODES][8];
+    int tracked [BINS];
+    bit tracked_known;
+    bit optional_trk;
+    bit optional_rpt;
+    bit trk_seen;
+  endclass
+
+  window_rec windows [int];
+  logic [29:0] rpt_seen [16];
+  window_rec trk_expect [$];
+  window_rec rpt_expect [$];
+
+  // lane framing state
+  int ref_count [LANES];
+  int ref_electrode [LANES];
+  longint ref_sum [LANES][8];
+  int ref_bursts [LANES];
+  int ref_window [LANES];
+  int ref_code [LANES];
+  bit ref_exact [LANES];
+  longint ref_total [LANES][LANE_SLOTS][8];
+  int ref_epoch;
+  int latest_rank0 [BINS];
+  bit latest_known;
+
+  // window codes written over the configuration bus
+  typedef struct {
+    longint at_edge;
+    int code;
+  } code_write_t;
+  code_write_t code_writes [$];
+  int code_written;
+
+  // drop accounting
+  longint drop_edges [LANE_QUEUES][$];
+  int bist_samples [LANES];
+
+  // baselines
+  typedef struct {
+    longint at_edge;
+    longint value [8];
+  } base_entry_t;
+  base_entry_t base_history [ELECTRODES][$];
+  longint base_stage [8];
+
+  // oscillator reference
+  logic [31:0] theta [BINS];
+  logic [31:0] freq [BINS];
+  bit strobe_frame_last;
+  logic [3:0] strobe_freq_last;
+  logic [31:0] strobe_freq_word [BINS];
+  logic [31:0] strobe_phase_word [BINS];
+  longint ack_expect [BINS][$];
+
+  // partition reset state, from the pins
+  longint release_edge;
+  bit in_reset;
+
+  function automatic bit partition_active(input longint capture_edge);
+    return !in_reset && capture_edge >= release_edge + 2;
+  endfunction
+
+  function automatic int window_key(input int epoch, input int index);
+    return epoch * 65536 + index;
+  endfunction
+
+  function automatic window_rec get_window(input int epoch, input int index);
+    int key;
+    key = window_key(epoch, index);
+    if (!windows.exists(key)) begin
+      window_rec rec;
+      rec = new();
+      rec.epoch = epoch;
+      rec.index = index;
+      for (int l = 0; l < LANES; l++) rec.closed[l] = 1'b0;
+      for (int e = 0; e < ELECTRODES; e++) begin
+        for (int j = 0; j < 8; j++) rec.total[e][j] = 0;
+      end
+      rec.exact_timing = 1'b1;
+      rec.tracked_known = 1'b1;
+      rec.code = 1;
+      rec.restart = 1'b0;
+      for (int b = 0; b < BINS; b++) rec.tracked[b] = 0;
+      rec.optional_trk = 1'b0;
+      rec.optional_rpt = 1'b0;
+      rec.trk_seen = 1'b0;
+      rec.last_edge = 0;
+      windows[key] = rec;
+    end
+    return windows[key];
+  endfunction
+
+  // restart every lane after a reset or a BIST run
+  function automatic void ref_restart_lanes(input bit from_reset);
+    foreach (trk_expect[i]) trk_expect[i].optional_trk = 1'b1;
+    foreach (rpt_expect[i]) rpt_expect[i].optional_rpt = 1'b1;
+    ref_epoch++;
+    for (int l = 0; l < LANES; l++) begin
+      ref_count[l] = 0;
+      ref_bursts[l] = 0;
+      ref_window[l] = 0;
+      ref_exact[l] = 1'b1;
+      for (int k = 0; k < LANE_SLOTS; k++) begin
+        for (int j = 0; j < 8; j++) ref_total[l][k][j] = 0;
+      end
+      if (from_reset) begin
+        drop_edges[l].delete();
+        bist_samples[l] = 0;
+      end
+    end
+    if (from_reset) begin
+      code_written = 1;
+      code_writes.delete();
+    end
+    latest_known = 1'b1;
+    for (int b = 0; b < BINS; b++) latest_rank0[b] = 0;
+
+    // first window of the epoch
+    begin
+      window_rec first;
+      first = get_window(ref_epoch, 0);
+      first.code = code_written;
+      first.restart = 1'b1;
+      for (int b = 0; b < BINS; b++) first.tracked[b] = 0;
+      first.tracked_known = 1'b1;
+      for (int l = 0; l < LANES; l++) ref_code[l] = code_written;
+    end
+  endfunction
+
+  // code held at an edge, from the writes taken one edge earlier or before
+  function automatic int code_at(input longint at_edge);
+    int code;
+    code = -1;
+    foreach (code_writes[i]) begin
+      if (code_writes[i].at_edge <= at_edge) code = code_writes[i].code;
+    end
+    return code;
+  endfunction
+
+  // close the window of one lane
+  function automatic void ref_close(input int lane, input longint capture_edge, input bit exact);
+    window_rec rec;
+    window_rec next;
+    bit first_close;
+    rec = get_window(ref_epoch, ref_window[lane]);
+    first_close = 1'b1;
+    for (int l = 0; l < LANES; l++) if (rec.closed[l]) first_close = 1'b0;
+    rec.closed[lane] = 1'b1;
+    rec.close_edge[lane] = capture_edge;
+    if (capture_edge > rec.last_edge) rec.last_edge = capture_edge;
+    if (!exact || !ref_exact[lane]) rec.exact_timing = 1'b0;
+    for (int k = 0; k < LANE_SLOTS; k++) begin
+      for (int j = 0; j < 8; j++) rec.total[lane * LANE_ELECTRODES + k][j] = ref_total[lane][k][j];
+    end
+
+    // the first lane to close fixes the next window's length and tracked electrodes
+    next = get_window(ref_epoch, ref_window[lane] + 1);
+    if (first_close) begin
+      int code;
+      code = code_at(capture_edge + 1);
+      next.code = (code > 0) ? code : rec.code;
+      next.restart = (next.code != rec.code);
+      for (int b = 0; b < BINS; b++) next.tracked[b] = latest_rank0[b];
+      next.tracked_known = latest_known;
+    end
+
+    // next window of the lane
+    ref_window[lane]++;
+    ref_bursts[lane] = 0;
+    ref_exact[lane] = 1'b1;
+    ref_code[lane] = next.code;
+    for (int k = 0; k < LANE_SLOTS; k++) begin
+      for (int j = 0; j < 8; j++) ref_total[lane][k][j] = 0;
+    end
+
+    // both lanes closed
+    begin
+      bit all_closed;
+      all_closed = 1'b1;
+      for (int l = 0; l < LANES; l++) all_closed &= rec.closed[l];
+      if (all_closed) begin
+        trk_expect.push_back(rec);
+        rpt_expect.push_back(rec);
+      end
+    end
+  endfunction
+
+  // count a burst of the window, complete or dropped
+  function automatic void ref_count_burst(input int lane, input longint capture_edge, input bit exact);
+    ref_bursts[lane]++;
+    if (ref_bursts[lane] == (LANE_SLOTS << ref_code[lane])) ref_close(lane, capture_edge, exact);
+  endfunction
+
+  function automatic void ref_drop(input int lane, input longint capture_edge);
+    drop_edges[lane].push_back(capture_edge);
+  endfunction
+
+  // take one accepted lane sample
+  function automatic void ref_sample(input int lane, input int electrode, input logic [11:0] value,
+                                     input longint capture_edge);
+    longint products [8];
+    int s;
+    s = int'(signed'(value));
+    for (int b = 0; b < BINS; b++) begin
+      logic [9:0] p;
+      p = theta[b][31:22];
+      products[2 * b] = longint'(s) * longint'(lo_cosine(p));
+      products[2 * b + 1] = longint'(s) * longint'(lo_sine(p));
+    end
+
+    if (ref_count[lane] != 0 && electrode != ref_electrode[lane]) begin
+      ref_drop(lane, capture_edge);
+      ref_count[lane] = 0;
+      ref_count_burst(lane, capture_edge, 1'b0);
+    end
+
+    if (ref_count[lane] == 0) begin
+      ref_electrode[lane] = electrode;
+      for (int j = 0; j < 8; j++) ref_sum[lane][j] = products[j];
+      ref_count[lane] = 1;
+    end else begin
+      for (int j = 0; j < 8; j++) ref_sum[lane][j] += products[j];
+      ref_count[lane]++;
+    end
+
+    if (ref_count[lane] == BURST_LEN) begin
+      int owned_lane;
+      ref_count[lane] = 0;
+      owned_lane = (LANES == 1) ? 0 : ref_electrode[lane] / LANE_ELECTRODES;
+      if (owned_lane == lane) begin
+        int slot;
+        slot = ref_electrode[lane] % LANE_ELECTRODES;
+        for (int j = 0; j < 8; j++) begin
+          ref_total[lane][slot][j] = sat24(ref_total[lane][slot][j] + (ref_sum[lane][j] >>> BURST_SHIFT));
+        end
+        ref_count_burst(lane, capture_edge, 1'b1);
+      end else begin
+        ref_drop(lane, capture_edge);
+        ref_count_burst(lane, capture_edge, 1'b1);
+      end
+    end
+  endfunction
+
+  // scratch for baseline choices and ranking
+  int cand_count;
+  longint cand_values [4][8];
+  longint rank_base [ELECTRODES][8];
+  logic [29:0] rank_beats [16];
+
+  // baselines in force for one electrode's dump
+  function automatic void base_candidates(input int electrode, input longint earliest, input longint latest);
+    longint current [8];
+    bit have_current;
+    have_current = 1'b0;
+    cand_count = 0;
+    for (int j = 0; j < 8; j++) current[j] = 0;
+    foreach (base_history[electrode][h]) begin
+      if (base_history[electrode][h].at_edge + BASELINE_SETTLE <= earliest) begin
+        for (int j = 0; j < 8; j++) current[j] = base_history[electrode][h].value[j];
+        have_current = 1'b1;
+      end
+    end
+    if (have_current) begin
+      for (int j = 0; j < 8; j++) cand_values[0][j] = current[j];
+      cand_count = 1;
+    end
+    foreach (base_history[electrode][h]) begin
+      longint at;
+      at = base_history[electrode][h].at_edge;
+      if (at + BASELINE_SETTLE > earliest && at <= latest && cand_count < 4) begin
+        for (int j = 0; j < 8; j++) cand_values[cand_count][j] = base_history[electrode][h].value[j];
+        cand_count++;
+      end
+    end
+  endfunction
+
+  // top four of every bin for one choice of baselines
+  function automatic void rank_report(input window_rec rec);
+    for (int b = 0; b < BINS; b++) begin
+      longint best_mag [RANKS];
+      int best_e [RANKS];
+      for (int r = 0; r < RANKS; r++) begin
+        best_mag[r] = -1;
+        best_e[r] = 0;
+      end
+      for (int e = 0; e < ELECTRODES; e++) begin
+        longint d_i;
+        longint d_q;
+        longint mag;
+        d_i = sat24(rec.total[e][2 * b] - (rank_base[e][2 * b] <<< BASE_SHIFT));
+        d_q = sat24(rec.total[e][2 * b + 1] - (rank_base[e][2 * b + 1] <<< BASE_SHIFT));
+        mag = magnitude(d_i, d_q);
+        for (int r = 0; r < RANKS; r++) begin
+          if (mag > best_mag[r]) begin
+            for (int s = RANKS - 1; s > r; s--) begin
+              best_mag[s] = best_mag[s - 1];
+              best_e[s] = best_e[s - 1];
+            end
+            best_mag[r] = mag;
+            best_e[r] = e;
+            break;
+          end
+        end
+      end
+      for (int r = 0; r < RANKS; r++) begin
+        rank_beats[b * RANKS + r] = {best_e[r][5:0], best_mag[r][23:0]};
+      end
+    end
+  endfunction
+
+  // compare the received report with one expected window, over every baseline choice
+  int choice_count [ELECTRODES];
+  longint choices [ELECTRODES][4][8];
+
+  function automatic bit report_matches(input window_rec rec, input longint seen_edge);
+    int ambiguous [$];
+    int combos;
+    for (int e = 0; e < ELECTRODES; e++) begin
+      int lane;
+      lane = (LANES == 1) ? 0 : e / LANE_ELECTRODES;
+      base_candidates(e, rec.close_edge[lane] - 4, seen_edge);
+      choice_count[e] = cand_count;
+      for (int c = 0; c < 4; c++) begin
+        for (int j = 0; j < 8; j++) choices[e][c][j] = cand_values[c][j];
+      end
+      if (cand_count == 0) begin
+        if (!rec.optional_rpt) fail($sformatf("bench: no baseline known for electrode %0d", e));
+        return 1'b0;
+      end
+      for (int j = 0; j < 8; j++) rank_base[e][j] = choices[e][0][j];
+      if (cand_count > 1) ambiguous.push_back(e);
+    end
+    if (ambiguous.size() > 6) begin
+      if (!rec.optional_rpt) fail("bench: too many baseline loads meet one dump");
+      return 1'b0;
+    end
+    combos = 1;
+    foreach (ambiguous[a]) combos *= choice_count[ambiguous[a]];
+    for (int c = 0; c < combos; c++) begin
+      bit same;
+      int rest;
+      rest = c;
+      foreach (ambiguous[a]) begin
+        int e;
+        int pick;
+        e = ambiguous[a];
+        pick = rest % choice_count[e];
+        rest = rest / choice_count[e];
+        for (int j = 0; j < 8; j++) rank_base[e][j] = choices[e][pick][j];
+      end
+      rank_report(rec);
+      same = 1'b1;
+      for (int j = 0; j < 16; j++) same &= (rank_beats[j] == rpt_seen[j]);
+      if (same) return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic void print_report_diff(input window_rec rec);
+    for (int e = 0; e < ELECTRODES; e++) begin
+      base_candidates(e, rec.close_edge[(LANES == 1) ? 0 : e / LANE_ELECTRODES] - 4, edge_count);
+      for (int j = 0; j < 8; j++) rank_base[e][j] = (cand_count > 0) ? cand_values[0][j] : 0;
+    end
+    rank_report(rec);
+    for (int j = 0; j < 16; j++) begin
+      $display("  beat %2d expected e%0d mag %0d, seen e%0d mag %0d%s", j, rank_beats[j][29:24],
+               rank_beats[j][23:0], rpt_seen[j][29:24], rpt_seen[j][23:0], (rank_beats[j] == rpt_seen[j]) ? "" : "  <<");
+    end
+  endfunction
+
+  // Drivers and monitors, all evaluated at the falling edge
+
+  typedef enum int {READ_NONE, READ_EXACT, READ_DROP, READ_CASE, READ_STATUS_IDLE} read_kind_t;
+
+  typedef struct {
+    bit write;
+    logic [7:0] addr;
+    logic [31:0] wdata;
+    read_kind_t kind;
+    logic [31:0] wanted;
+    longint taken_edge;
+    bit behind_commit;
+  } cfg_request_t;
+
+  cfg_request_t cfg_pending [$];
+  cfg_request_t cfg_reads [$];
+  bit cfg_presented;
+  longint last_commit_edge;
+  bit cfg_ready_last;
+  int cfg_gap;
+
+  // one-shot pin requests from the run
+  int reset_request;
+  bit bist_request;
+  bit frame_request;
+  logic [31:0] frame_freq [BINS];
+  logic [31:0] frame_phase [BINS];
+  logic [3:0] freq_request;
+  logic [31:0] freq_word [BINS];
+
+  // report assembly
+  int rpt_count;
+  int reports_seen;
+  int trk_seen_count;
+
+  // BIST observation
+  bit bist_busy_last;
+  longint bist_start_edge;
+  longint bist_end_edge;
+  int bist_runs;
+  longint bist_lengths [$];
+  bit bist_started_pending;
+  bit bist_align;
+  bit lane0_burst_start;
+  longint bist_taken_edge;
+
+  function automatic void check_trk();
+    window_rec rec;
+    trk_seen_count++;
+    forever begin
+      if (trk_expect.size() == 0) begin
+        fail("trk_valid with no window closed by both lanes");
+        return;
+      end
+      rec = trk_expect[0];
+      if (rec.optional_trk && (edge_count != rec.last_edge + TRK_DELAY)) begin
+        void'(trk_expect.pop_front());
+        continue;
+      end
+      break;
+    end
+    void'(trk_expect.pop_front());
+    rec.trk_seen = 1'b1;
+
+    // earlier window's report must be complete
+    foreach (rpt_expect[i]) begin
+      if (rpt_expect[i] != rec && !rpt_expect[i].optional_rpt && rpt_expect[i].epoch == rec.epoch &&
+          rpt_expect[i].index < rec.index) begin
+        fail($sformatf("window %0d closed before the report of window %0d", rec.index, rpt_expect[i].index));
+        rpt_expect[i].optional_rpt = 1'b1;
+      end
+    end
+
+    if (rec.exact_timing) begin
+      expect_equal($sformatf("trk_valid cycle of window %0d", rec.index), edge_count, rec.last_edge + TRK_DELAY);
+    end else begin
+      checks++;
+      if (edge_count < rec.last_edge || edge_count > rec.last_edge + TRK_DELAY + 16) begin
+        fail($sformatf("trk_valid of window %0d at %0d, last burst at %0d", rec.index, edge_count, rec.last_edge));
+      end
+    end
+    expect_equal($sformatf("trk_restart of window %0d", rec.index), trk_restart, rec.restart);
+    expect_equal($sformatf("trk_window of window %0d", rec.index), trk_window, rec.code);
+    for (int b = 0; b < BINS; b++) begin
+      int e;
+      e = trk_electrode[6 * b +: 6];
+      if (rec.tracked_known) begin
+        expect_equal($sformatf("trk_electrode bin %0d window %0d", b, rec.index), e, rec.tracked[b]);
+      end
+      expect_equal($sformatf("trk_i bin %0d electrode %0d window %0d", b, e, rec.index),
+                   sext24(trk_i[24 * b +: 24]), rec.total[e][2 * b]);
+      expect_equal($sformatf("trk_q bin %0d electrode %0d window %0d", b, e, rec.index),
+                   sext24(trk_q[24 * b +: 24]), rec.total[e][2 * b + 1]);
+      expect_equal($sformatf("trk_magnitude bin %0d window %0d", b, rec.index), trk_magnitude[24 * b +: 24],
+                   magnitude(sext24(trk_i[24 * b +: 24]), sext24(trk_q[24 * b +: 24])));
+    end
+    $display("[%0d] window %0d: trk e%0d/%0d/%0d/%0d restart %0d code %0d", edge_count, rec.index,
+             trk_electrode[5:0], trk_electrode[11:6], trk_electrode[17:12], trk_electrode[23:18],
+             trk_restart, trk_window);
+  endfunction
+
+  function automatic void check_report();
+    window_rec rec;
+    reports_seen++;
+    forever begin
+      if (rpt_expect.size() == 0) begin
+        fail("report with no window pending");
+        return;
+      end
+      rec = rpt_expect[0];
+      if (!rec.trk_seen && !rec.optional_trk) begin
+        fail($sformatf("report of window %0d before its trk_valid", rec.index));
+      end
+      if (report_matches(rec, edge_count)) begin
+        void'(rpt_expect.pop_front());
+        break;
+      end
+      if (rec.optional_rpt) begin
+        void'(rpt_expect.pop_front());
+        continue;
+      end
+      fail($sformatf("report of window %0d differs from the reference", rec.index));
+      print_report_diff(rec);
+      void'(rpt_expect.pop_front());
+      return;
+    end
+    checks++;
+    if (rec.epoch == ref_epoch || latest_known) begin
+      for (int b = 0; b < BINS; b++) latest_rank0[b] = rpt_seen[b * RANKS][29:24];
+    end
+    if (rec.epoch == ref_epoch) latest_known = 1'b1;
+    $display("[%0d] window %0d: report ok, rank 0 e%0d/%0d/%0d/%0d", edge_count, rec.index,
+             rpt_seen[0][29:24], rpt_seen[4][29:24], rpt_seen[8][29:24], rpt_seen[12][29:24]);
+  endfunction
+
+  function automatic int drops_before(input int lane, input longint edge_limit);
+    int count;
+    count = 0;
+    foreach (drop_edges[lane][i]) begin
+      if (drop_edges[lane][i] <= edge_limit) count++;
+    end
+    return (count > 16'hFFFF) ? 16'hFFFF : count;
+  endfunction
+
+  function automatic void check_read(input cfg_request_t request, input logic [31:0] seen);
+    checks++;
+    case (request.kind)
+      READ_EXACT: begin
+        if (seen != request.wanted) begin
+          fail($sformatf("read 0x%02h: expected 0x%08h, seen 0x%08h", request.addr, request.wanted, seen));
+        end
+      end
+      READ_DROP: begin
+        int lane;
+        int low;
+        int high;
+        lane = request.addr - CFG_DROP_LANE0;
+        low = drops_before(lane, request.taken_edge - 12);
+        high = drops_before(lane, request.taken_edge);
+        if (seen[15:0] < low || seen[15:0] > high) begin
+          fail($sformatf("DROP_LANE%0d bursts: expected %0d to %0d, seen %0d", lane, low, high, seen[15:0]));
+        end
+        if (seen[31:16] != request.wanted[31:16]) begin
+          fail($sformatf("DROP_LANE%0d BIST samples: expected %0d, seen %0d", lane, request.wanted[31:16],
+                         seen[31:16]));
+        end
+      end
+      READ_CASE: begin
+        if ((seen & request.wdata) != (request.wanted & request.wdata)) begin
+          fail($sformatf("case %s: read 0x%02h gives 0x%08h, model gives 0x%08h in mask 0x%08h", case_name,
+                         request.addr, seen, request.wanted, request.wdata));
+        end
+      end
+      READ_STATUS_IDLE: begin
+        if (seen[1:0] != request.wanted[1:0] || seen[6:2] != 5'b0 || seen[31:8] != 24'b0) begin
+          fail($sformatf("STATUS: expected busy %0d done %0d and no fail bits, seen 0x%08h", request.wanted[0],
+                         request.wanted[1], seen));
+        end
+      end
+      default: ;
+    endcase
+  endfunction
+
+  function automatic void monitor_outputs();
+    // reset behaviour of the ports
+    if (!partition_active(edge_count + 1)) begin
+      checks++;
+      if (cfg_ready === 1'b1) fail("cfg_ready high while the partition is in reset");
+      if (rpt_valid === 1'b1) fail("rpt_valid high while the partition is in reset");
+      if (trk_valid === 1'b1 && in_reset) fail("trk_valid high while the partition is in reset");
+    end
+
+    // unknowns on control outputs once out of reset
+    if (partition_active(edge_count)) begin
+      if ($isunknown({cfg_ready, cfg_rvalid, trk_valid, rpt_valid, bist_busy, bist_done, trk_osc_ack})) begin
+        fail("unknown value on a control output");
+      end
+    end
+
+    // trk_osc_ack timing
+    for (int b = 0; b < BINS && release_edge >= 0; b++) begin
+      bit wanted;
+      wanted = 1'b0;
+      while (ack_expect[b].size() > 0 && ack_expect[b][0] < edge_count) begin
+        fail($sformatf("trk_osc_ack[%0d] missing for the load taken at edge %0d", b, ack_expect[b][0] - ACK_DELAY));
+        void'(ack_expect[b].pop_front());
+      end
+      if (ack_expect[b].size() > 0 && ack_expect[b][0] == edge_count) begin
+        wanted = 1'b1;
+        void'(ack_expect[b].pop_front());
+      end
+      if (trk_osc_ack[b] !== wanted) begin
+        fail($sformatf("trk_osc_ack[%0d] is %b, expected %b", b, trk_osc_ack[b], wanted));
+      end
+      checks++;
+    end
+
+    // tracked vectors
+    if (case_active) case_monitor();
+    if (trk_valid === 1'b1) check_trk();
+
+    // report beats
+    if (rpt_valid === 1'b1) begin
+      if (rpt_beat != rpt_count[3:0]) begin
+        fail($sformatf("report beat %0d where beat %0d was due", rpt_beat, rpt_count));
+      end
+      rpt_seen[rpt_count] = rpt_data;
+      rpt_count++;
+      if (rpt_count == 16) begin
+        rpt_count = 0;
+        if (case_active) case_report();
+        check_report();
+      end
+    end else if (rpt_count != 0) begin
+      fail($sformatf("report broken off after %0d beats", rpt_count));
+      rpt_count = 0;
+    end
+
+    // read data
+    if (cfg_reads.size() > 0 && cfg_reads[0].taken_edge + READ_LIMIT < edge_count) begin
+      fail($sformatf("no read data %0d cycles after the read of 0x%02h", READ_LIMIT, cfg_reads[0].addr));
+      void'(cfg_reads.pop_front());
+    end
+    if (cfg_rvalid === 1'b1) begin
+      if (cfg_reads.size() == 0) begin
+        fail("cfg_rvalid with no read outstanding");
+      end else begin
+        cfg_request_t request;
+        request = cfg_reads.pop_front();
+        if (!request.behind_commit) expect_equal($sformatf("cycle of the read data of 0x%02h", request.addr),
+                                                 edge_count, request.taken_edge + 1);
+        check_read(request, cfg_rdata);
+      end
+    end
+
+    // BIST status
+    if (partition_active(edge_count)) begin
+      if (bist_busy && !bist_busy_last) begin
+        bist_start_edge = edge_count;
+        if (!bist_started_pending) fail("bist_busy rose without a bist_start");
+        else expect_equal("cycle of bist_busy after bist_start", edge_count, bist_taken_edge + 1);
+        bist_started_pending = 1'b0;
+        $display("[%0d] BIST busy", edge_count);
+      end
+      if (!bist_busy && bist_busy_last) begin
+        bist_end_edge = edge_count;
+        bist_runs++;
+        bist_lengths.push_back(bist_end_edge - bist_start_edge);
+        $display("[%0d] BIST done after %0d cycles, fail bits %b", edge_count, bist_end_edge - bist_start_edge,
+                 bist_fail);
+        checks++;
+        if (bist_done !== 1'b1) fail("bist_done low at the end of the run");
+        if (bist_fail !== 5'b0) fail($sformatf("bist_fail %b on good macros", bist_fail));
+        // March C+ ends on a read of zeros, so every baseline is zero now
+        for (int e = 0; e < ELECTRODES; e++) begin
+          base_entry_t entry;
+          entry.at_edge = edge_count;
+          for (int j = 0; j < 8; j++) entry.value[j] = 0;
+          base_history[e].push_back(entry);
+        end
+        ref_restart_lanes(1'b0);
+      end
+      if (bist_busy && bist_done) fail("bist_done and bist_busy both high");
+      bist_busy_last = bist_busy;
+    end else begin
+      bist_busy_last = 1'b0;
+    end
+  endfunction
+
+  // oscillator reference for the value held after the next edge
+  function automatic void step_oscillators(input longint next_edge);
+    if (!partition_active(next_edge)) begin
+      for (int b = 0; b < BINS; b++) begin
+        theta[b] = '0;
+        freq[b] = '0;
+      end
+      return;
+    end
+    for (int b = 0; b < BINS; b++) begin
+      if (strobe_frame_last) begin
+        theta[b] = strobe_phase_word[b];
+        freq[b] = strobe_freq_word[b];
+      end else begin
+        theta[b] = theta[b] + freq[b];
+        if (strobe_freq_last[b]) freq[b] = strobe_freq_word[b];
+      end
+    end
+  endfunction
+
+  function automatic void drive_inputs();
+    longint capture;
+    bit active;
+    capture = edge_count + 1;
+    if (case_active) case_apply();
+
+    // reset pin
+    if (reset_request > 0) begin
+      if (smp_rst_n) begin
+        $display("[%0d] smp_rst_n low for %0d cycles", edge_count, reset_request);
+        foreach (trk_expect[i]) trk_expect[i].optional_trk = 1'b1;
+        foreach (rpt_expect[i]) rpt_expect[i].optional_rpt = 1'b1;
+      end
+      smp_rst_n = 1'b0;
+      in_reset = 1'b1;
+      reset_request--;
+      rpt_count = 0;
+      bist_busy_last = 1'b0;
+      bist_started_pending = 1'b0;
+      cfg_reads.delete();
+      for (int b = 0; b < BINS; b++) ack_expect[b].delete();
+    end else if (!smp_rst_n) begin
+      smp_rst_n = 1'b1;
+      in_reset = 1'b0;
+      release_edge = capture;
+      ref_restart_lanes(1'b1);
+      if (case_armed) begin
+        case_armed = 1'b0;
+        case_active = 1'b1;
+        case_base = capture;
+        case_apply();
+      end
+    end
+    active = partition_active(capture);
+
+    // oscillator strobes taken at the previous edge act at the next one
+    step_oscillators(capture);
+    strobe_frame_last = 1'b0;
+    strobe_freq_last = '0;
+    osc_load_frame = 1'b0;
+    osc_load_freq = '0;
+    if (frame_request) begin
+      for (int b = 0; b < BINS; b++) begin
+        osc_freq[32 * b +: 32] = frame_freq[b];
+        osc_phase[32 * b +: 32] = frame_phase[b];
+        strobe_freq_word[b] = frame_freq[b];
+        strobe_phase_word[b] = frame_phase[b];
+      end
+      osc_load_frame = 1'b1;
+      strobe_frame_last = active;
+      frame_request = 1'b0;
+    end else if (freq_request != 0) begin
+      for (int b = 0; b < BINS; b++) begin
+        if (freq_request[b]) begin
+          osc_freq[32 * b +: 32] = freq_word[b];
+          strobe_freq_word[b] = freq_word[b];
+          if (active) ack_expect[b].push_back(capture + ACK_DELAY);
+        end
+      end
+      osc_load_freq = freq_request;
+      strobe_freq_last = active ? freq_request : 4'b0;
+      freq_request = '0;
+    end
+
+    // lanes
+    begin
+    slot_t slots [LANES];
+    lane0_burst_start = 1'b0;
+    for (int l = 0; l < LANES; l++) begin
+      if (lane_queue[l].size() == 0 && lane_stream[l]) push_sweep(l, lane_shuffle[l]);
+      if (case_active) begin
+        longint line;
+        logic [23:0] word;
+        line = case_cycle();
+        word = (line >= 0 && line < CASE_LINES) ? case_lanes[line][24 * l +: 24] : 24'h0;
+        slots[l].valid = word[20];
+        slots[l].electrode = word[17:12];
+        slots[l].fixed = 1'b1;
+        slots[l].value = word[11:0];
+      end else if (lane_queue[l].size() > 0) begin
+        slots[l] = lane_queue[l].pop_front();
+      end else begin
+        slots[l] = '0;
+      end
+      if (slots[l].valid && !slots[l].fixed) slots[l].value = sample_value(slots[l].electrode, capture);
+      if (l == 0) lane0_burst_start = slots[l].valid && (lane_queue[0].size() % BURST_LEN == BURST_LEN - 1);
+      afe_valid[l] = slots[l].valid;
+      afe_electrode[6 * l +: 6] = slots[l].valid ? slots[l].electrode : 6'($urandom);
+      afe_sample[12 * l +: 12] = slots[l].valid ? slots[l].value : 12'($urandom);
+    end
+
+    // BIST start, at the first sample of a lane 0 burst when aligned
+    bist_start = 1'b0;
+    if (bist_request && (!bist_align || lane0_burst_start)) begin
+      bist_start = 1'b1;
+      bist_request = 1'b0;
+      if (active && bist_busy !== 1'b1 && !bist_started_pending) begin
+        bist_started_pending = 1'b1;
+        bist_taken_edge = capture;
+        // bursts that end two edges before the start or later are abandoned without a count
+        for (int l = 0; l < LANES; l++) begin
+          while (drop_edges[l].size() > 0 && drop_edges[l][$] >= capture - 2) void'(drop_edges[l].pop_back());
+        end
+      end
+    end
+
+    // samples go to the reference unless BIST drops them
+    for (int l = 0; l < LANES; l++) begin
+      if (slots[l].valid && active) begin
+        if (bist_busy === 1'b1 || bist_started_pending) begin
+          if (bist_samples[l] < 16'hFFFF) bist_samples[l]++;
+        end else begin
+          ref_sample(l, slots[l].electrode, slots[l].value, capture);
+        end
+      end
+    end
+    end
+
+    // configuration requests
+    if (cfg_presented && cfg_ready_last) begin
+      cfg_request_t request;
+      request = cfg_pending.pop_front();
+      request.taken_edge = edge_count;
+      request.behind_commit = (last_commit_edge == edge_count - 1);
+      if (request.write && request.addr == CFG_BASE_COMMIT) last_commit_edge = edge_count;
+      if (trace) $display("[%0d] cfg %s 0x%02h 0x%08h taken", edge_count, request.write ? "write" : "read",
+                          request.addr, request.wdata);
+      if (!request.write) begin
+        cfg_reads.push_back(request);
+      end else begin
+        if (request.addr == CFG_WINDOW && request.wdata[2:0] >= 1 && request.wdata[2:0] <= 4) begin
+          code_write_t entry;
+          entry.at_edge = edge_count;
+          entry.code = request.wdata[2:0];
+          code_writes.push_back(entry);
+          code_written = entry.code;
+        end
+        if (request.addr >= CFG_BASE_DATA0 && request.addr <= CFG_BASE_DATA3) begin
+          int k;
+          k = request.addr - CFG_BASE_DATA0;
+          base_stage[2 * k] = longint'(signed'(request.wdata[15:0]));
+          base_stage[2 * k + 1] = longint'(signed'(request.wdata[31:16]));
+        end
+        if (request.addr == CFG_BASE_COMMIT) begin
+          base_entry_t entry;
+          entry.at_edge = edge_count;
+          for (int j = 0; j < 8; j++) entry.value[j] = base_stage[j];
+          base_history[request.wdata[5:0]].push_back(entry);
+        end
+      end
+      cfg_presented = 1'b0;
+    end
+    if (!cfg_presented && cfg_pending.size() > 0) begin
+      if (cfg_gap > 0 && ($urandom_range(cfg_gap) != 0)) begin
+        cfg_valid = 1'b0;
+      end else begin
+        cfg_presented = 1'b1;
+      end
+    end
+    if (cfg_presented) begin
+      cfg_valid = 1'b1;
+      cfg_write = cfg_pending[0].write;
+      cfg_addr = cfg_pending[0].addr;
+      cfg_wdata = cfg_pending[0].wdata;
+    end else begin
+      cfg_valid = 1'b0;
+      cfg_write = 1'($urandom);
+      cfg_addr = 8'($urandom);
+      cfg_wdata = $urandom;
+    end
+    cfg_ready_last = (cfg_ready === 1'b1) && !in_reset;
+  endfunction
+
+  always @(negedge clk_smp) begin
+    if (reset_acted) monitor_outputs();
+    drive_inputs();
+    if (trace && edge_count % 1000 == 0) begin
+      $display("[%0d] cfg %0d/%0d/%0d ready %b lanes %b queue %0d bursts %0d window %0d expected trk %0d rpt %0d",
+               edge_count, cfg_pending.size(), cfg_presented, cfg_reads.size(), cfg_ready, afe_valid,
+               lane_queue[0].size(), ref_bursts[0], ref_window[0], trk_expect.size(), rpt_expect.size());
+    end
+    if (edge_count > cycle_limit) begin
+      fail($sformatf("watchdog: run %s passed %0d cycles", test_name, cycle_limit));
+      $finish;
+    end
+  end
+
+
+  // Case playback: lane inputs, actions and the model's expected results
+
+  localparam int CASE_LINES = 1 << 17;
+  localparam int CASE_BIST_BOUND = 2500;
+
+  class case_action;
+    longint cycle;
+    string kind;
+    logic [31:0] arg [9];
+    string text;
+  endclass
+
+  class case_trk;
+    int window;
+    longint cycle;
+    int restart;
+    int code;
+    int electrode [BINS];
+    logic [23:0] sum_i [BINS];
+    logic [23:0] sum_q [BINS];
+  endclass
+
+  class case_rpt;
+    int window;
+    logic [29:0] beat [16];
+    logic [29:0] alt [16];
+    int beats;
+    int alts;
+  endclass
+
+  logic [47:0] case_lanes [CASE_LINES];
+  string case_dir;
+  string case_name;
+  bit case_armed;
+  bit case_active;
+  longint case_base;
+  longint case_cycles;
+  case_action case_actions [$];
+  case_trk case_trks [$];
+  case_rpt case_rpts [$];
+  logic [3:0] case_acks [longint];
+  int case_trk_count;
+  int case_rpt_count;
+  longint case_bist_deadline;
+  int case_bist_runs;
+
+  function automatic longint case_cycle();
+    return edge_count + 1 - case_base;
+  endfunction
+
+  function automatic bit load_case(input string name);
+    int fd;
+    string line;
+    string path;
+    case_name = name;
+    for (int i = 0; i < CASE_LINES; i++) case_lanes[i] = '0;
+    path = {case_dir, "/", name, ".hex"};
+    fd = $fopen(path, "r");
+    if (fd == 0) begin
+      fail($sformatf("case file %s missing", path));
+      return 1'b0;
+    end
+    $fclose(fd);
+    $readmemh(path, case_lanes);
+    path = {case_dir, "/", name, ".txt"};
+    fd = $fopen(path, "r");
+    if (fd == 0) begin
+      fail($sformatf("case file %s missing", path));
+      return 1'b0;
+    end
+    case_cycles = -1;
+    while ($fgets(line, fd) > 0) begin
+      string word;
+      int count;
+      if (line.len() == 0 || line.substr(0, 0) == "#" || line == "\n") continue;
+      count = $sscanf(line, "%s", word);
+      if (word == "cycles") begin
+        void'($sscanf(line, "cycles %d", case_cycles));
+      end else if (word == "note") begin
+        case_action action;
+        action = new();
+        action.cycle = (case_actions.size() > 0) ? case_actions[$].cycle : 0;
+        action.kind = "note";
+        action.text = line.substr(5, line.len() - 2);
+        case_actions.push_back(action);
+      end else if (word == "at") begin
+        case_action action;
+        string kind;
+        longint cycle;
+        action = new();
+        for (int k = 0; k < 9; k++) action.arg[k] = '0;
+        void'($sscanf(line, "at %d %s", cycle, kind));
+        action.cycle = cycle;
+        action.kind = kind;
+        case (kind)
+          "reset": begin
+            string domain;
+            count = $sscanf(line, "at %d reset %s %d", cycle, domain, action.arg[0]);
+            if (count != 3 || domain != "smp") fail($sformatf("case line not understood: %s", line));
+          end
+          "cfg_write": count = $sscanf(line, "at %d cfg_write %h %h", cycle, action.arg[0], action.arg[1]);
+          "cfg_read": count = $sscanf(line, "at %d cfg_read %h %h %h", cycle, action.arg[0], action.arg[1],
+                                      action.arg[2]);
+          "osc_frame": count = $sscanf(line, "at %d osc_frame %h %h %h %h %h %h %h %h", cycle, action.arg[0],
+                                       action.arg[1], action.arg[2], action.arg[3], action.arg[4], action.arg[5],
+                                       action.arg[6], action.arg[7]);
+          "osc_freq": count = $sscanf(line, "at %d osc_freq %h %h %h %h %h", cycle, action.arg[0], action.arg[1],
+                                      action.arg[2], action.arg[3], action.arg[4]);
+          "bist_start": ;
+          default: fail($sformatf("case action not understood: %s", line));
+        endcase
+        case_actions.push_back(action);
+      end else if (word == "trk") begin
+        case_trk record;
+        record = new();
+        count = $sscanf(line, "trk %d %d %d %d %h %h %h %h %h %h %h %h %h %h %h %h", record.window, record.cycle,
+                        record.restart, record.code, record.electrode[0], record.sum_i[0], record.sum_q[0],
+                        record.electrode[1], record.sum_i[1], record.sum_q[1], record.electrode[2], record.sum_i[2],
+                        record.sum_q[2], record.electrode[3], record.sum_i[3], record.sum_q[3]);
+        if (count != 16) fail($sformatf("case line not understood: %s", line));
+        case_trks.push_back(record);
+      end else if (word == "rpt" || word == "rptalt") begin
+        int window;
+        int beat;
+        logic [29:0] data;
+        count = $sscanf(line, "%s %d %d %h", word, window, beat, data);
+        if (count != 4) fail($sformatf("case line not understood: %s", line));
+        if (word == "rpt" && beat == 0) begin
+          case_rpt record;
+          record = new();
+          record.window = window;
+          record.beats = 0;
+          record.alts = 0;
+          case_rpts.push_back(record);
+        end
+        if (case_rpts.size() == 0 || case_rpts[$].window != window) begin
+          fail($sformatf("case report line out of order: %s", line));
+        end else if (word == "rpt") begin
+          case_rpts[$].beat[beat] = data;
+          case_rpts[$].beats++;
+        end else begin
+          case_rpts[$].alt[beat] = data;
+          case_rpts[$].alts++;
+        end
+      end else if (word == "ack") begin
+        longint cycle;
+        logic [3:0] mask;
+        count = $sscanf(line, "ack %d %h", cycle, mask);
+        if (count != 2) fail($sformatf("case line not understood: %s", line));
+        case_acks[cycle] = mask;
+      end else begin
+        fail($sformatf("case line not understood: %s", line));
+      end
+    end
+    $fclose(fd);
+    if (case_cycles <= 0) begin
+      fail($sformatf("case %s gives no cycle count", name));
+      return 1'b0;
+    end
+    $display("case %s: %0d cycles, %0d actions, %0d windows, %0d reports, %0d acks", name, case_cycles,
+             case_actions.size(), case_trks.size(), case_rpts.size(), case_acks.size());
+    return 1'b1;
+  endfunction
+
+  // apply the actions due in this cycle
+  function automatic void case_apply();
+    longint cycle;
+    cycle = case_cycle();
+    while (case_actions.size() > 0 && case_actions[0].cycle <= cycle) begin
+      case_action action;
+      action = case_actions.pop_front();
+      if (action.cycle < cycle) fail($sformatf("case action %s at %0d applied late", action.kind, action.cycle));
+      case (action.kind)
+        "note": $display("[%0d] %s", cycle, action.text);
+        "reset": reset_request = action.arg[0];
+        "cfg_write": cfg_write_word(action.arg[0][7:0], action.arg[1]);
+        "cfg_read": begin
+          cfg_request_t request;
+          request.write = 1'b0;
+          request.addr = action.arg[0][7:0];
+          request.wdata = action.arg[2];
+          request.kind = READ_CASE;
+          request.wanted = action.arg[1];
+          request.taken_edge = 0;
+          request.behind_commit = 1'b0;
+          cfg_pending.push_back(request);
+        end
+        "osc_frame": begin
+          for (int b = 0; b < BINS; b++) begin
+            frame_freq[b] = action.arg[b];
+            frame_phase[b] = action.arg[4 + b];
+          end
+          frame_request = 1'b1;
+        end
+        "osc_freq": begin
+          for (int b = 0; b < BINS; b++) freq_word[b] = action.arg[1 + b];
+          freq_request = action.arg[0][3:0];
+        end
+        "bist_start": begin
+          bist_align = 1'b0;
+          bist_request = 1'b1;
+          if (case_bist_deadline < 0) begin
+            case_bist_deadline = cycle + CASE_BIST_BOUND;
+            case_bist_runs = bist_runs;
+          end
+        end
+        default: ;
+      endcase
+    end
+  endfunction
+
+  // compare this cycle's outputs with the case
+  function automatic void case_monitor();
+    longint cycle;
+    logic [3:0] ack_wanted;
+    cycle = case_cycle();
+
+    while (case_trks.size() > 0 && case_trks[0].cycle < cycle) begin
+      fail($sformatf("case %s: trk_valid of window %0d due in cycle %0d never came", case_name, case_trks[0].window,
+                     case_trks[0].cycle));
+      void'(case_trks.pop_front());
+    end
+    if (trk_valid === 1'b1) begin
+      if (case_trks.size() == 0 || case_trks[0].cycle != cycle) begin
+        fail($sformatf("case %s: trk_valid in cycle %0d that the model does not give", case_name, cycle));
+      end else begin
+        case_trk record;
+        record = case_trks.pop_front();
+        case_trk_count++;
+        expect_equal($sformatf("model trk_restart, window %0d", record.window), trk_restart, record.restart);
+        expect_equal($sformatf("model trk_window, window %0d", record.window), trk_window, record.code);
+        for (int b = 0; b < BINS; b++) begin
+          expect_equal($sformatf("model trk_electrode bin %0d, window %0d", b, record.window),
+                       trk_electrode[6 * b +: 6], record.electrode[b]);
+          expect_equal($sformatf("model trk_i bin %0d, window %0d", b, record.window), sext24(trk_i[24 * b +: 24]),
+                       sext24(record.sum_i[b]));
+          expect_equal($sformatf("model trk_q bin %0d, window %0d", b, record.window), sext24(trk_q[24 * b +: 24]),
+                       sext24(record.sum_q[b]));
+        end
+      end
+    end
+
+    // the case resumes traffic at a fixed cycle and expects BIST done by then
+    if (case_bist_deadline >= 0 && cycle == case_bist_deadline) begin
+      checks++;
+      if (bist_runs == case_bist_runs || bist_done !== 1'b1) begin
+        fail($sformatf("case %s: BIST not done %0d cycles after its start", case_name, CASE_BIST_BOUND));
+      end
+      case_bist_deadline = -1;
+    end
+
+    ack_wanted = case_acks.exists(cycle) ? case_acks[cycle] : 4'b0;
+    checks++;
+    if (trk_osc_ack !== ack_wanted) begin
+      fail($sformatf("case %s: trk_osc_ack %b in cycle %0d, model gives %b", case_name, trk_osc_ack, cycle,
+                     ack_wanted));
+    end
+  endfunction
+
+  // compare a completed report with the case
+  function automatic void case_report();
+    case_rpt record;
+    bit same;
+    bit same_alt;
+    if (case_rpts.size() == 0) begin
+      fail($sformatf("case %s: report that the model does not give", case_name));
+      return;
+    end
+    record = case_rpts.pop_front();
+    case_rpt_count++;
+    same = 1'b1;
+    same_alt = (record.alts == 16);
+    for (int j = 0; j < 16; j++) begin
+      same &= (rpt_seen[j] == record.beat[j]);
+      if (record.alts == 16) same_alt &= (rpt_seen[j] == record.alt[j]);
+    end
+    checks++;
+    if (!same && !same_alt) begin
+      fail($sformatf("case %s: report of window %0d differs from the model", case_name, record.window));
+      for (int j = 0; j < 16; j++) begin
+        $display("  beat %2d model e%0d mag %0d, seen e%0d mag %0d%s", j, record.beat[j][29:24], record.beat[j][23:0],
+                 rpt_seen[j][29:24], rpt_seen[j][23:0], (record.beat[j] == rpt_seen[j]) ? "" : "  <<");
+      end
+    end
+  endfunction
+
+  function automatic void case_finish();
+    if (case_trks.size() > 0) fail($sformatf("case %s: %0d trk_valid never came", case_name, case_trks.size()));
+    if (case_rpts.size() > 0) fail($sformatf("case %s: %0d reports never came", case_name, case_rpts.size()));
+    if (case_actions.size() > 0) fail($sformatf("case %s: %0d actions never applied", case_name, case_actions.size()));
+    $display("case %s: %0d windows and %0d reports as the model gives", case_name, case_trk_count, case_rpt_count);
+    if (case_trk_count == 0 && case_rpt_count == 0) fail($sformatf("case %s checked no window", case_name));
+  endfunction
+
+  // Run helpers
+
+  task automatic wait_cycles(input int count);
+    repeat (count) @(negedge clk_smp);
+  endtask
+
+  function automatic void cfg_write_word(input logic [7:0] addr, input logic [31:0] data);
+    cfg_request_t request;
+    request.write = 1'b1;
+    request.addr = addr;
+    request.wdata = data;
+    request.kind = READ_NONE;
+    request.wanted = '0;
+    request.taken_edge = 0;
+    request.behind_commit = 1'b0;
+    cfg_pending.push_back(request);
+  endfunction
+
+  function automatic void cfg_read_word(input logic [7:0] addr, input read_kind_t kind, input logic [31:0] wanted);
+    cfg_request_t request;
+    request.write = 1'b0;
+    request.addr = addr;
+    request.wdata = '0;
+    request.kind = kind;
+    request.wanted = wanted;
+    request.taken_edge = 0;
+    request.behind_commit = 1'b0;
+    cfg_pending.push_back(request);
+  endfunction
+
+  task automatic cfg_drain();
+    while (cfg_pending.size() > 0 || cfg_presented || cfg_reads.size() > 0) @(negedge clk_smp);
+  endtask
+
+  // load one electrode's baselines
+  task automatic load_baseline(input int electrode, input longint values [8]);
+    for (int k = 0; k < 4; k++) begin
+      cfg_write_word(CFG_BASE_DATA0 + k[7:0], {values[2 * k + 1][15:0], values[2 * k][15:0]});
+    end
+    cfg_write_word(CFG_BASE_COMMIT, {26'b0, electrode[5:0]});
+  endtask
+
+  task automatic load_all_baselines(input int span);
+    for (int e = 0; e < ELECTRODES; e++) begin
+      longint values [8];
+      for (int j = 0; j < 8; j++) values[j] = longint'($urandom_range(2 * span)) - span;
+      load_baseline(e, values);
+    end
+  endtask
+
+  task automatic apply_reset(input int cycles);
+    reset_request = cycles;
+    wait_cycles(cycles + 3);
+  endtask
+
+  task automatic load_frame(input logic [31:0] words [BINS], input logic [31:0] phases [BINS]);
+    for (int b = 0; b < BINS; b++) begin
+      frame_freq[b] = words[b];
+      frame_phase[b] = phases[b];
+    end
+    frame_request = 1'b1;
+    wait_cycles(1);
+  endtask
+
+  task automatic load_freq(input logic [3:0] bin_mask, input logic [31:0] words [BINS]);
+    for (int b = 0; b < BINS; b++) freq_word[b] = words[b];
+    freq_request = bin_mask;
+    wait_cycles(1);
+  endtask
+
+  task automatic start_bist(input bit align);
+    bist_align = align;
+    bist_request = 1'b1;
+    while (bist_request) @(negedge clk_smp);
+  endtask
+
+  // lanes start streaming at a burst boundary, lane 1 some cycles later
+  task automatic start_lanes(input int skew, input bit shuffle);
+    string order;
+    order = shuffle ? "random" : "sweep";
+    $display("[%0d] lanes stream in %s order, lane 1 %0d cycles behind", edge_count, order, skew);
+    for (int l = 0; l < LANES; l++) begin
+      lane_queue[l].delete();
+      lane_shuffle[l] = shuffle;
+      if (l > 0) push_idle(l, skew);
+      lane_stream[l] = 1'b1;
+    end
+  endtask
+
+  task automatic stop_lanes();
+    for (int l = 0; l < LANES; l++) lane_stream[l] = 1'b0;
+  endtask
+
+  task automatic wait_windows(input int count);
+    int target;
+    target = trk_seen_count + count;
+    while (trk_seen_count < target) @(negedge clk_smp);
+  endtask
+
+  task automatic wait_lanes_empty();
+    bit busy;
+    busy = 1'b1;
+    while (busy) begin
+      busy = 1'b0;
+      for (int l = 0; l < LANES; l++) if (lane_queue[l].size() > 0) busy = 1'b1;
+      @(negedge clk_smp);
+    end
+  endtask
+
+  // default oscillator words: tip and ring of two pens near 250 to 500 kHz
+  logic [31:0] pen_words [BINS];
+  logic [31:0] pen_phases [BINS];
+
+  task automatic setup_pens(input real offset_hz);
+    real fs;
+    real tone_hz [BINS];
+    fs = 1.0e9 / 6.5104;
+    tone_hz[0] = 250.0e3;
+    tone_hz[1] = 330.0e3;
+    tone_hz[2] = 410.0e3;
+    tone_hz[3] = 490.0e3;
+    for (int b = 0; b < BINS; b++) begin
+      pen_words[b] = 32'(longint'(tone_hz[b] / fs * 4294967296.0));
+      pen_phases[b] = 32'(b * 32'h1234_5678);
+      tone_step[b] = (tone_hz[b] + offset_hz) / fs;
+    end
+  endtask
+
+  // play one case from its initial reset to its last cycle
+  task automatic play_case(input string name);
+    if (!load_case(name)) return;
+    case_trk_count = 0;
+    case_rpt_count = 0;
+    case_bist_deadline = -1;
+    case_armed = 1'b1;
+    reset_request = 16;
+    while (!case_active) @(negedge clk_smp);
+    bist_runs = 0;
+    bist_lengths.delete();
+    while (case_cycle() <= case_cycles) @(negedge clk_smp);
+    case_active = 1'b0;
+    case_finish();
+    for (int l = 0; l < LANES; l++) lane_queue[l].delete();
+  endtask
+
+  // settle from power-up
+  task automatic bring_up();
+    test_mode = 1'b0;
+    scan_en = 1'b0;
+    scan_in = '0;
+    apply_reset(RESET_CYCLES);
+    wait_cycles(4);
+    cfg_read_word(CFG_STATUS, READ_NONE, '0);
+    load_all_baselines(300);
+    cfg_drain();
+    load_frame(pen_words, pen_phases);
+  endtask
+
+  task automatic check_drops();
+    for (int l = 0; l < LANES; l++) begin
+      cfg_read_word(CFG_DROP_LANE0 + l[7:0], READ_DROP, {16'(bist_samples[l]), 16'h0});
+    end
+    cfg_drain();
+  endtask
+
+  task automatic finish_run();
+    stop_lanes();
+    wait_lanes_empty();
+    wait_cycles(SWEEP_CYCLES * 2 + 64);
+    foreach (rpt_expect[i]) begin
+      if (!rpt_expect[i].optional_rpt) fail($sformatf("report of window %0d never came", rpt_expect[i].index));
+    end
+    foreach (trk_expect[i]) begin
+      if (!trk_expect[i].optional_trk) fail($sformatf("trk_valid of window %0d never came", trk_expect[i].index));
+    end
+    for (int b = 0; b < BINS; b++) begin
+      if (ack_expect[b].size() > 0) fail($sformatf("trk_osc_ack[%0d] outstanding", b));
+    end
+    if (cfg_reads.size() > 0) fail("read replies outstanding");
+    $display("%0d checks, %0d reports, %0d windows, %0d errors", checks, reports_seen, trk_seen_count, errors);
+    if (reports_seen == 0 || trk_seen_count == 0) fail("run saw no report or no window");
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+  // Runs
+
+  // peak workload: full-scale pens, both lanes at full rate, W = 2
+  task automatic run_workload();
+    setup_pens(150.0);
+    set_pens(1.0, 0);
+    bring_up();
+    start_lanes(0, 1'b0);
+    wait_windows(8);
+    check_drops();
+  endtask
+
+  // lane skew 0 to 7 cycles and random electrode order per sweep
+  task automatic run_skew();
+    setup_pens(-400.0);
+    set_pens(1.0, 1);
+    noise_span = 6;
+    bring_up();
+    for (int skew = 0; skew < 8; skew++) begin
+      int target;
+      for (int l = 0; l < LANES; l++) lane_queue[l].delete();
+      stop_lanes();
+      wait_cycles(40);
+      $display("[%0d] lane 1 skew %0d cycles", edge_count, skew);
+      start_lanes(skew, 1'b1);
+      target = trk_seen_count + 2;
+      while (trk_seen_count < target) @(negedge clk_smp);
+    end
+    check_drops();
+  endtask
+
+  // broken bursts against the framing and window-close rules
+  task automatic run_bursts();
+    setup_pens(0.0);
+    set_pens(0.8, 1);
+    bring_up();
+    stop_lanes();
+
+    // lane starting mid-burst, then one clean sweep
+    $display("[%0d] lane 0 starts mid-burst", edge_count);
+    push_burst(0, 5, 3, 0);
+    for (int l = 0; l < LANES; l++) push_sweep(l, 1'b0);
+    wait_lanes_empty();
+    check_drops();
+
+    // changed index, foreign electrode, lost valid and valid gaps
+    $display("[%0d] changed, foreign and short bursts", edge_count);
+    for (int k = 0; k < LANE_SLOTS; k++) begin
+      case (k % 8)
+        1: begin
+          push_burst(0, k, 4, 0);
+          push_burst(0, (k + 1) % LANE_SLOTS, 4, 0);
+        end
+        3: push_burst(0, LANE_ELECTRODES + k, BURST_LEN, 0);
+        5: push_burst(0, k, BURST_LEN - 1, 0);
+        6: push_burst(0, k, BURST_LEN, 3);
+        default: push_burst(0, k, BURST_LEN, 0);
+      endcase
+      if (k % 5 == 2) push_burst(1, k, BURST_LEN, 0);
+      else push_burst(1, LANE_ELECTRODES + k, BURST_LEN, (k % 7 == 0) ? 2 : 0);
+    end
+    wait_lanes_empty();
+    wait_cycles(32);
+    check_drops();
+
+    // dropped last burst of a window: foreign on lane 0, changed index on lane 1
+    $display("[%0d] last burst of a window dropped", edge_count);
+    begin
+      int remaining [LANES];
+      for (int l = 0; l < LANES; l++) begin
+        remaining[l] = (LANE_SLOTS << ref_code[l]) - ref_bursts[l] - ((ref_count[l] != 0) ? 1 : 0);
+      end
+      for (int l = 0; l < LANES; l++) begin
+        for (int k = 0; k < remaining[l] - 1; k++) push_burst(l, l * LANE_ELECTRODES + (k % LANE_SLOTS), BURST_LEN, 0);
+      end
+      push_burst(0, LANE_ELECTRODES + 9, BURST_LEN, 0);
+      push_burst(1, LANE_ELECTRODES + 3, 5, 0);
+      push_burst(1, LANE_ELECTRODES + 4, BURST_LEN, 0);
+      push_sweep(0, 1'b0);
+      for (int k = 1; k < LANE_SLOTS; k++) push_burst(1, LANE_ELECTRODES + k, BURST_LEN, 0);
+    end
+    wait_lanes_empty();
+    for (int l = 0; l < LANES; l++) push_sweep(l, 1'b0);
+    wait_lanes_empty();
+    wait_cycles(32);
+    check_drops();
+    start_lanes(3, 1'b0);
+    wait_windows(3);
+    check_drops();
+  endtask
+
+  // baseline loads during traffic and around window closes
+  task automatic run_baseline();
+    setup_pens(0.0);
+    set_pens(1.0, 1);
+    bring_up();
+    start_lanes(2, 1'b0);
+    wait_windows(1);
+    for (int round = 0; round < 6; round++) begin
+      int electrode;
+      int offset;
+      longint values [8];
+      // steer the commit to land before, at and after a window close
+      offset = (round % 3 == 0) ? 40 : ((round % 3 == 1) ? 500 : 300);
+      wait_windows(1);
+      wait_cycles(offset);
+      electrode = (round % 2 == 0) ? 21 : 44;
+      for (int j = 0; j < 8; j++) begin
+        values[j] = (round == 2) ? -32768 : ((round == 5) ? 32767 : longint'($urandom_range(4000)) - 2000);
+      end
+      $display("[%0d] baseline load of electrode %0d", edge_count, electrode);
+      load_baseline(electrode, values);
+      cfg_read_word(CFG_WINDOW, READ_EXACT, 32'd1);
+      cfg_drain();
+    end
+    wait_windows(2);
+    check_drops();
+  endtask
+
+  // BIST started during traffic, with a second start while it runs
+  task automatic run_bist();
+    setup_pens(0.0);
+    set_pens(1.0, 0);
+    bring_up();
+    bist_runs = 0;
+    bist_lengths.delete();
+    start_lanes(0, 1'b0);
+    wait_windows(2);
+    for (int pass = 0; pass < 2; pass++) begin
+      $display("[%0d] BIST start %0d", edge_count, pass);
+      start_bist(1'b1);
+      if (pass == 1) begin
+        wait_cycles(100);
+        $display("[%0d] BIST start while busy", edge_count);
+        start_bist(1'b0);
+      end
+      while (bist_runs <= pass) @(negedge clk_smp);
+      cfg_read_word(CFG_STATUS, READ_STATUS_IDLE, 32'h2);
+      check_drops();
+      wait_windows(3);
+    end
+    expect_equal("BIST length with a second start", bist_lengths[1], bist_lengths[0]);
+  endtask
+
+  // smp_rst_n alone in mid-traffic at its minimum length
+  task automatic run_resets();
+    setup_pens(200.0);
+    set_pens(1.0, 1);
+    bring_up();
+    start_lanes(5, 1'b0);
+    wait_windows(2);
+    for (int pass = 0; pass < 3; pass++) begin
+      int delay;
+      delay = $urandom_range(SWEEP_CYCLES * 2);
+      wait_cycles(delay);
+      $display("[%0d] reset %0d after %0d cycles", edge_count, pass, delay);
+      // requests wait at the ports through the reset, so the first is offered in its first cycle
+      reset_request = RESET_CYCLES;
+      cfg_write_word(CFG_WINDOW, 32'd2);
+      cfg_read_word(CFG_WINDOW, READ_EXACT, 32'd2);
+      cfg_read_word(CFG_STATUS, READ_NONE, '0);
+      cfg_write_word(CFG_WINDOW, 32'd1);
+      wait_cycles(RESET_CYCLES + 2);
+      load_frame(pen_words, pen_phases);
+      cfg_drain();
+      wait_windows(3);
+      check_drops();
+    end
+  endtask
+
+  // window length codes 1 to 4 during traffic
+  task automatic run_window();
+    int codes [6] = '{2, 3, 4, 1, 3, 1};
+    setup_pens(0.0);
+    set_pens(1.0, 1);
+    bring_up();
+    start_lanes(4, 1'b0);
+    wait_windows(1);
+    foreach (codes[i]) begin
+      wait_cycles(100);
+      $display("[%0d] WINDOW code %0d", edge_count, codes[i]);
+      cfg_write_word(CFG_WINDOW, codes[i]);
+      cfg_write_word(CFG_WINDOW, 32'd6);
+      cfg_read_word(CFG_WINDOW, READ_EXACT, codes[i]);
+      cfg_drain();
+      wait_windows(2);
+    end
+    check_drops();
+  endtask
+
+  // oscillator loads in mid-window
+  task automatic run_osc();
+    logic [31:0] words [BINS];
+    logic [31:0] phases [BINS];
+    setup_pens(0.0);
+    set_pens(1.0, 1);
+    bring_up();
+    start_lanes(6, 1'b0);
+    wait_windows(1);
+    for (int pass = 0; pass < 6; pass++) begin
+      wait_cycles(97 + pass * 61);
+      for (int b = 0; b < BINS; b++) begin
+        words[b] = pen_words[b] + 32'($urandom_range(4000)) - 32'd2000;
+        phases[b] = $urandom;
+      end
+      if (pass % 2 == 0) begin
+        $display("[%0d] osc_load_frame", edge_count);
+        load_frame(words, phases);
+      end else begin
+        $display("[%0d] osc_load_freq", edge_count);
+        load_freq(4'($urandom_range(1, 15)), words);
+        wait_cycles(3);
+        load_freq(4'b1000 >> pass % 4, words);
+      end
+      wait_windows(1);
+    end
+    wait_windows(1);
+    check_drops();
+  endtask
+
+  // Run dispatch
+
+  initial begin
+    edge_count = 0;
+    reset_acted = 1'b0;
+    smp_rst_n = 1'b0;
+    in_reset = 1'b1;
+    release_edge = -100;
+    test_mode = 1'b0;
+    scan_en = 1'b0;
+    scan_in = '0;
+    afe_valid = '0;
+    afe_electrode = '0;
+    afe_sample = '0;
+    osc_freq = '0;
+    osc_phase = '0;
+    osc_load_frame = 1'b0;
+    osc_load_freq = '0;
+    cfg_valid = 1'b0;
+    cfg_write = 1'b0;
+    cfg_addr = '0;
+    cfg_wdata = '0;
+    bist_start = 1'b0;
+    cfg_presented = 1'b0;
+    last_commit_edge = -10;
+    cfg_ready_last = 1'b0;
+    cfg_gap = 0;
+    reset_request = 0;
+    bist_request = 1'b0;
+    frame_request = 1'b0;
+    freq_request = '0;
+    rpt_count = 0;
+    reports_seen = 0;
+    trk_seen_count = 0;
+    bist_busy_last = 1'b0;
+    bist_runs = 0;
+    bist_started_pending = 1'b0;
+    bist_align = 1'b0;
+    lane0_burst_start = 1'b0;
+    bist_taken_edge = 0;
+    strobe_frame_last = 1'b0;
+    strobe_freq_last = '0;
+    noise_span = 0;
+    pen_down = 1'b1;
+    ref_epoch = 0;
+    code_written = 1;
+    latest_known = 1'b1;
+    for (int b = 0; b < BINS; b++) begin
+      theta[b] = '0;
+      freq[b] = '0;
+      latest_rank0[b] = 0;
+      frame_freq[b] = '0;
+      frame_phase[b] = '0;
+      freq_word[b] = '0;
+      strobe_freq_word[b] = '0;
+      strobe_phase_word[b] = '0;
+    end
+    for (int l = 0; l < LANES; l++) begin
+      lane_stream[l] = 1'b0;
+      lane_shuffle[l] = 1'b0;
+      bist_samples[l] = 0;
+      ref_code[l] = 1;
+    end
+    for (int j = 0; j < 8; j++) base_stage[j] = 0;
+    build_table();
+
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("cases=%s", case_dir)) case_dir = "tests/cases";
+    case_armed = 1'b0;
+    case_active = 1'b0;
+    case_base = 0;
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    trace = $test$plusargs("trace");
+    void'($urandom(seed));
+    cycle_limit = 200000;
+    $display("prx_part_tb: run %s, seed %0d, clk_smp %.4f ns", test_name, seed, period_ns);
+
+    case (test_name)
+      "workload", "skew", "bursts", "baseline", "bist", "resets", "window", "osc": begin
+        play_case({"part_", test_name});
+        cycle_limit = edge_count + 60000;
+      end
+      default: ;
+    endcase
+    case (test_name)
+      "workload": run_workload();
+      "skew": run_skew();
+      "bursts": run_bursts();
+      "baseline": run_baseline();
+      "bist": run_bist();
+      "resets": run_resets();
+      "window": begin
+        cycle_limit = edge_count + 90000;
+        run_window();
+      end
+      "osc": run_osc();
+      default: begin
+        fail($sformatf("unknown run %s", test_name));
+        $display("BENCH FAIL");
+        $finish;
+      end
+    endcase
+    finish_run();
+  end
+
+endmodule
