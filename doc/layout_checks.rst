@@ -1,0 +1,174 @@
+Layout checks
+=============
+
+The sign-off command judges each level on its own. The targets that span both
+levels, or that it does not measure, are checked by the project's own scripts,
+which ``make own-layout`` runs after both levels are built. Each check prints a
+``pass:`` or ``fail:`` line for every item it judges and a ``note:`` line for
+every figure it only reports, ends with a verdict line, and exits non-zero on
+any failure. A check that cannot run, because a file is missing, a line cannot
+be read or a tool stops, fails too.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 22 54
+
+   * - Target
+     - Make target
+     - Judged
+   * - Flat timing across the levels
+     - ``own-flat-timing``
+     - Setup and hold slack of the flat design, every mode, slow and fast corner
+   * - Static drop per rail
+     - ``own-ir-drop``
+     - Drop of each level against its share, and of both levels added, at 1.25 times peak power
+   * - Current density
+     - ``own-current-density``
+     - Every supply wire and via against 70% of the technology LEF's limit, at the same power
+   * - Utilization and channels
+     - ``own-utilization``
+     - Each partition and the top's free area, and the plain channels between the partitions
+   * - Clock arrival across the levels
+     - ``own-clock-levels``
+     - Each partition's registers at the top's mean arrival, and clock slew where a limit is set
+   * - TopMetal2 spacing
+     - ``own-tm2-spacing``
+     - The kit's rule TM2.bR on the top's GDS
+
+Each check reads the partition's final layout (``build/prx_part/11_final.*``,
+its netlist and its SPEF for each corner) and the top's latest stage. Until
+the top is routed, its latest placed or routed database stands in: the flat
+checks read a netlist and a SPEF written from that database, with the wires
+estimated from placement by OpenROAD, and every check that reads the top then
+ends with a failure saying that the top is not routed. The figures of such a
+run are estimates and are reported as such. Outputs stand in
+``build/own_layout``: the reports of each mode and corner in ``flat/``, the
+solutions and shapes of the grid in ``supply/``, and each session's log in
+``logs/``. You point the checks at another build folder with ``BUILD_ROOT``,
+and at another sign-off output folder with ``OWN_SIGNOFF``.
+
+Flat timing
+-----------
+
+``scripts/flat_timing.tcl`` links ``prx_top`` with the four partitions from
+their netlists, reads the top's SPEF and the partition's SPEF once for each
+instance (``read_spef -path u_partN``), and reads ``constraints/prx_top.sdc``
+with ``PRX_MODE`` set. One session times one mode at one corner, because with
+several corners loaded a generated clock's latency mixes them. The clocks are
+propagated once the top has a tree. Before that every clock is ideal, so the
+early clocks of the partition's accumulator registers are not seen and their
+paths read about 0.3 ns worse than in the partition's own sign-off.
+
+A session fails on negative setup or hold slack anywhere in the flat design.
+It also reports, as notes, the worst setup and hold paths through a partition
+port, because these are the paths that neither level's own sign-off times
+with the other's layout. The report of each session lists the worst endpoints
+and the worst paths across the levels with their slews and loads.
+
+Static drop and current density
+-------------------------------
+
+``scripts/supply_analysis.tcl`` solves each rail of each level with OpenROAD's
+``analyze_power_grid`` and writes the voltage at every instance pin, the
+current in every wire and via piece, and every supply shape of the database.
+The partition is fed at points every 10 um along its TopMetal1 straps, which
+stand for the top's TopVia2 arrays above them, and the top only at its twelve
+TopMetal2 taps. At the top each partition draws the power of the partition's
+own analysis, spread by the solver over its TopMetal1 pins, so the drop along
+those straps is counted at the top and the partition's own drop is added to
+it.
+
+The power of every instance is taken from sign-off's power check of the same
+netlist (``build/signoff/LEVEL/power/instances.tsv``), which runs the
+workload testbench, and multiplied by 1.25. The check fails if those figures
+name other instances than the database holds. Where they are missing, the
+power is estimated at an activity of 0.2 on every net, as in the
+specification's estimate, and every line of the check says so. An instance
+that draws power with a supply pin on no net fails the check, because the
+solver then leaves its current out.
+
+``scripts/supply_check.py drop`` judges, for each rail, the worst drop inside
+the partition against 0.75% of 1.08 V (8.1 mV), the worst drop of the top
+against 1.25% (13.5 mV), and the drop at the worst-fed partition added to the
+partition's own worst drop against 2% (21.6 mV). The solver reports one
+voltage for each instance pin, so a macro's figure is that of its pin as the
+solver joins it.
+
+``scripts/supply_check.py density`` reads the limits from the technology LEF
+that ``flow/kit.tcl`` names. A wire piece is matched to the supply shape that
+carries it, and its current is divided by the shape's width across the piece.
+A via piece is matched to its via, the currents of all pieces of one via are
+added, since the solver can split an array into parallel pieces, and the sum
+is shared by the via's cuts. The LEF's limit of a cut layer is taken per cut,
+as the specification reads it. A piece that lies on no supply shape fails the
+check, since its width is then unknown.
+
+Utilization and channels
+------------------------
+
+``scripts/layout_utilization.tcl`` reads the partition's final database, or
+its placed one until it is routed, and the top's latest stage. The
+utilization is the area of the standard cells, without fill, and of the
+macros over the core, and at the top over the core less the four partitions.
+It is judged against the bands that "Areas and utilization" in the
+specification gives. Every channel between two partitions must be wider than
+zero and at most 40 um, and hold no standard cell and no row.
+
+Clock arrival across the levels
+-------------------------------
+
+``scripts/clock_levels.tcl`` reads the flat design as the timing check does,
+with the clocks propagated, and takes the arrival at every register's clock
+pin midway between early and late. Macros and clock gates are left out, as
+for the port budgets. For each clock and mode it reports the spread of the
+arrivals over every register of the flat design, and the mean of each level.
+For each partition it reports the arrival at its ``clk_smp`` pin, its own
+insertion delay, and the offset of its registers' mean from the top's mean,
+which must be at most 2% of the clock's period. That is the bound of the port
+registers, since each level's port budgets count from its own mean. The check
+fails while the top has no clock tree.
+
+The clock slew at every pin of the clock network, from each clock's source
+through its buffers, gates and muxes to the clock pins across the partition
+boundary, is judged only where a constraint file sets ``set_max_transition``
+with ``-clock_path``. Neither level's constraints set one, so the check says
+that clock slew is not judged and passes that item only in that way.
+
+TopMetal2 spacing
+-----------------
+
+``scripts/tm2_spacing.py`` reads the top's GDS in KLayout, or its DEF with the
+kit's layer map until it is routed, and merges TopMetal2 (134/0). It keeps
+the parts wider than 5 um and fails where an edge of such a part and another
+TopMetal2 edge are less than 5 um apart along a projection of more than
+50 um. The power straps, trunks, taps and stubs are all included. The report
+``build/own_layout/tm2_spacing.rpt`` lists every place found.
+
+Faults
+------
+
+``make test-own-layout`` runs each check on a deliberate fault kept in
+``tests/cases`` and passes only if the check fails on the fault's own line.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 34 40
+
+   * - Make target
+     - Fault
+     - Must fail with
+   * - ``test-own-flat-timing``
+     - ``flat_timing_fault.sdc``: 3 ns setup and 1 ns hold uncertainty on ``clk_smp``
+     - Setup slack below -2.5 ns and hold slack below -0.9 ns in ``func`` at the slow corner
+   * - ``test-own-supply``
+     - ``supply_fault.tsv``: 0.2 W in one flop of the partition's reset synchronizer
+     - The partition's VDD drop, and a partition wire or via over its share
+   * - ``test-own-utilization``
+     - ``utilization_fault.tcl``: every third cell of the partition removed, ``u_part3`` moved 10 um east
+     - The partition's utilization, and a channel of 48.40 um
+   * - ``test-own-clock-levels``
+     - ``clock_slew_fault.sdc``: a clock slew limit of 10 ps
+     - Clock network pins over the limit
+   * - ``test-own-tm2-spacing``
+     - ``tm2_spacing_fault.def``: two close pairs of wide lines, and three pairs that the rule allows
+     - Exactly the two close pairs
