@@ -543,7 +543,10 @@ Requests that meet
    * - Baseline load and the close pipeline on the same partition
      - The commit waits (``cfg_ready`` low) while the close pipeline reads baselines, from a
        lane's window close until the last dump of that window, and while BIST runs. A dump
-       whose baseline read has issued uses the old baselines
+       whose baseline read has issued uses the old baselines. A commit taken in the 12 cycles
+       after the owning lane's last sample of a window can come before or after that lane's
+       close, so the window's report can use either the old or the new baselines of that
+       electrode. An earlier commit is used by the window, and a later one waits for its dump
    * - Register read and a counter increment in one cycle
      - The read returns the value before the increment
    * - BIST start from the TAP and from a packet in one cycle

@@ -78,6 +78,7 @@ class PartitionRun:
 
         if cfg_queue or pending:
             raise ValueError("actions left at the end of the run")
+        self.part.settle()
         return self
 
     def accepting(self, edge):

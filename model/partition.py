@@ -5,11 +5,13 @@ from arith import (
     LANE_ELECTRODES, MASK32, RANKS, SINE, SWEEP_CYCLES, TRK_LATENCY, contribution, magnitude, sat,
 )
 
-# A baseline commit this close to a lane's window close may be used by that
-# window's dump or by the next one, so both reports are given. A later commit
-# waits for the dump to end.
+# A baseline commit this close to a lane's last sample of a window may be used
+# by that window's dump or by the next one, so both reports are given. The
+# fresh bits can be set up to about nine cycles after the last sample (burst
+# handed over by n + 3, read by t + 5), and a commit taken before them is used
+# by the window's own dump. A later commit waits for the dump to end.
 BASE_GUARD_BEFORE = 8
-BASE_GUARD_AFTER = 8
+BASE_GUARD_AFTER = 12
 
 # A report is never complete sooner than this after the later lane's close,
 # because 64 dumps must read first, and is always complete within a sweep.
@@ -102,6 +104,7 @@ class Partition:
             lane.restart()
         self.closed = {}
         self.window_reports = {}
+        self.window_alternatives = {}
         self.code_schedule = [(0, self.window_code)]
 
     def cut(self, edge, lenient=False):
@@ -200,6 +203,7 @@ class Partition:
     # lanes
 
     def step(self, edge, inputs):
+        self.settle(edge)
         if self.in_reset or edge < self.accept_from:
             return
         lo = None
@@ -259,7 +263,17 @@ class Partition:
         report = self.window_reports.get(window - 2)
         if report is None:
             return [0] * BINS
-        return [report[b][0][0] for b in range(BINS)]
+        tracked = [report[b][0][0] for b in range(BINS)]
+
+        # The design may send either report, and the tracked electrode follows
+        # the one it sent, so only a rank 0 common to both can be predicted.
+        alternative = self.window_alternatives.get(window - 2)
+        if alternative is not None:
+            for b in range(BINS):
+                if alternative[b][0][0] != tracked[b]:
+                    raise ValueError("partition %d: the two reports of window %d differ in rank 0 of bin %d, "
+                                     "so the tracked electrode of window %d is open" % (self.index, window - 2, b, window))
+        return tracked
 
     def finish_window(self, window):
         lanes = self.closed[window]
@@ -280,13 +294,25 @@ class Partition:
             "last": last, "restart": int(restart), "code": code, "bins": trk,
         })
         closes = {k: edge for k, (edge, _) in lanes.items()}
-        report, alternative = self.make_report(totals, closes)
-        self.window_reports[window] = report
         self.reports.append({
-            "epoch": self.epoch, "window": window, "beats": report_beats(report),
-            "alternative": report_beats(alternative) if alternative else None,
-            "closes": closes,
+            "epoch": self.epoch, "window": window, "beats": None, "alternative": None,
+            "closes": closes, "totals": totals, "due": last + BASE_GUARD_AFTER,
+            "primary": self.window_reports, "others": self.window_alternatives,
         })
+
+    def settle(self, edge=None):
+        # Build each report once every commit that its dump may use is known.
+        for entry in self.reports:
+            if "due" not in entry or (edge is not None and edge <= entry["due"]):
+                continue
+            report, alternative = self.make_report(entry["totals"], entry["closes"])
+            entry["primary"][entry["window"]] = report
+            if alternative is not None:
+                entry["others"][entry["window"]] = alternative
+            entry["beats"] = report_beats(report)
+            entry["alternative"] = report_beats(alternative) if alternative else None
+            for key in ("due", "totals", "primary", "others"):
+                del entry[key]
 
     def make_report(self, totals, closes):
         zero = [0] * (2 * BINS)

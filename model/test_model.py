@@ -16,6 +16,7 @@ from arith import (  # noqa: E402
     frequency_word, magnitude, sat, word_hertz, wrap,
 )
 from part_run import PartitionRun  # noqa: E402
+import partition  # noqa: E402
 import top_run  # noqa: E402
 from top_run import TopRun  # noqa: E402
 
@@ -81,7 +82,7 @@ def test_arithmetic():
     check("frequency error scaling", advance == 0x0100 << (8 if LANES == 2 else 7) - 1)
 
 
-def tone_run(offset_hz, code, windows, base_hz):
+def tone_run(offset_hz, code, windows, base_hz, extra=()):
     cycles = 600 + windows * (1 << code) * SWEEP_CYCLES + 400
     pen = Pen(4.0, 1.0, base_hz + offset_hz, base_hz, 1000.0, 0.0, spread=1.0)
     scene = Scene([pen], seed=3, noise=0.0, offset=0)
@@ -93,7 +94,7 @@ def tone_run(offset_hz, code, windows, base_hz):
         for k in range(4):
             actions.append((12, "cfg_write", 0x40 + k, 0))
         actions.append((12, "cfg_write", 0x44, electrode))
-    return PartitionRun(lanes, actions, cycles).run()
+    return PartitionRun(lanes, actions + list(extra), cycles).run()
 
 
 def test_phase_advance(inject):
@@ -137,6 +138,55 @@ def test_burst_rule():
           "(drops %d, kept %d)" % (drops, len(kept)))
 
 
+def baseline_load(close, offset, electrode, value):
+    word = value & 0xFFFF
+    actions = [(close - 12, "cfg_write", 0x40 + k, word) for k in range(4)]
+    actions.append((close + offset, "cfg_write", 0x44, electrode))
+    return actions
+
+
+def test_baseline_close():
+    # Electrode 5 sits far from the pen, so a large negative baseline lifts it.
+    base_hz = 222.5e3
+    close = tone_run(0.0, 1, 4, base_hz).part.reports[1]["closes"][0]
+    electrodes = []
+    for offset in (3, 40):
+        reports = tone_run(0.0, 1, 4, base_hz, baseline_load(close, offset, 5, -600)).part.reports
+        primary = {beat >> 24 for beat in reports[1]["beats"]}
+        alternative = {beat >> 24 for beat in reports[1]["alternative"] or []}
+        following = {beat >> 24 for beat in reports[2]["beats"]}
+        electrodes.append((5 in primary, 5 in alternative, 5 in following))
+    check("commit at close + 3 gives both reports", electrodes[0] == (False, True, True),
+          "(report, alternative, next: %s)" % (electrodes[0],))
+    check("commit at close + 40 waits for the dump", electrodes[1] == (False, False, True),
+          "(report, alternative, next: %s)" % (electrodes[1],))
+
+    # A commit that may change rank 0 leaves the tracked electrode two windows on open.
+    try:
+        tone_run(0.0, 1, 4, base_hz, baseline_load(close, 3, 5, -4000))
+        message = "no error"
+    except ValueError as error:
+        message = str(error)
+    check("open rank 0 refused for tracking", "rank 0" in message, "(%s)" % message[:60])
+
+
+def test_drop_register():
+    # Partition p gets p partial bursts of five samples, and no window closes.
+    cycles = 1400
+    pen = Pen(4.0, 1.0, 225e3, 225e3, 500.0, 0.0)
+    scene = Scene([pen], seed=6, noise=0.0, offset=0)
+    lanes = Lanes(PARTS * LANES, cycles)
+    for p in range(PARTS):
+        sweeper = Sweeper(scene, lanes, p * LANES, p, 0)
+        cycle = 200
+        for electrode in range(12):
+            cycle = sweeper.burst(cycle, electrode, length=5 if electrode < p else 8)
+    actions = [(900 + 8 * p, "read", 0x040 + 4 * p, 0xFFFFFFFF) for p in range(PARTS)]
+    run = TopRun(lanes, actions, cycles, bist_bound=9000).run()
+    values = [value for _, value in sorted(run.reads, key=lambda item: item[0][2])]
+    check("DROP[p] counts partial bursts", values == list(range(PARTS)), "(%s)" % values)
+
+
 def test_loop(inject):
     code = 2
     windows = 26
@@ -171,7 +221,7 @@ def test_loop(inject):
 
 def main():
     parser = argparse.ArgumentParser(description="Self-test of the reference model.")
-    parser.add_argument("--inject", choices=["table", "cordic", "advance", "loop"],
+    parser.add_argument("--inject", choices=["table", "cordic", "advance", "loop", "guard", "drops"],
                         help="break one value on purpose to see the test fail")
     arguments = parser.parse_args()
     if arguments.inject == "table":
@@ -181,10 +231,17 @@ def main():
     if arguments.inject == "loop":
         # a loop that corrects the wrong way
         top_run.frequency_error = lambda before, now, code: wrap(-arith.frequency_error(before, now, code), 32)
+    if arguments.inject == "guard":
+        # reports built before the commits that follow the close
+        partition.BASE_GUARD_AFTER = 0
+    if arguments.inject == "drops":
+        TopRun.drop_register = lambda self, p, sent, edge: 0
     test_table()
     test_cordic()
     test_arithmetic()
     test_burst_rule()
+    test_baseline_close()
+    test_drop_register()
     test_phase_advance(arguments.inject)
     test_loop(arguments.inject)
     print("test_model: %d passed, %d failed" % (len(PASSED), len(FAILURES)))

@@ -13,6 +13,9 @@ WINDOW_WORDS = 32
 # action; cases keep every boundary that it could meet well clear of it.
 LINK_DELAY = 24
 
+# A counter read is only predicted this far from the counter's increments.
+READ_GUARD = 16
+
 # Frames are listed only when the link has this long to send them.
 FRAME_MARGIN = 1200
 
@@ -57,6 +60,7 @@ class TopRun:
         self.unknown_opcodes = 0
         self.ready_schedule = [(0, 1)] + [(a[0], a[2]) for a in self.actions if a[1] == "tx_ready"]
         self.dropped = []
+        self.link_events = 0
         self.reset_registers()
         self.stamp0 = 0
         self.new_epoch()
@@ -112,6 +116,8 @@ class TopRun:
                 action = pending.pop(0)
                 kind = action[1]
                 if kind == "reset":
+                    if action[2] != "tap":
+                        self.link_events += 1
                     if action[2] == "smp":
                         self.smp_reset(edge)
                         release = edge + action[3]
@@ -137,6 +143,8 @@ class TopRun:
             for p, part in enumerate(self.parts):
                 part.step(edge, self.lanes.inputs(edge)[p * LANES:(p + 1) * LANES])
                 self.collect(p)
+        for part in self.parts:
+            part.settle()
         self.close_frames()
         return self
 
@@ -155,6 +163,7 @@ class TopRun:
             return
         for part in self.parts:
             part.bist_start(edge, lenient=True)
+        self.link_events += 1
         self.epoch += 1
         self.window_events = {}
         self.bist_end = edge + self.bist_bound
@@ -167,7 +176,7 @@ class TopRun:
         if kind == "write":
             self.write_register(edge, action[2], action[3])
         elif kind == "read":
-            self.reads.append((action, self.read_register(action[2])))
+            self.reads.append((action, self.read_register(action[2], action[0], edge)))
         elif kind == "baseline":
             part = self.parts[action[2]]
             for k, word in enumerate(action[4]):
@@ -193,7 +202,7 @@ class TopRun:
             state.pending_phase = data & MASK32
             state.phase_written = data & MASK32
 
-    def read_register(self, address):
+    def read_register(self, address, sent, edge):
         if address == 0x000:
             return CHIP_ID
         if address in self.registers:
@@ -205,9 +214,28 @@ class TopRun:
         if address == 0x030:
             busy = self.bist_end is not None
             return int(busy) | int(self.bist_done and not busy) * 0x6 | 0x8
+        if address == 0x034:
+            return 0
+        if 0x040 <= address < 0x050 and address % 4 == 0:
+            return self.drop_register((address - 0x040) // 4, sent, edge)
         if address == 0x054:
+            # Only the unknown-opcode field is modelled.
+            if self.link_events:
+                raise ValueError("LINK_DROP read at cycle %d after a reset or BIST" % sent)
             return (self.unknown_opcodes & 0xFF) << 24
+        if address in (0x058, 0x05C):
+            raise ValueError("the model gives no value for register %03x" % address)
         return 0
+
+    def drop_register(self, p, sent, edge):
+        part = self.parts[p]
+        if part.counter_changes(sent - READ_GUARD, edge + READ_GUARD):
+            raise ValueError("DROP[%d] read at cycle %d meets an increment" % (p, sent))
+        words = part.counters_at(edge) or [0] * LANES
+        value = 0
+        for k, word in enumerate(words):
+            value |= (word & 0xFFFF) << (16 * k)
+        return value
 
     # windows
 
