@@ -297,7 +297,7 @@ module prx_accum_ctrl
   end
 
   // check the access schedule
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (rst_n) begin
       assert (!(read && store_valid))
         else $error("accumulator read in a write slot");

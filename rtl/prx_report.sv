@@ -107,7 +107,7 @@ module prx_report
   end
 
   // check the spacing of window closes
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (rst_n) begin
       assert (!(sending && mag_valid))
         else $error("dump of the next window arrived while the report is sent");
