@@ -35,7 +35,7 @@ PART_BIST_BOUND = 2500
 
 # top set-up over the MCU link takes far longer
 TOP_SETUP_CYCLE = 32
-TOP_TRAFFIC = 2816
+TOP_TRAFFIC = 5376
 TOP_BIST_BOUND = 9000
 FTB_WORDS = 4096
 
@@ -617,8 +617,11 @@ def top_setup(case, rng, code=1, frames=1, control=0x2100, threshold=None, freqs
     for p in range(PARTS):
         table = random_baselines(rng)
         tables.append(table)
+        # The block takes a baseline packet about every 18 cycles, so the loads
+        # are spaced to finish before the traffic starts.
         for electrode in range(64):
             link.send("baseline", p, electrode, baseline_words(table[electrode]), words=5)
+            link.wait(link.cycle + 10)
     if link.cycle > TOP_TRAFFIC - 64:
         raise ValueError("top set-up runs into the traffic")
     return link, tables

@@ -1,0 +1,1347 @@
+// Top-level testbench
+
+`timescale 1ns/1ps
+
+module prx_top_tb;
+
+  import prx_pkg::*;
+
+  localparam int TOP_LANES = PARTS * LANES;
+  localparam int LANE_WORD = 24 * TOP_LANES;
+  localparam int CASE_LINES = 1 << 16;
+  localparam int FTB_LINES = 4096;
+  localparam int FTB_W = 193;
+  localparam int FIRST_SAMPLE_STAMP = 4;
+  localparam int BIST_BOUND = 9000;
+  localparam int HISTORY = 16;
+  localparam int FTB_DELAY = 2;
+  localparam logic [31:0] FILLER = 32'hDEAD_0000;
+
+  // run control
+  string test_name;
+  real smp_period = 6.5104;
+  real sys_period = 10.4167;
+  real tck_period = 40.0;
+  real sys_phase;
+  int seed;
+  bit trace;
+  int errors = 0;
+  int checks = 0;
+  longint smp_edges;
+  longint sys_edges;
+  longint cycle_limit;
+
+  // design ports
+  logic clk_smp;
+  logic clk_sys;
+  logic tck;
+  logic smp_rst_n;
+  logic sys_rst_n;
+  logic tap_trst_n;
+  logic [4*LANES-1:0] afe_valid;
+  logic [24*LANES-1:0] afe_electrode;
+  logic [48*LANES-1:0] afe_sample;
+  logic [192:0] ftb_in;
+  logic [192:0] ftb_out;
+  logic mcu_rx_valid;
+  logic [31:0] mcu_rx_data;
+  logic mcu_rx_ready;
+  logic mcu_tx_valid;
+  logic [31:0] mcu_tx_data;
+  logic mcu_tx_ready;
+  logic tap_tms;
+  logic tap_tdi;
+  logic tap_tdo;
+  logic test_mode;
+  logic scan_en;
+  logic [TOP_CHAINS-1:0] scan_in;
+  logic [TOP_CHAINS-1:0] scan_out;
+
+  prx_top dut (
+    .clk_smp(clk_smp),
+    .clk_sys(clk_sys),
+    .tck(tck),
+    .smp_rst_n(smp_rst_n),
+    .sys_rst_n(sys_rst_n),
+    .tap_trst_n(tap_trst_n),
+    .afe_valid(afe_valid),
+    .afe_electrode(afe_electrode),
+    .afe_sample(afe_sample),
+    .ftb_in(ftb_in),
+    .ftb_out(ftb_out),
+    .mcu_rx_valid(mcu_rx_valid),
+    .mcu_rx_data(mcu_rx_data),
+    .mcu_rx_ready(mcu_rx_ready),
+    .mcu_tx_valid(mcu_tx_valid),
+    .mcu_tx_data(mcu_tx_data),
+    .mcu_tx_ready(mcu_tx_ready),
+    .tap_tms(tap_tms),
+    .tap_tdi(tap_tdi),
+    .tap_tdo(tap_tdo),
+    .test_mode(test_mode),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // clocks, clk_sys at an adjustable phase
+  initial begin
+    clk_smp = 1'b0;
+    if ($value$plusargs("period_ns=%f", smp_period)) begin
+      if (smp_period < 1.0) smp_period = 6.5104;
+    end
+    forever #(smp_period / 2.0) clk_smp = ~clk_smp;
+  end
+
+  initial begin
+    clk_sys = 1'b0;
+    if (!$value$plusargs("sys_phase=%f", sys_phase)) sys_phase = 1.7;
+    #(sys_phase);
+    forever #(sys_period / 2.0) clk_sys = ~clk_sys;
+  end
+
+  initial begin
+    tck = 1'b0;
+    #(3.1);
+    forever #(tck_period / 2.0) tck = ~tck;
+  end
+
+  // outputs are judged only once a clock edge has applied the resets
+  bit reset_acted;
+
+  always @(posedge clk_smp) begin
+    smp_edges <= smp_edges + 1;
+    if (!smp_rst_n) reset_acted <= 1'b1;
+  end
+
+  always @(posedge clk_sys) sys_edges <= sys_edges + 1;
+
+  function automatic void fail(input string message);
+    errors++;
+    $display("BENCH FAIL smp cycle %0d: %s", smp_edges, message);
+    $error("%s", message);
+  endfunction
+
+  function automatic void expect_equal(input string what, input longint seen, input longint wanted);
+    checks++;
+    if (seen != wanted) fail($sformatf("%s: expected 0x%0h, seen 0x%0h", what, wanted, seen));
+  endfunction
+
+  // Case files
+
+  class top_action;
+    longint cycle;
+    string kind;
+    logic [31:0] arg [6];
+    string text;
+  endclass
+
+  class frame_expect;
+    int epoch;
+    int number;
+    int count;
+    logic [31:0] data [$];
+    bit seen;
+  endclass
+
+  logic [LANE_WORD-1:0] case_lanes [CASE_LINES];
+  logic [FTB_W-1:0] ftb_words [FTB_LINES];
+  bit ftb_from_file;
+  string case_dir;
+  string case_name;
+  bit case_armed;
+  bit case_active;
+  longint case_base;
+  longint case_cycles;
+  top_action smp_actions [$];
+  top_action sys_actions [$];
+  frame_expect frames [$];
+  longint last_sample [int];
+
+  function automatic longint smp_cycle();
+    return smp_edges - case_base;
+  endfunction
+
+  function automatic bit load_case(input string name, input bit with_results);
+    top_action notes [$];
+    int fd;
+    string line;
+    string path;
+    case_name = name;
+    for (int i = 0; i < CASE_LINES; i++) case_lanes[i] = '0;
+    path = {case_dir, "/", name, ".hex"};
+    fd = $fopen(path, "r");
+    if (fd == 0) begin
+      fail($sformatf("case file %s missing", path));
+      return 1'b0;
+    end
+    $fclose(fd);
+    $readmemh(path, case_lanes);
+    path = {case_dir, "/", name, ".txt"};
+    fd = $fopen(path, "r");
+    if (fd == 0) begin
+      fail($sformatf("case file %s missing", path));
+      return 1'b0;
+    end
+    case_cycles = -1;
+    smp_actions.delete();
+    sys_actions.delete();
+    frames.delete();
+    last_sample.delete();
+    while ($fgets(line, fd) > 0) begin
+      string word;
+      int count;
+      if (line.len() < 2 || line.substr(0, 0) == "#") continue;
+      void'($sscanf(line, "%s", word));
+      if (word == "cycles") begin
+        void'($sscanf(line, "cycles %d", case_cycles));
+      end else if (word == "note") begin
+        top_action action;
+        action = new();
+        action.kind = "note";
+        action.text = line.substr(5, line.len() - 2);
+        notes.push_back(action);
+      end else if (word == "at") begin
+        top_action action;
+        string kind;
+        longint cycle;
+        bit on_sys;
+        action = new();
+        for (int k = 0; k < 6; k++) action.arg[k] = '0;
+        void'($sscanf(line, "at %d %s", cycle, kind));
+        action.cycle = cycle;
+        action.kind = kind;
+        on_sys = 1'b1;
+        count = 2;
+        case (kind)
+          "write": count = $sscanf(line, "at %d write %h %h", cycle, action.arg[0], action.arg[1]);
+          "read": count = $sscanf(line, "at %d read %h %h %h", cycle, action.arg[0], action.arg[1], action.arg[2]);
+          "baseline": count = $sscanf(line, "at %d baseline %h %h %h %h %h %h", cycle, action.arg[0], action.arg[1],
+                                      action.arg[2], action.arg[3], action.arg[4], action.arg[5]);
+          "raw": count = $sscanf(line, "at %d raw %h", cycle, action.arg[0]);
+          "tx_ready": count = $sscanf(line, "at %d tx_ready %d", cycle, action.arg[0]);
+          "bist_packet": ;
+          "tap_bist": on_sys = 1'b0;
+          "reset": begin
+            string domain;
+            count = $sscanf(line, "at %d reset %s %d", cycle, domain, action.arg[0]);
+            action.kind = {"reset_", domain};
+            on_sys = (domain == "sys");
+            if (domain != "smp" && domain != "sys" && domain != "tap") fail($sformatf("case line not understood: %s", line));
+          end
+          default: fail($sformatf("case action not understood: %s", line));
+        endcase
+        if (count < 2) fail($sformatf("case line not understood: %s", line));
+        while (notes.size() > 0) begin
+          top_action note;
+          note = notes.pop_front();
+          note.cycle = action.cycle;
+          smp_actions.push_back(note);
+        end
+        if (on_sys) sys_actions.push_back(action);
+        else smp_actions.push_back(action);
+      end else if (word == "last") begin
+        int epoch_number;
+        int window;
+        longint cycle;
+        count = $sscanf(line, "last %d %d %d", epoch_number, window, cycle);
+        if (count != 3) fail($sformatf("case line not understood: %s", line));
+        last_sample[epoch_number * 65536 + window] = cycle;
+      end else if (word == "frame") begin
+        frame_expect record;
+        record = new();
+        count = $sscanf(line, "frame %d %d %d", record.epoch, record.number, record.count);
+        if (count != 3) fail($sformatf("case line not understood: %s", line));
+        record.seen = 1'b0;
+        frames.push_back(record);
+      end else if (word == "word") begin
+        int epoch_number;
+        int number;
+        int index;
+        logic [31:0] data;
+        bit placed;
+        count = $sscanf(line, "word %d %d %d %h", epoch_number, number, index, data);
+        if (count != 4) fail($sformatf("case line not understood: %s", line));
+        placed = 1'b0;
+        for (int i = frames.size() - 1; i >= 0 && !placed; i--) begin
+          if (frames[i].epoch == epoch_number && frames[i].number == number) begin
+            if (frames[i].data.size() != index) fail($sformatf("case word out of order: %s", line));
+            frames[i].data.push_back(data);
+            placed = 1'b1;
+          end
+        end
+        if (!placed) fail($sformatf("case word of an unlisted frame: %s", line));
+      end else begin
+        fail($sformatf("case line not understood: %s", line));
+      end
+    end
+    $fclose(fd);
+    if (case_cycles <= 0) begin
+      fail($sformatf("case %s gives no cycle count", name));
+      return 1'b0;
+    end
+    if (!with_results) begin
+      frames.delete();
+      last_sample.delete();
+    end
+    $display("case %s: %0d cycles, %0d link actions, %0d other actions, %0d frames", name, case_cycles,
+             sys_actions.size(), smp_actions.size(), frames.size());
+    return 1'b1;
+  endfunction
+
+  function automatic bit load_ftb(input string name);
+    int fd;
+    string path;
+    path = {case_dir, "/", name, ".hex"};
+    for (int i = 0; i < FTB_LINES; i++) ftb_words[i] = '0;
+    fd = $fopen(path, "r");
+    if (fd == 0) begin
+      fail($sformatf("case file %s missing", path));
+      return 1'b0;
+    end
+    $fclose(fd);
+    $readmemh(path, ftb_words);
+    return 1'b1;
+  endfunction
+
+  // Epochs, resets and the clk_smp side
+
+  int epoch;
+  longint stamp_base;
+  longint stamp_offset [int];
+  int cut_events;
+  int offer_cut_events;
+  bit header_offered;
+  logic [31:0] offered_header;
+  int smp_reset_request;
+  int tap_reset_request;
+  int tap_bist_request;
+  bit reset_manual;
+  bit smp_in_reset;
+  longint smp_low_sys_edge;
+  int window_code;
+  int lane_samples [TOP_LANES];
+  longint bench_last [int];
+
+  // finger-touch bus
+  logic [FTB_W-1:0] ftb_history [HISTORY];
+  longint ftb_checked;
+  int ftb_delay_seen;
+  bit ftb_wrong;
+  int ftb_delay_votes [HISTORY];
+
+  function automatic void new_epoch(input longint at_cycle);
+    epoch++;
+    cut_events++;
+    foreach (lane_samples[l]) lane_samples[l] = 0;
+    $display("[%0d] epoch %0d", at_cycle, epoch);
+  endfunction
+
+  // a start that meets a run in progress gives no second run
+  longint bist_started_at = -100000;
+
+  function automatic void bist_action(input longint at_cycle);
+    if (at_cycle < bist_started_at + BIST_BOUND) return;
+    bist_started_at = at_cycle;
+    new_epoch(at_cycle);
+    stamp_offset[epoch] = stamp_offset[epoch - 1];
+    arm_bist_check(at_cycle);
+  endfunction
+
+  function automatic void smp_apply();
+    longint cycle;
+    cycle = smp_cycle() + 1;
+    while (smp_actions.size() > 0 && smp_actions[0].cycle <= cycle) begin
+      top_action action;
+      action = smp_actions.pop_front();
+      case (action.kind)
+        "note": $display("[%0d] %s", cycle, action.text);
+        "reset_smp": begin
+          smp_reset_request = action.arg[0];
+          new_epoch(cycle + action.arg[0]);
+          stamp_offset[epoch] = cycle + action.arg[0];
+        end
+        "reset_tap": tap_reset_request = action.arg[0];
+        "tap_bist": begin
+          tap_bist_request++;
+          bist_action(cycle);
+        end
+        default: ;
+      endcase
+    end
+  endfunction
+
+  always @(negedge clk_smp) begin
+    longint line;
+
+    if (case_active) smp_apply();
+
+    // reset pin: low at the edges of the request, stamp 0 at the release edge
+    if (reset_manual) begin
+    end else if (smp_reset_request > 0) begin
+      if (smp_rst_n) begin
+        $display("[%0d] smp_rst_n low for %0d cycles", smp_cycle() + 1, smp_reset_request);
+        link_reset_seen();
+        smp_low_sys_edge = sys_edges;
+      end
+      smp_rst_n = 1'b0;
+      smp_in_reset = 1'b1;
+      smp_reset_request--;
+    end else if (!smp_rst_n) begin
+      smp_rst_n = 1'b1;
+      smp_in_reset = 1'b0;
+      stamp_base = smp_edges + 1;
+      if (case_armed) begin
+        case_armed = 1'b0;
+        case_active = 1'b1;
+        case_base = smp_edges + 1;
+        epoch = 0;
+        stamp_offset[0] = 0;
+        smp_apply();
+      end
+    end
+
+    // lanes from the case, idle otherwise
+    line = smp_cycle() + 1;
+    if (case_active && line >= 0 && line < CASE_LINES) begin
+      logic [LANE_WORD-1:0] word;
+      word = case_lanes[line];
+      for (int l = 0; l < TOP_LANES; l++) begin
+        afe_valid[l] = word[24 * l + 20];
+        afe_electrode[6 * l +: 6] = word[24 * l + 12 +: 6];
+        afe_sample[12 * l +: 12] = word[24 * l +: 12];
+        if (word[24 * l + 20] && !smp_in_reset) count_sample(l, line);
+      end
+    end else begin
+      afe_valid = '0;
+      afe_electrode = (24 * LANES)'($urandom);
+      afe_sample = (48 * LANES)'({$urandom, $urandom});
+    end
+
+    // finger-touch bus, from the file in the workload and random elsewhere
+    if (ftb_from_file) begin
+      ftb_in = ftb_words[(smp_cycle() + 1) % FTB_LINES];
+    end else begin
+      ftb_in = {$urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom};
+    end
+
+    if (smp_edges > cycle_limit) begin
+      fail($sformatf("watchdog: run %s passed %0d cycles", test_name, cycle_limit));
+      $finish;
+    end
+  end
+
+  // count lane samples for the bench's own window ends
+  function automatic void count_sample(input int lane, input longint cycle);
+    longint stamp;
+    int per_window;
+    stamp = cycle - (stamp_base - case_base);
+    if (stamp < FIRST_SAMPLE_STAMP) return;
+    lane_samples[lane]++;
+    per_window = (LANE_ELECTRODES * BURST_LEN) << window_code;
+    if (lane_samples[lane] % per_window == 0) begin
+      int window;
+      int key;
+      window = lane_samples[lane] / per_window - 1;
+      key = epoch * 65536 + window;
+      if (!bench_last.exists(key) || bench_last[key] < cycle) bench_last[key] = cycle;
+    end
+  endfunction
+
+  // finger-touch bus: ftb_out against the inputs of the last cycles
+  always @(posedge clk_smp) begin
+    for (int d = HISTORY - 1; d > 0; d--) ftb_history[d] = ftb_history[d - 1];
+    ftb_history[0] = ftb_in;
+    if (reset_acted && smp_rst_n && !smp_in_reset && smp_edges > stamp_base + 4) begin
+      int found;
+      found = -1;
+      for (int d = 1; d < HISTORY; d++) begin
+        if (found < 0 && ftb_out === ftb_history[d]) found = d;
+      end
+      ftb_checked++;
+      if (found >= 0) ftb_delay_votes[found]++;
+      if (found != FTB_DELAY) begin
+        if (!ftb_wrong || ftb_delay_seen != found) begin
+          fail($sformatf("ftb_out is ftb_in delayed by %0d cycles, not %0d", found, FTB_DELAY));
+        end
+        ftb_wrong = 1'b1;
+        ftb_delay_seen = found;
+      end
+    end
+  end
+
+  // MCU link: packet writer on mcu_rx, frame and reply reader on mcu_tx
+
+  class read_expect;
+    logic [15:0] address;
+    logic [31:0] wanted;
+    logic [31:0] mask;
+    bit optional;
+    string label;
+  endclass
+
+  logic [31:0] rx_words [$];
+  bit rx_word_read [$];
+  longint rx_word_due [$];
+  longint link_late_worst;
+  longint link_late_cycle;
+  read_expect reads_pending [$];
+  read_expect reads_sent [$];
+  int rx_gap;
+  bit rx_taken;
+  int rx_take_count;
+  int sys_reset_request;
+  bit sys_in_reset;
+  int tx_ready_mode;
+  int tx_stall;
+  int reads_done;
+
+  // transmit parser
+  typedef enum int {TX_HEADER, TX_REPLY, TX_FRAME, TX_TRAILER} tx_state_t;
+  tx_state_t tx_state;
+  logic [31:0] tx_header;
+  int tx_count;
+  int tx_index;
+  int tx_epoch;
+  frame_expect tx_expect;
+  logic [31:0] tx_words [$];
+  bit tx_hold;
+  logic [31:0] tx_hold_data;
+  int frames_seen;
+  int frames_checked;
+  int frames_error;
+
+  // figures
+  longint event_stamps [$];
+  int latency_worst;
+  int latency_count;
+
+  function automatic void send_packet(input logic [31:0] words [$]);
+    foreach (words[i]) begin
+      rx_words.push_back(words[i]);
+      rx_word_read.push_back(i == 0 && words.size() == 1 && words[0][31:28] == OP_READ);
+      rx_word_due.push_back((i == 0) ? smp_cycle() : -1);
+    end
+  endfunction
+
+  function automatic void send_write(input logic [15:0] address, input logic [31:0] data);
+    logic [31:0] words [$];
+    words.push_back({OP_WRITE, 12'h0, address});
+    words.push_back(data);
+    send_packet(words);
+  endfunction
+
+  function automatic void send_read(input logic [15:0] address, input logic [31:0] wanted, input logic [31:0] mask,
+                                    input string label);
+    logic [31:0] words [$];
+    read_expect read;
+    read = new();
+    read.address = address;
+    read.wanted = wanted;
+    read.mask = mask;
+    read.optional = 1'b0;
+    read.label = label;
+    reads_pending.push_back(read);
+    words.push_back({OP_READ, 12'h0, address});
+    send_packet(words);
+  endfunction
+
+  function automatic void sys_apply();
+    longint after;
+    after = smp_cycle();
+    while (sys_actions.size() > 0 && sys_actions[0].cycle <= after) begin
+      top_action action;
+      logic [31:0] words [$];
+      action = sys_actions.pop_front();
+      case (action.kind)
+        "write": send_write(action.arg[0][15:0], action.arg[1]);
+        "read": send_read(action.arg[0][15:0], action.arg[1], action.arg[2], "case");
+        "baseline": begin
+          words.push_back({OP_BASELINE, 18'h0, action.arg[0][1:0], 2'b00, action.arg[1][5:0]});
+          for (int k = 0; k < 4; k++) words.push_back(action.arg[2 + k]);
+          send_packet(words);
+        end
+        "raw": begin
+          words.push_back(action.arg[0]);
+          send_packet(words);
+        end
+        "bist_packet": begin
+          words.push_back({OP_BIST, 28'h0});
+          send_packet(words);
+          bist_action(action.cycle);
+        end
+        "tx_ready": tx_ready_mode = action.arg[0];
+        "reset_sys": sys_reset_request = action.arg[0];
+        default: fail($sformatf("bench: link action %s", action.kind));
+      endcase
+    end
+  endfunction
+
+  // a reset of either domain may drop replies and cut the frame being sent
+  function automatic void link_reset_seen();
+    foreach (reads_sent[i]) reads_sent[i].optional = 1'b1;
+    foreach (reads_pending[i]) reads_pending[i].optional = 1'b1;
+  endfunction
+
+  // drive the link at the falling edge of clk_sys
+  always @(negedge clk_sys) begin
+    if (case_active) sys_apply();
+
+    // reset pin
+    if (reset_manual) begin
+    end else if (sys_reset_request > 0) begin
+      if (sys_rst_n) begin
+        $display("[%0d] sys_rst_n low for %0d clk_sys cycles", smp_cycle(), sys_reset_request);
+        link_reset_seen();
+        cut_events++;
+      end
+      sys_rst_n = 1'b0;
+      sys_in_reset = 1'b1;
+      sys_reset_request--;
+    end else if (!sys_rst_n) begin
+      sys_rst_n = 1'b1;
+      sys_in_reset = 1'b0;
+    end
+
+    // receive channel: the word offered stays until taken
+    if (rx_taken) begin
+      if (rx_word_read[0] && reads_pending.size() > 0) reads_sent.push_back(reads_pending.pop_front());
+      if (rx_word_due[0] >= 0 && smp_cycle() - rx_word_due[0] > link_late_worst) begin
+        link_late_worst = smp_cycle() - rx_word_due[0];
+        link_late_cycle = rx_word_due[0];
+      end
+      void'(rx_words.pop_front());
+      void'(rx_word_read.pop_front());
+      void'(rx_word_due.pop_front());
+      rx_taken = 1'b0;
+    end
+    if (!mcu_rx_valid && rx_words.size() > 0 && !(rx_gap > 0 && $urandom_range(rx_gap) == 0)) mcu_rx_valid = 1'b1;
+    if (rx_words.size() == 0) mcu_rx_valid = 1'b0;
+    mcu_rx_data = mcu_rx_valid ? rx_words[0] : $urandom;
+
+    // transmit channel ready
+    case (tx_ready_mode)
+      0: mcu_tx_ready = 1'b0;
+      default: mcu_tx_ready = (tx_stall == 0) || ($urandom_range(tx_stall) != 0);
+    endcase
+  end
+
+  // take words at the rising edge of clk_sys
+  always @(posedge clk_sys) begin
+    // no word is taken while either side of the receive FIFO is in reset
+    if (mcu_rx_ready === 1'b1 && (!sys_rst_n || (smp_in_reset && sys_edges > smp_low_sys_edge + 3))) begin
+      fail("mcu_rx_ready high while the link is in reset");
+    end
+    if (mcu_rx_valid && mcu_rx_ready === 1'b1 && sys_rst_n) begin
+      rx_taken = 1'b1;
+      rx_take_count++;
+    end
+
+    // an offered word stays until it is taken
+    if (sys_rst_n && tx_hold) begin
+      checks++;
+      if (mcu_tx_valid !== 1'b1 || mcu_tx_data !== tx_hold_data) begin
+        fail($sformatf("mcu_tx word 0x%08h withdrawn before it was taken", tx_hold_data));
+      end
+    end
+    tx_hold = 1'b0;
+    if (sys_rst_n && mcu_tx_valid === 1'b1 && tx_state == TX_HEADER && !header_offered) begin
+      header_offered = 1'b1;
+      offered_header = mcu_tx_data;
+      offer_cut_events = cut_events;
+    end
+    if (sys_rst_n && mcu_tx_valid === 1'b1) begin
+      if (mcu_tx_ready) begin
+        tx_take(mcu_tx_data);
+      end else begin
+        tx_hold = 1'b1;
+        tx_hold_data = mcu_tx_data;
+      end
+    end
+    if (!sys_rst_n) begin
+      // sys_rst_n drops the frame being sent, offered or begun
+      if (tx_state == TX_FRAME || tx_state == TX_TRAILER) begin
+        $display("[%0d] frame %0d/%0d dropped by sys_rst_n after %0d words", smp_cycle(), tx_epoch, tx_header[23:16],
+                 tx_index);
+        excuse_frame(tx_epoch, tx_header[23:16]);
+      end
+      if (header_offered && offered_header[31:28] == OP_FRAME) excuse_frame(epoch, offered_header[23:16]);
+      header_offered = 1'b0;
+      tx_state = TX_HEADER;
+    end else if (sys_rst_n && $isunknown({mcu_rx_ready, mcu_tx_valid}) && sys_edges > 8) begin
+      fail("unknown value on mcu_rx_ready or mcu_tx_valid");
+    end
+  end
+
+  // a listed frame that a reset drops is not missed
+  function automatic void excuse_frame(input int frame_epoch, input int number);
+    foreach (frames[i]) begin
+      if (!frames[i].seen && frames[i].epoch == frame_epoch && frames[i].number == number) begin
+        frames[i].seen = 1'b1;
+      end
+    end
+  endfunction
+
+  // check a completed frame packet
+  function automatic void frame_done(input bit error_flag);
+    int windows;
+    frames_seen++;
+    windows = tx_count / (BINS * WINDOW_WORDS);
+    if (error_flag) begin
+      bit in_filler;
+      int first_filler;
+      frames_error++;
+      in_filler = 1'b0;
+      first_filler = tx_words.size();
+      if (cut_events == offer_cut_events) begin
+        fail($sformatf("frame %0d has error set with no reset or BIST start since it was offered", tx_header[23:16]));
+      end
+      foreach (tx_words[k]) begin
+        if (tx_words[k] == (FILLER | k)) begin
+          if (!in_filler) first_filler = k;
+          in_filler = 1'b1;
+        end else if (in_filler) begin
+          fail($sformatf("frame word %0d is 0x%08h after filler began", k, tx_words[k]));
+        end
+      end
+      if (first_filler == tx_words.size()) fail("frame with error set and no filler word");
+      $display("[%0d] frame %0d/%0d cut, filler from word %0d", smp_cycle(), tx_epoch, tx_header[23:16], first_filler);
+      return;
+    end
+    if (tx_expect != null) begin
+      int wrong;
+      foreach (frames[i]) begin
+        if (frames[i] == tx_expect) break;
+        if (!frames[i].seen && frames[i].epoch == tx_epoch) begin
+          fail($sformatf("frame %0d/%0d never came", frames[i].epoch, frames[i].number));
+          frames[i].seen = 1'b1;
+        end
+      end
+      tx_expect.seen = 1'b1;
+      expect_equal($sformatf("count of frame %0d/%0d", tx_epoch, tx_expect.number), tx_count, tx_expect.count);
+      wrong = 0;
+      frames_checked++;
+      checks++;
+      foreach (tx_words[k]) begin
+        if (k < tx_expect.data.size() && tx_words[k] != tx_expect.data[k]) begin
+          if (wrong < 8) begin
+            fail($sformatf("frame %0d/%0d word %0d (slot %0d bin %0d word %0d): model 0x%08h, seen 0x%08h", tx_epoch,
+                           tx_expect.number, k, k / 128, (k / 32) % 4, k % 32, tx_expect.data[k], tx_words[k]));
+          end
+          wrong++;
+        end
+      end
+      if (wrong > 0) fail($sformatf("frame %0d/%0d: %0d words differ from the model", tx_epoch, tx_expect.number, wrong));
+      else $display("[%0d] frame %0d/%0d as the model gives", smp_cycle(), tx_epoch, tx_expect.number);
+    end else begin
+      $display("[%0d] frame %0d/%0d, not listed, framing checked", smp_cycle(), tx_epoch, tx_header[23:16]);
+    end
+    measure_frame(windows);
+  endfunction
+
+  // parse one word taken from mcu_tx
+  function automatic void tx_take(input logic [31:0] word);
+    if (trace) $display("[%0d] tx 0x%08h", smp_cycle(), word);
+    if ($isunknown(word)) fail($sformatf("unknown bits in mcu_tx word 0x%08h (state %0d, word %0d)", word, tx_state,
+                                         tx_index));
+    case (tx_state)
+      TX_HEADER: begin
+        header_offered = 1'b0;
+        tx_header = word;
+        tx_index = 0;
+        tx_words.delete();
+        case (word[31:28])
+          OP_READ: begin
+            if (word[27:16] != 12'h0) fail($sformatf("read reply header 0x%08h", word));
+            tx_state = TX_REPLY;
+          end
+          OP_FRAME: begin
+            tx_count = word[15:0];
+            tx_epoch = epoch;
+            if (word[27:24] != 4'h0 || tx_count == 0 || tx_count % (BINS * WINDOW_WORDS) != 0 ||
+                tx_count > 4 * BINS * WINDOW_WORDS) begin
+              fail($sformatf("frame header 0x%08h", word));
+            end
+            tx_expect = null;
+            foreach (frames[i]) begin
+              if (tx_expect == null && !frames[i].seen && frames[i].epoch == tx_epoch &&
+                  frames[i].number == word[23:16]) begin
+                tx_expect = frames[i];
+              end
+            end
+            tx_state = TX_FRAME;
+          end
+          default: begin
+            fail($sformatf("word 0x%08h where a packet header was due", word));
+          end
+        endcase
+      end
+      TX_REPLY: begin
+        read_expect read;
+        tx_state = TX_HEADER;
+        reads_done++;
+        read = null;
+        while (reads_sent.size() > 0 && read == null) begin
+          read = reads_sent.pop_front();
+          if (read.address != tx_header[15:0] && read.optional) read = null;
+        end
+        if (read == null) begin
+          fail($sformatf("read reply for 0x%04h with no read outstanding", tx_header[15:0]));
+        end else begin
+          checks++;
+          if (read.address != tx_header[15:0]) begin
+            fail($sformatf("read reply for 0x%04h where 0x%04h was read", tx_header[15:0], read.address));
+          end else if ((word & read.mask) != (read.wanted & read.mask) && !(read.optional && word == FILLER)) begin
+            fail($sformatf("%s read of 0x%04h: expected 0x%08h in mask 0x%08h, seen 0x%08h", read.label,
+                           read.address, read.wanted, read.mask, word));
+          end
+          if (trace) $display("[%0d] read 0x%04h = 0x%08h", smp_cycle(), read.address, word);
+          last_read_data = word;
+          if (read.address == REG_LOOP_THRESHOLD) threshold_seen = word;
+        end
+      end
+      TX_FRAME: begin
+        tx_words.push_back(word);
+        tx_index++;
+        if (tx_index == tx_count) tx_state = TX_TRAILER;
+      end
+      TX_TRAILER: begin
+        tx_state = TX_HEADER;
+        if (word[31:28] != OP_TRAILER || word[27:17] != 11'h0 || word[15:0] != tx_count[15:0]) begin
+          fail($sformatf("frame trailer 0x%08h after %0d words", word, tx_count));
+        end
+        frame_done(word[16]);
+      end
+      default: tx_state = TX_HEADER;
+    endcase
+  endfunction
+
+  // window event stamps and loop latency from a frame
+  function automatic void measure_frame(input int windows);
+    for (int s = 0; s < windows; s++) begin
+      longint event_stamp;
+      int window;
+      int key;
+      event_stamp = tx_words[s * BINS * WINDOW_WORDS + 19];
+      event_stamps.push_back(event_stamp);
+      window = tx_header[23:16] * windows + s;
+      key = tx_epoch * 65536 + window;
+      if (measure_latency && bench_last.exists(key)) begin
+        longint last_stamp;
+        last_stamp = bench_last[key] - stamp_offset[tx_epoch];
+        if (last_sample.exists(key) && last_sample[key] != bench_last[key]) begin
+          fail($sformatf("window %0d ends at cycle %0d by the bench's count, %0d by the model", window, bench_last[key],
+                         last_sample[key]));
+        end
+        for (int b = 0; b < BINS; b++) begin
+          longint latest;
+          bit all_loaded;
+          all_loaded = 1'b1;
+          latest = 0;
+          for (int p = 0; p < PARTS; p++) begin
+            longint loaded;
+            loaded = tx_words[s * BINS * WINDOW_WORDS + b * WINDOW_WORDS + 20 + p];
+            if (loaded == 0) all_loaded = 1'b0;
+            if (loaded > latest) latest = loaded;
+          end
+          if (all_loaded) begin
+            int latency;
+            latency = int'(latest + 1 - last_stamp);
+            latency_count++;
+            if (latency > latency_worst) latency_worst = latency;
+          end
+        end
+      end
+    end
+  endfunction
+
+  // Test access port
+
+  bit tap_busy;
+  logic [31:0] last_read_data;
+  logic [31:0] threshold_seen;
+  bit measure_latency;
+  int bist_checks_pending;
+
+  task automatic tap_lock();
+    while (tap_busy) @(negedge tck);
+    tap_busy = 1'b1;
+  endtask
+
+  task automatic tap_unlock();
+    tap_busy = 1'b0;
+  endtask
+
+  // one tck cycle: drive at the falling edge, sample tap_tdo at the rising edge
+  task automatic tap_step(input bit tms, input bit tdi, output bit tdo);
+    @(negedge tck);
+    tap_tms = tms;
+    tap_tdi = tdi;
+    @(posedge tck);
+    tdo = tap_tdo;
+  endtask
+
+  // tap_tdo must be low outside the shift states
+  task automatic tap_idle(input int count);
+    bit tdo;
+    repeat (count) begin
+      tap_step(1'b0, 1'b0, tdo);
+      checks++;
+      if (tdo !== 1'b0) fail("tap_tdo not low in Run-Test/Idle");
+    end
+  endtask
+
+  task automatic tap_to_reset();
+    bit tdo;
+    repeat (5) tap_step(1'b1, 1'b0, tdo);
+    tap_step(1'b0, 1'b0, tdo);
+  endtask
+
+  // shift the instruction register, from Test-Logic-Reset or Run-Test/Idle to Run-Test/Idle
+  task automatic tap_ir(input logic [3:0] code, output logic [3:0] captured);
+    bit tdo;
+    tap_step(1'b0, 1'b0, tdo);
+    tap_step(1'b1, 1'b0, tdo);
+    tap_step(1'b1, 1'b0, tdo);
+    tap_step(1'b0, 1'b0, tdo);
+    tap_step(1'b0, 1'b0, tdo);
+    for (int i = 0; i < 4; i++) begin
+      tap_step(i == 3, code[i], tdo);
+      captured[i] = tdo;
+    end
+    tap_step(1'b1, 1'b0, tdo);
+    tap_step(1'b0, 1'b0, tdo);
+  endtask
+
+  // shift a data register of up to 64 bits, the same way
+  task automatic tap_dr(input int length, input logic [63:0] data_in, output logic [63:0] data_out);
+    bit tdo;
+    data_out = '0;
+    tap_step(1'b0, 1'b0, tdo);
+    tap_step(1'b1, 1'b0, tdo);
+    tap_step(1'b0, 1'b0, tdo);
+    tap_step(1'b0, 1'b0, tdo);
+    for (int i = 0; i < length; i++) begin
+      tap_step(i == length - 1, data_in[i], tdo);
+      data_out[i] = tdo;
+    end
+    tap_step(1'b1, 1'b0, tdo);
+    tap_step(1'b0, 1'b0, tdo);
+  endtask
+
+  task automatic tap_instruction(input logic [3:0] code);
+    logic [3:0] captured;
+    tap_ir(code, captured);
+    expect_equal("Capture-IR value", captured, 4'b0001);
+  endtask
+
+  task automatic tap_start_bist();
+    logic [63:0] out;
+    tap_lock();
+    $display("[%0d] BIST start through the TAP", smp_cycle());
+    tap_instruction(4'h8);
+    tap_dr(1, 64'h1, out);
+    tap_idle(2);
+    tap_unlock();
+  endtask
+
+  task automatic tap_read_status(output logic [31:0] status);
+    logic [63:0] out;
+    tap_lock();
+    tap_instruction(4'h9);
+    tap_dr(32, 64'h0, out);
+    status = out[31:0];
+    tap_unlock();
+  endtask
+
+  // BIST must be done and passed before the cycle at which the case sends traffic again
+  task automatic bist_check(input longint start_cycle);
+    logic [31:0] status;
+    while (smp_cycle() < start_cycle + BIST_BOUND - 1500) @(negedge clk_smp);
+    tap_read_status(status);
+    checks++;
+    if (smp_cycle() >= start_cycle + BIST_BOUND) fail("BIST status read after the case resumes traffic");
+    if (status[1:0] != 2'b10 || status[2] != 1'b1 || status[31:8] != 24'h0) begin
+      fail($sformatf("BIST_STATUS 0x%08h %0d cycles after the start, expected done and passed", status,
+                     smp_cycle() - start_cycle));
+    end else begin
+      $display("[%0d] BIST_STATUS 0x%08h: done and passed", smp_cycle(), status);
+    end
+    bist_checks_pending--;
+  endtask
+
+  function automatic void arm_bist_check(input longint start_cycle);
+    bist_checks_pending++;
+    fork
+      bist_check(start_cycle);
+    join_none
+  endfunction
+
+  // TAP requests from the case
+  always @(negedge tck) begin
+    if (tap_reset_request > 0) begin
+      if (tap_trst_n) $display("[%0d] tap_trst_n low for %0d tck cycles", smp_cycle(), tap_reset_request);
+      tap_trst_n = 1'b0;
+      tap_reset_request--;
+    end else begin
+      tap_trst_n = 1'b1;
+    end
+    if (tap_bist_request > 0 && !tap_busy) begin
+      tap_bist_request--;
+      fork
+        tap_start_bist();
+      join_none
+    end
+  end
+
+  // Run helpers
+
+  task automatic wait_smp(input int count);
+    repeat (count) @(negedge clk_smp);
+  endtask
+
+  task automatic wait_link_idle();
+    while (rx_words.size() > 0 || reads_pending.size() > 0 || reads_sent.size() > 0) @(negedge clk_sys);
+  endtask
+
+  // register read through the link, checked in the reply
+  task automatic link_read(input logic [15:0] address, input logic [31:0] wanted, input logic [31:0] mask,
+                           input string label);
+    send_read(address, wanted, mask, label);
+    wait_link_idle();
+  endtask
+
+  task automatic play_case(input string name, input bit with_results);
+    if (!load_case(name, with_results)) return;
+    case_armed = 1'b1;
+    smp_reset_request = 16;
+    sys_reset_request = 10;
+    tap_reset_request = 2;
+    while (!case_active) @(negedge clk_smp);
+    while (smp_cycle() <= case_cycles) @(negedge clk_smp);
+    case_active = 1'b0;
+    while (bist_checks_pending > 0) @(negedge clk_smp);
+    foreach (frames[i]) begin
+      if (!frames[i].seen && frames[i].epoch == epoch) begin
+        fail($sformatf("case %s: frame %0d/%0d never came", name, frames[i].epoch, frames[i].number));
+      end
+    end
+    foreach (reads_sent[i]) if (!reads_sent[i].optional) fail($sformatf("case %s: read of 0x%04h got no reply", name,
+                                                                        reads_sent[i].address));
+    reads_sent.delete();
+    reads_pending.delete();
+    $display("case %s: %0d frames, %0d as the model gives, %0d cut, %0d read replies", name, frames_seen,
+             frames_checked, frames_error, reads_done);
+    $display("case %s: a link packet due at cycle %0d was taken %0d cycles later, the most of the run", name,
+             link_late_cycle, link_late_worst);
+    if (with_results && frames_checked == 0) fail($sformatf("case %s checked no frame", name));
+  endtask
+
+  task automatic finish_run();
+    $display("%0d checks, %0d finger-touch bus cycles, %0d frames, %0d errors", checks, ftb_checked, frames_seen, errors);
+    if (ftb_checked == 0) fail("finger-touch bus never checked");
+    if (errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL");
+    $finish;
+  endtask
+
+  // Runs
+
+  // sustained peak workload and its figures
+  task automatic run_workload();
+    real seconds;
+    real ksps;
+    measure_latency = 1'b1;
+    ftb_from_file = load_ftb("top_workload_ftb");
+    play_case("top_workload", 1'b1);
+
+    // electrode rate from the window events that the frames show
+    if (event_stamps.size() < 2) begin
+      fail("fewer than two window events, no electrode rate");
+    end else begin
+      longint span;
+      int windows;
+      span = event_stamps[event_stamps.size() - 1] - event_stamps[0];
+      windows = event_stamps.size() - 1;
+      seconds = real'(span) * smp_period * 1.0e-9;
+      ksps = real'(windows * (BURST_LEN << window_code)) / seconds / 1000.0;
+      $display("FIGURE electrode_ksps %.1f", ksps);
+    end
+    if (latency_count == 0) fail("no loop update in the frames, no tracking latency");
+    else $display("FIGURE tracking_latency_cycles %0d", latency_worst);
+    begin
+      int best;
+      best = -1;
+      for (int d = 1; d < HISTORY; d++) if (best < 0 || ftb_delay_votes[d] > ftb_delay_votes[best]) best = d;
+      if (ftb_delay_votes[best] != ftb_checked) fail("finger-touch bus delay not constant");
+      $display("FIGURE ftb_latency_cycles %0d", best);
+    end
+  endtask
+
+
+  // one reset pulse of the minimum length, at any time, by the sweep
+  task automatic pulse_reset(input bit smp_side, input bit sys_side);
+    if (smp_side) begin
+      smp_low_sys_edge = sys_edges;
+      smp_in_reset = 1'b1;
+      smp_rst_n = 1'b0;
+    end
+    if (sys_side) begin
+      sys_in_reset = 1'b1;
+      sys_rst_n = 1'b0;
+    end
+    link_reset_seen();
+    cut_events++;
+    #(4.0 * sys_period + 0.5);
+    if (smp_side) begin
+      smp_rst_n = 1'b1;
+      smp_in_reset = 1'b0;
+      stamp_base = smp_edges + 1;
+    end
+    if (sys_side) begin
+      sys_rst_n = 1'b1;
+      sys_in_reset = 1'b0;
+    end
+  endtask
+
+  // register write crossing to clk_smp, with a reset edge swept across its transfer
+  task automatic reset_sweep();
+    logic [31:0] threshold;
+    logic [31:0] window_value;
+    int steps;
+    reset_manual = 1'b1;
+    rx_gap = 3;
+    tx_stall = 3;
+    steps = 16;
+    link_read(REG_LOOP_THRESHOLD, 32'h0, 32'h0, "threshold before the sweep");
+    threshold = last_read_data;
+    link_read(REG_WINDOW, 32'h0, 32'h0, "WINDOW before the sweep");
+    window_value = last_read_data;
+    for (int trial = 0; trial < 3 * steps; trial++) begin
+      int kind;
+      real offset;
+      logic [31:0] written;
+      int taken;
+      kind = trial / steps;
+      offset = real'(trial % steps) * 3.3;
+      written = 32'h0000_2000 + trial;
+
+      // write, then a reset edge offset from the handshake of its data word
+      taken = rx_take_count;
+      send_write(REG_LOOP_THRESHOLD, written);
+      while (rx_take_count < taken + 2) @(posedge clk_sys);
+      #(offset);
+      if (trace) $display("[%0d] sweep %0d: reset %0d at %.1f ns after the data word", smp_cycle(), trial, kind,
+                          offset);
+      pulse_reset(kind != 1, kind != 0);
+
+      // a read offered from the first clk_sys cycle after the release
+      @(negedge clk_sys);
+      send_read(REG_LOOP_THRESHOLD, 32'h0, 32'h0, "threshold after a reset");
+      send_read(REG_STATUS, 32'h8, 32'h9, "STATUS after a reset");
+      send_read(REG_WINDOW, (kind == 1) ? window_value : 32'h1, 32'h3F, "WINDOW after a reset");
+      wait_link_idle();
+      begin
+        logic [31:0] seen;
+        seen = threshold_seen;
+        checks++;
+        if (kind == 1) begin
+          if (seen != threshold && seen != written) begin
+            fail($sformatf("sweep %0d: sys_rst_n at %.1f ns gives LOOP_THRESHOLD 0x%08h, neither 0x%08h nor 0x%08h",
+                           trial, offset, seen, threshold, written));
+          end
+        end else if (seen != 32'h0000_1000) begin
+          fail($sformatf("sweep %0d: smp_rst_n at %.1f ns gives LOOP_THRESHOLD 0x%08h, not its reset value", trial,
+                         offset, seen));
+        end
+        threshold = seen;
+        if (kind != 1) window_value = 32'h1;
+      end
+    end
+    $display("[%0d] reset sweep: %0d resets across a register write, each followed by reads", smp_cycle(), 3 * steps);
+    reset_manual = 1'b0;
+    rx_gap = 0;
+    tx_stall = 0;
+  endtask
+
+  task automatic run_case_only(input string name);
+    play_case(name, 1'b1);
+  endtask
+
+  // IEEE 1149.1 registers, and tap_trst_n alone during traffic
+  task automatic tap_sequence();
+    logic [63:0] out;
+    logic [63:0] pattern;
+    logic [31:0] status;
+    longint started;
+    while (!case_active || smp_cycle() < 600) @(negedge clk_smp);
+    tap_lock();
+
+    // IDCODE from Test-Logic-Reset, then by instruction
+    $display("[%0d] TAP: IDCODE after Test-Logic-Reset", smp_cycle());
+    tap_to_reset();
+    tap_dr(32, 64'h0, out);
+    expect_equal("IDCODE selected by Test-Logic-Reset", out[31:0], IDCODE);
+    tap_instruction(4'h1);
+    tap_dr(32, 64'hFFFF_FFFF, out);
+    expect_equal("IDCODE", out[31:0], IDCODE);
+
+    // BYPASS, by its code and by a code that the TAP does not list
+    $display("[%0d] TAP: BYPASS", smp_cycle());
+    pattern = 64'h0000_0000_0000_B5C3;
+    tap_instruction(4'hF);
+    tap_dr(17, pattern, out);
+    expect_equal("BYPASS shifts through one bit that captures 0", out[16:0], {pattern[15:0], 1'b0});
+    tap_instruction(4'h3);
+    tap_dr(17, pattern, out);
+    expect_equal("unlisted instruction selects BYPASS", out[16:0], {pattern[15:0], 1'b0});
+
+    // status before any run
+    tap_instruction(4'h9);
+    tap_dr(32, 64'h0, out);
+    expect_equal("BIST_STATUS before BIST", out[31:0], 32'h0);
+
+    // tap_trst_n alone in the middle of a scan, at its minimum length
+    $display("[%0d] TAP: tap_trst_n during a scan", smp_cycle());
+    tap_instruction(4'h1);
+    begin
+      bit tdo;
+      tap_step(1'b1, 1'b0, tdo);
+      tap_step(1'b0, 1'b0, tdo);
+      tap_step(1'b0, 1'b0, tdo);
+      repeat (10) tap_step(1'b0, 1'b1, tdo);
+      tap_reset_request = 1;
+      repeat (3) tap_step(1'b1, 1'b0, tdo);
+    end
+    tap_dr(32, 64'h0, out);
+    expect_equal("IDCODE after tap_trst_n", out[31:0], IDCODE);
+    tap_unlock();
+
+    // BIST from the TAP during traffic, and tap_trst_n while it runs
+    while (smp_cycle() < 4200) @(negedge clk_smp);
+    started = smp_cycle();
+    tap_lock();
+    tap_instruction(4'h8);
+    tap_dr(1, 64'h0, out);
+    expect_equal("BIST_CTRL capture with no start on its way", out[0], 1'b0);
+    $display("[%0d] TAP: BIST start", smp_cycle());
+    cut_events++;
+    tap_dr(1, 64'h1, out);
+    tap_idle(4);
+    tap_instruction(4'h9);
+    tap_dr(32, 64'h0, out);
+    expect_equal("BIST_STATUS busy after a start", out[2:0], 3'b001);
+    tap_reset_request = 1;
+    tap_idle(4);
+    tap_unlock();
+    do begin
+      wait_smp(400);
+      tap_read_status(status);
+    end while (status[0] && smp_cycle() < started + BIST_BOUND);
+    $display("[%0d] TAP: BIST_STATUS 0x%08h after %0d cycles", smp_cycle(), status, smp_cycle() - started);
+    expect_equal("BIST_STATUS at the end of the run", status, 32'h6);
+    send_read(REG_STATUS, 32'h6, 32'h7, "STATUS after the TAP run");
+  endtask
+
+  task automatic run_tap();
+    fork
+      play_case("top_workload", 1'b0);
+      tap_sequence();
+    join
+  endtask
+
+  // Run dispatch
+
+  initial begin
+    smp_edges = 0;
+    reset_acted = 1'b0;
+    sys_edges = 0;
+    smp_rst_n = 1'b0;
+    sys_rst_n = 1'b0;
+    tap_trst_n = 1'b0;
+    smp_in_reset = 1'b1;
+    sys_in_reset = 1'b1;
+    smp_low_sys_edge = 0;
+    smp_reset_request = 0;
+    sys_reset_request = 0;
+    tap_reset_request = 0;
+    tap_bist_request = 0;
+    tap_busy = 1'b0;
+    tap_tms = 1'b1;
+    tap_tdi = 1'b0;
+    test_mode = 1'b0;
+    scan_en = 1'b0;
+    scan_in = '0;
+    afe_valid = '0;
+    afe_electrode = '0;
+    afe_sample = '0;
+    ftb_in = '0;
+    mcu_rx_valid = 1'b0;
+    mcu_rx_data = '0;
+    mcu_tx_ready = 1'b1;
+    rx_taken = 1'b0;
+    rx_take_count = 0;
+    link_late_worst = 0;
+    link_late_cycle = 0;
+    reset_manual = 1'b0;
+    rx_gap = 0;
+    tx_ready_mode = 1;
+    tx_stall = 0;
+    tx_state = TX_HEADER;
+    tx_hold = 1'b0;
+    tx_expect = null;
+    frames_seen = 0;
+    frames_checked = 0;
+    frames_error = 0;
+    reads_done = 0;
+    epoch = 0;
+    stamp_base = 0;
+    case_base = 0;
+    case_armed = 1'b0;
+    case_active = 1'b0;
+    cut_events = 0;
+    offer_cut_events = 0;
+    header_offered = 1'b0;
+    ftb_from_file = 1'b0;
+    ftb_checked = 0;
+    ftb_delay_seen = FTB_DELAY;
+    ftb_wrong = 1'b0;
+    window_code = 1;
+    latency_worst = 0;
+    latency_count = 0;
+    measure_latency = 1'b0;
+    bist_checks_pending = 0;
+    last_read_data = '0;
+    for (int d = 0; d < HISTORY; d++) begin
+      ftb_history[d] = '0;
+      ftb_delay_votes[d] = 0;
+    end
+    foreach (lane_samples[l]) lane_samples[l] = 0;
+
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("cases=%s", case_dir)) case_dir = "tests/cases";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    trace = $test$plusargs("trace");
+    void'($urandom(seed));
+    cycle_limit = 200000;
+    $display("prx_top_tb: run %s, seed %0d, clk_smp %.4f ns, clk_sys %.4f ns at %.2f ns", test_name, seed, smp_period,
+             sys_period, sys_phase);
+
+    case (test_name)
+      "workload": run_workload();
+      "tracking": run_case_only("top_tracking");
+      "frames": run_case_only("top_frames");
+      "link": run_case_only("top_link");
+      "resets": begin
+        run_case_only("top_resets");
+        reset_sweep();
+      end
+      "bist": run_case_only("top_bist");
+      "bursts": run_case_only("top_bursts");
+      "tap": run_tap();
+      default: fail($sformatf("unknown run %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
