@@ -290,12 +290,13 @@ is 20 cycles. With *E* = *n* + 7 the edges are:
 
 The selection reads the input registers only in the cycle after the window
 event, and the result writer files each report beat under the window of the
-latest window event. A partition's report comes at least 64 cycles after its
-own ``trk_valid`` of the same window, because the 64 dumps of the window take a
-cycle each. The four partitions must therefore close each window within 64
-cycles of one another, so that every report of window *n* reaches the top after
-the window event of window *n*. A later ``trk_valid`` of one partition replaces
-the vector that it holds.
+latest window event. A partition's first report beat of a window comes at
+least ``LANE_ELECTRODES`` cycles after its own ``trk_valid`` of that window (64
+with one lane, 32 with two), because the dumps of the later lane's electrodes
+follow that lane's close at one a cycle. The four partitions must therefore
+close each window within ``LANE_ELECTRODES`` - 1 cycles of one another, so that
+every report of window *n* reaches the top after the window event of window
+*n*. A later ``trk_valid`` of one partition replaces the vector that it holds.
 
 Frames are counted from reset and from the end of the top's BIST run, F
 windows a frame, the first frame beginning with the first window. F is taken
@@ -416,8 +417,15 @@ the same ``tck``. Clock gates are the kit's test-enabled gate behind the
 top has eight chains at ``scan_in[7:0]`` and ``scan_out[7:0]``. Chains 2\ *p*
 and 2\ *p* + 1 pass through partition *p*, whose two chains are balanced within
 10%, and are completed by the top's own flops. No chain ends on a
-synchronizer's first stage. The chains are stitched by location after global
-placement.
+synchronizer's first stage. The chains are stitched by location after detailed
+placement, and the placement is legalized again.
+
+To shift, you hold ``test_mode`` and ``scan_en`` at 1 and every reset pin
+high, because in test mode the reset pins reach the flops' resets directly.
+The top then shifts on ``tck`` and a partition on its ``clk_smp`` pin. A chain
+of *L* flops shows at its ``scan_out`` after rising edge *n* + *L* - 1 of the
+scan clock the bit that its ``scan_in`` held at edge *n*. The stitch stage
+records each chain's length with its first and last flop.
 
 Floorplan and clocking
 ----------------------
@@ -517,7 +525,11 @@ Port budgets count from the mean clock arrival at the level's registers, so
 the insertion delay of a balanced tree does not reduce them. In exchange,
 every register on a port path must lie within 2% of the period or 300 ps of
 that mean. The flat timing of the assembled layout, each level with its own
-netlist and parasitics, is the check that the levels fit together.
+netlist and parasitics, is the check that the levels fit together. On that
+layout the mean arrival at each partition's registers must lie within 2% of
+the period of the mean at the top's registers, the bound of the port
+registers, because the port budgets of both levels count from their own
+means.
 
 Sizes and margins
 -----------------
@@ -585,6 +597,11 @@ core is 908.64 um by 1455.30 um (1,322,344 um²), which the netlist fills to
 61.9%. After placement the cells and macros take 849,131 um², 64.2% of the
 core (run partition-place-1). The floorplan check allows 4% of growth above
 the target for the port buffers and the repair of placement.
+
+The utilization targets are met when the final layout lies in the same bands
+as the floorplan checks allow: 61.5% to 66.0% in a partition, and 58.5% to
+61.5% in the top's free area. Fill cells do not count, and the SRAM macros
+count as used area.
 
 The top's core holds the four partitions and its free area. The free area
 holds the top's own cells, with 10% added for port buffers and repair, and the
@@ -726,6 +743,11 @@ power is therefore shared out, and the top takes the larger share because its
 current runs from the edge taps into the middle of the partition row. A static
 drop scales with the current, so at the workload's own power each share is
 divided by 1.25. Sign-off reads the drop at the workload's own power.
+
+The project's own check adds the levels at 1.25 times the workload's power.
+The top's drop at its worst-fed partition, with every copy drawing the
+partition's own workload power, is added to the worst drop inside the
+partition, whose TopMetal1 straps are then taken as ideal feeds.
 
 .. list-table::
    :header-rows: 1

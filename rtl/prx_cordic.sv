@@ -3,15 +3,24 @@
 module prx_cordic
   import prx_pkg::*;
 (
-  input  logic                      clk,
-  input  logic signed [ACC_W+2:0]   i_in,
-  input  logic signed [ACC_W+2:0]   q_in,
-  input  logic [ANGLE_W-1:0]        z_in,
-  output logic [ANGLE_W-1:0]        angle
+  input  logic                    clk,
+  input  logic                    test_enable,
+
+  // load the pre-rotated vector, then iterate two steps a cycle
+  input  logic                    load,
+  input  logic                    iterate,
+  input  logic [ACC_W-1:0]        i_in,
+  input  logic signed [ACC_W:0]   q_in,
+  input  logic [ANGLE_W-1:0]      z_in,
+
+  output logic [ANGLE_W-1:0]      angle
 );
 
-  localparam int WIDTH = ACC_W + 3;
-  localparam int STAGES = CORDIC_ITER / 2;
+  // The vector stays below 2^25 in magnitude (2^23 * sqrt(2) times the gain of
+  // 1.647), so 26 bits hold every iteration exactly as the specification's 27.
+  // I starts at zero or above and never falls, so it needs no sign bit.
+  localparam int WIDTH = ACC_W + 2;
+  localparam int STEPS = CORDIC_ITER / 2;
 
   // atan(2^-i) in units of 2^-16 turn, rounded
   localparam logic [ANGLE_W-1:0] ATAN [CORDIC_ITER] = '{
@@ -19,72 +28,84 @@ module prx_cordic
     16'd163,  16'd81,   16'd41,   16'd20,   16'd10,  16'd5
   };
 
-  logic signed [WIDTH-1:0]   i_stage [STAGES];
-  logic signed [WIDTH-1:0]   q_stage [STAGES];
-  logic        [ANGLE_W-1:0] z_stage [STAGES+1];
+  logic                    vector_clk;
+  logic [2:0]              step;
+  logic [WIDTH-2:0]        vector_i;
+  logic signed [WIDTH-1:0] vector_q;
+  logic [ANGLE_W-1:0]      vector_z;
 
-  assign i_stage[0] = i_in;
-  assign q_stage[0] = q_in;
-  assign z_stage[0] = z_in;
+  logic [3:0]              first_shift;
+  logic [3:0]              second_shift;
+  logic                    first_up;
+  logic                    second_up;
+  logic [WIDTH-2:0]        mid_i;
+  logic signed [WIDTH-1:0] mid_q;
+  logic [WIDTH-2:0]        next_i;
+  logic signed [WIDTH-1:0] next_q;
+  logic [ANGLE_W-1:0]      turn;
+  logic [ANGLE_W-1:0]      next_z;
 
-  // two iterations per register stage
-  for (genvar stage = 0; stage < STAGES; stage++) begin : g_stage
-    localparam int FIRST = 2 * stage;
-    localparam int SECOND = 2 * stage + 1;
+  // iterations 2k and 2k + 1 of step k
+  assign first_shift = {step, 1'b0};
+  assign second_shift = {step, 1'b1};
+  assign first_up = !vector_q[WIDTH-1];
 
-    logic signed [WIDTH-1:0]   q_mid;
-    logic        [ANGLE_W-1:0] z_mid;
-    logic        [ANGLE_W-1:0] z_next;
-
-    always_comb begin
-      if (!q_stage[stage][WIDTH-1]) begin
-        q_mid = q_stage[stage] - (i_stage[stage] >>> FIRST);
-        z_mid = z_stage[stage] + ATAN[FIRST];
-      end else begin
-        q_mid = q_stage[stage] + (i_stage[stage] >>> FIRST);
-        z_mid = z_stage[stage] - ATAN[FIRST];
-      end
-
-      if (!q_mid[WIDTH-1]) begin
-        z_next = z_mid + ATAN[SECOND];
-      end else begin
-        z_next = z_mid - ATAN[SECOND];
-      end
+  always_comb begin
+    if (first_up) begin
+      mid_i = (WIDTH-1)'($signed({1'b0, vector_i}) + (vector_q >>> first_shift));
+      mid_q = vector_q - $signed({1'b0, vector_i >> first_shift});
+    end else begin
+      mid_i = (WIDTH-1)'($signed({1'b0, vector_i}) - (vector_q >>> first_shift));
+      mid_q = vector_q + $signed({1'b0, vector_i >> first_shift});
     end
+  end
 
-    always_ff @(posedge clk) begin
-      z_stage[stage+1] <= z_next;
+  assign second_up = !mid_q[WIDTH-1];
+
+  always_comb begin
+    if (second_up) begin
+      next_i = (WIDTH-1)'($signed({1'b0, mid_i}) + (mid_q >>> second_shift));
+      next_q = mid_q - $signed({1'b0, mid_i >> second_shift});
+    end else begin
+      next_i = (WIDTH-1)'($signed({1'b0, mid_i}) - (mid_q >>> second_shift));
+      next_q = mid_q + $signed({1'b0, mid_i >> second_shift});
     end
+  end
 
-    // The last stage needs only the angle of its second iteration.
-    if (stage < STAGES - 1) begin : g_vector
-      logic signed [WIDTH-1:0] i_mid;
-      logic signed [WIDTH-1:0] i_next;
-      logic signed [WIDTH-1:0] q_next;
-
-      always_comb begin
-        if (!q_stage[stage][WIDTH-1]) begin
-          i_mid = i_stage[stage] + (q_stage[stage] >>> FIRST);
-        end else begin
-          i_mid = i_stage[stage] - (q_stage[stage] >>> FIRST);
-        end
-
-        if (!q_mid[WIDTH-1]) begin
-          i_next = i_mid + (q_mid >>> SECOND);
-          q_next = q_mid - (i_mid >>> SECOND);
-        end else begin
-          i_next = i_mid - (q_mid >>> SECOND);
-          q_next = q_mid + (i_mid >>> SECOND);
-        end
-      end
-
-      always_ff @(posedge clk) begin
-        i_stage[stage+1] <= i_next;
-        q_stage[stage+1] <= q_next;
+  // sum both angle steps into one constant, so the angle takes one adder
+  always_comb begin
+    turn = '0;
+    for (int k = 0; k < STEPS; k++) begin
+      if (step == 3'(k)) begin
+        turn = (first_up ? ATAN[2*k] : -ATAN[2*k]) + (second_up ? ATAN[2*k+1] : -ATAN[2*k+1]);
       end
     end
   end
 
-  assign angle = z_stage[STAGES];
+  assign next_z = vector_z + turn;
+
+  // vector and step registers, clocked only while a vector is in flight
+  prx_clock_gate u_vector_gate (
+    .clk(clk),
+    .enable(load | iterate),
+    .test_enable(test_enable),
+    .gclk(vector_clk)
+  );
+
+  always_ff @(posedge vector_clk) begin
+    if (load) begin
+      step <= '0;
+      vector_i <= (WIDTH-1)'(i_in);
+      vector_q <= WIDTH'(q_in);
+      vector_z <= z_in;
+    end else begin
+      step <= step + 3'd1;
+      vector_i <= next_i;
+      vector_q <= next_q;
+      vector_z <= next_z;
+    end
+  end
+
+  assign angle = vector_z;
 
 endmodule

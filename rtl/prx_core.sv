@@ -5,9 +5,8 @@ module prx_core
 (
   input  logic clk,
   input  logic rst_n,
-  // verilator lint_off UNUSEDSIGNAL
   input  logic test_mode,
-  // verilator lint_on UNUSEDSIGNAL
+  input  logic scan_en,
 
   // from the partitions
   input  logic [PARTS-1:0]                trk_valid,
@@ -16,6 +15,7 @@ module prx_core
   input  logic [PARTS-1:0][4*ACC_W-1:0]   trk_i,
   input  logic [PARTS-1:0][4*ACC_W-1:0]   trk_q,
   input  logic [PARTS-1:0][4*INDEX_W-1:0] trk_electrode,
+  input  logic [PARTS-1:0][4*MAG_W-1:0]   trk_magnitude,
   input  logic [PARTS-1:0][BINS-1:0]      trk_osc_ack,
   input  logic [PARTS-1:0]                rpt_valid,
   input  logic [PARTS-1:0][3:0]           rpt_beat,
@@ -59,12 +59,14 @@ module prx_core
   output logic [TOP_MACROS-1:0] bist_fail
 );
 
+  logic                            test_enable;
   logic [PARTS-1:0]                pending;
   logic                            all_in;
   logic                            window_event;
   logic [PARTS-1:0][BINS*ACC_W-1:0]   held_i;
   logic [PARTS-1:0][BINS*ACC_W-1:0]   held_q;
   logic [PARTS-1:0][BINS*INDEX_W-1:0] held_electrode;
+  logic [PARTS-1:0][BINS*MAG_W-1:0]   held_magnitude;
   logic [PARTS-1:0][2:0]              held_window;
   logic [PARTS-1:0]                   held_restart;
   logic [PARTS-1:0][BINS-1:0]         ack_reg;
@@ -72,14 +74,15 @@ module prx_core
   logic [PARTS-1:0][3:0]              rpt_beat_reg;
   logic [PARTS-1:0][29:0]             rpt_data_reg;
 
-  logic [8:0] loop_step;
+  logic [7:0] loop_step;
   logic       select_load;
+  logic       cordic_run;
   logic       threshold_load;
   logic       error_load;
   logic       filter_load;
 
-  logic [BINS-1:0][ACC_W+2:0]   cordic_i;
-  logic [BINS-1:0][ACC_W+2:0]   cordic_q;
+  logic [BINS-1:0][ACC_W-1:0]   cordic_i;
+  logic [BINS-1:0][ACC_W:0]     cordic_q;
   logic [BINS-1:0][ANGLE_W-1:0] cordic_z;
   logic [BINS-1:0][ANGLE_W-1:0] angle;
   logic [BINS-1:0][1:0]         selected_part;
@@ -130,6 +133,8 @@ module prx_core
   logic                         reader_release;
   logic                         reader_release_half;
 
+  assign test_enable = scan_en | test_mode;
+
   // Hold each partition's vector until all four are in. The window event is
   // the edge at which the last one is taken. The start and the end of a BIST
   // run drop a window that is only partly in.
@@ -149,16 +154,41 @@ module prx_core
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int part = 0; part < PARTS; part++) begin
-      if (trk_valid[part]) begin
-        held_i[part] <= trk_i[part];
-        held_q[part] <= trk_q[part];
-        held_electrode[part] <= trk_electrode[part];
-        held_window[part] <= trk_window[part];
-        held_restart[part] <= trk_restart[part];
-      end
+  // top input registers of the tracked vectors, clocked by each trk_valid
+  for (genvar part = 0; part < PARTS; part++) begin : g_input
+    logic                     held_clk;
+    logic [BINS*ACC_W-1:0]    i_reg;
+    logic [BINS*ACC_W-1:0]    q_reg;
+    logic [BINS*INDEX_W-1:0]  electrode_reg;
+    logic [BINS*MAG_W-1:0]    magnitude_reg;
+    logic [2:0]               window_reg;
+    logic                     restart_reg;
+
+    prx_clock_gate u_held_gate (
+      .clk(clk),
+      .enable(trk_valid[part]),
+      .test_enable(test_enable),
+      .gclk(held_clk)
+    );
+
+    always_ff @(posedge held_clk) begin
+      i_reg <= trk_i[part];
+      q_reg <= trk_q[part];
+      electrode_reg <= trk_electrode[part];
+      magnitude_reg <= trk_magnitude[part];
+      window_reg <= trk_window[part];
+      restart_reg <= trk_restart[part];
     end
+
+    assign held_i[part] = i_reg;
+    assign held_q[part] = q_reg;
+    assign held_electrode[part] = electrode_reg;
+    assign held_magnitude[part] = magnitude_reg;
+    assign held_window[part] = window_reg;
+    assign held_restart[part] = restart_reg;
+  end
+
+  always_ff @(posedge clk) begin
     rpt_beat_reg <= rpt_beat;
     rpt_data_reg <= rpt_data;
   end
@@ -177,24 +207,26 @@ module prx_core
     if (!rst_n) begin
       loop_step <= '0;
     end else begin
-      loop_step <= {loop_step[7:0], window_event};
+      loop_step <= {loop_step[6:0], window_event};
     end
   end
 
-  assign select_load = loop_step[0];
-  assign threshold_load = loop_step[1];
-  assign error_load = loop_step[7];
-  assign filter_load = loop_step[8];
+  assign select_load = window_event;
+  assign cordic_run = |loop_step[5:0];
+  assign threshold_load = loop_step[0];
+  assign error_load = loop_step[6];
+  assign filter_load = loop_step[7];
 
   // strongest partition per bin
   prx_track_select u_select (
     .clk                (clk),
+    .test_enable        (test_enable),
     .held_i             (held_i),
     .held_q             (held_q),
     .held_electrode     (held_electrode),
+    .held_magnitude     (held_magnitude),
     .held_window        (held_window),
     .held_restart       (held_restart),
-    .magnitude_load     (window_event),
     .select_load        (select_load),
     .cordic_i           (cordic_i),
     .cordic_q           (cordic_q),
@@ -209,16 +241,20 @@ module prx_core
   // angle and loop filter per bin
   for (genvar bin = 0; bin < BINS; bin++) begin : g_bin
     prx_cordic u_cordic (
-      .clk   (clk),
-      .i_in  (cordic_i[bin]),
-      .q_in  (cordic_q[bin]),
-      .z_in  (cordic_z[bin]),
-      .angle (angle[bin])
+      .clk         (clk),
+      .test_enable (test_enable),
+      .load        (select_load),
+      .iterate     (cordic_run),
+      .i_in        (cordic_i[bin]),
+      .q_in        (cordic_q[bin]),
+      .z_in        (cordic_z[bin]),
+      .angle       (angle[bin])
     );
 
     prx_loop_filter u_filter (
       .clk                (clk),
       .rst_n              (rst_n),
+      .test_enable        (test_enable),
       .window_event       (window_event),
       .threshold_load     (threshold_load),
       .error_load         (error_load),
@@ -247,6 +283,7 @@ module prx_core
   prx_nco_bank u_nco (
     .clk               (clk),
     .rst_n             (rst_n),
+    .test_enable       (test_enable),
     .window_event      (window_event),
     .frame_restart     (bist_finish),
     .frame_length_m1   (frame_length_m1),
@@ -271,6 +308,7 @@ module prx_core
     prx_osc_repeater u_repeater (
       .clk            (clk),
       .rst_n          (rst_n),
+      .test_enable    (test_enable),
       .frame_launch   (frame_launch),
       .correction     (correction),
       .nco_freq       (nco_freq),
@@ -286,6 +324,7 @@ module prx_core
   prx_result_writer u_writer (
     .clk                 (clk),
     .rst_n               (rst_n),
+    .test_enable         (test_enable),
     .window_event        (window_event),
     .frame_start         (frame_start),
     .frame_slot          (frame_slot),
@@ -322,6 +361,7 @@ module prx_core
   prx_frame_reader u_reader (
     .clk              (clk),
     .rst_n            (rst_n),
+    .test_enable      (test_enable),
     .half_full        (half_full),
     .newest_half      (newest_half),
     .half_sequence    (half_sequence),

@@ -5,6 +5,7 @@ module prx_frame_reader
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic test_enable,
 
   // buffer halves
   input  logic [1:0]                 half_full,
@@ -37,13 +38,24 @@ module prx_frame_reader
   // latency plus the output register, so the queue behind it holds three.
   localparam logic [2:0] CREDITS = 3'd4;
   localparam int QUEUE_DEPTH = 3;
-  localparam logic [31:0] FILLER = 32'hDEAD_0000;
+  localparam logic [15:0] FILLER = 16'hDEAD;
+
+  // Words that do not come from the buffer travel as a kind and a short
+  // payload, and are built where the read data arrives.
+  typedef enum logic [1:0] {
+    ZERO,
+    HEADER,
+    TRAILER,
+    FILL
+  } kind_t;
 
   typedef struct packed {
     logic        from_sram;
     logic [1:0]  macro;
     logic        last;
-    logic [31:0] value;
+    kind_t       kind;
+    logic [1:0]  windows_m1;
+    logic [8:0]  payload;
   } tag_t;
 
   logic       active;
@@ -65,14 +77,17 @@ module prx_frame_reader
   logic       issue;
   tag_t       issue_tag;
   logic [7:0] issue_addr;
-  logic [15:0] count;
 
   logic [2:0] stage_valid;
   tag_t       stage [3];
+  logic [31:0] built_word;
   logic [31:0] arriving_data;
 
-  logic [QUEUE_DEPTH-1:0][32:0] queue;
-  logic [1:0]                   queue_count;
+  logic [32:0] queue [QUEUE_DEPTH];
+  logic [1:0]  queue_count;
+  logic        advance;
+  logic        shift;
+  logic        output_clk;
 
   function automatic logic [15:0] word_count(logic [1:0] frame_windows_m1);
     return {6'b0, 3'(frame_windows_m1) + 3'd1, 7'b0};
@@ -86,7 +101,6 @@ module prx_frame_reader
   assign issue_data = can_issue && active && !trailer_next;
   assign issue_trailer = can_issue && active && trailer_next;
   assign issue = start_frame || issue_data || issue_trailer;
-  assign count = word_count(windows_m1);
 
   // build the word to issue
   always_comb begin
@@ -101,13 +115,18 @@ module prx_frame_reader
     issue_addr = '0;
 
     if (start_frame) begin
-      issue_tag.value = {OP_FRAME, 4'h0, half_sequence[chosen_half], word_count(half_windows_m1[chosen_half])};
+      issue_tag.kind = HEADER;
+      issue_tag.windows_m1 = half_windows_m1[chosen_half];
+      issue_tag.payload = {1'b0, half_sequence[chosen_half]};
     end else if (issue_trailer) begin
       issue_tag.last = 1'b1;
-      issue_tag.value = {OP_TRAILER, 11'h000, filler_used, count};
+      issue_tag.kind = TRAILER;
+      issue_tag.windows_m1 = windows_m1;
+      issue_tag.payload = {8'h00, filler_used};
     end else if (issue_data) begin
       if (cut) begin
-        issue_tag.value = FILLER + 32'(word_index);
+        issue_tag.kind = FILL;
+        issue_tag.payload = word_index;
       end else if (!offset[4]) begin
         // report entry k of bin b: partition k / 4 stands in macro k / 4
         if (report_seen[half][slot][offset[3:2]]) begin
@@ -213,7 +232,16 @@ module prx_frame_reader
     stage[2] <= stage[1];
   end
 
-  assign arriving_data = stage[2].from_sram ? read_data[stage[2].macro] : stage[2].value;
+  always_comb begin
+    case (stage[2].kind)
+      HEADER: built_word = {OP_FRAME, 4'h0, stage[2].payload[7:0], word_count(stage[2].windows_m1)};
+      TRAILER: built_word = {OP_TRAILER, 11'h000, stage[2].payload[0], word_count(stage[2].windows_m1)};
+      FILL: built_word = {FILLER, 7'h00, stage[2].payload};
+      default: built_word = '0;
+    endcase
+  end
+
+  assign arriving_data = stage[2].from_sram ? read_data[stage[2].macro] : built_word;
 
   // output register with a short queue behind it
   always_ff @(posedge clk or negedge rst_n) begin
@@ -235,22 +263,50 @@ module prx_frame_reader
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!frame_valid || pop) begin
-      if (queue_count != 2'd0) begin
-        {frame_last, frame_data} <= queue[0];
-        for (int entry = 0; entry < QUEUE_DEPTH - 1; entry++) begin
-          queue[entry] <= queue[entry+1];
-        end
-        if (stage_valid[2]) begin
-          queue[queue_count-2'd1] <= {stage[2].last, arriving_data};
-        end
-      end else begin
-        {frame_last, frame_data} <= {stage[2].last, arriving_data};
-      end
-    end else if (stage_valid[2]) begin
-      queue[queue_count] <= {stage[2].last, arriving_data};
+  // output register and queue entries, each clocked only when it takes a word
+  assign advance = !frame_valid || pop;
+  assign shift = advance && queue_count != 2'd0;
+
+  prx_clock_gate u_output_gate (
+    .clk(clk),
+    .enable(advance),
+    .test_enable(test_enable),
+    .gclk(output_clk)
+  );
+
+  always_ff @(posedge output_clk) begin
+    if (queue_count != 2'd0) begin
+      {frame_last, frame_data} <= queue[0];
+    end else begin
+      {frame_last, frame_data} <= {stage[2].last, arriving_data};
     end
+  end
+
+  // An entry beyond the count takes whatever arrives, since it is never read.
+  for (genvar entry = 0; entry < QUEUE_DEPTH; entry++) begin : g_queue
+    logic        entry_clk;
+    logic        take_arriving;
+    logic [32:0] entry_word;
+
+    assign take_arriving = !shift || (entry == QUEUE_DEPTH - 1)
+                           || (stage_valid[2] && queue_count == 2'(entry + 1));
+
+    prx_clock_gate u_entry_gate (
+      .clk(clk),
+      .enable(shift || (stage_valid[2] && !advance && queue_count == 2'(entry))),
+      .test_enable(test_enable),
+      .gclk(entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      if (take_arriving) begin
+        entry_word <= {stage[2].last, arriving_data};
+      end else begin
+        entry_word <= queue[(entry + 1) % QUEUE_DEPTH];
+      end
+    end
+
+    assign queue[entry] = entry_word;
   end
 
 endmodule

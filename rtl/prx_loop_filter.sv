@@ -5,6 +5,7 @@ module prx_loop_filter
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic test_enable,
 
   // loop pipeline strobes
   input  logic window_event,
@@ -42,25 +43,31 @@ module prx_loop_filter
 
   localparam int ERROR_SHIFT = (LANES == 2) ? 8 : 7;
 
-  logic               window_osc_write;
-  logic               osc_write_next;
-  logic               above;
-  logic               window_valid;
-  logic [ANGLE_W-1:0] last_angle;
-  logic [1:0]         last_part;
-  logic [INDEX_W-1:0] last_electrode;
-  logic               last_above;
-  logic               last_valid;
-  logic               last_flagged;
-  logic               conditions_met;
-  logic               applied;
-  logic [ANGLE_W-1:0] advance;
-  logic [3:0]         scale;
-  logic signed [31:0] error;
-  logic signed [31:0] error_integral;
-  logic signed [31:0] error_proportional;
-  logic [FREQ_W-1:0]  integrator_next;
-  logic               update_met;
+  // The error is the 16-bit advance shifted left by at most ERROR_SHIFT, so
+  // both filter terms fit this width and are sign-extended to 32 bits.
+  localparam int ERROR_W = ANGLE_W + ERROR_SHIFT;
+
+  logic                      record_clk;
+  logic                      integrator_clk;
+  logic                      window_osc_write;
+  logic                      osc_write_next;
+  logic                      above;
+  logic                      window_valid;
+  logic [ANGLE_W-1:0]        last_angle;
+  logic [1:0]                last_part;
+  logic [INDEX_W-1:0]        last_electrode;
+  logic                      last_above;
+  logic                      last_valid;
+  logic                      conditions_met;
+  logic                      applied;
+  logic [ANGLE_W-1:0]        advance;
+  logic signed [ERROR_W-1:0] advance_high;
+  logic [4:0]                integral_shift;
+  logic [4:0]                proportional_shift;
+  logic signed [ERROR_W-1:0] error_integral;
+  logic signed [ERROR_W-1:0] error_proportional;
+  logic [FREQ_W-1:0]         integrator_next;
+  logic                      update_met;
 
   // mark the window that a frame-start write lands in, and the one after it
   always_ff @(posedge clk or negedge rst_n) begin
@@ -80,59 +87,77 @@ module prx_loop_filter
     end
   end
 
-  // phase advance since the last window, scaled by the window length
+  // Shifting the advance up by ERROR_SHIFT and down by w + ki gives the
+  // specification's (d << (ERROR_SHIFT - w)) >>> ki exactly, with one shifter
+  // for each filter term.
   assign window_valid = !window_restart && !window_osc_write;
   assign advance = last_angle - angle;
-  assign scale = 4'(ERROR_SHIFT) - {1'b0, window_code};
-  assign error = 32'($signed(advance)) <<< scale;
+  assign advance_high = {advance, ERROR_SHIFT'(0)};
+  assign integral_shift = {2'b00, window_code} + {1'b0, ki};
+  assign proportional_shift = {2'b00, window_code} + {1'b0, kp};
 
   assign update_met = last_valid && window_valid && last_above && above
                       && (last_part == selected_part) && (last_electrode == selected_electrode);
 
   // keep this window as the record for the next update
-  always_ff @(posedge clk or negedge rst_n) begin
+  prx_clock_gate u_record_gate (
+    .clk(clk),
+    .enable(error_load),
+    .test_enable(test_enable),
+    .gclk(record_clk)
+  );
+
+  always_ff @(posedge record_clk or negedge rst_n) begin
     if (!rst_n) begin
       last_valid <= 1'b0;
       conditions_met <= 1'b0;
       applied <= 1'b0;
-    end else if (error_load) begin
+    end else begin
       last_valid <= window_valid;
       conditions_met <= update_met;
       applied <= update_met && enable;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (error_load) begin
-      last_angle <= angle;
-      last_part <= selected_part;
-      last_electrode <= selected_electrode;
-      last_above <= above;
-      last_flagged <= !window_valid;
-      error_integral <= error >>> ki;
-      error_proportional <= error >>> kp;
-    end
+  always_ff @(posedge record_clk) begin
+    last_angle <= angle;
+    last_part <= selected_part;
+    last_electrode <= selected_electrode;
+    last_above <= above;
+    error_integral <= advance_high >>> integral_shift;
+    error_proportional <= advance_high >>> proportional_shift;
   end
 
   // PI filter: the word adds the proportional term to the updated integrator
-  assign integrator_next = integrator + error_integral;
-  assign freq_next = integrator + error_integral + error_proportional;
+  assign integrator_next = integrator + FREQ_W'(error_integral);
+  assign freq_next = integrator_next + FREQ_W'(error_proportional);
   assign freq_load = filter_load && applied;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      integrator <= '0;
       correction <= 1'b0;
     end else begin
       correction <= freq_load;
-      if (osc_written) begin
-        integrator <= osc_written_freq;
-      end else if (freq_load) begin
-        integrator <= integrator_next;
-      end
     end
   end
 
-  assign status_word = {5'b0, last_flagged, last_electrode, last_part, conditions_met, applied, last_angle};
+  prx_clock_gate u_integrator_gate (
+    .clk(clk),
+    .enable(osc_written | freq_load),
+    .test_enable(test_enable),
+    .gclk(integrator_clk)
+  );
+
+  always_ff @(posedge integrator_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      integrator <= '0;
+    end else if (osc_written) begin
+      integrator <= osc_written_freq;
+    end else begin
+      integrator <= integrator_next;
+    end
+  end
+
+  assign status_word = {5'b0, !last_valid, last_electrode, last_part, conditions_met, applied, last_angle};
 
 endmodule

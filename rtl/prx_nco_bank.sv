@@ -5,6 +5,7 @@ module prx_nco_bank
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic test_enable,
 
   input  logic       window_event,
   input  logic       frame_restart,
@@ -70,32 +71,70 @@ module prx_nco_bank
 
   // hold writes until the next frame boundary, a later write replacing an earlier one
   for (genvar bin = 0; bin < BINS; bin++) begin : g_bin
+    logic               freq_clk;
+    logic               phase_clk;
+    logic               word_clk;
+    logic [FREQ_W-1:0]  written_freq_reg;
+    logic [PHASE_W-1:0] written_phase_reg;
+    logic [FREQ_W-1:0]  word_reg;
+    logic               apply_freq;
+    logic               apply_phase;
+    logic [FREQ_W-1:0]  freq_next;
+    logic [PHASE_W-1:0] phase_base;
+    logic [PHASE_W-1:0] phase_less;
+
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         freq_pending[bin] <= 1'b0;
         phase_pending[bin] <= 1'b0;
-        freq_written[bin] <= '0;
-        osc_phase_written[bin] <= '0;
       end else begin
         if (osc_freq_write[bin]) begin
           freq_pending[bin] <= 1'b1;
-          freq_written[bin] <= osc_write_data;
         end else if (frame_boundary) begin
           freq_pending[bin] <= 1'b0;
         end
         if (osc_phase_write[bin]) begin
           phase_pending[bin] <= 1'b1;
-          osc_phase_written[bin] <= osc_write_data;
         end else if (frame_boundary) begin
           phase_pending[bin] <= 1'b0;
         end
       end
     end
 
-    logic               apply_phase;
-    logic [FREQ_W-1:0]  freq_next;
-    logic [PHASE_W-1:0] phase_base;
-    logic [PHASE_W-1:0] phase_less;
+    // written words, clocked only by their writes
+    prx_clock_gate u_freq_gate (
+      .clk(clk),
+      .enable(osc_freq_write[bin]),
+      .test_enable(test_enable),
+      .gclk(freq_clk)
+    );
+
+    always_ff @(posedge freq_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        written_freq_reg <= '0;
+      end else begin
+        written_freq_reg <= osc_write_data;
+      end
+    end
+
+    assign freq_written[bin] = written_freq_reg;
+
+    prx_clock_gate u_phase_gate (
+      .clk(clk),
+      .enable(osc_phase_write[bin]),
+      .test_enable(test_enable),
+      .gclk(phase_clk)
+    );
+
+    always_ff @(posedge phase_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        written_phase_reg <= '0;
+      end else begin
+        written_phase_reg <= osc_write_data;
+      end
+    end
+
+    assign osc_phase_written[bin] = written_phase_reg;
 
     assign osc_written[bin] = frame_boundary && (freq_pending[bin] || phase_pending[bin]);
     assign osc_written_freq[bin] = freq_next;
@@ -105,21 +144,36 @@ module prx_nco_bank
     // phase plus three new words: the written phase, or the running phase with
     // three cycles of the new word in place of the old. Without a write the sum
     // reduces to phase + word.
+    assign apply_freq = frame_boundary && freq_pending[bin];
     assign apply_phase = frame_boundary && phase_pending[bin];
-    assign freq_next = (frame_boundary && freq_pending[bin]) ? freq_written[bin] : nco_freq[bin];
+    assign freq_next = apply_freq ? freq_written[bin] : nco_freq[bin];
     assign phase_base = apply_phase ? osc_phase_written[bin] : nco_phase[bin];
     assign phase_less = apply_phase ? '0 : ~{nco_freq[bin][FREQ_W-2:0], 1'b0};
 
+    // frequency word, loaded by a loop correction or a written word
+    prx_clock_gate u_word_gate (
+      .clk(clk),
+      .enable(loop_load[bin] | apply_freq),
+      .test_enable(test_enable),
+      .gclk(word_clk)
+    );
+
+    always_ff @(posedge word_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        word_reg <= '0;
+      end else if (loop_load[bin]) begin
+        word_reg <= loop_freq[bin];
+      end else begin
+        word_reg <= freq_written[bin];
+      end
+    end
+
+    assign nco_freq[bin] = word_reg;
+
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        nco_freq[bin] <= '0;
         nco_phase[bin] <= '0;
       end else begin
-        if (loop_load[bin]) begin
-          nco_freq[bin] <= loop_freq[bin];
-        end else begin
-          nco_freq[bin] <= freq_next;
-        end
         nco_phase[bin] <= phase_base + phase_less + freq_next + {freq_next[FREQ_W-2:0], 1'b0}
                           + PHASE_W'(!apply_phase);
       end

@@ -5,6 +5,7 @@ module prx_osc_repeater
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic test_enable,
 
   input  logic                         frame_launch,
   input  logic [BINS-1:0]              correction,
@@ -17,6 +18,8 @@ module prx_osc_repeater
   output logic [BINS-1:0]         osc_load_freq
 );
 
+  logic phase_clk;
+
   // strobes
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -28,16 +31,34 @@ module prx_osc_repeater
     end
   end
 
-  // words, qualified by the strobes
+  // words, clocked only with their strobes
+  prx_clock_gate u_phase_gate (
+    .clk(clk),
+    .enable(frame_launch),
+    .test_enable(test_enable),
+    .gclk(phase_clk)
+  );
+
+  always_ff @(posedge phase_clk) begin
+    osc_phase <= nco_phase;
+  end
+
   for (genvar bin = 0; bin < BINS; bin++) begin : g_bin
-    always_ff @(posedge clk) begin
-      if (frame_launch || correction[bin]) begin
-        osc_freq[FREQ_W*bin +: FREQ_W] <= nco_freq[bin];
-      end
-      if (frame_launch) begin
-        osc_phase[PHASE_W*bin +: PHASE_W] <= nco_phase[bin];
-      end
+    logic              freq_clk;
+    logic [FREQ_W-1:0] freq_reg;
+
+    prx_clock_gate u_freq_gate (
+      .clk(clk),
+      .enable(frame_launch | correction[bin]),
+      .test_enable(test_enable),
+      .gclk(freq_clk)
+    );
+
+    always_ff @(posedge freq_clk) begin
+      freq_reg <= nco_freq[bin];
     end
+
+    assign osc_freq[FREQ_W*bin +: FREQ_W] = freq_reg;
   end
 
 endmodule

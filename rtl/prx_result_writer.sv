@@ -5,6 +5,7 @@ module prx_result_writer
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic test_enable,
 
   // window and frame position
   input  logic        window_event,
@@ -57,7 +58,7 @@ module prx_result_writer
   localparam logic [1:0] FULL = 2'd2;
   localparam logic [1:0] READING = 2'd3;
 
-  // The acknowledges of a correction come 13 cycles after the window event,
+  // The acknowledges of a correction come 12 cycles after the window event,
   // so the loop words start at 16 to leave a margin.
   localparam logic [4:0] LOOP_WORD_AGE = 5'd16;
   localparam logic [3:0] LOOP_WORD_LAST = 4'd8;
@@ -75,7 +76,9 @@ module prx_result_writer
   logic [PARTS-1:0]      report_done;
   logic [TOP_MACROS-1:0] loop_done;
   logic [4:0]            age;
+  logic                  stamp_clk;
   logic [31:0]           event_stamp;
+  logic [31:5]           stamp_upper_next;
 
   logic [BINS-1:0][PARTS-1:0]      ack_seen;
   logic [BINS-1:0][PARTS-1:0][4:0] ack_offset;
@@ -245,10 +248,22 @@ module prx_result_writer
     end
   end
 
+  // stamp of the window event, and its upper bits plus one for words 20 to 23
+  prx_clock_gate u_stamp_gate (
+    .clk(clk),
+    .enable(window_event),
+    .test_enable(test_enable),
+    .gclk(stamp_clk)
+  );
+
+  always_ff @(posedge stamp_clk) begin
+    event_stamp <= stamp;
+  end
+
+  assign stamp_upper_next = event_stamp[31:5] + 27'd1;
+
+  // acknowledge offsets
   always_ff @(posedge clk) begin
-    if (window_event) begin
-      event_stamp <= stamp;
-    end
     for (int bin = 0; bin < BINS; bin++) begin
       for (int part = 0; part < PARTS; part++) begin
         if (osc_ack[part][bin] && !ack_seen[bin][part]) begin
@@ -281,22 +296,25 @@ module prx_result_writer
   for (genvar macro = 0; macro < TOP_MACROS; macro++) begin : g_macro
     logic [31:0] loop_word;
     logic [1:0]  ack_part;
+    logic [4:0]  stamp_offset;
+    logic [5:0]  stamp_low;
+    logic [31:0] stamp_word;
 
-    assign ack_part = 2'(loop_index[macro] - 4'd4);
+    // Words 19 to 23 are the event stamp plus the acknowledge offset of
+    // partition index - 4, or plus nothing for word 19. The offset is below 32,
+    // so only the low five bits add and the carry picks the shared upper sum.
+    assign ack_part = loop_index[macro][1:0];
+    assign stamp_offset = loop_index[macro][2] ? ack_offset[macro][ack_part] : 5'd0;
+    assign stamp_low = {1'b0, event_stamp[4:0]} + {1'b0, stamp_offset};
+    assign stamp_word = {stamp_low[5] ? stamp_upper_next : event_stamp[31:5], stamp_low[4:0]};
 
     always_comb begin
       case (loop_index[macro])
         4'd0: loop_word = nco_freq[macro];
         4'd1: loop_word = status_word[macro];
         4'd2: loop_word = integrator[macro];
-        4'd3: loop_word = event_stamp;
-        4'd4, 4'd5, 4'd6, 4'd7: begin
-          if (ack_seen[macro][ack_part]) begin
-            loop_word = event_stamp + 32'(ack_offset[macro][ack_part]);
-          end else begin
-            loop_word = '0;
-          end
-        end
+        4'd3: loop_word = stamp_word;
+        4'd4, 4'd5, 4'd6, 4'd7: loop_word = ack_seen[macro][ack_part] ? stamp_word : '0;
         default: loop_word = {8'h00, selected_magnitude[macro]};
       endcase
     end

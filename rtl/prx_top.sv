@@ -59,6 +59,7 @@ module prx_top
   logic [PARTS-1:0][4*ACC_W-1:0]        part_trk_i;
   logic [PARTS-1:0][4*ACC_W-1:0]        part_trk_q;
   logic [PARTS-1:0][4*INDEX_W-1:0]      part_trk_electrode;
+  logic [PARTS-1:0][4*MAG_W-1:0]        part_trk_magnitude;
   logic [PARTS-1:0][BINS-1:0]           part_trk_osc_ack;
   logic [PARTS-1:0]                     part_rpt_valid;
   logic [PARTS-1:0][3:0]                part_rpt_beat;
@@ -226,6 +227,7 @@ module prx_top
     .trk_i(part_trk_i[0]),
     .trk_q(part_trk_q[0]),
     .trk_electrode(part_trk_electrode[0]),
+    .trk_magnitude(part_trk_magnitude[0]),
     .trk_window(part_trk_window[0]),
     .trk_osc_ack(part_trk_osc_ack[0]),
     .rpt_valid(part_rpt_valid[0]),
@@ -263,6 +265,7 @@ module prx_top
     .trk_i(part_trk_i[1]),
     .trk_q(part_trk_q[1]),
     .trk_electrode(part_trk_electrode[1]),
+    .trk_magnitude(part_trk_magnitude[1]),
     .trk_window(part_trk_window[1]),
     .trk_osc_ack(part_trk_osc_ack[1]),
     .rpt_valid(part_rpt_valid[1]),
@@ -300,6 +303,7 @@ module prx_top
     .trk_i(part_trk_i[2]),
     .trk_q(part_trk_q[2]),
     .trk_electrode(part_trk_electrode[2]),
+    .trk_magnitude(part_trk_magnitude[2]),
     .trk_window(part_trk_window[2]),
     .trk_osc_ack(part_trk_osc_ack[2]),
     .rpt_valid(part_rpt_valid[2]),
@@ -337,6 +341,7 @@ module prx_top
     .trk_i(part_trk_i[3]),
     .trk_q(part_trk_q[3]),
     .trk_electrode(part_trk_electrode[3]),
+    .trk_magnitude(part_trk_magnitude[3]),
     .trk_window(part_trk_window[3]),
     .trk_osc_ack(part_trk_osc_ack[3]),
     .rpt_valid(part_rpt_valid[3]),
@@ -353,12 +358,14 @@ module prx_top
     .clk(smp_clock),
     .rst_n(smp_reset_n),
     .test_mode(test_mode),
+    .scan_en(scan_en),
     .trk_valid(part_trk_valid),
     .trk_restart(part_trk_restart),
     .trk_window(part_trk_window),
     .trk_i(part_trk_i),
     .trk_q(part_trk_q),
     .trk_electrode(part_trk_electrode),
+    .trk_magnitude(part_trk_magnitude),
     .trk_osc_ack(part_trk_osc_ack),
     .rpt_valid(part_rpt_valid),
     .rpt_beat(part_rpt_beat),
