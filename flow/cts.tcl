@@ -101,19 +101,23 @@ foreach inst [$block getInsts] {
     continue
   }
   set net [$clock_iterm getNet]
-  for {set step 0} {$step < $early_clock_levels} {incr step} {
+  set step 0
+  while {$step < $early_clock_levels || [input_count $net] >= $cts_cluster_size} {
+    # A net that is full at the planned level passes the pin one level
+    # further up, which clocks the register a buffer stage earlier still.
+    if {$step > $early_clock_levels} {
+      error "cts: no net within [expr {$early_clock_levels + 1}] levels above [$inst getName] has room for its clock"
+    }
     set driver [$net getFirstOutput]
     if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
       error "cts: the clock of [$inst getName] has no buffer $step levels up"
     }
     set net [[[$driver getInst] findITerm A] getNet]
-  }
-  if {[input_count $net] >= $cts_cluster_size} {
-    error "cts: [$net getName] has no room for the clock of [$inst getName]"
+    incr step
   }
   $clock_iterm disconnect
   $clock_iterm connect $net
-  puts "cts: [$inst getName] clocked from [$net getName], $early_clock_levels levels up"
+  puts "cts: [$inst getName] clocked from [$net getName], $step levels up"
   dict incr advanced $matched
 }
 foreach pattern $early_clock_registers {

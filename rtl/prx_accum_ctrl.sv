@@ -92,8 +92,10 @@ module prx_accum_ctrl
   logic [LANES-1:0] fetch_grant;
   logic [INDEX_W-1:0] fetch_electrode;
   logic merge_valid;
-  logic merge_dump;
-  logic [LANES-1:0] merge_grant;
+  // One copy of the merge controls for each value, so that each copy drives
+  // one adder and the merge stage is not held up by their fanout.
+  logic [VALUES-1:0] merge_dump;
+  logic [VALUES-1:0][LANES-1:0] merge_grant;
   logic [INDEX_W-1:0] merge_electrode;
   logic [VALUES-1:0][CONTRIB_W-1:0] merge_contrib;
   logic [VALUES-1:0][ACC_W-1:0] merge_total;
@@ -240,8 +242,8 @@ module prx_accum_ctrl
     fetch_dump <= read_dump;
     fetch_grant <= grant;
     fetch_electrode <= read_addr;
-    merge_dump <= fetch_dump;
-    merge_grant <= fetch_grant;
+    merge_dump <= {VALUES{fetch_dump}};
+    merge_grant <= {VALUES{fetch_grant}};
     merge_electrode <= fetch_electrode;
   end
 
@@ -251,9 +253,9 @@ module prx_accum_ctrl
     for (int k = 0; k < VALUES; k++) begin
       merge_contrib[k] = '0;
       for (int l = 0; l < LANES; l++) begin
-        merge_contrib[k] = merge_contrib[k] | ({CONTRIB_W{merge_grant[l]}} & pend_contrib[l][k]);
+        merge_contrib[k] = merge_contrib[k] | ({CONTRIB_W{merge_grant[k][l]}} & pend_contrib[l][k]);
       end
-      merge_total[k] = {ACC_W{~merge_dump}} & acc_rdata[k*ACC_W +: ACC_W];
+      merge_total[k] = {ACC_W{~merge_dump[k]}} & acc_rdata[k*ACC_W +: ACC_W];
       merge_sum[k] = {merge_total[k][ACC_W-1], merge_total[k]}
                    + {{(SUM_W-CONTRIB_W){merge_contrib[k][CONTRIB_W-1]}}, merge_contrib[k]};
     end
@@ -275,7 +277,7 @@ module prx_accum_ctrl
     end
   end
 
-  assign dump_valid = merge_valid & merge_dump;
+  assign dump_valid = merge_valid & merge_dump[0];
   assign dump_electrode = merge_electrode;
   assign idle = ~(|pend_valid) & ~fetch_valid & ~merge_valid & ~store_valid;
 

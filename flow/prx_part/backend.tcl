@@ -17,14 +17,10 @@ set clock_port clk_smp
 set cts_cluster_size 8
 set cts_cluster_diameter 60.0
 set macro_clock_pins {A_CLK A_BIST_CLK}
-# The accumulator's merge stage selects and clears 192 sum inputs from these
-# two registers, which start its longest paths. Their own inputs come
-# straight from the fetch stage's registers, so their clocks are taken two
-# levels up the tree, about 0.38 ns early at the slow corner.
-set early_clock_registers {
-  {^u_accum\.u_ctrl\.merge_grant}
-  {^u_accum\.u_ctrl\.merge_dump}
-}
+# Registers whose clocks are taken up the tree, earlier than the rest. None
+# is listed since the merge controls have one copy for each adder: taking
+# both controls two levels up failed once a leaf net had no room left.
+set early_clock_registers {}
 set early_clock_levels 2
 set macro_clock_buffer sg13g2_buf_4
 # Hold is repaired at the slow corner to a margin of 0.03 ns, and of 0.12 ns
