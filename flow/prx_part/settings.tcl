@@ -34,18 +34,23 @@ set macro_order {
 set channel_max 40.0
 set channel_min 20.0
 set back_gap_min 10.0
-set macro_halo_x 2.0
+# Cell rows stop 2.5 um short of a column. At 2.0 um the well of the last
+# cell came 1.67 um from the macro's well, under the kit's NW.b1 (1.8 um).
+set macro_halo_x 2.5
 set macro_halo_y 4.0
 
 # Grid
-# A VDD and a VSS strap repeat every 36 um, the VSS strap 13 um east of its
-# VDD strap. With the macro columns set on this pattern, every column has a
-# VDD strap over its VDDARRAY! pins, one over its VDD! pins and at least one
-# VSS strap, and no strap stands over a macro edge or its halo.
+# A VDD and a VSS strap repeat every 36 um, the VSS strap 6.65 um east of
+# its VDD strap. With the macro columns set on this pattern, every column has
+# a VDD strap over its VDDARRAY! pins, one over its VDD! pins and at least one
+# VSS strap, and no strap stands over a macro edge or its halo. Straps of
+# 4.4 um keep 0.6 um of that clearance at the east edge of an R270 column,
+# and the top's drop needs their width, since they carry the partition row's
+# vertical current.
 set rail_width 0.44
-set strap_width 2.20
+set strap_width 4.40
 set strap_pitch 36.0
-set strap_spacing 10.80
+set strap_spacing 2.25
 set strap_offset 10.0
 
 # Scan
