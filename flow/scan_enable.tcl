@@ -26,11 +26,27 @@ for {set index 0} {$index < [llength $tree_nets]} {incr index} {
     }
   }
   set count [llength $loads]
-  if {$count <= $scan_enable_fanout} {
+
+  # Keep the port itself driving buffers alone, since sign-off wants a buffer
+  # between every port and its logic.
+  set logic_on_port 0
+  if {$index == 0} {
+    foreach iterm $loads {
+      if {![regexp {^sg13g2_(buf|inv)_} [[[$iterm getInst] getMaster] getName]]} {
+        set logic_on_port 1
+      }
+    }
+  }
+  if {$count <= $scan_enable_fanout && !$logic_on_port} {
     continue
   }
-  set buffers [expr {int(ceil(double($count - $scan_enable_fanout) / ($scan_enable_fanout - 1)))}]
-  set kept [expr {$scan_enable_fanout - $buffers}]
+  if {$logic_on_port} {
+    set buffers [expr {int(ceil(double($count) / $scan_enable_fanout))}]
+    set kept 0
+  } else {
+    set buffers [expr {int(ceil(double($count - $scan_enable_fanout) / ($scan_enable_fanout - 1)))}]
+    set kept [expr {$scan_enable_fanout - $buffers}]
+  }
   set driver [$net getFirstOutput]
   set driver_x 0
   set driver_y 0
@@ -57,6 +73,7 @@ for {set index 0} {$index < [llength $tree_nets]} {incr index} {
       $iterm disconnect
       $iterm connect $branch
     }
+    lappend tree_nets $branch
   }
   incr split
 }
