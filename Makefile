@@ -12,22 +12,34 @@ LEVELS := prx_part prx_top
 include tools/tools.mk
 include model/model.mk
 include ci.mk
+include scripts/own_sim.mk
+include scripts/own_layout.mk
 
 STAMP := python3 scripts/stamp.py
 RTL_FILES := $(sort $(foreach dir,$(RTL_DIRS),$(wildcard $(dir)/*.sv)))
 FLOW_COMMON := flow/load.tcl flow/kit.tcl
 
 .PHONY: FORCE help synth place checks $(addprefix synth-,$(LEVELS)) $(addprefix place-,$(LEVELS)) \
-	check-prx_part-floorplan test-check-floorplan
+	abstract-prx_part check-prx_part-floorplan test-check-floorplan \
+	check-prx_top-floorplan test-check-prx_top-floorplan $(addprefix early-,$(LEVELS))
 FORCE:
 
 help:
 	@echo "make synth-LEVEL          synthesis of prx_part or prx_top"
 	@echo "make place-LEVEL          floorplan to detailed placement"
 	@echo "make STAGE-LEVEL          one stage: floorplan macros grid scan gplace dplace"
+	@echo "                          and of the back end: stitch cts groute droute finish"
+	@echo "make route-LEVEL          detailed placement to the routed layout"
+	@echo "make gds-LEVEL            GDS of the routed level, the top with the partitions' GDS"
+	@echo "make image-prx_top        picture of the routed top"
+	@echo "make abstract-prx_part    the partition's LEF and slow, typ and fast timing views"
 	@echo "make check-prx_part-floorplan   placed partition against the floorplan targets"
 	@echo "make test-check-floorplan       the same check on a wrong setting, which must fail"
-	@echo "make early-prx_part       sign-off's early run on the placed partition"
+	@echo "make check-prx_top-floorplan    placed top against the floorplan targets"
+	@echo "make test-check-prx_top-floorplan   the same check on five faults, which must fail"
+	@echo "make early-LEVEL          sign-off's early run on the placed level"
+	@echo "make own-layout           own layout and timing checks of both levels"
+	@echo "make test-own-layout      the same checks on their faults in tests/cases, which must fail"
 
 # Synthesis
 $(BUILD_ROOT)/%/.stamps/synth: FORCE
@@ -48,12 +60,17 @@ STAGE_DIR_prx_top := flow/prx_top
 stage_script = $(firstword $(wildcard $(STAGE_DIR_$(1))/$(2).tcl) flow/$(2).tcl)
 
 PNR_ENV = PRX_LEVEL=$* PRX_BUILD=$(BUILD_ROOT)/$* PRX_NETLIST=$(BUILD_ROOT)/$*/synth/synth.v \
+	PRX_PART_ABSTRACT=$(PART_ABSTRACT) PRX_PART_SCAN_REPORT=$(BUILD_ROOT)/prx_part/reports/11_final_scan.rpt \
 	PRX_THREADS=$(PNR_THREADS) PRX_MODE=func
+
+# The top's stages also read the scripts of its own folder and the
+# partition's abstract, which the top places as a macro.
+LEVEL_INPUTS_prx_top = $(wildcard flow/prx_top/*.tcl) $(PART_VIEW_FILES)
 
 define layout_stage
 $(BUILD_ROOT)/%/.stamps/$(1): $(2) FORCE
 	@$(STAMP) $$@ $$< $(FLOW_COMMON) $$(call stage_script,$$*,$(1)) $$(wildcard flow/$$*/load.tcl) \
-	  flow/$$*/settings.tcl $(3) constraints/$$*.sdc -- "$(TOOL_VERSIONS)"
+	  flow/$$*/settings.tcl $(3) $$(LEVEL_INPUTS_$$*) constraints/$$*.sdc -- "$(TOOL_VERSIONS)"
 
 $(BUILD_ROOT)/%/$(4).odb: $(BUILD_ROOT)/%/.stamps/$(1)
 	@mkdir -p $(BUILD_ROOT)/$$*/logs
@@ -72,11 +89,43 @@ $(eval $(call layout_stage,dplace,$(BUILD_ROOT)/%/5_gplace.odb,flow/report.tcl,6
 
 $(BUILD_ROOT)/%/6_dplace.def: $(BUILD_ROOT)/%/6_dplace.odb ;
 
+# Partition abstract, which the top places: a LEF and a timing view for each
+# corner, each written in a session of its own so that no view takes another
+# corner's delays. It comes from the routed partition with its extracted
+# parasitics.
+PART_ABSTRACT := $(BUILD_ROOT)/prx_part/abstract
+PART_ROUTED_DB := $(BUILD_ROOT)/prx_part/11_final.odb
+PART_DB := $(PART_ROUTED_DB)
+PART_ESTIMATE := 0
+PART_SPEF_DIR := $(BUILD_ROOT)/prx_part/spef
+PART_CORNERS := slow typ fast
+PART_VIEW_FILES := $(PART_ABSTRACT)/prx_part.lef $(foreach corner,$(PART_CORNERS),$(PART_ABSTRACT)/prx_part_$(corner).lib)
+ABSTRACT_ENV = PRX_PART_DB=$(PART_DB) PRX_PART_ABSTRACT=$(PART_ABSTRACT) PRX_PART_SPEF_DIR=$(PART_SPEF_DIR) \
+	PRX_ABSTRACT_ESTIMATE=$(PART_ESTIMATE) PRX_BUILD=$(BUILD_ROOT)/prx_top
+
+$(BUILD_ROOT)/prx_part/.stamps/abstract: $(PART_DB) FORCE
+	@$(STAMP) $@ $< flow/kit.tcl flow/prx_top/settings.tcl flow/prx_top/abstract.tcl constraints/prx_part.sdc \
+	  $(if $(filter 0,$(PART_ESTIMATE)),$(foreach corner,$(PART_CORNERS),$(PART_SPEF_DIR)/$(corner).spef)) \
+	  -- "$(PART_ESTIMATE)" "$(TOOL_VERSIONS)"
+
+$(PART_ABSTRACT)/prx_part.lef: $(BUILD_ROOT)/prx_part/.stamps/abstract
+	@mkdir -p $(BUILD_ROOT)/prx_part/logs
+	$(ABSTRACT_ENV) PRX_ABSTRACT_VIEW=lef $(PNR_RUN) flow/prx_top/abstract.tcl 2>&1 | tee $(BUILD_ROOT)/prx_part/logs/abstract_lef.log
+
+$(PART_ABSTRACT)/prx_part_%.lib: $(BUILD_ROOT)/prx_part/.stamps/abstract
+	@mkdir -p $(BUILD_ROOT)/prx_part/logs
+	$(ABSTRACT_ENV) PRX_ABSTRACT_VIEW=$* $(PNR_RUN) flow/prx_top/abstract.tcl 2>&1 | tee $(BUILD_ROOT)/prx_part/logs/abstract_$*.log
+
+abstract-prx_part: $(PART_VIEW_FILES)
+	@ls -l $(PART_VIEW_FILES)
+
+$(BUILD_ROOT)/prx_top/.stamps/floorplan: $(PART_VIEW_FILES)
+
 $(addprefix place-,$(LEVELS)): place-%: $(BUILD_ROOT)/%/6_dplace.def
 	@grep -h "setup WNS" $(BUILD_ROOT)/$*/logs/gplace.log $(BUILD_ROOT)/$*/logs/dplace.log
 
 synth: $(addprefix synth-,$(LEVELS))
-place: place-prx_part
+place: $(addprefix place-,$(LEVELS))
 
 # Own checks of the partition floorplan
 FLOORPLAN_CHECK = PRX_LEVEL=prx_part PRX_BUILD=$(BUILD_ROOT)/prx_part openroad -exit -no_init scripts/check_floorplan.tcl
@@ -94,9 +143,61 @@ test-check-floorplan: $(BUILD_ROOT)/prx_part/6_dplace.def
 	  cat $(BUILD_ROOT)/prx_part/logs/check_floorplan_wrong.log; echo "test-check-floorplan: the check failed without its verdict"; exit 1; \
 	fi
 
-checks: check-prx_part-floorplan test-check-floorplan
+# Own checks of the top floorplan
+TOP_FLOORPLAN_CHECK = PRX_BUILD=$(BUILD_ROOT)/prx_top PRX_PART_ABSTRACT=$(PART_ABSTRACT) \
+	openroad -exit -no_init scripts/prx_top_check_floorplan.tcl
+TOP_FLOORPLAN_FAULTS := tests/cases/prx_top_floorplan_wrong.tcl
 
-# Sign-off's early run on the placed partition: constraints and taps
-.PHONY: early-prx_part
+check-prx_top-floorplan: $(BUILD_ROOT)/prx_top/6_dplace.def
+	$(TOP_FLOORPLAN_CHECK) 2>&1 | tee $(BUILD_ROOT)/prx_top/logs/check_floorplan.log
+
+# The same check must fail on each of the five faults, each by its own line
+test-check-prx_top-floorplan: $(BUILD_ROOT)/prx_top/6_dplace.def
+	@log=$(BUILD_ROOT)/prx_top/logs/check_floorplan_wrong.log; \
+	if PRX_CHECK_EDIT=$(TOP_FLOORPLAN_FAULTS) $(TOP_FLOORPLAN_CHECK) > $$log 2>&1; then \
+	  echo "test-check-prx_top-floorplan: the check passed the faults"; exit 1; \
+	fi; \
+	grep -q "FLOORPLAN FAIL" $$log || { cat $$log; echo "test-check-prx_top-floorplan: the check failed without its verdict"; exit 1; }; \
+	missed=0; \
+	for fault in "channel 2 is 48.40 um wide" "orientation MX" "VSS tap at" "ftb_out\[0\] is not on the north edge" "TopMetal2 lines over"; do \
+	  if grep "^fail: .*$$fault" $$log; then :; else echo "test-check-prx_top-floorplan: no failure for '$$fault'"; missed=1; fi; \
+	done; \
+	test $$missed -eq 0 && echo "test-check-prx_top-floorplan: each fault fails as it must"
+
+checks: check-prx_part-floorplan test-check-floorplan check-prx_top-floorplan test-check-prx_top-floorplan
+
+# Sign-off's early run on each placed level: constraints and taps. The top
+# reads the partition's abstract through the build folder.
 early-prx_part: $(BUILD_ROOT)/prx_part/6_dplace.def
-	signoff run signoff/prx_part.toml --early $<
+	signoff run signoff/prx_part.toml --early $< --out $(BUILD_ROOT)/signoff/prx_part.early
+
+early-prx_top: $(BUILD_ROOT)/prx_top/6_dplace.def $(PART_VIEW_FILES)
+	signoff run signoff/prx_top.toml -D build=$(BUILD_ROOT) --early $< --out $(BUILD_ROOT)/signoff/prx_top.early
+
+# Back end of each level, from placement to GDS
+include flow/backend.mk
+
+# The top's back end runs its own stage scripts where flow/prx_top holds one,
+# and its GDS takes the partitions' layout from the partition's GDS.
+PART_GDS := $(BUILD_ROOT)/prx_part/11_final.gds
+
+$(BUILD_ROOT)/prx_top/.stamps/gds: $(BUILD_ROOT)/prx_top/11_final.def $(PART_GDS) $(PART_ABSTRACT)/prx_part.lef FORCE
+	@$(STAMP) $@ $< flow/prx_top/gds.py $(PART_GDS) $(PART_ABSTRACT)/prx_part.lef
+
+$(BUILD_ROOT)/prx_top/11_final.gds: $(BUILD_ROOT)/prx_top/.stamps/gds
+	python3 flow/prx_top/gds.py $(BUILD_ROOT)/prx_top/11_final.def $@ prx_top $(PART_ABSTRACT)/prx_part.lef $(PART_GDS) \
+	  2>&1 | tee $(BUILD_ROOT)/prx_top/logs/gds.log
+
+.PHONY: route-prx_top gds-prx_top image-prx_top
+route-prx_top: $(BUILD_ROOT)/prx_top/11_final.def
+	@grep -h "setup WNS" $(addprefix $(BUILD_ROOT)/prx_top/logs/,cts.log groute.log droute.log finish.log)
+gds-prx_top: $(BUILD_ROOT)/prx_top/11_final.gds
+
+# Picture of the routed top, drawn by OpenROAD with the partitions' abstract
+image-prx_top: $(BUILD_ROOT)/prx_top/11_final.def $(PART_ABSTRACT)/prx_part.lef
+	QT_QPA_PLATFORM=offscreen PRX_BUILD=$(BUILD_ROOT)/prx_top PRX_PART_ABSTRACT=$(PART_ABSTRACT) \
+	  openroad -exit -no_init flow/prx_top/picture.tcl 2>&1 | tee $(BUILD_ROOT)/prx_top/logs/picture.log
+	@ls -l $(BUILD_ROOT)/prx_top/prx_top.png
+
+# Sign-off of every level
+include signoff.mk

@@ -97,12 +97,27 @@ set_output_delay {*}$sys_outside -max $budget_mcu $mcu_outputs
 set_output_delay {*}$sys_outside -min 0.0 $mcu_outputs
 
 # Test ports, east edge
-set test_inputs [get_ports {tap_tms tap_tdi test_mode scan_en scan_in*}]
-set test_outputs [get_ports {tap_tdo scan_out*}]
+set test_inputs [get_ports {tap_tms tap_tdi test_mode scan_en}]
 set_input_delay {*}$tck_outside -max $budget_test $test_inputs
 set_input_delay {*}$tck_outside -min 0.0 $test_inputs
-set_output_delay {*}$tck_outside -max $budget_test $test_outputs
-set_output_delay {*}$tck_outside -min 0.0 $test_outputs
+set_output_delay {*}$tck_outside -max $budget_test [get_ports tap_tdo]
+set_output_delay {*}$tck_outside -min 0.0 [get_ports tap_tdo]
+
+# Scan chains, east edge
+# Each chain starts in a partition and ends on a top flop of the clk_smp
+# tree, so the scan ports are on clk_smp, which is tck in scan shift.
+# Outside scan shift no function uses them, and they are given three clk_smp
+# cycles for the test budget, which a single cycle cannot hold.
+set_input_delay {*}$smp_outside -max $budget_test [get_ports scan_in*]
+set_input_delay {*}$smp_outside -min 0.0 [get_ports scan_in*]
+set_output_delay {*}$smp_outside -max $budget_test [get_ports scan_out*]
+set_output_delay {*}$smp_outside -min 0.0 [get_ports scan_out*]
+if {$prx_mode ne "shift"} {
+  set_multicycle_path -setup 3 -from [get_ports scan_in*]
+  set_multicycle_path -hold 2 -from [get_ports scan_in*]
+  set_multicycle_path -setup 3 -to [get_ports scan_out*]
+  set_multicycle_path -hold 2 -to [get_ports scan_out*]
+}
 
 # Resets
 set resets [get_ports {smp_rst_n sys_rst_n tap_trst_n}]

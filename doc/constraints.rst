@@ -72,6 +72,12 @@ Exceptions
      - ``shift``
      - With ``test_mode`` high the reset pins drive the registers directly, and the tester
        moves them on ``tck``.
+   * - ``set_multicycle_path -setup 3`` and ``-hold 2`` from ``scan_in*`` and to ``scan_out*``
+       (top only)
+     - ``func``, ``bist``
+     - Each chain starts at a partition's first chain flop and ends on a top flop of the
+       ``clk_smp`` tree, so the scan ports are on ``clk_smp``. Outside scan shift no function
+       uses them, and a single cycle cannot hold the test budget of 12 ns.
 
 No clock groups and no full false paths are used, so every crossing keeps a
 bound.
@@ -102,10 +108,14 @@ mean clock arrival (Integration notes, "Port budgets").
      - 4.2 ns in and out
      - 12 ns
      - ``clk_sys``
-   * - ``tap_*``, ``scan_*``, ``test_mode``
+   * - ``tap_*``, ``scan_en``, ``test_mode``
      - 12 ns in and out
      - 12 ns
      - ``tck``
+   * - ``scan_in*``, ``scan_out*``
+     - 12 ns in and out, over three cycles
+     - 12 ns
+     - ``clk_smp`` (``tck`` in shift)
 
 Partition port budgets
 ----------------------

@@ -192,10 +192,11 @@ top metal down:
      - 11.5 um
      - In the 30.24 um bands along the north and south edges: VSS outside against the die
        edge, 5 um of space, VDD inside. The VSS trunk is broken by 5 um gaps at each VDD
-       tap, whose stub passes through to the VDD trunk
+       tap, whose stub passes through to the VDD trunk, and a TopMetal1 bridge under the
+       stub joins the two pieces
    * - Straps over the die
      - TopMetal2
-     - 16 um
+     - 24 um
      - East to west over the whole die, a VDD and a VSS strap about every 60 um (59.54 um on
        the trial layout), joined to the partitions' straps through TopVia2
    * - Ring sides
@@ -212,9 +213,9 @@ top metal down:
      - Centred in each channel and each side margin, 4 um clear of the partitions
    * - Partition straps
      - TopMetal1
-     - 2.2 um
-     - The partition's supply pins, over its full height: VDD every 36 um, VSS 13 um east of
-       it. Stubs join them to the south trunks
+     - 4.4 um
+     - The partition's supply pins, over its full height: VDD every 36 um, VSS 6.65 um east
+       of it. Stubs join them to the south trunks
    * - Result-buffer grid
      - Metal5
      - 1.6 um

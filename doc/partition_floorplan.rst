@@ -144,11 +144,16 @@ Power grid
 ----------
 
 The grid is Metal1 rails of 0.44 um along the rows and TopMetal1 straps of
-2.2 um over the full height of the die, which are the partition's supply pins.
-A VDD strap repeats every 36 um, and its VSS strap stands 13 um east of it.
+4.4 um over the full height of the die, which are the partition's supply pins.
+A VDD strap repeats every 36 um, and its VSS strap stands 6.65 um east of it.
 With this offset no strap stands over a macro edge or inside a halo, each
 column has one VDD strap over its VDDARRAY! pins, one over its VDD! pins and
-at least one VSS strap, and each channel has a strap of each net.
+at least one VSS strap, and each channel has a strap of each net. The straps
+carry most of the vertical current of the top's partition row, so they are
+as wide as the column pattern allows with a margin. A VSS strap east of an
+R270 column binds: at 4.4 um it keeps 0.6 um to the column's east edge, and
+with the VSS strap 13 um east of its VDD strap no strap wider than 3.1 um
+would fit.
 
 Stacked vias join the straps to the rails. They are kept to two cuts across a
 strap, which leaves the Metal2 and Metal4 tracks under a strap partly free. Over

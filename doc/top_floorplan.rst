@@ -19,6 +19,18 @@ and the last also writes ``6_dplace.def``. The partition enters as the
 abstract that ``flow/prx_top/abstract.tcl`` writes from the partition's
 database (see `Partition abstract`_).
 
+You build the top with ``make place-prx_top``, or one stage at a time with
+``make STAGE-prx_top``. The stamps of every stage include the scripts of
+``flow/prx_top`` and the partition's views, so a new partition redoes the
+top from its floorplan. The stages read the sign-off's technology and cell
+LEF from ``flow/kit.tcl``, the OpenROAD platform's, so that sign-off reads
+the top's DEF back with the vias that it was written with, and lay the
+tracks of Metal1 to Metal5 on the cells' pitches of 0.48 um and 0.42 um, as
+the partition does. TopMetal1 carries signals at the top, and its tracks lie
+every 3.28 um, its width and spacing of 1.64 um each, because wires on the
+platform's pitch of 2.28 um break the spacing rule. The back end is described
+in the top-level back-end document.
+
 Outline
 -------
 
@@ -123,13 +135,14 @@ The grid has these parts:
   cut away, since a partition's TopMetal1 is its own grid.
 * One TopMetal1 pair of 14 um straps, 2.4 um apart, centred in each channel and
   in each side margin. A pair stands 4 um clear of the partitions.
-* TopMetal2 straps of 16 um over the whole die, a VDD and a VSS strap about
+* TopMetal2 straps of 24 um over the whole die, a VDD and a VSS strap about
   every 60 um. The pitch is stretched so that the partition height is a whole
   number of half pitches (59.54 um on the trial layout), which puts both
   partition edges in the middle of a gap between straps.
 * A ring in the edge bands, whose TopMetal2 sides are the north and south
   trunks: VSS outside on 11.5 um, 5 um of space, VDD inside on 11.5 um. Its
-  TopMetal1 sides close it on the east and west.
+  TopMetal1 sides close it on the east and west. The top's VDD straps on
+  TopMetal1 end at the inner trunk.
 * A macro grid of Metal5 straps of 1.6 um every 20 um over each result-buffer
   macro, joining its Metal4 VDD!, VDDARRAY! and VSS! pins to the TopMetal1
   straps above.
@@ -137,8 +150,9 @@ The grid has these parts:
   partition's TopMetal1 supply pins with TopVia2.
 * A TopMetal1 stub from every partition supply strap that reaches the
   partition's south edge down to the trunk of its net, with an array of
-  TopVia2 cuts on the trunk, so that the south taps feed the partitions from
-  below as well as through the channels.
+  TopVia2 cuts on the trunk, two columns wide where the strap allows, so that
+  the south taps feed the partitions from below as well as through the
+  channels.
 
 Every TopMetal2 line wider than 5 um keeps 5 um from its neighbours, as the
 kit's TM2.bR asks for runs over 50 um. The floorplan check measures it.
@@ -152,7 +166,10 @@ tap stands 20 um west of that point and a VSS tap 20 um east of it. A VSS tap
 is part of the outer trunk. A VDD tap is the end of a 20 um stub that passes
 through a 30 um break in the outer trunk (5 um of space on each side) to the
 inner trunk, so that every tap of both nets reaches the grid. The breaks also
-drop the outer trunk's vias there. With the trial die of 3863.04 um:
+drop the outer trunk's vias there. A TopMetal1 bridge under the stub joins
+the two pieces of the outer trunk again, reaching 10 um onto each with an
+array of TopVia2 cuts. Without it each VSS tap, 15 um east of a break, fed
+its trunk only towards the east, and VSS dropped 1.8 mV more than VDD. With the trial die of 3863.04 um:
 
 .. list-table::
    :header-rows: 1
@@ -200,8 +217,16 @@ so the partitions carry most of the vertical current themselves. Feeding
 them from both ends, through the south stubs as well as from the strip,
 halves the length that it runs. With the partitions alone drawing current
 (125 mW each, on the trial layout at ``LANES`` = 2), the stubs took the drop
-from 23.3 to 18.3 mV on VDD and from 30.0 to 22.5 mV on VSS, and TopMetal2 straps
-of 16 um in place of 10 um took it on to 13.9 and 20.3 mV.
+from 23.3 to 18.3 mV on VDD and from 30.0 to 22.5 mV on VSS.
+
+About half of the rest was the partitions' own straps, then 2.2 um wide, and
+the other half the spreading of each tap's current along its edge, which
+the run record "Top supply grid" measures. The partition's straps are now
+4.4 um, about 0.28 ohm in parallel, the widest that its macro columns allow
+with a margin (Partition floorplan, "Power grid"). With them, TopMetal2 straps
+of 24 um and the bridges, the estimate at the partitions' supply pins is
+13.0 mV on VDD and 12.2 mV on VSS at 1.25 times peak, within the share of
+13.5 mV.
 
 Scan
 ----
@@ -230,9 +255,24 @@ the north end of the central gap, by the ``ftb_out`` pins. Without the fences
 the placer spreads the stages between their ends, and the bus missed by
 2.9 ns.
 
-The stage then buffers every port, places for timing at a density of 0.70,
-repairs slew and load, legalizes, repairs setup, repairs the slews that the
-new buffers leave and legalizes again.
+The reset synchronizer of ``clk_smp`` and its test bypass are held in the
+middle of the strip during global placement, 60 um north of the partitions.
+Its release reaches registers at both ends of the strip and every
+partition, and from the east end, beside its pin, the tree ran 3 mm. After
+global placement the stage takes out the buffers that placement put on the
+synchronized reset and builds it again as a tree by place: the loads are
+split in halves across the longer side of their box until each group fits
+the fanout limit of 8, and each group gets a ``sg13g2_buf_8`` at its centre.
+Left to timing-driven placement, the release ran through chains of some 30
+buffers and missed recovery by up to 0.58 ns. The tree meets it by 0.57 ns.
+
+The stage then buffers every port, ``scan_en`` and ``test_mode`` too, which
+the port buffering skips because case analysis holds them, places for timing
+and routability at a density of 0.70, repairs slew and load, legalizes, repairs setup, repairs the
+slews that the new buffers leave and legalizes again. Placement and routing
+read the same layer adjustments (0.3 on Metal2, 0.1 on Metal3, Metal4 and
+TopMetal1, 0.05 on Metal5), because the strip carries every bus between the
+partitions and the loop logic along its length.
 Legalizing before the setup repair matters here, because global placement
 leaves some cells over the partitions, which legalization moves by up to
 800 um. Placement runs use 8 threads. Signals are routed on Metal1 to
@@ -255,19 +295,23 @@ top. The constraints are read in the functional mode without their
 ``set_driving_cell`` lines, which would count the clock port's driver into
 every arc.
 
-When the routed partition ``build/prx_part/11_final.odb`` exists, the views
-are written from it with the extracted parasitics of
-``build/prx_part/spef/CORNER.spef``. Until then make sets
-``PRX_ABSTRACT_ESTIMATE=1`` and the views come from the placed partition with
-parasitics estimated from placement. Without that setting and without the
-SPEF the script stops, so that an estimated view never stands in for a routed
-one unnoticed.
+Make writes the views from the routed partition
+``build/prx_part/11_final.odb`` with the extracted parasitics of
+``build/prx_part/spef/CORNER.spef``, and the script stops when a SPEF is
+missing. It takes parasitics estimated from placement only when you set
+``PRX_ABSTRACT_ESTIMATE=1`` by hand, for a placed partition, so that such a
+view never stands in for a routed one unnoticed. The routed views carry the
+clock pin's insertion delay (``max_clock_tree_path``, about 1.5 ns at the
+slow corner), which the top's tree allows for. A view of the placed
+partition gives its unbuffered clock net some 17 ns there, which no tree can
+balance.
 
 Checks
 ------
 
-``scripts/prx_top_check_floorplan.tcl`` reads ``build/prx_top/6_dplace.def``
-in OpenROAD and holds it to the floorplan targets. It prints a line for each
+``make check-prx_top-floorplan`` runs ``scripts/prx_top_check_floorplan.tcl``,
+which reads ``build/prx_top/6_dplace.def`` in OpenROAD and holds it to the
+floorplan targets. It prints a line for each
 item and ends with ``FLOORPLAN PASS``, or with ``FLOORPLAN FAIL`` and exit
 code 1. It fails on any of these:
 
@@ -290,5 +334,7 @@ code 1. It fails on any of these:
 With ``PRX_CHECK_EDIT=tests/cases/prx_top_floorplan_wrong.tcl`` the check
 first applies five faults to the layout: a channel widened to 48.4 um, a
 macro turned MX, a VSS tap moved 60 um, an ``ftb_out`` pin on the east edge
-and an 8 um TopMetal2 line 3 um from a strap. It must then fail on each of
-them.
+and an 8 um TopMetal2 line 3 um from a strap. ``make
+test-check-prx_top-floorplan`` runs it so and passes only if the check ends
+with ``FLOORPLAN FAIL`` and names each of the five faults in a line of its
+own. ``make checks`` runs both checks of both levels.

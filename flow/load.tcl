@@ -12,6 +12,11 @@ read_liberty $kit_cell_lib
 foreach master $macro_masters {
   read_liberty [kit_macro_view $master lib]
 }
+if {[info exists block_libs]} {
+  foreach lib $block_libs {
+    read_liberty $lib
+  }
+}
 
 # Layout from the previous stage, or the LEF views for the first one
 if {[info exists previous]} {

@@ -1,20 +1,20 @@
 # Partition abstract and timing views
 
 source flow/prx_top/settings.tcl
-set part_db [setting_from_env PRX_PART_DB build/prx_part/6_final.odb]
+set part_db [setting_from_env PRX_PART_DB build/prx_part/11_final.odb]
 set part_sdc [setting_from_env PRX_PART_SDC constraints/prx_part.sdc]
-set part_spef_dir [setting_from_env PRX_PART_SPEF_DIR build/signoff/prx_part/parasitics]
+set part_spef_dir [setting_from_env PRX_PART_SPEF_DIR build/prx_part/spef]
 set view [setting_from_env PRX_ABSTRACT_VIEW lef]
 file mkdir $abstract_dir
 
 # Each corner's view is written in a session of its own, because with several
 # corners loaded every view takes the slow corner's clock-to-output.
 set view_libs [dict create \
-  slow [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  slow [list $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
              $kit/sg13g2_sram/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_slow_1p08V_125C.lib] \
-  typ  [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+  typ  [list $platform/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
              $kit/sg13g2_sram/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_typ_1p20V_25C.lib] \
-  fast [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  fast [list $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
              $kit/sg13g2_sram/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_fast_1p32V_m55C.lib]]
 
 # write the block's LEF, with every layer that it uses blocked over its area
@@ -33,7 +33,7 @@ if {$view eq "lef"} {
 
   # Read the constraints without their driving cells, since the model would
   # otherwise count the clock port's driver into every arc.
-  set plain_sdc $abstract_dir/${part_master}_no_driver.sdc
+  set plain_sdc $abstract_dir/${part_master}_${view}_no_driver.sdc
   set input [open $part_sdc]
   set output [open $plain_sdc w]
   foreach line [split [read $input] \n] {
@@ -48,14 +48,15 @@ if {$view eq "lef"} {
   set_propagated_clock [all_clocks]
 
   # read the partition's extracted parasitics
-  # An unrouted partition gets placement estimates only when asked for, so that
+  # A placed partition gets placement estimates only when asked for, so that
   # such a view never stands in for a routed one unnoticed.
   set spef $part_spef_dir/$view.spef
-  if {[file exists $spef]} {
-    read_spef $spef
-  } elseif {[setting_from_env PRX_ABSTRACT_ESTIMATE 0]} {
-    puts "abstract: no $spef, so the $view view uses parasitics estimated from placement"
+  if {[setting_from_env PRX_ABSTRACT_ESTIMATE 0]} {
+    puts "abstract: the $view view uses parasitics estimated from placement"
+    source $platform/setRC.tcl
     estimate_parasitics -placement
+  } elseif {[file exists $spef]} {
+    read_spef $spef
   } else {
     error "abstract: no $spef (set PRX_ABSTRACT_ESTIMATE=1 for a view of an unrouted partition)"
   }

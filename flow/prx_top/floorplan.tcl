@@ -81,7 +81,17 @@ set free_area [expr {$core_width * $core_height - $part_area}]
 initialize_floorplan -site $site \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $band $band [expr {$band + $core_width}] [expr {$band + $core_height}]]
-make_tracks
+
+# lay the tracks on the cells' own pitches, as in the partition
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+  make_tracks $layer -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
+}
+
+# Lay the TopMetal1 tracks at its width and spacing of 1.64 um each. The
+# top routes signals on TopMetal1, and on the platform's pitch of 2.28 um
+# two wires on neighbouring tracks break the spacing rule.
+make_tracks TopMetal1 -x_offset 1.64 -x_pitch 3.28 -y_offset 1.64 -y_pitch 3.28
+make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
 
 # record the derivation
 set report [open $build_dir/floorplan.rpt w]

@@ -62,9 +62,163 @@ set centre [expr {([to_um [[[lindex $results 1] getBBox] xMax]] + [to_um [[[lind
 set core_top [to_um [[$block getCoreArea] yMax]]
 fence ftb_second [expr {$centre - $width / 2}] [expr {$core_top - $height}] [expr {$centre + $width / 2}] $core_top $second
 
-# buffer the ports, then place by timing and repair slew and load
+# Hold the clk_smp reset synchronizer and its test bypass in the middle of
+# the strip during global placement. Its release reaches flops from one end
+# of the strip to the other and every partition, and placed by its pin at the
+# east end its tree ran 3 mm and missed recovery.
+set reset_cells {}
+foreach inst [$block getInsts] {
+  if {[regexp $reset_sync_cells [string map {\\ {}} [$inst getName]]]} {
+    lappend reset_cells $inst
+    set output [[$inst findITerm Q] getNet]
+    foreach iterm [$output getITerms] {
+      if {[$iterm isInputSignal] && [string match sg13g2_mux2_* [[[$iterm getInst] getMaster] getName]]} {
+        lappend reset_cells [$iterm getInst]
+      }
+    }
+  }
+}
+if {![llength $reset_cells]} {
+  error "gplace: no cell matches $reset_sync_cells"
+}
+set reset_x [expr {round([to_um [[$block getDieArea] xMax]] / 2.0 * $dbu)}]
+set reset_y [expr {round(($strip_low + $reset_sync_height) * $dbu)}]
+foreach inst [lsort -unique $reset_cells] {
+  $inst setLocation $reset_x $reset_y
+  $inst setPlacementStatus FIRM
+  set reset_x [expr {$reset_x + [[$inst getMaster] getWidth]}]
+}
+puts "gplace: [llength [lsort -unique $reset_cells]] cells of the reset synchronizer held in the middle of the strip"
+
+# buffer the ports, then place by timing and routability and repair slew
+# and load
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 buffer_ports -inputs -outputs
-global_placement -timing_driven -density $place_density
+
+# buffer the test inputs, which the port buffering skips as case analysis
+# holds them
+foreach name $case_ports {
+  set net [[$block findBTerm $name] getNet]
+  set direct 0
+  foreach iterm [$net getITerms] {
+    if {![string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+      set direct 1
+    }
+  }
+  if {$direct} {
+    insert_buffer -buffer_cell $case_port_buffer -net [$net getName] -buffer_name ${name}_port_buffer -net_name ${name}_buffered
+  }
+}
+global_placement -timing_driven -routability_driven -density $place_density
+foreach inst [lsort -unique $reset_cells] {
+  $inst setPlacementStatus PLACED
+}
+
+# Rebuild the synchronized reset as a tree by place, each buffer driving at
+# most the fanout limit. Left to timing-driven placement its release ran
+# through chains of 30 buffers and missed recovery.
+proc output_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getNet]
+    }
+  }
+  return NULL
+}
+proc split_by_place {pins count} {
+  set groups [list $pins]
+  while {[llength $groups] < $count} {
+    set widest 0
+    for {set i 0} {$i < [llength $groups]} {incr i} {
+      if {[llength [lindex $groups $i]] > [llength [lindex $groups $widest]]} {
+        set widest $i
+      }
+    }
+    set group [lindex $groups $widest]
+    if {[llength $group] < 2} {
+      break
+    }
+    set xs [lmap pin $group {lindex $pin 1}]
+    set ys [lmap pin $group {lindex $pin 2}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+    set sorted [lsort -integer -index $axis $group]
+    set half [expr {[llength $sorted] / 2}]
+    set groups [lreplace $groups $widest $widest [lrange $sorted 0 $half-1] [lrange $sorted $half end]]
+  }
+  return $groups
+}
+proc build_reset_tree {pins net} {
+  global reset_tree_fanout reset_tree_buffer reset_tree_count block
+  if {[llength $pins] <= $reset_tree_fanout} {
+    foreach pin $pins {
+      [lindex $pin 0] connect $net
+    }
+    return
+  }
+  # give each branch an equal share of a tree as shallow as the fanout allows
+  set depth [expr {int(ceil(log([llength $pins]) / log($reset_tree_fanout) - 1e-9))}]
+  set branches [expr {int(ceil([llength $pins] / pow($reset_tree_fanout, $depth - 1)))}]
+  foreach group [split_by_place $pins $branches] {
+    set x [expr {round([tcl::mathop::+ {*}[lmap pin $group {lindex $pin 1}]] / double([llength $group]))}]
+    set y [expr {round([tcl::mathop::+ {*}[lmap pin $group {lindex $pin 2}]] / double([llength $group]))}]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $reset_tree_buffer] "reset_tree_$reset_tree_count"]
+    set branch [odb::dbNet_create $block "reset_tree_${reset_tree_count}_net"]
+    incr reset_tree_count
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $branch
+    build_reset_tree $group $branch
+  }
+}
+set reset_bypass ""
+foreach inst $reset_cells {
+  if {[string match sg13g2_mux2_* [[$inst getMaster] getName]]} {
+    set reset_bypass $inst
+  }
+}
+if {$reset_bypass eq "" || [output_net $reset_bypass] eq "NULL"} {
+  error "gplace: the reset synchronizer's bypass drives no net"
+}
+set reset_root [output_net $reset_bypass]
+set old_buffers {}
+set front [list $reset_root]
+while {[llength $front]} {
+  set next {}
+  foreach net $front {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+        lappend old_buffers [$inst getName]
+        lappend next [output_net $inst]
+      }
+    }
+  }
+  set front $next
+}
+if {[llength $old_buffers]} {
+  remove_buffers {*}$old_buffers
+}
+set reset_root [output_net $reset_bypass]
+set sinks {}
+foreach iterm [$reset_root getITerms] {
+  if {[$iterm isInputSignal]} {
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+      lassign [[$iterm getInst] getLocation] x y
+    }
+    lappend sinks [list $iterm [expr {round($x)}] [expr {round($y)}]]
+  }
+}
+foreach sink $sinks {
+  [lindex $sink 0] disconnect
+}
+set reset_tree_count 0
+build_reset_tree $sinks $reset_root
+puts "gplace: reset tree of [llength $sinks] loads through $reset_tree_count buffers, [llength $old_buffers] placement buffers taken out"
+
 estimate_parasitics -placement
 repair_design
 

@@ -13,20 +13,26 @@ set sdc_file [setting_from_env PRX_SDC constraints/prx_top.sdc]
 set abstract_dir [setting_from_env PRX_PART_ABSTRACT build/prx_part/abstract]
 file mkdir $build_dir/reports
 
-# Kit views, slow corner for every placement step
+# Kit views
+# The technology and cell views are the sign-off's, from flow/kit.tcl, so that
+# sign-off reads the top's DEF back with the vias that it was written with.
+# Placement runs at the slow corner.
+source flow/kit.tcl
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-set tech_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
-set cell_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+set tech_lef $kit_tech_lef
+set cell_lef $kit_cell_lef
 set result_master RM_IHPSG13_2P_256x32_c2_bm_bist
 set macro_masters [list $result_master]
 set part_master prx_part
-set macro_lefs [list $kit/sg13g2_sram/lef/$result_master.lef $abstract_dir/$part_master.lef]
+set macro_lefs [list [kit_macro_view $result_master lef] $abstract_dir/$part_master.lef]
+# The common stages read the partition's slow view beside the kit's.
+set block_libs [list $abstract_dir/${part_master}_slow.lib]
 set corner slow
 set corner_libs [dict create \
-  slow [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  slow [list $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
              $kit/sg13g2_sram/lib/${result_master}_slow_1p08V_125C.lib \
              $abstract_dir/${part_master}_slow.lib] \
-  fast [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  fast [list $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
              $kit/sg13g2_sram/lib/${result_master}_fast_1p32V_m55C.lib \
              $abstract_dir/${part_master}_fast.lib]]
 set dont_use {
@@ -73,7 +79,11 @@ set edge_layers_horizontal {Metal3 Metal5}
 set clock_pin clk_smp
 
 # Routing layers
+# The strip carries every bus between the partitions and the loop logic
+# along its length, so the horizontal layers keep most of their tracks for
+# it. Placement reads the same capacity for its routability.
 set signal_layers Metal1-TopMetal1
+set layer_adjustments {Metal2 0.3 Metal3 0.1 Metal4 0.1 Metal5 0.05 TopMetal1 0.1}
 
 # Power grid
 set power_net VDD
@@ -88,7 +98,7 @@ set strap1_per_part 16
 set channel_strap_width 14.0
 set channel_strap_spacing 2.4
 # TopMetal2 straps wider than 5 um keep 5 um apart (TM2.bR).
-set strap2_width 16.0
+set strap2_width 24.0
 set strap2_pitch 60.0
 set trunk_width 11.5
 set trunk_spacing 5.0
@@ -103,6 +113,9 @@ set result_strap_pitch 20.0
 set tap_fractions {0.2 0.5 0.8}
 set tap_width 20.0
 set tap_offset 20.0
+# A TopMetal1 bridge joins the two pieces of the outer trunk at each break,
+# reaching this far onto each piece.
+set bridge_reach 10.0
 
 # Scan
 # Plain flops become these scan flops, and the outline counts them so. A
@@ -122,9 +135,20 @@ set scan_exceptions {
 # Placement
 set place_threads 8
 set place_density 0.70
+set case_ports {scan_en test_mode}
+set case_port_buffer sg13g2_buf_4
 # The finger-touch bus's first stage stands in the strip above the channel
 # that its bit crosses, and its second stage in the central gap by its pins.
 set ftb_first_stage {^u_ftb_pipe\.stage_south\[(\d+)\]}
 set ftb_second_stage {^u_ftb_pipe\.stage_north\[(\d+)\]}
 set ftb_first_fence {160.0 60.0}
 set ftb_second_fence {200.0 80.0}
+# The clk_smp reset synchronizer stands at the middle of the die, this far
+# into the strip, so that its release tree reaches both ends.
+set reset_sync_cells {^u_smp_reset_sync\.stage\[}
+set reset_sync_height 60.0
+set reset_tree_fanout 8
+set reset_tree_buffer sg13g2_buf_8
+
+# Picture
+set picture_width 640

@@ -24,6 +24,9 @@ proc via_top_layer {box} {
 }
 
 set top_layer [[[ord::get_db] getTech] findLayer TopMetal2]
+set via [[[ord::get_db] getTech] findVia TopVia2EWNS]
+set via_pitch 1.96
+set strap_space 1.64
 set strap_layer [[[ord::get_db] getTech] findLayer TopMetal1]
 set power [$block findNet $power_net]
 set ground [$block findNet $ground_net]
@@ -65,6 +68,30 @@ foreach net [list $power $ground] {
     }
   }
 }
+
+# end the VDD straps on TopMetal1 at the inner trunk
+# A VDD strap needs only its own trunk, and over the outer VSS trunk it would
+# stand in the way of the bridges at the trunk's breaks.
+set inner_south [to_dbu [expr {$trunk_width + $trunk_spacing}]]
+set inner_north [to_dbu [expr {$die_height - $trunk_width - $trunk_spacing}]]
+set trimmed 0
+foreach swire [$power getSWires] {
+  foreach box [$swire getWires] {
+    if {[$box isVia] || [$box getTechLayer] ne $strap_layer || [$box getDY] < [$box getDX]} {
+      continue
+    }
+    set y0 [expr {max([$box yMin], $inner_south)}]
+    set y1 [expr {min([$box yMax], $inner_north)}]
+    if {$y0 != [$box yMin] || $y1 != [$box yMax]} {
+      set coordinates [list [$box xMin] $y0 [$box xMax] $y1]
+      set type [$box getWireShapeType]
+      odb::dbSBox_destroy $box
+      odb::dbSBox_create $swire $strap_layer {*}$coordinates $type
+      incr trimmed
+    }
+  }
+}
+puts "taps: $trimmed VDD straps on TopMetal1 end at the inner trunks"
 
 foreach edge {south north} {
   # find the outer VSS trunk and the inner VDD trunk of this edge
@@ -135,17 +162,69 @@ foreach edge {south north} {
     lassign $piece x0 x1
     odb::dbSBox_create $outer_wire $top_layer $x0 [to_dbu $outer_low] $x1 [to_dbu $outer_high] $shape
   }
+
+  # Bridge each break of the outer trunk on TopMetal1, under the VDD stub.
+  # Without it a VSS tap, 15 um east of a break, feeds its trunk only to the
+  # east. A bridge that would come near a VDD shape on TopMetal1 is left out.
+  set bridges 0
+  foreach piece [lrange $pieces 0 end-1] next [lrange $pieces 1 end] {
+    set x0 [expr {[lindex $piece 1] - [to_dbu $bridge_reach]}]
+    set x1 [expr {[lindex $next 0] + [to_dbu $bridge_reach]}]
+    set y0 [to_dbu $outer_low]
+    set y1 [to_dbu $outer_high]
+    set clear 1
+    foreach swire [$power getSWires] {
+      foreach box [$swire getWires] {
+        if {![$box isVia] && [$box getTechLayer] eq $strap_layer
+            && [$box xMax] > $x0 - [to_dbu $strap_space] && [$box xMin] < $x1 + [to_dbu $strap_space]
+            && [$box yMax] > $y0 - [to_dbu $strap_space] && [$box yMin] < $y1 + [to_dbu $strap_space]} {
+          set clear 0
+        }
+      }
+    }
+    if {!$clear} {
+      puts [format "taps: %s edge, no bridge over the break at %.2f um, a VDD strap is near" $edge [expr {[lindex $piece 1] / double($dbu)}]]
+      continue
+    }
+    odb::dbSBox_create $outer_wire $strap_layer $x0 $y0 $x1 $y1 STRIPE
+
+    # put cuts on both pieces, clear of the trunk's own vias there
+    set taken {}
+    foreach swire [$ground getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia] && [via_top_layer $box] eq $top_layer
+            && [$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+          lappend taken [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+    }
+    foreach {side_x0 side_x1} [list $x0 [lindex $piece 1] [lindex $next 0] $x1] {
+      for {set x [expr {$side_x0 + 950}]} {$x + 950 <= $side_x1} {incr x [to_dbu $via_pitch]} {
+        for {set y [expr {$y0 + 950}]} {$y + 950 <= $y1} {incr y [to_dbu $via_pitch]} {
+          set free 1
+          foreach other $taken {
+            lassign $other other_x0 other_y0 other_x1 other_y1
+            if {$other_x1 > $x - 2010 && $other_x0 < $x + 2010 && $other_y1 > $y - 2010 && $other_y0 < $y + 2010} {
+              set free 0
+            }
+          }
+          if {$free} {
+            odb::dbSBox_create $outer_wire $via $x $y STRIPE
+          }
+        }
+      }
+    }
+    incr bridges
+  }
+  puts "taps: $edge edge, $bridges of [expr {[llength $pieces] - 1}] trunk breaks bridged on TopMetal1"
 }
 
 # join the partitions' TopMetal1 supply pins to the south trunks
 # Each pin strap that reaches a partition's south edge gets a TopMetal1 stub
-# down to the trunk of its net and a column of TopVia2 cuts there, so that
+# down to the trunk of its net and an array of TopVia2 cuts there, so that
 # the south taps feed the partitions from below as well as through the
 # channels. A stub that would stand closer than the spacing to another
 # TopMetal1 shape, or over a break in its trunk, is left out.
-set via [[[ord::get_db] getTech] findVia TopVia2EWNS]
-set via_pitch 1.96
-set strap_space 1.64
 set existing {}
 foreach net [list $power $ground] {
   foreach swire [$net getSWires] {
@@ -156,10 +235,10 @@ foreach net [list $power $ground] {
     }
   }
 }
-proc trunk_under {net layer x y_low y_high} {
+proc trunk_under {net layer x_low x_high y_low y_high} {
   foreach swire [$net getSWires] {
     foreach box [$swire getWires] {
-      if {![$box isVia] && [$box getTechLayer] eq $layer && [$box xMin] <= $x - 950 && [$box xMax] >= $x + 950
+      if {![$box isVia] && [$box getTechLayer] eq $layer && [$box xMin] <= $x_low && [$box xMax] >= $x_high
           && [$box yMin] <= $y_low && [$box yMax] >= $y_high} {
         return 1
       }
@@ -202,13 +281,20 @@ foreach inst [$block getInsts] {
             set clear 0
           }
         }
+        # put as many columns of cuts across the stub as its width holds,
+        # each cut's pad inside the strap
+        set columns [expr {([$shape getDX] - 1900) / [to_dbu $via_pitch] + 1}]
+        set first_x [expr {$centre - ($columns - 1) * [to_dbu $via_pitch] / 2}]
+        set last_x [expr {$first_x + ($columns - 1) * [to_dbu $via_pitch]}]
         set first_cut [expr {$trunk_low + 950}]
-        if {!$clear || ![trunk_under $net $top_layer $centre $trunk_low $trunk_high]} {
+        if {!$clear || ![trunk_under $net $top_layer [expr {$first_x - 950}] [expr {$last_x + 950}] $trunk_low $trunk_high]} {
           continue
         }
         odb::dbSBox_create $swire $strap_layer $x0 $trunk_low $x1 $origin_y STRIPE
-        for {set y $first_cut} {$y + 950 <= $trunk_high} {incr y [to_dbu $via_pitch]} {
-          odb::dbSBox_create $swire $via $centre $y STRIPE
+        for {set x $first_x} {$x <= $last_x} {incr x [to_dbu $via_pitch]} {
+          for {set y $first_cut} {$y + 950 <= $trunk_high} {incr y [to_dbu $via_pitch]} {
+            odb::dbSBox_create $swire $via $x $y STRIPE
+          }
         }
         lappend existing [list $x0 $x1 $origin_y]
         incr stubs

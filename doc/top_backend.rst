@@ -1,0 +1,157 @@
+Top-level back end
+==================
+
+The top is taken from its detailed placement to a routed layout and its GDS,
+with the routed partition placed four times as its abstract. The stages
+follow ``dplace`` and each reads the database of the one before from
+``build/prx_top``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 24 60
+
+   * - Stage
+     - Database
+     - Work
+   * - ``stitch``
+     - ``7_stitch.odb``
+     - Eight chains through the partitions and the top's flops, their buffers, legalization
+   * - ``cts``
+     - ``8_cts.odb``
+     - Clock trees below the clock muxes and from ``tck``, SRAM clock pins, port budgets at
+       the mean arrival, setup and hold repair, clock checks
+   * - ``groute``
+     - ``9_groute.odb``
+     - Global route, antenna repair, hold and setup repair on the routes
+   * - ``droute``
+     - ``10_droute.odb``
+     - Detailed route, fill cells, antenna and rule checks
+   * - ``finish``
+     - ``11_final.odb``
+     - DEF, netlist, scan trace, fanout check, parasitics per corner, final timing
+
+You run them with ``make route-prx_top``, or one at a time with
+``make STAGE-prx_top``. ``make gds-prx_top`` merges the GDS and ``make
+image-prx_top`` draws ``build/prx_top/prx_top.png``. The top's own scripts
+stand in ``flow/prx_top`` and its settings in ``flow/prx_top/backend.tcl``,
+arranged by stage. The detailed route is the common stage
+``flow/droute.tcl``. A stage runs again exactly when one of its inputs
+changes, the partition's views included.
+
+Scan chains
+-----------
+
+Chain 2\ *p* + *c* enters at ``scan_in[2p+c]``, runs through partition *p*'s
+chain *c*, then through an equal share of the top's own scan flops, and
+leaves at ``scan_out[2p+c]``. The shares are slices of the top's flops in
+order of their x coordinate, west to east, so that each chain takes the
+flops north of its partition. A slice is ordered from the partition's
+``scan_out`` pin by taking the nearest flop left each time, and it ends on
+the flop of the ``clk_smp`` tree nearest the scan output port, because the
+scan outputs are constrained on ``clk_smp`` (Constraints, "Exceptions"). The
+buffers that placement put between a partition's scan output and its port
+are taken out first, since the chain replaces that wire.
+
+Every hop longer than 100 um gets a buffer beside the flop that drives it.
+The lengths of the partition chains come from the partition's own trace in
+``build/prx_part/reports/11_final_scan.rpt``, and the stage fails if it is
+missing, if a top flop is not in exactly one chain, or if the chains differ
+by more than 10%. With 2,436 flops in each partition chain and 6,973 top
+flops, the chains hold 3,307 or 3,308 flops. The common
+``flow/scan_enable.tcl`` then keeps every net of the ``scan_en`` tree within
+the fanout limit of 8.
+
+Clock trees
+-----------
+
+One tree is built from the ``tck`` port through the shift-mode clock muxes
+``u_smp_clock_mux`` and ``u_sys_clock_mux``, so that in scan shift, where
+``tck`` clocks every register, the registers of all three clocks are
+balanced. The tree builder follows ``tck`` through the muxes whatever the
+case analysis holds, and the functional inputs of the muxes then get short
+trees of their own: ``clk_smp`` and ``clk_sys`` each reach their registers
+through the branch below their mux, which is balanced within itself. A first
+version took ``tck`` off the muxes while the trees were built and gave three
+separate trees. In scan shift those stood 1.4 to 1.8 ns apart, hold between
+them missed by up to 1.7 ns on 301 endpoints, and sign-off's port skew in
+shift failed on the TAP's output register. The tree uses buffers alone and
+no copies of the muxes, and its leaf clusters keep to the kit's fanout limit
+of 8 and a diameter of 60 um.
+
+Each partition's clock pin is met early by the insertion delay of the
+partition's own timing view, the ``max_clock_tree_path`` of its routed
+Liberty, about 1.5 ns at the slow corner. The result buffer's clock pins
+(``A_CLK``, ``B_CLK``, ``A_BIST_CLK`` and ``B_BIST_CLK``) are taken off the
+tree first and then hung on the ``clk_smp`` register tree, each macro through
+a buffer fed from the nearest net at registers that has room, so that an
+SRAM's clock arrives with its registers' clock.
+
+The stage then reads the constraints again, so that the port budgets count
+from the registers' mean arrival, in two modes at once: ``func`` and
+``shift``, each in a scene of its own at the slow corner
+(``flow/prx_top/modes.tcl``). ``bist`` times the paths of ``func``. It
+repairs setup with a margin of 50 ps, and hold in both modes with a margin
+of 30 ps, 100 ps into the SRAMs, whose hold times scale worse between the
+corners. ``flow/prx_top/clocks.tcl`` then checks each clock
+and fails on a miss:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Item
+     - Limit
+   * - Registers on port paths, by the clock that case analysis leaves on them
+     - Within 2% of the period or 300 ps of that clock's mean arrival
+   * - Result buffer's clock pins
+     - Within 3% of the period or 500 ps of the ``clk_smp`` mean
+   * - Partition's clock pin plus its insertion delay
+     - Within 3% of the period or 500 ps of the ``clk_smp`` mean
+   * - Every net of the clock networks
+     - At most 8 loads
+
+The report is ``build/prx_top/reports/8_cts_clocks.rpt``, and the finish
+stage writes it again on the extracted parasitics.
+
+Routing
+-------
+
+Global routing runs on the layer adjustments of the placement (Top-level
+floorplan, "Placement"). Antennas are repaired with the kit's diode. The
+partition's abstract carries the antenna areas of every pin, gate areas on its
+inputs and diffusion areas on its outputs, so the repair sees the nets across
+the partitions' edges and no diodes are added for them by hand. Hold is
+repaired again on the global routes in both modes, and setup where it misses
+the margin of 50 ps. No repair of slew and load runs on the routes: in two
+modes at once it added 59,064 buffers, and the rows overflowed. The detailed
+route fills the rows with plain fill cells and stops on any router violation,
+antenna fault or marker of the router's rule check.
+
+The finish stage writes the DEF, the netlist without fill, traces each chain
+from the partition's scan output through the top's flops to its port and
+from ``scan_in`` to the partition, checks every signal net against the
+fanout limit, extracts the parasitics and writes one SPEF a corner, scaled
+as in the partition.
+
+GDS
+---
+
+``flow/prx_top/gds.py`` reads the routed DEF in KLayout with the kit's cell
+and SRAM layouts, writes it, and merges it over the partition's GDS
+(``build/prx_part/11_final.gds``), keeping the cells that both hold, the
+partition and the kit's cells, as the partition's GDS gives them. It fails if
+a placed cell has no layout, a cell comes in twice, the merged layout has
+another top cell than ``prx_top``, or the top has no pin shapes.
+
+Routing capacity
+----------------
+
+At the outline that the floorplan derives for 60% of the free area, global
+routing does not close. The strip carries about 1,700 nets across its middle
+between the partitions, the loop logic and the result buffer, and the result
+buffer leaves only Metal5 for horizontal wires over 137 um of its height. An
+outline 90 um taller (50.5% of the free area) routed with no violation, and
+one 150 um taller (45.8%) too. The run record "Top routing" gives the
+figures. Until the outline is settled the back end runs only on an outline
+that you set by hand in ``outline``, and the floorplan check then fails on
+the utilization.

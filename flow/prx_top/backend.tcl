@@ -1,0 +1,53 @@
+# Top-level back-end settings
+
+# Scan stitching
+# Chain 2p + c runs through partition p's chain c, whose length the
+# partition's final trace gives, and then through an equal share of the
+# top's own flops. A hop longer than the given length gets a buffer.
+set part_chains 2
+set part_scan_report [setting_from_env PRX_PART_SCAN_REPORT build/prx_part/reports/11_final_scan.rpt]
+set scan_search_tile 50.0
+set scan_hop_buffer_length 100.0
+set scan_balance_pct 10.0
+set scan_port_buffer sg13g2_buf_2
+set scan_enable_fanout 8
+# Each chain ends on a flop of the clk_smp tree, whose clock the scan
+# outputs' constraints name.
+set scan_last_clock_root u_smp_clock_mux.u_cell
+
+# Clock trees
+# The kit's Liberty limits every output to a fanout of 8, clock nets too. The
+# tree starts at tck and passes the shift-mode clock muxes. The result
+# buffer's clock pins hang on the clk_smp register branch.
+set clock_ports {clk_smp clk_sys tck}
+set clock_names {clk_smp clk_sys tck}
+set smp_clock_root u_smp_clock_mux.u_cell
+set cts_cluster_size 8
+set cts_cluster_diameter 60.0
+set cts_max_skew 0.1
+set result_clock_pins {A_CLK B_CLK A_BIST_CLK B_BIST_CLK}
+set macro_clock_buffer sg13g2_buf_4
+set cts_setup_margin 0.05
+# The repairs after the tree time these modes. bist times the paths of func.
+set repair_modes {func shift}
+# Hold is repaired with a margin, and wider into the SRAMs, whose hold times
+# scale worse between the corners.
+set hold_margin 0.03
+set macro_hold_margin 0.1
+set hold_uncertainty 0.05
+
+# Global route
+set antenna_diode sg13g2_antennanp
+set groute_setup_margin 0.05
+
+# Detailed route
+# The thread count is fixed, since the router's result depends on it.
+set route_threads 8
+
+# Finish
+# Plain fill only: the kit's decap cells break rule M1.b.
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set extraction_rules $platform/rcx_patterns.rules
+# The rules hold one nominal model. The slow and fast files scale its
+# capacitance by the spread of the kit's other rule sets, as in the partition.
+set corner_capacitance {slow 1.12 typ 1.0 fast 0.88}

@@ -1,0 +1,158 @@
+# Top-level clock trees
+
+set stage_input 7_stitch.odb
+set read_constraints 1
+source flow/prx_top/load.tcl
+source flow/prx_top/backend.tcl
+source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+set_thread_count $place_threads
+set_routing_layers -signal $signal_layers
+set db [ord::get_db]
+
+proc output_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getNet]
+    }
+  }
+  return NULL
+}
+
+# Take the result buffer's clock pins off their net, so that the tree builder
+# balances the registers and the partitions' clock pins alone and puts no SRAM
+# on a tree of its own
+set smp_root [output_net [$block findInst $smp_clock_root]]
+set macro_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $result_master} {
+    continue
+  }
+  foreach pin $result_clock_pins {
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] ne $smp_root} {
+      error "cts: [$inst getName]/$pin is not on the clk_smp root net"
+    }
+    lappend macro_pins [list $inst $iterm]
+    $iterm disconnect
+  }
+}
+puts "cts: [llength $macro_pins] result-buffer clock pins taken off the tree"
+
+# Build one tree from tck through the clock muxes, which in scan shift
+# carries every register, of buffers alone and with no copies of the muxes.
+# The muxes' functional inputs then get short trees of their own, so each of
+# clk_smp and clk_sys reaches its registers through the branch below its mux
+# and the shift paths between the branches stay balanced. Each partition's
+# clock pin is met early by the insertion delay of its timing view.
+clock_tree_synthesis -sink_clustering_size $cts_cluster_size \
+  -sink_clustering_max_diameter $cts_cluster_diameter -max_skew $cts_max_skew -no_gate_clones -no_inverters
+
+# Walk the clk_smp tree through its buffers and note each net that drives
+# register clock pins
+set smp_root [output_net [$block findInst $smp_clock_root]]
+set tree_nets [list $smp_root]
+set leaves {}
+for {set index 0} {$index < [llength $tree_nets]} {incr index} {
+  set net [lindex $tree_nets $index]
+  set register_loads 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      set out [output_net $inst]
+      if {$out ne "NULL"} {
+        lappend tree_nets $out
+      }
+    } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+      incr register_loads
+    }
+  }
+  if {$register_loads} {
+    lappend leaves $net
+  }
+}
+puts "cts: [llength $tree_nets] nets on the clk_smp tree, [llength $leaves] of them at registers"
+
+# Hang each SRAM on the register tree: a buffer beside its clock pins, fed
+# from the nearest net at registers that has room, so that its clock arrives
+# with its registers' clock
+proc input_count {net} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr count
+    }
+  }
+  return $count
+}
+set buffer_master [$db findMaster $macro_clock_buffer]
+set hung [dict create]
+foreach entry $macro_pins {
+  lassign $entry inst iterm
+  if {[dict exists $hung [$inst getName]]} {
+    $iterm connect [dict get $hung [$inst getName]]
+    continue
+  }
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  set best ""
+  foreach net $leaves {
+    if {[input_count $net] >= $cts_cluster_size} {
+      continue
+    }
+    lassign [[$net getFirstOutput] getAvgXY] found leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $pin_x) + abs($leaf_y - $pin_y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "cts: no register net of the clk_smp tree has room for [$inst getName]"
+  }
+  set name [string map {. _ \\ {} \[ _ \] _} [$inst getName]]
+  set buffer [odb::dbInst_create $block $buffer_master "clock_${name}"]
+  set macro_net [odb::dbNet_create $block "clock_${name}_net"]
+  $macro_net setSigType CLOCK
+  $buffer setLocation [expr {round($pin_x)}] [expr {round($pin_y) - round($result_pin_keep_out * $dbu)}]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $best
+  [$buffer findITerm X] connect $macro_net
+  $iterm connect $macro_net
+  dict set hung [$inst getName] $macro_net
+  puts [format "cts: %s hangs on %s, %.1f um away" [$inst getName] [$best getName] [expr {double($best_distance) / $dbu}]]
+}
+detailed_placement
+
+# Port budgets now count from the registers' mean arrival
+set ::clock_tree_built 1
+source flow/prx_top/modes.tcl
+estimate_parasitics -placement
+
+# Repair setup, then hold in both modes with a wider margin into the SRAMs,
+# whose hold times at the slow corner reach 0.95 ns
+repair_timing -setup -skip_pin_swap -setup_margin $cts_setup_margin
+set sram_clock_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $result_master} {
+    foreach pin $result_clock_pins {
+      lappend sram_clock_pins [get_pins "[$inst getName]/$pin"]
+    }
+  }
+}
+set_clock_uncertainty -hold [expr {$hold_uncertainty + $macro_hold_margin - $hold_margin}] $sram_clock_pins
+repair_timing -hold -hold_margin $hold_margin
+unset_clock_uncertainty -hold $sram_clock_pins
+source flow/scan_enable.tcl
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# Clock arrival and spread, then timing
+set build $build_dir
+set stage 8_cts
+source flow/prx_top/clocks.tcl
+source flow/report.tcl
+report_clock_skew >> $build_dir/reports/8_cts.rpt
+write_db $build_dir/8_cts.odb

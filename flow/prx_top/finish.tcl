@@ -1,0 +1,165 @@
+# Top-level final layout, netlist and parasitics
+
+set ::clock_tree_built 1
+set stage_input 10_droute.odb
+set read_constraints 1
+source flow/prx_top/load.tcl
+source flow/prx_top/backend.tcl
+set_thread_count $place_threads
+set_routing_layers -signal $signal_layers
+# read the partition chains' lengths
+source flow/prx_top/part_chains.tcl
+
+# Write the database, DEF and netlist before extraction, which drops the
+# router's patches
+write_db $build_dir/11_final.odb
+write_def $build_dir/11_final.def
+write_verilog -remove_cells $fill_cells $build_dir/11_final.v
+
+# Follow a scan path from a net through buffers and inverter pairs to the
+# next scan input, or to the given port
+proc scan_next {net port {depth 0} {inverted 0}} {
+  set found {}
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getName] eq $port} {
+      if {$inverted} {
+        error "finish: $port is driven inverted"
+      }
+      lappend found PORT
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master_name [[$inst getMaster] getName]
+    if {[[$iterm getMTerm] getName] eq "SCD"} {
+      if {$inverted} {
+        error "finish: [$inst getName] takes its scan input inverted"
+      }
+      lappend found $inst
+    } elseif {$depth < 12 && [regexp {^sg13g2_(buf|inv)_} $master_name]} {
+      foreach out [$inst getITerms] {
+        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+          lappend found {*}[scan_next [$out getNet] $port [expr {$depth + 1}] [expr {$inverted ^ [string match sg13g2_inv_* $master_name]}]]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+# Trace the top's part of each chain in the final netlist, from the
+# partition's scan output to the scan output port, and check that the scan
+# input port reaches the partition's scan input
+set scan_report [open $build_dir/reports/11_final_scan.rpt w]
+set chain_count [llength [get_ports scan_in*]]
+set chained 0
+set lengths {}
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set part [$block findInst "u_part[expr {$chain / $part_chains}]"]
+  set part_chain [expr {$chain % $part_chains}]
+  set port "scan_out\[$chain\]"
+  set input_net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set reached 0
+  set front [list $input_net]
+  for {set depth 0} {$depth < 12 && !$reached && [llength $front]} {incr depth} {
+    set next {}
+    foreach net $front {
+      foreach iterm [$net getITerms] {
+        if {[$iterm getInst] eq $part && [[$iterm getMTerm] getName] eq "scan_in\[$part_chain\]"} {
+          set reached 1
+        } elseif {[$iterm isInputSignal] && [regexp {^sg13g2_buf_} [[[$iterm getInst] getMaster] getName]]} {
+          foreach out [[$iterm getInst] getITerms] {
+            if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+              lappend next [$out getNet]
+            }
+          }
+        }
+      }
+    }
+    set front $next
+  }
+  if {!$reached} {
+    error "finish: scan_in\[$chain\] does not reach [$part getName]/scan_in\[$part_chain\]"
+  }
+  set next [scan_next [[$part findITerm "scan_out\[$part_chain\]"] getNet] $port]
+  set length 0
+  while {[llength $next] == 1 && [lindex $next 0] ne "PORT"} {
+    incr length
+    set next [scan_next [[[lindex $next 0] findITerm Q] getNet] $port]
+  }
+  if {$next ne "PORT"} {
+    error "finish: chain $chain breaks after $length top flops"
+  }
+  set part_length [dict get $part_lengths $part_chain]
+  lappend lengths [expr {$part_length + $length}]
+  puts $scan_report "chain $chain: [expr {$part_length + $length}] flops, scan_in\[$chain\] through [$part getName] chain $part_chain ($part_length) and $length top flops to $port"
+  incr chained $length
+}
+set scan_flops 0
+foreach inst [$block getInsts] {
+  if {[$inst findITerm SCD] ne "NULL"} {
+    incr scan_flops
+  }
+}
+set longest [tcl::mathfunc::max {*}$lengths]
+set shortest [tcl::mathfunc::min {*}$lengths]
+set imbalance [expr {100.0 * ($longest - $shortest) / $shortest}]
+puts $scan_report "$chained of $scan_flops top scan flops traced, chains $shortest to $longest flops, [format %.2f $imbalance]% apart"
+close $scan_report
+puts [exec cat $build_dir/reports/11_final_scan.rpt]
+if {$chained != $scan_flops} {
+  error "finish: the chains hold $chained of $scan_flops top scan flops"
+}
+if {$imbalance > $scan_balance_pct} {
+  error "finish: chains differ by [format %.1f $imbalance]%"
+}
+
+# Every signal net within the fanout limit, counted in scan shift too,
+# where the scan enable and the chains are live
+set over {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+    }
+  }
+  if {$loads > $scan_enable_fanout} {
+    lappend over "[$net getName] ($loads)"
+  }
+}
+if {[llength $over]} {
+  error "finish: [llength $over] nets over the fanout limit of $scan_enable_fanout, such as [lrange $over 0 4]"
+}
+
+# Extract the nominal parasitics, then write one SPEF per corner
+define_process_corner -ext_model_index 0 nominal
+extract_parasitics -ext_model_file $extraction_rules
+file mkdir $build_dir/spef
+write_spef $build_dir/spef/nominal.spef
+set input [open $build_dir/spef/nominal.spef]
+set nominal [read $input]
+close $input
+if {[string first "*C_UNIT 1 PF" $nominal] < 0} {
+  error "finish: the SPEF has no *C_UNIT 1 PF line to scale"
+}
+foreach {corner scale} $corner_capacitance {
+  set output [open $build_dir/spef/$corner.spef w]
+  puts -nonewline $output [string map [list "*C_UNIT 1 PF" "*C_UNIT $scale PF"] $nominal]
+  close $output
+  puts "finish: wrote $build_dir/spef/$corner.spef, capacitance times $scale"
+}
+
+# Time the slow corner on its extracted parasitics
+read_spef $build_dir/spef/slow.spef
+set build $build_dir
+set stage 11_final
+source flow/prx_top/clocks.tcl
+source flow/timing.tcl
+report_clock_skew >> $build_dir/reports/11_final.rpt
