@@ -21,12 +21,16 @@ ci-model:
 
 # lock, design and testbench runs of each level
 ci-function:
-	@$(call ci_step,function-prx_part,signoff run signoff/prx_part.toml --only lock,design,bench --out $(BUILD_ROOT)/signoff/ci_prx_part_function)
-	@$(call ci_step,function-prx_top,signoff run signoff/prx_top.toml --only lock,design,bench --out $(BUILD_ROOT)/signoff/ci_prx_top_function)
+	@$(call ci_step,function-prx_part,signoff run signoff/prx_part.toml --only lock,design,bench,mutants,coverage --out $(BUILD_ROOT)/signoff/ci_prx_part_function)
+	@$(call ci_step,function-prx_top,signoff run signoff/prx_top.toml --only lock,design,bench,mutants,coverage --out $(BUILD_ROOT)/signoff/ci_prx_top_function)
 
-# the flow at full size, as far as each level goes
+# the flow at full size, as far as each level goes, then the routed level's
+# layout and timing checks and the equivalence of its last netlist
 ci-layout:
 	@$(call ci_step,place-prx_part,$(MAKE) --no-print-directory place-prx_part)
+	@$(call ci_step,route-prx_part,$(MAKE) --no-print-directory gds-prx_part abstract-prx_part)
+	@$(call ci_step,layout-prx_part,signoff run signoff/prx_part.toml -j 8 --only placement,macros,grid,routing,antenna,slack,constrained,sdc,exceptions --out $(BUILD_ROOT)/signoff/ci_prx_part_layout)
+	@$(call ci_step,equiv-prx_part,$(MAKE) --no-print-directory equiv-prx_part)
 	@$(call ci_step,place-prx_top,$(MAKE) --no-print-directory place-prx_top)
 
 # own checks of the placed design and their failure tests

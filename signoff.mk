@@ -1,0 +1,20 @@
+# Sign-off of every level
+
+SIGNOFF_CORES ?= 8
+
+.PHONY: signoff signoff-prx_part signoff-prx_top signoff-own
+
+# rebuild every level to GDS, run the sign-off command on each, then the own checks
+signoff:
+	$(MAKE) --no-print-directory gds-prx_part abstract-prx_part gds-prx_top
+	$(MAKE) --no-print-directory -k signoff-prx_part signoff-prx_top signoff-own
+
+signoff-prx_part: $(BUILD_ROOT)/prx_part/11_final.gds
+	signoff run signoff/prx_part.toml -j $(SIGNOFF_CORES) --out $(BUILD_ROOT)/signoff/prx_part
+
+signoff-prx_top: $(BUILD_ROOT)/prx_top/11_final.gds $(PART_VIEW_FILES)
+	signoff run signoff/prx_top.toml -D build=$(BUILD_ROOT) -j $(SIGNOFF_CORES) --out $(BUILD_ROOT)/signoff/prx_top
+
+# own scripts for what the sign-off command does not measure, each seen to fail on its fault
+signoff-own:
+	$(MAKE) --no-print-directory -k own-sim test-own-sim own-layout test-own-layout
