@@ -52,7 +52,8 @@
    "+test=bist",
    "+test=resets",
    "+test=window",
-   "+test=osc"
+   "+test=osc",
+   "+test=testmode"
   ]
  },
  "spec": "doc/specification.rst",

@@ -77,3 +77,19 @@ scheme = "reset"
 from = ["smp_rst_n"]
 modes = ["func", "bist"]
 reason = "asynchronous assertion, release through the partition's own synchronizer"
+
+# Coverage exclusions: code that no input of the partition reaches
+[[coverage.exclude]]
+module = "prx_part_bist"
+text = ["default: begin"]
+reason = "the engine's state register takes only its six listed codes from reset on, so the default arm, for the two unused codes of its three bits, is never entered"
+
+[[coverage.exclude]]
+module = "prx_sram_1p64x64"
+text = ["end else if (compare_d2 && mismatch) begin"]
+reason = "a BIST read differs from its background only in a defective macro, and the kit's macro models are fault-free; the BIST failure test with stuck cells (make test-bist-sim) takes this branch"
+
+[[coverage.exclude]]
+module = "prx_tracker"
+text = ["lane_code_q[i] <= follows[i] ? code_q[next_slot[i]] : window_code;"]
+reason = "with LANES = 1 the only lane opens every window slot itself, so the slot of its next window never already carries the next index and follows stays low; only a second lane can open that slot first"

@@ -22,6 +22,8 @@ module prx_part_tb;
   real period_ns = 6.5104;
   int seed;
   bit trace;
+  bit osc_hold;
+  bit monitor_paused;
   int errors = 0;
   int checks = 0;
   longint edge_count;
@@ -185,6 +187,7 @@ module prx_part_tb;
     logic       valid;
     logic [5:0] electrode;
     logic       fixed;
+    logic       held;
     logic [11:0] value;
   } slot_t;
 
@@ -245,6 +248,7 @@ module prx_part_tb;
       slot.valid = 1'b1;
       slot.electrode = electrode[5:0];
       slot.fixed = 1'b0;
+      slot.held = 1'b0;
       slot.value = '0;
       lane_queue[lane].push_back(slot);
     end
@@ -254,6 +258,17 @@ module prx_part_tb;
     slot_t slot;
     slot = '0;
     for (int k = 0; k < count; k++) lane_queue[lane].push_back(slot);
+  endfunction
+
+  // one slot with a given sample, with or without valid
+  function automatic void push_value(input int lane, input bit valid, input int electrode, input int value);
+    slot_t slot;
+    slot.valid = valid;
+    slot.electrode = electrode[5:0];
+    slot.fixed = 1'b1;
+    slot.held = 1'b1;
+    slot.value = value[11:0];
+    lane_queue[lane].push_back(slot);
   endfunction
 
   function automatic void push_sweep(input int lane, input bit shuffle);
@@ -1004,6 +1019,14 @@ module prx_part_tb;
     strobe_freq_last = '0;
     osc_load_frame = 1'b0;
     osc_load_freq = '0;
+
+    // Words without a strobe must not reach the oscillators, so they change every cycle.
+    if (!osc_hold) begin
+      for (int b = 0; b < BINS; b++) begin
+        osc_freq[32 * b +: 32] = $urandom;
+        osc_phase[32 * b +: 32] = $urandom;
+      end
+    end
     if (frame_request) begin
       for (int b = 0; b < BINS; b++) begin
         osc_freq[32 * b +: 32] = frame_freq[b];
@@ -1041,6 +1064,7 @@ module prx_part_tb;
         slots[l].valid = word[20];
         slots[l].electrode = word[17:12];
         slots[l].fixed = 1'b1;
+        slots[l].held = 1'b0;
         slots[l].value = word[11:0];
       end else if (lane_queue[l].size() > 0) begin
         slots[l] = lane_queue[l].pop_front();
@@ -1050,8 +1074,8 @@ module prx_part_tb;
       if (slots[l].valid && !slots[l].fixed) slots[l].value = sample_value(slots[l].electrode, capture);
       if (l == 0) lane0_burst_start = slots[l].valid && (lane_queue[0].size() % BURST_LEN == BURST_LEN - 1);
       afe_valid[l] = slots[l].valid;
-      afe_electrode[6 * l +: 6] = slots[l].valid ? slots[l].electrode : 6'($urandom);
-      afe_sample[12 * l +: 12] = slots[l].valid ? slots[l].value : 12'($urandom);
+      afe_electrode[6 * l +: 6] = (slots[l].valid || slots[l].held) ? slots[l].electrode : 6'($urandom);
+      afe_sample[12 * l +: 12] = (slots[l].valid || slots[l].held) ? slots[l].value : 12'($urandom);
     end
 
     // BIST start, at the first sample of a lane 0 burst when aligned
@@ -1137,7 +1161,7 @@ module prx_part_tb;
   endfunction
 
   always @(negedge clk_smp) begin
-    if (reset_acted) monitor_outputs();
+    if (reset_acted && !monitor_paused) monitor_outputs();
     drive_inputs();
     if (trace && edge_count % 1000 == 0) begin
       $display("[%0d] cfg %0d/%0d/%0d ready %b lanes %b queue %0d bursts %0d window %0d expected trk %0d rpt %0d",
@@ -1558,6 +1582,10 @@ module prx_part_tb;
   logic [31:0] pen_words [BINS];
   logic [31:0] pen_phases [BINS];
 
+  // LO held still, one bin in each quadrant, so that I and Q saturate both ways
+  logic [31:0] still_words [BINS] = '{32'h0, 32'h0, 32'h0, 32'h0};
+  logic [31:0] still_phases [BINS] = '{32'hE000_0000, 32'h6000_0000, 32'h2000_0000, 32'hA000_0000};
+
   task automatic setup_pens(input real offset_hz);
     real fs;
     real tone_hz [BINS];
@@ -1699,6 +1727,21 @@ module prx_part_tb;
     wait_cycles(32);
     check_drops();
 
+    // Break bursts of the pens' centre electrodes, which lead the reports, so
+    // that a partial burst taken as kept changes a report.
+    $display("[%0d] broken bursts on the strongest electrodes", edge_count);
+    for (int l = 0; l < LANES; l++) begin
+      for (int k = 0; k < LANE_SLOTS; k++) begin
+        int e;
+        e = l * LANE_ELECTRODES + k;
+        push_burst(l, e, BURST_LEN, 0);
+        if (e == 21 || e == 44) push_burst(l, e, BURST_LEN - 3, 0);
+      end
+    end
+    wait_lanes_empty();
+    wait_cycles(32);
+    check_drops();
+
     // dropped last burst of a window: foreign on lane 0, changed index on lane 1
     $display("[%0d] last burst of a window dropped", edge_count);
     begin
@@ -1722,6 +1765,26 @@ module prx_part_tb;
     check_drops();
     start_lanes(3, 1'b0);
     wait_windows(3);
+    check_drops();
+
+    // full-scale bursts on electrode 0 with the LO held still saturate its sums
+    $display("[%0d] a window of full-scale bursts on one electrode", edge_count);
+    stop_lanes();
+    for (int l = 0; l < LANES; l++) lane_queue[l].delete();
+    apply_reset(RESET_CYCLES);
+    wait_cycles(4);
+    load_frame(still_words, still_phases);
+    for (int l = 0; l < LANES; l++) begin
+      for (int k = 0; k < (LANE_SLOTS << 1) * BURST_LEN; k++) push_value(l, 1'b1, l * LANE_ELECTRODES, 2047);
+    end
+    wait_windows(1);
+    expect_equal("saturated trk_i of bin 0", sext24(trk_i[23:0]), 64'sd8388607);
+    expect_equal("saturated trk_q of bin 0", sext24(trk_q[23:0]), -64'sd8388608);
+    expect_equal("saturated trk_i of bin 1", sext24(trk_i[47:24]), -64'sd8388608);
+    expect_equal("saturated trk_q of bin 1", sext24(trk_q[47:24]), 64'sd8388607);
+    load_frame(pen_words, pen_phases);
+    start_lanes(0, 1'b0);
+    wait_windows(2);
     check_drops();
   endtask
 
@@ -1854,6 +1917,116 @@ module prx_part_tb;
     check_drops();
   endtask
 
+  // Test mode: with every clock gate open, the lane's burst sums take in the
+  // samples of cycles without valid, which functional mode ignores. Two passes
+  // that differ only in those samples must match in functional mode and differ
+  // in test mode, at the trk_ ports, which the open output gate updates every cycle.
+  localparam int TEST_SPAN = 2800;
+
+  logic [2*BINS*ACC_W:0] test_record [$];
+
+  function automatic int gap_value(input int sweep, input int electrode, input int k);
+    return ((sweep * 389 + electrode * 131 + k * 577) % 3001) - 1500;
+  endfunction
+
+  function automatic int lane_value(input int sweep, input int electrode, input int k);
+    return ((sweep * 211 + electrode * 97 + k * 733) % 3801) - 1900;
+  endfunction
+
+  task automatic test_mode_pass(input bit scan_mode, input bit gap_noise, input bit compare, output int differences,
+                                output int windows, output bit nonzero);
+    if (gap_noise) $display("[%0d] pass with test_mode %0d and changing samples without valid", edge_count, scan_mode);
+    else $display("[%0d] pass with test_mode %0d and zero samples without valid", edge_count, scan_mode);
+    @(negedge clk_smp);
+    test_mode = scan_mode;
+    for (int b = 0; b < BINS; b++) begin
+      osc_freq[32 * b +: 32] = pen_words[b];
+      osc_phase[32 * b +: 32] = pen_phases[b];
+    end
+
+    // zero samples through two resets, with one burst start between them to clear the burst sums
+    for (int l = 0; l < LANES; l++) begin
+      lane_queue[l].delete();
+      for (int k = 0; k < 12; k++) push_value(l, 1'b0, 0, 0);
+      push_value(l, 1'b1, l * LANE_ELECTRODES, 0);
+      for (int k = 0; k < 30; k++) push_value(l, 1'b0, 0, 0);
+      for (int sweep = 0; sweep < 4; sweep++) begin
+        for (int e = l * LANE_ELECTRODES; e < (l + 1) * LANE_ELECTRODES; e++) begin
+          for (int k = 0; k < BURST_LEN; k++) begin
+            push_value(l, 1'b1, e, lane_value(sweep, e, k));
+            if (k % 3 == 2) push_value(l, 1'b0, e, gap_noise ? gap_value(sweep, e, k) : 0);
+          end
+        end
+      end
+    end
+    reset_request = RESET_CYCLES;
+    wait_cycles(16);
+    reset_request = RESET_CYCLES;
+    wait_cycles(RESET_CYCLES + 6);
+    load_frame(pen_words, pen_phases);
+
+    // record or compare the tracked outputs in every cycle
+    differences = 0;
+    windows = 0;
+    nonzero = 1'b0;
+    for (int n = 0; n < TEST_SPAN; n++) begin
+      logic [2*BINS*ACC_W:0] seen;
+      @(negedge clk_smp);
+      seen = {trk_valid, trk_i, trk_q};
+      if (trk_valid === 1'b1) windows++;
+      if (trk_i != '0 || trk_q != '0) nonzero = 1'b1;
+      if (!compare) test_record.push_back(seen);
+      else if (n < test_record.size() && test_record[n] !== seen) differences++;
+    end
+    for (int l = 0; l < LANES; l++) lane_queue[l].delete();
+  endtask
+
+  task automatic run_testmode();
+    int differences;
+    int windows;
+    bit nonzero;
+    setup_pens(0.0);
+    set_pens(1.0, 1);
+    monitor_paused = 1'b1;
+    osc_hold = 1'b1;
+    stop_lanes();
+    scan_en = 1'b0;
+
+    // functional mode ignores the samples without valid
+    test_record.delete();
+    test_mode_pass(1'b0, 1'b0, 1'b0, differences, windows, nonzero);
+    test_mode_pass(1'b0, 1'b1, 1'b1, differences, windows, nonzero);
+    checks++;
+    $display("[%0d] functional mode: %0d windows, %0d cycles differ", edge_count, windows, differences);
+    if (differences != 0) fail($sformatf("samples without valid change the trk_ outputs in %0d cycles", differences));
+    if (windows < 2) fail($sformatf("functional passes gave %0d windows, not 2", windows));
+    if (!nonzero) fail("functional passes gave no tracked sum");
+
+    // test mode takes them in
+    test_record.delete();
+    test_mode_pass(1'b1, 1'b0, 1'b0, differences, windows, nonzero);
+    test_mode_pass(1'b1, 1'b1, 1'b1, differences, windows, nonzero);
+    checks++;
+    $display("[%0d] test mode: %0d cycles differ", edge_count, differences);
+    if (differences == 0) fail("in test mode the burst sums ignore the samples without valid, so a clock gate is shut");
+    if (!nonzero) fail("test mode passes gave no tracked sum");
+
+    // back to functional mode through a reset
+    test_mode = 1'b0;
+    osc_hold = 1'b0;
+    reset_request = RESET_CYCLES;
+    wait_cycles(2);
+    monitor_paused = 1'b0;
+    wait_cycles(RESET_CYCLES + 1);
+    wait_cycles(4);
+    load_all_baselines(300);
+    cfg_drain();
+    load_frame(pen_words, pen_phases);
+    start_lanes(0, 1'b0);
+    wait_windows(3);
+    check_drops();
+  endtask
+
   // Run dispatch
 
   initial begin
@@ -1927,6 +2100,11 @@ module prx_part_tb;
     case_base = 0;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     trace = $test$plusargs("trace");
+    monitor_paused = 1'b0;
+
+    // The workload holds the words between strobes, as the top's repeater does,
+    // because its activity gives the partition's power.
+    osc_hold = (test_name == "workload");
     void'($urandom(seed));
     cycle_limit = 200000;
     $display("prx_part_tb: run %s, seed %0d, clk_smp %.4f ns", test_name, seed, period_ns);
@@ -1950,6 +2128,7 @@ module prx_part_tb;
         run_window();
       end
       "osc": run_osc();
+      "testmode": run_testmode();
       default: begin
         fail($sformatf("unknown run %s", test_name));
         $display("BENCH FAIL");

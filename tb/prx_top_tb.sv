@@ -320,6 +320,10 @@ module prx_top_tb;
   bit smp_in_reset;
   longint smp_low_sys_edge;
   int window_code;
+  bit lane_generator;
+  longint generator_count;
+  bit ftb_on_tck;
+  longint ftb_resume;
   int lane_samples [TOP_LANES];
   longint bench_last [int];
 
@@ -412,6 +416,14 @@ module prx_top_tb;
         afe_sample[12 * l +: 12] = word[24 * l +: 12];
         if (word[24 * l + 20] && !smp_in_reset) count_sample(l, line);
       end
+    end else if (lane_generator) begin
+      // every lane at full rate, sweeping its own electrodes
+      for (int l = 0; l < TOP_LANES; l++) begin
+        afe_valid[l] = 1'b1;
+        afe_electrode[6 * l +: 6] = 6'((l % LANES) * LANE_ELECTRODES + (generator_count / BURST_LEN) % LANE_ELECTRODES);
+        afe_sample[12 * l +: 12] = 12'($urandom);
+      end
+      generator_count++;
     end else begin
       afe_valid = '0;
       afe_electrode = (24 * LANES)'($urandom);
@@ -419,7 +431,8 @@ module prx_top_tb;
     end
 
     // finger-touch bus, from the file in the workload and random elsewhere
-    if (ftb_from_file) begin
+    if (ftb_on_tck) begin
+    end else if (ftb_from_file) begin
       ftb_in = ftb_words[(smp_cycle() + 1) % FTB_LINES];
     end else begin
       ftb_in = {$urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom};
@@ -452,7 +465,8 @@ module prx_top_tb;
   always @(posedge clk_smp) begin
     for (int d = HISTORY - 1; d > 0; d--) ftb_history[d] = ftb_history[d - 1];
     ftb_history[0] = ftb_in;
-    if (reset_acted && smp_rst_n && !smp_in_reset && smp_edges > stamp_base + 4) begin
+    if (reset_acted && smp_rst_n && !smp_in_reset && smp_edges > stamp_base + 4 && !ftb_on_tck &&
+        smp_edges > ftb_resume) begin
       int found;
       found = -1;
       for (int d = 1; d < HISTORY; d++) begin
@@ -508,6 +522,8 @@ module prx_top_tb;
   bit tx_hold;
   logic [31:0] tx_hold_data;
   int frames_seen;
+  int clean_frames;
+  logic [31:0] clean_frame_words [$];
   int frames_checked;
   int frames_error;
 
@@ -736,6 +752,8 @@ module prx_top_tb;
     end else begin
       $display("[%0d] frame %0d/%0d, not listed, framing checked", smp_cycle(), tx_epoch, tx_header[23:16]);
     end
+    clean_frame_words = tx_words;
+    clean_frames++;
     measure_frame(windows);
   endfunction
 
@@ -1243,11 +1261,324 @@ module prx_top_tb;
     send_read(REG_STATUS, 32'h6, 32'h7, "STATUS after the TAP run");
   endtask
 
+  // bench traffic after a case, whose frames are checked for framing only
+  task automatic start_generator();
+    epoch++;
+    $display("[%0d] lanes stream from the bench, epoch %0d", smp_cycle(), epoch);
+    generator_count = 0;
+    lane_generator = 1'b1;
+  endtask
+
+  task automatic stop_generator();
+    while (generator_count % BURST_LEN != 0) @(negedge clk_smp);
+    lane_generator = 1'b0;
+  endtask
+
+  // poll STATUS until the run has ended, then expect it passed
+  task automatic wait_bist_done(input longint started, input string label);
+    do begin
+      wait_smp(500);
+      link_read(REG_STATUS, 32'h0, 32'h0, "STATUS while BIST runs");
+    end while (last_read_data[1:0] != 2'b10 && smp_cycle() < started + 3 * BIST_BOUND);
+    checks++;
+    if (last_read_data[2:0] != 3'b110) fail($sformatf("STATUS 0x%08h after BIST: %s", last_read_data, label));
+    link_read(REG_BIST_FAIL, 32'h0, 32'hFFFF_FFFF, "BIST_FAIL after BIST");
+  endtask
+
+  // one BIST run started by a packet
+  task automatic packet_bist(input string label);
+    longint started;
+    logic [31:0] words [$];
+    cut_events++;
+    started = smp_cycle();
+    words.push_back({OP_BIST, 28'h0});
+    send_packet(words);
+    $display("[%0d] BIST start by packet: %s", smp_cycle(), label);
+    wait_bist_done(started, label);
+  endtask
+
+  // Reads that wait behind a baseline commit which BIST holds. Partition 1's
+  // cfg_ready stays low for the whole run, and each request must be taken once.
+  task automatic held_commit_reads();
+    logic [31:0] drop;
+    logic [31:0] words [$];
+    longint started;
+    link_read(REG_DROP0 + 16'h4, 32'h0, 32'h0, "DROP[1] before BIST");
+    drop = last_read_data;
+    cut_events++;
+    started = smp_cycle();
+    words.push_back({OP_BIST, 28'h0});
+    send_packet(words);
+    words.delete();
+    $display("[%0d] BIST by packet, then a baseline load of partition 1 and reads behind its commit", smp_cycle());
+    words.push_back({OP_BASELINE, 18'h0, 2'd1, 2'b00, 6'd5});
+    for (int k = 0; k < 4; k++) words.push_back(32'h0010_FFF0 + k);
+    send_packet(words);
+    send_read(REG_DROP0 + 16'h4, drop, 32'hFFFF_FFFF, "DROP[1] behind a held commit");
+    send_write(REG_WINDOW, 32'h1);
+    send_read(REG_WINDOW, 32'h1, 32'h3F, "WINDOW behind a held commit");
+    send_read(REG_DROP0 + 16'h4, drop, 32'hFFFF_FFFF, "DROP[1] after a held commit");
+    wait_link_idle();
+    wait_bist_done(started, "with a commit held");
+    link_read(REG_DROP0 + 16'h4, drop, 32'hFFFF_FFFF, "DROP[1] after BIST");
+  endtask
+
+  // Samples dropped while BIST runs during traffic. A partition's run takes
+  // about 910 cycles, and every lane is valid in every cycle.
+  task automatic discard_count();
+    logic [31:0] previous;
+    logic [31:0] seen;
+    int low;
+    int high;
+    link_read(REG_BIST_DISCARD, 32'h0, 32'h0, "BIST_DISCARD before BIST");
+    previous = last_read_data;
+    start_generator();
+    wait_smp(1500);
+    packet_bist("during bench traffic");
+    stop_generator();
+    wait_smp(200);
+    link_read(REG_BIST_DISCARD, 32'h0, 32'h0, "BIST_DISCARD after BIST");
+    seen = last_read_data;
+    low = int'(previous[15:0]) + TOP_LANES * 800;
+    high = int'(previous[15:0]) + TOP_LANES * 1000;
+    if (high > 16'hFFFF) high = 16'hFFFF;
+    if (low > 16'hFFFF) low = 16'hFFFF;
+    checks++;
+    $display("[%0d] BIST_DISCARD 0x%08h, 0x%08h before BIST", smp_cycle(), seen, previous);
+    if (seen[31:16] != 16'h0 || int'(seen[15:0]) < low || int'(seen[15:0]) > high) begin
+      fail($sformatf("BIST_DISCARD 0x%08h after BIST in traffic, expected %0d to %0d", seen, low, high));
+    end
+  endtask
+
+  // smp_rst_n in the middle of a received and of a sent packet: the rest of
+  // the received one is discarded, the sent one is completed with filler
+  task automatic cut_packets();
+    logic [31:0] words [$];
+    logic [31:0] dropped;
+    int taken;
+    int cut_before;
+    longint started;
+    reset_manual = 1'b1;
+    link_read(REG_LINK_DROP, 32'h0, 32'h0, "LINK_DROP before the cut packets");
+    dropped = last_read_data;
+
+    // Data words that would start a BIST and a WINDOW write if taken as
+    // headers, and would give electrode 9 of partition 2 bin 1 baselines of
+    // 0x7FFF if the packet were loaded.
+    $display("[%0d] smp_rst_n after two words of a baseline packet", smp_cycle());
+    words.push_back({OP_BASELINE, 18'h0, 2'd2, 2'b00, 6'd9});
+    words.push_back({OP_BIST, 28'h0});
+    words.push_back(32'h7FFF_7FFF);
+    words.push_back({OP_WRITE, 12'h0, REG_WINDOW});
+    words.push_back(32'h0000_0003);
+    taken = rx_take_count;
+    send_packet(words);
+    while (rx_take_count < taken + 2) @(posedge clk_sys);
+    pulse_reset(1'b1, 1'b0);
+    wait_link_idle();
+    wait_smp(40);
+    link_read(REG_STATUS, 32'h8, 32'hF, "STATUS after a cut baseline packet");
+    link_read(REG_WINDOW, 32'h1, 32'h3F, "WINDOW after a cut baseline packet");
+    link_read(REG_LINK_DROP, {dropped[31:8], dropped[7:0] + 8'd1}, 32'hFF, "LINK_DROP after a cut baseline packet");
+
+    // The bench's traffic gives window sums of a few hundred thousand, so a
+    // loaded baseline of 0x7FFF would put electrode 9 first in bin 1 of partition 2.
+    cut_before = clean_frames;
+    start_generator();
+    started = smp_cycle();
+    while (clean_frames < cut_before + 1 && smp_cycle() < started + 5000) @(negedge clk_sys);
+    checks++;
+    if (clean_frames == cut_before) fail("no frame from the bench's traffic");
+    $display("[%0d] bin 1 of partition 2 leads with 0x%08h", smp_cycle(), clean_frame_words[32 + 8]);
+    if (clean_frame_words[32 + 8] == 32'h0) fail("no report of partition 2 in the first frame after the reset");
+    if (clean_frame_words[32 + 8][23:0] >= 24'h40_0000) begin
+      fail($sformatf("bin 1 of partition 2 leads with 0x%08h: the cut baseline packet was loaded", clean_frame_words[40]));
+    end
+
+    // a frame with the MCU stalled after about 40 of its words
+    $display("[%0d] smp_rst_n while the MCU holds a frame at word 40", smp_cycle());
+    cut_before = frames_error;
+    started = smp_cycle();
+    while (!(tx_state == TX_FRAME && tx_index >= 40) && smp_cycle() < started + 5000) @(negedge clk_sys);
+    tx_ready_mode = 0;
+    stop_generator();
+    wait_smp(20);
+    pulse_reset(1'b1, 1'b0);
+    wait_smp(20);
+    tx_ready_mode = 1;
+    started = smp_cycle();
+    while (tx_state != TX_HEADER && smp_cycle() < started + 2000) @(negedge clk_sys);
+    checks++;
+    if (frames_error != cut_before + 1) fail("the frame cut by smp_rst_n was not completed with filler and marked");
+    link_read(REG_ID, CHIP_ID, 32'hFFFF_FFFF, "ID after a cut frame");
+    reset_manual = 1'b0;
+  endtask
+
+  // scans that pass through the pause states, and capture states left at once
+  task automatic tap_pauses();
+    bit tdo;
+    logic [3:0] captured;
+    logic [31:0] out;
+    tap_lock();
+    $display("[%0d] TAP: scans through Pause-IR and Pause-DR", smp_cycle());
+
+    // BYPASS, then Capture-IR straight to Update-IR, which loads 0b0001 (IDCODE)
+    tap_instruction(4'hF);
+    tap_step(1'b1, 1'b0, tdo);
+    tap_step(1'b1, 1'b0, tdo);
+    tap_step(1'b0, 1'b0, tdo);
+    tap_step(1'b1, 1'b0, tdo);
+    tap_step(1'b1, 1'b0, tdo);
+    tap_step(1'b0, 1'b0, tdo);
+    tap_dr(32, 64'h0, out);
+    expect_equal("IDCODE after Capture-IR to Update-IR", out, IDCODE);
+
+    // BYPASS shifted in two halves with a pause between them
+    tap_step(1'b1, 1'b0, tdo);
+    tap_step(1'b1, 1'b0, tdo);
+    tap_step(1'b0, 1'b0, tdo);
+    tap_step(1'b0, 1'b0, tdo);
+    for (int i = 0; i < 4; i++) begin
+      tap_step(i == 1 || i == 3, 1'b1, tdo);
+      captured[i] = tdo;
+      if (i == 1) begin
+        tap_step(1'b0, 1'b0, tdo);
+        repeat (2) begin
+          tap_step(1'b0, 1'b0, tdo);
+          checks++;
+          if (tdo !== 1'b0) fail("tap_tdo not low in Pause-IR");
+        end
+        tap_step(1'b1, 1'b0, tdo);
+        tap_step(1'b0, 1'b0, tdo);
+      end
+    end
+    tap_step(1'b1, 1'b0, tdo);
+    tap_step(1'b0, 1'b0, tdo);
+    expect_equal("Capture-IR value through Pause-IR", captured, 4'b0001);
+
+    // IDCODE shifted in two halves with a pause, through Pause-DR
+    tap_instruction(4'h1);
+    tap_step(1'b1, 1'b0, tdo);
+    tap_step(1'b0, 1'b0, tdo);
+    tap_step(1'b0, 1'b0, tdo);
+    for (int i = 0; i < 32; i++) begin
+      tap_step(i == 15 || i == 31, 1'b0, tdo);
+      out[i] = tdo;
+      if (i == 15) begin
+        tap_step(1'b0, 1'b0, tdo);
+        repeat (3) begin
+          tap_step(1'b0, 1'b0, tdo);
+          checks++;
+          if (tdo !== 1'b0) fail("tap_tdo not low in Pause-DR");
+        end
+        tap_step(1'b1, 1'b0, tdo);
+        tap_step(1'b0, 1'b0, tdo);
+      end
+    end
+    tap_step(1'b1, 1'b0, tdo);
+    tap_step(1'b0, 1'b0, tdo);
+    expect_equal("IDCODE shifted through Pause-DR", out, IDCODE);
+
+    // two bits into the instruction register, then Pause-IR to Update-IR: code 0xC selects BYPASS
+    tap_step(1'b1, 1'b0, tdo);
+    tap_step(1'b1, 1'b0, tdo);
+    tap_step(1'b0, 1'b0, tdo);
+    tap_step(1'b0, 1'b0, tdo);
+    tap_step(1'b0, 1'b1, tdo);
+    tap_step(1'b1, 1'b1, tdo);
+    tap_step(1'b0, 1'b0, tdo);
+    tap_step(1'b1, 1'b0, tdo);
+    tap_step(1'b1, 1'b0, tdo);
+    tap_step(1'b0, 1'b0, tdo);
+    tap_dr(17, 64'h0000_0000_0000_6A5D, out);
+    expect_equal("code 0xC through Pause-IR selects BYPASS", out[16:0], {16'h6A5D, 1'b0});
+
+    // five bits through BYPASS, then Pause-DR to Update-DR
+    tap_step(1'b1, 1'b0, tdo);
+    tap_step(1'b0, 1'b0, tdo);
+    tap_step(1'b0, 1'b0, tdo);
+    for (int i = 0; i < 5; i++) begin
+      tap_step(i == 4, i[0], tdo);
+      out[i] = tdo;
+    end
+    tap_step(1'b0, 1'b0, tdo);
+    tap_step(1'b1, 1'b0, tdo);
+    tap_step(1'b1, 1'b0, tdo);
+    tap_step(1'b0, 1'b0, tdo);
+    expect_equal("BYPASS through Pause-DR to Update-DR", out[4:0], 5'b10100);
+
+    // Capture-DR straight to Exit1-DR and Update-DR, with no shift
+    tap_instruction(4'h9);
+    tap_step(1'b1, 1'b0, tdo);
+    tap_step(1'b0, 1'b0, tdo);
+    tap_step(1'b1, 1'b0, tdo);
+    tap_step(1'b1, 1'b0, tdo);
+    tap_step(1'b0, 1'b0, tdo);
+    tap_dr(32, 64'h0, out);
+    expect_equal("BIST_STATUS after a scan with no shift", out, 32'h6);
+    tap_unlock();
+  endtask
+
+  // STAMP gives the edge at which the read was taken, counted from stamp 0
+  task automatic stamp_check();
+    longint sent;
+    longint replied;
+    longint stamp;
+    for (int k = 0; k < 3; k++) begin
+      sent = smp_edges;
+      link_read(REG_STAMP, 32'h0, 32'h0, "STAMP");
+      replied = smp_edges;
+      stamp = longint'(last_read_data);
+      checks++;
+      $display("[%0d] STAMP %0d, read between stamps %0d and %0d", smp_cycle(), stamp, sent - stamp_base,
+               replied - stamp_base);
+      if (stamp < sent - stamp_base || stamp > replied - stamp_base) begin
+        fail($sformatf("STAMP %0d outside the stamps %0d to %0d of the read", stamp, sent - stamp_base,
+                       replied - stamp_base));
+      end
+      wait_smp(37 * (k + 1));
+    end
+  endtask
+
+  // switch test_mode while every clock is low, so the clock muxes make no edge
+  task automatic set_test_mode(input bit value);
+    @(negedge tck);
+    @(negedge clk_smp);
+    while (clk_sys !== 1'b0) #(0.5);
+    test_mode = value;
+  endtask
+
+  // In test mode tck drives every tree, so the finger-touch bus is two tck cycles long.
+  task automatic ftb_test_mode();
+    logic [FTB_W-1:0] driven [$];
+    int wrong;
+    $display("[%0d] finger-touch bus in test mode", smp_cycle());
+    ftb_on_tck = 1'b1;
+    set_test_mode(1'b1);
+    wrong = 0;
+    for (int n = 0; n < 40; n++) begin
+      @(negedge tck);
+      if (n >= 3) begin
+        checks++;
+        if (ftb_out !== driven[driven.size() - 2]) wrong++;
+      end
+      ftb_in = {$urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom};
+      driven.push_back(ftb_in);
+    end
+    if (wrong > 0) fail($sformatf("in test mode ftb_out is not ftb_in two tck cycles earlier in %0d cycles", wrong));
+    set_test_mode(1'b0);
+    ftb_resume = smp_edges + 4;
+    ftb_on_tck = 1'b0;
+    link_read(REG_ID, CHIP_ID, 32'hFFFF_FFFF, "ID after test mode");
+  endtask
+
   task automatic run_tap();
     fork
       play_case("top_workload", 1'b0);
       tap_sequence();
     join
+    tap_pauses();
+    ftb_test_mode();
   endtask
 
   // Run dispatch
@@ -1287,10 +1618,15 @@ module prx_top_tb;
     rx_gap = 0;
     tx_ready_mode = 1;
     tx_stall = 0;
+    lane_generator = 1'b0;
+    generator_count = 0;
+    ftb_on_tck = 1'b0;
+    ftb_resume = 0;
     tx_state = TX_HEADER;
     tx_hold = 1'b0;
     tx_expect = null;
     frames_seen = 0;
+    clean_frames = 0;
     frames_checked = 0;
     frames_error = 0;
     reads_done = 0;
@@ -1331,13 +1667,23 @@ module prx_top_tb;
       "workload": run_workload();
       "tracking": run_case_only("top_tracking");
       "frames": run_case_only("top_frames");
-      "link": run_case_only("top_link");
+      "link": begin
+        run_case_only("top_link");
+        stamp_check();
+      end
       "resets": begin
         run_case_only("top_resets");
         reset_sweep();
+        cut_packets();
       end
-      "bist": run_case_only("top_bist");
-      "bursts": run_case_only("top_bursts");
+      "bist": begin
+        run_case_only("top_bist");
+        discard_count();
+      end
+      "bursts": begin
+        run_case_only("top_bursts");
+        held_commit_reads();
+      end
       "tap": run_tap();
       default: fail($sformatf("unknown run %s", test_name));
     endcase
