@@ -90,3 +90,83 @@ last column.
      - 0
      - 853,766
      - partition_route
+   * - top-synth-3
+     - prx_top
+     - synthesis, 31,595 cells
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - core_area
+   * - bench-1
+     - both
+     - RTL testbenches, 8 of 8 runs at each level
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - benches
+   * - top-grid-1
+     - prx_top
+     - detailed placement
+     - -0.354
+     - -2.530
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - top_grid
+   * - top-place-2
+     - prx_top
+     - detailed placement
+     - -0.110
+     - -0.757
+     - -0.631 (before the tree)
+     - n/a
+     - n/a
+     - 1,146,084
+     - top_placement_rework
+   * - top-route-1
+     - prx_top
+     - global route, failed
+     - n/a
+     - n/a
+     - n/a
+     - 56,514
+     - n/a
+     - n/a
+     - top_routing
+   * - top-route-2
+     - prx_top
+     - detailed route, stopped
+     - -0.582 (global routes)
+     - -25.279
+     - -0.031
+     - 0
+     - 780
+     - n/a
+     - top_routing
+   * - top-route-3
+     - prx_top
+     - GDS, outline 150 um taller
+     - -0.742
+     - -27.994
+     - +0.091
+     - 0
+     - 0
+     - 1,370,599
+     - top_routing
+   * - top-route-4
+     - prx_top
+     - finish, outline 90 um taller
+     - -0.990
+     - -112.781
+     - +0.117
+     - 0
+     - 0
+     - 1,233,325
+     - top_routing
