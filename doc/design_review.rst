@@ -145,7 +145,7 @@ Second review
      - Packet framing and the offered transmit word are kept in ``clk_sys`` logic that
        ``smp_rst_n`` does not clear. A started frame is completed with filler and marked in its
        trailer, and received words are discarded up to the packet's end.
-     - ``prx_top_tb +test=resets``.
+     - ``prx_top_tb +test=resets`` (a baseline packet and a frame cut by ``smp_rst_n``).
    * - S3
      - medium
      - A dropped last burst issues no read, so its window either never closes or closes a burst
