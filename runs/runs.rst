@@ -170,3 +170,43 @@ last column.
      - 0
      - 1,233,325
      - top_routing
+   * - partition-full-1
+     - prx_part
+     - whole sign-off, 27 passed, drc and record failed
+     - +0.249
+     - 0.000
+     - +0.003 (fast)
+     - 0
+     - 213 (NW.b1)
+     - 599,020 (cells)
+     - partition_signoff
+   * - partition-route-5
+     - prx_part
+     - GDS, sign-off drc and timing
+     - +0.058
+     - 0.000
+     - -0.002 (fast)
+     - 0
+     - 0
+     - n/a
+     - partition_signoff
+   * - partition-route-6
+     - prx_part
+     - GDS, sign-off timing
+     - +0.013
+     - 0.000
+     - -0.013 (fast)
+     - 0
+     - not run
+     - n/a
+     - partition_signoff
+   * - top-place-make
+     - prx_top
+     - detailed placement, by make from committed files
+     - +0.111
+     - 0.000
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - top_placement_rework
