@@ -395,50 +395,36 @@ the block (Specification, "Sizes and margins").
 Open items
 ----------
 
-The block is not signed off. The run records hold synthesis of both levels and
-placement of both levels, and nothing later. The table gives what has not been
-run or does not yet meet its target, with the figure where one exists.
+The block is not signed off. The table gives what has not been run or does
+not yet meet its target, with the figure and the run where one exists. The
+sign-off misses stand in ``signoff/pending``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 66
+   :widths: 30 70
 
    * - Item
      - State
-   * - Whole sign-off run
-     - Not run at either level. No list of open sign-off items exists yet.
-   * - Clock trees, routing, extraction and GDS
-     - No run is recorded at either level. The top has no stages after detailed placement.
-   * - Hand-off views
-     - The top's GDS, abstract, timing views, netlist and parasitics do not exist. The
-       partition's views from a routed layout are not yet recorded.
-   * - Setup timing after placement
-     - The top misses by 0.729 ns at the slow corner, in the CORDIC's input stage (top
-       placement run, with the partition's timing views estimated from its placement). The
-       partition meets with +0.513 ns (run partition-place-1).
-   * - Hold timing
-     - Not repaired before the clock tree: -0.704 ns in the partition and -0.512 ns in the
-       top with ideal clocks.
-   * - Static drop at 1.25 times peak power
-     - 17.4 mV on VDD and 20.5 mV on VSS at the partitions' pins against the top's 13.5 mV,
-       on a vectorless estimate of the power without clock trees (top placement run). The
-       partition's own drop has not been analysed.
-   * - Current density
-     - Read on the placed top for each via array, not for each cut. The check of every supply
-       wire and via against 70% of the LEF's limit is not yet written, and the sign-off
-       command does not judge current density.
-   * - Power
-     - A vectorless estimate. The testbench's sustained workload has not yet given the
-       activity.
+   * - Partition sign-off
+     - One whole run (partition-full-1) passed 27 checks. Its DRC markers (NW.b1 at the macro
+       columns) are fixed, and DRC passed on partition-route-5. Hold misses by 13 ps at the fast
+       corner on one SRAM data pin (partition-route-6). No run has been recorded with
+       ``--record``.
+   * - Top back end and sign-off
+     - The top is placed through make (setup +0.111 ns at the slow corner). Routing closed only
+       on a taller trial outline, at -0.742 ns of setup (top routing record). No sign-off run
+       beyond the early run has been made on the top.
+   * - Static drop and current density at the top
+     - Not measured on a routed top. The partition's own drop is 0.285% on VDD
+       (partition-full-1).
    * - Electrode rate
      - 2.4 MS/s per electrode with one lane, against the goal of 4.8 MS/s
        (``bench_electrode_ksps`` of 4,800).
    * - Cell counts
-     - 153,515 cells against the planned 124,000 (Specification, "Sizes and margins").
-   * - Testbenches, mutants and coverage
-     - No run is recorded.
-   * - Equivalence, flat timing, scan shift simulation, four-state simulation and the BIST
-       simulation of the final netlist
-     - Not run.
+     - 29,249 a partition and 31,595 in the top's own logic, against the planned 26,000 and
+       20,000.
+   * - Scan shift and BIST simulation of the top's final netlist
+     - Waiting for the top's final netlist. Both passed on the partition's final netlist, and
+       BIST passed on the top's synthesized netlist over the partitions' final netlists.
    * - Outline and taps
      - Not frozen. The tap coordinates above are those of the trial die.
