@@ -2,6 +2,11 @@
 
 CI_RESULTS := $(BUILD_ROOT)/ci/results.txt
 
+# Check lists for sign-off's --only, kept in variables because a comma would
+# split the arguments of ci_step
+CI_FUNCTION_CHECKS := lock,design,bench,mutants,coverage
+CI_LAYOUT_CHECKS := placement,macros,grid,routing,antenna,slack,constrained,sdc,exceptions
+
 .PHONY: ci ci-model ci-function ci-layout ci-checks ci-early ci-summary
 
 # record one named step's outcome and go on
@@ -21,15 +26,15 @@ ci-model:
 
 # lock, design and testbench runs of each level
 ci-function:
-	@$(call ci_step,function-prx_part,signoff run signoff/prx_part.toml --only lock,design,bench,mutants,coverage --out $(BUILD_ROOT)/signoff/ci_prx_part_function)
-	@$(call ci_step,function-prx_top,signoff run signoff/prx_top.toml --only lock,design,bench,mutants,coverage --out $(BUILD_ROOT)/signoff/ci_prx_top_function)
+	@$(call ci_step,function-prx_part,signoff run signoff/prx_part.toml --only $(CI_FUNCTION_CHECKS) --out $(BUILD_ROOT)/signoff/ci_prx_part_function)
+	@$(call ci_step,function-prx_top,signoff run signoff/prx_top.toml --only $(CI_FUNCTION_CHECKS) --out $(BUILD_ROOT)/signoff/ci_prx_top_function)
 
 # the flow at full size, as far as each level goes, then the routed level's
 # layout and timing checks and the equivalence of its last netlist
 ci-layout:
 	@$(call ci_step,place-prx_part,$(MAKE) --no-print-directory place-prx_part)
 	@$(call ci_step,route-prx_part,$(MAKE) --no-print-directory gds-prx_part abstract-prx_part)
-	@$(call ci_step,layout-prx_part,signoff run signoff/prx_part.toml -j 8 --only placement,macros,grid,routing,antenna,slack,constrained,sdc,exceptions --out $(BUILD_ROOT)/signoff/ci_prx_part_layout)
+	@$(call ci_step,layout-prx_part,signoff run signoff/prx_part.toml -j 8 --only $(CI_LAYOUT_CHECKS) --out $(BUILD_ROOT)/signoff/ci_prx_part_layout)
 	@$(call ci_step,equiv-prx_part,$(MAKE) --no-print-directory equiv-prx_part)
 	@$(call ci_step,place-prx_top,$(MAKE) --no-print-directory place-prx_top)
 
