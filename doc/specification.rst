@@ -420,6 +420,12 @@ and 2\ *p* + 1 pass through partition *p*, whose two chains are balanced within
 synchronizer's first stage. The chains are stitched by location after detailed
 placement, and the placement is legalized again.
 
+Because every clock gate is open in test mode, a register that holds between
+its loads in functional mode loads in every cycle. A lane's burst sums then
+also take in the samples of cycles without ``valid``, and the ``trk_`` output
+registers load in every cycle. The function described above holds in
+functional mode only.
+
 To shift, you hold ``test_mode`` and ``scan_en`` at 1 and every reset pin
 high, because in test mode the reset pins reach the flops' resets directly.
 The top then shifts on ``tck`` and a partition on its ``clk_smp`` pin. A chain

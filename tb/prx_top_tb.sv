@@ -1297,8 +1297,8 @@ module prx_top_tb;
     wait_bist_done(started, label);
   endtask
 
-  // Reads that wait behind a baseline commit which BIST holds. Partition 1's
-  // cfg_ready stays low for the whole run, and each request must be taken once.
+  // Reads and a write that wait behind a baseline commit which BIST holds,
+  // with partition 1's cfg_ready low for the whole run: each returns its own value.
   task automatic held_commit_reads();
     logic [31:0] drop;
     logic [31:0] words [$];
