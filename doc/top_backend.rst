@@ -150,8 +150,9 @@ At the outline that the floorplan derives for 60% of the free area, global
 routing does not close. The strip carries about 1,700 nets across its middle
 between the partitions, the loop logic and the result buffer, and the result
 buffer leaves only Metal5 for horizontal wires over 137 um of its height. An
-outline 90 um taller (50.5% of the free area) routed with no violation, and
-one 150 um taller (45.8%) too. The run record "Top routing" gives the
-figures. Until the outline is settled the back end runs only on an outline
-that you set by hand in ``outline``, and the floorplan check then fails on
-the utilization.
+outline 90 um taller (50.5% of the free area) routed with three separate clock
+trees, but with the one tree from ``tck`` its global routes overflowed. An
+outline 150 um taller (45.8%) routed with no violation in both. The run record
+"Top routing" gives the figures. Until the outline is settled the back end
+runs only on an outline that you set by hand in ``outline``, and the floorplan
+check then fails on the utilization.

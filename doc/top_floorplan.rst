@@ -267,18 +267,18 @@ Left to timing-driven placement, the release ran through chains of some 30
 buffers and missed recovery by up to 0.58 ns. The tree meets it by 0.57 ns.
 
 The stage then buffers every port, ``scan_en`` and ``test_mode`` too, which
-the port buffering skips because case analysis holds them, places for timing
-and routability at a density of 0.70, repairs slew and load, legalizes, repairs setup, repairs the
+the port buffering skips because case analysis holds them, keeps every port
+buffer through the later repairs, places for timing and routability at a
+density of 0.70, repairs slew and load, legalizes, repairs setup, repairs the
 slews that the new buffers leave and legalizes again. Placement and routing
 read the same layer adjustments (0.3 on Metal2, 0.1 on Metal3, Metal4 and
 TopMetal1, 0.05 on Metal5), because the strip carries every bus between the
-partitions and the loop logic along its length.
-Legalizing before the setup repair matters here, because global placement
-leaves some cells over the partitions, which legalization moves by up to
-800 um. Placement runs use 8 threads. Signals are routed on Metal1 to
-TopMetal1, and TopMetal2 carries only the supplies. Timing is reported after
-each placement stage in ``build/prx_top/reports/5_gplace.rpt`` and
-``6_dplace.rpt``.
+partitions and the loop logic along its length. Legalizing before the setup
+repair matters here, because global placement leaves some cells over the
+partitions, which legalization moves by up to 800 um. Placement runs use 8
+threads. Signals are routed on Metal1 to TopMetal1, and TopMetal2 carries only
+the supplies. Timing is reported after each placement stage in
+``build/prx_top/reports/5_gplace.rpt`` and ``6_dplace.rpt``.
 
 Partition abstract
 ------------------

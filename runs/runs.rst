@@ -130,6 +130,16 @@ last column.
      - n/a
      - 1,146,084
      - top_placement_rework
+   * - top-place-3
+     - prx_top
+     - detailed placement
+     - +0.207
+     - 0.000
+     - -0.648 (before the tree)
+     - n/a
+     - n/a
+     - 1,148,056
+     - top_placement_rework
    * - top-route-1
      - prx_top
      - global route, failed
@@ -210,3 +220,23 @@ last column.
      - n/a
      - n/a
      - top_placement_rework
+   * - top-route-5
+     - prx_top
+     - GDS, outline 150 um taller, one tree from tck
+     - -1.060 (sign-off -1.269)
+     - -36.559
+     - +0.217 (sign-off -0.037, fast)
+     - 0
+     - 0
+     - n/a
+     - top_routing
+   * - top-route-6
+     - prx_top
+     - GDS, outline 150 um taller, port buffers kept
+     - -0.904 (sign-off -0.859)
+     - -18.524
+     - +0.176 (sign-off -0.022, fast)
+     - 0
+     - 0
+     - n/a
+     - top_routing

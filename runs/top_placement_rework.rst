@@ -11,26 +11,39 @@ its sdc, constrained and exceptions checks in all three modes and corners.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 34 22 22 22
 
    * - Figure
      - Before (top placement)
      - After
+     - Final scripts
    * - Setup WNS, slow corner
      - -0.729 ns
      - -0.110 ns
+     - +0.207 ns
    * - Setup TNS
      - -96.49 ns
      - -0.757 ns
+     - 0.000 ns
    * - Hold WNS, ideal clocks
      - -0.512 ns
      - -0.631 ns
-   * - Free-area utilization expected placed
+     - -0.648 ns
+   * - Free-area utilization, placed
      - 60.8%
-     - 59.8%
+     - 59.8% (expected)
+     - 60.1%
    * - Die
      - 3863.04 x 1916.46 um
      - 3905.76 x 1920.24 um
+     - 3905.76 x 1920.24 um
+
+The last column is the same netlist placed again after the back end's
+changes to the placement stage: buffers on ``scan_en`` and ``test_mode``, the
+port buffers kept through every repair and the TopMetal1 tracks at 3.28 um.
+Its latest paths are the result buffer's read data into the registers beside
+each macro (+0.21 ns) and the CORDIC (+0.22 ns), and the difference to the
+second column is as much the placer's spread between runs as the changes.
 
 Reset tree
 ----------

@@ -120,11 +120,79 @@ the slow corner after 1,347 hold buffers at the tree and 2,141 on the global
 routes. ``build/prx_top/11_final.gds`` merged the partitions' GDS, 361 cells
 under ``prx_top``, and its picture is ``doc/images/prx_top.png``.
 
+Scan shift
+----------
+
+Sign-off's timing, clock and electrical checks on that layout (``--only
+slack,electrical,clocks``) found the trees apart in scan shift. They were
+built as three, with ``tck`` taken off the clock muxes, and in shift, where
+``tck`` clocks every register through the muxes, the ``clk_smp`` branch
+stood 1.4 to 1.8 ns later than the ``clk_sys`` and TAP branches:
+
+.. code-block:: text
+
+   fail hold/shift/slow_1p08V_125C: -1.7108 ns, u_tap.bist_request/Q to u_bist_ctrl.u_request_sync.stage[0]/D; 301 of 22895 endpoints miss
+   fail port_skew/shift/slow_1p08V_125C/tck 1.629 ns (at most 1.2), u_tap.tdo/CLK at 1.256, mean 2.885
+
+The tree is now built as one from ``tck`` through the muxes, and the repairs
+after it time ``func`` and ``shift`` together, each mode in a scene of its
+own. At the tree the hold repair then took 1,340 buffers in place of 5,527.
+On the outline 90 um taller that tree left global routing with an overflow
+of 34,020 tracks, so the run went on at 150 um. There it routed with no
+violation again, and sign-off read:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - Three trees
+     - One tree from ``tck``
+   * - Hold, shift, slow corner
+     - -1.711 ns, 301 endpoints
+     - met
+   * - Hold, shift, fast corner
+     - -0.751 ns, 309 endpoints
+     - -0.037 ns, 15 endpoints
+   * - Hold, func, fast corner
+     - -0.024 ns, 2 endpoints
+     - -0.004 ns, 1 endpoint
+   * - Port skew, shift, slow corner
+     - 1.629 ns (limit 1.2 ns)
+     - 0.267 ns
+   * - Setup, func, slow corner
+     - -0.820 ns, 188 endpoints
+     - -1.269 ns, 149 endpoints
+   * - Crossings
+     - 14 of 14 items passed
+     - 14 of 14 items passed
+
+The setup misses are the register read of ``u_command`` as above. Electrical
+checks still find nine reset pins of ``u_core.g_input`` with slews up to
+2.75 ns (limit 2.51 ns), three pins over 300 fF, among them the partition
+output ``u_part0/trk_q[76]``, and twelve ``ftb_in`` ports whose buffers a
+setup repair had taken out. The placement now keeps every port buffer
+through the repairs (``set_opt_config -keep_port_buffers 1``), and a run with
+that change routed with no violation again. Sign-off then found no port
+without its buffer, and:
+
+.. code-block:: text
+
+   fail setup/func/slow_1p08V_125C: -0.85914 ns, u_core.g_macro[1].u_sram.port_b_d2/Q to u_core.g_macro[1].u_sram.bist_fail/D; 150 of 15931 endpoints miss
+   fail hold/shift/fast_1p32V_m40C: -0.021844 ns, u_rx_fifo.memory[3][59]/Q to u_command.data_word[3][18]/SCD; 5 of 22895 endpoints miss
+   fail slew/func/slow_1p08V_125C: 2 pins over; worst u_core.g_input[0].magnitude_reg[24]/RESET_B 2.589 ns (at most 2.507)
+   fail capacitance/func/slow_1p08V_125C: 1 pins over; worst u_part1/trk_magnitude[87] 312.5 fF (at most 300)
+
+The setup misses now start at the BIST compare beside a result-buffer macro
+and at the register read of ``u_command``, and both read about 0.7 ns worse
+extracted than on the global routes. A repair on the extracted parasitics,
+with the router run again on what it touches, is the next step.
+
 Unchecked
 ---------
 
-No sign-off run was made on the routed top, so the fast corner, the shift
-and BIST modes, DRC, LVS and the drop were not judged. The routed outlines
+Sign-off ran only its timing, clock, electrical and crossing checks on the
+routed top, so DRC, LVS, the drop and the power were not judged. The routed outlines
 are not the design's: their free-area utilization lies below the
 specification's 60%, and the floorplan check fails them on it. No repair ran
 after the detailed route.

@@ -111,6 +111,10 @@ foreach name $case_ports {
     insert_buffer -buffer_cell $case_port_buffer -net [$net getName] -buffer_name ${name}_port_buffer -net_name ${name}_buffered
   }
 }
+
+# keep the port buffers through every later repair, which otherwise takes
+# some out on the finger-touch inputs
+set_opt_config -keep_port_buffers 1
 global_placement -timing_driven -routability_driven -density $place_density
 foreach inst [lsort -unique $reset_cells] {
   $inst setPlacementStatus PLACED
