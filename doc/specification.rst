@@ -274,7 +274,7 @@ is 20 cycles. With *E* = *n* + 7 the edges are:
    * - *n* + 5, *n* + 6
      - Partition: the two magnitude stages, the second of them the ``trk_`` output register
    * - *n* + 7
-     - Top input register, the window event *E*
+     - Top input register of each partition pair, the window event *E*
    * - *n* + 8
      - Selected vector, negated when I < 0
    * - *n* + 9 to *n* + 14
@@ -296,7 +296,18 @@ with one lane, 32 with two), because the dumps of the later lane's electrodes
 follow that lane's close at one a cycle. The four partitions must therefore
 close each window within ``LANE_ELECTRODES`` - 1 cycles of one another, so that
 every report of window *n* reaches the top after the window event of window
-*n*. A later ``trk_valid`` of one partition replaces the vector that it holds.
+*n*.
+
+The top input registers serve the partitions in pairs (0 and 1, 2 and 3),
+so that only two vectors run along the top strip to the selection. At each
+``trk_valid`` a pair's register keeps, for each bin, the stronger of the
+arriving vector and the one that it holds, ties to the lower partition. A
+held vector counts only while its partition has been taken in the current
+window, so a vector from an earlier window never wins. The selection then
+takes the stronger pair, ties to pair 0, which gives the strongest partition
+with ties to the lowest. If one partition gives two vectors before the
+window event, which the constraint above rules out, its second vector is
+compared with the pair's winner, which can be its own first vector.
 
 Frames are counted from reset and from the end of the top's BIST run, F
 windows a frame, the first frame beginning with the first window. F is taken

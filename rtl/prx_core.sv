@@ -63,10 +63,11 @@ module prx_core
   logic [PARTS-1:0]                pending;
   logic                            all_in;
   logic                            window_event;
-  logic [PARTS-1:0][BINS*ACC_W-1:0]   held_i;
-  logic [PARTS-1:0][BINS*ACC_W-1:0]   held_q;
-  logic [PARTS-1:0][BINS*INDEX_W-1:0] held_electrode;
-  logic [PARTS-1:0][BINS*MAG_W-1:0]   held_magnitude;
+  logic [PARTS/2-1:0][BINS-1:0]              pair_member;
+  logic [PARTS/2-1:0][BINS-1:0][ACC_W-1:0]   pair_i;
+  logic [PARTS/2-1:0][BINS-1:0][ACC_W-1:0]   pair_q;
+  logic [PARTS/2-1:0][BINS-1:0][INDEX_W-1:0] pair_electrode;
+  logic [PARTS/2-1:0][BINS-1:0][MAG_W-1:0]   pair_magnitude;
   logic [PARTS-1:0][2:0]              held_window;
   logic [PARTS-1:0]                   held_restart;
   logic [PARTS-1:0][BINS-1:0]         ack_reg;
@@ -154,15 +155,32 @@ module prx_core
     end
   end
 
-  // top input registers of the tracked vectors, clocked by each trk_valid
+  // Top input registers of the tracked vectors. Each pair of neighbouring
+  // partitions keeps only the stronger vector of each bin as it comes in, so
+  // that half the vectors run along the strip to the selection.
+  for (genvar pair = 0; pair < PARTS / 2; pair++) begin : g_pair
+    prx_track_pair u_pair (
+      .clk            (clk),
+      .test_enable    (test_enable),
+      .trk_valid      (trk_valid[2*pair +: 2]),
+      .pending        (pending[2*pair +: 2]),
+      .trk_i          (trk_i[2*pair +: 2]),
+      .trk_q          (trk_q[2*pair +: 2]),
+      .trk_electrode  (trk_electrode[2*pair +: 2]),
+      .trk_magnitude  (trk_magnitude[2*pair +: 2]),
+      .pair_member    (pair_member[pair]),
+      .pair_i         (pair_i[pair]),
+      .pair_q         (pair_q[pair]),
+      .pair_electrode (pair_electrode[pair]),
+      .pair_magnitude (pair_magnitude[pair])
+    );
+  end
+
+  // window code and restart of each partition, clocked by its trk_valid
   for (genvar part = 0; part < PARTS; part++) begin : g_input
-    logic                     held_clk;
-    logic [BINS*ACC_W-1:0]    i_reg;
-    logic [BINS*ACC_W-1:0]    q_reg;
-    logic [BINS*INDEX_W-1:0]  electrode_reg;
-    logic [BINS*MAG_W-1:0]    magnitude_reg;
-    logic [2:0]               window_reg;
-    logic                     restart_reg;
+    logic       held_clk;
+    logic [2:0] window_reg;
+    logic       restart_reg;
 
     prx_clock_gate u_held_gate (
       .clk(clk),
@@ -172,18 +190,10 @@ module prx_core
     );
 
     always_ff @(posedge held_clk) begin
-      i_reg <= trk_i[part];
-      q_reg <= trk_q[part];
-      electrode_reg <= trk_electrode[part];
-      magnitude_reg <= trk_magnitude[part];
       window_reg <= trk_window[part];
       restart_reg <= trk_restart[part];
     end
 
-    assign held_i[part] = i_reg;
-    assign held_q[part] = q_reg;
-    assign held_electrode[part] = electrode_reg;
-    assign held_magnitude[part] = magnitude_reg;
     assign held_window[part] = window_reg;
     assign held_restart[part] = restart_reg;
   end
@@ -221,10 +231,11 @@ module prx_core
   prx_track_select u_select (
     .clk                (clk),
     .test_enable        (test_enable),
-    .held_i             (held_i),
-    .held_q             (held_q),
-    .held_electrode     (held_electrode),
-    .held_magnitude     (held_magnitude),
+    .pair_member        (pair_member),
+    .pair_i             (pair_i),
+    .pair_q             (pair_q),
+    .pair_electrode     (pair_electrode),
+    .pair_magnitude     (pair_magnitude),
     .held_window        (held_window),
     .held_restart       (held_restart),
     .select_load        (select_load),

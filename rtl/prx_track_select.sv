@@ -6,13 +6,15 @@ module prx_track_select
   input  logic clk,
   input  logic test_enable,
 
-  // held partition vectors, stable in the cycle after the window event
-  input  logic [PARTS-1:0][BINS*ACC_W-1:0]   held_i,
-  input  logic [PARTS-1:0][BINS*ACC_W-1:0]   held_q,
-  input  logic [PARTS-1:0][BINS*INDEX_W-1:0] held_electrode,
-  input  logic [PARTS-1:0][BINS*MAG_W-1:0]   held_magnitude,
-  input  logic [PARTS-1:0][2:0]              held_window,
-  input  logic [PARTS-1:0]                   held_restart,
+  // stronger vector of each partition pair, and the held window codes, stable
+  // in the cycle after the window event
+  input  logic [PARTS/2-1:0][BINS-1:0]              pair_member,
+  input  logic [PARTS/2-1:0][BINS-1:0][ACC_W-1:0]   pair_i,
+  input  logic [PARTS/2-1:0][BINS-1:0][ACC_W-1:0]   pair_q,
+  input  logic [PARTS/2-1:0][BINS-1:0][INDEX_W-1:0] pair_electrode,
+  input  logic [PARTS/2-1:0][BINS-1:0][MAG_W-1:0]   pair_magnitude,
+  input  logic [PARTS-1:0][2:0]                     held_window,
+  input  logic [PARTS-1:0]                          held_restart,
 
   input  logic select_load,
 
@@ -36,54 +38,20 @@ module prx_track_select
   logic [BINS-1:0][MAG_W-1:0]   winner_magnitude;
   logic                         codes_differ;
 
-  // pick the strongest partition, ties to the lower one
+  // pick the stronger pair, ties to the lower one, which gives the strongest
+  // partition with ties to the lowest
   for (genvar bin = 0; bin < BINS; bin++) begin : g_bin
-    logic [PARTS-1:0][MAG_W-1:0] magnitude;
-    logic [PARTS-1:0][PARTS-1:0] beats;
-    logic [PARTS-1:0]            winner;
-    logic [ACC_W-1:0]            chosen_i;
-    logic [ACC_W-1:0]            chosen_q;
-    logic                        negate;
+    logic             take_lower;
+    logic [ACC_W-1:0] chosen_i;
+    logic [ACC_W-1:0] chosen_q;
+    logic             negate;
 
-    for (genvar part = 0; part < PARTS; part++) begin : g_part
-      assign magnitude[part] = held_magnitude[part][MAG_W*bin +: MAG_W];
-    end
-
-    // One comparator per pair: the lower partition wins when it is not smaller.
-    always_comb begin
-      beats = '0;
-      for (int low = 0; low < PARTS; low++) begin
-        for (int high = low + 1; high < PARTS; high++) begin
-          beats[low][high] = magnitude[low] >= magnitude[high];
-          beats[high][low] = !beats[low][high];
-        end
-      end
-      for (int part = 0; part < PARTS; part++) begin
-        winner[part] = 1'b1;
-        for (int other = 0; other < PARTS; other++) begin
-          if (other != part) begin
-            winner[part] &= beats[part][other];
-          end
-        end
-      end
-    end
-
-    always_comb begin
-      winner_index[bin] = '0;
-      winner_electrode[bin] = '0;
-      winner_magnitude[bin] = '0;
-      chosen_i = '0;
-      chosen_q = '0;
-      for (int part = 0; part < PARTS; part++) begin
-        if (winner[part]) begin
-          winner_index[bin] |= 2'(part);
-          winner_electrode[bin] |= held_electrode[part][INDEX_W*bin +: INDEX_W];
-          winner_magnitude[bin] |= magnitude[part];
-          chosen_i |= held_i[part][ACC_W*bin +: ACC_W];
-          chosen_q |= held_q[part][ACC_W*bin +: ACC_W];
-        end
-      end
-    end
+    assign take_lower = pair_magnitude[0][bin] >= pair_magnitude[1][bin];
+    assign winner_index[bin] = take_lower ? {1'b0, pair_member[0][bin]} : {1'b1, pair_member[1][bin]};
+    assign winner_electrode[bin] = take_lower ? pair_electrode[0][bin] : pair_electrode[1][bin];
+    assign winner_magnitude[bin] = take_lower ? pair_magnitude[0][bin] : pair_magnitude[1][bin];
+    assign chosen_i = take_lower ? pair_i[0][bin] : pair_i[1][bin];
+    assign chosen_q = take_lower ? pair_q[0][bin] : pair_q[1][bin];
 
     // rotate by half a turn when I < 0
     assign negate = chosen_i[ACC_W-1];
