@@ -24,6 +24,9 @@ reads the database of the one before from ``build/prx_part``:
    * - ``droute``
      - ``10_droute.odb``
      - Detailed route, fill cells, antenna and rule checks
+   * - ``eco``
+     - ``10_eco.odb``
+     - Hold repair at the fast corner, routing of the nets it touched, fill
    * - ``finish``
      - ``11_final.odb``
      - DEF, netlist, scan trace, fanout check, parasitics per corner, final timing
@@ -115,20 +118,59 @@ cells then fill the rows, since the kit's decap cells break rule M1.b. The
 stage fails on any violation that the router leaves, any antenna violation
 and any marker of the router's own rule check.
 
+Hold ECO
+--------
+
+The stages up to detailed routing repair hold at the slow corner only, and a
+pin repaired there to a margin of 0.12 ns can still miss at the fast corner by
+a few picoseconds, as a data pin of baseline macro 0 did by 13 ps. The ``eco``
+stage takes ``10_droute.odb`` and repairs hold in mode ``func`` at the fast
+corner alone, with the cells at 1.32 V and -40 C and the SRAMs at 1.32 V and
+-55 C, as the PDK ships them. Mode ``bist`` times the same paths, and
+``shift`` has its own hold slack at the fast corner.
+
+The stage extracts the routed layout with the finish stage's rules and scales
+the nominal model by the fast corner's factor. It first gives the cut layers
+the technology LEF's resistance (20 ohm a cut from Via1 to Via4). The
+platform's RC script, which the other stages source, sets them ten times
+lower, and with those values the SRAM data pins read about 0.02 ns more hold
+slack at the fast corner than sign-off finds.
+
+The repair aims at ``eco_hold_margin`` (0.025 ns), added to the clock's hold
+uncertainty for the repair alone. It adds cells only at endpoints under the
+margin and sizes no cell down, since it cannot see the slow corner. It runs
+inside an incremental global route. Every cell that it did not add or resize
+is locked while the new cells are legalized. The wires of every net whose
+pins changed or moved are destroyed, the detailed router routes them again
+on its 8 threads, and the rows are filled again.
+
+The stage then extracts the patched layout and times hold at the fast corner
+and setup at the slow corner, whose views it reads after the fast ones. It
+fails on any router violation, antenna violation or rule marker, on negative
+hold at the fast corner, and where slow setup is negative and more than
+``eco_setup_tolerance`` (3 ps) below its value before the repair. The setup
+check is relative because this extraction reads the slow corner about
+0.09 ns below sign-off's on the same layout. The reports are
+``10_eco_before.rpt`` (endpoints under the margin), ``10_eco_fast.rpt`` and
+``10_eco_slow.rpt``, and the extracted SPEF stands in ``build/prx_part/eco``.
+
 Final views
 -----------
 
-The finish stage writes ``11_final.def`` and ``11_final.v`` (without fill)
-before extraction, which drops the router's patches. It traces both chains
-in the final netlist, through buffers and inverter pairs, from ``scan_in`` to
-``scan_out``, and fails unless they hold every scan flop. It fails on any
+The finish stage reads ``10_eco.odb`` and writes ``11_final.def`` and
+``11_final.v`` (without fill) before extraction, which drops the router's
+patches. It traces both chains in the final netlist, through buffers and
+inverter pairs, from ``scan_in`` to ``scan_out``, and fails unless they hold
+every scan flop. It fails on any
 signal net above a fanout of 8 counted with the scan pins live, as in scan
 shift.
 
 The extraction rules hold one nominal model. ``spef/typ.spef`` is that
 model, and ``spef/slow.spef`` and ``spef/fast.spef`` scale its capacitance
 by 1.12 and 0.88, the spread of the kit's other rule sets. The stage times
-the slow corner on ``slow.spef``.
+the slow corner on ``slow.spef``. Unlike the ECO, it keeps the platform's cut
+resistance, so these files and the views written from them read hold into
+the SRAMs about 0.02 ns better at the fast corner than sign-off does.
 
 ``flow/gds.py`` merges the GDS with KLayout. It reads the DEF with the
 technology, cell and SRAM LEF from the PDK at run time, takes each cell's

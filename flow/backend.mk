@@ -4,7 +4,12 @@ $(eval $(call layout_stage,stitch,$(BUILD_ROOT)/%/6_dplace.odb,flow/$$*/backend.
 $(eval $(call layout_stage,cts,$(BUILD_ROOT)/%/7_stitch.odb,flow/$$*/backend.tcl flow/report.tcl flow/clocks.tcl flow/hold.tcl flow/scan_enable.tcl,8_cts))
 $(eval $(call layout_stage,groute,$(BUILD_ROOT)/%/8_cts.odb,flow/$$*/backend.tcl flow/timing.tcl flow/hold.tcl flow/scan_enable.tcl,9_groute))
 $(eval $(call layout_stage,droute,$(BUILD_ROOT)/%/9_groute.odb,flow/$$*/backend.tcl flow/timing.tcl,10_droute))
-$(eval $(call layout_stage,finish,$(BUILD_ROOT)/%/10_droute.odb,flow/$$*/backend.tcl flow/timing.tcl flow/clocks.tcl,11_final))
+
+# The ECO stage repairs the routed database, hold at the fast corner in the
+# partition and slew, load and setup at the slow corner in the top, and the
+# finish stage reads its database
+$(eval $(call layout_stage,eco,$(BUILD_ROOT)/%/10_droute.odb,flow/$$*/backend.tcl flow/timing.tcl,10_eco))
+$(eval $(call layout_stage,finish,$(BUILD_ROOT)/%/10_eco.odb,flow/$$*/backend.tcl flow/timing.tcl flow/clocks.tcl,11_final))
 
 # The finish stage writes the DEF, netlist and parasitics beside its database
 $(BUILD_ROOT)/%/11_final.def $(BUILD_ROOT)/%/11_final.v: $(BUILD_ROOT)/%/11_final.odb ;
@@ -20,7 +25,7 @@ $(BUILD_ROOT)/%/11_final.gds: $(BUILD_ROOT)/%/.stamps/gds
 
 .PHONY: route-prx_part gds-prx_part
 route-prx_part: $(BUILD_ROOT)/prx_part/11_final.def
-	@grep -h "setup WNS" $(addprefix $(BUILD_ROOT)/prx_part/logs/,cts.log groute.log droute.log finish.log)
+	@grep -h "setup WNS" $(addprefix $(BUILD_ROOT)/prx_part/logs/,cts.log groute.log droute.log eco.log finish.log)
 gds-prx_part: $(BUILD_ROOT)/prx_part/11_final.gds
 
 # Picture of the routed layout, drawn by OpenROAD from the router's DEF

@@ -1,7 +1,7 @@
 # Final layout, netlist and parasitics
 
 set ::clock_tree_built 1
-set previous 10_droute
+set previous 10_eco
 source flow/load.tcl
 source flow/$level/backend.tcl
 

@@ -61,3 +61,11 @@ set extraction_rules $platform/rcx_patterns.rules
 # The rules hold one nominal model. The slow and fast files scale its
 # capacitance by the spread of the kit's other rule sets.
 set corner_capacitance {slow 1.12 typ 1.0 fast 0.88}
+
+# Hold ECO
+# The stages up to detailed routing repair hold at the slow corner only, so
+# the routed layout gets one more repair at the fast corner to this margin.
+set eco_hold_margin 0.025
+# The router also moves the wires beside the nets it takes anew. In a trial
+# with 323 new and resized cells, slow setup moved by 2 ps.
+set eco_setup_tolerance 0.003

@@ -27,6 +27,7 @@ set cts_cluster_diameter 60.0
 set cts_max_skew 0.1
 set result_clock_pins {A_CLK B_CLK A_BIST_CLK B_BIST_CLK}
 set macro_clock_buffer sg13g2_buf_4
+set macro_leaf_lead 0.25
 set cts_setup_margin 0.05
 # The repairs after the tree time these modes. bist times the paths of func.
 set repair_modes {func shift}
@@ -43,6 +44,10 @@ set groute_setup_margin 0.05
 # Detailed route
 # The thread count is fixed, since the router's result depends on it.
 set route_threads 8
+
+# ECO
+# Setup is repaired on the extracted routes where it misses this margin.
+set eco_setup_margin 0.05
 
 # Finish
 # Plain fill only: the kit's decap cells break rule M1.b.

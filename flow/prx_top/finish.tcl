@@ -1,7 +1,7 @@
 # Top-level final layout, netlist and parasitics
 
 set ::clock_tree_built 1
-set stage_input 10_droute.odb
+set stage_input 10_eco.odb
 set read_constraints 1
 source flow/prx_top/load.tcl
 source flow/prx_top/backend.tcl

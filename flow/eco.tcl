@@ -1,0 +1,237 @@
+# Hold ECO at the fast corner
+
+set level $::env(PRX_LEVEL)
+set build $::env(PRX_BUILD)
+source flow/kit.tcl
+source flow/$level/settings.tcl
+source flow/$level/backend.tcl
+set_thread_count $::env(PRX_THREADS)
+file mkdir $build/reports $build/eco
+
+# Read the views of one corner. The first corner read gives the cells their
+# pins and functions, and each later read gives them its delays, so a
+# session can time the slow corner and return to the fast one.
+set sram_lib $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+proc read_corner {corner} {
+  global platform kit_cell_lib macro_masters sram_lib
+  if {$corner eq "fast"} {
+    read_liberty $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+    foreach master $macro_masters {
+      read_liberty $sram_lib/${master}_fast_1p32V_m55C.lib
+    }
+  } else {
+    read_liberty $kit_cell_lib
+    foreach master $macro_masters {
+      read_liberty [kit_macro_view $master lib]
+    }
+  }
+}
+read_corner fast
+
+# Read the routed layout and the functional constraints behind the tree
+set previous 10_droute
+read_db $build/$previous.odb
+source $platform/setRC.tcl
+set_routing_layers -signal $signal_layers
+set ::clock_tree_built 1
+read_sdc constraints/$level.sdc
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+
+# Give the cut layers the technology LEF's resistance. The platform's RC
+# script sets them ten times lower, and hold into the SRAMs then reads about
+# 0.02 ns better at the fast corner than sign-off finds it.
+set input [open $kit_tech_lef]
+set name ""
+foreach line [split [read $input] \n] {
+  if {[regexp {^\s*LAYER\s+(\S+)\s*$} $line -> name]} {
+    continue
+  }
+  if {$name ne "" && [regexp "^\\s*END\\s+$name\\s*\$" $line]} {
+    set name ""
+  } elseif {$name ne "" && [regexp {^\s*RESISTANCE\s+([0-9.eE+-]+)\s*;} $line -> ohms]} {
+    set layer [$tech findLayer $name]
+    if {$layer ne "NULL" && [$layer getType] eq "CUT"} {
+      $layer setResistance $ohms
+      puts "eco: $name at $ohms ohm a cut"
+    }
+  }
+}
+close $input
+
+# Extract the layout and write the SPEF of the fast and slow corners, each
+# the nominal model with its capacitance scaled
+proc extract_corners {tag} {
+  global build extraction_rules corner_capacitance
+  define_process_corner -ext_model_index 0 nominal
+  extract_parasitics -ext_model_file $extraction_rules
+  write_spef $build/eco/${tag}_nominal.spef
+  set input [open $build/eco/${tag}_nominal.spef]
+  set nominal [read $input]
+  close $input
+  if {[string first "*C_UNIT 1 PF" $nominal] < 0} {
+    error "eco: the SPEF has no *C_UNIT 1 PF line to scale"
+  }
+  foreach corner {fast slow} {
+    set scale [dict get $corner_capacitance $corner]
+    set output [open $build/eco/${tag}_$corner.spef w]
+    puts -nonewline $output [string map [list "*C_UNIT 1 PF" "*C_UNIT $scale PF"] $nominal]
+    close $output
+  }
+  file delete $build/eco/${tag}_nominal.spef
+}
+
+# Time setup at the slow corner and hold at the fast corner before the
+# repair, which then sees the fast corner's delays alone
+extract_corners before
+read_corner slow
+read_spef $build/eco/before_slow.spef
+set setup_before [sta::worst_slack -max]
+read_corner fast
+read_spef $build/eco/before_fast.spef
+set hold_before [sta::worst_slack -min]
+set short_ends [llength [find_timing_paths -path_delay min -group_path_count 100000 -slack_max $eco_hold_margin]]
+puts [format "eco: before the repair, slow setup WNS %.3f ns, fast hold WNS %.3f ns, %d endpoints under %.3f ns" \
+  $setup_before $hold_before $short_ends $eco_hold_margin]
+report_checks -path_delay min -group_path_count 20 -format end -slack_max $eco_hold_margin > $build/reports/10_eco_before.rpt
+
+# Take out the fill cells, which leave the repair no room
+remove_fillers
+
+# Note each cell's master and place, and each net's pins, so that the cells
+# and nets that the repair changes can be found after it
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+set net_signatures [dict create]
+foreach net [$block getNets] {
+  dict set net_signatures [$net getName] [net_pins $net]
+}
+
+# Repair hold at the fast corner, on the global routes of the edit. The
+# margin is added to the clock's hold uncertainty for the repair alone, and
+# the repair's own margin stays just under zero: from zero up it also pads
+# ends that already meet, which put 383 buffers on an ECO of 8 endpoints.
+# No cell is sized down, since the repair cannot see the slow corner.
+global_route -start_incremental
+set_clock_uncertainty -hold [expr {$hold_uncertainty + $eco_hold_margin}] [all_clocks]
+repair_timing -hold -hold_margin -0.001 -skip_size_down -verbose
+set_clock_uncertainty -hold $hold_uncertainty [all_clocks]
+
+# Legalize the new and resized cells alone: every other cell is locked for
+# the placement and given back its status after it
+set changed {}
+set held {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters $name] || [lindex [dict get $masters $name] 0] ne [[$inst getMaster] getName]} {
+    lappend changed $inst
+  } else {
+    lappend held [list $inst [$inst getPlacementStatus]]
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+foreach entry $held {
+  lassign $entry inst status
+  $inst setPlacementStatus $status
+}
+check_placement -verbose
+puts "eco: [llength $changed] cells added or resized"
+
+# Destroy the wires of every net whose pins changed or moved, so that the
+# router takes them anew
+set touched [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $masters $name] && [dict get $masters $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  if {![dict exists $net_signatures $name] || [dict get $net_signatures $name] ne [net_pins $net]} {
+    dict set touched $name $net
+  }
+}
+set rewired 0
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr rewired
+  }
+}
+puts "eco: [dict size $touched] nets touched, $rewired wires destroyed"
+global_route -end_incremental
+
+# Route the touched nets in detail
+set_thread_count $route_threads
+detailed_route -output_drc $build/reports/10_eco_drc.rpt -verbose 1
+set violations [drt::detailed_route_num_drvs]
+puts "eco: $violations violations left by the router"
+
+# Fill the rows again and join the supply pins
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+
+write_db $build/10_eco.odb
+
+# Check antennas and the router's rules on the patched layout
+set antennas [check_antennas -report_file $build/reports/10_eco_antennas.rpt]
+set check_file $build/reports/10_eco_check.rpt
+file delete $check_file
+drt::check_drc -output_file $check_file
+set input [open $check_file]
+set markers [regexp -all -line {^\s*violation type:} [read $input]]
+close $input
+puts "eco: $antennas antenna violations, $markers markers from the rule check"
+
+# Time hold at the fast corner on the patched layout
+extract_corners after
+read_spef $build/eco/after_fast.spef
+set stage 10_eco_fast
+source flow/timing.tcl
+set hold_after [sta::worst_slack -min]
+
+# Time setup at the slow corner on the patched layout
+read_corner slow
+read_spef $build/eco/after_slow.spef
+set stage 10_eco_slow
+source flow/timing.tcl
+set setup_after [sta::worst_slack -max]
+
+# The extraction here reads the slow corner below sign-off's, so setup
+# fails only where the ECO took slack from a path that misses.
+puts [format "eco: slow setup WNS %.3f ns before, %.3f ns after; fast hold WNS %.3f ns before, %.3f ns after" \
+  $setup_before $setup_after $hold_before $hold_after]
+if {$violations || $antennas || $markers} {
+  error "eco: $violations router violations, $antennas antenna violations, $markers rule markers"
+}
+if {$hold_after < 0.0} {
+  error [format "eco: fast hold WNS %.3f ns after the repair" $hold_after]
+}
+if {$setup_after < 0.0 && $setup_after < $setup_before - $eco_setup_tolerance} {
+  error [format "eco: slow setup WNS fell from %.3f ns to %.3f ns" $setup_before $setup_after]
+}
