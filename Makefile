@@ -63,9 +63,10 @@ PNR_ENV = PRX_LEVEL=$* PRX_BUILD=$(BUILD_ROOT)/$* PRX_NETLIST=$(BUILD_ROOT)/$*/s
 	PRX_PART_ABSTRACT=$(PART_ABSTRACT) PRX_PART_SCAN_REPORT=$(BUILD_ROOT)/prx_part/reports/11_final_scan.rpt \
 	PRX_THREADS=$(PNR_THREADS) PRX_MODE=func
 
-# The top's stages also read the scripts of its own folder and the
+# The top's stages also read the scripts that its stages share and the
 # partition's abstract, which the top places as a macro.
-LEVEL_INPUTS_prx_top = $(wildcard flow/prx_top/*.tcl) $(PART_VIEW_FILES)
+LEVEL_INPUTS_prx_top = $(addprefix flow/prx_top/,load.tcl backend.tcl modes.tcl clocks.tcl part_chains.tcl pins.tcl taps.tcl) \
+	flow/report.tcl flow/scan_enable.tcl flow/timing.tcl $(PART_VIEW_FILES)
 
 define layout_stage
 $(BUILD_ROOT)/%/.stamps/$(1): $(2) FORCE
@@ -151,10 +152,11 @@ TOP_FLOORPLAN_FAULTS := tests/cases/prx_top_floorplan_wrong.tcl
 check-prx_top-floorplan: $(BUILD_ROOT)/prx_top/6_dplace.def
 	$(TOP_FLOORPLAN_CHECK) 2>&1 | tee $(BUILD_ROOT)/prx_top/logs/check_floorplan.log
 
-# The same check must fail on each of the five faults, each by its own line
+# The same check must fail on each of the five faults, each by its own line,
+# with no miss kept open by signoff/pending
 test-check-prx_top-floorplan: $(BUILD_ROOT)/prx_top/6_dplace.def
 	@log=$(BUILD_ROOT)/prx_top/logs/check_floorplan_wrong.log; \
-	if PRX_CHECK_EDIT=$(TOP_FLOORPLAN_FAULTS) $(TOP_FLOORPLAN_CHECK) > $$log 2>&1; then \
+	if PRX_PENDING=/dev/null PRX_CHECK_EDIT=$(TOP_FLOORPLAN_FAULTS) $(TOP_FLOORPLAN_CHECK) > $$log 2>&1; then \
 	  echo "test-check-prx_top-floorplan: the check passed the faults"; exit 1; \
 	fi; \
 	grep -q "FLOORPLAN FAIL" $$log || { cat $$log; echo "test-check-prx_top-floorplan: the check failed without its verdict"; exit 1; }; \

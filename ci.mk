@@ -29,14 +29,17 @@ ci-function:
 	@$(call ci_step,function-prx_part,signoff run signoff/prx_part.toml --only $(CI_FUNCTION_CHECKS) --out $(BUILD_ROOT)/signoff/ci_prx_part_function)
 	@$(call ci_step,function-prx_top,signoff run signoff/prx_top.toml --only $(CI_FUNCTION_CHECKS) --out $(BUILD_ROOT)/signoff/ci_prx_top_function)
 
-# the flow at full size, as far as each level goes, then the routed level's
-# layout and timing checks and the equivalence of its last netlist
+# the flow at full size through detailed routing at both levels, then each
+# level's layout and timing checks and the equivalence of its last netlist
 ci-layout:
 	@$(call ci_step,place-prx_part,$(MAKE) --no-print-directory place-prx_part)
 	@$(call ci_step,route-prx_part,$(MAKE) --no-print-directory gds-prx_part abstract-prx_part)
 	@$(call ci_step,layout-prx_part,signoff run signoff/prx_part.toml -j 8 --only $(CI_LAYOUT_CHECKS) --out $(BUILD_ROOT)/signoff/ci_prx_part_layout)
 	@$(call ci_step,equiv-prx_part,$(MAKE) --no-print-directory equiv-prx_part)
 	@$(call ci_step,place-prx_top,$(MAKE) --no-print-directory place-prx_top)
+	@$(call ci_step,route-prx_top,$(MAKE) --no-print-directory gds-prx_top)
+	@$(call ci_step,layout-prx_top,signoff run signoff/prx_top.toml -D build=$(BUILD_ROOT) -j 8 --only $(CI_LAYOUT_CHECKS) --out $(BUILD_ROOT)/signoff/ci_prx_top_layout)
+	@$(call ci_step,equiv-prx_top,$(MAKE) --no-print-directory equiv-prx_top)
 
 # own checks of the placed design and their failure tests
 ci-checks:

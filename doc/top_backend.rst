@@ -83,8 +83,11 @@ partition's own timing view, the ``max_clock_tree_path`` of its routed
 Liberty, about 1.5 ns at the slow corner. The result buffer's clock pins
 (``A_CLK``, ``B_CLK``, ``A_BIST_CLK`` and ``B_BIST_CLK``) are taken off the
 tree first and then hung on the ``clk_smp`` register tree, each macro through
-a buffer fed from the nearest net at registers that has room, so that an
-SRAM's clock arrives with its registers' clock.
+a buffer fed from the nearest net at registers that has room and whose
+registers are clocked up to 0.25 ns before the median leaf, so that an SRAM's
+clock arrives with its registers' clock. The tree's depth runs from 7 to 23
+buffers, and the nearest leaf alone, beside a partition's early clock pin,
+clocked an SRAM 0.85 ns early.
 
 The stage then reads the constraints again, so that the port budgets count
 from the registers' mean arrival, in two modes at once: ``func`` and
@@ -116,8 +119,12 @@ stage writes it again on the extracted parasitics.
 Routing
 -------
 
-Global routing runs on the layer adjustments of the placement (Top-level
-floorplan, "Placement"). Antennas are repaired with the kit's diode. The
+Global routing runs on the layer adjustments of the placement, 0.15 on
+Metal2 alone, so that every other layer keeps its tracks for the buses along
+the strip. The global route may end with overflow, which the stage reports as
+a count of congested gcell edges and leaves to the detailed router. The
+trial outline leaves 48 tracks, and the derived outline about 2,100 (run
+record "Top outline at 60%"). Antennas are repaired with the kit's diode. The
 partition's abstract carries the antenna areas of every pin, gate areas on its
 inputs and diffusion areas on its outputs, so the repair sees the nets across
 the partitions' edges and no diodes are added for them by hand. Hold is

@@ -73,6 +73,11 @@ placement of the partition at the same lane count, gave:
      - 56.3% and 60.8%
 
 The outline is frozen at RTL freeze by setting ``outline`` in the settings.
+The top does not route yet at the derived outline of 3907.20 x 1912.68 um
+(run record "Top outline at 60%"), so ``outline`` holds a trial outline of
+3907.20 x 2003.40 um, 24 rows taller, at which the free area is 50.7% used
+as placed. The 60% target is open until a floorplan routes at the derived
+outline.
 
 Macros
 ------
@@ -83,9 +88,22 @@ die, at a pitch of the partition width plus the channel. The rows under them
 hold the buffers of the south pins, because the channels keep no rows.
 
 The result-buffer macros (702.83 x 136.97 um) are found by master name and
-placed R0, so that every signal pin lies on the south edge, against the
-core's north edge. They stand in name order, two west and two east of a
-central gap of 300 um, 20 um apart within a pair.
+placed in one of two arrangements, which ``result_arrangement`` selects:
+
+* ``row``: R0, so that every signal pin lies on the south edge, against the
+  core's north edge, in name order, two west and two east of a central gap
+  of 300 um, 20 um apart within a pair. The trial outline uses it.
+* ``ends``: a stack of two at each end of the strip, the upper macro R0 on
+  the core's north edge and the lower one mirrored (MX), 45.36 um below it,
+  so that both face the gap between them with their pins. The west stack
+  stands at the core's west edge and the east one 150 um from the east edge,
+  which leaves room for the east pins and the link logic. The middle of the
+  strip then keeps its full height on every layer. At the derived outline
+  it overflowed the global route by about 2,100 tracks after the tree, beside
+  the east stack.
+
+The ``ftb_out`` pins stand within 300 um around the centre of the north edge
+in either arrangement.
 
 Rows stop 20 um from a macro's sides and 3.5 um from its ends. The side halo
 is wider than half a channel, so no row is left in a channel, and a hard
@@ -248,6 +266,13 @@ which stay plain flops:
 Placement
 ---------
 
+The four rows under the partitions are an exclusive fence for the buffers
+of the south pins (``afe_*`` and ``ftb_in*``), and the side margins beside the
+partition row are blocked. Left open, they took logic and about 700 repair
+buffers whose nets ran up the channels and the margins. Each partition's
+oscillator repeater is fenced over the partition's ``osc_`` pins, at a
+density of 0.3, and a fence under a macro is widened to keep that density.
+
 Global placement fences the finger-touch bus. The first-stage register of
 each bit stands in a box of 160 x 60 um in the strip just north of the
 channel that its bit crosses, and the second stage in a box of 200 x 80 um at
@@ -271,9 +296,9 @@ the port buffering skips because case analysis holds them, keeps every port
 buffer through the later repairs, places for timing and routability at a
 density of 0.70, repairs slew and load, legalizes, repairs setup, repairs the
 slews that the new buffers leave and legalizes again. Placement and routing
-read the same layer adjustments (0.3 on Metal2, 0.1 on Metal3, Metal4 and
-TopMetal1, 0.05 on Metal5), because the strip carries every bus between the
-partitions and the loop logic along its length. Legalizing before the setup
+read the same layer adjustment, 0.15 on Metal2 alone, because the strip
+carries every bus between the partitions and the loop logic along its
+length. Legalizing before the setup
 repair matters here, because global placement leaves some cells over the
 partitions, which legalization moves by up to 800 um. Placement runs use 8
 threads. Signals are routed on Metal1 to TopMetal1, and TopMetal2 carries only

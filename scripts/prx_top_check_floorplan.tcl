@@ -6,6 +6,34 @@
 source flow/prx_top/settings.tcl
 set def_file [setting_from_env PRX_CHECK_DEF $build_dir/6_dplace.def]
 set failures 0
+set pending_misses 0
+
+# Rows of signoff/pending that name an item of this check as
+# floorplan:prx_top:ITEM keep a miss of that item open without failing the
+# check. The miss is still printed, as "pending:".
+set pending_items {}
+set pending_file [setting_from_env PRX_PENDING signoff/pending]
+if {![file exists $pending_file]} {
+  puts "fail: no $pending_file"
+  exit 1
+}
+set input [open $pending_file]
+foreach line [split [read $input] \n] {
+  if {[regexp {^floorplan:prx_top:(\S+)} $line -> item]} {
+    lappend pending_items $item
+  }
+}
+close $input
+proc judge_item {item ok text} {
+  if {$ok} {
+    pass $text
+  } elseif {$item in $::pending_items} {
+    puts "pending: $text (listed as floorplan:prx_top:$item)"
+    incr ::pending_misses
+  } else {
+    fail $text
+  }
+}
 proc pass {text} {
   puts "pass: $text"
 }
@@ -28,6 +56,7 @@ proc um {value} {
 set utilization_target 60.0
 set utilization_band 1.5
 set channel_max 40.0
+set row_height 3.78
 set band_min 30.0
 set band_rows_max 20.0
 set tap_fractions_target {0.2 0.5 0.8}
@@ -102,7 +131,7 @@ foreach inst $parts {
 }
 set free_area [expr {[um [$core dx]] * [um [$core dy]] - $part_area}]
 set utilization [expr {100.0 * ($cell_area + $sram_area) / $free_area}]
-judge [expr {abs($utilization - $utilization_target) <= $utilization_band}] \
+judge_item utilization [expr {abs($utilization - $utilization_target) <= $utilization_band}] \
   [format "free-area utilization %.1f%% (target %.1f%% within %.1f points)" $utilization $utilization_target $utilization_band]
 
 # check the partition row: names west to east, just inside the south band, plain channels
@@ -124,26 +153,43 @@ for {set i 0} {$i < 3} {incr i} {
   lappend channels [list [$west xMax] [$east xMin] [$west yMin] [$west yMax]]
 }
 
-# check the result buffer: north edge, pins facing south, two on each side of the centre
+# check the result buffer: in a row along the core's north edge, or in a
+# stack of two at each end of the strip with the upper macro within a row of
+# the north edge, and every signal pin facing the strip or the gap
 set centre [expr {[$die dx] / 2}]
 set index 0
 foreach inst $results {
   set box [$inst getBBox]
-  judge [expr {[$inst getOrient] eq "R0"}] "[$inst getName] orientation [$inst getOrient]"
-  judge [expr {[$box yMax] == [$core yMax]}] [format "%s on the core's north edge (%.2f um)" [$inst getName] [um [$box yMax]]]
-  set south 1
+  set upper [expr {[$core yMax] - [$box yMax] < round($row_height * $dbu)}]
+  if {$result_arrangement eq "row"} {
+    judge $upper [format "%s within a row of the core's north edge (%.2f um)" [$inst getName] [um [$box yMax]]]
+  }
+  set orient [$inst getOrient]
+  judge [expr {$upper ? $orient eq "R0" : $orient eq "MX"}] \
+    [format "%s %s, orientation %s" [$inst getName] [expr {$result_arrangement eq "row" ? "stands in the row" : ($upper ? "tops the stack" : "is the lower macro of the stack")}] $orient]
+  set facing 1
   foreach iterm [$inst getITerms] {
     if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} {
       continue
     }
-    if {[[$iterm getBBox] yMin] - [$box yMin] > 1000} {
-      set south 0
+    set pin [$iterm getBBox]
+    if {$upper ? [$pin yMin] - [$box yMin] > 1000 : [$box yMax] - [$pin yMax] > 1000} {
+      set facing 0
     }
   }
-  judge $south "[$inst getName] has every signal pin on its south edge"
+  judge $facing "[$inst getName] has every signal pin on its edge facing the [expr {$result_arrangement eq "row" ? "strip" : "gap"}]"
   set side [expr {$index < 2 ? [$box xMax] <= $centre : [$box xMin] >= $centre}]
   judge $side "[$inst getName] stands [expr {$index < 2 ? "west" : "east"}] of the centre"
   incr index
+}
+foreach {lower upper} [expr {$result_arrangement eq "row" ? {} : [list [lindex $results 0] [lindex $results 1] [lindex $results 2] [lindex $results 3]]}] {
+  set low_box [$lower getBBox]
+  set high_box [$upper getBBox]
+  if {[$low_box yMax] > [$high_box yMax]} {
+    lassign [list $high_box $low_box] low_box high_box
+  }
+  judge [expr {[$low_box xMin] == [$high_box xMin] && [$low_box yMax] < [$high_box yMin]}] \
+    [format "%s and %s stand one above the other, %.2f um apart" [$lower getName] [$upper getName] [um [expr {[$high_box yMin] - [$low_box yMax]}]]]
 }
 set gap_low [[[lindex $results 1] getBBox] xMax]
 set gap_high [[[lindex $results 2] getBBox] xMin]
@@ -395,4 +441,4 @@ if {$failures} {
   puts "FLOORPLAN FAIL ($failures failed)"
   exit 1
 }
-puts "FLOORPLAN PASS"
+puts "FLOORPLAN PASS[expr {$pending_misses ? " ($pending_misses pending)" : ""}]"

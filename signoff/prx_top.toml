@@ -51,15 +51,15 @@ gds = "$build/prx_part/11_final.gds"
 # The twelve TopMetal2 taps are the only feed points, at 20, 50 and 80% of the
 # die width on the north and south edges, VDD 20 um west and VSS 20 um east of
 # each point (Top-level floorplan, "Supply taps"). The coordinates are the tap
-# centres on the 3905.76 x 1920.24 um die that the floorplan derives.
+# centres on the trial die of 3907.20 x 2003.40 um.
 [power]
 sources.VDD = [
-  ["TopMetal2", 761.15, 5.75], ["TopMetal2", 1932.88, 5.75], ["TopMetal2", 3104.61, 5.75],
-  ["TopMetal2", 761.15, 1914.49], ["TopMetal2", 1932.88, 1914.49], ["TopMetal2", 3104.61, 1914.49],
+  ["TopMetal2", 761.44, 5.75], ["TopMetal2", 1933.60, 5.75], ["TopMetal2", 3105.76, 5.75],
+  ["TopMetal2", 761.44, 1997.65], ["TopMetal2", 1933.60, 1997.65], ["TopMetal2", 3105.76, 1997.65],
 ]
 sources.VSS = [
-  ["TopMetal2", 801.15, 5.75], ["TopMetal2", 1972.88, 5.75], ["TopMetal2", 3144.61, 5.75],
-  ["TopMetal2", 801.15, 1914.49], ["TopMetal2", 1972.88, 1914.49], ["TopMetal2", 3144.61, 1914.49],
+  ["TopMetal2", 801.44, 5.75], ["TopMetal2", 1973.60, 5.75], ["TopMetal2", 3145.76, 5.75],
+  ["TopMetal2", 801.44, 1997.65], ["TopMetal2", 1973.60, 1997.65], ["TopMetal2", 3145.76, 1997.65],
 ]
 
 # Scan is stitched in the layout

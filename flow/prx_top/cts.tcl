@@ -73,7 +73,30 @@ for {set index 0} {$index < [llength $tree_nets]} {incr index} {
     lappend leaves $net
   }
 }
-puts "cts: [llength $tree_nets] nets on the clk_smp tree, [llength $leaves] of them at registers"
+
+# The SRAMs hang only on leaves whose registers are clocked up to 0.25 ns
+# before the median leaf, so that the buffer beside the SRAM brings them to it. The
+# tree's depth runs from 7 to 23 buffers, and the nearest leaf with room,
+# beside a partition's early clock pin, clocked an SRAM 0.85 ns early.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set leaf_arrival [dict create]
+foreach net $leaves {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK"} {
+      dict set leaf_arrival $net [get_property [get_pins "[[$iterm getInst] getName]/CLK"] arrival_max_rise]
+      break
+    }
+  }
+}
+set sorted_arrivals [lsort -real [dict values $leaf_arrival]]
+set register_median [lindex $sorted_arrivals [expr {[llength $sorted_arrivals] / 2}]]
+set leaves [lmap net $leaves {
+  set offset [expr {[dict get $leaf_arrival $net] - $register_median}]
+  expr {$offset >= -$macro_leaf_lead && $offset <= 0.0 ? $net : [continue]}
+}]
+puts [format "cts: %d nets on the clk_smp tree, %d leaves within %.2f ns before the median of %.3f ns (%.3f to %.3f)" \
+  [llength $tree_nets] [llength $leaves] $macro_leaf_lead $register_median [lindex $sorted_arrivals 0] [lindex $sorted_arrivals end]]
 
 # Hang each SRAM on the register tree: a buffer beside its clock pins, fed
 # from the nearest net at registers that has room, so that its clock arrives

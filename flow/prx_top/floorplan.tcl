@@ -55,14 +55,18 @@ if {$die_width < $least_width} {
   set die_height [expr {$core_needed / ($die_width - 2 * $band) + 2 * $band}]
 }
 
-# raise the outline if the strip cannot hold the result buffer and a band of rows
+# raise the outline if the strip cannot hold a stack of the result buffer and a band of rows
 set result_height 0.0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq $result_master} {
     set result_height [expr {[[$inst getMaster] getHeight] / double($dbu)}]
   }
 }
-set least_strip [expr {$result_height + $result_pin_keep_out + $strip_rows_min * $row_height}]
+if {$result_arrangement eq "row"} {
+  set least_strip [expr {$result_height + $result_pin_keep_out + $strip_rows_min * $row_height}]
+} else {
+  set least_strip [expr {2 * $result_height + $result_stack_gap + $strip_rows_min * $row_height}]
+}
 set least_height [expr {2 * $band + $south_rows * $row_height + $part_height + $least_strip}]
 if {$die_height < $least_height} {
   puts "floorplan: raising the die from $die_height to $least_height um for the top strip"

@@ -8,7 +8,9 @@ set_thread_count $place_threads
 set_routing_layers -signal $signal_layers
 
 # fence the finger-touch bus stages
+set fence_boxes {}
 proc fence {name x0 y0 x1 y1 members} {
+  lappend ::fence_boxes [list $x0 $y0 $x1 $y1]
   set region [odb::dbRegion_create $::block $name]
   $region setRegionType EXCLUSIVE
   odb::dbBox_create $region [expr {round($x0 * $::dbu)}] [expr {round($y0 * $::dbu)}] \
@@ -58,9 +60,81 @@ for {set gap 0} {$gap < 3} {incr gap} {
     [dict get $first $gap]
 }
 lassign $ftb_second_fence width height
-set centre [expr {([to_um [[[lindex $results 1] getBBox] xMax]] + [to_um [[[lindex $results 2] getBBox] xMin]]) / 2}]
+set centre [expr {[to_um [[$block getDieArea] xMax]] / 2.0}]
 set core_top [to_um [[$block getCoreArea] yMax]]
 fence ftb_second [expr {$centre - $width / 2}] [expr {$core_top - $height}] [expr {$centre + $width / 2}] $core_top $second
+
+# Fence each partition's oscillator repeater over that partition's osc_
+# pins. Left free, the placer spread them along the strip and into the side
+# margins.
+proc pin_span {inst pattern} {
+  set low {}
+  set high {}
+  foreach iterm [$inst getITerms] {
+    if {[string match $pattern [[$iterm getMTerm] getName]]} {
+      foreach mpin [[$iterm getMTerm] getMPins] {
+        foreach box [$mpin getGeometry] {
+          set x [expr {[[$inst getBBox] xMin] + [$box xMin]}]
+          lappend low $x
+          lappend high $x
+        }
+      }
+    }
+  }
+  if {![llength $low]} {
+    error "gplace: no pin $pattern on [$inst getName]"
+  }
+  return [list [to_um [tcl::mathfunc::min {*}$low]] [to_um [tcl::mathfunc::max {*}$high]]]
+}
+proc fence_over {name span members} {
+  global strip_low
+  global fence_density
+  set area 0.0
+  foreach inst $members {
+    set master [$inst getMaster]
+    set area [expr {$area + [to_um [$master getWidth]] * [to_um [$master getHeight]]}]
+  }
+  lassign $span x0 x1
+
+  # widen a fence that would reach a macro above it
+  set height [expr {max(20.0, $area / ($x1 - $x0) / $fence_density)}]
+  set room [expr {[to_um [[$::block getCoreArea] yMax]] - $strip_low}]
+  foreach inst [$::block getInsts] {
+    set box [$inst getBBox]
+    if {[[$inst getMaster] isBlock] && [to_um [$box yMin]] > $strip_low && [to_um [$box xMin]] < $x1 && [to_um [$box xMax]] > $x0} {
+      set keep [expr {[$inst getOrient] eq "MX" ? 0.0 : $::result_pin_keep_out}]
+      set room [expr {min($room, [to_um [$box yMin]] - $keep - $::halo_y - $strip_low)}]
+    }
+  }
+  if {$height > $room} {
+    set grow [expr {max(0.0, ($area / $room / $fence_density - ($x1 - $x0)) / 2.0)}]
+    set x0 [expr {max([to_um [[$::block getCoreArea] xMin]] + $::halo_x, $x0 - $grow)}]
+    set x1 [expr {min([to_um [[$::block getCoreArea] xMax]] - $::halo_x, $x1 + $grow)}]
+    set height $room
+  }
+
+  # keep clear of the fences already made, such as the bus stages in the channels
+  foreach box $::fence_boxes {
+    lassign $box bx0 by0 bx1 by1
+    if {$bx0 < $x1 && $bx1 > $x0 && $by0 <= $strip_low && $by1 > $strip_low} {
+      if {($bx0 + $bx1) < ($x0 + $x1)} {
+        set x0 [expr {$bx1 + 2.0}]
+      } else {
+        set x1 [expr {$bx0 - 2.0}]
+      }
+    }
+  }
+  fence $name $x0 $strip_low $x1 [expr {$strip_low + $height}] $members
+}
+set repeaters [dict create]
+foreach inst [$block getInsts] {
+  if {[regexp $repeater_cells [string map {\\ {}} [$inst getName]] -> part]} {
+    dict lappend repeaters $part $inst
+  }
+}
+dict for {part members} $repeaters {
+  fence_over repeater_$part [pin_span [lindex $parts $part] osc_*] $members
+}
 
 # Hold the clk_smp reset synchronizer and its test bypass in the middle of
 # the strip during global placement. Its release reaches flops from one end
@@ -111,6 +185,21 @@ foreach name $case_ports {
     insert_buffer -buffer_cell $case_port_buffer -net [$net getName] -buffer_name ${name}_port_buffer -net_name ${name}_buffered
   }
 }
+
+# Keep the rows under the partitions for the buffers of the south pins.
+# Left open, they took logic and repair buffers whose nets then ran up the
+# channels, about 700 of them.
+set south_buffers {}
+foreach bterm [$block getBTerms] {
+  if {[regexp {^(afe_|ftb_in)} [$bterm getName]] && [$bterm getNet] ne "NULL"} {
+    foreach iterm [[$bterm getNet] getITerms] {
+      lappend south_buffers [$iterm getInst]
+    }
+  }
+}
+set core [$block getCoreArea]
+fence south_rows [to_um [$core xMin]] [to_um [$core yMin]] [to_um [$core xMax]] \
+  [expr {[to_um [$core yMin]] + $south_rows * $row_height}] [lsort -unique $south_buffers]
 
 # keep the port buffers through every later repair, which otherwise takes
 # some out on the finger-touch inputs

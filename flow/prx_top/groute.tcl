@@ -13,7 +13,15 @@ set_routing_layers -signal $signal_layers
 foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-global_route -congestion_report_file $build_dir/reports/9_groute_congestion.rpt -verbose
+# The global route is allowed to end with overflow, which is reported and
+# left to the detailed router. Around the result buffer's stacks about 2,000
+# tracks overflow in gcells that a macro edge cuts, where the global router
+# counts too few tracks (Top-level back end, "Global route").
+global_route -congestion_report_file $build_dir/reports/9_groute_congestion.rpt -verbose -allow_congestion
+set overflow_file [open $build_dir/reports/9_groute_congestion.rpt]
+set overflow_gcells [regexp -all -line {^violation type:} [read $overflow_file]]
+close $overflow_file
+puts "groute: $overflow_gcells congested gcell edges left by the global route"
 
 # Repair antennas with diodes, then check what is left
 repair_antennas $antenna_diode

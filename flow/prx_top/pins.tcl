@@ -57,6 +57,8 @@ for {set gap 0} {$gap < 3} {incr gap} {
 # place the finger-touch bus outputs on the north edge in the central gap
 set low [lindex [x_span [lindex $results 1]] 1]
 set high [lindex [x_span [lindex $results 2]] 0]
+set low [expr {max($low, $die_centre - $result_gap / 2.0)}]
+set high [expr {min($high, $die_centre + $result_gap / 2.0)}]
 set_io_pin_constraint -pin_names [port_names ftb_out*] \
   -region [region top [expr {$low + $pin_margin}] [expr {$high - $pin_margin}]]
 

@@ -56,9 +56,20 @@ set aspect_ratio 2.0
 set band 30.24
 set channel 38.4
 # Fixed at RTL freeze as {width height} in um; empty derives it from the netlist.
-set outline {}
+set outline {3907.20 2003.40}
 
 # Macros
+# The result buffer stands in two stacks of two at the strip's ends, so that
+# the middle of the strip keeps its full height on every layer. Along the
+# north edge, the strip under it kept 253 um of Metal1 to Metal4 for about
+# 1,500 nets and overflowed by 49,000 to 62,000 tracks. The lower macro of
+# a stack is mirrored, so that both face the gap between them with their
+# pins. The east stack leaves room for the pins and the link logic.
+set result_arrangement row
+set result_stack_gap 45.36
+set lower_orientation MX
+set result_east_space 150.0
+# ftb_out pins stand within this width around the centre of the north edge
 set result_gap 300.0
 set result_pair_space 20.0
 # The partitions stand this many rows above the south band. The rows under
@@ -80,10 +91,13 @@ set clock_pin clk_smp
 
 # Routing layers
 # The strip carries every bus between the partitions and the loop logic
-# along its length, so the horizontal layers keep most of their tracks for
-# it. Placement reads the same capacity for its routability.
+# along its length, so the layers keep their tracks for it and only Metal2
+# keeps room for pin access. With 0.1 on Metal3, Metal4 and TopMetal1 and
+# 0.05 on Metal5, the global route after the tree overflowed by 7,500
+# tracks around the east stack, and by 1,035 without. Placement reads the
+# same capacity for its routability.
 set signal_layers Metal1-TopMetal1
-set layer_adjustments {Metal2 0.3 Metal3 0.1 Metal4 0.1 Metal5 0.05 TopMetal1 0.1}
+set layer_adjustments {Metal2 0.15}
 
 # Power grid
 set power_net VDD
@@ -143,6 +157,10 @@ set ftb_first_stage {^u_ftb_pipe\.stage_south\[(\d+)\]}
 set ftb_second_stage {^u_ftb_pipe\.stage_north\[(\d+)\]}
 set ftb_first_fence {160.0 60.0}
 set ftb_second_fence {200.0 80.0}
+# Each partition's oscillator repeater is fenced over that partition's osc_
+# pins at this density.
+set repeater_cells {^u_core\.g_part\[(\d+)\]\.u_repeater\.}
+set fence_density 0.3
 # The clk_smp reset synchronizer stands at the middle of the die, this far
 # into the strip, so that its release tree reaches both ends.
 set reset_sync_cells {^u_smp_reset_sync\.stage\[}

@@ -7,15 +7,19 @@ $part setPlacementStatus PLACED
 $part setLocation [expr {$x + 10000}] $y
 $part setPlacementStatus FIRM
 
-# turn the westmost result-buffer macro so that its pins face north
+# turn the upper macro of the west stack so that its pins face north, away
+# from the gap
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "RM_IHPSG13_2P_256x32_c2_bm_bist"} {
-    lappend results [list [[$inst getBBox] xMin] $inst]
+    lappend results [list [[$inst getBBox] xMin] [expr {-[[$inst getBBox] yMax]}] $inst]
   }
 }
-set result [lindex [lsort -integer -index 0 $results] 0 1]
+set result [lindex [lsort -integer -index 0 [lsort -integer -index 1 $results]] 0 2]
+set before [[$result getBBox] yMin]
 $result setPlacementStatus PLACED
 $result setOrient MX
+lassign [$result getLocation] x y
+$result setLocation $x [expr {$y + $before - [[$result getBBox] yMin]}]
 $result setPlacementStatus FIRM
 
 # move the VSS tap at 50% of the south edge 60 um east
