@@ -81,7 +81,7 @@ Supply taps
 Each tap is a TopMetal2 pin of 20 um by 11.5 um on the die edge. At 20, 50 and
 80% of the die width, on the north and on the south edge, the VDD tap is
 centred 20 um west of that point and the VSS tap 20 um east of it. The
-coordinates below are those of the trial die of 3863.04 um by 1916.46 um
+coordinates below are those of the trial die of 3907.20 um by 2003.40 um
 (Top-level floorplan, "Supply taps"). They move with the outline until it is
 fixed at RTL freeze, so take them from the frozen outline before the chip's
 grid is drawn.
@@ -99,75 +99,75 @@ grid is drawn.
    * - VDD
      - south
      - 20%
-     - 742.61 to 762.61
-     - 0 to 11.5
-     - 752.61, 5.75
+     - 751.44 to 771.44
+     - 0.00 to 11.50
+     - 761.44, 5.75
    * - VSS
      - south
      - 20%
-     - 782.61 to 802.61
-     - 0 to 11.5
-     - 792.61, 5.75
+     - 791.44 to 811.44
+     - 0.00 to 11.50
+     - 801.44, 5.75
    * - VDD
      - south
      - 50%
-     - 1901.52 to 1921.52
-     - 0 to 11.5
-     - 1911.52, 5.75
+     - 1923.60 to 1943.60
+     - 0.00 to 11.50
+     - 1933.60, 5.75
    * - VSS
      - south
      - 50%
-     - 1941.52 to 1961.52
-     - 0 to 11.5
-     - 1951.52, 5.75
+     - 1963.60 to 1983.60
+     - 0.00 to 11.50
+     - 1973.60, 5.75
    * - VDD
      - south
      - 80%
-     - 3060.43 to 3080.43
-     - 0 to 11.5
-     - 3070.43, 5.75
+     - 3095.76 to 3115.76
+     - 0.00 to 11.50
+     - 3105.76, 5.75
    * - VSS
      - south
      - 80%
-     - 3100.43 to 3120.43
-     - 0 to 11.5
-     - 3110.43, 5.75
+     - 3135.76 to 3155.76
+     - 0.00 to 11.50
+     - 3145.76, 5.75
    * - VDD
      - north
      - 20%
-     - 742.61 to 762.61
-     - 1904.96 to 1916.46
-     - 752.61, 1910.71
+     - 751.44 to 771.44
+     - 1991.90 to 2003.40
+     - 761.44, 1997.65
    * - VSS
      - north
      - 20%
-     - 782.61 to 802.61
-     - 1904.96 to 1916.46
-     - 792.61, 1910.71
+     - 791.44 to 811.44
+     - 1991.90 to 2003.40
+     - 801.44, 1997.65
    * - VDD
      - north
      - 50%
-     - 1901.52 to 1921.52
-     - 1904.96 to 1916.46
-     - 1911.52, 1910.71
+     - 1923.60 to 1943.60
+     - 1991.90 to 2003.40
+     - 1933.60, 1997.65
    * - VSS
      - north
      - 50%
-     - 1941.52 to 1961.52
-     - 1904.96 to 1916.46
-     - 1951.52, 1910.71
+     - 1963.60 to 1983.60
+     - 1991.90 to 2003.40
+     - 1973.60, 1997.65
    * - VDD
      - north
      - 80%
-     - 3060.43 to 3080.43
-     - 1904.96 to 1916.46
-     - 3070.43, 1910.71
+     - 3095.76 to 3115.76
+     - 1991.90 to 2003.40
+     - 3105.76, 1997.65
    * - VSS
      - north
      - 80%
-     - 3100.43 to 3120.43
-     - 1904.96 to 1916.46
-     - 3110.43, 1910.71
+     - 3135.76 to 3155.76
+     - 1991.90 to 2003.40
+     - 3145.76, 1997.65
 
 The twelve taps are the block's only supply pins, and the drop and current
 density of the block are analysed with them as the only sources. The order of
@@ -406,25 +406,29 @@ sign-off misses stand in ``signoff/pending``.
    * - Item
      - State
    * - Partition sign-off
-     - One whole run (partition-full-1) passed 27 checks. Its DRC markers (NW.b1 at the macro
-       columns) are fixed, and DRC passed on partition-route-5. Hold misses by 13 ps at the fast
-       corner on one SRAM data pin (partition-route-6). No run has been recorded with
-       ``--record``.
+     - The whole run partition-full-2, with the hold ECO, gives SIGNOFF PASS and is recorded
+       in ``runs/signoff.csv``. The partition's fast-corner view reads hold into the SRAMs
+       about 0.02 ns better than sign-off, since the finish stage's extraction keeps the
+       platform's cut resistance.
    * - Top back end and sign-off
-     - The top is placed through make (setup +0.111 ns at the slow corner). Routing closed only
-       on a taller trial outline, at -0.742 ns of setup (top routing record). No sign-off run
-       beyond the early run has been made on the top.
+     - The top is routed to GDS at full size on a trial outline of 3907.20 x 2003.40 um
+       (run top-route-7), with no router violation, antenna or rule marker. Its first whole
+       sign-off run (top-full-1) misses setup by 2.061 ns, slew and load on about 120 pins,
+       the antenna ratio on 7 nets into the partitions and the netlist simulations from one
+       random initial state (run record "Top first full pass").
+   * - Outline
+     - The top does not route yet at the outline that the floorplan derives for 60% of its free
+       area (run record "Top outline at 60%"). The trial outline uses 50.7% as placed.
    * - Static drop and current density at the top
-     - Not measured on a routed top. The partition's own drop is 0.285% on VDD
-       (partition-full-1).
+     - Sign-off's drop check passes on the trial outline. With both levels added at 1.25 times
+       peak power the top drops 15.37 mV on VDD against its share of 13.50 mV, and one
+       TopVia2 under the north VSS tap at 80% carries 212% of its limit (run top-route-7).
    * - Electrode rate
      - 2.4 MS/s per electrode with one lane, against the goal of 4.8 MS/s
        (``bench_electrode_ksps`` of 4,800).
    * - Cell counts
      - 29,249 a partition and 31,595 in the top's own logic, against the planned 26,000 and
        20,000.
-   * - Scan shift and BIST simulation of the top's final netlist
-     - Waiting for the top's final netlist. Both passed on the partition's final netlist, and
-       BIST passed on the top's synthesized netlist over the partitions' final netlists.
-   * - Outline and taps
-     - Not frozen. The tap coordinates above are those of the trial die.
+   * - Taps
+     - Not frozen. The tap coordinates above are those of the trial die of
+       3907.20 x 2003.40 um.

@@ -154,12 +154,11 @@ Routing capacity
 ----------------
 
 At the outline that the floorplan derives for 60% of the free area, global
-routing does not close. The strip carries about 1,700 nets across its middle
+routing does not close. The strip carries about 1,500 nets across its middle
 between the partitions, the loop logic and the result buffer, and the result
-buffer leaves only Metal5 for horizontal wires over 137 um of its height. An
-outline 90 um taller (50.5% of the free area) routed with three separate clock
-trees, but with the one tree from ``tck`` its global routes overflowed. An
-outline 150 um taller (45.8%) routed with no violation in both. The run record
-"Top routing" gives the figures. Until the outline is settled the back end
-runs only on an outline that you set by hand in ``outline``, and the floorplan
-check then fails on the utilization.
+buffer in a row leaves only Metal5 for horizontal wires over 137 um of its
+height. The run records "Top routing" and "Top outline at 60%" give the
+figures of the outlines and floorplans tried. Until the outline is settled
+the back end runs on the trial outline set in ``outline``, 90.72 um taller
+than the derived one, and the floorplan check reports the utilization as the
+open item that ``signoff/pending`` lists.

@@ -240,3 +240,53 @@ last column.
      - 0
      - n/a
      - top_routing
+   * - partition-eco-1
+     - prx_part
+     - GDS with the hold ECO, sign-off timing, drc and lvs
+     - +0.013
+     - 0.000
+     - +0.028 (fast)
+     - 0
+     - 0
+     - 852,724
+     - partition_eco
+   * - partition-full-2
+     - prx_part
+     - whole sign-off, SIGNOFF PASS, 28 passed
+     - +0.013
+     - 0.000
+     - +0.028 (fast)
+     - 0
+     - 0
+     - 600,278 (cells)
+     - partition_eco
+   * - top-stacks-1
+     - prx_top
+     - global route after the tree, result buffer in stacks, derived outline
+     - -0.309 (tree)
+     - -21.429 (tree)
+     - n/a
+     - 2,117
+     - n/a
+     - n/a
+     - top_outline
+   * - top-route-7
+     - prx_top
+     - GDS, trial outline 3907.20 x 2003.40 um, ECO
+     - -1.999 (extracted)
+     - -148.291
+     - -0.031 (slow, extracted)
+     - 48
+     - 0
+     - 834,390 (cells)
+     - top_full_pass
+   * - top-full-1
+     - prx_top
+     - whole sign-off on top-route-7, SIGNOFF FAIL, 25 passed
+     - -2.061
+     - see record
+     - +0.026 (shift, fast)
+     - 48
+     - 0
+     - 834,390 (cells)
+     - top_full_pass
