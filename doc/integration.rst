@@ -414,8 +414,7 @@ sign-off misses stand in ``signoff/pending``.
      - The top is routed to GDS at full size on a trial outline of 3907.20 x 2003.40 um
        (run top-route-7), with no router violation, antenna or rule marker. Its first whole
        sign-off run (top-full-1) misses setup by 2.061 ns, slew and load on about 120 pins,
-       the antenna ratio on 7 nets into the partitions and the netlist simulations from one
-       random initial state (run record "Top first full pass").
+       and the antenna ratio on 7 nets into the partitions (run record "Top first full pass").
    * - Outline
      - The top does not route yet at the outline that the floorplan derives for 60% of its free
        area (run record "Top outline at 60%"). The trial outline uses 50.7% as placed.

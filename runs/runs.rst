@@ -290,3 +290,13 @@ last column.
      - 0
      - 834,390 (cells)
      - top_full_pass
+   * - top-tbfix-1
+     - prx_top
+     - lock, design, bench, mutants, coverage and netlist simulations after the benches' reset fix
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - top_full_pass

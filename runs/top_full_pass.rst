@@ -70,16 +70,29 @@ slew misses lie on the test enable (``scan_en`` or ``test_mode``) that
 reaches every clock gate's ``SCE`` pin with no buffer tree, since case
 analysis holds it constant and the repairs skip it.
 
-The netlist simulations pass from all-ones and from seeds 2 and 3 (but
-bursts), and fail from seed 1 in seven of the eight runs, on the synthesized
-netlist as well as on the final one. The failing word is partition 2's
-first report entry of frame 0 (electrode 48 in place of 49). The RTL bench
-with the same random initial state (``+verilator+rand+reset+2
-+verilator+seed+1``) passes workload, so the difference lies in the top's
-netlist, and it has not been found. The RTL bench from random state seed 2
-in bursts stops at 3 ns, while the resets are still asserted, on the
-assertion "baseline commit meets a dump read" in ``prx_accum_ctrl``, which
-was not looked into further.
+The netlist simulations passed from all-ones and from seeds 2 and 3 (but
+bursts), and failed from seed 1 in seven of the eight runs, on the
+synthesized netlist as well as on the final one. The failing word was
+partition 2's first report entry of frame 0 (electrode 48 in place of 49).
+
+The cause lay in the benches. In two-state simulation a reset pin that
+starts low has no falling edge, and a reset synchronizer starts at a random
+value, so a flop with an asynchronous reset clears only at the first edge
+of its own clock, and a flop behind a clock gate, which sees no edge in
+reset, keeps its start value. ``u_part2.u_osc.g_bin[b].freq_q`` kept one
+through reset from seed 1 (0x9de469e8 in an RTL run from seed 12), so that
+partition's oscillator ran at a random frequency until the first frame
+start loaded it. The RTL bench from 60 random initial states failed 28 to
+45 times in each test for the same reason, with assertions at the first
+clock edge as well. Both benches now start with the reset pins high and
+``test_mode`` high, drop the pins at 0.01 ns, which test mode takes to
+every flop, and end test mode at 0.02 ns, before the first clock edge. From
+60 random initial states every test then passes on the RTL and on the
+synthesized top, and the partition's bench as well. With the reset taken
+off ``freq_q`` in a scratch copy, the same bench fails workload from all 60
+states, so the bench still finds a flop that lacks its reset. After the
+change sign-off's netlist simulations of the top pass (16 of 16 runs, run
+top-tbfix-1).
 
 Own checks
 ----------

@@ -2032,10 +2032,10 @@ module prx_part_tb;
   initial begin
     edge_count = 0;
     reset_acted = 1'b0;
-    smp_rst_n = 1'b0;
+    smp_rst_n = 1'b1;
     in_reset = 1'b1;
     release_edge = -100;
-    test_mode = 1'b0;
+    test_mode = 1'b1;
     scan_en = 1'b0;
     scan_in = '0;
     afe_valid = '0;
@@ -2092,6 +2092,16 @@ module prx_part_tb;
     end
     for (int j = 0; j < 8; j++) base_stage[j] = 0;
     build_table();
+
+    // drop the reset pin in test mode
+    // A reset that starts low gives no falling edge in two-state simulation,
+    // and a flop on a gated clock sees no clock edge in reset, so it would keep
+    // its start value. Test mode takes the pin straight to every flop, and ends
+    // before the first clock edge.
+    #0.01;
+    smp_rst_n = 1'b0;
+    #0.01;
+    test_mode = 1'b0;
 
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("cases=%s", case_dir)) case_dir = "tests/cases";

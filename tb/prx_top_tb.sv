@@ -1587,9 +1587,9 @@ module prx_top_tb;
     smp_edges = 0;
     reset_acted = 1'b0;
     sys_edges = 0;
-    smp_rst_n = 1'b0;
-    sys_rst_n = 1'b0;
-    tap_trst_n = 1'b0;
+    smp_rst_n = 1'b1;
+    sys_rst_n = 1'b1;
+    tap_trst_n = 1'b1;
     smp_in_reset = 1'b1;
     sys_in_reset = 1'b1;
     smp_low_sys_edge = 0;
@@ -1600,7 +1600,7 @@ module prx_top_tb;
     tap_busy = 1'b0;
     tap_tms = 1'b1;
     tap_tdi = 1'b0;
-    test_mode = 1'b0;
+    test_mode = 1'b1;
     scan_en = 1'b0;
     scan_in = '0;
     afe_valid = '0;
@@ -1653,6 +1653,18 @@ module prx_top_tb;
       ftb_delay_votes[d] = 0;
     end
     foreach (lane_samples[l]) lane_samples[l] = 0;
+
+    // drop the reset pins in test mode
+    // A reset that starts low gives no falling edge in two-state simulation,
+    // and a flop on a gated clock sees no clock edge in reset, so it would keep
+    // its start value. Test mode takes the pins straight to every flop, and ends
+    // before the first clock edge.
+    #0.01;
+    smp_rst_n = 1'b0;
+    sys_rst_n = 1'b0;
+    tap_trst_n = 1'b0;
+    #0.01;
+    test_mode = 1'b0;
 
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("cases=%s", case_dir)) case_dir = "tests/cases";
