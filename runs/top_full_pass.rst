@@ -122,3 +122,38 @@ read yet.
 
 Not run or not judged here: DRC's density rules, which sign-off leaves out,
 and any ECO of the antennas, the slews or setup.
+
+Mutants
+-------
+
+The top's mutants (top-tbfix-1) caught 27 of 30 drawn in the whole design
+and 17 of 20 in control logic, over the bars of 85% and 70%. These survived
+and have no test that kills them yet:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 45 45
+
+   * - Mutant
+     - Change
+     - Note
+   * - 4
+     - ``prx_tap.sv:161``, ``!bist_request`` inverted in ``start_pending``
+     - No run starts BIST from the TAP while a request is still held
+   * - 17
+     - ``prx_sram_1p64x64.sv:104``, the clear of ``bist_fail`` stuck at 0
+     - Needs a clean BIST run after a failing one in the stuck-cell test
+   * - 27
+     - ``prx_bist_ctrl.sv:81``, ``busy_seen[1]`` inverted
+     - Not analysed
+   * - 96
+     - ``prx_part_cfg.sv:70``, ``ready_seen_q`` stuck at 1
+     - Not analysed
+   * - 97
+     - ``prx_track_pair.sv:53``, the arriving magnitude always taken for the upper member
+     - Each partition holds its ``trk_`` outputs from one ``trk_valid`` to the next, so the
+       arriving and the held magnitude of a member that is in agree, and no test at the
+       ports can tell the mutant apart
+   * - 105
+     - ``prx_sram_2p256x32.sv:102``, ``bist_wen`` stuck at 0 in the read data path of macro 3
+     - Not analysed
