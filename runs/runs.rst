@@ -300,3 +300,13 @@ last column.
      - n/a
      - n/a
      - top_full_pass
+   * - part-tbfix-1
+     - prx_part
+     - lock, design, bench, coverage, netlist simulations and mutants after the benches' reset fix, all passed
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - top_full_pass

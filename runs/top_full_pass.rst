@@ -92,7 +92,8 @@ synthesized top, and the partition's bench as well. With the reset taken
 off ``freq_q`` in a scratch copy, the same bench fails workload from all 60
 states, so the bench still finds a flop that lacks its reset. After the
 change sign-off's netlist simulations of the top pass (16 of 16 runs, run
-top-tbfix-1).
+top-tbfix-1), and the partition's bench (12 of 12), coverage, netlist
+simulations (18 of 18) and mutants pass as well (run part-tbfix-1).
 
 Own checks
 ----------
