@@ -6,6 +6,7 @@ source flow/kit.tcl
 source flow/$level/settings.tcl
 source flow/$level/backend.tcl
 set_thread_count $::env(PRX_THREADS)
+source flow/eco_edit.tcl
 file mkdir $build/reports $build/eco
 
 # Read the views of one corner. The first corner read gives the cells their
@@ -98,26 +99,7 @@ report_checks -path_delay min -group_path_count 20 -format end -slack_max $eco_h
 # Take out the fill cells, which leave the repair no room
 remove_fillers
 
-# Note each cell's master and place, and each net's pins, so that the cells
-# and nets that the repair changes can be found after it
-set masters [dict create]
-foreach inst [$block getInsts] {
-  dict set masters [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-}
-proc net_pins {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-  }
-  foreach bterm [$net getBTerms] {
-    lappend pins [$bterm getName]
-  }
-  return [lsort $pins]
-}
-set net_signatures [dict create]
-foreach net [$block getNets] {
-  dict set net_signatures [$net getName] [net_pins $net]
-}
+eco_note
 
 # Repair hold at the fast corner, on the global routes of the edit. The
 # margin is added to the clock's hold uncertainty for the repair alone, and
@@ -129,84 +111,11 @@ set_clock_uncertainty -hold [expr {$hold_uncertainty + $eco_hold_margin}] [all_c
 repair_timing -hold -hold_margin -0.001 -skip_size_down -verbose
 set_clock_uncertainty -hold $hold_uncertainty [all_clocks]
 
-# Legalize the new and resized cells alone: every other cell is locked for
-# the placement and given back its status after it
-set changed {}
-set held {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $masters $name] || [lindex [dict get $masters $name] 0] ne [[$inst getMaster] getName]} {
-    lappend changed $inst
-  } else {
-    lappend held [list $inst [$inst getPlacementStatus]]
-    $inst setPlacementStatus LOCKED
-  }
-}
-detailed_placement
-foreach entry $held {
-  lassign $entry inst status
-  $inst setPlacementStatus $status
-}
-check_placement -verbose
-puts "eco: [llength $changed] cells added or resized"
-
-# Destroy the wires of every net whose pins changed or moved, so that the
-# router takes them anew
-set touched [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $masters $name] && [dict get $masters $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set touched [$net getName] $net
-    }
-  }
-}
-foreach net [$block getNets] {
-  set name [$net getName]
-  if {[$net getSigType] in {POWER GROUND}} {
-    continue
-  }
-  if {![dict exists $net_signatures $name] || [dict get $net_signatures $name] ne [net_pins $net]} {
-    dict set touched $name $net
-  }
-}
-set rewired 0
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr rewired
-  }
-}
-puts "eco: [dict size $touched] nets touched, $rewired wires destroyed"
-global_route -end_incremental
-
-# Route the touched nets in detail
-set_thread_count $route_threads
-detailed_route -output_drc $build/reports/10_eco_drc.rpt -verbose 1
-set violations [drt::detailed_route_num_drvs]
-puts "eco: $violations violations left by the router"
-
-# Fill the rows again and join the supply pins
-filler_placement $fill_cells
-global_connect
-check_placement -verbose
-
-write_db $build/10_eco.odb
-
-# Check antennas and the router's rules on the patched layout
-set antennas [check_antennas -report_file $build/reports/10_eco_antennas.rpt]
-set check_file $build/reports/10_eco_check.rpt
-file delete $check_file
-drt::check_drc -output_file $check_file
-set input [open $check_file]
-set markers [regexp -all -line {^\s*violation type:} [read $input]]
-close $input
-puts "eco: $antennas antenna violations, $markers markers from the rule check"
+# Place, route and check the edit
+eco_patch $build
+set violations $eco_violations
+set antennas $eco_antennas
+set markers $eco_markers
 
 # Time hold at the fast corner on the patched layout
 extract_corners after

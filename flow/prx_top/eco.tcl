@@ -9,6 +9,7 @@ source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 set_thread_count $place_threads
 set_routing_layers -signal $signal_layers
 set_propagated_clock [all_clocks]
+source flow/eco_edit.tcl
 file mkdir $build_dir/eco
 
 # Extract the routed layout and read it at the slow corner
@@ -38,26 +39,7 @@ report_checks -path_delay max -group_path_count 20 -format end > $build_dir/repo
 # Take out the fill cells, which leave the repair no room
 remove_fillers
 
-# Note each cell's master and place, and each net's pins, so that the cells
-# and nets that the repair changes can be found after it
-set masters [dict create]
-foreach inst [$block getInsts] {
-  dict set masters [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-}
-proc net_pins {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-  }
-  foreach bterm [$net getBTerms] {
-    lappend pins [$bterm getName]
-  }
-  return [lsort $pins]
-}
-set net_signatures [dict create]
-foreach net [$block getNets] {
-  dict set net_signatures [$net getName] [net_pins $net]
-}
+eco_note
 
 # Repair setup on the routed nets' parasitics. A repair of slew and load
 # here as well put 13,246 buffers on 11,184 nets and left the router 132,000
@@ -65,83 +47,11 @@ foreach net [$block getNets] {
 global_route -start_incremental
 repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap -skip_buffer_removal
 
-# Legalize the new and resized cells alone: every other cell is locked for
-# the placement and given back its status after it
-set changed 0
-set held {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $masters $name] || [lindex [dict get $masters $name] 0] ne [[$inst getMaster] getName]} {
-    incr changed
-  } else {
-    lappend held [list $inst [$inst getPlacementStatus]]
-    $inst setPlacementStatus LOCKED
-  }
-}
-detailed_placement
-foreach entry $held {
-  lassign $entry inst status
-  $inst setPlacementStatus $status
-}
-check_placement -verbose
-puts "eco: $changed cells added or resized"
-
-# Destroy the wires of every net whose pins changed or moved, so that the
-# router takes them anew
-set touched [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $masters $name] && [dict get $masters $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set touched [$net getName] $net
-    }
-  }
-}
-foreach net [$block getNets] {
-  set name [$net getName]
-  if {[$net getSigType] in {POWER GROUND}} {
-    continue
-  }
-  if {![dict exists $net_signatures $name] || [dict get $net_signatures $name] ne [net_pins $net]} {
-    dict set touched $name $net
-  }
-}
-set rewired 0
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr rewired
-  }
-}
-puts "eco: [dict size $touched] nets touched, $rewired wires destroyed"
-global_route -end_incremental
-
-# Route the touched nets in detail
-set_thread_count $route_threads
-detailed_route -output_drc $build_dir/reports/10_eco_drc.rpt -verbose 1
-set violations [drt::detailed_route_num_drvs]
-puts "eco: $violations violations left by the router"
-
-# Fill the rows again and join the supply pins
-filler_placement $fill_cells
-global_connect
-check_placement -verbose
-write_db $build_dir/10_eco.odb
-
-# Check antennas and the router's rules on the patched layout
-set antennas [check_antennas -report_file $build_dir/reports/10_eco_antennas.rpt]
-set check_file $build_dir/reports/10_eco_check.rpt
-file delete $check_file
-drt::check_drc -output_file $check_file
-set input [open $check_file]
-set markers [regexp -all -line {^\s*violation type:} [read $input]]
-close $input
-puts "eco: $antennas antenna violations, $markers markers from the rule check"
+# Place, route and check the edit
+eco_patch $build_dir
+set violations $eco_violations
+set antennas $eco_antennas
+set markers $eco_markers
 
 # Time the patched layout at the slow corner
 read_extracted after
