@@ -10,6 +10,11 @@ PNR := laypnr
 PNR_RUN = $(PNR) -exit
 PNR_THREADS := 8
 
+# Estimate hook of the top's layout stages, which flow/prx_top/wires.tcl
+# sources: laypnr's estimates then foretell extraction from the rules.
+PNR_HOOKS := tools/hooks/estimate.tcl
+PNR_HOOK_ENV := PRX_ESTIMATE_HOOK=tools/hooks/estimate.tcl
+
 # Simulation and equivalence
 SIM := poppy
 EQUIV := eqcheck
