@@ -61,11 +61,12 @@ stage_script = $(firstword $(wildcard $(STAGE_DIR_$(1))/$(2).tcl) flow/$(2).tcl)
 
 PNR_ENV = PRX_LEVEL=$* PRX_BUILD=$(BUILD_ROOT)/$* PRX_NETLIST=$(BUILD_ROOT)/$*/synth/synth.v \
 	PRX_PART_ABSTRACT=$(PART_ABSTRACT) PRX_PART_SCAN_REPORT=$(BUILD_ROOT)/prx_part/reports/11_final_scan.rpt \
-	PRX_THREADS=$(PNR_THREADS) PRX_MODE=func
+	PRX_PART_CLOCK_REPORT=$(BUILD_ROOT)/prx_part/reports/11_final_clocks.rpt \
+	PRX_THREADS=$(PNR_THREADS) PRX_MODE=func $(PNR_HOOK_ENV)
 
 # The top's stages also read the scripts that its stages share and the
 # partition's abstract, which the top places as a macro.
-LEVEL_INPUTS_prx_top = $(addprefix flow/prx_top/,load.tcl backend.tcl modes.tcl clocks.tcl part_chains.tcl pins.tcl taps.tcl) \
+LEVEL_INPUTS_prx_top = $(addprefix flow/prx_top/,load.tcl backend.tcl modes.tcl clocks.tcl part_chains.tcl pins.tcl taps.tcl electrical.tcl wires.tcl) $(PNR_HOOKS) \
 	flow/report.tcl flow/scan_enable.tcl flow/timing.tcl $(PART_VIEW_FILES)
 
 define layout_stage

@@ -78,9 +78,17 @@ shift failed on the TAP's output register. The tree uses buffers alone and
 no copies of the muxes, and its leaf clusters keep to the kit's fanout limit
 of 8 and a diameter of 60 um.
 
-Each partition's clock pin is met early by the insertion delay of the
-partition's own timing view, the ``max_clock_tree_path`` of its routed
-Liberty, about 1.5 ns at the slow corner. The result buffer's clock pins
+The tree builder meets each partition's clock pin early by the insertion
+delay of the partition's own timing view, the ``max_clock_tree_path`` of its
+routed Liberty, about 1.6 ns at the slow corner. That is the latest of the
+partition's registers, and the first routed top clocked the partitions'
+registers 0.31 to 0.38 ns before the top's mean at the slow corner (flat
+clock check on run top-route-7). Once the tree and the SRAMs' buffers stand,
+the stage therefore reads the mean arrival at the partition's registers from
+the partition's own clock report (``11_final_clocks.rpt``, 1.483 ns) and puts
+``sg13g2_buf_2`` buffers ahead of each partition's clock pin, one at a time,
+until the partition's registers come within half a buffer (60 ps) of the top
+registers' mean, at most eight. The result buffer's clock pins
 (``A_CLK``, ``B_CLK``, ``A_BIST_CLK`` and ``B_BIST_CLK``) are taken off the
 tree first and then hung on the ``clk_smp`` register tree, each macro through
 a buffer fed from the nearest net at registers that has room and whose
@@ -116,6 +124,33 @@ and fails on a miss:
 The report is ``build/prx_top/reports/8_cts_clocks.rpt``, and the finish
 stage writes it again on the extracted parasitics.
 
+Estimates and repairs
+---------------------
+
+The stages estimate wires with the platform's values
+(``flow/prx_top/wires.tcl``) and then source the estimate hook that the build
+names, which gives the router's estimates the extraction rules, so that they
+foretell extraction (``tools/``). With the platform's values alone, the
+placement after the tree read setup at -0.28 ns where the global routes read
+-1.62 ns and sign-off's extraction -2.06 ns, so placement and the repairs
+before routing worked on paths that looked met. On the same database the
+estimate with the rules read -1.53 ns.
+
+The repairs of slew, load and fanout (``flow/prx_top/electrical.tcl``) run
+in the functional mode, where case analysis holds ``test_mode`` and
+``scan_en`` at 0, and an estimate gives a constant net no wire. The clock
+gates' test enable, a 1.5 mm net behind a 1x buffer, then reached the gates
+with a slew of 6.4 ns on the first routed top. Each repair lifts the case
+analysis for its own run and sets it again after. The repairs on the
+placement keep 20% of each slew and load limit in hand; on the global routes
+no repair of slew and load runs (see `Routing`_).
+
+The fences are exclusive, so legalization moves a cell that is no member out
+of them. A hold buffer that the repair put beside an ``afe_`` port buffer in
+the south rows went to the strip 1,450 um north, and the path missed by
+3.1 ns. Before each legalization, every cell that stands in a fence and
+belongs to no group joins that fence's group.
+
 Routing
 -------
 
@@ -124,10 +159,18 @@ Metal2 alone, so that every other layer keeps its tracks for the buses along
 the strip. The global route may end with overflow, which the stage reports as
 a count of congested gcell edges and leaves to the detailed router. The
 trial outline leaves 48 tracks, and the derived outline about 2,100 (run
-record "Top outline at 60%"). Antennas are repaired with the kit's diode. The
-partition's abstract carries the antenna areas of every pin, gate areas on its
-inputs and diffusion areas on its outputs, so the repair sees the nets across
-the partitions' edges and no diodes are added for them by hand. Hold is
+record "Top outline at 60%"). Antennas are repaired with the kit's diode.
+The partition's abstract carries the antenna areas of every pin, gate areas
+on its inputs and diffusion areas on its outputs, and the router's antenna
+check passed the first routed top, but sign-off's found 7 nets over the ratio
+of 200 into the partitions' ``cfg_wdata`` pins (run top-full-1). Before the
+global route the stage therefore puts a diode (``sg13g2_antennanp``) in the
+rows beside each partition input, north of a pin on the partition's north
+edge and south of one on its south edge, 1,312 in all; a diode that lands in
+a fence joins the fence. Diodes beside each top gate that a partition output drives
+as well (2,908 in all) left the global route 13,000 tracks over 115% of what
+detailed routing fills, and sign-off had found no antenna on those nets, so
+they are left out. Hold is
 repaired again on the global routes in both modes, and setup where it misses
 the margin of 50 ps. No repair of slew and load runs on the routes: in two
 modes at once it added 59,064 buffers, and the rows overflowed. The detailed

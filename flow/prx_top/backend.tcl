@@ -28,6 +28,13 @@ set cts_max_skew 0.1
 set result_clock_pins {A_CLK B_CLK A_BIST_CLK B_BIST_CLK}
 set macro_clock_buffer sg13g2_buf_4
 set macro_leaf_lead 0.25
+# Each partition's clock pin is delayed by buffers of this kind, each about
+# the given delay at the slow corner, until the partition's registers reach
+# the top's mean arrival; the partition's clock report gives their arrival.
+set part_clock_report [setting_from_env PRX_PART_CLOCK_REPORT build/prx_part/reports/11_final_clocks.rpt]
+set part_clock_buffer sg13g2_buf_2
+set part_clock_step 0.12
+set part_clock_buffers_max 8
 set cts_setup_margin 0.05
 # The repairs after the tree time these modes. bist times the paths of func.
 set repair_modes {func shift}

@@ -3,7 +3,7 @@
 set stage_input 5_gplace.odb
 set read_constraints 1
 source flow/prx_top/load.tcl
-source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+source flow/prx_top/wires.tcl
 set_thread_count $place_threads
 set_routing_layers -signal $signal_layers
 

@@ -5,7 +5,8 @@ set stage_input 10_droute.odb
 set read_constraints 1
 source flow/prx_top/load.tcl
 source flow/prx_top/backend.tcl
-source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+source flow/prx_top/wires.tcl
+source flow/prx_top/electrical.tcl
 set_thread_count $place_threads
 set_routing_layers -signal $signal_layers
 set_propagated_clock [all_clocks]
@@ -48,6 +49,7 @@ global_route -start_incremental
 repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap -skip_buffer_removal
 
 # Place, route and check the edit
+adopt_fenced_cells
 eco_patch $build_dir
 set violations $eco_violations
 set antennas $eco_antennas

@@ -3,9 +3,10 @@
 set stage_input 4_scan.odb
 set read_constraints 1
 source flow/prx_top/load.tcl
-source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+source flow/prx_top/wires.tcl
 set_thread_count $place_threads
 set_routing_layers -signal $signal_layers
+source flow/prx_top/electrical.tcl
 
 # fence the finger-touch bus stages
 set fence_boxes {}
@@ -312,18 +313,19 @@ set reset_tree_count 0
 build_reset_tree $sinks $reset_root
 puts "gplace: reset tree of [llength $sinks] loads through $reset_tree_count buffers, [llength $old_buffers] placement buffers taken out"
 
-estimate_parasitics -placement
-repair_design
+repair_electrical -placement $place_slew_margin $place_cap_margin
 
 # Legalize before the setup repair. Global placement leaves some cells over
 # the partitions, and legalization moves those by up to 800 um.
+adopt_fenced_cells
 detailed_placement
 estimate_parasitics -placement
 
 # repair setup on the long wires between the strip's ends and the partitions,
 # then the slews that the new buffers leave
 repair_timing -setup
-repair_design
+repair_electrical -placement $place_slew_margin $place_cap_margin
+adopt_fenced_cells
 detailed_placement
 
 set build $build_dir

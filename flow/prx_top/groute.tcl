@@ -5,9 +5,76 @@ set stage_input 8_cts.odb
 set read_constraints 1
 source flow/prx_top/load.tcl
 source flow/prx_top/backend.tcl
-source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+source flow/prx_top/wires.tcl
+source flow/prx_top/electrical.tcl
 set_thread_count $place_threads
 set_routing_layers -signal $signal_layers
+
+# Diodes at the partitions' edges. The partition's abstract carries no
+# antenna values, so the router's antenna check passes nets that cross its
+# edge while sign-off finds them over the ratio (7 nets into cfg_wdata on the
+# first routed top). A diode stands beside each partition input, in the
+# rows next to the pin. Diodes beside the gates that the partitions drive as
+# well (2,908 in all) left the global route 13,000 tracks over 115% of what
+# detailed routing fills, and sign-off had found no antenna on those nets.
+set diode_master [[ord::get_db] findMaster $antenna_diode]
+set diode_count 0
+# A diode that lands in a fence joins the fence's group, so that
+# legalization keeps it there.
+set fence_groups {}
+foreach region [$block getRegions] {
+  foreach group [$block getGroups] {
+    if {[$group getRegion] eq $region} {
+      foreach box [$region getBoundaries] {
+        lappend fence_groups [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] $group]
+      }
+    }
+  }
+}
+proc add_diode {net x y} {
+  global block diode_master diode_count fence_groups
+  set diode [odb::dbInst_create $block $diode_master "part_diode_$diode_count"]
+  incr diode_count
+  $diode setLocation [expr {round($x)}] [expr {round($y)}]
+  $diode setPlacementStatus PLACED
+  [$diode findITerm A] connect $net
+  foreach fence $fence_groups {
+    lassign $fence x0 y0 x1 y1 group
+    if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
+      $group addInst $diode
+      break
+    }
+  }
+}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $part_master} {
+    continue
+  }
+  set part_top [[$inst getBBox] yMax]
+  set part_bottom [[$inst getBBox] yMin]
+  set reach [expr {round(($halo_y + 1.0) * $dbu)}]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    # the rows north of a pin on the north edge, or south of one on the south
+    # edge
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      if {$y > ($part_top + $part_bottom) / 2} {
+        add_diode $net $x [expr {$part_top + $reach}]
+      } else {
+        add_diode $net $x [expr {$part_bottom - $reach}]
+      }
+    }
+  }
+}
+global_connect
+adopt_fenced_cells
+detailed_placement
+check_placement -verbose
+puts "groute: $diode_count diodes at the partitions' inputs"
 
 # Route on the capacity that the layer adjustments leave
 foreach {layer adjustment} $layer_adjustments {
@@ -30,8 +97,11 @@ set antennas [check_antennas -report_file $build_dir/reports/9_groute_antennas.r
 puts "groute: $antennas antenna violations left on the global routes"
 
 # Repair hold again in both modes, as the routes lengthen the clock wires
-# unevenly, and setup after it where it misses the margin. Each repair
-# reroutes what it touches.
+# unevenly, and setup after it where it misses the margin; then reroute what
+# the repairs touched. The reroute takes some nets round the congestion,
+# which the repair did not see: on the trial outline setup went from -0.20 ns
+# after the repair to -0.52 ns. Further rounds of repair and reroute made it
+# worse (-0.74 and -1.73 ns), and so did a fresh global route (-1.98 ns).
 source flow/prx_top/modes.tcl
 estimate_parasitics -global_routing
 puts [format "groute: setup WNS %.3f ns, hold WNS %.3f ns on the global routes" [sta::worst_slack -max] [sta::worst_slack -min]]
@@ -51,8 +121,10 @@ if {[sta::worst_slack -max] < $groute_setup_margin} {
   repair_timing -setup -skip_pin_swap -skip_buffer_removal -setup_margin $groute_setup_margin
 }
 source flow/scan_enable.tcl
+adopt_fenced_cells
 detailed_placement
 check_placement -verbose
+puts [format "groute: setup WNS %.3f ns, hold WNS %.3f ns after the repairs" [sta::worst_slack -max] [sta::worst_slack -min]]
 global_route -end_incremental
 estimate_parasitics -global_routing
 

@@ -167,6 +167,10 @@ set reset_sync_cells {^u_smp_reset_sync\.stage\[}
 set reset_sync_height 60.0
 set reset_tree_fanout 8
 set reset_tree_buffer sg13g2_buf_8
+# Slew and load repairs on the placement keep these shares of each limit in
+# hand, in percent (flow/prx_top/electrical.tcl).
+set place_slew_margin 20
+set place_cap_margin 20
 
 # Picture
 set picture_width 640

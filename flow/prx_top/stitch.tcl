@@ -4,7 +4,7 @@ set stage_input 6_dplace.odb
 set read_constraints 1
 source flow/prx_top/load.tcl
 source flow/prx_top/backend.tcl
-source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+source flow/prx_top/wires.tcl
 set_thread_count $place_threads
 set_routing_layers -signal $signal_layers
 set db [ord::get_db]
@@ -244,9 +244,10 @@ if {$imbalance > $scan_balance_pct} {
 # repair the slew and fanout that the chain wires add, keep the scan enable
 # tree within the fanout limit, then legalize
 global_connect
-estimate_parasitics -placement
-repair_design
+source flow/prx_top/electrical.tcl
+repair_electrical -placement $place_slew_margin $place_cap_margin
 source flow/scan_enable.tcl
+adopt_fenced_cells
 detailed_placement
 check_placement -verbose
 
