@@ -97,11 +97,19 @@ solver joins it.
 ``scripts/supply_check.py density`` reads the limits from the technology LEF
 that ``flow/kit.tcl`` names. A wire piece is matched to the supply shape that
 carries it, and its current is divided by the shape's width across the piece.
-A via piece is matched to its via, the currents of all pieces of one via are
-added, since the solver can split an array into parallel pieces, and the sum
-is shared by the via's cuts. The LEF's limit of a cut layer is taken per cut,
-as the specification reads it. A piece that lies on no supply shape fails the
-check, since its width is then unknown.
+The solver joins the layers of a via at its own nodes, on the centre lines of
+the wires: a large array gets several nodes, and single-cut vias side by
+side, as on the trunks' bridges, share nodes about 5 um apart. A via
+therefore goes with the solver's nodes that lie on it, or else with the
+nearest node of its net and layers within 10 um, and the current of each
+group of nodes and vias so joined is shared by all its cuts. A first version
+counted only the via at a node's point, which gave one cut where a node of a
+bridge stood for about twelve, and read 212% on a TopVia2 cut of the top's
+north VSS bridge. Read again by node on the same solution (run
+top-route-7), the top's worst TopVia2 cut carries 28.9% of its limit. The LEF's limit of a cut
+layer is taken per cut, as the specification reads it. A piece that lies on
+no supply shape, and a supply via that no node of the solution claims, fail
+the check.
 
 Utilization and channels
 ------------------------

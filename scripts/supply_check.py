@@ -18,6 +18,9 @@ BUCKET_UM = 20.0
 # The solver sets a via's nodes on the centre lines of the wires that it
 # joins, which can lie a few nanometres off a small via.
 SNAP_UM = 0.1
+# A via of the layout goes to the solver's nearest node of its net and
+# layers within this reach.
+NODE_REACH_UM = 10.0
 
 
 class Verdict:
@@ -179,6 +182,39 @@ class BoxIndex:
         return found
 
 
+class PointIndex:
+    """Points in buckets of BUCKET_UM for nearest-point look-up"""
+
+    def __init__(self, points, dbu):
+        self.size = BUCKET_UM * dbu
+        self.buckets = collections.defaultdict(list)
+        for point in points:
+            self.buckets[(int(point[0] // self.size), int(point[1] // self.size))].append(point)
+
+    def nearest(self, centre, reach):
+        best = None
+        best_distance = None
+        span = int(reach // self.size) + 1
+        bx, by = int(centre[0] // self.size), int(centre[1] // self.size)
+        for dx in range(-span, span + 1):
+            for dy in range(-span, span + 1):
+                for point in self.buckets.get((bx + dx, by + dy), ()):
+                    distance = abs(point[0] - centre[0]) + abs(point[1] - centre[1])
+                    if distance <= reach and (best is None or distance < best_distance):
+                        best, best_distance = point, distance
+        return best
+
+    def within(self, box):
+        x0, y0, x1, y1 = box
+        found = []
+        for bx in range(int(x0 // self.size), int(x1 // self.size) + 1):
+            for by in range(int(y0 // self.size), int(y1 // self.size) + 1):
+                for point in self.buckets.get((bx, by), ()):
+                    if x0 <= point[0] <= x1 and y0 <= point[1] <= y1:
+                        found.append(point)
+        return found
+
+
 def read_shapes(folder):
     path = os.path.join(folder, "shapes.tsv")
     if not os.path.isfile(path):
@@ -218,6 +254,7 @@ def check_density(folders, top_final):
         print(f"note: {level} limits from {summary['tech_lef']}, {DENSITY_SHARE:.0%} of DCCURRENTDENSITY")
         dbu, wires, vias, via_list = read_shapes(folder)
         unmapped = collections.Counter()
+        node_current = collections.defaultdict(float)
         for net in NETS:
             for row in read_rows(os.path.join(folder, f"{net}.current.csv"), 7):
                 layer0, x0, y0, layer1, x1, y1 = row[0], float(row[1]), float(row[2]), row[3], float(row[4]), float(row[5])
@@ -255,32 +292,93 @@ def check_density(folders, top_final):
                         worst[key] = (ratio, f"{density:.3f} mA/um ({milliamps:.3f} mA in {width:.2f} um) "
                                              f"at {x0:.2f} {y0:.2f} on {net}")
                 else:
-                    # A via piece joins two routing layers. The solver can
-                    # split an array into parallel pieces, so the array's
-                    # current is the sum of its pieces, shared by its cuts.
+                    # A via piece joins two routing layers at one node of
+                    # the solver, which stands for every cut that the solver
+                    # put on that node; they are counted below.
                     if layer0 not in order or layer1 not in order:
                         sys.exit(f"supply_check: unknown layer pair {layer0} {layer1}")
                     lower, upper = sorted((layer0, layer1), key=order.index)
-                    snap = SNAP_UM * dbu
-                    found = vias.at((net, lower, upper), *p0, snap) or vias.at((net, lower, upper), *p1, snap)
-                    if not found:
-                        unmapped[f"{net} {lower}-{upper}"] += 1
-                        continue
-                    via = min((value for _, value in found), key=lambda value: value["cuts"])
-                    via["segments"] += 1
-                    via["current"] += milliamps
-                    via["at"] = (x0, y0)
-        for via in via_list:
-            if not via["segments"]:
+                    # its nodes on the two layers can stand a little apart,
+                    # on the centre lines of the wires that the via joins:
+                    # the piece stands at their midpoint
+                    middle = ((p0[0] + p1[0]) // 2, (p0[1] + p1[1]) // 2)
+                    node_current[(net, lower, upper, middle)] += milliamps
+        # The solver joins the layers of a via at nodes on the wires' centre
+        # lines: a large array gets several nodes, which share its cuts, and
+        # single-cut vias side by side, as on the trunks' bridges, share
+        # nodes about 5 um apart. A via goes with the nodes that lie on it,
+        # or else with the nearest node of its net and layers; the current of
+        # each group of nodes and vias so joined is shared by all its cuts.
+        # Counting only the via at a node's point gave one cut where a node
+        # stood for about twelve.
+        nodes = collections.defaultdict(list)
+        for (net, lower, upper, point) in node_current:
+            nodes[(net, lower, upper)].append(point)
+        node_index = {key: PointIndex(points, dbu) for key, points in nodes.items()}
+        parent = {}
+
+        def find(item):
+            parent.setdefault(item, item)
+            while parent[item] != item:
+                parent[item] = parent[parent[item]]
+                item = parent[item]
+            return item
+
+        def join(one, other):
+            parent[find(one)] = find(other)
+
+        snap = SNAP_UM * dbu
+        orphans = collections.Counter()
+        for number, via in enumerate(via_list):
+            if via["net"] not in NETS:
                 continue
-            if via["cut"] not in limits or via["cuts"] <= 0:
-                sys.exit(f"supply_check: no current limit or no cuts for a via on {via['cut']}")
-            per_cut = via["current"] / via["cuts"]
-            ratio = per_cut / limits[via["cut"]]
-            key = (level, via["cut"])
+            lower, upper = sorted(via["layers"], key=lambda layer: order.index(layer) if layer in order else -1)
+            key = (via["net"], lower, upper)
+            x0, y0, x1, y1 = via["box"]
+            on_via = []
+            if key in node_index:
+                on_via = node_index[key].within((x0 - snap, y0 - snap, x1 + snap, y1 + snap))
+                if not on_via:
+                    point = node_index[key].nearest(((x0 + x1) / 2, (y0 + y1) / 2), NODE_REACH_UM * dbu)
+                    on_via = [point] if point is not None else []
+            if not on_via:
+                orphans[f"{via['net']} {lower}-{upper}"] += 1
+                continue
+            for point in on_via:
+                join(("via", number), ("node",) + key + (point,))
+        group_current = collections.defaultdict(float)
+        group_cuts = collections.Counter()
+        group_cut = {}
+        group_at = {}
+        for node, milliamps in node_current.items():
+            root = find(("node",) + node)
+            group_current[root] += milliamps
+            if root not in group_at or milliamps > group_at[root][0]:
+                group_at[root] = (milliamps, node)
+        for number, via in enumerate(via_list):
+            if ("via", number) in parent:
+                root = find(("via", number))
+                group_cuts[root] += via["cuts"]
+                group_cut[root] = via["cut"]
+        for root, milliamps in group_current.items():
+            net, lower, upper, point = group_at[root][1]
+            cuts = group_cuts.get(root, 0)
+            if cuts <= 0:
+                unmapped[f"{net} {lower}-{upper} node without a via"] += 1
+                continue
+            cut = group_cut[root]
+            if cut not in limits:
+                sys.exit(f"supply_check: no current limit for a via on {cut}")
+            per_cut = milliamps / cuts
+            ratio = per_cut / limits[cut]
+            key = (level, cut)
             if key not in worst or ratio > worst[key][0]:
-                worst[key] = (ratio, f"{per_cut:.4f} mA a cut ({via['current']:.3f} mA in {via['cuts']} cuts) "
-                                     f"at {via['at'][0]:.2f} {via['at'][1]:.2f} on {via['net']}")
+                worst[key] = (ratio, f"{per_cut:.4f} mA a cut ({milliamps:.3f} mA in {cuts} cuts) "
+                                     f"at {point[0] / dbu:.2f} {point[1] / dbu:.2f} on {net}")
+        orphan_total = sum(orphans.values())
+        verdict.judge(orphan_total == 0, f"{level}: every supply via of the layout lies within {NODE_REACH_UM:g} um "
+                                         f"of a node of the solution"
+                                         f"{' (' + str(orphan_total) + ' do not: ' + ', '.join(f'{k} {v}' for k, v in orphans.most_common(4)) + ')' if orphan_total else ''}")
         total = sum(unmapped.values())
         verdict.judge(total == 0, f"{level}: every wire and via piece of the solution lies on a supply shape"
                                   f"{' (' + str(total) + ' do not: ' + ', '.join(f'{k} {v}' for k, v in unmapped.most_common(4)) + ')' if total else ''}")
