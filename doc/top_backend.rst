@@ -145,6 +145,12 @@ analysis for its own run and sets it again after. The repairs on the
 placement keep 20% of each slew and load limit in hand; on the global routes
 no repair of slew and load runs (see `Routing`_).
 
+Every cell keeps a free site on each side wherever it is placed or legalized
+(``cell_padding`` in the settings, set in ``flow/prx_top/load.tcl``): without
+it the detailed route stalled at 21 to 28 violations in the crowded spot of
+the CORDICs under the west result macros (run record "Top timing on the
+trial outline").
+
 The fences are exclusive, so legalization moves a cell that is no member out
 of them. A hold buffer that the repair put beside an ``afe_`` port buffer in
 the south rows went to the strip 1,450 um north, and the path missed by

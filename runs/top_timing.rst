@@ -136,6 +136,24 @@ slew and load repair on the global routes, wire cutting, further rounds and
 a fresh global route, the wider setup margin after the tree, diodes at the
 gates that the partitions drive.
 
+Detailed route of T8b
+---------------------
+
+The build of commit afa2ccf (the same as T8b) went from 38,083 violations to
+1,024, 223, 176, 187, 129 and 21 in its first iterations, and then stayed
+between 21 and 28 for 20 minutes, all between neighbouring nets in a spot
+of about 40 by 180 um at x = 930 to 973 um, y = 1,748 to 1,923 um, where the
+CORDICs' registers of bins 0 to 3 and the read and write logic of the west
+result macros stand. It was stopped after 31 minutes. The next build keeps a
+free site on each side of every cell from global placement on, which the
+strip's utilization of about half leaves room for, and widens the Metal5
+stripes over the result buffer from 1.6 to 2.0 um for their current.
+
+With the padding (run top-route-8), setup read -0.356 ns after placement,
++0.019 ns after the tree, -0.408 ns on the first global route, -0.160 ns after
+its repair and -0.278 ns (TNS -4.4 ns) after the reroute, and the global
+route left 4 tracks of overflow, against 80 without it.
+
 Derived outline
 ---------------
 

@@ -29,3 +29,6 @@ set_dont_use $dont_use
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+
+# Cells keep free sites beside them wherever they are placed or legalized
+set_placement_padding -global -left $cell_padding -right $cell_padding

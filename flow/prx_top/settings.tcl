@@ -117,7 +117,10 @@ set strap2_pitch 60.0
 set trunk_width 11.5
 set trunk_spacing 5.0
 set trunk_offset [expr {$band - 2 * $trunk_width - $trunk_spacing}]
-set result_strap_width 1.6
+# Metal5 stripes over the result buffer. At 1.6 um the one beside the north
+# VDD tap at 80% carried 72.8% of the LEF's current limit at 1.25 times peak
+# power (run top-route-7), and 57.6% at 2.0 um on a placement.
+set result_strap_width 2.0
 set result_strap_pitch 20.0
 
 # Supply taps
@@ -149,6 +152,11 @@ set scan_exceptions {
 # Placement
 set place_threads 8
 set place_density 0.70
+# Free sites on each side of every cell, from global placement on. Without
+# them the detailed route of the first top with the estimate hook stalled at
+# 21 to 28 violations between neighbouring nets in the CORDICs' cluster
+# under the west result macros (run record "Top timing on the trial outline").
+set cell_padding 1
 set case_ports {scan_en test_mode}
 set case_port_buffer sg13g2_buf_4
 # The finger-touch bus's first stage stands in the strip above the channel
