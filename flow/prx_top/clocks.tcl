@@ -13,16 +13,23 @@ proc part_insertion {lib_file} {
   set numbers [split $values ,]
   return [expr {[tcl::mathop::+ {*}$numbers] / [llength $numbers]}]
 }
-# Arrival midway between early and late. A register behind an inverted
-# clock (the TAP's output flop) takes the falling edge, half a period on.
-proc arrival {pin period} {
+# Arrival midway between early and late
+proc raw_arrival {pin} {
   set early [get_property $pin arrival_min_rise]
   set late [get_property $pin arrival_max_rise]
   if {$early eq "" || $late eq ""} {
     error "clocks: [get_full_name $pin] has no clock arrival"
   }
-  set value [expr {($early + $late) / 2}]
-  if {$value > $period / 2} {
+  return [expr {($early + $late) / 2}]
+}
+# A register behind an inverted clock (the TAP's output flop) takes the
+# falling edge, half a period on: its arrival counts half a period earlier
+# where that lies nearer the clock's median register. A first version took
+# every arrival over half the period for one, and read an SRAM pin at
+# 3.27 ns of a 6.51 ns clock as 2.95 ns early.
+proc arrival {pin period reference} {
+  set value [raw_arrival $pin]
+  if {abs($value - $period / 2 - $reference) < abs($value - $reference)} {
     set value [expr {$value - $period / 2}]
   }
   return $value
@@ -71,10 +78,12 @@ foreach clock $clock_names {
     error "clocks: $clock reaches no register"
   }
   set register_pins [dict get $pins_of $clock]
+  set raw [lsort -real [lmap pin $register_pins {raw_arrival $pin}]]
+  set reference [lindex $raw [expr {[llength $raw] / 2}]]
   set arrivals {}
   set worst_slew 0.0
   foreach pin $register_pins {
-    lappend arrivals [arrival $pin $period]
+    lappend arrivals [arrival $pin $period $reference]
     set worst_slew [expr {max($worst_slew, [get_property $pin slew_max])}]
   }
   set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
@@ -90,7 +99,7 @@ foreach clock $clock_names {
     set cell [string range [get_full_name $pin] 0 [string last / [get_full_name $pin]]-1]
     if {[dict exists $port_cells $cell]} {
       incr count
-      set offset [expr {abs([arrival $pin $period] - $mean)}]
+      set offset [expr {abs([arrival $pin $period $reference] - $mean)}]
       if {$offset > $farthest} {
         set farthest $offset
         set farthest_pin [get_full_name $pin]
@@ -114,7 +123,7 @@ foreach clock $clock_names {
     if {$master_name eq $result_master} {
       foreach name $result_clock_pins {
         set pin [get_pins "[$inst getName]/$name"]
-        set offset [expr {[arrival $pin $period] - $mean}]
+        set offset [expr {[arrival $pin $period $reference] - $mean}]
         puts $output [format "%s: SRAM pin %s at %+.3f ns from the mean, limit %.3f ns" $clock [get_full_name $pin] $offset $macro_limit]
         if {abs($offset) > $macro_limit} {
           lappend failures "SRAM pin [get_full_name $pin] [format %+.3f $offset] ns from the mean"
@@ -122,9 +131,9 @@ foreach clock $clock_names {
       }
     } elseif {$master_name eq $part_master} {
       set pin [get_pins "[$inst getName]/clk_smp"]
-      set offset [expr {[arrival $pin $period] + $insertion - $mean}]
+      set offset [expr {[arrival $pin $period $reference] + $insertion - $mean}]
       puts $output [format "%s: partition pin %s at %.3f ns, with the %.3f ns inside at %+.3f ns from the mean, limit %.3f ns" \
-        $clock [get_full_name $pin] [arrival $pin $period] $insertion $offset $macro_limit]
+        $clock [get_full_name $pin] [arrival $pin $period $reference] $insertion $offset $macro_limit]
       if {abs($offset) > $macro_limit} {
         lappend failures "partition [get_full_name $pin] [format %+.3f $offset] ns from the mean"
       }
