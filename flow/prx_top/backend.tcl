@@ -55,6 +55,8 @@ set route_threads 8
 # ECO
 # Setup is repaired on the extracted routes where it misses this margin.
 set eco_setup_margin 0.05
+# Hold is repaired at the fast corner where it misses this margin.
+set eco_hold_margin 0.03
 
 # Finish
 # Plain fill only: the kit's decap cells break rule M1.b.

@@ -25,11 +25,21 @@ proc read_extracted {tag} {
   if {[string first "*C_UNIT 1 PF" $nominal] < 0} {
     error "eco: the SPEF has no *C_UNIT 1 PF line to scale"
   }
-  set output [open $build_dir/eco/${tag}_slow.spef w]
-  puts -nonewline $output [string map [list "*C_UNIT 1 PF" "*C_UNIT [dict get $corner_capacitance slow] PF"] $nominal]
-  close $output
+  foreach corner {slow fast} {
+    set output [open $build_dir/eco/${tag}_$corner.spef w]
+    puts -nonewline $output [string map [list "*C_UNIT 1 PF" "*C_UNIT [dict get $corner_capacitance $corner] PF"] $nominal]
+    close $output
+  }
   file delete $build_dir/eco/${tag}_nominal.spef
   read_spef $build_dir/eco/${tag}_slow.spef
+}
+# Read the views of one corner: each read gives the cells, the SRAMs and the
+# partition that corner's delays
+proc read_corner {corner} {
+  global corner_libs
+  foreach lib [dict get $corner_libs $corner] {
+    read_liberty $lib
+  }
 }
 read_extracted before
 set setup_before [sta::worst_slack -max]
@@ -48,6 +58,19 @@ eco_note
 global_route -start_incremental
 repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap -skip_buffer_removal
 
+# Repair hold at the fast corner on the same edit. Sign-off found hold into
+# the result buffer's write data short by up to 0.012 ns at the fast corner
+# and 0.015 ns at the slow one (run top-full-2). The margin is added to the
+# hold uncertainty for the repair alone, and no cell is sized down, since the
+# repair cannot see the slow corner there.
+read_corner fast
+read_spef $build_dir/eco/before_fast.spef
+puts [format "eco: fast hold WNS %.3f ns before its repair" [sta::worst_slack -min]]
+set_clock_uncertainty -hold [expr {$hold_uncertainty + $eco_hold_margin}] [all_clocks]
+repair_timing -hold -hold_margin -0.001 -skip_size_down
+set_clock_uncertainty -hold $hold_uncertainty [all_clocks]
+read_corner slow
+
 # Place, route and check the edit
 adopt_fenced_cells
 eco_patch $build_dir
@@ -55,13 +78,17 @@ set violations $eco_violations
 set antennas $eco_antennas
 set markers $eco_markers
 
-# Time the patched layout at the slow corner
+# Time the patched layout at the slow corner, and hold at the fast one
 read_extracted after
 set build $build_dir
 set stage 10_eco
 source flow/timing.tcl
-puts [format "eco: setup WNS %.3f ns before, %.3f ns after; slow hold WNS %.3f ns before, %.3f ns after" \
-  $setup_before [sta::worst_slack -max] $hold_before [sta::worst_slack -min]]
+set setup_after [sta::worst_slack -max]
+set hold_after [sta::worst_slack -min]
+read_corner fast
+read_spef $build_dir/eco/after_fast.spef
+puts [format "eco: setup WNS %.3f ns before, %.3f ns after; slow hold WNS %.3f ns before, %.3f ns after; fast hold WNS %.3f ns after" \
+  $setup_before $setup_after $hold_before $hold_after [sta::worst_slack -min]]
 if {$violations || $antennas || $markers} {
   error "eco: $violations router violations, $antennas antenna violations, $markers rule markers"
 }
