@@ -81,10 +81,9 @@ Supply taps
 Each tap is a TopMetal2 pin of 20 um by 11.5 um on the die edge. At 20, 50 and
 80% of the die width, on the north and on the south edge, the VDD tap is
 centred 20 um west of that point and the VSS tap 20 um east of it. The
-coordinates below are those of the trial die of 3907.20 um by 2003.40 um
-(Top-level floorplan, "Supply taps"). They move with the outline until it is
-fixed at RTL freeze, so take them from the frozen outline before the chip's
-grid is drawn.
+coordinates below are those of the die of 3907.20 um by 2003.40 um, which is
+frozen with the RTL (specification, "RTL freeze"; Top-level floorplan,
+"Supply taps").
 
 .. list-table::
    :header-rows: 1
@@ -429,5 +428,4 @@ sign-off misses stand in ``signoff/pending``.
      - 29,249 a partition and 31,595 in the top's own logic, against the planned 26,000 and
        20,000.
    * - Taps
-     - Not frozen. The tap coordinates above are those of the trial die of
-       3907.20 x 2003.40 um.
+     - Frozen with the outline of 3907.20 x 2003.40 um at RTL freeze.

@@ -639,7 +639,7 @@ synthesis and 60.8% after placement (the top placement run, whose record is
 That trial placed an earlier, smaller placement of the partition. The
 partition of run partition-place-1 is 918.24 um wide, and its row needs a core
 of 3888.16 um, so the top's outline grows when it is placed with that
-partition. The outline is fixed at RTL freeze and has not been frozen.
+partition. The outline is fixed at RTL freeze (see `RTL freeze`_).
 
 The partition's height of 1.60 times its width comes from the top's outline.
 With partitions of width *w* in a row and a top strip of height *s*, the die is
@@ -649,6 +649,48 @@ and the strip is about 0.4 *w* (Partition floorplan, "Outline").
 The channels between partitions are 38.4 um, within the limit of 40 um. They
 hold the pair of 14 um TopMetal1 straps, 2.4 um apart, with 4 um of clearance
 to each partition.
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen as it stands at commit 14e46eb, the last change of
+``rtl/`` (the pair selection of the tracking loop), together with the outline
+below. From freeze on, a change to ``rtl/`` needs a reason from a report, a
+review or a failing test, which its commit names.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Item
+     - Frozen value
+   * - Top die
+     - 3907.20 um by 2003.40 um, 1.95 to 1
+   * - Top core
+     - 3846.72 um by 1942.92 um, a band of 30.24 um inside the die
+   * - Top free area (core less the partitions)
+     - 2,217,531 um²
+   * - Partition
+     - 907.68 um by 1447.74 um, four in a row 15.12 um above the south band,
+       channels of 38.4 um
+   * - Supply taps
+     - twelve TopMetal2 pins of 20 um by 11.5 um, at the coordinates of the
+       integration notes (Integration, "Supply taps")
+
+This outline misses the top's utilization target. Its free area is 52.0%
+used as placed (run top-route-8), against 60% within 1.5 points. The outline
+that the floorplan derives for 60%, 3907.20 um by 1912.68 um, did not route
+in three attempts (run records "Top outline at 60%" and "Top timing on the
+trial outline"): with the result buffer in one row along the north edge, as
+planned, the global route overflowed by 49,068 tracks on the placement; with
+it in stacks at the strip's ends, by 2,117 tracks after the tree, and the
+detailed route was stopped at 12,393 violations in its fourth pass; with the
+stacks on the later flow's fences and layer settings, by 1,353 tracks, and
+the detailed route stalled at 19,266 violations after five iterations. The
+cause is the strip's height for the 1,140 to 1,720 nets that cross its
+middle between the partitions, the loop logic and the result buffer. The
+outline 90.72 um taller routes clean, so it is the one frozen, and the
+target stays open in ``signoff/pending`` with this figure.
 
 SRAM read path
 ~~~~~~~~~~~~~~

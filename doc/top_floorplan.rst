@@ -72,12 +72,12 @@ placement of the partition at the same lane count, gave:
    * - Free-area utilization, synthesized and placed
      - 56.3% and 60.8%
 
-The outline is frozen at RTL freeze by setting ``outline`` in the settings.
-The top does not route yet at the derived outline of 3907.20 x 1912.68 um
-(run record "Top outline at 60%"), so ``outline`` holds a trial outline of
-3907.20 x 2003.40 um, 24 rows taller, at which the free area is 50.7% used
-as placed. The 60% target is open until a floorplan routes at the derived
-outline.
+The outline is frozen at RTL freeze by ``outline`` in the settings, at
+3907.20 x 2003.40 um (specification, "RTL freeze"). The derived outline of
+3907.20 x 1912.68 um did not route in three attempts (run records "Top
+outline at 60%" and "Top timing on the trial outline"), so the frozen one is
+24 rows taller, and its free area is 52.0% used as placed (run top-route-8).
+The 60% target stays open in ``signoff/pending``.
 
 Macros
 ------

@@ -55,7 +55,9 @@ set aspect_ratio 2.0
 # Edge bands of 8 rows, so that the core and the partitions start on a row.
 set band 30.24
 set channel 38.4
-# Fixed at RTL freeze as {width height} in um; empty derives it from the netlist.
+# The die as {width height} in um, frozen at RTL freeze (specification, "RTL
+# freeze"); empty derives it from the netlist for 60% of the free area, which
+# did not route.
 set outline {3907.20 2003.40}
 
 # Macros
