@@ -190,6 +190,11 @@ own-tm2-spacing: own-top-views
 # only if the check fails there on the fault's own line.
 OWN_FAULTS := $(OWN_DIR)/faults
 
+# The fault raises clk_smp's setup uncertainty to 3.0 ns and its hold
+# uncertainty by 0.95 ns. The check must read setup under -2.5 ns and hold
+# under -0.5 ns, so that a layout with up to 0.45 ns of hold to spare still
+# shows the fault; the first bound of -0.9 ns assumed hold within 0.05 ns of
+# zero, and top-route-8, which meets hold, reads -0.86 ns under the fault.
 test-own-flat-timing: own-top-views
 	@mkdir -p $(OWN_FAULTS)
 	@log=$(OWN_FAULTS)/flat_timing.log; \
@@ -201,7 +206,7 @@ test-own-flat-timing: own-top-views
 	grep -E "^fail: func slow (setup|hold)" $$log; \
 	setup=$$(sed -n 's/^fail: func slow setup slack \(-[0-9.]*\) ns.*/\1/p' $$log); \
 	hold=$$(sed -n 's/^fail: func slow hold slack \(-[0-9.]*\) ns.*/\1/p' $$log); \
-	if [ -z "$$setup" ] || [ -z "$$hold" ] || ! awk "BEGIN { exit !($$setup < -2.5 && $$hold < -0.9) }"; then \
+	if [ -z "$$setup" ] || [ -z "$$hold" ] || ! awk "BEGIN { exit !($$setup < -2.5 && $$hold < -0.5) }"; then \
 	  tail -20 $$log; echo "test-own-flat-timing: the check did not fail on the added uncertainty"; exit 1; \
 	fi; \
 	echo "test-own-flat-timing: setup and hold fail on the fault as they must"
