@@ -410,17 +410,19 @@ sign-off misses stand in ``signoff/pending``.
        about 0.02 ns better than sign-off, since the finish stage's extraction keeps the
        platform's cut resistance.
    * - Top back end and sign-off
-     - The top is routed to GDS at full size on a trial outline of 3907.20 x 2003.40 um
-       (run top-route-7), with no router violation, antenna or rule marker. Its first whole
-       sign-off run (top-full-1) misses setup by 2.061 ns, slew and load on about 120 pins,
-       and the antenna ratio on 7 nets into the partitions (run record "Top first full pass").
+     - The top is routed to GDS at full size on the frozen outline of 3907.20 x 2003.40 um
+       (run top-route-8), with no router violation, antenna or rule marker. Its whole
+       sign-off run (top-full-3) misses setup by 0.334 ns on 72 endpoints, the slew limit
+       on 18 pins and the load limit on one, and the partition clock pin's minimum period
+       by 0.052 ns (run record "Top second full pass").
    * - Outline
-     - The top does not route yet at the outline that the floorplan derives for 60% of its free
-       area (run record "Top outline at 60%"). The trial outline uses 50.7% as placed.
+     - Frozen at RTL freeze. It misses the top's utilization target: 52.0% of the free area
+       as placed, since the outline derived for 60% did not route in three attempts
+       (specification, "RTL freeze").
    * - Static drop and current density at the top
-     - Sign-off's drop check passes on the trial outline. With both levels added at 1.25 times
-       peak power the top drops 15.37 mV on VDD against its share of 13.50 mV, and one
-       TopVia2 under the north VSS tap at 80% carries 212% of its limit (run top-route-7).
+     - Sign-off's drop check passes (0.61% at most, run top-full-3). With both levels added at
+       1.25 times peak power the top drops 13.23 mV against its share of 13.50 mV, and no
+       supply wire or via carries over 45.7% of its limit (own checks on top-route-8).
    * - Electrode rate
      - 2.4 MS/s per electrode with one lane, against the goal of 4.8 MS/s
        (``bench_electrode_ksps`` of 4,800).

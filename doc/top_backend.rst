@@ -26,6 +26,10 @@ follow ``dplace`` and each reads the database of the one before from
    * - ``droute``
      - ``10_droute.odb``
      - Detailed route, fill cells, antenna and rule checks
+   * - ``eco``
+     - ``10_eco.odb``
+     - Setup repair at the slow corner and hold repair at the fast corner on the extracted
+       routes, the edit placed, routed and checked
    * - ``finish``
      - ``11_final.odb``
      - DEF, netlist, scan trace, fanout check, parasitics per corner, final timing
@@ -164,8 +168,8 @@ Global routing runs on the layer adjustments of the placement, 0.15 on
 Metal2 alone, so that every other layer keeps its tracks for the buses along
 the strip. The global route may end with overflow, which the stage reports as
 a count of congested gcell edges and leaves to the detailed router. The
-trial outline leaves 48 tracks, and the derived outline about 2,100 (run
-record "Top outline at 60%"). Antennas are repaired with the kit's diode.
+frozen outline leaves 4 tracks on the first pass (run top-route-8), and the
+derived outline about 2,100 (run record "Top outline at 60%"). Antennas are repaired with the kit's diode.
 The partition's abstract carries the antenna areas of every pin, gate areas
 on its inputs and diffusion areas on its outputs, and the router's antenna
 check passed the first routed top, but sign-off's found 7 nets over the ratio
@@ -189,6 +193,22 @@ from ``scan_in`` to the partition, checks every signal net against the
 fanout limit, extracts the parasitics and writes one SPEF a corner, scaled
 as in the partition.
 
+ECO
+---
+
+``flow/prx_top/eco.tcl`` extracts the routed top, writes the slow and fast
+corners' parasitics (the nominal extraction with its capacitance scaled, as
+in the finish stage), takes the fill out, and repairs setup at the slow
+corner where it misses 50 ps, without pin swaps or buffer removal. It then
+reads the fast corner's views and parasitics and repairs hold with 30 ps
+added to the hold uncertainty and no cell sized down, since that repair
+cannot see the slow corner. The common ``flow/eco_edit.tcl`` places the new
+and resized cells, destroys and reroutes the touched nets and checks the
+router's violations, antennas and rule markers, and the stage fails on any.
+On top-route-8 the setup repair took the extracted slack from -0.297 to
+-0.265 ns, and the hold repair took hold from -0.012 ns to +0.091 ns at the
+slow corner and +0.031 ns at the fast one.
+
 GDS
 ---
 
@@ -207,7 +227,7 @@ routing does not close. The strip carries about 1,500 nets across its middle
 between the partitions, the loop logic and the result buffer, and the result
 buffer in a row leaves only Metal5 for horizontal wires over 137 um of its
 height. The run records "Top routing" and "Top outline at 60%" give the
-figures of the outlines and floorplans tried. Until the outline is settled
-the back end runs on the trial outline set in ``outline``, 90.72 um taller
-than the derived one, and the floorplan check reports the utilization as the
-open item that ``signoff/pending`` lists.
+figures of the outlines and floorplans tried. The outline frozen at RTL
+freeze, set in ``outline``, is 90.72 um taller than the derived one, and the
+floorplan check reports the utilization as the open item that
+``signoff/pending`` lists.

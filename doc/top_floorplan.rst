@@ -92,7 +92,7 @@ placed in one of two arrangements, which ``result_arrangement`` selects:
 
 * ``row``: R0, so that every signal pin lies on the south edge, against the
   core's north edge, in name order, two west and two east of a central gap
-  of 300 um, 20 um apart within a pair. The trial outline uses it.
+  of 300 um, 20 um apart within a pair. The frozen outline uses it.
 * ``ends``: a stack of two at each end of the strip, the upper macro R0 on
   the core's north edge and the lower one mirrored (MX), 45.36 um below it,
   so that both face the gap between them with their pins. The west stack

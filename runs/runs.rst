@@ -310,3 +310,53 @@ last column.
      - n/a
      - n/a
      - top_full_pass
+   * - top-stacks-2
+     - prx_top
+     - detailed route stopped, result buffer in stacks, derived outline (A60)
+     - -1.508 (global route)
+     - -256.501
+     - n/a
+     - 1,353
+     - 19,266 (router, fifth iteration)
+     - n/a
+     - top_timing
+   * - top-timing-T8b
+     - prx_top
+     - global route, trial outline, estimate hook, fences kept, diodes (runs T1 to T8b)
+     - -0.520
+     - -32.677
+     - +0.113
+     - 80
+     - n/a
+     - n/a
+     - top_timing
+   * - top-route-8
+     - prx_top
+     - GDS, frozen outline 3907.20 x 2003.40 um, ECO with fast-corner hold repair
+     - -0.265 (extracted)
+     - -4.771
+     - +0.091 (slow), +0.031 (fast)
+     - 4
+     - 0
+     - 845,030 (cells)
+     - top_second_pass
+   * - top-full-2
+     - prx_top
+     - whole sign-off on top-route-8 before the hold repair, stopped in DRC and LVS
+     - -0.322
+     - see record
+     - -0.0146 (slow)
+     - 4
+     - not run
+     - n/a
+     - top_second_pass
+   * - top-full-3
+     - prx_top
+     - whole sign-off on top-route-8, SIGNOFF OPEN, 27 passed; open: slack, electrical, goals
+     - -0.334
+     - see record
+     - +0.010
+     - 4
+     - 0
+     - 845,030 (cells)
+     - top_second_pass

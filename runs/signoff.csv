@@ -15,17 +15,17 @@ prx_part,wire_length_um,1.85642e+06
 prx_top,bench_electrode_ksps,2400
 prx_top,bench_ftb_latency_cycles,2
 prx_top,bench_tracking_latency_cycles,20
-prx_top,cell_area_um2,834390
+prx_top,cell_area_um2,845030
 prx_top,core_area_um2,7.47387e+06
 prx_top,die_area_um2,7.82768e+06
-prx_top,excepted_endpoints,1820
+prx_top,excepted_endpoints,1804
 prx_top,exceptions,11
-prx_top,hold_slack_ns,0.025742
+prx_top,hold_slack_ns,0.010481
 prx_top,max_delays_ns,6.5104
 prx_top,multicycles,5
 prx_top,period_ns,6.5104
-prx_top,power_mw,214.101
-prx_top,setup_slack_ns,-2.06132
+prx_top,power_mw,212.785
+prx_top,setup_slack_ns,-0.334012
 prx_top,synth_cells,33748
 prx_top,timed_endpoints,55798
-prx_top,wire_length_um,7.65617e+06
+prx_top,wire_length_um,7.18785e+06
