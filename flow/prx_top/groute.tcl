@@ -19,32 +19,15 @@ set_routing_layers -signal $signal_layers
 # detailed routing fills, and sign-off had found no antenna on those nets.
 set diode_master [[ord::get_db] findMaster $antenna_diode]
 set diode_count 0
-# A diode that lands in a fence joins the fence's group, so that
-# legalization keeps it there.
-set fence_groups {}
-foreach region [$block getRegions] {
-  foreach group [$block getGroups] {
-    if {[$group getRegion] eq $region} {
-      foreach box [$region getBoundaries] {
-        lappend fence_groups [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] $group]
-      }
-    }
-  }
-}
+# A diode that lands in a fence joins it before legalization
+# (adopt_fenced_cells below).
 proc add_diode {net x y} {
-  global block diode_master diode_count fence_groups
+  global block diode_master diode_count
   set diode [odb::dbInst_create $block $diode_master "part_diode_$diode_count"]
   incr diode_count
   $diode setLocation [expr {round($x)}] [expr {round($y)}]
   $diode setPlacementStatus PLACED
   [$diode findITerm A] connect $net
-  foreach fence $fence_groups {
-    lassign $fence x0 y0 x1 y1 group
-    if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
-      $group addInst $diode
-      break
-    }
-  }
 }
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $part_master} {
