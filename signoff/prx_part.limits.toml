@@ -30,3 +30,8 @@ name = ["*"]
 modes = ["shift"]
 period_ns = 40.0                   # 25 MHz
 uncertainty_ns = [0.05, 0.3]
+
+# Outline at 62% utilization as placed
+[[goal]]
+figure = "die_area_um2"
+max = 1315000.0

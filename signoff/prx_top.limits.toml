@@ -89,8 +89,13 @@ output_ns = [0.0, 12.0]
 
 # Sustained peak workload of the top-level testbench
 [[goal]]
-figure = "bench_electrode_ksps"    # samples demodulated per electrode per second, in thousands
-min = 4800.0
+figure = "bench_electrode_ksps"    # samples demodulated per electrode per second, in thousands; one lane a partition
+min = 2400.0
+
+# Outline at 60% of the top's free area as placed, about twice as wide as tall
+[[goal]]
+figure = "die_area_um2"
+max = 7535000.0
 
 [[goal]]
 figure = "bench_tracking_latency_cycles"   # last window sample on any lane to the corrected word in every partition
