@@ -9,7 +9,7 @@ $(eval $(call layout_stage,droute,$(BUILD_ROOT)/%/9_groute.odb,flow/$$*/backend.
 # partition and slew, load and setup at the slow corner in the top, and the
 # finish stage reads its database
 $(eval $(call layout_stage,eco,$(BUILD_ROOT)/%/10_droute.odb,flow/$$*/backend.tcl flow/timing.tcl flow/eco_edit.tcl,10_eco))
-$(eval $(call layout_stage,finish,$(BUILD_ROOT)/%/10_eco.odb,flow/$$*/backend.tcl flow/timing.tcl flow/clocks.tcl,11_final))
+$(eval $(call layout_stage,finish,$(BUILD_ROOT)/%/10_eco.odb,flow/$$*/backend.tcl flow/timing.tcl flow/clocks.tcl flow/extract.tcl,11_final))
 
 # The finish stage writes the DEF, netlist and parasitics beside its database
 $(BUILD_ROOT)/%/11_final.def $(BUILD_ROOT)/%/11_final.v: $(BUILD_ROOT)/%/11_final.odb ;

@@ -109,23 +109,12 @@ if {[llength $over]} {
   error "finish: [llength $over] nets over the fanout limit of $scan_enable_fanout, such as [lrange $over 0 4]"
 }
 
-# Extract the nominal parasitics, then write one SPEF per corner
-define_process_corner -ext_model_index 0 nominal
-extract_parasitics -ext_model_file $extraction_rules
-file mkdir $build/spef
-write_spef $build/spef/nominal.spef
-set input [open $build/spef/nominal.spef]
-set nominal [read $input]
-close $input
-if {[string first "*C_UNIT 1 PF" $nominal] < 0} {
-  error "finish: the SPEF has no *C_UNIT 1 PF line to scale"
-}
-foreach {corner scale} $corner_capacitance {
-  set output [open $build/spef/$corner.spef w]
-  puts -nonewline $output [string map [list "*C_UNIT 1 PF" "*C_UNIT $scale PF"] $nominal]
-  close $output
-  puts "finish: wrote $build/spef/$corner.spef, capacitance times $scale"
-}
+# Extract the parasitics with OpenROAD's extractor, in a session of its own
+# on the DEF, as sign-off does. The router's own extraction read the
+# partition's worst path 0.065 ns slower than sign-off's from the same rules,
+# and the partition's timing views, written from it, then failed the top's
+# minimum-period check (run record "Partition views and extraction").
+exec openroad -exit -no_init flow/extract.tcl >@ stdout 2>@ stderr
 
 # Time the slow corner on its extracted parasitics
 read_spef $build/spef/slow.spef
