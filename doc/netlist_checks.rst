@@ -90,9 +90,14 @@ Memory BIST
 -----------
 
 The partition bench strobes ``bist_start`` after reset and waits up to 5,000
-cycles for ``bist_done``. The top bench starts BIST with a 1 in ``BIST_CTRL``
-through the TAP and polls ``BIST_STATUS`` until done. Done must come with
-busy low and the fail bits as expected, all clear in the check itself.
+cycles for ``bist_done``. The top bench starts BIST once from the TAP (a 1 in
+``BIST_CTRL``) and once by a BIST packet on ``mcu_rx`` (``+start=tap`` or
+``+start=packet``). Before the start and every 20 ``tck`` cycles after it, it
+reads ``BIST_STATUS`` through the TAP, and ``STATUS`` and ``BIST_FAIL``
+through read packets whose replies arrive on ``mcu_tx``. Once both paths show
+done, a last reading of both must agree, show busy low, passed set exactly
+when no fail bit is, and the expected fail bits, all clear in the check
+itself. Busy must have been read through both paths during the run.
 
 For the failure tests, ``tests/cases/sram_1p64x64_stuck.v`` and
 ``sram_2p256x32_stuck.v`` stand in for the kit's macro models. They keep the
@@ -131,8 +136,10 @@ Failure tests
      - Exactly that macro's fail bit, and a failing check of a clean run
    * - ``test-bist-sim-prx_top``
      - A stuck cell in ``u_part2``'s second accumulator macro, then in result
-       buffer macro 2
-     - ``BIST_FAIL`` bit 11, then bit 22, with passed clear
+       buffer macro 2, each from both start paths, and each stuck run checked
+       as clean
+     - Bit 11, then bit 22, through the TAP and the link with passed clear, and
+       clean checks that fail on the TAP's and the link's fail bits
    * - ``test-equiv``
      - The partition's netlist with its first two-input NAND turned into a NOR
      - The verdict not equivalent (exit 1)

@@ -103,10 +103,17 @@ bist-sim-prx_part: $(PART_NETLIST)
 	@$(call sim_files,tb/netlist/prx_part_mbist_tb.sv $(PART_NETLIST) $(CELL_MODELS) $(SRAM_MODELS_prx_part),$(OWN_SIM_DIR)/prx_part/bist.f)
 	@$(call run_bench,prx_part_mbist_tb,$(OWN_SIM_DIR)/prx_part/bist.f,$(OWN_SIM_DIR)/prx_part/bist.log,MBIST PASS,)
 
+# The top starts BIST once from the TAP and once by a packet, and reads done
+# and the fail bits through both paths each time.
+BIST_START_PATHS := tap packet
+
 bist-sim-prx_top: $(TOP_BIST_NETLIST) $(PART_NETLIST)
 	@test "$(TOP_BIST_NETLIST)" = "$(TOP_FINAL_NETLIST)" || echo "bist-sim-prx_top: the run takes $(TOP_BIST_NETLIST), not the final netlist"
 	@$(call sim_files,tb/netlist/prx_top_mbist_tb.sv $(TOP_BIST_NETLIST) $(PART_NETLIST) $(CELL_MODELS) $(SRAM_MODELS_prx_top),$(OWN_SIM_DIR)/prx_top/bist.f)
-	@$(call run_bench,prx_top_mbist_tb,$(OWN_SIM_DIR)/prx_top/bist.f,$(OWN_SIM_DIR)/prx_top/bist.log,MBIST PASS,)
+	@failed=; for path in $(BIST_START_PATHS); do \
+	  $(call run_bench,prx_top_mbist_tb,$(OWN_SIM_DIR)/prx_top/bist.f,$(OWN_SIM_DIR)/prx_top/bist_$$path.log,MBIST PASS,+start=$$path) || failed="$$failed $$path"; \
+	done; \
+	test -z "$$failed" || { echo "bist-sim-prx_top: failed from:$$failed"; exit 1; }
 
 # Equivalence of the last netlist of each level with its RTL
 equiv-prx_part: $(PART_NETLIST)
@@ -158,14 +165,27 @@ test-bist-sim: $(PART_NETLIST)
 	@$(call run_bench_failing,prx_part_mbist_tb,$(FAULT_DIR)/bist.f,$(FAULT_DIR)/bist_clean_check.log,MBIST FAIL: fail bits 00010,"+stuck_macro=u_accum.g_acc[1]")
 	@echo "test-bist-sim: each stuck cell sets its own macro's fail bit, and the clean check fails on one"
 
-# the same on the top through the TAP, in a partition macro and a result macro
+# The same on the top, in a partition macro and in a result macro, from each
+# start path: exactly that macro's bit, read through the TAP and the link. A
+# stuck run checked as clean must fail through both paths.
+TOP_FAULT_DIR := $(OWN_SIM_DIR)/prx_top/faults
+TOP_STUCK_PART := "+stuck_macro=u_part2.u_accum.g_acc[1]"
+TOP_STUCK_RESULT := "+stuck_macro=g_macro[2]"
+
 test-bist-sim-prx_top: $(TOP_BIST_NETLIST) $(PART_NETLIST)
 	@test "$(TOP_BIST_NETLIST)" = "$(TOP_FINAL_NETLIST)" || echo "test-bist-sim-prx_top: the run takes $(TOP_BIST_NETLIST), not the final netlist"
-	@mkdir -p $(OWN_SIM_DIR)/prx_top/faults
-	@$(call sim_files,tb/netlist/prx_top_mbist_tb.sv $(TOP_BIST_NETLIST) $(PART_NETLIST) $(CELL_MODELS) $(STUCK_MODELS_prx_top),$(OWN_SIM_DIR)/prx_top/faults/bist.f)
-	@$(call run_bench,prx_top_mbist_tb,$(OWN_SIM_DIR)/prx_top/faults/bist.f,$(OWN_SIM_DIR)/prx_top/faults/bist_part2.log,MBIST PASS,"+stuck_macro=u_part2.u_accum.g_acc[1]" +expect_fail=000800)
-	@$(call run_bench,prx_top_mbist_tb,$(OWN_SIM_DIR)/prx_top/faults/bist.f,$(OWN_SIM_DIR)/prx_top/faults/bist_result2.log,MBIST PASS,"+stuck_macro=g_macro[2]" +expect_fail=400000)
-	@echo "test-bist-sim-prx_top: each stuck cell sets its own macro's bit in BIST_STATUS"
+	@mkdir -p $(TOP_FAULT_DIR)
+	@$(call sim_files,tb/netlist/prx_top_mbist_tb.sv $(TOP_BIST_NETLIST) $(PART_NETLIST) $(CELL_MODELS) $(STUCK_MODELS_prx_top),$(TOP_FAULT_DIR)/bist.f)
+	@failed=; for path in $(BIST_START_PATHS); do \
+	  $(call run_bench,prx_top_mbist_tb,$(TOP_FAULT_DIR)/bist.f,$(TOP_FAULT_DIR)/bist_part2_$$path.log,MBIST PASS,$(TOP_STUCK_PART) +expect_fail=000800 +start=$$path) || failed="$$failed part2_$$path"; \
+	  $(call run_bench,prx_top_mbist_tb,$(TOP_FAULT_DIR)/bist.f,$(TOP_FAULT_DIR)/bist_result2_$$path.log,MBIST PASS,$(TOP_STUCK_RESULT) +expect_fail=400000 +start=$$path) || failed="$$failed result2_$$path"; \
+	done; \
+	test -z "$$failed" || { echo "test-bist-sim-prx_top: failed:$$failed"; exit 1; }
+	@$(call run_bench_failing,prx_top_mbist_tb,$(TOP_FAULT_DIR)/bist.f,$(TOP_FAULT_DIR)/bist_clean_check_tap.log,MBIST FAIL: TAP fail bits 000800,$(TOP_STUCK_PART) +start=tap)
+	@grep -q "MBIST FAIL: link fail bits 000800, expected 000000" $(TOP_FAULT_DIR)/bist_clean_check_tap.log
+	@$(call run_bench_failing,prx_top_mbist_tb,$(TOP_FAULT_DIR)/bist.f,$(TOP_FAULT_DIR)/bist_clean_check_packet.log,MBIST FAIL: TAP fail bits 400000,$(TOP_STUCK_RESULT) +start=packet)
+	@grep -q "MBIST FAIL: link fail bits 400000, expected 000000" $(TOP_FAULT_DIR)/bist_clean_check_packet.log
+	@echo "test-bist-sim-prx_top: each stuck cell sets its own macro's bit through the TAP and the link from both starts, and the clean check fails on one"
 
 # a NAND turned into a NOR: the check must find the difference (exit 1)
 test-equiv: $(PART_NETLIST)
