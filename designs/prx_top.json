@@ -40,6 +40,7 @@
   "rtl/prx_top.sv",
   "rtl/prx_top_four.sv",
   "rtl/prx_track_pair.sv",
+  "rtl/prx_track_port.sv",
   "rtl/prx_track_select.sv",
   "rtl/prx_tracker.sv",
   "rtl/prx_tx_arbiter.sv"

@@ -177,3 +177,54 @@ Second review
      - The shift-mode constraints leave ``scan_en`` free, so capture paths between the
        ``clk_smp`` and ``clk_sys`` trees are timed on ``tck`` for setup and hold at both corners.
      - Sign-off timing in mode ``shift`` at the slow and fast corners.
+
+Review of the strip-narrowing change
+------------------------------------
+
+The change that sends the tracked vectors and the oscillator words across the
+top strip two bins a cycle (specification, "Tracking loop" and "Local
+oscillators") was reviewed from the requirements, the specification and the
+change alone, with the changed modules simulated against stand-ins for the
+rest. The review found no fault that the change brings in. It confirmed the
+oscillator loads (P + 4F, running θ + 4(F - f), loads at *E* + 5), the
+corrections at *E* + 10 and *E* + 11, that the two groups never meet at the
+repeaters, that the second group of a pair register sees the pending state of
+the first, the ties and the loop latency of 21 and 22 cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 30 25
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - T1
+     - high
+     - A BIST start or end that clears the pending partitions while a window is only partly
+       in leaves the partitions still to send it to arrive after the clear. They then stand as
+       pending for the next window, which is paired with their old vectors, and stays one
+       window off for as long as the same partition closes last. This was in the design
+       before the change. It shows at a BIST end, where the partitions finish their own BIST
+       long before the top and run windows, when the end falls between the arrivals of one
+       window.
+     - After such a clear, the arrivals of the partitions still to come are dropped for
+       ``LANE_ELECTRODES`` - 1 cycles, the bound on how far apart the partitions close a
+       window.
+     - Not covered by a test yet. The reference model ends every partition's BIST at the
+       top's end, so it cannot give the expected frames of such a case. The fix passes every
+       existing top test (sign-off bench, run top-rtl-2).
+   * - T2
+     - low
+     - With the window event one edge later, the first report beat of a partition can reach
+       the top in the cycle of the window event when the partitions close a window
+       ``LANE_ELECTRODES`` - 1 cycles apart, so the stated bound no longer orders them.
+     - The bound is ``LANE_ELECTRODES`` - 2 cycles (specification, "Tracking loop"). Real
+       first beats come about 130 cycles after ``trk_valid`` with one lane.
+     - By argument; no port shows the difference with the partitions as built.
+   * - T3
+     - low
+     - The specification's RTL freeze section still named the RTL of the freeze.
+     - "RTL freeze" names the change and its reason.
+     - Document change.

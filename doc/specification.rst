@@ -69,15 +69,21 @@ Each partition holds four 32-bit phase accumulators θ\ :sub:`b` and frequency
 words f\ :sub:`b`. Every cycle θ\ :sub:`b` ← θ\ :sub:`b` + f\ :sub:`b` (mod
 2\ :sup:`32`). A frame-start load sets θ and f of all bins, and a loop
 correction sets f of one bin, in the cycle after the partition's input
-register takes the strobe. The top sends the NCO phase plus ``OSC_LATENCY``
-(3) frequency words, so a partition's θ\ :sub:`b` equals the NCO bank's in
-every cycle. Reset clears θ and f in the partitions and in the NCO bank, and
-BIST leaves them running.
+register takes the strobe. The top sends each phase advanced by the cycles
+between the NCO bank and the partitions' load, so a partition's
+θ\ :sub:`b` equals the NCO bank's in every cycle. Reset clears θ and f in the
+partitions and in the NCO bank, and BIST leaves them running.
 
-The top's phase register for bin *b* runs ``OSC_LATENCY`` cycles ahead of the
-partitions, so it already holds the NCO phase plus three words and is sent
-unchanged. The table gives the edges of the two loads, counted from the window
-event *E* (see "Tracking loop").
+The words cross the strip two bins a cycle, bins 0 and 1 first. The top's
+phase register for bin *b* runs ``OSC_LATENCY`` (3) cycles ahead of the
+partitions. At a frame start the repeaters take bins 0 and 1 in the first
+cycle, with the phase advanced by one more word, and bins 2 and 3 in the
+second, when the phase register itself has moved on by that word. Each
+partition then loads all four bins together. A correction is sent in the
+cycle of its own strobe, and the corrections of bins 2 and 3 come one cycle
+after those of bins 0 and 1 (see "Tracking loop"), so the two groups never
+meet. The table gives the edges of the two loads, counted from the window
+event *E*.
 
 .. list-table::
    :header-rows: 1
@@ -88,18 +94,22 @@ event *E* (see "Tracking loop").
      - Partition oscillator register
      - First cycle with the new value
    * - Frame start
-     - *E* + 2
-     - *E* + 4
+     - *E* + 2 (bins 0, 1), *E* + 3 (bins 2, 3)
      - *E* + 5
-   * - Loop correction
+     - *E* + 6
+   * - Loop correction, bins 0 and 1
      - *E* + 10
      - *E* + 12
      - *E* + 13
+   * - Loop correction, bins 2 and 3
+     - *E* + 11
+     - *E* + 13
+     - *E* + 14
 
 A written phase P and frequency word of bin *b* apply at the frame start after
 the write. Let F be the bin's word after that frame start and f the word before
-it. With a phase write the partitions load θ = P + 3F, and with a frequency
-write alone they load the running θ plus 3(F - f). Both make θ equal the phase of an NCO that took P and F at edge *E* + 1.
+it. With a phase write the partitions load θ = P + 4F, and with a frequency
+write alone they load the running θ plus 4(F - f). Both make θ equal the phase of an NCO that took P and F at edge *E* + 1.
 A write taken at edge *E* + 1 itself applies at the following frame start.
 
 The sample captured by a lane's input register at edge *n* is mixed with
@@ -233,8 +243,11 @@ lane's by their count modulo four.
 Tracking loop
 -------------
 
-The *window event* is the edge at which the top has taken ``trk_valid`` of
-window *n* from all four partitions. For each bin the top selects the
+The *window event* is the edge at which the top's pair registers have taken
+bins 0 and 1 of window *n* from all four partitions. Each partition's
+``trk_valid`` is registered over its pins, and the vector is read from the
+pins in the next two cycles, bins 0 and 1 first, so that half of it runs along
+the strip in each. For each bin the top selects the
 partition with the largest ``trk_magnitude``, ties to the lower partition. A CORDIC in vectoring mode (12
 iterations, 16-bit angle in units of 2\ :sup:`-16` turn) gives the angle
 *z*\ :sub:`n`:
@@ -260,10 +273,12 @@ selected partition and electrode are the same in both, and neither window is
 marked restart or started before an oscillator write of bin *b* took effect.
 The window code *w* is that of partition 0, and a window whose four codes
 differ is marked restart. The corrected word goes to the NCO bank and to the
-four partitions in the same cycle. The loop latency, from the cycle in which
+four partitions in the same cycle. Bins 2 and 3 run one cycle behind bins 0
+and 1 from the pair registers on. The loop latency, from the cycle in which
 the last sample of the window on the latest lane is at the ports to the first
 cycle in which every partition's oscillator register holds the corrected word,
-is 20 cycles. With *E* = *n* + 7 the edges are:
+is 21 cycles for bins 0 and 1 and 22 for bins 2 and 3. With *E* = *n* + 8 the
+edges are (bins 2 and 3 one edge later from *n* + 9 on):
 
 .. list-table::
    :header-rows: 1
@@ -274,29 +289,34 @@ is 20 cycles. With *E* = *n* + 7 the edges are:
    * - *n* + 5, *n* + 6
      - Partition: the two magnitude stages, the second of them the ``trk_`` output register
    * - *n* + 7
-     - Top input register of each partition pair, the window event *E*
+     - Top port register of ``trk_valid`` over each partition's pins
    * - *n* + 8
-     - Selected vector, negated when I < 0
-   * - *n* + 9 to *n* + 14
+     - Pair registers, bins 0 and 1, the window event *E*
+   * - *n* + 9
+     - Selected vector, negated when I < 0 (pair registers of bins 2 and 3)
+   * - *n* + 10 to *n* + 15
      - CORDIC, two iterations a cycle in one stage used six times
-   * - *n* + 15
-     - Phase advance, error scaling and shifts, update conditions
    * - *n* + 16
-     - Integrator and the NCO bank's frequency word
+     - Phase advance, error scaling and shifts, update conditions
    * - *n* + 17
+     - Integrator and the NCO bank's frequency word
+   * - *n* + 18
      - Repeater register of each partition (``osc_load_freq``)
-   * - *n* + 18, *n* + 19
+   * - *n* + 19, *n* + 20
      - Partition input register and oscillator register
 
-The selection reads the input registers only in the cycle after the window
-event, and the result writer files each report beat under the window of the
+The selection reads the pair registers of bins 0 and 1 only in the cycle after
+the window event, and those of bins 2 and 3 in the cycle after that. The
+result writer files each report beat under the window of the
 latest window event. A partition's first report beat of a window comes at
 least ``LANE_ELECTRODES`` cycles after its own ``trk_valid`` of that window (64
 with one lane, 32 with two), because the dumps of the later lane's electrodes
 follow that lane's close at one a cycle. The four partitions must therefore
-close each window within ``LANE_ELECTRODES`` - 1 cycles of one another, so that
+close each window within ``LANE_ELECTRODES`` - 2 cycles of one another, so that
 every report of window *n* reaches the top after the window event of window
-*n*.
+*n*. A BIST start or end drops a window that is only partly in, and with it
+the vectors of that window that arrive in the ``LANE_ELECTRODES`` - 1 cycles
+after it.
 
 The top input registers serve the partitions in pairs (0 and 1, 2 and 3),
 so that only two vectors run along the top strip to the selection. At each
@@ -653,10 +673,17 @@ to each partition.
 RTL freeze
 ~~~~~~~~~~
 
-The RTL is frozen as it stands at commit 14e46eb, the last change of
-``rtl/`` (the pair selection of the tracking loop), together with the outline
-below. From freeze on, a change to ``rtl/`` needs a reason from a report, a
-review or a failing test, which its commit names.
+The RTL was frozen at commit 14e46eb (the pair selection of the tracking
+loop), together with the outline below. From freeze on, a change to ``rtl/``
+needs a reason from a report, a review or a failing test, which its commit
+names. One architecture change came after freeze: the tracked vectors and the
+oscillator words cross the strip two bins a cycle, and each partition's
+``trk_valid`` is registered over its pins ("Tracking loop", "Local
+oscillators"). Its reasons are the top's utilization miss below, which the
+wiring across the strip sets, and the setup miss of sign-off run top-full-3,
+whose worst path ran from ``trk_valid`` across the strip to the pair
+selection. It adds one cycle to the loop for bins 0 and 1 and two for bins 2
+and 3.
 
 .. list-table::
    :header-rows: 1
@@ -711,14 +738,15 @@ Tracking loop latency
 ~~~~~~~~~~~~~~~~~~~~~
 
 The corrected frequency word must reach every partition's oscillator
-registers within 24 cycles of the last sample of a window. The loop takes 20
-cycles (see "Tracking loop"): seven registers in the partition up to the
-``trk_`` outputs, eleven in the top from its input register to the repeater
-register of the ``osc_`` path, and two in the partition. That leaves 4 cycles
-(26.0 ns) spare. Each crossing between the levels is a whole cycle from
-register to register: the ``trk_`` outputs have 50% of the period for up to
-1.7 mm of wire to the centre of the strip, and the ``osc_`` inputs have 20%
-from a repeater register just north of each partition.
+registers within 24 cycles of the last sample of a window. The loop takes 22
+cycles for bins 2 and 3 and 21 for bins 0 and 1 (see "Tracking loop"): seven
+registers in the partition up to the ``trk_`` outputs, twelve or thirteen in
+the top from its port register to the repeater register of the ``osc_`` path,
+and two in the partition. That leaves 2 cycles (13.0 ns) spare. Each crossing
+between the levels is a whole cycle from register to register, and both ends
+stand by the partition's pins: the port register of ``trk_valid`` and the
+pair registers that read the vector from the pins, and the repeater registers
+of the ``osc_`` inputs.
 
 The finger-touch bus is exactly two ``clk_smp`` cycles from port to port. Its
 first stage stands north of its channel, about 1.5 mm of wire from its pin,

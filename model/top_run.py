@@ -1,7 +1,7 @@
 """Top-level model: NCO bank, tracking loop and result frames"""
 
 from arith import (
-    BINS, FRAME_LOAD, LANES, LOOP_LOAD, MASK32, OSC_LATENCY, PARTS, cordic_angle,
+    BINS, FRAME_LOAD, GROUP_BINS, LANES, LOOP_LOAD, MASK32, PARTS, PORT_REGISTER, cordic_angle,
     frequency_error, loop_filter, magnitude,
 )
 from partition import REPORT_EARLIEST, REPORT_LATEST, Oscillators, Partition
@@ -250,7 +250,7 @@ class TopRun:
             arrivals = self.arrivals.setdefault(window, {})
             arrivals[p] = event
             if len(arrivals) == PARTS:
-                edge = max(e["cycle"] for e in arrivals.values())
+                edge = max(e["cycle"] for e in arrivals.values()) + PORT_REGISTER
                 self.window_events[edge] = window
 
     def window_event(self, edge, window):
@@ -280,10 +280,10 @@ class TopRun:
                     state.word = state.pending_freq
                 new = state.word
                 if state.pending_phase is not None:
-                    theta = (state.pending_phase + OSC_LATENCY * new) & MASK32
+                    theta = (state.pending_phase + (FRAME_LOAD - 1) * new) & MASK32
                     self.lo.schedule(edge + FRAME_LOAD, b, theta=theta, freq=new)
                 else:
-                    offset = (OSC_LATENCY * (new - old)) & MASK32
+                    offset = ((FRAME_LOAD - 1) * (new - old)) & MASK32
                     self.lo.schedule(edge + FRAME_LOAD, b, offset=offset, freq=new)
                 state.integrator = new
                 state.pending_freq = None
@@ -316,8 +316,10 @@ class TopRun:
             if applied:
                 error = frequency_error(before["angle"], angle, code)
                 state.integrator, state.word = loop_filter(state.integrator, error, kp, ki)
-                self.lo.schedule(edge + LOOP_LOAD, b, freq=state.word)
-                load = (edge + LOOP_LOAD - self.stamp0) & MASK32
+                # bins 2 and 3 run one cycle behind bins 0 and 1
+                loop_load = LOOP_LOAD + b // GROUP_BINS
+                self.lo.schedule(edge + loop_load, b, freq=state.word)
+                load = (edge + loop_load - self.stamp0) & MASK32
             status = (
                 angle | int(applied) << 16 | int(met) << 17 | p << 18 | electrode << 20
                 | int(flagged) << 26
@@ -355,7 +357,7 @@ class TopRun:
                 if record is None:
                     complete = False
                     break
-                ready = max(ready, record["edge"] + LOOP_LOAD + 1)
+                ready = max(ready, record["edge"] + LOOP_LOAD + (BINS - 1) // GROUP_BINS + 1)
                 reports = []
                 for p, part in enumerate(self.parts):
                     found = None

@@ -59,15 +59,30 @@ module prx_core
   output logic [TOP_MACROS-1:0] bist_fail
 );
 
+  // Vectors and oscillator words cross the strip two bins a cycle
+  localparam int GROUP_BINS = 2;
+  localparam int DISCARD_W = $clog2(LANE_ELECTRODES);
+
   logic                            test_enable;
+  logic [PARTS-1:0][1:0]                        arrive;
+  logic [PARTS-1:0][GROUP_BINS*ACC_W-1:0]       group_i;
+  logic [PARTS-1:0][GROUP_BINS*ACC_W-1:0]       group_q;
+  logic [PARTS-1:0][GROUP_BINS*INDEX_W-1:0]     group_electrode;
+  logic [PARTS-1:0][GROUP_BINS*MAG_W-1:0]       group_magnitude;
   logic [PARTS-1:0]                pending;
+  logic [PARTS-1:0]                pending_late;
+  logic [PARTS-1:0]                arrive_first;
+  logic [PARTS-1:0]                taken;
+  logic                            clear;
+  logic [PARTS-1:0]                discard;
+  logic [DISCARD_W-1:0]            discard_count;
   logic                            all_in;
   logic                            window_event;
-  logic [PARTS/2-1:0][BINS-1:0]              pair_member;
-  logic [PARTS/2-1:0][BINS-1:0][ACC_W-1:0]   pair_i;
-  logic [PARTS/2-1:0][BINS-1:0][ACC_W-1:0]   pair_q;
-  logic [PARTS/2-1:0][BINS-1:0][INDEX_W-1:0] pair_electrode;
-  logic [PARTS/2-1:0][BINS-1:0][MAG_W-1:0]   pair_magnitude;
+  logic [PARTS/2-1:0][GROUP_BINS-1:0]              pair_member;
+  logic [PARTS/2-1:0][GROUP_BINS-1:0][ACC_W-1:0]   pair_i;
+  logic [PARTS/2-1:0][GROUP_BINS-1:0][ACC_W-1:0]   pair_q;
+  logic [PARTS/2-1:0][GROUP_BINS-1:0][INDEX_W-1:0] pair_electrode;
+  logic [PARTS/2-1:0][GROUP_BINS-1:0][MAG_W-1:0]   pair_magnitude;
   logic [PARTS-1:0][2:0]              held_window;
   logic [PARTS-1:0]                   held_restart;
   logic [PARTS-1:0][BINS-1:0]         ack_reg;
@@ -75,16 +90,16 @@ module prx_core
   logic [PARTS-1:0][3:0]              rpt_beat_reg;
   logic [PARTS-1:0][29:0]             rpt_data_reg;
 
-  logic [7:0] loop_step;
-  logic       select_load;
-  logic       cordic_run;
-  logic       threshold_load;
-  logic       error_load;
-  logic       filter_load;
+  logic [8:0] loop_step;
+  logic [1:0] select_load;
+  logic [1:0] cordic_run;
+  logic [1:0] threshold_load;
+  logic [1:0] error_load;
+  logic [1:0] filter_load;
 
-  logic [BINS-1:0][ACC_W-1:0]   cordic_i;
-  logic [BINS-1:0][ACC_W:0]     cordic_q;
-  logic [BINS-1:0][ANGLE_W-1:0] cordic_z;
+  logic [GROUP_BINS-1:0][ACC_W-1:0]   cordic_i;
+  logic [GROUP_BINS-1:0][ACC_W:0]     cordic_q;
+  logic [GROUP_BINS-1:0][ANGLE_W-1:0] cordic_z;
   logic [BINS-1:0][ANGLE_W-1:0] angle;
   logic [BINS-1:0][1:0]         selected_part;
   logic [BINS-1:0][INDEX_W-1:0] selected_electrode;
@@ -95,10 +110,11 @@ module prx_core
   logic                         frame_start;
   logic [1:0]                   frame_slot;
   logic [1:0]                   frame_windows_m1;
-  logic                         frame_launch;
+  logic [1:0]                   frame_launch;
   logic [BINS-1:0]              osc_written;
   logic [BINS-1:0][FREQ_W-1:0]  osc_written_freq;
-  logic [BINS-1:0][PHASE_W-1:0] nco_phase;
+  logic [GROUP_BINS-1:0][FREQ_W-1:0]  send_freq;
+  logic [GROUP_BINS-1:0][PHASE_W-1:0] send_phase;
   logic [BINS-1:0][FREQ_W-1:0]  loop_freq;
   logic [BINS-1:0]              loop_load;
   logic [BINS-1:0]              correction;
@@ -136,66 +152,95 @@ module prx_core
 
   assign test_enable = scan_en | test_mode;
 
+  // Take each partition's tracking outputs over its pins, where the valid is
+  // registered and the vector is read from the pins in two groups of bins
+  for (genvar part = 0; part < PARTS; part++) begin : g_input
+    prx_track_port #(.GROUP_BINS(GROUP_BINS)) u_port (
+      .clk             (clk),
+      .rst_n           (rst_n),
+      .test_enable     (test_enable),
+      .trk_valid       (trk_valid[part]),
+      .trk_restart     (trk_restart[part]),
+      .trk_window      (trk_window[part]),
+      .trk_i           (trk_i[part]),
+      .trk_q           (trk_q[part]),
+      .trk_electrode   (trk_electrode[part]),
+      .trk_magnitude   (trk_magnitude[part]),
+      .arrive          (arrive[part]),
+      .group_i         (group_i[part]),
+      .group_q         (group_q[part]),
+      .group_electrode (group_electrode[part]),
+      .group_magnitude (group_magnitude[part]),
+      .held_window     (held_window[part]),
+      .held_restart    (held_restart[part])
+    );
+
+    assign arrive_first[part] = arrive[part][0];
+  end
+
   // Hold each partition's vector until all four are in. The window event is
-  // the edge at which the last one is taken. The start and the end of a BIST
-  // run drop a window that is only partly in.
-  assign all_in = &(pending | trk_valid);
+  // the edge at which the last one is taken.
+  assign taken = arrive_first & ~discard;
+  assign all_in = &(pending | taken);
+  assign clear = bist_accept || bist_finish;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pending <= '0;
+      pending_late <= '0;
       window_event <= 1'b0;
       ack_reg <= '0;
       rpt_valid_reg <= '0;
     end else begin
-      window_event <= all_in && !bist_accept && !bist_finish;
-      pending <= (all_in || bist_accept || bist_finish) ? '0 : (pending | trk_valid);
+      window_event <= all_in && !clear;
+      pending <= (all_in || clear) ? '0 : (pending | taken);
+      pending_late <= pending;
       ack_reg <= trk_osc_ack;
       rpt_valid_reg <= rpt_valid;
     end
   end
 
-  // Top input registers of the tracked vectors. Each pair of neighbouring
-  // partitions keeps only the stronger vector of each bin as it comes in, so
-  // that half the vectors run along the strip to the selection.
-  for (genvar pair = 0; pair < PARTS / 2; pair++) begin : g_pair
-    prx_track_pair u_pair (
-      .clk            (clk),
-      .test_enable    (test_enable),
-      .trk_valid      (trk_valid[2*pair +: 2]),
-      .pending        (pending[2*pair +: 2]),
-      .trk_i          (trk_i[2*pair +: 2]),
-      .trk_q          (trk_q[2*pair +: 2]),
-      .trk_electrode  (trk_electrode[2*pair +: 2]),
-      .trk_magnitude  (trk_magnitude[2*pair +: 2]),
-      .pair_member    (pair_member[pair]),
-      .pair_i         (pair_i[pair]),
-      .pair_q         (pair_q[pair]),
-      .pair_electrode (pair_electrode[pair]),
-      .pair_magnitude (pair_magnitude[pair])
-    );
+  // The start and the end of a BIST run drop a window that is only partly
+  // in. The partitions still to send it do so within LANE_ELECTRODES - 1
+  // cycles, and those late vectors are dropped as well. Cleared alone, they
+  // would stand as pending for the next window and pair it with the old one.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      discard <= '0;
+      discard_count <= '0;
+    end else if (clear) begin
+      discard <= (discard & ~arrive_first) | ((|(pending | taken)) ? ~(pending | taken) : '0);
+      discard_count <= DISCARD_W'(LANE_ELECTRODES - 1);
+    end else if (discard_count != '0) begin
+      discard <= discard & ~arrive_first;
+      discard_count <= discard_count - 1'b1;
+    end else begin
+      discard <= '0;
+    end
   end
 
-  // window code and restart of each partition, clocked by its trk_valid
-  for (genvar part = 0; part < PARTS; part++) begin : g_input
-    logic       held_clk;
-    logic [2:0] window_reg;
-    logic       restart_reg;
-
-    prx_clock_gate u_held_gate (
-      .clk(clk),
-      .enable(trk_valid[part]),
-      .test_enable(test_enable),
-      .gclk(held_clk)
+  // Top input registers of the tracked vectors. Each pair of neighbouring
+  // partitions keeps only the stronger vector of each bin as it comes in, so
+  // that half the vectors run along the strip to the selection, and each
+  // group of bins in the cycle that reads it.
+  for (genvar pair = 0; pair < PARTS / 2; pair++) begin : g_pair
+    prx_track_pair #(.GROUP_BINS(GROUP_BINS)) u_pair (
+      .clk             (clk),
+      .test_enable     (test_enable),
+      .arrive          (arrive[2*pair +: 2]),
+      .pending         (pending[2*pair +: 2]),
+      .pending_late    (pending_late[2*pair +: 2]),
+      .group_i         (group_i[2*pair +: 2]),
+      .group_q         (group_q[2*pair +: 2]),
+      .group_electrode (group_electrode[2*pair +: 2]),
+      .group_magnitude (group_magnitude[2*pair +: 2]),
+      .out_group       (select_load[1]),
+      .pair_member     (pair_member[pair]),
+      .pair_i          (pair_i[pair]),
+      .pair_q          (pair_q[pair]),
+      .pair_electrode  (pair_electrode[pair]),
+      .pair_magnitude  (pair_magnitude[pair])
     );
-
-    always_ff @(posedge held_clk) begin
-      window_reg <= trk_window[part];
-      restart_reg <= trk_restart[part];
-    end
-
-    assign held_window[part] = window_reg;
-    assign held_restart[part] = restart_reg;
   end
 
   always_ff @(posedge clk) begin
@@ -212,23 +257,24 @@ module prx_core
     end
   end
 
-  // loop pipeline strobes, step k in cycle k + 2 after the window event edge
+  // Loop pipeline strobes, step k in cycle k + 2 after the window event
+  // edge. Bins 2 and 3 run one cycle behind bins 0 and 1.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       loop_step <= '0;
     end else begin
-      loop_step <= {loop_step[6:0], window_event};
+      loop_step <= {loop_step[7:0], window_event};
     end
   end
 
-  assign select_load = window_event;
-  assign cordic_run = |loop_step[5:0];
-  assign threshold_load = loop_step[0];
-  assign error_load = loop_step[6];
-  assign filter_load = loop_step[7];
+  assign select_load = {loop_step[0], window_event};
+  assign cordic_run = {|loop_step[6:1], |loop_step[5:0]};
+  assign threshold_load = loop_step[1:0];
+  assign error_load = loop_step[7:6];
+  assign filter_load = loop_step[8:7];
 
   // strongest partition per bin
-  prx_track_select u_select (
+  prx_track_select #(.GROUP_BINS(GROUP_BINS)) u_select (
     .clk                (clk),
     .test_enable        (test_enable),
     .pair_member        (pair_member),
@@ -251,14 +297,17 @@ module prx_core
 
   // angle and loop filter per bin
   for (genvar bin = 0; bin < BINS; bin++) begin : g_bin
+    localparam int GROUP = bin / GROUP_BINS;
+    localparam int SLOT = bin % GROUP_BINS;
+
     prx_cordic u_cordic (
       .clk         (clk),
       .test_enable (test_enable),
-      .load        (select_load),
-      .iterate     (cordic_run),
-      .i_in        (cordic_i[bin]),
-      .q_in        (cordic_q[bin]),
-      .z_in        (cordic_z[bin]),
+      .load        (select_load[GROUP]),
+      .iterate     (cordic_run[GROUP]),
+      .i_in        (cordic_i[SLOT]),
+      .q_in        (cordic_q[SLOT]),
+      .z_in        (cordic_z[SLOT]),
       .angle       (angle[bin])
     );
 
@@ -267,9 +316,9 @@ module prx_core
       .rst_n              (rst_n),
       .test_enable        (test_enable),
       .window_event       (window_event),
-      .threshold_load     (threshold_load),
-      .error_load         (error_load),
-      .filter_load        (filter_load),
+      .threshold_load     (threshold_load[GROUP]),
+      .error_load         (error_load[GROUP]),
+      .filter_load        (filter_load[GROUP]),
       .angle              (angle[bin]),
       .selected_part      (selected_part[bin]),
       .selected_electrode (selected_electrode[bin]),
@@ -291,7 +340,7 @@ module prx_core
   end
 
   // master oscillators and frame count
-  prx_nco_bank u_nco (
+  prx_nco_bank #(.GROUP_BINS(GROUP_BINS)) u_nco (
     .clk               (clk),
     .rst_n             (rst_n),
     .test_enable       (test_enable),
@@ -303,6 +352,7 @@ module prx_core
     .osc_write_data    (osc_write_data),
     .loop_load         (loop_load),
     .loop_freq         (loop_freq),
+    .correction        (correction),
     .frame_start       (frame_start),
     .frame_slot        (frame_slot),
     .frame_windows_m1  (frame_windows_m1),
@@ -310,20 +360,21 @@ module prx_core
     .osc_written       (osc_written),
     .osc_written_freq  (osc_written_freq),
     .nco_freq          (nco_freq),
-    .nco_phase         (nco_phase),
+    .send_freq         (send_freq),
+    .send_phase        (send_phase),
     .osc_phase_written (osc_phase_written)
   );
 
   // one repeater per partition
   for (genvar part = 0; part < PARTS; part++) begin : g_part
-    prx_osc_repeater u_repeater (
+    prx_osc_repeater #(.GROUP_BINS(GROUP_BINS)) u_repeater (
       .clk            (clk),
       .rst_n          (rst_n),
       .test_enable    (test_enable),
       .frame_launch   (frame_launch),
       .correction     (correction),
-      .nco_freq       (nco_freq),
-      .nco_phase      (nco_phase),
+      .send_freq      (send_freq),
+      .send_phase     (send_phase),
       .osc_freq       (osc_freq[part]),
       .osc_phase      (osc_phase[part]),
       .osc_load_frame (osc_load_frame[part]),

@@ -2,6 +2,9 @@
 
 module prx_nco_bank
   import prx_pkg::*;
+#(
+  parameter int GROUP_BINS = 2
+)
 (
   input  logic clk,
   input  logic rst_n,
@@ -16,24 +19,26 @@ module prx_nco_bank
   input  logic [BINS-1:0] osc_phase_write,
   input  logic [31:0]     osc_write_data,
 
-  // loop corrections
+  // loop corrections, and the repeaters' strobes of the corrected words
   input  logic [BINS-1:0]             loop_load,
   input  logic [BINS-1:0][FREQ_W-1:0] loop_freq,
+  input  logic [BINS-1:0]             correction,
 
   // frame position of the window that this event closes
   output logic       frame_start,
   output logic [1:0] frame_slot,
   output logic [1:0] frame_windows_m1,
-  output logic       frame_launch,
+  output logic [1:0] frame_launch,
 
   // writes applied at this frame start, for the loop integrators
   output logic [BINS-1:0]             osc_written,
   output logic [BINS-1:0][FREQ_W-1:0] osc_written_freq,
 
-  // master words
-  output logic [BINS-1:0][FREQ_W-1:0]  nco_freq,
-  output logic [BINS-1:0][PHASE_W-1:0] nco_phase,
-  output logic [BINS-1:0][31:0]        osc_phase_written
+  // master words, and the words of one group of bins towards the repeaters
+  output logic [BINS-1:0][FREQ_W-1:0]        nco_freq,
+  output logic [GROUP_BINS-1:0][FREQ_W-1:0]  send_freq,
+  output logic [GROUP_BINS-1:0][PHASE_W-1:0] send_phase,
+  output logic [BINS-1:0][31:0]              osc_phase_written
 );
 
   logic       frame_boundary;
@@ -43,6 +48,8 @@ module prx_nco_bank
   logic [BINS-1:0]              freq_pending;
   logic [BINS-1:0]              phase_pending;
   logic [BINS-1:0][FREQ_W-1:0]  freq_written;
+  logic [BINS-1:0][PHASE_W-1:0] nco_phase;
+  logic                         send_late;
 
   // count windows into frames of F, taking F for the next frame at each boundary
   assign frame_start = window_event && slot == 2'd0;
@@ -54,9 +61,9 @@ module prx_nco_bank
     if (!rst_n) begin
       slot <= '0;
       windows_m1 <= '0;
-      frame_launch <= 1'b0;
+      frame_launch <= '0;
     end else begin
-      frame_launch <= frame_boundary;
+      frame_launch <= {frame_launch[0], frame_boundary};
       if (frame_restart) begin
         slot <= '0;
         windows_m1 <= frame_length_m1;
@@ -178,6 +185,18 @@ module prx_nco_bank
                           + PHASE_W'(!apply_phase);
       end
     end
+  end
+
+  // Send bins 0 and 1 in the first cycle of a frame launch and bins 2 and 3
+  // in the second, and each corrected word in the cycle of its strobe, where
+  // the two groups never meet. The repeaters take the second group one cycle
+  // later, so the partitions load every word one cycle later than the phase
+  // register is ahead, and the first group's phase carries one more word.
+  assign send_late = frame_launch[1] || (|correction[BINS-1:GROUP_BINS]);
+
+  for (genvar bin = 0; bin < GROUP_BINS; bin++) begin : g_send
+    assign send_freq[bin] = send_late ? nco_freq[GROUP_BINS+bin] : nco_freq[bin];
+    assign send_phase[bin] = send_late ? nco_phase[GROUP_BINS+bin] : nco_phase[bin] + nco_freq[bin];
   end
 
 endmodule

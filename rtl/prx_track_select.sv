@@ -2,27 +2,32 @@
 
 module prx_track_select
   import prx_pkg::*;
+#(
+  parameter int GROUP_BINS = 2
+)
 (
   input  logic clk,
   input  logic test_enable,
 
-  // stronger vector of each partition pair, and the held window codes, stable
-  // in the cycle after the window event
-  input  logic [PARTS/2-1:0][BINS-1:0]              pair_member,
-  input  logic [PARTS/2-1:0][BINS-1:0][ACC_W-1:0]   pair_i,
-  input  logic [PARTS/2-1:0][BINS-1:0][ACC_W-1:0]   pair_q,
-  input  logic [PARTS/2-1:0][BINS-1:0][INDEX_W-1:0] pair_electrode,
-  input  logic [PARTS/2-1:0][BINS-1:0][MAG_W-1:0]   pair_magnitude,
-  input  logic [PARTS-1:0][2:0]                     held_window,
-  input  logic [PARTS-1:0]                          held_restart,
+  // Stronger vector of each partition pair for one group of bins, group 0 in
+  // the cycle after the window event and group 1 in the next, and the held
+  // window codes
+  input  logic [PARTS/2-1:0][GROUP_BINS-1:0]              pair_member,
+  input  logic [PARTS/2-1:0][GROUP_BINS-1:0][ACC_W-1:0]   pair_i,
+  input  logic [PARTS/2-1:0][GROUP_BINS-1:0][ACC_W-1:0]   pair_q,
+  input  logic [PARTS/2-1:0][GROUP_BINS-1:0][INDEX_W-1:0] pair_electrode,
+  input  logic [PARTS/2-1:0][GROUP_BINS-1:0][MAG_W-1:0]   pair_magnitude,
+  input  logic [PARTS-1:0][2:0]                           held_window,
+  input  logic [PARTS-1:0]                                held_restart,
 
-  input  logic select_load,
+  // load of group 0, then of group 1
+  input  logic [1:0] select_load,
 
-  // Selected vector, pre-rotated into the right half-plane, for the CORDIC
-  // load. I is then 0 to 2^23 and Q -2^23 to 2^23.
-  output logic [BINS-1:0][ACC_W-1:0]   cordic_i,
-  output logic [BINS-1:0][ACC_W:0]     cordic_q,
-  output logic [BINS-1:0][ANGLE_W-1:0] cordic_z,
+  // Selected vector of the group, pre-rotated into the right half-plane, for
+  // the CORDIC load. I is then 0 to 2^23 and Q -2^23 to 2^23.
+  output logic [GROUP_BINS-1:0][ACC_W-1:0]   cordic_i,
+  output logic [GROUP_BINS-1:0][ACC_W:0]     cordic_q,
+  output logic [GROUP_BINS-1:0][ANGLE_W-1:0] cordic_z,
 
   // window record of the selected partition
   output logic [BINS-1:0][1:0]         selected_part,
@@ -32,15 +37,15 @@ module prx_track_select
   output logic                         window_restart
 );
 
-  logic                         record_clk;
-  logic [BINS-1:0][1:0]         winner_index;
-  logic [BINS-1:0][INDEX_W-1:0] winner_electrode;
-  logic [BINS-1:0][MAG_W-1:0]   winner_magnitude;
-  logic                         codes_differ;
+  logic                               window_clk;
+  logic [GROUP_BINS-1:0][1:0]         winner_index;
+  logic [GROUP_BINS-1:0][INDEX_W-1:0] winner_electrode;
+  logic [GROUP_BINS-1:0][MAG_W-1:0]   winner_magnitude;
+  logic                               codes_differ;
 
   // pick the stronger pair, ties to the lower one, which gives the strongest
   // partition with ties to the lowest
-  for (genvar bin = 0; bin < BINS; bin++) begin : g_bin
+  for (genvar bin = 0; bin < GROUP_BINS; bin++) begin : g_bin
     logic             take_lower;
     logic [ACC_W-1:0] chosen_i;
     logic [ACC_W-1:0] chosen_q;
@@ -70,20 +75,43 @@ module prx_track_select
     end
   end
 
-  // record of the window, held until the next window event
-  prx_clock_gate u_record_gate (
+  // window code and restart, taken with group 0 and held until the next
+  // window event
+  prx_clock_gate u_window_gate (
     .clk(clk),
-    .enable(select_load),
+    .enable(select_load[0]),
     .test_enable(test_enable),
-    .gclk(record_clk)
+    .gclk(window_clk)
   );
 
-  always_ff @(posedge record_clk) begin
-    selected_part <= winner_index;
-    selected_electrode <= winner_electrode;
-    selected_magnitude <= winner_magnitude;
+  always_ff @(posedge window_clk) begin
     window_code <= held_window[0];
     window_restart <= (|held_restart) || codes_differ;
+  end
+
+  // record of each group's bins, held until the next window event
+  for (genvar group = 0; group < 2; group++) begin : g_record
+    logic                               record_clk;
+    logic [GROUP_BINS-1:0][1:0]         part_reg;
+    logic [GROUP_BINS-1:0][INDEX_W-1:0] electrode_reg;
+    logic [GROUP_BINS-1:0][MAG_W-1:0]   magnitude_reg;
+
+    prx_clock_gate u_record_gate (
+      .clk(clk),
+      .enable(select_load[group]),
+      .test_enable(test_enable),
+      .gclk(record_clk)
+    );
+
+    always_ff @(posedge record_clk) begin
+      part_reg <= winner_index;
+      electrode_reg <= winner_electrode;
+      magnitude_reg <= winner_magnitude;
+    end
+
+    assign selected_part[group*GROUP_BINS +: GROUP_BINS] = part_reg;
+    assign selected_electrode[group*GROUP_BINS +: GROUP_BINS] = electrode_reg;
+    assign selected_magnitude[group*GROUP_BINS +: GROUP_BINS] = magnitude_reg;
   end
 
 endmodule
