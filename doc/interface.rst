@@ -113,7 +113,11 @@ Ports of ``prx_top``
    * - ``scan_in[7:0]``, ``scan_out[7:0]``
      - in, out
      - tck
-     - Scan chains. Chains 2*p* and 2*p* + 1 pass through partition *p*
+     - Scan chains. Chains 2*p* and 2*p* + 1 pass through partition *p*.
+       ``scan_out`` may be sampled only while ``test_mode`` is 1. In
+       functional and BIST operation ``scan_in`` is ignored. ``scan_out`` then
+       follows the last flop of its chain, which changes in every ``clk_smp``
+       cycle, and is not timed
 
 Ports of ``prx_part``
 ---------------------
@@ -308,11 +312,48 @@ and while the FIFO is full (four commands).
 
 When the link goes down in the middle of a packet, the decoder takes the rest
 of that packet once ``mcu_rx_ready`` is high again and discards it.
-``LINK_DROP`` [7:0] counts that packet and every command that was still in the
-receive FIFO. The ``clk_sys`` side learns that a command was taken about four
-of its cycles late, so a command that ``clk_smp`` took just before a
-``smp_rst_n`` is counted too. Its register write is undone by the reset
-anyway, but a baseline commit that had reached the partition stays written.
+``LINK_DROP`` [7:0] counts on ``clk_sys`` the commands that a ``smp_rst_n``
+takes from the link. Let *D* be the second rising edge of ``clk_sys`` after
+the ``smp_rst_n`` pin falls. Words are still taken at *D*, and
+``mcu_rx_ready`` is low after it. If the receive FIFO's ``clk_sys`` side is up
+at *D* (``mcu_rx_ready`` is high, or low only because the FIFO is full), the
+count grows by the sum of:
+
+* every command whose last word was taken at or before *D* and that
+  ``clk_smp`` had not taken from the FIFO before the second-to-last rising
+  edge of ``clk_sys`` ahead of the pin's fall. The read pointer reaches
+  ``clk_sys`` through three synchronizer stages, so a command that ``clk_smp``
+  took up to two ``clk_sys`` cycles before the reset is counted although it
+  was executed. Its register write is undone by the reset anyway, but a
+  baseline commit that had reached the partition stays written.
+* one for a packet whose header was taken at or before *D* but not its last
+  word, unless the decoder is still discarding it after an earlier reset.
+
+The count saturates at 0xFF. It rises by one each ``clk_sys`` cycle after *D*
+and reaches the register through a synchronizer, so a read sent after
+``mcu_rx_ready`` has risen again returns the whole sum. ``sys_rst_n`` clears
+the count as soon as its pin falls, and the commands that it takes from the
+FIFO are not counted. A ``smp_rst_n`` that falls while the FIFO's ``clk_sys``
+side is held adds nothing. The count after each combination of resets is
+therefore:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Resets
+     - ``LINK_DROP`` [7:0] afterwards
+   * - ``smp_rst_n`` alone, falling while the link is up
+     - The count before it plus the sum above
+   * - ``smp_rst_n`` alone, falling while ``mcu_rx_ready`` is still held low by an
+       earlier reset
+     - Unchanged
+   * - ``sys_rst_n`` alone
+     - 0
+   * - Both together, or either one falling while the other is low
+     - 0
+   * - ``smp_rst_n`` after ``sys_rst_n`` has ended
+     - 0 plus the sum above if the link is up again when it falls, else 0
 
 Sent packets (``mcu_tx``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -1414,6 +1414,136 @@ module prx_top_tb;
     reset_manual = 1'b0;
   endtask
 
+  // LINK_DROP [7:0] at each reset
+
+  // Stop the command executor on a read of DROP[1] that waits behind a baseline
+  // commit which BIST holds, then queue writes of LOOP_THRESHOLD behind it.
+  task automatic hold_commands(input int writes);
+    logic [31:0] words [$];
+    int taken;
+    cut_events++;
+    words.push_back({OP_BIST, 28'h0});
+    send_packet(words);
+    words.delete();
+    words.push_back({OP_BASELINE, 18'h0, 2'd1, 2'b00, 6'd7});
+    for (int k = 0; k < 4; k++) words.push_back(32'h0020_0000 + k);
+    send_packet(words);
+    send_read(REG_DROP0 + 16'h4, 32'h0, 32'h0, "DROP[1] held at a reset");
+    wait_smp(300);
+    taken = rx_take_count;
+    for (int k = 0; k < writes; k++) send_write(REG_LOOP_THRESHOLD, 32'h0000_3000 + k);
+    while (rx_take_count < taken + 2 * writes) @(posedge clk_sys);
+  endtask
+
+  // Offer a baseline packet and return once its header is taken. Words go on
+  // being taken for two more clk_sys edges at most, so it stays incomplete.
+  task automatic cut_baseline();
+    logic [31:0] words [$];
+    int taken;
+    words.push_back({OP_BASELINE, 18'h0, 2'd2, 2'b00, 6'd11});
+    for (int k = 0; k < 4; k++) words.push_back(32'h0030_0000 + k);
+    taken = rx_take_count;
+    send_packet(words);
+    while (rx_take_count < taken + 1) @(posedge clk_sys);
+    #(1.0);
+  endtask
+
+  // The MCU is reset with sys_rst_n and abandons the words it has not sent.
+  task automatic abandon_words();
+    while (!sys_in_reset) @(negedge clk_sys);
+    repeat (2) @(negedge clk_sys);
+    rx_taken = 1'b0;
+    rx_words.delete();
+    rx_word_read.delete();
+    rx_word_due.delete();
+  endtask
+
+  // the second reset falls two clk_sys cycles after the first, while it is held
+  task automatic staggered_resets(input bit smp_first);
+    fork
+      pulse_reset(smp_first, !smp_first);
+      begin
+        #(2.0 * sys_period);
+        pulse_reset(!smp_first, smp_first);
+      end
+    join
+  endtask
+
+  task automatic expect_link_drop(input logic [7:0] count, input string label);
+    wait_smp(40);
+    link_read(REG_LINK_DROP, {24'h0, count}, 32'hFF, label);
+    $display("[%0d] LINK_DROP [7:0] %0d %s", smp_cycle(), last_read_data[7:0], label);
+  endtask
+
+  task automatic link_drop_resets();
+    logic [7:0] count;
+    reset_manual = 1'b1;
+    wait_link_idle();
+    link_read(REG_LINK_DROP, 32'h0, 32'h0, "LINK_DROP before the reset cases");
+    count = last_read_data[7:0];
+
+    $display("[%0d] LINK_DROP: smp_rst_n with the link idle", smp_cycle());
+    wait_smp(20);
+    pulse_reset(1'b1, 1'b0);
+    expect_link_drop(count, "after smp_rst_n on an idle link");
+
+    $display("[%0d] LINK_DROP: smp_rst_n with three commands queued and a packet cut", smp_cycle());
+    hold_commands(3);
+    cut_baseline();
+    pulse_reset(1'b1, 1'b0);
+    expect_link_drop(count + 8'd4, "after smp_rst_n with three commands queued and a packet cut");
+    link_read(REG_LOOP_THRESHOLD, 32'h0000_1000, 32'hFFFF_FFFF, "LOOP_THRESHOLD after its queued writes were dropped");
+
+    $display("[%0d] LINK_DROP: both resets together", smp_cycle());
+    hold_commands(3);
+    cut_baseline();
+    fork
+      pulse_reset(1'b1, 1'b1);
+      abandon_words();
+    join
+    expect_link_drop(8'd0, "after both resets together");
+
+    // each order of the two resets, after one cut packet has been counted
+    for (int first_smp = 1; first_smp >= 0; first_smp--) begin
+      $display("[%0d] LINK_DROP: smp_rst_n with a packet cut", smp_cycle());
+      cut_baseline();
+      pulse_reset(1'b1, 1'b0);
+      expect_link_drop(8'd1, "after smp_rst_n with a packet cut");
+      $display("[%0d] LINK_DROP: %s", smp_cycle(), first_smp ? "smp_rst_n, then sys_rst_n while it is low" :
+               "sys_rst_n, then smp_rst_n while it is low");
+      hold_commands(3);
+      cut_baseline();
+      fork
+        staggered_resets(first_smp[0]);
+        abandon_words();
+      join
+      expect_link_drop(8'd0, first_smp ? "after smp_rst_n, then sys_rst_n" : "after sys_rst_n, then smp_rst_n");
+    end
+
+    // sys_rst_n alone leaves the command in the executor, which finishes after BIST
+    $display("[%0d] LINK_DROP: sys_rst_n with three commands queued and a packet cut", smp_cycle());
+    cut_baseline();
+    pulse_reset(1'b1, 1'b0);
+    expect_link_drop(8'd1, "after smp_rst_n with a packet cut");
+    link_read(REG_LOOP_THRESHOLD, 32'h0, 32'h0, "LOOP_THRESHOLD before sys_rst_n");
+    begin
+      logic [31:0] threshold;
+      longint started;
+      threshold = last_read_data;
+      started = smp_cycle();
+      hold_commands(3);
+      cut_baseline();
+      fork
+        pulse_reset(1'b0, 1'b1);
+        abandon_words();
+      join
+      wait_bist_done(started, "with a read held over sys_rst_n");
+      expect_link_drop(8'd0, "after sys_rst_n with three commands queued and a packet cut");
+      link_read(REG_LOOP_THRESHOLD, threshold, 32'hFFFF_FFFF, "LOOP_THRESHOLD after sys_rst_n lost its queued writes");
+    end
+    reset_manual = 1'b0;
+  endtask
+
   // scans that pass through the pause states, and capture states left at once
   task automatic tap_pauses();
     bit tdo;
@@ -1572,12 +1702,82 @@ module prx_top_tb;
     link_read(REG_ID, CHIP_ID, 32'hFFFF_FFFF, "ID after test mode");
   endtask
 
+  // Starts written while an earlier one is still in its handshake. A start is
+  // on its way from its Update-DR until clk_smp has acknowledged it, which
+  // takes at least three tck cycles, so a Capture-DR up to three cycles after
+  // an Update-DR that wrote 1 must read 1. Captures with no shift write back
+  // the bit that they captured, so the later starts of a train land in the
+  // first handshake's acknowledge and in the second handshake's request.
+  task automatic tap_start_train();
+    bit tdo;
+    logic [31:0] status;
+    longint started;
+    tap_lock();
+    $display("[%0d] TAP: trains of BIST starts inside the start handshake", smp_cycle());
+    cut_events++;
+    started = smp_cycle();
+    tap_instruction(4'h8);
+    for (int trial = 0; trial < 9; trial++) begin
+      int gaps [2];
+      gaps[0] = trial / 3;
+      gaps[1] = trial % 3;
+
+      // start with a 1 shifted in, from Run-Test/Idle to Update-DR
+      tap_step(1'b1, 1'b0, tdo);
+      tap_step(1'b0, 1'b0, tdo);
+      tap_step(1'b0, 1'b0, tdo);
+      tap_step(1'b1, 1'b1, tdo);
+      tap_step(1'b1, 1'b0, tdo);
+
+      // two more starts, each a capture taken straight to Update-DR
+      for (int k = 0; k < 2; k++) begin
+        if (gaps[k] == 0) begin
+          tap_step(1'b1, 1'b0, tdo);
+        end else begin
+          tap_step(1'b0, 1'b0, tdo);
+          repeat (gaps[k] - 1) tap_step(1'b0, 1'b0, tdo);
+          tap_step(1'b1, 1'b0, tdo);
+        end
+        tap_step(1'b0, 1'b0, tdo);
+        tap_step(1'b1, 1'b0, tdo);
+        tap_step(1'b1, 1'b0, tdo);
+      end
+
+      // capture three cycles after the last Update-DR, shifting a 0 in
+      tap_step(1'b0, 1'b0, tdo);
+      tap_step(1'b1, 1'b0, tdo);
+      tap_step(1'b0, 1'b0, tdo);
+      tap_step(1'b0, 1'b0, tdo);
+      tap_step(1'b1, 1'b0, tdo);
+      checks++;
+      if (tdo !== 1'b1) begin
+        fail($sformatf("BIST_CTRL captured %b three tck cycles after a start (gaps %0d and %0d): a start was lost", tdo,
+                       gaps[0], gaps[1]));
+      end
+      tap_step(1'b1, 1'b0, tdo);
+      tap_step(1'b0, 1'b0, tdo);
+
+      // let the handshakes end
+      tap_idle(16);
+    end
+    tap_unlock();
+
+    // the first start runs BIST, and the others meet it busy
+    do begin
+      wait_smp(400);
+      tap_read_status(status);
+    end while (status[0] && smp_cycle() < started + BIST_BOUND);
+    $display("[%0d] TAP: BIST_STATUS 0x%08h after the trains", smp_cycle(), status);
+    expect_equal("BIST_STATUS after the trains of starts", status, 32'h6);
+  endtask
+
   task automatic run_tap();
     fork
       play_case("top_workload", 1'b0);
       tap_sequence();
     join
     tap_pauses();
+    tap_start_train();
     ftb_test_mode();
   endtask
 
@@ -1687,6 +1887,7 @@ module prx_top_tb;
         run_case_only("top_resets");
         reset_sweep();
         cut_packets();
+        link_drop_resets();
       end
       "bist": begin
         run_case_only("top_bist");
