@@ -14,6 +14,7 @@ include model/model.mk
 include ci.mk
 include scripts/own_sim.mk
 include scripts/own_layout.mk
+include constraints/proofs.mk
 
 STAMP := python3 scripts/stamp.py
 RTL_FILES := $(sort $(foreach dir,$(RTL_DIRS),$(wildcard $(dir)/*.sv)))

@@ -106,17 +106,20 @@ set_output_delay {*}$tck_outside -min 0.0 [get_ports tap_tdo]
 # Scan chains, east edge
 # Each chain starts in a partition and ends on a top flop of the clk_smp
 # tree, so the scan ports are on clk_smp, which is tck in scan shift.
-# Outside scan shift no function uses them, and they are given three clk_smp
-# cycles for the test budget, which a single cycle cannot hold.
 set_input_delay {*}$smp_outside -max $budget_test [get_ports scan_in*]
 set_input_delay {*}$smp_outside -min 0.0 [get_ports scan_in*]
 set_output_delay {*}$smp_outside -max $budget_test [get_ports scan_out*]
 set_output_delay {*}$smp_outside -min 0.0 [get_ports scan_out*]
 if {$prx_mode ne "shift"} {
-  set_multicycle_path -setup 3 -from [get_ports scan_in*]
-  set_multicycle_path -hold 2 -from [get_ports scan_in*]
-  set_multicycle_path -setup 3 -to [get_ports scan_out*]
-  set_multicycle_path -hold 2 -to [get_ports scan_out*]
+  # Cut the paths from scan_in. With scan_en at 0 every chain flop takes its
+  # functional input, so scan_in reaches no register. make proof-scan-ports
+  # proves it on the final netlists.
+  set_false_path -from [get_ports scan_in*]
+
+  # Cut the paths to scan_out. It is the output of the last flop of its chain,
+  # which changes in every cycle here, and the chip samples it only while
+  # test_mode is 1 (Interface, "Ports of prx_top"), which shift times.
+  set_false_path -to [get_ports scan_out*]
 }
 
 # Resets

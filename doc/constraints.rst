@@ -72,15 +72,30 @@ Exceptions
      - ``shift``
      - With ``test_mode`` high the reset pins drive the registers directly, and the tester
        moves them on ``tck``.
-   * - ``set_multicycle_path -setup 3`` and ``-hold 2`` from ``scan_in*`` and to ``scan_out*``
-       (top only)
+   * - ``set_false_path`` from ``scan_in*`` and to ``scan_out*`` (top only)
      - ``func``, ``bist``
-     - Each chain starts at a partition's first chain flop and ends on a top flop of the
-       ``clk_smp`` tree, so the scan ports are on ``clk_smp``. Outside scan shift no function
-       uses them, and a single cycle cannot hold the test budget of 12 ns.
+     - With ``scan_en`` at 0 every chain flop takes its functional input, so ``scan_in``
+       reaches no register. ``scan_out`` is the output of the last flop of its chain, which
+       changes in every cycle, and the chip samples it only while ``test_mode`` is 1
+       (Interface, "Ports of ``prx_top``"). Scan shift times both.
 
-No clock groups and no full false paths are used, so every crossing keeps a
-bound.
+No clock groups are used, and the only full false paths are those on the
+scan ports, which lie inside ``clk_smp``, so every crossing keeps a bound.
+
+The scan port exceptions rest on a proof on the final netlists of both
+levels, which you run with ``make proof-scan-ports``. It reads the netlists
+with the cells' Liberty functions, flattens them, ties ``scan_en`` and
+``test_mode`` to 0 and propagates the constants, keeping every register. It
+passes only if the combinational cone of ``scan_in`` reaches no register,
+clock gate, macro or output, and if each ``scan_out`` bit comes through
+buffers and inverters from a register of its own, with no input port in its
+cone. The exception on ``scan_out`` then cuts only the eight paths from the
+chains' last flops, and the rule that the chip samples ``scan_out`` only in
+scan stands in the integration notes (Integration notes, "Test modes and
+scan"). ``make test-proof-scan-ports`` runs the proof on two faults, which
+must fail: ``scan_en`` left free, so that ``scan_in`` reaches the first flop
+of every chain, and a top netlist whose ``scan_out[0]`` is driven from an
+input port.
 
 Top port budgets
 ----------------
@@ -113,7 +128,7 @@ mean clock arrival (Integration notes, "Port budgets").
      - 12 ns
      - ``tck``
    * - ``scan_in*``, ``scan_out*``
-     - 12 ns in and out, over three cycles
+     - 12 ns in and out, paths cut
      - 12 ns
      - ``clk_smp`` (``tck`` in shift)
 
