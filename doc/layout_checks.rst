@@ -34,6 +34,9 @@ be read or a tool stops, fails too.
    * - TopMetal2 spacing
      - ``own-tm2-spacing``
      - The kit's rule TM2.bR on the top's GDS
+   * - Supply taps
+     - ``own-tap-list``
+     - The twelve taps of the routed top against the table of the integration notes
 
 Each check reads the partition's final layout (``build/prx_part/11_final.*``,
 its netlist and its SPEF for each corner) and the top's latest stage. Until
@@ -106,10 +109,23 @@ group of nodes and vias so joined is shared by all its cuts. A first version
 counted only the via at a node's point, which gave one cut where a node of a
 bridge stood for about twelve, and read 212% on a TopVia2 cut of the top's
 north VSS bridge. Read again by node on the same solution (run
-top-route-7), the top's worst TopVia2 cut carries 28.9% of its limit. The LEF's limit of a cut
-layer is taken per cut, as the specification reads it. A piece that lies on
-no supply shape, and a supply via that no node of the solution claims, fail
-the check.
+top-route-7), the top's worst TopVia2 cut carries 28.9% of its limit. A
+piece that lies on no supply shape, and a supply via that no node of the
+solution claims, fail the check.
+
+The LEF gives a routing layer's limit in mA per um of width. The LEF
+language reads a cut layer's single value in mA/um2 of cut area, and its
+CUTAREA table the same way, but the kit's LEF gives its cut layers' values
+without a unit, and they are exactly the limits per via of the kit's process
+specification (SG13G2 Process Specification, "Maximum Current Densities"):
+0.4 mA for Via1 to Via4, 1.4 mA for TopVia1 and 10 mA for TopVia2. The check
+therefore reads them per cut. It reads a value per area where a comment in
+the LEF says so or a CUTAREA table gives it, with the cut size of the LEF's
+vias, and it stops on a value without a unit that is not the kit's per-via
+limit, and on any other form, such as a width table. The unit decides the
+verdict. Read per area, a Via1 cut would be allowed 0.014 mA, and the top's
+worst Via1 stack would carry 583% of that instead of 21.1% of 0.4 mA (run
+top-route-8).
 
 Utilization and channels
 ------------------------
@@ -152,11 +168,30 @@ TopMetal2 edge are less than 5 um apart along a projection of more than
 50 um. The power straps, trunks, taps and stubs are all included. The report
 ``build/own_layout/tm2_spacing.rpt`` lists every place found.
 
+Supply taps
+-----------
+
+``scripts/tap_list.py`` reads the PINS section of the top's routed DEF
+(``build/prx_top/11_final.def``) and writes a table of every shape of a
+power or ground pin: its net, its edge, its centre and its size in um. It
+fails unless there are exactly six taps of each of two supply nets, each on
+TopMetal2 and on one die edge, and it stops on any pin statement of a supply
+pin that it cannot read. ``make own-tap-list`` compares that table with the
+one in the integration notes ("Supply taps"), which the script itself wrote
+between two comment lines, and fails on a tap that is missing on either
+side, on a moved or resized tap, and on any other difference of the text.
+``make tap-list-doc`` writes the table into the notes again after a change
+of the layout.
+
 Faults
 ------
 
-``make test-own-layout`` runs each check on a deliberate fault kept in
-``tests/cases`` and passes only if the check fails on the fault's own line.
+``make test-own-layout`` runs each check on a deliberate fault and passes
+only if the check fails on the fault's own line. A fault is kept in
+``tests/cases``, or the make rule writes it into
+``build/own_layout/faults`` as a changed copy of the kit's LEF, the routed
+DEF or the integration notes, none of which the repository holds as a file
+of its own.
 
 .. list-table::
    :header-rows: 1
@@ -180,3 +215,12 @@ Faults
    * - ``test-own-tm2-spacing``
      - ``tm2_spacing_fault.def``: two close pairs of wide lines, and three pairs that the rule allows
      - Exactly the two close pairs
+   * - ``test-own-via-units``
+     - Copies of the kit's LEF: one whose cut layers state their limits in mA/um2, and one
+       with a width table on Metal1
+     - Via1 and TopVia1 of the top over their limits while TopVia2 passes, on the same solution
+       that passes with the kit's LEF, and a stop on the width table
+   * - ``test-own-tap-list``
+     - A copy of the notes with the south VSS tap at 50% moved 20 um east, and copies of the
+       DEF's pins with one VDD tap removed and with a tap shape given a mask
+     - The moved tap on both sides, five VDD taps, and a stop on the shape it cannot read

@@ -32,11 +32,13 @@ OWN_FLAT_ENV = PRX_PART_NETLIST=$(OWN_PART)/11_final.v PRX_PART_SPEF_DIR=$(OWN_P
 	PRX_TOP_ESTIMATE=$(if $(filter 1,$(OWN_TOP_FINAL)),0,1) PRX_TOP_CLOCK_TREE=$(OWN_TOP_TREE)
 
 .PHONY: own-layout test-own-layout own-top-views own-flat-timing own-ir-drop own-current-density \
-	own-utilization own-clock-levels own-tm2-spacing own-supply test-own-flat-timing test-own-supply \
-	test-own-utilization test-own-clock-levels test-own-tm2-spacing
+	own-utilization own-clock-levels own-tm2-spacing own-tap-list own-supply test-own-flat-timing \
+	test-own-supply test-own-via-units test-own-utilization test-own-clock-levels test-own-tm2-spacing \
+	test-own-tap-list tap-list-doc
 
 # Every check, each run to its end, then the list of those that failed
-OWN_CHECKS := own-flat-timing own-ir-drop own-current-density own-utilization own-clock-levels own-tm2-spacing
+OWN_CHECKS := own-flat-timing own-ir-drop own-current-density own-utilization own-clock-levels own-tm2-spacing \
+	own-tap-list
 own-layout:
 	@failed=""; for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
@@ -44,8 +46,9 @@ own-layout:
 	if [ -n "$$failed" ]; then echo "own-layout: failed:$$failed"; exit 1; fi; \
 	echo "own-layout: every check passed"
 
-# Each check must fail on its deliberate fault in tests/cases
-OWN_TESTS := test-own-flat-timing test-own-supply test-own-utilization test-own-clock-levels test-own-tm2-spacing
+# Each check must fail on its deliberate fault
+OWN_TESTS := test-own-flat-timing test-own-supply test-own-via-units test-own-utilization test-own-clock-levels \
+	test-own-tm2-spacing test-own-tap-list
 test-own-layout:
 	@failed=""; for test in $(OWN_TESTS); do \
 	  $(MAKE) --no-print-directory $$test || failed="$$failed $$test"; \
@@ -185,9 +188,20 @@ own-tm2-spacing: own-top-views
 	    --top prx_top --report $(OWN_DIR)/tm2_spacing.rpt; \
 	fi
 
+# Supply taps of the routed top against the table in the integration notes
+OWN_TAP_DOC := doc/integration.rst
+own-tap-list:
+	$(OWN_PYTHON) scripts/tap_list.py --def $(OWN_TOP)/11_final.def --doc $(OWN_TAP_DOC)
+
+# Write the table into the integration notes from the routed top
+tap-list-doc:
+	$(OWN_PYTHON) scripts/tap_list.py --def $(OWN_TOP)/11_final.def --doc $(OWN_TAP_DOC) --write
+
 # Fault tests
-# Each runs its check on a deliberate fault kept in tests/cases and passes
-# only if the check fails there on the fault's own line.
+# Each runs its check on a deliberate fault and passes only if the check
+# fails there on the fault's own line. A fault is kept in tests/cases, or
+# written into the faults folder as a changed copy of the kit's LEF, the
+# routed DEF or the integration notes.
 OWN_FAULTS := $(OWN_DIR)/faults
 
 # The fault raises clk_smp's setup uncertainty to 3.0 ns and its hold
@@ -225,6 +239,43 @@ test-own-supply:
 	fi; \
 	echo "test-own-supply: the partition's drop and density fail on the fault as they must"
 
+# The kit's LEF gives its cut layers' limits without a unit, and the check
+# reads them per cut. A copy of the LEF that states them in mA/um2 must fail
+# Via1 to Via4 and TopVia1 on the same solution while TopVia2 passes, and a
+# copy with a width table on Metal1, which the check does not read, must stop
+# it.
+test-own-via-units:
+	@test -f $(OWN_DIR)/supply/prx_top/summary.txt || $(MAKE) --no-print-directory own-supply
+	@mkdir -p $(OWN_FAULTS)
+	@lef=$$(sed -n 's/^tech_lef //p' $(OWN_DIR)/supply/prx_top/summary.txt); \
+	supply="$(OWN_DIR)/supply/prx_part $(OWN_DIR)/supply/prx_top"; \
+	sed -E '/^LAYER (Via[0-9]|TopVia[0-9]) *$$/,/^END /s/^( *DCCURRENTDENSITY AVERAGE [0-9.]+ ;).*/\1 # mA\/um2/' \
+	  $$lef > $(OWN_FAULTS)/tech_per_area.lef; \
+	sed -E '/^LAYER Metal1 *$$/,/^END /s/^( *DCCURRENTDENSITY AVERAGE) [0-9.]+ ;.*/\1 WIDTH 0.16 1.0 ; TABLEENTRIES 1 0.8 ;/' \
+	  $$lef > $(OWN_FAULTS)/tech_width_table.lef; \
+	$(OWN_PYTHON) scripts/supply_check.py density $$supply > $(OWN_FAULTS)/via_units_kit.log 2>&1; \
+	$(OWN_PYTHON) scripts/supply_check.py density $$supply --tech-lef $(OWN_FAULTS)/tech_per_area.lef \
+	  > $(OWN_FAULTS)/via_units_area.log 2>&1; \
+	area=$$?; \
+	$(OWN_PYTHON) scripts/supply_check.py density $$supply --tech-lef $(OWN_FAULTS)/tech_width_table.lef \
+	  > $(OWN_FAULTS)/via_units_table.log 2>&1; \
+	table=$$?; \
+	grep -h "prx_top \(Via1\|TopVia1\|TopVia2\):" $(OWN_FAULTS)/via_units_kit.log $(OWN_FAULTS)/via_units_area.log; \
+	grep -h "cannot read Metal1" $(OWN_FAULTS)/via_units_table.log; \
+	if ! grep -q "^pass: prx_top Via1: " $(OWN_FAULTS)/via_units_kit.log \
+	  || ! grep -q "^pass: prx_top TopVia1: " $(OWN_FAULTS)/via_units_kit.log; then \
+	  cat $(OWN_FAULTS)/via_units_kit.log; echo "test-own-via-units: the vias do not pass per cut"; exit 1; \
+	fi; \
+	if [ $$area -eq 0 ] || ! grep -q "^fail: prx_top Via1: " $(OWN_FAULTS)/via_units_area.log \
+	  || ! grep -q "^fail: prx_top TopVia1: " $(OWN_FAULTS)/via_units_area.log \
+	  || ! grep -q "^pass: prx_top TopVia2: " $(OWN_FAULTS)/via_units_area.log; then \
+	  cat $(OWN_FAULTS)/via_units_area.log; echo "test-own-via-units: the limits stated per area did not fail the small cuts"; exit 1; \
+	fi; \
+	if [ $$table -eq 0 ] || ! grep -q "cannot read Metal1's" $(OWN_FAULTS)/via_units_table.log; then \
+	  cat $(OWN_FAULTS)/via_units_table.log; echo "test-own-via-units: the width table did not stop the check"; exit 1; \
+	fi; \
+	echo "test-own-via-units: the vias pass per cut, fail per area, and an unknown form stops the check, as they must"
+
 test-own-utilization:
 	@log=$(OWN_FAULTS)/utilization.log; mkdir -p $(OWN_FAULTS); \
 	if $(MAKE) --no-print-directory own-utilization OWN_DIR=$(OWN_FAULTS)/own OWN_UTIL_FAULT=tests/cases/utilization_fault.tcl > $$log 2>&1; then \
@@ -259,3 +310,35 @@ test-own-tm2-spacing:
 	grep -q "^fail: 2 places break TM2.bR" $$log \
 	  || { cat $$log; echo "test-own-tm2-spacing: the check did not find exactly the two faults"; exit 1; }; \
 	echo "test-own-tm2-spacing: the two close pairs fail, and the three allowed ones pass, as they must"
+
+# The first fault moves the south VSS tap at 50% 20 um east in a copy of the
+# integration notes. The second takes the first VDD tap out of a copy of the
+# DEF's pins, and the third gives a tap shape a mask, which the list does not
+# read.
+test-own-tap-list:
+	@mkdir -p $(OWN_FAULTS)
+	@def=$(OWN_TOP)/11_final.def; \
+	test -f $$def || { echo "test-own-tap-list: $$def is missing"; exit 1; }; \
+	awk '!moved && $$0 == "     - 1973.60" { print "     - 1993.60"; moved = 1; next } { print }' \
+	  $(OWN_TAP_DOC) > $(OWN_FAULTS)/integration_moved.rst; \
+	{ sed -n '1,/^DIEAREA/p' $$def; sed -n '/^PINS /,/^END PINS/p' $$def; } > $(OWN_FAULTS)/taps.def; \
+	sed '/- VDD + NET VDD/{n;N;N;d}' $(OWN_FAULTS)/taps.def > $(OWN_FAULTS)/taps_missing.def; \
+	sed '0,/LAYER TopMetal2 (/s//LAYER TopMetal2 MASK 1 (/' $(OWN_FAULTS)/taps.def > $(OWN_FAULTS)/taps_unread.def; \
+	$(OWN_PYTHON) scripts/tap_list.py --def $$def --doc $(OWN_FAULTS)/integration_moved.rst > $(OWN_FAULTS)/tap_moved.log 2>&1; \
+	moved=$$?; \
+	$(OWN_PYTHON) scripts/tap_list.py --def $(OWN_FAULTS)/taps_missing.def --doc $(OWN_TAP_DOC) > $(OWN_FAULTS)/tap_missing.log 2>&1; \
+	missing=$$?; \
+	$(OWN_PYTHON) scripts/tap_list.py --def $(OWN_FAULTS)/taps_unread.def --doc $(OWN_TAP_DOC) > $(OWN_FAULTS)/tap_unread.log 2>&1; \
+	unread=$$?; \
+	grep -h "^fail:" $(OWN_FAULTS)/tap_moved.log $(OWN_FAULTS)/tap_missing.log $(OWN_FAULTS)/tap_unread.log; \
+	if [ $$moved -eq 0 ] || ! grep -q "^fail: VSS south tap at 1973.60, 5.75 um.* is not in" $(OWN_FAULTS)/tap_moved.log \
+	  || ! grep -q "^fail: .* VSS south tap at 1993.60, 5.75 um.* is not in the DEF" $(OWN_FAULTS)/tap_moved.log; then \
+	  cat $(OWN_FAULTS)/tap_moved.log; echo "test-own-tap-list: the moved tap did not fail"; exit 1; \
+	fi; \
+	if [ $$missing -eq 0 ] || ! grep -q "^fail: VDD has 5 taps, expected 6" $(OWN_FAULTS)/tap_missing.log; then \
+	  cat $(OWN_FAULTS)/tap_missing.log; echo "test-own-tap-list: the missing tap did not fail"; exit 1; \
+	fi; \
+	if [ $$unread -eq 0 ] || ! grep -q "^fail: .*cannot read its LAYER shape" $(OWN_FAULTS)/tap_unread.log; then \
+	  cat $(OWN_FAULTS)/tap_unread.log; echo "test-own-tap-list: the unread shape did not stop the list"; exit 1; \
+	fi; \
+	echo "test-own-tap-list: the moved tap, the missing tap and the unread shape fail as they must"

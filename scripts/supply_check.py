@@ -132,29 +132,126 @@ def check_drop(part_dir, top_dir, top_final):
     verdict.finish()
 
 
+# Average current limits of the kit's cut layers in mA a via, as the kit's
+# process specification gives them (SG13G2 Process Specification, "Maximum
+# Current Densities"). The LEF language reads a cut layer's single
+# DCCURRENTDENSITY value in mA/um2 of cut area, but the kit's technology LEF
+# writes exactly these per-via figures there without a unit. Read per area,
+# a Via1 cut would be allowed 0.014 mA, a 28th of its rated current.
+KIT_VIA_LIMITS_MA = {"Via1": 0.4, "Via2": 0.4, "Via3": 0.4, "Via4": 0.4, "TopVia1": 1.4, "TopVia2": 10.0}
+
+
+def comment_unit(comment):
+    """Unit that a LEF comment names for a current limit, or None"""
+    text = comment.lower().replace(" ", "").replace("µ", "u").replace("μ", "u").replace("²", "2")
+    if "ma/um2" in text or "ma/um^2" in text or "ma/squm" in text:
+        return "area"
+    if "mapervia" in text or "ma/via" in text or "mapercut" in text or "ma/cut" in text:
+        return "cut"
+    if "ma/um" in text:
+        return "width"
+    if "ma" in re.findall(r"[a-z]+", text) or "amp" in text:
+        return "unknown"
+    return None
+
+
+def read_limit(path, number, layer, kind, words, comment, cut_areas):
+    """Limit of one DCCURRENTDENSITY statement: mA per um of width, or mA a cut"""
+    unit = comment_unit(comment)
+    text = " ".join(words)
+    if unit == "unknown":
+        sys.exit(f"supply_check: {path} line {number}: {layer}'s limit names a unit that the check "
+                 f"does not know: '{comment.strip()}'")
+    if kind not in ("ROUTING", "CUT"):
+        sys.exit(f"supply_check: {path} line {number}: a limit for {layer}, which is no routing or cut layer")
+    if kind == "ROUTING":
+        if len(words) == 4 and words[1] == "AVERAGE" and words[3] == ";" and unit in (None, "width"):
+            return float(words[2]), "mA/um", "per um of width"
+        sys.exit(f"supply_check: {path} line {number}: cannot read {layer}'s '{text}'")
+    if len(words) == 4 and words[1] == "AVERAGE" and words[3] == ";":
+        value = float(words[2])
+        if unit == "cut":
+            return value, "mA a cut", "per cut, as the LEF's comment states"
+        if unit is None and KIT_VIA_LIMITS_MA.get(layer) == value:
+            return value, "mA a cut", "per cut: the LEF gives no unit, and the kit's process specification gives this value per via"
+        if unit is None:
+            sys.exit(f"supply_check: {path} line {number}: {layer}'s limit of {value:g} has no unit, and it is not "
+                     f"the kit's per-via limit, so it cannot be told whether it is per cut or per um2")
+        area = cut_area(path, layer, cut_areas)
+        return value * area, "mA a cut", f"per area, {value:g} mA/um2 over a cut of {area:g} um2, as the LEF's comment states"
+    if len(words) > 5 and words[1:3] == ["AVERAGE", "CUTAREA"] and words[-1] == ";" and "TABLEENTRIES" in words:
+        split = words.index("TABLEENTRIES")
+        if words[split - 1] != ";":
+            sys.exit(f"supply_check: {path} line {number}: cannot read {layer}'s '{text}'")
+        areas = [float(value) for value in words[3:split - 1]]
+        values = [float(value) for value in words[split + 1:-1]]
+        area = cut_area(path, layer, cut_areas)
+        entries = [density for table_area, density in zip(areas, values) if abs(table_area - area) < 1e-6]
+        if len(areas) != len(values) or len(entries) != 1:
+            sys.exit(f"supply_check: {path} line {number}: {layer}'s CUTAREA table has no single entry "
+                     f"for its cut of {area:g} um2")
+        return entries[0] * area, "mA a cut", f"per area, {entries[0]:g} mA/um2 for a cut of {area:g} um2 from its CUTAREA table"
+    sys.exit(f"supply_check: {path} line {number}: cannot read {layer}'s '{text}'")
+
+
+def cut_area(path, layer, cut_areas):
+    sizes = cut_areas.get(layer, set())
+    if len(sizes) != 1:
+        sys.exit(f"supply_check: {path}: {layer} has {len(sizes)} cut sizes in the LEF's vias, "
+                 f"so a limit per um2 cannot be turned into one a cut")
+    return next(iter(sizes))
+
+
 def lef_current_limits(path):
-    """DCCURRENTDENSITY AVERAGE of each layer: mA per um of width, or mA per cut"""
+    """DCCURRENTDENSITY AVERAGE of each layer: mA per um of width, or mA a cut"""
     if not os.path.isfile(path):
         sys.exit(f"supply_check: {path} is missing")
+    with open(path) as stream:
+        lines = stream.read().split("\n")
+
+    # gather the cut sizes of the LEF's vias, which a limit per area needs
+    cut_areas = collections.defaultdict(set)
+    via_layer = None
+    for line in lines:
+        words = line.split("#")[0].split()
+        if len(words) == 3 and words[0] == "LAYER" and words[2] == ";":
+            via_layer = words[1]
+        elif words[:1] == ["RECT"] and via_layer and len(words) == 6:
+            x0, y0, x1, y1 = (float(value) for value in words[1:5])
+            cut_areas[via_layer].add(round(abs(x1 - x0) * abs(y1 - y0), 6))
+        elif words[:1] in (["END"], ["VIA"], ["Via"], ["VIARULE"], ["ViaRULE"]):
+            via_layer = None
+
+    # read each layer's statement, which may run over several lines
     limits = {}
     kinds = {}
     order = []
     layer = None
-    with open(path) as stream:
-        for number, line in enumerate(stream, 1):
-            words = line.split("#")[0].split()
-            if len(words) == 2 and words[0] == "LAYER" and layer is None:
-                layer = words[1]
-            elif len(words) >= 2 and words[0] == "END" and words[1] == layer:
-                layer = None
-            elif layer and words[:1] == ["TYPE"]:
-                kinds[layer] = words[1]
-                if words[1] in ("ROUTING", "CUT"):
-                    order.append(layer)
-            elif layer and words[:1] == ["DCCURRENTDENSITY"]:
-                if len(words) != 4 or words[1] != "AVERAGE" or words[3] != ";":
-                    sys.exit(f"supply_check: {path} line {number}: cannot read '{line.strip()}'")
-                limits[layer] = float(words[2])
+    number = 0
+    while number < len(lines):
+        line = lines[number]
+        number += 1
+        words = line.split("#")[0].split()
+        if len(words) == 2 and words[0] == "LAYER" and layer is None:
+            layer = words[1]
+        elif len(words) >= 2 and words[0] == "END" and words[1] == layer:
+            layer = None
+        elif layer and words[:1] == ["TYPE"]:
+            kinds[layer] = words[1]
+            if words[1] in ("ROUTING", "CUT"):
+                order.append(layer)
+        elif layer and words[:1] == ["DCCURRENTDENSITY"]:
+            first = number
+            comment = line.partition("#")[2]
+            tables = 1 if len(words) > 2 and words[2] in ("CUTAREA", "WIDTH") else 0
+            while words.count(";") < 1 + tables and number < len(lines):
+                more = lines[number]
+                number += 1
+                words += more.split("#")[0].split()
+                comment += " " + more.partition("#")[2]
+            if layer in limits:
+                sys.exit(f"supply_check: {path} line {first}: a second limit for {layer}")
+            limits[layer] = read_limit(path, first, layer, kinds.get(layer), words, comment, cut_areas)
     return limits, kinds, order
 
 
@@ -243,15 +340,21 @@ def read_shapes(folder):
     return dbu, wires, vias, via_list
 
 
-def check_density(folders, top_final):
+def check_density(folders, top_final, lef_override=None):
     verdict = Verdict("CURRENT DENSITY")
     worst = {}
+    noted = set()
     for folder in folders:
         summary = read_summary(folder)
         level = summary["level"]
         note_level(summary, folder)
-        limits, kinds, order = lef_current_limits(summary["tech_lef"])
-        print(f"note: {level} limits from {summary['tech_lef']}, {DENSITY_SHARE:.0%} of DCCURRENTDENSITY")
+        tech_lef = lef_override or summary["tech_lef"]
+        limits, kinds, order = lef_current_limits(tech_lef)
+        print(f"note: {level} limits from {tech_lef}, {DENSITY_SHARE:.0%} of DCCURRENTDENSITY")
+        for layer in order:
+            if layer in limits and kinds[layer] == "CUT" and (tech_lef, layer) not in noted:
+                print(f"note: {layer} limit {limits[layer][0]:.4g} mA a cut, read {limits[layer][2]}")
+                noted.add((tech_lef, layer))
         dbu, wires, vias, via_list = read_shapes(folder)
         unmapped = collections.Counter()
         node_current = collections.defaultdict(float)
@@ -286,7 +389,7 @@ def check_density(folders, top_final):
                     if layer0 not in limits:
                         sys.exit(f"supply_check: the LEF gives no current limit for {layer0}")
                     density = milliamps / width
-                    ratio = density / limits[layer0]
+                    ratio = density / limits[layer0][0]
                     key = (level, layer0)
                     if key not in worst or ratio > worst[key][0]:
                         worst[key] = (ratio, f"{density:.3f} mA/um ({milliamps:.3f} mA in {width:.2f} um) "
@@ -370,7 +473,7 @@ def check_density(folders, top_final):
             if cut not in limits:
                 sys.exit(f"supply_check: no current limit for a via on {cut}")
             per_cut = milliamps / cuts
-            ratio = per_cut / limits[cut]
+            ratio = per_cut / limits[cut][0]
             key = (level, cut)
             if key not in worst or ratio > worst[key][0]:
                 worst[key] = (ratio, f"{per_cut:.4f} mA a cut ({milliamps:.3f} mA in {cuts} cuts) "
@@ -386,22 +489,31 @@ def check_density(folders, top_final):
             if (level, layer) not in worst:
                 continue
             ratio, text = worst[(level, layer)]
-            unit = "mA/um" if kinds[layer] == "ROUTING" else "mA a cut"
+            limit, unit, _ = limits[layer]
             verdict.judge(ratio <= DENSITY_SHARE,
-                          f"{level} {layer}: {100 * ratio:.1f}% of the LEF limit of {limits[layer]:g} {unit}, {text}")
+                          f"{level} {layer}: {100 * ratio:.1f}% of the LEF limit of {limit:.4g} {unit}, {text}")
     verdict.judge(top_final, "the top's analysis is of its routed database")
     verdict.finish()
 
 
 def main():
-    if len(sys.argv) < 4 or sys.argv[1] not in ("drop", "density"):
-        sys.exit("usage: supply_check.py drop|density PART_DIR TOP_DIR [--top-final]")
-    part_dir, top_dir = sys.argv[2], sys.argv[3]
-    top_final = "--top-final" in sys.argv[4:]
-    if sys.argv[1] == "drop":
+    arguments = sys.argv[1:]
+    lef_override = None
+    if "--tech-lef" in arguments:
+        at = arguments.index("--tech-lef")
+        if at + 1 >= len(arguments):
+            sys.exit("supply_check: --tech-lef needs a file")
+        lef_override = arguments[at + 1]
+        del arguments[at:at + 2]
+    top_final = "--top-final" in arguments
+    arguments = [argument for argument in arguments if argument != "--top-final"]
+    if len(arguments) != 3 or arguments[0] not in ("drop", "density"):
+        sys.exit("usage: supply_check.py drop|density PART_DIR TOP_DIR [--top-final] [--tech-lef LEF]")
+    part_dir, top_dir = arguments[1], arguments[2]
+    if arguments[0] == "drop":
         check_drop(part_dir, top_dir, top_final)
     else:
-        check_density((part_dir, top_dir), top_final)
+        check_density((part_dir, top_dir), top_final, lef_override)
 
 
 if __name__ == "__main__":
