@@ -5,6 +5,7 @@
 source flow/kit.tcl
 set level $::env(PRX_LEVEL)
 set build $::env(PRX_BUILD)
+source flow/$level/settings.tcl
 source flow/$level/backend.tcl
 read_lef $kit_tech_lef
 read_lef $kit_cell_lef
