@@ -57,6 +57,20 @@ if {$partitions ne {u_part0 u_part1 u_part2 u_part3}} {
   error "flat: the top holds the partitions '$partitions', not u_part0 to u_part3"
 }
 
+# Parasitics of each level
+# They are read before the constraints, because the port budgets take their
+# reference register from the clock arrivals seen when the SDC is read, and
+# without wires that register lies up to 0.06 ns from the mean. They are read
+# again after the SDC, whose port loads are timed wrongly until then.
+proc read_parasitics {} {
+  global top_spef part_spef partitions
+  read_spef $top_spef
+  foreach partition $partitions {
+    read_spef -path $partition $part_spef
+  }
+}
+read_parasitics
+
 # Constraints of the mode
 # The clocks are propagated only once the top has a tree. Before that the
 # top's clock nets are single nets without parasitics, and every clock is
@@ -71,10 +85,5 @@ if {[info exists ::env(PRX_FLAT_EXTRA_SDC)] && $::env(PRX_FLAT_EXTRA_SDC) ne ""}
 if {$top_tree} {
   set_propagated_clock [all_clocks]
 }
-
-# Parasitics of each level
-read_spef $top_spef
-foreach partition $partitions {
-  read_spef -path $partition $part_spef
-}
+read_parasitics
 puts "flat: [llength [get_cells -hierarchical *]] cells, top parasitics $top_spef, partition parasitics $part_spef"
