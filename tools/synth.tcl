@@ -63,6 +63,11 @@ if {$level eq "prx_top"} {
 set ::env(PRX_MODE) func
 read_sdc -read_dir /opt/signoff constraints/$level.sdc
 
+# Count the sign-off's 5% late derate into paths between registers at the
+# top. The partition keeps the netlist that its sign-off passed.
+if {$level eq "prx_top"} {
+  set_layout_estimate -figures {derate 0.05}
+}
 synthesize
 report_results
 report_results > $out/results.rpt
