@@ -42,23 +42,7 @@ set tech [ord::get_db_tech]
 # Give the cut layers the technology LEF's resistance. The platform's RC
 # script sets them ten times lower, and hold into the SRAMs then reads about
 # 0.02 ns better at the fast corner than sign-off finds it.
-set input [open $kit_tech_lef]
-set name ""
-foreach line [split [read $input] \n] {
-  if {[regexp {^\s*LAYER\s+(\S+)\s*$} $line -> name]} {
-    continue
-  }
-  if {$name ne "" && [regexp "^\\s*END\\s+$name\\s*\$" $line]} {
-    set name ""
-  } elseif {$name ne "" && [regexp {^\s*RESISTANCE\s+([0-9.eE+-]+)\s*;} $line -> ohms]} {
-    set layer [$tech findLayer $name]
-    if {$layer ne "NULL" && [$layer getType] eq "CUT"} {
-      $layer setResistance $ohms
-      puts "eco: $name at $ohms ohm a cut"
-    }
-  }
-}
-close $input
+eco_cut_resistance $kit_tech_lef
 
 # Extract the layout and write the SPEF of the fast and slow corners, each
 # the nominal model with its capacitance scaled

@@ -108,3 +108,26 @@ proc eco_patch {folder} {
   close $input
   puts "eco: $::eco_antennas antenna violations, $::eco_markers markers from the rule check"
 }
+
+# Set the cut layers to the technology LEF's resistance, which sign-off's
+# extraction takes, in place of the platform's
+proc eco_cut_resistance {lef} {
+  set tech [ord::get_db_tech]
+  set input [open $lef]
+  set name ""
+  foreach line [split [read $input] \n] {
+    if {[regexp {^\s*LAYER\s+(\S+)\s*$} $line -> name]} {
+      continue
+    }
+    if {$name ne "" && [regexp "^\\s*END\\s+$name\\s*\$" $line]} {
+      set name ""
+    } elseif {$name ne "" && [regexp {^\s*RESISTANCE\s+([0-9.eE+-]+)\s*;} $line -> ohms]} {
+      set layer [$tech findLayer $name]
+      if {$layer ne "NULL" && [$layer getType] eq "CUT"} {
+        $layer setResistance $ohms
+        puts "eco: $name at $ohms ohm a cut"
+      }
+    }
+  }
+  close $input
+}

@@ -13,6 +13,11 @@ set_propagated_clock [all_clocks]
 source flow/eco_edit.tcl
 file mkdir $build_dir/eco
 
+# Give the cut layers the technology LEF's resistance, as sign-off does. The
+# platform's RC script sets them ten times lower, and the repairs then aimed
+# at wires with a third of their resistance.
+eco_cut_resistance $tech_lef
+
 # Extract the routed layout and read it at the slow corner
 proc read_extracted {tag} {
   global build_dir extraction_rules corner_capacitance
