@@ -137,6 +137,18 @@ dict for {part members} $repeaters {
   fence_over repeater_$part [pin_span [lindex $parts $part] osc_*] $members
 }
 
+# Fence each partition's tracking port over its trk_ pins, where the port
+# registers trk_valid and reads the vector from the pins
+set ports [dict create]
+foreach inst [$block getInsts] {
+  if {[regexp $port_cells [string map {\\ {}} [$inst getName]] -> part]} {
+    dict lappend ports $part $inst
+  }
+}
+dict for {part members} $ports {
+  fence_over track_port_$part [pin_span [lindex $parts $part] trk_*] $members
+}
+
 # Hold the clk_smp reset synchronizer and its test bypass in the middle of
 # the strip during global placement. Its release reaches flops from one end
 # of the strip to the other and every partition, and placed by its pin at the

@@ -170,6 +170,8 @@ set ftb_second_fence {200.0 80.0}
 # Each partition's oscillator repeater is fenced over that partition's osc_
 # pins at this density.
 set repeater_cells {^u_core\.g_part\[(\d+)\]\.u_repeater\.}
+# Each partition's tracking port over its trk_ pins
+set port_cells {^u_core\.g_input\[(\d+)\]\.u_port\.}
 set fence_density 0.3
 # The clk_smp reset synchronizer stands at the middle of the die, this far
 # into the strip, so that its release tree reaches both ends.
