@@ -715,9 +715,14 @@ detailed route was stopped at 12,393 violations in its fourth pass; with the
 stacks on the later flow's fences and layer settings, by 1,353 tracks, and
 the detailed route stalled at 19,266 violations after five iterations. The
 cause is the strip's height for the 1,140 to 1,720 nets that cross its
-middle between the partitions, the loop logic and the result buffer. The
-outline 90.72 um taller routes clean, so it is the one frozen, and the
-target stays open in ``signoff/pending`` with this figure.
+middle between the partitions, the loop logic and the result buffer. A fourth
+attempt narrowed that wiring in the RTL (the change above) and tried an
+outline within the die-area goal, 3907.20 um by 1927.80 um. Its best
+floorplan, with the result buffer in stacks, still overflowed by 238 tracks
+after the tree and missed setup by 1.32 ns at the global route (run record
+"Top outline, fourth attempt"). The outline 90.72 um taller than the derived
+one routes clean, so it is the one frozen, and the utilization target and the
+die-area goal stay open in ``signoff/pending`` with these figures.
 
 SRAM read path
 ~~~~~~~~~~~~~~

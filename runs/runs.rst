@@ -360,3 +360,63 @@ last column.
      - 0
      - 845,030 (cells)
      - top_second_pass
+   * - top-rtl-1
+     - prx_top
+     - sign-off design and bench on the strip-narrowing RTL, before the review's fix
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - top_outline_4
+   * - top-rtl-2
+     - prx_top
+     - sign-off design and bench on commit 24fc758, 13 of 13, tracking latency 22 cycles
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - top_outline_4
+   * - top-a4-1
+     - prx_top
+     - global route at 3907.20 x 1927.80 um, result buffer in a row, loop and pair fences
+     - -2.006
+     - -773.050
+     - +0.007
+     - 40,139
+     - not run
+     - n/a
+     - top_outline_4
+   * - top-a4-2
+     - prx_top
+     - global route at 3907.20 x 1927.80 um, result buffer in a row, loop fence in the gap
+     - -1.582
+     - -437.814
+     - -0.728
+     - 43,035
+     - not run
+     - n/a
+     - top_outline_4
+   * - top-a4-3
+     - prx_top
+     - global route at 3907.20 x 1927.80 um, result buffer in stacks (clock check relaxed)
+     - -1.324
+     - -204.045
+     - +0.021
+     - 238
+     - not run
+     - n/a
+     - top_outline_4
+   * - top-frozen-f1
+     - prx_top
+     - placement on the frozen outline with the strip change and a loop fence, stopped in the tree
+     - -1.374 (placement)
+     - -201.667
+     - n/a
+     - n/a
+     - not run
+     - n/a
+     - top_outline_4
