@@ -57,6 +57,13 @@ set route_threads 8
 set eco_setup_margin 0.05
 # Hold is repaired at the fast corner where it misses this margin.
 set eco_hold_margin 0.03
+# The result macros' input slew limits in their fast and slow Liberty views,
+# the share of each that the ECO keeps in hand, and the buffer it puts before
+# a pin over it
+set macro_slew_limit_fast 0.38
+set macro_slew_limit_slow 0.5952
+set macro_slew_margin 0.1
+set macro_slew_buffer sg13g2_buf_4
 
 # Finish
 # Plain fill only: the kit's decap cells break rule M1.b.

@@ -74,7 +74,42 @@ puts [format "eco: fast hold WNS %.3f ns before its repair" [sta::worst_slack -m
 set_clock_uncertainty -hold [expr {$hold_uncertainty + $eco_hold_margin}] [all_clocks]
 repair_timing -hold -hold_margin -0.001 -skip_size_down
 set_clock_uncertainty -hold $hold_uncertainty [all_clocks]
+
+# Buffer the result macros' inputs whose slew breaks the macros' own limit
+# at the fast or the slow corner, which the repairs on the placement hold at
+# the slow corner alone and with estimated wires. Result macro 1's B_ADDR[1]
+# reached 0.531 ns against 0.38 ns at the fast corner and 0.624 ns against
+# 0.476 ns at the typical one (top-full-3). Typical slews are about 1.18 times
+# the fast ones, so a fast slew inside the margin holds the typical limit.
+proc buffer_macro_inputs {corner limit} {
+  global result_master macro_slew_margin macro_slew_buffer
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne $result_master} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] eq "CLOCK"} {
+        continue
+      }
+      set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+      if {[get_property $pin slew_max] > $limit * (1.0 - $macro_slew_margin)} {
+        set name macro_slew_${corner}_$::macro_slew_count
+        insert_buffer -buffer_cell $macro_slew_buffer -load_pins $pin -buffer_name $name -net_name ${name}_net
+        incr ::macro_slew_count
+        incr count
+      }
+    }
+  }
+  puts [format "eco: %d result macro inputs over %.0f%% of their %.3f ns limit at the %s corner buffered" \
+    $count [expr {100.0 * (1.0 - $macro_slew_margin)}] $limit $corner]
+}
+set macro_slew_count 0
+buffer_macro_inputs fast $macro_slew_limit_fast
 read_corner slow
+read_spef $build_dir/eco/before_slow.spef
+buffer_macro_inputs slow $macro_slew_limit_slow
 
 # Place, route and check the edit
 adopt_fenced_cells

@@ -325,6 +325,39 @@ set reset_tree_count 0
 build_reset_tree $sinks $reset_root
 puts "gplace: reset tree of [llength $sinks] loads through $reset_tree_count buffers, [llength $old_buffers] placement buffers taken out"
 
+# Give every load of a tie cell a tie of its own beside it. Synthesis ties
+# the reset pins of the registers without a reset to two tie cells, and the
+# buffer trees that placement grew on those nets reached the CORDIC of bin 2
+# with a slew of 3.9 ns (top-full-3).
+set tie_buffers {}
+foreach inst [$block getInsts] {
+  if {![regexp {^sg13g2_tie(hi|lo)$} [[$inst getMaster] getName]]} {
+    continue
+  }
+  set front [list [output_net $inst]]
+  while {[llength $front]} {
+    set next {}
+    foreach net $front {
+      foreach iterm [$net getITerms] {
+        set load [$iterm getInst]
+        if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[$load getMaster] getName]]
+            && ![llength [[output_net $load] getBTerms]]} {
+          lappend tie_buffers [$load getName]
+          lappend next [output_net $load]
+        }
+      }
+    }
+    set front $next
+  }
+}
+if {[llength $tie_buffers]} {
+  remove_buffers {*}$tie_buffers
+}
+set tie_library [get_name [get_property [get_lib_cells */sg13g2_tiehi] library]]
+repair_tie_fanout -separation $tie_separation $tie_library/sg13g2_tiehi/L_HI
+repair_tie_fanout -separation $tie_separation $tie_library/sg13g2_tielo/L_LO
+puts "gplace: [llength $tie_buffers] buffers taken off the tie nets"
+
 repair_electrical -placement $place_slew_margin $place_cap_margin
 
 # Legalize before the setup repair. Global placement leaves some cells over

@@ -170,6 +170,8 @@ set ftb_second_fence {200.0 80.0}
 # Each partition's oscillator repeater is fenced over that partition's osc_
 # pins at this density.
 set repeater_cells {^u_core\.g_part\[(\d+)\]\.u_repeater\.}
+# Each tie cell stands this far from its one load
+set tie_separation 1.0
 # Each partition's tracking port over its trk_ pins
 set port_cells {^u_core\.g_input\[(\d+)\]\.u_port\.}
 set fence_density 0.3
