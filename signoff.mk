@@ -1,6 +1,9 @@
 # Sign-off of every level
 
 SIGNOFF_CORES ?= 8
+# Extra arguments of the sign-off command, such as --record for a run whose
+# figures become the record in runs/signoff.csv
+SIGNOFF_ARGS ?=
 
 .PHONY: signoff signoff-prx_part signoff-prx_top signoff-own
 
@@ -10,10 +13,10 @@ signoff:
 	$(MAKE) --no-print-directory -k signoff-prx_part signoff-prx_top signoff-own
 
 signoff-prx_part: $(BUILD_ROOT)/prx_part/11_final.gds
-	signoff run signoff/prx_part.toml -j $(SIGNOFF_CORES) --out $(BUILD_ROOT)/signoff/prx_part
+	signoff run signoff/prx_part.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) --out $(BUILD_ROOT)/signoff/prx_part
 
 signoff-prx_top: $(BUILD_ROOT)/prx_top/11_final.gds $(PART_VIEW_FILES)
-	signoff run signoff/prx_top.toml -D build=$(BUILD_ROOT) -j $(SIGNOFF_CORES) --out $(BUILD_ROOT)/signoff/prx_top
+	signoff run signoff/prx_top.toml -D build=$(BUILD_ROOT) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) --out $(BUILD_ROOT)/signoff/prx_top
 
 # own scripts for what the sign-off command does not measure, each seen to fail on its fault
 signoff-own:
