@@ -420,3 +420,33 @@ last column.
      - not run
      - n/a
      - top_outline_4
+   * - top-frozen-f2
+     - prx_top
+     - tree on the frozen outline, strip change, no loop fence (global route stopped at a report folder)
+     - +0.025
+     - n/a
+     - n/a
+     - n/a
+     - not run
+     - n/a
+     - top_outline_4
+   * - top-route-9
+     - prx_top
+     - GDS on the frozen outline, commit e0b1c12 (strip change, ties, macro slews)
+     - -0.175
+     - -0.859
+     - +0.148
+     - 3
+     - 0
+     - 676,833 (cells, synthesis)
+     - top_third_pass
+   * - top-eco-price
+     - prx_top
+     - ECO of top-route-9 with area priced lower, then with pin swaps; dropped
+     - -0.231
+     - -2.528
+     - +0.164
+     - n/a
+     - 0
+     - n/a
+     - top_third_pass
