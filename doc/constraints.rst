@@ -45,8 +45,7 @@ directions.
 result buffer's ``B_DOUT`` included, are timed at speed in both. It stands as
 a mode of its own so that sign-off reports the BIST paths under their name.
 
-Every mode uses the specification's uncertainties (setup 0.2 ns on
-``clk_smp``, 0.3 ns on ``clk_sys`` and ``tck``, hold 0.05 ns on every clock),
+Every mode uses the uncertainties of the specification ("Clocks and modes"),
 derates of 0.95 early and 1.05 late on cell and net delays, ``sg13g2_buf_4``
 driving every input and 20 fF on every output.
 
@@ -100,37 +99,11 @@ input port.
 Top port budgets
 ----------------
 
-The top's budgets are the specification's limits, as outside delay from the
-mean clock arrival (Integration notes, "Port budgets").
-
-.. list-table::
-   :header-rows: 1
-   :widths: 36 18 18 28
-
-   * - Ports
-     - ``func``, ``bist``
-     - ``shift``
-     - Clock
-   * - ``afe_*``
-     - in 2.9 ns
-     - in 12 ns
-     - ``clk_smp`` (``tck`` in shift)
-   * - ``ftb_in*``, ``ftb_out*``
-     - in 3.3 ns, out 3.5 ns
-     - 12 ns
-     - ``clk_smp``
-   * - ``mcu_*``
-     - 4.2 ns in and out
-     - 12 ns
-     - ``clk_sys``
-   * - ``tap_*``, ``scan_en``, ``test_mode``
-     - 12 ns in and out
-     - 12 ns
-     - ``tck``
-   * - ``scan_in*``, ``scan_out*``
-     - 12 ns in and out, paths cut
-     - 12 ns
-     - ``clk_smp`` (``tck`` in shift)
+The top's budgets are the chip's delays outside the block, set as outside
+delay from the mean clock arrival. The integration notes list them by port
+and mode ("Port budgets"). In ``shift`` every port takes 12 ns on ``tck``. In
+``func`` and ``bist`` the scan ports take the same 12 ns on ``clk_smp``, and
+their paths are cut (see `Exceptions`_).
 
 Partition port budgets
 ----------------------

@@ -212,11 +212,17 @@ Oscillator path timing
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The path from the top's NCO bank to a partition's oscillator registers has
-exactly three register stages: the top's repeater register, the partition's
-input register and the oscillator register. A frame-start load therefore
-carries the NCO phase plus three frequency words, so that every partition
-phase equals the NCO bank's phase in every cycle. ``OSC_LATENCY`` in
-``prx_pkg`` holds this count.
+three register stages: the top's repeater register, the partition's input
+register and the oscillator register. ``OSC_LATENCY`` in ``prx_pkg`` holds
+this count. The words cross the strip two bins a cycle, so at a frame start
+the repeater takes bins 0 and 1 one cycle before bins 2 and 3, and raises
+``osc_load_frame`` with the second group. Every word is therefore on the
+``osc_`` ports in the cycle of the strobe, and the oscillator registers load
+all four bins together at edge *E* + 5, where *E* is the window event. A loop
+correction raises ``osc_load_freq`` of its bin with its word, bins 2 and 3 one
+cycle after bins 0 and 1. The edges of both loads, and the phase that a
+frame-start load carries, are given in the specification ("Local
+oscillators").
 
 Report beats
 ~~~~~~~~~~~~
@@ -509,7 +515,8 @@ dropped or discarded included, so a gap in the sequence shows a lost frame.
    * - 18
      - Loop integrator after the update
    * - 19
-     - Stamp of the window event (the edge at which the last partition's ``trk_valid`` was taken)
+     - Stamp of the window event, the edge after the one at which the top's port register took
+       the last partition's ``trk_valid`` (specification, "Tracking loop")
    * - 20 to 23
      - Stamp of the edge at which partition 0 to 3 loaded this window's corrected word, or zero
    * - 24

@@ -163,7 +163,9 @@ patches. It traces both chains in the final netlist, through buffers and
 inverter pairs, from ``scan_in`` to ``scan_out``, and fails unless they hold
 every scan flop. It fails on any
 signal net above a fanout of 8 counted with the scan pins live, as in scan
-shift.
+shift. ``make test-flow-checks`` sees each check of the stitch and finish
+stages and of the GDS merge fail on a fault of its own (Layout checks,
+"Flow self-checks").
 
 The extraction rules hold one nominal model. ``spef/typ.spef`` is that
 model, and ``spef/slow.spef`` and ``spef/fast.spef`` scale its capacitance

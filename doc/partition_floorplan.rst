@@ -30,7 +30,10 @@ of height *s*, the die is 2:1 when *a* = 2 - *s* / *w*, which gives 1.60 for a
 strip of about 0.4 *w*. A taller top strip asks for a lower ratio, which is
 the ``aspect`` setting. The core is never lower than a macro column and two
 bands of 100 um. Core and die are whole sites (0.48 um) and rows (3.78 um),
-with a margin of 4.80 um east and west and 3.78 um north and south.
+with a margin of 4.80 um east and west and 3.78 um north and south. The
+specification derives the areas ("Areas and utilization"). The outline is
+frozen with the RTL (Specification, "RTL freeze"), and the routed partition
+has these figures:
 
 .. list-table::
    :header-rows: 1
@@ -38,16 +41,12 @@ with a margin of 4.80 um east and west and 3.78 um north and south.
 
    * - Figure, at ``LANES`` = 1
      - Value
-   * - Cell area, flops as scan flops
-     - 565,730 um²
-   * - Macro area
-     - 252,446 um²
    * - Core
-     - 908.64 x 1455.30 um
+     - 898.08 x 1440.18 um
    * - Die
-     - 918.24 x 1462.86 um
-   * - South band, north band
-     - 332.6 um, 338.2 um
+     - 907.68 x 1447.74 um
+   * - South band, north band (core edge to macro column)
+     - 325.1 um, 330.6 um
 
 Macro columns
 -------------
@@ -190,9 +189,8 @@ Placement
 
 Each register that captures a macro's read data is placed first, beside its
 pin on the channel side and in the pin's row, and held there while the rest is
-placed. The macro's clock-to-output is 5.41 ns at the slow corner with the
-late derate, which leaves about 0.6 ns for the wire and the clock skew once
-the register's setup is taken (Specification, "Sizes and margins"). Left to
+placed, because the read data leaves only about 0.6 ns for the wire and the
+clock skew (Specification, "SRAM read path"). Left to
 itself, timing-driven placement set these registers up to 177 um away and put
 buffers in front of some. Global placement then puts a buffer on every port,
 places for timing at a target density of 0.70 and repairs slew, capacitance

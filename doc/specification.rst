@@ -478,24 +478,24 @@ floorplan documents give the detail and the scripts that build it.
 Partition
 ~~~~~~~~~
 
-A partition is a tall block, 918.24 um wide and 1462.86 um high at ``LANES`` =
-1 (run partition-place-1), with a core 1.60 times as high as it is wide. Its
-five 64x64 macros stand as columns in the middle, turned R90 or R270 so that
-the pin edges of each pair face a channel of standard cells 34.18 um wide. The
-two baseline macros form one pair and two accumulator macros the other, and
-the read-data capture registers and the write-data drivers stand in their
-channels. The third accumulator macro stands alone with its pins towards the
-east band. The lanes, the oscillators and the mixers fill the south band
-(332.6 um), and the window-close logic and the port registers to the top fill
-the north band (338.2 um). Because a macro obstructs Metal1 to Metal4, vertical
-traffic runs in the channels, and Metal5 is the only layer that crosses a
-column (Partition floorplan, "Outline" and "Macro columns").
+A partition is a tall block, 907.68 um wide and 1447.74 um high as frozen (see
+`RTL freeze`_), with a core 1.60 times as high as it is wide. Its five 64x64
+macros stand as columns in the middle, turned R90 or R270 so that the pin edges
+of each pair face a channel of standard cells 34.18 um wide. The two baseline
+macros form one pair and two accumulator macros the other, and the read-data
+capture registers and the write-data drivers stand in their channels. The third
+accumulator macro stands alone with its pins towards the east band. The lanes,
+the oscillators and the mixers fill the south band, and the window-close logic
+and the port registers to the top fill the north band. Because a macro
+obstructs Metal1 to Metal4, vertical traffic runs in the channels, and Metal5
+is the only layer that crosses a column (Partition floorplan, "Outline" and
+"Macro columns").
 
 The lane pins stand on the south edge, grouped by lane, and every other pin on
 the north edge towards the top logic that it talks to (Partition floorplan,
-"Pins"). The partition's grid is Metal1 rails under TopMetal1 straps of 2.2 um
-over its full height, a VDD strap every 36 um with its VSS strap 13 um east of
-it. These straps are the partition's supply pins. The strap pitch also fixes
+"Pins"). The partition's grid is Metal1 rails under TopMetal1 straps of 4.4 um
+over its full height, a VDD strap every 36 um with its VSS strap 6.65 um east
+of it. These straps are the partition's supply pins. The strap pitch also fixes
 the column positions, so that a VDD strap lies over every macro's array supply
 pins. Metal5 carries no straps, to keep it for the signals that cross the
 columns (Partition floorplan, "Power grid").
@@ -503,16 +503,16 @@ columns (Partition floorplan, "Power grid").
 Top level
 ~~~~~~~~~
 
-On the trial layout of the top (Top-level floorplan, "Outline") the die is
-3863.04 um by 1916.46 um. The partitions stand R0 four rows above the south
-band, with plain channels of 38.4 um between them. The channels hold no rows.
-Each carries about 65 bits of the finger-touch bus on Metal2 and Metal4 and a
-pair of 14 um TopMetal1 supply straps. The four two-port result-buffer macros
-(702.83 um by 136.97 um) stand R0 along the north edge with their pins facing
-south, two on each side of a central gap of 300 um. The gap holds the
-``ftb_out`` pins and the bus's second register stage, and the first stage
-stands in the strip just north of the channel that its bit crosses
-(Top-level floorplan, "Macros", "Pins" and "Placement").
+The top's die is 3907.20 um by 2003.40 um as frozen (see `RTL freeze`_). The
+partitions stand R0 four rows above the south band, with plain channels of 38.4
+um between them. The channels hold no rows. Each carries about 65 bits of the
+finger-touch bus on Metal2 and Metal4 and a pair of 14 um TopMetal1 supply
+straps. The four two-port result-buffer macros (702.83 um by 136.97 um) stand
+R0 along the north edge with their pins facing south, two on each side of a
+central gap of 300 um. The gap holds the ``ftb_out`` pins and the bus's second
+register stage, and the first stage stands in the strip just north of the
+channel that its bit crosses (Top-level floorplan, "Macros", "Pins" and
+"Placement").
 
 The NCO bank and the tracking loop belong at the centre of the strip, at about
 the same distance from every partition, and the MCU link, the crossing FIFOs,
@@ -523,17 +523,17 @@ Supply grid
 ~~~~~~~~~~~
 
 VDD and VSS each enter at six TopMetal2 taps, at 20, 50 and 80% of the north
-and south edges, with the VDD tap 20 um west and the VSS tap 20 um east of
-each point. They are the top's only supply pins. Bands of 30.24 um along the
-north and south edges belong to the top and hold a ring whose TopMetal2 sides
-are the trunks, VSS outside and VDD inside. The outer trunk is broken at each
-VDD tap, whose stub passes through to the inner trunk, so every tap of both
-nets reaches the grid. TopMetal2 straps of 16 um cross the whole die, a VDD and
-a VSS strap about every 60 um, and join each partition's TopMetal1 straps
-through TopVia2. TopMetal1 straps cover the strip, the channels and the side
-margins. Stubs from the partitions' straps reach the south trunks, so that the
-partition row is fed from both ends (Top-level floorplan, "Power grid" and
-"Supply taps").
+and south edges, VDD to the west of each point and VSS to the east. They are
+the top's only supply pins, and the integration notes list them ("Supply
+taps"). Bands of 30.24 um along the north and south edges belong to the top and
+hold a ring whose TopMetal2 sides are the trunks, VSS outside and VDD inside.
+The outer trunk is broken at each VDD tap, whose stub passes through to the
+inner trunk, so every tap of both nets reaches the grid. TopMetal2 straps of 24
+um cross the whole die, a VDD and a VSS strap in every 60.32 um, and join each
+partition's TopMetal1 straps through TopVia2. TopMetal1 straps cover the strip,
+the channels and the side margins. Stubs from the partitions' straps reach the
+south trunks, so that the partition row is fed from both ends (Top-level
+floorplan, "Power grid" and "Supply taps").
 
 Every TopMetal2 line wider than 5 um keeps 5 um from its neighbours where they
 run side by side for over 50 um, as the kit's rule TM2.bR asks, in the trunks
@@ -617,9 +617,9 @@ Cells are counted after synthesis, without buffers and ties.
      - 20,000
 
 One lane comes nearest the planned partition, so ``LANES`` is 1. With the
-latest netlists the block holds 4 x 30,182 + 32,787 = 153,515 cells against
-the planned 124,000, the partition 16% and the top 64% over its plan. No
-function is cut and nothing is added to reach the plan.
+netlists of the last two rows the block holds 4 x 30,182 + 32,787 = 153,515
+cells against the planned 124,000, the partition 16% and the top 64% over its
+plan. No function is cut and nothing is added to reach the plan.
 
 Areas and utilization
 ~~~~~~~~~~~~~~~~~~~~~
@@ -661,10 +661,8 @@ partition of run partition-place-1 is 918.24 um wide, and its row needs a core
 of 3888.16 um, so the top's outline grows when it is placed with that
 partition. The outline is fixed at RTL freeze (see `RTL freeze`_).
 
-The partition's height of 1.60 times its width comes from the top's outline.
-With partitions of width *w* in a row and a top strip of height *s*, the die is
-twice as wide as tall when a partition is 2 - *s* / *w* times as high as wide,
-and the strip is about 0.4 *w* (Partition floorplan, "Outline").
+The partition's height of 1.60 times its width comes from the top's outline
+(Partition floorplan, "Outline").
 
 The channels between partitions are 38.4 um, within the limit of 40 um. They
 hold the pair of 14 um TopMetal1 straps, 2.4 um apart, with 4 um of clearance
@@ -796,11 +794,7 @@ period less the budget and the setup uncertainty:
      - 27.7 ns
 
 The partition's budgets follow from the top's floorplan as shares of the
-period (Constraints, "Partition port budgets"). An AFE input takes 52%
-(3.39 ns), of which the chip takes 2.9 ns and the top's port buffer and band
-wire the rest. The least time left inside a partition is 2.40 ns, for the
-configuration and BIST ports, whose outside path runs up to 3.3 mm to the east
-end. These shares are estimates from a wire delay of about 0.5 ns a millimetre.
+period, which the constraints derive (Constraints, "Partition port budgets").
 
 Power, static drop and current density
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -899,6 +893,7 @@ On the placed top, with the twelve taps as the only sources and 0.59 W drawn
 was 17.4 mV on VDD and 20.5 mV on VSS, against the top's 13.5 mV (top placement
 run). The largest currents were 74 mA on a TopMetal2 trunk of 11.5 um, whose
 limit is 129 mA, and 82 mA on a 14 um TopMetal1 channel strap, whose limit is
-147 mA. The vertical path into the partition row limits the drop, and the
-grid is not yet sized for the share. The partition's own drop has not been
-analysed.
+147 mA. The vertical path into the partition row limits the drop. The grid
+was then sized for the share (Top-level floorplan, "Sizing"), and the
+integration notes give the drop and current density of the routed block, the
+partition's own drop included ("Static drop and current density").

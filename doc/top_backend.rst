@@ -56,14 +56,13 @@ scan outputs are constrained on ``clk_smp`` (Constraints, "Exceptions"). The
 buffers that placement put between a partition's scan output and its port
 are taken out first, since the chain replaces that wire.
 
-Every hop longer than 100 um gets a buffer beside the flop that drives it.
-The lengths of the partition chains come from the partition's own trace in
+Every hop longer than 100 um gets a buffer beside the flop that drives it. The
+lengths of the partition chains come from the partition's own trace in
 ``build/prx_part/reports/11_final_scan.rpt``, and the stage fails if it is
-missing, if a top flop is not in exactly one chain, or if the chains differ
-by more than 10%. With 2,436 flops in each partition chain and 6,973 top
-flops, the chains hold 3,307 or 3,308 flops. The common
-``flow/scan_enable.tcl`` then keeps every net of the ``scan_en`` tree within
-the fanout limit of 8.
+missing, if a top flop is not in exactly one chain, or if the chains differ by
+more than 10%. The integration notes give the chains of the routed block
+("Test modes and scan"). The common ``flow/scan_enable.tcl`` then keeps every
+net of the ``scan_en`` tree within the fanout limit of 8.
 
 Clock trees
 -----------
@@ -217,7 +216,9 @@ and SRAM layouts, writes it, and merges it over the partition's GDS
 (``build/prx_part/11_final.gds``), keeping the cells that both hold, the
 partition and the kit's cells, as the partition's GDS gives them. It fails if
 a placed cell has no layout, a cell comes in twice, the merged layout has
-another top cell than ``prx_top``, or the top has no pin shapes.
+another top cell than ``prx_top``, or the top has no pin shapes. The
+failure tests of these checks and of the stitch and finish stages are listed
+in Layout checks, "Flow self-checks".
 
 Routing capacity
 ----------------

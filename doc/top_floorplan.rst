@@ -48,36 +48,13 @@ widened if the partition row, its channels and a side margin of 50 um for the
 wide straps do not fit, and raised if the strip cannot hold the result buffer,
 its keep-out and 12 rows. Core and die are then rounded up to whole sites
 (0.48 um) and rows (3.78 um). ``build/prx_top/floorplan.rpt`` records each
-figure. A trial synthesis of the top at ``LANES`` = 1, with an earlier
-placement of the partition at the same lane count, gave:
+figure. The specification works the trial figures through ("Areas and
+utilization").
 
-.. list-table::
-   :header-rows: 1
-   :widths: 50 50
-
-   * - Figure
-     - Value
-   * - Standard cells, flops as scan flops
-     - 703,902 um²
-   * - Result-buffer macros
-     - 385,067 um²
-   * - Partition
-     - 896.64 x 1428.84 um
-   * - Die, widened for the partition row
-     - 3863.04 x 1916.46 um (2.016 to 1)
-   * - Core
-     - 3802.56 x 1855.98 um
-   * - Free area
-     - 1,932,855 um²
-   * - Free-area utilization, synthesized and placed
-     - 56.3% and 60.8%
-
-The outline is frozen at RTL freeze by ``outline`` in the settings, at
-3907.20 x 2003.40 um (specification, "RTL freeze"). The derived outline of
-3907.20 x 1912.68 um did not route in three attempts (run records "Top
-outline at 60%" and "Top timing on the trial outline"), so the frozen one is
-24 rows taller, and its free area is 52.0% used as placed (run top-route-8).
-The 60% target stays open in ``signoff/pending``.
+``outline`` in the settings freezes the outline at RTL freeze, at
+3907.20 x 2003.40 um, 24 rows taller than the derived one, which did not
+route (Specification, "RTL freeze"). With an empty ``outline`` the stage
+derives it again.
 
 Macros
 ------
@@ -155,13 +132,14 @@ The grid has these parts:
   in each side margin. A pair stands 4 um clear of the partitions.
 * TopMetal2 straps of 24 um over the whole die, a VDD and a VSS strap about
   every 60 um. The pitch is stretched so that the partition height is a whole
-  number of half pitches (59.54 um on the trial layout), which puts both
-  partition edges in the middle of a gap between straps.
+  number of half pitches, which puts both partition edges in the middle of a
+  gap between straps. On the frozen outline the partition's 1447.74 um hold 48
+  half pitches, so the pitch is 60.32 um.
 * A ring in the edge bands, whose TopMetal2 sides are the north and south
   trunks: VSS outside on 11.5 um, 5 um of space, VDD inside on 11.5 um. Its
   TopMetal1 sides close it on the east and west. The top's VDD straps on
   TopMetal1 end at the inner trunk.
-* A macro grid of Metal5 straps of 1.6 um every 20 um over each result-buffer
+* A macro grid of Metal5 straps of 2.0 um every 20 um over each result-buffer
   macro, joining its Metal4 VDD!, VDDARRAY! and VSS! pins to the TopMetal1
   straps above.
 * A macro grid over each partition that joins the TopMetal2 straps to the
@@ -178,39 +156,16 @@ kit's TM2.bR asks for runs over 50 um. The floorplan check measures it.
 Supply taps
 ~~~~~~~~~~~
 
-Each tap is a TopMetal2 pin of 20 um by 11.5 um on the die edge. At each of
-20, 50 and 80% of the die width, on the north and on the south edge, a VDD
-tap stands 20 um west of that point and a VSS tap 20 um east of it. A VSS tap
-is part of the outer trunk. A VDD tap is the end of a 20 um stub that passes
-through a 30 um break in the outer trunk (5 um of space on each side) to the
-inner trunk, so that every tap of both nets reaches the grid. The breaks also
-drop the outer trunk's vias there. A TopMetal1 bridge under the stub joins
-the two pieces of the outer trunk again, reaching 10 um onto each with an
-array of TopVia2 cuts. Without it each VSS tap, 15 um east of a break, fed
-its trunk only towards the east, and VSS dropped 1.8 mV more than VDD. With the trial die of 3863.04 um:
+The taps stand at 20, 50 and 80% of the die width on the north and south
+edges, as the integration notes list them ("Supply taps"). A VSS tap is part
+of the outer trunk. A VDD tap is the end of a 20 um stub that passes through a
+30 um break in the outer trunk (5 um of space on each side) to the inner
+trunk, so that every tap of both nets reaches the grid. The breaks also drop
+the outer trunk's vias there. A TopMetal1 bridge under the stub joins the two
+pieces of the outer trunk again, reaching 10 um onto each with an array of
+TopVia2 cuts. Without it each VSS tap, 15 um east of a break, fed its trunk
+only towards the east, and VSS dropped 1.8 mV more than VDD.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 20 26 27 27
-
-   * - Site
-     - Nominal point
-     - VDD tap
-     - VSS tap
-   * - 20%
-     - 772.61 um
-     - 742.61 to 762.61 um
-     - 782.61 to 802.61 um
-   * - 50%
-     - 1931.52 um
-     - 1901.52 to 1921.52 um
-     - 1941.52 to 1961.52 um
-   * - 80%
-     - 3090.43 um
-     - 3060.43 to 3080.43 um
-     - 3100.43 to 3120.43 um
-
-The taps of the north edge stand at the same x as those of the south edge.
 The grid stage checks that every shape of both nets is connected. It also
 counts the vias that the grid builder could not make, in
 ``build/prx_top/reports/grid_failed_vias.rpt``, and goes on: such a via lies
@@ -228,14 +183,15 @@ The current is largest where the taps join the trunks, up to 74 mA, which is
 3.7 mA/um on a 20 um tap and 6.4 mA/um if it all ran in an 11.5 um trunk. A
 channel strap carries up to 82 mA, 5.8 mA/um on 14 um, and no TopVia2 array
 carries more than 24 mA, well under 7 mA a cut. The drop is set by the
-vertical path into the middle of the partition row. A channel strap of 14 um
-over the partition height of 1429 um has 2.1 ohm, and the TopMetal1 supply
-straps of one partition (2.2 um every 36 um) have about 0.57 ohm in parallel,
-so the partitions carry most of the vertical current themselves. Feeding
-them from both ends, through the south stubs as well as from the strip,
-halves the length that it runs. With the partitions alone drawing current
-(125 mW each, on the trial layout at ``LANES`` = 2), the stubs took the drop
-from 23.3 to 18.3 mV on VDD and from 30.0 to 22.5 mV on VSS.
+vertical path into the middle of the partition row. On the trial layout a
+channel strap of 14 um over the partition height of 1429 um had 2.1 ohm, and
+the TopMetal1 supply straps of one partition (then 2.2 um every 36 um) had
+about 0.57 ohm in parallel, so the partitions carry most of the vertical
+current themselves. Feeding them from both ends, through the south stubs as
+well as from the strip, halves the length that it runs. With the partitions
+alone drawing current (125 mW each, on the trial layout at ``LANES`` = 2), the
+stubs took the drop from 23.3 to 18.3 mV on VDD and from 30.0 to 22.5 mV on
+VSS.
 
 About half of the rest was the partitions' own straps, then 2.2 um wide, and
 the other half the spreading of each tap's current along its edge, which
@@ -326,7 +282,7 @@ Make writes the views from the routed partition
 missing. It takes parasitics estimated from placement only when you set
 ``PRX_ABSTRACT_ESTIMATE=1`` by hand, for a placed partition, so that such a
 view never stands in for a routed one unnoticed. The routed views carry the
-clock pin's insertion delay (``max_clock_tree_path``, about 1.5 ns at the
+clock pin's insertion delay (``max_clock_tree_path``, about 1.6 ns at the
 slow corner), which the top's tree allows for. A view of the placed
 partition gives its unbuffered clock net some 17 ns there, which no tree can
 balance.
