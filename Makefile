@@ -206,3 +206,4 @@ image-prx_top: $(BUILD_ROOT)/prx_top/11_final.def $(PART_ABSTRACT)/prx_part.lef
 # Sign-off of every level
 include signoff.mk
 include flow/views.mk
+include tests/flow_checks.mk

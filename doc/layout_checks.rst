@@ -202,7 +202,7 @@ of its own.
      - Must fail with
    * - ``test-own-flat-timing``
      - ``flat_timing_fault.sdc``: 3 ns setup and 1 ns hold uncertainty on ``clk_smp``
-     - Setup slack below -2.5 ns and hold slack below -0.9 ns in ``func`` at the slow corner
+     - Setup slack below -2.5 ns and hold slack below -0.5 ns in ``func`` at the slow corner
    * - ``test-own-supply``
      - ``supply_fault.tsv``: 0.2 W in one flop of the partition's reset synchronizer
      - The partition's VDD drop, and a partition wire or via over its share
@@ -224,3 +224,139 @@ of its own.
      - A copy of the notes with the south VSS tap at 50% moved 20 um east, and copies of the
        DEF's pins with one VDD tap removed and with a tap shape given a mask
      - The moved tap on both sides, five VDD taps, and a stop on the shape it cannot read
+
+Flow self-checks
+----------------
+
+The stitch and finish stages and the GDS merge stop with an error of their
+own when their result is wrong. ``make test-flow-checks`` gives each of these
+checks a deliberate fault and passes only if the check stops with its own
+message. A stage test applies its fault with ``tests/cases/flow_faults.tcl``
+to a copy of the built database (``6_dplace.odb`` for stitching,
+``10_eco.odb`` for the finish stage) and runs the stage script on it in
+``build/flow_checks/TEST``, whose databases are deleted when the test ends.
+You build both levels to their final layouts first, since a missing database
+fails the test. The GDS tests need no build. They first merge the small
+layouts ``gds_part_case.def`` and ``gds_top_case.def``, which must pass, and
+then faulty copies of them or of the partition GDS that the top's merge reads.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 48
+
+   * - Check and make target
+     - Fault
+     - Must stop with
+   * - Partition stitch, chain count (``test-flow-stitch-count``)
+     - One scan flop left
+     - ``stitch: only 1 scan flops for 2 chains``
+   * - Partition stitch, balance (``test-flow-stitch-balance``)
+     - Three scan flops left, so the chains get one and two
+     - ``stitch: chains differ by 100.0%``
+   * - Partition stitch, ports (``test-flow-stitch-port``)
+     - Port ``scan_in[1]`` deleted
+     - ``stitch: no port scan_in[1]``
+   * - Partition stitch, scan output (``test-flow-stitch-out-driver``)
+     - The port buffer of ``scan_out[0]`` taken off its net
+     - ``stitch: scan_out[0] has no driver``
+   * - Partition stitch, chain ends (``test-flow-stitch-sync-end``)
+     - The reset synchronizer's first stage made a scan flop, with one scan flop
+       left east of it
+     - ``stitch: a chain ends on u_reset_sync.stage\[0\]...``
+   * - Partition stitch, enable fanout (``test-flow-stitch-enable-fanout``)
+     - Nine scan enables moved onto the ``scan_en`` net, which is marked don't touch
+     - ``stitch: scan enable net scan_en drives N inputs``
+   * - Partition stitch, enable tree (``test-flow-stitch-enable-open``)
+     - One scan enable left open
+     - ``stitch: 1 scan enables are not driven by scan_en through its buffer tree``
+   * - Partition finish, inversion (``test-flow-finish-inverted``)
+     - An inverter in front of one scan input
+     - ``finish: ... takes its scan input inverted``
+   * - Partition finish, trace (``test-flow-finish-break``)
+     - One scan input taken off its chain
+     - ``finish: chain C breaks after N flops, at ...``
+   * - Partition finish, flop count (``test-flow-finish-count``)
+     - A scan flop that no chain holds
+     - ``finish: the chains hold N of M scan flops``
+   * - Partition finish, fanout (``test-flow-finish-fanout``)
+     - Nine buffers more on the ``scan_en`` net
+     - ``finish: 1 nets over the fanout limit of 8, such as {scan_en (N)}``
+   * - Top stitch, balance (``test-flow-top-stitch-balance``)
+     - ``part_scan_unbalanced.rpt`` as the partition's trace
+     - ``stitch: chains differ by P%``
+   * - Top finish, balance (``test-flow-top-finish-balance``)
+     - The same trace
+     - ``finish: chains differ by P%``
+   * - Top finish, scan input (``test-flow-top-finish-input``)
+     - ``u_part0/scan_in[0]`` taken off its net
+     - ``finish: scan_in[0] does not reach u_part0/scan_in[0]``
+   * - Top finish, trace (``test-flow-top-finish-break``)
+     - One top scan input taken off its chain
+     - ``finish: chain C breaks after N top flops``
+   * - Top finish, inversion (``test-flow-top-finish-inverted``)
+     - An inverter in front of one top scan input
+     - ``finish: ... takes its scan input inverted``
+   * - Top finish, scan output (``test-flow-top-finish-port``)
+     - An inverter between the port buffer of ``scan_out[0]`` and its port
+     - ``finish: scan_out[0] is driven inverted``
+   * - Top finish, flop count (``test-flow-top-finish-count``)
+     - A top scan flop that no chain holds
+     - ``finish: the chains hold N of M top scan flops``
+   * - GDS, arguments (``test-flow-gds-usage``)
+     - The top name left out
+     - ``usage: gds.py DEF GDS TOP``
+   * - GDS, kit views (``test-flow-gds-missing``)
+     - A placed SRAM master that the kit lacks
+     - ``gds.py: .../RM_IHPSG13_1P_NONE.lef is missing``
+   * - GDS, top cell (``test-flow-gds-top-name``)
+     - Top name ``prx_other``
+     - ``gds.py: the top cell is prx_part, not prx_other``
+   * - GDS, cell layouts (``test-flow-gds-layout``)
+     - A placed master that no LEF or GDS holds
+     - ``gds.py: 1 cells have no layout, such as sg13g2_none_1``
+   * - GDS, pins (``test-flow-gds-pins``)
+     - The DEF's pins deleted
+     - ``gds.py: the top has no pin shapes``
+   * - Top GDS, partitions (``test-flow-gds-partitions``)
+     - ``u_part3`` deleted from the top's DEF
+     - ``gds.py: ... places 3 partitions, not 4``
+   * - Top GDS, partition cell (``test-flow-gds-part-cell``)
+     - The partition GDS's ``prx_part`` renamed
+     - ``gds.py: ... has no prx_part cell``
+   * - Top GDS, units (``test-flow-gds-dbu``)
+     - The partition GDS's database unit halved
+     - ``gds.py: ... has a database unit of 0.0005, the top 0.001``
+   * - Top GDS, top cells (``test-flow-gds-top-cells``)
+     - A stray top cell in the partition GDS
+     - ``gds.py: the merged layout has the top cells [...], not prx_top alone``
+   * - Top GDS, empty partition (``test-flow-gds-part-empty``)
+     - The partition GDS's ``prx_part`` emptied and its subcells deleted
+     - ``gds.py: the merged prx_part cell is empty``
+   * - Top GDS, duplicate cells (``test-flow-gds-twice``)
+     - A cell ``sg13g2_inv_1$1`` in the partition GDS
+     - ``gds.py: 1 cells came in twice, such as sg13g2_inv_1$1``
+
+C, N, M and P stand for chains, counts and shares that follow from the
+layout, and the tests match any figure there.
+
+The finish stages share their fanout check, and the two GDS scripts share
+the checks of the kit's views, the top cell, the cell layouts and the pin
+shapes, so these are tested on the partition's script alone. The scan traces
+and the balance checks differ between the levels and are tested on each.
+The top's stitch checks its balance only, since it has no check of the chain
+count, the ports or the scan enable tree of its own.
+
+Some checks cannot be reached, or only in a corner case:
+
+* The stitch stages' check that every scan flop is in exactly one chain can
+  never fail, because the chains are slices of one sorted list of the scan
+  flops. It has no test.
+* The partition's balance check can only fail with fewer than 20 scan flops,
+  because the chains are split at the median and so differ by one flop at
+  most. Its test therefore leaves three.
+* The chain-end check looks only at the last flop of each chain, so a
+  synchronizer's first stage inside a chain is not found by it. The scan
+  swap keeps that stage a plain flop, so it never reaches the stitch stage.
+* The top's stitch errors on the number of scan inputs, on a chain with no
+  flop of the ``clk_smp`` tree to end on and on a scan output without its
+  port buffer are not tested.
