@@ -77,6 +77,15 @@ from = ["smp_rst_n", "sys_rst_n", "tap_trst_n"]
 modes = ["func", "bist"]
 reason = "asynchronous assertion, release through each domain's own synchronizer"
 
+# The scan inputs outside scan, whose paths the functional and BIST
+# constraints cut
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["u_part*.scan_in"]
+modes = ["func", "bist"]
+reason = "with scan_en at 0 the scan inputs reach no register (make proof-scan-ports proves it on the final netlists), and the chip drives them only in scan"
+
 # Synchronizers between clk_smp, clk_sys and tck
 [[crossing]]
 scheme = "synchroniser"
