@@ -218,7 +218,7 @@ of its own.
    * - ``test-own-via-units``
      - Copies of the kit's LEF: one whose cut layers state their limits in mA/um2, and one
        with a width table on Metal1
-     - Via1 and TopVia1 of the top over their limits while TopVia2 passes, on the same solution
+     - Via1 to Via4 of both levels over their limits while TopVia2 passes, on the same solution
        that passes with the kit's LEF, and a stop on the width table
    * - ``test-own-tap-list``
      - A copy of the notes with the south VSS tap at 50% moved 20 um east, and copies of the

@@ -241,9 +241,10 @@ test-own-supply:
 
 # The kit's LEF gives its cut layers' limits without a unit, and the check
 # reads them per cut. A copy of the LEF that states them in mA/um2 must fail
-# Via1 to Via4 and TopVia1 on the same solution while TopVia2 passes, and a
+# Via1 to Via4 at both levels on the same solution while TopVia2 passes, and a
 # copy with a width table on Metal1, which the check does not read, must stop
-# it.
+# it. TopVia1 read per area failed at the estimated power of top-route-8 and
+# passes at the workload's, so it is not held either way.
 test-own-via-units:
 	@test -f $(OWN_DIR)/supply/prx_top/summary.txt || $(MAKE) --no-print-directory own-supply
 	@mkdir -p $(OWN_FAULTS)
@@ -267,7 +268,7 @@ test-own-via-units:
 	  cat $(OWN_FAULTS)/via_units_kit.log; echo "test-own-via-units: the vias do not pass per cut"; exit 1; \
 	fi; \
 	if [ $$area -eq 0 ] || ! grep -q "^fail: prx_top Via1: " $(OWN_FAULTS)/via_units_area.log \
-	  || ! grep -q "^fail: prx_top TopVia1: " $(OWN_FAULTS)/via_units_area.log \
+	  || ! grep -q "^fail: prx_part Via1: " $(OWN_FAULTS)/via_units_area.log \
 	  || ! grep -q "^pass: prx_top TopVia2: " $(OWN_FAULTS)/via_units_area.log; then \
 	  cat $(OWN_FAULTS)/via_units_area.log; echo "test-own-via-units: the limits stated per area did not fail the small cuts"; exit 1; \
 	fi; \
