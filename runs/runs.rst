@@ -450,3 +450,33 @@ last column.
      - 0
      - n/a
      - top_third_pass
+   * - release-1
+     - prx_part
+     - make signoff from a clean checkout of 0279183, SIGNOFF PASS, 28 checks
+     - +0.013
+     - 0.000
+     - +0.028
+     - n/a
+     - 0
+     - 600,278 (cells)
+     - release_run
+   * - release-1
+     - prx_top
+     - make signoff from a clean checkout of 0279183, SIGNOFF FAIL (crossings, electrical: configuration); open slack, goals
+     - -0.175
+     - -0.842
+     - +0.026
+     - 3
+     - 0
+     - 880,120 (cells)
+     - release_run
+   * - release-cross
+     - prx_top
+     - crossings on the release-1 build with the configuration of 2e4b605, 15 of 15
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - release_run

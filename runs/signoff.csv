@@ -7,25 +7,24 @@ prx_part,exceptions,5
 prx_part,hold_slack_ns,0.027918
 prx_part,max_delays_ns,6.5104
 prx_part,period_ns,6.5104
-prx_part,power_mw,44.5484
+prx_part,power_mw,44.5485
 prx_part,setup_slack_ns,0.013117
 prx_part,synth_cells,29963
 prx_part,timed_endpoints,40696
 prx_part,wire_length_um,1.85642e+06
 prx_top,bench_electrode_ksps,2400
 prx_top,bench_ftb_latency_cycles,2
-prx_top,bench_tracking_latency_cycles,20
-prx_top,cell_area_um2,845030
+prx_top,bench_tracking_latency_cycles,22
+prx_top,cell_area_um2,880120
 prx_top,core_area_um2,7.47387e+06
 prx_top,die_area_um2,7.82768e+06
-prx_top,excepted_endpoints,1804
-prx_top,exceptions,11
-prx_top,hold_slack_ns,0.010481
+prx_top,excepted_endpoints,1780
+prx_top,exceptions,9
+prx_top,hold_slack_ns,0.026047
 prx_top,max_delays_ns,6.5104
-prx_top,multicycles,5
 prx_top,period_ns,6.5104
-prx_top,power_mw,212.785
-prx_top,setup_slack_ns,-0.334012
-prx_top,synth_cells,33748
-prx_top,timed_endpoints,55798
-prx_top,wire_length_um,7.18785e+06
+prx_top,power_mw,212.447
+prx_top,setup_slack_ns,-0.174719
+prx_top,synth_cells,35323
+prx_top,timed_endpoints,56054
+prx_top,wire_length_um,6.20774e+06

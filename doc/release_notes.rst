@@ -1,0 +1,76 @@
+Release notes
+=============
+
+Release 1.0
+-----------
+
+Release 1.0 of Landfall-PRX is the design and flow of commit 0279183, rebuilt
+from a clean checkout and signed off in one run of ``make signoff``
+(run release-1, record "Release run"). Later commits change only the
+sign-off configuration of the top (a crossing entry for the scan inputs and
+the pending rows), the records and the documents; the checks that the
+configuration changes touch were run again on the same build.
+
+The design is not signed off: the partition gives SIGNOFF PASS, the top does
+not.
+
+Signed off
+----------
+
+* ``prx_part``: SIGNOFF PASS, 28 checks, setup +0.013 ns, hold +0.028 ns,
+  DRC and LVS clean, drop 0.239% (run release-1).
+* At the top, 27 of sign-off's checks pass with the configuration of commit
+  2e4b605: DRC and LVS, antennas, hold in every mode and corner (+0.026 ns),
+  slew, load and fanout, clocks, crossings, exceptions, drop (0.63%),
+  equivalence, the netlist simulations (16 of 16), mutants (86.7% and 90%)
+  and coverage (99.4% of lines). The minimum period of the partitions' clock
+  pins, which failed at top-full-3, passes.
+* Own checks that pass: scan shift through all 8 chains, the four-state
+  reset, March C+ on all 24 macros from both start paths, the final
+  netlists' equivalence, the drop with both levels at 1.25 times the workload
+  (top 13.34 mV of 13.5 mV), current density (17.3% of the limit at most),
+  TopMetal2 spacing, the tap list and the scan-port proof. The views' check
+  passes at both levels.
+
+Open
+----
+
+Each stands in ``signoff/pending`` with its figure and cause.
+
+* Setup at the top: -0.175 ns on 17 of 14,757 endpoints. The worst path
+  runs from the command decoder at the east end across 2 mm of wire to the
+  result writer's discard counter, with 0.35 ns of clock skew against it;
+  the others are the NCO bank's phase registers, repeater 0's phase registers
+  at the west end and ``window_event``. Three attempts are recorded (run
+  record "Top third pass").
+* The top's die-area goal (7,827,680 against 7,535,000 um2) and its
+  utilization (53.4% placed, 57.05% routed, against 60%): four attempts at an
+  outline within the goal did not route, the last with the strip change
+  (run record "Top outline, fourth attempt").
+* Flat hold in shift at the fast corner: -0.003 ns on 4 endpoints.
+* Clock level of ``u_part3``: its registers lie 0.141 ns before the top's
+  mean at the slow corner, against 0.130 ns. The cause was not analysed.
+* The top's global route ends its first pass with 3 tracks of overflow,
+  which the detailed router clears.
+
+Also not done: a test for the review's finding T1 (the reference model ends
+every BIST at one edge), tests for mutants 21 and 22 of the top, and sharing
+the code that the benches, the netlist benches, the two GDS scripts and the
+two finish stages repeat.
+
+Known limits of the views
+-------------------------
+
+* The Liberty views of both levels are written in the functional mode only,
+  from the SDC without its driving cells. Their delay arcs are not derated,
+  so the chip's flow must derate them as it derates a cell; their setup and
+  hold arcs already hold the level's 5% derates and take no further
+  ``-cell_check`` derate.
+* ``write_timing_model`` leaves out exceptions with ``-through`` or ``-to``,
+  such as the crossing bounds and the cut paths to ``scan_out``, so the views
+  may be tighter than the level there. The views' check skips those ports.
+* Only the slow corner's arcs of the top's view are compared with the flat
+  timing of the routed top, within 50 ps; the typical and fast views are
+  checked for their pins only, and the partition's arcs are not compared.
+* The SDC views name reference registers of this layout, and the func and
+  bist views are the same file, since the constraints have no BIST-only line.

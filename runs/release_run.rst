@@ -1,0 +1,159 @@
+Release run
+===========
+
+Run release-1 is ``make signoff SIGNOFF_ARGS=--record`` in a clean clone of
+commit 0279183, with its build folder empty at the start: both levels from
+synthesis to GDS, the sign-off command on each level with ``--record``
+(8 cores), then the own checks and their fault tests (``make signoff-own``).
+It ran from 04:42 to 08:02 UTC (12,019 s) and exited 2, since the top and the own checks fail. It rebuilt the partition's layout of
+partition-full-2 and the top's of top-route-9 to the same DEF and netlist.
+``runs/signoff.csv`` holds its figures.
+
+Sign-off
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 64
+
+   * - Level
+     - Verdict
+     - Checks
+   * - ``prx_part``
+     - SIGNOFF PASS
+     - 28 passed, DRC and LVS clean; setup +0.013 ns, hold +0.028 ns, drop 0.239%
+   * - ``prx_top``
+     - SIGNOFF FAIL
+     - 25 passed, DRC (6,754 s) and LVS clean, antennas, hold, drop 0.63%, clocks,
+       exceptions, equivalence, gatesim 16 of 16, mutants 86.7%/90%, coverage
+       99.4%/99.1%; failed crossings and electrical; open slack and goals
+
+The two failures were of the configuration, not the layout:
+
+* ``crossings``: the false paths from the scan inputs in func and bist made
+  sign-off count them as asynchronous, with no ``[[crossing]]`` entry (8
+  crossings into the partitions' ``scan_in``). A static entry with the scan
+  port proof as its reason was added (commit 2e4b605); run on the same build,
+  the check passes 15 of 15 (run release-cross).
+* ``electrical``: every slew, load and fanout passed, so the pending row of
+  the check failed as stale ("nothing fails under the pending row"). The row
+  is gone (commit 2e4b605).
+
+Open at the top:
+
+::
+
+   OPEN  slack  70 of 72: setup -0.17472 ns func/bist slow,
+         u_command.state[0] to u_core.u_writer.bist_discard_count[7];
+         17 of 14757 endpoints miss, by 0.8419 ns in all
+   OPEN  goals  4 of 5: die_area_um2 7827684 (at most 7535000)
+
+Own checks
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 58
+
+   * - Check
+     - Result
+     - Figures
+   * - Scan shift, both levels
+     - pass
+     - 8 chains of 3,240 or 3,241 flops through the top's final netlist
+   * - Four-state reset
+     - pass
+     - 4,727 control samples of the top, 0 unknown
+   * - Memory BIST, final netlists
+     - pass
+     - March C+ on 24 macros from the TAP and from a packet, done after 7,303 cycles
+   * - Equivalence, final netlists
+     - pass
+     - ``prx_part`` 1,862 and ``prx_top`` 2,992 compare points
+   * - Flat timing
+     - fail
+     - setup -0.175 ns (func, bist, slow); hold -0.003 ns on 4 endpoints (shift, fast);
+       func hold +0.005 ns
+   * - Static drop, both levels, 1.25 times the workload
+     - pass
+     - top VDD 13.34 mV, VSS 12.97 mV (limit 13.50 mV); both levels 9.62 and 10.71 mV
+       (limit 21.60 mV, 2% of VDD)
+   * - Current density
+     - pass
+     - worst 17.3% of the LEF limit (TopMetal2 south VSS trunk at the 50% tap)
+   * - Utilization
+     - fail
+     - partition 65.93%; top free area 57.05% (58.5 to 61.5%)
+   * - Clock levels
+     - fail
+     - ``u_part3`` registers 0.141 ns before the top's mean, slow corner (limit 0.130)
+   * - TopMetal2 spacing, tap list
+     - pass
+     - 12 of 12 taps as the integration notes list them
+   * - Scan port proof
+     - pass
+     - ``scan_in`` reaches no register with ``scan_en`` at 0, ``scan_out`` from 8 registers
+
+Every fault test failed as it must but one: ``test-own-via-units`` asked the
+per-area reading to fail TopVia1 too, which it did only at the estimated power
+of top-route-8. The test now holds Via1 of both levels (commit 1e001ef) and
+passes on this build. ``make views check-views``, ``make test-check-views``
+and ``make test-flow-checks`` were run on this build afterwards and pass.
+
+Memory BIST excerpt
+-------------------
+
+From ``build/own_sim/prx_top/bist_tap.log`` (netlists of this run)::
+
+   mbist: 3145.7 ns: 1 written to BIST_CTRL at Update-DR
+   mbist: 53166.2 ns: poll 20: TAP busy 0 done 1 passed 1 fail bits 000000 | link busy 0 done 1 passed 1 link up 1 fail bits 000000
+   mbist: done first read 7303 clk_smp cycles after the start, in poll 20
+   mbist: started by tap, 20 polls, 0 frames on mcu_tx, 0 errors
+   MBIST PASS
+
+The stuck-cell runs set exactly bit 11 (``u_part2``, accumulator macro 1)
+and bit 22 (result macro 2), read through the TAP and the link, from both
+starts, and each stuck run checked as clean fails.
+
+Mutants of the top
+------------------
+
+26 of 30 caught (2 proved equivalent) and 18 of 20 in control logic. The
+survivors, and why no test catches them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 46 46
+
+   * - Mutant
+     - Change
+     - Reason
+   * - 18
+     - ``prx_sram_1p64x64.sv:104``, the clear of ``bist_fail`` stuck at 0
+     - Only a defective macro sets the bit; the bench's macro models are fault-free, and
+       the stuck-cell netlist runs take this branch
+   * - 21
+     - ``prx_core.sv:215``, the late arrivals' mask of a cut window inverted
+     - No test: the reference model ends every BIST at one edge, so no case cuts a
+       window at a BIST end (Design review, T1)
+   * - 22
+     - ``prx_track_port.sv:49``, bit 20 of bin 3's magnitude from ``u_part3`` stuck at 0
+     - No test yet: no case gives bin 3 of ``u_part3`` a magnitude of 2\ :sup:`20` or more
+   * - 29
+     - ``prx_bist_ctrl.sv:81``, ``busy_seen[1]`` inverted
+     - Ends BIST one cycle late in some runs; the specification fixes no cycle for it
+   * - 96
+     - ``prx_part_cfg.sv:70``, ``ready_seen_q`` of ``u_part1`` stuck at 1
+     - Seen only if the drop counter changes in the two cycles after a commit, for which
+       the specification gives no cycle
+   * - 104
+     - ``prx_sram_2p256x32.sv:102``, ``bist_wen`` stuck at 0 in macro 3's read path
+     - Nothing samples the macro's output during BIST writes, and March C+ ends on a read
+
+Mutant 4 of the earlier draw (the TAP losing a start) is caught by
+``+test=tap``.
+
+Not run
+-------
+
+* ``signoff run --release``, since the top is open.
