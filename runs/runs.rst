@@ -480,3 +480,13 @@ last column.
      - n/a
      - n/a
      - release_run
+   * - release-elec
+     - prx_top
+     - electrical on the release-1 build without its pending row, 28 of 28
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - release_run
