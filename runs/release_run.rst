@@ -37,7 +37,8 @@ The two failures were of the configuration, not the layout:
   the check passes 15 of 15 (run release-cross).
 * ``electrical``: every slew, load and fanout passed, so the pending row of
   the check failed as stale ("nothing fails under the pending row"). The row
-  is gone (commit 2e4b605).
+  is gone (commit 2e4b605); run on the same build without it, the check
+  passes 28 of 28 (run release-elec).
 
 Open at the top:
 
