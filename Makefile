@@ -107,7 +107,7 @@ ABSTRACT_ENV = PRX_PART_DB=$(PART_DB) PRX_PART_ABSTRACT=$(PART_ABSTRACT) PRX_PAR
 	PRX_ABSTRACT_ESTIMATE=$(PART_ESTIMATE) PRX_BUILD=$(BUILD_ROOT)/prx_top
 
 $(BUILD_ROOT)/prx_part/.stamps/abstract: $(PART_DB) FORCE
-	@$(STAMP) $@ $< flow/kit.tcl flow/prx_top/settings.tcl flow/prx_top/abstract.tcl constraints/prx_part.sdc \
+	@$(STAMP) $@ $< flow/kit.tcl flow/prx_top/settings.tcl flow/prx_top/abstract.tcl flow/plain_sdc.tcl constraints/prx_part.sdc \
 	  $(if $(filter 0,$(PART_ESTIMATE)),$(foreach corner,$(PART_CORNERS),$(PART_SPEF_DIR)/$(corner).spef)) \
 	  -- "$(PART_ESTIMATE)" "$(TOOL_VERSIONS)"
 

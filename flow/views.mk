@@ -79,7 +79,7 @@ $(VIEWS_DIR)/prx_top/prx_top.lef: $(BUILD_ROOT)/prx_top/.stamps/view_lef
 $(BUILD_ROOT)/prx_top/.stamps/view_timing: $(BUILD_ROOT)/prx_top/11_final.odb \
   $(foreach corner,$(VIEW_CORNERS),$(BUILD_ROOT)/prx_top/spef/$(corner).spef) FORCE
 	@$(STAMP) $@ $< $(foreach corner,$(VIEW_CORNERS),$(BUILD_ROOT)/prx_top/spef/$(corner).spef) constraints/prx_top.sdc \
-	  flow/views.tcl flow/kit.tcl $(VIEW_LEVEL_INPUTS_prx_top) -- "$(TOOL_VERSIONS)"
+	  flow/views.tcl flow/plain_sdc.tcl flow/kit.tcl $(VIEW_LEVEL_INPUTS_prx_top) -- "$(TOOL_VERSIONS)"
 
 $(VIEWS_DIR)/prx_top/prx_top_%.lib: $(BUILD_ROOT)/prx_top/.stamps/view_timing
 	@mkdir -p $(@D) $(BUILD_ROOT)/prx_top/logs

@@ -75,21 +75,9 @@ switch $view {
     read_corner $corner
     read_db $build/11_final.odb
 
-    # Read the functional constraints without their driving cells, since the
-    # view would otherwise count the clock port's driver into every arc
-    set plain_sdc $build/reports/view_${corner}_no_driver.sdc
-    set input [open constraints/$level.sdc]
-    set output [open $plain_sdc w]
-    foreach line [split [read $input] \n] {
-      if {![regexp {^\s*set_driving_cell\M} $line]} {
-        puts $output $line
-      }
-    }
-    close $input
-    close $output
-    set ::env(PRX_MODE) func
-    read_sdc $plain_sdc
-    set_propagated_clock [all_clocks]
+    # read the functional constraints without their driving cells
+    source flow/plain_sdc.tcl
+    read_view_constraints constraints/$level.sdc $build/reports/view_${corner}_no_driver.sdc
     read_spef $build/spef/$corner.spef
 
     write_timing_model -library_name ${level}_$corner -cell_name $level $views_dir/${level}_$corner.lib

@@ -31,21 +31,9 @@ if {$view eq "lef"} {
   }
   read_db $part_db
 
-  # Read the constraints without their driving cells, since the model would
-  # otherwise count the clock port's driver into every arc.
-  set plain_sdc $abstract_dir/${part_master}_${view}_no_driver.sdc
-  set input [open $part_sdc]
-  set output [open $plain_sdc w]
-  foreach line [split [read $input] \n] {
-    if {![regexp {^\s*set_driving_cell\M} $line]} {
-      puts $output $line
-    }
-  }
-  close $input
-  close $output
-  set ::env(PRX_MODE) func
-  read_sdc $plain_sdc
-  set_propagated_clock [all_clocks]
+  # read the constraints without their driving cells
+  source flow/plain_sdc.tcl
+  read_view_constraints $part_sdc $abstract_dir/${part_master}_${view}_no_driver.sdc
 
   # read the partition's extracted parasitics
   # A placed partition gets placement estimates only when asked for, so that
