@@ -4,71 +4,17 @@
 
 module prx_part_mbist_tb;
 
-  localparam real PERIOD_NS = 6.5104;
-  localparam int RESET_CYCLES = 7;
+  import prx_pkg::*;
+
   localparam int RUN_LIMIT = 5000;
 
-  logic clk_smp = 1'b0;
+  `include "prx_part_clock.svh"
+
   logic smp_rst_n = 1'b0;
-  logic [1:0] scan_out;
-  logic cfg_ready;
-  logic cfg_rvalid;
-  logic [31:0] cfg_rdata;
-  logic trk_valid;
-  logic trk_restart;
-  logic [95:0] trk_i;
-  logic [95:0] trk_q;
-  logic [23:0] trk_electrode;
-  logic [95:0] trk_magnitude;
-  logic [2:0] trk_window;
-  logic [3:0] trk_osc_ack;
-  logic rpt_valid;
-  logic [3:0] rpt_beat;
-  logic [29:0] rpt_data;
-  logic bist_start = 1'b0;
-  logic bist_busy;
-  logic bist_done;
-  logic [4:0] bist_fail;
+  logic test_mode = 1'b0;
+  logic scan_en = 1'b0;
 
-  prx_part dut (
-    .clk_smp(clk_smp),
-    .smp_rst_n(smp_rst_n),
-    .test_mode(1'b0),
-    .scan_en(1'b0),
-    .scan_in('0),
-    .scan_out(scan_out),
-    .afe_valid('0),
-    .afe_electrode('0),
-    .afe_sample('0),
-    .osc_freq('0),
-    .osc_phase('0),
-    .osc_load_frame(1'b0),
-    .osc_load_freq('0),
-    .cfg_valid(1'b0),
-    .cfg_write(1'b0),
-    .cfg_addr('0),
-    .cfg_wdata('0),
-    .cfg_ready(cfg_ready),
-    .cfg_rvalid(cfg_rvalid),
-    .cfg_rdata(cfg_rdata),
-    .trk_valid(trk_valid),
-    .trk_restart(trk_restart),
-    .trk_i(trk_i),
-    .trk_q(trk_q),
-    .trk_electrode(trk_electrode),
-    .trk_magnitude(trk_magnitude),
-    .trk_window(trk_window),
-    .trk_osc_ack(trk_osc_ack),
-    .rpt_valid(rpt_valid),
-    .rpt_beat(rpt_beat),
-    .rpt_data(rpt_data),
-    .bist_start(bist_start),
-    .bist_busy(bist_busy),
-    .bist_done(bist_done),
-    .bist_fail(bist_fail)
-  );
-
-  always #(PERIOD_NS / 2) clk_smp = ~clk_smp;
+  `include "prx_part_dut.svh"
 
   initial begin
     logic [4:0] expected;

@@ -6,74 +6,15 @@ module prx_top_xprop_tb;
 
   import prx_pkg::*;
 
-  localparam real SMP_PERIOD_NS = 6.5104;
-  localparam real SYS_PERIOD_NS = 10.4167;
-  localparam real TCK_PERIOD_NS = 40.0;
-  localparam int LANE_COUNT = PARTS * LANES;
+  `include "prx_top_clocks.svh"
 
-  logic clk_smp = 1'b0;
-  logic clk_sys = 1'b0;
-  logic tck = 1'b0;
   logic smp_rst_n = 1'b1;
   logic sys_rst_n = 1'b1;
   logic tap_trst_n = 1'b1;
-  logic [LANE_COUNT-1:0] afe_valid = '0;
-  logic [6*LANE_COUNT-1:0] afe_electrode = '0;
-  logic [12*LANE_COUNT-1:0] afe_sample = '0;
-  logic [192:0] ftb_in = '0;
-  logic [192:0] ftb_out;
-  logic mcu_rx_valid = 1'b0;
-  logic [31:0] mcu_rx_data = '0;
-  logic mcu_rx_ready;
-  logic mcu_tx_valid;
-  logic [31:0] mcu_tx_data;
-  logic mcu_tx_ready = 1'b1;
-  logic tap_tms = 1'b1;
-  logic tap_tdi = 1'b0;
-  logic tap_tdo;
-  logic [TOP_CHAINS-1:0] scan_out;
+  logic test_mode = 1'b0;
+  logic scan_en = 1'b0;
 
-  prx_top dut (
-    .clk_smp(clk_smp),
-    .clk_sys(clk_sys),
-    .tck(tck),
-    .smp_rst_n(smp_rst_n),
-    .sys_rst_n(sys_rst_n),
-    .tap_trst_n(tap_trst_n),
-    .afe_valid(afe_valid),
-    .afe_electrode(afe_electrode),
-    .afe_sample(afe_sample),
-    .ftb_in(ftb_in),
-    .ftb_out(ftb_out),
-    .mcu_rx_valid(mcu_rx_valid),
-    .mcu_rx_data(mcu_rx_data),
-    .mcu_rx_ready(mcu_rx_ready),
-    .mcu_tx_valid(mcu_tx_valid),
-    .mcu_tx_data(mcu_tx_data),
-    .mcu_tx_ready(mcu_tx_ready),
-    .tap_tms(tap_tms),
-    .tap_tdi(tap_tdi),
-    .tap_tdo(tap_tdo),
-    .test_mode(1'b0),
-    .scan_en(1'b0),
-    .scan_in('0),
-    .scan_out(scan_out)
-  );
-
-  // The clocks are asynchronous, so they start at unrelated phases.
-  initial begin
-    #1.3;
-    forever #(SMP_PERIOD_NS / 2) clk_smp = ~clk_smp;
-  end
-  initial begin
-    #2.9;
-    forever #(SYS_PERIOD_NS / 2) clk_sys = ~clk_sys;
-  end
-  initial begin
-    #5.7;
-    forever #(TCK_PERIOD_NS / 2) tck = ~tck;
-  end
-
+  `include "prx_top_dut.svh"
   `include "tap_access.svh"
 
   int seed = 1;
