@@ -57,6 +57,13 @@ set route_threads 8
 set eco_setup_margin 0.05
 # Hold is repaired at the fast corner where it misses this margin.
 set eco_hold_margin 0.03
+# A register whose setup misses gets up to this many clock delay buffers, each
+# about the given delay at the slow and fast corners, where its own paths and
+# hold leave room.
+set skew_buffer sg13g2_buf_2
+set skew_step_slow 0.12
+set skew_step_fast 0.055
+set skew_buffers_max 2
 # The result macros' input slew limits in their fast and slow Liberty views,
 # the share of each that the ECO keeps in hand, and the buffer it puts before
 # a pin over it

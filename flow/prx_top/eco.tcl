@@ -63,6 +63,31 @@ eco_note
 global_route -start_incremental
 repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap -skip_buffer_removal
 
+# Delay the clock of each top register whose setup still misses, where the
+# paths that it launches and its hold at the fast corner leave room. The
+# tree clocked top-route-9's worst endpoints (the writer's discard counter,
+# the NCO phase, repeater 0's phase) 0.26 to 0.35 ns before the registers
+# that launch into them, which the repairs could not make up.
+set skew_plan [dict create]
+foreach path [find_timing_paths -path_delay max -group_path_count 10000 -endpoint_path_count 1 -slack_max $eco_setup_margin] {
+  set cell [get_cells -quiet -of_objects [get_property $path endpoint]]
+  if {![llength $cell] || [get_property $cell ref_name] in [list $result_master $part_master]} {
+    continue
+  }
+  set register [get_full_name $cell]
+  set clock [get_pins -quiet "$register/CLK"]
+  if {![llength $clock] || [dict exists $skew_plan $register]} {
+    continue
+  }
+  set launch [find_timing_paths -path_delay max -from $clock -group_path_count 1]
+  set launch_slack [expr {[llength $launch] ? [get_property [lindex $launch 0] slack] : 1e3}]
+  set steps [expr {int(ceil(($eco_setup_margin - [get_property $path slack]) / $skew_step_slow))}]
+  set steps [expr {min($steps, int(floor(($launch_slack - $eco_setup_margin) / $skew_step_slow)), $skew_buffers_max)}]
+  if {$steps > 0} {
+    dict set skew_plan $register [list $steps [get_property $path slack] $launch_slack]
+  }
+}
+
 # Repair hold at the fast corner on the same edit. Sign-off found hold into
 # the result buffer's write data short by up to 0.012 ns at the fast corner
 # and 0.015 ns at the slow one (run top-full-2). The margin is added to the
@@ -71,6 +96,34 @@ repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap -skip_buffer
 read_corner fast
 read_spef $build_dir/eco/before_fast.spef
 puts [format "eco: fast hold WNS %.3f ns before its repair" [sta::worst_slack -min]]
+
+# Put the planned clock delays in where the register's hold at the fast
+# corner keeps its margin. The functional timing does not see the scan
+# inputs' hold in shift, which top-route-9 gave at least 0.187 ns at the
+# fast corner on these registers (flat timing), more than the largest delay
+# allowed here.
+set skew_count 0
+dict for {register plan} $skew_plan {
+  lassign $plan steps slack launch_slack
+  set hold 1e3
+  foreach pin [get_pins -of_objects [get_cells $register] -filter "direction == input"] {
+    if {[get_property $pin lib_pin_name] ne "CLK"} {
+      set hold [expr {min($hold, [get_property $pin slack_min])}]
+    }
+  }
+  set steps [expr {min($steps, int(floor(($hold - $eco_hold_margin) / $skew_step_fast)))}]
+  set clock [get_pins "$register/CLK"]
+  lassign [[[$block findInst $register] findITerm CLK] getAvgXY] found pin_x pin_y
+  for {set step 0} {$step < $steps} {incr step} {
+    insert_buffer -buffer_cell $skew_buffer -load_pins $clock -location [list [expr {$pin_x / $dbu}] [expr {$pin_y / $dbu}]] \
+      -buffer_name clock_skew_$skew_count -net_name clock_skew_${skew_count}_net
+    incr skew_count
+  }
+  puts [format "eco: %s setup %.3f ns, launches at %.3f ns, fast hold %.3f ns: %d clock delay buffers" \
+    $register $slack $launch_slack $hold [expr {max($steps, 0)}]]
+}
+puts "eco: $skew_count clock delay buffers on [dict size $skew_plan] registers"
+
 set_clock_uncertainty -hold [expr {$hold_uncertainty + $eco_hold_margin}] [all_clocks]
 repair_timing -hold -hold_margin -0.001 -skip_size_down
 set_clock_uncertainty -hold $hold_uncertainty [all_clocks]
@@ -110,6 +163,9 @@ buffer_macro_inputs fast $macro_slew_limit_fast
 read_corner slow
 read_spef $build_dir/eco/before_slow.spef
 buffer_macro_inputs slow $macro_slew_limit_slow
+
+# Repair setup again on the paths that the clock delays moved
+repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap -skip_buffer_removal
 
 # Place, route and check the edit
 adopt_fenced_cells
