@@ -208,6 +208,18 @@ On top-route-8 the setup repair took the extracted slack from -0.297 to
 -0.265 ns, and the hold repair took hold from -0.012 ns to +0.091 ns at the
 slow corner and +0.031 ns at the fast one.
 
+Where setup still misses 50 ps after the repair, the stage delays the
+capture register's clock. Up to two ``sg13g2_buf_2`` buffers (about 0.12 ns
+each at the slow corner and 0.055 ns at the fast one) go between the
+register's clock pin and its leaf net, beside the register. The count is
+bounded by the slack of the paths that the register launches and by the hold
+of its inputs at the fast corner, and setup is repaired again after the
+macro-input buffers. On top-route-9 this put 85 buffers ahead of 68 registers,
+and the finish stage's setup went from -0.175 to +0.006 ns (run record "Top
+fourth pass"). The scan inputs' hold in shift is not timed there. On these
+registers it was at least 0.187 ns at the fast corner, more than two buffers
+take.
+
 GDS
 ---
 

@@ -490,3 +490,33 @@ last column.
      - n/a
      - n/a
      - release_run
+   * - top-eco-1
+     - prx_top
+     - ECO and finish on top-route-9 with clock buffers and the partitions re-balanced (dropped)
+     - -2.881
+     - -30.957
+     - +0.147
+     - n/a
+     - 0
+     - n/a
+     - top_fourth_pass
+   * - top-eco-2
+     - prx_top
+     - ECO and finish on top-route-9 with clock buffers on the last setup misses (kept, commit 2f00972)
+     - +0.006
+     - 0.000
+     - +0.148
+     - n/a
+     - 0
+     - n/a
+     - top_fourth_pass
+   * - top-eco-3
+     - prx_top
+     - as top-eco-2, then a hold repair in shift at the fast corner (dropped)
+     - -2.965
+     - -17.850
+     - +0.175
+     - n/a
+     - 0
+     - n/a
+     - top_fourth_pass

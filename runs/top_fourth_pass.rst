@@ -1,0 +1,117 @@
+Top fourth pass
+===============
+
+This pass took the top's last setup misses of the release run (release-1,
+-0.175 ns on 17 endpoints) and the two near misses of the own checks, flat
+hold in shift and the partitions' clock levels. Every run below repeated the
+top's ECO and finish stages at 8 threads on the routed database of
+top-route-9 (``10_droute.odb``, the same in release-1), then flat timing in
+every mode at the slow and fast corners.
+
+Setup: clock skew against the last paths
+----------------------------------------
+
+The 17 endpoints fall into five families: the writer's discard counter
+(``bist_discard_count[7:6]``, from the command decoder through the transmit
+arbiter and the frame reader), the NCO phase (``nco_phase``, from
+``windows_m1`` through the frame boundary and the phase sum), the phase
+registers of repeater 0 at the west end (from the NCO's word through the
+phase sum and 1.9 mm of wire), ``window_event``, and two CORDIC and filter
+bits. In each, the capture register's clock arrives 0.26 to 0.35 ns before
+the launch register's (release-1, slow corner):
+
+::
+
+   u_command.state[0]/CLK                          3.164 (launch, late)
+   u_core.u_writer.bist_discard_count[7]/CLK       2.815 (capture, early)
+   clock reconvergence pessimism                   0.169
+   slack                                          -0.175
+
+The ECO's setup repair had stopped at about -0.20 ns in three earlier
+attempts (run record "Top third pass"). Flat timing of release-1 showed room
+on the other side of every register but ``window_event``: the paths that the
+registers launch have 0.30 ns (CORDIC) to 5.0 ns (repeater phase) of setup
+slack, and their inputs 0.19 to 1.2 ns of hold at the fast corner.
+
+The ECO now plans, after its setup repair, up to two ``sg13g2_buf_2`` clock
+buffers ahead of each register whose setup still misses its 0.05 ns margin.
+A buffer adds 0.123 ns at the slow corner beside the register (measured on
+``bist_discard_count[7]``). The count is bounded by the slack of the paths
+that the register launches and by its own hold at the fast corner, and setup
+is repaired once more after the buffers (commit 2f00972).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 40 14 14 18
+
+   * - Run
+     - Change at the ECO
+     - Finish setup (ns)
+     - Flat setup (ns)
+     - Result
+   * - release-1
+     - none (top-route-9)
+     - -0.175
+     - -0.175, 17 endpoints
+     - as released
+   * - top-eco-1
+     - clock buffers, and the partitions' clock pins re-balanced to the top's
+       mean on the routed parasitics
+     - -2.881
+     - not run
+     - dropped
+   * - top-eco-2
+     - clock buffers (85 on 68 registers, 17 of them given two)
+     - +0.006
+     - +0.006 (func, bist)
+     - kept
+   * - top-eco-3
+     - as top-eco-2, then a hold repair in shift with a margin of 0.05 ns
+     - -2.965
+     - not run
+     - dropped
+
+Run top-eco-2 gives, in flat timing with the partitions' netlists and
+parasitics, setup +0.006 ns in func and bist at the slow corner and hold
++0.005 ns (func, bist, fast), +0.133 ns (slow) and +0.044 ns (shift, slow).
+Shift hold at the fast corner stays at -0.003 ns on the 4 endpoints of
+release-1. Its final DEF is the same as that of a second run of the committed
+stage (same md5), and the clean-checkout run of commit 2f00972 rebuilds it.
+
+Flat hold in shift
+------------------
+
+The 4 endpoints are ``afe_electrode[2]``, ``[4]`` and ``[5]`` into ``u_part0``
+and ``smp_rst_n`` into ``u_smp_reset_in_sys.stage[0]``. The partitions' views
+pass the same paths by 0.026 ns at sign-off. The difference is the port
+budgets' reference: they count from the mean clock arrival at the registers
+that the timing sees, and in flat timing the partitions' 19,548 registers,
+0.06 to 0.14 ns earlier than the top's, move the mean about 0.03 ns earlier.
+Run top-eco-3 added a repair of hold in both modes at the fast corner after
+the routed edit, with 0.05 ns of margin in shift. It inserted 128 cells, and
+the hold buffers on the AFE nets into ``u_part2`` were routed into wires of
+0.37 to 0.50 pF: setup fell to -2.965 ns on the AFE inputs, and the repair was
+dropped. This is the third attempt at the shift hold (signoff/pending).
+
+Clock levels of the partitions
+------------------------------
+
+The tree stage brings each partition's registers within half a delay buffer
+of the top's mean on the placement's estimate (-0.058 to +0.028 ns on
+top-route-9). Routing then makes the top's registers later than that
+estimate by 0.14 ns, and the partitions' clock pins by 0.06 to 0.08 ns, so
+the routed top leaves them 0.062 to 0.141 ns early (release-1), and
+``u_part3`` misses the own check's 0.130 ns. Run top-eco-1 re-balanced the
+pins on the ECO's parasitics, which read the partitions 0.15 to 0.24 ns early
+against the flat check's 0.06 to 0.14 ns, and added one or two buffers to each.
+The later capture in the partitions made the hold repair buffer the AFE
+inputs into the same long wires as in top-eco-3, and setup fell to
+-2.881 ns at the finish stage. The re-balancing was dropped. The tree
+stage's balance and this run are two attempts, and the own check stays in
+signoff/pending.
+
+Not run
+-------
+
+* Sign-off and the own checks on these scratch runs; the clean-checkout run
+  of commit 2f00972 (record "Release run") measures the kept change.
