@@ -186,7 +186,7 @@ include flow/backend.mk
 PART_GDS := $(BUILD_ROOT)/prx_part/11_final.gds
 
 $(BUILD_ROOT)/prx_top/.stamps/gds: $(BUILD_ROOT)/prx_top/11_final.def $(PART_GDS) $(PART_ABSTRACT)/prx_part.lef FORCE
-	@$(STAMP) $@ $< flow/prx_top/gds.py $(PART_GDS) $(PART_ABSTRACT)/prx_part.lef
+	@$(STAMP) $@ $< flow/prx_top/gds.py $(GDS_COMMON) $(PART_GDS) $(PART_ABSTRACT)/prx_part.lef
 
 $(BUILD_ROOT)/prx_top/11_final.gds: $(BUILD_ROOT)/prx_top/.stamps/gds
 	python3 flow/prx_top/gds.py $(BUILD_ROOT)/prx_top/11_final.def $@ prx_top $(PART_ABSTRACT)/prx_part.lef $(PART_GDS) \

@@ -269,6 +269,12 @@ then faulty copies of them or of the partition GDS that the top's merge reads.
    * - Partition stitch, enable tree (``test-flow-stitch-enable-open``)
      - One scan enable left open
      - ``stitch: 1 scan enables are not driven by scan_en through its buffer tree``
+   * - Partition stitch, chain contents (``test-flow-stitch-plain-flop``)
+     - One scan flop replaced by its plain twin
+     - ``stitch: the chains hold N of M registers outside the scan exceptions, such as ...``
+   * - Partition stitch, chain walk (``test-flow-stitch-shared-output``)
+     - A second scan flop's output moved onto the first one's net
+     - ``stitch: chain C ends after N flops without reaching scan_out[C]``
    * - Partition finish, inversion (``test-flow-finish-inverted``)
      - An inverter in front of one scan input
      - ``finish: ... takes its scan input inverted``
@@ -281,9 +287,18 @@ then faulty copies of them or of the partition GDS that the top's merge reads.
    * - Partition finish, fanout (``test-flow-finish-fanout``)
      - Nine buffers more on the ``scan_en`` net
      - ``finish: 1 nets over the fanout limit of 8, such as {scan_en (N)}``
+   * - Partition finish, loop (``test-flow-finish-loop``)
+     - The first flop of chain 0 drives its own scan input net
+     - ``finish: the chain to scan_out[0] comes back to ...``
    * - Top stitch, balance (``test-flow-top-stitch-balance``)
      - ``part_scan_unbalanced.rpt`` as the partition's trace
      - ``stitch: chains differ by P%``
+   * - Top stitch, chain contents (``test-flow-top-stitch-plain-flop``)
+     - One top scan flop replaced by its plain twin
+     - ``stitch: the chains hold N of M registers outside the scan exceptions, such as ...``
+   * - Top stitch, chain walk (``test-flow-top-stitch-shared-output``)
+     - A second top scan flop's output moved onto the first one's net
+     - ``stitch: chain C ends after N top flops without reaching scan_out[C]``
    * - Top finish, balance (``test-flow-top-finish-balance``)
      - The same trace
      - ``finish: chains differ by P%``
@@ -339,18 +354,22 @@ then faulty copies of them or of the partition GDS that the top's merge reads.
 C, N, M and P stand for chains, counts and shares that follow from the
 layout, and the tests match any figure there.
 
-The finish stages share their fanout check, and the two GDS scripts share
-the checks of the kit's views, the top cell, the cell layouts and the pin
-shapes, so these are tested on the partition's script alone. The scan traces
-and the balance checks differ between the levels and are tested on each.
-The top's stitch checks its balance only, since it has no check of the chain
-count, the ports or the scan enable tree of its own.
+The stitch and finish stages of both levels walk their chains with the
+procedures of ``flow/scan_chains.tcl``, and the finish stages share its
+fanout check. The walk's stops on an inverted scan input, on an inverted
+scan output and on a chain that comes back to a flop are therefore each
+tested on one level, and the fanout check on the partition. The two GDS
+scripts share the checks of the kit's views, the top cell, the cell layouts
+and the pin shapes from ``flow/def_to_gds.py``, so these are tested on the
+partition's script alone. The ends of the walks, the chain counts and the
+balance checks report each level's own chains and are tested on each. The
+top's stitch has no check of the flops per chain, the ports or the scan enable
+tree of its own.
 
 Some checks cannot be reached, or only in a corner case:
 
-* The stitch stages' check that every scan flop is in exactly one chain can
-  never fail, because the chains are slices of one sorted list of the scan
-  flops. It has no test.
+* A walk can only come back to one of its flops where a net has two
+  drivers, since each scan input has one net. The loop test makes such a net.
 * The partition's balance check can only fail with fewer than 20 scan flops,
   because the chains are split at the median and so differ by one flop at
   most. Its test therefore leaves three.

@@ -53,11 +53,15 @@ about 780 um, and those hops loaded flop outputs on late paths.
 
 Every hop longer than 100 um gets a buffer beside the flop that drives it.
 ``scan_in`` enters through a new buffer beside its pin, and the last flop of
-each chain drives the existing ``scan_out`` buffer in place of its tie. The
-stage fails unless every scan flop is in exactly one chain, the chains
-differ by at most 10%, and ``scan_en`` reaches every scan enable through a
-tree of buffers and an even number of inverters with no net above a fanout
-of 8. ``reports/scan_chains.rpt`` records each chain.
+each chain drives the existing ``scan_out`` buffer in place of its tie.
+The stage then walks each chain from ``scan_in`` to ``scan_out`` on the
+wired netlist. It fails unless every walk ends on its port and the chains
+hold every edge-triggered register of the timing libraries, less the SRAMs
+and the flops listed in ``scan_exceptions``, so that a flop left plain by
+the scan swap is found as well. It also fails unless the chains differ by
+at most 10% and ``scan_en`` reaches every scan enable through a tree of
+buffers and an even number of inverters with no net above a fanout of 8.
+``reports/scan_chains.rpt`` records each chain.
 
 Clock tree
 ----------
@@ -174,7 +178,8 @@ the slow corner on ``slow.spef``. Unlike the ECO, it keeps the platform's cut
 resistance, so these files and the views written from them read hold into
 the SRAMs about 0.02 ns better at the fast corner than sign-off does.
 
-``flow/gds.py`` merges the GDS with KLayout. It reads the DEF with the
+``flow/gds.py`` merges the GDS with KLayout, with the steps that the top's
+script shares in ``flow/def_to_gds.py``. It reads the DEF with the
 technology, cell and SRAM LEF from the PDK at run time, takes each cell's
 layout from the kit's cell and SRAM GDS, and fails on any placed cell
 without a layout. Pin shapes are written on the drawn metal and on the pin

@@ -59,9 +59,11 @@ are taken out first, since the chain replaces that wire.
 Every hop longer than 100 um gets a buffer beside the flop that drives it. The
 lengths of the partition chains come from the partition's own trace in
 ``build/prx_part/reports/11_final_scan.rpt``, and the stage fails if it is
-missing, if a top flop is not in exactly one chain, or if the chains differ by
-more than 10%. The integration notes give the chains of the routed block
-("Test modes and scan"). The common ``flow/scan_enable.tcl`` then keeps every
+missing. It walks each chain from the partition's scan output to its port,
+as the partition's stitch does, and fails unless every walk ends on its port
+and the chains hold every top register outside the scan exceptions, or if
+the chains differ by more than 10%. The integration notes give the chains of
+the routed block ("Test modes and scan"). The common ``flow/scan_enable.tcl`` then keeps every
 net of the ``scan_en`` tree within the fanout limit of 8.
 
 Clock trees

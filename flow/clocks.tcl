@@ -80,34 +80,9 @@ dict for {pin arrival} $macro_arrival {
   }
 }
 
-# Fanout of every net of the clock network, walked from the clock port
-# through its buffers, inverters and clock gates
-set clock_fanout 0
-set clock_fanout_net ""
-set clock_nets [list [[[ord::get_db_block] findBTerm $clock_port] getNet]]
-for {set index 0} {$index < [llength $clock_nets]} {incr index} {
-  set net [lindex $clock_nets $index]
-  set loads 0
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    incr loads
-    set inst [$iterm getInst]
-    if {![regexp {^sg13g2_(buf|inv|slgcp|lgcp|mux2)_} [[$inst getMaster] getName]]} {
-      continue
-    }
-    foreach out [$inst getITerms] {
-      if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
-        lappend clock_nets [$out getNet]
-      }
-    }
-  }
-  if {$loads > $clock_fanout} {
-    set clock_fanout $loads
-    set clock_fanout_net [$net getName]
-  }
-}
+# Fanout of every net of the clock network
+source flow/clock_fanout.tcl
+lassign [clock_network_fanout [list $clock_port]] clock_net_count clock_fanout clock_fanout_net
 
 set output [open $clock_file w]
 puts $output [format "registers: %d clock pins, mean arrival %.3f ns, from %.3f to %.3f ns" \
@@ -119,7 +94,7 @@ dict for {pin arrival} $macro_arrival {
 }
 puts $output [format "macros: farthest %.3f ns from the mean, limit %.3f ns" $macro_offset $macro_register_spread]
 puts $output [format "slew: worst %.3f ns at a clock pin (%s)" $worst_slew $worst_slew_pin]
-puts $output [format "fanout: %d clock nets, largest fanout %d on %s, limit %d" [llength $clock_nets] $clock_fanout $clock_fanout_net $cts_cluster_size]
+puts $output [format "fanout: %d clock nets, largest fanout %d on %s, limit %d" $clock_net_count $clock_fanout $clock_fanout_net $cts_cluster_size]
 close $output
 puts [exec cat $clock_file]
 

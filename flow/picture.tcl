@@ -15,16 +15,5 @@ read_def $build/11_final.def
 
 # Draw the cells and macros with the Metal5 wires, the only ones that cross
 # the macro columns, without the fill and the supply nets
-save_image -width $::env(PRX_IMAGE_WIDTH) \
-  -display_option {Instances/Physical/Fill\ cell false} \
-  -display_option {Nets/Power false} \
-  -display_option {Nets/Ground false} \
-  -display_option {Layers/Metal1 false} \
-  -display_option {Layers/Metal2 false} \
-  -display_option {Layers/Metal3 false} \
-  -display_option {Layers/Metal4 false} \
-  -display_option {Layers/Via1 false} \
-  -display_option {Layers/Via2 false} \
-  -display_option {Layers/Via3 false} \
-  -display_option {Layers/Via4 false} \
-  $build/$level.png
+source flow/layout_image.tcl
+save_layout_image $::env(PRX_IMAGE_WIDTH) $build/$level.png

@@ -79,6 +79,7 @@ proc port_net {name} {
 
 # Wire each chain: scan_in through a new buffer, flop to flop, then the last
 # flop into the scan_out port buffer in place of its tie
+source flow/scan_chains.tcl
 set buffer_master [$db findMaster $scan_port_buffer]
 set report [open $build/reports/scan_chains.rpt w]
 set lengths {}
@@ -97,37 +98,8 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   [$buffer findITerm A] connect $in_net
   [$buffer findITerm X] connect $chain_net
 
-  # Flop to flop. A long hop gets a buffer beside the flop that drives it,
-  # so that the hop's wire does not load the flop's own logic.
-  set wire 0
-  set hop_buffers 0
-  set previous_inst ""
-  foreach inst $order {
-    set scan_input [$inst findITerm SCD]
-    $scan_input disconnect
-    if {$previous_inst ne ""} {
-      set a [$previous_inst getLocation]
-      set b [$inst getLocation]
-      set hop [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
-      set wire [expr {$wire + $hop}]
-      if {$hop > $scan_hop_buffer_length * $dbu} {
-        set hop_buffer [odb::dbInst_create $block $buffer_master "scan_hop_buffer_${chain}_$hop_buffers"]
-        $hop_buffer setLocation {*}$a
-        $hop_buffer setPlacementStatus PLACED
-        [$hop_buffer findITerm A] connect $chain_net
-        set chain_net [odb::dbNet_create $block "scan_hop_${chain}_$hop_buffers"]
-        [$hop_buffer findITerm X] connect $chain_net
-        incr hop_buffers
-      }
-    }
-    $scan_input connect $chain_net
-    set chain_net [[$inst findITerm Q] getNet]
-    if {$chain_net eq "NULL"} {
-      set chain_net [odb::dbNet_create $block "scan_chain_${chain}_[$inst getId]"]
-      [$inst findITerm Q] connect $chain_net
-    }
-    set previous_inst $inst
-  }
+  # Flop to flop
+  lassign [wire_chain $chain $chain_net $order "" $buffer_master [expr {$scan_hop_buffer_length * $dbu}]] chain_net wire hop_buffers
 
   # Scan output buffer, which the synthesized netlist ties low
   set out_net [port_net "scan_out\[$chain\]"]
@@ -150,16 +122,17 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     $chain [llength $order] $chain $chain [[lindex $order 0] getName] [[lindex $order end] getName] [expr {double($wire) / $dbu}] $hop_buffers]
 }
 
-# Every scan flop in exactly one chain, and the chains balanced
-set seen [dict create]
-foreach order $chains {
-  foreach inst $order {
-    dict incr seen [$inst getName]
+# Walk each chain from its scan input to its scan output, and check that
+# the chains hold every register but the listed exceptions, and are balanced
+set walked {}
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  lassign [scan_walk stitch [port_net "scan_in\[$chain\]"] "scan_out\[$chain\]"] order ended
+  if {!$ended} {
+    error "stitch: chain $chain ends after [llength $order] flops without reaching scan_out\[$chain\]"
   }
+  lappend walked {*}$order
 }
-if {[dict size $seen] != $flop_count || [lsort -unique [dict values $seen]] ne "1"} {
-  error "stitch: the chains do not hold every scan flop exactly once"
-}
+check_chains_hold stitch $block $walked $scan_exceptions
 set longest [tcl::mathfunc::max {*}$lengths]
 set shortest [tcl::mathfunc::min {*}$lengths]
 set imbalance [expr {100.0 * ($longest - $shortest) / $shortest}]

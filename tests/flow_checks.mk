@@ -20,7 +20,7 @@ flow_check_expect = if $(3) > $(1) 2>&1; then \
 # Partition stitching
 FLOW_PART_STITCH_TESTS := test-flow-stitch-count test-flow-stitch-balance test-flow-stitch-port \
 	test-flow-stitch-out-driver test-flow-stitch-sync-end test-flow-stitch-enable-fanout \
-	test-flow-stitch-enable-open
+	test-flow-stitch-enable-open test-flow-stitch-plain-flop test-flow-stitch-shared-output
 $(FLOW_PART_STITCH_TESTS): FLOW_STAGE = stitch
 $(FLOW_PART_STITCH_TESTS): FLOW_INPUT = 6_dplace
 test-flow-stitch-count: FLOW_FAULT = stitch_few_flops
@@ -37,10 +37,14 @@ test-flow-stitch-enable-fanout: FLOW_FAULT = stitch_enable_fanout
 test-flow-stitch-enable-fanout: FLOW_MESSAGE = stitch: scan enable net scan_en drives [0-9]+ inputs
 test-flow-stitch-enable-open: FLOW_FAULT = stitch_enable_open
 test-flow-stitch-enable-open: FLOW_MESSAGE = stitch: 1 scan enables are not driven by scan_en through its buffer tree
+test-flow-stitch-plain-flop: FLOW_FAULT = stitch_plain_flop
+test-flow-stitch-plain-flop: FLOW_MESSAGE = stitch: the chains hold ([0-9]+) of [0-9]+ registers outside the scan exceptions, such as
+test-flow-stitch-shared-output: FLOW_FAULT = stitch_shared_output
+test-flow-stitch-shared-output: FLOW_MESSAGE = stitch: chain [0-9]+ ends after [0-9]+ flops without reaching scan_out
 
 # Partition finish
 FLOW_PART_FINISH_TESTS := test-flow-finish-inverted test-flow-finish-break test-flow-finish-count \
-	test-flow-finish-fanout
+	test-flow-finish-fanout test-flow-finish-loop
 $(FLOW_PART_FINISH_TESTS): FLOW_STAGE = finish
 $(FLOW_PART_FINISH_TESTS): FLOW_INPUT = 10_eco
 test-flow-finish-inverted: FLOW_FAULT = finish_inverted
@@ -51,20 +55,26 @@ test-flow-finish-count: FLOW_FAULT = finish_stray_flop
 test-flow-finish-count: FLOW_MESSAGE = finish: the chains hold ([0-9]+) of [0-9]+ scan flops
 test-flow-finish-fanout: FLOW_FAULT = finish_fanout
 test-flow-finish-fanout: FLOW_MESSAGE = finish: 1 nets over the fanout limit of 8, such as \{?scan_en \([0-9]+\)
+test-flow-finish-loop: FLOW_FAULT = finish_loop
+test-flow-finish-loop: FLOW_MESSAGE = finish: the chain to scan_out\[0\] comes back to
 
 # Top stitching and finish. The balance tests read a partition trace whose
 # chains are 100 and 2443 flops long, on the top's own database.
-FLOW_TOP_TESTS := test-flow-top-stitch-balance test-flow-top-finish-balance test-flow-top-finish-input \
-	test-flow-top-finish-break test-flow-top-finish-inverted test-flow-top-finish-port \
-	test-flow-top-finish-count
-test-flow-top-stitch-balance: FLOW_STAGE = stitch
-test-flow-top-stitch-balance: FLOW_INPUT = 6_dplace
+FLOW_TOP_TESTS := test-flow-top-stitch-balance test-flow-top-stitch-plain-flop test-flow-top-stitch-shared-output \
+	test-flow-top-finish-balance test-flow-top-finish-input test-flow-top-finish-break \
+	test-flow-top-finish-inverted test-flow-top-finish-port test-flow-top-finish-count
+$(filter test-flow-top-stitch-%,$(FLOW_TOP_TESTS)): FLOW_STAGE = stitch
+$(filter test-flow-top-stitch-%,$(FLOW_TOP_TESTS)): FLOW_INPUT = 6_dplace
 $(filter test-flow-top-finish-%,$(FLOW_TOP_TESTS)): FLOW_STAGE = finish
 $(filter test-flow-top-finish-%,$(FLOW_TOP_TESTS)): FLOW_INPUT = 10_eco
 $(FLOW_TOP_TESTS): FLOW_SCAN_REPORT = $(FLOW_CHECKS_PART)/reports/11_final_scan.rpt
 test-flow-top-stitch-balance test-flow-top-finish-balance: FLOW_FAULT = none
 test-flow-top-stitch-balance test-flow-top-finish-balance: FLOW_SCAN_REPORT = tests/cases/part_scan_unbalanced.rpt
 test-flow-top-stitch-balance: FLOW_MESSAGE = stitch: chains differ by [0-9.]+%
+test-flow-top-stitch-plain-flop: FLOW_FAULT = stitch_plain_flop
+test-flow-top-stitch-plain-flop: FLOW_MESSAGE = stitch: the chains hold ([0-9]+) of [0-9]+ registers outside the scan exceptions, such as
+test-flow-top-stitch-shared-output: FLOW_FAULT = stitch_shared_output
+test-flow-top-stitch-shared-output: FLOW_MESSAGE = stitch: chain [0-9]+ ends after [0-9]+ top flops without reaching scan_out
 test-flow-top-finish-balance: FLOW_MESSAGE = finish: chains differ by [0-9.]+%
 test-flow-top-finish-input: FLOW_FAULT = finish_part_input
 test-flow-top-finish-input: FLOW_MESSAGE = finish: scan_in\[0\] does not reach u_part0/scan_in\[0\]

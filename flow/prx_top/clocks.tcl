@@ -141,43 +141,10 @@ foreach clock $clock_names {
   }
 }
 
-# Fanout of every net of the clock networks, walked from the clock ports
-# through buffers, inverters, clock gates and muxes
-set clock_fanout 0
-set clock_fanout_net ""
-set clock_nets {}
-foreach port $clock_ports {
-  lappend clock_nets [[[ord::get_db_block] findBTerm $port] getNet]
-}
-set seen [dict create]
-for {set index 0} {$index < [llength $clock_nets]} {incr index} {
-  set net [lindex $clock_nets $index]
-  if {[dict exists $seen [$net getId]]} {
-    continue
-  }
-  dict set seen [$net getId] 1
-  set loads 0
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    incr loads
-    set inst [$iterm getInst]
-    if {![regexp {^sg13g2_(buf|inv|slgcp|lgcp|mux2)_} [[$inst getMaster] getName]]} {
-      continue
-    }
-    foreach out [$inst getITerms] {
-      if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
-        lappend clock_nets [$out getNet]
-      }
-    }
-  }
-  if {$loads > $clock_fanout} {
-    set clock_fanout $loads
-    set clock_fanout_net [$net getName]
-  }
-}
-puts $output [format "fanout: %d clock nets, largest fanout %d on %s, limit %d" [dict size $seen] $clock_fanout $clock_fanout_net $cts_cluster_size]
+# Fanout of every net of the clock networks
+source flow/clock_fanout.tcl
+lassign [clock_network_fanout $clock_ports] clock_net_count clock_fanout clock_fanout_net
+puts $output [format "fanout: %d clock nets, largest fanout %d on %s, limit %d" $clock_net_count $clock_fanout $clock_fanout_net $cts_cluster_size]
 if {$clock_fanout > $cts_cluster_size} {
   lappend failures "clock net $clock_fanout_net drives $clock_fanout pins"
 }

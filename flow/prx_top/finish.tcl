@@ -16,39 +16,8 @@ write_db $build_dir/11_final.odb
 write_def $build_dir/11_final.def
 write_verilog -remove_cells $fill_cells $build_dir/11_final.v
 
-# Follow a scan path from a net through buffers and inverter pairs to the
-# next scan input, or to the given port
-proc scan_next {net port {depth 0} {inverted 0}} {
-  set found {}
-  foreach bterm [$net getBTerms] {
-    if {[$bterm getName] eq $port} {
-      if {$inverted} {
-        error "finish: $port is driven inverted"
-      }
-      lappend found PORT
-    }
-  }
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    set inst [$iterm getInst]
-    set master_name [[$inst getMaster] getName]
-    if {[[$iterm getMTerm] getName] eq "SCD"} {
-      if {$inverted} {
-        error "finish: [$inst getName] takes its scan input inverted"
-      }
-      lappend found $inst
-    } elseif {$depth < 12 && [regexp {^sg13g2_(buf|inv)_} $master_name]} {
-      foreach out [$inst getITerms] {
-        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
-          lappend found {*}[scan_next [$out getNet] $port [expr {$depth + 1}] [expr {$inverted ^ [string match sg13g2_inv_* $master_name]}]]
-        }
-      }
-    }
-  }
-  return $found
-}
+# Scan chain tracing
+source flow/scan_chains.tcl
 
 # Trace the top's part of each chain in the final netlist, from the
 # partition's scan output to the scan output port, and check that the scan
@@ -84,13 +53,9 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   if {!$reached} {
     error "finish: scan_in\[$chain\] does not reach [$part getName]/scan_in\[$part_chain\]"
   }
-  set next [scan_next [[$part findITerm "scan_out\[$part_chain\]"] getNet] $port]
-  set length 0
-  while {[llength $next] == 1 && [lindex $next 0] ne "PORT"} {
-    incr length
-    set next [scan_next [[[lindex $next 0] findITerm Q] getNet] $port]
-  }
-  if {$next ne "PORT"} {
+  lassign [scan_walk finish [[$part findITerm "scan_out\[$part_chain\]"] getNet] $port] order ended
+  set length [llength $order]
+  if {!$ended} {
     error "finish: chain $chain breaks after $length top flops"
   }
   set part_length [dict get $part_lengths $part_chain]
@@ -98,12 +63,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   puts $scan_report "chain $chain: [expr {$part_length + $length}] flops, scan_in\[$chain\] through [$part getName] chain $part_chain ($part_length) and $length top flops to $port"
   incr chained $length
 }
-set scan_flops 0
-foreach inst [$block getInsts] {
-  if {[$inst findITerm SCD] ne "NULL"} {
-    incr scan_flops
-  }
-}
+set scan_flops [scan_flop_count $block]
 set longest [tcl::mathfunc::max {*}$lengths]
 set shortest [tcl::mathfunc::min {*}$lengths]
 set imbalance [expr {100.0 * ($longest - $shortest) / $shortest}]
@@ -117,26 +77,8 @@ if {$imbalance > $scan_balance_pct} {
   error "finish: chains differ by [format %.1f $imbalance]%"
 }
 
-# Every signal net within the fanout limit, counted in scan shift too,
-# where the scan enable and the chains are live
-set over {}
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} {
-    continue
-  }
-  set loads 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      incr loads
-    }
-  }
-  if {$loads > $scan_enable_fanout} {
-    lappend over "[$net getName] ($loads)"
-  }
-}
-if {[llength $over]} {
-  error "finish: [llength $over] nets over the fanout limit of $scan_enable_fanout, such as [lrange $over 0 4]"
-}
+# Check the fanout of every signal net
+check_fanout finish $block $scan_enable_fanout
 
 # Extract the parasitics with OpenROAD's extractor, in a session of its own
 # on the DEF, as sign-off does. The router's own extraction read the

@@ -142,8 +142,8 @@ if {[llength $between]} {
 puts "stitch: [llength $between] buffers taken out between the partitions' scan outputs and their ports"
 
 # Wire each chain: the partition's scan output, then the slice's flops, then
-# the scan output port's buffer. A hop longer than the given length gets a
-# buffer beside the flop that drives it.
+# the scan output port's buffer
+source flow/scan_chains.tcl
 set buffer_master [$db findMaster $scan_port_buffer]
 set report [open $build_dir/reports/scan_chains.rpt w]
 set lengths {}
@@ -184,34 +184,8 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   set order [nearest_order $slice [expr {round($start_x)}] [expr {round($start_y)}] $tile]
   lappend order [lindex $last 0]
 
-  set wire 0
-  set hop_buffers 0
-  set previous_x [expr {round($start_x)}]
-  set previous_y [expr {round($start_y)}]
-  foreach inst $order {
-    set scan_input [$inst findITerm SCD]
-    $scan_input disconnect
-    lassign [$inst getLocation] x y
-    set hop [expr {abs($x - $previous_x) + abs($y - $previous_y)}]
-    set wire [expr {$wire + $hop}]
-    if {$hop > $scan_hop_buffer_length * $dbu} {
-      set hop_buffer [odb::dbInst_create $block $buffer_master "scan_hop_buffer_${chain}_$hop_buffers"]
-      $hop_buffer setLocation $previous_x $previous_y
-      $hop_buffer setPlacementStatus PLACED
-      [$hop_buffer findITerm A] connect $chain_net
-      set chain_net [odb::dbNet_create $block "scan_hop_${chain}_$hop_buffers"]
-      [$hop_buffer findITerm X] connect $chain_net
-      incr hop_buffers
-    }
-    $scan_input connect $chain_net
-    set chain_net [[$inst findITerm Q] getNet]
-    if {$chain_net eq "NULL"} {
-      set chain_net [odb::dbNet_create $block "scan_chain_${chain}_[$inst getId]"]
-      [$inst findITerm Q] connect $chain_net
-    }
-    set previous_x $x
-    set previous_y $y
-  }
+  set start [list [expr {round($start_x)}] [expr {round($start_y)}]]
+  lassign [wire_chain $chain $chain_net $order $start $buffer_master [expr {$scan_hop_buffer_length * $dbu}]] chain_net wire hop_buffers
   [$port_buffer findITerm A] connect $chain_net
 
   set length [expr {[dict get $part_lengths $part_chain] + [llength $order]}]
@@ -221,16 +195,20 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     [expr {double($wire) / $dbu}] $hop_buffers]
 }
 
-# Every top scan flop in exactly one chain, and the chains balanced
-set seen [dict create]
-foreach slice $slices {
-  foreach flop $slice {
-    dict incr seen [[lindex $flop 0] getName]
+# Walk each chain from its partition's scan output to the scan output
+# port, and check that the chains hold every top register but the listed
+# exceptions, and are balanced
+set walked {}
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set part [$block findInst "u_part[expr {$chain / $part_chains}]"]
+  set part_output [$part findITerm "scan_out\[[expr {$chain % $part_chains}]\]"]
+  lassign [scan_walk stitch [$part_output getNet] "scan_out\[$chain\]"] order ended
+  if {!$ended} {
+    error "stitch: chain $chain ends after [llength $order] top flops without reaching scan_out\[$chain\]"
   }
+  lappend walked {*}$order
 }
-if {[dict size $seen] != $flop_count || [lsort -unique [dict values $seen]] ne "1"} {
-  error "stitch: the chains do not hold every top scan flop exactly once"
-}
+check_chains_hold stitch $block $walked $scan_exceptions
 set longest [tcl::mathfunc::max {*}$lengths]
 set shortest [tcl::mathfunc::min {*}$lengths]
 set imbalance [expr {100.0 * ($longest - $shortest) / $shortest}]

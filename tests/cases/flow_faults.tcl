@@ -53,6 +53,33 @@ proc chained_flop {} {
   error "flow_faults: no scan flop has its scan input connected"
 }
 
+# Put an instance of another master in the place of a cell, under its name,
+# on the nets of the pins that both masters have
+proc swap_master {old master_name} {
+  global block db
+  set name [$old getName]
+  set location [$old getLocation]
+  set orient [$old getOrient]
+  set nets {}
+  foreach iterm [$old getITerms] {
+    if {[$iterm getNet] ne "NULL"} {
+      dict set nets [[$iterm getMTerm] getName] [$iterm getNet]
+    }
+  }
+  odb::dbInst_destroy $old
+  set new [odb::dbInst_create $block [$db findMaster $master_name] $name]
+  $new setOrient $orient
+  $new setLocation {*}$location
+  $new setPlacementStatus PLACED
+  dict for {pin net} $nets {
+    set iterm [$new findITerm $pin]
+    if {$iterm ne "NULL"} {
+      $iterm connect $net
+    }
+  }
+  return $new
+}
+
 switch $fault {
   stitch_few_flops {
     # Leave a single scan flop for the two chains
@@ -80,26 +107,27 @@ switch $fault {
     if {$old eq "NULL"} {
       error "flow_faults: no first stage of the reset synchronizer"
     }
-    set name [$old getName]
-    set location [$old getLocation]
-    set orient [$old getOrient]
-    set nets {}
-    foreach iterm [$old getITerms] {
-      if {[$iterm getNet] ne "NULL"} {
-        dict set nets [[$iterm getMTerm] getName] [$iterm getNet]
-      }
-    }
     set keep [eastmost $scan_flops]
     keep_scan_flops [list $keep]
-    odb::dbInst_destroy $old
-    set twin [odb::dbInst_create $block [$db findMaster sg13g2_sdfrbpq_1] $name]
-    $twin setOrient $orient
-    $twin setLocation {*}$location
-    $twin setPlacementStatus PLACED
-    dict for {pin net} $nets {
-      [$twin findITerm $pin] connect $net
-    }
+    set twin [swap_master $old sg13g2_sdfrbpq_1]
     puts "flow_faults: [$twin getName] is a scan flop, [$keep getName] is kept east of it"
+  }
+  stitch_plain_flop {
+    # Put a plain flop in the place of one scan flop, as a scan swap that
+    # missed it would leave it
+    set old [lindex $scan_flops 0]
+    set master_name [string map {sg13g2_sd sg13g2_d} [[$old getMaster] getName]]
+    set plain [swap_master $old $master_name]
+    puts "flow_faults: [$plain getName] is a plain $master_name"
+  }
+  stitch_shared_output {
+    # Drive the output net of one scan flop from a second one as well, so
+    # that the flops that follow them in the chains share a scan input net
+    set first [lindex $scan_flops 0]
+    set second [lindex $scan_flops 1]
+    [$second findITerm Q] disconnect
+    [$second findITerm Q] connect [[$first findITerm Q] getNet]
+    puts "flow_faults: [$second getName] drives the output net of [$first getName]"
   }
   stitch_enable_fanout {
     # Move nine scan enables onto the scan_en port's net and forbid repairs
@@ -134,6 +162,37 @@ switch $fault {
     set inst [chained_flop]
     [$inst findITerm SCD] disconnect
     puts "flow_faults: [$inst getName] has its scan input open"
+  }
+  finish_loop {
+    # Find the first flop of chain 0 through the buffers of scan_in[0], and
+    # drive its own scan input net from its output, so that the chain comes
+    # back to it
+    set first ""
+    set front [list [[$block findBTerm "scan_in\[0\]"] getNet]]
+    while {$first eq "" && [llength $front]} {
+      set next {}
+      foreach net $front {
+        foreach iterm [$net getITerms] {
+          if {![$iterm isInputSignal]} {
+            continue
+          }
+          set inst [$iterm getInst]
+          if {[[$iterm getMTerm] getName] eq "SCD"} {
+            set first $inst
+          } elseif {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+            lappend next [[$inst findITerm X] getNet]
+          }
+        }
+      }
+      set front $next
+    }
+    if {$first eq ""} {
+      error "flow_faults: scan_in\[0\] reaches no scan input"
+    }
+    set scan_net [[$first findITerm SCD] getNet]
+    [$first findITerm Q] disconnect
+    [$first findITerm Q] connect $scan_net
+    puts "flow_faults: [$first getName] drives its own scan input net [$scan_net getName]"
   }
   finish_stray_flop {
     # Add a scan flop that no chain holds
