@@ -98,7 +98,9 @@
    "+test=resets",
    "+test=bist",
    "+test=tap",
-   "+test=bursts"
+   "+test=bursts",
+   "+test=bist_end",
+   "+test=full_scale"
   ]
  },
  "spec": "doc/specification.rst",

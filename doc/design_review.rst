@@ -212,9 +212,9 @@ the first, the ties and the loop latency of 21 and 22 cycles.
      - After such a clear, the arrivals of the partitions still to come are dropped for
        ``LANE_ELECTRODES`` - 1 cycles, the bound on how far apart the partitions close a
        window.
-     - Not covered by a test yet. The reference model ends every partition's BIST at the
-       top's end, so it cannot give the expected frames of such a case. The fix passes every
-       existing top test (sign-off bench, run top-rtl-2).
+     - ``prx_top_tb +test=bist_end``: partition 0 closes every window 60 cycles after the
+       others, and the top's BIST ends between the partitions' vectors of window 4. The
+       frames after the end must pair the vectors of one window, as the model gives.
    * - T2
      - low
      - With the window event one edge later, the first report beat of a partition can reach

@@ -12,8 +12,8 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import arith  # noqa: E402
 from afe import Lanes, Pen, Scene, Sweeper  # noqa: E402
 from arith import (  # noqa: E402
-    BINS, CLK_SMP_MHZ, COSINE, LANES, PARTS, QUARTER, SINE, SWEEP_CYCLES, cordic_angle,
-    frequency_word, magnitude, sat, word_hertz, wrap,
+    BINS, CLK_SMP_MHZ, COSINE, LANE_ELECTRODES, LANES, PARTS, QUARTER, SINE, SWEEP_CYCLES, TRK_LATENCY,
+    cordic_angle, frequency_word, magnitude, sat, word_hertz, wrap,
 )
 from part_run import PartitionRun  # noqa: E402
 import partition  # noqa: E402
@@ -182,7 +182,7 @@ def test_drop_register():
         for electrode in range(12):
             cycle = sweeper.burst(cycle, electrode, length=5 if electrode < p else 8)
     actions = [(900 + 8 * p, "read", 0x040 + 4 * p, 0xFFFFFFFF) for p in range(PARTS)]
-    run = TopRun(lanes, actions, cycles, bist_bound=9000).run()
+    run = TopRun(lanes, actions, cycles).run()
     values = [value for _, value in sorted(run.reads, key=lambda item: item[0][2])]
     check("DROP[p] counts partial bursts", values == list(range(PARTS)), "(%s)" % values)
 
@@ -209,7 +209,7 @@ def test_loop(inject):
     for p in range(PARTS):
         for electrode in range(64):
             actions.append((20, "baseline", p, electrode, [0, 0, 0, 0]))
-    run = TopRun(lanes, actions, cycles, bist_bound=9000).run()
+    run = TopRun(lanes, actions, cycles).run()
     words = [frame["words"][16] for frame in run.listed]
     final_hz = word_hertz(run.bins[0].word)
     error_hz = final_hz - pen_hz
@@ -219,9 +219,51 @@ def test_loop(inject):
     check("frames listed", len(words) >= windows - 4, "(%d frames)" % len(words))
 
 
+def bist_end_run(late):
+    # Partition 0 sends each window late cycles after the others. The lanes
+    # restart after the partitions' BIST so that the others send window 2
+    # 20 cycles before the earliest edge of the top's BIST end.
+    code = 1
+    window_cycles = (1 << code) * SWEEP_CYCLES
+    start = 400
+    end_first = start + top_run.TOP_BIST_CYCLES
+    resume = end_first - 20 - TRK_LATENCY - 3 * window_cycles + 1
+    windows = 6
+    cycles = resume + windows * window_cycles + late + 2000
+    pen = Pen(4.3, 1.6, 225e3, 225e3, 1200.0, 0.0, spread=1.0)
+    scene = Scene([pen], seed=8, noise=2.0, offset=0)
+    lanes = Lanes(PARTS * LANES, cycles)
+    for p in range(PARTS):
+        for k in range(LANES):
+            skew = late if p == 0 else 0
+            Sweeper(scene, lanes, p * LANES + k, p, k).sweeps(resume + skew, windows * (1 << code))
+    actions = [(8, "write", 0x004, code), (12, "write", 0x00C, 0xFFFFFF), (start, "bist_packet")]
+    for p in range(PARTS):
+        for electrode in range(64):
+            actions.append((20, "baseline", p, electrode, [0, 0, 0, 0]))
+    return TopRun(lanes, actions, cycles).run()
+
+
+def test_bist_end():
+    run = bist_end_run(56)
+    windows = [window for epoch, window, _ in run.lasts if epoch == 1]
+    first = [frame["sequence"] for frame in run.listed][:1]
+    check("BIST end drops the window it cuts", windows == [0, 1, 3, 4, 5], "(windows %s)" % windows)
+    check("frames restart after the BIST end", first == [0] and len(run.listed) >= 2,
+          "(%d frames)" % len(run.listed))
+    parts = {frame["words"][17] >> 18 & 3 for frame in run.listed}
+    check("partition 0 leads after the cut", parts == {0}, "(partitions %s)" % sorted(parts))
+    message = ""
+    try:
+        bist_end_run(LANE_ELECTRODES + 24)
+    except ValueError as error:
+        message = str(error)
+    check("late vector after a BIST end refused", "too late" in message, "(%s)" % message[:60])
+
+
 def main():
     parser = argparse.ArgumentParser(description="Self-test of the reference model.")
-    parser.add_argument("--inject", choices=["table", "cordic", "advance", "loop", "guard", "drops"],
+    parser.add_argument("--inject", choices=["table", "cordic", "advance", "loop", "guard", "drops", "cut"],
                         help="break one value on purpose to see the test fail")
     arguments = parser.parse_args()
     if arguments.inject == "table":
@@ -236,6 +278,9 @@ def main():
         partition.BASE_GUARD_AFTER = 0
     if arguments.inject == "drops":
         TopRun.drop_register = lambda self, p, sent, edge: 0
+    if arguments.inject == "cut":
+        # a BIST end that keeps the vectors of a window only partly in
+        top_run.TopRun.end_bist = lambda self: (setattr(self, "bist_end", None), setattr(self, "bist_done", True))
     test_table()
     test_cordic()
     test_arithmetic()
@@ -244,6 +289,7 @@ def main():
     test_drop_register()
     test_phase_advance(arguments.inject)
     test_loop(arguments.inject)
+    test_bist_end()
     print("test_model: %d passed, %d failed" % (len(PASSED), len(FAILURES)))
     if FAILURES:
         print("test_model: FAIL (%s)" % ", ".join(FAILURES))

@@ -1,8 +1,8 @@
 """Top-level model: NCO bank, tracking loop and result frames"""
 
 from arith import (
-    BINS, FRAME_LOAD, GROUP_BINS, LANES, LOOP_LOAD, MASK32, PARTS, PORT_REGISTER, cordic_angle,
-    frequency_error, loop_filter, magnitude,
+    BINS, FRAME_LOAD, GROUP_BINS, LANE_ELECTRODES, LANES, LOOP_LOAD, MASK32, PARTS, PORT_REGISTER,
+    TRK_LATENCY, cordic_angle, frequency_error, loop_filter, magnitude,
 )
 from partition import REPORT_EARLIEST, REPORT_LATEST, Oscillators, Partition
 
@@ -12,6 +12,21 @@ WINDOW_WORDS = 32
 # A packet's effect reaches the clk_smp registers this many cycles after the
 # action; cases keep every boundary that it could meet well clear of it.
 LINK_DELAY = 24
+
+# A TAP start reaches the BIST control within this many cycles of the action,
+# which covers the testbench's instruction and data scans.
+TAP_DELAY = 400
+
+# After the start is taken, the partitions' runs end in 911 cycles and the
+# result buffer's run in 7,180: March C+ makes 14 accesses an address, on 64
+# addresses in a partition and on 256 for each port of the result buffer, and
+# the switch in and out takes the rest.
+PART_BIST_CYCLES = 911
+TOP_BIST_CYCLES = 7180
+
+# A tracked vector that reaches the top's port register this close to the
+# edge of the top's BIST end could be cut or kept, so cases keep clear of it.
+BIST_END_GUARD = TRK_LATENCY + PORT_REGISTER
 
 # A counter read is only predicted this far from the counter's increments.
 READ_GUARD = 16
@@ -46,11 +61,10 @@ class BinState:
 class TopRun:
     """Applies a top case's actions and lane inputs to the model"""
 
-    def __init__(self, lanes, actions, cycles, bist_bound):
+    def __init__(self, lanes, actions, cycles):
         self.lanes = lanes
         self.actions = sorted(actions, key=lambda action: action[0])
         self.cycles = cycles
-        self.bist_bound = bist_bound
         self.lo = Oscillators()
         self.parts = [Partition(p, self.lo) for p in range(PARTS)]
         self.epoch = 0
@@ -60,7 +74,10 @@ class TopRun:
         self.unknown_opcodes = 0
         self.ready_schedule = [(0, 1)] + [(a[0], a[2]) for a in self.actions if a[1] == "tx_ready"]
         self.dropped = []
-        self.link_events = 0
+        self.link_resets = 0
+        self.bist_discards = 0
+        self.discards_known = True
+        self.last_event = None
         self.reset_registers()
         self.stamp0 = 0
         self.new_epoch()
@@ -73,19 +90,22 @@ class TopRun:
         self.bins = [BinState() for _ in range(BINS)]
         self.frame_windows = 1
 
-    def new_epoch(self):
+    def new_epoch(self, keep_loop=False):
         self.part_epochs = [part.epoch for part in self.parts]
         self.seen = [0] * PARTS
-        self.previous_window = None
+        if not keep_loop:
+            self.previous_window = None
+            self.previous = None
         self.arrivals = {}
         self.window_events = {}
         self.records = {}
-        self.previous = None
         self.frame_count = 0
         self.frame_windows = ((self.registers[0x004] >> 4) & 3) + 1
         self.frame_members = []
         self.frame_sequence = 0
         self.bist_end = None
+        self.part_bist_end = None
+        self.cut_windows = {}
         for state in self.bins:
             state.stale = set()
 
@@ -106,26 +126,25 @@ class TopRun:
                     part.reset_release(edge)
                 self.new_epoch()
                 part_release = None
-            if self.bist_end is not None and edge == self.bist_end:
-                for part in self.parts:
-                    part.bist_end(edge)
-                self.new_epoch()
-                self.bist_done = True
+            if self.part_bist_end is not None:
+                self.part_bist_step(edge)
+            if self.bist_end is not None and edge == self.bist_end[1]:
+                self.end_bist()
 
             while pending and pending[0][0] == edge:
                 action = pending.pop(0)
                 kind = action[1]
                 if kind == "reset":
                     if action[2] != "tap":
-                        self.link_events += 1
+                        self.link_resets += 1
                     if action[2] == "smp":
                         self.smp_reset(edge)
                         release = edge + action[3]
                         effects = []
                 elif kind == "tap_bist":
-                    self.start_bist(edge)
+                    self.start_bist(edge, TAP_DELAY)
                 elif kind == "bist_packet":
-                    self.start_bist(edge)
+                    self.start_bist(edge, LINK_DELAY)
                 elif kind in ("write", "read", "baseline", "raw"):
                     effects.append((edge + LINK_DELAY, action))
                 elif kind == "tx_ready":
@@ -156,18 +175,60 @@ class TopRun:
         self.reset_registers()
         self.epoch += 1
         self.window_events = {}
+        self.cut_windows = {}
         self.bist_end = None
+        self.part_bist_end = None
 
-    def start_bist(self, edge):
+    # The start is taken within delay cycles of the action, so each end is
+    # known as a span of edges.
+    def start_bist(self, edge, delay):
         if self.bist_end is not None or any(part.in_reset for part in self.parts):
             return
         for part in self.parts:
             part.bist_start(edge, lenient=True)
-        self.link_events += 1
+        self.count_start_discards(edge)
         self.epoch += 1
         self.window_events = {}
-        self.bist_end = edge + self.bist_bound
+        self.arrivals = {}
+        self.cut_windows = {}
+        self.records = {}
+        self.frame_members = []
+        self.part_bist_end = (edge + PART_BIST_CYCLES, edge + delay + PART_BIST_CYCLES)
+        self.bist_end = (edge + TOP_BIST_CYCLES, edge + delay + TOP_BIST_CYCLES)
         self.bist_done = False
+
+    # The start discards every buffered frame. Its count is known only when
+    # no frame can still be in the buffer: F = 1, the MCU has taken every
+    # word, and the last window event is long enough ago for its frame to
+    # have been sent.
+    def count_start_discards(self, edge):
+        send = int((BINS * WINDOW_WORDS * self.frame_windows + 2) * 153.6 / 96.0) + FRAME_SEND_SLACK
+        stalled = any(level == 0 and when < edge for when, level in self.ready_schedule)
+        recent = self.last_event is not None and edge - self.last_event < REPORT_LATEST + send
+        if self.frame_windows != 1 or stalled or recent:
+            self.discards_known = False
+
+    def part_bist_step(self, edge):
+        first, last = self.part_bist_end
+        if first <= edge <= last and any(valid for valid, _, _ in self.lanes.inputs(edge)):
+            raise ValueError("a lane sample at cycle %d meets the partitions' BIST end" % edge)
+        if edge == last:
+            for part in self.parts:
+                part.bist_end(edge)
+            self.part_bist_end = None
+
+    # The top's BIST end drops a window that is only partly in, and the
+    # vectors of it that the other partitions send in the next
+    # LANE_ELECTRODES - 1 cycles. The loop keeps its record of the last window.
+    def end_bist(self):
+        first = self.bist_end[0]
+        cut = {}
+        for window, arrivals in self.arrivals.items():
+            missing = [p for p in range(PARTS) if p not in arrivals]
+            cut[window] = (missing, first + LANE_ELECTRODES - 1)
+        self.new_epoch(keep_loop=True)
+        self.cut_windows = cut
+        self.bist_done = True
 
     # MCU packets
 
@@ -219,10 +280,13 @@ class TopRun:
         if 0x040 <= address < 0x050 and address % 4 == 0:
             return self.drop_register((address - 0x040) // 4, sent, edge)
         if address == 0x054:
-            # Only the unknown-opcode field is modelled.
-            if self.link_events:
-                raise ValueError("LINK_DROP read at cycle %d after a reset or BIST" % sent)
-            return (self.unknown_opcodes & 0xFF) << 24
+            # The fields of resets are not modelled.
+            if self.link_resets:
+                raise ValueError("LINK_DROP read at cycle %d after a reset" % sent)
+            if not self.discards_known:
+                raise ValueError("LINK_DROP read at cycle %d after a BIST start that may meet a buffered frame"
+                                 % sent)
+            return (self.unknown_opcodes & 0xFF) << 24 | min(self.bist_discards, 0xFF) << 16
         if address in (0x058, 0x05C):
             raise ValueError("the model gives no value for register %03x" % address)
         return 0
@@ -247,6 +311,17 @@ class TopRun:
             if event["epoch"] != part.epoch:
                 continue
             window = event["window"]
+            if self.bist_end is not None:
+                first, last = self.bist_end
+                if first - BIST_END_GUARD <= event["cycle"] <= last + BIST_END_GUARD:
+                    raise ValueError("partition %d sends window %d at cycle %d, at the top's BIST end"
+                                     % (p, window, event["cycle"]))
+            if window in self.cut_windows:
+                missing, deadline = self.cut_windows[window]
+                if p in missing and event["cycle"] > deadline:
+                    raise ValueError("partition %d sends window %d at cycle %d, too late to be dropped after "
+                                     "the BIST end" % (p, window, event["cycle"]))
+                continue
             arrivals = self.arrivals.setdefault(window, {})
             arrivals[p] = event
             if len(arrivals) == PARTS:
@@ -268,8 +343,14 @@ class TopRun:
         self.frame_members.append(window)
         self.frame_count += 1
         frame_start = self.frame_count == self.frame_windows
+        self.last_event = edge
         if frame_start:
-            self.finish_frame(window)
+            # frames that start while the top's BIST runs are discarded and counted
+            if self.bist_end is None:
+                self.finish_frame(window)
+            else:
+                self.frame_members = []
+                self.bist_discards += 1
             self.frame_count = 0
             self.frame_windows = ((self.registers[0x004] >> 4) & 3) + 1
             for b, state in enumerate(self.bins):

@@ -526,6 +526,8 @@ module prx_top_tb;
   logic [31:0] clean_frame_words [$];
   int frames_checked;
   int frames_error;
+  int cut_number;
+  int cut_filler;
 
   // figures
   longint event_stamps [$];
@@ -721,6 +723,8 @@ module prx_top_tb;
         end
       end
       if (first_filler == tx_words.size()) fail("frame with error set and no filler word");
+      cut_number = tx_header[23:16];
+      cut_filler = first_filler;
       $display("[%0d] frame %0d/%0d cut, filler from word %0d", smp_cycle(), tx_epoch, tx_header[23:16], first_filler);
       return;
     end
@@ -1395,7 +1399,9 @@ module prx_top_tb;
       fail($sformatf("bin 1 of partition 2 leads with 0x%08h: the cut baseline packet was loaded", clean_frame_words[40]));
     end
 
-    // a frame with the MCU stalled after about 40 of its words
+    // A frame with the MCU stalled after about 40 of its words. The cut is
+    // judged by the trailer of that frame alone: its filler must start at the
+    // first word that was neither taken nor offered when the reset fell.
     $display("[%0d] smp_rst_n while the MCU holds a frame at word 40", smp_cycle());
     cut_before = frames_error;
     started = smp_cycle();
@@ -1403,14 +1409,34 @@ module prx_top_tb;
     tx_ready_mode = 0;
     stop_generator();
     wait_smp(20);
-    pulse_reset(1'b1, 1'b0);
-    wait_smp(20);
-    tx_ready_mode = 1;
-    started = smp_cycle();
-    while (tx_state != TX_HEADER && smp_cycle() < started + 2000) @(negedge clk_sys);
-    checks++;
-    if (frames_error != cut_before + 1) fail("the frame cut by smp_rst_n was not completed with filler and marked");
+    begin
+      int held_number;
+      int held_words;
+      bit in_frame;
+      in_frame = tx_state == TX_FRAME;
+      held_number = tx_header[23:16];
+      held_words = tx_index + int'(tx_hold);
+      pulse_reset(1'b1, 1'b0);
+      wait_smp(20);
+      tx_ready_mode = 1;
+      started = smp_cycle();
+      while (tx_state != TX_HEADER && smp_cycle() < started + 2000) @(negedge clk_sys);
+      checks++;
+      if (!in_frame) begin
+        fail("no frame was being sent when smp_rst_n fell, so no cut can be judged");
+      end else if (frames_error != cut_before + 1 || cut_number != held_number) begin
+        fail($sformatf("frame %0d, held at word %0d by the MCU, was not completed with filler and marked", held_number,
+                       held_words));
+      end else if (cut_filler != held_words) begin
+        fail($sformatf("frame %0d cut by smp_rst_n after %0d words sent or offered, filler from word %0d", held_number,
+                       held_words, cut_filler));
+      end else begin
+        $display("[%0d] frame %0d cut by smp_rst_n after %0d words sent or offered", smp_cycle(), held_number,
+                 held_words);
+      end
+    end
     link_read(REG_ID, CHIP_ID, 32'hFFFF_FFFF, "ID after a cut frame");
+    link_read(REG_LINK_DROP, {24'h0, dropped[7:0] + 8'd1}, 32'hFFFF_FFFF, "LINK_DROP after a frame cut by smp_rst_n");
     reset_manual = 1'b0;
   endtask
 
@@ -1898,6 +1924,8 @@ module prx_top_tb;
         held_commit_reads();
       end
       "tap": run_tap();
+      "bist_end": run_case_only("top_bist_end");
+      "full_scale": run_case_only("top_full_scale");
       default: fail($sformatf("unknown run %s", test_name));
     endcase
     finish_run();
