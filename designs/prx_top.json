@@ -100,6 +100,7 @@
    "+test=tap",
    "+test=bursts",
    "+test=bist_end",
+   "+test=bist_end_loop",
    "+test=full_scale"
   ]
  },

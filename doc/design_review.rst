@@ -228,3 +228,16 @@ the first, the ties and the loop latency of 21 and 22 cycles.
      - The specification's RTL freeze section still named the RTL of the freeze.
      - "RTL freeze" names the change and its reason.
      - Document change.
+   * - T4
+     - medium
+     - The loop keeps its record of the last window through a BIST start or end. When the
+       end drops a window that is only partly in, the next window is compared with the one
+       before the dropped window, two windows back, and can meet the update conditions over
+       a two-window phase advance. With the loop enabled this applies a wrong correction.
+       It was found by the test of T1 with ``LOOP_THRESHOLD`` lowered.
+     - A window that a BIST start or end drops breaks the chain: the window after it is not
+       compared with any earlier window. A record still in the loop's pipeline at the drop
+       is unlinked as it is kept (specification, "Tracking loop").
+     - ``prx_top_tb +test=bist_end_loop``: the case of ``bist_end`` with ``LOOP_THRESHOLD``
+       at 0x1000. The design before the fix sets the conditions-met bit of bin 2 in the
+       first frame after the end, where the model does not, and fails.

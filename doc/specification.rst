@@ -271,7 +271,9 @@ The update of bin *b* is applied only when its enable bit is set, the tracked
 magnitudes of windows *n* - 1 and *n* both exceed ``LOOP_THRESHOLD``, the
 selected partition and electrode are the same in both, and neither window is
 marked restart or started before an oscillator write of bin *b* took effect.
-The window code *w* is that of partition 0, and a window whose four codes
+Windows *n* - 1 and *n* are neighbours: a window that a BIST start or end
+drops leaves the window after it without a window *n* - 1, so that window
+gets no update. The window code *w* is that of partition 0, and a window whose four codes
 differ is marked restart. The corrected word goes to the NCO bank and to the
 four partitions in the same cycle. Bins 2 and 3 run one cycle behind bins 0
 and 1 from the pair registers on. The loop latency, from the cycle in which

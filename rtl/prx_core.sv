@@ -74,6 +74,7 @@ module prx_core
   logic [PARTS-1:0]                arrive_first;
   logic [PARTS-1:0]                taken;
   logic                            clear;
+  logic                            window_dropped;
   logic [PARTS-1:0]                discard;
   logic [DISCARD_W-1:0]            discard_count;
   logic                            all_in;
@@ -183,6 +184,7 @@ module prx_core
   assign taken = arrive_first & ~discard;
   assign all_in = &(pending | taken);
   assign clear = bist_accept || bist_finish;
+  assign window_dropped = clear && (|(pending | taken));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -325,6 +327,7 @@ module prx_core
       .window_code        (window_code),
       .selected_magnitude (selected_magnitude[bin]),
       .window_restart     (window_restart),
+      .window_dropped     (window_dropped),
       .enable             (loop_enable[bin]),
       .kp                 (loop_kp),
       .ki                 (loop_ki),

@@ -20,6 +20,7 @@ module prx_loop_filter
   input  logic [2:0]         window_code,
   input  logic [MAG_W-1:0]   selected_magnitude,
   input  logic               window_restart,
+  input  logic               window_dropped,
 
   // settings
   input  logic        enable,
@@ -58,6 +59,9 @@ module prx_loop_filter
   logic [INDEX_W-1:0]        last_electrode;
   logic                      last_above;
   logic                      last_valid;
+  logic                      record_linked;
+  logic                      record_in_flight;
+  logic                      unlink_record;
   logic                      conditions_met;
   logic                      applied;
   logic [ANGLE_W-1:0]        advance;
@@ -96,8 +100,36 @@ module prx_loop_filter
   assign integral_shift = {2'b00, window_code} + {1'b0, ki};
   assign proportional_shift = {2'b00, window_code} + {1'b0, kp};
 
-  assign update_met = last_valid && window_valid && last_above && above
+  assign update_met = last_valid && record_linked && window_valid && last_above && above
                       && (last_part == selected_part) && (last_electrode == selected_electrode);
+
+  // A window that a BIST start or end drops breaks the chain of windows, so
+  // the window after it is not compared with the one before it. That record
+  // may still be on its way through the loop, and is then unlinked as it is
+  // kept.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      record_linked <= 1'b0;
+      record_in_flight <= 1'b0;
+      unlink_record <= 1'b0;
+    end else begin
+      if (window_event) begin
+        record_in_flight <= 1'b1;
+      end else if (error_load) begin
+        record_in_flight <= 1'b0;
+      end
+      if (error_load) begin
+        record_linked <= !(unlink_record || window_dropped);
+        unlink_record <= 1'b0;
+      end else if (window_dropped) begin
+        if (record_in_flight || window_event) begin
+          unlink_record <= 1'b1;
+        end else begin
+          record_linked <= 1'b0;
+        end
+      end
+    end
+  end
 
   // keep this window as the record for the next update
   prx_clock_gate u_record_gate (

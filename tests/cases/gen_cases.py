@@ -963,7 +963,7 @@ def make_top_bursts(folder):
     return case
 
 
-def make_top_bist_end(folder):
+def make_top_bist_end(folder, name="top_bist_end", test="bist_end", threshold=0xFFFFFF):
     rng = numpy.random.default_rng(2010)
     pens = workload_pens()
     pen_a, pen_b = pens
@@ -979,13 +979,13 @@ def make_top_bist_end(folder):
     before = 3
     after = 4
     cut = 4
-    case = top_case("top_bist_end", "bist_end", TOP_TRAFFIC + (before + cut + after + 1) * WINDOW_CYCLES
+    case = top_case(name, test, TOP_TRAFFIC + (before + cut + after + 1) * WINDOW_CYCLES
                     + TOP_BIST_CYCLES + SAFE + 3000)
 
-    # Hold LOOP_THRESHOLD at its maximum so that no window meets the update
-    # conditions. The loop keeps its record of window 3 through the BIST end
-    # and compares window 5 with it, where the model needs neighbouring windows.
-    link, _ = top_setup(case, rng, code=1, frames=1, control=0x2100, threshold=0xFFFFFF)
+    # With LOOP_THRESHOLD at its maximum no window meets the update conditions.
+    # The second case lowers it, so that window 5 must not be compared with
+    # window 3 across the dropped window 4 (review finding T4).
+    link, _ = top_setup(case, rng, code=1, frames=1, control=0x2100, threshold=threshold)
     sweepers = top_sweepers(case, scene)
     case.note(TOP_TRAFFIC, "partition 0 closes each window 60 cycles after the others, W = 2, F = 1, loop off")
     closed = 0
@@ -1085,6 +1085,7 @@ CASES = {
     "top_bist": make_top_bist,
     "top_bursts": make_top_bursts,
     "top_bist_end": make_top_bist_end,
+    "top_bist_end_loop": lambda folder: make_top_bist_end(folder, "top_bist_end_loop", "bist_end_loop", 0x1000),
     "top_full_scale": make_top_full_scale,
 }
 
