@@ -28,6 +28,8 @@ set cts_max_skew 0.1
 set result_clock_pins {A_CLK B_CLK A_BIST_CLK B_BIST_CLK}
 set macro_clock_buffer sg13g2_buf_4
 set macro_leaf_lead 0.25
+# A leaf further than this from an SRAM's clock pins widens the window of arrivals
+set macro_leaf_reach 150.0
 # Each partition's clock pin is delayed by buffers of this kind, each about
 # the given delay at the slow corner, until the partition's registers reach
 # the top's mean arrival; the partition's clock report gives their arrival.
@@ -53,6 +55,8 @@ set groute_setup_margin 0.05
 set route_threads 8
 
 # ECO
+# The ECO repairs in this many rounds, each on the extraction of the last.
+set eco_rounds 2
 # Setup is repaired on the extracted routes where it misses this margin.
 set eco_setup_margin 0.05
 # Hold is repaired at the fast corner where it misses this margin.

@@ -75,7 +75,7 @@ for {set index 0} {$index < [llength $tree_nets]} {incr index} {
   }
 }
 
-# The SRAMs hang only on leaves whose registers are clocked up to 0.25 ns
+# The SRAMs hang first on leaves whose registers are clocked up to 0.25 ns
 # before the median leaf, so that the buffer beside the SRAM brings them to it. The
 # tree's depth runs from 7 to 23 buffers, and the nearest leaf with room,
 # beside a partition's early clock pin, clocked an SRAM 0.85 ns early.
@@ -92,12 +92,8 @@ foreach net $leaves {
 }
 set sorted_arrivals [lsort -real [dict values $leaf_arrival]]
 set register_median [lindex $sorted_arrivals [expr {[llength $sorted_arrivals] / 2}]]
-set leaves [lmap net $leaves {
-  set offset [expr {[dict get $leaf_arrival $net] - $register_median}]
-  expr {$offset >= -$macro_leaf_lead && $offset <= 0.0 ? $net : [continue]}
-}]
-puts [format "cts: %d nets on the clk_smp tree, %d leaves within %.2f ns before the median of %.3f ns (%.3f to %.3f)" \
-  [llength $tree_nets] [llength $leaves] $macro_leaf_lead $register_median [lindex $sorted_arrivals 0] [lindex $sorted_arrivals end]]
+puts [format "cts: %d nets on the clk_smp tree, %d leaves, median arrival %.3f ns (%.3f to %.3f)" \
+  [llength $tree_nets] [llength $leaves] $register_median [lindex $sorted_arrivals 0] [lindex $sorted_arrivals end]]
 
 # Hang each SRAM on the register tree: a buffer beside its clock pins, fed
 # from the nearest net at registers that has room, so that its clock arrives
@@ -119,17 +115,28 @@ foreach entry $macro_pins {
     $iterm connect [dict get $hung [$inst getName]]
     continue
   }
+  # Take the nearest leaf with room in the first window of arrivals that has
+  # one within reach. In one run the nearest leaf of the first window stood
+  # 640 um from result macro 3, which then read its data 0.6 ns late.
   lassign [$iterm getAvgXY] found pin_x pin_y
-  set best ""
-  foreach net $leaves {
-    if {[input_count $net] >= $cts_cluster_size} {
-      continue
+  foreach window [list [list -$macro_leaf_lead 0.0] [list -$macro_leaf_lead $macro_leaf_lead] \
+      [list [expr {-2.0 * $macro_leaf_lead}] $macro_leaf_lead]] {
+    lassign $window low high
+    set best ""
+    foreach net $leaves {
+      set offset [expr {[dict get $leaf_arrival $net] - $register_median}]
+      if {$offset < $low || $offset > $high || [input_count $net] >= $cts_cluster_size} {
+        continue
+      }
+      lassign [[$net getFirstOutput] getAvgXY] found leaf_x leaf_y
+      set distance [expr {abs($leaf_x - $pin_x) + abs($leaf_y - $pin_y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $net
+        set best_distance $distance
+      }
     }
-    lassign [[$net getFirstOutput] getAvgXY] found leaf_x leaf_y
-    set distance [expr {abs($leaf_x - $pin_x) + abs($leaf_y - $pin_y)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $net
-      set best_distance $distance
+    if {$best ne "" && $best_distance <= $macro_leaf_reach * $dbu} {
+      break
     }
   }
   if {$best eq ""} {
@@ -145,7 +152,8 @@ foreach entry $macro_pins {
   [$buffer findITerm X] connect $macro_net
   $iterm connect $macro_net
   dict set hung [$inst getName] $macro_net
-  puts [format "cts: %s hangs on %s, %.1f um away" [$inst getName] [$best getName] [expr {double($best_distance) / $dbu}]]
+  puts [format "cts: %s hangs on %s, %.1f um away, %+.3f ns from the median" [$inst getName] [$best getName] \
+    [expr {double($best_distance) / $dbu}] [expr {[dict get $leaf_arrival $best] - $register_median}]]
 }
 adopt_fenced_cells
 detailed_placement

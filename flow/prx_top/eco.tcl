@@ -51,83 +51,6 @@ set setup_before [sta::worst_slack -max]
 set hold_before [sta::worst_slack -min]
 puts [format "eco: before the repair, setup WNS %.3f ns, slow hold WNS %.3f ns" $setup_before $hold_before]
 report_checks -path_delay max -group_path_count 20 -format end > $build_dir/reports/10_eco_before.rpt
-
-# Take out the fill cells, which leave the repair no room
-remove_fillers
-
-eco_note
-
-# Repair setup on the routed nets' parasitics. A repair of slew and load
-# here as well put 13,246 buffers on 11,184 nets and left the router 132,000
-# violations in its third pass, so it is not run.
-global_route -start_incremental
-repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap -skip_buffer_removal
-
-# Delay the clock of each top register whose setup still misses, where the
-# paths that it launches and its hold at the fast corner leave room. The
-# tree clocked top-route-9's worst endpoints (the writer's discard counter,
-# the NCO phase, repeater 0's phase) 0.26 to 0.35 ns before the registers
-# that launch into them, which the repairs could not make up.
-set skew_plan [dict create]
-foreach path [find_timing_paths -path_delay max -group_path_count 10000 -endpoint_path_count 1 -slack_max $eco_setup_margin] {
-  set cell [get_cells -quiet -of_objects [get_property $path endpoint]]
-  if {![llength $cell] || [get_property $cell ref_name] in [list $result_master $part_master]} {
-    continue
-  }
-  set register [get_full_name $cell]
-  set clock [get_pins -quiet "$register/CLK"]
-  if {![llength $clock] || [dict exists $skew_plan $register]} {
-    continue
-  }
-  set launch [find_timing_paths -path_delay max -from $clock -group_path_count 1]
-  set launch_slack [expr {[llength $launch] ? [get_property [lindex $launch 0] slack] : 1e3}]
-  set steps [expr {int(ceil(($eco_setup_margin - [get_property $path slack]) / $skew_step_slow))}]
-  set steps [expr {min($steps, int(floor(($launch_slack - $eco_setup_margin) / $skew_step_slow)), $skew_buffers_max)}]
-  if {$steps > 0} {
-    dict set skew_plan $register [list $steps [get_property $path slack] $launch_slack]
-  }
-}
-
-# Repair hold at the fast corner on the same edit. Sign-off found hold into
-# the result buffer's write data short by up to 0.012 ns at the fast corner
-# and 0.015 ns at the slow one (run top-full-2). The margin is added to the
-# hold uncertainty for the repair alone, and no cell is sized down, since the
-# repair cannot see the slow corner there.
-read_corner fast
-read_spef $build_dir/eco/before_fast.spef
-puts [format "eco: fast hold WNS %.3f ns before its repair" [sta::worst_slack -min]]
-
-# Put the planned clock delays in where the register's hold at the fast
-# corner keeps its margin. The functional timing does not see the scan
-# inputs' hold in shift, which top-route-9 gave at least 0.187 ns at the
-# fast corner on these registers (flat timing), more than the largest delay
-# allowed here.
-set skew_count 0
-dict for {register plan} $skew_plan {
-  lassign $plan steps slack launch_slack
-  set hold 1e3
-  foreach pin [get_pins -of_objects [get_cells $register] -filter "direction == input"] {
-    if {[get_property $pin lib_pin_name] ne "CLK"} {
-      set hold [expr {min($hold, [get_property $pin slack_min])}]
-    }
-  }
-  set steps [expr {min($steps, int(floor(($hold - $eco_hold_margin) / $skew_step_fast)))}]
-  set clock [get_pins "$register/CLK"]
-  lassign [[[$block findInst $register] findITerm CLK] getAvgXY] found pin_x pin_y
-  for {set step 0} {$step < $steps} {incr step} {
-    insert_buffer -buffer_cell $skew_buffer -load_pins $clock -location [list [expr {$pin_x / $dbu}] [expr {$pin_y / $dbu}]] \
-      -buffer_name clock_skew_$skew_count -net_name clock_skew_${skew_count}_net
-    incr skew_count
-  }
-  puts [format "eco: %s setup %.3f ns, launches at %.3f ns, fast hold %.3f ns: %d clock delay buffers" \
-    $register $slack $launch_slack $hold [expr {max($steps, 0)}]]
-}
-puts "eco: $skew_count clock delay buffers on [dict size $skew_plan] registers"
-
-set_clock_uncertainty -hold [expr {$hold_uncertainty + $eco_hold_margin}] [all_clocks]
-repair_timing -hold -hold_margin -0.001 -skip_size_down
-set_clock_uncertainty -hold $hold_uncertainty [all_clocks]
-
 # Buffer the result macros' inputs whose slew breaks the macros' own limit
 # at the fast or the slow corner, which the repairs on the placement hold at
 # the slow corner alone and with estimated wires. Result macro 1's B_ADDR[1]
@@ -159,32 +82,158 @@ proc buffer_macro_inputs {corner limit} {
     $count [expr {100.0 * (1.0 - $macro_slew_margin)}] $limit $corner]
 }
 set macro_slew_count 0
-buffer_macro_inputs fast $macro_slew_limit_fast
-read_corner slow
-read_spef $build_dir/eco/before_slow.spef
-buffer_macro_inputs slow $macro_slew_limit_slow
 
-# Repair setup again on the paths that the clock delays moved
-repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap -skip_buffer_removal
+# Repair in rounds, each on the extraction of the layout that the round
+# before patched. On one layout the first round's patch left setup 0.25 ns
+# worse than it began, on rerouted nets, and a second round took it to
+# +0.024 ns at the finish stage (run top-eco-6).
+set in_tag before
+set violations 0
+set antennas 0
+set markers 0
+for {set round 1} {$round <= $eco_rounds} {incr round} {
+  if {$round > 1} {
+    read_corner slow
+    read_spef $build_dir/eco/${in_tag}_slow.spef
+  }
+  set setup_before [sta::worst_slack -max]
+  set hold_before [sta::worst_slack -min]
+  puts [format "eco: round %d, setup WNS %.3f ns, slow hold WNS %.3f ns" $round $setup_before $hold_before]
 
-# Place, route and check the edit
-adopt_fenced_cells
-eco_patch $build_dir
-set violations $eco_violations
-set antennas $eco_antennas
-set markers $eco_markers
+  # Take out the fill cells, which leave the repair no room
+  remove_fillers
 
-# Time the patched layout at the slow corner, and hold at the fast one
-read_extracted after
-set build $build_dir
-set stage 10_eco
-source flow/timing.tcl
-set setup_after [sta::worst_slack -max]
-set hold_after [sta::worst_slack -min]
-read_corner fast
-read_spef $build_dir/eco/after_fast.spef
-puts [format "eco: setup WNS %.3f ns before, %.3f ns after; slow hold WNS %.3f ns before, %.3f ns after; fast hold WNS %.3f ns after" \
-  $setup_before $setup_after $hold_before $hold_after [sta::worst_slack -min]]
+  eco_note
+
+  # Repair setup on the routed nets' parasitics. A repair of slew and load
+  # here as well put 13,246 buffers on 11,184 nets and left the router 132,000
+  # violations in its third pass, so it is not run.
+  global_route -start_incremental
+  repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap -skip_buffer_removal
+
+  # Delay the clock of each top register whose setup still misses, where the
+  # paths that it launches and its hold at the fast corner leave room. The
+  # tree clocked top-route-9's worst endpoints (the writer's discard counter,
+  # the NCO phase, repeater 0's phase) 0.26 to 0.35 ns before the registers
+  # that launch into them, which the repairs could not make up.
+  set skew_plan [dict create]
+  foreach path [find_timing_paths -path_delay max -group_path_count 10000 -endpoint_path_count 1 -slack_max $eco_setup_margin] {
+    set cell [get_cells -quiet -of_objects [get_property $path endpoint]]
+    if {![llength $cell] || [get_property $cell ref_name] in [list $result_master $part_master]} {
+      continue
+    }
+    set register [get_full_name $cell]
+    set clock [get_pins -quiet "$register/CLK"]
+    if {![llength $clock] || [dict exists $skew_plan $register]} {
+      continue
+    }
+    set launch [find_timing_paths -path_delay max -from $clock -group_path_count 1]
+    set launch_slack [expr {[llength $launch] ? [get_property [lindex $launch 0] slack] : 1e3}]
+    set steps [expr {int(ceil(($eco_setup_margin - [get_property $path slack]) / $skew_step_slow))}]
+    set steps [expr {min($steps, int(floor(($launch_slack - $eco_setup_margin) / $skew_step_slow)), $skew_buffers_max)}]
+    if {$steps > 0} {
+      dict set skew_plan $register [list $steps [get_property $path slack] $launch_slack]
+    }
+  }
+
+  # Repair hold at the fast corner on the same edit. Sign-off found hold into
+  # the result buffer's write data short by up to 0.012 ns at the fast corner
+  # and 0.015 ns at the slow one (run top-full-2). The margin is added to the
+  # hold uncertainty for the repair alone, and no cell is sized down, since the
+  # repair cannot see the slow corner there.
+  read_corner fast
+  read_spef $build_dir/eco/${in_tag}_fast.spef
+  puts [format "eco: fast hold WNS %.3f ns before its repair" [sta::worst_slack -min]]
+
+  # Put the planned clock delays in where the register's hold at the fast
+  # corner keeps its margin. The functional timing does not see the scan
+  # inputs' hold in shift, which top-route-9 gave at least 0.187 ns at the
+  # fast corner on these registers (flat timing), more than the largest delay
+  # allowed here.
+  set skew_count 0
+  dict for {register plan} $skew_plan {
+    lassign $plan steps slack launch_slack
+    set hold 1e3
+    foreach pin [get_pins -of_objects [get_cells $register] -filter "direction == input"] {
+      if {[get_property $pin lib_pin_name] ne "CLK"} {
+        set hold [expr {min($hold, [get_property $pin slack_min])}]
+      }
+    }
+    set steps [expr {min($steps, int(floor(($hold - $eco_hold_margin) / $skew_step_fast)))}]
+    set clock [get_pins "$register/CLK"]
+    lassign [[[$block findInst $register] findITerm CLK] getAvgXY] found pin_x pin_y
+    for {set step 0} {$step < $steps} {incr step} {
+      insert_buffer -buffer_cell $skew_buffer -load_pins $clock -location [list [expr {$pin_x / $dbu}] [expr {$pin_y / $dbu}]] \
+        -buffer_name clock_skew_$skew_count -net_name clock_skew_${skew_count}_net
+      incr skew_count
+    }
+    puts [format "eco: %s setup %.3f ns, launches at %.3f ns, fast hold %.3f ns: %d clock delay buffers" \
+      $register $slack $launch_slack $hold [expr {max($steps, 0)}]]
+  }
+  puts "eco: $skew_count clock delay buffers on [dict size $skew_plan] registers"
+
+  set_clock_uncertainty -hold [expr {$hold_uncertainty + $eco_hold_margin}] [all_clocks]
+  repair_timing -hold -hold_margin -0.001 -skip_size_down
+  set_clock_uncertainty -hold $hold_uncertainty [all_clocks]
+
+  buffer_macro_inputs fast $macro_slew_limit_fast
+  read_corner slow
+  read_spef $build_dir/eco/${in_tag}_slow.spef
+  buffer_macro_inputs slow $macro_slew_limit_slow
+
+  # Repair setup again on the paths that the clock delays moved
+  repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap -skip_buffer_removal
+
+  # Put each new cell that a south-row cell drives beside its driver, so that
+  # it joins that fence. The hold repair puts its buffers on the AFE inputs at
+  # the partitions' pins, and legalization then moved them north of the
+  # partitions, 1.4 mm from their port buffers (runs top-eco-3 and top-eco-5).
+  set follow_count 0
+  for {set pass 0} {$pass < 4} {incr pass} {
+    set moved 0
+    foreach inst [$block getInsts] {
+      if {[dict exists $::eco_masters [$inst getName]] || [$inst getGroup] ne "NULL"} {
+        continue
+      }
+      set input [$inst findITerm A]
+      if {$input eq "NULL" || [$input getNet] eq "NULL" || [[$input getNet] getFirstOutput] eq "NULL"} {
+        continue
+      }
+      set source [[[$input getNet] getFirstOutput] getInst]
+      if {[$source getGroup] eq "NULL" || [[$source getGroup] getName] ne "south_rows"} {
+        continue
+      }
+      $inst setLocation {*}[$source getLocation]
+      [$source getGroup] addInst $inst
+      incr moved
+    }
+    incr follow_count $moved
+    if {!$moved} {
+      break
+    }
+  }
+  puts "eco: $follow_count new cells moved beside their drivers in the south rows"
+
+  # Place, route and check the edit
+  adopt_fenced_cells
+  eco_patch $build_dir
+  incr violations $eco_violations
+  incr antennas $eco_antennas
+  incr markers $eco_markers
+
+  # Time the patched layout at the slow corner, and hold at the fast one
+  set in_tag round$round
+  read_extracted $in_tag
+  set build $build_dir
+  set stage 10_eco
+  source flow/timing.tcl
+  set setup_after [sta::worst_slack -max]
+  set hold_after [sta::worst_slack -min]
+  read_corner fast
+  read_spef $build_dir/eco/${in_tag}_fast.spef
+  puts [format "eco: round %d, setup WNS %.3f ns before, %.3f ns after; slow hold WNS %.3f ns before, %.3f ns after; fast hold WNS %.3f ns after" \
+    $round $setup_before $setup_after $hold_before $hold_after [sta::worst_slack -min]]
+}
 if {$violations || $antennas || $markers} {
   error "eco: $violations router violations, $antennas antenna violations, $markers rule markers"
 }

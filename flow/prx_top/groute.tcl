@@ -67,11 +67,18 @@ foreach {layer adjustment} $layer_adjustments {
 # left to the detailed router. Around the result buffer's stacks about 2,000
 # tracks overflow in gcells that a macro edge cuts, where the global router
 # counts too few tracks (Top-level back end, "Global route").
-global_route -congestion_report_file $build_dir/reports/9_groute_congestion.rpt -verbose -allow_congestion
-set overflow_file [open $build_dir/reports/9_groute_congestion.rpt]
-set overflow_gcells [regexp -all -line {^violation type:} [read $overflow_file]]
-close $overflow_file
-puts "groute: $overflow_gcells congested gcell edges left by the global route"
+# The router writes its congestion report only when edges overflow.
+set congestion_report $build_dir/reports/9_groute_congestion.rpt
+file delete $congestion_report
+global_route -congestion_report_file $congestion_report -verbose -allow_congestion
+if {[file exists $congestion_report]} {
+  set overflow_file [open $congestion_report]
+  set overflow_gcells [regexp -all -line {^violation type:} [read $overflow_file]]
+  close $overflow_file
+  puts "groute: $overflow_gcells congested gcell edges left by the global route"
+} else {
+  puts "groute: no congestion report, so no gcell edge is left congested by the global route"
+}
 
 # Repair antennas with diodes, then check what is left
 repair_antennas $antenna_diode
