@@ -61,6 +61,7 @@ set eco_rounds 2
 set eco_setup_margin 0.05
 # Hold is repaired at the fast corner where it misses this margin.
 set eco_hold_margin 0.03
+set eco_shift_hold_margin 0.05
 # A register whose setup misses gets up to this many clock delay buffers, each
 # about the given delay at the slow and fast corners, where its own paths and
 # hold leave room.

@@ -81,6 +81,39 @@ proc buffer_macro_inputs {corner limit} {
   puts [format "eco: %d result macro inputs over %.0f%% of their %.3f ns limit at the %s corner buffered" \
     $count [expr {100.0 * (1.0 - $macro_slew_margin)}] $limit $corner]
 }
+# Put each new cell that a south-row cell drives beside its driver, so that
+# it joins that fence. The hold repair puts its buffers on the AFE inputs at
+# the partitions' pins, and legalization then moved them north of the
+# partitions, 1.4 mm from their port buffers (runs top-eco-3 and top-eco-5).
+proc follow_south_rows {} {
+  set block [ord::get_db_block]
+  set count 0
+  for {set pass 0} {$pass < 4} {incr pass} {
+    set moved 0
+    foreach inst [$block getInsts] {
+      if {[dict exists $::eco_masters [$inst getName]] || [$inst getGroup] ne "NULL"} {
+        continue
+      }
+      set input [$inst findITerm A]
+      if {$input eq "NULL" || [$input getNet] eq "NULL" || [[$input getNet] getFirstOutput] eq "NULL"} {
+        continue
+      }
+      set source [[[$input getNet] getFirstOutput] getInst]
+      if {[$source getGroup] eq "NULL" || [[$source getGroup] getName] ne "south_rows"} {
+        continue
+      }
+      $inst setLocation {*}[$source getLocation]
+      [$source getGroup] addInst $inst
+      incr moved
+    }
+    incr count $moved
+    if {!$moved} {
+      break
+    }
+  }
+  puts "eco: $count new cells moved beside their drivers in the south rows"
+}
+
 set macro_slew_count 0
 
 # Repair in rounds, each on the extraction of the layout that the round
@@ -184,35 +217,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   # Repair setup again on the paths that the clock delays moved
   repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap -skip_buffer_removal
 
-  # Put each new cell that a south-row cell drives beside its driver, so that
-  # it joins that fence. The hold repair puts its buffers on the AFE inputs at
-  # the partitions' pins, and legalization then moved them north of the
-  # partitions, 1.4 mm from their port buffers (runs top-eco-3 and top-eco-5).
-  set follow_count 0
-  for {set pass 0} {$pass < 4} {incr pass} {
-    set moved 0
-    foreach inst [$block getInsts] {
-      if {[dict exists $::eco_masters [$inst getName]] || [$inst getGroup] ne "NULL"} {
-        continue
-      }
-      set input [$inst findITerm A]
-      if {$input eq "NULL" || [$input getNet] eq "NULL" || [[$input getNet] getFirstOutput] eq "NULL"} {
-        continue
-      }
-      set source [[[$input getNet] getFirstOutput] getInst]
-      if {[$source getGroup] eq "NULL" || [[$source getGroup] getName] ne "south_rows"} {
-        continue
-      }
-      $inst setLocation {*}[$source getLocation]
-      [$source getGroup] addInst $inst
-      incr moved
-    }
-    incr follow_count $moved
-    if {!$moved} {
-      break
-    }
-  }
-  puts "eco: $follow_count new cells moved beside their drivers in the south rows"
+  follow_south_rows
 
   # Place, route and check the edit
   adopt_fenced_cells
@@ -234,6 +239,44 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   puts [format "eco: round %d, setup WNS %.3f ns before, %.3f ns after; slow hold WNS %.3f ns before, %.3f ns after; fast hold WNS %.3f ns after" \
     $round $setup_before $setup_after $hold_before $hold_after [sta::worst_slack -min]]
 }
+# Repair hold at the fast corner in scan shift beside the functional mode, as
+# a last edit on the patched layout, since the session cannot change corners
+# once both modes are timed. In shift every tree carries tck, so the paths
+# between the clk_smp, clk_sys and tck trees have hold checks that the
+# functional mode lacks: on top-route-12, 84 of them missed by up to
+# 0.068 ns. Flat timing counts the port budgets from a mean that takes in the
+# partitions' registers, and read shift hold from the AFE ports 0.029 ns
+# below the views on top-route-9, so shift gets the wider margin.
+set corner fast
+source flow/prx_top/modes.tcl
+set scenes [lmap mode $repair_modes {string cat ${mode}_$corner}]
+foreach scene $scenes {
+  read_spef -corner $scene $build_dir/eco/${in_tag}_fast.spef
+}
+puts [format "eco: fast hold WNS %.3f ns in func and shift before their repair" [sta::worst_slack -min]]
+foreach mode $repair_modes {
+  set_mode $mode
+  set_propagated_clock [all_clocks]
+  set margin [expr {$mode eq "shift" ? $eco_shift_hold_margin : $eco_hold_margin}]
+  set_clock_uncertainty -hold [expr {$hold_uncertainty + $margin}] [all_clocks]
+}
+set_mode [lindex $repair_modes 0]
+remove_fillers
+eco_note
+global_route -start_incremental
+repair_timing -hold -hold_margin -0.001 -skip_size_down
+follow_south_rows
+adopt_fenced_cells
+eco_patch $build_dir
+incr violations $eco_violations
+incr antennas $eco_antennas
+incr markers $eco_markers
+foreach mode $repair_modes {
+  set_mode $mode
+  set_clock_uncertainty -hold $hold_uncertainty [all_clocks]
+}
+set_mode [lindex $repair_modes 0]
+puts [format "eco: fast hold WNS %.3f ns in func and shift after their repair, on the parasitics before it" [sta::worst_slack -min]]
 if {$violations || $antennas || $markers} {
   error "eco: $violations router violations, $antennas antenna violations, $markers rule markers"
 }
