@@ -520,3 +520,63 @@ last column.
      - 0
      - n/a
      - top_fourth_pass
+   * - top-route-10
+     - prx_top
+     - layout of top-route-9's netlist with AFE port delay cells and a partition lead (stopped at finish, dropped)
+     - -0.313 (ECO)
+     - -10.112 (ECO)
+     - +0.032 (ECO)
+     - 0
+     - 0
+     - n/a
+     - top_fourth_pass
+   * - top-route-11
+     - prx_top
+     - layout of the loop fix with the changes of top-route-10 (dropped)
+     - -2.297
+     - -7.140
+     - +0.098
+     - 2 edges
+     - 0
+     - n/a
+     - top_fourth_pass
+   * - top-route-12
+     - prx_top
+     - layout of the loop fix (commit ccb9599), one ECO round
+     - -0.691
+     - -11.077
+     - +0.099
+     - 1 edge
+     - 0
+     - n/a
+     - top_fourth_pass
+   * - top-eco-5
+     - prx_top
+     - second ECO round on top-route-12 without the south-row rule (dropped)
+     - -1.897
+     - -1.897
+     - +0.098
+     - n/a
+     - 0
+     - n/a
+     - top_fourth_pass
+   * - top-eco-6
+     - prx_top
+     - two ECO rounds on top-route-12 in two sessions
+     - +0.024
+     - 0.000
+     - +0.098
+     - n/a
+     - 0
+     - n/a
+     - top_fourth_pass
+   * - top-eco-7
+     - prx_top
+     - the committed ECO on top-route-12 (commit 202f326), flat timing passes
+     - +0.060
+     - 0.000
+     - +0.099
+     - n/a
+     - 0
+     - n/a
+     - top_fourth_pass

@@ -110,8 +110,73 @@ inputs into the same long wires as in top-eco-3, and setup fell to
 stage's balance and this run are two attempts, and the own check stays in
 signoff/pending.
 
+The loop fix and a new layout
+-----------------------------
+
+The test of review finding T1 with ``LOOP_THRESHOLD`` lowered found T4: the
+tracking loop compared the window after a dropped one with the window two
+back (Design review, T4). The RTL fix (commit 337aa86) adds three registers to
+each loop filter, and the top's netlist from synthesis changes, so the layout
+of top-route-9 could not be kept. The top was laid out again from synthesis
+at 8 threads on the outline of RTL freeze, and two changes of the floorplan
+stages were tried on the way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 40 16 30
+
+   * - Run
+     - Change
+     - Finish setup (ns)
+     - Result
+   * - top-route-10
+     - top-route-9's netlist; delay cells as the AFE and reset port buffers,
+       and the partitions aimed 0.07 ns after the top's estimated mean at the
+       tree
+     - stopped
+     - no overflow on the global route, which then wrote no congestion report
+       and stopped its stage (fixed in commit ccb9599); result macro 3 hung on
+       a leaf 640 um away and its clock came 0.595 ns late, which the finish
+       stage's clock check stopped; dropped
+   * - top-route-11
+     - the loop fix, with the changes of top-route-10 and the widened SRAM
+       leaf windows
+     - -2.297
+     - the ECO's hold buffers on the AFE inputs into ``u_part3`` were
+       legalized north of the partitions; dropped with the port delay cells and
+       the partitions' lead
+   * - top-route-12
+     - the loop fix and the widened SRAM leaf windows (commit ccb9599)
+     - -0.691
+     - global route with 1 congested edge; the ECO's first round left setup
+       at -0.732 ns from -0.483 ns on rerouted nets
+   * - top-eco-5
+     - a second ECO round on top-route-12's ECO
+     - -1.897
+     - the same AFE hold buffer problem, on ``afe_electrode[20]``
+   * - top-eco-6
+     - two ECO rounds in two sessions, new cells driven from the south rows
+       kept beside their drivers
+     - +0.024
+     - kept
+   * - top-eco-7
+     - the committed ECO (commit 202f326): two rounds in one session, then a
+       hold repair at the fast corner in func and shift
+     - +0.060
+     - kept; flat timing passes every mode and corner
+
+Without its last edit, top-eco-7 left shift hold at the fast corner 0.068 ns
+short on 84 endpoints in flat timing, mostly the synchronizers' first stages
+between the clock trees, which carry tck in shift. The ECO's repairs time the
+functional mode only. With the last edit, flat timing of top-eco-7 gives
+setup +0.013 ns (func and bist, slow), hold +0.028 ns (func and bist, fast),
++0.099 ns (slow) and +0.045 ns (shift, fast), and the worst hold across the
+levels is +0.071 ns (``afe_electrode[7]`` into ``u_part1``). The clock
+levels got worse on this layout: ``u_part2``'s registers lie 0.172 ns before
+the top's mean at the slow corner (the same run without its last edit).
+
 Not run
 -------
 
 * Sign-off and the own checks on these scratch runs; the clean-checkout run
-  of commit 2f00972 (record "Release run") measures the kept change.
+  of commit 202f326 (record "Release run") measures the kept layout.
