@@ -100,7 +100,10 @@ a buffer fed from the nearest net at registers that has room and whose
 registers are clocked up to 0.25 ns before the median leaf, so that an SRAM's
 clock arrives with its registers' clock. The tree's depth runs from 7 to 23
 buffers, and the nearest leaf alone, beside a partition's early clock pin,
-clocked an SRAM 0.85 ns early.
+clocked an SRAM 0.85 ns early. Where the nearest such net is over 150 um away,
+the window widens to 0.25 ns on either side of the median and then to 0.5 ns
+before it. In one run the nearest net of the first window stood 640 um from
+result macro 3, whose clock then came 0.595 ns late.
 
 The stage then reads the constraints again, so that the port budgets count
 from the registers' mean arrival, in two modes at once: ``func`` and
@@ -218,9 +221,18 @@ bounded by the slack of the paths that the register launches and by the hold
 of its inputs at the fast corner, and setup is repaired again after the
 macro-input buffers. On top-route-9 this put 85 buffers ahead of 68 registers,
 and the finish stage's setup went from -0.175 to +0.006 ns (run record "Top
-fourth pass"). The scan inputs' hold in shift is not timed there. On these
-registers it was at least 0.187 ns at the fast corner, more than two buffers
-take.
+fourth pass").
+
+The stage repairs in two rounds, the second on the extraction of the layout
+that the first patched. On top-route-12 the first round's patch left setup at
+-0.732 ns on rerouted nets, and the second took the finish stage to
++0.060 ns. A new cell whose input comes from a cell of the south rows is put
+beside its driver and joins that fence. Without this, the hold repair's
+buffers on the AFE inputs were legalized north of the partitions, 1.4 mm from
+their port buffers. A last edit times func and shift together at the fast
+corner and repairs hold in both, with 0.05 ns of margin in shift, because the
+rounds time the functional mode alone and shift has hold checks between the
+clock trees that func lacks.
 
 GDS
 ---
