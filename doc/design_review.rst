@@ -84,7 +84,10 @@ First review
      - medium
      - The frame-start phase load lands several registers after it was read, so every
        partition's phase steps back at each frame start and the loop settles off frequency.
-     - The top sends the NCO phase advanced by ``OSC_LATENCY`` frequency words.
+     - The NCO's phase register runs ``OSC_LATENCY`` cycles ahead of the partitions and is
+       sent at the frame boundary. Bins 2 and 3 cross the strip one cycle after bins 0 and 1,
+       so every partition loads both groups one cycle later, and bins 0 and 1 are sent with
+       one more frequency word.
      - ``prx_top_tb +test=frames`` (F = 1, W = 2, bit-exact sums across frame starts) and
        ``prx_part_tb +test=osc``.
    * - R9
