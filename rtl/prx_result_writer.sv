@@ -58,8 +58,8 @@ module prx_result_writer
   localparam logic [1:0] FULL = 2'd2;
   localparam logic [1:0] READING = 2'd3;
 
-  // The acknowledges of a correction come 12 cycles after the window event,
-  // so the loop words start at 16 to leave a margin.
+  // The acknowledges of a correction come 12 cycles after the window event
+  // (13 for bins 2 and 3), so the loop words start at 16 to leave a margin.
   localparam logic [4:0] LOOP_WORD_AGE = 5'd16;
   localparam logic [3:0] LOOP_WORD_LAST = 4'd8;
 
