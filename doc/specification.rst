@@ -431,7 +431,10 @@ every fresh bit and the discard flag, as a reset does.
 
 A partition's engine first waits until the read-modify-writes of the bursts
 already presented have written back, and then switches its five macros to the
-BIST ports. The run, with the switch in and out, takes about 910 cycles.
+BIST ports. The run, with the switch in and out, takes about 910 cycles:
+with no burst to write back it ends 911 cycles after the edge at which its
+start is taken. The result buffer's run, port A and then port B of its four
+macros, ends 7,180 cycles after that edge.
 A window whose last dump was read before the switch still sends its report
 during the run, and a window with dumps still to come sends none.
 March C+ ends with zeros in every macro, so the baselines read as zero until
