@@ -67,7 +67,7 @@ PNR_ENV = PRX_LEVEL=$* PRX_BUILD=$(BUILD_ROOT)/$* PRX_NETLIST=$(BUILD_ROOT)/$*/s
 
 # The top's stages also read the scripts that its stages share and the
 # partition's abstract, which the top places as a macro.
-LEVEL_INPUTS_prx_top = $(addprefix flow/prx_top/,load.tcl backend.tcl modes.tcl clocks.tcl part_chains.tcl pins.tcl taps.tcl electrical.tcl wires.tcl) $(PNR_HOOKS) \
+LEVEL_INPUTS_prx_top = $(addprefix flow/prx_top/,load.tcl backend.tcl levels.tcl modes.tcl clocks.tcl part_chains.tcl pins.tcl taps.tcl electrical.tcl wires.tcl) $(PNR_HOOKS) \
 	flow/report.tcl flow/scan_enable.tcl flow/timing.tcl $(PART_VIEW_FILES)
 
 define layout_stage

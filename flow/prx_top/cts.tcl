@@ -6,6 +6,7 @@ source flow/prx_top/load.tcl
 source flow/prx_top/backend.tcl
 source flow/prx_top/wires.tcl
 source flow/prx_top/electrical.tcl
+source flow/prx_top/levels.tcl
 set_thread_count $place_threads
 set_routing_layers -signal $signal_layers
 set db [ord::get_db]
@@ -165,38 +166,7 @@ detailed_placement
 # gives the mean arrival at its registers from its clock pin; buffers ahead of
 # the pin delay it, one at a time, until the registers come within half a
 # buffer of the top's mean.
-set input [open $part_clock_report]
-set part_text [read $input]
-close $input
-if {![regexp {registers: \d+ clock pins, mean arrival ([0-9.]+) ns} $part_text -> part_mean]} {
-  error "cts: no mean register arrival in $part_clock_report"
-}
-proc top_register_mean {} {
-  global block result_master part_master
-  set total 0.0
-  set count 0
-  foreach pin [all_registers -clock_pins] {
-    set cell [get_cells -of_objects $pin]
-    if {[get_property $cell ref_name] in [list $result_master $part_master]} {
-      continue
-    }
-    if {[get_full_name [get_property $pin clocks]] ne "clk_smp"} {
-      continue
-    }
-    set gate 0
-    foreach out [get_pins -of_objects $cell -filter "direction == output"] {
-      if {[sta::is_clock $out]} {
-        set gate 1
-      }
-    }
-    if {!$gate} {
-      set total [expr {$total + [get_property $pin arrival_max_rise]}]
-      incr count
-    }
-  }
-  return [expr {$total / $count}]
-}
-set delay_master [$db findMaster $part_clock_buffer]
+set part_mean [part_register_mean]
 estimate_parasitics -placement
 set top_mean [top_register_mean]
 foreach inst [$block getInsts] {
@@ -204,25 +174,13 @@ foreach inst [$block getInsts] {
     continue
   }
   set name [$inst getName]
-  set iterm [$inst findITerm $clock_pin]
   set added 0
   while 1 {
-    set offset [expr {[get_property [get_pins $name/$clock_pin] arrival_max_rise] + $part_mean - $top_mean}]
+    set offset [part_clock_offset $name $part_mean $top_mean]
     if {$offset > -$part_clock_step / 2 || $added >= $part_clock_buffers_max} {
       break
     }
-    # the new buffer takes the pin off its net, beside the pin in the strip
-    set net [$iterm getNet]
-    lassign [$iterm getAvgXY] found pin_x pin_y
-    set buffer [odb::dbInst_create $block $delay_master "clock_${name}_delay_$added"]
-    set delayed [odb::dbNet_create $block "clock_${name}_delay_${added}_net"]
-    $delayed setSigType CLOCK
-    $buffer setLocation [expr {round($pin_x)}] [expr {[[$inst getBBox] yMax] + round(($halo_y + 2.0) * $dbu)}]
-    $buffer setPlacementStatus PLACED
-    $iterm disconnect
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm X] connect $delayed
-    $iterm connect $delayed
+    delay_part_clock $inst
     incr added
     estimate_parasitics -placement
   }

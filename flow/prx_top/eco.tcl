@@ -7,6 +7,7 @@ source flow/prx_top/load.tcl
 source flow/prx_top/backend.tcl
 source flow/prx_top/wires.tcl
 source flow/prx_top/electrical.tcl
+source flow/prx_top/levels.tcl
 set_thread_count $place_threads
 set_routing_layers -signal $signal_layers
 set_propagated_clock [all_clocks]
@@ -239,19 +240,59 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   puts [format "eco: round %d, setup WNS %.3f ns before, %.3f ns after; slow hold WNS %.3f ns before, %.3f ns after; fast hold WNS %.3f ns after" \
     $round $setup_before $setup_after $hold_before $hold_after [sta::worst_slack -min]]
 }
-# Repair hold at the fast corner in scan shift beside the functional mode, as
-# a last edit on the patched layout, since the session cannot change corners
-# once both modes are timed. In shift every tree carries tck, so the paths
-# between the clk_smp, clk_sys and tck trees have hold checks that the
-# functional mode lacks: on top-route-12, 84 of them missed by up to
-# 0.068 ns. Flat timing counts the port budgets from a mean that takes in the
-# partitions' registers, and read shift hold from the AFE ports 0.029 ns
-# below the views on top-route-9, so shift gets the wider margin.
+# A last edit brings the partitions' registers to the top's mean and repairs
+# hold at the fast corner in func and shift. It is timed on the parasitics of
+# sign-off's extractor, which the finish stage uses too: the router's own read
+# the top's registers 0.2 ns later on top-route-9, and the partitions 0.15 to
+# 0.24 ns early where flat timing found 0.06 to 0.14 ns.
+write_def $build_dir/eco/levels.def
+set ::env(PRX_EXTRACT_DEF) $build_dir/eco/levels.def
+set ::env(PRX_EXTRACT_DIR) $build_dir/eco/levels
+exec openroad -exit -no_init flow/extract.tcl >@ stdout 2>@ stderr
+unset ::env(PRX_EXTRACT_DEF) ::env(PRX_EXTRACT_DIR)
+read_corner slow
+read_spef $build_dir/eco/levels/slow.spef
+remove_fillers
+eco_note
+global_route -start_incremental
+
+# Delay each partition's clock pin by the buffers that bring its registers
+# nearest the top's mean. Routing makes the top's registers later than the
+# tree stage's estimate, and top-route-12 left u_part2's 0.172 ns before the
+# mean at the slow corner in flat timing.
+set part_mean [part_register_mean]
+set top_mean [top_register_mean]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $part_master} {
+    continue
+  }
+  set name [$inst getName]
+  set offset [part_clock_offset $name $part_mean $top_mean]
+  set count 0
+  if {$offset < -$part_clock_step / 2} {
+    set count [expr {min(int(round(-$offset / $part_clock_step)), $part_clock_buffers_max - [part_clock_delays $inst])}]
+  }
+  for {set added 0} {$added < $count} {incr added} {
+    delay_part_clock $inst
+  }
+  puts [format "eco: %s/%s registers %+.3f ns from the top's mean of %.3f ns, %d delay buffers added" \
+    $name $clock_pin $offset $top_mean $count]
+}
+
+# Repair hold at the fast corner in scan shift beside the functional mode. In
+# shift every tree carries tck, so the paths between the clk_smp, clk_sys and
+# tck trees have hold checks that the functional mode lacks: on top-route-12,
+# 84 of them missed by up to 0.068 ns. Flat timing counts the port budgets
+# from a mean that takes in the partitions' registers, and read shift hold
+# from the AFE ports 0.029 ns below the views on top-route-9, so shift gets
+# the wider margin. The session cannot change corners once both modes are
+# timed, so this is the last repair.
+read_corner fast
 set corner fast
 source flow/prx_top/modes.tcl
 set scenes [lmap mode $repair_modes {string cat ${mode}_$corner}]
 foreach scene $scenes {
-  read_spef -corner $scene $build_dir/eco/${in_tag}_fast.spef
+  read_spef -corner $scene $build_dir/eco/levels/fast.spef
 }
 puts [format "eco: fast hold WNS %.3f ns in func and shift before their repair" [sta::worst_slack -min]]
 foreach mode $repair_modes {
@@ -261,9 +302,6 @@ foreach mode $repair_modes {
   set_clock_uncertainty -hold [expr {$hold_uncertainty + $margin}] [all_clocks]
 }
 set_mode [lindex $repair_modes 0]
-remove_fillers
-eco_note
-global_route -start_incremental
 repair_timing -hold -hold_margin -0.001 -skip_size_down
 follow_south_rows
 adopt_fenced_cells
