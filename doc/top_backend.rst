@@ -229,10 +229,15 @@ that the first patched. On top-route-12 the first round's patch left setup at
 +0.060 ns. A new cell whose input comes from a cell of the south rows is put
 beside its driver and joins that fence. Without this, the hold repair's
 buffers on the AFE inputs were legalized north of the partitions, 1.4 mm from
-their port buffers. A last edit times func and shift together at the fast
-corner and repairs hold in both, with 0.05 ns of margin in shift, because the
-rounds time the functional mode alone and shift has hold checks between the
-clock trees that func lacks.
+their port buffers. A last edit is timed on the parasitics of sign-off's
+extractor: it writes the DEF and extracts it with ``flow/extract.tcl`` in a
+session of its own, as the finish stage does. It adds the delay buffers ahead
+of each partition's clock pin that bring the partition's registers nearest
+the top's mean, since routing makes the top's registers later than the tree
+stage's estimate. It then times func and shift together at the fast corner
+and repairs hold in both, with 0.05 ns of margin in shift, because the rounds
+time the functional mode alone and shift has hold checks between the clock
+trees that func lacks.
 
 GDS
 ---

@@ -580,3 +580,13 @@ last column.
      - 0
      - n/a
      - top_fourth_pass
+   * - top-eco-8
+     - prx_top
+     - the committed ECO on top-route-12 with the clock levels (commit 6be777f), flat timing and clock levels pass
+     - +0.060
+     - 0.000
+     - +0.100
+     - n/a
+     - 0
+     - n/a
+     - top_fourth_pass

@@ -175,8 +175,48 @@ levels is +0.071 ns (``afe_electrode[7]`` into ``u_part1``). The clock
 levels got worse on this layout: ``u_part2``'s registers lie 0.172 ns before
 the top's mean at the slow corner (the same run without its last edit).
 
+Clock levels at the ECO
+-----------------------
+
+The ECO of top-route-9 (top-eco-1) had re-balanced the partitions' clock pins
+on the router's own extraction. That extraction read the top's registers
+about 0.2 ns later than sign-off's extractor (mean 3.157 ns against 2.961 ns),
+and its AFE hold buffers then broke setup. With the south-row rule in place
+the ECO's last edit now extracts its layout with OpenROAD's extractor, as the
+finish stage does, and adds the delay buffers that bring each partition
+nearest the top's mean (rounded to whole ``sg13g2_buf_2`` steps of 0.12 ns)
+before its hold repair in func and shift. On top-route-12 (run top-eco-8) it
+added one buffer to ``u_part0`` and ``u_part3`` and two to ``u_part1`` and
+``u_part2``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - Slow corner, func
+     - ``u_part0``
+     - ``u_part1``
+     - ``u_part2``
+     - ``u_part3``
+   * - top-eco-7
+     - -0.081 ns
+     - -0.116 ns
+     - -0.172 ns
+     - -0.092 ns
+   * - top-eco-8
+     - +0.019 ns
+     - +0.091 ns
+     - +0.061 ns
+     - +0.013 ns
+
+The check allows 0.130 ns. Flat timing of top-eco-8 passes every mode and
+corner: setup +0.013 ns (func and bist, slow), hold +0.028 ns (func and bist,
+fast), +0.020 ns (shift, fast) and +0.100 ns (slow), and the finish stage
+reads setup +0.060 ns. A first try of the same edit as a separate session on
+top-eco-7's finished layout gave the same buffers and figures within 8 ps.
+
 Not run
 -------
 
 * Sign-off and the own checks on these scratch runs; the clean-checkout run
-  of commit 202f326 (record "Release run") measures the kept layout.
+  of commit 6be777f (record "Release run") measures the kept layout.
