@@ -213,7 +213,7 @@ The check allows 0.130 ns. Flat timing of top-eco-8 passes every mode and
 corner: setup +0.013 ns (func and bist, slow), hold +0.028 ns (func and bist,
 fast), +0.020 ns (shift, fast) and +0.100 ns (slow), and the finish stage
 reads setup +0.060 ns. A first try of the same edit as a separate session on
-top-eco-7's finished layout gave the same buffers and figures within 8 ps.
+top-eco-7's finished layout gave the same buffers, the same slacks and clock levels within 12 ps.
 
 Not run
 -------
