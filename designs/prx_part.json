@@ -39,7 +39,10 @@
   "files": [
    "tb/prx_part_tb.sv"
   ],
-  "inc": [],
+  "inc": [
+   "tb/common",
+   "tb/netlist"
+  ],
   "data": [
    "tests/cases"
   ],

@@ -85,7 +85,10 @@
   "files": [
    "tb/prx_top_tb.sv"
   ],
-  "inc": [],
+  "inc": [
+   "tb/common",
+   "tb/netlist"
+  ],
   "data": [
    "tests/cases"
   ],

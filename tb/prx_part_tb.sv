@@ -16,117 +16,22 @@ module prx_part_tb;
   localparam int TRK_DELAY = 6;
   localparam int ACK_DELAY = 1;
   localparam int READ_LIMIT = 400;
+  localparam string FAIL_CYCLE = "cycle";
 
   // run control
-  string test_name;
-  real period_ns = 6.5104;
-  int seed;
-  bit trace;
+  `include "run_control.svh"
   bit osc_hold;
   bit monitor_paused;
-  int errors = 0;
-  int checks = 0;
-  longint edge_count;
-  longint cycle_limit;
 
   // design ports
   logic clk_smp;
   logic smp_rst_n;
   logic test_mode;
   logic scan_en;
-  logic [1:0] scan_in;
-  logic [1:0] scan_out;
-  logic [LANES-1:0] afe_valid;
-  logic [6*LANES-1:0] afe_electrode;
-  logic [12*LANES-1:0] afe_sample;
-  logic [127:0] osc_freq;
-  logic [127:0] osc_phase;
-  logic osc_load_frame;
-  logic [3:0] osc_load_freq;
-  logic cfg_valid;
-  logic cfg_write;
-  logic [7:0] cfg_addr;
-  logic [31:0] cfg_wdata;
-  logic cfg_ready;
-  logic cfg_rvalid;
-  logic [31:0] cfg_rdata;
-  logic trk_valid;
-  logic trk_restart;
-  logic [95:0] trk_i;
-  logic [95:0] trk_q;
-  logic [23:0] trk_electrode;
-  logic [95:0] trk_magnitude;
-  logic [2:0] trk_window;
-  logic [3:0] trk_osc_ack;
-  logic rpt_valid;
-  logic [3:0] rpt_beat;
-  logic [29:0] rpt_data;
-  logic bist_start;
-  logic bist_busy;
-  logic bist_done;
-  logic [4:0] bist_fail;
 
-  prx_part dut (
-    .clk_smp(clk_smp),
-    .smp_rst_n(smp_rst_n),
-    .test_mode(test_mode),
-    .scan_en(scan_en),
-    .scan_in(scan_in),
-    .scan_out(scan_out),
-    .afe_valid(afe_valid),
-    .afe_electrode(afe_electrode),
-    .afe_sample(afe_sample),
-    .osc_freq(osc_freq),
-    .osc_phase(osc_phase),
-    .osc_load_frame(osc_load_frame),
-    .osc_load_freq(osc_load_freq),
-    .cfg_valid(cfg_valid),
-    .cfg_write(cfg_write),
-    .cfg_addr(cfg_addr),
-    .cfg_wdata(cfg_wdata),
-    .cfg_ready(cfg_ready),
-    .cfg_rvalid(cfg_rvalid),
-    .cfg_rdata(cfg_rdata),
-    .trk_valid(trk_valid),
-    .trk_restart(trk_restart),
-    .trk_i(trk_i),
-    .trk_q(trk_q),
-    .trk_electrode(trk_electrode),
-    .trk_magnitude(trk_magnitude),
-    .trk_window(trk_window),
-    .trk_osc_ack(trk_osc_ack),
-    .rpt_valid(rpt_valid),
-    .rpt_beat(rpt_beat),
-    .rpt_data(rpt_data),
-    .bist_start(bist_start),
-    .bist_busy(bist_busy),
-    .bist_done(bist_done),
-    .bist_fail(bist_fail)
-  );
+  `include "prx_part_dut.svh"
 
-  // clock
-  initial begin
-    clk_smp = 1'b0;
-    if ($value$plusargs("period_ns=%f", period_ns)) begin
-      if (period_ns < 1.0) period_ns = 6.5104;
-    end
-    forever #(period_ns / 2.0) clk_smp = ~clk_smp;
-  end
-
-  // outputs are judged only once a clock edge has applied the reset
-  bit reset_acted;
-
-  always @(posedge clk_smp) begin
-    edge_count <= edge_count + 1;
-    if (!smp_rst_n) reset_acted <= 1'b1;
-  end
-
-  // report a mismatch
-  function automatic void fail(input string message);
-    errors++;
-    $display("BENCH FAIL cycle %0d: %s", edge_count, message);
-    $error("%s", message);
-  endfunction
+  `include "smp_clock.svh"
 
   function automatic void expect_equal(input string what, input longint seen, input longint wanted);
     checks++;
@@ -659,7 +564,7 @@ module prx_part_tb;
 
   function automatic void print_report_diff(input window_rec rec);
     for (int e = 0; e < ELECTRODES; e++) begin
-      base_candidates(e, rec.close_edge[(LANES == 1) ? 0 : e / LANE_ELECTRODES] - 4, edge_count);
+      base_candidates(e, rec.close_edge[(LANES == 1) ? 0 : e / LANE_ELECTRODES] - 4, smp_edges);
       for (int j = 0; j < 8; j++) rank_base[e][j] = (cand_count > 0) ? cand_values[0][j] : 0;
     end
     rank_report(rec);
@@ -724,7 +629,7 @@ module prx_part_tb;
         return;
       end
       rec = trk_expect[0];
-      if (rec.optional_trk && (edge_count != rec.last_edge + TRK_DELAY)) begin
+      if (rec.optional_trk && (smp_edges != rec.last_edge + TRK_DELAY)) begin
         void'(trk_expect.pop_front());
         continue;
       end
@@ -743,11 +648,11 @@ module prx_part_tb;
     end
 
     if (rec.exact_timing) begin
-      expect_equal($sformatf("trk_valid cycle of window %0d", rec.index), edge_count, rec.last_edge + TRK_DELAY);
+      expect_equal($sformatf("trk_valid cycle of window %0d", rec.index), smp_edges, rec.last_edge + TRK_DELAY);
     end else begin
       checks++;
-      if (edge_count < rec.last_edge || edge_count > rec.last_edge + TRK_DELAY + 16) begin
-        fail($sformatf("trk_valid of window %0d at %0d, last burst at %0d", rec.index, edge_count, rec.last_edge));
+      if (smp_edges < rec.last_edge || smp_edges > rec.last_edge + TRK_DELAY + 16) begin
+        fail($sformatf("trk_valid of window %0d at %0d, last burst at %0d", rec.index, smp_edges, rec.last_edge));
       end
     end
     expect_equal($sformatf("trk_restart of window %0d", rec.index), trk_restart, rec.restart);
@@ -765,7 +670,7 @@ module prx_part_tb;
       expect_equal($sformatf("trk_magnitude bin %0d window %0d", b, rec.index), trk_magnitude[24 * b +: 24],
                    magnitude(sext24(trk_i[24 * b +: 24]), sext24(trk_q[24 * b +: 24])));
     end
-    $display("[%0d] window %0d: trk e%0d/%0d/%0d/%0d restart %0d code %0d", edge_count, rec.index,
+    $display("[%0d] window %0d: trk e%0d/%0d/%0d/%0d restart %0d code %0d", smp_edges, rec.index,
              trk_electrode[5:0], trk_electrode[11:6], trk_electrode[17:12], trk_electrode[23:18],
              trk_restart, trk_window);
   endfunction
@@ -782,7 +687,7 @@ module prx_part_tb;
       if (!rec.trk_seen && !rec.optional_trk) begin
         fail($sformatf("report of window %0d before its trk_valid", rec.index));
       end
-      if (report_matches(rec, edge_count)) begin
+      if (report_matches(rec, smp_edges)) begin
         void'(rpt_expect.pop_front());
         break;
       end
@@ -800,7 +705,7 @@ module prx_part_tb;
       for (int b = 0; b < BINS; b++) latest_rank0[b] = rpt_seen[b * RANKS][29:24];
     end
     if (rec.epoch == ref_epoch) latest_known = 1'b1;
-    $display("[%0d] window %0d: report ok, rank 0 e%0d/%0d/%0d/%0d", edge_count, rec.index,
+    $display("[%0d] window %0d: report ok, rank 0 e%0d/%0d/%0d/%0d", smp_edges, rec.index,
              rpt_seen[0][29:24], rpt_seen[4][29:24], rpt_seen[8][29:24], rpt_seen[12][29:24]);
   endfunction
 
@@ -854,7 +759,7 @@ module prx_part_tb;
 
   function automatic void monitor_outputs();
     // reset behaviour of the ports
-    if (!partition_active(edge_count + 1)) begin
+    if (!partition_active(smp_edges + 1)) begin
       checks++;
       if (cfg_ready === 1'b1) fail("cfg_ready high while the partition is in reset");
       if (rpt_valid === 1'b1) fail("rpt_valid high while the partition is in reset");
@@ -862,7 +767,7 @@ module prx_part_tb;
     end
 
     // unknowns on control outputs once out of reset
-    if (partition_active(edge_count)) begin
+    if (partition_active(smp_edges)) begin
       if ($isunknown({cfg_ready, cfg_rvalid, trk_valid, rpt_valid, bist_busy, bist_done, trk_osc_ack})) begin
         fail("unknown value on a control output");
       end
@@ -872,11 +777,11 @@ module prx_part_tb;
     for (int b = 0; b < BINS && release_edge >= 0; b++) begin
       bit wanted;
       wanted = 1'b0;
-      while (ack_expect[b].size() > 0 && ack_expect[b][0] < edge_count) begin
+      while (ack_expect[b].size() > 0 && ack_expect[b][0] < smp_edges) begin
         fail($sformatf("trk_osc_ack[%0d] missing for the load taken at edge %0d", b, ack_expect[b][0] - ACK_DELAY));
         void'(ack_expect[b].pop_front());
       end
-      if (ack_expect[b].size() > 0 && ack_expect[b][0] == edge_count) begin
+      if (ack_expect[b].size() > 0 && ack_expect[b][0] == smp_edges) begin
         wanted = 1'b1;
         void'(ack_expect[b].pop_front());
       end
@@ -908,7 +813,7 @@ module prx_part_tb;
     end
 
     // read data
-    if (cfg_reads.size() > 0 && cfg_reads[0].taken_edge + READ_LIMIT < edge_count) begin
+    if (cfg_reads.size() > 0 && cfg_reads[0].taken_edge + READ_LIMIT < smp_edges) begin
       fail($sformatf("no read data %0d cycles after the read of 0x%02h", READ_LIMIT, cfg_reads[0].addr));
       void'(cfg_reads.pop_front());
     end
@@ -919,25 +824,25 @@ module prx_part_tb;
         cfg_request_t request;
         request = cfg_reads.pop_front();
         if (!request.behind_commit) expect_equal($sformatf("cycle of the read data of 0x%02h", request.addr),
-                                                 edge_count, request.taken_edge + 1);
+                                                 smp_edges, request.taken_edge + 1);
         check_read(request, cfg_rdata);
       end
     end
 
     // BIST status
-    if (partition_active(edge_count)) begin
+    if (partition_active(smp_edges)) begin
       if (bist_busy && !bist_busy_last) begin
-        bist_start_edge = edge_count;
+        bist_start_edge = smp_edges;
         if (!bist_started_pending) fail("bist_busy rose without a bist_start");
-        else expect_equal("cycle of bist_busy after bist_start", edge_count, bist_taken_edge + 1);
+        else expect_equal("cycle of bist_busy after bist_start", smp_edges, bist_taken_edge + 1);
         bist_started_pending = 1'b0;
-        $display("[%0d] BIST busy", edge_count);
+        $display("[%0d] BIST busy", smp_edges);
       end
       if (!bist_busy && bist_busy_last) begin
-        bist_end_edge = edge_count;
+        bist_end_edge = smp_edges;
         bist_runs++;
         bist_lengths.push_back(bist_end_edge - bist_start_edge);
-        $display("[%0d] BIST done after %0d cycles, fail bits %b", edge_count, bist_end_edge - bist_start_edge,
+        $display("[%0d] BIST done after %0d cycles, fail bits %b", smp_edges, bist_end_edge - bist_start_edge,
                  bist_fail);
         checks++;
         if (bist_done !== 1'b1) fail("bist_done low at the end of the run");
@@ -945,7 +850,7 @@ module prx_part_tb;
         // March C+ ends on a read of zeros, so every baseline is zero now
         for (int e = 0; e < ELECTRODES; e++) begin
           base_entry_t entry;
-          entry.at_edge = edge_count;
+          entry.at_edge = smp_edges;
           for (int j = 0; j < 8; j++) entry.value[j] = 0;
           base_history[e].push_back(entry);
         end
@@ -981,13 +886,13 @@ module prx_part_tb;
   function automatic void drive_inputs();
     longint capture;
     bit active;
-    capture = edge_count + 1;
+    capture = smp_edges + 1;
     if (case_active) case_apply();
 
     // reset pin
     if (reset_request > 0) begin
       if (smp_rst_n) begin
-        $display("[%0d] smp_rst_n low for %0d cycles", edge_count, reset_request);
+        $display("[%0d] smp_rst_n low for %0d cycles", smp_edges, reset_request);
         foreach (trk_expect[i]) trk_expect[i].optional_trk = 1'b1;
         foreach (rpt_expect[i]) rpt_expect[i].optional_rpt = 1'b1;
       end
@@ -1109,17 +1014,17 @@ module prx_part_tb;
     if (cfg_presented && cfg_ready_last) begin
       cfg_request_t request;
       request = cfg_pending.pop_front();
-      request.taken_edge = edge_count;
-      request.behind_commit = (last_commit_edge == edge_count - 1);
-      if (request.write && request.addr == CFG_BASE_COMMIT) last_commit_edge = edge_count;
-      if (trace) $display("[%0d] cfg %s 0x%02h 0x%08h taken", edge_count, request.write ? "write" : "read",
+      request.taken_edge = smp_edges;
+      request.behind_commit = (last_commit_edge == smp_edges - 1);
+      if (request.write && request.addr == CFG_BASE_COMMIT) last_commit_edge = smp_edges;
+      if (trace) $display("[%0d] cfg %s 0x%02h 0x%08h taken", smp_edges, request.write ? "write" : "read",
                           request.addr, request.wdata);
       if (!request.write) begin
         cfg_reads.push_back(request);
       end else begin
         if (request.addr == CFG_WINDOW && request.wdata[2:0] >= 1 && request.wdata[2:0] <= 4) begin
           code_write_t entry;
-          entry.at_edge = edge_count;
+          entry.at_edge = smp_edges;
           entry.code = request.wdata[2:0];
           code_writes.push_back(entry);
           code_written = entry.code;
@@ -1132,7 +1037,7 @@ module prx_part_tb;
         end
         if (request.addr == CFG_BASE_COMMIT) begin
           base_entry_t entry;
-          entry.at_edge = edge_count;
+          entry.at_edge = smp_edges;
           for (int j = 0; j < 8; j++) entry.value[j] = base_stage[j];
           base_history[request.wdata[5:0]].push_back(entry);
         end
@@ -1163,15 +1068,12 @@ module prx_part_tb;
   always @(negedge clk_smp) begin
     if (reset_acted && !monitor_paused) monitor_outputs();
     drive_inputs();
-    if (trace && edge_count % 1000 == 0) begin
+    if (trace && smp_edges % 1000 == 0) begin
       $display("[%0d] cfg %0d/%0d/%0d ready %b lanes %b queue %0d bursts %0d window %0d expected trk %0d rpt %0d",
-               edge_count, cfg_pending.size(), cfg_presented, cfg_reads.size(), cfg_ready, afe_valid,
+               smp_edges, cfg_pending.size(), cfg_presented, cfg_reads.size(), cfg_ready, afe_valid,
                lane_queue[0].size(), ref_bursts[0], ref_window[0], trk_expect.size(), rpt_expect.size());
     end
-    if (edge_count > cycle_limit) begin
-      fail($sformatf("watchdog: run %s passed %0d cycles", test_name, cycle_limit));
-      $finish;
-    end
+    check_watchdog();
   end
 
 
@@ -1179,13 +1081,6 @@ module prx_part_tb;
 
   localparam int CASE_LINES = 1 << 17;
   localparam int CASE_BIST_BOUND = 2500;
-
-  class case_action;
-    longint cycle;
-    string kind;
-    logic [31:0] arg [9];
-    string text;
-  endclass
 
   class case_trk;
     int window;
@@ -1206,12 +1101,9 @@ module prx_part_tb;
   endclass
 
   logic [47:0] case_lanes [CASE_LINES];
-  string case_dir;
-  string case_name;
-  bit case_armed;
-  bit case_active;
-  longint case_base;
-  longint case_cycles;
+
+  `include "case_files.svh"
+
   case_action case_actions [$];
   case_trk case_trks [$];
   case_rpt case_rpts [$];
@@ -1222,54 +1114,27 @@ module prx_part_tb;
   int case_bist_runs;
 
   function automatic longint case_cycle();
-    return edge_count + 1 - case_base;
+    return smp_edges + 1 - case_base;
   endfunction
 
   function automatic bit load_case(input string name);
     int fd;
     string line;
-    string path;
-    case_name = name;
-    for (int i = 0; i < CASE_LINES; i++) case_lanes[i] = '0;
-    path = {case_dir, "/", name, ".hex"};
-    fd = $fopen(path, "r");
-    if (fd == 0) begin
-      fail($sformatf("case file %s missing", path));
-      return 1'b0;
-    end
-    $fclose(fd);
-    $readmemh(path, case_lanes);
-    path = {case_dir, "/", name, ".txt"};
-    fd = $fopen(path, "r");
-    if (fd == 0) begin
-      fail($sformatf("case file %s missing", path));
-      return 1'b0;
-    end
-    case_cycles = -1;
-    while ($fgets(line, fd) > 0) begin
-      string word;
+    string word;
+    fd = open_case(name);
+    if (fd == 0) return 1'b0;
+    while (next_case_line(fd, line, word)) begin
       int count;
-      if (line.len() == 0 || line.substr(0, 0) == "#" || line == "\n") continue;
-      count = $sscanf(line, "%s", word);
-      if (word == "cycles") begin
-        void'($sscanf(line, "cycles %d", case_cycles));
-      end else if (word == "note") begin
+      if (word == "note") begin
         case_action action;
-        action = new();
+        action = new_note(line);
         action.cycle = (case_actions.size() > 0) ? case_actions[$].cycle : 0;
-        action.kind = "note";
-        action.text = line.substr(5, line.len() - 2);
         case_actions.push_back(action);
       end else if (word == "at") begin
         case_action action;
-        string kind;
         longint cycle;
-        action = new();
-        for (int k = 0; k < 9; k++) action.arg[k] = '0;
-        void'($sscanf(line, "at %d %s", cycle, kind));
-        action.cycle = cycle;
-        action.kind = kind;
-        case (kind)
+        action = new_action(line);
+        case (action.kind)
           "reset": begin
             string domain;
             count = $sscanf(line, "at %d reset %s %d", cycle, domain, action.arg[0]);
@@ -1329,11 +1194,7 @@ module prx_part_tb;
         fail($sformatf("case line not understood: %s", line));
       end
     end
-    $fclose(fd);
-    if (case_cycles <= 0) begin
-      fail($sformatf("case %s gives no cycle count", name));
-      return 1'b0;
-    end
+    if (!close_case(fd)) return 1'b0;
     $display("case %s: %0d cycles, %0d actions, %0d windows, %0d reports, %0d acks", name, case_cycles,
              case_actions.size(), case_trks.size(), case_rpts.size(), case_acks.size());
     return 1'b1;
@@ -1471,10 +1332,6 @@ module prx_part_tb;
 
   // Run helpers
 
-  task automatic wait_cycles(input int count);
-    repeat (count) @(negedge clk_smp);
-  endtask
-
   function automatic void cfg_write_word(input logic [7:0] addr, input logic [31:0] data);
     cfg_request_t request;
     request.write = 1'b1;
@@ -1521,7 +1378,7 @@ module prx_part_tb;
 
   task automatic apply_reset(input int cycles);
     reset_request = cycles;
-    wait_cycles(cycles + 3);
+    wait_smp(cycles + 3);
   endtask
 
   task automatic load_frame(input logic [31:0] words [BINS], input logic [31:0] phases [BINS]);
@@ -1530,13 +1387,13 @@ module prx_part_tb;
       frame_phase[b] = phases[b];
     end
     frame_request = 1'b1;
-    wait_cycles(1);
+    wait_smp(1);
   endtask
 
   task automatic load_freq(input logic [3:0] bin_mask, input logic [31:0] words [BINS]);
     for (int b = 0; b < BINS; b++) freq_word[b] = words[b];
     freq_request = bin_mask;
-    wait_cycles(1);
+    wait_smp(1);
   endtask
 
   task automatic start_bist(input bit align);
@@ -1549,7 +1406,7 @@ module prx_part_tb;
   task automatic start_lanes(input int skew, input bit shuffle);
     string order;
     order = shuffle ? "random" : "sweep";
-    $display("[%0d] lanes stream in %s order, lane 1 %0d cycles behind", edge_count, order, skew);
+    $display("[%0d] lanes stream in %s order, lane 1 %0d cycles behind", smp_edges, order, skew);
     for (int l = 0; l < LANES; l++) begin
       lane_queue[l].delete();
       lane_shuffle[l] = shuffle;
@@ -1624,7 +1481,7 @@ module prx_part_tb;
     scan_en = 1'b0;
     scan_in = '0;
     apply_reset(RESET_CYCLES);
-    wait_cycles(4);
+    wait_smp(4);
     cfg_read_word(CFG_STATUS, READ_NONE, '0);
     load_all_baselines(300);
     cfg_drain();
@@ -1641,7 +1498,7 @@ module prx_part_tb;
   task automatic finish_run();
     stop_lanes();
     wait_lanes_empty();
-    wait_cycles(SWEEP_CYCLES * 2 + 64);
+    wait_smp(SWEEP_CYCLES * 2 + 64);
     foreach (rpt_expect[i]) begin
       if (!rpt_expect[i].optional_rpt) fail($sformatf("report of window %0d never came", rpt_expect[i].index));
     end
@@ -1654,12 +1511,7 @@ module prx_part_tb;
     if (cfg_reads.size() > 0) fail("read replies outstanding");
     $display("%0d checks, %0d reports, %0d windows, %0d errors", checks, reports_seen, trk_seen_count, errors);
     if (reports_seen == 0 || trk_seen_count == 0) fail("run saw no report or no window");
-    if (errors == 0) begin
-      $display("BENCH PASS");
-    end else begin
-      $display("BENCH FAIL");
-    end
-    $finish;
+    finish_verdict();
   endtask
 
   // Runs
@@ -1684,8 +1536,8 @@ module prx_part_tb;
       int target;
       for (int l = 0; l < LANES; l++) lane_queue[l].delete();
       stop_lanes();
-      wait_cycles(40);
-      $display("[%0d] lane 1 skew %0d cycles", edge_count, skew);
+      wait_smp(40);
+      $display("[%0d] lane 1 skew %0d cycles", smp_edges, skew);
       start_lanes(skew, 1'b1);
       target = trk_seen_count + 2;
       while (trk_seen_count < target) @(negedge clk_smp);
@@ -1701,14 +1553,14 @@ module prx_part_tb;
     stop_lanes();
 
     // lane starting mid-burst, then one clean sweep
-    $display("[%0d] lane 0 starts mid-burst", edge_count);
+    $display("[%0d] lane 0 starts mid-burst", smp_edges);
     push_burst(0, 5, 3, 0);
     for (int l = 0; l < LANES; l++) push_sweep(l, 1'b0);
     wait_lanes_empty();
     check_drops();
 
     // changed index, foreign electrode, lost valid and valid gaps
-    $display("[%0d] changed, foreign and short bursts", edge_count);
+    $display("[%0d] changed, foreign and short bursts", smp_edges);
     for (int k = 0; k < LANE_SLOTS; k++) begin
       case (k % 8)
         1: begin
@@ -1724,12 +1576,12 @@ module prx_part_tb;
       else push_burst(1, LANE_ELECTRODES + k, BURST_LEN, (k % 7 == 0) ? 2 : 0);
     end
     wait_lanes_empty();
-    wait_cycles(32);
+    wait_smp(32);
     check_drops();
 
     // Break bursts of the pens' centre electrodes, which lead the reports, so
     // that a partial burst taken as kept changes a report.
-    $display("[%0d] broken bursts on the strongest electrodes", edge_count);
+    $display("[%0d] broken bursts on the strongest electrodes", smp_edges);
     for (int l = 0; l < LANES; l++) begin
       for (int k = 0; k < LANE_SLOTS; k++) begin
         int e;
@@ -1739,11 +1591,11 @@ module prx_part_tb;
       end
     end
     wait_lanes_empty();
-    wait_cycles(32);
+    wait_smp(32);
     check_drops();
 
     // dropped last burst of a window: foreign on lane 0, changed index on lane 1
-    $display("[%0d] last burst of a window dropped", edge_count);
+    $display("[%0d] last burst of a window dropped", smp_edges);
     begin
       int remaining [LANES];
       for (int l = 0; l < LANES; l++) begin
@@ -1761,18 +1613,18 @@ module prx_part_tb;
     wait_lanes_empty();
     for (int l = 0; l < LANES; l++) push_sweep(l, 1'b0);
     wait_lanes_empty();
-    wait_cycles(32);
+    wait_smp(32);
     check_drops();
     start_lanes(3, 1'b0);
     wait_windows(3);
     check_drops();
 
     // full-scale bursts on electrode 0 with the LO held still saturate its sums
-    $display("[%0d] a window of full-scale bursts on one electrode", edge_count);
+    $display("[%0d] a window of full-scale bursts on one electrode", smp_edges);
     stop_lanes();
     for (int l = 0; l < LANES; l++) lane_queue[l].delete();
     apply_reset(RESET_CYCLES);
-    wait_cycles(4);
+    wait_smp(4);
     load_frame(still_words, still_phases);
     for (int l = 0; l < LANES; l++) begin
       for (int k = 0; k < (LANE_SLOTS << 1) * BURST_LEN; k++) push_value(l, 1'b1, l * LANE_ELECTRODES, 2047);
@@ -1802,12 +1654,12 @@ module prx_part_tb;
       // steer the commit to land before, at and after a window close
       offset = (round % 3 == 0) ? 40 : ((round % 3 == 1) ? 500 : 300);
       wait_windows(1);
-      wait_cycles(offset);
+      wait_smp(offset);
       electrode = (round % 2 == 0) ? 21 : 44;
       for (int j = 0; j < 8; j++) begin
         values[j] = (round == 2) ? -32768 : ((round == 5) ? 32767 : longint'($urandom_range(4000)) - 2000);
       end
-      $display("[%0d] baseline load of electrode %0d", edge_count, electrode);
+      $display("[%0d] baseline load of electrode %0d", smp_edges, electrode);
       load_baseline(electrode, values);
       cfg_read_word(CFG_WINDOW, READ_EXACT, 32'd1);
       cfg_drain();
@@ -1826,11 +1678,11 @@ module prx_part_tb;
     start_lanes(0, 1'b0);
     wait_windows(2);
     for (int pass = 0; pass < 2; pass++) begin
-      $display("[%0d] BIST start %0d", edge_count, pass);
+      $display("[%0d] BIST start %0d", smp_edges, pass);
       start_bist(1'b1);
       if (pass == 1) begin
-        wait_cycles(100);
-        $display("[%0d] BIST start while busy", edge_count);
+        wait_smp(100);
+        $display("[%0d] BIST start while busy", smp_edges);
         start_bist(1'b0);
       end
       while (bist_runs <= pass) @(negedge clk_smp);
@@ -1851,15 +1703,15 @@ module prx_part_tb;
     for (int pass = 0; pass < 3; pass++) begin
       int delay;
       delay = $urandom_range(SWEEP_CYCLES * 2);
-      wait_cycles(delay);
-      $display("[%0d] reset %0d after %0d cycles", edge_count, pass, delay);
+      wait_smp(delay);
+      $display("[%0d] reset %0d after %0d cycles", smp_edges, pass, delay);
       // requests wait at the ports through the reset, so the first is offered in its first cycle
       reset_request = RESET_CYCLES;
       cfg_write_word(CFG_WINDOW, 32'd2);
       cfg_read_word(CFG_WINDOW, READ_EXACT, 32'd2);
       cfg_read_word(CFG_STATUS, READ_NONE, '0);
       cfg_write_word(CFG_WINDOW, 32'd1);
-      wait_cycles(RESET_CYCLES + 2);
+      wait_smp(RESET_CYCLES + 2);
       load_frame(pen_words, pen_phases);
       cfg_drain();
       wait_windows(3);
@@ -1876,8 +1728,8 @@ module prx_part_tb;
     start_lanes(4, 1'b0);
     wait_windows(1);
     foreach (codes[i]) begin
-      wait_cycles(100);
-      $display("[%0d] WINDOW code %0d", edge_count, codes[i]);
+      wait_smp(100);
+      $display("[%0d] WINDOW code %0d", smp_edges, codes[i]);
       cfg_write_word(CFG_WINDOW, codes[i]);
       cfg_write_word(CFG_WINDOW, 32'd6);
       cfg_read_word(CFG_WINDOW, READ_EXACT, codes[i]);
@@ -1897,18 +1749,18 @@ module prx_part_tb;
     start_lanes(6, 1'b0);
     wait_windows(1);
     for (int pass = 0; pass < 6; pass++) begin
-      wait_cycles(97 + pass * 61);
+      wait_smp(97 + pass * 61);
       for (int b = 0; b < BINS; b++) begin
         words[b] = pen_words[b] + 32'($urandom_range(4000)) - 32'd2000;
         phases[b] = $urandom;
       end
       if (pass % 2 == 0) begin
-        $display("[%0d] osc_load_frame", edge_count);
+        $display("[%0d] osc_load_frame", smp_edges);
         load_frame(words, phases);
       end else begin
-        $display("[%0d] osc_load_freq", edge_count);
+        $display("[%0d] osc_load_freq", smp_edges);
         load_freq(4'($urandom_range(1, 15)), words);
-        wait_cycles(3);
+        wait_smp(3);
         load_freq(4'b1000 >> pass % 4, words);
       end
       wait_windows(1);
@@ -1935,8 +1787,8 @@ module prx_part_tb;
 
   task automatic test_mode_pass(input bit scan_mode, input bit gap_noise, input bit compare, output int differences,
                                 output int windows, output bit nonzero);
-    if (gap_noise) $display("[%0d] pass with test_mode %0d and changing samples without valid", edge_count, scan_mode);
-    else $display("[%0d] pass with test_mode %0d and zero samples without valid", edge_count, scan_mode);
+    if (gap_noise) $display("[%0d] pass with test_mode %0d and changing samples without valid", smp_edges, scan_mode);
+    else $display("[%0d] pass with test_mode %0d and zero samples without valid", smp_edges, scan_mode);
     @(negedge clk_smp);
     test_mode = scan_mode;
     for (int b = 0; b < BINS; b++) begin
@@ -1960,9 +1812,9 @@ module prx_part_tb;
       end
     end
     reset_request = RESET_CYCLES;
-    wait_cycles(16);
+    wait_smp(16);
     reset_request = RESET_CYCLES;
-    wait_cycles(RESET_CYCLES + 6);
+    wait_smp(RESET_CYCLES + 6);
     load_frame(pen_words, pen_phases);
 
     // record or compare the tracked outputs in every cycle
@@ -1997,7 +1849,7 @@ module prx_part_tb;
     test_mode_pass(1'b0, 1'b0, 1'b0, differences, windows, nonzero);
     test_mode_pass(1'b0, 1'b1, 1'b1, differences, windows, nonzero);
     checks++;
-    $display("[%0d] functional mode: %0d windows, %0d cycles differ", edge_count, windows, differences);
+    $display("[%0d] functional mode: %0d windows, %0d cycles differ", smp_edges, windows, differences);
     if (differences != 0) fail($sformatf("samples without valid change the trk_ outputs in %0d cycles", differences));
     if (windows < 2) fail($sformatf("functional passes gave %0d windows, not 2", windows));
     if (!nonzero) fail("functional passes gave no tracked sum");
@@ -2007,7 +1859,7 @@ module prx_part_tb;
     test_mode_pass(1'b1, 1'b0, 1'b0, differences, windows, nonzero);
     test_mode_pass(1'b1, 1'b1, 1'b1, differences, windows, nonzero);
     checks++;
-    $display("[%0d] test mode: %0d cycles differ", edge_count, differences);
+    $display("[%0d] test mode: %0d cycles differ", smp_edges, differences);
     if (differences == 0) fail("in test mode the burst sums ignore the samples without valid, so a clock gate is shut");
     if (!nonzero) fail("test mode passes gave no tracked sum");
 
@@ -2015,10 +1867,10 @@ module prx_part_tb;
     test_mode = 1'b0;
     osc_hold = 1'b0;
     reset_request = RESET_CYCLES;
-    wait_cycles(2);
+    wait_smp(2);
     monitor_paused = 1'b0;
-    wait_cycles(RESET_CYCLES + 1);
-    wait_cycles(4);
+    wait_smp(RESET_CYCLES + 1);
+    wait_smp(4);
     load_all_baselines(300);
     cfg_drain();
     load_frame(pen_words, pen_phases);
@@ -2030,26 +1882,13 @@ module prx_part_tb;
   // Run dispatch
 
   initial begin
-    edge_count = 0;
+    smp_edges = 0;
     reset_acted = 1'b0;
     smp_rst_n = 1'b1;
     in_reset = 1'b1;
     release_edge = -100;
     test_mode = 1'b1;
     scan_en = 1'b0;
-    scan_in = '0;
-    afe_valid = '0;
-    afe_electrode = '0;
-    afe_sample = '0;
-    osc_freq = '0;
-    osc_phase = '0;
-    osc_load_frame = 1'b0;
-    osc_load_freq = '0;
-    cfg_valid = 1'b0;
-    cfg_write = 1'b0;
-    cfg_addr = '0;
-    cfg_wdata = '0;
-    bist_start = 1'b0;
     cfg_presented = 1'b0;
     last_commit_edge = -10;
     cfg_ready_last = 1'b0;
@@ -2103,26 +1942,21 @@ module prx_part_tb;
     #0.01;
     test_mode = 1'b0;
 
-    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
-    if (!$value$plusargs("cases=%s", case_dir)) case_dir = "tests/cases";
+    read_run_options();
     case_armed = 1'b0;
     case_active = 1'b0;
     case_base = 0;
-    if (!$value$plusargs("seed=%d", seed)) seed = 1;
-    trace = $test$plusargs("trace");
     monitor_paused = 1'b0;
 
     // The workload holds the words between strobes, as the top's repeater does,
     // because its activity gives the partition's power.
     osc_hold = (test_name == "workload");
-    void'($urandom(seed));
-    cycle_limit = 200000;
-    $display("prx_part_tb: run %s, seed %0d, clk_smp %.4f ns", test_name, seed, period_ns);
+    $display("prx_part_tb: run %s, seed %0d, clk_smp %.4f ns", test_name, seed, smp_period);
 
     case (test_name)
       "workload", "skew", "bursts", "baseline", "bist", "resets", "window", "osc": begin
         play_case({"part_", test_name});
-        cycle_limit = edge_count + 60000;
+        cycle_limit = smp_edges + 60000;
       end
       default: ;
     endcase
@@ -2134,15 +1968,14 @@ module prx_part_tb;
       "bist": run_bist();
       "resets": run_resets();
       "window": begin
-        cycle_limit = edge_count + 90000;
+        cycle_limit = smp_edges + 90000;
         run_window();
       end
       "osc": run_osc();
       "testmode": run_testmode();
       default: begin
         fail($sformatf("unknown run %s", test_name));
-        $display("BENCH FAIL");
-        $finish;
+        finish_verdict();
       end
     endcase
     finish_run();

@@ -16,20 +16,14 @@ module prx_top_tb;
   localparam int HISTORY = 16;
   localparam int FTB_DELAY = 2;
   localparam logic [31:0] FILLER = 32'hDEAD_0000;
+  localparam string FAIL_CYCLE = "smp cycle";
 
   // run control
-  string test_name;
-  real smp_period = 6.5104;
+  `include "run_control.svh"
   real sys_period = 10.4167;
   real tck_period = 40.0;
   real sys_phase;
-  int seed;
-  bit trace;
-  int errors = 0;
-  int checks = 0;
-  longint smp_edges;
   longint sys_edges;
-  longint cycle_limit;
 
   // design ports
   logic clk_smp;
@@ -38,60 +32,13 @@ module prx_top_tb;
   logic smp_rst_n;
   logic sys_rst_n;
   logic tap_trst_n;
-  logic [4*LANES-1:0] afe_valid;
-  logic [24*LANES-1:0] afe_electrode;
-  logic [48*LANES-1:0] afe_sample;
-  logic [192:0] ftb_in;
-  logic [192:0] ftb_out;
-  logic mcu_rx_valid;
-  logic [31:0] mcu_rx_data;
-  logic mcu_rx_ready;
-  logic mcu_tx_valid;
-  logic [31:0] mcu_tx_data;
-  logic mcu_tx_ready;
-  logic tap_tms;
-  logic tap_tdi;
-  logic tap_tdo;
   logic test_mode;
   logic scan_en;
-  logic [TOP_CHAINS-1:0] scan_in;
-  logic [TOP_CHAINS-1:0] scan_out;
 
-  prx_top dut (
-    .clk_smp(clk_smp),
-    .clk_sys(clk_sys),
-    .tck(tck),
-    .smp_rst_n(smp_rst_n),
-    .sys_rst_n(sys_rst_n),
-    .tap_trst_n(tap_trst_n),
-    .afe_valid(afe_valid),
-    .afe_electrode(afe_electrode),
-    .afe_sample(afe_sample),
-    .ftb_in(ftb_in),
-    .ftb_out(ftb_out),
-    .mcu_rx_valid(mcu_rx_valid),
-    .mcu_rx_data(mcu_rx_data),
-    .mcu_rx_ready(mcu_rx_ready),
-    .mcu_tx_valid(mcu_tx_valid),
-    .mcu_tx_data(mcu_tx_data),
-    .mcu_tx_ready(mcu_tx_ready),
-    .tap_tms(tap_tms),
-    .tap_tdi(tap_tdi),
-    .tap_tdo(tap_tdo),
-    .test_mode(test_mode),
-    .scan_en(scan_en),
-    .scan_in(scan_in),
-    .scan_out(scan_out)
-  );
+  `include "prx_top_dut.svh"
 
   // clocks, clk_sys at an adjustable phase
-  initial begin
-    clk_smp = 1'b0;
-    if ($value$plusargs("period_ns=%f", smp_period)) begin
-      if (smp_period < 1.0) smp_period = 6.5104;
-    end
-    forever #(smp_period / 2.0) clk_smp = ~clk_smp;
-  end
+  `include "smp_clock.svh"
 
   initial begin
     clk_sys = 1'b0;
@@ -106,21 +53,7 @@ module prx_top_tb;
     forever #(tck_period / 2.0) tck = ~tck;
   end
 
-  // outputs are judged only once a clock edge has applied the resets
-  bit reset_acted;
-
-  always @(posedge clk_smp) begin
-    smp_edges <= smp_edges + 1;
-    if (!smp_rst_n) reset_acted <= 1'b1;
-  end
-
   always @(posedge clk_sys) sys_edges <= sys_edges + 1;
-
-  function automatic void fail(input string message);
-    errors++;
-    $display("BENCH FAIL smp cycle %0d: %s", smp_edges, message);
-    $error("%s", message);
-  endfunction
 
   function automatic void expect_equal(input string what, input longint seen, input longint wanted);
     checks++;
@@ -128,13 +61,6 @@ module prx_top_tb;
   endfunction
 
   // Case files
-
-  class top_action;
-    longint cycle;
-    string kind;
-    logic [31:0] arg [6];
-    string text;
-  endclass
 
   class frame_expect;
     int epoch;
@@ -145,16 +71,13 @@ module prx_top_tb;
   endclass
 
   logic [LANE_WORD-1:0] case_lanes [CASE_LINES];
+
+  `include "case_files.svh"
+
   logic [FTB_W-1:0] ftb_words [FTB_LINES];
   bit ftb_from_file;
-  string case_dir;
-  string case_name;
-  bit case_armed;
-  bit case_active;
-  longint case_base;
-  longint case_cycles;
-  top_action smp_actions [$];
-  top_action sys_actions [$];
+  case_action smp_actions [$];
+  case_action sys_actions [$];
   frame_expect frames [$];
   longint last_sample [int];
 
@@ -163,57 +86,28 @@ module prx_top_tb;
   endfunction
 
   function automatic bit load_case(input string name, input bit with_results);
-    top_action notes [$];
+    case_action notes [$];
     int fd;
     string line;
-    string path;
-    case_name = name;
-    for (int i = 0; i < CASE_LINES; i++) case_lanes[i] = '0;
-    path = {case_dir, "/", name, ".hex"};
-    fd = $fopen(path, "r");
-    if (fd == 0) begin
-      fail($sformatf("case file %s missing", path));
-      return 1'b0;
-    end
-    $fclose(fd);
-    $readmemh(path, case_lanes);
-    path = {case_dir, "/", name, ".txt"};
-    fd = $fopen(path, "r");
-    if (fd == 0) begin
-      fail($sformatf("case file %s missing", path));
-      return 1'b0;
-    end
-    case_cycles = -1;
+    string word;
+    fd = open_case(name);
+    if (fd == 0) return 1'b0;
     smp_actions.delete();
     sys_actions.delete();
     frames.delete();
     last_sample.delete();
-    while ($fgets(line, fd) > 0) begin
-      string word;
+    while (next_case_line(fd, line, word)) begin
       int count;
-      if (line.len() < 2 || line.substr(0, 0) == "#") continue;
-      void'($sscanf(line, "%s", word));
-      if (word == "cycles") begin
-        void'($sscanf(line, "cycles %d", case_cycles));
-      end else if (word == "note") begin
-        top_action action;
-        action = new();
-        action.kind = "note";
-        action.text = line.substr(5, line.len() - 2);
-        notes.push_back(action);
+      if (word == "note") begin
+        notes.push_back(new_note(line));
       end else if (word == "at") begin
-        top_action action;
-        string kind;
+        case_action action;
         longint cycle;
         bit on_sys;
-        action = new();
-        for (int k = 0; k < 6; k++) action.arg[k] = '0;
-        void'($sscanf(line, "at %d %s", cycle, kind));
-        action.cycle = cycle;
-        action.kind = kind;
+        action = new_action(line);
         on_sys = 1'b1;
         count = 2;
-        case (kind)
+        case (action.kind)
           "write": count = $sscanf(line, "at %d write %h %h", cycle, action.arg[0], action.arg[1]);
           "read": count = $sscanf(line, "at %d read %h %h %h", cycle, action.arg[0], action.arg[1], action.arg[2]);
           "baseline": count = $sscanf(line, "at %d baseline %h %h %h %h %h %h", cycle, action.arg[0], action.arg[1],
@@ -233,7 +127,7 @@ module prx_top_tb;
         endcase
         if (count < 2) fail($sformatf("case line not understood: %s", line));
         while (notes.size() > 0) begin
-          top_action note;
+          case_action note;
           note = notes.pop_front();
           note.cycle = action.cycle;
           smp_actions.push_back(note);
@@ -275,11 +169,7 @@ module prx_top_tb;
         fail($sformatf("case line not understood: %s", line));
       end
     end
-    $fclose(fd);
-    if (case_cycles <= 0) begin
-      fail($sformatf("case %s gives no cycle count", name));
-      return 1'b0;
-    end
+    if (!close_case(fd)) return 1'b0;
     if (!with_results) begin
       frames.delete();
       last_sample.delete();
@@ -290,16 +180,10 @@ module prx_top_tb;
   endfunction
 
   function automatic bit load_ftb(input string name);
-    int fd;
     string path;
     path = {case_dir, "/", name, ".hex"};
     for (int i = 0; i < FTB_LINES; i++) ftb_words[i] = '0;
-    fd = $fopen(path, "r");
-    if (fd == 0) begin
-      fail($sformatf("case file %s missing", path));
-      return 1'b0;
-    end
-    $fclose(fd);
+    if (!case_file_found(path)) return 1'b0;
     $readmemh(path, ftb_words);
     return 1'b1;
   endfunction
@@ -356,7 +240,7 @@ module prx_top_tb;
     longint cycle;
     cycle = smp_cycle() + 1;
     while (smp_actions.size() > 0 && smp_actions[0].cycle <= cycle) begin
-      top_action action;
+      case_action action;
       action = smp_actions.pop_front();
       case (action.kind)
         "note": $display("[%0d] %s", cycle, action.text);
@@ -438,10 +322,7 @@ module prx_top_tb;
       ftb_in = {$urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom};
     end
 
-    if (smp_edges > cycle_limit) begin
-      fail($sformatf("watchdog: run %s passed %0d cycles", test_name, cycle_limit));
-      $finish;
-    end
+    check_watchdog();
   end
 
   // count lane samples for the bench's own window ends
@@ -549,6 +430,20 @@ module prx_top_tb;
     send_packet(words);
   endfunction
 
+  function automatic void send_bist();
+    logic [31:0] words [$];
+    words.push_back({OP_BIST, 28'h0});
+    send_packet(words);
+  endfunction
+
+  // a baseline packet of one electrode, whose data words count up from first
+  function automatic void send_baseline(input logic [1:0] part, input logic [5:0] electrode, input logic [31:0] first);
+    logic [31:0] words [$];
+    words.push_back({OP_BASELINE, 18'h0, part, 2'b00, electrode});
+    for (int k = 0; k < 4; k++) words.push_back(first + k);
+    send_packet(words);
+  endfunction
+
   function automatic void send_read(input logic [15:0] address, input logic [31:0] wanted, input logic [31:0] mask,
                                     input string label);
     logic [31:0] words [$];
@@ -568,7 +463,7 @@ module prx_top_tb;
     longint after;
     after = smp_cycle();
     while (sys_actions.size() > 0 && sys_actions[0].cycle <= after) begin
-      top_action action;
+      case_action action;
       logic [31:0] words [$];
       action = sys_actions.pop_front();
       case (action.kind)
@@ -584,8 +479,7 @@ module prx_top_tb;
           send_packet(words);
         end
         "bist_packet": begin
-          words.push_back({OP_BIST, 28'h0});
-          send_packet(words);
+          send_bist();
           bist_action(action.cycle);
         end
         "tx_ready": tx_ready_mode = action.arg[0];
@@ -903,6 +797,12 @@ module prx_top_tb;
     tdo = tap_tdo;
   endtask
 
+  // tck cycles with tap_tdi low and tap_tms from the string, first character first
+  task automatic tap_moves(input string tms);
+    bit tdo;
+    for (int i = 0; i < tms.len(); i++) tap_step(tms.getc(i) == "1", 1'b0, tdo);
+  endtask
+
   // tap_tdo must be low outside the shift states
   task automatic tap_idle(input int count);
     bit tdo;
@@ -914,41 +814,52 @@ module prx_top_tb;
   endtask
 
   task automatic tap_to_reset();
-    bit tdo;
-    repeat (5) tap_step(1'b1, 1'b0, tdo);
-    tap_step(1'b0, 1'b0, tdo);
+    tap_moves("111110");
   endtask
 
   // shift the instruction register, from Test-Logic-Reset or Run-Test/Idle to Run-Test/Idle
   task automatic tap_ir(input logic [3:0] code, output logic [3:0] captured);
     bit tdo;
-    tap_step(1'b0, 1'b0, tdo);
-    tap_step(1'b1, 1'b0, tdo);
-    tap_step(1'b1, 1'b0, tdo);
-    tap_step(1'b0, 1'b0, tdo);
-    tap_step(1'b0, 1'b0, tdo);
+    tap_moves("01100");
     for (int i = 0; i < 4; i++) begin
       tap_step(i == 3, code[i], tdo);
       captured[i] = tdo;
     end
-    tap_step(1'b1, 1'b0, tdo);
-    tap_step(1'b0, 1'b0, tdo);
+    tap_moves("10");
   endtask
 
   // shift a data register of up to 64 bits, the same way
   task automatic tap_dr(input int length, input logic [63:0] data_in, output logic [63:0] data_out);
     bit tdo;
     data_out = '0;
-    tap_step(1'b0, 1'b0, tdo);
-    tap_step(1'b1, 1'b0, tdo);
-    tap_step(1'b0, 1'b0, tdo);
-    tap_step(1'b0, 1'b0, tdo);
+    tap_moves("0100");
     for (int i = 0; i < length; i++) begin
       tap_step(i == length - 1, data_in[i], tdo);
       data_out[i] = tdo;
     end
-    tap_step(1'b1, 1'b0, tdo);
-    tap_step(1'b0, 1'b0, tdo);
+    tap_moves("10");
+  endtask
+
+  // Shift from Shift-IR or Shift-DR with a pause after one bit, in which
+  // tap_tdo must stay low, and end in Run-Test/Idle.
+  task automatic tap_shift_paused(input int length, input int pause_after, input int pause_cycles, input bit tdi,
+                                  input string pause_state, output logic [63:0] data_out);
+    bit tdo;
+    data_out = '0;
+    for (int i = 0; i < length; i++) begin
+      tap_step(i == pause_after || i == length - 1, tdi, tdo);
+      data_out[i] = tdo;
+      if (i == pause_after) begin
+        tap_step(1'b0, 1'b0, tdo);
+        repeat (pause_cycles) begin
+          tap_step(1'b0, 1'b0, tdo);
+          checks++;
+          if (tdo !== 1'b0) fail($sformatf("tap_tdo not low in %s", pause_state));
+        end
+        tap_moves("10");
+      end
+    end
+    tap_moves("10");
   endtask
 
   task automatic tap_instruction(input logic [3:0] code);
@@ -974,6 +885,14 @@ module prx_top_tb;
     tap_dr(32, 64'h0, out);
     status = out[31:0];
     tap_unlock();
+  endtask
+
+  // poll BIST_STATUS until busy falls or the run's bound has passed
+  task automatic tap_wait_bist(input longint started, output logic [31:0] status);
+    do begin
+      wait_smp(400);
+      tap_read_status(status);
+    end while (status[0] && smp_cycle() < started + BIST_BOUND);
   endtask
 
   // BIST must be done and passed before the cycle at which the case sends traffic again
@@ -1018,10 +937,6 @@ module prx_top_tb;
 
   // Run helpers
 
-  task automatic wait_smp(input int count);
-    repeat (count) @(negedge clk_smp);
-  endtask
-
   task automatic wait_link_idle();
     while (rx_words.size() > 0 || reads_pending.size() > 0 || reads_sent.size() > 0) @(negedge clk_sys);
   endtask
@@ -1062,9 +977,7 @@ module prx_top_tb;
   task automatic finish_run();
     $display("%0d checks, %0d finger-touch bus cycles, %0d frames, %0d errors", checks, ftb_checked, frames_seen, errors);
     if (ftb_checked == 0) fail("finger-touch bus never checked");
-    if (errors == 0) $display("BENCH PASS");
-    else $display("BENCH FAIL");
-    $finish;
+    finish_verdict();
   endtask
 
   // Runs
@@ -1228,12 +1141,10 @@ module prx_top_tb;
     tap_instruction(4'h1);
     begin
       bit tdo;
-      tap_step(1'b1, 1'b0, tdo);
-      tap_step(1'b0, 1'b0, tdo);
-      tap_step(1'b0, 1'b0, tdo);
+      tap_moves("100");
       repeat (10) tap_step(1'b0, 1'b1, tdo);
       tap_reset_request = 1;
-      repeat (3) tap_step(1'b1, 1'b0, tdo);
+      tap_moves("111");
     end
     tap_dr(32, 64'h0, out);
     expect_equal("IDCODE after tap_trst_n", out[31:0], IDCODE);
@@ -1256,10 +1167,7 @@ module prx_top_tb;
     tap_reset_request = 1;
     tap_idle(4);
     tap_unlock();
-    do begin
-      wait_smp(400);
-      tap_read_status(status);
-    end while (status[0] && smp_cycle() < started + BIST_BOUND);
+    tap_wait_bist(started, status);
     $display("[%0d] TAP: BIST_STATUS 0x%08h after %0d cycles", smp_cycle(), status, smp_cycle() - started);
     expect_equal("BIST_STATUS at the end of the run", status, 32'h6);
     send_read(REG_STATUS, 32'h6, 32'h7, "STATUS after the TAP run");
@@ -1292,11 +1200,9 @@ module prx_top_tb;
   // one BIST run started by a packet
   task automatic packet_bist(input string label);
     longint started;
-    logic [31:0] words [$];
     cut_events++;
     started = smp_cycle();
-    words.push_back({OP_BIST, 28'h0});
-    send_packet(words);
+    send_bist();
     $display("[%0d] BIST start by packet: %s", smp_cycle(), label);
     wait_bist_done(started, label);
   endtask
@@ -1305,19 +1211,14 @@ module prx_top_tb;
   // with partition 1's cfg_ready low for the whole run: each returns its own value.
   task automatic held_commit_reads();
     logic [31:0] drop;
-    logic [31:0] words [$];
     longint started;
     link_read(REG_DROP0 + 16'h4, 32'h0, 32'h0, "DROP[1] before BIST");
     drop = last_read_data;
     cut_events++;
     started = smp_cycle();
-    words.push_back({OP_BIST, 28'h0});
-    send_packet(words);
-    words.delete();
+    send_bist();
     $display("[%0d] BIST by packet, then a baseline load of partition 1 and reads behind its commit", smp_cycle());
-    words.push_back({OP_BASELINE, 18'h0, 2'd1, 2'b00, 6'd5});
-    for (int k = 0; k < 4; k++) words.push_back(32'h0010_FFF0 + k);
-    send_packet(words);
+    send_baseline(2'd1, 6'd5, 32'h0010_FFF0);
     send_read(REG_DROP0 + 16'h4, drop, 32'hFFFF_FFFF, "DROP[1] behind a held commit");
     send_write(REG_WINDOW, 32'h1);
     send_read(REG_WINDOW, 32'h1, 32'h3F, "WINDOW behind a held commit");
@@ -1445,15 +1346,10 @@ module prx_top_tb;
   // Stop the command executor on a read of DROP[1] that waits behind a baseline
   // commit which BIST holds, then queue writes of LOOP_THRESHOLD behind it.
   task automatic hold_commands(input int writes);
-    logic [31:0] words [$];
     int taken;
     cut_events++;
-    words.push_back({OP_BIST, 28'h0});
-    send_packet(words);
-    words.delete();
-    words.push_back({OP_BASELINE, 18'h0, 2'd1, 2'b00, 6'd7});
-    for (int k = 0; k < 4; k++) words.push_back(32'h0020_0000 + k);
-    send_packet(words);
+    send_bist();
+    send_baseline(2'd1, 6'd7, 32'h0020_0000);
     send_read(REG_DROP0 + 16'h4, 32'h0, 32'h0, "DROP[1] held at a reset");
     wait_smp(300);
     taken = rx_take_count;
@@ -1464,12 +1360,9 @@ module prx_top_tb;
   // Offer a baseline packet and return once its header is taken. Words go on
   // being taken for two more clk_sys edges at most, so it stays incomplete.
   task automatic cut_baseline();
-    logic [31:0] words [$];
     int taken;
-    words.push_back({OP_BASELINE, 18'h0, 2'd2, 2'b00, 6'd11});
-    for (int k = 0; k < 4; k++) words.push_back(32'h0030_0000 + k);
     taken = rx_take_count;
-    send_packet(words);
+    send_baseline(2'd2, 6'd11, 32'h0030_0000);
     while (rx_take_count < taken + 1) @(posedge clk_sys);
     #(1.0);
   endtask
@@ -1573,103 +1466,48 @@ module prx_top_tb;
   // scans that pass through the pause states, and capture states left at once
   task automatic tap_pauses();
     bit tdo;
-    logic [3:0] captured;
     logic [31:0] out;
+    logic [63:0] shifted;
     tap_lock();
     $display("[%0d] TAP: scans through Pause-IR and Pause-DR", smp_cycle());
 
     // BYPASS, then Capture-IR straight to Update-IR, which loads 0b0001 (IDCODE)
     tap_instruction(4'hF);
-    tap_step(1'b1, 1'b0, tdo);
-    tap_step(1'b1, 1'b0, tdo);
-    tap_step(1'b0, 1'b0, tdo);
-    tap_step(1'b1, 1'b0, tdo);
-    tap_step(1'b1, 1'b0, tdo);
-    tap_step(1'b0, 1'b0, tdo);
+    tap_moves("110110");
     tap_dr(32, 64'h0, out);
     expect_equal("IDCODE after Capture-IR to Update-IR", out, IDCODE);
 
     // BYPASS shifted in two halves with a pause between them
-    tap_step(1'b1, 1'b0, tdo);
-    tap_step(1'b1, 1'b0, tdo);
-    tap_step(1'b0, 1'b0, tdo);
-    tap_step(1'b0, 1'b0, tdo);
-    for (int i = 0; i < 4; i++) begin
-      tap_step(i == 1 || i == 3, 1'b1, tdo);
-      captured[i] = tdo;
-      if (i == 1) begin
-        tap_step(1'b0, 1'b0, tdo);
-        repeat (2) begin
-          tap_step(1'b0, 1'b0, tdo);
-          checks++;
-          if (tdo !== 1'b0) fail("tap_tdo not low in Pause-IR");
-        end
-        tap_step(1'b1, 1'b0, tdo);
-        tap_step(1'b0, 1'b0, tdo);
-      end
-    end
-    tap_step(1'b1, 1'b0, tdo);
-    tap_step(1'b0, 1'b0, tdo);
-    expect_equal("Capture-IR value through Pause-IR", captured, 4'b0001);
+    tap_moves("1100");
+    tap_shift_paused(4, 1, 2, 1'b1, "Pause-IR", shifted);
+    expect_equal("Capture-IR value through Pause-IR", shifted[3:0], 4'b0001);
 
     // IDCODE shifted in two halves with a pause, through Pause-DR
     tap_instruction(4'h1);
-    tap_step(1'b1, 1'b0, tdo);
-    tap_step(1'b0, 1'b0, tdo);
-    tap_step(1'b0, 1'b0, tdo);
-    for (int i = 0; i < 32; i++) begin
-      tap_step(i == 15 || i == 31, 1'b0, tdo);
-      out[i] = tdo;
-      if (i == 15) begin
-        tap_step(1'b0, 1'b0, tdo);
-        repeat (3) begin
-          tap_step(1'b0, 1'b0, tdo);
-          checks++;
-          if (tdo !== 1'b0) fail("tap_tdo not low in Pause-DR");
-        end
-        tap_step(1'b1, 1'b0, tdo);
-        tap_step(1'b0, 1'b0, tdo);
-      end
-    end
-    tap_step(1'b1, 1'b0, tdo);
-    tap_step(1'b0, 1'b0, tdo);
-    expect_equal("IDCODE shifted through Pause-DR", out, IDCODE);
+    tap_moves("100");
+    tap_shift_paused(32, 15, 3, 1'b0, "Pause-DR", shifted);
+    expect_equal("IDCODE shifted through Pause-DR", shifted[31:0], IDCODE);
 
     // two bits into the instruction register, then Pause-IR to Update-IR: code 0xC selects BYPASS
-    tap_step(1'b1, 1'b0, tdo);
-    tap_step(1'b1, 1'b0, tdo);
-    tap_step(1'b0, 1'b0, tdo);
-    tap_step(1'b0, 1'b0, tdo);
+    tap_moves("1100");
     tap_step(1'b0, 1'b1, tdo);
     tap_step(1'b1, 1'b1, tdo);
-    tap_step(1'b0, 1'b0, tdo);
-    tap_step(1'b1, 1'b0, tdo);
-    tap_step(1'b1, 1'b0, tdo);
-    tap_step(1'b0, 1'b0, tdo);
+    tap_moves("0110");
     tap_dr(17, 64'h0000_0000_0000_6A5D, out);
     expect_equal("code 0xC through Pause-IR selects BYPASS", out[16:0], {16'h6A5D, 1'b0});
 
     // five bits through BYPASS, then Pause-DR to Update-DR
-    tap_step(1'b1, 1'b0, tdo);
-    tap_step(1'b0, 1'b0, tdo);
-    tap_step(1'b0, 1'b0, tdo);
+    tap_moves("100");
     for (int i = 0; i < 5; i++) begin
       tap_step(i == 4, i[0], tdo);
       out[i] = tdo;
     end
-    tap_step(1'b0, 1'b0, tdo);
-    tap_step(1'b1, 1'b0, tdo);
-    tap_step(1'b1, 1'b0, tdo);
-    tap_step(1'b0, 1'b0, tdo);
+    tap_moves("0110");
     expect_equal("BYPASS through Pause-DR to Update-DR", out[4:0], 5'b10100);
 
     // Capture-DR straight to Exit1-DR and Update-DR, with no shift
     tap_instruction(4'h9);
-    tap_step(1'b1, 1'b0, tdo);
-    tap_step(1'b0, 1'b0, tdo);
-    tap_step(1'b1, 1'b0, tdo);
-    tap_step(1'b1, 1'b0, tdo);
-    tap_step(1'b0, 1'b0, tdo);
+    tap_moves("10110");
     tap_dr(32, 64'h0, out);
     expect_equal("BIST_STATUS after a scan with no shift", out, 32'h6);
     tap_unlock();
@@ -1749,39 +1587,25 @@ module prx_top_tb;
       gaps[1] = trial % 3;
 
       // start with a 1 shifted in, from Run-Test/Idle to Update-DR
-      tap_step(1'b1, 1'b0, tdo);
-      tap_step(1'b0, 1'b0, tdo);
-      tap_step(1'b0, 1'b0, tdo);
+      tap_moves("100");
       tap_step(1'b1, 1'b1, tdo);
-      tap_step(1'b1, 1'b0, tdo);
+      tap_moves("1");
 
       // two more starts, each a capture taken straight to Update-DR
       for (int k = 0; k < 2; k++) begin
-        if (gaps[k] == 0) begin
-          tap_step(1'b1, 1'b0, tdo);
-        end else begin
-          tap_step(1'b0, 1'b0, tdo);
-          repeat (gaps[k] - 1) tap_step(1'b0, 1'b0, tdo);
-          tap_step(1'b1, 1'b0, tdo);
-        end
-        tap_step(1'b0, 1'b0, tdo);
-        tap_step(1'b1, 1'b0, tdo);
-        tap_step(1'b1, 1'b0, tdo);
+        repeat (gaps[k]) tap_moves("0");
+        tap_moves("1011");
       end
 
       // capture three cycles after the last Update-DR, shifting a 0 in
-      tap_step(1'b0, 1'b0, tdo);
-      tap_step(1'b1, 1'b0, tdo);
-      tap_step(1'b0, 1'b0, tdo);
-      tap_step(1'b0, 1'b0, tdo);
+      tap_moves("0100");
       tap_step(1'b1, 1'b0, tdo);
       checks++;
       if (tdo !== 1'b1) begin
         fail($sformatf("BIST_CTRL captured %b three tck cycles after a start (gaps %0d and %0d): a start was lost", tdo,
                        gaps[0], gaps[1]));
       end
-      tap_step(1'b1, 1'b0, tdo);
-      tap_step(1'b0, 1'b0, tdo);
+      tap_moves("10");
 
       // let the handshakes end
       tap_idle(16);
@@ -1789,10 +1613,7 @@ module prx_top_tb;
     tap_unlock();
 
     // the first start runs BIST, and the others meet it busy
-    do begin
-      wait_smp(400);
-      tap_read_status(status);
-    end while (status[0] && smp_cycle() < started + BIST_BOUND);
+    tap_wait_bist(started, status);
     $display("[%0d] TAP: BIST_STATUS 0x%08h after the trains", smp_cycle(), status);
     expect_equal("BIST_STATUS after the trains of starts", status, 32'h6);
   endtask
@@ -1824,18 +1645,8 @@ module prx_top_tb;
     tap_reset_request = 0;
     tap_bist_request = 0;
     tap_busy = 1'b0;
-    tap_tms = 1'b1;
-    tap_tdi = 1'b0;
     test_mode = 1'b1;
     scan_en = 1'b0;
-    scan_in = '0;
-    afe_valid = '0;
-    afe_electrode = '0;
-    afe_sample = '0;
-    ftb_in = '0;
-    mcu_rx_valid = 1'b0;
-    mcu_rx_data = '0;
-    mcu_tx_ready = 1'b1;
     rx_taken = 1'b0;
     rx_take_count = 0;
     link_late_worst = 0;
@@ -1892,12 +1703,7 @@ module prx_top_tb;
     #0.01;
     test_mode = 1'b0;
 
-    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
-    if (!$value$plusargs("cases=%s", case_dir)) case_dir = "tests/cases";
-    if (!$value$plusargs("seed=%d", seed)) seed = 1;
-    trace = $test$plusargs("trace");
-    void'($urandom(seed));
-    cycle_limit = 200000;
+    read_run_options();
     $display("prx_top_tb: run %s, seed %0d, clk_smp %.4f ns, clk_sys %.4f ns at %.2f ns", test_name, seed, smp_period,
              sys_period, sys_phase);
 
