@@ -32,7 +32,9 @@ are called through the hooks in ``tools/``.
      - The proof ends with the verdict equivalent
 
 The benches stand in ``tb/netlist/`` and read the kit's cell models and the
-functional models of its SRAMs. Every flop and every SRAM word starts
+functional models of its SRAMs. Each level's design instance with its idle
+inputs (``prx_part_dut.svh``, ``prx_top_dut.svh``) is shared with the RTL
+benches, which take their run control and case reading from ``tb/common/``. Every flop and every SRAM word starts
 unknown. The cells have no delays, so timing is left to sign-off.
 
 Scan shift
