@@ -590,3 +590,23 @@ last column.
      - 0
      - n/a
      - top_fourth_pass
+   * - top-groute-1
+     - prx_top
+     - global route of top-route-12's tree with a band of full Metal2 and Metal4 capacity at the result macros (dropped)
+     - -0.044 (global route)
+     - -0.044
+     - +0.071
+     - 22 edges
+     - n/a
+     - n/a
+     - top_fourth_pass
+   * - top-groute-2
+     - prx_top
+     - as top-groute-1 with the band from 36 um below the macros (dropped)
+     - +0.078 (global route)
+     - n/a
+     - +0.097
+     - 107 edges
+     - n/a
+     - n/a
+     - top_fourth_pass

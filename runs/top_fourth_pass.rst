@@ -215,6 +215,36 @@ fast), +0.020 ns (shift, fast) and +0.100 ns (slow), and the finish stage
 reads setup +0.060 ns. A first try of the same edit as a separate session on
 top-eco-7's finished layout gave the same buffers, the same slacks and clock levels within 12 ps.
 
+Global route at the result macros
+---------------------------------
+
+Top-route-12's global route ends with one congested gcell edge, vertical,
+capacity 5 and usage 6, at (2102.4, 1828.8) um on the south edge of result
+macro 2, where the gcells that the macro edge cuts count too few tracks. Two
+runs of the global-route stage alone on top-route-12's tree gave Metal2 and
+Metal4 their whole capacity in a band along the result macros' south edges:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 50 30
+
+   * - Run
+     - Band without the layer adjustment
+     - Congested edges
+   * - top-route-12
+     - none
+     - 1
+   * - top-groute-1
+     - 8 um below to 8 um above the macros' south edge
+     - 22, along the band's lower edge
+   * - top-groute-2
+     - 36 um below to 8 um above
+     - 107
+
+The nets funnel into the band and congest where it ends, so both were
+dropped, and the overflow stays in signoff/pending for the detailed router,
+which clears it.
+
 Not run
 -------
 
