@@ -7,10 +7,15 @@ SIGNOFF_ARGS ?=
 
 .PHONY: signoff signoff-prx_part signoff-prx_top signoff-own
 
-# rebuild every level to GDS, run the sign-off command on each, then the own checks
+# Rebuild every level to GDS, run the sign-off command on each, then the own
+# checks, which read sign-off's power figures. Each step runs even if one
+# before it failed, and the target fails if any did.
 signoff:
 	$(MAKE) --no-print-directory gds-prx_part abstract-prx_part gds-prx_top
-	$(MAKE) --no-print-directory -k signoff-prx_part signoff-prx_top signoff-own
+	status=0; \
+	$(MAKE) --no-print-directory -k signoff-prx_part signoff-prx_top || status=1; \
+	$(MAKE) --no-print-directory -k signoff-own || status=1; \
+	exit $$status
 
 signoff-prx_part: $(BUILD_ROOT)/prx_part/11_final.gds
 	signoff run signoff/prx_part.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) --out $(BUILD_ROOT)/signoff/prx_part
