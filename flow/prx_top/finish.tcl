@@ -10,6 +10,69 @@ set_routing_layers -signal $signal_layers
 # read the partition chains' lengths
 source flow/prx_top/part_chains.tcl
 
+# Repair the nets whose slews the routed layout leaves over their limit, alone
+# and with a margin, as a last edit in which every other cell is held, and
+# with the test ports free of case analysis. The repairs on the placement keep
+# their margin on estimated wires, and top-route-12 left a scan-enable buffer
+# 2.3 mm from its eight loads: 2.75 ns against 2.51 ns at the slow corner
+# (release run of 6be777f). Inside the ECO the same repair moved the hold
+# repair's cells beside it, and setup missed by 0.13 ns (runs top-eco-9 and
+# top-eco-10).
+source flow/prx_top/wires.tcl
+source flow/prx_top/electrical.tcl
+source flow/eco_edit.tcl
+set_propagated_clock [all_clocks]
+set slew_dir $build_dir/slew
+file mkdir $slew_dir/reports
+write_def $slew_dir/routed.def
+set ::env(PRX_EXTRACT_DEF) $slew_dir/routed.def
+set ::env(PRX_EXTRACT_DIR) $slew_dir
+exec openroad -exit -no_init flow/extract.tcl >@ stdout 2>@ stderr
+unset ::env(PRX_EXTRACT_DEF) ::env(PRX_EXTRACT_DIR)
+read_spef $slew_dir/slow.spef
+set test_ports [get_ports {test_mode scan_en}]
+unset_case_analysis $test_ports
+set slew_report $slew_dir/reports/slew.rpt
+report_check_types -max_slew -violators > $slew_report
+set input [open $slew_report]
+set slew_pins 0
+set slew_nets [dict create]
+foreach line [split [read $input] \n] {
+  if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} {
+    set net [sta::sta_to_db_net [get_nets -of_objects [get_pins $name]]]
+    dict set slew_nets [$net getName] $net
+    incr slew_pins
+  }
+}
+close $input
+if {$slew_pins != [sta::max_slew_violation_count]} {
+  error "finish: $slew_report names $slew_pins pins over their slew limit, the timer counts [sta::max_slew_violation_count]"
+}
+puts [format "finish: %d pins over their slew limit on %d nets: %s" $slew_pins [dict size $slew_nets] [dict keys $slew_nets]]
+if {[dict size $slew_nets]} {
+  remove_fillers
+  eco_note
+  global_route -start_incremental
+  set held {}
+  foreach net [$block getNets] {
+    if {![dict exists $slew_nets [$net getName]] && ![$net isDoNotTouch]} {
+      $net setDoNotTouch 1
+      lappend held $net
+    }
+  }
+  # keep a tenth of each limit in hand for the routes
+  repair_design -slew_margin 10
+  foreach net $held {
+    $net setDoNotTouch 0
+  }
+  adopt_fenced_cells
+  eco_patch $slew_dir
+  if {$eco_violations || $eco_antennas || $eco_markers} {
+    error "finish: $eco_violations router violations, $eco_antennas antenna violations, $eco_markers rule markers after the slew repair"
+  }
+}
+set_case_analysis 0 $test_ports
+
 # Write the database, DEF and netlist before extraction, which drops the
 # router's patches
 write_db $build_dir/11_final.odb
