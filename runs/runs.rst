@@ -610,3 +610,33 @@ last column.
      - n/a
      - n/a
      - top_fourth_pass
+   * - top-eco-9
+     - prx_top
+     - slew repair in the ECO's last edit on global-route wires (dropped)
+     - -0.130
+     - -0.162
+     - +0.100
+     - n/a
+     - 0
+     - n/a
+     - top_fourth_pass
+   * - top-eco-10
+     - prx_top
+     - slew repair in the ECO's last edit on extracted wires (dropped)
+     - -0.123
+     - -0.147
+     - +0.100
+     - n/a
+     - 0
+     - n/a
+     - top_fourth_pass
+   * - top-finish-1
+     - prx_top
+     - slew repair in the finish stage on release-4's ECO database (kept, commit 3170517)
+     - +0.060
+     - 0.000
+     - +0.100
+     - n/a
+     - 0
+     - n/a
+     - top_fourth_pass

@@ -215,6 +215,48 @@ fast), +0.020 ns (shift, fast) and +0.100 ns (slow), and the finish stage
 reads setup +0.060 ns. A first try of the same edit as a separate session on
 top-eco-7's finished layout gave the same buffers, the same slacks and clock levels within 12 ps.
 
+Slew of the scan enable
+-----------------------
+
+The clean-checkout run of commit 6be777f (record "Release run") failed the
+top's electrical check on 22 pins, every one a scan enable: 2.75 ns against
+2.51 ns at the slow corner. On top-route-12 a scan-enable buffer
+(``rebuffer2362``, ``sg13g2_buf_8``) stood at x = 1415 um, 2.3 mm from its
+eight loads in the receive FIFO at x = 3680 um, behind 0.63 pF of wire. The
+repairs on the placement see such wires as estimates, and the ECO does not
+repair slew. Three places for a repair of only the nets over their limit
+(``repair_design`` with every other net held, the test ports free of case
+analysis, a tenth of the limit in hand) were tried:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 44 20 20
+
+   * - Run
+     - Where
+     - Pins over
+     - Finish setup (ns)
+   * - top-eco-9
+     - in the ECO's last edit, on wires estimated from the global routes
+     - 0
+     - -0.130
+   * - top-eco-10
+     - in the ECO's last edit, on the extracted wires
+     - 0
+     - -0.123
+   * - top-finish-1
+     - in the finish stage, as an edit of its own on release-4's ECO database
+       (commit 3170517)
+     - 0
+     - +0.060
+
+Inside the ECO the new buffers stood beside the hold repair's resized cells,
+which legalization then moved, and a rerouted net of the correction path into
+repeater 0 missed by 0.13 ns. In the finish stage every other cell is held:
+the repair put 16 buffers on the 3 nets, no pin is over its limit at the slow
+or fast corner, and flat timing passes as before (setup +0.013 ns, hold
++0.028 ns func fast, +0.020 ns shift fast).
+
 Global route at the result macros
 ---------------------------------
 
@@ -248,5 +290,5 @@ which clears it.
 Not run
 -------
 
-* Sign-off and the own checks on these scratch runs; the clean-checkout run
-  of commit 6be777f (record "Release run") measures the kept layout.
+* Sign-off and the own checks on these scratch runs; the release runs
+  (record "Release run") measure the kept layout.
