@@ -191,11 +191,16 @@ modes at once it added 59,064 buffers, and the rows overflowed. The detailed
 route fills the rows with plain fill cells and stops on any router violation,
 antenna fault or marker of the router's rule check.
 
-The finish stage writes the DEF, the netlist without fill, traces each chain
-from the partition's scan output through the top's flops to its port and
-from ``scan_in`` to the partition, checks every signal net against the
-fanout limit, extracts the parasitics and writes one SPEF a corner, scaled
-as in the partition.
+The finish stage first repairs the nets whose slew the routed layout leaves
+over its limit. It extracts the ECO's layout with OpenROAD's extractor, lists
+the pins over their limit at the slow corner with the test ports free of case
+analysis, and buffers those nets alone, with a tenth of the limit in hand and
+every other cell held. On top-route-12 this put 16 buffers on three
+scan-enable nets whose buffer stood 2.3 mm from its loads. It then writes the
+DEF, the netlist without fill, traces each chain from the partition's scan
+output through the top's flops to its port and from ``scan_in`` to the
+partition, checks every signal net against the fanout limit, extracts the
+parasitics and writes one SPEF a corner, scaled as in the partition.
 
 ECO
 ---
