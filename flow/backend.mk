@@ -30,10 +30,11 @@ route-prx_part: $(BUILD_ROOT)/prx_part/11_final.def
 	@grep -h "setup WNS" $(addprefix $(BUILD_ROOT)/prx_part/logs/,cts.log groute.log droute.log eco.log finish.log)
 gds-prx_part: $(BUILD_ROOT)/prx_part/11_final.gds
 
-# Picture of the routed layout, drawn by OpenROAD from the router's DEF
+# Picture of the routed partition, drawn by OpenROAD from the router's DEF.
+# The top's, which needs the partition's abstract, is image-prx_top.
 IMAGE_WIDTH := 330
-.PHONY: $(addprefix picture-,$(LEVELS))
-$(addprefix picture-,$(LEVELS)): picture-%: $(BUILD_ROOT)/%/11_final.def
-	QT_QPA_PLATFORM=offscreen PRX_LEVEL=$* PRX_BUILD=$(BUILD_ROOT)/$* PRX_IMAGE_WIDTH=$(IMAGE_WIDTH) \
-	  openroad -exit -no_init flow/picture.tcl 2>&1 | tee $(BUILD_ROOT)/$*/logs/picture.log
-	@ls -l $(BUILD_ROOT)/$*/$*.png
+.PHONY: picture-prx_part
+picture-prx_part: $(BUILD_ROOT)/prx_part/11_final.def
+	QT_QPA_PLATFORM=offscreen PRX_LEVEL=prx_part PRX_BUILD=$(BUILD_ROOT)/prx_part PRX_IMAGE_WIDTH=$(IMAGE_WIDTH) \
+	  openroad -exit -no_init flow/picture.tcl 2>&1 | tee $(BUILD_ROOT)/prx_part/logs/picture.log
+	@ls -l $(BUILD_ROOT)/prx_part/prx_part.png
