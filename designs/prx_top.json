@@ -104,6 +104,7 @@
    "+test=bursts",
    "+test=bist_end",
    "+test=bist_end_loop",
+   "+test=bist_end_gap",
    "+test=full_scale"
   ]
  },

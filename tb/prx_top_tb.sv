@@ -1732,6 +1732,7 @@ module prx_top_tb;
       "tap": run_tap();
       "bist_end": run_case_only("top_bist_end");
       "bist_end_loop": run_case_only("top_bist_end_loop");
+      "bist_end_gap": run_case_only("top_bist_end_gap");
       "full_scale": run_case_only("top_full_scale");
       default: fail($sformatf("unknown run %s", test_name));
     endcase

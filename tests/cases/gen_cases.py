@@ -963,7 +963,7 @@ def make_top_bursts(folder):
     return case
 
 
-def make_top_bist_end(folder, name="top_bist_end", test="bist_end", threshold=0xFFFFFF):
+def make_top_bist_end(folder, name="top_bist_end", test="bist_end", threshold=0xFFFFFF, gap=False):
     rng = numpy.random.default_rng(2010)
     pens = workload_pens()
     pen_a, pen_b = pens
@@ -971,7 +971,13 @@ def make_top_bist_end(folder, name="top_bist_end", test="bist_end", threshold=0x
     pen_b.y = 13.4
     for pen in pens:
         pen.tones = [t + 1e3 for t in pen.tones]
-    scene = Scene(pens, seed=28, normalized=True)
+
+    # The gap case gives each pen its own amplitude times its gain on every
+    # electrode, so that pen A's nearest electrode leads every bin in every
+    # window and the window after the end can meet the update conditions. With
+    # the shared budget every electrode carries the same amplitude, so rank 0
+    # moves from window to window.
+    scene = Scene(pens, seed=28, normalized=not gap)
 
     # Partition 0 closes every window 60 cycles after the others, inside the
     # bound of LANE_ELECTRODES - 2, and pen A puts its vectors first in bins 0 and 1.
@@ -984,7 +990,8 @@ def make_top_bist_end(folder, name="top_bist_end", test="bist_end", threshold=0x
 
     # With LOOP_THRESHOLD at its maximum no window meets the update conditions.
     # The second case lowers it, so that window 5 must not be compared with
-    # window 3 across the dropped window 4 (review finding T4).
+    # window 3 across the dropped window 4 (review finding T4). The gap case
+    # lowers it too, and window 5 must then be compared with window 4.
     link, _ = top_setup(case, rng, code=1, frames=1, control=0x2100, threshold=threshold)
     sweepers = top_sweepers(case, scene)
     case.note(TOP_TRAFFIC, "partition 0 closes each window 60 cycles after the others, W = 2, F = 1, loop off")
@@ -1003,26 +1010,41 @@ def make_top_bist_end(folder, name="top_bist_end", test="bist_end", threshold=0x
     # The partitions' own runs end long before the top's. Their lanes then run
     # so that the early partitions send window 4 before every edge that can end
     # the top's run and partition 0 sends it after every one, within the
-    # LANE_ELECTRODES - 1 cycles in which the top drops it.
-    early_send = end_first - BIST_END_GUARD - 12
+    # LANE_ELECTRODES - 1 cycles in which the top drops it. The gap case centres
+    # the end's span between the last vector of window 4 and the first of
+    # window 5 instead, so that no window is partly in when the run ends.
+    if gap:
+        middle = (max(skews) + min(skews)) // 2
+        early_send = end_first + LINK_DELAY // 2 - WINDOW_CYCLES // 2 - middle
+    else:
+        early_send = end_first - BIST_END_GUARD - 12
     resume = early_send - TRK_LATENCY - (cut + 1) * WINDOW_CYCLES + 1
     if resume < bist + PART_BIST_CYCLES + LINK_DELAY + SWEEP_CYCLES:
-        raise ValueError("top_bist_end resumes the lanes before the partitions' BIST ends")
-    if early_send + skews[0] <= end_last + BIST_END_GUARD:
+        raise ValueError("%s resumes the lanes before the partitions' BIST ends" % name)
+    if not gap and early_send + skews[0] <= end_last + BIST_END_GUARD:
         raise ValueError("top_bist_end sends partition 0's window %d inside the top's BIST end" % cut)
     case.note(resume, "traffic again after the partitions' BIST, the top's run still busy")
-    case.note(early_send, "window %d in from partitions 1 to 3, the top's BIST ends before partition 0 sends it" % cut)
+    if gap:
+        case.note(early_send, "window %d in from every partition, the top's BIST ends before window %d"
+                  % (cut, cut + 1))
+    else:
+        case.note(early_send, "window %d in from partitions 1 to 3, the top's BIST ends before partition 0 sends it"
+                  % cut)
     for sweeper in sweepers:
         closed = max(closed, sweeper.sweeps(resume + skews[sweeper.part], 2 * (cut + 1 + after)))
 
-    # The frames discarded by BIST are those of windows 0 to 3, which show
-    # that the top's run ended between window 3 and window 4's event.
+    # The frames discarded by BIST are those of windows 0 to 3 (0 to 4 in the
+    # gap case), which show where the top's run ended.
     link.wait(end_last + 200)
     link.send("read", 0x030, 0x7)
     link.send("read", 0x034, 0xFFFFFFFF)
     link.send("read", 0x054, 0x00FF0000)
     case.finish(closed + TAIL + 1400)
     run = top_expect(case)
+    if gap:
+        check_bist_end_gap(run, name, cut, end_first, end_last)
+        case.write(folder)
+        return case
 
     # the check needs frames after the cut in which partition 0 leads a bin
     led = 0
@@ -1033,6 +1055,38 @@ def make_top_bist_end(folder, name="top_bist_end", test="bist_end", threshold=0x
         raise ValueError("top_bist_end: partition 0 leads %d bins after the BIST end" % led)
     case.write(folder)
     return case
+
+
+def check_bist_end_gap(run, name, cut, end_first, end_last):
+    """Refuse a gap case in which the top's BIST end can meet a window"""
+
+    # require windows 0 to cut before the guard edges and the rest after them
+    for p, part in enumerate(run.parts):
+        before = []
+        for event in part.trk_events:
+            if event["epoch"] != part.epoch:
+                continue
+            if end_first - BIST_END_GUARD <= event["cycle"] <= end_last + BIST_END_GUARD:
+                raise ValueError("%s: partition %d sends window %d at cycle %d, within the guard edges of the "
+                                 "top's BIST end" % (name, p, event["window"], event["cycle"]))
+            if event["cycle"] < end_first - BIST_END_GUARD:
+                before.append(event["window"])
+        if before != list(range(cut + 1)):
+            raise ValueError("%s: partition %d sends windows %s before the top's BIST end, not 0 to %d"
+                             % (name, p, before, cut))
+
+    # require a conditions-met bit in the first frame after the end
+    after = [frame for frame in run.frames if frame["epoch"] == 1]
+    if not after or after[0]["windows"] != [cut + 1]:
+        raise ValueError("%s: the first frame after the top's BIST end is not that of window %d" % (name, cut + 1))
+    first = [frame for frame in run.listed if frame["epoch"] == 1 and frame["sequence"] == after[0]["sequence"]]
+    if not first:
+        raise ValueError("%s: the frame of window %d is not listed" % (name, cut + 1))
+    met = [b for b in range(BINS) if first[0]["words"][32 * b + 17] >> 17 & 1]
+    if not met:
+        raise ValueError("%s: no bin of window %d meets the update conditions" % (name, cut + 1))
+    print("gen_cases: %s: window %d meets the update conditions in bins %s" % (
+        name, cut + 1, " ".join(str(b) for b in met)), flush=True)
 
 
 def make_top_full_scale(folder):
@@ -1086,6 +1140,7 @@ CASES = {
     "top_bursts": make_top_bursts,
     "top_bist_end": make_top_bist_end,
     "top_bist_end_loop": lambda folder: make_top_bist_end(folder, "top_bist_end_loop", "bist_end_loop", 0x1000),
+    "top_bist_end_gap": lambda folder: make_top_bist_end(folder, "top_bist_end_gap", "bist_end_gap", 0x1000, gap=True),
     "top_full_scale": make_top_full_scale,
 }
 
