@@ -244,3 +244,5 @@ the first, the ties and the loop latency of 21 and 22 cycles.
      - ``prx_top_tb +test=bist_end_loop``: the case of ``bist_end`` with ``LOOP_THRESHOLD``
        at 0x1000. The design before the fix sets the conditions-met bit of bin 2 in the
        first frame after the end, where the model does not, and fails.
+       ``prx_top_tb +test=bist_end_gap`` ends the run where no window is partly in, and the
+       window after the end must meet the update conditions against the one before it.
