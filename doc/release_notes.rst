@@ -1,6 +1,105 @@
 Release notes
 =============
 
+Release 1.1
+-----------
+
+Release 1.1 of Landfall-PRX is the design and flow of commit 3170517. The
+partition was rebuilt from a clean checkout of commit 6be777f and signed off
+in one run of ``make signoff`` (run release-4). That run's top failed the
+electrical check on 22 scan-enable pins. The finish stage's slew repair
+(commit 3170517) was built on release-4's build, which redid only the top's
+finish and GDS stages, and the top's sign-off and the own checks were run
+again there (run release-5, record "Release run").
+
+The design is not signed off: the partition gives SIGNOFF PASS, and the top
+misses only its die-area goal.
+
+Changed since 1.0
+~~~~~~~~~~~~~~~~~
+
+* RTL: the tracking loop breaks its chain of windows where a BIST start or end
+  drops one (design review, T4, found by the new BIST-end test). The layout
+  of the top was redone for it (top-route-12).
+* Back end: the ECO delays the clocks of its last setup misses, repairs in two
+  rounds, keeps its AFE buffers in the south rows, brings the partitions'
+  registers to the top's mean on sign-off's extraction and repairs hold in
+  shift; the tree stage widens the SRAMs' clock leaves; the finish stage
+  repairs the routed slews over their limit.
+* Tests: ``bist_end``, ``bist_end_loop`` and ``full_scale`` in the top bench
+  (review findings T1 and T4, mutants 21 and 22), a cut-frame check that
+  needs the frame held at the reset, and a stitch check that walks the
+  chains. The benches, netlist benches, GDS scripts and finish stages share
+  their common code.
+
+Signed off
+~~~~~~~~~~
+
+* ``prx_part``: SIGNOFF PASS, 28 checks, setup +0.013 ns, hold +0.028 ns,
+  DRC and LVS clean, drop 0.239% (run release-4).
+* ``prx_top``: 28 checks pass (release-5): setup +0.063 ns and hold
+  +0.047 ns in every mode and corner, slew, load and fanout (28 of 28), DRC and LVS clean,
+  antennas, clocks, crossings, exceptions, drop (0.67%), equivalence, the
+  netlist simulations (22 of 22), mutants (90% and 90%) and coverage.
+* Own checks (release-5): flat timing of both levels in every mode and corner
+  (setup +0.013 ns, hold +0.020 ns), the partitions' clock levels (+0.012 to
+  +0.091 ns), scan shift through all 8 chains, the four-state reset, March C+
+  on all 24 macros from both start paths, the final netlists' equivalence,
+  the drop with both levels at 1.25 times the workload (top 11.43 mV of 13.5 mV), current density (26.3% of the limit at most), TopMetal2 spacing, the tap list and the scan-port proof. The
+  views' check passes at both levels.
+
+Open
+~~~~
+
+Each stands in ``signoff/pending`` with its figure, cause and attempts.
+
+* The top's die-area goal (7,827,680 against 7,535,000 um2) and its
+  utilization (57.18% of the free area routed, against 60%): four attempts at
+  an outline within the goal did not route (run record "Top outline, fourth
+  attempt").
+* One congested gcell edge on the top's global route, at result macro 2's
+  south edge, which the detailed router clears. Two global-route attempts
+  made it worse (run record "Top fourth pass").
+* Mutants of the top that survive in release-5: 12 (the T4 fix's drop signal
+  with one pending partition stuck), which ``bist_end_gap`` catches since
+  commit 19d4ac3 (run head-func-1), 19 (a partition macro's fail-bit clear), 29
+  (``busy_seen[1]``), 96 (``ready_seen_q``) and 104 (``bist_wen`` in macro 3's
+  read path). The reasons for 19 to 104 are those of release 1.0.
+
+Weaknesses found
+~~~~~~~~~~~~~~~~
+
+* The BIST-end cases rely on the BIST run lengths that the specification now
+  states (911 and 7,180 cycles from the accepted start); a change of either
+  fails them loudly.
+* The top's four-state netlist bench reads ``mcu_rx_ready`` at the edge where
+  the netlist updates it, and it sends the same electrodes on every lane,
+  which would drop every burst of a second lane with ``LANES`` = 2.
+* The stitch stages' chain check runs before the later repairs, whose chains
+  only the finish stages' trace checks; the register count leaves latches out,
+  and the designs have none.
+* ``make signoff`` with ``-j`` started the own checks beside sign-off in
+  release-4, and the top's LVS before the partition had been signed off. Both
+  are ordered now (commit 7705ace), and release-5 ran the top after the
+  partition.
+
+Known limits of the views
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The Liberty views of both levels are written in the functional mode only,
+  from the SDC without its driving cells. Their delay arcs are not derated,
+  so the chip's flow must derate them as it derates a cell; their setup and
+  hold arcs already hold the level's 5% derates and take no further
+  ``-cell_check`` derate.
+* ``write_timing_model`` leaves out exceptions with ``-through`` or ``-to``,
+  such as the crossing bounds and the cut paths to ``scan_out``, so the views
+  may be tighter than the level there. The views' check skips those ports.
+* Only the slow corner's arcs of the top's view are compared with the flat
+  timing of the routed top, within 50 ps; the typical and fast views are
+  checked for their pins only, and the partition's arcs are not compared.
+* The SDC views name reference registers of this layout, and the func and
+  bist views are the same file, since the constraints have no BIST-only line.
+
 Release 1.0
 -----------
 
@@ -14,8 +113,8 @@ configuration changes touch were run again on the same build.
 The design is not signed off: the partition gives SIGNOFF PASS, the top does
 not.
 
-Signed off
-----------
+Signed off in 1.0
+~~~~~~~~~~~~~~~~~
 
 * ``prx_part``: SIGNOFF PASS, 28 checks, setup +0.013 ns, hold +0.028 ns,
   DRC and LVS clean, drop 0.239% (run release-1).
@@ -32,8 +131,8 @@ Signed off
   TopMetal2 spacing, the tap list and the scan-port proof. The views' check
   passes at both levels.
 
-Open
-----
+Open in 1.0
+~~~~~~~~~~~
 
 Each stands in ``signoff/pending`` with its figure and cause.
 
@@ -58,19 +157,3 @@ every BIST at one edge), tests for mutants 21 and 22 of the top, and sharing
 the code that the benches, the netlist benches, the two GDS scripts and the
 two finish stages repeat.
 
-Known limits of the views
--------------------------
-
-* The Liberty views of both levels are written in the functional mode only,
-  from the SDC without its driving cells. Their delay arcs are not derated,
-  so the chip's flow must derate them as it derates a cell; their setup and
-  hold arcs already hold the level's 5% derates and take no further
-  ``-cell_check`` derate.
-* ``write_timing_model`` leaves out exceptions with ``-through`` or ``-to``,
-  such as the crossing bounds and the cut paths to ``scan_out``, so the views
-  may be tighter than the level there. The views' check skips those ports.
-* Only the slow corner's arcs of the top's view are compared with the flat
-  timing of the routed top, within 50 ps; the typical and fast views are
-  checked for their pins only, and the partition's arcs are not compared.
-* The SDC views name reference registers of this layout, and the func and
-  bist views are the same file, since the constraints have no BIST-only line.

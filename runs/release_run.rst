@@ -1,6 +1,171 @@
 Release run
 ===========
 
+Release 1.1 comes from two runs on one build.
+
+Run release-4 is ``make -j3 signoff SIGNOFF_ARGS=--record SIGNOFF_CORES=6``
+in a clean clone of commit 6be777f, with its build folder empty at the start.
+It ran from 11:14 to 12:29 UTC: both levels from synthesis to GDS, the views,
+and the sign-off of both levels side by side. The partition gave SIGNOFF PASS
+(28 checks). The top failed its electrical check on 22 scan-enable pins
+(2.75 ns against 2.51 ns at the slow corner, run record "Top fourth pass"),
+and its LVS stopped on ``prx_part``, whose sign-off had not ended yet (make
+started both at once). With ``-j3`` the own checks also started beside
+sign-off, so the drop check found no power figures and took an estimate. The
+top's run was stopped in its DRC, once the slew repair was found.
+
+Run release-5 is commit 3170517 on a copy of release-4's build: ``make
+gds-prx_top`` redid only the top's finish and GDS stages (the slew repair),
+then ``make signoff-prx_top SIGNOFF_ARGS=--record SIGNOFF_CORES=12`` and
+``make signoff-own`` ran after the partition's sign-off of release-4. Its
+sign-off ran from 12:35 to 14:31 UTC (DRC 6,666 s). ``make signoff`` now runs the own checks after sign-off
+(commit 7705ace).
+
+Sign-off
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 64
+
+   * - Level
+     - Verdict
+     - Checks
+   * - ``prx_part``
+     - SIGNOFF PASS (release-4)
+     - 28 passed, DRC and LVS clean; setup +0.013 ns, hold +0.028 ns, drop 0.239%
+   * - ``prx_top``
+     - SIGNOFF OPEN (release-5)
+     - 28 passed: setup +0.063 ns and hold +0.047 ns in every mode and corner,
+       electrical 28 of 28, DRC 3 of 3 and LVS 11 of 11 clean, mutants 90%/90%, gatesim 22 of 22,
+       drop 0.67%; open the die-area goal
+
+Open at the top::
+
+   SIGNOFF OPEN prx_top (not signed off): 28 passed; open: goals
+   OPEN  goals        4 of 5 items passed
+         fail die_area_um2: 7.8277e+06 (at most 7.535e+06)
+
+Own checks
+----------
+
+From release-5, except where a row says otherwise.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 58
+
+   * - Check
+     - Result
+     - Figures
+   * - Scan shift, both levels
+     - pass
+     - 8 chains of 3,242 or 3,243 flops through the top's final netlist
+   * - Four-state reset
+     - pass
+     - 4,727 control samples of the top, 0 unknown
+   * - Memory BIST, final netlists
+     - pass
+     - March C+ on 24 macros from the TAP and from a packet, done after 7,303 cycles
+   * - Equivalence, final netlists
+     - pass
+     - both levels equivalent
+   * - Flat timing
+     - pass
+     - setup +0.013 ns (func, bist, slow); hold +0.028 ns (func, bist, fast), +0.020 ns
+       (shift, fast), +0.100 ns (slow)
+   * - Clock levels
+     - pass
+     - partitions +0.012 to +0.091 ns from the top's mean at the slow corner (limit 0.130)
+   * - Static drop, both levels, 1.25 times the workload
+     - pass
+     - top VDD 11.43 mV, VSS 9.06 mV (limit 13.50 mV); both levels 8.37 and 8.84 mV
+       (limit 21.60 mV, 2% of VDD)
+   * - Current density
+     - pass
+     - worst 26.3% of the LEF limit (Metal5, a north VDD strap at x = 3100.8 um)
+   * - Utilization
+     - fail
+     - partition 65.93%; top free area 57.18% (58.5 to 61.5%)
+   * - TopMetal2 spacing, tap list
+     - pass
+     - 12 of 12 taps as the integration notes list them
+   * - Scan port proof
+     - pass
+     - ``scan_in`` reaches no register with ``scan_en`` at 0, ``scan_out`` from 8 registers
+   * - Views
+     - pass
+     - ``make views check-views`` on both levels, the top's slow arcs within 50 ps
+
+Every fault test failed as it must. The own checks of release-5 that do not
+read sign-off's power ran beside its sign-off, and the drop, density and
+their fault tests after its power check.
+
+Memory BIST excerpt
+-------------------
+
+From ``build/own_sim/prx_top/bist_tap.log`` (netlists of release-5)::
+
+   mbist: 3145.7 ns: 1 written to BIST_CTRL at Update-DR
+   mbist: 53166.2 ns: poll 20: TAP busy 0 done 1 passed 1 fail bits 000000 | link busy 0 done 1 passed 1 link up 1 fail bits 000000
+   mbist: done first read 7303 clk_smp cycles after the start, in poll 20
+   mbist: started by tap, 20 polls, 0 frames on mcu_tx, 0 errors
+   MBIST PASS
+
+Mutants of the top
+------------------
+
+27 of 30 caught (2 proved equivalent) and 18 of 20 in control logic (2 proved
+equivalent). Mutants 21 and 22 of release-1 are caught by ``bist_end`` and
+``full_scale``. The survivors:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 46 46
+
+   * - Mutant
+     - Change
+     - Reason
+   * - 12
+     - ``prx_core.sv:187``, ``pending[1]`` stuck at 1 in the drop signal of the loop fix
+     - A clear with no window partly in then breaks the loop's chain too. Both BIST-end
+       cases end the run between the partitions' arrivals of one window, so none tells it
+       apart. ``bist_end_gap``, added after the run (commit 19d4ac3), catches it (run
+       head-func-1)
+   * - 19
+     - ``prx_sram_1p64x64.sv:104``, the clear of ``bist_fail`` stuck at 0
+     - Only a defective macro sets the bit; the bench's macro models are fault-free, and
+       the stuck-cell netlist runs take this branch
+   * - 29
+     - ``prx_bist_ctrl.sv:81``, ``busy_seen[1]`` inverted
+     - Ends BIST one cycle late in some runs; the specification fixes no cycle for it
+   * - 96
+     - ``prx_part_cfg.sv:70``, ``ready_seen_q`` of ``u_part1`` stuck at 1
+     - Seen only if the drop counter changes in the two cycles after a commit, for which
+       the specification gives no cycle
+   * - 104
+     - ``prx_sram_2p256x32.sv:102``, ``bist_wen`` stuck at 0 in macro 3's read path
+     - Nothing samples the macro's output during BIST writes, and March C+ ends on a read
+
+After the run
+-------------
+
+Run head-func-1 is ``signoff run`` with ``--only design,bench,coverage,mutants``
+on commit bfaff05, after the shared bench code and ``bist_end_gap``: both levels'
+benches pass (top 17 of 17 items), the top's coverage is 99.3% of lines and
+99.0% of branches, and its mutants 28 of 30 (mutant 12 caught by
+``bist_end_gap``) and 18 of 20. The partition's bench passes 12 of 12 items, with coverage of 100% and 100% and mutants 100% and 95%.
+
+Not run
+-------
+
+* ``signoff run --release``, since the top's die-area goal is open.
+* A clean-checkout run of commit 3170517 in one go; release-4 was one of
+  6be777f, and release-5 redid the top's finish stage on its build.
+
+Release 1.0 (run release-1)
+---------------------------
+
 Run release-1 is ``make signoff SIGNOFF_ARGS=--record`` in a clean clone of
 commit 0279183, with its build folder empty at the start: both levels from
 synthesis to GDS, the sign-off command on each level with ``--record``
@@ -9,8 +174,8 @@ It ran from 04:42 to 08:02 UTC (12,019 s) and exited 2, since the top and the ow
 partition-full-2 and the top's of top-route-9 to the same DEF and netlist.
 ``runs/signoff.csv`` holds its figures.
 
-Sign-off
---------
+Sign-off of release-1
+~~~~~~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -49,8 +214,8 @@ Open at the top:
          17 of 14757 endpoints miss, by 0.8419 ns in all
    OPEN  goals  4 of 5: die_area_um2 7827684 (at most 7535000)
 
-Own checks
-----------
+Own checks of release-1
+~~~~~~~~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -101,8 +266,8 @@ of top-route-8. The test now holds Via1 of both levels (commit 1e001ef) and
 passes on this build. ``make views check-views``, ``make test-check-views``
 and ``make test-flow-checks`` were run on this build afterwards and pass.
 
-Memory BIST excerpt
--------------------
+Memory BIST excerpt of release-1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 From ``build/own_sim/prx_top/bist_tap.log`` (netlists of this run)::
 
@@ -116,8 +281,8 @@ The stuck-cell runs set exactly bit 11 (``u_part2``, accumulator macro 1)
 and bit 22 (result macro 2), read through the TAP and the link, from both
 starts, and each stuck run checked as clean fails.
 
-Mutants of the top
-------------------
+Mutants of the top in release-1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 26 of 30 caught (2 proved equivalent) and 18 of 20 in control logic. The
 survivors, and why no test catches them:
@@ -154,7 +319,7 @@ survivors, and why no test catches them:
 Mutant 4 of the earlier draw (the TAP losing a start) is caught by
 ``+test=tap``.
 
-Not run
--------
+Not run in release-1
+~~~~~~~~~~~~~~~~~~~~
 
 * ``signoff run --release``, since the top is open.

@@ -640,3 +640,33 @@ last column.
      - 0
      - n/a
      - top_fourth_pass
+   * - release-4
+     - both
+     - make -j3 signoff from a clean checkout of 6be777f; partition SIGNOFF PASS; top stopped in DRC after electrical failed (22 scan-enable slews) and LVS ran before the partition's sign-off
+     - +0.060 (top finish)
+     - 0.000
+     - +0.100
+     - 1 edge
+     - n/a
+     - 880,000 (cells)
+     - release_run
+   * - release-5
+     - prx_top
+     - sign-off and own checks of 3170517 on release-4's build with the top's finish and GDS redone
+     - +0.063
+     - 0.000
+     - +0.047
+     - 1 edge
+     - 0
+     - 882,994 (cells)
+     - release_run
+   * - head-func-1
+     - both
+     - sign-off's design, bench, coverage and mutants checks of bfaff05 (shared benches, bist_end_gap)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - release_run
