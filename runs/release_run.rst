@@ -99,7 +99,9 @@ From release-5, except where a row says otherwise.
 
 Every fault test failed as it must. The own checks of release-5 that do not
 read sign-off's power ran beside its sign-off, and the drop, density and
-their fault tests after its power check.
+their fault tests after its power check. ``make signoff-own`` then ran all of
+them again after sign-off, from 14:31 to 14:39 UTC, with the same results; it
+exits 2 on the utilization check alone.
 
 Memory BIST excerpt
 -------------------
