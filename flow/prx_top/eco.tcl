@@ -125,6 +125,18 @@ set in_tag before
 set violations 0
 set antennas 0
 set markers 0
+
+# Place, route and check an edit, the south rows' new cells beside their
+# drivers, and count what the router and the checks leave
+proc patch_edit {} {
+  global build_dir violations antennas markers eco_violations eco_antennas eco_markers
+  follow_south_rows
+  adopt_fenced_cells
+  eco_patch $build_dir
+  incr violations $eco_violations
+  incr antennas $eco_antennas
+  incr markers $eco_markers
+}
 for {set round 1} {$round <= $eco_rounds} {incr round} {
   if {$round > 1} {
     read_corner slow
@@ -218,14 +230,8 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   # Repair setup again on the paths that the clock delays moved
   repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap -skip_buffer_removal
 
-  follow_south_rows
-
   # Place, route and check the edit
-  adopt_fenced_cells
-  eco_patch $build_dir
-  incr violations $eco_violations
-  incr antennas $eco_antennas
-  incr markers $eco_markers
+  patch_edit
 
   # Time the patched layout at the slow corner, and hold at the fast one
   set in_tag round$round
@@ -303,12 +309,7 @@ foreach mode $repair_modes {
 }
 set_mode [lindex $repair_modes 0]
 repair_timing -hold -hold_margin -0.001 -skip_size_down
-follow_south_rows
-adopt_fenced_cells
-eco_patch $build_dir
-incr violations $eco_violations
-incr antennas $eco_antennas
-incr markers $eco_markers
+patch_edit
 foreach mode $repair_modes {
   set_mode $mode
   set_clock_uncertainty -hold $hold_uncertainty [all_clocks]
