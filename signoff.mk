@@ -8,12 +8,17 @@ SIGNOFF_ARGS ?=
 .PHONY: signoff signoff-prx_part signoff-prx_top signoff-own
 
 # Rebuild every level to GDS, run the sign-off command on each, then the own
-# checks, which read sign-off's power figures. Each step runs even if one
-# before it failed, and the target fails if any did.
+# checks, which read sign-off's power figures. The top's LVS takes the
+# partition as clean only once the partition's own sign-off has passed, so
+# the levels are signed off one after the other, even under -j (run
+# release-4 started both at once, and the top's LVS failed on prx_part).
+# Each step runs even if one before it failed, and the target fails if any
+# did.
 signoff:
 	$(MAKE) --no-print-directory gds-prx_part abstract-prx_part gds-prx_top
 	status=0; \
-	$(MAKE) --no-print-directory -k signoff-prx_part signoff-prx_top || status=1; \
+	$(MAKE) --no-print-directory signoff-prx_part || status=1; \
+	$(MAKE) --no-print-directory signoff-prx_top || status=1; \
 	$(MAKE) --no-print-directory -k signoff-own || status=1; \
 	exit $$status
 
