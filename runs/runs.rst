@@ -610,6 +610,46 @@ last column.
      - n/a
      - n/a
      - top_fourth_pass
+   * - top-groute-3
+     - prx_top
+     - global route of release-5's tree with no capacity in the slivers beside the result macros (dropped)
+     - +0.022 (global route)
+     - 0.000
+     - +0.081
+     - 1 edge
+     - n/a
+     - n/a
+     - top_fifth_pass
+   * - top-macros-1
+     - prx_top
+     - macro stage to finish with the result macros' pin edge on the gcell grid; finish stopped on a reset net of 9 loads (dropped)
+     - -0.251 (ECO, router extraction)
+     - n/a
+     - +0.030 (fast, ECO)
+     - 0 first pass, 1 edge after repairs
+     - 0
+     - n/a
+     - top_fifth_pass
+   * - top-groute-4
+     - prx_top
+     - global route of top-macros-1's tree with the slivers' regions (dropped)
+     - +0.075 (global route)
+     - 0.000
+     - +0.116
+     - 0 first pass, 1 edge after repairs
+     - n/a
+     - n/a
+     - top_fifth_pass
+   * - top-macros-2
+     - prx_top
+     - top-macros-1 with the result macros moved off the slivers, to global route (dropped)
+     - +0.059 (global route)
+     - 0.000
+     - +0.167
+     - 6 edges first pass, 1 after repairs
+     - n/a
+     - n/a
+     - top_fifth_pass
    * - top-eco-9
      - prx_top
      - slew repair in the ECO's last edit on global-route wires (dropped)
