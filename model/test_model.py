@@ -219,15 +219,23 @@ def test_loop(inject):
     check("frames listed", len(words) >= windows - 4, "(%d frames)" % len(words))
 
 
+# The BIST-end runs start BIST at cycle 400, and the other partitions send
+# window 2 this many edges before the earliest edge of the top's BIST end.
+BIST_START = 400
+BIST_END_FIRST = BIST_START + top_run.TOP_BIST_CYCLES
+BIST_END_LAST = BIST_END_FIRST + top_run.LINK_DELAY
+BIST_END_LEAD = 20
+
+
 def bist_end_run(late):
     # Partition 0 sends each window late cycles after the others. The lanes
     # restart after the partitions' BIST so that the others send window 2
-    # 20 cycles before the earliest edge of the top's BIST end.
+    # BIST_END_LEAD cycles before the earliest edge of the top's BIST end.
     code = 1
     window_cycles = (1 << code) * SWEEP_CYCLES
-    start = 400
-    end_first = start + top_run.TOP_BIST_CYCLES
-    resume = end_first - 20 - TRK_LATENCY - 3 * window_cycles + 1
+    start = BIST_START
+    end_first = BIST_END_FIRST
+    resume = end_first - BIST_END_LEAD - TRK_LATENCY - 3 * window_cycles + 1
     windows = 6
     cycles = resume + windows * window_cycles + late + 2000
     pen = Pen(4.3, 1.6, 225e3, 225e3, 1200.0, 0.0, spread=1.0)
@@ -244,8 +252,35 @@ def bist_end_run(late):
     return TopRun(lanes, actions, cycles).run()
 
 
-def test_bist_end():
-    run = bist_end_run(56)
+def late_at(edge):
+    """The lateness that puts partition 0's window 2 at edge in a BIST-end run"""
+    return edge - BIST_END_FIRST + BIST_END_LEAD
+
+
+def bist_end_refused(edge):
+    try:
+        bist_end_run(late_at(edge))
+    except ValueError as error:
+        return str(error)
+    return ""
+
+
+def test_bist_end(inject):
+    # Partition 0 sends window 2 twelve edges after the latest end, or in the
+    # last guard edge after it when its timing is broken.
+    edge = BIST_END_LAST + 12
+    if inject == "end_guard":
+        edge = BIST_END_LAST + top_run.BIST_END_GUARD
+    message = ""
+    try:
+        run = bist_end_run(late_at(edge))
+    except ValueError as error:
+        run = None
+        message = str(error)
+    check("BIST end run clear of the guard edges", run is not None,
+          "(partition 0 at cycle %d%s)" % (edge, ": " + message[:60] if message else ""))
+    if run is None:
+        return
     windows = [window for epoch, window, _ in run.lasts if epoch == 1]
     first = [frame["sequence"] for frame in run.listed][:1]
     check("BIST end drops the window it cuts", windows == [0, 1, 3, 4, 5], "(windows %s)" % windows)
@@ -260,10 +295,23 @@ def test_bist_end():
         message = str(error)
     check("late vector after a BIST end refused", "too late" in message, "(%s)" % message[:60])
 
+    # check both ends of the guard and the vector that the model collects at the end's last edge
+    guard = top_run.BIST_END_GUARD
+    edges = [
+        BIST_END_FIRST - guard - 1, BIST_END_FIRST - guard,
+        BIST_END_LAST + TRK_LATENCY, BIST_END_LAST + guard, BIST_END_LAST + guard + 1,
+    ]
+    messages = {edge: bist_end_refused(edge) for edge in edges}
+    refused = [edge for edge in edges if "at the top's BIST end" in messages[edge]]
+    kept = [edge for edge in edges if not messages[edge]]
+    check("guard edges of the BIST end refused", refused == edges[1:4] and kept == [edges[0], edges[4]],
+          "(refused %s, kept %s of %s)" % (refused, kept, edges))
+
 
 def main():
     parser = argparse.ArgumentParser(description="Self-test of the reference model.")
-    parser.add_argument("--inject", choices=["table", "cordic", "advance", "loop", "guard", "drops", "cut"],
+    parser.add_argument("--inject",
+                        choices=["table", "cordic", "advance", "loop", "guard", "drops", "cut", "end_guard"],
                         help="break one value on purpose to see the test fail")
     arguments = parser.parse_args()
     if arguments.inject == "table":
@@ -289,7 +337,7 @@ def main():
     test_drop_register()
     test_phase_advance(arguments.inject)
     test_loop(arguments.inject)
-    test_bist_end()
+    test_bist_end(arguments.inject)
     print("test_model: %d passed, %d failed" % (len(PASSED), len(FAILURES)))
     if FAILURES:
         print("test_model: FAIL (%s)" % ", ".join(FAILURES))

@@ -78,6 +78,7 @@ class TopRun:
         self.bist_discards = 0
         self.discards_known = True
         self.last_event = None
+        self.bist_guard = None
         self.reset_registers()
         self.stamp0 = 0
         self.new_epoch()
@@ -178,6 +179,7 @@ class TopRun:
         self.cut_windows = {}
         self.bist_end = None
         self.part_bist_end = None
+        self.bist_guard = None
 
     # The start is taken within delay cycles of the action, so each end is
     # known as a span of edges.
@@ -196,6 +198,12 @@ class TopRun:
         self.part_bist_end = (edge + PART_BIST_CYCLES, edge + delay + PART_BIST_CYCLES)
         self.bist_end = (edge + TOP_BIST_CYCLES, edge + delay + TOP_BIST_CYCLES)
         self.bist_done = False
+
+        # The guard outlives bist_end, which the end clears. A vector is
+        # collected TRK_LATENCY edges before its cycle, so the vectors of the
+        # last guard edges are only seen after the run has ended.
+        first, last = self.bist_end
+        self.bist_guard = (first - BIST_END_GUARD, last + BIST_END_GUARD)
 
     # The start discards every buffered frame. Its count is known only when
     # no frame can still be in the buffer: F = 1, the MCU has taken every
@@ -311,9 +319,9 @@ class TopRun:
             if event["epoch"] != part.epoch:
                 continue
             window = event["window"]
-            if self.bist_end is not None:
-                first, last = self.bist_end
-                if first - BIST_END_GUARD <= event["cycle"] <= last + BIST_END_GUARD:
+            if self.bist_guard is not None:
+                low, high = self.bist_guard
+                if low <= event["cycle"] <= high:
                     raise ValueError("partition %d sends window %d at cycle %d, at the top's BIST end"
                                      % (p, window, event["cycle"]))
             if window in self.cut_windows:
