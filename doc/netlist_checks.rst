@@ -83,10 +83,15 @@ registers, runs BIST in traffic and takes a second reset in traffic with an
 access straight after it, 2,860 cycles in all. The top bench applies all
 three resets together, then ``sys_rst_n``, ``smp_rst_n`` and ``tap_trst_n``
 alone in traffic, each followed by an MCU read or an IDCODE read through the
-TAP, with every lane streaming and random data on ``ftb_in``. It checks the
-MCU handshakes in the middle of every ``clk_sys`` cycle and ``tap_tdo`` at
-every rising edge of ``tck``, half a cycle after it changes, and fails if a
-control output never moves.
+TAP, with random data on ``ftb_in``. Every lane sweeps the electrodes that it
+owns in its partition (specification, "Lanes and bursts") in bursts of eight.
+The bench checks the MCU handshakes in the middle of every ``clk_sys`` cycle
+and ``tap_tdo`` at every rising edge of ``tck``, half a cycle after it
+changes, and fails if a control output never moves. It drives each MCU word at
+a falling edge of ``clk_sys`` and reads ``mcu_rx_ready`` a quarter period
+before the rising edge, clear of the netlist's updates at that edge. After the
+traffic it reads ``DROP`` of every partition, in which each lane may count
+only the partial burst that it was in when ``smp_rst_n`` ended.
 
 Memory BIST
 -----------
@@ -133,6 +138,9 @@ Failure tests
    * - ``test-xprop-sim``
      - The partition's netlist with the buffer of ``cfg_ready`` left without a driver
      - ``cfg_ready`` named unknown, and no other output
+   * - ``test-xprop-sim-prx_top``
+     - The top's bench with bursts of seven samples (``+burst_samples=7``)
+     - ``DROP`` over its limit in every partition, and no output unknown
    * - ``test-bist-sim``
      - A stuck cell in each partition macro in turn
      - Exactly that macro's fail bit, and a failing check of a clean run

@@ -64,12 +64,12 @@ endef
 .PHONY: own-sim test-own-sim \
 	scan-sim-prx_part scan-sim-prx_top xprop-sim-prx_part xprop-sim-prx_top \
 	bist-sim-prx_part bist-sim-prx_top equiv-prx_part equiv-prx_top \
-	test-scan-sim test-xprop-sim test-bist-sim test-bist-sim-prx_top test-equiv
+	test-scan-sim test-xprop-sim test-xprop-sim-prx_top test-bist-sim test-bist-sim-prx_top test-equiv
 
 own-sim: scan-sim-prx_part xprop-sim-prx_part bist-sim-prx_part equiv-prx_part \
 	scan-sim-prx_top xprop-sim-prx_top bist-sim-prx_top equiv-prx_top
 
-test-own-sim: test-scan-sim test-xprop-sim test-bist-sim test-bist-sim-prx_top test-equiv
+test-own-sim: test-scan-sim test-xprop-sim test-xprop-sim-prx_top test-bist-sim test-bist-sim-prx_top test-equiv
 
 # Scan shift through every chain of the final netlists
 $(OWN_SIM_DIR)/prx_part/scan.args: $(PART_NETLIST) $(PART_SCAN_REPORT)
@@ -149,6 +149,17 @@ test-xprop-sim: $(PART_NETLIST)
 	@grep -q "): cfg_ready is x" $(FAULT_DIR)/xprop.log
 	@! grep "): " $(FAULT_DIR)/xprop.log | grep -v "cfg_ready is x"
 	@echo "test-xprop-sim: the floating cfg_ready fails as it must"
+
+# bursts of seven samples: DROP of every partition is over its limit, and no
+# control output is unknown
+test-xprop-sim-prx_top: $(TOP_LATEST_NETLIST) $(PART_NETLIST)
+	@mkdir -p $(TOP_FAULT_DIR)
+	@$(call sim_files,tb/netlist/prx_top_xprop_tb.sv $(TOP_LATEST_NETLIST) $(PART_NETLIST) $(CELL_MODELS) $(SRAM_MODELS_prx_top),$(TOP_FAULT_DIR)/xprop.f)
+	@$(call run_bench_failing,prx_top_xprop_tb,$(TOP_FAULT_DIR)/xprop.f,$(TOP_FAULT_DIR)/xprop.log,XPROP FAIL: ,+burst_samples=7)
+	@grep -q "XPROP FAIL: .* errors, 0 unknown control samples" $(TOP_FAULT_DIR)/xprop.log
+	@test $$(grep -c "^xprop: DROP\[[0-3]\] lane 0 is [0-9]*, more than 1$$" $(TOP_FAULT_DIR)/xprop.log) -eq 4
+	@grep "more than" $(TOP_FAULT_DIR)/xprop.log
+	@echo "test-xprop-sim-prx_top: the broken bursts fail on every partition's DROP as they must"
 
 # One stuck cell in each macro in turn sets exactly that macro's fail bit, and
 # the check of a clean run fails on it.

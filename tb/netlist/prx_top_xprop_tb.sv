@@ -16,9 +16,12 @@ module prx_top_xprop_tb;
 
   `include "prx_top_dut.svh"
   `include "tap_access.svh"
+  `include "link_access.svh"
 
   int seed = 1;
+  int burst_samples = BURST_LEN;
   int errors = 0;
+  int unknown_samples = 0;
   longint checked = 0;
   longint smp_cycle = 0;
   longint rx_words = 0;
@@ -34,7 +37,8 @@ module prx_top_xprop_tb;
     checked++;
     if ($isunknown(value)) begin
       errors++;
-      if (errors <= 20) begin
+      unknown_samples++;
+      if (unknown_samples <= 20) begin
         $display("xprop: %0.1f ns (%s): %s is %b", $realtime, phase, name, value);
       end
     end
@@ -45,7 +49,6 @@ module prx_top_xprop_tb;
       check_bit("mcu_rx_ready", mcu_rx_ready);
       check_bit("mcu_tx_valid", mcu_tx_valid);
     end
-    rx_words += (mcu_rx_valid === 1'b1 && mcu_rx_ready === 1'b1);
     tx_words += (mcu_tx_valid === 1'b1 && mcu_tx_ready === 1'b1);
   end
 
@@ -56,7 +59,10 @@ module prx_top_xprop_tb;
     tdo_high += (tap_tdo === 1'b1);
   end
 
-  // every lane streams bursts of eight known samples, and ftb_in is random
+  // Every lane sweeps the electrodes that it owns in bursts of eight known
+  // samples, and ftb_in is random. Lane k of the top is lane k mod LANES of
+  // its partition, and owns the LANE_ELECTRODES electrodes from
+  // (k mod LANES) * LANE_ELECTRODES.
   int burst_count [LANE_COUNT];
   int burst_electrode [LANE_COUNT];
   always @(negedge clk_smp) begin
@@ -64,10 +70,10 @@ module prx_top_xprop_tb;
     for (int lane = 0; lane < LANE_COUNT; lane++) begin
       if (traffic) begin
         afe_valid[lane] <= 1'b1;
-        afe_electrode[6*lane +: 6] <= 6'(burst_electrode[lane]);
+        afe_electrode[6*lane +: 6] <= 6'((lane % LANES) * LANE_ELECTRODES + burst_electrode[lane]);
         afe_sample[12*lane +: 12] <= 12'($urandom_range(0, 4095));
         burst_count[lane]++;
-        if (burst_count[lane] == 8) begin
+        if (burst_count[lane] == burst_samples) begin
           burst_count[lane] = 0;
           burst_electrode[lane] = (burst_electrode[lane] + 1) % LANE_ELECTRODES;
         end
@@ -82,19 +88,13 @@ module prx_top_xprop_tb;
     end
   end
 
-  // one MCU word, held until mcu_rx_ready is seen at an edge
+  // one MCU word, with mcu_rx_ready sampled ahead of the edge that takes it
   task automatic mcu_send(input logic [31:0] word);
-    int wait_cycles = 0;
-    @(negedge clk_sys);
-    mcu_rx_valid = 1'b1;
-    mcu_rx_data = word;
-    do begin
-      @(posedge clk_sys);
-      wait_cycles++;
-    end while (mcu_rx_ready !== 1'b1 && wait_cycles < 200);
-    @(negedge clk_sys);
-    mcu_rx_valid = 1'b0;
-    if (wait_cycles >= 200) begin
+    bit taken;
+    link_send(word, taken);
+    if (taken) begin
+      rx_words++;
+    end else begin
       errors++;
       $display("xprop: mcu_rx_ready never came for word %h", word);
     end
@@ -102,6 +102,35 @@ module prx_top_xprop_tb;
 
   task automatic mcu_read(input logic [15:0] address);
     mcu_send({OP_READ, 12'h000, address});
+  endtask
+
+  // Read DROP of every partition after traffic. A lane may drop only the
+  // partial burst that it is in when smp_rst_n ends, so a count above one
+  // shows bursts that it does not own or that are broken.
+  task automatic check_drops();
+    logic [31:0] drops;
+    logic [15:0] count;
+    int limit;
+    bit ok;
+    for (int part = 0; part < PARTS; part++) begin
+      link_read(REG_DROP0 + 16'(4 * part), drops, ok);
+      $display("xprop: %0.1f ns: DROP[%0d] %h", $realtime, part, drops);
+      if (!ok) begin
+        errors++;
+        $display("xprop: no reply to the read of DROP[%0d]", part);
+        continue;
+      end
+
+      // check both lane fields, the one of a missing lane at zero
+      for (int lane = 0; lane < 2; lane++) begin
+        count = drops[16*lane +: 16];
+        limit = (lane < LANES) ? 1 : 0;
+        if ($isunknown(count) || count > limit) begin
+          errors++;
+          $display("xprop: DROP[%0d] lane %0d is %0d, more than %0d", part, lane, count, limit);
+        end
+      end
+    end
   endtask
 
   task automatic tap_idcode();
@@ -158,7 +187,11 @@ module prx_top_xprop_tb;
   initial begin
     int unknown;
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("burst_samples=%d", burst_samples));
     void'($urandom(seed));
+    if (burst_samples != BURST_LEN) begin
+      $display("xprop: bursts of %0d samples, which the lanes must drop", burst_samples);
+    end
 
     // The start must be unknown, or the simulation is not in four states.
     #1;
@@ -199,10 +232,11 @@ module prx_top_xprop_tb;
     repeat (300) @(negedge clk_smp);
     traffic = 1'b0;
     repeat (100) @(negedge clk_smp);
+    check_drops();
 
     $display("xprop: %0d clk_smp cycles, %0d words received, %0d sent, tap_tdo high at %0d tck edges",
              smp_cycle, rx_words, tx_words, tdo_high);
-    $display("xprop: %0d control samples checked, %0d unknown", checked, errors);
+    $display("xprop: %0d control samples checked, %0d unknown", checked, unknown_samples);
     if (rx_words == 0 || tx_words == 0 || tdo_high == 0) begin
       errors++;
       $display("xprop: a control output never moved");
@@ -210,7 +244,7 @@ module prx_top_xprop_tb;
     if (errors == 0) begin
       $display("XPROP PASS");
     end else begin
-      $error("XPROP FAIL: %0d unknown control samples", errors);
+      $error("XPROP FAIL: %0d errors, %0d unknown control samples", errors, unknown_samples);
     end
     $finish;
   end
