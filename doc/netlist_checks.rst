@@ -139,8 +139,11 @@ Failure tests
      - The partition's netlist with the buffer of ``cfg_ready`` left without a driver
      - ``cfg_ready`` named unknown, and no other output
    * - ``test-xprop-sim-prx_top``
-     - The top's bench with bursts of seven samples (``+burst_samples=7``)
-     - ``DROP`` over its limit in every partition, and no output unknown
+     - The top's bench with bursts of seven samples (``+burst_samples=7``);
+       then the top's netlist with the buffer of ``mcu_tx_valid`` left
+       without a driver
+     - ``DROP`` over its limit in every partition, and no output unknown;
+       then ``mcu_tx_valid`` named unknown, and no other output
    * - ``test-bist-sim``
      - A stuck cell in each partition macro in turn
      - Exactly that macro's fail bit, and a failing check of a clean run

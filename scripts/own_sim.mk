@@ -151,7 +151,8 @@ test-xprop-sim: $(PART_NETLIST)
 	@echo "test-xprop-sim: the floating cfg_ready fails as it must"
 
 # bursts of seven samples: DROP of every partition is over its limit, and no
-# control output is unknown
+# control output is unknown; then an output buffer without a driver:
+# mcu_tx_valid is named unknown
 test-xprop-sim-prx_top: $(TOP_LATEST_NETLIST) $(PART_NETLIST)
 	@mkdir -p $(TOP_FAULT_DIR)
 	@$(call sim_files,tb/netlist/prx_top_xprop_tb.sv $(TOP_LATEST_NETLIST) $(PART_NETLIST) $(CELL_MODELS) $(SRAM_MODELS_prx_top),$(TOP_FAULT_DIR)/xprop.f)
@@ -160,6 +161,12 @@ test-xprop-sim-prx_top: $(TOP_LATEST_NETLIST) $(PART_NETLIST)
 	@test $$(grep -c "^xprop: DROP\[[0-3]\] lane 0 is [0-9]*, more than 1$$" $(TOP_FAULT_DIR)/xprop.log) -eq 4
 	@grep "more than" $(TOP_FAULT_DIR)/xprop.log
 	@echo "test-xprop-sim-prx_top: the broken bursts fail on every partition's DROP as they must"
+	$(NETLIST_FAULTS) float_output $(TOP_LATEST_NETLIST) $(TOP_FAULT_DIR)/float_mcu_tx_valid.v --port mcu_tx_valid
+	@$(call sim_files,tb/netlist/prx_top_xprop_tb.sv $(TOP_FAULT_DIR)/float_mcu_tx_valid.v $(PART_NETLIST) $(CELL_MODELS) $(SRAM_MODELS_prx_top),$(TOP_FAULT_DIR)/xprop_float.f)
+	@$(call run_bench_failing,prx_top_xprop_tb,$(TOP_FAULT_DIR)/xprop_float.f,$(TOP_FAULT_DIR)/xprop_float.log,XPROP FAIL: ,)
+	@grep -q "): mcu_tx_valid is x" $(TOP_FAULT_DIR)/xprop_float.log
+	@! grep "): " $(TOP_FAULT_DIR)/xprop_float.log | grep -v "mcu_tx_valid is x"
+	@echo "test-xprop-sim-prx_top: the floating mcu_tx_valid fails as it must"
 
 # One stuck cell in each macro in turn sets exactly that macro's fail bit, and
 # the check of a clean run fails on it.
