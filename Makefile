@@ -14,6 +14,7 @@ include model/model.mk
 include ci.mk
 include scripts/own_sim.mk
 include scripts/own_layout.mk
+include scripts/own_antenna.mk
 include constraints/proofs.mk
 
 STAMP := python3 scripts/stamp.py
@@ -41,6 +42,8 @@ help:
 	@echo "make early-LEVEL          sign-off's early run on the placed level"
 	@echo "make own-layout           own layout and timing checks of both levels"
 	@echo "make test-own-layout      the same checks on their faults in tests/cases, which must fail"
+	@echo "make own-antenna          strict antenna check of the top's GDS"
+	@echo "make test-own-antenna     the same check on its fault cases, which must fail or pass"
 
 # Synthesis
 $(BUILD_ROOT)/%/.stamps/synth: FORCE

@@ -30,4 +30,5 @@ signoff-prx_top: $(BUILD_ROOT)/prx_top/11_final.gds $(PART_VIEW_FILES)
 
 # own scripts for what the sign-off command does not measure, each seen to fail on its fault
 signoff-own:
-	$(MAKE) --no-print-directory -k own-sim test-own-sim own-layout test-own-layout proofs test-proofs
+	$(MAKE) --no-print-directory -k own-sim test-own-sim own-layout test-own-layout proofs test-proofs \
+	  own-antenna test-own-antenna

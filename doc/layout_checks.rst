@@ -37,6 +37,10 @@ be read or a tool stops, fails too.
    * - Supply taps
      - ``own-tap-list``
      - The twelve taps of the routed top against the table of the integration notes
+   * - Antennas across the partition edge
+     - ``own-antenna``
+     - Every gate of the top's GDS, partitions and macros included, against the kit's antenna
+       limits, with a diode counted only from the layer that joins it
 
 Each check reads the partition's final layout (``build/prx_part/11_final.*``,
 its netlist and its SPEF for each corner) and the top's latest stage. Until
@@ -183,6 +187,49 @@ side, on a moved or resized tap, and on any other difference of the text.
 ``make tap-list-doc`` writes the table into the notes again after a change
 of the layout.
 
+Antennas across the partition edge
+----------------------------------
+
+The router's antenna check, and the one that the sign-off command runs on
+the routed top, judge a net across the partition's edge from the areas that
+the partition's abstract gives at its pins. The abstract sums the
+partition's side of each net into one gate or diffusion area on the pin's
+layer, so neither check can tell at which layer a driver inside the
+partition really joins the net. ``scripts/strict_antenna.py`` runs the kit's
+KLayout antenna deck on the top's GDS (``build/prx_top/11_final.gds``),
+which holds the partitions' and the macros' layouts, and so judges every
+gate net of both levels on the layout itself.
+
+The kit's deck counts a net as protected as soon as a diffusion joins it
+anywhere in the metal stack, and then holds it to the diode limits of Ant.e
+and Ant.f. A driver that only a higher metal joins protects nothing while
+the lower layers are etched, which is the usual case of a net across the
+partition's edge. The script therefore derives a stricter copy of the deck
+at run time, in its output folder, with these edits:
+
+* No net counts as protected, so every net is held to Ant.b (200 for the
+  cumulative metal) and Ant.d (20 for the cumulative vias).
+* Each layer's ratio is taken on the net as joined up to that layer, and is
+  zero where more than 0.16 um2 of diffusion is joined by then (the
+  diode size of Ant.g).
+* The deck reads its rule values from the kit's folder.
+
+Each edit must match the kit's deck exactly once, or the script stops. The
+rule values are the kit's own, so a ratio just over 200 fails as well. The
+categories of Ant.e and Ant.f cannot report in the derived deck, and the
+script says so in a note. It reads every category and item of the report,
+and fails on any marker, on a report that it cannot read or that lacks one
+of the kit's 31 categories, on a non-zero exit of KLayout, and after three
+hours. It prints a line for each category with markers, with the highest
+cumulative ratio and its place, and ends with ``strict-antenna: PASS`` or
+``strict-antenna: FAIL``. The derived deck, its report and its log stand in
+``build/own_antenna/prx_top``.
+
+``make own-antenna`` runs the check with two threads (``ANTENNA_THREADS``),
+and ``ANTENNA_GDS`` and ``ANTENNA_TOP`` point it at another layout. It is not
+part of ``make own-layout``. On the top's GDS of release-6 (141 MB) the deck
+ran for 47 minutes with two threads, in 4.7 GB, and found no marker.
+
 Faults
 ------
 
@@ -224,6 +271,15 @@ of its own.
      - A copy of the notes with the south VSS tap at 50% moved 20 um east, and copies of the
        DEF's pins with one VDD tap removed and with a tap shape given a mask
      - The moved tap on both sides, five VDD taps, and a stop on the shape it cannot read
+   * - ``test-own-antenna``
+     - ``antenna_fault.py``: a cell's input joined by Via1 to 800 um of Metal2 (a ratio
+       near 1000), with no diode, with a diode joined on Metal1, and with a diode that
+       only Metal3 joins, which the kit's deck counts as protection. A report cut short,
+       a report with one category renamed, and a copy of the kit's deck in which one
+       edit matches twice, all in ``build/own_antenna/faults``
+     - Ant.b from Metal2 up, and not on Metal1, without the diode and with the late one.
+       The diode on Metal1 must pass, and each damaged report and the deck must stop
+       the check
 
 Flow self-checks
 ----------------
