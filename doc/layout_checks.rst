@@ -227,8 +227,10 @@ cumulative ratio and its place, and ends with ``strict-antenna: PASS`` or
 
 ``make own-antenna`` runs the check with two threads (``ANTENNA_THREADS``),
 and ``ANTENNA_GDS`` and ``ANTENNA_TOP`` point it at another layout. It is not
-part of ``make own-layout``. On the top's GDS of release-6 (141 MB) the deck
-ran for 47 minutes with two threads, in 4.7 GB, and found no marker.
+part of ``make own-layout``; ``make signoff-own`` runs it with its fault test.
+On the top's GDS of release-6 (141 MB) the deck ran for 47 minutes with two
+threads, in 4.7 GB, and found no marker (run antenna-1, with the script of
+commit e001c70).
 
 Faults
 ------
