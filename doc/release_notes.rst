@@ -1,6 +1,106 @@
 Release notes
 =============
 
+Release 1.2
+-----------
+
+Release 1.2 of Landfall-PRX is the design and flow of commit a081727. Both
+levels were rebuilt from a clean checkout of it and signed off in one run of
+``make signoff`` (run release-6, record "Release run"). Its final DEFs are
+byte-identical to those of release 1.1 (release-4's partition, release-5's
+top), so every layout figure of release 1.1 stands, now from one run.
+
+The design is not signed off: the partition gives SIGNOFF PASS, and the top
+misses only its die-area goal.
+
+Changed since 1.1
+~~~~~~~~~~~~~~~~~
+
+* ``make signoff`` signs off the partition before the top, since the top's
+  LVS takes the partition as clean only once its own sign-off has passed.
+* The ECO's rounds and its last edit share one place, route and count step
+  (a byte-identical ``10_eco.odb`` on top-route-12).
+* The RTL benches share their common code, and the top's bench has the
+  ``bist_end_gap`` case, which catches mutant 12.
+
+After 1.2
+~~~~~~~~~
+
+These commits add checks and mend tests; none changes the RTL, the flow or
+the constraints:
+
+* An own antenna check of the top's GDS with a stricter copy of the kit's
+  deck, derived at run time, which counts a diode only from the layer that
+  joins it (``make own-antenna``, in ``make signoff-own``). The sign-off
+  command's antenna check reads the partition's abstract, which lumps the
+  partition's side of each net at the pin's layer. Release-6's top has no
+  marker (run antenna-1).
+* The top's four-state netlist bench reads ``mcu_rx_ready`` ahead of the edge
+  through the shared link task, gives each lane its own electrodes, and reads
+  every partition's ``DROP`` after the traffic; its unknown-output check
+  and its drop check each have a fault that fails.
+* The model refuses a tracking vector in every guard edge of the top's BIST
+  end: it had tested a vector only while the run was open, so one collected
+  after the end but timed in its last two guard edges passed.
+* Three more attempts at the top's congested gcell edge (run record "Top
+  fifth pass").
+
+Signed off
+~~~~~~~~~~
+
+* ``prx_part``: SIGNOFF PASS, 28 checks, setup +0.013 ns, hold +0.028 ns,
+  DRC and LVS clean, drop 0.239%, mutants 100% and 95% (release-6).
+* ``prx_top``: 28 checks pass (release-6): setup +0.063 ns and hold
+  +0.047 ns in every mode and corner, slew, load and fanout (28 of 28), DRC
+  and LVS clean, antennas, clocks, crossings, exceptions, drop (0.67%),
+  equivalence, the netlist simulations (24 of 24), mutants (93.3% and 90%) and
+  coverage (99.3% and 99.0%).
+* Own checks (release-6): the figures of release 1.1 below, in every row;
+  the strict antenna check passes (antenna-1).
+
+Open
+~~~~
+
+Each stands in ``signoff/pending`` with its figure, cause and attempts.
+
+* The top's die-area goal (7,827,680 against 7,535,000 um2) and its
+  utilization (57.18% of the free area routed, against 60%): four attempts at
+  an outline within the goal did not route (run record "Top outline, fourth
+  attempt").
+* One congested gcell edge on the top's global route, at result macro 2's
+  south-west corner, which the detailed router clears. Six runs of four kinds
+  of fix moved it, made it worse or changed nothing (run records "Top fourth
+  pass" and "Top fifth pass").
+* Mutants of the top that survive: 19 (a partition macro's fail-bit clear),
+  29 (``busy_seen[1]``), 96 (``ready_seen_q``) and 104 (``bist_wen`` in macro
+  3's read path), with the reasons of release 1.0.
+
+Weaknesses found
+~~~~~~~~~~~~~~~~
+
+* The BIST-end cases rely on the BIST run lengths that the specification
+  states (911 and 7,180 cycles from the accepted start); a change of either
+  fails them loudly.
+* The diodes that the global-route stage puts beside the partitions' inputs
+  can take a net that is already at the fanout limit over it: on the trial
+  layout top-macros-1, a reset net of 8 loads went to 9, and the finish
+  stage's fanout check stopped the flow. The kept layout has no such net.
+  Two mends were tried and dropped (run record "Top fifth pass").
+* The model does not lower its count of a partition's collected vectors when
+  a BIST start cuts some of them, so the partition's next vectors are
+  collected only at the top's BIST end. No case reaches this. The model
+  also refuses nothing near a BIST start; the cases keep clear of it by the
+  generator's spacing.
+* With ``LANES`` = 1 the top bench's drop check cannot see an electrode that
+  a lane does not own, since lane 0 owns all 64; it guards the burst framing.
+* The antenna check holds every net to the limits without a diode (Ant.b and
+  Ant.d), so the deck's limits with a diode (Ant.e and Ant.f) are never
+  judged, and it fails any marker, also a ratio between 200 and 220, which
+  the sign-off command's help ("closing", ihp-sg13g2) says may stand. Its
+  edits match the installed kit's deck exactly, so a new kit stops it.
+* The stitch stages' chain check runs before the later repairs, whose chains
+  only the finish stages' trace checks.
+
 Release 1.1
 -----------
 
@@ -79,9 +179,11 @@ Weaknesses found
   only the finish stages' trace checks; the register count leaves latches out,
   and the designs have none.
 * ``make signoff`` with ``-j`` started the own checks beside sign-off in
-  release-4, and the top's LVS before the partition had been signed off. Both
-  are ordered now (commit 7705ace), and release-5 ran the top after the
-  partition.
+  release-4, and the top's LVS before the partition had been signed off.
+  Commit 7705ace put the own checks after sign-off; the top's sign-off still
+  ran beside the partition's under ``-j`` until commit a081727 of release 1.2
+  (these notes said otherwise until then). Release-5 ran the top after the
+  partition by hand.
 
 Known limits of the views
 ~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -1,6 +1,93 @@
 Release run
 ===========
 
+Release 1.2 (run release-6)
+---------------------------
+
+Run release-6 is ``make -j2 signoff SIGNOFF_ARGS=--record SIGNOFF_CORES=12``
+in a clean clone of commit a081727, with its build folder empty at the start
+and an empty home folder. It ran from 15:56 to 18:36 UTC (about 9,600 s):
+both levels from synthesis to GDS with the partition's abstract, the
+partition's sign-off (SIGNOFF PASS at 16:44), then the top's, then the own
+checks and their fault tests. ``make signoff`` exits 2, because the top's
+die-area goal and the own utilization check are open. Commit a081727
+differs from release 1.1's commit 3170517 in the sign-off order (the top
+after the partition, so that its LVS finds the partition signed off), the
+ECO's shared step, the shared bench code and the ``bist_end_gap`` case; its
+flow, constraints and RTL are those of 3170517.
+
+Both levels' final DEFs are byte-identical to those of release-4 (the
+partition, md5 b584abba) and release-5 (the top, md5 6029fdcb), so this run
+rebuilt release 1.1's layout from a clean checkout in one go.
+``runs/signoff.csv`` holds its figures, which equal the committed ones.
+
+Sign-off of release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 64
+
+   * - Level
+     - Verdict
+     - Checks
+   * - ``prx_part``
+     - SIGNOFF PASS
+     - 28 passed, DRC and LVS clean; setup +0.013 ns, hold +0.028 ns, drop 0.239%,
+       mutants 100% and 95%, coverage 100% and 100%
+   * - ``prx_top``
+     - SIGNOFF OPEN
+     - 28 passed: setup +0.063 ns and hold +0.047 ns in every mode and corner,
+       electrical 28 of 28, DRC 3 of 3 (6,253 s) and LVS 11 of 11 clean (the partition
+       passed in its own report), bench 17 of 17, gatesim 24 of 24, mutants 93.3% (28 of
+       30) and 90% (18 of 20), coverage 99.3% and 99.0%, drop 0.67%; open the die-area
+       goal
+
+Open at the top::
+
+   OPEN  goals        4 of 5 items passed, 0 s
+         fail die_area_um2: 7.8277e+06 (at most 7.535e+06) [open: ...]
+   SIGNOFF OPEN prx_top (not signed off): 28 passed; open: goals; not applicable: lock, frozen, rebuilt, faults, record
+
+The top's surviving mutants are 19, 29, 96 and 104, with the reasons of
+release 1.1 below; mutant 12 is caught by ``bist_end_gap``.
+
+Own checks of release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff-own`` of commit a081727 gave the figures of release-5 in every
+row of the table of release 1.1 below: flat timing (setup +0.013 ns, hold
++0.028 ns in func fast and +0.020 ns in shift fast), clock levels (+0.012 to
++0.091 ns), drop (top VDD 11.43 mV, VSS 9.06 mV; both levels 8.37 and
+8.84 mV), density (26.3% at most), scan shift, four-state reset, March C+ from
+both paths, equivalence, TopMetal2 spacing, the tap list and the scan-port
+proof pass, and every fault test fails as it must. The utilization check
+fails as before (top free area 57.18%, partition 65.93%).
+
+After the run
+~~~~~~~~~~~~~
+
+Later commits add checks and mend tests; none changes the RTL, the flow or
+the constraints, so the layout of release-6 stands for them.
+
+* Run antenna-1 is ``make own-antenna`` (commit e001c70) on release-6's top
+  GDS: the stricter copy of the kit's antenna deck found no marker in 31
+  categories (2,820 s with two threads).
+* The top's four-state bench (commits 15862e2 and 82c9423) passes on
+  release-6's netlists, and its two faults fail as they must; the model's
+  guard check (commit 3f4c947) passes ``make model`` with its new fault, and
+  ``make cases`` gives the committed cases.
+* Run head-own-1 is ``make -j3 signoff-own`` of commit 62d0eed on release-6's
+  build, with the antenna check and the new fault tests (see below).
+
+Not run
+~~~~~~~
+
+* ``signoff run --release``, since the top's die-area goal is open.
+
+Release 1.1 (runs release-4 and release-5)
+------------------------------------------
+
 Release 1.1 comes from two runs on one build.
 
 Run release-4 is ``make -j3 signoff SIGNOFF_ARGS=--record SIGNOFF_CORES=6``
@@ -21,8 +108,8 @@ then ``make signoff-prx_top SIGNOFF_ARGS=--record SIGNOFF_CORES=12`` and
 sign-off ran from 12:35 to 14:31 UTC (DRC 6,666 s). ``make signoff`` now runs the own checks after sign-off
 (commit 7705ace).
 
-Sign-off
---------
+Sign-off of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -46,8 +133,8 @@ Open at the top::
    OPEN  goals        4 of 5 items passed
          fail die_area_um2: 7.8277e+06 (at most 7.535e+06)
 
-Own checks
-----------
+Own checks of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
 From release-5, except where a row says otherwise.
 
@@ -103,8 +190,8 @@ their fault tests after its power check. ``make signoff-own`` then ran all of
 them again after sign-off, from 14:31 to 14:39 UTC, with the same results; it
 exits 2 on the utilization check alone.
 
-Memory BIST excerpt
--------------------
+Memory BIST excerpt of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 From ``build/own_sim/prx_top/bist_tap.log`` (netlists of release-5)::
 
@@ -114,8 +201,8 @@ From ``build/own_sim/prx_top/bist_tap.log`` (netlists of release-5)::
    mbist: started by tap, 20 polls, 0 frames on mcu_tx, 0 errors
    MBIST PASS
 
-Mutants of the top
-------------------
+Mutants of the top of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 27 of 30 caught (2 proved equivalent) and 18 of 20 in control logic (2 proved
 equivalent). Mutants 21 and 22 of release-1 are caught by ``bist_end`` and
@@ -149,8 +236,8 @@ equivalent). Mutants 21 and 22 of release-1 are caught by ``bist_end`` and
      - ``prx_sram_2p256x32.sv:102``, ``bist_wen`` stuck at 0 in macro 3's read path
      - Nothing samples the macro's output during BIST writes, and March C+ ends on a read
 
-After the run
--------------
+After the run of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Run head-func-1 is ``signoff run`` with ``--only design,bench,coverage,mutants``
 on commit bfaff05, after the shared bench code and ``bist_end_gap``: both levels'
@@ -158,8 +245,8 @@ benches pass (top 17 of 17 items), the top's coverage is 99.3% of lines and
 99.0% of branches, and its mutants 28 of 30 (mutant 12 caught by
 ``bist_end_gap``) and 18 of 20. The partition's bench passes 12 of 12 items, with coverage of 100% and 100% and mutants 100% and 95%.
 
-Not run
--------
+Not run of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~
 
 * ``signoff run --release``, since the top's die-area goal is open.
 * A clean-checkout run of commit 3170517 in one go; release-4 was one of

@@ -710,3 +710,23 @@ last column.
      - n/a
      - n/a
      - release_run
+   * - release-6
+     - both
+     - make -j2 signoff --record from a clean checkout of a081727; partition SIGNOFF PASS, top SIGNOFF OPEN (die-area goal), own checks pass but utilization; DEFs byte-identical to release-4 and release-5
+     - +0.063
+     - 0.000
+     - +0.047
+     - 1 edge
+     - 0
+     - 882,994 (cells)
+     - release_run
+   * - antenna-1
+     - prx_top
+     - make own-antenna (e001c70) on release-6's top GDS: stricter antenna deck, no marker
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0 markers
+     - n/a
+     - release_run
