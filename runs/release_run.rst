@@ -52,6 +52,83 @@ Open at the top::
 The top's surviving mutants are 19, 29, 96 and 104, with the reasons of
 release 1.1 below; mutant 12 is caught by ``bist_end_gap``.
 
+Sign-off summaries of release-6
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The summary lines of both levels from the run's log (``make signoff``'s
+output), the partition's first; the lock check's line, which is not
+applicable in a clone outside the project's working folder, is left out::
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
+   PASS  design       14 of 14 items passed, 2 s
+   PASS  size         2 of 2 items passed, 8 s
+   PASS  structure    6 of 6 items passed, 33 s
+   PASS  antenna      1 of 1 items passed, 67 s
+   PASS  equiv        6 of 6 items passed, 78 s
+   PASS  placement    3 of 3 items passed, 571 s
+   PASS  grid         7 of 7 items passed, 629 s
+   PASS  lvs          10 of 10 items passed, 875 s
+   PASS  macros       7 of 7 items passed, 996 s
+   PASS  crossings    7 of 7 items passed, 1001 s
+   PASS  bench        12 of 12 items passed, 1256 s
+   PASS  coverage     6 of 6 items passed, 1290 s
+   PASS  routing      6 of 6 items passed, 1291 s
+   PASS  rtl          6 of 6 items passed, 1300 s
+   PASS  power        3 of 3 items passed, 1335 s
+   PASS  parasitics   3 of 3 items passed, 1344 s
+   PASS  electrical   28 of 28 items passed, 1344 s
+   PASS  corners      15 of 15 items passed, 1346 s
+   PASS  slack        63 of 63 items passed, 1346 s
+   PASS  exceptions   3 of 3 items passed, 1519 s
+   PASS  clocks       15 of 15 items passed, 1519 s
+   PASS  constrained  26 of 26 items passed, 1519 s
+   PASS  sdc          32 of 32 items passed, 1521 s
+   PASS  ir           2 of 2 items passed, 1544 s
+   PASS  mutants      2 of 2 items passed, 1604 s
+   PASS  gatesim      18 of 18 items passed, 1947 s
+   PASS  drc          3 of 3 items passed, 2076 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        1 of 1 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       13 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS prx_part: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
+   PASS  design       14 of 14 items passed, 4 s
+   PASS  size         2 of 2 items passed, 14 s
+   PASS  placement    3 of 3 items passed, 84 s
+   PASS  structure    6 of 6 items passed, 101 s
+   PASS  bench        17 of 17 items passed, 120 s
+   PASS  grid         7 of 7 items passed, 131 s
+   PASS  antenna      1 of 1 items passed, 267 s
+   PASS  equiv        6 of 6 items passed, 304 s
+   PASS  macros       11 of 11 items passed, 306 s
+   PASS  crossings    15 of 15 items passed, 318 s
+   PASS  coverage     12 of 12 items passed, 326 s
+   PASS  parasitics   3 of 3 items passed, 342 s
+   PASS  electrical   28 of 28 items passed, 343 s
+   PASS  slack        72 of 72 items passed, 352 s
+   PASS  corners      15 of 15 items passed, 352 s
+   PASS  rtl          6 of 6 items passed, 369 s
+   PASS  gatesim      24 of 24 items passed, 795 s
+   PASS  exceptions   3 of 3 items passed, 813 s
+   PASS  constrained  26 of 26 items passed, 815 s
+   PASS  clocks       27 of 27 items passed, 815 s
+   PASS  power        5 of 5 items passed, 825 s
+   PASS  sdc          34 of 34 items passed, 875 s
+   PASS  routing      6 of 6 items passed, 1062 s
+   PASS  ir           2 of 2 items passed, 1074 s
+   PASS  mutants      2 of 2 items passed, 1211 s
+   PASS  lvs          11 of 11 items passed, 1458 s
+   PASS  drc          3 of 3 items passed, 6253 s
+   PASS  levels       1 of 1 items passed, 0 s
+   OPEN  goals        4 of 5 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   SIGNOFF OPEN prx_top (not signed off): 28 passed; open: goals; not applicable: lock, frozen, rebuilt, faults, record
+
 Own checks of release 1.2
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
