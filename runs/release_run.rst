@@ -155,7 +155,11 @@ the constraints, so the layout of release-6 stands for them.
   guard check (commit 3f4c947) passes ``make model`` with its new fault, and
   ``make cases`` gives the committed cases.
 * Run head-own-1 is ``make -j3 signoff-own`` of commit 62d0eed on release-6's
-  build, with the antenna check and the new fault tests (see below).
+  build, from 18:37 to 19:30 UTC: every own check passes but utilization
+  (57.18%, as in release-6), the antenna check included (no marker, 3,187 s
+  with two threads), and all 14 fault tests fail as they must, the top
+  four-state bench's two new ones among them; it exits 2 on the utilization
+  check alone.
 
 Not run
 ~~~~~~~

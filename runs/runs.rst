@@ -730,3 +730,13 @@ last column.
      - 0 markers
      - n/a
      - release_run
+   * - head-own-1
+     - both
+     - make -j3 signoff-own of 62d0eed on release-6's build: own checks pass but utilization, antenna no marker, 14 fault tests fail as they must
+     - +0.013 (flat)
+     - 0.000
+     - +0.020 (flat, shift fast)
+     - n/a
+     - 0 markers (antenna)
+     - n/a
+     - release_run
