@@ -209,8 +209,13 @@ def main():
             out = os.path.abspath(arguments.out)
             if not os.path.isfile(gds):
                 raise CheckError(f"{gds} is missing")
-            if os.path.commonpath([os.path.realpath(out), REPOSITORY]) == REPOSITORY:
-                raise CheckError(f"{out} lies inside the repository, which holds no copy of the kit's deck")
+            # The derived deck may stand in the build folder, which git ignores,
+            # but nowhere else in the repository, which holds no copy of the kit's deck
+            real_out = os.path.realpath(out)
+            build = os.path.join(REPOSITORY, "build")
+            if (os.path.commonpath([real_out, REPOSITORY]) == REPOSITORY
+                    and os.path.commonpath([real_out, build]) != build):
+                raise CheckError(f"{out} lies inside the repository, outside its build folder")
             os.makedirs(out, exist_ok=True)
 
             # Derive the deck, then run it with every path absolute
