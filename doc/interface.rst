@@ -105,7 +105,9 @@ Ports of ``prx_top``
    * - ``test_mode``
      - in
      - static
-     - 1 in scan shift and capture: ``tck`` drives every clock tree
+     - 1 in scan shift and capture: ``tck`` drives every clock tree. It moves
+       only with every reset asserted and every clock stopped (Specification,
+       "Changing test_mode")
    * - ``scan_en``
      - in
      - tck

@@ -1,10 +1,11 @@
 Netlist checks
 ==============
 
-Four checks of the project's own cover what the sign-off command does not: a
+Five checks of the project's own cover what the sign-off command does not: a
 scan shift through every chain, a four-state run in which no control output
-is unknown after a reset, March C+ on the final netlist, and the equivalence
-of each level's last netlist with its RTL. ``make own-sim`` runs all of them
+is unknown after a reset, March C+ on the final netlist, the top's change into
+test mode and back, and the equivalence of each level's last netlist with its
+RTL. ``make own-sim`` runs all of them
 and ``make test-own-sim`` runs their failure tests. Each target prints its
 progress, keeps its log under ``build/own_sim/LEVEL/`` and exits non-zero
 when its check fails or cannot run. The simulator and the equivalence check
@@ -27,11 +28,17 @@ are called through the hooks in ``tools/``.
    * - ``bist-sim-LEVEL``
      - final
      - BIST ends with done and every fail bit clear
+   * - ``mode-sim-prx_top``
+     - final
+     - Entry into test mode, a full scan load and a capture, and the exit keep
+       every watched clock and reset pin still while ``test_mode`` moves, and
+       the block answers the link and the TAP with its reset values after
    * - ``equiv-LEVEL``
      - final, or the top's synthesized netlist until its final one exists
      - The proof ends with the verdict equivalent
 
-The benches stand in ``tb/netlist/`` and read the kit's cell models and the
+The benches stand in ``tb/netlist/``, and the test-mode bench, which reuses
+their design instance and link and TAP tasks, in ``tests/netlist/``. They read the kit's cell models and the
 functional models of its SRAMs. Each level's design instance with its idle
 inputs (``prx_part_dut.svh``, ``prx_top_dut.svh``) is shared with the RTL
 benches, which take their run control and case reading from ``tb/common/``. Every flop and every SRAM word starts
@@ -153,6 +160,11 @@ Failure tests
        as clean
      - Bit 11, then bit 22, through the TAP and the link with passed clear, and
        clean checks that fail on the TAP's and the link's fail bits
+   * - ``test-mode-sim``
+     - The top's netlist with ``test_mode`` moved while the resets are released
+       or the clocks run, at the entry and at the exit (``+fault=``)
+     - A failure naming a released reset or a clock edge at a watched pin, in
+       each of the four runs
    * - ``test-equiv``
      - The partition's netlist with its first two-input NAND turned into a NOR
      - The verdict not equivalent (exit 1)

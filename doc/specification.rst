@@ -469,6 +469,133 @@ of *L* flops shows at its ``scan_out`` after rising edge *n* + *L* - 1 of the
 scan clock the bit that its ``scan_in`` held at edge *n*. The stitch stage
 records each chain's length with its first and last flop.
 
+Changing test_mode
+~~~~~~~~~~~~~~~~~~
+
+``test_mode`` is not synchronized anywhere. It selects directly at these
+places:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Place
+     - ``test_mode`` = 0
+     - ``test_mode`` = 1
+   * - Clock muxes at the roots of the ``clk_smp`` tree (the partitions'
+       clocks included) and the ``clk_sys`` tree
+     - ``clk_smp`` and ``clk_sys``
+     - ``tck``
+   * - Output of each reset synchronizer, the top's three and one in each
+       partition
+     - The synchronizer's second stage
+     - The synchronizer's input, which is the reset pin (for a partition, the
+       top's ``clk_smp`` reset)
+   * - Reset of each side of the two crossing FIFOs
+     - The other domain's reset pin through a two-stage synchronizer, which
+       this side's own reset clears
+     - This side's own domain reset
+   * - Test enable of every clock gate
+     - ``scan_en``
+     - 1
+   * - Memory enables of the partitions' macros
+     - As the partition drives them
+     - Held low
+
+A change of ``test_mode`` therefore moves a register's clock source and its
+reset source at the same moment. If a reset pin is high while ``test_mode``
+moves, the reset of every register behind it switches between the pin and a
+synchronizer stage. At the exit that stage is a scan flop that holds whatever
+the chains left in it, so the reset can assert or release just as the clock
+mux switches. At the entry the pin and the stage are both high, and the
+switch can still give a short pulse on the reset net. Synthesis warns of this
+race at about 200 registers, the synchronizers' and the crossing FIFOs' among
+them. If a clock runs while ``test_mode`` moves, its mux, which is a plain mux
+cell and not a glitch-free switch, can put a short pulse or an extra edge on
+the whole tree.
+
+Both hazards are avoided by holding every reset and every clock while
+``test_mode`` moves. With ``smp_rst_n``, ``sys_rst_n`` and ``tap_trst_n`` low,
+both stages of every reset synchronizer and both crossing synchronizers are
+cleared, so each reset mux has 0 on both inputs and every register's reset
+stays asserted. With ``clk_smp``, ``clk_sys`` and ``tck`` stopped low, both
+inputs of each clock mux are low, so the switch makes no edge, and every clock
+gate takes its new test enable while its clock is low. ``scan_en`` is 0 at
+both changes. You enter test mode as follows:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 54 40
+
+   * - Step
+     - Action
+     - Before the next step
+   * - 1
+     - Assert ``smp_rst_n``, ``sys_rst_n`` and ``tap_trst_n``, in any order
+     - Nothing. Every reset acts at once, without a clock edge
+   * - 2
+     - Stop ``clk_smp``, ``clk_sys`` and ``tck`` low, each at the end of a whole cycle
+     - One ``tck`` period (40 ns) with no edge on any of them
+   * - 3
+     - Raise ``test_mode``, with ``scan_en`` at 0
+     - One ``tck`` period
+   * - 4
+     - Release the three resets, with ``tck`` still low. Each pin now drives its registers'
+       resets directly
+     - One ``tck`` period
+   * - 5
+     - Raise ``scan_en``
+     - At least half a ``tck`` period, then shift and capture on ``tck``
+
+In test mode the reset pins are timed on ``tck`` like the other test inputs,
+so a test may move them between the edges of ``tck``. You leave test mode as
+follows:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 54 40
+
+   * - Step
+     - Action
+     - Before the next step
+   * - 1
+     - Stop ``tck`` low after the last shift or capture cycle, and drive ``scan_en`` to 0
+     - One ``tck`` period
+   * - 2
+     - Assert the three resets. They clear every register with a reset at once, the
+       synchronizers' stages included
+     - One ``tck`` period
+   * - 3
+     - Drop ``test_mode``
+     - One ``tck`` period
+   * - 4
+     - Start ``clk_smp``, ``clk_sys`` and ``tck``
+     -
+   * - 5
+     - Hold the resets for at least their minimum lengths with the clocks running: 4
+       ``clk_sys`` cycles for ``smp_rst_n`` and ``sys_rst_n``, 1 ``tck`` cycle for
+       ``tap_trst_n``
+     -
+   * - 6
+     - Release the resets, in any order
+     - The block leaves reset as after power-up (Interface, "Resets")
+
+The steps without a running clock are one ``tck`` period apart, so that
+``test_mode`` and the resets have settled through their buffer trees before
+the next step. Verification takes the rule that no clock pin rises and no reset
+pin moves within half a ``tck`` period before or after a change of
+``test_mode``. After the exit every register with a reset holds its reset
+value. Registers without a reset and every SRAM word hold whatever the test
+left, as at power-up, so you load the oscillators and the baselines again
+before the lanes start. No functional state is kept across a test.
+
+The own netlist check ``make mode-sim-prx_top`` runs this sequence on the
+final top netlist with a full scan load and a capture, and ``make
+test-mode-sim`` shows it failing when ``test_mode`` moves with the resets
+released or with the clocks running. The cells have no delays there, so the
+check holds the order of the steps at the registers' clock and reset pins and
+cannot show a pulse that a cell makes.
+
 Floorplan and clocking
 ----------------------
 

@@ -63,13 +63,15 @@ endef
 
 .PHONY: own-sim test-own-sim \
 	scan-sim-prx_part scan-sim-prx_top xprop-sim-prx_part xprop-sim-prx_top \
-	bist-sim-prx_part bist-sim-prx_top equiv-prx_part equiv-prx_top \
-	test-scan-sim test-xprop-sim test-xprop-sim-prx_top test-bist-sim test-bist-sim-prx_top test-equiv
+	bist-sim-prx_part bist-sim-prx_top mode-sim-prx_top equiv-prx_part equiv-prx_top \
+	test-scan-sim test-xprop-sim test-xprop-sim-prx_top test-bist-sim test-bist-sim-prx_top test-mode-sim \
+	test-equiv
 
 own-sim: scan-sim-prx_part xprop-sim-prx_part bist-sim-prx_part equiv-prx_part \
-	scan-sim-prx_top xprop-sim-prx_top bist-sim-prx_top equiv-prx_top
+	scan-sim-prx_top xprop-sim-prx_top bist-sim-prx_top mode-sim-prx_top equiv-prx_top
 
-test-own-sim: test-scan-sim test-xprop-sim test-xprop-sim-prx_top test-bist-sim test-bist-sim-prx_top test-equiv
+test-own-sim: test-scan-sim test-xprop-sim test-xprop-sim-prx_top test-bist-sim test-bist-sim-prx_top \
+	test-mode-sim test-equiv
 
 # Scan shift through every chain of the final netlists
 $(OWN_SIM_DIR)/prx_part/scan.args: $(PART_NETLIST) $(PART_SCAN_REPORT)
@@ -114,6 +116,16 @@ bist-sim-prx_top: $(TOP_BIST_NETLIST) $(PART_NETLIST)
 	  $(call run_bench,prx_top_mbist_tb,$(OWN_SIM_DIR)/prx_top/bist.f,$(OWN_SIM_DIR)/prx_top/bist_$$path.log,MBIST PASS,+start=$$path) || failed="$$failed $$path"; \
 	done; \
 	test -z "$$failed" || { echo "bist-sim-prx_top: failed from:$$failed"; exit 1; }
+
+# Entry into test mode, a full scan load and a capture, and exit back to
+# functional operation on the final top netlist, in the order that the
+# specification gives ("Changing test_mode"). The bench lives outside tb/,
+# whose files are locked, and reads the chain lengths of the scan run.
+MODE_BENCH := tests/netlist/prx_top_mode_tb.sv
+
+mode-sim-prx_top: $(OWN_SIM_DIR)/prx_top/scan.args $(TOP_FINAL_NETLIST) $(PART_NETLIST)
+	@$(call sim_files,$(MODE_BENCH) $(TOP_FINAL_NETLIST) $(PART_NETLIST) $(CELL_MODELS) $(SRAM_MODELS_prx_top),$(OWN_SIM_DIR)/prx_top/mode.f)
+	@$(call run_bench,prx_top_mode_tb,$(OWN_SIM_DIR)/prx_top/mode.f,$(OWN_SIM_DIR)/prx_top/mode.log,MODE PASS,$$(cat $<))
 
 # Equivalence of the last netlist of each level with its RTL
 equiv-prx_part: $(PART_NETLIST)
@@ -204,6 +216,26 @@ test-bist-sim-prx_top: $(TOP_BIST_NETLIST) $(PART_NETLIST)
 	@$(call run_bench_failing,prx_top_mbist_tb,$(TOP_FAULT_DIR)/bist.f,$(TOP_FAULT_DIR)/bist_clean_check_packet.log,MBIST FAIL: TAP fail bits 400000,$(TOP_STUCK_RESULT) +start=packet)
 	@grep -q "MBIST FAIL: link fail bits 400000, expected 000000" $(TOP_FAULT_DIR)/bist_clean_check_packet.log
 	@echo "test-bist-sim-prx_top: each stuck cell sets its own macro's bit through the TAP and the link from both starts, and the clean check fails on one"
+
+# test_mode moved with the resets released or with the clocks running, at
+# the entry and at the exit: each run must fail on its own finding
+MODE_FAULTS := entry_released entry_running exit_released exit_running
+
+test-mode-sim: $(OWN_SIM_DIR)/prx_top/scan.args $(TOP_FINAL_NETLIST) $(PART_NETLIST)
+	@mkdir -p $(TOP_FAULT_DIR)
+	@$(call sim_files,$(MODE_BENCH) $(TOP_FINAL_NETLIST) $(PART_NETLIST) $(CELL_MODELS) $(SRAM_MODELS_prx_top),$(TOP_FAULT_DIR)/mode.f)
+	@missed=; for fault in $(MODE_FAULTS); do \
+	  case $$fault in \
+	    *_released) finding="not asserted, while test_mode moves";; \
+	    *) finding="clock .*test_mode mov";; \
+	  esac; \
+	  log=$(TOP_FAULT_DIR)/mode_$$fault.log; \
+	  $(call run_bench_failing,prx_top_mode_tb,$(TOP_FAULT_DIR)/mode.f,$$log,$$finding,+fault=$$fault $$(cat $<)) \
+	    && grep -q "MODE FAIL: " $$log || { tail -20 $$log; missed="$$missed $$fault"; continue; }; \
+	  grep -m 3 "$$finding" $$log; \
+	done; \
+	test -z "$$missed" || { echo "test-mode-sim: did not fail on its finding:$$missed"; exit 1; }
+	@echo "test-mode-sim: test_mode moved with the resets released or the clocks running fails at the entry and the exit, as it must"
 
 # a NAND turned into a NOR: the check must find the difference (exit 1)
 test-equiv: $(PART_NETLIST)
