@@ -70,13 +70,19 @@ PNR_ENV = PRX_LEVEL=$* PRX_BUILD=$(BUILD_ROOT)/$* PRX_NETLIST=$(BUILD_ROOT)/$*/s
 
 # The top's stages also read the scripts that its stages share and the
 # partition's abstract, which the top places as a macro.
-LEVEL_INPUTS_prx_top = $(addprefix flow/prx_top/,load.tcl backend.tcl levels.tcl modes.tcl clocks.tcl part_chains.tcl pins.tcl taps.tcl electrical.tcl wires.tcl) $(PNR_HOOKS) \
+# The top's outline variant: frozen, the outline of release 1.2, or one of
+# flow/prx_top/outline_*.tcl
+TOP_OUTLINE ?= frozen
+export PRX_TOP_OUTLINE := $(TOP_OUTLINE)
+LEVEL_WORDS_prx_top = outline=$(TOP_OUTLINE)
+
+LEVEL_INPUTS_prx_top = $(wildcard flow/prx_top/outline_*.tcl) $(addprefix flow/prx_top/,load.tcl backend.tcl levels.tcl modes.tcl clocks.tcl part_chains.tcl pins.tcl taps.tcl electrical.tcl wires.tcl) $(PNR_HOOKS) \
 	flow/report.tcl flow/scan_enable.tcl flow/timing.tcl $(PART_VIEW_FILES)
 
 define layout_stage
 $(BUILD_ROOT)/%/.stamps/$(1): $(2) FORCE
 	@$(STAMP) $$@ $$< $(FLOW_COMMON) $$(call stage_script,$$*,$(1)) $$(wildcard flow/$$*/load.tcl) \
-	  flow/$$*/settings.tcl $(3) $$(LEVEL_INPUTS_$$*) constraints/$$*.sdc -- "$(TOOL_VERSIONS)"
+	  flow/$$*/settings.tcl $(3) $$(LEVEL_INPUTS_$$*) constraints/$$*.sdc -- "$(TOOL_VERSIONS)" $$(LEVEL_WORDS_$$*)
 
 $(BUILD_ROOT)/%/$(4).odb: $(BUILD_ROOT)/%/.stamps/$(1)
 	@mkdir -p $(BUILD_ROOT)/$$*/logs

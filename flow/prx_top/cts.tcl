@@ -96,6 +96,27 @@ set register_median [lindex $sorted_arrivals [expr {[llength $sorted_arrivals] /
 puts [format "cts: %d nets on the clk_smp tree, %d leaves, median arrival %.3f ns (%.3f to %.3f)" \
   [llength $tree_nets] [llength $leaves] $register_median [lindex $sorted_arrivals 0] [lindex $sorted_arrivals end]]
 
+# Offer the nets that drive the leaf buffers as well, timed at their loads.
+# Near the strip's ends every leaf arrives after the median, and the buffer
+# beside an SRAM then clocked it 0.2 ns after its registers.
+set candidates $leaves
+if {$macro_hang_on_branches} {
+  foreach net [lrange $tree_nets 1 end] {
+    if {[lsearch -exact $leaves $net] >= 0} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[$inst getMaster] getName]]
+          && [lsearch -exact $leaves [output_net $inst]] >= 0} {
+        dict set leaf_arrival $net [get_property [get_pins "[$inst getName]/A"] arrival_max_rise]
+        lappend candidates $net
+        break
+      }
+    }
+  }
+}
+
 # Hang each SRAM on the register tree: a buffer beside its clock pins, fed
 # from the nearest net at registers that has room, so that its clock arrives
 # with its registers' clock
@@ -124,7 +145,7 @@ foreach entry $macro_pins {
       [list [expr {-2.0 * $macro_leaf_lead}] $macro_leaf_lead]] {
     lassign $window low high
     set best ""
-    foreach net $leaves {
+    foreach net $candidates {
       set offset [expr {[dict get $leaf_arrival $net] - $register_median}]
       if {$offset < $low || $offset > $high || [input_count $net] >= $cts_cluster_size} {
         continue

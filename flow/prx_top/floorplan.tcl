@@ -36,8 +36,20 @@ set part_area [expr {$part_count * $part_width * $part_height}]
 set core_needed [expr {$part_area + ($placement_growth * $cell_area + $sram_area) / $free_utilization}]
 
 # solve the outline for the aspect ratio, with the core a band inside the die
+set row_width [expr {$part_count * $part_width + ($part_count - 1) * $channel}]
 if {[llength $outline] == 2} {
   lassign $outline die_width die_height
+} elseif {$outline_method eq "measured"} {
+  # Take the width from the partition row and the height from the measured
+  # cell area of the final layout, since ties and repair buffers come after
+  # synthesis.
+  set die_width [expr {$row_width + 2 * ($band + $side_margin)}]
+  set core_needed [expr {$part_area + ($final_cell_area + $sram_area) / $free_utilization}]
+  set die_height [expr {$core_needed / ($die_width - 2 * $band) + 2 * $band}]
+  if {$die_width * $die_height > $die_area_max} {
+    puts "floorplan: lowering the die from [format %.2f $die_height] um to the die-area goal"
+    set die_height [expr {$die_area_max / $die_width}]
+  }
 } else {
   set a $aspect_ratio
   set b $band
@@ -45,9 +57,7 @@ if {[llength $outline] == 2} {
   set die_width [expr {$a * $die_height}]
 }
 
-# widen the outline if the partition row and its side straps do not fit
-set row_width [expr {$part_count * $part_width + ($part_count - 1) * $channel}]
-set side_margin [expr {$halo_x + 2 * $channel_strap_width + $channel_strap_spacing}]
+# widen the outline if the partition row and its side margins do not fit
 set least_width [expr {$row_width + 2 * ($band + $side_margin)}]
 if {$die_width < $least_width} {
   puts "floorplan: widening the die from $die_width to $least_width um for the partition row"
@@ -73,8 +83,11 @@ if {$die_height < $least_height} {
   set die_height $least_height
 }
 
-# snap the core to whole rows and sites
+# snap the core to whole rows and sites, within the goal where one is set
 set rows [expr {int(ceil(($die_height - 2 * $band) / $row_height))}]
+if {$outline_method eq "measured" && [expr {$die_width * ($rows * $row_height + 2 * $band)}] > $die_area_max} {
+  incr rows -1
+}
 set sites [expr {int(ceil(($die_width - 2 * $band) / $site_width))}]
 set core_width [expr {$sites * $site_width}]
 set core_height [expr {$rows * $row_height}]
@@ -109,9 +122,19 @@ foreach {label value} [list \
     "core (um)" [format "%.2f x %.2f" $core_width $core_height] \
     "free area (um2)" [format %.0f $free_area] \
     "free area utilization at synthesis (%)" [format %.1f [expr {100 * ($cell_area + $sram_area) / $free_area}]] \
-    "free area utilization expected placed (%)" [format %.1f [expr {100 * ($placement_growth * $cell_area + $sram_area) / $free_area}]]] {
+    "free area utilization expected placed (%)" [format %.1f [expr {100 * ($placement_growth * $cell_area + $sram_area) / $free_area}]] \
+    "side margin (um)" [format %.2f [expr {($core_width - $row_width) / 2.0}]] \
+    "die area (um2)" [format %.0f [expr {$die_width * $die_height}]]] {
   puts $report [format "%-42s %s" $label $value]
   puts [format "floorplan: %-42s %s" $label $value]
+}
+if {$outline_method eq "measured"} {
+  foreach {label value} [list \
+      "final cell area, measured (um2)" [format %.0f $final_cell_area] \
+      "free area utilization expected final (%)" [format %.1f [expr {100 * ($final_cell_area + $sram_area) / $free_area}]]] {
+    puts $report [format "%-42s %s" $label $value]
+    puts [format "floorplan: %-42s %s" $label $value]
+  }
 }
 close $report
 

@@ -217,7 +217,11 @@ fence south_rows [to_um [$core xMin]] [to_um [$core yMin]] [to_um [$core xMax]] 
 # keep the port buffers through every later repair, which otherwise takes
 # some out on the finger-touch inputs
 set_opt_config -keep_port_buffers 1
-global_placement -timing_driven -routability_driven -density $place_density
+set place_options {}
+if {$place_keep_resize ne ""} {
+  lappend place_options -keep_resize_below_overflow $place_keep_resize
+}
+global_placement -timing_driven -routability_driven -density $place_density {*}$place_options
 foreach inst [lsort -unique $reset_cells] {
   $inst setPlacementStatus PLACED
 }
@@ -357,6 +361,84 @@ set tie_library [get_name [get_property [get_lib_cells */sg13g2_tiehi] library]]
 repair_tie_fanout -separation $tie_separation $tie_library/sg13g2_tiehi/L_HI
 repair_tie_fanout -separation $tie_separation $tie_library/sg13g2_tielo/L_LO
 puts "gplace: [llength $tie_buffers] buffers taken off the tie nets"
+
+# Share each tie cell among up to tie_fanout nearby cell pins, and keep every
+# later repair off the tie nets, since a buffered tie net reached the CORDIC
+# of bin 2 with a slew of 3.9 ns (top-full-3). Pins of the partitions and the
+# result buffer keep a tie of their own.
+proc split_ties {loads} {
+  global tie_fanout tie_span
+  if {[llength $loads] <= 1} {
+    return [expr {[llength $loads] ? [list $loads] : {}}]
+  }
+  set xs [lmap load $loads {lindex $load 1}]
+  set ys [lmap load $loads {lindex $load 2}]
+  set width [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) / double($::dbu)}]
+  set height [expr {([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($::dbu)}]
+  if {[llength $loads] <= $tie_fanout && $width <= $tie_span && $height <= $tie_span} {
+    return [list $loads]
+  }
+
+  # cut a wide group in halves, and a compact one into runs of the fanout
+  set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $loads]
+  if {$width > $tie_span || $height > $tie_span} {
+    set size [expr {([llength $sorted] + 1) / 2}]
+  } else {
+    set size $tie_fanout
+  }
+  set groups {}
+  for {set first 0} {$first < [llength $sorted]} {incr first $size} {
+    lappend groups {*}[split_ties [lrange $sorted $first [expr {$first + $size - 1}]]]
+  }
+  return $groups
+}
+if {$tie_fanout > 1} {
+  foreach kind {tiehi tielo} {
+    set loads {}
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] getName] ne "sg13g2_$kind"} {
+        continue
+      }
+      set net [output_net $inst]
+      set sinks {}
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+          lappend sinks $iterm
+        }
+      }
+      if {[llength $sinks] != 1 || [llength [$net getBTerms]] || [[[[lindex $sinks 0] getInst] getMaster] isBlock]} {
+        continue
+      }
+      lassign [[[lindex $sinks 0] getInst] getLocation] x y
+      lappend loads [list [lindex $sinks 0] $x $y $inst $net]
+    }
+    set kept 0
+    foreach group [split_ties $loads] {
+      lassign [lindex $group 0] - - - keeper net
+      set x 0
+      set y 0
+      foreach load $group {
+        lassign $load iterm load_x load_y tie tie_net
+        incr x $load_x
+        incr y $load_y
+        if {$tie ne $keeper} {
+          $iterm disconnect
+          $iterm connect $net
+          odb::dbInst_destroy $tie
+          odb::dbNet_destroy $tie_net
+        }
+      }
+      $keeper setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
+      incr kept
+    }
+    puts "gplace: [llength $loads] loads of sg13g2_$kind share $kept tie cells"
+  }
+}
+foreach inst [$block getInsts] {
+  if {$tie_fanout > 1 && [regexp {^sg13g2_tie(hi|lo)$} [[$inst getMaster] getName]]} {
+    [output_net $inst] setDoNotTouch 1
+  }
+}
 
 repair_electrical -placement $place_slew_margin $place_cap_margin
 

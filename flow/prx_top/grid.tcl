@@ -61,8 +61,16 @@ add_pdn_ring -grid top -layers {TopMetal2 TopMetal1} -widths $trunk_width -spaci
 add_pdn_stripe -grid top -layer Metal1 -width $rail_width -followpins
 add_pdn_stripe -grid top -layer TopMetal1 -width $strap1_width -spacing $strap1_spacing \
   -pitch $strap1_pitch -offset $strap1_offset -extend_to_core_ring
-add_pdn_stripe -grid top -layer TopMetal1 -width $channel_strap_width -spacing $channel_strap_spacing \
-  -pitch $part_pitch -offset $channel_offset -extend_to_core_ring
+if {$side_straps} {
+  add_pdn_stripe -grid top -layer TopMetal1 -width $channel_strap_width -spacing $channel_strap_spacing \
+    -pitch $part_pitch -offset $channel_offset -extend_to_core_ring
+} else {
+  # Draw the pairs in the channels alone. The ring's TopMetal1 sides in the
+  # edge bands then carry the side margins' share.
+  add_pdn_stripe -grid top -layer TopMetal1 -width $channel_strap_width -spacing $channel_strap_spacing \
+    -pitch $part_pitch -offset [expr {$first_channel - $core_x0 - ($channel_strap_width + $channel_strap_spacing) / 2.0}] \
+    -number_of_straps 3 -extend_to_core_ring
+}
 add_pdn_stripe -grid top -layer TopMetal2 -width $strap2_width \
   -spacing [expr {$strap2_half - $strap2_width}] -pitch [expr {2 * $strap2_half}] -offset $strap2_offset \
   -extend_to_core_ring

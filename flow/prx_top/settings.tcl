@@ -59,14 +59,21 @@ set channel 38.4
 # freeze"); empty derives it from the netlist for 60% of the free area, which
 # did not route.
 set outline {3907.20 2003.40}
+# The die follows the aspect ratio, or with measured the partition row and
+# the measured cell area. Each side margin holds a strap pair beside the
+# partition row unless side_straps is 0.
+set outline_method aspect
+set side_straps 1
 
 # Macros
-# The result buffer stands in two stacks of two at the strip's ends, so that
-# the middle of the strip keeps its full height on every layer. Along the
-# north edge, the strip under it kept 253 um of Metal1 to Metal4 for about
-# 1,500 nets and overflowed by 49,000 to 62,000 tracks. The lower macro of
-# a stack is mirrored, so that both face the gap between them with their
-# pins. The east stack leaves room for the pins and the link logic.
+# With row, the result buffer stands along the north edge, two macros on each
+# side of the central gap, pins facing south. With stacks, it stands in two
+# stacks of two at the strip's ends, and the lower macro of a stack is
+# mirrored so that both face the gap between them with their pins; the east
+# stack leaves room for the pins and the link logic. On the smaller outlines
+# the row overflowed by 40,000 to 62,000 tracks, and the stacks by 238 to
+# 2,117 after the tree (run records "Top outline at 60%" and "Top outline,
+# fourth attempt").
 set result_arrangement row
 set result_stack_gap 45.36
 set lower_orientation MX
@@ -113,6 +120,7 @@ set strap1_per_part 16
 # One wide TopMetal1 pair in each channel and in each side margin.
 set channel_strap_width 14.0
 set channel_strap_spacing 2.4
+set side_margin [expr {$halo_x + 2 * $channel_strap_width + $channel_strap_spacing}]
 # TopMetal2 straps wider than 5 um keep 5 um apart (TM2.bR).
 set strap2_width 24.0
 set strap2_pitch 60.0
@@ -154,6 +162,9 @@ set scan_exceptions {
 # Placement
 set place_threads 8
 set place_density 0.70
+# Share of density overflow under which the placer keeps its own repairs;
+# empty keeps the placer's default.
+set place_keep_resize ""
 # Free sites on each side of every cell, from global placement on. Without
 # them the detailed route of the first top with the estimate hook stalled at
 # 21 to 28 violations between neighbouring nets in the CORDICs' cluster
@@ -172,6 +183,10 @@ set ftb_second_fence {200.0 80.0}
 set repeater_cells {^u_core\.g_part\[(\d+)\]\.u_repeater\.}
 # Each tie cell stands this far from its one load
 set tie_separation 1.0
+# Loads of a tie cell, and the span in um that they may cover; 1 gives each
+# load a tie of its own
+set tie_fanout 1
+set tie_span 80.0
 # Each partition's tracking port over its trk_ pins
 set port_cells {^u_core\.g_input\[(\d+)\]\.u_port\.}
 set fence_density 0.3
@@ -186,5 +201,17 @@ set reset_tree_buffer sg13g2_buf_8
 set place_slew_margin 20
 set place_cap_margin 20
 
+# Clock tree
+# The SRAMs' clock buffers may hang on the nets that drive leaf buffers, not
+# only on the leaves.
+set macro_hang_on_branches 0
+
 # Picture
 set picture_width 640
+
+# Outline variant
+# A variant other than the frozen outline sets its own values last.
+set outline_variant [setting_from_env PRX_TOP_OUTLINE frozen]
+if {$outline_variant ne "frozen"} {
+  source flow/prx_top/outline_$outline_variant.tcl
+}

@@ -1,0 +1,24 @@
+# Compact outline, with the area recovery
+
+source flow/prx_top/outline_recovery.tcl
+
+# Floorplan
+# The die takes its width from the partition row and its height from the
+# cell area measured on the final layout, within the die-area goal.
+set outline {}
+set outline_method measured
+set die_area_max 7535000.0
+set final_cell_area 803000.0
+set side_straps 0
+set side_margin 10.0
+
+# Macros
+# After the tree the global route overflowed on 229 gcell edges with the row
+# and on 2 with the stacks (runs top-a5-1 and top-a5-2).
+set result_arrangement [setting_from_env PRX_RESULT_ARRANGEMENT stacks]
+
+# Clock tree
+# The stacks' leaves arrive after the median, and hung on them the SRAMs'
+# clock pins came 0.20 to 0.22 ns after their registers (run top-a5-3),
+# which took 0.7 ns of hold delay into the address pins in the packed gaps.
+set macro_hang_on_branches 1
