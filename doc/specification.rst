@@ -854,6 +854,62 @@ after the tree and missed setup by 1.32 ns at the global route (run record
 one routes clean, so it is the one frozen, and the utilization target and the
 die-area goal stay open in ``signoff/pending`` with these figures.
 
+Compact outline
+~~~~~~~~~~~~~~~
+
+A second outline, which ``make TOP_OUTLINE=compact`` selects, is laid out to
+meet the die-area goal of at most 7,535,000 um². It is not yet frozen, and
+the frozen outline above stays the default until the compact one signs off.
+Its derivation no longer solves for an aspect ratio, because with narrow side
+margins that solve comes out wider than the partition row and the die then
+only grows.
+
+The width comes from the partition row and two side margins of 10 um:
+
+    4 x 907.68 um + 3 x 38.4 um + 2 x 10 um = 3765.92 um
+
+rounded up to 7,846 sites, a core 3766.08 um wide and, with the bands of
+30.24 um, a die 3826.56 um wide. The side margins hold no strap pair and no
+row. The ring's 11.5 um TopMetal1 sides, which lie in the edge bands outside
+the core, carry the current that the side straps carried, and the channels
+keep their pairs.
+
+The height comes from the cell area that the final layout holds,
+*A*\ :sub:`final`, at 60% of the free area:
+
+    *A*\ :sub:`core` = 4 *A*\ :sub:`part` + (*A*\ :sub:`final` + *A*\ :sub:`SRAM`) / 0.60
+
+The synthesized area times 1.10 no longer stands in for *A*\ :sub:`final`,
+since the tie cells and most buffers come after synthesis. With
+*A*\ :sub:`final` at 803,000 um², the most that the band allows on the largest
+die within the goal, the core would be 1921.5 um high and the die over the
+goal, so the height is lowered to the goal and rounded down to whole rows:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Item
+     - Compact value
+   * - Top die
+     - 3826.56 um by 1965.60 um (7,521,486 um², 1.95 to 1)
+   * - Top core
+     - 3766.08 um by 1905.12 um
+   * - Top free area
+     - 1,918,496 um²
+   * - Side margins
+     - 10.08 um, without straps
+   * - Final standard cells for the band of 58.5% to 61.5%
+     - 737,300 to 794,800 um²
+
+In the compact outline each tie cell drives up to eight cell pins within
+80 um, which the fanout limit of 8 allows, and no repair touches a tie net.
+The result buffer stands in two stacks at the strip's ends, and the SRAMs'
+clock buffers may hang on a net one level above the tree's leaves, so that
+the SRAMs' clock pins arrive with their registers. The figures of each run,
+and why the outline is not yet frozen, are in the run record "Top outline,
+fifth attempt".
+
 SRAM read path
 ~~~~~~~~~~~~~~
 

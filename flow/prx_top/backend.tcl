@@ -84,3 +84,9 @@ set extraction_rules $platform/rcx_patterns.rules
 # The rules hold one nominal model. The slow and fast files scale its
 # capacitance by the spread of the kit's other rule sets, as in the partition.
 set corner_capacitance {slow 1.12 typ 1.0 fast 0.88}
+
+# Outline variant
+# A variant's values stand over the back end's as well.
+if {$outline_variant ne "frozen"} {
+  source flow/prx_top/outline_$outline_variant.tcl
+}

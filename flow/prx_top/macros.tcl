@@ -67,7 +67,7 @@ if {$result_arrangement eq "row"} {
   set result_y [list $top_y $top_y $top_y $top_y]
   set result_orient {R0 R0 R0 R0}
 } else {
-  set west_x [expr {$core_x0 + $halo_x}]
+  set west_x [expr {$core_x0 + $halo_x + $result_west_space}]
   set east_x [expr {$core_x1 - $halo_x - $result_east_space - $result_width}]
   set low_y [expr {$top_y - $result_stack_gap - $result_height}]
   set result_x [list $west_x $west_x $east_x $east_x]

@@ -16,9 +16,16 @@ set side_margin 10.0
 # After the tree the global route overflowed on 229 gcell edges with the row
 # and on 2 with the stacks (runs top-a5-1 and top-a5-2).
 set result_arrangement [setting_from_env PRX_RESULT_ARRANGEMENT stacks]
+# The nets between the strip and the west gap pass the lower macro on its
+# west side, where 20 um of column took 136 of the 315 congested gcell edges
+# after the repairs' reroute (run top-a5-4).
+set result_west_space 60.0
 
 # Clock tree
 # The stacks' leaves arrive after the median, and hung on them the SRAMs'
 # clock pins came 0.20 to 0.22 ns after their registers (run top-a5-3),
 # which took 0.7 ns of hold delay into the address pins in the packed gaps.
 set macro_hang_on_branches 1
+# The upper macro of each stack stood about 160 um from the branch below
+# its neighbour and fell back to a leaf 0.2 ns late (run top-a5-4).
+set macro_leaf_reach 200.0

@@ -78,6 +78,7 @@ set result_arrangement row
 set result_stack_gap 45.36
 set lower_orientation MX
 set result_east_space 150.0
+set result_west_space 0.0
 # ftb_out pins stand within this width around the centre of the north edge
 set result_gap 300.0
 set result_pair_space 20.0
