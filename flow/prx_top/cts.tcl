@@ -168,7 +168,9 @@ foreach entry $macro_pins {
   set buffer [odb::dbInst_create $block $buffer_master "clock_${name}"]
   set macro_net [odb::dbNet_create $block "clock_${name}_net"]
   $macro_net setSigType CLOCK
-  $buffer setLocation [expr {round($pin_x)}] [expr {round($pin_y) - round($result_pin_keep_out * $dbu)}]
+  # set it beyond the keep-out on the pin side, north of a mirrored macro
+  set side [expr {[$inst getOrient] eq "MX" ? 1 : -1}]
+  $buffer setLocation [expr {round($pin_x)}] [expr {round($pin_y) + $side * round($result_pin_keep_out * $dbu)}]
   $buffer setPlacementStatus PLACED
   [$buffer findITerm A] connect $best
   [$buffer findITerm X] connect $macro_net

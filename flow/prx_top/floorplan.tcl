@@ -39,8 +39,8 @@ set core_needed [expr {$part_area + ($placement_growth * $cell_area + $sram_area
 set row_width [expr {$part_count * $part_width + ($part_count - 1) * $channel}]
 if {[llength $outline] == 2} {
   lassign $outline die_width die_height
-} elseif {$outline_method eq "measured"} {
-  # Take the width from the partition row and the height from the measured
+} elseif {$outline_method eq "partition_row"} {
+  # Take the width from the partition row and the height from the
   # cell area of the final layout, since ties and repair buffers come after
   # synthesis.
   set die_width [expr {$row_width + 2 * ($band + $side_margin)}]
@@ -85,8 +85,14 @@ if {$die_height < $least_height} {
 
 # snap the core to whole rows and sites, within the goal where one is set
 set rows [expr {int(ceil(($die_height - 2 * $band) / $row_height))}]
-if {$outline_method eq "measured" && [expr {$die_width * ($rows * $row_height + 2 * $band)}] > $die_area_max} {
-  incr rows -1
+if {$outline_method eq "partition_row"} {
+  set snapped_width [expr {ceil(($die_width - 2 * $band) / $site_width) * $site_width + 2 * $band}]
+  while {$snapped_width * ($rows * $row_height + 2 * $band) > $die_area_max} {
+    incr rows -1
+  }
+  if {$rows * $row_height + 2 * $band < $least_height} {
+    error "floorplan: the die-area goal leaves [format %.2f [expr {$rows * $row_height + 2 * $band}]] um of height, under the least of [format %.2f $least_height] um"
+  }
 }
 set sites [expr {int(ceil(($die_width - 2 * $band) / $site_width))}]
 set core_width [expr {$sites * $site_width}]
@@ -128,9 +134,9 @@ foreach {label value} [list \
   puts $report [format "%-42s %s" $label $value]
   puts [format "floorplan: %-42s %s" $label $value]
 }
-if {$outline_method eq "measured"} {
+if {$outline_method eq "partition_row"} {
   foreach {label value} [list \
-      "final cell area, measured (um2)" [format %.0f $final_cell_area] \
+      "final cell area assumed (um2)" [format %.0f $final_cell_area] \
       "free area utilization expected final (%)" [format %.1f [expr {100 * ($final_cell_area + $sram_area) / $free_area}]]] {
     puts $report [format "%-42s %s" $label $value]
     puts [format "floorplan: %-42s %s" $label $value]

@@ -149,6 +149,73 @@ dict for {part members} $ports {
   fence_over track_port_$part [pin_span [lindex $parts $part] trk_*] $members
 }
 
+# Fence the SRAM wrappers of each stack into the gap between its macros,
+# where every pin of both faces. Left free, the BIST compare of a wrapper
+# spread to both sides of the lower macro, and its nets went round the
+# macro's ends with 0.2 pF behind single-drive gates (run top-a5-4).
+# Synthesis names the registers alone by their hierarchy, so each wrapper's
+# logic is taken as the cones of gates that feed its registers.
+proc input_cone {inst} {
+  set cone {}
+  set front [list $inst]
+  while {[llength $front]} {
+    set next {}
+    foreach cell $front {
+      foreach iterm [$cell getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "SIGNAL"
+            || ($cell eq $inst && [[$iterm getMTerm] getName] ne "D")} {
+          continue
+        }
+        set driver [[$iterm getNet] getFirstOutput]
+        if {$driver eq "NULL"} {
+          continue
+        }
+        set source [$driver getInst]
+        set name [[$source getMaster] getName]
+        if {[[$source getMaster] isBlock] || [regexp {^sg13g2_(s?df|s?dl|slgcp|tie)} $name]
+            || [$source getGroup] ne "NULL" || [$source isFixed] || [$source getPlacementStatus] eq "FIRM"
+            || [dict exists $::in_cone $source]} {
+          continue
+        }
+        dict set ::in_cone $source 1
+        lappend cone $source
+        lappend next $source
+      }
+    }
+    set front $next
+  }
+  return $cone
+}
+if {$result_wrapper_fence && $result_arrangement ne "row"} {
+  set wrappers [dict create]
+  set in_cone [dict create]
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock] && [regexp $result_wrapper_cells [string map {\\ {}} [$inst getName]] -> macro]} {
+      dict lappend wrappers [expr {$macro / 2}] $inst
+      dict set in_cone $inst 1
+    }
+  }
+  foreach stack {0 1} {
+    foreach inst [dict get $wrappers $stack] {
+      if {[regexp {^sg13g2_s?df} [[$inst getMaster] getName]]} {
+        dict lappend wrappers $stack {*}[input_cone $inst]
+      }
+    }
+  }
+  foreach stack {0 1} {
+    set pair {}
+    foreach inst [lrange $results [expr {2 * $stack}] [expr {2 * $stack + 1}]] {
+      lappend pair [list [[$inst getBBox] yMin] $inst]
+    }
+    set pair [lsort -integer -index 0 $pair]
+    set lower [[lindex $pair 0 1] getBBox]
+    set upper [[lindex $pair 1 1] getBBox]
+    puts "gplace: [llength [dict get $wrappers $stack]] cells of the SRAM wrappers and their input cones in stack $stack"
+    fence result_wrappers_$stack [to_um [$lower xMin]] [to_um [$lower yMax]] [to_um [$lower xMax]] [to_um [$upper yMin]] \
+      [dict get $wrappers $stack]
+  }
+}
+
 # Hold the clk_smp reset synchronizer and its test bypass in the middle of
 # the strip during global placement. Its release reaches flops from one end
 # of the strip to the other and every partition, and placed by its pin at the
@@ -362,10 +429,17 @@ repair_tie_fanout -separation $tie_separation $tie_library/sg13g2_tiehi/L_HI
 repair_tie_fanout -separation $tie_separation $tie_library/sg13g2_tielo/L_LO
 puts "gplace: [llength $tie_buffers] buffers taken off the tie nets"
 
-# Share each tie cell among up to tie_fanout nearby cell pins, and keep every
-# later repair off the tie nets, since a buffered tie net reached the CORDIC
-# of bin 2 with a slew of 3.9 ns (top-full-3). Pins of the partitions and the
-# result buffer keep a tie of their own.
+repair_electrical -placement $place_slew_margin $place_cap_margin
+
+# Legalize before the setup repair. Global placement leaves some cells over
+# the partitions, and legalization moves those by up to 800 um.
+adopt_fenced_cells
+detailed_placement
+
+# Share each tie cell among up to tie_fanout nearby cell pins on the legal
+# placement, and keep every later repair off the tie nets, since a buffered
+# tie net reached the CORDIC of bin 2 with a slew of 3.9 ns (top-full-3).
+# Pins of the partitions and the result buffer keep a tie of their own.
 proc split_ties {loads} {
   global tie_fanout tie_span
   if {[llength $loads] <= 1} {
@@ -433,19 +507,13 @@ if {$tie_fanout > 1} {
     }
     puts "gplace: [llength $loads] loads of sg13g2_$kind share $kept tie cells"
   }
+  detailed_placement
 }
 foreach inst [$block getInsts] {
   if {$tie_fanout > 1 && [regexp {^sg13g2_tie(hi|lo)$} [[$inst getMaster] getName]]} {
     [output_net $inst] setDoNotTouch 1
   }
 }
-
-repair_electrical -placement $place_slew_margin $place_cap_margin
-
-# Legalize before the setup repair. Global placement leaves some cells over
-# the partitions, and legalization moves those by up to 800 um.
-adopt_fenced_cells
-detailed_placement
 estimate_parasitics -placement
 
 # repair setup on the long wires between the strip's ends and the partitions,

@@ -4,9 +4,11 @@ source flow/prx_top/outline_recovery.tcl
 
 # Floorplan
 # The die takes its width from the partition row and its height from the
-# cell area measured on the final layout, within the die-area goal.
+# cell area of the final layout, within the die-area goal. The area is the
+# most that the band allows on the largest die within the goal; any value
+# above 774,000 um2 gives the same die.
 set outline {}
-set outline_method measured
+set outline_method partition_row
 set die_area_max 7535000.0
 set final_cell_area 803000.0
 set side_straps 0
@@ -15,11 +17,16 @@ set side_margin 10.0
 # Macros
 # After the tree the global route overflowed on 229 gcell edges with the row
 # and on 2 with the stacks (runs top-a5-1 and top-a5-2).
-set result_arrangement [setting_from_env PRX_RESULT_ARRANGEMENT stacks]
+set result_arrangement stacks
 # The nets between the strip and the west gap pass the lower macro on its
 # west side, where 20 um of column took 136 of the 315 congested gcell edges
 # after the repairs' reroute (run top-a5-4).
 set result_west_space 60.0
+# Each stack's two SRAM wrappers stand in its gap, which two more rows widen
+# to eight (run top-a5-4 fitted the wrappers' 9,300 um2 and the hold
+# buffers into six).
+set result_wrapper_fence 1
+set result_stack_gap 52.92
 
 # Clock tree
 # The stacks' leaves arrive after the median, and hung on them the SRAMs'

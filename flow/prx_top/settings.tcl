@@ -59,8 +59,8 @@ set channel 38.4
 # freeze"); empty derives it from the netlist for 60% of the free area, which
 # did not route.
 set outline {3907.20 2003.40}
-# The die follows the aspect ratio, or with measured the partition row and
-# the measured cell area. Each side margin holds a strap pair beside the
+# The die follows the aspect ratio, or with partition_row the partition row and
+# the final cell area. Each side margin holds a strap pair beside the
 # partition row unless side_straps is 0.
 set outline_method aspect
 set side_straps 1
@@ -191,6 +191,9 @@ set tie_span 80.0
 # Each partition's tracking port over its trk_ pins
 set port_cells {^u_core\.g_input\[(\d+)\]\.u_port\.}
 set fence_density 0.3
+# The SRAM wrappers of a stack may be fenced into its gap
+set result_wrapper_cells {^u_core\.g_macro\[(\d+)\]\.u_sram\.}
+set result_wrapper_fence 0
 # The clk_smp reset synchronizer stands at the middle of the die, this far
 # into the strip, so that its release tree reaches both ends.
 set reset_sync_cells {^u_smp_reset_sync\.stage\[}
