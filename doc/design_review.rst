@@ -246,3 +246,130 @@ the first, the ties and the loop latency of 21 and 22 cycles.
        first frame after the end, where the model does not, and fails.
        ``prx_top_tb +test=bist_end_gap`` ends the run where no window is partly in, and the
        window after the end must meet the update conditions against the one before it.
+
+Review of the area-recovery plan
+--------------------------------
+
+The plan to bring the top within its die-area goal was reviewed against the
+requirements and the figures of release 1.2 before the work was set. Its
+findings and the fixes made:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 30 25
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - A1
+     - high
+     - The outline derivation solves for an aspect ratio of 2.0 and only widens the die.
+       With side margins of 10 um its solve is 3871 um wide, past the least width of
+       3826 um, so the margins grow back to about 32 um of dead area. Its input is the
+       synthesized area times 1.10, which no recovery of ties or buffers changes.
+     - The compact outline takes its width from the partition row and its side margins,
+       and its height from the final cell area within the die-area goal (specification,
+       "Compact outline").
+     - The floorplan report of runs top-a5-3 to top-a5-8 (die 3826.56 x 1965.60 um, side
+       margins 10.08 um) and ``make check-prx_top-floorplan`` on top-a5-4's placement
+       (FLOORPLAN PASS, 60.2% of the free area placed).
+   * - A2
+     - high
+     - Measuring utilization at placement for both levels would pass the top by a change of
+       definition: on the compact core the final layout lies over the band.
+     - Withdrawn. The final-layout bands of "Areas and utilization" stand beside the
+       die-area goal, and a run that meets the goal and not the band keeps
+       ``own:utilization`` pending with its figure.
+     - The own utilization check on the final layout (``make own-utilization``); no
+       compact run reached a final layout, and on top-a5-7's global route the free area
+       is 62.3% used (run record "Top outline, fifth attempt").
+   * - A3
+     - low
+     - Shrinking the oscillator repeaters or the link FIFOs breaks the hold of every
+       ``osc_`` bit until the load at *E* + 5, or the four commands that the interface
+       states for ``mcu_rx_ready`` and ``LINK_DROP``.
+     - Dropped. The recovery comes from tie cells and buffers.
+     - None needed.
+   * - A4
+     - low
+     - The stacked result buffer put the east SRAMs' clock pins 0.528 ns after their
+       registers' mean, over the flow's limit of 0.5 ns, which the two-port read path
+       needs (6.51 - 0.2 - 5.51 - 0.3 = 0.50 ns).
+     - Judged at 0.5 ns. The SRAMs' clock buffers may hang on the nets above the leaves.
+     - The flow's clock check after the tree: +0.202 to +0.224 ns on top-a5-3, and +0.015
+       to +0.227 ns on top-a5-4.
+   * - A5
+     - low
+     - A ``test_mode`` sequence test written into the netlist benches would change locked
+       files.
+     - The test stands in a bench file of its own, ``tests/netlist/prx_top_mode_tb.sv``.
+     - ``signoff lock``; ``make mode-sim-prx_top`` and ``make test-mode-sim``.
+
+Review of the compact outline
+-----------------------------
+
+The compact outline and grid were reviewed from the requirements, the
+specification and the change alone. What held:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 30 25
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - C1
+     - high
+     - Without the side strap pairs only the ring's 11.5 um TopMetal1 sides feed the ends
+       of the partition row, the worst-fed points, and no drop was given for them.
+     - Measured before adoption. If the drop exceeds the top's share, the ring's sides are
+       widened or a margin strap comes back.
+     - ``make own-ir-drop own-current-density`` on top-a5-3's global route with estimated
+       power: the outer partitions at 12.81 and 12.62 mV against 12.94 mV for the worst
+       partition of the frozen outline on the same estimate, and 39.6% of the density
+       limit at most. Not yet run on a routed compact layout with sign-off's power.
+   * - C2
+     - high
+     - Ties were shared on the global placement, before legalization moves some cells by
+       hundreds of um, and the tie nets are then out of every repair's reach.
+     - The sharing runs on the legal placement.
+     - Run top-a5-8 (880 tie cells for 4,904 loads, which are 4,897 reset pins and 7 data
+       pins of constant flops, and no scan-data pin). No check measures a tie net's span
+       after the later legalizations; listed as a weakness.
+   * - C3
+     - low
+     - The height's input was called measured though no run made it, and the floorplan
+       did not stop when the goal left less than the least height.
+     - The input is named the assumed final cell area, and the floorplan stops on a die
+       over the goal's height limit.
+     - Floorplan report of top-a5-8.
+   * - C5
+     - low
+     - The clock buffer of a mirrored SRAM was set 10 um south of its north pin edge,
+       inside the macro.
+     - It is set on the pin side of the keep-out.
+     - Run top-a5-8.
+   * - C6
+     - low
+     - An environment override of the result arrangement was not in the stages' stamps.
+     - Dropped; the arrangement is a setting of the variant.
+     - Reading of ``flow/prx_top/outline_compact.tcl``.
+   * - C7
+     - low
+     - Both outlines build into the same folder, and the compact outline has no sign-off
+       configuration or tap list.
+     - A variant is built in a folder of its own (``make BUILD_ROOT=...
+       TOP_OUTLINE=compact``). The tap list and sign-off configuration follow when the
+       outline is frozen.
+     - README, "Outlines".
+
+Finding C4 (a TopMetal2 strap over the north core edge) did not hold: on
+top-a5-4's grid the last strap ends at 1912.20 um, 25.4 um under the inner VDD
+trunk, and the floorplan check's TM2.bR measure passed with 78 lines. The
+review found the tie sharing sound for scan, ATPG and equivalence, the channel
+straps in exactly the three channels, and the frozen outline's values
+unchanged.

@@ -740,3 +740,143 @@ last column.
      - 0 markers (antenna)
      - n/a
      - release_run
+   * - top-a5-rec
+     - prx_top
+     - detailed placement on the frozen outline: ties shared (span 40 um), placer's own repairs off
+     - -0.015
+     - -0.015
+     - n/a
+     - n/a
+     - n/a
+     - 781,710 (placed cells)
+     - top_outline_5
+   * - top-a5-1
+     - prx_top
+     - global route, compact outline, result buffer in a row, setup repairs on failing paths alone
+     - -1.322
+     - -471.700
+     - +0.066
+     - 229 edges after the tree
+     - n/a
+     - 832,556 (cells)
+     - top_outline_5
+   * - top-a5-2
+     - prx_top
+     - global route, compact, stacks, setup repairs on failing paths alone
+     - -6.600
+     - -177.776
+     - -0.020
+     - 2 edges after the tree
+     - n/a
+     - n/a
+     - top_outline_5
+   * - top-a5-3
+     - prx_top
+     - global route, compact, stacks
+     - -3.618
+     - -17.952
+     - -0.600
+     - 2 edges after the tree
+     - n/a
+     - 828,024 (cells)
+     - top_outline_5
+   * - top-a5-4
+     - prx_top
+     - global route, compact, stacks, SRAM clock buffers on branch nets
+     - -2.957
+     - -60.177
+     - +0.016
+     - 3 after the tree, 260 after the reroute
+     - n/a
+     - 835,514 (cells)
+     - top_outline_5
+   * - top-a5-5
+     - prx_top
+     - global route, as top-a5-4 with 60 um more west of the west stack
+     - -4.655
+     - -86.477
+     - -0.026
+     - 3 after the tree
+     - n/a
+     - 830,916 (cells)
+     - top_outline_5
+   * - top-a5-6
+     - prx_top
+     - global route, as top-a5-5 with gaps two rows wider
+     - -8.484
+     - -596.074
+     - +0.024
+     - 1 after the tree
+     - n/a
+     - 834,182 (cells)
+     - top_outline_5
+   * - top-a5-7
+     - prx_top
+     - global route, as top-a5-6 with the SRAM wrappers fenced into the gaps
+     - -2.961
+     - -148.742
+     - -0.287
+     - 0 after the tree, 0 after the reroute
+     - n/a
+     - 810,123 (cells)
+     - top_outline_5
+   * - top-a5-8
+     - prx_top
+     - global route, compact as committed in dcca1b2
+     - -1.832
+     - -115.709
+     - -0.180
+     - 22 after the tree, 44 after the reroute
+     - n/a
+     - 816,934 (cells)
+     - top_outline_5
+   * - top-a5-9
+     - prx_top
+     - global route, as top-a5-8 with the BIST sequencer fenced in the middle
+     - -3.050
+     - -235.044
+     - +0.045
+     - 8 after the tree
+     - n/a
+     - 811,656 (cells)
+     - top_outline_5
+   * - top-a5-10
+     - prx_top
+     - global route, as top-a5-9, placer seed 2
+     - -5.714
+     - -450.012
+     - -0.047
+     - 16 after the tree
+     - n/a
+     - 813,006 (cells)
+     - top_outline_5
+   * - top-frozen-check
+     - prx_top
+     - final DEF of the default (frozen) outline on dcca1b2, byte-identical to release-6 (md5 6029fdcb)
+     - +0.060
+     - 0.000
+     - +0.100
+     - n/a
+     - n/a
+     - n/a
+     - top_outline_5
+   * - supply-a5-3
+     - prx_top
+     - make own-ir-drop own-current-density on top-a5-3's global route, estimated power: partitions 12.81 mV, top cells 14.22 mV
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - top_outline_5
+   * - supply-frozen-gr
+     - prx_top
+     - the same on release-6's global route of the frozen outline: partitions 12.94 mV, top cells 14.84 mV
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - top_outline_5

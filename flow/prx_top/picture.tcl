@@ -8,9 +8,9 @@ read_lef $cell_lef
 foreach lef $macro_lefs {
   read_lef $lef
 }
-read_def $build_dir/11_final.def
+read_def [setting_from_env PRX_PICTURE_DEF $build_dir/11_final.def]
 
 # Draw the cells, macros and partitions with the signal wires of TopMetal1
 # and Metal5, without the fill and the supply nets
 source flow/layout_image.tcl
-save_layout_image $picture_width $build_dir/prx_top.png
+save_layout_image $picture_width [setting_from_env PRX_PICTURE_FILE $build_dir/prx_top.png]
