@@ -165,7 +165,7 @@ foreach inst $results {
     judge $upper [format "%s within a row of the core's north edge (%.2f um)" [$inst getName] [um [$box yMax]]]
   }
   set orient [$inst getOrient]
-  judge [expr {$upper ? $orient eq "R0" : $orient eq "MX"}] \
+  judge [expr {$upper ? $orient eq "R0" : $orient eq $lower_orientation}] \
     [format "%s %s, orientation %s" [$inst getName] [expr {$result_arrangement eq "row" ? "stands in the row" : ($upper ? "tops the stack" : "is the lower macro of the stack")}] $orient]
   set facing 1
   foreach iterm [$inst getITerms] {
@@ -173,11 +173,11 @@ foreach inst $results {
       continue
     }
     set pin [$iterm getBBox]
-    if {$upper ? [$pin yMin] - [$box yMin] > 1000 : [$box yMax] - [$pin yMax] > 1000} {
+    if {$orient eq "R0" ? [$pin yMin] - [$box yMin] > 1000 : [$box yMax] - [$pin yMax] > 1000} {
       set facing 0
     }
   }
-  judge $facing "[$inst getName] has every signal pin on its edge facing the [expr {$result_arrangement eq "row" ? "strip" : "gap"}]"
+  judge $facing "[$inst getName] has every signal pin on its edge facing the [expr {$result_arrangement eq "row" || ($orient eq "R0" && !$upper) ? "strip" : "gap"}]"
   set side [expr {$index < 2 ? [$box xMax] <= $centre : [$box xMin] >= $centre}]
   judge $side "[$inst getName] stands [expr {$index < 2 ? "west" : "east"}] of the centre"
   incr index

@@ -49,6 +49,9 @@ set hold_uncertainty 0.05
 # Global route
 set antenna_diode sg13g2_antennanp
 set groute_setup_margin 0.05
+# The global route may be redone from scratch after the repairs, with a second
+# round of them
+set groute_fresh_reroute 0
 
 # Detailed route
 # The thread count is fixed, since the router's result depends on it.

@@ -149,12 +149,8 @@ dict for {part members} $ports {
   fence_over track_port_$part [pin_span [lindex $parts $part] trk_*] $members
 }
 
-# Fence the SRAM wrappers of each stack into the gap between its macros,
-# where every pin of both faces. Left free, the BIST compare of a wrapper
-# spread to both sides of the lower macro, and its nets went round the
-# macro's ends with 0.2 pF behind single-drive gates (run top-a5-4).
-# Synthesis names the registers alone by their hierarchy, so each wrapper's
-# logic is taken as the cones of gates that feed its registers.
+# Synthesis names the registers alone by their hierarchy, so a fence takes
+# the cones of gates that feed its registers with them.
 proc input_cone {inst} {
   set cone {}
   set front [list $inst]
@@ -186,33 +182,42 @@ proc input_cone {inst} {
   }
   return $cone
 }
+
+# Fence each SRAM wrapper on its macro's pin side, in the gap or in the strip
+# under the stack. Left free, the BIST compare of a wrapper spread to both
+# sides of the lower macro, and its nets went round the macro's ends with
+# 0.2 pF behind single-drive gates (run top-a5-4).
 if {$result_wrapper_fence && $result_arrangement ne "row"} {
+  if {$lower_orientation ne "R0"} {
+    error "gplace: the wrapper fences need the lower macros in R0, so that no two share a gap"
+  }
   set wrappers [dict create]
   set in_cone [dict create]
   foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock] && [regexp $result_wrapper_cells [string map {\\ {}} [$inst getName]] -> macro]} {
-      dict lappend wrappers [expr {$macro / 2}] $inst
+      dict lappend wrappers $macro $inst
       dict set in_cone $inst 1
     }
   }
-  foreach stack {0 1} {
-    foreach inst [dict get $wrappers $stack] {
+  dict for {macro members} $wrappers {
+    foreach inst $members {
       if {[regexp {^sg13g2_s?df} [[$inst getMaster] getName]]} {
-        dict lappend wrappers $stack {*}[input_cone $inst]
+        dict lappend wrappers $macro {*}[input_cone $inst]
       }
     }
   }
-  foreach stack {0 1} {
-    set pair {}
-    foreach inst [lrange $results [expr {2 * $stack}] [expr {2 * $stack + 1}]] {
-      lappend pair [list [[$inst getBBox] yMin] $inst]
+  foreach inst $results {
+    regexp $result_wrapper_cells [string map {\\ {}} [$inst getName]] -> macro
+    set box [$inst getBBox]
+    if {[$inst getOrient] eq "MX"} {
+      set y0 [to_um [$box yMax]]
+      set y1 [expr {$y0 + $result_stack_gap}]
+    } else {
+      set y1 [to_um [$box yMin]]
+      set y0 [expr {$y1 - $result_stack_gap}]
     }
-    set pair [lsort -integer -index 0 $pair]
-    set lower [[lindex $pair 0 1] getBBox]
-    set upper [[lindex $pair 1 1] getBBox]
-    puts "gplace: [llength [dict get $wrappers $stack]] cells of the SRAM wrappers and their input cones in stack $stack"
-    fence result_wrappers_$stack [to_um [$lower xMin]] [to_um [$lower yMax]] [to_um [$lower xMax]] [to_um [$upper yMin]] \
-      [dict get $wrappers $stack]
+    puts "gplace: [llength [dict get $wrappers $macro]] cells of SRAM wrapper $macro and its input cones"
+    fence result_wrapper_$macro [to_um [$box xMin]] $y0 [to_um [$box xMax]] $y1 [dict get $wrappers $macro]
   }
 }
 
@@ -287,6 +292,9 @@ set_opt_config -keep_port_buffers 1
 set place_options {}
 if {$place_keep_resize ne ""} {
   lappend place_options -keep_resize_below_overflow $place_keep_resize
+}
+if {$place_seed ne ""} {
+  lappend place_options -random_seed $place_seed
 }
 global_placement -timing_driven -routability_driven -density $place_density {*}$place_options
 foreach inst [lsort -unique $reset_cells] {

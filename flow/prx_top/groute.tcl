@@ -118,6 +118,42 @@ puts [format "groute: setup WNS %.3f ns, hold WNS %.3f ns after the repairs" [st
 global_route -end_incremental
 estimate_parasitics -global_routing
 
+# Route afresh on the repaired netlist and repair once more. On the compact
+# outline the reroute of the nets that the repairs touched sent a CORDIC net
+# round the stacks, from -0.574 to -4.897 ns, and a fresh route with a second
+# round of repairs gave -0.929 ns (run top-a5-11).
+if {$groute_fresh_reroute} {
+  file delete $congestion_report
+  global_route -congestion_report_file $congestion_report -allow_congestion
+  if {[file exists $congestion_report]} {
+    set overflow_file [open $congestion_report]
+    set overflow_gcells [regexp -all -line {^violation type:} [read $overflow_file]]
+    close $overflow_file
+    puts "groute: $overflow_gcells congested gcell edges left by the fresh route"
+  } else {
+    puts "groute: no gcell edge is left congested by the fresh route"
+  }
+  repair_antennas $antenna_diode
+  set antennas [check_antennas -report_file $build_dir/reports/9_groute_antennas.rpt]
+  puts "groute: $antennas antenna violations left on the fresh routes"
+  estimate_parasitics -global_routing
+  puts [format "groute: setup WNS %.3f ns, hold WNS %.3f ns on the fresh routes" [sta::worst_slack -max] [sta::worst_slack -min]]
+  global_route -start_incremental
+  set_clock_uncertainty -hold [expr {$hold_uncertainty + $macro_hold_margin - $hold_margin}] $sram_clock_pins
+  repair_timing -hold -hold_margin $hold_margin
+  unset_clock_uncertainty -hold $sram_clock_pins
+  if {[sta::worst_slack -max] < $groute_setup_margin} {
+    repair_timing -setup -skip_pin_swap -skip_buffer_removal -setup_margin $groute_setup_margin
+  }
+  source flow/scan_enable.tcl
+  adopt_fenced_cells
+  detailed_placement
+  check_placement -verbose
+  puts [format "groute: setup WNS %.3f ns, hold WNS %.3f ns after the second repairs" [sta::worst_slack -max] [sta::worst_slack -min]]
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+}
+
 set build $build_dir
 set stage 9_groute
 source flow/timing.tcl

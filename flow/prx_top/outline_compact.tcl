@@ -22,11 +22,13 @@ set result_arrangement stacks
 # west side, where 20 um of column took 136 of the 315 congested gcell edges
 # after the repairs' reroute (run top-a5-4).
 set result_west_space 60.0
-# Each stack's two SRAM wrappers stand in its gap, which two more rows widen
-# to eight (run top-a5-4 fitted the wrappers' 9,300 um2 and the hold
-# buffers into six).
+# Each SRAM wrapper stands on its macro's pin side. With the lower macro
+# mirrored both wrappers of a stack shared its gap, and the nets between the
+# gap and the strip passed the lower macro at its ends (runs top-a5-4 to
+# top-a5-8). Unmirrored, the lower macro faces the strip and only the upper
+# one's nets pass it.
+set lower_orientation R0
 set result_wrapper_fence 1
-set result_stack_gap 52.92
 
 # Clock tree
 # The stacks' leaves arrive after the median, and hung on them the SRAMs'
@@ -36,3 +38,6 @@ set macro_hang_on_branches 1
 # The upper macro of each stack stood about 160 um from the branch below
 # its neighbour and fell back to a leaf 0.2 ns late (run top-a5-4).
 set macro_leaf_reach 200.0
+
+# Global route
+set groute_fresh_reroute 1

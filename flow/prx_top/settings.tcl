@@ -166,6 +166,8 @@ set place_density 0.70
 # Share of density overflow under which the placer keeps its own repairs;
 # empty keeps the placer's default.
 set place_keep_resize ""
+# Seed of the placer's draw; empty keeps its default
+set place_seed ""
 # Free sites on each side of every cell, from global placement on. Without
 # them the detailed route of the first top with the estimate hook stalled at
 # 21 to 28 violations between neighbouring nets in the CORDICs' cluster
