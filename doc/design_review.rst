@@ -298,8 +298,8 @@ findings and the fixes made:
        registers' mean, over the flow's limit of 0.5 ns, which the two-port read path
        needs (6.51 - 0.2 - 5.51 - 0.3 = 0.50 ns).
      - Judged at 0.5 ns. The SRAMs' clock buffers may hang on the nets above the leaves.
-     - The flow's clock check after the tree: +0.202 to +0.224 ns on top-a5-3, and +0.015
-       to +0.227 ns on top-a5-4.
+     - The flow's clock check after the tree: +0.202 to +0.224 ns on top-a5-3, +0.015
+       to +0.227 ns on top-a5-4 and +0.260 to +0.267 ns on top-a5-13.
    * - A5
      - low
      - A ``test_mode`` sequence test written into the netlist benches would change locked

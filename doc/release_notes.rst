@@ -26,8 +26,21 @@ Changed since 1.1
 After 1.2
 ~~~~~~~~~
 
-These commits add checks and mend tests; none changes the RTL, the flow or
-the constraints:
+These commits add checks, mend tests and add a second outline of the top.
+None changes the RTL or the constraints, and the default build still gives
+release-6's final DEFs byte for byte (run top-frozen-check):
+
+* A compact outline of the top within the die-area goal, selected with
+  ``make TOP_OUTLINE=compact`` in a build folder of its own (specification,
+  "Compact outline"). Its tie cells each drive up to eight pins, the side
+  margins lose their strap pairs, and the result buffer stands in stacks with
+  each SRAM wrapper fenced on its macro's pin side. It is not the default,
+  since no run met the conditions for routing it (run record "Top outline,
+  fifth attempt").
+* The sequence for changing ``test_mode`` (specification, "Changing
+  test_mode"; integration notes), tested on the final top netlist by ``make
+  mode-sim-prx_top``, with four fault runs in ``make test-mode-sim``.
+* The comment above ``result_arrangement`` says what the setting does.
 
 * An own antenna check of the top's GDS with a stricter copy of the kit's
   deck, derived at run time, which counts a diode only from the layer that
@@ -64,9 +77,9 @@ Open
 Each stands in ``signoff/pending`` with its figure, cause and attempts.
 
 * The top's die-area goal (7,827,680 against 7,535,000 um2) and its
-  utilization (57.18% of the free area routed, against 60%): four attempts at
-  an outline within the goal did not route (run record "Top outline, fourth
-  attempt").
+  utilization (57.18% of the free area routed, against 60%): five attempts at
+  an outline within the goal did not meet the conditions for routing (run
+  records "Top outline, fourth attempt" and "Top outline, fifth attempt").
 * One congested gcell edge on the top's global route, at result macro 2's
   south-west corner, which the detailed router clears. Six runs of four kinds
   of fix moved it, made it worse or changed nothing (run records "Top fourth
@@ -100,6 +113,15 @@ Weaknesses found
   edits match the installed kit's deck exactly, so a new kit stops it.
 * The stitch stages' chain check runs before the later repairs, whose chains
   only the finish stages' trace checks.
+* The compact outline's results move with the placer's draw about as much as
+  with its settings (runs top-a5-7 and top-a5-8), and each setting was judged
+  on one draw. Its shared tie nets are sized on the legal placement, and no
+  check measures their span after the later legalizations. Its drop was
+  estimated on a global route only.
+* The test-mode bench has cells without delays, so it checks the order of
+  the steps at 35 watched clock and reset pins and cannot show a pulse from a
+  reset or clock mux. A bad order passes its functional checks, since the
+  reset after the exit repairs the state; only the pin watch catches it.
 
 Release 1.1
 -----------
@@ -154,9 +176,9 @@ Open
 Each stands in ``signoff/pending`` with its figure, cause and attempts.
 
 * The top's die-area goal (7,827,680 against 7,535,000 um2) and its
-  utilization (57.18% of the free area routed, against 60%): four attempts at
-  an outline within the goal did not route (run record "Top outline, fourth
-  attempt").
+  utilization (57.18% of the free area routed, against 60%): five attempts at
+  an outline within the goal did not meet the conditions for routing (run
+  records "Top outline, fourth attempt" and "Top outline, fifth attempt").
 * One congested gcell edge on the top's global route, at result macro 2's
   south edge, which the detailed router clears. Two global-route attempts
   made it worse (run record "Top fourth pass").

@@ -904,9 +904,13 @@ goal, so the height is lowered to the goal and rounded down to whole rows:
 
 In the compact outline each tie cell drives up to eight cell pins within
 80 um, which the fanout limit of 8 allows, and no repair touches a tie net.
-The result buffer stands in two stacks at the strip's ends, and the SRAMs'
-clock buffers may hang on a net one level above the tree's leaves, so that
-the SRAMs' clock pins arrive with their registers. The figures of each run,
+The result buffer stands in two stacks at the strip's ends, both macros of a
+stack with their pins facing south, and each SRAM wrapper, with the gates
+that feed its registers, is fenced on its macro's pin side: the upper one in
+the gap of the stack, the lower one in the strip under it. The SRAMs' clock
+buffers may hang on a net one level above the tree's leaves, so that the
+SRAMs' clock pins arrive with their registers, and the global route is
+redone from scratch after its repairs, with a second round of them. The figures of each run,
 and why the outline is not yet frozen, are in the run record "Top outline,
 fifth attempt".
 

@@ -852,7 +852,7 @@ last column.
      - top_outline_5
    * - top-frozen-check
      - prx_top
-     - final DEF of the default (frozen) outline on dcca1b2, byte-identical to release-6 (md5 6029fdcb)
+     - final DEF of the default (frozen) outline on 1a392dd (and on dcca1b2 before it), byte-identical to release-6 (md5 6029fdcb)
      - +0.060
      - 0.000
      - +0.100
@@ -877,6 +877,66 @@ last column.
      - n/a
      - n/a
      - n/a
+     - n/a
+     - n/a
+     - top_outline_5
+   * - top-a5-11
+     - prx_top
+     - global route, compact, lower macros unmirrored, wrappers fenced on their pin sides
+     - -4.897
+     - -103.495
+     - +0.016
+     - 0 after the tree, 9 after the reroute
+     - n/a
+     - 816,691 (cells)
+     - top_outline_5
+   * - top-a5-12
+     - prx_top
+     - global route, as top-a5-11, placer seed 2
+     - -4.007
+     - -361.922
+     - -0.862
+     - 18 after the tree, 18 after the reroute
+     - n/a
+     - 814,884 (cells)
+     - top_outline_5
+   * - fresh-a5-11
+     - prx_top
+     - by hand on top-a5-11's global route: a fresh global route and a second round of repairs
+     - -0.929
+     - -155.4
+     - +0.033
+     - 2 with free tracks, 0 short
+     - n/a
+     - n/a
+     - top_outline_5
+   * - top-a5-13
+     - prx_top
+     - global route, compact as committed in 1a392dd (fresh route and second repairs)
+     - -0.912
+     - -140.725
+     - +0.040
+     - 0 after the tree, 2 at the end
+     - n/a
+     - 817,402 (cells)
+     - top_outline_5
+   * - top-a5-14
+     - prx_top
+     - global placement, as top-a5-13 with the track pairs fenced: refused (GPL-0301)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - top_outline_5
+   * - top-a5-15
+     - prx_top
+     - global route, as top-a5-13, placer seed 2
+     - -3.933
+     - -270.563
+     - -0.100
+     - 18 after the tree, 30 at the end
      - n/a
      - n/a
      - top_outline_5

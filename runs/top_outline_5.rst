@@ -229,6 +229,43 @@ Runs on the compact outline
      - -5.707
      - -5.381
      - -5.714 ns, 22 edges
+   * - top-a5-11
+     - As top-a5-8, the lower macro of each stack unmirrored and each SRAM wrapper fenced on
+       its macro's pin side
+     - -0.208
+     - 0
+     - -1.107
+     - -0.574
+     - -4.897 ns, 9 edges
+   * - top-a5-12
+     - As top-a5-11, the placer's second draw
+     - -0.533
+     - 18
+     - -2.216
+     - -0.801
+     - -4.007 ns, 18 edges
+   * - top-a5-13
+     - As top-a5-11, with a fresh global route and a second round of repairs after the first
+       (commit 1a392dd)
+     - -0.208
+     - 0
+     - -1.107
+     - -0.574, then -1.056 on the fresh route and -0.916 after the second repairs
+     - -0.912 ns, 2 edges
+   * - top-a5-14
+     - As top-a5-13, the track pairs fenced between their partitions' pins
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - placement refused the fence (GPL-0301)
+   * - top-a5-15
+     - As top-a5-13, the placer's second draw
+     - -0.533
+     - 18
+     - -2.216
+     - -0.801, then -1.679 on the fresh route (65 edges) and -0.967 after the second repairs
+     - -3.933 ns, 30 edges
 
 With the result buffer in a row, the strip of 305 um under it overflowed on 229
 gcell edges after the tree, 12.8% of the die above what the detailed router
@@ -251,6 +288,27 @@ the settings. Fencing the sequencer in the middle of the strip (top-a5-9 and
 its second draw top-a5-10) pushed bin 2's CORDIC off its own paths, to -2.86
 and -4.57 ns after the tree, and was dropped.
 
+Unmirrored, the lower macro of each stack faces the strip, its wrapper stands
+under it, and only the upper wrapper's nets pass the lower macro
+(top-a5-11). The first route after the tree had no overflow again and setup
+-1.107 ns, -0.574 ns after the repairs, but the reroute of the nets that the
+repairs touched sent one net of bin 2's CORDIC round the congestion, behind a
+1x NOR gate with 0.39 pF, to -4.897 ns. Routed afresh from that database, the
+repaired netlist gave -1.092 ns and 2 edges that still had free tracks, and a
+second round of repairs on those routes -0.929 ns with none short (run
+fresh-a5-11, by hand on top-a5-11's database). The flow does this when
+``groute_fresh_reroute`` is set (top-a5-13): no overflow after the tree,
+-0.912 ns and 2 edges short at the end of the global route, hold met. Its
+misses are the CORDICs (129 ends, worst -0.916 ns), the track pairs (228
+ends, -0.834 ns), where a partition's ``trk_magnitude`` pin drives 0.36 pF
+straight into the pair's selection, and the command decoder, the writer, the
+BIST sequencer and the NCO (-0.23 to -0.50 ns). A fence for the track pairs
+between their partitions' pins (top-a5-14) took the registers' input cones,
+2,680 cells each, into a span that the channel fences left 94 um wide, and
+placement refused it. The same flow on the placer's second draw (top-a5-15)
+overflowed on 18 edges after the tree and ended at -3.933 ns with 30 edges
+short, so top-a5-13's result is one good draw, not yet a robust one.
+
 The clock check of the stacks' SRAMs held on top-a5-3 and top-a5-4: their
 clock pins came 0.20 to 0.22 ns after their registers' mean in top-a5-3, under
 the flow's limit of 0.5 ns, and hanging the clock buffers on branch nets
@@ -265,8 +323,8 @@ Area at the global route
 
    * - Item
      - Release-6 (frozen)
-     - top-a5-3 (compact)
      - top-a5-7 (compact)
+     - top-a5-13 (compact)
    * - Die (um²)
      - 7,827,680
      - 7,521,486
@@ -285,23 +343,23 @@ Area at the global route
      - 442.3
    * - Standard cells at the global route (um²)
      - 876,776
-     - 828,025
      - 810,124
+     - 817,402
    * - of them ties (um²)
      - 40,410
-     - 10,937
      - 11,191
+     - 11,307
    * - of them buffers and inverters (um²)
      - 180,097
-     - 160,872
      - 146,589
+     - 154,750
    * - Free area used at the global route
      - 56.9%
-     - 63.2%
      - 62.3%
+     - 62.7%
 
-Top-a5-7's smaller buffer area comes partly from a repair that did not close
-(setup after the tree -0.665 ns), so it is not all recovery. Release-6 added
+The compact runs' smaller buffer area comes partly from repairs that did not
+close, so it is not all recovery. Release-6 added
 6,200 um² from the global route to the final layout, so a compact final layout
 on these figures would use about 63% of its free area, over the band of 58.5%
 to 61.5%, as the review of the plan foresaw (finding A2).
@@ -309,20 +367,44 @@ to 61.5%, as the review of the plan foresaw (finding A2).
 Picture
 -------
 
-``doc/images/prx_top_compact.png`` shows top-a5-7 at the global route, drawn by
+``doc/images/prx_top_compact.png`` shows top-a5-13 at the global route, drawn by
 ``flow/prx_top/picture.tcl`` from a DEF of ``9_groute.odb`` (``PRX_PICTURE_DEF``
 and ``PRX_PICTURE_FILE`` set, ``PRX_TOP_OUTLINE=compact``): the four
 partitions, the stacks at the strip's ends with the wrapper fences in their
-gaps, and the fences of the bus stages, repeaters and ports.
+gaps and under them, and the fences of the bus stages, repeaters and ports.
+
+Report excerpts
+---------------
+
+From top-a5-13's ``floorplan.rpt``::
+
+    die (um)                                   3826.56 x 1965.60
+    core (um)                                  3766.08 x 1905.12
+    free area (um2)                            1918496
+    side margin (um)                           10.08
+    die area (um2)                             7521486
+    final cell area assumed (um2)              803000
+
+From its clock and global-route logs::
+
+    8_cts: setup WNS -0.208 ns, TNS -6.063 ns
+    clk_smp: SRAM pin u_core.g_macro[2].u_sram.u_macro/A_CLK at +0.267 ns from the mean, limit 0.500 ns
+    groute: no congestion report, so no gcell edge is left congested by the global route
+    groute: setup WNS -1.107 ns, hold WNS -0.830 ns on the global routes
+    groute: setup WNS -0.574 ns, hold WNS -0.387 ns after the repairs
+    groute: 14 congested gcell edges left by the fresh route
+    groute: setup WNS -1.056 ns, hold WNS -0.295 ns on the fresh routes
+    groute: setup WNS -0.916 ns, hold WNS 0.040 ns after the second repairs
+    9_groute: setup WNS -0.912 ns, TNS -140.725 ns, hold WNS 0.040 ns
 
 Decision
 --------
 
-No run met the freeze conditions. Top-a5-7 had no overflow after the tree and
-none after the repairs' reroute, but setup at the global route was -2.96 ns
-against -0.33 ns, and its committed successor top-a5-8 overflowed again. The frozen outline stays the default, release 1.2's layout
-is rebuilt byte for byte (run top-frozen-check, final DEF md5 6029fdcb, as
-release-6), and the compact outline stays selectable with ``make
+No run met the freeze conditions. The best, top-a5-13, had no overflow after
+the tree and 2 edges at the end of the global route, but setup at the global
+route was -0.912 ns against -0.33 ns. The frozen outline stays the default, release 1.2's layout
+is rebuilt byte for byte (run top-frozen-check on commit 1a392dd, final DEF
+md5 6029fdcb, as release-6), and the compact outline stays selectable with ``make
 TOP_OUTLINE=compact`` for the next attempt. The die-area goal and the
 utilization stay open in ``signoff/pending`` with these figures.
 
@@ -334,7 +416,10 @@ Not done
   of top-a5-7, have no fix. With the macros 3.1 mm apart a one-cycle path
   reaches one of the stacks from anywhere the sequencer stands, and fencing
   it in the middle cost the CORDICs more than it gained.
-* Each setting was judged on one draw of the placer, but for top-a5-10.
+* Each setting was judged on one draw of the placer, but for top-a5-10,
+  top-a5-12 and top-a5-15.
+* The track pairs' and the CORDICs' misses of top-a5-13 have no fix. Both
+  were misses of the fourth attempt too.
 * The drop of the compact grid is an estimate on a global route; the
   sign-off drop and the current density on a routed compact layout were not
   run.
