@@ -274,7 +274,8 @@ findings and the fixes made:
        "Compact outline").
      - The floorplan report of runs top-a5-3 to top-a5-8 (die 3826.56 x 1965.60 um, side
        margins 10.08 um) and ``make check-prx_top-floorplan`` on top-a5-4's placement
-       (FLOORPLAN PASS, 60.2% of the free area placed).
+       (FLOORPLAN PASS, 60.2% of the free area placed), and on top-a5-13's with the lower
+       macros unmirrored (FLOORPLAN PASS, 60.2%).
    * - A2
      - high
      - Measuring utilization at placement for both levels would pass the top by a change of

@@ -940,3 +940,23 @@ last column.
      - n/a
      - n/a
      - top_outline_5
+   * - top-a5-16
+     - prx_top
+     - clock tree, as top-a5-13 with a buffer at each trk_ pin: stopped by the flow's clock check (SRAM clock pin +0.582 ns)
+     - -1.184 (stitch)
+     - -29.902
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - top_outline_5
+   * - top-a5-17
+     - prx_top
+     - clock tree, as top-a5-16, placer seed 2: stopped by the flow's clock check
+     - -1.497 (stitch)
+     - -88.151
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - top_outline_5

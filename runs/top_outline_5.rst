@@ -259,6 +259,21 @@ Runs on the compact outline
      - n/a
      - n/a
      - placement refused the fence (GPL-0301)
+   * - top-a5-16
+     - As top-a5-13, a buffer at each ``trk_`` pin in the port's fence
+     - stopped
+     - n/a
+     - n/a
+     - n/a
+     - the clock check stopped the tree stage (SRAM clock pin +0.582 ns)
+   * - top-a5-17
+     - As top-a5-16, the placer's second draw
+     - stopped
+     - n/a
+     - n/a
+     - n/a
+     - the clock check stopped the tree stage (SRAM clock pin and a port register over
+       their limits)
    * - top-a5-15
      - As top-a5-13, the placer's second draw
      - -0.533
@@ -307,7 +322,13 @@ between their partitions' pins (top-a5-14) took the registers' input cones,
 2,680 cells each, into a span that the channel fences left 94 um wide, and
 placement refused it. The same flow on the placer's second draw (top-a5-15)
 overflowed on 18 edges after the tree and ended at -3.933 ns with 30 edges
-short, so top-a5-13's result is one good draw, not yet a robust one.
+short, so top-a5-13's result is one good draw, not yet a robust one. A buffer beside
+each of the partitions' 1,284 ``trk_`` output pins, fenced with its port
+(top-a5-16, and top-a5-17 on the second draw), took setup after placement to
+-1.090 and -1.205 ns, and both stopped at the flow's clock check: an upper
+SRAM's clock buffer found no leaf with room nearer than 279 um and came
+0.582 ns after the registers' mean, over the limit of 0.5 ns. The buffers
+were dropped.
 
 The clock check of the stacks' SRAMs held on top-a5-3 and top-a5-4: their
 clock pins came 0.20 to 0.22 ns after their registers' mean in top-a5-3, under
