@@ -922,7 +922,7 @@ last column.
      - top_outline_5
    * - top-a5-14
      - prx_top
-     - global placement, as top-a5-13 with the track pairs fenced: refused (GPL-0301)
+     - global placement, as top-a5-13 with the track pairs fenced: stopped on the over-full fence
      - n/a
      - n/a
      - n/a

@@ -90,7 +90,8 @@ Recovery measures
        against 5,568, 29,500 um² less. No tie net has more than 8 loads or a buffer
        (counted on top-a5-3's global route).
      - Yes, on the legal placement (top-a5-8)
-   * - Placement's own repairs off (``-keep_resize_below_overflow 0``), run top-a5-rec on
+   * - Placement's own repairs off (``global_placement -keep_resize_below_overflow 0``),
+       run top-a5-rec on
        the frozen outline with ties shared
      - The repairs after legalization replaced them: rebuffers 72,640 to 33,118 um², but
        slew, load and fanout buffers 3,574 to 39,962 um² and the synthesized gates 14,700 um²
@@ -98,7 +99,7 @@ Recovery measures
        gave 26,700, and setup after legalization -0.015 ns against +0.218 ns.
      - No
    * - Setup repairs after the tree and on the global route on failing paths alone
-       (``-few_cells``), runs top-a5-1 and top-a5-2
+       (an option of the router's setup repair), runs top-a5-1 and top-a5-2
      - The repair after the tree changed no cell (133 failing ends, WNS -0.623 ns stayed),
        so setup after the tree was -1.247 ns (row) and -0.595 ns (stacks).
      - No
@@ -159,14 +160,14 @@ Runs on the compact outline
      - Setup after the repairs (ns)
      - Setup and overflow after the repairs' reroute
    * - top-a5-1
-     - Result buffer in a row; setup repairs ``-few_cells``
+     - Result buffer in a row; setup repairs on failing paths alone
      - -1.247
      - 229
      - -1.699
      - -1.308
      - -1.322 ns
    * - top-a5-2
-     - Stacks; ``-few_cells``
+     - Stacks; setup repairs on failing paths alone
      - -0.595
      - 2
      - -1.475
@@ -258,7 +259,7 @@ Runs on the compact outline
      - n/a
      - n/a
      - n/a
-     - placement refused the fence (GPL-0301)
+     - global placement stopped on the over-full fence
    * - top-a5-16
      - As top-a5-13, a buffer at each ``trk_`` pin in the port's fence
      - stopped
@@ -320,7 +321,7 @@ straight into the pair's selection, and the command decoder, the writer, the
 BIST sequencer and the NCO (-0.23 to -0.50 ns). A fence for the track pairs
 between their partitions' pins (top-a5-14) took the registers' input cones,
 2,680 cells each, into a span that the channel fences left 94 um wide, and
-placement refused it. The same flow on the placer's second draw (top-a5-15)
+global placement stopped on the over-full fence. The same flow on the placer's second draw (top-a5-15)
 overflowed on 18 edges after the tree and ended at -3.933 ns with 30 edges
 short, so top-a5-13's result is one good draw, not yet a robust one. A buffer beside
 each of the partitions' 1,284 ``trk_`` output pins, fenced with its port

@@ -290,9 +290,6 @@ fence south_rows [to_um [$core xMin]] [to_um [$core yMin]] [to_um [$core xMax]] 
 # some out on the finger-touch inputs
 set_opt_config -keep_port_buffers 1
 set place_options {}
-if {$place_keep_resize ne ""} {
-  lappend place_options -keep_resize_below_overflow $place_keep_resize
-}
 if {$place_seed ne ""} {
   lappend place_options -random_seed $place_seed
 }

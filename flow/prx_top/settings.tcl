@@ -163,9 +163,6 @@ set scan_exceptions {
 # Placement
 set place_threads 8
 set place_density 0.70
-# Share of density overflow under which the placer keeps its own repairs;
-# empty keeps the placer's default.
-set place_keep_resize ""
 # Seed of the placer's draw; empty keeps its default
 set place_seed ""
 # Free sites on each side of every cell, from global placement on. Without
