@@ -822,7 +822,7 @@ last column.
      - top_outline_5
    * - top-a5-8
      - prx_top
-     - global route, compact as committed in dcca1b2
+     - global route, compact as committed in b2dcf99
      - -1.832
      - -115.709
      - -0.180
@@ -852,7 +852,7 @@ last column.
      - top_outline_5
    * - top-frozen-check
      - prx_top
-     - final DEF of the default (frozen) outline on 1a392dd (and on dcca1b2 before it), byte-identical to release-6 (md5 6029fdcb)
+     - final DEF of the default (frozen) outline on aa8ea18 (and on b2dcf99 before it), byte-identical to release-6 (md5 6029fdcb)
      - +0.060
      - 0.000
      - +0.100
@@ -912,7 +912,7 @@ last column.
      - top_outline_5
    * - top-a5-13
      - prx_top
-     - global route, compact as committed in 1a392dd (fresh route and second repairs)
+     - global route, compact as committed in aa8ea18 (fresh route and second repairs)
      - -0.912
      - -140.725
      - +0.040

@@ -247,7 +247,7 @@ Runs on the compact outline
      - -4.007 ns, 18 edges
    * - top-a5-13
      - As top-a5-11, with a fresh global route and a second round of repairs after the first
-       (commit 1a392dd)
+       (commit aa8ea18)
      - -0.208
      - 0
      - -1.107
@@ -425,7 +425,7 @@ Decision
 No run met the freeze conditions. The best, top-a5-13, had no overflow after
 the tree and 2 edges at the end of the global route, but setup at the global
 route was -0.912 ns against -0.33 ns. The frozen outline stays the default, release 1.2's layout
-is rebuilt byte for byte (run top-frozen-check on commit 1a392dd, final DEF
+is rebuilt byte for byte (run top-frozen-check on commit aa8ea18, final DEF
 md5 6029fdcb, as release-6), and the compact outline stays selectable with ``make
 TOP_OUTLINE=compact`` for the next attempt. The die-area goal and the
 utilization stay open in ``signoff/pending`` with these figures.
