@@ -183,8 +183,8 @@ proc input_cone {inst} {
   return $cone
 }
 
-# Fence each SRAM wrapper on its macro's pin side, in the gap or in the strip
-# under the stack. Left free, the BIST compare of a wrapper spread to both
+# Fence each SRAM wrapper on its macro's south pin side, in the gap or in the
+# strip under the stack. Left free, the BIST compare of a wrapper spread to both
 # sides of the lower macro, and its nets went round the macro's ends with
 # 0.2 pF behind single-drive gates (run top-a5-4).
 if {$result_wrapper_fence && $result_arrangement ne "row"} {
@@ -209,13 +209,8 @@ if {$result_wrapper_fence && $result_arrangement ne "row"} {
   foreach inst $results {
     regexp $result_wrapper_cells [string map {\\ {}} [$inst getName]] -> macro
     set box [$inst getBBox]
-    if {[$inst getOrient] eq "MX"} {
-      set y0 [to_um [$box yMax]]
-      set y1 [expr {$y0 + $result_stack_gap}]
-    } else {
-      set y1 [to_um [$box yMin]]
-      set y0 [expr {$y1 - $result_stack_gap}]
-    }
+    set y1 [to_um [$box yMin]]
+    set y0 [expr {$y1 - $result_stack_gap}]
     puts "gplace: [llength [dict get $wrappers $macro]] cells of SRAM wrapper $macro and its input cones"
     fence result_wrapper_$macro [to_um [$box xMin]] $y0 [to_um [$box xMax]] $y1 [dict get $wrappers $macro]
   }

@@ -121,7 +121,7 @@ estimate_parasitics -global_routing
 # Route afresh on the repaired netlist and repair once more. On the compact
 # outline the reroute of the nets that the repairs touched sent a CORDIC net
 # round the stacks, from -0.574 to -4.897 ns, and a fresh route with a second
-# round of repairs gave -0.929 ns (run top-a5-11).
+# round of repairs gave -0.929 ns (run fresh-a5-11, on top-a5-11's route).
 if {$groute_fresh_reroute} {
   file delete $congestion_report
   global_route -congestion_report_file $congestion_report -allow_congestion
