@@ -68,17 +68,20 @@ foreach {layer adjustment} $layer_adjustments {
 # tracks overflow in gcells that a macro edge cuts, where the global router
 # counts too few tracks (Top-level back end, "Global route").
 # The router writes its congestion report only when edges overflow.
-set congestion_report $build_dir/reports/9_groute_congestion.rpt
-file delete $congestion_report
-global_route -congestion_report_file $congestion_report -verbose -allow_congestion
-if {[file exists $congestion_report]} {
-  set overflow_file [open $congestion_report]
-  set overflow_gcells [regexp -all -line {^violation type:} [read $overflow_file]]
-  close $overflow_file
-  puts "groute: $overflow_gcells congested gcell edges left by the global route"
-} else {
-  puts "groute: no congestion report, so no gcell edge is left congested by the global route"
+proc route_and_count {report route args} {
+  file delete $report
+  global_route -congestion_report_file $report {*}$args -allow_congestion
+  if {[file exists $report]} {
+    set overflow_file [open $report]
+    set overflow_gcells [regexp -all -line {^violation type:} [read $overflow_file]]
+    close $overflow_file
+    puts "groute: $overflow_gcells congested gcell edges left by the $route"
+  } else {
+    puts "groute: no congestion report, so no gcell edge is left congested by the $route"
+  }
 }
+set congestion_report $build_dir/reports/9_groute_congestion.rpt
+route_and_count $congestion_report "global route" -verbose
 
 # Repair antennas with diodes, then check what is left
 repair_antennas $antenna_diode
@@ -95,7 +98,6 @@ puts "groute: $antennas antenna violations left on the global routes"
 source flow/prx_top/modes.tcl
 estimate_parasitics -global_routing
 puts [format "groute: setup WNS %.3f ns, hold WNS %.3f ns on the global routes" [sta::worst_slack -max] [sta::worst_slack -min]]
-global_route -start_incremental
 set sram_clock_pins {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq $result_master} {
@@ -104,40 +106,8 @@ foreach inst [$block getInsts] {
     }
   }
 }
-set_clock_uncertainty -hold [expr {$hold_uncertainty + $macro_hold_margin - $hold_margin}] $sram_clock_pins
-repair_timing -hold -hold_margin $hold_margin
-unset_clock_uncertainty -hold $sram_clock_pins
-if {[sta::worst_slack -max] < $groute_setup_margin} {
-  repair_timing -setup -skip_pin_swap -skip_buffer_removal -setup_margin $groute_setup_margin
-}
-source flow/scan_enable.tcl
-adopt_fenced_cells
-detailed_placement
-check_placement -verbose
-puts [format "groute: setup WNS %.3f ns, hold WNS %.3f ns after the repairs" [sta::worst_slack -max] [sta::worst_slack -min]]
-global_route -end_incremental
-estimate_parasitics -global_routing
-
-# Route afresh on the repaired netlist and repair once more. On the compact
-# outline the reroute of the nets that the repairs touched sent a CORDIC net
-# round the stacks, from -0.574 to -4.897 ns, and a fresh route with a second
-# round of repairs gave -0.929 ns (run fresh-a5-11, on top-a5-11's route).
-if {$groute_fresh_reroute} {
-  file delete $congestion_report
-  global_route -congestion_report_file $congestion_report -allow_congestion
-  if {[file exists $congestion_report]} {
-    set overflow_file [open $congestion_report]
-    set overflow_gcells [regexp -all -line {^violation type:} [read $overflow_file]]
-    close $overflow_file
-    puts "groute: $overflow_gcells congested gcell edges left by the fresh route"
-  } else {
-    puts "groute: no gcell edge is left congested by the fresh route"
-  }
-  repair_antennas $antenna_diode
-  set antennas [check_antennas -report_file $build_dir/reports/9_groute_antennas.rpt]
-  puts "groute: $antennas antenna violations left on the fresh routes"
-  estimate_parasitics -global_routing
-  puts [format "groute: setup WNS %.3f ns, hold WNS %.3f ns on the fresh routes" [sta::worst_slack -max] [sta::worst_slack -min]]
+proc repair_and_reroute {round} {
+  global sram_clock_pins hold_uncertainty macro_hold_margin hold_margin groute_setup_margin
   global_route -start_incremental
   set_clock_uncertainty -hold [expr {$hold_uncertainty + $macro_hold_margin - $hold_margin}] $sram_clock_pins
   repair_timing -hold -hold_margin $hold_margin
@@ -145,13 +115,28 @@ if {$groute_fresh_reroute} {
   if {[sta::worst_slack -max] < $groute_setup_margin} {
     repair_timing -setup -skip_pin_swap -skip_buffer_removal -setup_margin $groute_setup_margin
   }
-  source flow/scan_enable.tcl
+  uplevel #0 {source flow/scan_enable.tcl}
   adopt_fenced_cells
   detailed_placement
   check_placement -verbose
-  puts [format "groute: setup WNS %.3f ns, hold WNS %.3f ns after the second repairs" [sta::worst_slack -max] [sta::worst_slack -min]]
+  puts [format "groute: setup WNS %.3f ns, hold WNS %.3f ns after the %s" [sta::worst_slack -max] [sta::worst_slack -min] $round]
   global_route -end_incremental
   estimate_parasitics -global_routing
+}
+repair_and_reroute repairs
+
+# Route afresh on the repaired netlist and repair once more. On the compact
+# outline the reroute of the nets that the repairs touched sent a CORDIC net
+# round the stacks, from -0.574 to -4.897 ns, and a fresh route with a second
+# round of repairs gave -0.929 ns (run fresh-a5-11, on top-a5-11's route).
+if {$groute_fresh_reroute} {
+  route_and_count $congestion_report "fresh route"
+  repair_antennas $antenna_diode
+  set antennas [check_antennas -report_file $build_dir/reports/9_groute_antennas.rpt]
+  puts "groute: $antennas antenna violations left on the fresh routes"
+  estimate_parasitics -global_routing
+  puts [format "groute: setup WNS %.3f ns, hold WNS %.3f ns on the fresh routes" [sta::worst_slack -max] [sta::worst_slack -min]]
+  repair_and_reroute "second repairs"
 }
 
 set build $build_dir

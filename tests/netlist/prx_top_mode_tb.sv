@@ -72,96 +72,48 @@ module prx_top_mode_tb;
     "u_part3.u_reset_sync.stage[1]", "u_part3.afe_valid_q", "u_part3.u_accum.u_bist.bist_sel"
   };
 
+  // connect watched flop number INDEX to the flop at PATH
+  `define WATCH_FLOP(INDEX, PATH) \
+    assign flop_clock[INDEX] = PATH .CLK; \
+    assign flop_reset[INDEX] = PATH .RESET_B; \
+    assign flop_q[INDEX] = PATH .Q;
+
   // reset synchronizers, their pins' own trees
-  assign flop_clock[0] = dut.\u_smp_reset_sync.stage[1]$_DFF_PN0_ .CLK;
-  assign flop_reset[0] = dut.\u_smp_reset_sync.stage[1]$_DFF_PN0_ .RESET_B;
-  assign flop_q[0] = dut.\u_smp_reset_sync.stage[1]$_DFF_PN0_ .Q;
-  assign flop_clock[1] = dut.\u_sys_reset_sync.stage[1]$_DFF_PN0_ .CLK;
-  assign flop_reset[1] = dut.\u_sys_reset_sync.stage[1]$_DFF_PN0_ .RESET_B;
-  assign flop_q[1] = dut.\u_sys_reset_sync.stage[1]$_DFF_PN0_ .Q;
-  assign flop_clock[2] = dut.\u_tap_reset_sync.stage[1]$_DFF_PN0_ .CLK;
-  assign flop_reset[2] = dut.\u_tap_reset_sync.stage[1]$_DFF_PN0_ .RESET_B;
-  assign flop_q[2] = dut.\u_tap_reset_sync.stage[1]$_DFF_PN0_ .Q;
+  `WATCH_FLOP(0, dut.\u_smp_reset_sync.stage[1]$_DFF_PN0_ )
+  `WATCH_FLOP(1, dut.\u_sys_reset_sync.stage[1]$_DFF_PN0_ )
+  `WATCH_FLOP(2, dut.\u_tap_reset_sync.stage[1]$_DFF_PN0_ )
 
   // each domain's reset seen in the other one
-  assign flop_clock[3] = dut.\u_sys_reset_in_smp.stage[1]$_DFF_PP0_ .CLK;
-  assign flop_reset[3] = dut.\u_sys_reset_in_smp.stage[1]$_DFF_PP0_ .RESET_B;
-  assign flop_q[3] = dut.\u_sys_reset_in_smp.stage[1]$_DFF_PP0_ .Q;
-  assign flop_clock[4] = dut.\u_smp_reset_in_sys.stage[1]$_DFF_PP0_ .CLK;
-  assign flop_reset[4] = dut.\u_smp_reset_in_sys.stage[1]$_DFF_PP0_ .RESET_B;
-  assign flop_q[4] = dut.\u_smp_reset_in_sys.stage[1]$_DFF_PP0_ .Q;
+  `WATCH_FLOP(3, dut.\u_sys_reset_in_smp.stage[1]$_DFF_PP0_ )
+  `WATCH_FLOP(4, dut.\u_smp_reset_in_sys.stage[1]$_DFF_PP0_ )
 
   // crossing FIFO sides
-  assign flop_clock[5] = dut.\u_rx_fifo.wr_gray[0]$_DFF_PP0_ .CLK;
-  assign flop_reset[5] = dut.\u_rx_fifo.wr_gray[0]$_DFF_PP0_ .RESET_B;
-  assign flop_q[5] = dut.\u_rx_fifo.wr_gray[0]$_DFF_PP0_ .Q;
-  assign flop_clock[6] = dut.\u_rx_fifo.rd_gray[0]$_DFF_PP0_ .CLK;
-  assign flop_reset[6] = dut.\u_rx_fifo.rd_gray[0]$_DFF_PP0_ .RESET_B;
-  assign flop_q[6] = dut.\u_rx_fifo.rd_gray[0]$_DFF_PP0_ .Q;
-  assign flop_clock[7] = dut.\u_tx_fifo.wr_gray[0]$_DFF_PP0_ .CLK;
-  assign flop_reset[7] = dut.\u_tx_fifo.wr_gray[0]$_DFF_PP0_ .RESET_B;
-  assign flop_q[7] = dut.\u_tx_fifo.wr_gray[0]$_DFF_PP0_ .Q;
-  assign flop_clock[8] = dut.\u_tx_fifo.rd_gray[0]$_DFF_PP0_ .CLK;
-  assign flop_reset[8] = dut.\u_tx_fifo.rd_gray[0]$_DFF_PP0_ .RESET_B;
-  assign flop_q[8] = dut.\u_tx_fifo.rd_gray[0]$_DFF_PP0_ .Q;
+  `WATCH_FLOP(5, dut.\u_rx_fifo.wr_gray[0]$_DFF_PP0_ )
+  `WATCH_FLOP(6, dut.\u_rx_fifo.rd_gray[0]$_DFF_PP0_ )
+  `WATCH_FLOP(7, dut.\u_tx_fifo.wr_gray[0]$_DFF_PP0_ )
+  `WATCH_FLOP(8, dut.\u_tx_fifo.rd_gray[0]$_DFF_PP0_ )
 
   // link, registers, BIST and TAP
-  assign flop_clock[9] = dut.\u_link_tx.mcu_tx_valid$_DFFE_PP0P_ .CLK;
-  assign flop_reset[9] = dut.\u_link_tx.mcu_tx_valid$_DFFE_PP0P_ .RESET_B;
-  assign flop_q[9] = dut.\u_link_tx.mcu_tx_valid$_DFFE_PP0P_ .Q;
-  assign flop_clock[10] = dut.\u_regs.frame_length_m1[0]$_DFFE_PP0P_ .CLK;
-  assign flop_reset[10] = dut.\u_regs.frame_length_m1[0]$_DFFE_PP0P_ .RESET_B;
-  assign flop_q[10] = dut.\u_regs.frame_length_m1[0]$_DFFE_PP0P_ .Q;
-  assign flop_clock[11] = dut.\u_bist_ctrl.bist_start$_DFF_PP0_ .CLK;
-  assign flop_reset[11] = dut.\u_bist_ctrl.bist_start$_DFF_PP0_ .RESET_B;
-  assign flop_q[11] = dut.\u_bist_ctrl.bist_start$_DFF_PP0_ .Q;
-  assign flop_clock[12] = dut.\u_core.u_bist.done$_DFFE_PP0P_ .CLK;
-  assign flop_reset[12] = dut.\u_core.u_bist.done$_DFFE_PP0P_ .RESET_B;
-  assign flop_q[12] = dut.\u_core.u_bist.done$_DFFE_PP0P_ .Q;
-  assign flop_clock[13] = dut.\u_core.g_macro[0].u_sram.bist_en$_DFF_PP0_ .CLK;
-  assign flop_reset[13] = dut.\u_core.g_macro[0].u_sram.bist_en$_DFF_PP0_ .RESET_B;
-  assign flop_q[13] = dut.\u_core.g_macro[0].u_sram.bist_en$_DFF_PP0_ .Q;
-  assign flop_clock[14] = dut.\u_tap.bist_request$_DFFE_PP0P_ .CLK;
-  assign flop_reset[14] = dut.\u_tap.bist_request$_DFFE_PP0P_ .RESET_B;
-  assign flop_q[14] = dut.\u_tap.bist_request$_DFFE_PP0P_ .Q;
+  `WATCH_FLOP(9, dut.\u_link_tx.mcu_tx_valid$_DFFE_PP0P_ )
+  `WATCH_FLOP(10, dut.\u_regs.frame_length_m1[0]$_DFFE_PP0P_ )
+  `WATCH_FLOP(11, dut.\u_bist_ctrl.bist_start$_DFF_PP0_ )
+  `WATCH_FLOP(12, dut.\u_core.u_bist.done$_DFFE_PP0P_ )
+  `WATCH_FLOP(13, dut.\u_core.g_macro[0].u_sram.bist_en$_DFF_PP0_ )
+  `WATCH_FLOP(14, dut.\u_tap.bist_request$_DFFE_PP0P_ )
 
   // partitions
-  assign flop_clock[15] = dut.u_part0.\u_reset_sync.stage[1]$_DFF_PN0_ .CLK;
-  assign flop_reset[15] = dut.u_part0.\u_reset_sync.stage[1]$_DFF_PN0_ .RESET_B;
-  assign flop_q[15] = dut.u_part0.\u_reset_sync.stage[1]$_DFF_PN0_ .Q;
-  assign flop_clock[16] = dut.u_part0.\afe_valid_q$_DFF_PP0_ .CLK;
-  assign flop_reset[16] = dut.u_part0.\afe_valid_q$_DFF_PP0_ .RESET_B;
-  assign flop_q[16] = dut.u_part0.\afe_valid_q$_DFF_PP0_ .Q;
-  assign flop_clock[17] = dut.u_part0.\u_accum.u_bist.bist_sel$_DFFE_PP0P_ .CLK;
-  assign flop_reset[17] = dut.u_part0.\u_accum.u_bist.bist_sel$_DFFE_PP0P_ .RESET_B;
-  assign flop_q[17] = dut.u_part0.\u_accum.u_bist.bist_sel$_DFFE_PP0P_ .Q;
-  assign flop_clock[18] = dut.u_part1.\u_reset_sync.stage[1]$_DFF_PN0_ .CLK;
-  assign flop_reset[18] = dut.u_part1.\u_reset_sync.stage[1]$_DFF_PN0_ .RESET_B;
-  assign flop_q[18] = dut.u_part1.\u_reset_sync.stage[1]$_DFF_PN0_ .Q;
-  assign flop_clock[19] = dut.u_part1.\afe_valid_q$_DFF_PP0_ .CLK;
-  assign flop_reset[19] = dut.u_part1.\afe_valid_q$_DFF_PP0_ .RESET_B;
-  assign flop_q[19] = dut.u_part1.\afe_valid_q$_DFF_PP0_ .Q;
-  assign flop_clock[20] = dut.u_part1.\u_accum.u_bist.bist_sel$_DFFE_PP0P_ .CLK;
-  assign flop_reset[20] = dut.u_part1.\u_accum.u_bist.bist_sel$_DFFE_PP0P_ .RESET_B;
-  assign flop_q[20] = dut.u_part1.\u_accum.u_bist.bist_sel$_DFFE_PP0P_ .Q;
-  assign flop_clock[21] = dut.u_part2.\u_reset_sync.stage[1]$_DFF_PN0_ .CLK;
-  assign flop_reset[21] = dut.u_part2.\u_reset_sync.stage[1]$_DFF_PN0_ .RESET_B;
-  assign flop_q[21] = dut.u_part2.\u_reset_sync.stage[1]$_DFF_PN0_ .Q;
-  assign flop_clock[22] = dut.u_part2.\afe_valid_q$_DFF_PP0_ .CLK;
-  assign flop_reset[22] = dut.u_part2.\afe_valid_q$_DFF_PP0_ .RESET_B;
-  assign flop_q[22] = dut.u_part2.\afe_valid_q$_DFF_PP0_ .Q;
-  assign flop_clock[23] = dut.u_part2.\u_accum.u_bist.bist_sel$_DFFE_PP0P_ .CLK;
-  assign flop_reset[23] = dut.u_part2.\u_accum.u_bist.bist_sel$_DFFE_PP0P_ .RESET_B;
-  assign flop_q[23] = dut.u_part2.\u_accum.u_bist.bist_sel$_DFFE_PP0P_ .Q;
-  assign flop_clock[24] = dut.u_part3.\u_reset_sync.stage[1]$_DFF_PN0_ .CLK;
-  assign flop_reset[24] = dut.u_part3.\u_reset_sync.stage[1]$_DFF_PN0_ .RESET_B;
-  assign flop_q[24] = dut.u_part3.\u_reset_sync.stage[1]$_DFF_PN0_ .Q;
-  assign flop_clock[25] = dut.u_part3.\afe_valid_q$_DFF_PP0_ .CLK;
-  assign flop_reset[25] = dut.u_part3.\afe_valid_q$_DFF_PP0_ .RESET_B;
-  assign flop_q[25] = dut.u_part3.\afe_valid_q$_DFF_PP0_ .Q;
-  assign flop_clock[26] = dut.u_part3.\u_accum.u_bist.bist_sel$_DFFE_PP0P_ .CLK;
-  assign flop_reset[26] = dut.u_part3.\u_accum.u_bist.bist_sel$_DFFE_PP0P_ .RESET_B;
-  assign flop_q[26] = dut.u_part3.\u_accum.u_bist.bist_sel$_DFFE_PP0P_ .Q;
+  `WATCH_FLOP(15, dut.u_part0.\u_reset_sync.stage[1]$_DFF_PN0_ )
+  `WATCH_FLOP(16, dut.u_part0.\afe_valid_q$_DFF_PP0_ )
+  `WATCH_FLOP(17, dut.u_part0.\u_accum.u_bist.bist_sel$_DFFE_PP0P_ )
+  `WATCH_FLOP(18, dut.u_part1.\u_reset_sync.stage[1]$_DFF_PN0_ )
+  `WATCH_FLOP(19, dut.u_part1.\afe_valid_q$_DFF_PP0_ )
+  `WATCH_FLOP(20, dut.u_part1.\u_accum.u_bist.bist_sel$_DFFE_PP0P_ )
+  `WATCH_FLOP(21, dut.u_part2.\u_reset_sync.stage[1]$_DFF_PN0_ )
+  `WATCH_FLOP(22, dut.u_part2.\afe_valid_q$_DFF_PP0_ )
+  `WATCH_FLOP(23, dut.u_part2.\u_accum.u_bist.bist_sel$_DFFE_PP0P_ )
+  `WATCH_FLOP(24, dut.u_part3.\u_reset_sync.stage[1]$_DFF_PN0_ )
+  `WATCH_FLOP(25, dut.u_part3.\afe_valid_q$_DFF_PP0_ )
+  `WATCH_FLOP(26, dut.u_part3.\u_accum.u_bist.bist_sel$_DFFE_PP0P_ )
 
   // clock pins without a reset: the clock muxes and SRAM clocks
   localparam int TREE_PINS = 8;
