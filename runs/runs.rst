@@ -852,7 +852,7 @@ last column.
      - top_outline_5
    * - top-frozen-check
      - prx_top
-     - final DEF of the default (frozen) outline on aa8ea18 (and on b2dcf99 before it), byte-identical to release-6 (md5 6029fdcb)
+     - final DEF of the default (frozen) outline on 00d0f11 (and on aa8ea18 and b2dcf99 before it), byte-identical to release-6 (md5 6029fdcb)
      - +0.060
      - 0.000
      - +0.100
@@ -957,6 +957,16 @@ last column.
      - -88.151
      - n/a
      - n/a
+     - n/a
+     - n/a
+     - top_outline_5
+   * - top-a5-18
+     - prx_top
+     - global route, top-a5-13 rerun on 00d0f11 (the shared repair round): the same figures
+     - -0.912
+     - -140.725
+     - +0.040
+     - 0 after the tree, 2 at the end
      - n/a
      - n/a
      - top_outline_5

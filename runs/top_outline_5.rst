@@ -425,8 +425,9 @@ Decision
 No run met the freeze conditions. The best, top-a5-13, had no overflow after
 the tree and 2 edges at the end of the global route, but setup at the global
 route was -0.912 ns against -0.33 ns. The frozen outline stays the default, release 1.2's layout
-is rebuilt byte for byte (run top-frozen-check on commit aa8ea18, final DEF
-md5 6029fdcb, as release-6), and the compact outline stays selectable with ``make
+is rebuilt byte for byte (run top-frozen-check on commits aa8ea18 and 00d0f11,
+final DEF md5 6029fdcb, as release-6; top-a5-18 reran top-a5-13 on 00d0f11's
+shared repair round with the same result, -0.912 ns), and the compact outline stays selectable with ``make
 TOP_OUTLINE=compact`` for the next attempt. The die-area goal and the
 utilization stay open in ``signoff/pending`` with these figures.
 
