@@ -942,7 +942,7 @@ last column.
      - top_outline_5
    * - top-a5-16
      - prx_top
-     - clock tree, as top-a5-13 with a buffer at each trk_ pin: stopped by the flow's clock check (SRAM clock pin +0.582 ns)
+     - clock tree, as top-a5-13 with a buffer at each ``trk_`` pin: stopped by the flow's clock check (SRAM clock pin +0.582 ns)
      - -1.184 (stitch)
      - -29.902
      - n/a

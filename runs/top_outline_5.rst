@@ -91,8 +91,7 @@ Recovery measures
        (counted on top-a5-3's global route).
      - Yes, on the legal placement (top-a5-8)
    * - Placement's own repairs off (``global_placement -keep_resize_below_overflow 0``),
-       run top-a5-rec on
-       the frozen outline with ties shared
+       run top-a5-rec on the frozen outline with ties shared
      - The repairs after legalization replaced them: rebuffers 72,640 to 33,118 um², but
        slew, load and fanout buffers 3,574 to 39,962 um² and the synthesized gates 14,700 um²
        larger. Placed cells 781,710 um² against release-6's 801,007, of which the ties
