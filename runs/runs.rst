@@ -970,3 +970,13 @@ last column.
      - n/a
      - n/a
      - top_outline_5
+   * - ci-7
+     - both
+     - bash .ci/run in a clean clone of 07dd30b with an empty home: 15 of 15 steps pass, the top's final DEF byte-identical to release-6 (md5 6029fdcb)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - top_outline_5
