@@ -508,10 +508,10 @@ if {$tie_fanout > 1} {
     puts "gplace: [llength $loads] loads of sg13g2_$kind share $kept tie cells"
   }
   detailed_placement
-}
-foreach inst [$block getInsts] {
-  if {$tie_fanout > 1 && [regexp {^sg13g2_tie(hi|lo)$} [[$inst getMaster] getName]]} {
-    [output_net $inst] setDoNotTouch 1
+  foreach inst [$block getInsts] {
+    if {[regexp {^sg13g2_tie(hi|lo)$} [[$inst getMaster] getName]]} {
+      [output_net $inst] setDoNotTouch 1
+    }
   }
 }
 estimate_parasitics -placement
