@@ -35,20 +35,37 @@ if {$part_count != 4} {
 set part_area [expr {$part_count * $part_width * $part_height}]
 set core_needed [expr {$part_area + ($placement_growth * $cell_area + $sram_area) / $free_utilization}]
 
+# Every change that the stage makes to a derived outline is reported here
+# and in the floorplan report. A given outline is never changed: one that does
+# not fit, or does not lie on whole rows and sites, stops the stage.
+set outline_changes {}
+proc outline_change {text} {
+  global outline_changes
+  lappend outline_changes $text
+  puts "floorplan: $text"
+}
+proc fmt {value} {
+  return [format %.2f $value]
+}
+
 # solve the outline for the aspect ratio, with the core a band inside the die
 set row_width [expr {$part_count * $part_width + ($part_count - 1) * $channel}]
-if {[llength $outline] == 2} {
+set least_width [expr {$row_width + 2 * ($band + $side_margin)}]
+set derived [expr {[llength $outline] != 2}]
+if {!$derived} {
   lassign $outline die_width die_height
 } elseif {$outline_method eq "partition_row"} {
   # Take the width from the partition row and the height from the
   # cell area of the final layout, since ties and repair buffers come after
   # synthesis.
-  set die_width [expr {$row_width + 2 * ($band + $side_margin)}]
+  set die_width [expr {ceil(($least_width - 2 * $band) / $site_width - 1e-9) * $site_width + 2 * $band}]
+  outline_change "width rounded up from [fmt $least_width] um to [fmt $die_width] um, whole sites"
   set core_needed [expr {$part_area + ($final_cell_area + $sram_area) / $free_utilization}]
   set die_height [expr {$core_needed / ($die_width - 2 * $band) + 2 * $band}]
-  if {$die_width * $die_height > $die_area_max} {
-    puts "floorplan: lowering the die from [format %.2f $die_height] um to the die-area goal"
-    set die_height [expr {$die_area_max / $die_width}]
+  if {$die_area_max ne "" && $die_width * $die_height > $die_area_max} {
+    set lowered [expr {$die_area_max / $die_width}]
+    outline_change "height lowered from [fmt $die_height] um to [fmt $lowered] um for the die-area goal of [format %.0f $die_area_max] um2"
+    set die_height $lowered
   }
 } else {
   set a $aspect_ratio
@@ -58,11 +75,14 @@ if {[llength $outline] == 2} {
 }
 
 # widen the outline if the partition row and its side margins do not fit
-set least_width [expr {$row_width + 2 * ($band + $side_margin)}]
-if {$die_width < $least_width} {
-  puts "floorplan: widening the die from $die_width to $least_width um for the partition row"
+if {$die_width < $least_width - 1e-6} {
+  if {!$derived} {
+    error "floorplan: the given die width of [fmt $die_width] um is under the [fmt $least_width] um that the partition row and its side margins need"
+  }
+  set widened_height [expr {$core_needed / ($least_width - 2 * $band) + 2 * $band}]
+  outline_change "width raised from [fmt $die_width] um to [fmt $least_width] um for the partition row, height from [fmt $die_height] um to [fmt $widened_height] um"
   set die_width $least_width
-  set die_height [expr {$core_needed / ($die_width - 2 * $band) + 2 * $band}]
+  set die_height $widened_height
 }
 
 # raise the outline if the strip cannot hold a stack of the result buffer and a band of rows
@@ -78,23 +98,45 @@ if {$result_arrangement eq "row"} {
   set least_strip [expr {2 * $result_height + $result_stack_gap + $strip_rows_min * $row_height}]
 }
 set least_height [expr {2 * $band + $south_rows * $row_height + $part_height + $least_strip}]
-if {$die_height < $least_height} {
-  puts "floorplan: raising the die from $die_height to $least_height um for the top strip"
+if {$die_height < $least_height - 1e-6} {
+  if {!$derived} {
+    error "floorplan: the given die height of [fmt $die_height] um is under the [fmt $least_height] um that the top strip needs"
+  }
+  outline_change "height raised from [fmt $die_height] um to [fmt $least_height] um for the top strip"
   set die_height $least_height
 }
 
-# snap the core to whole rows and sites, within the goal where one is set
-set rows [expr {int(ceil(($die_height - 2 * $band) / $row_height))}]
-if {$outline_method eq "partition_row"} {
-  set snapped_width [expr {ceil(($die_width - 2 * $band) / $site_width) * $site_width + 2 * $band}]
-  while {$snapped_width * ($rows * $row_height + 2 * $band) > $die_area_max} {
-    incr rows -1
+# A given outline must lie on whole rows and sites inside its bands.
+if {!$derived} {
+  set rows_exact [expr {($die_height - 2 * $band) / $row_height}]
+  set sites_exact [expr {($die_width - 2 * $band) / $site_width}]
+  if {abs($rows_exact - round($rows_exact)) > 1e-6 || abs($sites_exact - round($sites_exact)) > 1e-6} {
+    error "floorplan: the given die [fmt $die_width] x [fmt $die_height] um leaves [format %.3f $sites_exact] sites and [format %.3f $rows_exact] rows, not whole ones"
   }
-  if {$rows * $row_height + 2 * $band < $least_height} {
-    error "floorplan: the die-area goal leaves [format %.2f [expr {$rows * $row_height + 2 * $band}]] um of height, under the least of [format %.2f $least_height] um"
+  set rows [expr {round($rows_exact)}]
+} else {
+  # A derived core takes the nearest whole row, rows added for the strip or
+  # taken off for the goal
+  set rows_exact [expr {($die_height - 2 * $band) / $row_height}]
+  set rows [expr {round($rows_exact)}]
+  while {$rows * $row_height + 2 * $band < $least_height - 1e-6} {
+    incr rows
+  }
+  set snapped_width [expr {ceil(($die_width - 2 * $band) / $site_width - 1e-9) * $site_width + 2 * $band}]
+  if {$die_area_max ne ""} {
+    while {$snapped_width * ($rows * $row_height + 2 * $band) > $die_area_max} {
+      incr rows -1
+    }
+  }
+  if {$rows * $row_height + 2 * $band < $least_height - 1e-6} {
+    error "floorplan: the die-area goal leaves [fmt [expr {$rows * $row_height + 2 * $band}]] um of height, under the least of [fmt $least_height] um"
+  }
+  outline_change "height rounded from [fmt $die_height] um ([format %.3f $rows_exact] rows) to [fmt [expr {$rows * $row_height + 2 * $band}]] um ($rows rows)"
+  if {$snapped_width - $die_width > 1e-6} {
+    outline_change "width rounded up from [fmt $die_width] um to [fmt $snapped_width] um, whole sites"
   }
 }
-set sites [expr {int(ceil(($die_width - 2 * $band) / $site_width))}]
+set sites [expr {int(ceil(($die_width - 2 * $band) / $site_width - 1e-9))}]
 set core_width [expr {$sites * $site_width}]
 set core_height [expr {$rows * $row_height}]
 set die_width [expr {$core_width + 2 * $band}]
@@ -141,6 +183,13 @@ if {$outline_method eq "partition_row"} {
     puts $report [format "%-42s %s" $label $value]
     puts [format "floorplan: %-42s %s" $label $value]
   }
+}
+if {[llength $outline_changes]} {
+  foreach change $outline_changes {
+    puts $report [format "%-42s %s" "outline change" $change]
+  }
+} else {
+  puts $report [format "%-42s %s" "outline change" "none, the outline is given"]
 }
 close $report
 

@@ -505,7 +505,10 @@ if {$tie_fanout > 1} {
       $keeper setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
       incr kept
     }
-    puts "gplace: [llength $loads] loads of sg13g2_$kind share $kept tie cells"
+    set tie_master [[ord::get_db] findMaster sg13g2_$kind]
+    set tie_area [expr {[$tie_master getWidth] * [$tie_master getHeight] / double($dbu * $dbu)}]
+    puts [format "gplace: %d loads of sg13g2_%s share %d tie cells, %.0f um2 less" \
+      [llength $loads] $kind $kept [expr {([llength $loads] - $kept) * $tie_area}]]
   }
   detailed_placement
   foreach inst [$block getInsts] {

@@ -64,6 +64,10 @@ set outline {3907.20 2003.40}
 # partition row unless side_straps is 0.
 set outline_method aspect
 set side_straps 1
+# With partition_row: the cell area that the final layout holds, in um2, and
+# the die-area goal that lowers a derived height to it (empty for none)
+set final_cell_area ""
+set die_area_max ""
 
 # Macros
 # With row, the result buffer stands along the north edge, two macros on each
