@@ -48,6 +48,10 @@ set hold_uncertainty 0.05
 
 # Global route
 set antenna_diode sg13g2_antennanp
+# A net that its partition-input diode takes over the fanout limit may be
+# split. Release 1.2's layout passed the finish stage's fanout check without
+# the split and is built as it was.
+set diode_fanout_split 0
 set groute_setup_margin 0.05
 # The global route may be redone from scratch after the repairs, with a second
 # round of them

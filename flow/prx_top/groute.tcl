@@ -53,11 +53,64 @@ foreach inst [$block getInsts] {
     }
   }
 }
+
+# Split each net that its diode takes over the fanout limit. A buffer takes
+# the loads farthest from the driver, the partition pin and its diode aside:
+# on the first routes of the narrow outline a reset net of eight loads came
+# to nine with the diode at u_part2's smp_rst_n (run top-r2-3).
+set split_buffer [[ord::get_db] findMaster $scan_port_buffer]
+set split_count 0
+set diode_nets [dict create]
+foreach inst [$block getInsts] {
+  if {$diode_fanout_split && [string match part_diode_* [$inst getName]]} {
+    set net [[$inst findITerm A] getNet]
+    dict set diode_nets [$net getName] $net
+  }
+}
+foreach net [dict values $diode_nets] {
+  set loads {}
+  set movable {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+      if {![[[$iterm getInst] getMaster] isBlock] && [[[$iterm getInst] getMaster] getName] ne $antenna_diode} {
+        lappend movable $iterm
+      }
+    }
+  }
+  set over [expr {[llength $loads] - $scan_enable_fanout}]
+  if {$over <= 0} {
+    continue
+  }
+  set driver_x 0
+  set driver_y 0
+  if {[$net getFirstOutput] ne "NULL"} {
+    lassign [[$net getFirstOutput] getAvgXY] found driver_x driver_y
+  }
+  set ranked [lsort -integer -decreasing -index 0 [lmap iterm $movable {
+    lassign [$iterm getAvgXY] found x y
+    list [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $iterm
+  }]]
+  set moved [lmap entry [lrange $ranked 0 $over] {lindex $entry 1}]
+  set buffer [odb::dbInst_create $block $split_buffer "diode_split_$split_count"]
+  set branch [odb::dbNet_create $block "diode_split_${split_count}_net"]
+  incr split_count
+  set x [expr {round([tcl::mathop::+ {*}[lmap iterm $moved {lindex [$iterm getAvgXY] 1}]] / double([llength $moved]))}]
+  set y [expr {round([tcl::mathop::+ {*}[lmap iterm $moved {lindex [$iterm getAvgXY] 2}]] / double([llength $moved]))}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $branch
+  foreach iterm $moved {
+    $iterm disconnect
+    $iterm connect $branch
+  }
+}
 global_connect
 adopt_fenced_cells
 detailed_placement
 check_placement -verbose
-puts "groute: $diode_count diodes at the partitions' inputs"
+puts "groute: $diode_count diodes at the partitions' inputs, $split_count nets split to the fanout limit of $scan_enable_fanout"
 
 # Route on the capacity that the layer adjustments leave
 foreach {layer adjustment} $layer_adjustments {

@@ -172,6 +172,21 @@ foreach edge {south north} {
     set x1 [expr {[lindex $next 0] + [to_dbu $bridge_reach]}]
     set y0 [to_dbu $outer_low]
     set y1 [to_dbu $outer_high]
+
+    # reach over a VSS strap that ends closer than the spacing to the bridge,
+    # which the router flags between the two shapes (run top-r2-2)
+    foreach swire [$ground getSWires] {
+      foreach box [$swire getWires] {
+        if {![$box isVia] && [$box getTechLayer] eq $strap_layer
+            && [$box yMax] > $y0 && [$box yMin] < $y1} {
+          if {[$box xMin] > $x1 && [$box xMin] < $x1 + [to_dbu $strap_space]} {
+            set x1 [$box xMax]
+          } elseif {[$box xMax] < $x0 && [$box xMax] > $x0 - [to_dbu $strap_space]} {
+            set x0 [$box xMin]
+          }
+        }
+      }
+    }
     set clear 1
     foreach swire [$power getSWires] {
       foreach box [$swire getWires] {
