@@ -35,10 +35,10 @@ help:
 	@echo "make gds-LEVEL            GDS of the routed level, the top with the partitions' GDS"
 	@echo "make image-prx_top        picture of the routed top"
 	@echo "make abstract-prx_part    the partition's LEF and slow, typ and fast timing views"
-	@echo "make check-prx_part-floorplan   placed partition against the floorplan targets"
-	@echo "make test-check-floorplan       the same check on a wrong setting, which must fail"
-	@echo "make check-prx_top-floorplan    placed top against the floorplan targets"
-	@echo "make test-check-prx_top-floorplan   the same check on five faults, which must fail"
+	@echo "make check-prx_part-floorplan   placed and routed partition against the floorplan targets"
+	@echo "make test-check-floorplan       the same check on two faults, which must fail"
+	@echo "make check-prx_top-floorplan    placed and routed top against the floorplan targets"
+	@echo "make test-check-prx_top-floorplan   the same check on six faults, which must fail"
 	@echo "make early-LEVEL          sign-off's early run on the placed level"
 	@echo "make own-layout           own layout and timing checks of both levels"
 	@echo "make test-own-layout      the same checks on their faults in tests/cases, which must fail"
@@ -139,43 +139,49 @@ $(addprefix place-,$(LEVELS)): place-%: $(BUILD_ROOT)/%/6_dplace.def
 synth: $(addprefix synth-,$(LEVELS))
 place: $(addprefix place-,$(LEVELS))
 
-# Own checks of the partition floorplan
-FLOORPLAN_CHECK = PRX_LEVEL=prx_part PRX_BUILD=$(BUILD_ROOT)/prx_part openroad -exit -no_init scripts/check_floorplan.tcl
+# Run a floorplan check that must fail, and require a fail line for each
+# fault: $(1) the test, $(2) the check with its faults, $(3) the log, $(4) the
+# quoted patterns of the fail lines
+expect_floorplan_faults = if $(2) > $(3) 2>&1; then echo "$(1): the check passed the faults"; exit 1; fi; \
+	grep -q "FLOORPLAN FAIL" $(3) || { cat $(3); echo "$(1): the check failed without its verdict"; exit 1; }; \
+	missed=0; \
+	for fault in $(4); do \
+	  if grep "^fail: .*$$fault" $(3); then :; else echo "$(1): no failure for '$$fault'"; missed=1; fi; \
+	done; \
+	test $$missed -eq 0 && echo "$(1): each fault fails as it must"
 
-check-prx_part-floorplan: $(BUILD_ROOT)/prx_part/6_dplace.def
+# Own checks of the partition floorplan. Utilization is judged on the routed
+# partition.
+FLOORPLAN_CHECK = PRX_LEVEL=prx_part PRX_BUILD=$(BUILD_ROOT)/prx_part openroad -exit -no_init scripts/check_floorplan.tcl
+PART_FLOORPLAN_LAYOUTS := $(BUILD_ROOT)/prx_part/6_dplace.def $(BUILD_ROOT)/prx_part/11_final.def
+
+check-prx_part-floorplan: $(PART_FLOORPLAN_LAYOUTS)
 	$(FLOORPLAN_CHECK) 2>&1 | tee $(BUILD_ROOT)/prx_part/logs/check_floorplan.log
 
-# The same check must fail on a deliberately wrong setting
-test-check-floorplan: $(BUILD_ROOT)/prx_part/6_dplace.def
-	@if PRX_SETTINGS=tests/cases/floorplan_wrong_layers.tcl $(FLOORPLAN_CHECK) > $(BUILD_ROOT)/prx_part/logs/check_floorplan_wrong.log 2>&1; then \
-	  echo "test-check-floorplan: the check passed a wrong setting"; exit 1; \
-	elif grep -q "FLOORPLAN FAIL" $(BUILD_ROOT)/prx_part/logs/check_floorplan_wrong.log; then \
-	  grep "fail:" $(BUILD_ROOT)/prx_part/logs/check_floorplan_wrong.log; echo "test-check-floorplan: the wrong setting fails as it must"; \
-	else \
-	  cat $(BUILD_ROOT)/prx_part/logs/check_floorplan_wrong.log; echo "test-check-floorplan: the check failed without its verdict"; exit 1; \
-	fi
+# The same check must fail on a deliberately wrong setting and on the routed
+# partition with every third cell removed
+test-check-floorplan: $(PART_FLOORPLAN_LAYOUTS)
+	@$(call expect_floorplan_faults,test-check-floorplan,\
+	  PRX_SETTINGS=tests/cases/floorplan_wrong_layers.tcl PRX_CHECK_EDIT=tests/cases/utilization_fault.tcl $(FLOORPLAN_CHECK),\
+	  $(BUILD_ROOT)/prx_part/logs/check_floorplan_wrong.log,"signal layers Metal1-TopMetal1" "routed utilization [0-9]")
 
-# Own checks of the top floorplan
+# Own checks of the top floorplan. Utilization is judged on the routed top.
 TOP_FLOORPLAN_CHECK = PRX_BUILD=$(BUILD_ROOT)/prx_top PRX_PART_ABSTRACT=$(PART_ABSTRACT) \
 	openroad -exit -no_init scripts/prx_top_check_floorplan.tcl
 TOP_FLOORPLAN_FAULTS := tests/cases/prx_top_floorplan_wrong.tcl
+TOP_FLOORPLAN_LAYOUTS := $(BUILD_ROOT)/prx_top/6_dplace.def $(BUILD_ROOT)/prx_top/11_final.def
 
-check-prx_top-floorplan: $(BUILD_ROOT)/prx_top/6_dplace.def
+check-prx_top-floorplan: $(TOP_FLOORPLAN_LAYOUTS)
 	$(TOP_FLOORPLAN_CHECK) 2>&1 | tee $(BUILD_ROOT)/prx_top/logs/check_floorplan.log
 
-# The same check must fail on each of the five faults, each by its own line,
+# The same check must fail on each of the six faults, each by its own line,
 # with no miss kept open by signoff/pending
-test-check-prx_top-floorplan: $(BUILD_ROOT)/prx_top/6_dplace.def
-	@log=$(BUILD_ROOT)/prx_top/logs/check_floorplan_wrong.log; \
-	if PRX_PENDING=/dev/null PRX_CHECK_EDIT=$(TOP_FLOORPLAN_FAULTS) $(TOP_FLOORPLAN_CHECK) > $$log 2>&1; then \
-	  echo "test-check-prx_top-floorplan: the check passed the faults"; exit 1; \
-	fi; \
-	grep -q "FLOORPLAN FAIL" $$log || { cat $$log; echo "test-check-prx_top-floorplan: the check failed without its verdict"; exit 1; }; \
-	missed=0; \
-	for fault in "channel 2 is 48.40 um wide" "orientation MX" "VSS tap at" "ftb_out\[0\] is not on the north edge" "TopMetal2 lines over"; do \
-	  if grep "^fail: .*$$fault" $$log; then :; else echo "test-check-prx_top-floorplan: no failure for '$$fault'"; missed=1; fi; \
-	done; \
-	test $$missed -eq 0 && echo "test-check-prx_top-floorplan: each fault fails as it must"
+test-check-prx_top-floorplan: $(TOP_FLOORPLAN_LAYOUTS)
+	@$(call expect_floorplan_faults,test-check-prx_top-floorplan,\
+	  PRX_PENDING=/dev/null PRX_CHECK_EDIT=$(TOP_FLOORPLAN_FAULTS) $(TOP_FLOORPLAN_CHECK),\
+	  $(BUILD_ROOT)/prx_top/logs/check_floorplan_wrong.log,\
+	  "routed free-area utilization [0-9]" "channel 2 is 48.40 um wide" "orientation MX" "VSS tap at" \
+	  "ftb_out\[0\] is not on the north edge" "TopMetal2 lines over")
 
 checks: check-prx_part-floorplan test-check-floorplan check-prx_top-floorplan test-check-prx_top-floorplan
 

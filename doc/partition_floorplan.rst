@@ -207,10 +207,14 @@ Checks
 ------
 
 ``make check-prx_part-floorplan`` holds the placed partition and the flow's
-settings to the floorplan targets, and fails on any of these:
+settings to the floorplan targets. The utilization of the layout is taken from
+the routed partition, ``build/prx_part/11_final.def``, because the
+specification's band applies to the final layout. The placed figure is printed beside it as a
+``note:`` line and is not judged. The check fails on any of these:
 
-* the utilization setting is not 62%, or the placed cells and macros fill the
-  core below 61.5% or above 62% plus ``placement_growth`` (4%),
+* the utilization setting is not 62%, the routed cells and macros, without
+  fill cells, fill the core below 61.5% or above 66.0%, or the routed DEF is
+  missing,
 * the signal layers are not exactly Metal1 to Metal5, or a pin layer lies
   outside Metal2 to Metal5,
 * a macro is missing, not fixed, or not turned R90 or R270,
@@ -223,4 +227,8 @@ settings to the floorplan targets, and fails on any of these:
 
 ``make test-check-floorplan`` runs the same check on
 ``tests/cases/floorplan_wrong_layers.tcl``, whose signals go up to TopMetal1,
-and passes only if the check fails there with its verdict.
+with ``PRX_CHECK_EDIT=tests/cases/utilization_fault.tcl``, which removes every
+third cell from each layout that the check reads. On the layout of run
+release-6 the routed utilization falls from 65.93% to 50.47%. The test passes
+only if the check fails with its verdict and names both faults in lines of
+their own.

@@ -10,11 +10,17 @@ set def $build/6_dplace.def
 if {[info exists ::env(PRX_DEF)]} {
   set def $::env(PRX_DEF)
 }
+set routed_def $build/11_final.def
+if {[info exists ::env(PRX_ROUTED_DEF)]} {
+  set routed_def $::env(PRX_ROUTED_DEF)
+}
 puts "check_floorplan: $def against $settings"
 source $settings
 
 # Targets of the specification
 set target_utilization 0.62
+set utilization_min 61.5
+set utilization_max 66.0
 set target_channel_max 40.0
 set target_signal_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
 set target_supply_layer TopMetal1
@@ -29,12 +35,12 @@ proc pass {text} {
   puts "pass: $text"
 }
 
-# Load the placed partition
+# Load the placed partition, and the routed one into a database of its own
 source flow/kit.tcl
-read_lef $kit_tech_lef
-read_lef $kit_cell_lef
-foreach master $macro_masters {
-  read_lef [kit_macro_view $master lef]
+set routed_db [odb::dbDatabase_create]
+foreach lef [list $kit_tech_lef $kit_cell_lef {*}[lmap master $macro_masters {kit_macro_view $master lef}]] {
+  read_lef $lef
+  odb::read_lef $routed_db $lef
 }
 read_def $def
 set block [ord::get_db_block]
@@ -43,6 +49,21 @@ proc um {value} {
   global dbu
   expr {double($value) / $dbu}
 }
+set routed_block NULL
+if {[file isfile $routed_def]} {
+  puts "check_floorplan: reading $routed_def"
+  set routed_block [[odb::read_def [$routed_db getTech] $routed_def] getBlock]
+}
+
+# Apply a deliberate fault to each layout, to see the check fail
+proc apply_edit {block stage} {
+  if {[info exists ::env(PRX_CHECK_EDIT)] && $block ne "NULL"} {
+    puts "check_floorplan: applying $::env(PRX_CHECK_EDIT) to the $stage partition"
+    source $::env(PRX_CHECK_EDIT)
+  }
+}
+apply_edit $block placed
+apply_edit $routed_block routed
 
 # Settings against the targets
 if {abs($utilization - $target_utilization) > 1e-9} {
@@ -84,26 +105,36 @@ if {$channel_max > $target_channel_max} {
   fail "channel setting $channel_max um is wider than $target_channel_max um"
 }
 
-# Utilization of the placed cells and macros over the core
-set core [$block getCoreArea]
-set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
-set used 0.0
-set cells 0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master getType] in {CORE_SPACER CORE_WELLTAP}} {
-    continue
+# Utilization of the core by cells and macros, fill cells aside. The
+# specification judges the routed partition, and the placed figure is only
+# reported, since the clock tree and the repairs still add cells after it.
+proc core_utilization {block} {
+  set scale [expr {double([$block getDbUnitsPerMicron]) ** 2}]
+  set used 0.0
+  set cells 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] ni {CORE_SPACER CORE_WELLTAP}} {
+      set used [expr {$used + [$master getWidth] * [$master getHeight] / $scale}]
+      incr cells
+    }
   }
-  set used [expr {$used + [um [$master getWidth]] * [um [$master getHeight]]}]
-  incr cells
+  set core [$block getCoreArea]
+  return [list [expr {100.0 * $used * $scale / [$core dx] / [$core dy]}] $cells]
 }
-set placed_utilization [expr {$used / $core_area}]
-set utilization_max [expr {$target_utilization + $placement_growth}]
-if {$placed_utilization < $target_utilization - 0.005 || $placed_utilization > $utilization_max} {
-  fail [format "placed utilization %.1f%% is outside %.1f%% to %.1f%%" [expr {100 * $placed_utilization}] \
-    [expr {100 * $target_utilization - 0.5}] [expr {100 * $utilization_max}]]
+lassign [core_utilization $block] placed_utilization cells
+puts [format "note: placed utilization %.1f%% of %d cells and macros" $placed_utilization $cells]
+if {$routed_block eq "NULL"} {
+  fail "routed utilization: no routed partition $routed_def"
 } else {
-  pass [format "placed utilization %.1f%% of %d cells and macros" [expr {100 * $placed_utilization}] $cells]
+  lassign [core_utilization $routed_block] routed_utilization cells
+  set text [format "routed utilization %.2f%% of %d cells and macros, band %.1f%% to %.1f%%" \
+    $routed_utilization $cells $utilization_min $utilization_max]
+  if {$routed_utilization < $utilization_min || $routed_utilization > $utilization_max} {
+    fail $text
+  } else {
+    pass $text
+  }
 }
 
 # Macros: count, orientation, pairs facing a channel

@@ -1,10 +1,11 @@
 # Top-level floorplan check
 
-# The placed top is read from its DEF in OpenROAD. Targets that the
-# specification sets are written here; keep-outs and layers come from the
-# flow's settings, which the layout must follow.
+# The placed top is read from its DEF in OpenROAD, and the routed top for its
+# utilization. Targets that the specification sets are written here; keep-outs
+# and layers come from the flow's settings, which the layout must follow.
 source flow/prx_top/settings.tcl
 set def_file [setting_from_env PRX_CHECK_DEF $build_dir/6_dplace.def]
+set routed_file [setting_from_env PRX_CHECK_ROUTED_DEF $build_dir/11_final.def]
 set failures 0
 set pending_misses 0
 
@@ -53,8 +54,8 @@ proc um {value} {
 }
 
 # targets of the specification
-set utilization_target 60.0
-set utilization_band 1.5
+set utilization_min 58.5
+set utilization_max 61.5
 set channel_max 40.0
 set row_height 3.78
 set band_min 30.0
@@ -65,20 +66,23 @@ set top_signal_layer TopMetal1
 set supply_only_layer TopMetal2
 
 puts "check: reading $def_file"
-read_lef $tech_lef
-read_lef $cell_lef
-foreach lef $macro_lefs {
+set routed_db [odb::dbDatabase_create]
+foreach lef [list $tech_lef $cell_lef {*}$macro_lefs] {
   read_lef $lef
+  odb::read_lef $routed_db $lef
 }
 read_def $def_file
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# apply a deliberate fault, to see the check fail
-if {[info exists ::env(PRX_CHECK_EDIT)]} {
-  puts "check: applying $::env(PRX_CHECK_EDIT)"
-  source $::env(PRX_CHECK_EDIT)
+# apply a deliberate fault to each layout read, to see the check fail
+proc apply_edit {block stage} {
+  if {[info exists ::env(PRX_CHECK_EDIT)]} {
+    puts "check: applying $::env(PRX_CHECK_EDIT) to the $stage top"
+    source $::env(PRX_CHECK_EDIT)
+  }
 }
+apply_edit $block placed
 
 set die [$block getDieArea]
 set core [$block getCoreArea]
@@ -114,25 +118,36 @@ if {[llength $parts] != 4 || [llength $results] != 4} {
 }
 
 # check the utilization of the top's free area, with its SRAMs as used area
-set cell_area 0.0
-foreach inst $cells {
-  set master [$inst getMaster]
-  set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+# and fill cells aside. The specification judges the routed top, and the placed
+# figure is only reported, since the clock tree and the repairs still add cells
+# after it.
+proc free_area_utilization {block} {
+  set scale [expr {double([$block getDbUnitsPerMicron]) ** 2}]
+  set core [$block getCoreArea]
+  set free [expr {[$core dx] * [$core dy] / $scale}]
+  set used 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[$master getWidth] * [$master getHeight] / $scale}]
+    if {[$master getName] eq $::part_master} {
+      set free [expr {$free - $area}]
+    } elseif {[$master getType] ni {CORE_SPACER CORE_WELLTAP}} {
+      set used [expr {$used + $area}]
+    }
+  }
+  return [list [expr {100.0 * $used / $free}] $used $free]
 }
-set sram_area 0.0
-foreach inst $results {
-  set box [$inst getBBox]
-  set sram_area [expr {$sram_area + [um [$box getDX]] * [um [$box getDY]]}]
+puts [format "note: placed free-area utilization %.1f%% (%.0f um2 in %.0f um2)" {*}[free_area_utilization $block]]
+if {![file isfile $routed_file]} {
+  fail "routed free-area utilization: no routed top $routed_file"
+} else {
+  puts "check: reading $routed_file"
+  set routed_block [[odb::read_def [$routed_db getTech] $routed_file] getBlock]
+  apply_edit $routed_block routed
+  lassign [free_area_utilization $routed_block] utilization used free
+  judge_item utilization [expr {$utilization >= $utilization_min && $utilization <= $utilization_max}] \
+    [format "routed free-area utilization %.2f%% (%.0f um2 in %.0f um2), band %.1f%% to %.1f%%" $utilization $used $free $utilization_min $utilization_max]
 }
-set part_area 0.0
-foreach inst $parts {
-  set box [$inst getBBox]
-  set part_area [expr {$part_area + [um [$box getDX]] * [um [$box getDY]]}]
-}
-set free_area [expr {[um [$core dx]] * [um [$core dy]] - $part_area}]
-set utilization [expr {100.0 * ($cell_area + $sram_area) / $free_area}]
-judge_item utilization [expr {abs($utilization - $utilization_target) <= $utilization_band}] \
-  [format "free-area utilization %.1f%% (target %.1f%% within %.1f points)" $utilization $utilization_target $utilization_band]
 
 # check the partition row: names west to east, just inside the south band, plain channels
 set index 0

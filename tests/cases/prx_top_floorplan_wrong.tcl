@@ -1,5 +1,18 @@
 # Deliberate faults for the top-level floorplan check
 
+# remove every third standard cell of the routed top, fill cells aside, which
+# takes about 13 points off its utilization. The routed top gets no other fault.
+if {$stage eq "routed"} {
+  set index 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock] && [$master getType] ne "CORE_SPACER" && [incr index] % 3 == 0} {
+      odb::dbInst_destroy $inst
+    }
+  }
+  return
+}
+
 # widen the channel east of u_part2 by 10 um
 set part [$block findInst u_part3]
 lassign [$part getLocation] x y
