@@ -34,11 +34,11 @@ OWN_FLAT_ENV = PRX_PART_NETLIST=$(OWN_PART)/11_final.v PRX_PART_SPEF_DIR=$(OWN_P
 .PHONY: own-layout test-own-layout own-top-views own-flat-timing own-ir-drop own-current-density \
 	own-utilization own-clock-levels own-tm2-spacing own-tap-list own-supply test-own-flat-timing \
 	test-own-supply test-own-via-units test-own-utilization test-own-clock-levels test-own-tm2-spacing \
-	test-own-tap-list tap-list-doc
+	test-own-tap-list tap-list-doc own-legal-placement test-own-legal-placement
 
 # Every check, each run to its end, then the list of those that failed
 OWN_CHECKS := own-flat-timing own-ir-drop own-current-density own-utilization own-clock-levels own-tm2-spacing \
-	own-tap-list
+	own-tap-list own-legal-placement
 own-layout:
 	@failed=""; for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
@@ -48,7 +48,7 @@ own-layout:
 
 # Each check must fail on its deliberate fault
 OWN_TESTS := test-own-flat-timing test-own-supply test-own-via-units test-own-utilization test-own-clock-levels \
-	test-own-tm2-spacing test-own-tap-list
+	test-own-tm2-spacing test-own-tap-list test-own-legal-placement
 test-own-layout:
 	@failed=""; for test in $(OWN_TESTS); do \
 	  $(MAKE) --no-print-directory $$test || failed="$$failed $$test"; \
@@ -193,6 +193,29 @@ OWN_TAP_DOC := doc/integration.rst
 own-tap-list:
 	$(OWN_PYTHON) scripts/tap_list.py --def $(OWN_TOP)/11_final.def --doc $(OWN_TAP_DOC)
 
+# Legal placement of the routed top, in OpenROAD's own check, with probe rows
+# where the partitions leave row indices empty (signoff/pending, the
+# placement check's legal item)
+OWN_LEGAL = PRX_BUILD=$(OWN_TOP) PRX_PART_ABSTRACT=$(OWN_PART_ABSTRACT) $(OWN_OPENROAD) scripts/legal_placement.tcl
+own-legal-placement:
+	@mkdir -p $(OWN_DIR)/logs
+	@$(OWN_LEGAL) > $(OWN_DIR)/logs/legal_placement.log 2>&1; status=$$?; \
+	grep -E "^(legal_placement|pass|fail):|^LEGAL" $(OWN_DIR)/logs/legal_placement.log || tail -20 $(OWN_DIR)/logs/legal_placement.log; \
+	test $$status -eq 0 && grep -q "^LEGAL PLACEMENT PASS" $(OWN_DIR)/logs/legal_placement.log
+
+test-own-legal-placement:
+	@mkdir -p $(OWN_FAULTS)
+	@log=$(OWN_FAULTS)/legal_placement.log; \
+	if PRX_LEGAL_EDIT=tests/cases/legal_fault.tcl $(OWN_LEGAL) > $$log 2>&1; then \
+	  echo "test-own-legal-placement: the check passed the fault"; exit 1; \
+	fi; \
+	grep -E "^legal_fault:|^fail:" $$log; \
+	if ! grep -q "^legal_fault: .* moved" $$log || ! grep -q "^fail: check_placement" $$log \
+	  || ! grep -q "^LEGAL PLACEMENT FAIL" $$log; then \
+	  tail -20 $$log; echo "test-own-legal-placement: the check did not fail on the moved cell"; exit 1; \
+	fi; \
+	echo "test-own-legal-placement: the moved cell fails as it must"
+
 # Write the table into the integration notes from the routed top
 tap-list-doc:
 	$(OWN_PYTHON) scripts/tap_list.py --def $(OWN_TOP)/11_final.def --doc $(OWN_TAP_DOC) --write
@@ -320,7 +343,7 @@ test-own-tap-list:
 	@mkdir -p $(OWN_FAULTS)
 	@def=$(OWN_TOP)/11_final.def; \
 	test -f $$def || { echo "test-own-tap-list: $$def is missing"; exit 1; }; \
-	awk '!moved && $$0 == "     - 1973.60" { print "     - 1993.60"; moved = 1; next } { print }' \
+	awk '!moved && $$0 == "     - 1933.28" { print "     - 1953.28"; moved = 1; next } { print }' \
 	  $(OWN_TAP_DOC) > $(OWN_FAULTS)/integration_moved.rst; \
 	{ sed -n '1,/^DIEAREA/p' $$def; sed -n '/^PINS /,/^END PINS/p' $$def; } > $(OWN_FAULTS)/taps.def; \
 	sed '/- VDD + NET VDD/{n;N;N;d}' $(OWN_FAULTS)/taps.def > $(OWN_FAULTS)/taps_missing.def; \
@@ -332,8 +355,8 @@ test-own-tap-list:
 	$(OWN_PYTHON) scripts/tap_list.py --def $(OWN_FAULTS)/taps_unread.def --doc $(OWN_TAP_DOC) > $(OWN_FAULTS)/tap_unread.log 2>&1; \
 	unread=$$?; \
 	grep -h "^fail:" $(OWN_FAULTS)/tap_moved.log $(OWN_FAULTS)/tap_missing.log $(OWN_FAULTS)/tap_unread.log; \
-	if [ $$moved -eq 0 ] || ! grep -q "^fail: VSS south tap at 1973.60, 5.75 um.* is not in" $(OWN_FAULTS)/tap_moved.log \
-	  || ! grep -q "^fail: .* VSS south tap at 1993.60, 5.75 um.* is not in the DEF" $(OWN_FAULTS)/tap_moved.log; then \
+	if [ $$moved -eq 0 ] || ! grep -q "^fail: VSS south tap at 1933.28, 5.75 um.* is not in" $(OWN_FAULTS)/tap_moved.log \
+	  || ! grep -q "^fail: .* VSS south tap at 1953.28, 5.75 um.* is not in the DEF" $(OWN_FAULTS)/tap_moved.log; then \
 	  cat $(OWN_FAULTS)/tap_moved.log; echo "test-own-tap-list: the moved tap did not fail"; exit 1; \
 	fi; \
 	if [ $$missing -eq 0 ] || ! grep -q "^fail: VDD has 5 taps, expected 6" $(OWN_FAULTS)/tap_missing.log; then \
