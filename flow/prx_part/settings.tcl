@@ -67,10 +67,7 @@ set scan_exceptions {
 }
 
 # Placement
-# Port buffers and timing-driven sizing raise the utilization before the clock
-# tree. The floorplan check allows this much on top of the target. A macro's
-# read data leaves only about 0.6 ns after its clock-to-output, so each
-# register that captures it is placed beside its pin.
+# A macro's read data leaves only about 0.6 ns after its clock-to-output, so
+# each register that captures it is placed beside its pin.
 set place_density 0.70
-set placement_growth 0.04
 set capture_pins A_DOUT*
