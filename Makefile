@@ -70,9 +70,9 @@ PNR_ENV = PRX_LEVEL=$* PRX_BUILD=$(BUILD_ROOT)/$* PRX_NETLIST=$(BUILD_ROOT)/$*/s
 
 # The top's stages also read the scripts that its stages share and the
 # partition's abstract, which the top places as a macro.
-# The top's outline variant: frozen, the outline of release 1.2, or one of
-# flow/prx_top/outline_*.tcl
-TOP_OUTLINE ?= frozen
+# The top's outline variant: narrow, the outline of release 2.0, frozen, the
+# outline of release 1.2, or compact
+TOP_OUTLINE ?= narrow
 export PRX_TOP_OUTLINE := $(TOP_OUTLINE)
 LEVEL_WORDS_prx_top = outline=$(TOP_OUTLINE)
 

@@ -51,15 +51,16 @@ gds = "$build/prx_part/11_final.gds"
 # The twelve TopMetal2 taps are the only feed points, at 20, 50 and 80% of the
 # die width on the north and south edges, VDD 20 um west and VSS 20 um east of
 # each point (Top-level floorplan, "Supply taps"). The coordinates are the tap
-# centres on the trial die of 3907.20 x 2003.40 um.
+# centres on the release 2.0 die of 3826.56 x 2003.40 um. The frozen outline
+# of release 1.2 has its own (release 1.2's configuration).
 [power]
 sources.VDD = [
-  ["TopMetal2", 761.44, 5.75], ["TopMetal2", 1933.60, 5.75], ["TopMetal2", 3105.76, 5.75],
-  ["TopMetal2", 761.44, 1997.65], ["TopMetal2", 1933.60, 1997.65], ["TopMetal2", 3105.76, 1997.65],
+  ["TopMetal2", 745.31, 5.75], ["TopMetal2", 1893.28, 5.75], ["TopMetal2", 3041.25, 5.75],
+  ["TopMetal2", 745.31, 1997.65], ["TopMetal2", 1893.28, 1997.65], ["TopMetal2", 3041.25, 1997.65],
 ]
 sources.VSS = [
-  ["TopMetal2", 801.44, 5.75], ["TopMetal2", 1973.60, 5.75], ["TopMetal2", 3145.76, 5.75],
-  ["TopMetal2", 801.44, 1997.65], ["TopMetal2", 1973.60, 1997.65], ["TopMetal2", 3145.76, 1997.65],
+  ["TopMetal2", 785.31, 5.75], ["TopMetal2", 1933.28, 5.75], ["TopMetal2", 3081.25, 5.75],
+  ["TopMetal2", 785.31, 1997.65], ["TopMetal2", 1933.28, 1997.65], ["TopMetal2", 3081.25, 1997.65],
 ]
 
 # Scan is stitched in the layout

@@ -217,8 +217,9 @@ set macro_hang_on_branches 0
 set picture_width 640
 
 # Outline variant
-# A variant other than the frozen outline sets its own values last.
-set outline_variant [setting_from_env PRX_TOP_OUTLINE frozen]
+# The values above are release 1.2's frozen outline. Another variant, such as
+# release 2.0's narrow outline, the default, sets its own values last.
+set outline_variant [setting_from_env PRX_TOP_OUTLINE narrow]
 if {$outline_variant ne "frozen"} {
   source flow/prx_top/outline_$outline_variant.tcl
 }
