@@ -374,3 +374,137 @@ trunk, and the floorplan check's TM2.bR measure passed with 78 lines. The
 review found the tie sharing sound for scan, ATPG and equivalence, the channel
 straps in exactly the three channels, and the frozen outline's values
 unchanged.
+
+Review of the release 2.0 outline plan
+--------------------------------------
+
+The plan for release 2.0 keeps the compact outline's width and takes the
+height that 60% of the final cell area gives (specification, "Narrow
+outline"). It was reviewed against the requirements and the project's
+figures before the work was set, and the review recomputed the free area,
+the die (1.74% over the goal) and the final and placed utilization. Its
+findings and the fixes made:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 30 25
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - B1
+     - high
+     - The taps stand at 20, 50 and 80% of the edge, so narrowing the die by 80.64 um
+       moves them by 4 to 44 um. Against the chip's landings for the frozen outline the
+       new VSS tap at 50% overlaps a VDD landing and the 80% pair meets none. Every north
+       and south pin moves by 40.32 um and the east edge by 80.64 um.
+     - Release 2.0 is a new outline, frozen again with its reason, and a new hand-off with
+       its own tap table, LEF, pin list and integration notes, which say that it does not
+       drop into release 1.2's slot. Release 1.2's outline stays buildable with
+       ``make TOP_OUTLINE=frozen``.
+     - ``make own-tap-list`` against the regenerated table, ``make check-views``, and the
+       floorplan check's tap items, in the release run.
+   * - B2
+     - medium
+     - The floorplan check judged the placed top against the final band. On the new
+       outline placement uses about 56% and the final layout about 60%, so a layout in the
+       final band fails the placed check, and a band shifted by the growth passes a
+       placement that grows less than assumed.
+     - The floorplan checks of both levels judge utilization on the detailed-routed
+       database that CI builds, against the specification's bands unchanged, and report
+       the placed figure beside it.
+     - ``make checks``: the top's routed utilization fails on release-6's final layout
+       (57.18%) and on a fault that removes every third cell; the partition's on the same
+       fault.
+   * - B3
+     - medium
+     - The flow could not build the outline. The compact variant lowers the height to the
+       die-area goal, a given outline with the partition-row method was cut to 504 rows
+       without a message, the released settings widen the die to 3907.20 um for the side
+       straps, and only the compact variant shares tie cells.
+     - A variant of its own (``TOP_OUTLINE=narrow``). The floorplan stage rounds only a
+       derived outline, reports each change in its report, and stops on a given outline
+       that does not fit or lies off the rows and sites.
+     - The floorplan report of top-r2-1 to top-r2-4 (514 rows from 514.26, width rounded
+       to 7,846 sites); the frozen outline rebuilt byte for byte (run top-frozen-r2).
+
+Review of the narrow outline
+----------------------------
+
+The narrow outline, its grid and the change were reviewed from the
+requirements, the specification and the change alone, with queries on the
+routed layouts of top-r2-2 and release-6. What held:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 30 25
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1
+     - high
+     - The sign-off configuration held the narrow outline's taps while the default was
+       still the frozen outline, whose outer VSS trunk lies under the new VDD source
+       points.
+     - The narrow outline is the default, and the tap table, pins and open items of the
+       integration notes are regenerated from its layout. The frozen outline's sign-off
+       uses release 1.2's configuration (commit a081727).
+     - ``make own-tap-list`` and the release run.
+   * - R2
+     - high
+     - A partition-input diode took a reset net of eight loads to nine
+       (``u_part2/smp_rst_n``), and the finish stage stopped on the fanout limit.
+     - The global-route stage splits a net that its diode takes over the limit, with a
+       buffer for the loads farthest from the driver.
+     - Run top-r2-4 (2 nets split, finish stage passes its fanout check).
+   * - R3
+     - medium
+     - The ECO left setup at -0.229 ns on a path from the TX FIFO's pointer round a west
+       detour to the writer's discard counter.
+     - The narrow outline takes three ECO rounds.
+     - Run top-r2-4: -0.612, -0.337, -0.074 and +0.005 ns after the rounds, +0.006 ns
+       at the finish stage.
+   * - R4
+     - low
+     - On estimated power at an activity of 0.2 the top's VSS drop was 13.53 mV against
+       its share of 13.50 mV, at a clock buffer in the middle of the strip.
+     - Judged by sign-off's power on the routed layout, as the plan asks.
+     - The release run's power check and ``make own-ir-drop``.
+   * - R5
+     - low
+     - Five of 792 shared tie nets span more than 80 um on the routed layout (106.4 um at
+       most), since the later legalizations and repairs move their loads.
+     - The span of 80 um is the sharing's bound on the legal placement, and the
+       specification says so. The fanout of every tie net stays at most 8.
+     - Run record "Top outline, release 2.0" gives the final layout's largest span and
+       load.
+   * - R6
+     - low
+     - The pins do not simply shift: the pin placer chose a new order within the buses and
+       on the east edge, and moved some between Metal2 and Metal4.
+     - The integration notes say that the LEF and DEF define every pin of release 2.0.
+     - ``make check-views``.
+   * - R8
+     - low
+     - The height was derived over the width before rounding to sites, and the width
+       comparison had no tolerance.
+     - The width is rounded to sites first, and the comparisons allow 1e-6 um.
+     - The floorplan report of the release run.
+
+Finding R7 did not hold as a fault: it asks the floorplan check to keep a
+placed bound beside the routed one, since the requirements name the placed
+design for that script. The specification judges utilization on the final
+layout, and a placed bound would either fail a layout in the band or pass a
+placement that ends under it (B2), so the placed figure is reported and not
+judged. The review also noted that release-6's routed partition uses 65.93%
+of its core against the band's 66.0%, which leaves about 930 um² of margin.
+It found the side margins' supply sound (at most 7.0 mA in the ring's
+TopMetal1 sides against 120.75 mA, the partitions' drop as on release-6 on the
+same estimate), the bridges at the 80% taps clear, the finger-touch bus's
+fences on the channels and the central gap, and all 6,393 top scan flops in
+chains 0.03% apart.

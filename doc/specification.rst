@@ -635,7 +635,8 @@ columns (Partition floorplan, "Power grid").
 Top level
 ~~~~~~~~~
 
-The top's die is 3907.20 um by 2003.40 um as frozen (see `RTL freeze`_). The
+The top's die is 3826.56 um by 2003.40 um as frozen for release 2.0 (see
+`RTL freeze`_ and `Narrow outline`_). The
 partitions stand R0 four rows above the south band, with plain channels of 38.4
 um between them. The channels hold no rows. Each carries about 65 bits of the
 finger-touch bus on Metal2 and Metal4 and a pair of 14 um TopMetal1 supply
@@ -662,8 +663,10 @@ hold a ring whose TopMetal2 sides are the trunks, VSS outside and VDD inside.
 The outer trunk is broken at each VDD tap, whose stub passes through to the
 inner trunk, so every tap of both nets reaches the grid. TopMetal2 straps of 24
 um cross the whole die, a VDD and a VSS strap in every 60.32 um, and join each
-partition's TopMetal1 straps through TopVia2. TopMetal1 straps cover the strip,
-the channels and the side margins. Stubs from the partitions' straps reach the
+partition's TopMetal1 straps through TopVia2. TopMetal1 straps cover the strip
+and the channels. The side margins of 10.08 um hold none, and the ring's
+11.5 um TopMetal1 sides in the edge bands carry their share (release 1.2's
+frozen outline kept a strap pair in each 50.4 um margin). Stubs from the partitions' straps reach the
 south trunks, so that the partition row is fed from both ends (Top-level
 floorplan, "Power grid" and "Supply taps").
 
@@ -764,13 +767,14 @@ that replaces it, and its five macros at the target of 62%:
 At a height of 1.60 times the width, rounded up to whole sites and rows, the
 core is 908.64 um by 1455.30 um (1,322,344 um²), which the netlist fills to
 61.9%. After placement the cells and macros take 849,131 um², 64.2% of the
-core (run partition-place-1). The floorplan check allows 4% of growth above
-the target for the port buffers and the repair of placement.
+core (run partition-place-1).
 
-The utilization targets are met when the final layout lies in the same bands
-as the floorplan checks allow: 61.5% to 66.0% in a partition, and 58.5% to
-61.5% in the top's free area. Fill cells do not count, and the SRAM macros
-count as used area.
+The utilization targets are met when the final layout lies in these bands:
+61.5% to 66.0% in a partition, and 58.5% to 61.5% in the top's free area. Fill
+cells do not count, and the SRAM macros count as used area. The floorplan
+checks judge the detailed-routed layout against the same bands and report
+the placed figure beside it, since the clock tree, the repairs and the diodes
+still add about four points after placement.
 
 The top's core holds the four partitions and its free area. The free area
 holds the top's own cells, with 10% added for port buffers and repair, and the
@@ -854,6 +858,15 @@ after the tree and missed setup by 1.32 ns at the global route (run record
 one routes clean, so it is the one frozen, and the utilization target and the
 die-area goal stay open in ``signoff/pending`` with these figures.
 
+The outline was frozen again for release 2.0, after RTL freeze, for two
+reasons: the side margins beside the partition row, 50.4 um each for one
+strap pair, held no cell, and the frozen outline used only 57.18% of its
+free area in its final layout (run release-6), under the band. Release 2.0
+freezes the narrow outline below (see `Narrow outline`_): 3826.56 um by
+2003.40 um, with its own taps and pins, so it is a new hand-off and does not
+drop into release 1.2's slot. Release 1.2's outline stays buildable with
+``make TOP_OUTLINE=frozen``.
+
 Compact outline
 ~~~~~~~~~~~~~~~
 
@@ -913,6 +926,73 @@ SRAMs' clock pins arrive with their registers, and the global route is
 redone from scratch after its repairs, with a second round of them. The figures of each run,
 and why the outline is not yet frozen, are in the run record "Top outline,
 fifth attempt".
+
+Narrow outline
+~~~~~~~~~~~~~~
+
+Release 2.0's outline, which ``make TOP_OUTLINE=narrow`` selects, keeps the
+compact outline's width and takes the height that 60% of the final cell area
+gives. With the cell area that the layout needs, the die-area goal and the
+utilization band cannot both be met: at 61.5% on the largest die within the
+goal the final standard cells would have to come to about 795,000 um². The
+goal therefore stays open, and this outline meets the utilization target on
+the least die that keeps the frozen strip's height.
+
+The width is the compact one: the partition row, two side margins of 10 um
+without strap pairs, 7,846 sites and the bands, 3826.56 um. The ring's
+TopMetal1 sides in the edge bands carry the side straps' current.
+
+The height comes from the same relation as the compact outline's, with
+*A*\ :sub:`final` measured rather than assumed. Release-6's final layout holds
+882,994 um² of standard cells, fill aside. Each tie cell of this outline
+drives up to eight cell pins that lie within 80 um on the legal placement,
+which saved 29,321 um² on its placement (run top-r2-1), so
+*A*\ :sub:`final` is 853,673 um². Later legalizations and repairs move some of
+those pins, and the run record gives the final layout's largest span:
+
+    *A*\ :sub:`core` = 5,256,339 + (853,673 + 385,067) / 0.60 = 7,320,906 um²
+
+Over the core width of 3766.08 um, the partition row's 3765.92 um rounded up
+to whole sites, that is 1943.91 um, 514.26 rows, which the floorplan rounds to
+the nearest whole row (run release-7's floorplan report). The floorplan stage rounds only a
+derived outline and writes every change that it makes into its report. A given
+outline, such as the frozen one, is taken as it stands or stops the stage.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Item
+     - Narrow value
+   * - Top die
+     - 3826.56 um by 2003.40 um (7,666,130 um², 1.91 to 1)
+   * - Top core
+     - 3766.08 um by 1942.92 um (514 rows)
+   * - Top free area
+     - 2,060,854 um²
+   * - Side margins
+     - 10.08 um, without straps
+   * - Final utilization expected
+     - 60.1% of the free area
+   * - Die-area goal
+     - 1.74% over (7,535,000 um²)
+
+The strip keeps the frozen outline's height and loses 80.64 um of width at
+its ends, where the shared tie cells make up the area. Everything else is the
+frozen outline's flow: the result buffer in its row along the north edge and
+the released placement, clock-tree, route, ECO and finish settings. Three
+settings differ, each for a failure of the first runs on this outline. The
+paired result macros stand 40 um apart instead of 20 um, since the
+finger-touch bus climbs through those gaps from its first stages above
+channels 0 and 2, and at 20 um it overflowed Metal2 by one track on 9 gcell
+edges after the tree (run top-r2-1). A net that a partition-input diode takes
+over the fanout limit of 8 is split, since a reset net of eight loads came to
+nine at ``u_part2``'s ``smp_rst_n`` (run top-r2-3). The ECO repairs in three
+rounds instead of two, since two left setup at -0.229 ns on a path from the
+TX FIFO's pointer to the writer's discard counter (run top-r2-3). The taps
+also moved against the TopMetal1 straps, and at the 80% taps a VSS strap ended
+1.07 um from the bridge over the outer trunk's break (run top-r2-2), so a
+bridge now reaches over such a strap, on every outline.
 
 SRAM read path
 ~~~~~~~~~~~~~~

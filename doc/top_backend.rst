@@ -168,12 +168,14 @@ belongs to no group joins that fence's group.
 Routing
 -------
 
-Global routing runs on the layer adjustments of the placement, 0.15 on
-Metal2 alone, so that every other layer keeps its tracks for the buses along
-the strip. The global route may end with overflow, which the stage reports as
-a count of congested gcell edges and leaves to the detailed router. The
-frozen outline leaves 4 tracks on the first pass (run top-route-8), and the
-derived outline about 2,100 (run record "Top outline at 60%"). Antennas are repaired with the kit's diode.
+Global routing runs on the layer adjustments of the placement, 0.15 on Metal2
+alone, so that every other layer keeps its tracks for the buses along the
+strip. The global route may end with overflow, which the stage reports as a
+count of congested gcell edges and leaves to the detailed router. Release
+2.0's outline ends the global route with no congested edge (run top-r2-4).
+Release 1.2's outline left 4 tracks on the first pass (run top-route-8), and
+the outline derived from the synthesized cells about 2,100 (run record "Top
+outline at 60%"). Antennas are repaired with the kit's diode.
 The partition's abstract carries the antenna areas of every pin, gate areas
 on its inputs and diffusion areas on its outputs, and the router's antenna
 check passed the first routed top, but sign-off's found 7 nets over the ratio
@@ -184,7 +186,11 @@ edge and south of one on its south edge, 1,312 in all; a diode that lands in
 a fence joins the fence. Diodes beside each top gate that a partition output drives
 as well (2,908 in all) left the global route 13,000 tracks over 115% of what
 detailed routing fills, and sign-off had found no antenna on those nets, so
-they are left out. Hold is
+they are left out. A diode counts as a load, so on release 2.0's outline a
+net that its diode takes over the fanout limit of 8 is split, with a buffer
+for the loads farthest from the driver (``diode_fanout_split``): a reset net
+into ``u_part2/smp_rst_n`` came to nine on top-r2-3, and top-r2-4 split two
+nets. Release 1.2's outline keeps its layout without the split. Hold is
 repaired again on the global routes in both modes, and setup where it misses
 the margin of 50 ps. No repair of slew and load runs on the routes: in two
 modes at once it added 59,064 buffers, and the rows overflowed. The detailed
@@ -196,11 +202,12 @@ over its limit. It extracts the ECO's layout with OpenROAD's extractor, lists
 the pins over their limit at the slow corner with the test ports free of case
 analysis, and buffers those nets alone, with a tenth of the limit in hand and
 every other cell held. On top-route-12 this put 16 buffers on three
-scan-enable nets whose buffer stood 2.3 mm from its loads. It then writes the
-DEF, the netlist without fill, traces each chain from the partition's scan
-output through the top's flops to its port and from ``scan_in`` to the
-partition, checks every signal net against the fanout limit, extracts the
-parasitics and writes one SPEF a corner, scaled as in the partition.
+scan-enable nets whose buffer stood 2.3 mm from its loads, and on top-r2-4 no
+pin was over its limit. It then writes the DEF, the netlist without fill,
+traces each chain from the partition's scan output through the top's flops to
+its port and from ``scan_in`` to the partition, checks every signal net
+against the fanout limit, extracts the parasitics and writes one SPEF a
+corner, scaled as in the partition.
 
 ECO
 ---
@@ -228,21 +235,28 @@ macro-input buffers. On top-route-9 this put 85 buffers ahead of 68 registers,
 and the finish stage's setup went from -0.175 to +0.006 ns (run record "Top
 fourth pass").
 
-The stage repairs in two rounds, the second on the extraction of the layout
-that the first patched. On top-route-12 the first round's patch left setup at
+The stage repairs in rounds, each on the extraction of the layout that the
+round before patched: two on release 1.2's outline and three on release
+2.0's (``eco_rounds``). On top-route-12 the first round's patch left setup at
 -0.732 ns on rerouted nets, and the second took the finish stage to
-+0.060 ns. A new cell whose input comes from a cell of the south rows is put
-beside its driver and joins that fence. Without this, the hold repair's
-buffers on the AFE inputs were legalized north of the partitions, 1.4 mm from
-their port buffers. A last edit is timed on the parasitics of sign-off's
-extractor: it writes the DEF and extracts it with ``flow/extract.tcl`` in a
-session of its own, as the finish stage does. It adds the delay buffers ahead
-of each partition's clock pin that bring the partition's registers nearest
-the top's mean, since routing makes the top's registers later than the tree
-stage's estimate. It then times func and shift together at the fast corner
-and repairs hold in both, with 0.05 ns of margin in shift, because the rounds
-time the functional mode alone and shift has hold checks between the clock
-trees that func lacks.
++0.060 ns. The first routed layout of release 2.0's outline read -0.717 ns on
+a path from the TX FIFO's pointer to the writer's discard counter, and two
+rounds left it at -0.229 ns (run top-r2-3). On top-r2-4 the three rounds took
+setup from -0.612 ns to -0.337, -0.074 and +0.005 ns, and the finish stage
+reads +0.006 ns for setup and +0.162 ns for hold at the slow corner.
+
+A new cell whose input comes from a cell of the south rows is put beside its
+driver and joins that fence. Without this, the hold repair's buffers on the
+AFE inputs were legalized north of the partitions, 1.4 mm from their port
+buffers. A last edit is timed on the parasitics of sign-off's extractor: it
+writes the DEF and extracts it with ``flow/extract.tcl`` in a session of its
+own, as the finish stage does. It adds the delay buffers ahead of each
+partition's clock pin that bring the partition's registers nearest the top's
+mean, since routing makes the top's registers later than the tree stage's
+estimate. It then times func and shift together at the fast corner and repairs
+hold in both, with 0.05 ns of margin in shift, because the rounds time the
+functional mode alone and shift has hold checks between the clock trees that
+func lacks.
 
 GDS
 ---
@@ -259,12 +273,17 @@ in Layout checks, "Flow self-checks".
 Routing capacity
 ----------------
 
-At the outline that the floorplan derives for 60% of the free area, global
-routing does not close. The strip carries about 1,500 nets across its middle
-between the partitions, the loop logic and the result buffer, and the result
-buffer in a row leaves only Metal5 for horizontal wires over 137 um of its
-height. The run records "Top routing" and "Top outline at 60%" give the
-figures of the outlines and floorplans tried. The outline frozen at RTL
-freeze, set in ``outline``, is 90.72 um taller than the derived one, and the
-floorplan check reports the utilization as the open item that
-``signoff/pending`` lists.
+At the outline that the floorplan derived from the synthesized cells for 60%
+of the free area, global routing does not close. The strip carries about
+1,500 nets across its middle between the partitions, the loop logic and the
+result buffer, and the result buffer in a row leaves only Metal5 for
+horizontal wires over 137 um of its height. The run records "Top routing"
+and "Top outline at 60%" give the figures of the outlines and floorplans
+tried. Release 1.2 therefore froze an outline 90.72 um taller than the
+derived one. Release 2.0's outline keeps that strip height and takes the
+area from the side margins instead, so the strip is 80.64 um shorter at its
+ends. Its paired result macros stand 40 um apart instead of 20 um, because
+the finger-touch bus climbs through the gaps within the pairs and at 20 um
+overflowed Metal2 after the tree (run top-r2-1, Top-level floorplan,
+"Macros"). On it the global route ends with no congested edge, and setup
+reads -0.103 ns after the global route's repairs (run top-r2-4).

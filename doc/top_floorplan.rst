@@ -1,13 +1,14 @@
 Top-level floorplan
 ===================
 
-The top level is a die about twice as wide as tall. The four partitions
-stand in a row along the south edge, ``u_part0`` at the west, with plain
-channels of 38.4 um between them. The top strip north of them holds the
-top's own logic, and the four result-buffer macros stand along the north edge
-with their pins facing south and a central gap between the two pairs. A band
-of 30.24 um along the north and south edges carries the supply trunks, and
-the twelve TopMetal2 taps on those edges are the top's only supply pins.
+The top level is a die of 3826.56 um by 2003.40 um in release 2.0's outline,
+about twice as wide as tall. The four partitions stand in a row along the
+south edge, ``u_part0`` at the west, with plain channels of 38.4 um between
+them. The top strip north of them holds the top's own logic, and the four
+result-buffer macros stand along the north edge with their pins facing south
+and a central gap between the two pairs. A band of 30.24 um along the north
+and south edges carries the supply trunks, and the twelve TopMetal2 taps on
+those edges are the top's only supply pins.
 
 The stages are scripts of their own in ``flow/prx_top/``, with their settings
 in ``flow/prx_top/settings.tcl``: ``floorplan.tcl``, ``macros.tcl`` (which
@@ -15,9 +16,15 @@ places the pins too, since they follow the macros), ``grid.tcl`` (which adds
 the taps), then the common scan swap ``flow/scan.tcl``, ``gplace.tcl`` and
 ``dplace.tcl``. Each reads the database of the one before from
 ``build/prx_top`` and writes its own, ``1_floorplan.odb`` to ``6_dplace.odb``,
-and the last also writes ``6_dplace.def``. The partition enters as the
-abstract that ``flow/prx_top/abstract.tcl`` writes from the partition's
-database (see `Partition abstract`_).
+and the last also writes ``6_dplace.def``. The settings are those of release
+1.2's outline, and the outline that make's ``TOP_OUTLINE`` names sets its own
+values over them from ``flow/prx_top/outline_NAME.tcl``: ``narrow``, release
+2.0's and the default, or ``compact``. ``TOP_OUTLINE=frozen`` builds release
+1.2's outline with no such file. Give each outline a ``BUILD_ROOT`` of its
+own, since the stamps of every stage name the outline and a change redoes the
+top from its floorplan. The partition enters as the abstract that
+``flow/prx_top/abstract.tcl`` writes from the partition's database (see
+`Partition abstract`_).
 
 You build the top with ``make place-prx_top``, or one stage at a time with
 ``make STAGE-prx_top``. The stamps of every stage include the scripts of
@@ -35,26 +42,36 @@ Outline
 -------
 
 The outline follows from the partitions and the top's free area, which is
-the core less the four partitions. The free area holds the standard cells,
-with every flop counted as its scan flop and 10% added for the port buffers
-and placement repair (8% and 12% on the trial netlists), and the four
-result-buffer macros, at 60%:
+the core less the four partitions. Release 2.0's outline takes its width from
+the partition row and its height from the standard-cell area of the final
+layout, *A*\ :sub:`final`, with the four result-buffer macros at 60% of the
+free area:
 
-    *A*\ :sub:`core` = 4 *A*\ :sub:`part` + (1.10 *A*\ :sub:`cells` + *A*\ :sub:`SRAM`) / 0.60
+    *A*\ :sub:`core` = 4 *A*\ :sub:`part` + (*A*\ :sub:`final` + *A*\ :sub:`SRAM`) / 0.60
 
-With the core a band *b* = 30.24 um inside the die and a width twice the
-height *H*, (2 *H* - 2 *b*)(*H* - 2 *b*) = *A*\ :sub:`core`. The die is
-widened if the partition row, its channels and a side margin of 50 um for the
-wide straps do not fit, and raised if the strip cannot hold the result buffer,
-its keep-out and 12 rows. Core and die are then rounded up to whole sites
-(0.48 um) and rows (3.78 um). ``build/prx_top/floorplan.rpt`` records each
-figure. The specification works the trial figures through ("Areas and
-utilization").
+The row of four partitions of 907.68 um, three channels of 38.4 um and two
+side margins of 10 um is rounded up to 7,846 sites (0.48 um), a core of
+3766.08 um, and the bands of *b* = 30.24 um make the die 3826.56 um wide. The
+side margins hold no strap pair and no row. *A*\ :sub:`final` is release
+1.2's final standard-cell area less what the shared tie cells save
+(853,673 um²), and the height is rounded to the nearest whole row (3.78 um).
+That gives a core of 3766.08 x 1942.92 um (514 rows) and a die of
+3826.56 x 2003.40 um (7,666,130 um²), with a free area of 2,060,854 um². The
+routed top fills it to 60.01% (run top-r2-4). Where the partition row or the
+strip does not fit, the stage widens or raises a derived outline.
+``build/prx_top/floorplan.rpt`` records each figure and every change that the
+stage makes. The specification derives the outline ("Narrow outline").
 
-``outline`` in the settings freezes the outline at RTL freeze, at
-3907.20 x 2003.40 um, 24 rows taller than the derived one, which did not
-route (Specification, "RTL freeze"). With an empty ``outline`` the stage
-derives it again.
+Release 1.2's outline stays buildable with ``TOP_OUTLINE=frozen``, where
+``outline`` in the settings fixes it at 3907.20 x 2003.40 um. Its side margins
+of 50 um each hold a strap pair. It was derived for an aspect ratio of 2, with
+the synthesized cells plus 10% for the port buffers and placement repair in
+place of *A*\ :sub:`final`, and frozen 24 rows taller than that derivation,
+which did not route (Specification, "Areas and utilization" and "RTL freeze").
+A given outline is taken as it stands, and stops the stage if it does not fit
+or does not lie on whole rows and sites. The compact outline of the fifth
+attempt, which ``TOP_OUTLINE=compact`` selects, is laid out for the die-area
+goal (Specification, "Compact outline").
 
 Macros
 ------
@@ -69,7 +86,12 @@ placed in one of two arrangements, which ``result_arrangement`` selects:
 
 * ``row``: R0, so that every signal pin lies on the south edge, against the
   core's north edge, in name order, two west and two east of a central gap
-  of 300 um, 20 um apart within a pair. The frozen outline uses it.
+  of 300 um. Release 2.0's outline uses it with the macros of a pair 40 um
+  apart (``result_pair_space``), release 1.2's with 20 um. The finger-touch
+  bus climbs from its first stages above channels 0 and 2 through the gaps
+  within the pairs to the central gap, and on the narrower strip gaps of
+  20 um overflowed Metal2 by one track on 9 gcell edges after the tree (run
+  top-r2-1).
 * ``ends``: a stack of two at each end of the strip, the upper macro R0 on
   the core's north edge and the lower one mirrored (MX), 45.36 um below it,
   so that both face the gap between them with their pins. The west stack
@@ -128,13 +150,15 @@ The grid has these parts:
 * TopMetal1 pairs of 6 um straps, 2 um apart, repeated 16 times per partition
   pitch and set half a pitch off the channels. Over the partitions they are
   cut away, since a partition's TopMetal1 is its own grid.
-* One TopMetal1 pair of 14 um straps, 2.4 um apart, centred in each channel and
-  in each side margin. A pair stands 4 um clear of the partitions.
+* One TopMetal1 pair of 14 um straps, 2.4 um apart, centred in each channel. A
+  pair stands 4 um clear of the partitions. Release 1.2's outline has a pair in
+  each side margin too. Release 2.0's side margins of 10 um have no room for
+  one, and the ring's TopMetal1 sides carry that current.
 * TopMetal2 straps of 24 um over the whole die, a VDD and a VSS strap about
   every 60 um. The pitch is stretched so that the partition height is a whole
   number of half pitches, which puts both partition edges in the middle of a
-  gap between straps. On the frozen outline the partition's 1447.74 um hold 48
-  half pitches, so the pitch is 60.32 um.
+  gap between straps. The partition's 1447.74 um hold 48 half pitches, so the
+  pitch is 60.32 um.
 * A ring in the edge bands, whose TopMetal2 sides are the north and south
   trunks: VSS outside on 11.5 um, 5 um of space, VDD inside on 11.5 um. Its
   TopMetal1 sides close it on the east and west. The top's VDD straps on
@@ -164,7 +188,12 @@ trunk, so that every tap of both nets reaches the grid. The breaks also drop
 the outer trunk's vias there. A TopMetal1 bridge under the stub joins the two
 pieces of the outer trunk again, reaching 10 um onto each with an array of
 TopVia2 cuts. Without it each VSS tap, 15 um east of a break, fed its trunk
-only towards the east, and VSS dropped 1.8 mV more than VDD.
+only towards the east, and VSS dropped 1.8 mV more than VDD. Where a TopMetal1
+VSS strap stands within 1.64 um (``strap_space``) of a bridge's end, the bridge
+reaches over that strap, because the router flags the narrow space between
+the two shapes. The taps move with the die width, and on release 2.0's
+outline a VSS strip strap stood 1.07 um from the bridge at each 80% tap (run
+top-r2-2), so those two bridges are 57.06 um long.
 
 The grid stage checks that every shape of both nets is connected. It also
 counts the vias that the grid builder could not make, in
@@ -200,7 +229,9 @@ the run record "Top supply grid" measures. The partition's straps are now
 with a margin (Partition floorplan, "Power grid"). With them, TopMetal2 straps
 of 24 um and the bridges, the estimate at the partitions' supply pins is
 13.0 mV on VDD and 12.2 mV on VSS at 1.25 times peak, within the share of
-13.5 mV.
+13.5 mV. Those estimates are of the trial layout. The integration notes give
+the drop and current density of the routed top ("Static drop and current
+density").
 
 Scan
 ----
@@ -261,6 +292,15 @@ threads. Signals are routed on Metal1 to TopMetal1, and TopMetal2 carries only
 the supplies. Timing is reported after each placement stage in
 ``build/prx_top/reports/5_gplace.rpt`` and ``6_dplace.rpt``.
 
+On release 2.0's outline (``tie_fanout`` of 8) the stage shares the tie cells
+after the first legalization: each tie drives up to eight cell pins within
+80 um (``tie_span``), and every later repair keeps off the tie nets, because a
+buffered tie net reached the CORDIC of bin 2 with a slew of 3.9 ns (run
+top-full-3). Pins of the partitions and the result buffer keep a tie of their
+own. The sharing saved 29,321 um² on the placement of run top-r2-1, which the
+outline's height counts on. Release 1.2's outline gives every tie pin a tie
+cell of its own.
+
 Partition abstract
 ------------------
 
@@ -294,9 +334,14 @@ Checks
 which reads ``build/prx_top/6_dplace.def`` in OpenROAD and holds it to the
 floorplan targets. It prints a line for each
 item and ends with ``FLOORPLAN PASS``, or with ``FLOORPLAN FAIL`` and exit
-code 1. It fails on any of these:
+code 1. Only the utilization is taken from the routed top,
+``build/prx_top/11_final.def``, because the specification's band applies to
+the final layout and about four points are added after placement. The placed
+figure is printed beside it as a ``note:`` line and is not judged. The check
+fails on any of these:
 
-* the free-area utilization lies more than 1.5 points from 60%,
+* the routed top's cells and SRAMs, without fill cells, use less than 58.5% or
+  more than 61.5% of the free area, or the routed DEF is missing,
 * a partition is missing, out of name order, not R0, or its south edge is not
   30 to 50 um from the die's south edge,
 * a channel is wider than 40 um, holds a row or a cell, or a cell stands in a
@@ -313,9 +358,12 @@ code 1. It fails on any of these:
   is a supply pin.
 
 With ``PRX_CHECK_EDIT=tests/cases/prx_top_floorplan_wrong.tcl`` the check
-first applies five faults to the layout: a channel widened to 48.4 um, a
-macro turned MX, a VSS tap moved 60 um, an ``ftb_out`` pin on the east edge
-and an 8 um TopMetal2 line 3 um from a strap. ``make
-test-check-prx_top-floorplan`` runs it so and passes only if the check ends
-with ``FLOORPLAN FAIL`` and names each of the five faults in a line of its
-own. ``make checks`` runs both checks of both levels.
+applies six faults: every third standard cell removed from the routed top
+(57.18% falls to 43.91% on the layout of run release-6), and on the placed top a
+channel widened to 48.4 um, a macro turned MX, a VSS tap moved 60 um, an
+``ftb_out`` pin on the east edge and an 8 um TopMetal2 line 3 um from a strap.
+``make test-check-prx_top-floorplan`` runs it so, with no row of
+``signoff/pending`` read, and passes only if the check ends with ``FLOORPLAN
+FAIL`` and names each of the six faults in a line of its own. ``make checks``
+runs the checks of both levels and their tests, and CI runs it after both
+levels are routed.

@@ -118,7 +118,7 @@ read multiplexer, through two weak cells on long wires with slews of 1.0 and
 1.1 ns that no repair after routing has mended. Hold is met by +0.091 ns at
 the slow corner after 1,347 hold buffers at the tree and 2,141 on the global
 routes. ``build/prx_top/11_final.gds`` merged the partitions' GDS, 361 cells
-under ``prx_top``, and its picture is ``doc/images/prx_top.png``.
+under ``prx_top``, and its picture is ``doc/images/prx_top_release12.png``.
 
 Scan shift
 ----------
