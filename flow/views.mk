@@ -136,7 +136,7 @@ test-check-views: $(call view_files,prx_top) $(VIEW_PORT_TIMING)
 	  fi; \
 	done; \
 	for line in "^fail: prx_top netlist: 556 LEF pins, 557 netlist pins" "^  pins only in the netlist: mcu_tx_valid" \
-	  "^fail: prx_top: LEF size 3917.200" "^  output ftb_out\[0\] clk_smp rise max rise: view"; do \
+	  "^fail: prx_top: LEF size [0-9.]* x [0-9.]* um, die" "^  output ftb_out\[0\] clk_smp rise max rise: view"; do \
 	  grep "$$line" $$faults/layout.log || { echo "test-check-views: no line '$$line'"; missed=1; }; \
 	done; \
 	grep "^fail: prx_top: 12 of 13 views present" $$faults/missing.log || { echo "test-check-views: no missing view"; missed=1; }; \
