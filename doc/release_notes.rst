@@ -1,6 +1,99 @@
 Release notes
 =============
 
+Release 2.0
+-----------
+
+Release 2.0 of Landfall-PRX is the design and flow of commit 74e830f. Both
+levels were rebuilt from a clean checkout of it and signed off in one run of
+``make signoff`` (run release-7, record "Release run"). The partition's final
+DEF is release 1.2's byte for byte. The top is laid out on a new outline,
+3826.56 um by 2003.40 um, which is a new hand-off: its taps, pins and east
+edge moved, so it does not drop into release 1.2's slot. Commit a46b977
+after it frees the views check's fault test from release 1.2's width (run
+views-7); the commits after that hold records only.
+
+The design is not signed off: the top's die-area goal is open (7,666,130
+against 7,535,000 um², 1.74% over), and sign-off's legal-placement item gives
+no verdict on the new outline (a ``tool:`` row, with an own check standing in).
+
+Changed since 1.2
+~~~~~~~~~~~~~~~~~
+
+* The top's outline is the narrow one of the specification ("Narrow
+  outline"), selected by ``make TOP_OUTLINE=narrow`` and now the default: the
+  compact width, side margins of 10.08 um without strap pairs, shared tie
+  cells, and the height that 60% of the measured final cell area gives. Its
+  final layout uses 60.01% of the free area, in the band. Release 1.2's
+  outline stays buildable with ``make TOP_OUTLINE=frozen`` and rebuilds
+  release-6's final DEF byte for byte (run top-frozen-r2).
+* The floorplan stage rounds only a derived outline, reports each change, and
+  stops on a given outline that does not fit or lies off the rows and sites.
+* The result pairs stand 40 um apart on the new outline, the global-route
+  stage splits a net that its partition-input diode takes over the fanout
+  limit, and the ECO repairs in three rounds. The tap bridges reach over a VSS
+  strap that ends closer than the spacing.
+* The floorplan checks of both levels judge utilization on the routed layout
+  against the specification's bands and report the placed figure.
+* An own legal-placement check of the routed top (``make
+  own-legal-placement``) stands in for sign-off's, which stops without a
+  verdict on the new outline's rows.
+* Sign-off's supply sources, the integration notes' tap table, grid and pins,
+  and the picture follow the new outline.
+
+Signed off
+~~~~~~~~~~
+
+* ``prx_part``: SIGNOFF PASS, 28 checks, setup +0.013 ns, hold +0.028 ns,
+  DRC and LVS clean, drop 0.239%, mutants 100% and 95% (release-7, the same
+  layout as release 1.2's); ``signoff run --release``: SIGNOFF PASS.
+* ``prx_top``: 27 checks pass (release-7): setup +0.006 ns and hold
+  +0.028 ns in every mode and corner, slew, load and fanout (28 of 28), DRC
+  and LVS clean, antennas, clocks, crossings, exceptions, drop (0.58%),
+  equivalence, the netlist simulations (24 of 24), mutants (93.3% and 90%) and
+  coverage (99.3% and 99.0%).
+* Own checks (release-7): flat timing (+0.006 ns setup, +0.028 ns hold), the
+  partitions' clock levels (+0.018 to +0.115 ns), the drop with both levels at
+  1.25 times the workload (top 10.61 mV of 13.5 mV, both levels 8.80 mV),
+  current density (19.1% of the limit at most), utilization (60.01% of the top's
+  free area, 65.93% of the partition's core), TopMetal2 spacing, the tap list,
+  the legal placement, the scan-port proof and the netlist simulations.
+
+Open
+~~~~
+
+Each stands in ``signoff/pending`` with its figure, cause and attempts.
+
+* The top's die-area goal (7,666,130 against 7,535,000 um², 1.74% over). With
+  the routed cell area the layout needs, the goal and the utilization band
+  cannot both be met; release 2.0 meets the band.
+* Sign-off's legal-placement item (``tool:``): OpenROAD's placement check
+  stops on a range check without a verdict, since the partitions leave 385 of
+  the core's 514 row indices without a row. The same command passes with a
+  probe row at each empty index, which ``make own-legal-placement`` does.
+* Mutants of the top that survive: 19, 29, 96 and 104, with the reasons of
+  release 1.0.
+
+Weaknesses found
+~~~~~~~~~~~~~~~~
+
+* Five of the 792 shared tie nets span more than 80 um on the final layout
+  (105.8 um at most), since legalization and repairs after the sharing move
+  their loads; the span is bounded on the legal placement only.
+* The top's final setup slack is +0.006 ns, and the narrow outline needs a
+  third ECO round for a path from the TX FIFO's pointer round a west detour to
+  the writer's discard counter. Each setting of the outline was judged on one
+  placer draw.
+* The pin placer chose a new order for the buses and the east edge, so no pin
+  of release 2.0 is found by shifting release 1.2's.
+* The partition's routed utilization is 65.93% against the band's 66.0%.
+* The integration notes' clock insertion table and port-budget means are
+  release 1.2's; release 2.0's clock levels are measured by the own check only.
+* The frozen outline's sign-off configuration is release 1.2's and is not
+  kept beside release 2.0's.
+* The global-route stage's diode split and the scan-enable split create their
+  buffers with code of the same shape, which the duplicate check lists.
+
 Release 1.2
 -----------
 

@@ -1,6 +1,75 @@
 Release run
 ===========
 
+Release 2.0 (run release-7)
+---------------------------
+
+Run release-7 is ``make -j2 signoff SIGNOFF_ARGS=--record SIGNOFF_CORES=12``
+in a clean clone of commit 74e830f, with its build folder empty at the start
+and an empty home folder. It ran from 04:06 to 07:27 UTC (12,055 s) and exited 0: both levels
+from synthesis to GDS with the partition's abstract, the partition's
+sign-off (SIGNOFF PASS), then the top's, then the own checks and their fault
+tests. CI (run ci-8) ran beside it at a lower priority for the first hour and
+a half. After the partition passed, ``signoff run signoff/prx_part.toml
+--release`` on the same build gave SIGNOFF PASS (29 checks).
+
+The partition's final DEF is byte-identical to release-4's and release-6's
+(md5 b584abba). The top's (md5 1b00e034) is that of run top-r2-4, the narrow
+outline's first complete layout (run record "Top outline, release 2.0").
+``runs/signoff.csv`` holds the run's figures: the partition's equal release
+1.2's, the top's are new.
+
+Sign-off of release 2.0
+~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 64
+
+   * - Level
+     - Verdict
+     - Checks
+   * - ``prx_part``
+     - SIGNOFF PASS
+     - 28 passed, DRC and LVS clean; setup +0.013 ns, hold +0.028 ns, drop 0.239%,
+       mutants 100% and 95%, coverage 100% and 100%; ``--release``: SIGNOFF PASS, 29 passed
+   * - ``prx_top``
+     - SIGNOFF OPEN
+     - 27 passed: setup +0.006 ns and hold +0.028 ns in every mode and corner,
+       electrical 28 of 28, DRC 3 of 3 (5,645 s) and LVS 11 of 11 clean, bench 17 of 17,
+       gatesim 24 of 24, mutants 93.3% (28 of 30) and 90% (18 of 20), coverage 99.3% and
+       99.0%, drop 0.58% (6.32 mV), power 213.0 mW; open the die-area goal and the
+       placement check's legal item (a ``tool:`` row)
+
+Open at the top::
+
+   OPEN  placement    2 of 3 items passed, 58 s
+           error legal: check_placement gave no verdict; see build/signoff/prx_top/placement/legal.log [open: tool: ...]
+   OPEN  goals        4 of 5 items passed, 0 s
+           fail die_area_um2: 7.6661e+06 (at most 7.535e+06) [open: ...]
+   SIGNOFF OPEN prx_top (not signed off): 27 passed; open: placement, goals; not applicable: lock, frozen, rebuilt, faults, record
+
+The legal item's log holds only
+``RESULT 1 vector::_M_range_check: __n (which is 514) >= this->size() (which is 131)``.
+``make own-legal-placement`` in the same run: ``514 row indices, 385 of them
+given a probe row, 129398 cells`` and ``LEGAL PLACEMENT PASS``.
+
+Own checks of release-7
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff-own`` in the same run: flat timing (setup +0.006 ns in func at
+the slow corner, hold +0.028 ns in func at the fast corner, FLAT TIMING
+PASS), drop (top 10.61 mV VDD and 8.55 mV VSS against 13.50 mV, both levels
+8.80 mV, IR DROP PASS), current density (19.1% at most, TopMetal2, CURRENT
+DENSITY PASS), utilization (partition 65.93%, top 60.01%, UTILIZATION PASS),
+clock levels (+0.018 to +0.115 ns in func and bist, CLOCK LEVELS PASS),
+TopMetal2 spacing, the tap list and the legal placement (own-layout: every
+check passed), the netlist simulations (X-propagation, March C+ from both
+start paths, scan shift and the test-mode sequence), the final netlists'
+equivalence, the scan-port proof and the strict antenna check of the top's
+GDS (no marker in 31 categories, 3,380 s on two threads). Every fault test
+failed on its fault, as it must.
+
 Release 1.2 (run release-6)
 ---------------------------
 

@@ -980,3 +980,93 @@ last column.
      - n/a
      - n/a
      - top_outline_5
+   * - top-r2-1
+     - prx_top
+     - global route, narrow outline 3826.56 x 2003.40 um (release-6's netlist and partition), result pairs 20 um apart
+     - -0.121
+     - -0.198
+     - +0.103
+     - 9 edges after the tree, 2 at the end
+     - n/a
+     - 848,484 at the global route
+     - top_outline_r2
+   * - top-r2-2
+     - prx_top
+     - detailed route, result pairs 40 um apart: stopped by 2 TopMetal1 spacing violations between a VSS strap and the bridge at the 80% taps
+     - -0.003 (global route)
+     - -0.003
+     - +0.137
+     - 0 after the tree, 0 at the end
+     - 2
+     - n/a
+     - top_outline_r2
+   * - top-r2-3
+     - prx_top
+     - finish, with the bridges reaching over a near VSS strap: stopped by a reset net at fanout 9 (the diode at ``u_part2/smp_rst_n``); ECO -0.717 to -0.229 ns in two rounds
+     - -0.229 (ECO)
+     - -0.531
+     - +0.128
+     - 0 after the tree
+     - 0
+     - n/a
+     - top_outline_r2
+   * - top-r2-4
+     - prx_top
+     - GDS, with the diode nets split to the fanout limit and three ECO rounds (-0.612, -0.337, -0.074, +0.005 ns); final DEF md5 1b00e034
+     - +0.006
+     - 0.000
+     - +0.162
+     - 0 after the tree, 0 at the end
+     - 0
+     - 851,716 final
+     - top_outline_r2
+   * - top-frozen-r2
+     - prx_top
+     - final, ``TOP_OUTLINE=frozen`` with the flow of 74e830f (the floorplan's rounding and reports, the bridges, the diode split off): final DEF byte-identical to release-6 (md5 6029fdcb)
+     - +0.060
+     - 0.000
+     - +0.100
+     - 1 edge
+     - 0
+     - n/a
+     - top_outline_r2
+   * - top-r2-4-signoff
+     - prx_top
+     - sign-off on top-r2-4's build, stopped in its DRC to free memory for release-7: every check passes that ended, but the legal-placement item (no verdict, a ``tool:`` row) and LVS (the partition not signed off in that build)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - not run
+     - n/a
+     - top_outline_r2
+   * - ci-8
+     - both
+     - bash .ci/run in a clean clone of 74e830f with an empty home: 15 of 15 steps pass (4,003 s, niced beside release-7), the top's final DEF that of top-r2-4 (md5 1b00e034)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - top_outline_r2
+   * - views-7
+     - both
+     - make views check-views test-check-views on a copy of release-7's layouts: check-views passes at both levels (2,132 arcs of the top's slow view within 0.050 ns of the flat layout); the fault test needed its LEF-size line freed from release 1.2's width (a46b977), then every fault fails
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - release_run
+   * - release-7
+     - both
+     - make -j2 signoff SIGNOFF_ARGS=--record SIGNOFF_CORES=12 in a clean clone of 74e830f (release 2.0), 12,055 s, exit 0: partition SIGNOFF PASS (28), top SIGNOFF OPEN (27 pass; open the die-area goal and the legal item, a tool: row); every own check passes and every fault test fails; then signoff run --release on the partition: SIGNOFF PASS (29); final DEFs b584abba and 1b00e034
+     - +0.006
+     - 0.000
+     - +0.028
+     - 0, 0
+     - 0
+     - 851,716 (top cells)
+     - release_run

@@ -15,16 +15,16 @@ prx_part,wire_length_um,1.85642e+06
 prx_top,bench_electrode_ksps,2400
 prx_top,bench_ftb_latency_cycles,2
 prx_top,bench_tracking_latency_cycles,22
-prx_top,cell_area_um2,882994
-prx_top,core_area_um2,7.47387e+06
-prx_top,die_area_um2,7.82768e+06
-prx_top,excepted_endpoints,1832
+prx_top,cell_area_um2,851716
+prx_top,core_area_um2,7.31719e+06
+prx_top,die_area_um2,7.66613e+06
+prx_top,excepted_endpoints,1908
 prx_top,exceptions,9
-prx_top,hold_slack_ns,0.047172
+prx_top,hold_slack_ns,0.028254
 prx_top,max_delays_ns,6.5104
 prx_top,period_ns,6.5104
-prx_top,power_mw,212.487
-prx_top,setup_slack_ns,0.062819
+prx_top,power_mw,213.017
+prx_top,setup_slack_ns,0.005868
 prx_top,synth_cells,35531
 prx_top,timed_endpoints,56174
-prx_top,wire_length_um,6.14045e+06
+prx_top,wire_length_um,6.08545e+06
