@@ -77,7 +77,8 @@ Ports of ``prx_top``
    * - ``ftb_out[192:0]``
      - out
      - clk_smp
-     - ``ftb_in`` delayed by exactly two cycles
+     - ``ftb_in`` delayed by exactly two cycles. The two stages have no reset, so ``ftb_out``
+       follows ``ftb_in`` by two cycles also while ``smp_rst_n`` is low
    * - ``mcu_rx_valid``, ``mcu_rx_data[31:0]``
      - in
      - clk_sys
@@ -265,7 +266,8 @@ Partition configuration bus
    * - 0x40 to 0x43
      - ``BASE_DATA0`` to ``BASE_DATA3``
      - WO
-     - Staged baselines: word *k* holds baseline 2\ *k* in [15:0] and 2\ *k* + 1 in [31:16]
+     - Staged baselines, 16-bit two's complement: word *k* holds baseline 2\ *k* in [15:0] and
+       2\ *k* + 1 in [31:16]
    * - 0x44
      - ``BASE_COMMIT``
      - WO
@@ -302,7 +304,8 @@ Received packets (``mcu_rx``)
    * - 0x3 baseline
      - [9:8] partition, [5:0] electrode
      - 4
-     - Loads the eight baselines of one electrode, in the ``BASE_DATA`` order
+     - Loads the eight baselines of one electrode, its data words laid out as ``BASE_DATA0``
+       to ``BASE_DATA3``
    * - 0x4 BIST
      - none
      - 0
@@ -316,7 +319,9 @@ The receive decoder runs on ``clk_sys`` and keeps each packet's framing (its
 opcode and the data words still due), which ``smp_rst_n`` does not clear. A
 command crosses to ``clk_smp`` whole, after its last word is taken.
 ``mcu_rx_ready`` is low while either side of the receive FIFO is held in reset
-and while the FIFO is full (four commands).
+and while the FIFO is full (four commands). A command that waits in the command
+executor, such as a ``DROP`` read behind a baseline commit, has already left the
+FIFO, so four more commands are taken before ``mcu_rx_ready`` stays low.
 
 When the link goes down in the middle of a packet, the decoder takes the rest
 of that packet once ``mcu_rx_ready`` is high again and discards it.
@@ -379,13 +384,14 @@ Sent packets (``mcu_tx``)
    * - Result frame
      - ``{0x8, 4'h0, sequence[7:0], count[15:0]}``, then *count* data words,
        then the trailer ``{0xF, 11'h0, error, count[15:0]}``
-     - *count* is F * 128. ``error`` is set when filler words stand in the frame
+     - *count* is F * 128. ``error`` marks a cut frame
 
 A read reply is never sent inside a frame packet. When both wait, the one that
 was ready first goes first, and a read reply goes first when both became ready
 in the same cycle. A frame that is cut by ``smp_rst_n`` or a BIST start is
-completed with filler words (0xDEAD_0000 plus the data word's index, counted from 0) and
-its trailer has ``error`` set.
+completed with filler words (0xDEAD_0000 plus the data word's index, counted from 0) in
+place of the data words still due. Its trailer has ``error`` set, also when all its data
+words were sent.
 
 The transmit packetizer runs on ``clk_sys`` and takes each packet's length from
 its header: two words for a read reply, *count* + 2 for a frame. The word on
@@ -399,9 +405,12 @@ Registers
 ---------
 
 Registers are 32 bits wide at byte addresses and live in the ``clk_smp``
-domain. ``smp_rst_n`` returns them to the values shown. Writes to read-only
-registers, and writes or reads of unused addresses, are ignored (reads return
-zero).
+domain. ``smp_rst_n`` returns them to the values shown. An address that the
+table does not list, such as 0x001, is unused. Writes to read-only registers
+and to unused addresses are ignored, and a read of an unused address returns
+zero. Bits that a row does not name read zero, and writes to them are ignored
+(``WINDOW`` [31:6] and [3], ``LOOP_CTRL`` [7:4] and [31:16], ``LOOP_THRESHOLD``
+[31:24]).
 
 .. list-table::
    :header-rows: 1
@@ -512,8 +521,8 @@ dropped or discarded included, so a gap in the sequence shows a lost frame.
      - Frequency word of the bin after the window's loop update
    * - 17
      - [15:0] CORDIC angle of the selected tracked vector, [16] loop update applied, [17] update
-       conditions met, [19:18] selected partition, [25:20] tracked electrode, [26] window follows
-       a restart or an oscillator write
+       conditions met, the enable bit aside, [19:18] selected partition, [25:20] tracked
+       electrode, [26] window follows a restart or an oscillator write
    * - 18
      - Loop integrator after the update
    * - 19
@@ -565,9 +574,13 @@ Shift-DR, because the block has no output enable.
 
 A start from the TAP reaches ``clk_smp`` through a request and acknowledge
 handshake, so it works while the MCU link is stalled or ``clk_sys`` is in reset.
-BIST starts about two ``tck`` cycles after Update-DR. A second start written
-before the first has been acknowledged gives one run. ``BIST_STATUS`` shows
-busy and done two to three ``tck`` cycles after ``STATUS`` does.
+The TAP raises its request at the second rising edge of ``tck`` after the one
+that enters Update-DR, and BIST starts a few ``clk_smp`` cycles later. You must
+therefore run ``tck`` for two more cycles after entering Update-DR. A start
+whose ``tck`` stops earlier takes effect once, when ``tck`` runs again. A second
+start written before the first has been acknowledged gives one run.
+``BIST_STATUS`` shows busy and done two to three ``tck`` cycles after ``STATUS``
+does.
 
 Requests that meet
 ------------------
@@ -604,8 +617,11 @@ Requests that meet
    * - BIST start while BIST runs
      - Ignored
    * - BIST start and a frame being sent
-     - BIST starts at once. The frame being sent is completed with filler and marked. Every other
-       buffered frame is discarded and counted in ``LINK_DROP`` [23:16]
+     - A start from the TAP acts at once. A BIST packet starts the run when the command executor
+       reaches it, after the commands ahead of it, and a read ahead of it waits until its reply
+       has entered the transmit FIFO behind any frame being sent. At the start, the frame being
+       sent is completed with filler and marked. Every other buffered frame is discarded and
+       counted in ``LINK_DROP`` [23:16]
    * - Read reply and frame ready together
      - The one that was ready first goes first. A packet is never interleaved
    * - ``mcu_tx_ready`` held low

@@ -219,10 +219,11 @@ kept bursts.
 When both lanes have closed window *n*, the partition presents the sums with
 ``trk_valid``, seven registers after the lane input register: ``trk_valid`` is
 high in cycle *n*\ :sub:`last` + 7, where *n*\ :sub:`last` is the edge at which
-the later lane took the last sample of the window. The last two of these
-registers form each bin's tracked magnitude, max(\|I\|, \|Q\|) + ((3 *
-min(\|I\|, \|Q\|)) >> 3) of the tracked sums, on ``trk_magnitude``, so that
-the top compares magnitudes without computing them. Every ``trk_`` output
+the later lane took the last sample of the window. When the window's last
+burst is a partial burst, *n*\ :sub:`last` is the edge of the sample that drops
+it. The last two of these registers form each bin's tracked magnitude,
+max(\|I\|, \|Q\|) + ((3 * min(\|I\|, \|Q\|)) >> 3) of the tracked sums, on
+``trk_magnitude``, so that the top compares magnitudes without computing them. Every ``trk_`` output
 holds its value until the next ``trk_valid``. ``trk_restart`` is set for the
 first window after a reset or a BIST run and for a window whose length code
 differs from that of the window before. A BIST start taken at edge
@@ -271,9 +272,12 @@ The update of bin *b* is applied only when its enable bit is set, the tracked
 magnitudes of windows *n* - 1 and *n* both exceed ``LOOP_THRESHOLD``, the
 selected partition and electrode are the same in both, and neither window is
 marked restart or started before an oscillator write of bin *b* took effect.
-Windows *n* - 1 and *n* are neighbours: a window that a BIST start or end
-drops leaves the window after it without a window *n* - 1, so that window
-gets no update. The window code *w* is that of partition 0, and a window whose four codes
+Each window's tracked magnitude is compared with ``LOOP_THRESHOLD`` once, at
+edge *E* + 2 for bins 0 and 1 and *E* + 3 for bins 2 and 3, and the result
+stands when the window serves as window *n* - 1, so a threshold write between
+the two windows does not change it. Windows *n* - 1 and *n* are neighbours:
+a window that a BIST start or end drops leaves the window after it without a
+window *n* - 1, so that window gets no update. The window code *w* is that of partition 0, and a window whose four codes
 differ is marked restart. The corrected word goes to the NCO bank and to the
 four partitions in the same cycle. Bins 2 and 3 run one cycle behind bins 0
 and 1 from the pair registers on. The loop latency, from the cycle in which
@@ -421,20 +425,27 @@ runs its four macros on port A and then on port B. Read data is compared
 against the background in a register beside each macro, and only a sticky fail
 bit per macro travels to the BIST control.
 
-A run starts from the TAP's ``BIST_CTRL`` instruction or a BIST packet, and
-starts at once, whatever the MCU link is doing. The lanes' samples are dropped
+A run starts from the TAP's ``BIST_CTRL`` instruction or from a BIST packet.
+A start from the TAP acts at once, whatever the MCU link is doing. A BIST
+packet starts the run when the command executor reaches it, after the commands
+ahead of it, and a read ahead of it waits until its reply has entered the
+transmit FIFO behind any frame being sent. The lanes' samples are dropped
 and counted while it runs. A frame being sent is completed with filler words,
 and every other buffered frame is discarded and counted. When every engine has
 finished, done and the 24 fail bits are reported in ``STATUS`` and
 ``BIST_FAIL`` and in the TAP's ``BIST_STATUS`` register. The end of a run sets
 every fresh bit and the discard flag, as a reset does.
 
-A partition's engine first waits until the read-modify-writes of the bursts
-already presented have written back, and then switches its five macros to the
-BIST ports. The run, with the switch in and out, takes about 910 cycles:
-with no burst to write back it ends 911 cycles after the edge at which its
-start is taken. The result buffer's run, port A and then port B of its four
-macros, ends 7,180 cycles after that edge.
+A partition's engine first waits until the accumulator accesses still under
+way have written back, the bursts handed to the accumulators and the sweeper
+dumps alike, and then switches its five macros to the BIST ports. With no
+access under way, the run ends (``bist_busy`` falls) 907 cycles after the edge
+at which its start is taken. An access under way delays the switch and the end
+until its write is done, by at most 7 cycles (914 in all). The result
+buffer's run, port A and then port B of its four macros, ends 7,180 cycles
+after that edge. The partitions close windows again long before then. Those
+windows make frames that are discarded and counted in ``LINK_DROP`` [23:16],
+and their frame starts apply pending oscillator writes.
 A window whose last dump was read before the switch still sends its report
 during the run, and a window with dumps still to come sends none.
 March C+ ends with zeros in every macro, so the baselines read as zero until
