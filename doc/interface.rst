@@ -247,8 +247,9 @@ Partition configuration bus
    * - 0x00
      - ``WINDOW``
      - RW
-     - [2:0] window length code *w*, W = 2\ :sup:`w` sweeps, 1 to 4, reset 1. Other codes are
-       ignored
+     - [2:0] window length code *w*, W = 2\ :sup:`w` sweeps, 1 to 4, reset 1. [9:8] tag, the
+       index modulo four of the window whose first lane close takes the code (reset 0). A write
+       with another code is ignored whole. A read returns the latest code in [2:0]
    * - 0x10
      - ``DROP_LANE0``
      - RO
@@ -471,6 +472,8 @@ zero).
      - 0
      - [7:0] received commands dropped by a ``smp_rst_n``, [15:8] sent frames cut by a
        ``sys_rst_n``, [23:16] frames discarded by BIST, [31:24] packets with an unknown opcode.
+       [15:8] also counts a frame that the MCU took whole within about three ``clk_smp`` cycles
+       before the reset.
        Each field saturates at 0xFF. [7:0] is kept on ``clk_sys``, so ``smp_rst_n`` leaves it
        and ``sys_rst_n`` clears it
    * - 0x058
@@ -588,8 +591,11 @@ Requests that meet
        it applies a frame start
      - The write applies at the following frame start
    * - ``WINDOW`` write and a window close
-     - The length of a window is the code held at the first lane close of the window before it,
-       and both lanes use it. The first window with the new length is marked restart
+     - The write sets the length from the third window after the latest window event, or from
+       window 2 when no window event has come since a reset or the end of the partitions' BIST
+       run. Every partition and both lanes change length at that window. A window that the top's
+       BIST end drops counts as a window. A reset or the end of BIST applies the latest code at
+       once. The first window with the new length is marked restart
    * - Baseline load and the close pipeline on the same partition
      - The commit waits (``cfg_ready`` low) while the close pipeline reads baselines, from a
        lane's window close until the last dump of that window, and while BIST runs. A dump
@@ -653,7 +659,10 @@ synchronizer. A reset shorter than its minimum length is not supported.
 
 Each side of a crossing FIFO is held by its own domain's reset at once, and by
 the other domain's reset through a two-stage synchronizer, so that no side is
-cleared asynchronously while the logic it feeds runs on. The minimum length of
+cleared asynchronously while the logic it feeds runs on. The memory write of each
+crossing FIFO is enabled by a flop that the reset of the logic feeding it
+clears directly, one flop ahead of the write pointers, so no word is written
+while that reset spreads. The minimum length of
 ``smp_rst_n`` and ``sys_rst_n`` follows from this. The other domain must sample
 the pin low, which takes one of its clock periods, and its FIFO side must be held
 (within three of its cycles, 31.3 ns on ``clk_sys``) before this side leaves

@@ -48,12 +48,14 @@ take no sample before edge 2 after the partition's reset pin is sampled high,
 because of the partition's own two-stage reset synchronizer. A ``WINDOW`` write
 of the code already in use changes nothing and marks no restart.
 
-The length of each window is the ``WINDOW`` code held when the first lane
-closes the window before it, and the other lane uses the same length for that
-window index. A ``WINDOW`` write taken at edge *e*, and not held behind a
-baseline commit, therefore sets the length
-of window *k* + 1 when the earlier lane's last sample of window *k* is taken
-at edge *e* - 1 or later, and of a later window otherwise.
+A ``WINDOW`` write carries a tag beside the code, the index modulo four of the
+window whose close takes the code. The partition keeps the latest valid code
+and its tag. At the first lane close of a window whose index modulo four equals
+the tag, it takes the latest code for the next window, and at every other close
+it keeps the code in use. The other lane uses the same length for that window
+index. A reset and the end of BIST take the latest code at once, for window 0.
+The top chooses the tag so that every partition changes length at the same
+window (see "Tracking loop").
 
 While BIST starts and runs, the lanes drop their samples. A valid sample taken
 at edge *e* is dropped, and counted in ``DROP_LANE`` [31:16], when
@@ -319,6 +321,20 @@ every report of window *n* reaches the top after the window event of window
 *n*. A BIST start or end drops a window that is only partly in, and with it
 the vectors of that window that arrive in the ``LANE_ELECTRODES`` - 1 cycles
 after it.
+
+The top counts window events modulo four from a reset and from the end of the
+partitions' BIST run, where the partitions' window index starts at 0. A window
+that the top's BIST end drops is counted too, since every partition closed it.
+A ``WINDOW`` write goes to the partitions tagged with the window two after the
+latest window event, or with window 1 when no event has come since the restart.
+The first window with the new length is therefore the third after the latest
+window event (window 2 after a restart), and it is the same in every
+partition. The write reaches every partition before that partition closes the
+tagged window. The window event of window *n* comes after every partition has
+closed window *n*, and the earliest partition closes window *n* + 2 no sooner
+than two windows less 62 cycles later, which is 1,986 cycles at W = 2. A write
+waits at most for the baseline commit ahead of it, which is one sweep (512
+cycles).
 
 The top input registers serve the partitions in pairs (0 and 1, 2 and 3),
 so that only two vectors run along the top strip to the selection. At each
