@@ -21,6 +21,11 @@ REPORT_LATEST = SWEEP_CYCLES + 40
 COUNTER_MAX = 0xFFFF
 WINDOW_RESET_CODE = 1
 
+# A WINDOW write carries in bits [9:8] the index, modulo four, of the window
+# at whose first lane close the partition takes the code.
+WINDOW_TAG_SHIFT = 8
+WINDOW_TAG_RESET = 0
+
 
 class Oscillators:
     """Phase accumulators and frequency words of the four bins"""
@@ -92,6 +97,7 @@ class Partition:
         self.in_bist = False
         self.bist_done = False
         self.window_code = WINDOW_RESET_CODE
+        self.window_tag = WINDOW_TAG_RESET
         self.lanes = [Lane(k) for k in range(lanes)]
         self.new_epoch(0)
 
@@ -133,6 +139,7 @@ class Partition:
         self.in_bist = False
         self.bist_done = False
         self.window_code = WINDOW_RESET_CODE
+        self.window_tag = WINDOW_TAG_RESET
         for lane in self.lanes:
             lane.drops = 0
             lane.bist_drops = 0
@@ -174,10 +181,9 @@ class Partition:
             self.set_baseline(data & 0x3F, self.staged, edge)
         elif address == 0x00:
             code = data & 7
-            if 1 <= code <= 4 and code != self.window_code:
+            if 1 <= code <= 4:
                 self.window_code = code
-                first = 1 + max(lane.window for lane in self.lanes)
-                self.code_schedule.append((first, code))
+                self.window_tag = (data >> WINDOW_TAG_SHIFT) & 3
 
     def code_of(self, window):
         code = self.code_schedule[0][1]
@@ -185,6 +191,13 @@ class Partition:
             if window >= first:
                 code = value
         return code
+
+    # The first lane close of the tagged window takes the latest code for the
+    # next window, and every other close keeps the code in use.
+    def choose_code(self, window):
+        code = self.code_of(window)
+        if window % 4 == self.window_tag and self.window_code != code:
+            self.code_schedule.append((window + 1, self.window_code))
 
     def log_counters(self, edge):
         words = [(lane.drops & 0xFFFF) | ((lane.bist_drops & 0xFFFF) << 16) for lane in self.lanes]
@@ -252,6 +265,8 @@ class Partition:
 
     def close_window(self, lane, edge):
         window = lane.window
+        if window not in self.closed:
+            self.choose_code(window)
         self.closed.setdefault(window, {})[lane.index] = (edge, lane.totals)
         lane.window += 1
         lane.bursts = 0

@@ -120,6 +120,17 @@ def test_phase_advance(inject):
     check("strongest electrode under the pen", report[0] >> 24 == 20, "(electrode %d)" % (report[0] >> 24))
 
 
+def test_window_tag(inject):
+    # A write in window 1 tagged 3 changes the length from window 4 only.
+    if inject == "tag":
+        partition.Partition.choose_code = lambda self, window: self.code_schedule.append((window + 1, self.window_code))
+    write = 600 + 3 * SWEEP_CYCLES
+    run = tone_run(0.0, 1, 7, 222.5e3, extra=[(write, "cfg_write", 0x00, 2 | 3 << partition.WINDOW_TAG_SHIFT)])
+    codes = [(event["window"], event["code"], event["restart"]) for event in run.part.trk_events]
+    expected = [(0, 1, 1), (1, 1, 0), (2, 1, 0), (3, 1, 0), (4, 2, 1)]
+    check("WINDOW write taken at its tagged close", codes[:5] == expected, "(%s)" % codes[:5])
+
+
 def test_burst_rule():
     cycles = 1400
     pen = Pen(4.0, 1.0, 225e3, 225e3, 500.0, 0.0)
@@ -311,7 +322,7 @@ def test_bist_end(inject):
 def main():
     parser = argparse.ArgumentParser(description="Self-test of the reference model.")
     parser.add_argument("--inject",
-                        choices=["table", "cordic", "advance", "loop", "guard", "drops", "cut", "end_guard"],
+                        choices=["table", "cordic", "advance", "loop", "guard", "drops", "cut", "end_guard", "tag"],
                         help="break one value on purpose to see the test fail")
     arguments = parser.parse_args()
     if arguments.inject == "table":
@@ -333,6 +344,7 @@ def main():
     test_cordic()
     test_arithmetic()
     test_burst_rule()
+    test_window_tag(arguments.inject)
     test_baseline_close()
     test_drop_register()
     test_phase_advance(arguments.inject)

@@ -4,7 +4,7 @@ from arith import (
     BINS, FRAME_LOAD, GROUP_BINS, LANE_ELECTRODES, LANES, LOOP_LOAD, MASK32, PARTS, PORT_REGISTER,
     TRK_LATENCY, cordic_angle, frequency_error, loop_filter, magnitude,
 )
-from partition import REPORT_EARLIEST, REPORT_LATEST, Oscillators, Partition
+from partition import REPORT_EARLIEST, REPORT_LATEST, WINDOW_TAG_SHIFT, Oscillators, Partition
 
 RESET_SYNC = 2
 WINDOW_WORDS = 32
@@ -78,6 +78,8 @@ class TopRun:
         self.bist_discards = 0
         self.discards_known = True
         self.last_event = None
+        self.event_edges = []
+        self.latest_window = None
         self.bist_guard = None
         self.reset_registers()
         self.stamp0 = 0
@@ -126,6 +128,7 @@ class TopRun:
                 for part in self.parts:
                     part.reset_release(edge)
                 self.new_epoch()
+                self.latest_window = None
                 part_release = None
             if self.part_bist_end is not None:
                 self.part_bist_step(edge)
@@ -196,6 +199,7 @@ class TopRun:
         self.records = {}
         self.frame_members = []
         self.part_bist_end = (edge + PART_BIST_CYCLES, edge + delay + PART_BIST_CYCLES)
+        self.latest_window = None
         self.bist_end = (edge + TOP_BIST_CYCLES, edge + delay + TOP_BIST_CYCLES)
         self.bist_done = False
 
@@ -224,6 +228,7 @@ class TopRun:
             for part in self.parts:
                 part.bist_end(edge)
             self.part_bist_end = None
+            self.latest_window = None
 
     # The top's BIST end drops a window that is only partly in, and the
     # vectors of it that the other partitions send in the next
@@ -234,6 +239,7 @@ class TopRun:
         for window, arrivals in self.arrivals.items():
             missing = [p for p in range(PARTS) if p not in arrivals]
             cut[window] = (missing, first + LANE_ELECTRODES - 1)
+            self.count_window(self.bist_end[1], window)
         self.new_epoch(keep_loop=True)
         self.cut_windows = cut
         self.bist_done = True
@@ -243,7 +249,7 @@ class TopRun:
     def apply(self, edge, action):
         kind = action[1]
         if kind == "write":
-            self.write_register(edge, action[2], action[3])
+            self.write_register(edge, action[2], action[3], action[0])
         elif kind == "read":
             self.reads.append((action, self.read_register(action[2], action[0], edge)))
         elif kind == "baseline":
@@ -254,14 +260,15 @@ class TopRun:
         elif kind == "raw":
             self.unknown_opcodes += 1
 
-    def write_register(self, edge, address, data):
+    def write_register(self, edge, address, data, sent):
         if address == 0x004:
             code = data & 7
             if not 1 <= code <= 4:
                 return
             self.registers[address] = data & 0x37
+            tag = self.window_tag(sent, edge)
             for part in self.parts:
-                part.cfg_write(edge, 0x00, code)
+                part.cfg_write(edge, 0x00, code | tag << WINDOW_TAG_SHIFT)
         elif address in (0x008, 0x00C):
             self.registers[address] = data & (0xFFFF if address == 0x008 else 0xFFFFFF)
         elif 0x010 <= address < 0x020:
@@ -311,6 +318,22 @@ class TopRun:
 
     # windows
 
+    # The top counts window events, and windows that a BIST end drops, from
+    # the partitions' restart. A WINDOW write names the window two after the
+    # latest one, or window 1 before the first.
+    def count_window(self, edge, window):
+        self.event_edges.append(edge)
+        if self.latest_window is None or window > self.latest_window:
+            self.latest_window = window
+
+    def window_tag(self, sent, edge):
+        scheduled = [when for when in self.window_events if when <= edge + 1]
+        if any(sent <= when <= edge + 1 for when in self.event_edges + scheduled):
+            raise ValueError("a WINDOW write sent at cycle %d meets a window event" % sent)
+        if self.latest_window is None:
+            return 1
+        return (self.latest_window + 2) % 4
+
     def collect(self, p):
         part = self.parts[p]
         while self.seen[p] < len(part.trk_events):
@@ -337,6 +360,7 @@ class TopRun:
                 self.window_events[edge] = window
 
     def window_event(self, edge, window):
+        self.count_window(edge, window)
         events = self.arrivals.pop(window)
         code = events[0]["code"]
         restart = any(events[p]["restart"] or events[p]["code"] != code for p in range(PARTS))

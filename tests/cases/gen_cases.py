@@ -518,16 +518,20 @@ def make_part_window(folder):
     for sweeper in part_sweepers(case, scene):
         sweeper.sweeps(PART_TRAFFIC, traffic // SWEEP_CYCLES)
     starts = [PART_TRAFFIC + sum(lengths[:n]) for n in range(len(codes))]
+
+    # Each write is tagged with the window in which it lands, whose close
+    # then takes the code for the next window.
     for window in range(1, len(codes)):
         middle = starts[window - 1] + lengths[window - 1] // 2
+        tag = ((window - 1) % 4) << 8
         if codes[window] != codes[window - 1]:
             case.note(middle, "WINDOW code %d for window %d" % (codes[window], window))
-            case.at(middle, "cfg_write", 0x00, codes[window])
+            case.at(middle, "cfg_write", 0x00, codes[window] | tag)
         elif window == 3:
             case.note(middle, "invalid codes 0 and 5, and the code in use, change nothing")
-            case.at(middle, "cfg_write", 0x00, 0)
-            case.at(middle + 20, "cfg_write", 0x00, 5)
-            case.at(middle + 40, "cfg_write", 0x00, codes[window])
+            case.at(middle, "cfg_write", 0x00, 0 | tag)
+            case.at(middle + 20, "cfg_write", 0x00, 5 | tag)
+            case.at(middle + 40, "cfg_write", 0x00, codes[window] | tag)
             case.at(middle + 60, "cfg_read", 0x00, 0xFFFFFFFF)
     part_tail_reads(case, PART_TRAFFIC + traffic + SAFE)
     part_expect(case)
@@ -698,9 +702,16 @@ def make_top_workload(folder):
 class Windows:
     """Window boundaries of a stream that starts after a reset or BIST"""
 
-    def __init__(self, start, code, first_code=1):
-        self.ends = [start + (1 << first_code) * SWEEP_CYCLES]
+    # A WINDOW write sent after a reset and before the first window event sets
+    # the length from window 2, so the first two windows keep the reset code.
+    def __init__(self, start, code, first_code=1, leading=None):
+        if leading is None:
+            leading = 1 if first_code == code else 2
+        self.ends = [start]
         self.code = code
+        for _ in range(leading):
+            self.ends.append(self.ends[-1] + (1 << first_code) * SWEEP_CYCLES)
+        self.ends.pop(0)
 
     def add(self, count=1, code=None):
         self.code = self.code if code is None else code
@@ -725,9 +736,9 @@ def make_top_tracking(folder):
     scene = Scene(pens, seed=22)
     link, _ = top_setup(case, rng, code=2, frames=1, control=control, threshold=0x30000, freqs=start_words)
     sweepers = top_sweepers(case, scene)
-    case.note(TOP_TRAFFIC, "W = 4 from window 1, oscillators 5 to 20 kHz off, tips drifting, loop on the tips")
+    case.note(TOP_TRAFFIC, "W = 4 from window 2, oscillators 5 to 20 kHz off, tips drifting, loop on the tips")
     windows = Windows(TOP_TRAFFIC, 2)
-    windows.add(4)
+    windows.add(3)
 
     # pen B lifted for two windows and returned
     case.note(windows.ends[-1], "pen B lifted for windows 5 and 6")
@@ -740,14 +751,17 @@ def make_top_tracking(folder):
     link.send("write", 0x010, frequency_word(TRACKING_TONES_HZ[0] + 3e3))
     windows.add(3)
 
-    # window length changes, to W = 2 and back
+    # window length changes, to W = 2 and back, each from the third window
+    # after the write's window
     link.wait(windows.middle(10))
-    case.note(link.cycle, "WINDOW code 1 (W = 2) from window 11")
+    case.note(link.cycle, "WINDOW code 1 (W = 2) from window 12")
     link.send("write", 0x004, 1)
+    windows.add(1)
     windows.add(2, code=1)
     link.wait(windows.middle(12))
-    case.note(link.cycle, "WINDOW code 2 (W = 4) from window 13")
+    case.note(link.cycle, "WINDOW code 2 (W = 4) from window 14")
     link.send("write", 0x004, 2)
+    windows.add(1)
     end = windows.add(1, code=2)
 
     # clk_smp reset while tracking
@@ -1104,7 +1118,7 @@ def make_top_full_scale(folder):
     # products of the workload tones cancel or stand still. The samples stay
     # under 1900 counts and the window totals far from saturation.
     top_setup(case, rng, code=3, frames=1, control=0x2100)
-    case.note(TOP_TRAFFIC, "both rings at 1500 counts over partition 3, W = 8 from window 1, F = 1, loop off")
+    case.note(TOP_TRAFFIC, "both rings at 1500 counts over partition 3, W = 8 from window 2, F = 1, loop off")
     top_stream(top_sweepers(case, scene), TOP_TRAFFIC, end)
     run = top_expect(case)
 
