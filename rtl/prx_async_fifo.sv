@@ -8,6 +8,7 @@ module prx_async_fifo #(
   // write side
   input  logic             wr_clk,
   input  logic             wr_rst_n,
+  input  logic             wr_feeder_rst_n,
   input  logic             wr_valid,
   input  logic [WIDTH-1:0] wr_data,
   output logic             wr_ready,
@@ -33,6 +34,7 @@ module prx_async_fifo #(
   logic [ADDR_W:0] rd_gray_seen;
   logic [ADDR_W:0] rd_binary_seen;
   logic            wr_alive;
+  logic            wr_enable;
   logic            wr_full;
   logic            push;
 
@@ -86,9 +88,23 @@ module prx_async_fifo #(
     .q(rd_up)
   );
 
+  // The memory write and the pointer step need this flop, which the reset of
+  // the logic that feeds the FIFO clears directly. The write side's pointers
+  // are cleared by that reset only through a synchronizer stage, one flop
+  // later, so the enable is low before any pointer bit changes. The feeder,
+  // cleared at the same time, cannot raise it again before the clock after
+  // its reset ends, and no word is written at a pointer that is partly cleared.
+  always_ff @(posedge wr_clk or negedge wr_feeder_rst_n) begin
+    if (!wr_feeder_rst_n) begin
+      wr_enable <= 1'b0;
+    end else begin
+      wr_enable <= 1'b1;
+    end
+  end
+
   // advance the write pointer and flag full
   assign wr_full = wr_gray == {~rd_gray_seen[ADDR_W:ADDR_W-1], rd_gray_seen[ADDR_W-2:0]};
-  assign wr_ready = wr_up & ~wr_full;
+  assign wr_ready = wr_up & ~wr_full & wr_enable;
   assign push = wr_valid & wr_ready;
   assign wr_binary_next = wr_binary + (ADDR_W + 1)'(push);
   assign rd_binary_seen = gray_to_binary(rd_gray_seen);

@@ -24,6 +24,7 @@ module prx_command
   output logic [15:0] reply_address,
   output logic [31:0] reply_data,
   input  logic        reply_done,
+  input  logic [1:0]  window_tag,
 
   // partition configuration bus
   output logic [PARTS-1:0]       cfg_valid,
@@ -105,7 +106,7 @@ module prx_command
   always_comb begin
     issue_write = 1'b1;
     issue_address = CFG_WINDOW;
-    issue_data = {29'd0, data_word[0][2:0]};
+    issue_data = {22'd0, window_tag, 5'd0, data_word[0][2:0]};
     issue_target = target;
     issue_mask = '1;
     last_step = 3'd0;

@@ -20,6 +20,7 @@ module prx_core
   input  logic [PARTS-1:0]                rpt_valid,
   input  logic [PARTS-1:0][3:0]           rpt_beat,
   input  logic [PARTS-1:0][29:0]          rpt_data,
+  input  logic                            part_restart,
 
   // to the partitions, one repeater copy each
   output logic [PARTS-1:0][4*FREQ_W-1:0]  osc_freq,
@@ -44,6 +45,7 @@ module prx_core
   output logic [7:0]  bist_discard_count,
   output logic [7:0]  frame_cut_count,
   output logic [31:0] stamp,
+  output logic [1:0]  window_tag,
 
   // frame packets
   output logic        frame_valid,
@@ -51,6 +53,7 @@ module prx_core
   output logic        frame_last,
   input  logic        frame_ready,
   input  logic        link_reset,
+  input  logic        frame_pending,
 
   // BIST of the result buffer
   input  logic        bist_start,
@@ -79,6 +82,7 @@ module prx_core
   logic [DISCARD_W-1:0]            discard_count;
   logic                            all_in;
   logic                            window_event;
+  logic [1:0]                      window_count;
   logic [PARTS/2-1:0][GROUP_BINS-1:0]              pair_member;
   logic [PARTS/2-1:0][GROUP_BINS-1:0][ACC_W-1:0]   pair_i;
   logic [PARTS/2-1:0][GROUP_BINS-1:0][ACC_W-1:0]   pair_q;
@@ -201,6 +205,24 @@ module prx_core
       rpt_valid_reg <= rpt_valid;
     end
   end
+
+  // Count the partitions' windows since their last restart, which is the
+  // reset or the end of their BIST run, as their own window index does. A
+  // window dropped at the top's BIST end still counts, since the partitions
+  // closed it. A WINDOW write names the window two after the latest one, so
+  // every partition is still short of that window's close when the write
+  // lands, and all four take the new length at the same window.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      window_count <= '0;
+    end else if (part_restart) begin
+      window_count <= '0;
+    end else if (all_in || window_dropped) begin
+      window_count <= window_count + 2'd1;
+    end
+  end
+
+  assign window_tag = window_count + 2'd1;
 
   // The start and the end of a BIST run drop a window that is only partly
   // in. The partitions still to send it do so within LANE_ELECTRODES - 1
@@ -441,6 +463,7 @@ module prx_core
     .read_data        (read_data),
     .bist_accept      (bist_accept),
     .link_reset       (link_reset),
+    .frame_pending    (frame_pending),
     .frame_valid      (frame_valid),
     .frame_data       (frame_data),
     .frame_last       (frame_last),

@@ -25,6 +25,7 @@ module prx_frame_reader
 
   input  logic bist_accept,
   input  logic link_reset,
+  input  logic frame_pending,
 
   // frame packets
   output logic        frame_valid,
@@ -66,6 +67,8 @@ module prx_frame_reader
   logic       cut;
   logic       filler_used;
   logic       frame_open;
+  logic       link_reset_q;
+  logic       frame_cut;
   logic [2:0] pending_words;
 
   logic       pop;
@@ -147,6 +150,20 @@ module prx_frame_reader
   assign free_half = half;
   assign free_now = active && !cut && (issue_trailer || link_reset);
 
+  // A frame is cut when the link resets while the reader still sends it, or
+  // while the transmit side still holds words of it. The transmit side's level
+  // crosses in one stage more than the link reset, so it still shows the state
+  // from before the reset when the reset arrives here.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      link_reset_q <= 1'b1;
+    end else begin
+      link_reset_q <= link_reset;
+    end
+  end
+
+  assign frame_cut = link_reset && !link_reset_q && (frame_open || frame_pending);
+
   // frame progress
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -162,7 +179,7 @@ module prx_frame_reader
     end else if (link_reset) begin
       active <= 1'b0;
       frame_open <= 1'b0;
-      if (frame_open && frame_cut_count != 8'hFF) begin
+      if (frame_cut && frame_cut_count != 8'hFF) begin
         frame_cut_count <= frame_cut_count + 8'd1;
       end
     end else begin

@@ -15,7 +15,10 @@ module prx_link_tx
   // MCU link
   output logic        mcu_tx_valid,
   output logic [31:0] mcu_tx_data,
-  input  logic        mcu_tx_ready
+  input  logic        mcu_tx_ready,
+
+  // frame between its header's load and the MCU's take of its trailer
+  output logic        frame_pending
 );
 
   localparam logic [15:0] FILLER_BASE = 16'hDEAD;
@@ -30,6 +33,7 @@ module prx_link_tx
   logic        trailer_due;
   logic [15:0] offset;
   logic [15:0] count;
+  logic        trailer_out;
 
   // offer a new word when the output register is free or being taken
   assign load = ~mcu_tx_valid | mcu_tx_ready;
@@ -52,6 +56,23 @@ module prx_link_tx
       end
       if (take) begin
         mcu_tx_data <= next_word;
+      end
+    end
+  end
+
+  // hold a frame as pending until the MCU takes its trailer
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      trailer_out <= 1'b0;
+      frame_pending <= 1'b0;
+    end else begin
+      if (load) begin
+        trailer_out <= take & in_packet & (data_left == 16'd0);
+      end
+      if (take && !in_packet && word_data[31:28] == OP_FRAME) begin
+        frame_pending <= 1'b1;
+      end else if (mcu_tx_valid && mcu_tx_ready && trailer_out) begin
+        frame_pending <= 1'b0;
       end
     end
   end

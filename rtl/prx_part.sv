@@ -85,6 +85,7 @@ module prx_part
   logic [LANES-1:0]                           burst_dropped;
   logic [LANES-1:0]                           sample_dropped;
   logic [2:0]                                 window_code;
+  logic [1:0]                                 window_tag;
   logic                                       base_commit_valid;
   logic                                       base_commit_ready;
   logic [INDEX_W-1:0]                         base_commit_electrode;
@@ -201,6 +202,7 @@ module prx_part
     .test_enable(test_enable),
     .blocked(blocked),
     .window_code(window_code),
+    .window_tag(window_tag),
     .report_done(report_done),
     .report_rank0(report_rank0),
     .event_next(event_next),
@@ -231,6 +233,7 @@ module prx_part
     .cfg_rvalid(cfg_rvalid),
     .cfg_rdata(cfg_rdata),
     .window_code(window_code),
+    .window_tag(window_tag),
     .burst_dropped(burst_dropped),
     .sample_dropped(sample_dropped),
     .bist_busy(bist_busy),

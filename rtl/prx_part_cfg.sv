@@ -18,6 +18,7 @@ module prx_part_cfg
 
   // window length
   output logic [2:0]                  window_code,
+  output logic [1:0]                  window_tag,
 
   // drop counter strobes
   input  logic [LANES-1:0]            burst_dropped,
@@ -37,6 +38,7 @@ module prx_part_cfg
 );
 
   localparam logic [2:0] WINDOW_RESET = 3'd1;
+  localparam int TAG_LSB = 8;
   localparam int COUNTER_W = 16;
   localparam int STAGE_WORDS = 4;
 
@@ -130,14 +132,16 @@ module prx_part_cfg
     end
   end
 
-  // write the window length, ignoring invalid codes
+  // keep the latest window length and its tag, ignoring invalid codes
   assign window_valid = (active_wdata[2:0] >= 3'd1) & (active_wdata[2:0] <= 3'd4);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       window_code <= WINDOW_RESET;
+      window_tag <= '0;
     end else if (write && (active_addr == CFG_WINDOW) && window_valid) begin
       window_code <= active_wdata[2:0];
+      window_tag <= active_wdata[TAG_LSB +: 2];
     end
   end
 

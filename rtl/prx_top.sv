@@ -94,6 +94,7 @@ module prx_top
   logic [7:0]  bist_discard_count;
   logic [7:0]  frame_cut_count;
   logic [31:0] stamp;
+  logic [1:0]  window_tag;
 
   // frames and replies
   logic        frame_valid;
@@ -101,6 +102,8 @@ module prx_top
   logic        frame_last;
   logic        frame_ready;
   logic        link_reset;
+  logic        frame_pending;
+  logic        frame_pending_seen;
   logic        reply_valid;
   logic [15:0] reply_address;
   logic [31:0] reply_data;
@@ -370,6 +373,7 @@ module prx_top
     .rpt_valid(part_rpt_valid),
     .rpt_beat(part_rpt_beat),
     .rpt_data(part_rpt_data),
+    .part_restart(|part_bist_busy),
     .osc_freq(part_osc_freq),
     .osc_phase(part_osc_phase),
     .osc_load_frame(part_osc_load_frame),
@@ -388,11 +392,13 @@ module prx_top
     .bist_discard_count(bist_discard_count),
     .frame_cut_count(frame_cut_count),
     .stamp(stamp),
+    .window_tag(window_tag),
     .frame_valid(frame_valid),
     .frame_data(frame_data),
     .frame_last(frame_last),
     .frame_ready(frame_ready),
     .link_reset(link_reset),
+    .frame_pending(frame_pending_seen),
     .bist_start(bist_start),
     .bist_busy(core_bist_busy),
     .bist_done(core_bist_done),
@@ -417,6 +423,7 @@ module prx_top
   prx_async_fifo #(.WIDTH(COMMAND_W), .ADDR_W(RX_ADDR_W)) u_rx_fifo (
     .wr_clk(sys_clock),
     .wr_rst_n(sys_link_reset_n),
+    .wr_feeder_rst_n(sys_reset_n),
     .wr_valid(rx_push_valid),
     .wr_data(rx_push_data),
     .wr_ready(rx_push_ready),
@@ -446,6 +453,7 @@ module prx_top
     .reply_address(reply_address),
     .reply_data(reply_data),
     .reply_done(reply_done),
+    .window_tag(window_tag),
     .cfg_valid(part_cfg_valid),
     .cfg_write(cfg_write),
     .cfg_addr(cfg_addr),
@@ -508,6 +516,7 @@ module prx_top
   prx_async_fifo #(.WIDTH(32), .ADDR_W(TX_ADDR_W)) u_tx_fifo (
     .wr_clk(smp_clock),
     .wr_rst_n(smp_link_reset_n),
+    .wr_feeder_rst_n(smp_reset_n),
     .wr_valid(tx_push_valid),
     .wr_data(tx_push_data),
     .wr_ready(tx_push_ready),
@@ -530,7 +539,17 @@ module prx_top
     .link_up(tx_sys_up),
     .mcu_tx_valid(mcu_tx_valid),
     .mcu_tx_data(mcu_tx_data),
-    .mcu_tx_ready(mcu_tx_ready)
+    .mcu_tx_ready(mcu_tx_ready),
+    .frame_pending(frame_pending)
+  );
+
+  // One stage more than the reset that reaches clk_smp, so that the frame
+  // reader sees the level from before a sys_rst_n when the link reset arrives
+  prx_sync #(.STAGES(3)) u_frame_pending_sync (
+    .clk(smp_clock),
+    .rst_n(smp_reset_n),
+    .d(frame_pending),
+    .q(frame_pending_seen)
   );
 
   // memory BIST control and the test access port

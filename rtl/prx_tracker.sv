@@ -8,6 +8,7 @@ module prx_tracker
   input  logic                                       test_enable,
   input  logic                                       blocked,
   input  logic [2:0]                                 window_code,
+  input  logic [1:0]                                 window_tag,
   input  logic                                       report_done,
   input  logic [BINS-1:0][INDEX_W-1:0]               report_rank0,
 
@@ -52,6 +53,7 @@ module prx_tracker
   logic [LANES-1:0]                         next_slot;
   logic [LANES-1:0]                         follows;
   logic [LANES-1:0]                         opens;
+  logic [LANES-1:0][CODE_W-1:0]             next_code;
 
   logic [SLOTS-1:0][TAG_W-1:0]              tag_q;
   logic [SLOTS-1:0][CODE_W-1:0]             code_q;
@@ -60,6 +62,7 @@ module prx_tracker
   logic [SLOTS-1:0][LANES-1:0]              closed_q;
   logic [SLOTS-1:0]                         init;
   logic [SLOTS-1:0][TAG_W-1:0]              init_tag;
+  logic [SLOTS-1:0][CODE_W-1:0]             init_code;
   logic [SLOTS-1:0]                         init_restart;
   logic [SLOTS-1:0][LANES-1:0]              close_set;
   logic [SLOTS-1:0]                         completes;
@@ -116,6 +119,12 @@ module prx_tracker
     assign follows[i] = tag_q[next_slot[i]] == next_index[i];
     assign opens[i] = closes[i] & ~follows[i];
 
+    // The close of the tagged window takes the latest code, and every other
+    // close keeps the code in use. The top tags a write with a window that no
+    // partition can have closed when the write lands, so all four change
+    // length at the same window index.
+    assign next_code[i] = (index_q[i] == window_tag) ? window_code : lane_code_q[i];
+
     // A lane that closes after the other takes the code that the first
     // close chose, so both lanes use one length for each window index.
     always_ff @(posedge clk or negedge rst_n) begin
@@ -137,7 +146,7 @@ module prx_tracker
         if (closes[i]) begin
           count_q[i] <= '0;
           index_q[i] <= next_index[i];
-          lane_code_q[i] <= follows[i] ? code_q[next_slot[i]] : window_code;
+          lane_code_q[i] <= follows[i] ? code_q[next_slot[i]] : next_code[i];
         end else if (event_next[i]) begin
           count_q[i] <= count_q[i] + 1'b1;
         end
@@ -150,13 +159,15 @@ module prx_tracker
     for (int s = 0; s < SLOTS; s++) begin
       init[s] = restart;
       init_tag[s] = TAG_W'(-s);
+      init_code[s] = window_code;
       init_restart[s] = 1'b1;
       if (!restart) begin
         for (int i = LANES - 1; i >= 0; i--) begin
           if (opens[i] && (next_slot[i] == s[0])) begin
             init[s] = 1'b1;
             init_tag[s] = next_index[i];
-            init_restart[s] = window_code != lane_code_q[i];
+            init_code[s] = next_code[i];
+            init_restart[s] = next_code[i] != lane_code_q[i];
           end
         end
       end
@@ -186,7 +197,7 @@ module prx_tracker
         slot_electrode_q <= '0;
       end else begin
         slot_tag_q <= init_tag[s];
-        slot_code_q <= window_code;
+        slot_code_q <= init_code[s];
         slot_restart_q <= init_restart[s];
         slot_electrode_q <= rank0;
       end

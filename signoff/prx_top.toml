@@ -157,7 +157,7 @@ reason = "a BIST read differs from its background only in a defective macro, and
 
 [[coverage.exclude]]
 module = "prx_tracker"
-text = ["lane_code_q[i] <= follows[i] ? code_q[next_slot[i]] : window_code;"]
+text = ["lane_code_q[i] <= follows[i] ? code_q[next_slot[i]] : next_code[i];"]
 reason = "with LANES = 1 the only lane opens every window slot itself, so the slot of its next window never already carries the next index and follows stays low; only a second lane can open that slot first"
 
 [[coverage.exclude]]
