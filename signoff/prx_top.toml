@@ -70,11 +70,45 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the top's flops are stitched into the partitions' chains after placement"
 
-# Each reset pin reaches only its domain's reset synchronizer and the
-# synchronizer that brings it into the other domain of the crossing FIFOs
+# Resets that reach storage without reset, one entry for each path from a
+# reset pin to the crossing FIFOs' memory writes. A reset is asserted at once
+# but reaches its flops at different times, and this check does not judge
+# reset-domain crossings, so each reason says why that reset's spreading
+# writes no word that the other side can read.
 [[crossing]]
 scheme = "reset"
-from = ["smp_rst_n", "sys_rst_n", "tap_trst_n"]
+from = ["sys_rst_n"]
+to = ["u_sys_reset_sync*"]
+modes = ["func", "bist"]
+reason = "sys_reset_n clears the receive decoder and the receive FIFO's write enable directly, and that FIFO's write pointers and ready one flop later through u_smp_reset_in_sys, so the memory write is off before any pointer bit changes, and a word that the decoder offers while it is cleared is never written at a partly cleared pointer. The decoder's data words, which have no reset, are used only after a new header"
+
+[[crossing]]
+scheme = "reset"
+from = ["smp_rst_n"]
+to = ["u_smp_reset_sync*"]
+modes = ["func", "bist"]
+reason = "smp_reset_n clears the transmit arbiter, the frame reader and the transmit FIFO's write enable directly, and that FIFO's write pointers and ready one flop later through u_sys_reset_in_smp, so the memory write is off before any pointer bit changes, and a word offered while the feeders are cleared is never written at a partly cleared pointer. The other storage without reset that this reset's spreading can write (the command executor's captured command, the frame reader's stages and queue, the result writer's address and data, the result buffer) is read only through valid and state flops that the same reset clears, so nothing written then is used"
+
+[[crossing]]
+scheme = "reset"
+from = ["smp_rst_n"]
+to = ["u_smp_reset_in_sys*"]
+modes = ["func", "bist"]
+reason = "smp_rst_n reaches the receive FIFO's write side through this synchronizer, whose output changes just after a clk_sys edge and is timed to the write pointers and the ready, so the receive decoder, which runs on, finds the side held at the next edge and writes nothing"
+
+[[crossing]]
+scheme = "reset"
+from = ["sys_rst_n"]
+to = ["u_sys_reset_in_smp*"]
+modes = ["func", "bist"]
+reason = "sys_rst_n reaches the transmit FIFO's write side through this synchronizer, whose output changes just after a clk_smp edge and is timed to the write pointers and the ready, so the transmit arbiter, which runs on, finds the side held at the next edge and writes nothing"
+
+# The TAP reset pin reaches only its domain's reset synchronizer. The other
+# two pins, which also reach the synchronizer that brings them into the other
+# domain of the crossing FIFOs, stand above with their reasons.
+[[crossing]]
+scheme = "reset"
+from = ["tap_trst_n"]
 modes = ["func", "bist"]
 reason = "asynchronous assertion, release through each domain's own synchronizer"
 
@@ -115,6 +149,13 @@ scheme = "synchroniser"
 from = ["u_bist_ctrl.busy", "u_bist_ctrl.done", "u_bist_ctrl.u_request_sync.stage[1]"]
 to = ["u_tap.u_busy_sync*", "u_tap.u_done_sync*", "u_tap.u_acknowledge_sync*"]
 reason = "BIST status and the acknowledge of the start request, levels brought into tck"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_link_tx.frame_pending"]
+to = ["u_frame_pending_sync*"]
+stages = 3
+reason = "frame pending on the transmit side, a level brought into clk_smp in one stage more than the link reset, so that the frame reader still sees its value from before a sys_rst_n when the link reset arrives"
 
 # Data that a synchronized flag qualifies
 [[crossing]]
