@@ -153,7 +153,8 @@ module prx_frame_reader
   // A frame is cut when the link resets while the reader still sends it, or
   // while the transmit side still holds words of it. The transmit side's level
   // crosses in one stage more than the link reset, so it still shows the state
-  // from before the reset when the reset arrives here.
+  // from before the reset when the reset arrives here, unless the two
+  // synchronizers resolve a metastable sample one edge apart.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       link_reset_q <= 1'b1;

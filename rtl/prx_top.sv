@@ -543,7 +543,7 @@ module prx_top
     .frame_pending(frame_pending)
   );
 
-  // One stage more than the reset that reaches clk_smp, so that the frame
+  // One stage more than the link reset that reaches clk_smp, so that the frame
   // reader sees the level from before a sys_rst_n when the link reset arrives
   prx_sync #(.STAGES(3)) u_frame_pending_sync (
     .clk(smp_clock),
