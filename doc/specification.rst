@@ -23,21 +23,40 @@ one lane, the size that comes nearest the planned 26,000 cells a partition
 2.4 MS/s. The RTL, the model and the testbenches keep both sizes.
 
 Samples are grouped into bursts of eight valid samples of one electrode. Each
-lane keeps a count *k* of the valid samples in its current burst and the
-burst's electrode *e*. For each valid sample with index *x*:
+lane keeps a count *k* of the samples in its current burst and the burst's
+electrode *e*, and it can hold back one sample, of index *s*, until the next
+sample shows which burst it belongs to. A burst with a wrong sample is *bad*.
+A burst starts on a clean boundary when the burst before it was complete and
+good. For each valid sample with index *x*:
 
 * With *k* = 0, the sample starts a burst: *e* = *x*, *k* = 1.
-* With *x* = *e*, *k* increments. At *k* = 8 the burst is complete and *k*
-  returns to 0.
-* With *x* /= *e*, the partial burst is dropped and counted, and the sample
-  starts the next burst as its first sample (*e* = *x*, *k* = 1).
+* With no sample held and *x* = *e*, *k* increments. At *k* = 8 the burst is
+  complete and *k* returns to 0.
+* With no sample held, *x* /= *e* and *k* = 1, in a burst that started on a
+  clean boundary, the first sample was a wrong first sample of the burst of
+  *x*. The burst goes on as a bad burst of *x* (*e* = *x*, *k* = 2).
+* In any other case with no sample held and *x* /= *e*, the sample is held
+  (*s* = *x*) and no burst ends yet.
+* With a sample held and *x* = *e*, the held sample was a wrong sample of this
+  burst, which is bad and counts both samples. If the held sample was the
+  eighth, the burst is complete at it and *x* starts a burst. Otherwise *k*
+  increases by two, and at *k* = 8 the burst is complete.
+* With a sample held and *x* = *s*, the burst of *e* ends as a partial burst,
+  and the burst of *s* goes on with *k* = 2.
+* With a sample held and *x* equal to neither, a held eighth sample completes
+  the burst of *e* as a bad burst, and *x* starts a burst. Otherwise the burst
+  of *e* ends as a partial burst, the burst of *s* goes on with *k* = 1, and
+  *x* is held.
 
-A complete burst whose electrode is not owned by the lane is dropped and
-counted. Cycles without ``valid`` do not end a burst. A dropped burst, complete
-or partial, still counts as one burst of the window, so a lane's windows stay
-aligned with the sweep when data is lost. Only the partial burst is lost: a
-lane that starts mid-burst (after a reset or BIST) loses at most the samples
-before the first index change.
+Partial and bad bursts are dropped and counted, and so is a complete burst
+whose electrode is not owned by the lane. Cycles without ``valid`` neither end
+a burst nor release a held sample. A dropped burst still counts as one burst
+of the window, so a lane's windows stay aligned with the sweep when data is
+lost. One wrong index inside a burst costs only that burst, and a lane that
+starts mid-burst (after a reset or BIST) loses at most the samples before the
+first index change. A stream in which every sample carries a new index still
+ends one burst per sample. Two wrong samples in a row are not covered and can
+cost more than one burst.
 
 A sweep is ``LANE_ELECTRODES`` bursts (64 with one lane, 32 with two). A window
 is W sweeps, W = 2\ :sup:`w` with the code *w* of ``WINDOW`` (1 to 4), so a
@@ -60,7 +79,8 @@ at edge *e* is dropped, and counted in ``DROP_LANE`` [31:16], when
 ``bist_start`` was taken at edge *e* or *e* - 1 or ``bist_busy`` is high at
 edge *e*. A burst whose last sample is taken at edge *n* is still handed to
 the accumulators when ``bist_start`` is taken at edge *n* + 3 or later. An
-earlier start abandons it without a count.
+earlier start abandons it without a count. A dropped sample also clears the
+lane's count, its held sample and its burst flags.
 
 Local oscillators
 -----------------
@@ -149,9 +169,12 @@ set. The next read-modify-write of a fresh electrode writes sat24(*c*) in
 place of the total, clears the fresh bit and hands the old total to the close
 pipeline. A sweeper uses idle SRAM cycles to read any electrode that is still
 fresh and write it to zero. It clears the fresh bit with its read, and skips an
-electrode that is in a burst or waiting for its read-modify-write on either
-lane, so two accesses to one address never interleave. Every electrode is thus
-dumped exactly once per window, within one sweep of the close.
+electrode while a lane takes a sample of it, and from the end of a burst until
+that burst's read-modify-write has read, so two accesses to one address never
+interleave. A burst whose samples pause does not hold back the dump of its
+electrode, because the burst belongs to the next window. Every electrode is
+thus dumped exactly once per close, within one sweep of it, whatever the lanes
+do.
 
 The three accumulator macros take one access per cycle. A read-modify-write
 reads in cycle *r*, adds in cycle *r* + 2 when the read data is back, and
@@ -169,7 +192,22 @@ to the closing window. If the last burst was dropped, they are set at the edge
 after the one that takes its event. When a lane's close and the dump of one of
 its electrodes fall on the same edge, the electrode stays fresh.
 
-Reset and the end of a BIST run set every fresh bit and the discard flag. The
+A close takes effect only when the lane's close before it is done: none of the
+lane's electrodes is fresh, and the report of those dumps has been sent or
+discarded. Until then the close waits, and it takes effect in the first cycle
+after both hold, at most 25 cycles after the last of those dumps reads. That
+is at most one sweep and 25 cycles after the close before it took effect.
+Bursts go on while a close waits, and a kept burst adds to its electrode's
+total, which then goes into the waiting close's dump. A close that comes while
+another close of the lane waits joins it, so the windows of both are dumped
+and reported as one. A close waits only when a window is shorter than its
+dumps and report, as in a stream of partial bursts of one sample each, and
+never at full rate with complete bursts. When the windows are long enough
+again, the first window after a waiting close can lack the bursts that went
+into that close's dump, and the reports are exact from the next window on.
+
+Reset and the end of a BIST run set every fresh bit and the discard flag, and
+cancel a waiting close. The
 first dump after them clears the SRAMs and sends no report, and its window is
 marked restart on ``trk_restart``. That dump carries what the SRAMs held before,
 so window 0, the first window of bursts after the reset or BIST, is itself
@@ -187,9 +225,10 @@ each bin,
     mag = max(\|d\ :sub:`I`\|, \|d\ :sub:`Q`\|) + ((3 * min(\|d\ :sub:`I`\|, \|d\ :sub:`Q`\|)) >> 3)
 
 as a 24-bit unsigned value. It keeps the four largest magnitudes of each bin,
-ties going to the lower electrode index. When all 64 electrodes of the window
-are dumped it sends the report (16 beats). The next window close comes at least
-two sweeps later, after the dump has ended.
+ties going to the lower electrode index. After 64 dumps it sends the report (16
+beats), or sends nothing for the dumps that clear the discard flag. A close
+waits for the report of the close before it (see "Accumulators"), so the dumps
+of one window never meet the report of another.
 
 The close pipeline takes one dump per cycle. The first beat of a report is on
 the ``rpt_`` ports nine cycles after the read of the window's last dump, and
@@ -197,10 +236,10 @@ the other 15 follow in consecutive cycles. Rank 0 of each bin becomes the
 latest completed report for the tracked sums in the cycle of beat 15.
 
 A baseline commit is taken only in a cycle that follows one with no fresh
-electrode and no window close, so it never meets the baseline read of a dump.
-It therefore waits from a lane's window close until the last dump of that
-window has read its baselines, which is at most one sweep, and while BIST
-runs.
+electrode, no window close and no waiting close, so it never meets the
+baseline read of a dump. It therefore waits from a lane's window close until
+the last dump of that window has read its baselines, which is at most one
+sweep, and while BIST runs. A close that waits adds its wait.
 
 Tracked sums
 ------------
@@ -219,7 +258,9 @@ kept bursts.
 When both lanes have closed window *n*, the partition presents the sums with
 ``trk_valid``, seven registers after the lane input register: ``trk_valid`` is
 high in cycle *n*\ :sub:`last` + 7, where *n*\ :sub:`last` is the edge at which
-the later lane took the last sample of the window. The last two of these
+the later lane took the last sample of the window. If the window's last burst
+is partial or bad, *n*\ :sub:`last` is the edge that takes the sample which
+decides it. The last two of these
 registers form each bin's tracked magnitude, max(\|I\|, \|Q\|) + ((3 *
 min(\|I\|, \|Q\|)) >> 3) of the tracked sums, on ``trk_magnitude``, so that
 the top compares magnitudes without computing them. Every ``trk_`` output
