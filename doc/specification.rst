@@ -55,8 +55,9 @@ of the window, so a lane's windows stay aligned with the sweep when data is
 lost. One wrong index inside a burst costs only that burst, and a lane that
 starts mid-burst (after a reset or BIST) loses at most the samples before the
 first index change. A stream in which every sample carries a new index still
-ends one burst per sample. Two wrong samples in a row are not covered and can
-cost more than one burst.
+ends one burst per sample. A wrong second sample in a burst that started on a
+clean boundary reads as a wrong first sample, so it costs two bursts. Two wrong
+samples in a row are not covered and can cost more.
 
 A sweep is ``LANE_ELECTRODES`` bursts (64 with one lane, 32 with two). A window
 is W sweeps, W = 2\ :sup:`w` with the code *w* of ``WINDOW`` (1 to 4), so a

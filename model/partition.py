@@ -69,6 +69,9 @@ class Lane:
         self.count = 0
         self.electrode = 0
         self.sums = [0] * (2 * BINS)
+        self.held = None
+        self.bad = False
+        self.clean = False
         self.bursts = 0
         self.window = 0
         self.totals = {}
@@ -106,6 +109,11 @@ class Partition:
         self.window_reports = {}
         self.window_alternatives = {}
         self.code_schedule = [(0, self.window_code)]
+
+        # The restart's own dumps clear the discard flag within a sweep.
+        self.reports_done_by = accept_from + REPORT_LATEST
+        self.on_time = {-1: True}
+        self.open_windows = set()
 
     def cut(self, edge, lenient=False):
         kept = []
@@ -220,23 +228,60 @@ class Partition:
             for cosine, sine in lo:
                 products.append(sample * cosine)
                 products.append(sample * sine)
-            if lane.count == 0:
-                self.start_burst(lane, electrode, products)
-            elif electrode == lane.electrode:
+            self.frame(lane, edge, electrode, products)
+
+    def frame(self, lane, edge, index, products):
+        if lane.count == 0:
+            self.start_burst(lane, index, products)
+            return
+
+        # no sample held
+        if lane.held is None:
+            if index == lane.electrode:
                 lane.count += 1
                 lane.sums = [a + b for a, b in zip(lane.sums, products)]
                 if lane.count == BURST_LEN:
-                    self.end_burst(lane, edge, lane.electrode in lane.owned)
+                    good = not lane.bad
+                    self.end_burst(lane, edge, good and lane.electrode in lane.owned, good)
+            elif lane.clean and lane.count == 1:
+                lane.electrode = index
+                lane.count = 2
+                lane.bad = True
             else:
+                lane.held = (index, products)
+            return
+
+        # a held sample decided by this one
+        held, held_products = lane.held
+        lane.held = None
+        if index == lane.electrode:
+            lane.bad = True
+            if lane.count == BURST_LEN - 1:
                 self.end_burst(lane, edge, False)
-                self.start_burst(lane, electrode, products)
+                self.start_burst(lane, index, products)
+            else:
+                lane.count += 2
+                if lane.count == BURST_LEN:
+                    self.end_burst(lane, edge, False)
+        elif index == held:
+            self.end_burst(lane, edge, False)
+            self.start_burst(lane, held, [a + b for a, b in zip(held_products, products)])
+            lane.count = 2
+        elif lane.count == BURST_LEN - 1:
+            self.end_burst(lane, edge, False)
+            self.start_burst(lane, index, products)
+        else:
+            self.end_burst(lane, edge, False)
+            self.start_burst(lane, held, held_products)
+            lane.held = (index, products)
 
     def start_burst(self, lane, electrode, products):
         lane.count = 1
         lane.electrode = electrode
         lane.sums = products
+        lane.bad = False
 
-    def end_burst(self, lane, edge, kept):
+    def end_burst(self, lane, edge, kept, good=False):
         if kept:
             total = lane.totals.setdefault(lane.electrode, [0] * (2 * BINS))
             for n in range(2 * BINS):
@@ -245,6 +290,8 @@ class Partition:
             lane.drops = min(lane.drops + 1, COUNTER_MAX)
             self.log_counters(edge)
         lane.count = 0
+        lane.bad = False
+        lane.clean = good
         lane.bursts += 1
         code = self.code_of(lane.window)
         if lane.bursts == (1 << code) * LANE_ELECTRODES:
@@ -260,6 +307,10 @@ class Partition:
             self.finish_window(window)
 
     def tracked_electrodes(self, window):
+        # Rank 0 of a report that is open, or that may complete after the
+        # close that latches it, is open too.
+        if window >= 2 and ((window - 2) in self.open_windows or not self.on_time[window - 1]):
+            return None
         report = self.window_reports.get(window - 2)
         if report is None:
             return [0] * BINS
@@ -282,23 +333,50 @@ class Partition:
             totals.update(lane_totals)
         code = self.code_of(window)
         restart = window == 0 or code != self.code_of(window - 1)
+        last = max(edge for edge, _ in lanes.values())
+        closes = {k: edge for k, (edge, _) in lanes.items()}
+
+        # A close that may come before the report of the close before it has
+        # been sent may wait, and may join the next one. The design then
+        # dumps an unknown share of the next window's bursts with it, so the
+        # reports of this window and the next are left open. At most one
+        # report is under way and one close waits, so every report is sent
+        # within two report spans of the latest close.
+        on_time = min(closes.values()) > self.reports_done_by
+        self.on_time[window] = on_time
+        self.reports_done_by = min(max(self.reports_done_by, last) + REPORT_LATEST, last + 2 * REPORT_LATEST)
+        if not (on_time and self.on_time[window - 1]):
+            self.open_windows.add(window)
+
         tracked = self.tracked_electrodes(window)
         zero = [0] * (2 * BINS)
         trk = []
         for b in range(BINS):
-            total = totals.get(tracked[b], zero)
-            trk.append((tracked[b], total[2 * b], total[2 * b + 1]))
-        last = max(edge for edge, _ in lanes.values())
+            electrode = 0 if tracked is None else tracked[b]
+            total = totals.get(electrode, zero)
+            trk.append((electrode, total[2 * b], total[2 * b + 1]))
         self.trk_events.append({
             "epoch": self.epoch, "window": window, "cycle": last + TRK_LATENCY,
             "last": last, "restart": int(restart), "code": code, "bins": trk,
+            "open": tracked is None,
         })
-        closes = {k: edge for k, (edge, _) in lanes.items()}
+        if window in self.open_windows:
+            self.reports.append({
+                "epoch": self.epoch, "window": window, "beats": None, "alternative": None,
+                "closes": closes, "open": True,
+            })
+            return
         self.reports.append({
             "epoch": self.epoch, "window": window, "beats": None, "alternative": None,
             "closes": closes, "totals": totals, "due": last + BASE_GUARD_AFTER,
             "primary": self.window_reports, "others": self.window_alternatives,
         })
+
+    def unpredicted(self):
+        """Windows (epoch, window) whose report or tracked vectors are open"""
+        windows = {(event["epoch"], event["window"]) for event in self.trk_events if event["open"]}
+        windows |= {(report["epoch"], report["window"]) for report in self.reports if report.get("open")}
+        return sorted(windows)
 
     def settle(self, edge=None):
         # Build each report once every commit that its dump may use is known.

@@ -138,6 +138,67 @@ def test_burst_rule():
           "(drops %d, kept %d)" % (drops, len(kept)))
 
 
+def framing_run(indices, start=100, inject=None):
+    # whole bursts of electrodes 0 to 3, then the indices one a cycle
+    cycles = start + 64 + len(indices) + 40
+    lanes = Lanes(LANES, cycles)
+    sequence = [e for e in range(4) for _ in range(8)] + list(indices)
+    for offset, index in enumerate(sequence):
+        lanes.put(0, [start + offset], index, [100 + offset])
+    run = PartitionRun(lanes, [], cycles).run()
+    lane = run.part.lanes[0]
+    return lane.drops, lane.bursts - 4, sorted(lane.totals)
+
+
+def test_framing():
+    whole = [e for e in range(4, 8) for _ in range(8)]
+    cases = [
+        ("wrong middle sample costs one burst", [4, 4, 4, 41, 4, 4, 4, 4] + whole[8:], (1, 4, [0, 1, 2, 3, 5, 6, 7])),
+        ("wrong first sample costs one burst", [41] + [4] * 7 + whole[8:], (1, 4, [0, 1, 2, 3, 5, 6, 7])),
+        ("wrong eighth sample costs one burst", [4] * 7 + [41] + whole[8:], (1, 4, [0, 1, 2, 3, 5, 6, 7])),
+        # A wrong second sample after a clean boundary reads as a wrong first one.
+        ("wrong second sample costs two bursts", [4, 41] + [4] * 6 + whole[8:], (2, 5, [0, 1, 2, 3, 5, 6, 7])),
+        ("lost sample ends a partial burst", [4] * 7 + whole[8:], (1, 4, [0, 1, 2, 3, 5, 6, 7])),
+        ("late start loses only the first burst", [9, 9, 9] + whole[8:], (1, 4, [0, 1, 2, 3, 5, 6, 7])),
+        ("one-sample bursts end one a sample", list(range(10, 42)) + whole, (31, 35, [0, 1, 2, 3, 4, 5, 6, 7])),
+        ("two-sample bursts end one a pair", [e for e in range(10, 26) for _ in range(2)] + whole,
+         (16, 20, [0, 1, 2, 3, 4, 5, 6, 7])),
+    ]
+    for name, indices, expected in cases:
+        result = framing_run(indices)
+        check(name, result == expected, "(drops, bursts, kept: %s)" % (result,))
+
+
+def test_storm():
+    # one-sample bursts at full rate make 128-cycle windows at W = 2, shorter
+    # than their dumps, so their closes may wait and join
+    code = 1
+    start = 600
+    storm = 20 * 128
+    cycles = start + 2 * SWEEP_CYCLES + storm + 6 * (1 << code) * SWEEP_CYCLES + 400
+    pen = Pen(4.0, 1.0, 225e3, 225e3, 500.0, 0.0)
+    scene = Scene([pen], seed=9, noise=0.0, offset=0)
+    lanes = Lanes(LANES, cycles)
+    sweeper = Sweeper(scene, lanes, 0, 0, 0)
+    cycle = sweeper.sweeps(start, 2)
+    for offset in range(storm):
+        lanes.put(0, [cycle + offset], offset % LANE_ELECTRODES, [50])
+    sweeper.sweeps(cycle + storm, 6 * (1 << code))
+    actions = [(8, "osc_frame", [frequency_word(225e3)] * BINS, [0] * BINS), (9, "cfg_write", 0x00, code)]
+    for electrode in range(64):
+        for k in range(4):
+            actions.append((12, "cfg_write", 0x40 + k, 0))
+        actions.append((12, "cfg_write", 0x44, electrode))
+    part = PartitionRun(lanes, actions, cycles).run().part
+    windows = [window for _, window in part.unpredicted()]
+    storm_windows = [event["window"] for event in part.trk_events if start + 2 * SWEEP_CYCLES < event["last"] <= cycle + storm]
+    after = [event["window"] for event in part.trk_events if event["window"] > max(windows, default=0)]
+    check("storm windows left open", bool(windows) and windows[0] <= storm_windows[1] and windows == list(range(windows[0], windows[-1] + 1)),
+          "(open %s, storm %d to %d)" % (windows[:1] + windows[-1:], storm_windows[0], storm_windows[-1]))
+    check("windows predicted again after the storm", len(after) >= 1 and windows[-1] <= storm_windows[-1] + 5,
+          "(predicted %s)" % after)
+
+
 def baseline_load(close, offset, electrode, value):
     word = value & 0xFFFF
     actions = [(close - 12, "cfg_write", 0x40 + k, word) for k in range(4)]
@@ -308,10 +369,23 @@ def test_bist_end(inject):
           "(refused %s, kept %s of %s)" % (refused, kept, edges))
 
 
+def framing_without_hold(part, lane, edge, index, products):
+    if lane.count == 0:
+        part.start_burst(lane, index, products)
+    elif index == lane.electrode:
+        lane.count += 1
+        lane.sums = [a + b for a, b in zip(lane.sums, products)]
+        if lane.count == arith.BURST_LEN:
+            part.end_burst(lane, edge, True, True)
+    else:
+        part.end_burst(lane, edge, False)
+        part.start_burst(lane, index, products)
+
+
 def main():
     parser = argparse.ArgumentParser(description="Self-test of the reference model.")
     parser.add_argument("--inject",
-                        choices=["table", "cordic", "advance", "loop", "guard", "drops", "cut", "end_guard"],
+                        choices=["table", "cordic", "advance", "loop", "guard", "drops", "cut", "end_guard", "framing"],
                         help="break one value on purpose to see the test fail")
     arguments = parser.parse_args()
     if arguments.inject == "table":
@@ -329,10 +403,15 @@ def main():
     if arguments.inject == "cut":
         # a BIST end that keeps the vectors of a window only partly in
         top_run.TopRun.end_bist = lambda self: (setattr(self, "bist_end", None), setattr(self, "bist_done", True))
+    if arguments.inject == "framing":
+        # every index change ends the burst, with no sample held
+        partition.Partition.frame = framing_without_hold
     test_table()
     test_cordic()
     test_arithmetic()
     test_burst_rule()
+    test_framing()
+    test_storm()
     test_baseline_close()
     test_drop_register()
     test_phase_advance(arguments.inject)

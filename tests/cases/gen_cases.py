@@ -186,8 +186,17 @@ def part_sweepers(case, scene):
     return [Sweeper(scene, case.lanes, k, 0, k) for k in range(LANES)]
 
 
+def refuse_open(case, parts):
+    for part in parts:
+        windows = part.unpredicted()
+        if windows:
+            raise ValueError("%s: partition %d closes windows %s before the reports before them may be sent, "
+                             "so the model leaves them open" % (case.name, part.index, windows))
+
+
 def part_expect(case, bist_bound=PART_BIST_BOUND):
     run = PartitionRun(case.lanes, case.actions, case.cycles, bist_bound=bist_bound).run()
+    refuse_open(case, [run.part])
     reads = {}
     for edge, action, code, status in run.reads:
         reads[id(action)] = run.read_value(edge, action[2], code, status) & action[3]
@@ -637,6 +646,7 @@ def top_sweepers(case, scene):
 
 def top_expect(case):
     run = TopRun(case.lanes, case.actions, case.cycles).run()
+    refuse_open(case, run.parts)
     values = {id(action): value for action, value in run.reads}
     for action, _ in run.reads:
         if action[2] == 0x050:
