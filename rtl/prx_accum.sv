@@ -54,6 +54,7 @@ module prx_accum
   logic dump_valid;
   logic [INDEX_W-1:0] dump_electrode;
   logic accum_idle;
+  logic window_end;
   logic mag_valid;
   logic [INDEX_W-1:0] mag_electrode;
   logic [BINS-1:0][MAG_W-1:0] magnitude;
@@ -78,6 +79,7 @@ module prx_accum
     .hold(bist_busy),
     .bist_start(bist_start),
     .restart(restart),
+    .window_end(window_end),
     .burst_valid(burst_valid),
     .burst_keep(burst_keep),
     .burst_last(burst_last),
@@ -128,7 +130,8 @@ module prx_accum
     .rpt_valid(rpt_valid),
     .rpt_beat(rpt_beat),
     .rpt_data(rpt_data),
-    .discard_pending(discard_pending)
+    .discard_pending(discard_pending),
+    .window_end(window_end)
   );
 
   // memory BIST

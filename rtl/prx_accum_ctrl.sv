@@ -8,6 +8,7 @@ module prx_accum_ctrl
   input  logic hold,
   input  logic bist_start,
   input  logic restart,
+  input  logic window_end,
 
   // burst events
   input  logic [LANES-1:0] burst_valid,
@@ -85,6 +86,11 @@ module prx_accum_ctrl
   logic [ELECTRODES-1:0] fresh_set;
   logic [ELECTRODES-1:0] fresh_clear;
   logic [ELECTRODES-1:0] fresh_next;
+  logic [LANES-1:0] close_request;
+  logic [LANES-1:0] close_wait_q;
+  logic [LANES-1:0] close_apply;
+  logic [LANES-1:0] report_owed_q;
+  logic [LANES-1:0] settled_q;
   logic [2*LANES-1:0] busy_valid;
   logic [2*LANES-1:0][INDEX_W-1:0] busy_electrode;
   logic fetch_valid;
@@ -167,6 +173,28 @@ module prx_accum_ctrl
   assign read = (|grant) | sweep_grant;
   assign read_dump = (|(grant & lane_fresh)) | sweep_grant;
 
+  // hold a close until the lane's previous dumps and report are done
+  // The report counts 64 dumps a window with no other tie to the closes, so
+  // a close that came sooner would put its dumps into the report before. A
+  // close that arrives while one waits joins it. The settled flag is one
+  // cycle old, so it is cleared in the cycle after a close takes effect.
+  assign close_request = issue & pend_last;
+  assign close_apply = (close_request | close_wait_q) & settled_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      close_wait_q <= '0;
+      report_owed_q <= '1;
+      settled_q <= '0;
+    end else begin
+      for (int l = 0; l < LANES; l++) begin
+        close_wait_q[l] <= (close_request[l] | close_wait_q[l]) & ~settled_q[l] & ~restart;
+        report_owed_q[l] <= restart | close_apply[l] | (report_owed_q[l] & ~window_end);
+        settled_q[l] <= ~(|(fresh & owned_mask(l))) & ~report_owed_q[l] & ~close_apply[l] & ~restart;
+      end
+    end
+  end
+
   // update fresh bits
   // A close and a clear of one electrode in the same cycle leave it fresh,
   // because the clearing access belongs to the window that is closing.
@@ -174,7 +202,7 @@ module prx_accum_ctrl
     fresh_set = '0;
     fresh_clear = '0;
     for (int l = 0; l < LANES; l++) begin
-      if (issue[l] && pend_last[l]) begin
+      if (close_apply[l]) begin
         fresh_set = fresh_set | owned_mask(l);
       end
       if (grant[l]) begin
@@ -199,11 +227,11 @@ module prx_accum_ctrl
   end
 
   // list busy electrodes for the sweeper
-  // The sweeper reads an electrode two cycles after it was last off this
-  // list. A lane shows each burst from at least two cycles before its event
-  // through the event, and an event stays listed until its read, so no lane
-  // access reads in the two cycles before a sweep read. None reads in the two
-  // cycles after it either, because a waiting lane holds the sweeper off.
+  // The sweeper picks an electrode from this list two cycles before its read.
+  // A lane lists a burst from its last sample until its read, which comes at
+  // least four cycles after that sample, so any sweep read within two cycles
+  // of a burst's read was picked while the burst was listed. A paused burst
+  // is not listed, so its electrode's closed window can still be dumped.
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
       busy_valid[2*l] = lane_active[l];
@@ -283,7 +311,8 @@ module prx_accum_ctrl
 
   // drive the baseline macros
   // The commit is offered only in a cycle that follows one with no fresh
-  // electrode and no close, so it never meets the baseline read of a dump.
+  // electrode and no close, waiting or not, so it never meets the baseline
+  // read of a dump.
   assign commit = base_commit_valid & base_commit_ready;
   assign base_men = commit | read_dump;
   assign base_wen = commit;
@@ -294,7 +323,7 @@ module prx_accum_ctrl
     if (!rst_n) begin
       base_commit_ready <= 1'b0;
     end else begin
-      base_commit_ready <= ~(|fresh) & ~(|(issue & pend_last)) & ~hold & ~bist_start;
+      base_commit_ready <= ~(|fresh) & ~(|close_request) & ~(|close_wait_q) & ~hold & ~bist_start;
     end
   end
 

@@ -41,12 +41,18 @@ module prx_lane
   logic                 accepted;
   logic                 in_burst;
   logic                 same;
-  logic                 starts;
+  logic                 same_held;
+  logic                 held_last;
+  logic                 continues;
+  logic                 ends;
   logic                 completes;
-  logic                 breaks;
   logic                 owned;
   logic [COUNT_W-1:0]   count_q;
   logic [INDEX_W-1:0]   electrode_q;
+  logic                 held_q;
+  logic [INDEX_W-1:0]   held_electrode_q;
+  logic                 bad_q;
+  logic                 clean_q;
 
   logic                 accepted2_q;
   logic                 first2_q;
@@ -60,12 +66,17 @@ module prx_lane
   logic [INDEX_W-1:0]   electrode3_q;
 
   // frame the samples into bursts
+  // A sample of another index is held until the next one shows whether it
+  // was a wrong sample of this burst or the start of the next, so that one
+  // wrong index costs one burst. The held sample keeps the count it found.
   assign accepted = sample_valid & ~blocked;
   assign in_burst = count_q != '0;
   assign same = sample_electrode == electrode_q;
-  assign starts = accepted & (~in_burst | ~same);
-  assign completes = accepted & in_burst & same & (count_q == LAST_COUNT);
-  assign breaks = accepted & in_burst & ~same;
+  assign same_held = sample_electrode == held_electrode_q;
+  assign held_last = count_q == LAST_COUNT;
+  assign continues = in_burst & (held_q ? same_held : same);
+  assign ends = accepted & ((~held_q & same & held_last) | (held_q & (~same | (count_q >= COUNT_W'(BURST_LEN - 2)))));
+  assign completes = accepted & ~held_q & same & held_last & ~bad_q;
   // Divide in 32 bits, because 64 electrodes a lane do not fit the index width.
   assign owned = (32'(electrode_q) / LANE_ELECTRODES) == LANE;
 
@@ -73,15 +84,64 @@ module prx_lane
     if (!rst_n) begin
       count_q <= '0;
       electrode_q <= '0;
+      held_q <= 1'b0;
+      held_electrode_q <= '0;
+      bad_q <= 1'b0;
+      clean_q <= 1'b0;
     end else if (blocked) begin
       count_q <= '0;
-    end else if (starts) begin
-      count_q <= COUNT_W'(1);
-      electrode_q <= sample_electrode;
-    end else if (completes) begin
-      count_q <= '0;
+      held_q <= 1'b0;
+      bad_q <= 1'b0;
+      clean_q <= 1'b0;
     end else if (accepted) begin
-      count_q <= count_q + 1'b1;
+      if (!in_burst) begin
+        count_q <= COUNT_W'(1);
+        electrode_q <= sample_electrode;
+        bad_q <= 1'b0;
+      end else if (!held_q) begin
+        if (same) begin
+          count_q <= count_q + 1'b1;
+          if (held_last) begin
+            bad_q <= 1'b0;
+            clean_q <= ~bad_q;
+          end
+        end else if (clean_q && count_q == COUNT_W'(1)) begin
+          // a wrong first sample of this index's burst
+          count_q <= COUNT_W'(2);
+          electrode_q <= sample_electrode;
+          bad_q <= 1'b1;
+        end else begin
+          held_q <= 1'b1;
+          held_electrode_q <= sample_electrode;
+        end
+      end else begin
+        held_q <= 1'b0;
+        clean_q <= 1'b0;
+        if (same) begin
+          // the held sample was a wrong sample of this burst
+          if (held_last) begin
+            count_q <= COUNT_W'(1);
+            bad_q <= 1'b0;
+          end else begin
+            count_q <= count_q + COUNT_W'(2);
+            bad_q <= count_q != COUNT_W'(BURST_LEN - 2);
+          end
+        end else if (same_held) begin
+          count_q <= COUNT_W'(2);
+          electrode_q <= held_electrode_q;
+          bad_q <= 1'b0;
+        end else if (held_last) begin
+          count_q <= COUNT_W'(1);
+          electrode_q <= sample_electrode;
+          bad_q <= 1'b0;
+        end else begin
+          count_q <= COUNT_W'(1);
+          electrode_q <= held_electrode_q;
+          bad_q <= 1'b0;
+          held_q <= 1'b1;
+          held_electrode_q <= sample_electrode;
+        end
+      end
     end
   end
 
@@ -100,8 +160,8 @@ module prx_lane
       electrode3_q <= '0;
     end else begin
       accepted2_q <= accepted;
-      first2_q <= starts;
-      event2_q <= (completes | breaks);
+      first2_q <= accepted & ~continues;
+      event2_q <= ends;
       keep2_q <= completes & owned;
       electrode2_q <= electrode_q;
       accepted3_q <= accepted2_q;
@@ -145,10 +205,10 @@ module prx_lane
     end
   end
 
-  // Show the oldest burst not yet presented. A newer burst is hidden only
-  // for the three cycles after the older one ends, and so is shown for at
-  // least seven cycles before its own burst_valid.
-  assign lane_active = burst_valid | event3_q | event2_q | in_burst | accepted;
+  // Show the oldest ended burst not yet presented, else the sample taken in
+  // this cycle. A kept burst ends at least six samples after the burst before
+  // it, so its own last sample and end stages are never hidden.
+  assign lane_active = burst_valid | event3_q | event2_q | accepted;
 
   always_comb begin
     if (burst_valid) begin
@@ -157,8 +217,6 @@ module prx_lane
       lane_electrode = electrode3_q;
     end else if (event2_q) begin
       lane_electrode = electrode2_q;
-    end else if (in_burst) begin
-      lane_electrode = electrode_q;
     end else begin
       lane_electrode = sample_electrode;
     end

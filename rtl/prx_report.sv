@@ -14,7 +14,8 @@ module prx_report
   output logic rpt_valid,
   output logic [3:0] rpt_beat,
   output logic [29:0] rpt_data,
-  output logic discard_pending
+  output logic discard_pending,
+  output logic window_end
 );
 
   localparam int BEATS = BINS * RANKS;
@@ -35,6 +36,7 @@ module prx_report
   assign insert = mag_valid & ~discard_pending;
   assign final_beat = sending & (beat == 4'(BEATS - 1));
   assign clear = final_beat | restart;
+  assign window_end = final_beat | (last_dump & discard_pending);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
