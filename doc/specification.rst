@@ -80,8 +80,8 @@ at edge *e* is dropped, and counted in ``DROP_LANE`` [31:16], when
 ``bist_start`` was taken at edge *e* or *e* - 1 or ``bist_busy`` is high at
 edge *e*. A burst whose last sample is taken at edge *n* is still handed to
 the accumulators when ``bist_start`` is taken at edge *n* + 3 or later. An
-earlier start abandons it without a count. A dropped sample also clears the
-lane's count, its held sample and its burst flags.
+earlier start abandons it without a count. While the lanes drop samples,
+their counts, held samples and burst flags stay cleared.
 
 Local oscillators
 -----------------
