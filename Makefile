@@ -159,10 +159,11 @@ check-prx_part-floorplan: $(PART_FLOORPLAN_LAYOUTS)
 	$(FLOORPLAN_CHECK) 2>&1 | tee $(BUILD_ROOT)/prx_part/logs/check_floorplan.log
 
 # The same check must fail on a deliberately wrong setting and on the routed
-# partition with every third cell removed
+# partition with every third cell removed, with no miss kept open by
+# signoff/pending
 test-check-floorplan: $(PART_FLOORPLAN_LAYOUTS)
 	@$(call expect_floorplan_faults,test-check-floorplan,\
-	  PRX_SETTINGS=tests/cases/floorplan_wrong_layers.tcl PRX_CHECK_EDIT=tests/cases/utilization_fault.tcl $(FLOORPLAN_CHECK),\
+	  PRX_PENDING=/dev/null PRX_SETTINGS=tests/cases/floorplan_wrong_layers.tcl PRX_CHECK_EDIT=tests/cases/utilization_fault.tcl $(FLOORPLAN_CHECK),\
 	  $(BUILD_ROOT)/prx_part/logs/check_floorplan_wrong.log,"signal layers Metal1-TopMetal1" "routed utilization [0-9]")
 
 # Own checks of the top floorplan. Utilization is judged on the routed top.

@@ -213,7 +213,7 @@ specification's band applies to the final layout. The placed figure is printed b
 ``note:`` line and is not judged. The check fails on any of these:
 
 * the utilization setting is not 62%, the routed cells and macros, without
-  fill cells, fill the core below 61.5% or above 66.0%, or the routed DEF is
+  fill cells, fill the core below 60.5% or above 63.5%, or the routed DEF is
   missing,
 * the signal layers are not exactly Metal1 to Metal5, or a pin layer lies
   outside Metal2 to Metal5,
@@ -225,7 +225,12 @@ specification's band applies to the final layout. The placed figure is printed b
   lane before it, or any other port is not on the north edge,
 * a supply pin is not on TopMetal1, or a supply net has a strap on Metal5.
 
-``make test-check-floorplan`` runs the same check on
+A routed utilization outside the band is printed as a ``pending:`` line, and
+does not fail the check, while ``signoff/pending`` holds a row with the key
+``prx_part-utilization``. Such a row fails the check once the figure lies in
+the band, so that it is removed.
+
+``make test-check-floorplan`` runs the same check, with an empty pending list, on
 ``tests/cases/floorplan_wrong_layers.tcl``, whose signals go up to TopMetal1,
 with ``PRX_CHECK_EDIT=tests/cases/utilization_fault.tcl``, which removes every
 third cell from each layout that the check reads. On the layout of run

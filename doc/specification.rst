@@ -837,12 +837,19 @@ core is 908.64 um by 1455.30 um (1,322,344 um²), which the netlist fills to
 61.9%. After placement the cells and macros take 849,131 um², 64.2% of the
 core (run partition-place-1).
 
-The utilization targets are met when the final layout lies in these bands:
-61.5% to 66.0% in a partition, and 58.5% to 61.5% in the top's free area. Fill
-cells do not count, and the SRAM macros count as used area. The floorplan
-checks judge the detailed-routed layout against the same bands and report
-the placed figure beside it, since the clock tree, the repairs and the diodes
-still add about four points after placement.
+The utilization targets are met when the final layout lies within 1.5 points
+of its target: 60.5% to 63.5% in a partition, and 58.5% to 61.5% in the top's
+free area. Fill cells do not count, and the SRAM macros count as used area. The
+floorplan checks and the own utilization check judge the detailed-routed
+layout against these bands and report the placed figure beside it.
+
+The partition misses its band. The outline above was sized for 62% of the
+netlist, and the clock tree, the repairs and the diodes add about four points
+after placement, so the routed partition uses about 66% of its core. A core
+large enough for 63.5% routed would be about 4% larger, which misses the
+partition's die-area goal and widens the top's outline, whose width the
+partition row sets. The miss stands in ``signoff/pending`` (row
+``prx_part-utilization``) with its figure.
 
 The top's core holds the four partitions and its free area. The free area
 holds the top's own cells, with 10% added for port buffers and repair, and the

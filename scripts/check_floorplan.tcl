@@ -16,11 +16,12 @@ if {[info exists ::env(PRX_ROUTED_DEF)]} {
 }
 puts "check_floorplan: $def against $settings"
 source $settings
+source scripts/pending_rows.tcl
 
 # Targets of the specification
 set target_utilization 0.62
-set utilization_min 61.5
-set utilization_max 66.0
+set utilization_min 60.5
+set utilization_max 63.5
 set target_channel_max 40.0
 set target_signal_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
 set target_supply_layer TopMetal1
@@ -131,7 +132,13 @@ if {$routed_block eq "NULL"} {
   set text [format "routed utilization %.2f%% of %d cells and macros, band %.1f%% to %.1f%%" \
     $routed_utilization $cells $utilization_min $utilization_max]
   if {$routed_utilization < $utilization_min || $routed_utilization > $utilization_max} {
-    fail $text
+    if {[pending_row prx_part-utilization]} {
+      puts "pending: $text (listed as prx_part-utilization)"
+    } else {
+      fail $text
+    }
+  } elseif {[pending_row prx_part-utilization]} {
+    fail "$text, but signoff/pending still lists prx_part-utilization"
   } else {
     pass $text
   }

@@ -7,6 +7,7 @@ if {![file isfile $database]} {
   error "utilization: $database is missing"
 }
 puts "utilization: $level from $database"
+source scripts/pending_rows.tcl
 read_db $database
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -31,7 +32,7 @@ if {[info exists ::env(PRX_UTIL_EDIT)] && $::env(PRX_UTIL_EDIT) ne ""} {
 
 # The specification's targets, on the final database, with the bands of the
 # floorplan checks ("Areas and utilization")
-set targets {prx_part {62.0 61.5 66.0} prx_top {60.0 58.5 61.5}}
+set targets {prx_part {62.0 60.5 63.5} prx_top {60.0 58.5 61.5}}
 set channel_max 40.0
 
 # Sort the instances
@@ -61,9 +62,16 @@ foreach inst $parts {
 lassign [dict get $targets $level] target low high
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $free_area}]
 set what [expr {$level eq "prx_top" ? "free-area utilization" : "utilization"}]
-judge [expr {$utilization >= $low && $utilization <= $high}] \
-  [format "%s %s %.2f%% (%.0f um2 of cells, %.0f um2 of macros in %.0f um2), target %.0f%%, %.1f%% to %.1f%%" \
-    $level $what $utilization $cell_area $macro_area $free_area $target $low $high]
+set text [format "%s %s %.2f%% (%.0f um2 of cells, %.0f um2 of macros in %.0f um2), target %.0f%%, %.1f%% to %.1f%%" \
+  $level $what $utilization $cell_area $macro_area $free_area $target $low $high]
+set in_band [expr {$utilization >= $low && $utilization <= $high}]
+if {!$in_band && [pending_row $level-utilization]} {
+  puts "pending: $text (listed as $level-utilization)"
+} elseif {$in_band && [pending_row $level-utilization]} {
+  judge 0 "$text, but signoff/pending still lists $level-utilization"
+} else {
+  judge $in_band $text
+}
 
 # Channels between the partitions: width, and no cell or row in them
 if {$level eq "prx_top"} {

@@ -302,7 +302,7 @@ test-own-via-units:
 
 test-own-utilization:
 	@log=$(OWN_FAULTS)/utilization.log; mkdir -p $(OWN_FAULTS); \
-	if $(MAKE) --no-print-directory own-utilization OWN_DIR=$(OWN_FAULTS)/own OWN_UTIL_FAULT=tests/cases/utilization_fault.tcl > $$log 2>&1; then \
+	if PRX_PENDING=/dev/null $(MAKE) --no-print-directory own-utilization OWN_DIR=$(OWN_FAULTS)/own OWN_UTIL_FAULT=tests/cases/utilization_fault.tcl > $$log 2>&1; then \
 	  cat $$log; echo "test-own-utilization: the check passed the fault"; exit 1; \
 	fi; \
 	grep -E "^fail: (prx_part utilization|channel between u_part2 and u_part3 is [0-9.]+ um)" $$log; \
