@@ -32,17 +32,17 @@ good. For each valid sample with index *x*:
 * With *k* = 0, the sample starts a burst: *e* = *x*, *k* = 1.
 * With no sample held and *x* = *e*, *k* increments. At *k* = 8 the burst is
   complete and *k* returns to 0.
-* With no sample held, *x* /= *e* and *k* = 1, in a burst that started on a
-  clean boundary, the first sample was a wrong first sample of the burst of
-  *x*. The burst goes on as a bad burst of *x* (*e* = *x*, *k* = 2).
-* In any other case with no sample held and *x* /= *e*, the sample is held
-  (*s* = *x*) and no burst ends yet.
+* With no sample held and *x* /= *e*, the sample is held (*s* = *x*) and no
+  burst ends yet.
 * With a sample held and *x* = *e*, the held sample was a wrong sample of this
   burst, which is bad and counts both samples. If the held sample was the
   eighth, the burst is complete at it and *x* starts a burst. Otherwise *k*
   increases by two, and at *k* = 8 the burst is complete.
-* With a sample held and *x* = *s*, the burst of *e* ends as a partial burst,
-  and the burst of *s* goes on with *k* = 2.
+* With a sample held, *x* = *s* and *k* = 1, in a burst that started on a clean
+  boundary, the first sample was a wrong sample of the burst of *s*. The burst
+  goes on as a bad burst of *s* (*e* = *s*, *k* = 3) and no burst ends.
+* In any other case with a sample held and *x* = *s*, the burst of *e* ends as
+  a partial burst, and the burst of *s* goes on with *k* = 2.
 * With a sample held and *x* equal to neither, a held eighth sample completes
   the burst of *e* as a bad burst, and *x* starts a burst. Otherwise the burst
   of *e* ends as a partial burst, the burst of *s* goes on with *k* = 1, and
@@ -52,12 +52,12 @@ Partial and bad bursts are dropped and counted, and so is a complete burst
 whose electrode is not owned by the lane. Cycles without ``valid`` neither end
 a burst nor release a held sample. A dropped burst still counts as one burst
 of the window, so a lane's windows stay aligned with the sweep when data is
-lost. One wrong index inside a burst costs only that burst, and a lane that
-starts mid-burst (after a reset or BIST) loses at most the samples before the
-first index change. A stream in which every sample carries a new index still
-ends one burst per sample. A wrong second sample in a burst that started on a
-clean boundary reads as a wrong first sample, so it costs two bursts. Two wrong
-samples in a row are not covered and can cost more.
+lost. One wrong index in any position of a burst costs only that burst, and a
+lane that starts mid-burst (after a reset or BIST) loses at most the samples
+before the first index change. A stream in which every sample carries a new
+index still ends one burst per sample. A wrong eighth sample that carries the
+next burst's index reads as the first sample of that burst, so it ends one
+burst more. Two wrong samples in a row are not covered and can cost more.
 
 A sweep is ``LANE_ELECTRODES`` bursts (64 with one lane, 32 with two). A window
 is W sweeps, W = 2\ :sup:`w` with the code *w* of ``WINDOW`` (1 to 4), so a
