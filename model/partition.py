@@ -256,10 +256,6 @@ class Partition:
                 if lane.count == BURST_LEN:
                     good = not lane.bad
                     self.end_burst(lane, edge, good and lane.electrode in lane.owned, good)
-            elif lane.clean and lane.count == 1:
-                lane.electrode = index
-                lane.count = 2
-                lane.bad = True
             else:
                 lane.held = (index, products)
             return
@@ -276,6 +272,13 @@ class Partition:
                 lane.count += 2
                 if lane.count == BURST_LEN:
                     self.end_burst(lane, edge, False)
+        elif index == held and lane.clean and lane.count == 1:
+            # the first sample of a clean burst was a wrong one
+            lane.electrode = held
+            lane.sums = [a + b for a, b in zip(held_products, products)]
+            lane.count = 3
+            lane.bad = True
+            lane.clean = False
         elif index == held:
             self.end_burst(lane, edge, False)
             self.start_burst(lane, held, [a + b for a, b in zip(held_products, products)])

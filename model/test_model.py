@@ -163,15 +163,15 @@ def framing_run(indices, start=100, inject=None):
 
 def test_framing():
     whole = [e for e in range(4, 8) for _ in range(8)]
-    cases = [
-        ("wrong middle sample costs one burst", [4, 4, 4, 41, 4, 4, 4, 4] + whole[8:], (1, 4, [0, 1, 2, 3, 5, 6, 7])),
-        ("wrong first sample costs one burst", [41] + [4] * 7 + whole[8:], (1, 4, [0, 1, 2, 3, 5, 6, 7])),
-        ("wrong eighth sample costs one burst", [4] * 7 + [41] + whole[8:], (1, 4, [0, 1, 2, 3, 5, 6, 7])),
-        # A wrong second sample after a clean boundary reads as a wrong first one.
-        ("wrong second sample costs two bursts", [4, 41] + [4] * 6 + whole[8:], (2, 5, [0, 1, 2, 3, 5, 6, 7])),
+    cases = []
+    for position in range(1, 9):
+        burst = [4] * 8
+        burst[position - 1] = 41
+        cases.append(("wrong sample %d costs one burst" % position, burst + whole[8:], (1, 4, [0, 1, 2, 3, 5, 6, 7])))
+    cases += [
         ("lost sample ends a partial burst", [4] * 7 + whole[8:], (1, 4, [0, 1, 2, 3, 5, 6, 7])),
         ("late start loses only the first burst", [9, 9, 9] + whole[8:], (1, 4, [0, 1, 2, 3, 5, 6, 7])),
-        ("one-sample bursts end one a sample", list(range(10, 42)) + whole, (31, 35, [0, 1, 2, 3, 4, 5, 6, 7])),
+        ("one-sample bursts end one a sample", list(range(10, 42)) + whole, (32, 36, [0, 1, 2, 3, 4, 5, 6, 7])),
         ("two-sample bursts end one a pair", [e for e in range(10, 26) for _ in range(2)] + whole,
          (16, 20, [0, 1, 2, 3, 4, 5, 6, 7])),
     ]
@@ -393,10 +393,23 @@ def framing_without_hold(part, lane, edge, index, products):
         part.start_burst(lane, index, products)
 
 
+framing_with_hold = partition.Partition.frame
+
+
+def framing_with_merge(part, lane, edge, index, products):
+    if lane.held is None and lane.count == 1 and lane.clean and index != lane.electrode:
+        lane.electrode = index
+        lane.count = 2
+        lane.bad = True
+        return
+    framing_with_hold(part, lane, edge, index, products)
+
+
 def main():
     parser = argparse.ArgumentParser(description="Self-test of the reference model.")
     parser.add_argument("--inject",
-                        choices=["table", "cordic", "advance", "loop", "guard", "drops", "cut", "end_guard", "tag", "framing"],
+                        choices=["table", "cordic", "advance", "loop", "guard", "drops", "cut", "end_guard", "tag", "framing",
+                                 "merge"],
                         help="break one value on purpose to see the test fail")
     arguments = parser.parse_args()
     if arguments.inject == "table":
@@ -417,6 +430,9 @@ def main():
     if arguments.inject == "framing":
         # every index change ends the burst, with no sample held
         partition.Partition.frame = framing_without_hold
+    if arguments.inject == "merge":
+        # a second index at k = 1 of a clean burst is taken at once as a wrong first sample
+        partition.Partition.frame = framing_with_merge
     test_table()
     test_cordic()
     test_arithmetic()
