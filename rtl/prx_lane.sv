@@ -43,6 +43,7 @@ module prx_lane
   logic                 same;
   logic                 same_held;
   logic                 held_last;
+  logic                 clean_first;
   logic                 continues;
   logic                 ends;
   logic                 completes;
@@ -74,8 +75,9 @@ module prx_lane
   assign same = sample_electrode == electrode_q;
   assign same_held = sample_electrode == held_electrode_q;
   assign held_last = count_q == LAST_COUNT;
+  assign clean_first = clean_q & (count_q == COUNT_W'(1));
   assign continues = in_burst & (held_q ? same_held : same);
-  assign ends = accepted & ((~held_q & same & held_last) | (held_q & (~same | (count_q >= COUNT_W'(BURST_LEN - 2)))));
+  assign ends = accepted & ((~held_q & same & held_last) | (held_q & ((~same & ~(same_held & clean_first)) | (count_q >= COUNT_W'(BURST_LEN - 2)))));
   assign completes = accepted & ~held_q & same & held_last & ~bad_q;
   // Divide in 32 bits, because 64 electrodes a lane do not fit the index width.
   assign owned = (32'(electrode_q) / LANE_ELECTRODES) == LANE;
@@ -105,11 +107,6 @@ module prx_lane
             bad_q <= 1'b0;
             clean_q <= ~bad_q;
           end
-        end else if (clean_q && count_q == COUNT_W'(1)) begin
-          // a wrong first sample of this index's burst
-          count_q <= COUNT_W'(2);
-          electrode_q <= sample_electrode;
-          bad_q <= 1'b1;
         end else begin
           held_q <= 1'b1;
           held_electrode_q <= sample_electrode;
@@ -126,6 +123,11 @@ module prx_lane
             count_q <= count_q + COUNT_W'(2);
             bad_q <= count_q != COUNT_W'(BURST_LEN - 2);
           end
+        end else if (same_held && clean_first) begin
+          // a wrong first sample of the held index's burst
+          count_q <= COUNT_W'(3);
+          electrode_q <= held_electrode_q;
+          bad_q <= 1'b1;
         end else if (same_held) begin
           count_q <= COUNT_W'(2);
           electrode_q <= held_electrode_q;
