@@ -63,11 +63,10 @@ if {$level eq "prx_top"} {
 set ::env(PRX_MODE) func
 read_sdc -read_dir /opt/signoff constraints/$level.sdc
 
-# Count the sign-off's 5% late derate into paths between registers at the
-# top. The partition keeps the netlist that its sign-off passed.
-if {$level eq "prx_top"} {
-  set_layout_estimate -figures {derate 0.05}
-}
+# Count the sign-off's 5% late derate into paths between registers. Without
+# it the partition's merge adders met the clock by 0.02 ns in the estimate and
+# missed it by 0.175 ns at sign-off (run fix-1).
+set_layout_estimate -figures {derate 0.05}
 synthesize
 report_results
 report_results > $out/results.rpt
