@@ -27,7 +27,7 @@ proc eco_note {} {
 # Place, route and check what the repair changed, and write the database.
 # The incremental global route must have been started before the repair.
 proc eco_patch {folder} {
-  global route_threads fill_cells
+  global route_threads fill_cells antenna_diode
   set block [ord::get_db_block]
 
   # legalize the new and resized cells alone: every other cell is locked for
@@ -91,6 +91,18 @@ proc eco_patch {folder} {
   detailed_route -output_drc $folder/reports/10_eco_drc.rpt -verbose 1
   set ::eco_violations [drt::detailed_route_num_drvs]
   puts "eco: $::eco_violations violations left by the router"
+
+  # A rerouted net can break an antenna rule that its old wire kept, since
+  # the incremental route does not look at the ratios. Give it a diode and
+  # route again, once.
+  set new_antennas [check_antennas]
+  if {$new_antennas} {
+    puts "eco: $new_antennas antenna violations on the new routes, repairing them with diodes"
+    repair_antennas $antenna_diode
+    detailed_route -output_drc $folder/reports/10_eco_drc.rpt -verbose 1
+    set ::eco_violations [drt::detailed_route_num_drvs]
+    puts "eco: $::eco_violations violations left by the router after the antenna repair"
+  }
 
   # fill the rows again and join the supply pins
   filler_placement $fill_cells
