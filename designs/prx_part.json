@@ -56,7 +56,9 @@
    "+test=resets",
    "+test=window",
    "+test=osc",
-   "+test=testmode"
+   "+test=testmode",
+   "+test=storm",
+   "+test=wrong_index"
   ]
  },
  "spec": "doc/specification.rst",

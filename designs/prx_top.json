@@ -102,10 +102,10 @@
    "+test=bist",
    "+test=tap",
    "+test=bursts",
-   "+test=bist_end",
-   "+test=bist_end_loop",
-   "+test=bist_end_gap",
-   "+test=full_scale"
+   "+test=bist_end,bist_end_loop,bist_end_gap",
+   "+test=full_scale",
+   "+test=pause",
+   "+test=window_skew,frame_cut"
   ]
  },
  "spec": "doc/specification.rst",

@@ -793,7 +793,10 @@ module prx_part_tb;
 
     // tracked vectors
     if (case_active) case_monitor();
-    if (trk_valid === 1'b1) check_trk();
+    if (trk_valid === 1'b1) begin
+      if (own_checks) own_trk();
+      else check_trk();
+    end
 
     // report beats
     if (rpt_valid === 1'b1) begin
@@ -805,7 +808,8 @@ module prx_part_tb;
       if (rpt_count == 16) begin
         rpt_count = 0;
         if (case_active) case_report();
-        check_report();
+        if (own_checks) own_report();
+        else check_report();
       end
     end else if (rpt_count != 0) begin
       fail($sformatf("report broken off after %0d beats", rpt_count));
@@ -973,6 +977,7 @@ module prx_part_tb;
         slots[l].value = word[11:0];
       end else if (lane_queue[l].size() > 0) begin
         slots[l] = lane_queue[l].pop_front();
+        if (l == 0 && own_checks) lane0_slot_taken(capture);
       end else begin
         slots[l] = '0;
       end
@@ -1500,10 +1505,10 @@ module prx_part_tb;
     wait_lanes_empty();
     wait_smp(SWEEP_CYCLES * 2 + 64);
     foreach (rpt_expect[i]) begin
-      if (!rpt_expect[i].optional_rpt) fail($sformatf("report of window %0d never came", rpt_expect[i].index));
+      if (!rpt_expect[i].optional_rpt && !own_checks) fail($sformatf("report of window %0d never came", rpt_expect[i].index));
     end
     foreach (trk_expect[i]) begin
-      if (!trk_expect[i].optional_trk) fail($sformatf("trk_valid of window %0d never came", trk_expect[i].index));
+      if (!trk_expect[i].optional_trk && !own_checks) fail($sformatf("trk_valid of window %0d never came", trk_expect[i].index));
     end
     for (int b = 0; b < BINS; b++) begin
       if (ack_expect[b].size() > 0) fail($sformatf("trk_osc_ack[%0d] outstanding", b));
@@ -1879,6 +1884,237 @@ module prx_part_tb;
     check_drops();
   endtask
 
+  // Own checks of marked traffic
+
+  // These runs judge the ports by their own rules instead of the reference.
+  // Lane 0 sends one marker electrode, the sweep's (37 s + 5) mod
+  // LANE_ELECTRODES, at full scale in each sweep, and zero in every other
+  // burst. With the oscillators held still and zero baselines, the strong
+  // entries of bin 0 of a report name the sweeps of the window that it holds.
+  localparam int MARK_LEVEL = 200000;
+
+  typedef struct {
+    longint slot;
+    int window;
+    logic [LANE_ELECTRODES-1:0] markers;
+    longint end_edge;
+  } window_end_t;
+
+  bit own_checks;
+  longint lane0_pushed;
+  longint lane0_taken;
+  window_end_t ends_due [$];
+  window_end_t ends_done [$];
+  longint trk_edges [$];
+  int first_judged;
+  int judged_reports [int];
+  logic [LANE_ELECTRODES-1:0] sweep_markers;
+
+  function automatic int marker_of(input int sweep);
+    return (sweep * 37 + 5) % LANE_ELECTRODES;
+  endfunction
+
+  // a burst of zeros, with one sample of another electrode at position wrong (none when negative)
+  function automatic void push_plain_burst(input int lane, input int electrode, input int wrong, input int value);
+    for (int k = 0; k < BURST_LEN; k++) begin
+      int index;
+      index = (k == wrong) ? lane * LANE_ELECTRODES + (electrode % LANE_ELECTRODES + LANE_ELECTRODES / 2) %
+                             LANE_ELECTRODES : electrode;
+      push_value(lane, 1'b1, index, value);
+    end
+    if (lane == 0) lane0_pushed += BURST_LEN;
+  endfunction
+
+  // one sweep on every lane, lane 0 with its marker, and bursts of lane 0 broken where wrong[k] >= 0
+  function automatic void push_marked_sweep(input int sweep, input int wrong [LANE_ELECTRODES]);
+    for (int l = 0; l < LANES; l++) begin
+      for (int k = 0; k < LANE_ELECTRODES; k++) begin
+        bit marker;
+        marker = (l == 0 && k == marker_of(sweep));
+        push_plain_burst(l, l * LANE_ELECTRODES + k, (l == 0) ? wrong[k] : -1, marker ? 2047 : 0);
+      end
+    end
+    sweep_markers[marker_of(sweep)] = 1'b1;
+  endfunction
+
+  // the window that lane 0 has pushed so far ends at its last slot
+  function automatic void mark_window_end(input int window);
+    window_end_t entry;
+    entry.slot = lane0_pushed;
+    entry.window = window;
+    entry.markers = sweep_markers;
+    entry.end_edge = -1;
+    ends_due.push_back(entry);
+    sweep_markers = '0;
+  endfunction
+
+  // lane 0 takes a slot at edge capture
+  function automatic void lane0_slot_taken(input longint capture);
+    lane0_taken++;
+    if (ends_due.size() > 0 && ends_due[0].slot == lane0_taken) begin
+      window_end_t entry;
+      entry = ends_due.pop_front();
+      entry.end_edge = capture;
+      ends_done.push_back(entry);
+    end
+  endfunction
+
+  function automatic void own_trk();
+    trk_seen_count++;
+    trk_edges.push_back(smp_edges);
+  endfunction
+
+  // A report must hold the markers of the window that ended last before it.
+  function automatic void own_report();
+    logic [LANE_ELECTRODES-1:0] seen;
+    window_end_t last;
+    reports_seen++;
+    seen = '0;
+    for (int r = 0; r < RANKS; r++) begin
+      if (rpt_seen[r][23:0] >= MARK_LEVEL && rpt_seen[r][29:24] < LANE_ELECTRODES) seen[rpt_seen[r][29:24]] = 1'b1;
+    end
+    if (ends_done.size() == 0) begin
+      fail("report before the end of the first window");
+      return;
+    end
+    last = ends_done[$];
+    if (last.window < first_judged) return;
+    checks++;
+    if (judged_reports.exists(last.window)) judged_reports[last.window]++;
+    else judged_reports[last.window] = 1;
+    if (seen != last.markers) begin
+      fail($sformatf("report after the end of window %0d holds markers %h, that window's are %h", last.window, seen,
+                     last.markers));
+    end else begin
+      $display("[%0d] window %0d: report holds its own markers %h", smp_edges, last.window, seen);
+    end
+  endfunction
+
+  // zero baselines and a still oscillator, then the own checks take over
+  task automatic start_own_checks();
+    bring_up();
+    load_all_baselines(0);
+    cfg_drain();
+    load_frame(still_words, still_phases);
+    wait_smp(8);
+    own_checks = 1'b1;
+    lane0_pushed = 0;
+    lane0_taken = 0;
+    sweep_markers = '0;
+    ends_due.delete();
+    ends_done.delete();
+    trk_edges.delete();
+    judged_reports.delete();
+  endtask
+
+  // every judged window reported exactly once
+  task automatic finish_own_checks(input int last_window);
+    wait_lanes_empty();
+    wait_smp(SWEEP_CYCLES * 2 + 64);
+    for (int w = first_judged; w <= last_window; w++) begin
+      checks++;
+      if (!judged_reports.exists(w)) fail($sformatf("no report after window %0d", w));
+      else if (judged_reports[w] != 1) fail($sformatf("%0d reports after window %0d", judged_reports[w], w));
+    end
+  endtask
+
+  // A storm of one-sample bursts
+
+  // Window 0 is two clean sweeps. Then every sample carries the next
+  // electrode, so each ends the one-sample burst before it and a window lasts
+  // 128 cycles, for 20 windows. Whole bursts follow for 8 windows. The close
+  // of a storm window may wait for the dumps and report of the window before,
+  // which joins the closes that come meanwhile, so the reports are judged
+  // from the third window after the storm on, when the partition has settled.
+  localparam int STORM_WINDOWS = 20;
+  localparam int AFTER_WINDOWS = 8;
+  localparam int SETTLE_WINDOWS = 2;
+
+  task automatic run_storm();
+    int clean [LANE_ELECTRODES];
+    int window;
+    foreach (clean[k]) clean[k] = -1;
+    start_own_checks();
+    first_judged = 1 + STORM_WINDOWS + SETTLE_WINDOWS;
+    $display("[%0d] two clean sweeps, %0d windows of one-sample bursts, then %0d windows of whole bursts", smp_edges,
+             STORM_WINDOWS, AFTER_WINDOWS);
+    window = 0;
+    for (int s = 0; s < 2; s++) push_marked_sweep(s, clean);
+    mark_window_end(window++);
+    for (int w = 0; w < STORM_WINDOWS; w++) begin
+      for (int n = 0; n < LANE_ELECTRODES << 1; n++) begin
+        for (int l = 0; l < LANES; l++) push_value(l, 1'b1, l * LANE_ELECTRODES + n % LANE_ELECTRODES, 0);
+        lane0_pushed++;
+      end
+      mark_window_end(window++);
+    end
+    for (int w = 0; w < AFTER_WINDOWS; w++) begin
+      for (int s = 0; s < 2; s++) push_marked_sweep(2 + 2 * w + s, clean);
+      mark_window_end(window++);
+    end
+    finish_own_checks(window - 1);
+  endtask
+
+  // Single wrong indices on the lane
+
+  // One sample in the middle of about 20 bursts, 300 to 800 cycles apart,
+  // carries another electrode's index. Markers stay whole. Every window must
+  // close within LANE_ELECTRODES - 2 cycles of a clean lane's close, the
+  // spread that the tracking loop allows between partitions, and report its
+  // own markers.
+  localparam int INDEX_SWEEPS = 26;
+  localparam int INDEX_ERRORS = 20;
+
+  task automatic run_wrong_index();
+    int wrong [INDEX_SWEEPS][LANE_ELECTRODES];
+    int errors;
+    int cycle;
+    int worst;
+    start_own_checks();
+    first_judged = 0;
+
+    // choose the broken bursts
+    foreach (wrong[s, k]) wrong[s][k] = -1;
+    errors = 0;
+    cycle = 600;
+    while (errors < INDEX_ERRORS && cycle < (INDEX_SWEEPS - 2) * SWEEP_CYCLES) begin
+      int burst;
+      burst = cycle / BURST_LEN;
+      if (burst % LANE_ELECTRODES != marker_of(burst / LANE_ELECTRODES)) begin
+        wrong[burst / LANE_ELECTRODES][burst % LANE_ELECTRODES] = 2 + int'($urandom_range(3));
+        errors++;
+      end
+      cycle += 300 + int'($urandom_range(500));
+    end
+    $display("[%0d] %0d sweeps, %0d bursts with one sample of another electrode", smp_edges, INDEX_SWEEPS, errors);
+    for (int s = 0; s < INDEX_SWEEPS; s++) begin
+      push_marked_sweep(s, wrong[s]);
+      if (s % 2 == 1) mark_window_end(s / 2);
+    end
+    finish_own_checks(INDEX_SWEEPS / 2 - 1);
+
+    // window closes against a clean lane's
+    worst = 0;
+    foreach (ends_done[w]) begin
+      longint clean_edge;
+      clean_edge = ends_done[w].end_edge + TRK_DELAY;
+      checks++;
+      if (w >= trk_edges.size()) begin
+        fail($sformatf("no trk_valid for window %0d", w));
+      end else begin
+        longint offset;
+        offset = trk_edges[w] - clean_edge;
+        if (offset < 0 && -offset > worst) worst = int'(-offset);
+        if (offset > worst) worst = int'(offset);
+        if (offset > LANE_ELECTRODES - 2 || offset < -(LANE_ELECTRODES - 2)) begin
+          fail($sformatf("window %0d closed %0d cycles from a clean lane's close (trk_valid at %0d, clean at %0d)", w,
+                         offset, trk_edges[w], clean_edge));
+        end
+      end
+    end
+    $display("[%0d] %0d windows, trk_valid at most %0d cycles from a clean lane's", smp_edges, ends_done.size(), worst);
+  endtask
+
   // Run dispatch
 
   initial begin
@@ -1947,6 +2183,7 @@ module prx_part_tb;
     case_active = 1'b0;
     case_base = 0;
     monitor_paused = 1'b0;
+    own_checks = 1'b0;
 
     // The workload holds the words between strobes, as the top's repeater does,
     // because its activity gives the partition's power.
@@ -1973,6 +2210,8 @@ module prx_part_tb;
       end
       "osc": run_osc();
       "testmode": run_testmode();
+      "storm": run_storm();
+      "wrong_index": run_wrong_index();
       default: begin
         fail($sformatf("unknown run %s", test_name));
         finish_verdict();

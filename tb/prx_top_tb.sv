@@ -206,6 +206,8 @@ module prx_top_tb;
   int window_code;
   bit lane_generator;
   longint generator_count;
+  bit marked_lanes;
+  bit marked_check;
   bit ftb_on_tck;
   longint ftb_resume;
   int lane_samples [TOP_LANES];
@@ -300,6 +302,8 @@ module prx_top_tb;
         afe_sample[12 * l +: 12] = word[24 * l +: 12];
         if (word[24 * l + 20] && !smp_in_reset) count_sample(l, line);
       end
+    end else if (marked_lanes) begin
+      drive_marked();
     end else if (lane_generator) begin
       // every lane at full rate, sweeping its own electrodes
       for (int l = 0; l < TOP_LANES; l++) begin
@@ -409,6 +413,9 @@ module prx_top_tb;
   int frames_error;
   int cut_number;
   int cut_filler;
+  int frame_taken;
+  bit frame_word_new;
+  longint reply_edge;
 
   // figures
   longint event_stamps [$];
@@ -557,6 +564,7 @@ module prx_top_tb;
       end
     end
     tx_hold = 1'b0;
+    frame_word_new = 1'b0;
     if (sys_rst_n && mcu_tx_valid === 1'b1 && tx_state == TX_HEADER && !header_offered) begin
       header_offered = 1'b1;
       offered_header = mcu_tx_data;
@@ -580,6 +588,7 @@ module prx_top_tb;
       if (header_offered && offered_header[31:28] == OP_FRAME) excuse_frame(epoch, offered_header[23:16]);
       header_offered = 1'b0;
       tx_state = TX_HEADER;
+      frame_taken = 0;
     end else if (sys_rst_n && $isunknown({mcu_rx_ready, mcu_tx_valid}) && sys_edges > 8) begin
       fail("unknown value on mcu_rx_ready or mcu_tx_valid");
     end
@@ -650,6 +659,7 @@ module prx_top_tb;
     end else begin
       $display("[%0d] frame %0d/%0d, not listed, framing checked", smp_cycle(), tx_epoch, tx_header[23:16]);
     end
+    if (marked_check) read_marks();
     clean_frame_words = tx_words;
     clean_frames++;
     measure_frame(windows);
@@ -672,6 +682,8 @@ module prx_top_tb;
             tx_state = TX_REPLY;
           end
           OP_FRAME: begin
+            frame_taken = 1;
+            frame_word_new = 1'b1;
             tx_count = word[15:0];
             tx_epoch = epoch;
             if (word[27:24] != 4'h0 || tx_count == 0 || tx_count % (BINS * WINDOW_WORDS) != 0 ||
@@ -712,16 +724,21 @@ module prx_top_tb;
                            read.address, read.wanted, read.mask, word));
           end
           if (trace) $display("[%0d] read 0x%04h = 0x%08h", smp_cycle(), read.address, word);
+          reply_edge = smp_edges;
           last_read_data = word;
           if (read.address == REG_LOOP_THRESHOLD) threshold_seen = word;
         end
       end
       TX_FRAME: begin
+        frame_taken++;
+        frame_word_new = 1'b1;
         tx_words.push_back(word);
         tx_index++;
         if (tx_index == tx_count) tx_state = TX_TRAILER;
       end
       TX_TRAILER: begin
+        frame_taken++;
+        frame_word_new = 1'b1;
         tx_state = TX_HEADER;
         if (word[31:28] != OP_TRAILER || word[27:17] != 11'h0 || word[15:0] != tx_count[15:0]) begin
           fail($sformatf("frame trailer 0x%08h after %0d words", word, tx_count));
@@ -949,7 +966,13 @@ module prx_top_tb;
   endtask
 
   task automatic play_case(input string name, input bit with_results);
+    int checked_before;
     if (!load_case(name, with_results)) return;
+
+    // forget the BIST runs and link settings of an earlier case in the run
+    checked_before = frames_checked;
+    bist_started_at = -100000;
+    tx_ready_mode = 1;
     case_armed = 1'b1;
     smp_reset_request = 16;
     sys_reset_request = 10;
@@ -971,7 +994,7 @@ module prx_top_tb;
              frames_checked, frames_error, reads_done);
     $display("case %s: a link packet due at cycle %0d was taken %0d cycles later, the most of the run", name,
              link_late_cycle, link_late_worst);
-    if (with_results && frames_checked == 0) fail($sformatf("case %s checked no frame", name));
+    if (with_results && frames_checked == checked_before) fail($sformatf("case %s checked no frame", name));
   endtask
 
   task automatic finish_run();
@@ -1628,6 +1651,400 @@ module prx_top_tb;
     ftb_test_mode();
   endtask
 
+  // Marked traffic
+
+  // Every lane sweeps its electrodes at full rate. In sweep s one electrode of
+  // lane 0 of each partition, the marker (37 s + 5) mod LANE_ELECTRODES,
+  // carries full-scale samples and every other burst carries noise of a few
+  // LSB. The oscillators stay at zero after reset, so a marker leads every
+  // bin, and the strong entries of a partition's report name the sweeps of
+  // the window that it reported.
+  localparam int SWEEP_SAMPLES = LANE_ELECTRODES * BURST_LEN;
+  localparam int MARK_LEVEL = 200000;
+  localparam longint NEVER = 64'h3FFF_FFFF_FFFF_FFFF;
+
+  class marked_frame;
+    int number;
+    longint done_edge;
+    int first [PARTS];
+    int count [PARTS];
+  endclass
+
+  longint marked_start;
+  int marked_delay [TOP_LANES];
+  longint marked_sent [TOP_LANES];
+  longint marked_pause_at [TOP_LANES];
+  longint marked_resume;
+  longint sweep_end [longint];
+  int marker_sweep [LANE_ELECTRODES];
+  marked_frame marked_frames [$];
+  int marked_faults;
+
+  function automatic int marker_of(input longint sweep);
+    return int'((sweep * 37 + 5) % LANE_ELECTRODES);
+  endfunction
+
+  // one cycle of every lane
+  function automatic void drive_marked();
+    longint capture;
+    capture = smp_edges + 1;
+    for (int l = 0; l < TOP_LANES; l++) begin
+      bit sending;
+      sending = !smp_in_reset && capture >= marked_start + marked_delay[l];
+      if (marked_pause_at[l] >= 0 && marked_sent[l] >= marked_pause_at[l] && capture < marked_resume) sending = 1'b0;
+      if (sending) begin
+        longint burst;
+        longint sweep;
+        int slot;
+        int value;
+        burst = marked_sent[l] / BURST_LEN;
+        sweep = burst / LANE_ELECTRODES;
+        slot = int'(burst % LANE_ELECTRODES);
+        value = int'($urandom_range(16)) - 8;
+        if (l % LANES == 0 && slot == marker_of(sweep)) value = 2047;
+        afe_valid[l] = 1'b1;
+        afe_electrode[6 * l +: 6] = 6'((l % LANES) * LANE_ELECTRODES + slot);
+        afe_sample[12 * l +: 12] = 12'(value);
+        marked_sent[l]++;
+        if (marked_sent[l] % SWEEP_SAMPLES == 0) sweep_end[l * 65536 + sweep] = capture;
+      end else begin
+        afe_valid[l] = 1'b0;
+        afe_electrode[6 * l +: 6] = 6'($urandom);
+        afe_sample[12 * l +: 12] = 12'($urandom);
+      end
+    end
+  endfunction
+
+  function automatic string sweeps_text(input int first, input int count);
+    if (first == -1) return "no marker";
+    if (first == -2) return "markers of sweeps that are not consecutive";
+    return $sformatf("sweeps %0d to %0d", first, (first + count - 1) % LANE_ELECTRODES);
+  endfunction
+
+  // Read the sweeps of each partition's window from bin 0 of a clean frame.
+  // Every frame must hold one window from all four partitions.
+  function automatic void read_marks();
+    marked_frame record;
+    bit same;
+    record = new();
+    record.number = tx_header[23:16];
+    record.done_edge = smp_edges;
+    for (int p = 0; p < PARTS; p++) begin
+      bit in_window [LANE_ELECTRODES];
+      int runs;
+      foreach (in_window[s]) in_window[s] = 1'b0;
+      for (int r = 0; r < RANKS; r++) begin
+        logic [31:0] entry;
+        entry = tx_words[p * RANKS + r];
+        if (entry[23:0] >= MARK_LEVEL && entry[29:24] < LANE_ELECTRODES) in_window[marker_sweep[entry[29:24]]] = 1'b1;
+      end
+      record.count[p] = 0;
+      record.first[p] = -1;
+      runs = 0;
+      for (int s = 0; s < LANE_ELECTRODES; s++) begin
+        if (in_window[s]) record.count[p]++;
+        if (in_window[s] && !in_window[(s + LANE_ELECTRODES - 1) % LANE_ELECTRODES]) begin
+          runs++;
+          record.first[p] = s;
+        end
+      end
+      if (runs > 1) record.first[p] = -2;
+    end
+    marked_frames.push_back(record);
+    same = 1'b1;
+    for (int p = 0; p < PARTS; p++) begin
+      if (record.first[p] < 0 || record.first[p] != record.first[0] || record.count[p] != record.count[0]) same = 1'b0;
+    end
+    checks++;
+    if (same) begin
+      $display("[%0d] frame %0d holds %s from every partition", smp_cycle(), record.number,
+               sweeps_text(record.first[0], record.count[0]));
+    end else begin
+      marked_faults++;
+      fail($sformatf("frame %0d mixes windows: %s, %s, %s and %s from partitions 0 to 3", record.number,
+                     sweeps_text(record.first[0], record.count[0]), sweeps_text(record.first[1], record.count[1]),
+                     sweeps_text(record.first[2], record.count[2]), sweeps_text(record.first[3], record.count[3])));
+    end
+  endfunction
+
+  // reset both domains, then zero every baseline with a BIST run
+  task automatic start_marked_run();
+    smp_reset_request = 16;
+    sys_reset_request = 10;
+    tap_reset_request = 2;
+    wait_smp(2);
+    while (smp_in_reset || sys_in_reset) @(negedge clk_smp);
+    wait_smp(40);
+    packet_bist("to clear the baselines");
+    for (int s = 0; s < LANE_ELECTRODES; s++) marker_sweep[marker_of(s)] = s;
+  endtask
+
+  // lanes begin at a burst boundary, lane l delay[l] cycles after the first
+  task automatic start_marked(input int delay [TOP_LANES]);
+    marked_start = smp_edges + 2;
+    for (int l = 0; l < TOP_LANES; l++) begin
+      marked_delay[l] = delay[l];
+      marked_sent[l] = 0;
+      marked_pause_at[l] = -1;
+    end
+    marked_resume = NEVER;
+    sweep_end.delete();
+    marked_frames.delete();
+    marked_faults = 0;
+    marked_check = 1'b1;
+    marked_lanes = 1'b1;
+    $display("[%0d] marked lanes start", smp_cycle());
+  endtask
+
+  task automatic stop_marked();
+    while (marked_sent[0] % BURST_LEN != 0) @(negedge clk_smp);
+    marked_lanes = 1'b0;
+    marked_check = 1'b0;
+  endtask
+
+  // edge of lane 0's last sample of a window of two sweeps, once it is sent
+  task automatic wait_window_end(input int window, output longint last_edge);
+    longint key;
+    key = 2 * window + 1;
+    while (!sweep_end.exists(key)) @(negedge clk_smp);
+    last_edge = sweep_end[key];
+  endtask
+
+  // Lanes paused inside a burst
+
+  // Every electrode is dumped within one sweep of the close, which comes a few
+  // cycles after the last sample. The report follows the last dump within 25
+  // cycles, and the 130 words of the frame take 130 clk_sys cycles (208
+  // clk_smp cycles) with the MCU always ready. CLOSE_SLACK and LINK_MARGIN
+  // cover the close stage and the crossings.
+  localparam int PAUSE_CYCLES = 3000;
+  localparam int CLOSE_SLACK = 16;
+  localparam int LINK_MARGIN = 64;
+  localparam int FRAME_BOUND = CLOSE_SLACK + SWEEP_SAMPLES + 25 + 208 + LINK_MARGIN;
+
+  // two baseline packets of partition 3, the first for electrode 0, then a read of ID
+  task automatic baselines_then_id(output longint sent, output longint replied);
+    int done_before;
+    done_before = reads_done;
+    sent = smp_edges;
+    send_baseline(2'd3, 6'd0, 32'h0004_0010);
+    send_baseline(2'd3, 6'd17, 32'h0002_0008);
+    send_read(REG_ID, CHIP_ID, 32'hFFFF_FFFF, "ID behind two baseline packets");
+    while (reads_done == done_before && smp_edges < sent + PAUSE_CYCLES) @(negedge clk_smp);
+    replied = (reads_done == done_before) ? NEVER : reply_edge;
+  endtask
+
+  // the frame that holds window's two sweeps from every partition, or NEVER
+  function automatic longint frame_edge_of(input int window);
+    foreach (marked_frames[i]) begin
+      bit whole;
+      whole = 1'b1;
+      for (int p = 0; p < PARTS; p++) begin
+        whole &= marked_frames[i].first[p] == (2 * window) % LANE_ELECTRODES && marked_frames[i].count[p] == 2;
+      end
+      if (whole) return marked_frames[i].done_edge;
+    end
+    return NEVER;
+  endfunction
+
+  task automatic run_pause();
+    int zero_delay [TOP_LANES];
+    longint link_latency;
+    longint frame_latency;
+    foreach (zero_delay[l]) zero_delay[l] = 0;
+    start_marked_run();
+    start_marked(zero_delay);
+
+    // frame and link latency with the lanes running
+    begin
+      longint last_edge;
+      longint sent;
+      longint replied;
+      wait_window_end(1, last_edge);
+      wait_smp(600);
+      baselines_then_id(sent, replied);
+      link_latency = replied - sent;
+      while (frame_edge_of(1) == NEVER && smp_edges < last_edge + 4 * FRAME_BOUND) @(negedge clk_smp);
+      frame_latency = frame_edge_of(1) - last_edge;
+      $display("[%0d] lanes running: ID answered %0d cycles after the baseline packets, frame of window 1 done %0d cycles after its last sample",
+               smp_cycle(), link_latency, frame_latency);
+      checks++;
+      if (replied == NEVER) fail("ID behind two baseline packets never answered with the lanes running");
+      if (frame_latency > FRAME_BOUND) begin
+        fail($sformatf("frame of window 1 done %0d cycles after its last sample with the lanes running, bound %0d",
+                       frame_latency, FRAME_BOUND));
+      end
+    end
+
+    // each lane stops 2 to 7 samples into the first burst after window 3 and window 7
+    for (int trial = 0; trial < 2; trial++) begin
+      int window;
+      longint last_edge;
+      longint sent;
+      longint replied;
+      longint read_bound;
+      longint frame_done_edge;
+      window = 3 + 4 * trial;
+      for (int l = 0; l < TOP_LANES; l++) begin
+        marked_pause_at[l] = longint'(window + 1) * 2 * SWEEP_SAMPLES + 2 + (3 * l + trial) % 6;
+      end
+      marked_resume = NEVER;
+      wait_window_end(window, last_edge);
+      marked_resume = last_edge + PAUSE_CYCLES;
+      $display("[%0d] window %0d ends at cycle %0d, every lane pauses inside the next burst until cycle %0d",
+               smp_cycle(), window, last_edge - case_base, marked_resume - case_base);
+
+      // packets 200 cycles into the pause
+      while (smp_edges < last_edge + 200) @(negedge clk_smp);
+      baselines_then_id(sent, replied);
+      read_bound = last_edge + CLOSE_SLACK + SWEEP_SAMPLES + link_latency + LINK_MARGIN;
+      frame_done_edge = frame_edge_of(window);
+      checks++;
+      if (read_bound + LINK_MARGIN >= marked_resume) fail("pause too short to judge the read");
+      if (replied > read_bound) begin
+        fail($sformatf("ID read behind two baseline packets in the pause answered %s, bound %0d cycles after the last sample",
+                       (replied == NEVER) ? "never" : $sformatf("%0d cycles after the last sample", replied - last_edge),
+                       read_bound - last_edge));
+      end else begin
+        $display("[%0d] ID read in the pause answered %0d cycles after the last sample, bound %0d", smp_cycle(),
+                 replied - last_edge, read_bound - last_edge);
+      end
+
+      // the closed window's frame, still in the pause
+      while (frame_done_edge == NEVER && smp_edges < last_edge + FRAME_BOUND) begin
+        @(negedge clk_smp);
+        frame_done_edge = frame_edge_of(window);
+      end
+      checks++;
+      if (frame_done_edge > last_edge + FRAME_BOUND) begin
+        fail($sformatf("frame of window %0d not done %0d cycles after its last sample with the lanes paused", window,
+                       FRAME_BOUND));
+      end else begin
+        $display("[%0d] frame of window %0d done %0d cycles after its last sample, bound %0d", smp_cycle(), window,
+                 frame_done_edge - last_edge, FRAME_BOUND);
+      end
+      while (smp_edges < marked_resume) @(negedge clk_smp);
+    end
+
+    // frames go on after the lanes resume
+    begin
+      int seen;
+      seen = marked_frames.size();
+      while (marked_frames.size() < seen + 3 && smp_edges < marked_resume + 6 * SWEEP_SAMPLES) @(negedge clk_smp);
+      checks++;
+      if (marked_frames.size() < seen + 3) fail("fewer than three frames after the lanes resumed");
+    end
+    stop_marked();
+  endtask
+
+  // WINDOW write between skewed partitions' closes
+
+  // Partition lanes start 0, 20, 60 and 40 cycles after the first. The write
+  // is aimed 30 cycles after partition 0's last sample of window 3, between
+  // its close and partition 2's, from the latency of STAMP reads. A STAMP
+  // read right behind the write shows where it landed.
+  localparam int SKEW_WINDOW = 3;
+  localparam int SKEW_AIM = 30;
+
+  task automatic run_window_skew();
+    int skew [PARTS] = '{0, 20, 60, 40};
+    int delay [TOP_LANES];
+    longint latency;
+    longint close_edge;
+    longint landed;
+    int longer;
+    for (int l = 0; l < TOP_LANES; l++) delay[l] = skew[l / LANES];
+    start_marked_run();
+    start_marked(delay);
+
+    // read latency to the registers
+    latency = 0;
+    wait_smp(300);
+    for (int k = 0; k < 3; k++) begin
+      longint sent;
+      sent = smp_edges;
+      link_read(REG_STAMP, 32'h0, 32'h0, "STAMP before the WINDOW write");
+      if (longint'(last_read_data) + stamp_base - sent > latency) latency = longint'(last_read_data) + stamp_base - sent;
+      wait_smp(50);
+    end
+
+    // write WINDOW = 0x02 between the closes of window 3
+    close_edge = marked_start + longint'(SKEW_WINDOW + 1) * 2 * SWEEP_SAMPLES - 1;
+    while (smp_edges < close_edge + SKEW_AIM - latency) @(negedge clk_smp);
+    send_write(REG_WINDOW, 32'h0000_0002);
+    link_read(REG_STAMP, 32'h0, 32'h0, "STAMP behind the WINDOW write");
+    landed = longint'(last_read_data) + stamp_base;
+    $display("[%0d] WINDOW = 0x02 written, STAMP behind it taken %0d cycles after partition 0's last sample of window %0d",
+             smp_cycle(), landed - close_edge, SKEW_WINDOW);
+    checks++;
+    if (landed < close_edge + 8 || landed > close_edge + 52) begin
+      fail($sformatf("WINDOW write landed %0d cycles after partition 0's last sample of window %0d, outside the closes",
+                     landed - close_edge, SKEW_WINDOW));
+    end
+
+    // frames of four sweeps from every partition
+    longer = 0;
+    while (longer < 4 && smp_edges < landed + 10 * 4 * SWEEP_SAMPLES) begin
+      int seen;
+      seen = marked_frames.size();
+      while (marked_frames.size() == seen && smp_edges < landed + 10 * 4 * SWEEP_SAMPLES) @(negedge clk_smp);
+      if (marked_frames.size() > seen && marked_frames[$].count[0] == 4) longer++;
+    end
+    checks++;
+    if (longer < 4) fail($sformatf("%0d frames of four sweeps after the WINDOW write, not 4", longer));
+    $display("[%0d] %0d frames, %0d with windows of four sweeps, %0d mixing windows", smp_cycle(), marked_frames.size(),
+             longer, marked_faults);
+    stop_marked();
+  endtask
+
+  // Frames cut by sys_rst_n
+
+  // sys_rst_n for 4 clk_sys cycles right after the MCU has taken N words of a
+  // frame, with mcu_tx_ready high half of the time. Every cut frame adds one
+  // to LINK_DROP [15:8]. A frame taken whole adds nothing when the reset
+  // comes 12 clk_sys cycles after its trailer.
+  task automatic run_frame_cut();
+    int cuts [12] = '{1, 64, 121, 122, 123, 124, 125, 126, 127, 128, 129, 130};
+    int zero_delay [TOP_LANES];
+    foreach (zero_delay[l]) zero_delay[l] = 0;
+    start_marked_run();
+    start_marked(zero_delay);
+    reset_manual = 1'b1;
+    tx_stall = 1;
+    foreach (cuts[i]) begin
+      logic [7:0] count_before;
+      logic [7:0] after;
+      int taken;
+      link_read(REG_LINK_DROP, 32'h0, 32'h0, "LINK_DROP before a cut");
+      count_before = last_read_data[15:8];
+
+      // reset right after the word is taken, or 12 cycles after a whole frame
+      @(negedge clk_sys);
+      while (!(frame_word_new && frame_taken == cuts[i])) @(negedge clk_sys);
+      if (cuts[i] == 130) begin
+        repeat (12) @(negedge clk_sys);
+        checks++;
+        if (frame_taken != 130) fail("a frame began within 12 clk_sys cycles of the last trailer");
+      end
+      taken = frame_taken;
+      pulse_reset(1'b0, 1'b1);
+      wait_smp(40);
+      link_read(REG_LINK_DROP, 32'h0, 32'h0, "LINK_DROP after a cut");
+      after = last_read_data[15:8];
+      checks++;
+      if (after != count_before + ((taken < 130) ? 8'd1 : 8'd0)) begin
+        fail($sformatf("sys_rst_n after %0d of 130 frame words taken: LINK_DROP [15:8] went from %0d to %0d", taken,
+                       count_before, after));
+      end else begin
+        $display("[%0d] sys_rst_n after %0d of 130 frame words taken: LINK_DROP [15:8] %0d to %0d", smp_cycle(), taken,
+                 count_before, after);
+      end
+    end
+    tx_stall = 0;
+    reset_manual = 1'b0;
+    stop_marked();
+  endtask
+
   // Run dispatch
 
   initial begin
@@ -1656,6 +2073,11 @@ module prx_top_tb;
     tx_ready_mode = 1;
     tx_stall = 0;
     lane_generator = 1'b0;
+    marked_lanes = 1'b0;
+    marked_check = 1'b0;
+    frame_taken = 0;
+    frame_word_new = 1'b0;
+    reply_edge = 0;
     generator_count = 0;
     ftb_on_tck = 1'b0;
     ftb_resume = 0;
@@ -1707,7 +2129,23 @@ module prx_top_tb;
     $display("prx_top_tb: run %s, seed %0d, clk_smp %.4f ns, clk_sys %.4f ns at %.2f ns", test_name, seed, smp_period,
              sys_period, sys_phase);
 
-    case (test_name)
+    // A run may name several tests, separated by commas, which run in turn.
+    begin
+      int from;
+      from = 0;
+      for (int i = 0; i <= test_name.len(); i++) begin
+        if (i == test_name.len() || test_name.getc(i) == ",") begin
+          run_named(test_name.substr(from, i - 1));
+          from = i + 1;
+        end
+      end
+    end
+    finish_run();
+  end
+
+  task automatic run_named(input string name);
+    $display("[%0d] test %s", smp_cycle(), name);
+    case (name)
       "workload": run_workload();
       "tracking": run_case_only("top_tracking");
       "frames": run_case_only("top_frames");
@@ -1734,9 +2172,11 @@ module prx_top_tb;
       "bist_end_loop": run_case_only("top_bist_end_loop");
       "bist_end_gap": run_case_only("top_bist_end_gap");
       "full_scale": run_case_only("top_full_scale");
-      default: fail($sformatf("unknown run %s", test_name));
+      "pause": run_pause();
+      "window_skew": run_window_skew();
+      "frame_cut": run_frame_cut();
+      default: fail($sformatf("unknown test %s", name));
     endcase
-    finish_run();
-  end
+  endtask
 
 endmodule
