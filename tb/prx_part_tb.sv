@@ -1909,6 +1909,13 @@ module prx_part_tb;
   int first_judged;
   int judged_reports [int];
   logic [LANE_ELECTRODES-1:0] sweep_markers;
+  int broken [int];
+
+  // Loop bounds that the compiler cannot see through, so that it does not
+  // unroll the stimulus loops into every caller.
+  int burst_length;
+  int lane_count;
+  int lane_electrodes;
 
   function automatic int marker_of(input int sweep);
     return (sweep * 37 + 5) % LANE_ELECTRODES;
@@ -1916,7 +1923,7 @@ module prx_part_tb;
 
   // a burst of zeros, with one sample of another electrode at position wrong (none when negative)
   function automatic void push_plain_burst(input int lane, input int electrode, input int wrong, input int value);
-    for (int k = 0; k < BURST_LEN; k++) begin
+    for (int k = 0; k < burst_length; k++) begin
       int index;
       index = (k == wrong) ? lane * LANE_ELECTRODES + (electrode % LANE_ELECTRODES + LANE_ELECTRODES / 2) %
                              LANE_ELECTRODES : electrode;
@@ -1925,13 +1932,15 @@ module prx_part_tb;
     if (lane == 0) lane0_pushed += BURST_LEN;
   endfunction
 
-  // one sweep on every lane, lane 0 with its marker, and bursts of lane 0 broken where wrong[k] >= 0
-  function automatic void push_marked_sweep(input int sweep, input int wrong [LANE_ELECTRODES]);
-    for (int l = 0; l < LANES; l++) begin
-      for (int k = 0; k < LANE_ELECTRODES; k++) begin
+  // one sweep on every lane, lane 0 with its marker, and bursts of lane 0 broken where listed
+  function automatic void push_marked_sweep(input int sweep);
+    for (int l = 0; l < lane_count; l++) begin
+      for (int k = 0; k < lane_electrodes; k++) begin
         bit marker;
+        int wrong;
         marker = (l == 0 && k == marker_of(sweep));
-        push_plain_burst(l, l * LANE_ELECTRODES + k, (l == 0) ? wrong[k] : -1, marker ? 2047 : 0);
+        wrong = (l == 0 && broken.exists(sweep * LANE_ELECTRODES + k)) ? broken[sweep * LANE_ELECTRODES + k] : -1;
+        push_plain_burst(l, l * LANE_ELECTRODES + k, wrong, marker ? 2047 : 0);
       end
     end
     sweep_markers[marker_of(sweep)] = 1'b1;
@@ -1998,6 +2007,10 @@ module prx_part_tb;
     load_frame(still_words, still_phases);
     wait_smp(8);
     own_checks = 1'b1;
+    burst_length = BURST_LEN;
+    lane_count = LANES;
+    lane_electrodes = LANE_ELECTRODES;
+    broken.delete();
     lane0_pushed = 0;
     lane0_taken = 0;
     sweep_markers = '0;
@@ -2031,25 +2044,27 @@ module prx_part_tb;
   localparam int SETTLE_WINDOWS = 2;
 
   task automatic run_storm();
-    int clean [LANE_ELECTRODES];
     int window;
-    foreach (clean[k]) clean[k] = -1;
+    int storm_samples;
     start_own_checks();
     first_judged = 1 + STORM_WINDOWS + SETTLE_WINDOWS;
     $display("[%0d] two clean sweeps, %0d windows of one-sample bursts, then %0d windows of whole bursts", smp_edges,
              STORM_WINDOWS, AFTER_WINDOWS);
     window = 0;
-    for (int s = 0; s < 2; s++) push_marked_sweep(s, clean);
+    push_marked_sweep(0);
+    push_marked_sweep(1);
     mark_window_end(window++);
+    storm_samples = lane_electrodes << 1;
     for (int w = 0; w < STORM_WINDOWS; w++) begin
-      for (int n = 0; n < LANE_ELECTRODES << 1; n++) begin
-        for (int l = 0; l < LANES; l++) push_value(l, 1'b1, l * LANE_ELECTRODES + n % LANE_ELECTRODES, 0);
+      for (int n = 0; n < storm_samples; n++) begin
+        for (int l = 0; l < lane_count; l++) push_value(l, 1'b1, l * LANE_ELECTRODES + n % LANE_ELECTRODES, 0);
         lane0_pushed++;
       end
       mark_window_end(window++);
     end
     for (int w = 0; w < AFTER_WINDOWS; w++) begin
-      for (int s = 0; s < 2; s++) push_marked_sweep(2 + 2 * w + s, clean);
+      push_marked_sweep(2 + 2 * w);
+      push_marked_sweep(3 + 2 * w);
       mark_window_end(window++);
     end
     finish_own_checks(window - 1);
@@ -2066,7 +2081,6 @@ module prx_part_tb;
   localparam int INDEX_ERRORS = 20;
 
   task automatic run_wrong_index();
-    int wrong [INDEX_SWEEPS][LANE_ELECTRODES];
     int errors;
     int cycle;
     int worst;
@@ -2074,21 +2088,20 @@ module prx_part_tb;
     first_judged = 0;
 
     // choose the broken bursts
-    foreach (wrong[s, k]) wrong[s][k] = -1;
     errors = 0;
     cycle = 600;
     while (errors < INDEX_ERRORS && cycle < (INDEX_SWEEPS - 2) * SWEEP_CYCLES) begin
       int burst;
       burst = cycle / BURST_LEN;
       if (burst % LANE_ELECTRODES != marker_of(burst / LANE_ELECTRODES)) begin
-        wrong[burst / LANE_ELECTRODES][burst % LANE_ELECTRODES] = 2 + int'($urandom_range(3));
+        broken[burst] = 2 + int'($urandom_range(3));
         errors++;
       end
       cycle += 300 + int'($urandom_range(500));
     end
     $display("[%0d] %0d sweeps, %0d bursts with one sample of another electrode", smp_edges, INDEX_SWEEPS, errors);
     for (int s = 0; s < INDEX_SWEEPS; s++) begin
-      push_marked_sweep(s, wrong[s]);
+      push_marked_sweep(s);
       if (s % 2 == 1) mark_window_end(s / 2);
     end
     finish_own_checks(INDEX_SWEEPS / 2 - 1);
