@@ -146,7 +146,9 @@ margin and sizes no cell down, since it cannot see the slow corner. It runs
 inside an incremental global route. Every cell that it did not add or resize
 is locked while the new cells are legalized. The wires of every net whose
 pins changed or moved are destroyed, the detailed router routes them again
-on its 8 threads, and the rows are filled again.
+on its 8 threads, and the rows are filled again. Where the new routes break
+an antenna rule, which the incremental route does not look at, the stage puts
+a diode on the net and routes once more before the fill.
 
 The stage then extracts the patched layout and times hold at the fast corner
 and setup at the slow corner, whose views it reads after the fast ones. It

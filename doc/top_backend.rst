@@ -219,8 +219,10 @@ corner where it misses 50 ps, without pin swaps or buffer removal. It then
 reads the fast corner's views and parasitics and repairs hold with 30 ps
 added to the hold uncertainty and no cell sized down, since that repair
 cannot see the slow corner. The common ``flow/eco_edit.tcl`` places the new
-and resized cells, destroys and reroutes the touched nets and checks the
-router's violations, antennas and rule markers, and the stage fails on any.
+and resized cells, destroys and reroutes the touched nets, puts a diode on
+any net whose new route breaks an antenna rule and routes once more, and
+checks the router's violations, antennas and rule markers, and the stage
+fails on any.
 On top-route-8 the setup repair took the extracted slack from -0.297 to
 -0.265 ns, and the hold repair took hold from -0.012 ns to +0.091 ns at the
 slow corner and +0.031 ns at the fast one.
