@@ -894,6 +894,17 @@ whose worst path ran from ``trk_valid`` across the strip to the pair
 selection. It adds one cycle to the loop for bins 0 and 1 and two for bins 2
 and 3.
 
+Release 2.1 changes the RTL for five faults that tests at the ports of
+``prx_top`` showed, each with a testbench run that failed before the change
+(``storm``, ``pause``, ``window_skew``, ``wrong_index`` and ``frame_cut``),
+and for a sixth read from the RTL, the crossing FIFOs' memory writes under
+reset: the held sample of the
+burst framing ("Lanes and bursts"), the waiting close and the sweeper's busy
+list ("Accumulators"), the tagged ``WINDOW`` write ("Tracking loop"), the frame
+cut counted from the transmit side and the FIFOs' write enable (interface,
+"Registers" and "Resets"). Both levels were laid out again on the outlines
+below, with no other change to the floorplan.
+
 .. list-table::
    :header-rows: 1
    :widths: 40 60
