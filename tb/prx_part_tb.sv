@@ -220,6 +220,11 @@ module prx_part_tb;
   int ref_count [LANES];
   int ref_electrode [LANES];
   longint ref_sum [LANES][8];
+  bit ref_held [LANES];
+  int ref_held_electrode [LANES];
+  longint ref_held_sum [LANES][8];
+  bit ref_bad [LANES];
+  bit ref_clean [LANES];
   int ref_bursts [LANES];
   int ref_window [LANES];
   int ref_code [LANES];
@@ -303,6 +308,9 @@ module prx_part_tb;
     ref_epoch++;
     for (int l = 0; l < LANES; l++) begin
       ref_count[l] = 0;
+      ref_held[l] = 1'b0;
+      ref_bad[l] = 1'b0;
+      ref_clean[l] = 1'b0;
       ref_bursts[l] = 0;
       ref_window[l] = 0;
       ref_exact[l] = 1'b1;
@@ -401,10 +409,38 @@ module prx_part_tb;
     drop_edges[lane].push_back(capture_edge);
   endfunction
 
+  // start a burst with its first sample
+  function automatic void ref_start_burst(input int lane, input int electrode, input longint products [8]);
+    ref_electrode[lane] = electrode;
+    for (int j = 0; j < 8; j++) ref_sum[lane][j] = products[j];
+    ref_count[lane] = 1;
+    ref_bad[lane] = 1'b0;
+  endfunction
+
+  // end the burst, adding it to its total when it is good and owned
+  function automatic void ref_end_burst(input int lane, input longint capture_edge, input bit good, input bit exact);
+    int owned_lane;
+    owned_lane = (LANES == 1) ? 0 : ref_electrode[lane] / LANE_ELECTRODES;
+    if (good && owned_lane == lane) begin
+      int slot;
+      slot = ref_electrode[lane] % LANE_ELECTRODES;
+      for (int j = 0; j < 8; j++) begin
+        ref_total[lane][slot][j] = sat24(ref_total[lane][slot][j] + (ref_sum[lane][j] >>> BURST_SHIFT));
+      end
+    end else begin
+      ref_drop(lane, capture_edge);
+    end
+    ref_count[lane] = 0;
+    ref_bad[lane] = 1'b0;
+    ref_clean[lane] = good;
+    ref_count_burst(lane, capture_edge, exact);
+  endfunction
+
   // take one accepted lane sample
   function automatic void ref_sample(input int lane, input int electrode, input logic [11:0] value,
                                      input longint capture_edge);
     longint products [8];
+    longint joined [8];
     int s;
     s = int'(signed'(value));
     for (int b = 0; b < BINS; b++) begin
@@ -414,36 +450,57 @@ module prx_part_tb;
       products[2 * b + 1] = longint'(s) * longint'(lo_sine(p));
     end
 
-    if (ref_count[lane] != 0 && electrode != ref_electrode[lane]) begin
-      ref_drop(lane, capture_edge);
-      ref_count[lane] = 0;
-      ref_count_burst(lane, capture_edge, 1'b0);
-    end
-
+    // first sample of a burst
     if (ref_count[lane] == 0) begin
-      ref_electrode[lane] = electrode;
-      for (int j = 0; j < 8; j++) ref_sum[lane][j] = products[j];
-      ref_count[lane] = 1;
-    end else begin
-      for (int j = 0; j < 8; j++) ref_sum[lane][j] += products[j];
-      ref_count[lane]++;
+      ref_start_burst(lane, electrode, products);
+      return;
     end
 
-    if (ref_count[lane] == BURST_LEN) begin
-      int owned_lane;
-      ref_count[lane] = 0;
-      owned_lane = (LANES == 1) ? 0 : ref_electrode[lane] / LANE_ELECTRODES;
-      if (owned_lane == lane) begin
-        int slot;
-        slot = ref_electrode[lane] % LANE_ELECTRODES;
-        for (int j = 0; j < 8; j++) begin
-          ref_total[lane][slot][j] = sat24(ref_total[lane][slot][j] + (ref_sum[lane][j] >>> BURST_SHIFT));
-        end
-        ref_count_burst(lane, capture_edge, 1'b1);
+    // no sample held
+    if (!ref_held[lane]) begin
+      if (electrode == ref_electrode[lane]) begin
+        for (int j = 0; j < 8; j++) ref_sum[lane][j] += products[j];
+        ref_count[lane]++;
+        if (ref_count[lane] == BURST_LEN) ref_end_burst(lane, capture_edge, !ref_bad[lane], 1'b1);
       end else begin
-        ref_drop(lane, capture_edge);
-        ref_count_burst(lane, capture_edge, 1'b1);
+        ref_held[lane] = 1'b1;
+        ref_held_electrode[lane] = electrode;
+        for (int j = 0; j < 8; j++) ref_held_sum[lane][j] = products[j];
       end
+      return;
+    end
+
+    // the held sample is decided by this one
+    ref_held[lane] = 1'b0;
+    for (int j = 0; j < 8; j++) joined[j] = ref_held_sum[lane][j] + products[j];
+    if (electrode == ref_electrode[lane]) begin
+      ref_bad[lane] = 1'b1;
+      if (ref_count[lane] == BURST_LEN - 1) begin
+        ref_end_burst(lane, capture_edge, 1'b0, 1'b0);
+        ref_start_burst(lane, electrode, products);
+      end else begin
+        ref_count[lane] += 2;
+        if (ref_count[lane] == BURST_LEN) ref_end_burst(lane, capture_edge, 1'b0, 1'b0);
+      end
+    end else if (electrode == ref_held_electrode[lane] && ref_clean[lane] && ref_count[lane] == 1) begin
+      ref_electrode[lane] = electrode;
+      for (int j = 0; j < 8; j++) ref_sum[lane][j] = joined[j];
+      ref_count[lane] = 3;
+      ref_bad[lane] = 1'b1;
+      ref_clean[lane] = 1'b0;
+    end else if (electrode == ref_held_electrode[lane]) begin
+      ref_end_burst(lane, capture_edge, 1'b0, 1'b0);
+      ref_start_burst(lane, electrode, joined);
+      ref_count[lane] = 2;
+    end else if (ref_count[lane] == BURST_LEN - 1) begin
+      ref_end_burst(lane, capture_edge, 1'b0, 1'b0);
+      ref_start_burst(lane, electrode, products);
+    end else begin
+      ref_end_burst(lane, capture_edge, 1'b0, 1'b0);
+      ref_start_burst(lane, ref_held_electrode[lane], ref_held_sum[lane]);
+      ref_held[lane] = 1'b1;
+      ref_held_electrode[lane] = electrode;
+      for (int j = 0; j < 8; j++) ref_held_sum[lane][j] = products[j];
     end
   endfunction
 
