@@ -238,6 +238,7 @@ module prx_part_tb;
   typedef struct {
     longint at_edge;
     int code;
+    int tag;
   } code_write_t;
   code_write_t code_writes [$];
   int code_written;
@@ -341,14 +342,14 @@ module prx_part_tb;
     end
   endfunction
 
-  // code held at an edge, from the writes taken one edge earlier or before
-  function automatic int code_at(input longint at_edge);
-    int code;
-    code = -1;
+  // latest write held at an edge, from the writes taken one edge earlier or before
+  function automatic int write_at(input longint at_edge);
+    int latest;
+    latest = -1;
     foreach (code_writes[i]) begin
-      if (code_writes[i].at_edge <= at_edge) code = code_writes[i].code;
+      if (code_writes[i].at_edge <= at_edge) latest = i;
     end
-    return code;
+    return latest;
   endfunction
 
   // close the window of one lane
@@ -370,9 +371,10 @@ module prx_part_tb;
     // the first lane to close fixes the next window's length and tracked electrodes
     next = get_window(ref_epoch, ref_window[lane] + 1);
     if (first_close) begin
-      int code;
-      code = code_at(capture_edge + 1);
-      next.code = (code > 0) ? code : rec.code;
+      int latest;
+      latest = write_at(capture_edge + 1);
+      next.code = rec.code;
+      if (latest >= 0 && code_writes[latest].tag == rec.index % 4) next.code = code_writes[latest].code;
       next.restart = (next.code != rec.code);
       for (int b = 0; b < BINS; b++) next.tracked[b] = latest_rank0[b];
       next.tracked_known = latest_known;
@@ -1088,6 +1090,7 @@ module prx_part_tb;
           code_write_t entry;
           entry.at_edge = smp_edges;
           entry.code = request.wdata[2:0];
+          entry.tag = request.wdata[9:8];
           code_writes.push_back(entry);
           code_written = entry.code;
         end
@@ -1790,13 +1793,22 @@ module prx_part_tb;
     start_lanes(4, 1'b0);
     wait_windows(1);
     foreach (codes[i]) begin
+      int ahead;
+      int tag;
       wait_smp(100);
-      $display("[%0d] WINDOW code %0d", smp_edges, codes[i]);
-      cfg_write_word(CFG_WINDOW, codes[i]);
-      cfg_write_word(CFG_WINDOW, 32'd6);
+
+      // tag the window in progress or the one after it
+      ahead = i % 2;
+      tag = (ref_window[0] + ahead) % 4;
+      $display("[%0d] WINDOW code %0d for the close of window %0d, tag %0d", smp_edges, codes[i],
+               ref_window[0] + ahead, tag);
+      cfg_write_word(CFG_WINDOW, 32'(codes[i]) | 32'(tag << 8));
+
+      // write an invalid code with another tag, which must leave both alone
+      cfg_write_word(CFG_WINDOW, 32'd6 | 32'(((tag + 2) % 4) << 8));
       cfg_read_word(CFG_WINDOW, READ_EXACT, codes[i]);
       cfg_drain();
-      wait_windows(2);
+      wait_windows(2 + ahead);
     end
     check_drops();
   endtask
