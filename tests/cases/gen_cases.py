@@ -323,7 +323,21 @@ def make_part_bursts(folder):
     sweep(0, lambda e, c: first.burst(c, e, length=5) if e == 9 else None)
     if LANES == 2:
         sweep(1, lambda e, c: last.burst(c, e, index=12) if e == 40 else None)
-    for k in range(LANES):
+
+    # put a wrong index at positions 1 to 8 of every fourth burst on lane 0
+    case.note(now[0], "wrong index at positions 1 to 8 of eight bursts")
+
+    def wrong(electrode, cycle):
+        offset = electrode - first.owned[0]
+        if offset % 4 != 2 or offset >= 32:
+            return None
+        end = first.burst(cycle, electrode)
+        position = offset // 4
+        case.lanes.electrode[first.lane, cycle + position] = (electrode + 32) % 64
+        return end
+
+    sweep(0, wrong)
+    for k in range(1, LANES):
         sweep(k)
 
     # window 2: a lost sample and valid gaps inside and between bursts
