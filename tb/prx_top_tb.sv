@@ -1926,11 +1926,14 @@ module prx_top_tb;
       while (smp_edges < marked_resume) @(negedge clk_smp);
     end
 
-    // frames go on after the lanes resume
+    // Frames go on after the lanes resume. The third one needs three more
+    // windows of two sweeps and the frame's own latency, so wait that long.
     begin
       int seen;
       seen = marked_frames.size();
-      while (marked_frames.size() < seen + 3 && smp_edges < marked_resume + 6 * SWEEP_SAMPLES) @(negedge clk_smp);
+      while (marked_frames.size() < seen + 3 && smp_edges < marked_resume + 6 * SWEEP_SAMPLES + FRAME_BOUND) begin
+        @(negedge clk_smp);
+      end
       checks++;
       if (marked_frames.size() < seen + 3) fail("fewer than three frames after the lanes resumed");
     end
