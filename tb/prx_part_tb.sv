@@ -220,6 +220,11 @@ module prx_part_tb;
   int ref_count [LANES];
   int ref_electrode [LANES];
   longint ref_sum [LANES][8];
+  bit ref_held [LANES];
+  int ref_held_electrode [LANES];
+  longint ref_held_sum [LANES][8];
+  bit ref_bad [LANES];
+  bit ref_clean [LANES];
   int ref_bursts [LANES];
   int ref_window [LANES];
   int ref_code [LANES];
@@ -233,6 +238,7 @@ module prx_part_tb;
   typedef struct {
     longint at_edge;
     int code;
+    int tag;
   } code_write_t;
   code_write_t code_writes [$];
   int code_written;
@@ -303,6 +309,9 @@ module prx_part_tb;
     ref_epoch++;
     for (int l = 0; l < LANES; l++) begin
       ref_count[l] = 0;
+      ref_held[l] = 1'b0;
+      ref_bad[l] = 1'b0;
+      ref_clean[l] = 1'b0;
       ref_bursts[l] = 0;
       ref_window[l] = 0;
       ref_exact[l] = 1'b1;
@@ -333,14 +342,14 @@ module prx_part_tb;
     end
   endfunction
 
-  // code held at an edge, from the writes taken one edge earlier or before
-  function automatic int code_at(input longint at_edge);
-    int code;
-    code = -1;
+  // latest write held at an edge, from the writes taken one edge earlier or before
+  function automatic int write_at(input longint at_edge);
+    int latest;
+    latest = -1;
     foreach (code_writes[i]) begin
-      if (code_writes[i].at_edge <= at_edge) code = code_writes[i].code;
+      if (code_writes[i].at_edge <= at_edge) latest = i;
     end
-    return code;
+    return latest;
   endfunction
 
   // close the window of one lane
@@ -362,9 +371,10 @@ module prx_part_tb;
     // the first lane to close fixes the next window's length and tracked electrodes
     next = get_window(ref_epoch, ref_window[lane] + 1);
     if (first_close) begin
-      int code;
-      code = code_at(capture_edge + 1);
-      next.code = (code > 0) ? code : rec.code;
+      int latest;
+      latest = write_at(capture_edge + 1);
+      next.code = rec.code;
+      if (latest >= 0 && code_writes[latest].tag == rec.index % 4) next.code = code_writes[latest].code;
       next.restart = (next.code != rec.code);
       for (int b = 0; b < BINS; b++) next.tracked[b] = latest_rank0[b];
       next.tracked_known = latest_known;
@@ -401,10 +411,38 @@ module prx_part_tb;
     drop_edges[lane].push_back(capture_edge);
   endfunction
 
+  // start a burst with its first sample
+  function automatic void ref_start_burst(input int lane, input int electrode, input longint products [8]);
+    ref_electrode[lane] = electrode;
+    for (int j = 0; j < 8; j++) ref_sum[lane][j] = products[j];
+    ref_count[lane] = 1;
+    ref_bad[lane] = 1'b0;
+  endfunction
+
+  // end the burst, adding it to its total when it is good and owned
+  function automatic void ref_end_burst(input int lane, input longint capture_edge, input bit good, input bit exact);
+    int owned_lane;
+    owned_lane = (LANES == 1) ? 0 : ref_electrode[lane] / LANE_ELECTRODES;
+    if (good && owned_lane == lane) begin
+      int slot;
+      slot = ref_electrode[lane] % LANE_ELECTRODES;
+      for (int j = 0; j < 8; j++) begin
+        ref_total[lane][slot][j] = sat24(ref_total[lane][slot][j] + (ref_sum[lane][j] >>> BURST_SHIFT));
+      end
+    end else begin
+      ref_drop(lane, capture_edge);
+    end
+    ref_count[lane] = 0;
+    ref_bad[lane] = 1'b0;
+    ref_clean[lane] = good;
+    ref_count_burst(lane, capture_edge, exact);
+  endfunction
+
   // take one accepted lane sample
   function automatic void ref_sample(input int lane, input int electrode, input logic [11:0] value,
                                      input longint capture_edge);
     longint products [8];
+    longint joined [8];
     int s;
     s = int'(signed'(value));
     for (int b = 0; b < BINS; b++) begin
@@ -414,36 +452,57 @@ module prx_part_tb;
       products[2 * b + 1] = longint'(s) * longint'(lo_sine(p));
     end
 
-    if (ref_count[lane] != 0 && electrode != ref_electrode[lane]) begin
-      ref_drop(lane, capture_edge);
-      ref_count[lane] = 0;
-      ref_count_burst(lane, capture_edge, 1'b0);
-    end
-
+    // first sample of a burst
     if (ref_count[lane] == 0) begin
-      ref_electrode[lane] = electrode;
-      for (int j = 0; j < 8; j++) ref_sum[lane][j] = products[j];
-      ref_count[lane] = 1;
-    end else begin
-      for (int j = 0; j < 8; j++) ref_sum[lane][j] += products[j];
-      ref_count[lane]++;
+      ref_start_burst(lane, electrode, products);
+      return;
     end
 
-    if (ref_count[lane] == BURST_LEN) begin
-      int owned_lane;
-      ref_count[lane] = 0;
-      owned_lane = (LANES == 1) ? 0 : ref_electrode[lane] / LANE_ELECTRODES;
-      if (owned_lane == lane) begin
-        int slot;
-        slot = ref_electrode[lane] % LANE_ELECTRODES;
-        for (int j = 0; j < 8; j++) begin
-          ref_total[lane][slot][j] = sat24(ref_total[lane][slot][j] + (ref_sum[lane][j] >>> BURST_SHIFT));
-        end
-        ref_count_burst(lane, capture_edge, 1'b1);
+    // no sample held
+    if (!ref_held[lane]) begin
+      if (electrode == ref_electrode[lane]) begin
+        for (int j = 0; j < 8; j++) ref_sum[lane][j] += products[j];
+        ref_count[lane]++;
+        if (ref_count[lane] == BURST_LEN) ref_end_burst(lane, capture_edge, !ref_bad[lane], 1'b1);
       end else begin
-        ref_drop(lane, capture_edge);
-        ref_count_burst(lane, capture_edge, 1'b1);
+        ref_held[lane] = 1'b1;
+        ref_held_electrode[lane] = electrode;
+        for (int j = 0; j < 8; j++) ref_held_sum[lane][j] = products[j];
       end
+      return;
+    end
+
+    // the held sample is decided by this one
+    ref_held[lane] = 1'b0;
+    for (int j = 0; j < 8; j++) joined[j] = ref_held_sum[lane][j] + products[j];
+    if (electrode == ref_electrode[lane]) begin
+      ref_bad[lane] = 1'b1;
+      if (ref_count[lane] == BURST_LEN - 1) begin
+        ref_end_burst(lane, capture_edge, 1'b0, 1'b0);
+        ref_start_burst(lane, electrode, products);
+      end else begin
+        ref_count[lane] += 2;
+        if (ref_count[lane] == BURST_LEN) ref_end_burst(lane, capture_edge, 1'b0, 1'b0);
+      end
+    end else if (electrode == ref_held_electrode[lane] && ref_clean[lane] && ref_count[lane] == 1) begin
+      ref_electrode[lane] = electrode;
+      for (int j = 0; j < 8; j++) ref_sum[lane][j] = joined[j];
+      ref_count[lane] = 3;
+      ref_bad[lane] = 1'b1;
+      ref_clean[lane] = 1'b0;
+    end else if (electrode == ref_held_electrode[lane]) begin
+      ref_end_burst(lane, capture_edge, 1'b0, 1'b0);
+      ref_start_burst(lane, electrode, joined);
+      ref_count[lane] = 2;
+    end else if (ref_count[lane] == BURST_LEN - 1) begin
+      ref_end_burst(lane, capture_edge, 1'b0, 1'b0);
+      ref_start_burst(lane, electrode, products);
+    end else begin
+      ref_end_burst(lane, capture_edge, 1'b0, 1'b0);
+      ref_start_burst(lane, ref_held_electrode[lane], ref_held_sum[lane]);
+      ref_held[lane] = 1'b1;
+      ref_held_electrode[lane] = electrode;
+      for (int j = 0; j < 8; j++) ref_held_sum[lane][j] = products[j];
     end
   endfunction
 
@@ -1031,6 +1090,7 @@ module prx_part_tb;
           code_write_t entry;
           entry.at_edge = smp_edges;
           entry.code = request.wdata[2:0];
+          entry.tag = request.wdata[9:8];
           code_writes.push_back(entry);
           code_written = entry.code;
         end
@@ -1733,13 +1793,22 @@ module prx_part_tb;
     start_lanes(4, 1'b0);
     wait_windows(1);
     foreach (codes[i]) begin
+      int ahead;
+      int tag;
       wait_smp(100);
-      $display("[%0d] WINDOW code %0d", smp_edges, codes[i]);
-      cfg_write_word(CFG_WINDOW, codes[i]);
-      cfg_write_word(CFG_WINDOW, 32'd6);
+
+      // tag the window in progress or the one after it
+      ahead = i % 2;
+      tag = (ref_window[0] + ahead) % 4;
+      $display("[%0d] WINDOW code %0d for the close of window %0d, tag %0d", smp_edges, codes[i],
+               ref_window[0] + ahead, tag);
+      cfg_write_word(CFG_WINDOW, 32'(codes[i]) | 32'(tag << 8));
+
+      // write an invalid code with another tag, which must leave both alone
+      cfg_write_word(CFG_WINDOW, 32'd6 | 32'(((tag + 2) % 4) << 8));
       cfg_read_word(CFG_WINDOW, READ_EXACT, codes[i]);
       cfg_drain();
-      wait_windows(2);
+      wait_windows(2 + ahead);
     end
     check_drops();
   endtask
