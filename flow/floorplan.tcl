@@ -62,6 +62,23 @@ set site_width [expr {double([$site getWidth]) / $dbu}]
 set row_height [expr {double([$site getHeight]) / $dbu}]
 set width [expr {ceil($width / $site_width) * $site_width}]
 set height [expr {ceil($height / $row_height) * $row_height}]
+
+# Take the core frozen at RTL freeze where the settings give one, so that a
+# later netlist keeps the outline that the top and the hand-off were built
+# on. The derived core is still reported beside it.
+if {[info exists frozen_core] && $frozen_core ne ""} {
+  lassign $frozen_core frozen_width frozen_height
+  foreach {value step what} [list $frozen_width $site_width sites $frozen_height $row_height rows] {
+    set count [expr {$value / $step}]
+    if {abs($count - round($count)) > 1e-6} {
+      error [format "floorplan: frozen core side %.2f um is not a whole number of %s (%.3f)" $value $what $count]
+    }
+  }
+  puts [format "floorplan: derived core %.2f x %.2f um (%.1f%% in the frozen core), frozen core %.2f x %.2f um taken" \
+    $width $height [expr {100.0 * ($cell_area + $macro_area) / $frozen_width / $frozen_height}] $frozen_width $frozen_height]
+  set width $frozen_width
+  set height $frozen_height
+}
 set die_width [expr {$width + 2 * $core_margin_x}]
 set die_height [expr {$height + 2 * $core_margin_y}]
 puts [format "floorplan: core %.2f x %.2f um, die %.2f x %.2f um" $width $height $die_width $die_height]

@@ -10,6 +10,10 @@ set macro_masters {RM_IHPSG13_1P_64x64_c2_bm_bist}
 set site_name CoreSite
 set utilization 0.62
 set aspect 1.60
+# Core frozen at RTL freeze (die 907.68 x 1447.74 um). The netlist of
+# release 2.1 derives a core 1.92 um wider, which moved the top's outline and
+# missed the partition's die-area goal (run release-8).
+set frozen_core {898.08 1440.18}
 set core_margin_x 4.80
 set core_margin_y 3.78
 set band_min 100.0
