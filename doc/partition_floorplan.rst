@@ -32,8 +32,11 @@ the ``aspect`` setting. The core is never lower than a macro column and two
 bands of 100 um. Core and die are whole sites (0.48 um) and rows (3.78 um),
 with a margin of 4.80 um east and west and 3.78 um north and south. The
 specification derives the areas ("Areas and utilization"). The outline is
-frozen with the RTL (Specification, "RTL freeze"), and the routed partition
-has these figures:
+frozen with the RTL (Specification, "RTL freeze"): the ``frozen_core`` setting
+holds the core at 898.08 x 1440.18 um, and the floorplan stage takes it in
+place of the derived core, which it reports beside it. A later netlist then
+keeps the outline on which the top and the hand-off were built. The routed
+partition has these figures:
 
 .. list-table::
    :header-rows: 1

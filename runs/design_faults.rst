@@ -1,0 +1,182 @@
+Design faults at the ports, release 2.1
+=======================================
+
+Tests at the ports of ``prx_top`` found five faults that a simulation shows,
+a sixth read from the RTL, and a utilization band wider at the partition than
+at the top. Each of the five has a testbench run that failed on release 2.0's
+RTL and passes on the mended one. The mended RTL was laid out again on
+release 2.0's outlines, in one pass.
+
+Faults and mends
+----------------
+
+A storm of one-sample partial bursts closed windows every 128 cycles, while
+the sweeper needs about 128 cycles for 64 dumps because the write of each
+access owns the slot three cycles after its read. A close then came before the
+dumps of the window before had ended, and the report's dump count stayed out
+of step with the windows until a reset. A close now waits until the lane's
+previous dumps have read and their report has been sent, and a close that
+comes while one waits joins it.
+
+Lanes that paused inside a burst held the closed window's frame, and a
+baseline packet then held every command behind it, because a lane listed the
+electrode of its open burst as busy for as long as the burst stayed open, so
+the sweeper never dumped it. A lane now lists its burst only while a sample of
+it arrives and from its end until its read-modify-write has read.
+
+A ``WINDOW`` write that landed between skewed partitions' closes set the new
+length one window apart in different partitions, for good. The top now tags
+each write with the window two after the latest window event, and every
+partition takes the code at the first close of that window.
+
+One wrong index in the middle of a burst ended three bursts, so one lane's
+windows closed 16 cycles earlier per error. The lane now holds a sample of
+another index until the next sample decides it, and one wrong sample costs one
+burst in every position (specification, "Lanes and bursts").
+
+A frame whose last words were still in the transmit FIFO or its output
+register when ``sys_rst_n`` cut it was not counted in ``LINK_DROP`` [15:8]. The
+transmit side now keeps a frame-pending level until the MCU takes the
+trailer, and the frame reader counts the cut from it.
+
+Read from the RTL: a crossing FIFO's memory could be written, at a partly
+cleared write pointer, while its own side's reset spread, because the logic
+that feeds it is cleared one synchronizer stage before the pointers. The
+memory write now needs a flop that the feeder's own reset clears directly.
+Each reset's path to the FIFO memories is listed as a crossing in the top's
+sign-off configuration with its reason. No simulation without delays can show
+this fault, so it has no testbench run.
+
+The partition's utilization band of 61.5% to 66.0% is now 60.5% to 63.5%,
+the top's tolerance around the 62% target, and the partition's routed layout
+misses it (``signoff/pending``, row ``prx_part-utilization``).
+
+Testbench runs
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 46 30
+
+   * - Run
+     - Bench
+     - First failing line on release 2.0's RTL
+     - Mended RTL
+   * - ``storm``
+     - partition
+     - ``prx_report.sv:113: ... dump of the next window arrived while the report is sent``
+     - pass (bench-part-2)
+   * - ``wrong_index``
+     - partition
+     - ``report after the end of window 2 holds markers 0000000002000000, that window's are
+       4000000002000000``
+     - pass (bench-part-2)
+   * - ``pause``
+     - top
+     - ``ID read behind two baseline packets in the pause answered 3035 cycles after the last
+       sample, bound 648``
+     - pass (bench2-1): read answered after 382 cycles, frame of the closed window done
+       379 cycles after its last sample (bound 825)
+   * - ``window_skew``
+     - top
+     - ``frame 4 mixes windows: sweeps 10 to 13, sweeps 10 to 13, sweeps 8 to 11 and sweeps 8 to
+       11 from partitions 0 to 3``
+     - pass (bench-top-2)
+   * - ``frame_cut``
+     - top
+     - ``sys_rst_n after 122 of 130 frame words taken: LINK_DROP [15:8] went from 3 to 3``
+     - pass (bench-top-2)
+
+The top bench had reached the sign-off command's limit of 12 runs, so a run
+can now name several tests: ``bist_end``, ``bist_end_loop`` and
+``bist_end_gap`` share one run, and so do ``window_skew`` and ``frame_cut``.
+Replaying cases back to back first checked only 10 of 14 and then 13 of 21
+frames, because each case inherited the BIST and link state of the one
+before. Each case now starts from its own state and checks its own frames (7,
+14 and 21).
+
+On the merged RTL the first bench runs (bench-part-2, bench-top-2) still
+failed twice, both in the benches. The partition bench's own WINDOW stimulus
+and reference followed the untagged rule (``+test=window``: "trk_valid with no
+window closed by both lanes"), and ``pause`` ended its second trial before the
+third frame that it waits for. Its framing reference also still ended a burst
+at every index change; it now follows the specification's rule list, and the
+``part_bursts`` case carries a wrong index at each of positions 1 to 8.
+
+Layout runs
+-----------
+
+The machine had been replaced. Run rebuild-8 (``make route-prx_top
+gds-prx_top`` on release 2.0's commit with an empty build folder) rebuilt
+release-7's top DEF byte for byte (md5 1b00e034).
+
+Run fix-1 laid out the merged RTL at commit 89e07f8. Sign-off missed the
+partition's setup, and the top's ECO stopped::
+
+   fail setup/func/slow_1p08V_125C: -0.17548 ns (at least 0),
+     u_accum.u_ctrl.merge_grant[4]$_DFF_P_/Q to u_accum.u_ctrl.store_sum[124]$_DFF_P_/D;
+     2 of 10553 endpoints miss, by 0.2621 ns in all
+   Error: eco.tcl, 321 eco: 0 router violations, 1 antenna violations, 0 rule markers
+
+The merge adder of value 4 runs 30 cells deep, and synthesis had met it by
+0.02 ns in its estimate, which leaves out the sign-off's 5% late derate (about
+0.3 ns of a 6.5 ns path). A setup repair in the partition's ECO was tried on
+the same layout and took the extracted slack from -0.287 to -0.265 ns before
+the patch and to -0.351 ns after it, so it was dropped. Synthesis now counts
+the derate in the partition as it does in the top. The antenna was a Metal4
+wire of the top's last ECO edit, at a cumulative ratio of 240.93 against 200;
+the ECO now puts a diode on a net that its own reroute breaks and routes once
+more, which on the same layout found two and left none.
+
+Run fix-2 took commit 57f2f53 with both changes (committed as 93b604f and
+ac4d9a4) from an empty build folder.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - release-7
+     - fix-1
+     - fix-2
+   * - Partition cells after synthesis
+     - 29,968
+     - 30,051
+     - 30,184
+   * - Partition setup, sign-off (ns)
+     - +0.013
+     - -0.175
+     - +0.189
+   * - Partition hold, sign-off (ns)
+     - +0.028
+     - not run
+     - +0.016
+   * - Partition routed utilization (floorplan check)
+     - 65.93% (own check)
+     - 66.07%
+     - 66.15%
+   * - Top overflow after the tree and at the end
+     - 0, 0
+     - 0, 0
+     - 0, 0
+   * - Top setup at the global route (ns)
+     - -0.111
+     - not read
+     - -0.115
+   * - Top ECO rounds (ns)
+     - -0.612, -0.337, -0.074, +0.005
+     - stopped
+     - -0.299, -0.030, +0.020, +0.046
+   * - Top setup and hold, sign-off (ns)
+     - +0.006, +0.028
+     - not run
+     - +0.056, +0.045
+   * - Top free-area utilization, routed
+     - 60.01%
+     - not read
+     - 59.72%
+
+The partition's figures at fix-2 are sign-off's slack and electrical groups
+(63 of 63 and 28 of 28 items); the top's its slack and electrical groups (72
+of 72 and 28 of 28). Both DEFs of fix-2 (md5 1448a6d2 for the partition,
+024e6969 for the top) are the layouts that the release run builds.
