@@ -1977,6 +1977,9 @@ module prx_part_tb;
   longint trk_edges [$];
   int first_judged;
   int judged_reports [int];
+  int next_reported;
+  bit joins_allowed;
+  int latency_worst;
   logic [LANE_ELECTRODES-1:0] sweep_markers;
   int broken [int];
 
@@ -2042,10 +2045,16 @@ module prx_part_tb;
     trk_edges.push_back(smp_edges);
   endfunction
 
-  // A report must hold the markers of the window that ended last before it.
+  // A report must hold the markers of the next window not yet reported, or,
+  // where closes join, of that window and the ones after it. Each window is
+  // reported within REPORT_BOUND cycles of its last sample.
+  localparam int REPORT_BOUND = SWEEP_CYCLES + SWEEP_CYCLES / 2;
+
   function automatic void own_report();
     logic [LANE_ELECTRODES-1:0] seen;
-    window_end_t last;
+    logic [LANE_ELECTRODES-1:0] held;
+    int first;
+    int last;
     reports_seen++;
     seen = '0;
     for (int r = 0; r < RANKS; r++) begin
@@ -2055,16 +2064,49 @@ module prx_part_tb;
       fail("report before the end of the first window");
       return;
     end
-    last = ends_done[$];
-    if (last.window < first_judged) return;
+
+    // find the windows that the report holds
+    first = -1;
+    last = -1;
+    held = '0;
+    foreach (ends_done[i]) begin
+      if (ends_done[i].window < next_reported || last >= 0) continue;
+      if (first >= 0 && !joins_allowed) break;
+      if (first < 0) first = i;
+      held |= ends_done[i].markers;
+      if (held == seen) last = i;
+    end
     checks++;
-    if (judged_reports.exists(last.window)) judged_reports[last.window]++;
-    else judged_reports[last.window] = 1;
-    if (seen != last.markers) begin
-      fail($sformatf("report after the end of window %0d holds markers %h, that window's are %h", last.window, seen,
-                     last.markers));
+    if (last < 0) begin
+      if (ends_done[$].window >= first_judged) begin
+        fail($sformatf("report holds markers %h, window %0d ended with %h", seen, next_reported,
+                       (first >= 0) ? ends_done[first].markers : '0));
+      end
+      next_reported = ends_done[$].window + 1;
+      return;
+    end
+
+    // count and time each window held
+    for (int i = first; i <= last; i++) begin
+      int window;
+      longint latency;
+      window = ends_done[i].window;
+      latency = smp_edges - ends_done[i].end_edge;
+      if (window < first_judged) continue;
+      if (judged_reports.exists(window)) judged_reports[window]++;
+      else judged_reports[window] = 1;
+      if (latency > latency_worst) latency_worst = int'(latency);
+      if (latency > REPORT_BOUND) begin
+        fail($sformatf("window %0d reported %0d cycles after its last sample, bound %0d", window, latency,
+                       REPORT_BOUND));
+      end
+    end
+    next_reported = ends_done[last].window + 1;
+    if (first == last) begin
+      $display("[%0d] window %0d: report holds its own markers %h", smp_edges, ends_done[first].window, seen);
     end else begin
-      $display("[%0d] window %0d: report holds its own markers %h", smp_edges, last.window, seen);
+      $display("[%0d] windows %0d to %0d: report holds their markers %h", smp_edges, ends_done[first].window,
+               ends_done[last].window, seen);
     end
   endfunction
 
@@ -2087,6 +2129,9 @@ module prx_part_tb;
     ends_done.delete();
     trk_edges.delete();
     judged_reports.delete();
+    next_reported = 0;
+    joins_allowed = 1'b0;
+    latency_worst = 0;
   endtask
 
   // every judged window reported exactly once
@@ -2098,45 +2143,69 @@ module prx_part_tb;
       if (!judged_reports.exists(w)) fail($sformatf("no report after window %0d", w));
       else if (judged_reports[w] != 1) fail($sformatf("%0d reports after window %0d", judged_reports[w], w));
     end
+    $display("[%0d] every window reported at most %0d cycles after its last sample", smp_edges, latency_worst);
   endtask
 
   // A storm of one-sample bursts
 
   // Window 0 is two clean sweeps. Then every sample carries the next
-  // electrode, so each ends the one-sample burst before it and a window lasts
-  // 128 cycles, for 20 windows. Whole bursts follow for 8 windows. The close
+  // electrode, so each ends the one-sample burst before it, and a storm window
+  // is 127 such bursts and a whole marker burst, 135 cycles in all. The close
   // of a storm window may wait for the dumps and report of the window before,
-  // which joins the closes that come meanwhile, so the reports are judged
-  // from the third window after the storm on, when the partition has settled.
+  // and a close that comes while one waits joins it, so one report can hold
+  // several storm windows. The lanes rest after each of the two storms, so a
+  // waiting close must take effect with no close behind it. Whole bursts
+  // follow each rest.
   localparam int STORM_WINDOWS = 20;
-  localparam int AFTER_WINDOWS = 8;
-  localparam int SETTLE_WINDOWS = 2;
+  localparam int AFTER_WINDOWS = 3;
+  localparam int REST_CYCLES = 2 * SWEEP_CYCLES;
+
+  int storm_sweep;
+  int storm_window;
+
+  // a storm window whose last burst is lane 0's marker
+  function automatic void push_storm_window();
+    int marker;
+    marker = marker_of(storm_sweep++);
+    for (int n = 0; n < (lane_electrodes << 1) - 1; n++) begin
+      for (int l = 0; l < lane_count; l++) push_value(l, 1'b1, l * LANE_ELECTRODES + (marker + 1 + n) % lane_electrodes, 0);
+      lane0_pushed++;
+    end
+    for (int l = 0; l < lane_count; l++) push_plain_burst(l, l * LANE_ELECTRODES + marker % lane_electrodes, -1,
+                                                           (l == 0) ? 2047 : 0);
+    sweep_markers[marker] = 1'b1;
+    mark_window_end(storm_window++);
+  endfunction
+
+  // whole bursts for some windows
+  function automatic void push_whole_windows(input int count);
+    for (int w = 0; w < count; w++) begin
+      push_marked_sweep(storm_sweep++);
+      push_marked_sweep(storm_sweep++);
+      mark_window_end(storm_window++);
+    end
+  endfunction
+
+  function automatic void push_rest();
+    for (int l = 0; l < lane_count; l++) push_idle(l, REST_CYCLES);
+    lane0_pushed += REST_CYCLES;
+  endfunction
 
   task automatic run_storm();
-    int window;
-    int storm_samples;
     start_own_checks();
-    first_judged = 1 + STORM_WINDOWS + SETTLE_WINDOWS;
-    $display("[%0d] two clean sweeps, %0d windows of one-sample bursts, then %0d windows of whole bursts", smp_edges,
-             STORM_WINDOWS, AFTER_WINDOWS);
-    window = 0;
-    push_marked_sweep(0);
-    push_marked_sweep(1);
-    mark_window_end(window++);
-    storm_samples = lane_electrodes << 1;
-    for (int w = 0; w < STORM_WINDOWS; w++) begin
-      for (int n = 0; n < storm_samples; n++) begin
-        for (int l = 0; l < lane_count; l++) push_value(l, 1'b1, l * LANE_ELECTRODES + n % LANE_ELECTRODES, 0);
-        lane0_pushed++;
-      end
-      mark_window_end(window++);
+    first_judged = 0;
+    joins_allowed = 1'b1;
+    storm_sweep = 0;
+    storm_window = 0;
+    $display("[%0d] two clean sweeps, then twice %0d and %0d storm windows, a rest of %0d cycles and %0d windows of whole bursts",
+             smp_edges, STORM_WINDOWS, STORM_WINDOWS + 1, REST_CYCLES, AFTER_WINDOWS);
+    push_whole_windows(1);
+    for (int storm = 0; storm < 2; storm++) begin
+      for (int w = 0; w < STORM_WINDOWS + storm; w++) push_storm_window();
+      push_rest();
+      push_whole_windows(AFTER_WINDOWS);
     end
-    for (int w = 0; w < AFTER_WINDOWS; w++) begin
-      push_marked_sweep(2 + 2 * w);
-      push_marked_sweep(3 + 2 * w);
-      mark_window_end(window++);
-    end
-    finish_own_checks(window - 1);
+    finish_own_checks(storm_window - 1);
   endtask
 
   // Single wrong indices on the lane
