@@ -1625,7 +1625,7 @@ module prx_part_tb;
     check_drops();
 
     // changed index, foreign electrode, lost valid and valid gaps
-    $display("[%0d] changed, foreign and short bursts", smp_edges);
+    $display("[%0d] changed, foreign and short bursts, and wrong eighth samples", smp_edges);
     for (int k = 0; k < LANE_SLOTS; k++) begin
       case (k % 8)
         1: begin
@@ -1635,6 +1635,13 @@ module prx_part_tb;
         3: push_burst(0, LANE_ELECTRODES + k, BURST_LEN, 0);
         5: push_burst(0, k, BURST_LEN - 1, 0);
         6: push_burst(0, k, BURST_LEN, 3);
+
+        // a wrong eighth sample, then a burst of the same electrode
+        7: begin
+          push_burst(0, k, BURST_LEN - 1, 0);
+          push_burst(0, (k + 9) % LANE_SLOTS, 1, 0);
+          push_burst(0, k, BURST_LEN, 0);
+        end
         default: push_burst(0, k, BURST_LEN, 0);
       endcase
       if (k % 5 == 2) push_burst(1, k, BURST_LEN, 0);
