@@ -979,8 +979,13 @@ def make_top_bursts(folder):
     skews = [0, 2, 5, 7, 1, 6, 3, 4]
     order = numpy.random.default_rng(2009)
     case.note(TOP_TRAFFIC, "lanes skewed by 0 to 7 cycles, bad bursts in every partition")
+
     for lane, sweeper in enumerate(sweepers):
         cycle = TOP_TRAFFIC + skews[lane]
+
+        # wrong samples in sweep 7: first, middle and eighth, an eighth before
+        # a burst of its own electrode, and two in a row
+        wrong_samples = {8: [(0, 32)], 12: [(2 + lane % 4, 32)], 16: [(7, 32)], 20: [(7, 32)], 24: [(3, 32), (4, 16)]}
         for sweep in range(2 * windows):
             electrodes = list(sweeper.owned)
             if sweep % 3 == 1:
@@ -991,6 +996,13 @@ def make_top_bursts(folder):
                 elif sweep == 5 and position == 31 - lane:
                     foreign = (electrode + LANE_ELECTRODES) % 64
                     cycle = sweeper.burst(cycle, electrode, index=foreign)
+                elif sweep == 7 and position in wrong_samples:
+                    start = cycle
+                    cycle = sweeper.burst(cycle, electrode)
+                    for offset, shift in wrong_samples[position]:
+                        case.lanes.electrode[sweeper.lane, start + offset] = (electrode + shift) % 64
+                    if position == 20:
+                        cycle = sweeper.burst(cycle, electrode)
                 else:
                     cycle = sweeper.burst(cycle, electrode)
     link = Link(case, TOP_TRAFFIC + windows * WINDOW_CYCLES + 400)
