@@ -178,5 +178,52 @@ ac4d9a4) from an empty build folder.
 
 The partition's figures at fix-2 are sign-off's slack and electrical groups
 (63 of 63 and 28 of 28 items); the top's its slack and electrical groups (72
-of 72 and 28 of 28). Both DEFs of fix-2 (md5 1448a6d2 for the partition,
-024e6969 for the top) are the layouts that the release run builds.
+of 72 and 28 of 28).
+
+The first release run, release-8 (``make -j2 signoff`` in a clean clone of
+50c4abb), rebuilt fix-2's partition byte for byte (md5 1448a6d2) and was
+stopped in the top's sign-off. The partition passed 27 checks and failed its
+die-area goal::
+
+   fail die_area_um2: 1.3169e+06 (at most 1.315e+06)
+
+The partition's floorplan derived its core from the netlist's area at 62%,
+so the mended netlist, with the derate's larger adders, took a core 1.92 um
+wider (900.00 x 1440.18 um), and the top's outline, whose width the partition
+row sets, grew to 3834.24 um (7,681,516 um²). Neither outline was the one
+frozen at RTL freeze and handed off. The floorplan stage now takes the core
+frozen in the partition's settings (898.08 x 1440.18 um) and reports the
+derived one beside it::
+
+   floorplan: derived core 900.00 x 1440.18 um (62.1% in the frozen core), frozen core 898.08 x 1440.18 um taken
+   floorplan: core 898.08 x 1440.18 um, die 907.68 x 1447.74 um
+
+Run fix-3 (commit fcb3bb8, empty build folder) laid both levels out on their
+frozen outlines: the partition 907.68 x 1447.74 um and the top 3826.56 x
+2003.40 um again. Sign-off's slack and electrical groups pass at both levels:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Figure
+     - fix-2
+     - fix-3
+   * - Partition setup, hold, sign-off (ns)
+     - +0.189, +0.016
+     - +0.032, +0.034
+   * - Partition utilization, placed and routed (floorplan check)
+     - 64.1%, 66.15%
+     - 64.2%, 66.13%
+   * - Top setup at the global route (ns)
+     - -0.115
+     - +0.009
+   * - Top ECO rounds (ns)
+     - -0.299, -0.030, +0.020, +0.046
+     - -0.639, -0.142, +0.046, +0.050
+   * - Top setup, hold, sign-off (ns)
+     - +0.056, +0.045
+     - +0.049, +0.049
+
+fix-3's DEFs (md5 0eec639c for the partition, 42ce6f85 for the top) are the
+layouts that the release run builds.
