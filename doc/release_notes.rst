@@ -1,6 +1,123 @@
 Release notes
 =============
 
+Release 2.1
+-----------
+
+Release 2.1 of Landfall-PRX is the design and flow of commit 7af9624. Both
+levels were rebuilt from a clean checkout of it and signed off in one run of
+``make signoff`` (run release-10, record "Release run"). It mends five faults
+that tests at the top's ports showed and one read from the RTL, and holds the
+partition's utilization to the same tolerance as the top's. Both levels keep
+release 2.0's outlines and taps. The pin placer chose new places for 381 of
+the top's 559 signal pins within the same edges and spans, so the LEF and DEF
+of release 2.1 define every pin.
+
+The design is not signed off: the top's die-area goal and the partition's
+utilization are open, and sign-off's legal-placement item gives no verdict on
+the top (a ``tool:`` row, with an own check standing in).
+
+Changed since 2.0
+~~~~~~~~~~~~~~~~~
+
+* The lane holds a sample of another index until the next sample decides its
+  burst, so one wrong sample costs one burst in every position and the
+  partitions' windows stay together (specification, "Lanes and bursts").
+* A window close waits until the lane's previous dumps have read and their
+  report has been sent, and a close that comes while one waits joins it, so a
+  storm of one-sample bursts no longer puts the reports a window behind for
+  good ("Accumulators").
+* The sweeper dumps the electrode of a burst whose samples pause, so the
+  closed window's frame is sent and a baseline commit waits at most a sweep.
+* ``WINDOW`` writes carry the index of the window at whose close every
+  partition takes the new length, two windows after the latest window event
+  (interface, "Requests that meet"). A write after a restart sets the length
+  from window 2, one window later than before.
+* ``LINK_DROP`` [15:8] counts a frame whose last words were still in the
+  transmit FIFO or its output register when ``sys_rst_n`` cut it, and may
+  count one that the MCU took whole within about three cycles before the
+  reset.
+* Each crossing FIFO's memory write needs a flop that the feeder's own reset
+  clears directly, so no word is written while that reset spreads. The
+  reset-to-memory paths are listed as crossings in the top's sign-off
+  configuration.
+* The partition's utilization band is 60.5% to 63.5%, the top's tolerance
+  around the 62% target, in the floorplan check and the own utilization
+  check, and the partition's routed layout misses it (listed as pending).
+* Synthesis counts the sign-off's 5% late derate in the partition too, the
+  ECO repairs an antenna that its own reroute makes, and the partition's
+  floorplan takes the core frozen at RTL freeze.
+* Testbench runs ``storm``, ``pause``, ``window_skew``, ``wrong_index`` and
+  ``frame_cut`` each failed on release 2.0's RTL and pass now. The partition
+  bench's references follow the held-sample framing and the tagged
+  ``WINDOW`` write, and the bursts cases carry wrong indices in every
+  position.
+* The documents state the BIST packet's start behind a read, the partition's
+  BIST run length (907 cycles with nothing in flight, up to 914), and eleven
+  behaviours that the interface had left open.
+
+Signed off
+~~~~~~~~~~
+
+* ``prx_part``: SIGNOFF PASS, 28 checks, setup +0.032 ns, hold +0.034 ns,
+  DRC and LVS clean, drop 0.239%, mutants 96.7% and 95%, coverage 100% and
+  100% (release-10); ``signoff run --release``: SIGNOFF PASS, 29 checks.
+* ``prx_top``: 27 checks pass (release-10): setup +0.049 ns and hold
+  +0.049 ns in every mode and corner, slew, load and fanout (28 of 28), DRC
+  and LVS clean, antennas, clocks, crossings with the new reset entries,
+  exceptions, drop (0.55%), equivalence, the netlist simulations (24 of 24),
+  mutants (93.3% and 90%) and coverage (99.3% and 99.0%).
+* Own checks (release-10): the partitions' clock levels (+0.024 to
+  +0.089 ns), the drop with both levels at 1.25 times the workload (top
+  10.18 mV of 13.5 mV, both levels 10.03 mV), current density (19.0% of the
+  limit at most), the top's utilization (60.02% of its free area), TopMetal2
+  spacing, the tap list, the legal placement (129,586 cells), the strict
+  antenna check (no marker in 31 categories), the scan-port proof and the
+  netlist simulations. The flat timing passes in func and bist and misses in
+  shift (see Open).
+
+Open
+~~~~
+
+Each stands in ``signoff/pending`` with its figure, cause and attempts.
+
+* The top's die-area goal (7,666,130 against 7,535,000 um², 1.74% over), as
+  in release 2.0.
+* The partition's utilization, 66.13% of its core routed against 60.5% to
+  63.5%. Meeting it needs a core about 4% larger, which misses the
+  partition's die-area goal and widens the top.
+* Sign-off's legal-placement item (``tool:``), as in release 2.0.
+* The flat timing across both levels: hold in mode shift at the fast corner
+  misses at 27 ``mcu_tx_data`` outputs by up to 0.022 ns, since the flat check
+  counts the output budgets from both levels' mean clock arrival, 0.18 ns later
+  than the top's own mean that the ECO's hold repair times. Release 2.0's
+  layout passed.
+
+Weaknesses found
+~~~~~~~~~~~~~~~~
+
+* A wrong eighth sample that carries the next burst's index ends one burst
+  more, and two wrong samples in a row are not covered.
+* A close that waits lets the bursts of the next window into the waiting
+  close's dump, so the first window after a storm can lack them, and
+  baseline commits wait while a close waits.
+* The frame-pending level's extra synchronizer stage covers the link reset
+  only if both synchronizers resolve alike. A frame taken whole within about
+  three cycles before ``sys_rst_n`` can be counted as cut.
+* The ``WINDOW`` tag is right only while every window that each partition
+  closes reaches the top as a window event or a drop. With the lanes of one
+  partition stopped, the top's count falls behind.
+* The path from the transmit FIFO's pointer to the writer's overrun counter
+  crosses the strip twice and is the top's weakest. With release 2.0's pins
+  held it missed setup by 0.242 ns after three ECO rounds (run fix-4), so the
+  pins were left to the pin placer.
+* Survivors: partition 19 (a term of the waiting close's settle flag, which
+  no port-level test can make differ) and 105 (a slot-tag compare that only a
+  second lane can make false); top 19, 30, 96 and 104. Top 96 is caught by
+  the partition bench.
+* No make target runs the RTL benches in the simulator outside the sign-off
+  command.
+
 Release 2.0
 -----------
 

@@ -57,7 +57,7 @@ side margins hold no strap pair and no row. *A*\ :sub:`final` is release
 (853,673 um²), and the height is rounded to the nearest whole row (3.78 um).
 That gives a core of 3766.08 x 1942.92 um (514 rows) and a die of
 3826.56 x 2003.40 um (7,666,130 um²), with a free area of 2,060,854 um². The
-routed top fills it to 60.01% (run top-r2-4). Where the partition row or the
+routed top fills it to 60.02% (run release-10). Where the partition row or the
 strip does not fit, the stage widens or raises a derived outline.
 ``build/prx_top/floorplan.rpt`` records each figure and every change that the
 stage makes. The specification derives the outline ("Narrow outline").

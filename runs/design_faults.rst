@@ -227,3 +227,35 @@ frozen outlines: the partition 907.68 x 1447.74 um and the top 3826.56 x
 
 fix-3's DEFs (md5 0eec639c for the partition, 42ce6f85 for the top) are the
 layouts that the release run builds.
+
+The pin placer chose new places for 381 of the top's 559 signal pins on the
+mended netlist (fix-3 against release-7's DEF), so release 2.1's pins are
+not release 2.0's. Run fix-4 tried to keep them: the top's pins were placed
+from a list written from release-7's DEF, in place of the pin placer, with
+everything else as in fix-3. The global route met the conditions (no
+overflow, setup -0.044 ns, +0.045 ns after its repairs), but the detailed
+route left setup at -0.827 ns, and three ECO rounds took it only to -0.605,
+-0.330 and -0.225 ns (-0.242 ns at the finish stage)::
+
+   Startpoint: u_tx_fifo.wr_gray[1]$_DFF_PP0_
+   Endpoint: u_core.u_writer.overrun_count[15]$_DFFE_PP0P_
+     rebuffer6372/X (sg13g2_buf_16)   0.523 pF   4.820
+     rebuffer6373/X (sg13g2_buf_16)   0.226 pF   5.924
+     rebuffer8077/X (sg13g2_buf_16)   0.476 pF   7.811
+     remap18004/X (sg13g2_and2_2)     0.047 pF   8.980
+                                    -0.242   slack (VIOLATED)
+
+The path runs from the transmit FIFO by the east pins (x = 3412 um) to logic
+placed at x = 689 um and back to the writer's counter at x = 2497 um, with
+two wires of about 1.1 ns each. It is release 2.0's weakest path (the third
+ECO round was added for it), and with the pins held the placement put its
+middle at the far end of the strip. The pin list was dropped, and release
+2.1 keeps the pin placer's pins of fix-3, which the LEF and DEF define.
+
+The release run, release-10 (commit 7af9624), rebuilt fix-3's layouts byte for
+byte and signed them off: the partition SIGNOFF PASS, the top SIGNOFF OPEN on
+the die-area goal and the legal item, as in release 2.0 (run record "Release
+run"). Of the own checks, the flat timing missed hold in scan shift at the
+fast corner at 27 ``mcu_tx_data`` outputs by up to 0.022 ns, which release
+2.0's layout had passed; it stands in ``signoff/pending`` and was not
+repaired in this pass.

@@ -1,6 +1,96 @@
 Release run
 ===========
 
+Release 2.1 (run release-10)
+----------------------------
+
+Run release-10 is ``make -j2 signoff SIGNOFF_ARGS=--record SIGNOFF_CORES=12``
+in a clean clone of commit 7af9624, with its build folder empty at the start.
+It ran from 19:16 to 21:18 UTC (7,211 s) and exited 2: both levels from
+synthesis to GDS with the partition's abstract, the partition's sign-off
+(SIGNOFF PASS), then the top's (SIGNOFF OPEN), then the own checks and their
+fault tests, of which the flat timing failed. CI (run ci-9) ran beside it at a
+lower priority. After the partition passed, ``signoff run
+signoff/prx_part.toml --release`` on the same build gave SIGNOFF PASS (29
+checks).
+
+Two earlier release runs were stopped. Release-8 (50c4abb) found the
+partition's die-area goal missed by a core derived from the mended netlist,
+and release-9 (58ed8dd) was stopped after the partition's SIGNOFF PASS to take
+in the benches' new checks (run record "Design faults at the ports, release
+2.1").
+
+The final DEFs are those of run fix-3 byte for byte (md5 0eec639c for the
+partition, 42ce6f85 for the top). ``runs/signoff.csv`` holds the run's
+figures.
+
+Sign-off of release 2.1
+~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 64
+
+   * - Level
+     - Verdict
+     - Checks
+   * - ``prx_part``
+     - SIGNOFF PASS
+     - 28 passed, DRC and LVS clean; setup +0.032 ns, hold +0.034 ns, drop 0.239%,
+       mutants 96.7% (29 of 30) and 95% (19 of 20), coverage 100% and 100%, bench 14 of
+       14, gatesim 22 of 22, power 44.3 mW; ``--release``: SIGNOFF PASS, 29 passed
+   * - ``prx_top``
+     - SIGNOFF OPEN
+     - 27 passed: setup +0.049 ns and hold +0.049 ns in every mode and corner,
+       electrical 28 of 28, DRC and LVS clean, crossings with the reset entries, bench 17
+       of 17, gatesim 24 of 24, mutants 93.3% (28 of 30) and 90% (18 of 20), coverage 99.3%
+       and 99.0%, drop 0.55% (5.96 mV), power 212.7 mW; open the die-area goal and the
+       placement check's legal item (a ``tool:`` row)
+
+Open at the top::
+
+   OPEN  placement    2 of 3 items passed, 31 s
+           error legal: check_placement gave no verdict; see build/signoff/prx_top/placement/legal.log [open: tool: ...]
+   OPEN  goals        4 of 5 items passed, 0 s
+           fail die_area_um2: 7.6661e+06 (at most 7.535e+06) [open: ...]
+   SIGNOFF OPEN prx_top (not signed off): 27 passed; open: placement, goals; not applicable: lock, frozen, rebuilt, faults, record
+
+The legal item's log holds only
+``RESULT 1 vector::_M_range_check: __n (which is 411) >= this->size() (which is 131)``,
+so the ``tool:`` row was tried again and stays. ``make own-legal-placement``
+in the same run: ``514 row indices, 385 of them given a probe row, 129586
+cells`` and ``LEGAL PLACEMENT PASS``.
+
+Own checks of release-10
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff-own`` in the same run: drop (top 10.18 mV VDD and 9.54 mV VSS
+against 13.50 mV, both levels 10.03 mV, IR DROP PASS), current density (19.0%
+at most, TopMetal2, CURRENT DENSITY PASS), utilization (top 60.02%,
+UTILIZATION PASS, with the partition's 66.13% printed as pending), clock
+levels (+0.024 to +0.089 ns in func and bist, CLOCK LEVELS PASS), TopMetal2
+spacing, the tap list and the legal placement, the netlist simulations
+(X-propagation, March C+ from both start paths, scan shift and the test-mode
+sequence), the final netlists' equivalence, the scan-port proof and the strict
+antenna check of the top's GDS (no marker in 31 categories). Every fault test
+failed on its fault, as it must.
+
+The flat timing failed one item of twelve::
+
+   pass: func slow setup slack 0.031 ns, total 0.000 ns, 0 endpoints
+   pass: func fast hold slack 0.048 ns, total 0.000 ns, 0 endpoints
+   fail: shift fast hold slack -0.022 ns, total -0.231 ns, 27 endpoints
+   FLAT TIMING FAIL (1 failed)
+
+All 27 ends are ``mcu_tx_data`` outputs. The flat check counts their budget
+from the mean clock arrival of both levels' registers (the clock pin of
+``u_part1``'s ``store_sum[110]``, 1.457 ns at the fast corner), while the
+constraints in the views, which the ECO's hold repair times, take the top's
+own mean (``u_core.u_reader.frame_data[25]``, 1.281 ns). A word leaves
+``u_link_tx`` 0.28 ns after the clock edge at the fast corner, short of the
+later reference. Release 2.0's layout passed the same check (release-7). The
+miss stands in ``signoff/pending`` (row ``prx_top-flat-timing``).
+
 Release 2.0 (run release-7)
 ---------------------------
 

@@ -1070,3 +1070,123 @@ last column.
      - 0
      - 851,716 (top cells)
      - release_run
+   * - rebuild-8
+     - both
+     - ``make route-prx_top gds-prx_top`` on 199dcdc (release 2.0's flow and RTL) with an empty build folder on the replaced machine: the top's final DEF of release-7 byte for byte (md5 1b00e034)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - design_faults
+   * - bench-part-2, bench-top-2
+     - both
+     - ``signoff run --only design,bench`` on the merged mends (62bf193): storm, wrong_index, window_skew and frame_cut pass; the partition's window run and the top's pause run fail in the benches (WINDOW reference without the tag, pause run too short)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - design_faults
+   * - bench2-1
+     - both
+     - ``signoff run --only design,bench`` at 290d30c (benches following the mended rules): partition 14 of 14, top 17 of 17
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - design_faults
+   * - fix-1
+     - both
+     - GDS at 89e07f8 (mended RTL): partition sign-off setup -0.175 ns (merge adder into ``store_sum[124]``); the top's ECO stopped on one Metal4 antenna; with the ECO's antenna repair the top finished at +0.051 ns (flow)
+     - -0.175 (partition, sign-off)
+     - -0.262
+     - n/a
+     - 0, 0
+     - 0
+     - n/a
+     - design_faults
+   * - fix-2
+     - both
+     - GDS at 57f2f53 with synthesis counting the 5% derate in the partition and the ECO's antenna repair: partition +0.189/+0.016 ns, top +0.056/+0.045 ns at sign-off (slack and electrical groups)
+     - +0.056
+     - 0.000
+     - +0.045
+     - 0, 0
+     - 0
+     - n/a
+     - design_faults
+   * - release-8
+     - both
+     - ``make -j2 signoff`` in a clean clone of 50c4abb: partition 27 checks pass, die-area goal fails (1,316,900 um2, a derived core 1.92 um wider); stopped in the top's sign-off, whose outline had grown to 3834.24 um
+     - +0.189 (partition)
+     - 0.000
+     - +0.016
+     - n/a
+     - 0
+     - 1,316,900 (partition die)
+     - design_faults
+   * - fix-3
+     - both
+     - GDS at fcb3bb8 (partition core frozen at 898.08 x 1440.18 um): both outlines as frozen; partition +0.032/+0.034 ns, top +0.049/+0.049 ns at sign-off (slack and electrical groups), no overflow, setup +0.009 ns at the global route
+     - +0.049
+     - 0.000
+     - +0.049
+     - 0, 0
+     - 0
+     - n/a
+     - design_faults
+   * - release-9
+     - both
+     - ``make -j2 signoff`` in a clean clone of 58ed8dd: partition SIGNOFF PASS (28); stopped in the top's sign-off to take in the benches' new checks
+     - +0.032 (partition)
+     - 0.000
+     - +0.034
+     - n/a
+     - 0
+     - 1,314,085 (partition die)
+     - design_faults
+   * - fix-4
+     - prx_top
+     - final, fix-3 with the top's pins placed from release-7's DEF: no overflow, setup +0.045 ns after the global route's repairs, -0.827 ns after the detailed route, ECO rounds to -0.225 ns; pin list dropped
+     - -0.242
+     - -0.714
+     - +0.107
+     - 0, 0
+     - 0
+     - n/a
+     - design_faults
+   * - release-10
+     - both
+     - ``make -j2 signoff SIGNOFF_ARGS=--record SIGNOFF_CORES=12`` in a clean clone of 7af9624 (release 2.1), 7,211 s, exit 2: partition SIGNOFF PASS (28), top SIGNOFF OPEN (27 pass; open the die-area goal and the legal item, a tool: row); own checks pass but the flat timing (shift hold at the fast corner, -0.022 ns at 27 mcu_tx_data outputs); then signoff run --release on the partition: SIGNOFF PASS (29); final DEFs 0eec639c and 42ce6f85, those of fix-3
+     - +0.049
+     - 0.000
+     - +0.049
+     - 0, 0
+     - 0
+     - 851,886 (top cells)
+     - release_run
+   * - views-8
+     - both
+     - make views check-views test-check-views on fix-3's layouts (release-10's byte for byte): check-views passes at both levels, and every fault fails
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - release_run
+   * - ci-9
+     - both
+     - bash .ci/run in a clean clone of 7af9624 with an empty home: 15 of 15 steps pass (2,217 s, niced beside release-10)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - release_run
