@@ -117,6 +117,9 @@ Weaknesses found
   the partition bench.
 * No make target runs the RTL benches in the simulator outside the sign-off
   command.
+* ``make own-utilization`` prints only its pass and fail lines, so the
+  partition's pending line stands in the check's log alone
+  (``build/own_layout/logs/utilization_prx_part.log``).
 
 Release 2.0
 -----------
