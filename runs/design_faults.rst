@@ -198,6 +198,11 @@ derived one beside it::
    floorplan: derived core 900.00 x 1440.18 um (62.1% in the frozen core), frozen core 898.08 x 1440.18 um taken
    floorplan: core 898.08 x 1440.18 um, die 907.68 x 1447.74 um
 
+Given a frozen core off the site grid (898.00 um wide), the stage stops, as it
+must::
+
+   Error: floorplan.tcl, 81 floorplan: frozen core side 898.00 um is not a whole number of sites (1870.833)
+
 Run fix-3 (commit fcb3bb8, empty build folder) laid both levels out on their
 frozen outlines: the partition 907.68 x 1447.74 um and the top 3826.56 x
 2003.40 um again. Sign-off's slack and electrical groups pass at both levels:
