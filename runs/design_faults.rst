@@ -49,7 +49,11 @@ this fault, so it has no testbench run.
 
 The partition's utilization band of 61.5% to 66.0% is now 60.5% to 63.5%,
 the top's tolerance around the 62% target, and the partition's routed layout
-misses it (``signoff/pending``, row ``prx_part-utilization``).
+misses it (``signoff/pending``, row ``prx_part-utilization``). The own checks
+print such a listed miss as pending, and fail on a row that nothing misses:
+given a row ``prx_top-utilization`` on release-10's layout, ``make
+own-utilization`` stopped with ``fail: prx_top free-area utilization 60.02%
+... but signoff/pending still lists prx_top-utilization``.
 
 Testbench runs
 --------------
