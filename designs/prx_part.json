@@ -58,7 +58,8 @@
    "+test=osc",
    "+test=testmode",
    "+test=storm",
-   "+test=wrong_index"
+   "+test=wrong_index",
+   "+test=wrong_pattern"
   ]
  },
  "spec": "doc/specification.rst",

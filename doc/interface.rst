@@ -65,7 +65,9 @@ Ports of ``prx_top``
    * - ``afe_electrode[24*LANES-1:0]``
      - in
      - clk_smp
-     - Electrode index within the partition, 6 bits per lane
+     - Electrode index within the partition, 6 bits per lane. The index frames the samples
+       into bursts; each lane counts its windows in slots of eight valid samples, so wrong
+       indices do not move the window (specification, "Lanes and bursts")
    * - ``afe_sample[48*LANES-1:0]``
      - in
      - clk_smp
@@ -175,7 +177,9 @@ register and outputs straight from a register.
        in cycle *e* + 2 unless it waits behind a commit. A write takes effect at edge *e* + 1
    * - ``trk_valid``
      - out
-     - One-cycle strobe: both lanes have closed a window, and ``trk_*`` hold its tracked sums
+     - One-cycle strobe: both lanes have closed a window, and ``trk_*`` hold its tracked sums.
+       A lane closes a window with the first burst that ends at or after the window's last
+       slot of eight samples (specification, "Lanes and bursts")
    * - ``trk_restart``
      - out
      - With ``trk_valid``: the window follows a reset, a BIST run or a change of window length

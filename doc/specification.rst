@@ -39,8 +39,11 @@ good. For each valid sample with index *x*:
   eighth, the burst is complete at it and *x* starts a burst. Otherwise *k*
   increases by two, and at *k* = 8 the burst is complete.
 * With a sample held, *x* = *s* and *k* = 1, in a burst that started on a clean
-  boundary, the first sample was a wrong sample of the burst of *s*. The burst
-  goes on as a bad burst of *s* (*e* = *s*, *k* = 3) and no burst ends.
+  boundary with an index other than the electrode of the burst before it, the
+  first sample was a wrong sample of the burst of *s*. The burst goes on as a
+  bad burst of *s* (*e* = *s*, *k* = 3) and no burst ends. A first sample that
+  repeats the electrode of the burst before is that burst's overflow, and the
+  next case takes it.
 * In any other case with a sample held and *x* = *s*, the burst of *e* ends as
   a partial burst, and the burst of *s* goes on with *k* = 2.
 * With a sample held and *x* equal to neither, a held eighth sample completes
@@ -50,20 +53,57 @@ good. For each valid sample with index *x*:
 
 Partial and bad bursts are dropped and counted, and so is a complete burst
 whose electrode is not owned by the lane. Cycles without ``valid`` neither end
-a burst nor release a held sample. A dropped burst still counts as one burst
-of the window, so a lane's windows stay aligned with the sweep when data is
-lost. One wrong index in any position of a burst costs only that burst, and a
-lane that starts mid-burst (after a reset or BIST) loses at most the samples
-before the first index change. A stream in which every sample carries a new
-index still ends one burst per sample. A wrong eighth sample that carries the
-next burst's index reads as the first sample of that burst, so it ends one
-burst more. Two wrong samples in a row are not covered and can cost more.
+a burst nor release a held sample. One wrong index in any position of a burst
+costs only that burst, and a lane that starts mid-burst (after a reset or
+BIST) loses at most the samples before the first index change. A stream in
+which every sample carries a new index ends one burst per sample. A wrong
+eighth sample that carries the next burst's index reads as the first sample of
+that burst, which is then kept with the wrong sample in place of its own last
+one, and the last sample of that burst ends on its own as a partial burst.
+
+A lane counts its windows in *slots* of eight samples, not in ended bursts.
+Wrong indices take the place of samples, so they cannot move a slot boundary
+unless they look like a change of electrode, while a burst that comes short
+still counts as one slot. The lane keeps the number *f* of samples in the
+current slot, the slot's electrode *r* once a pair of samples has shown it,
+the electrode *q* of the slot before, and the index of the sample before. A
+*change* is a sample *x* equal to the sample before it, with no *r* yet or
+*x* /= *r*. For each valid sample:
+
+* A change moves the slot's start to the first of its two samples. If that
+  sample was the eighth of the slot before, the slot holds both samples (*f* =
+  2), unless *x* = *q*, when the slot goes on (*f* + 1). With no *r* yet, the
+  slot goes on (*f* + 1). Otherwise, if the slot held two or more samples
+  before the pair and *r* /= *q*, its burst came short and the slot ends at
+  the change; in every case the slot then holds the pair (*f* = 2). The
+  change sets *r* = *x*.
+* If a change ended a slot and that slot's electrode returns in either of the
+  two samples after the pair, the pair was two wrong samples of that slot: it
+  resumes, with its *r* and *q* and all its samples since, and its early end
+  stands for its next end, which does not count.
+* Any other sample adds one to *f*.
+* At *f* = 8 the slot ends: *q* takes *r*, *r* is unknown, and *f* counts on
+  from 0.
+
+A window ends with its last slot, and the first burst that ends in that
+sample or later is the window's last burst: the lane closes the window with it.
+The next window counts its slots from the end of that last slot. So one wrong
+sample in any position, a wrong eighth sample that carries the next burst's
+index, and two or three wrong samples in a row with different indices leave
+every later slot boundary within a sample of the burst boundary, and every
+window closes within two samples of a clean lane's close. A burst of which two
+or more samples arrive counts as one slot. Not covered: a burst of which only
+one sample arrives is not counted, so the window closes a burst later, and two
+wrong samples in a row that carry one index read as a burst of two samples; as
+samples 1 and 2, 2 and 3 or 7 and 8 of a burst they can count one slot more. A
+stream in which every sample carries a new index counts one slot every eight
+samples.
 
 A sweep is ``LANE_ELECTRODES`` bursts (64 with one lane, 32 with two). A window
 is W sweeps, W = 2\ :sup:`w` with the code *w* of ``WINDOW`` (1 to 4), so a
-lane's window has W * ``LANE_ELECTRODES`` bursts and lasts W * 512 cycles at
+lane's window has W * ``LANE_ELECTRODES`` slots and lasts W * 512 cycles at
 full rate with one lane (W * 256 with two). A frame is F
-windows. Window and burst counters restart at reset and after BIST. The lanes
+windows. Window, slot and burst counters restart at reset and after BIST. The lanes
 take no sample before edge 2 after the partition's reset pin is sampled high,
 because of the partition's own two-stage reset synchronizer. A ``WINDOW`` write
 of the code already in use changes nothing and marks no restart.
@@ -198,16 +238,17 @@ its electrodes fall on the same edge, the electrode stays fresh.
 A close takes effect only when the lane's close before it is done: none of the
 lane's electrodes is fresh, and the report of those dumps has been sent or
 discarded. Until then the close waits, and it takes effect in the first cycle
-after both hold, at most 25 cycles after the last of those dumps reads. That
-is at most one sweep and 25 cycles after the close before it took effect.
-Bursts go on while a close waits, and a kept burst adds to its electrode's
-total, which then goes into the waiting close's dump. A close that comes while
-another close of the lane waits joins it, so the windows of both are dumped
-and reported as one. A close waits only when a window is shorter than its
-dumps and report, as in a stream of partial bursts of one sample each, and
-never at full rate with complete bursts. When the windows are long enough
-again, the first window after a waiting close can lack the bursts that went
-into that close's dump, and the reports are exact from the next window on.
+after both hold, at most 25 cycles after the last of those dumps reads. That is
+at most one sweep and 25 cycles after the close before it took effect. Bursts
+go on while a close waits, and a kept burst adds to its electrode's total,
+which then goes into the waiting close's dump. A close that comes while another
+close of the lane waits joins it, so the windows of both are dumped and
+reported as one. A close would wait only if a window were shorter than its
+dumps and report. A lane counts its windows in slots of eight samples (see
+"Lanes and bursts"), so every window holds at least 128 slots with one lane (64
+with two), two sweeps of samples, which take longer than the at most one sweep
+and 25 cycles that its dumps and report take: no stream that a lane can carry
+makes a close wait, and the wait stands as a guard.
 
 Reset and the end of a BIST run set every fresh bit and the discard flag, and
 cancel a waiting close. The
@@ -261,9 +302,9 @@ kept bursts.
 When both lanes have closed window *n*, the partition presents the sums with
 ``trk_valid``, seven registers after the lane input register: ``trk_valid`` is
 high in cycle *n*\ :sub:`last` + 7, where *n*\ :sub:`last` is the edge at which
-the later lane took the last sample of the window. If the window's last burst
-is partial or bad, *n*\ :sub:`last` is the edge that takes the sample which
-decides it. The last two of these
+the later lane closed the window: the edge that ends the window's last burst
+(see "Lanes and bursts"), which takes the burst's last sample, or for a
+partial or bad burst the sample which decides it. The last two of these
 registers form each bin's tracked magnitude, max(\|I\|, \|Q\|) + ((3 *
 min(\|I\|, \|Q\|)) >> 3) of the tracked sums, on ``trk_magnitude``, so that
 the top compares magnitudes without computing them. Every ``trk_`` output
@@ -277,7 +318,8 @@ The sums are kept in two banks that alternate by window, so that the earlier
 lane can accumulate window *n* + 1 while window *n* waits for the later lane.
 Each lane counts its own windows from reset or BIST, and the lanes are paired
 by that count. Both lanes must therefore carry the sweep, which they do even
-when bursts are dropped, because dropped bursts count. A lane that takes the
+when bursts are dropped or carry wrong indices, because windows are counted in
+slots. A lane that takes the
 last sample of window *n* + 1 before, or at most two edges after, the edge at
 which the other lane took the last sample of window *n* takes over the bank of
 window *n*, whose tracked vectors are then never sent. An idle lane thus
@@ -904,6 +946,14 @@ list ("Accumulators"), the tagged ``WINDOW`` write ("Tracking loop"), the frame
 cut counted from the transmit side and the FIFOs' write enable (interface,
 "Registers" and "Resets"). Both levels were laid out again on the outlines
 below, with no other change to the floorplan.
+
+Release 2.2 changes the RTL for one more fault that tests at the ports of
+``prx_top`` showed: wrong samples that made extra burst ends moved a
+partition's windows for good. A lane now counts its windows in slots of eight
+samples, and a first sample that repeats the burst before is that burst's
+overflow ("Lanes and bursts"). The partition bench's ``wrong_pattern`` run
+and the top bench's ``wrong_lane`` run failed before the change and pass
+after it. Both levels were laid out again on the same outlines.
 
 .. list-table::
    :header-rows: 1

@@ -2,7 +2,7 @@
 
 BUILD_ROOT ?= build
 MODEL_PYTHON ?= python3
-MODEL_INJECTIONS := table cordic advance loop guard drops cut end_guard tag framing merge
+MODEL_INJECTIONS := table cordic advance loop guard drops cut end_guard tag framing merge slots repeat
 CASE_PATTERNS := 'tests/cases/part_*' 'tests/cases/top_*'
 
 .PHONY: model cases

@@ -77,9 +77,80 @@ class Lane:
         self.held = None
         self.bad = False
         self.clean = False
+        self.repeat = False
         self.bursts = 0
         self.window = 0
         self.totals = {}
+        self.slots = Slots()
+        self.window_slots = 0
+        self.due = False
+
+
+class Slots:
+    """A lane's slots of eight samples, in which it counts its windows
+
+    Wrong indices take the place of samples, so a count of eight samples a
+    slot cannot be moved by them. A change, two samples in a row of an index
+    other than the slot's electrode, moves the slot's start to the first of
+    them, and where the slot held samples of its own electrode before the
+    change, that burst came short and its slot ends there. If the electrode
+    of that ended slot returns within the two samples after the change, the
+    change was two wrong samples: the slot resumes with all its samples, and
+    its early end stands for its next one (Specification, "Lanes and bursts").
+    """
+
+    def __init__(self):
+        self.fill = 0           # samples in the current slot
+        self.electrode = None   # the slot's electrode, once a pair has shown it
+        self.before = None      # the electrode of the slot before
+        self.last = None        # index of the sample before
+        self.wrapped = False    # the sample before ended a slot
+        self.skip = False       # an early end stands for the next one
+        self.trial = None       # (electrode, before, fill) of a slot ended by a change
+        self.age = 0            # samples since that change
+
+    def take(self, index):
+        """Take one sample; return the number of slots that it ends (0 or 1)"""
+        ends = 0
+        if self.trial is not None:
+            self.age += 1
+        pair = self.last is not None and index == self.last
+        if self.trial is not None and self.age <= 3 and index == self.trial[0]:
+            self.electrode, self.before, fill = self.trial
+            self.fill = fill + self.age + 1
+            self.skip = True
+            self.trial = None
+        elif pair and index != self.electrode:
+            if self.wrapped:
+                self.fill = 2 if index != self.before else self.fill + 1
+            elif self.electrode is None:
+                self.fill += 1
+            else:
+                if self.fill >= 2 and self.electrode != self.before:
+                    ends += self.end()
+                    self.trial = (self.electrode, self.before, self.fill - 1)
+                    self.age = 1
+                    self.before = self.electrode
+                self.fill = 2
+            self.electrode = index
+        else:
+            self.fill += 1
+        if self.trial is not None and self.age > 3:
+            self.trial = None
+        self.wrapped = self.fill >= BURST_LEN
+        if self.wrapped:
+            self.fill -= BURST_LEN
+            ends += self.end()
+            self.before = self.electrode
+            self.electrode = None
+        self.last = index
+        return ends
+
+    def end(self):
+        if self.skip:
+            self.skip = False
+            return 0
+        return 1
 
 
 class Partition:
@@ -241,10 +312,21 @@ class Partition:
             for cosine, sine in lo:
                 products.append(sample * cosine)
                 products.append(sample * sine)
+            self.count_slots(lane, electrode)
             self.frame(lane, edge, electrode, products)
+
+    def count_slots(self, lane, index):
+        # The window ends with its last slot, and the first burst that ends in
+        # that sample or later closes it.
+        if lane.slots.take(index):
+            lane.window_slots += 1
+            if lane.window_slots == (1 << self.code_of(lane.window)) * LANE_ELECTRODES:
+                lane.window_slots = 0
+                lane.due = True
 
     def frame(self, lane, edge, index, products):
         if lane.count == 0:
+            lane.repeat = index == lane.electrode
             self.start_burst(lane, index, products)
             return
 
@@ -272,8 +354,9 @@ class Partition:
                 lane.count += 2
                 if lane.count == BURST_LEN:
                     self.end_burst(lane, edge, False)
-        elif index == held and lane.clean and lane.count == 1:
-            # the first sample of a clean burst was a wrong one
+        elif index == held and lane.clean and lane.count == 1 and not lane.repeat:
+            # the first sample of a clean burst was a wrong one, unless it
+            # repeated the electrode of the burst before, whose overflow it is
             lane.electrode = held
             lane.sums = [a + b for a, b in zip(held_products, products)]
             lane.count = 3
@@ -309,8 +392,8 @@ class Partition:
         lane.bad = False
         lane.clean = good
         lane.bursts += 1
-        code = self.code_of(lane.window)
-        if lane.bursts == (1 << code) * LANE_ELECTRODES:
+        if lane.due:
+            lane.due = False
             self.close_window(lane, edge)
 
     def close_window(self, lane, edge):
@@ -319,7 +402,6 @@ class Partition:
             self.choose_code(window)
         self.closed.setdefault(window, {})[lane.index] = (edge, lane.totals)
         lane.window += 1
-        lane.bursts = 0
         lane.totals = {}
         if len(self.closed[window]) == self.lane_count:
             self.finish_window(window)

@@ -174,6 +174,10 @@ def test_framing():
         ("one-sample bursts end one a sample", list(range(10, 42)) + whole, (32, 36, [0, 1, 2, 3, 4, 5, 6, 7])),
         ("two-sample bursts end one a pair", [e for e in range(10, 26) for _ in range(2)] + whole,
          (16, 20, [0, 1, 2, 3, 4, 5, 6, 7])),
+        # The burst of 5 takes the wrong sample and ends one early, and its
+        # overflow is no wrong first sample of 6, which stays whole.
+        ("wrong eighth sample with the next index spares the burst after", [4] * 7 + [5] * 9 + whole[16:],
+         (2, 5, [0, 1, 2, 3, 5, 6, 7])),
     ]
     for name, indices, expected in cases:
         result = framing_run(indices)
@@ -181,11 +185,13 @@ def test_framing():
 
 
 def test_storm():
-    # one-sample bursts at full rate make 128-cycle windows at W = 2, shorter
-    # than their dumps, so their closes may wait and join
+    # One-sample bursts at full rate end a burst every sample, but the window
+    # is counted in slots of eight samples, so the storm keeps every window at
+    # W * 512 cycles and leaves none open.
     code = 1
     start = 600
     storm = 20 * 128
+    window_cycles = (1 << code) * SWEEP_CYCLES
     cycles = start + 2 * SWEEP_CYCLES + storm + 6 * (1 << code) * SWEEP_CYCLES + 400
     pen = Pen(4.0, 1.0, 225e3, 225e3, 500.0, 0.0)
     scene = Scene([pen], seed=9, noise=0.0, offset=0)
@@ -202,12 +208,65 @@ def test_storm():
         actions.append((12, "cfg_write", 0x44, electrode))
     part = PartitionRun(lanes, actions, cycles).run().part
     windows = [window for _, window in part.unpredicted()]
-    storm_windows = [event["window"] for event in part.trk_events if start + 2 * SWEEP_CYCLES < event["last"] <= cycle + storm]
-    after = [event["window"] for event in part.trk_events if event["window"] > max(windows, default=0)]
-    check("storm windows left open", bool(windows) and windows[0] <= storm_windows[1] and windows == list(range(windows[0], windows[-1] + 1)),
-          "(open %s, storm %d to %d)" % (windows[:1] + windows[-1:], storm_windows[0], storm_windows[-1]))
-    check("windows predicted again after the storm", len(after) >= 1 and windows[-1] <= storm_windows[-1] + 5,
-          "(predicted %s)" % after)
+    lasts = [event["last"] for event in part.trk_events]
+    spacing = sorted({b - a for a, b in zip(lasts, lasts[1:])})
+    check("storm leaves no window open", windows == [], "(open %s)" % windows[:4])
+    check("storm keeps every window at W * 512 cycles", len(lasts) >= 8 and spacing == [window_cycles],
+          "(%d windows, spacing %s)" % (len(lasts), spacing))
+
+
+def alignment_run(kind, errors, seed, slots=True):
+    # W = 2 at full rate, electrodes in order, with one error pattern in
+    # `errors` bursts 300 to 800 cycles apart; returns the closes' distances
+    # from the last sample of each window's last burst
+    rng = random.Random(seed)
+    code = 1
+    windows = 8
+    bursts = windows * (1 << code) * LANE_ELECTRODES
+    broken = set()
+    burst = 40
+    while len(broken) < errors and burst < bursts - 4:
+        broken.add(burst)
+        burst += (300 + rng.randrange(500)) // 8
+    indices = []
+    window_ends = []
+    for b in range(bursts):
+        e = b % LANE_ELECTRODES
+        samples = [e] * 8
+        if b in broken:
+            if kind == "eighth":
+                samples[7] = (e + 1) % LANE_ELECTRODES
+            elif kind == "pair":
+                samples[3] = (e + 20) % LANE_ELECTRODES
+                samples[4] = (e + 40) % LANE_ELECTRODES
+            elif kind == "lost":
+                samples = samples[:5]
+        indices += samples
+        if (b + 1) % ((1 << code) * LANE_ELECTRODES) == 0:
+            window_ends.append(len(indices) - 1)
+    start = 100
+    lanes = Lanes(LANES, start + len(indices) + 100)
+    for offset, index in enumerate(indices):
+        lanes.put(0, [start + offset], index, [100])
+    actions = [(9, "cfg_write", 0x00, code)]
+    for electrode in range(64):
+        for k in range(4):
+            actions.append((12, "cfg_write", 0x40 + k, 0))
+        actions.append((12, "cfg_write", 0x44, electrode))
+    part = PartitionRun(lanes, actions, start + len(indices) + 100).run().part
+    closes = [part.closed[w][0][0] - start for w in sorted(part.closed)]
+    return [close - end for close, end in zip(closes, window_ends)] + [None] * (len(window_ends) - len(closes))
+
+
+def test_alignment():
+    # Wrong indices take the place of samples and must not move a window;
+    # lost samples shorten their burst, which still counts as one.
+    for kind, errors in (("eighth", 27), ("pair", 9), ("lost", 20)):
+        offsets = alignment_run(kind, errors, 3)
+        worst = max((abs(o) for o in offsets if o is not None), default=None)
+        check("windows stay aligned through %d %s errors" % (errors, kind),
+              None not in offsets and worst is not None and worst <= 2,
+              "(close offsets %s)" % sorted(set(offsets), key=lambda o: (o is None, o)))
 
 
 def baseline_load(close, offset, electrode, value):
@@ -405,11 +464,25 @@ def framing_with_merge(part, lane, edge, index, products):
     framing_with_hold(part, lane, edge, index, products)
 
 
+def framing_without_repeat(part, lane, edge, index, products):
+    framing_with_hold(part, lane, edge, index, products)
+    lane.repeat = False
+
+
+def end_burst_counting_bursts(part, lane, edge, kept, good=False):
+    lane.due = lane.window_slots + 1 == (1 << part.code_of(lane.window)) * LANE_ELECTRODES
+    lane.window_slots = 0 if lane.due else lane.window_slots + 1
+    partition_end_burst(part, lane, edge, kept, good)
+
+
+partition_end_burst = partition.Partition.end_burst
+
+
 def main():
     parser = argparse.ArgumentParser(description="Self-test of the reference model.")
     parser.add_argument("--inject",
                         choices=["table", "cordic", "advance", "loop", "guard", "drops", "cut", "end_guard", "tag", "framing",
-                                 "merge"],
+                                 "merge", "slots", "repeat"],
                         help="break one value on purpose to see the test fail")
     arguments = parser.parse_args()
     if arguments.inject == "table":
@@ -430,6 +503,13 @@ def main():
     if arguments.inject == "framing":
         # every index change ends the burst, with no sample held
         partition.Partition.frame = framing_without_hold
+    if arguments.inject == "slots":
+        # windows counted in burst ends, as before slots
+        partition.Partition.count_slots = lambda self, lane, index: None
+        partition.Partition.end_burst = end_burst_counting_bursts
+    if arguments.inject == "repeat":
+        # a first sample that repeats the burst before is taken as a wrong first sample
+        partition.Partition.frame = framing_without_repeat
     if arguments.inject == "merge":
         # a second index at k = 1 of a clean burst is taken at once as a wrong first sample
         partition.Partition.frame = framing_with_merge
@@ -440,6 +520,7 @@ def main():
     test_window_tag(arguments.inject)
     test_framing()
     test_storm()
+    test_alignment()
     test_baseline_close()
     test_drop_register()
     test_phase_advance(arguments.inject)

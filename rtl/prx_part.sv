@@ -75,6 +75,7 @@ module prx_part
   logic [BINS-1:0]                            cosine_sign;
   logic [BINS-1:0][LO_W-2:0]                  cosine_magnitude;
   logic [LANES-1:0]                           event_next;
+  logic [LANES-1:0]                           slot_next;
   logic [LANES-1:0]                           burst_valid;
   logic [LANES-1:0]                           burst_keep;
   logic [LANES-1:0]                           burst_last;
@@ -184,6 +185,7 @@ module prx_part
       .cosine_sign(cosine_sign),
       .cosine_magnitude(cosine_magnitude),
       .event_next(event_next[i]),
+      .slot_next(slot_next[i]),
       .burst_valid(burst_valid[i]),
       .burst_keep(burst_keep[i]),
       .burst_electrode(burst_electrode[i]),
@@ -206,6 +208,7 @@ module prx_part
     .report_done(report_done),
     .report_rank0(report_rank0),
     .event_next(event_next),
+    .slot_next(slot_next),
     .burst_valid(burst_valid),
     .burst_keep(burst_keep),
     .burst_electrode(burst_electrode),

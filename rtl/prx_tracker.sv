@@ -12,8 +12,9 @@ module prx_tracker
   input  logic                                       report_done,
   input  logic [BINS-1:0][INDEX_W-1:0]               report_rank0,
 
-  // ended bursts of the lanes
+  // ended bursts and ended slots of the lanes
   input  logic [LANES-1:0]                           event_next,
+  input  logic [LANES-1:0]                           slot_next,
   input  logic [LANES-1:0]                           burst_valid,
   input  logic [LANES-1:0]                           burst_keep,
   input  logic [LANES-1:0][INDEX_W-1:0]              burst_electrode,
@@ -45,6 +46,8 @@ module prx_tracker
   logic [BINS-1:0][INDEX_W-1:0]             rank0;
 
   logic [LANES-1:0][COUNT_W-1:0]            count_q;
+  logic [LANES-1:0]                         filled;
+  logic [LANES-1:0]                         due_q;
   logic [LANES-1:0][TAG_W-1:0]              index_q;
   logic [LANES-1:0][CODE_W-1:0]             lane_code_q;
   logic [LANES-1:0][TAG_W-1:0]              event_index_q;
@@ -108,12 +111,16 @@ module prx_tracker
 
   assign rank0 = ((report_seen_q | report_done) & ~restart) ? report_rank0 : '0;
 
-  // count each lane's bursts into windows
+  // count each lane's slots into windows
+  // A window ends with its last slot, and the lane closes it with the first
+  // burst that ends in that cycle or later, so that every close comes with
+  // the window's last burst.
   for (genvar i = 0; i < LANES; i++) begin : g_lane
     logic [COUNT_W-1:0] limit;
 
     assign limit = {COUNT_W{1'b1}} >> (CODE_W'(4) - lane_code_q[i]);
-    assign closes[i] = event_next[i] & (count_q[i] == limit);
+    assign filled[i] = slot_next[i] & (count_q[i] == limit);
+    assign closes[i] = event_next[i] & (due_q[i] | filled[i]);
     assign next_index[i] = index_q[i] + 1'b1;
     assign next_slot[i] = next_index[i][0];
     assign follows[i] = tag_q[next_slot[i]] == next_index[i];
@@ -130,12 +137,14 @@ module prx_tracker
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         count_q[i] <= '0;
+        due_q[i] <= 1'b0;
         index_q[i] <= '0;
         lane_code_q[i] <= '0;
         event_index_q[i] <= '0;
         burst_last[i] <= 1'b0;
       end else if (restart) begin
         count_q[i] <= '0;
+        due_q[i] <= 1'b0;
         index_q[i] <= '0;
         lane_code_q[i] <= window_code;
         event_index_q[i] <= '0;
@@ -143,12 +152,15 @@ module prx_tracker
       end else begin
         event_index_q[i] <= index_q[i];
         burst_last[i] <= closes[i];
-        if (closes[i]) begin
+        due_q[i] <= (due_q[i] | filled[i]) & ~event_next[i];
+        if (filled[i]) begin
           count_q[i] <= '0;
+        end else if (slot_next[i]) begin
+          count_q[i] <= count_q[i] + 1'b1;
+        end
+        if (closes[i]) begin
           index_q[i] <= next_index[i];
           lane_code_q[i] <= follows[i] ? code_q[next_slot[i]] : next_code[i];
-        end else if (event_next[i]) begin
-          count_q[i] <= count_q[i] + 1'b1;
         end
       end
     end

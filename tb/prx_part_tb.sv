@@ -225,8 +225,28 @@ module prx_part_tb;
   longint ref_held_sum [LANES][8];
   bit ref_bad [LANES];
   bit ref_clean [LANES];
+  bit ref_repeat [LANES];
   int ref_bursts [LANES];
   int ref_window [LANES];
+
+  // lane slot state, in which the window is counted
+  int ref_fill [LANES];
+  bit ref_slot_known [LANES];
+  int ref_slot_electrode [LANES];
+  bit ref_before_known [LANES];
+  int ref_before_electrode [LANES];
+  bit ref_last_known [LANES];
+  int ref_last_electrode [LANES];
+  bit ref_wrapped [LANES];
+  bit ref_skip [LANES];
+  bit ref_trial [LANES];
+  int ref_trial_age [LANES];
+  int ref_trial_electrode [LANES];
+  bit ref_trial_before_known [LANES];
+  int ref_trial_before [LANES];
+  int ref_trial_fill [LANES];
+  int ref_slots [LANES];
+  bit ref_due [LANES];
   int ref_code [LANES];
   bit ref_exact [LANES];
   longint ref_total [LANES][LANE_SLOTS][8];
@@ -314,6 +334,16 @@ module prx_part_tb;
       ref_clean[l] = 1'b0;
       ref_bursts[l] = 0;
       ref_window[l] = 0;
+      ref_fill[l] = 0;
+      ref_slot_known[l] = 1'b0;
+      ref_before_known[l] = 1'b0;
+      ref_last_known[l] = 1'b0;
+      ref_wrapped[l] = 1'b0;
+      ref_skip[l] = 1'b0;
+      ref_trial[l] = 1'b0;
+      ref_trial_age[l] = 0;
+      ref_slots[l] = 0;
+      ref_due[l] = 1'b0;
       ref_exact[l] = 1'b1;
       for (int k = 0; k < LANE_SLOTS; k++) begin
         for (int j = 0; j < 8; j++) ref_total[l][k][j] = 0;
@@ -401,10 +431,80 @@ module prx_part_tb;
     end
   endfunction
 
-  // count a burst of the window, complete or dropped
+  // An ended burst closes the window once its last slot has ended.
   function automatic void ref_count_burst(input int lane, input longint capture_edge, input bit exact);
     ref_bursts[lane]++;
-    if (ref_bursts[lane] == (LANE_SLOTS << ref_code[lane])) ref_close(lane, capture_edge, exact);
+    if (ref_due[lane]) begin
+      ref_due[lane] = 1'b0;
+      ref_close(lane, capture_edge, exact);
+    end
+  endfunction
+
+  // an ended slot, which the skip flag may take for an early end
+  function automatic int ref_slot_end(input int lane);
+    if (ref_skip[lane]) begin
+      ref_skip[lane] = 1'b0;
+      return 0;
+    end
+    return 1;
+  endfunction
+
+  // One sample into the lane's slots of eight samples (Specification, "Lanes
+  // and bursts"): a pair of an index other than the slot's electrode moves the
+  // slot's start to the pair, a slot that held samples of its own electrode
+  // before such a change ends there, and the return of that electrode within
+  // two samples resumes it.
+  function automatic int ref_slot_take(input int lane, input int electrode);
+    int ends;
+    bit pair;
+    ends = 0;
+    if (ref_trial[lane]) ref_trial_age[lane]++;
+    pair = ref_last_known[lane] && electrode == ref_last_electrode[lane];
+    if (ref_trial[lane] && ref_trial_age[lane] <= 3 && electrode == ref_trial_electrode[lane]) begin
+      ref_slot_known[lane] = 1'b1;
+      ref_slot_electrode[lane] = ref_trial_electrode[lane];
+      ref_before_known[lane] = ref_trial_before_known[lane];
+      ref_before_electrode[lane] = ref_trial_before[lane];
+      ref_fill[lane] = ref_trial_fill[lane] + ref_trial_age[lane] + 1;
+      ref_skip[lane] = 1'b1;
+      ref_trial[lane] = 1'b0;
+    end else if (pair && (!ref_slot_known[lane] || electrode != ref_slot_electrode[lane])) begin
+      if (ref_wrapped[lane]) begin
+        if (!ref_before_known[lane] || electrode != ref_before_electrode[lane]) ref_fill[lane] = 2;
+        else ref_fill[lane]++;
+      end else if (!ref_slot_known[lane]) begin
+        ref_fill[lane]++;
+      end else begin
+        if (ref_fill[lane] >= 2 && (!ref_before_known[lane] || ref_slot_electrode[lane] != ref_before_electrode[lane])) begin
+          ends += ref_slot_end(lane);
+          ref_trial[lane] = 1'b1;
+          ref_trial_electrode[lane] = ref_slot_electrode[lane];
+          ref_trial_before_known[lane] = ref_before_known[lane];
+          ref_trial_before[lane] = ref_before_electrode[lane];
+          ref_trial_fill[lane] = ref_fill[lane] - 1;
+          ref_trial_age[lane] = 1;
+          ref_before_known[lane] = 1'b1;
+          ref_before_electrode[lane] = ref_slot_electrode[lane];
+        end
+        ref_fill[lane] = 2;
+      end
+      ref_slot_known[lane] = 1'b1;
+      ref_slot_electrode[lane] = electrode;
+    end else begin
+      ref_fill[lane]++;
+    end
+    if (ref_trial[lane] && ref_trial_age[lane] > 3) ref_trial[lane] = 1'b0;
+    ref_wrapped[lane] = ref_fill[lane] >= BURST_LEN;
+    if (ref_wrapped[lane]) begin
+      ref_fill[lane] -= BURST_LEN;
+      ends += ref_slot_end(lane);
+      ref_before_known[lane] = ref_slot_known[lane];
+      ref_before_electrode[lane] = ref_slot_electrode[lane];
+      ref_slot_known[lane] = 1'b0;
+    end
+    ref_last_known[lane] = 1'b1;
+    ref_last_electrode[lane] = electrode;
+    return ends;
   endfunction
 
   function automatic void ref_drop(input int lane, input longint capture_edge);
@@ -452,8 +552,18 @@ module prx_part_tb;
       products[2 * b + 1] = longint'(s) * longint'(lo_sine(p));
     end
 
-    // first sample of a burst
+    // the window's slots
+    if (ref_slot_take(lane, electrode) > 0) begin
+      ref_slots[lane]++;
+      if (ref_slots[lane] == (LANE_SLOTS << ref_code[lane])) begin
+        ref_slots[lane] = 0;
+        ref_due[lane] = 1'b1;
+      end
+    end
+
+    // first sample of a burst, which may repeat the burst before
     if (ref_count[lane] == 0) begin
+      ref_repeat[lane] = (electrode == ref_electrode[lane]);
       ref_start_burst(lane, electrode, products);
       return;
     end
@@ -484,7 +594,7 @@ module prx_part_tb;
         ref_count[lane] += 2;
         if (ref_count[lane] == BURST_LEN) ref_end_burst(lane, capture_edge, 1'b0, 1'b0);
       end
-    end else if (electrode == ref_held_electrode[lane] && ref_clean[lane] && ref_count[lane] == 1) begin
+    end else if (electrode == ref_held_electrode[lane] && ref_clean[lane] && !ref_repeat[lane] && ref_count[lane] == 1) begin
       ref_electrode[lane] = electrode;
       for (int j = 0; j < 8; j++) ref_sum[lane][j] = joined[j];
       ref_count[lane] = 3;
@@ -1671,7 +1781,7 @@ module prx_part_tb;
     begin
       int remaining [LANES];
       for (int l = 0; l < LANES; l++) begin
-        remaining[l] = (LANE_SLOTS << ref_code[l]) - ref_bursts[l] - ((ref_count[l] != 0) ? 1 : 0);
+        remaining[l] = (LANE_SLOTS << ref_code[l]) - ref_slots[l] - ((ref_fill[l] != 0) ? 1 : 0);
       end
       for (int l = 0; l < LANES; l++) begin
         for (int k = 0; k < remaining[l] - 1; k++) push_burst(l, l * LANE_ELECTRODES + (k % LANE_SLOTS), BURST_LEN, 0);
@@ -2000,15 +2110,39 @@ module prx_part_tb;
     return (sweep * 37 + 5) % LANE_ELECTRODES;
   endfunction
 
-  // a burst of zeros, with one sample of another electrode at position wrong (none when negative)
+  // a burst of zeros, with one sample of another electrode at position wrong
+  // (none when negative), or with the pattern that WRONG_EIGHTH or WRONG_PAIR
+  // names
+  localparam int WRONG_EIGHTH = 100;
+  localparam int WRONG_PAIR = 101;
+
+  function automatic int lane_index(input int lane, input int electrode, input int step);
+    return lane * LANE_ELECTRODES + (electrode % LANE_ELECTRODES + step) % LANE_ELECTRODES;
+  endfunction
+
   function automatic void push_plain_burst(input int lane, input int electrode, input int wrong, input int value);
     for (int k = 0; k < burst_length; k++) begin
       int index;
-      index = (k == wrong) ? lane * LANE_ELECTRODES + (electrode % LANE_ELECTRODES + LANE_ELECTRODES / 2) %
-                             LANE_ELECTRODES : electrode;
+      index = electrode;
+      if (wrong == WRONG_EIGHTH) begin
+        if (k == BURST_LEN - 1) index = lane_index(lane, electrode, 1);
+      end else if (wrong == WRONG_PAIR) begin
+        if (k == 3) index = lane_index(lane, electrode, 20);
+        if (k == 4) index = lane_index(lane, electrode, 40);
+      end else if (k == wrong) begin
+        index = lane_index(lane, electrode, LANE_ELECTRODES / 2);
+      end
       push_value(lane, 1'b1, index, value);
     end
     if (lane == 0) lane0_pushed += BURST_LEN;
+  endfunction
+
+  // a burst whose electrode or either of the two after it is its sweep's marker
+  function automatic bit marked_near(input int burst);
+    for (int k = 0; k < 3; k++) begin
+      if ((burst + k) % LANE_ELECTRODES == marker_of((burst + k) / LANE_ELECTRODES)) return 1'b1;
+    end
+    return 1'b0;
   endfunction
 
   // one sweep on every lane, lane 0 with its marker, and bursts of lane 0 broken where listed
@@ -2156,13 +2290,13 @@ module prx_part_tb;
   // A storm of one-sample bursts
 
   // Window 0 is two clean sweeps. Then every sample carries the next
-  // electrode, so each ends the one-sample burst before it, and a storm window
-  // is 127 such bursts and a whole marker burst, 135 cycles in all. The close
-  // of a storm window may wait for the dumps and report of the window before,
-  // and a close that comes while one waits joins it, so one report can hold
-  // several storm windows. The lanes rest after each of the two storms, so a
-  // waiting close must take effect with no close behind it. Whole bursts
-  // follow each rest.
+  // electrode, so each ends the one-sample burst before it. The window counts
+  // slots of eight samples, not burst ends, so a storm window is as long as a
+  // clean one: 1,016 one-sample bursts and a whole marker burst, which starts
+  // on a slot boundary. Every storm window must close on time and report its
+  // own marker alone: a window lasts far longer than its dumps and report, so
+  // no close waits and none joins another. The lanes rest after each of the
+  // two storms, and whole bursts follow each rest.
   localparam int STORM_WINDOWS = 20;
   localparam int AFTER_WINDOWS = 3;
   localparam int REST_CYCLES = 2 * SWEEP_CYCLES;
@@ -2174,7 +2308,7 @@ module prx_part_tb;
   function automatic void push_storm_window();
     int marker;
     marker = marker_of(storm_sweep++);
-    for (int n = 0; n < (lane_electrodes << 1) - 1; n++) begin
+    for (int n = 0; n < ((lane_electrodes << 1) - 1) * burst_length; n++) begin
       for (int l = 0; l < lane_count; l++) push_value(l, 1'b1, l * LANE_ELECTRODES + (marker + 1 + n) % lane_electrodes, 0);
       lane0_pushed++;
     end
@@ -2201,7 +2335,6 @@ module prx_part_tb;
   task automatic run_storm();
     start_own_checks();
     first_judged = 0;
-    joins_allowed = 1'b1;
     storm_sweep = 0;
     storm_window = 0;
     $display("[%0d] two clean sweeps, then twice %0d and %0d storm windows, a rest of %0d cycles and %0d windows of whole bursts",
@@ -2214,6 +2347,32 @@ module prx_part_tb;
     end
     finish_own_checks(storm_window - 1);
   endtask
+
+  // Every judged window's trk_valid against a clean lane's: the largest
+  // distance, failing any beyond the LANE_ELECTRODES - 2 cycles that the
+  // tracking loop allows between partitions
+  function automatic int check_close_spread();
+    int worst;
+    worst = 0;
+    foreach (ends_done[w]) begin
+      longint clean_edge;
+      clean_edge = ends_done[w].end_edge + TRK_DELAY;
+      checks++;
+      if (w >= trk_edges.size()) begin
+        fail($sformatf("no trk_valid for window %0d", w));
+      end else begin
+        longint offset;
+        offset = trk_edges[w] - clean_edge;
+        if (offset < 0 && -offset > worst) worst = int'(-offset);
+        if (offset > worst) worst = int'(offset);
+        if (offset > LANE_ELECTRODES - 2 || offset < -(LANE_ELECTRODES - 2)) begin
+          fail($sformatf("window %0d closed %0d cycles from a clean lane's close (trk_valid at %0d, clean at %0d)", w,
+                         offset, trk_edges[w], clean_edge));
+        end
+      end
+    end
+    return worst;
+  endfunction
 
   // Single wrong indices on the lane
 
@@ -2251,25 +2410,52 @@ module prx_part_tb;
     end
     finish_own_checks(INDEX_SWEEPS / 2 - 1);
 
-    // window closes against a clean lane's
-    worst = 0;
-    foreach (ends_done[w]) begin
-      longint clean_edge;
-      clean_edge = ends_done[w].end_edge + TRK_DELAY;
-      checks++;
-      if (w >= trk_edges.size()) begin
-        fail($sformatf("no trk_valid for window %0d", w));
-      end else begin
-        longint offset;
-        offset = trk_edges[w] - clean_edge;
-        if (offset < 0 && -offset > worst) worst = int'(-offset);
-        if (offset > worst) worst = int'(offset);
-        if (offset > LANE_ELECTRODES - 2 || offset < -(LANE_ELECTRODES - 2)) begin
-          fail($sformatf("window %0d closed %0d cycles from a clean lane's close (trk_valid at %0d, clean at %0d)", w,
-                         offset, trk_edges[w], clean_edge));
-        end
+    worst = check_close_spread();
+    $display("[%0d] %0d windows, trk_valid at most %0d cycles from a clean lane's", smp_edges, ends_done.size(), worst);
+  endtask
+
+  // Wrong eighth samples and pairs of wrong samples on the lane
+
+  // The eighth sample of 27 bursts carries the next electrode's index, and
+  // then two samples in the middle of 9 bursts carry two other indices, 300
+  // to 800 cycles apart. Neither may move the
+  // window: each must close within LANE_ELECTRODES - 2 cycles of a clean
+  // lane's close, the spread that the tracking loop allows between
+  // partitions, and report its own markers.
+  localparam int PATTERN_SWEEPS = 44;
+  localparam int EIGHTH_ERRORS = 27;
+  localparam int PAIR_ERRORS = 9;
+
+  task automatic run_wrong_pattern();
+    int errors [2];
+    int cycle;
+    int worst;
+    start_own_checks();
+    first_judged = 0;
+
+    // choose the broken bursts, each clear of the markers of its sweep and the next
+    errors = '{0, 0};
+    cycle = 600;
+    while (errors[1] < PAIR_ERRORS && cycle < (PATTERN_SWEEPS - 2) * SWEEP_CYCLES) begin
+      int burst;
+      int kind;
+      burst = cycle / BURST_LEN;
+      kind = (errors[0] < EIGHTH_ERRORS) ? 0 : 1;
+      if (!marked_near(burst)) begin
+        broken[burst] = (kind == 0) ? WRONG_EIGHTH : WRONG_PAIR;
+        errors[kind]++;
       end
+      cycle += 300 + int'($urandom_range(500));
     end
+    $display("[%0d] %0d sweeps, %0d bursts whose eighth sample carries the next index, %0d with two wrong samples",
+             smp_edges, PATTERN_SWEEPS, errors[0], errors[1]);
+    if (errors[0] != EIGHTH_ERRORS || errors[1] != PAIR_ERRORS) fail("the sweeps hold too few broken bursts");
+    for (int s = 0; s < PATTERN_SWEEPS; s++) begin
+      push_marked_sweep(s);
+      if (s % 2 == 1) mark_window_end(s / 2);
+    end
+    finish_own_checks(PATTERN_SWEEPS / 2 - 1);
+    worst = check_close_spread();
     $display("[%0d] %0d windows, trk_valid at most %0d cycles from a clean lane's", smp_edges, ends_done.size(), worst);
   endtask
 
@@ -2370,6 +2556,7 @@ module prx_part_tb;
       "testmode": run_testmode();
       "storm": run_storm();
       "wrong_index": run_wrong_index();
+      "wrong_pattern": run_wrong_pattern();
       default: begin
         fail($sformatf("unknown run %s", test_name));
         finish_verdict();

@@ -1679,6 +1679,13 @@ module prx_top_tb;
   int marker_sweep [LANE_ELECTRODES];
   marked_frame marked_frames [$];
   int marked_faults;
+  int marked_glitch [longint];
+
+  // Index errors of lane 0 of partition 0, by burst: the eighth sample
+  // carries the next electrode's index, or samples 4 and 5 carry two other
+  // indices.
+  localparam int GLITCH_EIGHTH = 1;
+  localparam int GLITCH_PAIR = 2;
 
   function automatic int marker_of(input longint sweep);
     return int'((sweep * 37 + 5) % LANE_ELECTRODES);
@@ -1704,6 +1711,13 @@ module prx_top_tb;
         if (l % LANES == 0 && slot == marker_of(sweep)) value = 2047;
         afe_valid[l] = 1'b1;
         afe_electrode[6 * l +: 6] = 6'((l % LANES) * LANE_ELECTRODES + slot);
+        if (l == 0 && marked_glitch.exists(burst)) begin
+          int k;
+          k = int'(marked_sent[l] % BURST_LEN);
+          if (marked_glitch[burst] == GLITCH_EIGHTH && k == BURST_LEN - 1) afe_electrode[5:0] = 6'((slot + 1) % LANE_ELECTRODES);
+          if (marked_glitch[burst] == GLITCH_PAIR && k == 3) afe_electrode[5:0] = 6'((slot + 20) % LANE_ELECTRODES);
+          if (marked_glitch[burst] == GLITCH_PAIR && k == 4) afe_electrode[5:0] = 6'((slot + 40) % LANE_ELECTRODES);
+        end
         afe_sample[12 * l +: 12] = 12'(value);
         marked_sent[l]++;
         if (marked_sent[l] % SWEEP_SAMPLES == 0) sweep_end[l * 65536 + sweep] = capture;
@@ -1789,6 +1803,7 @@ module prx_top_tb;
     end
     marked_resume = NEVER;
     sweep_end.delete();
+    marked_glitch.delete();
     marked_frames.delete();
     marked_faults = 0;
     marked_check = 1'b1;
@@ -2000,6 +2015,62 @@ module prx_top_tb;
     stop_marked();
   endtask
 
+  // Index errors on one partition's lane
+
+  // Every lane sweeps at full rate in the same cycles, with WINDOW = 0x01 (W =
+  // 2, F = 1). On lane 0 of partition 0 alone, the eighth sample of 27 bursts
+  // carries the next electrode's index, then samples 4 and 5 of 9 bursts carry
+  // two other indices, 300 to 800 cycles apart, clear of the marker bursts.
+  // Every frame must hold one window from all four partitions: read_marks
+  // fails any that mixes windows.
+  localparam int GLITCH_EIGHTHS = 27;
+  localparam int GLITCH_PAIRS = 9;
+
+  task automatic run_wrong_lane();
+    int zero_delay [TOP_LANES];
+    longint burst;
+    longint last_burst;
+    int placed [2];
+    foreach (zero_delay[l]) zero_delay[l] = 0;
+    start_marked_run();
+    start_marked(zero_delay);
+    placed = '{0, 0};
+    burst = 80;
+    while (placed[1] < GLITCH_PAIRS) begin
+      bit clear;
+      clear = 1'b1;
+      for (longint b = burst; b < burst + 3; b++) begin
+        if (b % LANE_ELECTRODES == marker_of(b / LANE_ELECTRODES)) clear = 1'b0;
+      end
+      if (clear) begin
+        int kind;
+        kind = (placed[0] < GLITCH_EIGHTHS) ? 0 : 1;
+        marked_glitch[burst] = (kind == 0) ? GLITCH_EIGHTH : GLITCH_PAIR;
+        placed[kind]++;
+        last_burst = burst;
+      end
+      burst += (300 + longint'($urandom_range(500))) / BURST_LEN;
+    end
+    $display("[%0d] lane 0 of partition 0: %0d bursts whose eighth sample carries the next index, then %0d with two wrong samples, up to burst %0d",
+             smp_cycle(), placed[0], placed[1], last_burst);
+
+    // frames until four windows after the last error
+    begin
+      int window;
+      longint last_edge;
+      window = int'(last_burst / (2 * LANE_ELECTRODES)) + 4;
+      wait_window_end(window, last_edge);
+      while (frame_edge_of(window) == NEVER && smp_edges < last_edge + 4 * SWEEP_SAMPLES) @(negedge clk_smp);
+    end
+    checks++;
+    if (marked_frames.size() < int'(last_burst / (2 * LANE_ELECTRODES))) begin
+      fail($sformatf("%0d frames for %0d windows of index errors", marked_frames.size(),
+                     last_burst / (2 * LANE_ELECTRODES)));
+    end
+    $display("[%0d] %0d frames, %0d mixing windows", smp_cycle(), marked_frames.size(), marked_faults);
+    stop_marked();
+  endtask
+
   // Frames cut by sys_rst_n
 
   // sys_rst_n for 4 clk_sys cycles right after the MCU has taken N words of a
@@ -2178,6 +2249,7 @@ module prx_top_tb;
       "pause": run_pause();
       "window_skew": run_window_skew();
       "frame_cut": run_frame_cut();
+      "wrong_lane": run_wrong_lane();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
