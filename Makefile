@@ -111,7 +111,8 @@ PART_DB := $(PART_ROUTED_DB)
 PART_ESTIMATE := 0
 PART_SPEF_DIR := $(BUILD_ROOT)/prx_part/spef
 PART_CORNERS := slow typ fast
-PART_VIEW_FILES := $(PART_ABSTRACT)/prx_part.lef $(foreach corner,$(PART_CORNERS),$(PART_ABSTRACT)/prx_part_$(corner).lib)
+PART_VIEW_FILES := $(PART_ABSTRACT)/prx_part.lef $(foreach corner,$(PART_CORNERS),$(PART_ABSTRACT)/prx_part_$(corner).lib \
+	$(PART_ABSTRACT)/prx_part_$(corner)_clocks.txt)
 ABSTRACT_ENV = PRX_PART_DB=$(PART_DB) PRX_PART_ABSTRACT=$(PART_ABSTRACT) PRX_PART_SPEF_DIR=$(PART_SPEF_DIR) \
 	PRX_ABSTRACT_ESTIMATE=$(PART_ESTIMATE) PRX_BUILD=$(BUILD_ROOT)/prx_top
 
@@ -127,6 +128,11 @@ $(PART_ABSTRACT)/prx_part.lef: $(BUILD_ROOT)/prx_part/.stamps/abstract
 $(PART_ABSTRACT)/prx_part_%.lib: $(BUILD_ROOT)/prx_part/.stamps/abstract
 	@mkdir -p $(BUILD_ROOT)/prx_part/logs
 	$(ABSTRACT_ENV) PRX_ABSTRACT_VIEW=$* $(PNR_RUN) flow/prx_top/abstract.tcl 2>&1 | tee $(BUILD_ROOT)/prx_part/logs/abstract_$*.log
+
+# Each view's session also gives the mean clock arrival at the partition's
+# registers from its clock pin, which the view hides.
+$(PART_ABSTRACT)/prx_part_%_clocks.txt: $(PART_ABSTRACT)/prx_part_%.lib
+	@test -f $@ || { echo "abstract: $< was written without $@"; exit 1; }
 
 abstract-prx_part: $(PART_VIEW_FILES)
 	@ls -l $(PART_VIEW_FILES)

@@ -1,4 +1,4 @@
-# Hold ECO at the fast corner
+# Setup and hold ECO on the routed layout
 
 set level $::env(PRX_LEVEL)
 set build $::env(PRX_BUILD)
@@ -80,40 +80,75 @@ puts [format "eco: before the repair, slow setup WNS %.3f ns, fast hold WNS %.3f
   $setup_before $hold_before $short_ends $eco_hold_margin]
 report_checks -path_delay min -group_path_count 20 -format end -slack_max $eco_hold_margin > $build/reports/10_eco_before.rpt
 
-# Take out the fill cells, which leave the repair no room
-remove_fillers
+# Repair in rounds, each on the extraction of the layout that the round
+# before patched: the reroute of a round takes back part of what its setup
+# repair gained (0.024 ns on the repair's parasitics, -0.086 ns extracted
+# after it, on release 2.2's trial). Each round repairs setup at the slow
+# corner, then hold at the fast corner, and a round follows while setup
+# misses the margin, up to eco_rounds.
+set violations 0
+set antennas 0
+set markers 0
+set in_tag before
+set setup_now $setup_before
+for {set round 1} {$round <= $eco_rounds} {incr round} {
+  # take out the fill cells, which leave the repair no room
+  remove_fillers
+  eco_note
+  global_route -start_incremental
 
-eco_note
+  # Repair setup by sizing logic up and buffering, with the registers kept
+  # as they are: sized up, they load their clock leaves, which then clock
+  # them later (release 2.2's trial: sizing the SRAM wrappers' read-data
+  # registers made their clock 0.08 ns later).
+  if {$setup_now < $eco_setup_margin} {
+    read_corner slow
+    read_spef $build/eco/${in_tag}_slow.spef
+    set registers [all_registers]
+    set_dont_touch $registers
+    repair_timing -setup -setup_margin $eco_setup_margin -sequence {size buffer} -skip_size_down -verbose
+    unset_dont_touch $registers
+    puts [format "eco: round %d, slow setup WNS %.3f ns after the repair, on the parasitics before it" \
+      $round [sta::worst_slack -max]]
+    read_corner fast
+    read_spef $build/eco/${in_tag}_fast.spef
+  }
 
-# Repair hold at the fast corner, on the global routes of the edit. The
-# margin is added to the clock's hold uncertainty for the repair alone, and
-# the repair's own margin stays just under zero: from zero up it also pads
-# ends that already meet, which put 383 buffers on an ECO of 8 endpoints.
-# No cell is sized down, since the repair cannot see the slow corner.
-global_route -start_incremental
-set_clock_uncertainty -hold [expr {$hold_uncertainty + $eco_hold_margin}] [all_clocks]
-repair_timing -hold -hold_margin -0.001 -skip_size_down -verbose
-set_clock_uncertainty -hold $hold_uncertainty [all_clocks]
+  # Repair hold at the fast corner, on the global routes of the edit. The
+  # margin is added to the clock's hold uncertainty for the repair alone, and
+  # the repair's own margin stays just under zero: from zero up it also pads
+  # ends that already meet, which put 383 buffers on an ECO of 8 endpoints.
+  # No cell is sized down, since the repair cannot see the slow corner.
+  set_clock_uncertainty -hold [expr {$hold_uncertainty + $eco_hold_margin}] [all_clocks]
+  repair_timing -hold -hold_margin -0.001 -skip_size_down -verbose
+  set_clock_uncertainty -hold $hold_uncertainty [all_clocks]
 
-# Place, route and check the edit
-eco_patch $build
-set violations $eco_violations
-set antennas $eco_antennas
-set markers $eco_markers
+  # Place, route and check the edit
+  eco_patch $build
+  incr violations $eco_violations
+  incr antennas $eco_antennas
+  incr markers $eco_markers
 
-# Time hold at the fast corner on the patched layout
-extract_corners after
-read_spef $build/eco/after_fast.spef
-set stage 10_eco_fast
-source flow/timing.tcl
-set hold_after [sta::worst_slack -min]
-
-# Time setup at the slow corner on the patched layout
-read_corner slow
-read_spef $build/eco/after_slow.spef
-set stage 10_eco_slow
-source flow/timing.tcl
-set setup_after [sta::worst_slack -max]
+  # Time hold at the fast corner and setup at the slow one on the patched layout
+  set in_tag after_$round
+  extract_corners $in_tag
+  read_spef $build/eco/${in_tag}_fast.spef
+  set stage 10_eco_fast
+  source flow/timing.tcl
+  set hold_after [sta::worst_slack -min]
+  read_corner slow
+  read_spef $build/eco/${in_tag}_slow.spef
+  set stage 10_eco_slow
+  source flow/timing.tcl
+  set setup_after [sta::worst_slack -max]
+  puts [format "eco: round %d, slow setup WNS %.3f ns, fast hold WNS %.3f ns" $round $setup_after $hold_after]
+  read_corner fast
+  read_spef $build/eco/${in_tag}_fast.spef
+  set setup_now $setup_after
+  if {$setup_now >= $eco_setup_margin || $violations || $antennas || $markers} {
+    break
+  }
+}
 
 # The extraction here reads the slow corner below sign-off's, so setup
 # fails only where the ECO took slack from a path that misses.

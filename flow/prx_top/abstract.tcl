@@ -51,4 +51,30 @@ if {$view eq "lef"} {
 
   write_timing_model -library_name ${part_master}_$view -cell_name $part_master $abstract_dir/${part_master}_$view.lib
   puts "abstract: wrote $abstract_dir/${part_master}_$view.lib"
+
+  # The mean clock arrival at the partition's registers from its clock pin at
+  # this corner, which the view hides. The top's flat reference for port
+  # budgets takes in these registers (flow/prx_top/levels.tcl).
+  set total 0.0
+  set count 0
+  foreach pin [all_registers -clock_pins] {
+    set gate 0
+    foreach out [get_pins -of_objects [get_cells -of_objects $pin] -filter "direction == output"] {
+      if {[sta::is_clock $out]} {
+        set gate 1
+      }
+    }
+    if {!$gate} {
+      set total [expr {$total + [get_property $pin arrival_max_rise]}]
+      incr count
+    }
+  }
+  if {!$count} {
+    error "abstract: no register clock pins in the $view view's session"
+  }
+  set output [open $abstract_dir/${part_master}_${view}_clocks.txt w]
+  puts $output [format "registers: %d clock pins, mean arrival %.4f ns from %s at the %s corner" \
+    $count [expr {$total / $count}] $clock_pin $view]
+  close $output
+  puts "abstract: wrote $abstract_dir/${part_master}_${view}_clocks.txt"
 }

@@ -300,6 +300,27 @@ set scenes [lmap mode $repair_modes {string cat ${mode}_$corner}]
 foreach scene $scenes {
   read_spef -corner $scene $build_dir/eco/levels/fast.spef
 }
+
+# Keep the functional mode's setup at the slow corner in view, so that the
+# hold repair takes no setup slack that the slow corner needs. Timed at the
+# fast corner alone, it put a buffer on the trunk of the BIST background's
+# broadcast, whose far end then missed setup by 0.122 ns at the finish stage
+# (release 2.2's trial).
+define_scene func_slow -mode func -liberty [dict get $corner_libs slow]
+read_spef -corner func_slow $build_dir/eco/levels/slow.spef
+
+# In shift the flat timing counts the outputs' hold from the mean clock
+# arrival of both levels' registers, which lay 0.18 ns later than the top's
+# own mean at the fast corner on release-10, where 27 mcu_tx_data outputs
+# missed by up to 0.022 ns. Each output gets a second hold requirement, later
+# by the difference of the two means, so the repair meets both references.
+set_mode shift
+lassign [level_means tck $corner] flat_mean top_mean
+set flat_offset [expr {max(0.0, $flat_mean - $top_mean)}]
+set_output_delay {*}[at_mean_arrival tck] -min [expr {-$flat_offset}] -add_delay [all_outputs]
+puts [format "eco: shift outputs also held from the flat mean arrival, %.3f ns after the top's %.3f ns" \
+  $flat_offset $top_mean]
+set_mode [lindex $repair_modes 0]
 puts [format "eco: fast hold WNS %.3f ns in func and shift before their repair" [sta::worst_slack -min]]
 foreach mode $repair_modes {
   set_mode $mode
@@ -315,7 +336,8 @@ foreach mode $repair_modes {
   set_clock_uncertainty -hold $hold_uncertainty [all_clocks]
 }
 set_mode [lindex $repair_modes 0]
-puts [format "eco: fast hold WNS %.3f ns in func and shift after their repair, on the parasitics before it" [sta::worst_slack -min]]
+puts [format "eco: fast hold WNS %.3f ns in func and shift, slow setup WNS %.3f ns, after their repair, on the parasitics before it" \
+  [sta::worst_slack -min] [sta::worst_slack -max]]
 if {$violations || $antennas || $markers} {
   error "eco: $violations router violations, $antennas antenna violations, $markers rule markers"
 }

@@ -83,3 +83,47 @@ proc delay_part_clock {inst} {
   [$buffer findITerm X] connect $delayed
   $iterm connect $delayed
 }
+
+# Mean clock arrivals, at the session's corner and in its mode, of both
+# levels' registers on the given clock and of the top's own. The flat timing
+# counts the port budgets from the first and sign-off's views from the second.
+# A partition's registers are counted at its clock pin's arrival plus their
+# mean arrival from that pin, which its view of the corner comes with.
+proc level_means {clock corner} {
+  global part_master abstract_dir clock_pin
+  set report $abstract_dir/${part_master}_${corner}_clocks.txt
+  set input [open $report]
+  set text [read $input]
+  close $input
+  if {![regexp {registers: (\d+) clock pins, mean arrival ([0-9.]+) ns} $text -> part_count part_mean]} {
+    error "levels: no mean register arrival in $report"
+  }
+  set top_total 0.0
+  set top_count 0
+  foreach pin [all_registers -clock_pins] {
+    if {[lsearch -exact [lmap found [get_property $pin clocks] {get_full_name $found}] $clock] < 0} {
+      continue
+    }
+    set gate 0
+    foreach out [get_pins -of_objects [get_cells -of_objects $pin] -filter "direction == output"] {
+      if {[sta::is_clock $out]} {
+        set gate 1
+      }
+    }
+    if {!$gate} {
+      set top_total [expr {$top_total + [get_property $pin arrival_max_rise]}]
+      incr top_count
+    }
+  }
+  if {!$top_count} {
+    error "levels: no top register on $clock"
+  }
+  set all_total $top_total
+  set all_count $top_count
+  foreach inst [get_cells -filter "ref_name == $part_master" *] {
+    set arrival [get_property [get_pins [get_full_name $inst]/$clock_pin] arrival_max_rise]
+    set all_total [expr {$all_total + $part_count * ($arrival + $part_mean)}]
+    incr all_count $part_count
+  }
+  return [list [expr {$all_total / $all_count}] [expr {$top_total / $top_count}]]
+}
