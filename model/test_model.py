@@ -239,6 +239,9 @@ def alignment_run(kind, errors, seed, slots=True):
             elif kind == "pair":
                 samples[3] = (e + 20) % LANE_ELECTRODES
                 samples[4] = (e + 40) % LANE_ELECTRODES
+            elif kind == "same":
+                samples[3] = (e + 20) % LANE_ELECTRODES
+                samples[4] = (e + 20) % LANE_ELECTRODES
             elif kind == "lost":
                 samples = samples[:5]
         indices += samples
@@ -261,7 +264,7 @@ def alignment_run(kind, errors, seed, slots=True):
 def test_alignment():
     # Wrong indices take the place of samples and must not move a window;
     # lost samples shorten their burst, which still counts as one.
-    for kind, errors in (("eighth", 27), ("pair", 9), ("lost", 20)):
+    for kind, errors in (("eighth", 27), ("pair", 9), ("same", 6), ("lost", 20)):
         offsets = alignment_run(kind, errors, 3)
         worst = max((abs(o) for o in offsets if o is not None), default=None)
         check("windows stay aligned through %d %s errors" % (errors, kind),

@@ -2115,6 +2115,7 @@ module prx_part_tb;
   // names
   localparam int WRONG_EIGHTH = 100;
   localparam int WRONG_PAIR = 101;
+  localparam int WRONG_SAME = 102;
 
   function automatic int lane_index(input int lane, input int electrode, input int step);
     return lane * LANE_ELECTRODES + (electrode % LANE_ELECTRODES + step) % LANE_ELECTRODES;
@@ -2126,9 +2127,9 @@ module prx_part_tb;
       index = electrode;
       if (wrong == WRONG_EIGHTH) begin
         if (k == BURST_LEN - 1) index = lane_index(lane, electrode, 1);
-      end else if (wrong == WRONG_PAIR) begin
+      end else if (wrong == WRONG_PAIR || wrong == WRONG_SAME) begin
         if (k == 3) index = lane_index(lane, electrode, 20);
-        if (k == 4) index = lane_index(lane, electrode, 40);
+        if (k == 4) index = lane_index(lane, electrode, (wrong == WRONG_SAME) ? 20 : 40);
       end else if (k == wrong) begin
         index = lane_index(lane, electrode, LANE_ELECTRODES / 2);
       end
@@ -2416,40 +2417,43 @@ module prx_part_tb;
 
   // Wrong eighth samples and pairs of wrong samples on the lane
 
-  // The eighth sample of 27 bursts carries the next electrode's index, and
-  // then two samples in the middle of 9 bursts carry two other indices, 300
-  // to 800 cycles apart. Neither may move the
+  // The eighth sample of 27 bursts carries the next electrode's index, then
+  // two samples in the middle of 9 bursts carry two other indices, and then
+  // those of 6 bursts carry one other index, 300 to 800 cycles apart. Neither may move the
   // window: each must close within LANE_ELECTRODES - 2 cycles of a clean
   // lane's close, the spread that the tracking loop allows between
   // partitions, and report its own markers.
-  localparam int PATTERN_SWEEPS = 44;
+  localparam int PATTERN_SWEEPS = 52;
   localparam int EIGHTH_ERRORS = 27;
   localparam int PAIR_ERRORS = 9;
+  localparam int SAME_ERRORS = 6;
 
   task automatic run_wrong_pattern();
-    int errors [2];
+    int errors [3];
     int cycle;
     int worst;
     start_own_checks();
     first_judged = 0;
 
     // choose the broken bursts, each clear of the markers of its sweep and the next
-    errors = '{0, 0};
+    errors = '{0, 0, 0};
     cycle = 600;
-    while (errors[1] < PAIR_ERRORS && cycle < (PATTERN_SWEEPS - 2) * SWEEP_CYCLES) begin
+    while (errors[2] < SAME_ERRORS && cycle < (PATTERN_SWEEPS - 2) * SWEEP_CYCLES) begin
       int burst;
       int kind;
       burst = cycle / BURST_LEN;
-      kind = (errors[0] < EIGHTH_ERRORS) ? 0 : 1;
+      kind = (errors[0] < EIGHTH_ERRORS) ? 0 : (errors[1] < PAIR_ERRORS) ? 1 : 2;
       if (!marked_near(burst)) begin
-        broken[burst] = (kind == 0) ? WRONG_EIGHTH : WRONG_PAIR;
+        broken[burst] = (kind == 0) ? WRONG_EIGHTH : (kind == 1) ? WRONG_PAIR : WRONG_SAME;
         errors[kind]++;
       end
       cycle += 300 + int'($urandom_range(500));
     end
-    $display("[%0d] %0d sweeps, %0d bursts whose eighth sample carries the next index, %0d with two wrong samples",
-             smp_edges, PATTERN_SWEEPS, errors[0], errors[1]);
-    if (errors[0] != EIGHTH_ERRORS || errors[1] != PAIR_ERRORS) fail("the sweeps hold too few broken bursts");
+    $display("[%0d] %0d sweeps, %0d bursts whose eighth sample carries the next index, %0d with two wrong samples, %0d with two of one index",
+             smp_edges, PATTERN_SWEEPS, errors[0], errors[1], errors[2]);
+    if (errors[0] != EIGHTH_ERRORS || errors[1] != PAIR_ERRORS || errors[2] != SAME_ERRORS) begin
+      fail("the sweeps hold too few broken bursts");
+    end
     for (int s = 0; s < PATTERN_SWEEPS; s++) begin
       push_marked_sweep(s);
       if (s % 2 == 1) mark_window_end(s / 2);
