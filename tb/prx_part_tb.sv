@@ -1734,6 +1734,22 @@ module prx_part_tb;
     wait_lanes_empty();
     check_drops();
 
+    // After a reset, lane 0 starts with one sample of electrode 0, the index
+    // that the lane's record of the sample before holds from the reset, and
+    // goes on with electrode 1: that sample pairs with nothing, so the
+    // windows keep their slots.
+    $display("[%0d] after a reset, lane 0 starts with one sample of electrode 0", smp_edges);
+    bring_up();
+    stop_lanes();
+    push_burst(0, 0, 1, 0);
+    for (int l = 0; l < LANES; l++) begin
+      for (int k = 1; k < LANE_SLOTS; k++) push_burst(l, l * LANE_ELECTRODES + k, BURST_LEN, 0);
+      push_sweep(l, 1'b0);
+      push_sweep(l, 1'b0);
+    end
+    wait_lanes_empty();
+    check_drops();
+
     // changed index, foreign electrode, lost valid and valid gaps
     $display("[%0d] changed, foreign and short bursts, and wrong eighth samples", smp_edges);
     for (int k = 0; k < LANE_SLOTS; k++) begin
