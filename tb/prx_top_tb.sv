@@ -1680,12 +1680,15 @@ module prx_top_tb;
   marked_frame marked_frames [$];
   int marked_faults;
   int marked_glitch [longint];
+  int marked_glitch_lane [longint];
 
-  // Index errors of lane 0 of partition 0, by burst: the eighth sample
-  // carries the next electrode's index, or samples 4 and 5 carry two other
-  // indices.
+  // Errors by burst, on the lane that marked_glitch_lane names (every
+  // partition's lane 0 where it is negative): the eighth sample carries the
+  // next electrode's index, samples 4 and 5 carry two other indices, or the
+  // last three samples are lost (no valid in their cycles).
   localparam int GLITCH_EIGHTH = 1;
   localparam int GLITCH_PAIR = 2;
+  localparam int GLITCH_SHORT = 3;
 
   function automatic int marker_of(input longint sweep);
     return int'((sweep * 37 + 5) % LANE_ELECTRODES);
@@ -1711,12 +1714,13 @@ module prx_top_tb;
         if (l % LANES == 0 && slot == marker_of(sweep)) value = 2047;
         afe_valid[l] = 1'b1;
         afe_electrode[6 * l +: 6] = 6'((l % LANES) * LANE_ELECTRODES + slot);
-        if (l == 0 && marked_glitch.exists(burst)) begin
+        if (marked_glitch.exists(burst) && (marked_glitch_lane[burst] == l || (marked_glitch_lane[burst] < 0 && l % LANES == 0))) begin
           int k;
           k = int'(marked_sent[l] % BURST_LEN);
-          if (marked_glitch[burst] == GLITCH_EIGHTH && k == BURST_LEN - 1) afe_electrode[5:0] = 6'((slot + 1) % LANE_ELECTRODES);
-          if (marked_glitch[burst] == GLITCH_PAIR && k == 3) afe_electrode[5:0] = 6'((slot + 20) % LANE_ELECTRODES);
-          if (marked_glitch[burst] == GLITCH_PAIR && k == 4) afe_electrode[5:0] = 6'((slot + 40) % LANE_ELECTRODES);
+          if (marked_glitch[burst] == GLITCH_SHORT && k >= BURST_LEN - 3) afe_valid[l] = 1'b0;
+          if (marked_glitch[burst] == GLITCH_EIGHTH && k == BURST_LEN - 1) afe_electrode[6 * l +: 6] = 6'((slot + 1) % LANE_ELECTRODES);
+          if (marked_glitch[burst] == GLITCH_PAIR && k == 3) afe_electrode[6 * l +: 6] = 6'((slot + 20) % LANE_ELECTRODES);
+          if (marked_glitch[burst] == GLITCH_PAIR && k == 4) afe_electrode[6 * l +: 6] = 6'((slot + 40) % LANE_ELECTRODES);
         end
         afe_sample[12 * l +: 12] = 12'(value);
         marked_sent[l]++;
@@ -1804,6 +1808,7 @@ module prx_top_tb;
     marked_resume = NEVER;
     sweep_end.delete();
     marked_glitch.delete();
+    marked_glitch_lane.delete();
     marked_frames.delete();
     marked_faults = 0;
     marked_check = 1'b1;
@@ -2021,22 +2026,28 @@ module prx_top_tb;
   // 2, F = 1). On lane 0 of partition 0 alone, the eighth sample of 27 bursts
   // carries the next electrode's index, then samples 4 and 5 of 9 bursts carry
   // two other indices, 300 to 800 cycles apart, clear of the marker bursts.
-  // Every frame must hold one window from all four partitions: read_marks
-  // fails any that mixes windows.
+  // Then, on lane 0 of every partition at once, 12 bursts lose their last
+  // three samples, which must still count as bursts of the window, and in 8
+  // sweeps the eighth sample of the burst two before the marker carries the
+  // next index, which must leave the marker burst whole. Every frame must hold
+  // one window from all four partitions, each with its sweeps' markers:
+  // read_marks fails any that mixes windows.
   localparam int GLITCH_EIGHTHS = 27;
   localparam int GLITCH_PAIRS = 9;
+  localparam int GLITCH_SHORTS = 12;
+  localparam int GLITCH_BEFORE_MARKER = 8;
 
   task automatic run_wrong_lane();
     int zero_delay [TOP_LANES];
     longint burst;
     longint last_burst;
-    int placed [2];
+    int placed [4];
     foreach (zero_delay[l]) zero_delay[l] = 0;
     start_marked_run();
     start_marked(zero_delay);
-    placed = '{0, 0};
+    placed = '{0, 0, 0, 0};
     burst = 80;
-    while (placed[1] < GLITCH_PAIRS) begin
+    while (placed[2] < GLITCH_SHORTS) begin
       bit clear;
       clear = 1'b1;
       for (longint b = burst; b < burst + 3; b++) begin
@@ -2044,15 +2055,28 @@ module prx_top_tb;
       end
       if (clear) begin
         int kind;
-        kind = (placed[0] < GLITCH_EIGHTHS) ? 0 : 1;
-        marked_glitch[burst] = (kind == 0) ? GLITCH_EIGHTH : GLITCH_PAIR;
+        kind = (placed[0] < GLITCH_EIGHTHS) ? 0 : (placed[1] < GLITCH_PAIRS) ? 1 : 2;
+        marked_glitch[burst] = (kind == 0) ? GLITCH_EIGHTH : (kind == 1) ? GLITCH_PAIR : GLITCH_SHORT;
+        marked_glitch_lane[burst] = (kind == 2) ? -1 : 0;
         placed[kind]++;
         last_burst = burst;
       end
       burst += (300 + longint'($urandom_range(500))) / BURST_LEN;
     end
-    $display("[%0d] lane 0 of partition 0: %0d bursts whose eighth sample carries the next index, then %0d with two wrong samples, up to burst %0d",
-             smp_cycle(), placed[0], placed[1], last_burst);
+    while (placed[3] < GLITCH_BEFORE_MARKER) begin
+      longint sweep;
+      sweep = burst / LANE_ELECTRODES + 1;
+      if (marker_of(sweep) >= 2) begin
+        burst = sweep * LANE_ELECTRODES + marker_of(sweep) - 2;
+        marked_glitch[burst] = GLITCH_EIGHTH;
+        marked_glitch_lane[burst] = -1;
+        placed[3]++;
+        last_burst = burst;
+      end
+      burst = sweep * LANE_ELECTRODES + LANE_ELECTRODES;
+    end
+    $display("[%0d] lane 0 of partition 0: %0d bursts whose eighth sample carries the next index, then %0d with two wrong samples; lane 0 of every partition: %0d short, and %0d wrong eighths two bursts before the marker, up to burst %0d",
+             smp_cycle(), placed[0], placed[1], placed[2], placed[3], last_burst);
 
     // frames until four windows after the last error
     begin
