@@ -69,9 +69,10 @@ set eco_hold_margin 0.025
 # The router also moves the wires beside the nets it takes anew. In a trial
 # with 323 new and resized cells, slow setup moved by 2 ps.
 set eco_setup_tolerance 0.003
-# Setup is repaired on the routed layout by sizing alone, to this margin at
-# the slow corner of the ECO's own extraction, which reads about 0.1 ns below
-# the finish stage's (-0.073 against +0.031 ns on release-10, -0.220 against
+# Setup is repaired on the routed layout by sizing logic and buffering, the
+# registers kept, in up to eco_rounds rounds, to this margin at the slow
+# corner of the ECO's own extraction, which reads about 0.1 ns below the
+# finish stage's (-0.073 against +0.031 ns on release-10, -0.220 against
 # -0.128 ns on the trial of release 2.2). The misses there start at the SRAM
 # wrappers' read-data registers, a size-1 flop driving 0.107 pF.
 set eco_setup_margin 0.02
