@@ -1,6 +1,118 @@
 Release notes
 =============
 
+Release 2.2
+-----------
+
+Release 2.2 of Landfall-PRX is the design and flow of commit 34bddb9. Both
+levels were rebuilt from a clean checkout of it and signed off in one run of
+``make signoff`` (run release-12, record "Release run"). It mends one fault
+that tests at the top's ports showed, wrong samples that moved a partition's
+windows for good, and the flat timing's hold miss in scan shift. Both levels
+keep release 2.1's outlines and taps. The pin placer chose new places for 377
+of the top's 559 signal pins and 682 of the partition's 730 within the same
+edges and spans, so the LEF and DEF of release 2.2 define every pin. Commit
+98956e3 after it adds checks to the top bench's ``wrong_lane`` run (run
+top-func-12c); the commits after that hold records and one corrected
+comment in the partition's ECO settings only.
+
+The design is not signed off: the top's die-area goal and the partition's
+utilization are open, and sign-off's legal-placement item gives no verdict on
+the top (a ``tool:`` row, with an own check standing in). The flat timing
+across both levels now passes.
+
+Changed since 2.1
+~~~~~~~~~~~~~~~~~
+
+* A lane counts its windows in slots of eight samples, not in burst ends, so
+  a wrong eighth sample that carries the next burst's index, two or three
+  wrong samples in a row with different indices, and two of one index in the
+  middle of a burst no longer move the window; a short burst of two or more
+  samples still counts as one. A window closes with the first burst that ends
+  at or after its last slot (specification, "Lanes and bursts").
+* A first sample that repeats the electrode of the complete burst before is
+  that burst's overflow, so a wrong eighth sample with the next index costs
+  its own burst and leaves the burst after the next whole.
+* No window can now be shorter than its dumps and report, so no close waits;
+  the wait stays as a guard ("Accumulators").
+* The top's last ECO repair holds every output in scan shift to the flat
+  reference as well, the mean clock arrival of both levels' registers, and
+  keeps the functional slow corner in view so that it takes no setup slack
+  that corner needs. Each partition timing view's session also writes the
+  mean clock arrival at the partition's registers.
+* The partition's ECO repairs setup at the slow corner, by sizing logic and
+  buffering with the registers kept, in up to three rounds.
+* Testbench runs ``wrong_pattern`` (partition) and ``wrong_lane`` (top, in
+  the run ``window_skew,frame_cut,wrong_lane``) failed on release 2.1's RTL
+  and pass now. The storm run's windows are as long as clean ones, and each
+  must report its own marker alone.
+
+Signed off
+~~~~~~~~~~
+
+* ``prx_part``: SIGNOFF PASS, 28 checks, setup +0.036 ns, hold +0.027 ns,
+  DRC and LVS clean, drop 0.218%, mutants 90% and 95%, coverage 100% and
+  100% (release-12); ``signoff run --release``: SIGNOFF PASS, 29 checks.
+* ``prx_top``: 27 checks pass (release-12): setup +0.063 ns and hold
+  +0.050 ns in every mode and corner, slew, load and fanout (28 of 28), DRC
+  and LVS clean, antennas, clocks, crossings, exceptions, drop (0.60%),
+  equivalence, the netlist simulations (24 of 24), mutants and coverage. On
+  98956e3 (top-func-12c): bench 17 of 17, mutants 93.3% and 85%, coverage
+  99.05% and 98.97%.
+* Own checks (release-12): the flat timing across both levels in every mode
+  and corner (setup +0.036 ns, hold +0.033 ns in shift at the fast corner),
+  the partitions' clock levels (-0.009 to +0.102 ns), the drop with both
+  levels at 1.25 times the workload (top 9.58 mV of 13.5 mV, both levels
+  8.38 mV), current density (19.2% of the limit at most), the top's
+  utilization (60.29%), TopMetal2 spacing, the tap list, the legal placement
+  (128,483 cells), the strict antenna check of the top's GDS (no marker in 31 categories), the scan-port proof and the netlist simulations.
+
+Open
+~~~~
+
+Each stands in ``signoff/pending`` with its figure, cause and attempts.
+
+* The top's die-area goal (7,666,130 against 7,535,000 um², 1.74% over).
+* The partition's utilization, 66.52% of its core routed against 60.5% to
+  63.5%.
+* Sign-off's legal-placement item (``tool:``), tried again on release-12:
+  check_placement still stops without a verdict.
+
+Weaknesses found
+~~~~~~~~~~~~~~~~
+
+* A burst of which only one sample arrives is not counted, so its window
+  closes a burst later than the sweep; two wrong samples in a row with one
+  index as samples 1 and 2, 2 and 3 or 7 and 8 of a burst read as a burst of
+  two samples and can count one slot more. Three or more of one index can
+  cost more.
+* A wrong eighth sample that carries the next burst's index is still kept in
+  that burst in place of its last sample.
+* The waiting close and its join can no longer be reached from the ports:
+  partition survivors 19, 21 and 28 sit in them. Partition survivor 108 is
+  a slot-tag compare that only a second lane can make false. Top survivors
+  19, 30, 97 and 106 are in the BIST and configuration logic, as before,
+  and 90 (the lane's wrapped flag held at 1 in one partition) did not change
+  the frames of the top bench's short bursts; release-12's run on 34bddb9
+  also left 1 (the overflow flag), which 98956e3's test catches.
+* The flat reference's offset in the ECO counts the partitions' registers at
+  their clock pin plus a mean taken in the view's own session, with an ideal
+  clock edge at the pin; it matched a flat session within 0.03 ns on trial29
+  (0.014 against 0.040 ns).
+* The frame-pending level's extra synchronizer stage covers the link reset
+  only if both synchronizers resolve alike. A frame taken whole within about
+  three cycles before ``sys_rst_n`` can be counted as cut.
+* The ``WINDOW`` tag is right only while every window that each partition
+  closes reaches the top as a window event or a drop. With the lanes of one
+  partition stopped, the top's count falls behind.
+* The path from the transmit FIFO's pointer to the writer's overrun counter
+  crosses the strip twice and is among the top's weakest.
+* No make target runs the RTL benches in the simulator outside the sign-off
+  command.
+* ``make own-utilization`` prints only its pass and fail lines, so the
+  partition's pending line stands in the check's log alone
+  (``build/own_layout/logs/utilization_prx_part.log``).
+
 Release 2.1
 -----------
 

@@ -1,6 +1,87 @@
 Release run
 ===========
 
+Release 2.2 (run release-12)
+----------------------------
+
+Run release-12 is ``make -j2 signoff SIGNOFF_ARGS=--record SIGNOFF_CORES=12``
+in a clean clone of commit 34bddb9, with its build folder empty at the start.
+It ran from 00:04 to 02:51 UTC (10,005 s) and exited 0: both levels
+from synthesis to GDS with the partition's abstract, the partition's sign-off
+(SIGNOFF PASS), then the top's (SIGNOFF OPEN), then the own checks and their
+fault tests. CI (run ci-10) ran beside it at a lower priority. After the
+partition passed, ``signoff run signoff/prx_part.toml --release`` on the same
+build gave SIGNOFF PASS, 29 checks (run rel12-part-release).
+
+Release-11 (c4573e6) was stopped in the partition's sign-off, after its
+mutant check had left survivor 103 (the lane's record of the sample before
+held as known), to take in the test that catches it (34bddb9). The top bench
+gained two more checks after release-12, at 98956e3, which run top-func-12c
+ran with the top's bench, coverage and mutants (run record "Wrong samples and
+the flat shift hold, release 2.2").
+
+The final DEFs are those of run trial29 byte for byte (md5 7bf75526 for the
+partition, a3b2480a for the top). ``runs/signoff.csv`` holds the run's
+figures.
+
+Sign-off of release 2.2
+~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 64
+
+   * - Level
+     - Verdict
+     - Checks
+   * - ``prx_part``
+     - SIGNOFF PASS
+     - 28 passed, DRC and LVS clean; setup +0.036 ns, hold +0.027 ns, drop 0.218%,
+       mutants 90% (27 of 30) and 95% (19 of 20), coverage 100% and 100%, bench 15 of
+       15, gatesim 24 of 24, power 44.7 mW; ``--release``: SIGNOFF PASS, 29 checks
+   * - ``prx_top``
+     - SIGNOFF OPEN
+     - 27 passed: setup +0.063 ns and hold +0.050 ns in every mode and corner,
+       electrical 28 of 28, DRC and LVS clean, crossings, bench 17 of 17, gatesim 24 of
+       24, mutants 90% (27 of 30) and 85% (17 of 20), coverage 99.05% and 98.97%, drop
+       0.60% (6.53 mV), power 214.1 mW; open the die-area goal and the placement check's
+       legal item (a ``tool:`` row)
+
+Open at the top::
+
+   OPEN  placement    2 of 3 items passed, 69 s
+           error legal: check_placement gave no verdict; see build/signoff/prx_top/placement/legal.log [open: tool: ...]
+   OPEN  goals        4 of 5 items passed, 0 s
+           fail die_area_um2: 7.6661e+06 (at most 7.535e+06) [open: ...]
+   SIGNOFF OPEN prx_top (not signed off): 27 passed; open: placement, goals; not applicable: lock, frozen, rebuilt, faults, record
+
+The legal item's log holds only
+``RESULT 1 vector::_M_range_check: __n (which is 423) >= this->size() (which is 131)``,
+so the ``tool:`` row was tried again and stays. ``make own-legal-placement``
+in the same run: ``514 row indices, 385 of them given a probe row, 128483
+cells`` and ``LEGAL PLACEMENT PASS``.
+
+Own checks of release-12
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff-own`` in the same run: the flat timing (FLAT TIMING PASS, every
+mode and corner), drop (top 9.58 mV VDD and 8.97 mV VSS against 13.50 mV, both
+levels 8.38 mV, IR DROP PASS), current density (19.2% at most, TopMetal2,
+CURRENT DENSITY PASS), utilization (top 60.29%, UTILIZATION PASS, with the
+partition's 66.52% printed as pending), clock levels (-0.009 to +0.102 ns in
+func and bist, CLOCK LEVELS PASS), TopMetal2 spacing, the tap list and the
+legal placement, the netlist simulations (X-propagation, March C+ from both
+start paths, scan shift and the test-mode sequence), the final netlists'
+equivalence, the scan-port proof and the strict antenna check of the top's
+GDS (the strict antenna check of the top's GDS (no marker in 31 categories)). Every fault test failed on its fault, as it must.
+
+The flat timing::
+
+   pass: func slow setup slack 0.036 ns, total 0.000 ns, 0 endpoints
+   pass: func fast hold slack 0.045 ns, total 0.000 ns, 0 endpoints
+   pass: shift fast hold slack 0.033 ns, total 0.000 ns, 0 endpoints
+   FLAT TIMING PASS
+
 Release 2.1 (run release-10)
 ----------------------------
 

@@ -1190,3 +1190,173 @@ last column.
      - n/a
      - n/a
      - release_run
+   * - bench28-part-old
+     - prx_part
+     - ``signoff run --only design,bench`` on release 2.1's RTL (7c22504) with release 2.2's benches: 11 of 15 items; wrong_pattern fails (a report holds another window's markers), and bursts, bist and storm fail on the slot references
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - window_slots
+   * - bench28-top-old
+     - prx_top
+     - the same on the top: 15 of 17 items; wrong_lane fails (frame 2 mixes windows) and the bursts case at frame 0/3 word 19
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - window_slots
+   * - bench28-part-new4
+     - prx_part
+     - ``signoff run --only design,bench`` on the mended RTL with every new test (34bddb9): 15 of 15 items (bench28-part-new to -new3 passed the earlier versions)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - window_slots
+   * - bench28-top-new
+     - prx_top
+     - the same on the top (40605ef): 17 of 17 items; wrong_lane 25 frames, none mixing
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - window_slots
+   * - trial28
+     - both
+     - GDS of the mended RTL through release 2.1's flow: partition finish stage -0.128 ns (ECO extraction -0.220 ns, SRAM read-data registers to store_sum); top -0.081 ns on that partition
+     - -0.128 (partition)
+     - -0.256
+     - +0.091
+     - 0
+     - 0
+     - n/a
+     - window_slots
+   * - trial28b
+     - prx_part
+     - ECO setup repair on trial28's partition: sizing -0.073 ns; sizing and buffering with registers kept +0.013 ns; margin 0.12 ns -0.007 ns; three rounds +0.036 ns (kept)
+     - +0.036
+     - 0.000
+     - +0.091
+     - 0
+     - 0
+     - n/a
+     - window_slots
+   * - trial29
+     - both
+     - GDS with the committed flow (a2dece9): partition sign-off slack +0.036/+0.027 ns; top finish -0.122 ns until the last hold repair saw the slow corner, then sign-off slack +0.063/+0.050 ns; make own-flat-timing passes (shift fast hold +0.033 ns); utilization partition 66.52%, top 60.29%
+     - +0.063
+     - 0.000
+     - +0.050
+     - 0, 0
+     - 0
+     - n/a
+     - window_slots
+   * - trial29-part-func
+     - prx_part
+     - ``signoff run --only equiv,rtl,structure,coverage,mutants,gatesim`` on trial29: each passes; mutants 27 of 30 and 18 of 20 (survivors 19, 21, 28 in the waiting close, 103, 108), answered for 103 by a test in 34bddb9
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - window_slots
+   * - top-func-12
+     - prx_top
+     - ``signoff run --only design,bench,coverage,mutants`` with wrong_lane's short bursts and marker-adjacent errors on partition 0 only: passes; survivors 1 and 90 left
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - window_slots
+   * - top-func-12b
+     - prx_top
+     - the same with those errors rotated over the partitions: passes; survivor 1 caught, 90 left
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - window_slots
+   * - top-func-12c
+     - prx_top
+     - the same with those errors on every partition at once (98956e3): bench 17 of 17, coverage 99.05%/98.97%, mutants 93.3%/85% (survivors 19, 30, 90, 97, 106)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - window_slots
+   * - release-11
+     - both
+     - ``make -j2 signoff`` in a clean clone of c4573e6: stopped in the partition's sign-off, after its mutants left survivor 103, to take in the test that catches it
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - release_run
+   * - release-12
+     - both
+     - ``make -j2 signoff SIGNOFF_ARGS=--record SIGNOFF_CORES=12`` in a clean clone of 34bddb9 (release 2.2), 10,005 s, exit 0: partition SIGNOFF PASS (28), top SIGNOFF OPEN (27 pass; open the die-area goal and the legal item, a tool: row); own checks pass, the flat timing among them (shift fast hold +0.033 ns); final DEFs 7bf75526 and a3b2480a, those of trial29
+     - +0.063
+     - 0.000
+     - +0.050
+     - 0, 0
+     - 0
+     - 857,331 (top cells)
+     - release_run
+   * - rel12-part-release
+     - prx_part
+     - ``signoff run signoff/prx_part.toml --release`` on release-12's build: SIGNOFF PASS, 29 checks
+     - +0.036
+     - 0.000
+     - +0.027
+     - n/a
+     - 0
+     - 1,314,085 (partition die)
+     - release_run
+   * - views-9
+     - both
+     - make views check-views test-check-views on trial29's layouts (release-12's byte for byte): check-views passes at both levels (2132 arcs within 0.050 ns of flat), and every fault fails
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - release_run
+   * - ci-10
+     - both
+     - bash .ci/run in a clean clone of 34bddb9 with an empty home: 15 of 15 steps pass (3,107 s, niced beside release-12)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - release_run
+   * - ci-11
+     - both
+     - bash .ci/run in a clean clone of 98956e3 with an empty home: 15 of 15 steps pass (3,455 s, niced beside the partition's --release run)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - release_run
