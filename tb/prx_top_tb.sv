@@ -2020,7 +2020,7 @@ module prx_top_tb;
     stop_marked();
   endtask
 
-  // Index errors on one partition's lane
+  // Index errors and short bursts on the partitions' lanes
 
   // Every lane sweeps at full rate in the same cycles, with WINDOW = 0x01 (W =
   // 2, F = 1). On lane 0 of partition 0 alone, the eighth sample of 27 bursts
