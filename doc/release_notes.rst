@@ -13,8 +13,8 @@ keep release 2.1's outlines and taps. The pin placer chose new places for 377
 of the top's 559 signal pins and 682 of the partition's 730 within the same
 edges and spans, so the LEF and DEF of release 2.2 define every pin. Commit
 98956e3 after it adds checks to the top bench's ``wrong_lane`` run (run
-top-func-12c); the commits after that hold records and one corrected
-comment in the partition's ECO settings only.
+top-func-12c); the commits after that hold records and corrected comments
+only.
 
 The design is not signed off: the top's die-area goal and the partition's
 utilization are open, and sign-off's legal-placement item gives no verdict on
