@@ -1684,14 +1684,27 @@ module prx_top_tb;
 
   // Errors by burst, on the lane that marked_glitch_lane names (every
   // partition's lane 0 where it is negative): the eighth sample carries the
-  // next electrode's index, samples 4 and 5 carry two other indices, or the
-  // last three samples are lost (no valid in their cycles).
+  // next electrode's index, samples 4 and 5 carry two other indices, the
+  // last three samples are lost (no valid in their cycles), only one sample
+  // arrives (sample burst mod 8, the other seven lost), or two samples carry
+  // one other index as samples 1 and 2, 2 and 3 or 7 and 8 (by burst mod 3).
   localparam int GLITCH_EIGHTH = 1;
   localparam int GLITCH_PAIR = 2;
   localparam int GLITCH_SHORT = 3;
+  localparam int GLITCH_LONE = 4;
+  localparam int GLITCH_EDGE = 5;
 
   function automatic int marker_of(input longint sweep);
     return int'((sweep * 37 + 5) % LANE_ELECTRODES);
+  endfunction
+
+  // first sample of an edge pair: samples 1-2, 2-3 or 7-8 (from 0)
+  function automatic int edge_first(input longint burst);
+    case (int'(burst % 3))
+      0: return 0;
+      1: return 1;
+      default: return BURST_LEN - 2;
+    endcase
   endfunction
 
   // one cycle of every lane
@@ -1721,6 +1734,10 @@ module prx_top_tb;
           if (marked_glitch[burst] == GLITCH_EIGHTH && k == BURST_LEN - 1) afe_electrode[6 * l +: 6] = 6'((slot + 1) % LANE_ELECTRODES);
           if (marked_glitch[burst] == GLITCH_PAIR && k == 3) afe_electrode[6 * l +: 6] = 6'((slot + 20) % LANE_ELECTRODES);
           if (marked_glitch[burst] == GLITCH_PAIR && k == 4) afe_electrode[6 * l +: 6] = 6'((slot + 40) % LANE_ELECTRODES);
+          if (marked_glitch[burst] == GLITCH_LONE && k != int'(burst % BURST_LEN)) afe_valid[l] = 1'b0;
+          if (marked_glitch[burst] == GLITCH_EDGE && (k - edge_first(burst)) inside {0, 1}) begin
+            afe_electrode[6 * l +: 6] = 6'((l % LANES) * LANE_ELECTRODES + (slot + 20) % LANE_ELECTRODES);
+          end
         end
         afe_sample[12 * l +: 12] = 12'(value);
         marked_sent[l]++;
@@ -2095,6 +2112,71 @@ module prx_top_tb;
     stop_marked();
   endtask
 
+  // Lone samples and edge pairs on one partition's lane
+
+  // Every lane sweeps at full rate in the same cycles, with WINDOW = 0x01 (W =
+  // 2, F = 1). On lane 0 of one partition alone, bursts 300 to 800 cycles
+  // apart, clear of the marker bursts, each carry one fault: lone_lane keeps
+  // one sample of 28 bursts (any of the eight) and loses the other seven, each
+  // of which must still count as one burst of the sweep; edge_lane gives 27
+  // bursts two samples of one other index as samples 1 and 2, 2 and 3 or 7
+  // and 8, which must cost only their burst. Every frame must hold one
+  // window from all four partitions: read_marks fails any that mixes
+  // windows, and the run fails if frames stop.
+  localparam int LONE_BURSTS = 28;
+  localparam int EDGE_BURSTS = 27;
+
+  task automatic run_lane_faults(input int kind, input int faults, input int lane, input string what);
+    int zero_delay [TOP_LANES];
+    longint burst;
+    longint last_burst;
+    int placed;
+    foreach (zero_delay[l]) zero_delay[l] = 0;
+    start_marked_run();
+    start_marked(zero_delay);
+    placed = 0;
+    burst = 80;
+    last_burst = burst;
+    while (placed < faults) begin
+      bit clear;
+      clear = 1'b1;
+      for (longint b = burst - 1; b < burst + 2; b++) begin
+        if (b % LANE_ELECTRODES == marker_of(b / LANE_ELECTRODES)) clear = 1'b0;
+      end
+      if (clear) begin
+        marked_glitch[burst] = kind;
+        marked_glitch_lane[burst] = lane;
+        placed++;
+        last_burst = burst;
+      end
+      burst += (300 + longint'($urandom_range(500))) / BURST_LEN;
+    end
+    $display("[%0d] lane %0d: %0d bursts with %s, up to burst %0d", smp_cycle(), lane, placed, what, last_burst);
+
+    // frames until four windows after the last fault
+    begin
+      int window;
+      longint last_edge;
+      window = int'(last_burst / (2 * LANE_ELECTRODES)) + 4;
+      wait_window_end(window, last_edge);
+      while (frame_edge_of(window) == NEVER && smp_edges < last_edge + 4 * SWEEP_SAMPLES) @(negedge clk_smp);
+    end
+    checks++;
+    if (marked_frames.size() < int'(last_burst / (2 * LANE_ELECTRODES))) begin
+      fail($sformatf("%0d frames for %0d windows of %s", marked_frames.size(), last_burst / (2 * LANE_ELECTRODES), what));
+    end
+    $display("[%0d] %0d frames, %0d mixing windows", smp_cycle(), marked_frames.size(), marked_faults);
+    stop_marked();
+  endtask
+
+  task automatic run_lone_lane();
+    run_lane_faults(GLITCH_LONE, LONE_BURSTS, LANES, "one sample of eight");
+  endtask
+
+  task automatic run_edge_lane();
+    run_lane_faults(GLITCH_EDGE, EDGE_BURSTS, 2 * LANES, "two samples of one other index at a burst's edge");
+  endtask
+
   // Frames cut by sys_rst_n
 
   // sys_rst_n for 4 clk_sys cycles right after the MCU has taken N words of a
@@ -2274,6 +2356,8 @@ module prx_top_tb;
       "window_skew": run_window_skew();
       "frame_cut": run_frame_cut();
       "wrong_lane": run_wrong_lane();
+      "lone_lane": run_lone_lane();
+      "edge_lane": run_edge_lane();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
