@@ -66,8 +66,11 @@ Ports of ``prx_top``
      - in
      - clk_smp
      - Electrode index within the partition, 6 bits per lane. The index frames the samples
-       into bursts; each lane counts its windows in slots of eight valid samples, so wrong
-       indices do not move the window (specification, "Lanes and bursts")
+       into bursts. Each lane counts its windows in slots, one for each burst of the sweep,
+       from the count of valid samples and the runs of one index, so that a burst of which
+       one to seven samples arrive, or with one or two wrong indices, counts as one burst
+       where such bursts stand at least one whole burst apart (specification, "Lanes and
+       bursts", which lists the patterns not covered)
    * - ``afe_sample[48*LANES-1:0]``
      - in
      - clk_smp
@@ -179,7 +182,7 @@ register and outputs straight from a register.
      - out
      - One-cycle strobe: both lanes have closed a window, and ``trk_*`` hold its tracked sums.
        A lane closes a window with the first burst that ends at or after the window's last
-       slot of eight samples (specification, "Lanes and bursts")
+       slot (specification, "Lanes and bursts")
    * - ``trk_restart``
      - out
      - With ``trk_valid``: the window follows a reset, a BIST run or a change of window length

@@ -26,78 +26,92 @@ Samples are grouped into bursts of eight valid samples of one electrode. Each
 lane keeps a count *k* of the samples in its current burst and the burst's
 electrode *e*, and it can hold back one sample, of index *s*, until the next
 sample shows which burst it belongs to. A burst with a wrong sample is *bad*.
-A burst starts on a clean boundary when the burst before it was complete and
-good. For each valid sample with index *x*:
+For each valid sample with index *x*:
 
 * With *k* = 0, the sample starts a burst: *e* = *x*, *k* = 1.
 * With no sample held and *x* = *e*, *k* increments. At *k* = 8 the burst is
   complete and *k* returns to 0.
 * With no sample held and *x* /= *e*, the sample is held (*s* = *x*) and no
   burst ends yet.
-* With a sample held and *x* = *e*, the held sample was a wrong sample of this
-  burst, which is bad and counts both samples. If the held sample was the
-  eighth, the burst is complete at it and *x* starts a burst. Otherwise *k*
-  increases by two, and at *k* = 8 the burst is complete.
-* With a sample held, *x* = *s* and *k* = 1, in a burst that started on a clean
-  boundary with an index other than the electrode of the burst before it, the
-  first sample was a wrong sample of the burst of *s*. The burst goes on as a
-  bad burst of *s* (*e* = *s*, *k* = 3) and no burst ends. A first sample that
-  repeats the electrode of the burst before is that burst's overflow, and the
-  next case takes it.
-* In any other case with a sample held and *x* = *s*, the burst of *e* ends as
-  a partial burst, and the burst of *s* goes on with *k* = 2.
+* With a sample held, *x* = *e*, *k* = 2 and *s* equal to the electrode of
+  the burst before, the two samples of *e* and the held one were the last
+  samples of the burst before: the burst of *e* ends as a partial burst and
+  *x* starts it again (*k* = 1).
+* In any other case with a sample held and *x* = *e*, the held sample was a
+  wrong sample of this burst, which is bad and counts both samples. If the
+  held sample was the eighth, the burst is complete at it and *x* starts a
+  burst. Otherwise *k* increases by two, and at *k* = 8 the burst is complete.
+* With a sample held and *x* = *s*, the burst of *e* ends as a partial burst,
+  and the burst of *s* goes on with *k* = 2.
 * With a sample held and *x* equal to neither, a held eighth sample completes
-  the burst of *e* as a bad burst, and *x* starts a burst. Otherwise the burst
-  of *e* ends as a partial burst, the burst of *s* goes on with *k* = 1, and
-  *x* is held.
+  the burst of *e* as a bad burst, and *x* starts a burst. With *k* from 4 to
+  6, the held sample and *x* are two wrong samples late in the burst, which is
+  bad: *k* increases by two, and at *k* = 8 the burst is complete. Otherwise
+  the burst of *e* ends as a partial burst, the burst of *s* goes on with *k*
+  = 1, and *x* is held.
 
 Partial and bad bursts are dropped and counted, and so is a complete burst
 whose electrode is not owned by the lane. Cycles without ``valid`` neither end
-a burst nor release a held sample. One wrong index in any position of a burst
-costs only that burst, and a lane that starts mid-burst (after a reset or
-BIST) loses at most the samples before the first index change. A stream in
-which every sample carries a new index ends one burst per sample. A wrong
-eighth sample that carries the next burst's index reads as the first sample of
-that burst, which is then kept with the wrong sample in place of its own last
-one, and the last sample of that burst ends on its own as a partial burst.
+a burst nor release a held sample. One wrong index in any position of a burst,
+two in a row with any indices, and three in a row with different indices cost
+only that burst. Two wrong samples apart, one of them the eighth and the
+other the first or a third that carries the index of the burst before, can
+also cost the burst after: the first leaves *k* one sample behind, so the
+eighth and the next burst's first sample read as two wrong samples late in
+the burst. A wrong first sample reads as a burst of one sample, as a
+lone sample does, so it is counted as two dropped bursts. A burst of which only
+one sample arrives is a partial burst of its own and costs no other burst. A
+lane that starts mid-burst (after a reset or BIST) loses at most the samples
+before the first index change. A stream in which every sample carries a new
+index ends one burst per sample. Wrong samples at the end of a burst that carry
+the next burst's index read as the first samples of that burst, which is then
+kept with them in place of its own last ones, and its last samples end on
+their own as a partial burst.
 
-A lane counts its windows in *slots* of eight samples, not in ended bursts.
-Wrong indices take the place of samples, so they cannot move a slot boundary
-unless they look like a change of electrode, while a burst that comes short
-still counts as one slot. The lane keeps the number *f* of samples in the
-current slot, the slot's electrode *r* once a pair of samples has shown it,
-the electrode *q* of the slot before, and the index of the sample before. A
-*change* is a sample *x* equal to the sample before it, with no *r* yet or
-*x* /= *r*. For each valid sample:
+A lane counts its windows in *slots*, one for each burst of the sweep, not in
+ended bursts. Wrong indices take the place of samples, so while only indices
+are wrong a count of eight samples a slot follows the bursts. Lost samples
+shorten a burst, and the lane finds the burst boundary again from its *runs*,
+the samples in a row that carry one index. The lane keeps the number *f* of
+samples in the current slot, the slot's electrode *r* (the index of the first
+run of three in the slot), the index *v* of the slot's first sample, and the
+length of the current run. For each valid sample *x*:
 
-* A change moves the slot's start to the first of its two samples. If that
-  sample was the eighth of the slot before, the slot holds both samples (*f* =
-  2), unless *x* = *q*, when the slot goes on (*f* + 1). With no *r* yet, the
-  slot goes on (*f* + 1). Otherwise, if the slot held two or more samples
-  before the pair and *r* /= *q*, its burst came short and the slot ends at
-  the change; in every case the slot then holds the pair (*f* = 2). The
-  change sets *r* = *x*.
-* If a change ended a slot and that slot's electrode returns in either of the
-  two samples after the pair, the pair was two wrong samples of that slot: it
-  resumes, with its *r* and *q* and all its samples since, and its early end
-  stands for its next end, which does not count.
-* Any other sample adds one to *f*.
-* At *f* = 8 the slot ends: *q* takes *r*, *r* is unknown, and *f* counts on
-  from 0.
+* The eighth and the sixteenth sample of a run are the last of a whole burst,
+  and the slot ends there, whatever *f*. Samples 9 to 15 of a run are that
+  burst's overflow, or wrong samples of a neighbouring burst that carry its
+  index, and are not counted.
+* The third sample of a run with an index other than *r* ends the slot at the
+  run's first sample: the slot's burst came short. The next slot then holds
+  the run's three samples (*f* = 3), with *r* = *v* = *x*.
+* Any other sample adds one to *f*, and at *f* = 8 the slot ends.
+* When a slot ends, *f* = 0, and *r* and *v* are unknown until samples show
+  them.
+
+These ends are the count, which may end the slot of a short burst only at the
+third or eighth sample of the next burst. The lane therefore gives one end
+ahead of the count where the burst before may have come short: at the second
+sample of a run that begins after one or more samples of the slot, when the
+slot's first sample *v* has another index than *x*. The count's next end
+stands for it and is not given again, and no further end is given ahead
+until then.
 
 A window ends with its last slot, and the first burst that ends in that
 sample or later is the window's last burst: the lane closes the window with it.
-The next window counts its slots from the end of that last slot. So one wrong
-sample in any position, a wrong eighth sample that carries the next burst's
-index, and two or three wrong samples in a row with different indices leave
-every later slot boundary within a sample of the burst boundary, and every
-window closes within two samples of a clean lane's close. A burst of which two
-or more samples arrive counts as one slot. Not covered: a burst of which only
-one sample arrives is not counted, so the window closes a burst later, and two
-wrong samples in a row that carry one index read as a burst of two samples; as
-samples 1 and 2, 2 and 3 or 7 and 8 of a burst they can count one slot more. A
-stream in which every sample carries a new index counts one slot every eight
-samples.
+The next window counts its slots from the end of that last slot. A burst of
+which one to seven samples arrive counts as one slot, and so does a burst with
+one or two wrong samples in any positions and with any indices, or three in a
+row with different indices. Where such faulty bursts stand at least one whole
+burst apart, every window holds the slots of a clean lane's window and the same
+kept bursts, however many faults come, and closes at most two samples after a
+clean lane's close. Where the window's last burst begins with a wrong sample,
+or holds two wrong samples in a row among its first five, the lane cannot tell
+them yet from a short burst and the start of the next, and closes up to five
+samples early, inside that burst, which is dropped. Not covered: faults in
+neighbouring bursts can cost or add a slot (for example two bursts in a row of
+which two samples arrive), and three or more wrong samples in a row with one
+index read as a short burst and add a slot. A stream in which every sample
+carries a new index counts one slot every eight samples.
 
 A sweep is ``LANE_ELECTRODES`` bursts (64 with one lane, 32 with two). A window
 is W sweeps, W = 2\ :sup:`w` with the code *w* of ``WINDOW`` (1 to 4), so a
@@ -244,11 +258,13 @@ go on while a close waits, and a kept burst adds to its electrode's total,
 which then goes into the waiting close's dump. A close that comes while another
 close of the lane waits joins it, so the windows of both are dumped and
 reported as one. A close would wait only if a window were shorter than its
-dumps and report. A lane counts its windows in slots of eight samples (see
-"Lanes and bursts"), so every window holds at least 128 slots with one lane (64
-with two), two sweeps of samples, which take longer than the at most one sweep
-and 25 cycles that its dumps and report take: no stream that a lane can carry
-makes a close wait, and the wait stands as a guard.
+dumps and report. A lane counts its windows in slots, one for each burst of the
+sweep (see "Lanes and bursts"), so a window of whole bursts holds W sweeps of
+samples, at least 128 slots with one lane (64 with two), which take longer
+than the at most one sweep and 25 cycles that its dumps and report take. A
+slot holds at least three samples, so only a window made of bursts of four
+samples or fewer at full rate could make a close wait, and the wait stands as
+a guard.
 
 Reset and the end of a BIST run set every fresh bit and the discard flag, and
 cancel a waiting close. The
@@ -954,6 +970,13 @@ samples, and a first sample that repeats the burst before is that burst's
 overflow ("Lanes and bursts"). The partition bench's ``wrong_pattern`` run
 and the top bench's ``wrong_lane`` run failed before the change and pass
 after it. Both levels were laid out again on the same outlines.
+
+Release 2.3 changes the burst framing and the slot count of the lanes ("Lanes
+and bursts") for lost and wrong samples that still moved a partition's
+windows: a burst of which one sample arrives, and two wrong samples of one
+index at a burst's edge. The top bench's ``lone_lane`` and ``edge_lane`` tests
+failed before the change and pass after it. Both levels were laid out again
+on the same outlines.
 
 .. list-table::
    :header-rows: 1

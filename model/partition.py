@@ -76,8 +76,7 @@ class Lane:
         self.sums = [0] * (2 * BINS)
         self.held = None
         self.bad = False
-        self.clean = False
-        self.repeat = False
+        self.before = 0
         self.bursts = 0
         self.window = 0
         self.totals = {}
@@ -90,67 +89,84 @@ class Slots:
     """A lane's slots of eight samples, in which it counts its windows
 
     Wrong indices take the place of samples, so a count of eight samples a
-    slot cannot be moved by them. A change, two samples in a row of an index
-    other than the slot's electrode, moves the slot's start to the first of
-    them, and where the slot held samples of its own electrode before the
-    change, that burst came short and its slot ends there. If the electrode
-    of that ended slot returns within the two samples after the change, the
-    change was two wrong samples: the slot resumes with all its samples, and
-    its early end stands for its next one (Specification, "Lanes and bursts").
+    slot keeps the count while only indices are wrong. Lost samples shorten a
+    burst, and the lane finds the burst boundary again from the runs of one
+    index (Specification, "Lanes and bursts"):
+
+    * A run of eight samples of one index is a whole burst, and its eighth
+      sample ends a slot: where the count does not end one there, that sample
+      ends one more. Samples that continue such a run are overflow of that
+      burst, and the count skips them until the run reaches sixteen.
+    * The third sample of a run whose index differs from the slot's electrode
+      (the index of the slot's first run of three) ends the slot at the run's
+      first sample, so that short bursts of three or more samples count one
+      slot each.
+
+    These ends are the count itself. Where a run of two starts after one or
+    more samples of another index than the slot's first, the burst before may
+    have come short, and the slot end is given at once, ahead of the count;
+    the count's next end then stands for it and is not given again.
     """
 
     def __init__(self):
         self.fill = 0           # samples in the current slot
-        self.electrode = None   # the slot's electrode, once a pair has shown it
-        self.before = None      # the electrode of the slot before
-        self.last = None        # index of the sample before
-        self.wrapped = False    # the sample before ended a slot
-        self.skip = False       # an early end stands for the next one
-        self.trial = None       # (electrode, before, fill) of a slot ended by a change
-        self.age = 0            # samples since that change
+        self.electrode = None   # the slot's electrode, once a run of three has shown it
+        self.first = None       # the index of the slot's first sample
+        self.last = None        # the index of the sample before
+        self.run = 0            # samples in the run of that index, 1 to 16
+        self.ahead = False      # a slot end was given ahead of the count
 
     def take(self, index):
         """Take one sample; return the number of slots that it ends (0 or 1)"""
-        ends = 0
-        if self.trial is not None:
-            self.age += 1
-        pair = self.last is not None and index == self.last
-        if self.trial is not None and self.age <= 3 and index == self.trial[0]:
-            self.electrode, self.before, fill = self.trial
-            self.fill = fill + self.age + 1
-            self.skip = True
-            self.trial = None
-        elif pair and index != self.electrode:
-            if self.wrapped:
-                self.fill = 2 if index != self.before else self.fill + 1
-            elif self.electrode is None:
-                self.fill += 1
-            else:
-                if self.fill >= 2 and self.electrode != self.before:
-                    ends += self.end()
-                    self.trial = (self.electrode, self.before, self.fill - 1)
-                    self.age = 1
-                    self.before = self.electrode
-                self.fill = 2
+        same = self.last is not None and index == self.last
+        run = (9 if self.run == 16 else self.run + 1) if same else 1
+        fill = self.fill
+        first = self.first
+        ends = False
+        if self.overflow(run):
+            pass
+        elif run == 3 and self.electrode is not None and index != self.electrode:
+            ends = True
+            self.fill = 3
             self.electrode = index
+            self.first = index
         else:
+            if run == 3 and self.electrode is None:
+                self.electrode = index
+            if self.first is None:
+                self.first = index
             self.fill += 1
-        if self.trial is not None and self.age > 3:
-            self.trial = None
-        self.wrapped = self.fill >= BURST_LEN
-        if self.wrapped:
-            self.fill -= BURST_LEN
-            ends += self.end()
-            self.before = self.electrode
-            self.electrode = None
+            if self.fill == BURST_LEN or self.whole(run):
+                ends = True
+                self.fill = 0
+                self.electrode = None
+                self.first = None
+        early = same and run == 2 and not ends and self.early(fill, first, index)
         self.last = index
-        return ends
+        self.run = run
+        given = 0
+        if ends:
+            if self.ahead:
+                self.ahead = False
+            else:
+                given = 1
+        if early:
+            given = 1
+            self.ahead = True
+        return given
 
-    def end(self):
-        if self.skip:
-            self.skip = False
-            return 0
-        return 1
+    @staticmethod
+    def overflow(run):
+        # samples 9 to 15 of a run continue a whole burst
+        return 9 <= run <= 15
+
+    @staticmethod
+    def whole(run):
+        return run in (BURST_LEN, 2 * BURST_LEN)
+
+    def early(self, fill, first, index):
+        # a run of two after samples of another index than the slot's first
+        return not self.ahead and fill >= 2 and first is not None and index != first
 
 
 class Partition:
@@ -326,7 +342,6 @@ class Partition:
 
     def frame(self, lane, edge, index, products):
         if lane.count == 0:
-            lane.repeat = index == lane.electrode
             self.start_burst(lane, index, products)
             return
 
@@ -346,6 +361,12 @@ class Partition:
         held, held_products = lane.held
         lane.held = None
         if index == lane.electrode:
+            if lane.count == 2 and held == lane.before:
+                # the pair that began this burst and the held sample closed
+                # the burst before: this sample starts its burst again
+                self.end_burst(lane, edge, False)
+                self.start_burst(lane, index, products)
+                return
             lane.bad = True
             if lane.count == BURST_LEN - 1:
                 self.end_burst(lane, edge, False)
@@ -354,14 +375,6 @@ class Partition:
                 lane.count += 2
                 if lane.count == BURST_LEN:
                     self.end_burst(lane, edge, False)
-        elif index == held and lane.clean and lane.count == 1 and not lane.repeat:
-            # the first sample of a clean burst was a wrong one, unless it
-            # repeated the electrode of the burst before, whose overflow it is
-            lane.electrode = held
-            lane.sums = [a + b for a, b in zip(held_products, products)]
-            lane.count = 3
-            lane.bad = True
-            lane.clean = False
         elif index == held:
             self.end_burst(lane, edge, False)
             self.start_burst(lane, held, [a + b for a, b in zip(held_products, products)])
@@ -369,12 +382,19 @@ class Partition:
         elif lane.count == BURST_LEN - 1:
             self.end_burst(lane, edge, False)
             self.start_burst(lane, index, products)
+        elif lane.count >= BURST_LEN - 4:
+            # two wrong samples of other indices late in the burst
+            lane.bad = True
+            lane.count += 2
+            if lane.count == BURST_LEN:
+                self.end_burst(lane, edge, False)
         else:
             self.end_burst(lane, edge, False)
             self.start_burst(lane, held, held_products)
             lane.held = (index, products)
 
     def start_burst(self, lane, electrode, products):
+        lane.before = lane.electrode
         lane.count = 1
         lane.electrode = electrode
         lane.sums = products
@@ -390,7 +410,6 @@ class Partition:
             self.log_counters(edge)
         lane.count = 0
         lane.bad = False
-        lane.clean = good
         lane.bursts += 1
         if lane.due:
             lane.due = False

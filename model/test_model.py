@@ -164,11 +164,21 @@ def framing_run(indices, start=100, inject=None):
 def test_framing():
     whole = [e for e in range(4, 8) for _ in range(8)]
     cases = []
-    for position in range(1, 9):
+    for position in range(2, 9):
         burst = [4] * 8
         burst[position - 1] = 41
         cases.append(("wrong sample %d costs one burst" % position, burst + whole[8:], (1, 4, [0, 1, 2, 3, 5, 6, 7])))
+    # A wrong first sample reads as a burst of one sample, as a lone sample
+    # does, until the samples after it show which it was: two drops.
     cases += [
+        ("wrong sample 1 costs one burst, counted as two", [41] + [4] * 7 + whole[8:], (2, 5, [0, 1, 2, 3, 5, 6, 7])),
+        ("lone sample spares the burst after", [4] + whole[8:], (1, 4, [0, 1, 2, 3, 5, 6, 7])),
+        ("wrong samples 7 and 8, the first with the next index, spare the burst after",
+         [4] * 6 + [5, 41] + whole[8:], (1, 4, [0, 1, 2, 3, 5, 6, 7])),
+        ("wrong samples 6 and 7 with the next index spare the burst after",
+         [4] * 5 + [5, 5, 4] + whole[8:], (2, 5, [0, 1, 2, 3, 5, 6, 7])),
+        ("wrong samples 5 to 7, the last with the next index, spare the burst after",
+         [4] * 4 + [41, 42, 5, 4] + whole[8:], (1, 4, [0, 1, 2, 3, 5, 6, 7])),
         ("lost sample ends a partial burst", [4] * 7 + whole[8:], (1, 4, [0, 1, 2, 3, 5, 6, 7])),
         ("late start loses only the first burst", [9, 9, 9] + whole[8:], (1, 4, [0, 1, 2, 3, 5, 6, 7])),
         ("one-sample bursts end one a sample", list(range(10, 42)) + whole, (32, 36, [0, 1, 2, 3, 4, 5, 6, 7])),
@@ -215,10 +225,11 @@ def test_storm():
           "(%d windows, spacing %s)" % (len(lasts), spacing))
 
 
-def alignment_run(kind, errors, seed, slots=True):
+def alignment_run(kind, errors, seed):
     # W = 2 at full rate, electrodes in order, with one error pattern in
-    # `errors` bursts 300 to 800 cycles apart; returns the closes' distances
-    # from the last sample of each window's last burst
+    # `errors` bursts 300 to 800 cycles apart; returns, for each window, the
+    # close's distance from the last sample of the window's last burst and
+    # whether that burst was broken
     rng = random.Random(seed)
     code = 1
     windows = 8
@@ -228,25 +239,41 @@ def alignment_run(kind, errors, seed, slots=True):
     while len(broken) < errors and burst < bursts - 4:
         broken.add(burst)
         burst += (300 + rng.randrange(500)) // 8
+    # and the last burst of window 3 and the first of window 5
+    window_bursts = (1 << code) * LANE_ELECTRODES
+    broken |= {4 * window_bursts - 1, 5 * window_bursts}
     indices = []
     window_ends = []
     for b in range(bursts):
         e = b % LANE_ELECTRODES
+        other = (e + 20) % LANE_ELECTRODES
         samples = [e] * 8
         if b in broken:
             if kind == "eighth":
                 samples[7] = (e + 1) % LANE_ELECTRODES
             elif kind == "pair":
-                samples[3] = (e + 20) % LANE_ELECTRODES
+                samples[3] = other
                 samples[4] = (e + 40) % LANE_ELECTRODES
             elif kind == "same":
-                samples[3] = (e + 20) % LANE_ELECTRODES
-                samples[4] = (e + 20) % LANE_ELECTRODES
+                samples[3] = other
+                samples[4] = other
             elif kind == "lost":
                 samples = samples[:5]
+            elif kind == "lone":
+                samples = samples[:1]
+            elif kind == "edges":
+                # one index as samples 1-2, 2-3 or 7-8, in turn
+                first = (0, 1, 6)[len(window_ends) % 3]
+                samples[first] = other
+                samples[first + 1] = other
+            elif kind == "next":
+                # two samples of the next index as samples 6-7 or 7-8
+                first = (5, 6)[b % 2]
+                samples[first] = (e + 1) % LANE_ELECTRODES
+                samples[first + 1] = (e + 1) % LANE_ELECTRODES
         indices += samples
         if (b + 1) % ((1 << code) * LANE_ELECTRODES) == 0:
-            window_ends.append(len(indices) - 1)
+            window_ends.append((len(indices) - 1, b in broken))
     start = 100
     lanes = Lanes(LANES, start + len(indices) + 100)
     for offset, index in enumerate(indices):
@@ -258,18 +285,21 @@ def alignment_run(kind, errors, seed, slots=True):
         actions.append((12, "cfg_write", 0x44, electrode))
     part = PartitionRun(lanes, actions, start + len(indices) + 100).run().part
     closes = [part.closed[w][0][0] - start for w in sorted(part.closed)]
-    return [close - end for close, end in zip(closes, window_ends)] + [None] * (len(window_ends) - len(closes))
+    offsets = [(close - end, broken_end) for close, (end, broken_end) in zip(closes, window_ends)]
+    return offsets + [(None, broken_end) for _, broken_end in window_ends[len(closes):]]
 
 
 def test_alignment():
     # Wrong indices take the place of samples and must not move a window;
-    # lost samples shorten their burst, which still counts as one.
-    for kind, errors in (("eighth", 27), ("pair", 9), ("same", 6), ("lost", 20)):
+    # lost samples shorten their burst, which still counts as one. A window
+    # closes within two samples after its last burst, or, where that burst
+    # is broken, earlier within it.
+    for kind, errors in (("eighth", 27), ("pair", 9), ("same", 6), ("lost", 20), ("lone", 28), ("edges", 27),
+                         ("next", 27)):
         offsets = alignment_run(kind, errors, 3)
-        worst = max((abs(o) for o in offsets if o is not None), default=None)
-        check("windows stay aligned through %d %s errors" % (errors, kind),
-              None not in offsets and worst is not None and worst <= 2,
-              "(close offsets %s)" % sorted(set(offsets), key=lambda o: (o is None, o)))
+        within = all(o is not None and (-(arith.BURST_LEN - 2) if broken else -2) <= o <= 2 for o, broken in offsets)
+        check("windows stay aligned through %d %s errors" % (errors, kind), within,
+              "(close offsets %s)" % sorted(set(offsets), key=lambda o: (o[0] is None, o)))
 
 
 def baseline_load(close, offset, electrode, value):
@@ -459,7 +489,7 @@ framing_with_hold = partition.Partition.frame
 
 
 def framing_with_merge(part, lane, edge, index, products):
-    if lane.held is None and lane.count == 1 and lane.clean and index != lane.electrode:
+    if lane.held is None and lane.count == 1 and index != lane.electrode:
         lane.electrode = index
         lane.count = 2
         lane.bad = True
@@ -467,9 +497,37 @@ def framing_with_merge(part, lane, edge, index, products):
     framing_with_hold(part, lane, edge, index, products)
 
 
-def framing_without_repeat(part, lane, edge, index, products):
+def framing_with_wrong_first(part, lane, edge, index, products):
+    # a pair after a first sample of another index makes that sample a wrong first sample
+    if lane.held is not None and lane.count == 1 and index == lane.held[0] and index != lane.electrode:
+        lane.sums = [a + b for a, b in zip(lane.held[1], products)]
+        lane.electrode = index
+        lane.held = None
+        lane.count = 3
+        lane.bad = True
+        return
     framing_with_hold(part, lane, edge, index, products)
-    lane.repeat = False
+
+
+def framing_without_late_pairs(part, lane, edge, index, products):
+    # two wrong samples of other indices late in a burst end it early, as before
+    if lane.held is not None and index not in (lane.electrode, lane.held[0]) and 4 <= lane.count <= 6:
+        held, held_products = lane.held
+        part.end_burst(lane, edge, False)
+        part.start_burst(lane, held, held_products)
+        lane.held = (index, products)
+        return
+    framing_with_hold(part, lane, edge, index, products)
+
+
+def framing_without_return(part, lane, edge, index, products):
+    # a held sample of the burst before is taken as a wrong sample of this burst
+    if lane.held is not None and index == lane.electrode and lane.count == 2 and lane.held[0] == lane.before:
+        lane.held = None
+        lane.bad = True
+        lane.count = 4
+        return
+    framing_with_hold(part, lane, edge, index, products)
 
 
 def end_burst_counting_bursts(part, lane, edge, kept, good=False):
@@ -485,7 +543,8 @@ def main():
     parser = argparse.ArgumentParser(description="Self-test of the reference model.")
     parser.add_argument("--inject",
                         choices=["table", "cordic", "advance", "loop", "guard", "drops", "cut", "end_guard", "tag", "framing",
-                                 "merge", "slots", "repeat"],
+                                 "merge", "slots", "whole", "overflow", "early", "wrong_first",
+                                 "late_pairs", "return"],
                         help="break one value on purpose to see the test fail")
     arguments = parser.parse_args()
     if arguments.inject == "table":
@@ -510,11 +569,23 @@ def main():
         # windows counted in burst ends, as before slots
         partition.Partition.count_slots = lambda self, lane, index: None
         partition.Partition.end_burst = end_burst_counting_bursts
-    if arguments.inject == "repeat":
-        # a first sample that repeats the burst before is taken as a wrong first sample
-        partition.Partition.frame = framing_without_repeat
+    if arguments.inject == "whole":
+        # a run of eight samples ends no slot of its own
+        partition.Slots.whole = staticmethod(lambda run: False)
+    if arguments.inject == "overflow":
+        # samples that continue a whole run count as samples of the next slot
+        partition.Slots.overflow = staticmethod(lambda run: False)
+    if arguments.inject == "early":
+        # no slot end ahead of the count
+        partition.Slots.early = lambda self, fill, first, index: False
+    if arguments.inject == "wrong_first":
+        partition.Partition.frame = framing_with_wrong_first
+    if arguments.inject == "late_pairs":
+        partition.Partition.frame = framing_without_late_pairs
+    if arguments.inject == "return":
+        partition.Partition.frame = framing_without_return
     if arguments.inject == "merge":
-        # a second index at k = 1 of a clean burst is taken at once as a wrong first sample
+        # a second index at k = 1 is taken at once as a wrong first sample
         partition.Partition.frame = framing_with_merge
     test_table()
     test_cordic()

@@ -38,24 +38,26 @@ module prx_lane
 
   localparam int COUNT_W = 3;
   localparam logic [COUNT_W-1:0] LAST_COUNT = COUNT_W'(BURST_LEN - 1);
+  localparam int FILL_W = COUNT_W + 1;
+  localparam int RUN_W = 4;
 
   logic                 accepted;
   logic                 in_burst;
   logic                 same;
   logic                 same_held;
   logic                 held_last;
-  logic                 clean_first;
+  logic                 late;
+  logic                 returned;
   logic                 continues;
   logic                 ends;
   logic                 completes;
   logic                 owned;
   logic [COUNT_W-1:0]   count_q;
   logic [INDEX_W-1:0]   electrode_q;
+  logic [INDEX_W-1:0]   before_q;
   logic                 held_q;
   logic [INDEX_W-1:0]   held_electrode_q;
   logic                 bad_q;
-  logic                 clean_q;
-  logic                 repeat_q;
 
   logic                 accepted2_q;
   logic                 first2_q;
@@ -68,36 +70,25 @@ module prx_lane
   logic                 keep3_q;
   logic [INDEX_W-1:0]   electrode3_q;
 
-  localparam int FILL_W = COUNT_W + 1;
-  localparam int AGE_W = 2;
-
   logic [COUNT_W-1:0]   fill_q;
   logic                 slot_known_q;
   logic [INDEX_W-1:0]   slot_electrode_q;
-  logic                 before_known_q;
-  logic [INDEX_W-1:0]   before_electrode_q;
+  logic                 first_known_q;
+  logic [INDEX_W-1:0]   first_electrode_q;
   logic                 last_known_q;
   logic [INDEX_W-1:0]   last_electrode_q;
-  logic                 wrapped_q;
-  logic                 skip_q;
-  logic                 trial_q;
-  logic [AGE_W-1:0]     trial_age_q;
-  logic [COUNT_W-1:0]   trial_fill_q;
-  logic [INDEX_W-1:0]   trial_slot_q;
-  logic                 trial_before_known_q;
-  logic [INDEX_W-1:0]   trial_before_q;
-  logic                 pair;
-  logic                 revert;
-  logic                 change;
+  logic [RUN_W-1:0]     run_q;
+  logic                 ahead_q;
+  logic                 same_last;
+  logic [RUN_W-1:0]     run_next;
+  logic                 overflow;
+  logic                 whole;
   logic                 split;
-  logic                 skip_now;
   logic [FILL_W-1:0]    fill_next;
   logic                 wraps;
+  logic                 counted;
+  logic                 early;
   logic                 slot_ends;
-  logic                 known_next;
-  logic [INDEX_W-1:0]   electrode_next;
-  logic                 before_known_next;
-  logic [INDEX_W-1:0]   before_electrode_next;
   logic                 slot2_q;
   logic                 slot3_q;
 
@@ -105,16 +96,21 @@ module prx_lane
   // A sample of another index is held until the next one shows whether it
   // was a wrong sample of this burst or the start of the next, so that one
   // wrong index costs one burst. The held sample keeps the count it found.
+  // Two wrong samples of other indices late in a burst stay in it (late),
+  // and where the pair that began a burst and the sample held after it
+  // closed the burst before, the next sample starts the burst again
+  // (returned).
   assign accepted = sample_valid & ~blocked;
   assign in_burst = count_q != '0;
   assign same = sample_electrode == electrode_q;
   assign same_held = sample_electrode == held_electrode_q;
   assign held_last = count_q == LAST_COUNT;
-  // A first sample that repeats the electrode of the complete burst before
-  // it is taken as that burst's overflow, not as a wrong first sample.
-  assign clean_first = clean_q & ~repeat_q & (count_q == COUNT_W'(1));
+  assign late = count_q >= COUNT_W'(BURST_LEN - 4);
+  assign returned = (count_q == COUNT_W'(2)) & (held_electrode_q == before_q);
   assign continues = in_burst & (held_q ? same_held : same);
-  assign ends = accepted & ((~held_q & same & held_last) | (held_q & ((~same & ~(same_held & clean_first)) | (count_q >= COUNT_W'(BURST_LEN - 2)))));
+  assign ends = accepted & ((~held_q & same & held_last) |
+                            (held_q & same & (returned | (count_q >= COUNT_W'(BURST_LEN - 2)))) |
+                            (held_q & ~same & (same_held | ~late | (count_q >= COUNT_W'(BURST_LEN - 2)))));
   assign completes = accepted & ~held_q & same & held_last & ~bad_q;
   // Divide in 32 bits, because 64 electrodes a lane do not fit the index width.
   assign owned = (32'(electrode_q) / LANE_ELECTRODES) == LANE;
@@ -123,28 +119,27 @@ module prx_lane
     if (!rst_n) begin
       count_q <= '0;
       electrode_q <= '0;
+      before_q <= '0;
       held_q <= 1'b0;
       held_electrode_q <= '0;
       bad_q <= 1'b0;
-      clean_q <= 1'b0;
-      repeat_q <= 1'b0;
     end else if (blocked) begin
       count_q <= '0;
+      electrode_q <= '0;
+      before_q <= '0;
       held_q <= 1'b0;
       bad_q <= 1'b0;
-      clean_q <= 1'b0;
     end else if (accepted) begin
       if (!in_burst) begin
         count_q <= COUNT_W'(1);
         electrode_q <= sample_electrode;
-        repeat_q <= same;
+        before_q <= electrode_q;
         bad_q <= 1'b0;
       end else if (!held_q) begin
         if (same) begin
           count_q <= count_q + 1'b1;
           if (held_last) begin
             bad_q <= 1'b0;
-            clean_q <= ~bad_q;
           end
         end else begin
           held_q <= 1'b1;
@@ -152,32 +147,39 @@ module prx_lane
         end
       end else begin
         held_q <= 1'b0;
-        clean_q <= 1'b0;
-        if (same) begin
+        if (same && returned) begin
+          // the burst starts again with this sample
+          count_q <= COUNT_W'(1);
+          before_q <= electrode_q;
+          bad_q <= 1'b0;
+        end else if (same) begin
           // the held sample was a wrong sample of this burst
           if (held_last) begin
             count_q <= COUNT_W'(1);
+            before_q <= electrode_q;
             bad_q <= 1'b0;
           end else begin
             count_q <= count_q + COUNT_W'(2);
             bad_q <= count_q != COUNT_W'(BURST_LEN - 2);
           end
-        end else if (same_held && clean_first) begin
-          // a wrong first sample of the held index's burst
-          count_q <= COUNT_W'(3);
-          electrode_q <= held_electrode_q;
-          bad_q <= 1'b1;
         end else if (same_held) begin
           count_q <= COUNT_W'(2);
           electrode_q <= held_electrode_q;
+          before_q <= electrode_q;
           bad_q <= 1'b0;
         end else if (held_last) begin
           count_q <= COUNT_W'(1);
           electrode_q <= sample_electrode;
+          before_q <= electrode_q;
           bad_q <= 1'b0;
+        end else if (late) begin
+          // two wrong samples of other indices late in the burst
+          count_q <= count_q + COUNT_W'(2);
+          bad_q <= count_q != COUNT_W'(BURST_LEN - 2);
         end else begin
           count_q <= COUNT_W'(1);
           electrode_q <= held_electrode_q;
+          before_q <= electrode_q;
           bad_q <= 1'b0;
           held_q <= 1'b1;
           held_electrode_q <= sample_electrode;
@@ -187,102 +189,71 @@ module prx_lane
   end
 
   // count the window in slots of eight samples
-  // A lane's window is counted in slots, each of eight samples, so that wrong
-  // indices, which take the place of samples, cannot move it. Only a change,
-  // two samples in a row of an index other than the slot's electrode, moves
-  // the slot boundary to the first of them. Where the slot held samples of
-  // its own electrode before the change, that burst came short and its slot
-  // ends there. Where the electrode of that ended slot returns within the two
-  // samples after the change, the change was two wrong samples: the slot
-  // resumes with all its samples, and its early end stands for its next one
-  // (Specification, "Lanes and bursts").
-  assign pair = last_known_q & (sample_electrode == last_electrode_q);
-  assign revert = trial_q & (trial_age_q != AGE_W'(3)) & (sample_electrode == trial_slot_q);
-  assign change = pair & ~revert & (~slot_known_q | (sample_electrode != slot_electrode_q));
-  assign split = change & ~wrapped_q & slot_known_q & (fill_q >= COUNT_W'(2)) &
-                 (~before_known_q | (slot_electrode_q != before_electrode_q));
-  assign skip_now = skip_q | revert;
-
-  always_comb begin
-    known_next = slot_known_q;
-    electrode_next = slot_electrode_q;
-    before_known_next = before_known_q;
-    before_electrode_next = before_electrode_q;
-    fill_next = FILL_W'(fill_q) + 1'b1;
-    if (revert) begin
-      known_next = 1'b1;
-      electrode_next = trial_slot_q;
-      before_known_next = trial_before_known_q;
-      before_electrode_next = trial_before_q;
-      fill_next = FILL_W'(trial_fill_q) + FILL_W'(trial_age_q) + FILL_W'(2);
-    end else if (change) begin
-      known_next = 1'b1;
-      electrode_next = sample_electrode;
-      if (split) begin
-        before_known_next = 1'b1;
-        before_electrode_next = slot_electrode_q;
-      end
-      if (wrapped_q ? (~before_known_q | (sample_electrode != before_electrode_q)) : slot_known_q) begin
-        fill_next = FILL_W'(2);
-      end
-    end
-  end
-
-  assign wraps = fill_next >= FILL_W'(BURST_LEN);
-  assign slot_ends = accepted & (split | wraps) & ~skip_now;
+  // Wrong indices take the place of samples, so a count of eight samples a
+  // slot holds while only indices are wrong. Lost samples shorten a burst,
+  // and the count finds the burst boundary again from the runs of one index:
+  // the eighth sample of a run of one index is a whole burst's last and ends
+  // a slot, and samples 9 to 15 of the run are its overflow, which the count
+  // skips; the third sample of a run of another index than the slot's
+  // electrode ends the slot at the run's start, so a short burst of three or
+  // more samples counts as one. Where a run of two follows samples of another
+  // index than the slot's first, the burst before may have come short, and
+  // the slot end is given ahead of the count, whose next end then stands for
+  // it (Specification, "Lanes and bursts").
+  assign same_last = last_known_q & (sample_electrode == last_electrode_q);
+  assign run_next = same_last ? ((run_q == RUN_W'(15)) ? RUN_W'(8) : run_q + 1'b1) : '0;
+  assign overflow = (run_next >= RUN_W'(8)) & (run_next != RUN_W'(15));
+  assign whole = (run_next == RUN_W'(7)) | (run_next == RUN_W'(15));
+  assign split = (run_next == RUN_W'(2)) & slot_known_q & (sample_electrode != slot_electrode_q);
+  assign fill_next = FILL_W'(fill_q) + 1'b1;
+  assign wraps = ~overflow & ~split & ((fill_next == FILL_W'(BURST_LEN)) | whole);
+  assign counted = split | wraps;
+  assign early = same_last & (run_next == RUN_W'(1)) & ~ahead_q & ~counted & (fill_q >= COUNT_W'(2)) &
+                 first_known_q & (sample_electrode != first_electrode_q);
+  assign slot_ends = accepted & ((counted & ~ahead_q) | early);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       fill_q <= '0;
       slot_known_q <= 1'b0;
       slot_electrode_q <= '0;
-      before_known_q <= 1'b0;
-      before_electrode_q <= '0;
+      first_known_q <= 1'b0;
+      first_electrode_q <= '0;
       last_known_q <= 1'b0;
       last_electrode_q <= '0;
-      wrapped_q <= 1'b0;
-      skip_q <= 1'b0;
-      trial_q <= 1'b0;
-      trial_age_q <= '0;
-      trial_fill_q <= '0;
-      trial_slot_q <= '0;
-      trial_before_known_q <= 1'b0;
-      trial_before_q <= '0;
+      run_q <= '0;
+      ahead_q <= 1'b0;
     end else if (blocked) begin
       fill_q <= '0;
       slot_known_q <= 1'b0;
-      before_known_q <= 1'b0;
+      first_known_q <= 1'b0;
       last_known_q <= 1'b0;
-      wrapped_q <= 1'b0;
-      skip_q <= 1'b0;
-      trial_q <= 1'b0;
+      run_q <= '0;
+      ahead_q <= 1'b0;
     end else if (accepted) begin
       last_known_q <= 1'b1;
       last_electrode_q <= sample_electrode;
-      skip_q <= skip_now & ~(split | wraps);
+      run_q <= run_next;
+      ahead_q <= early | (ahead_q & ~counted);
       if (split) begin
-        trial_q <= 1'b1;
-        trial_age_q <= AGE_W'(1);
-        trial_fill_q <= fill_q - 1'b1;
-        trial_slot_q <= slot_electrode_q;
-        trial_before_known_q <= before_known_q;
-        trial_before_q <= before_electrode_q;
-      end else begin
-        trial_q <= trial_q & ~revert & (trial_age_q != AGE_W'(3));
-        trial_age_q <= trial_age_q + 1'b1;
-      end
-      wrapped_q <= wraps;
-      if (wraps) begin
-        fill_q <= COUNT_W'(fill_next - FILL_W'(BURST_LEN));
+        fill_q <= COUNT_W'(3);
+        slot_electrode_q <= sample_electrode;
+        first_known_q <= 1'b1;
+        first_electrode_q <= sample_electrode;
+      end else if (wraps) begin
+        fill_q <= '0;
         slot_known_q <= 1'b0;
-        before_known_q <= known_next;
-        before_electrode_q <= electrode_next;
-      end else begin
+        first_known_q <= 1'b0;
+      end else if (!overflow) begin
         fill_q <= COUNT_W'(fill_next);
-        slot_known_q <= known_next;
-        slot_electrode_q <= electrode_next;
-        before_known_q <= before_known_next;
-        before_electrode_q <= before_electrode_next;
+        if (run_next == RUN_W'(2) && !slot_known_q) begin
+          slot_known_q <= 1'b1;
+          slot_electrode_q <= sample_electrode;
+        end
+        if (!first_known_q) begin
+          first_known_q <= 1'b1;
+          first_electrode_q <= sample_electrode;
+        end
       end
     end
   end

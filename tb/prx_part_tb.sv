@@ -224,8 +224,7 @@ module prx_part_tb;
   int ref_held_electrode [LANES];
   longint ref_held_sum [LANES][8];
   bit ref_bad [LANES];
-  bit ref_clean [LANES];
-  bit ref_repeat [LANES];
+  int ref_before [LANES];
   int ref_bursts [LANES];
   int ref_window [LANES];
 
@@ -233,18 +232,12 @@ module prx_part_tb;
   int ref_fill [LANES];
   bit ref_slot_known [LANES];
   int ref_slot_electrode [LANES];
-  bit ref_before_known [LANES];
-  int ref_before_electrode [LANES];
+  bit ref_first_known [LANES];
+  int ref_first_electrode [LANES];
   bit ref_last_known [LANES];
   int ref_last_electrode [LANES];
-  bit ref_wrapped [LANES];
-  bit ref_skip [LANES];
-  bit ref_trial [LANES];
-  int ref_trial_age [LANES];
-  int ref_trial_electrode [LANES];
-  bit ref_trial_before_known [LANES];
-  int ref_trial_before [LANES];
-  int ref_trial_fill [LANES];
+  int ref_run [LANES];
+  bit ref_ahead [LANES];
   int ref_slots [LANES];
   bit ref_due [LANES];
   int ref_code [LANES];
@@ -329,19 +322,18 @@ module prx_part_tb;
     ref_epoch++;
     for (int l = 0; l < LANES; l++) begin
       ref_count[l] = 0;
+      ref_electrode[l] = 0;
+      ref_before[l] = 0;
       ref_held[l] = 1'b0;
       ref_bad[l] = 1'b0;
-      ref_clean[l] = 1'b0;
       ref_bursts[l] = 0;
       ref_window[l] = 0;
       ref_fill[l] = 0;
       ref_slot_known[l] = 1'b0;
-      ref_before_known[l] = 1'b0;
+      ref_first_known[l] = 1'b0;
       ref_last_known[l] = 1'b0;
-      ref_wrapped[l] = 1'b0;
-      ref_skip[l] = 1'b0;
-      ref_trial[l] = 1'b0;
-      ref_trial_age[l] = 0;
+      ref_run[l] = 0;
+      ref_ahead[l] = 1'b0;
       ref_slots[l] = 0;
       ref_due[l] = 1'b0;
       ref_exact[l] = 1'b1;
@@ -440,71 +432,65 @@ module prx_part_tb;
     end
   endfunction
 
-  // an ended slot, which the skip flag may take for an early end
-  function automatic int ref_slot_end(input int lane);
-    if (ref_skip[lane]) begin
-      ref_skip[lane] = 1'b0;
-      return 0;
-    end
-    return 1;
-  endfunction
-
   // One sample into the lane's slots of eight samples (Specification, "Lanes
-  // and bursts"): a pair of an index other than the slot's electrode moves the
-  // slot's start to the pair, a slot that held samples of its own electrode
-  // before such a change ends there, and the return of that electrode within
-  // two samples resumes it.
+  // and bursts"). The count ends a slot at its eighth sample, at the eighth
+  // sample of a run of one index (a whole burst), and at the third sample of a
+  // run of another index than the slot's electrode (the slot then began with
+  // that run); samples 9 to 15 of a run are that burst's overflow and are not
+  // counted. A run of two after samples of another index than the slot's
+  // first gives the slot end ahead of the count, whose next end it stands for.
   function automatic int ref_slot_take(input int lane, input int electrode);
-    int ends;
-    bit pair;
-    ends = 0;
-    if (ref_trial[lane]) ref_trial_age[lane]++;
-    pair = ref_last_known[lane] && electrode == ref_last_electrode[lane];
-    if (ref_trial[lane] && ref_trial_age[lane] <= 3 && electrode == ref_trial_electrode[lane]) begin
-      ref_slot_known[lane] = 1'b1;
-      ref_slot_electrode[lane] = ref_trial_electrode[lane];
-      ref_before_known[lane] = ref_trial_before_known[lane];
-      ref_before_electrode[lane] = ref_trial_before[lane];
-      ref_fill[lane] = ref_trial_fill[lane] + ref_trial_age[lane] + 1;
-      ref_skip[lane] = 1'b1;
-      ref_trial[lane] = 1'b0;
-    end else if (pair && (!ref_slot_known[lane] || electrode != ref_slot_electrode[lane])) begin
-      if (ref_wrapped[lane]) begin
-        if (!ref_before_known[lane] || electrode != ref_before_electrode[lane]) ref_fill[lane] = 2;
-        else ref_fill[lane]++;
-      end else if (!ref_slot_known[lane]) begin
-        ref_fill[lane]++;
-      end else begin
-        if (ref_fill[lane] >= 2 && (!ref_before_known[lane] || ref_slot_electrode[lane] != ref_before_electrode[lane])) begin
-          ends += ref_slot_end(lane);
-          ref_trial[lane] = 1'b1;
-          ref_trial_electrode[lane] = ref_slot_electrode[lane];
-          ref_trial_before_known[lane] = ref_before_known[lane];
-          ref_trial_before[lane] = ref_before_electrode[lane];
-          ref_trial_fill[lane] = ref_fill[lane] - 1;
-          ref_trial_age[lane] = 1;
-          ref_before_known[lane] = 1'b1;
-          ref_before_electrode[lane] = ref_slot_electrode[lane];
-        end
-        ref_fill[lane] = 2;
-      end
-      ref_slot_known[lane] = 1'b1;
+    bit same;
+    bit ends;
+    bit early;
+    int run;
+    int fill;
+    bit first_known;
+    int first_electrode;
+    same = ref_last_known[lane] && electrode == ref_last_electrode[lane];
+    run = same ? ((ref_run[lane] == 16) ? 9 : ref_run[lane] + 1) : 1;
+    fill = ref_fill[lane];
+    first_known = ref_first_known[lane];
+    first_electrode = ref_first_electrode[lane];
+    ends = 1'b0;
+    if (run >= 9 && run <= 15) begin
+      // overflow of a whole burst
+    end else if (run == 3 && ref_slot_known[lane] && electrode != ref_slot_electrode[lane]) begin
+      ends = 1'b1;
+      ref_fill[lane] = 3;
       ref_slot_electrode[lane] = electrode;
+      ref_first_known[lane] = 1'b1;
+      ref_first_electrode[lane] = electrode;
     end else begin
+      if (run == 3 && !ref_slot_known[lane]) begin
+        ref_slot_known[lane] = 1'b1;
+        ref_slot_electrode[lane] = electrode;
+      end
+      if (!ref_first_known[lane]) begin
+        ref_first_known[lane] = 1'b1;
+        ref_first_electrode[lane] = electrode;
+      end
       ref_fill[lane]++;
+      if (ref_fill[lane] == BURST_LEN || run == BURST_LEN || run == 2 * BURST_LEN) begin
+        ends = 1'b1;
+        ref_fill[lane] = 0;
+        ref_slot_known[lane] = 1'b0;
+        ref_first_known[lane] = 1'b0;
+      end
     end
-    if (ref_trial[lane] && ref_trial_age[lane] > 3) ref_trial[lane] = 1'b0;
-    ref_wrapped[lane] = ref_fill[lane] >= BURST_LEN;
-    if (ref_wrapped[lane]) begin
-      ref_fill[lane] -= BURST_LEN;
-      ends += ref_slot_end(lane);
-      ref_before_known[lane] = ref_slot_known[lane];
-      ref_before_electrode[lane] = ref_slot_electrode[lane];
-      ref_slot_known[lane] = 1'b0;
-    end
+    early = same && run == 2 && !ref_ahead[lane] && !ends && fill >= 2 && first_known && electrode != first_electrode;
     ref_last_known[lane] = 1'b1;
     ref_last_electrode[lane] = electrode;
-    return ends;
+    ref_run[lane] = run;
+    if (early) begin
+      ref_ahead[lane] = 1'b1;
+      return 1;
+    end
+    if (ends && ref_ahead[lane]) begin
+      ref_ahead[lane] = 1'b0;
+      return 0;
+    end
+    return ends ? 1 : 0;
   endfunction
 
   function automatic void ref_drop(input int lane, input longint capture_edge);
@@ -513,6 +499,7 @@ module prx_part_tb;
 
   // start a burst with its first sample
   function automatic void ref_start_burst(input int lane, input int electrode, input longint products [8]);
+    ref_before[lane] = ref_electrode[lane];
     ref_electrode[lane] = electrode;
     for (int j = 0; j < 8; j++) ref_sum[lane][j] = products[j];
     ref_count[lane] = 1;
@@ -534,7 +521,6 @@ module prx_part_tb;
     end
     ref_count[lane] = 0;
     ref_bad[lane] = 1'b0;
-    ref_clean[lane] = good;
     ref_count_burst(lane, capture_edge, exact);
   endfunction
 
@@ -561,9 +547,8 @@ module prx_part_tb;
       end
     end
 
-    // first sample of a burst, which may repeat the burst before
+    // first sample of a burst
     if (ref_count[lane] == 0) begin
-      ref_repeat[lane] = (electrode == ref_electrode[lane]);
       ref_start_burst(lane, electrode, products);
       return;
     end
@@ -585,7 +570,12 @@ module prx_part_tb;
     // the held sample is decided by this one
     ref_held[lane] = 1'b0;
     for (int j = 0; j < 8; j++) joined[j] = ref_held_sum[lane][j] + products[j];
-    if (electrode == ref_electrode[lane]) begin
+    if (electrode == ref_electrode[lane] && ref_count[lane] == 2 && ref_held_electrode[lane] == ref_before[lane]) begin
+      // the pair that began this burst and the held sample closed the burst
+      // before: this sample starts its burst again
+      ref_end_burst(lane, capture_edge, 1'b0, 1'b0);
+      ref_start_burst(lane, electrode, products);
+    end else if (electrode == ref_electrode[lane]) begin
       ref_bad[lane] = 1'b1;
       if (ref_count[lane] == BURST_LEN - 1) begin
         ref_end_burst(lane, capture_edge, 1'b0, 1'b0);
@@ -594,12 +584,6 @@ module prx_part_tb;
         ref_count[lane] += 2;
         if (ref_count[lane] == BURST_LEN) ref_end_burst(lane, capture_edge, 1'b0, 1'b0);
       end
-    end else if (electrode == ref_held_electrode[lane] && ref_clean[lane] && !ref_repeat[lane] && ref_count[lane] == 1) begin
-      ref_electrode[lane] = electrode;
-      for (int j = 0; j < 8; j++) ref_sum[lane][j] = joined[j];
-      ref_count[lane] = 3;
-      ref_bad[lane] = 1'b1;
-      ref_clean[lane] = 1'b0;
     end else if (electrode == ref_held_electrode[lane]) begin
       ref_end_burst(lane, capture_edge, 1'b0, 1'b0);
       ref_start_burst(lane, electrode, joined);
@@ -607,6 +591,11 @@ module prx_part_tb;
     end else if (ref_count[lane] == BURST_LEN - 1) begin
       ref_end_burst(lane, capture_edge, 1'b0, 1'b0);
       ref_start_burst(lane, electrode, products);
+    end else if (ref_count[lane] >= BURST_LEN - 4) begin
+      // two wrong samples of other indices late in the burst
+      ref_bad[lane] = 1'b1;
+      ref_count[lane] += 2;
+      if (ref_count[lane] == BURST_LEN) ref_end_burst(lane, capture_edge, 1'b0, 1'b0);
     end else begin
       ref_end_burst(lane, capture_edge, 1'b0, 1'b0);
       ref_start_burst(lane, ref_held_electrode[lane], ref_held_sum[lane]);
@@ -2127,11 +2116,20 @@ module prx_part_tb;
   endfunction
 
   // a burst of zeros, with one sample of another electrode at position wrong
-  // (none when negative), or with the pattern that WRONG_EIGHTH or WRONG_PAIR
-  // names
+  // (none when negative), or with the pattern that a WRONG_ value names: the
+  // eighth sample with the next index; samples 4 and 5 with two other
+  // indices, or with one; one sample arriving alone (sample electrode mod 8,
+  // the other seven lost); two samples of one other index as samples 1-2,
+  // 2-3 or 7-8 (electrode mod 3); two of the next index as samples 6-7, or
+  // the next index and another as samples 7-8 (electrode mod 2); samples 5 to
+  // 7 with two other indices and the next
   localparam int WRONG_EIGHTH = 100;
   localparam int WRONG_PAIR = 101;
   localparam int WRONG_SAME = 102;
+  localparam int WRONG_LONE = 103;
+  localparam int WRONG_EDGE = 104;
+  localparam int WRONG_NEXT = 105;
+  localparam int WRONG_THREE = 106;
 
   function automatic int lane_index(input int lane, input int electrode, input int step);
     return lane * LANE_ELECTRODES + (electrode % LANE_ELECTRODES + step) % LANE_ELECTRODES;
@@ -2140,16 +2138,32 @@ module prx_part_tb;
   function automatic void push_plain_burst(input int lane, input int electrode, input int wrong, input int value);
     for (int k = 0; k < burst_length; k++) begin
       int index;
+      bit valid;
+      int first;
       index = electrode;
+      valid = 1'b1;
+      first = (electrode % 3 == 0) ? 0 : (electrode % 3 == 1) ? 1 : BURST_LEN - 2;
       if (wrong == WRONG_EIGHTH) begin
         if (k == BURST_LEN - 1) index = lane_index(lane, electrode, 1);
       end else if (wrong == WRONG_PAIR || wrong == WRONG_SAME) begin
         if (k == 3) index = lane_index(lane, electrode, 20);
         if (k == 4) index = lane_index(lane, electrode, (wrong == WRONG_SAME) ? 20 : 40);
+      end else if (wrong == WRONG_LONE) begin
+        valid = (k == electrode % BURST_LEN);
+      end else if (wrong == WRONG_EDGE) begin
+        if (k == first || k == first + 1) index = lane_index(lane, electrode, 20);
+      end else if (wrong == WRONG_NEXT) begin
+        if (electrode % 2 == 0 && (k == 5 || k == 6)) index = lane_index(lane, electrode, 1);
+        if (electrode % 2 == 1 && k == 6) index = lane_index(lane, electrode, 1);
+        if (electrode % 2 == 1 && k == 7) index = lane_index(lane, electrode, 40);
+      end else if (wrong == WRONG_THREE) begin
+        if (k == 4) index = lane_index(lane, electrode, 20);
+        if (k == 5) index = lane_index(lane, electrode, 40);
+        if (k == 6) index = lane_index(lane, electrode, 1);
       end else if (k == wrong) begin
         index = lane_index(lane, electrode, LANE_ELECTRODES / 2);
       end
-      push_value(lane, 1'b1, index, value);
+      push_value(lane, valid, index, value);
     end
     if (lane == 0) lane0_pushed += BURST_LEN;
   endfunction
@@ -2431,45 +2445,51 @@ module prx_part_tb;
     $display("[%0d] %0d windows, trk_valid at most %0d cycles from a clean lane's", smp_edges, ends_done.size(), worst);
   endtask
 
-  // Wrong eighth samples and pairs of wrong samples on the lane
+  // Index errors and lost samples on the lane
 
-  // The eighth sample of 27 bursts carries the next electrode's index, then
-  // two samples in the middle of 9 bursts carry two other indices, and then
-  // those of 6 bursts carry one other index, 300 to 800 cycles apart. Neither may move the
-  // window: each must close within LANE_ELECTRODES - 2 cycles of a clean
-  // lane's close, the spread that the tracking loop allows between
-  // partitions, and report its own markers.
-  localparam int PATTERN_SWEEPS = 52;
-  localparam int EIGHTH_ERRORS = 27;
-  localparam int PAIR_ERRORS = 9;
-  localparam int SAME_ERRORS = 6;
+  localparam int PATTERN_SWEEPS = 84;
+  localparam int PATTERN_KINDS = 7;
+  localparam int PATTERN_WRONG [PATTERN_KINDS] = '{WRONG_EIGHTH, WRONG_PAIR, WRONG_SAME, WRONG_LONE, WRONG_EDGE,
+                                                  WRONG_NEXT, WRONG_THREE};
+  localparam int PATTERN_ERRORS [PATTERN_KINDS] = '{27, 9, 6, 8, 9, 6, 3};
 
+  // Bursts 300 to 800 cycles apart, clear of the markers, carry in turn 27
+  // wrong eighth samples with the next index, 9 pairs of two other indices
+  // and 6 of one as samples 4 and 5, 8 lone samples (seven of the burst
+  // lost), 9 pairs of one other index at the burst's edges, 6 wrong samples
+  // with the next index as samples 6-7 or 7-8, and 3 runs of three wrong
+  // samples ending with the next index. Every burst still counts as one
+  // slot: the windows close as the reference's do, within LANE_ELECTRODES - 2
+  // cycles of a clean lane's close, the spread that the tracking loop allows
+  // between partitions, and report their own markers.
   task automatic run_wrong_pattern();
-    int errors [3];
+    int errors [PATTERN_KINDS];
+    int kind;
     int cycle;
     int worst;
+    bit short;
     start_own_checks();
     first_judged = 0;
 
     // choose the broken bursts, each clear of the markers of its sweep and the next
-    errors = '{0, 0, 0};
+    foreach (errors[i]) errors[i] = 0;
+    kind = 0;
     cycle = 600;
-    while (errors[2] < SAME_ERRORS && cycle < (PATTERN_SWEEPS - 2) * SWEEP_CYCLES) begin
+    while (kind < PATTERN_KINDS && cycle < (PATTERN_SWEEPS - 2) * SWEEP_CYCLES) begin
       int burst;
-      int kind;
       burst = cycle / BURST_LEN;
-      kind = (errors[0] < EIGHTH_ERRORS) ? 0 : (errors[1] < PAIR_ERRORS) ? 1 : 2;
       if (!marked_near(burst)) begin
-        broken[burst] = (kind == 0) ? WRONG_EIGHTH : (kind == 1) ? WRONG_PAIR : WRONG_SAME;
+        broken[burst] = PATTERN_WRONG[kind];
         errors[kind]++;
+        if (errors[kind] == PATTERN_ERRORS[kind]) kind++;
       end
       cycle += 300 + int'($urandom_range(500));
     end
-    $display("[%0d] %0d sweeps, %0d bursts whose eighth sample carries the next index, %0d with two wrong samples, %0d with two of one index",
-             smp_edges, PATTERN_SWEEPS, errors[0], errors[1], errors[2]);
-    if (errors[0] != EIGHTH_ERRORS || errors[1] != PAIR_ERRORS || errors[2] != SAME_ERRORS) begin
-      fail("the sweeps hold too few broken bursts");
-    end
+    $display("[%0d] %0d sweeps, broken bursts by kind (eighth, pair, same, lone, edge, next, three): %0d %0d %0d %0d %0d %0d %0d",
+             smp_edges, PATTERN_SWEEPS, errors[0], errors[1], errors[2], errors[3], errors[4], errors[5], errors[6]);
+    short = 1'b0;
+    foreach (errors[i]) if (errors[i] != PATTERN_ERRORS[i]) short = 1'b1;
+    if (short) fail("the sweeps hold too few broken bursts");
     for (int s = 0; s < PATTERN_SWEEPS; s++) begin
       push_marked_sweep(s);
       if (s % 2 == 1) mark_window_end(s / 2);
