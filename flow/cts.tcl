@@ -195,8 +195,8 @@ set ::clock_tree_built 1
 estimate_parasitics -placement
 read_sdc constraints/$level.sdc
 
-# Repair setup
-repair_timing -setup -skip_pin_swap -setup_margin $cts_setup_margin
+# Repair setup, with pin swaps and rebuilt logic as at placement
+repair_timing -setup -setup_margin $cts_setup_margin
 
 source flow/hold.tcl
 source flow/scan_enable.tcl

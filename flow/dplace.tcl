@@ -6,7 +6,7 @@ source flow/load.tcl
 # Legalize, then win back what legalization cost on late paths
 detailed_placement
 estimate_parasitics -placement
-repair_timing -setup -skip_pin_swap
+repair_timing -setup
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -50,10 +50,14 @@ foreach register $held {
   $register setPlacementStatus PLACED
 }
 
-# Repair slew, load and fanout, then setup on the placement's wires
+# Repair slew, load and fanout, then setup on the placement's wires. The
+# setup repairs of the partition's stages may swap pins and rebuild small
+# cones of logic: kept in their form, the accumulator's merge adders ran
+# over 1.4 mm for 0.38 mm of distance and missed setup by 0.39 ns before
+# the ECO, which sizing could not mend (release 2.3's trial)
 estimate_parasitics -placement
 repair_design
-repair_timing -setup -skip_pin_swap
+repair_timing -setup
 
 set stage 5_gplace
 source flow/report.tcl

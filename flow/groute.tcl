@@ -26,7 +26,7 @@ puts [format "groute: setup WNS %.3f ns, hold WNS %.3f ns on the global routes" 
 global_route -start_incremental
 source flow/hold.tcl
 if {[sta::worst_slack -max] < $groute_setup_margin} {
-  repair_timing -setup -skip_pin_swap -skip_buffer_removal -setup_margin $groute_setup_margin
+  repair_timing -setup -skip_buffer_removal -setup_margin $groute_setup_margin
 }
 source flow/scan_enable.tcl
 detailed_placement
