@@ -153,9 +153,13 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
 
   # Repair setup on the routed nets' parasitics. A repair of slew and load
   # here as well put 13,246 buffers on 11,184 nets and left the router 132,000
-  # violations in its third pass, so it is not run.
+  # violations in its third pass, so it is not run. The repair may swap pins:
+  # without, release 2.3's trial stopped at -0.052 ns after three rounds, on
+  # a path from a pair's magnitude across the strip into the CORDIC, whose
+  # registers had no room for a later clock; with, -0.009 ns after the
+  # rounds and +0.019 ns at the finish stage.
   global_route -start_incremental
-  repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap -skip_buffer_removal
+  repair_timing -setup -setup_margin $eco_setup_margin -skip_buffer_removal
 
   # Delay the clock of each top register whose setup still misses, where the
   # paths that it launches and its hold at the fast corner leave room. The
@@ -228,7 +232,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   buffer_macro_inputs slow $macro_slew_limit_slow
 
   # Repair setup again on the paths that the clock delays moved
-  repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap -skip_buffer_removal
+  repair_timing -setup -setup_margin $eco_setup_margin -skip_buffer_removal
 
   # Place, route and check the edit
   patch_edit
