@@ -105,7 +105,7 @@
    "+test=bist_end,bist_end_loop,bist_end_gap",
    "+test=full_scale",
    "+test=pause",
-   "+test=window_skew,frame_cut,wrong_lane,lone_lane,edge_lane"
+   "+test=window_skew,frame_cut,wrong_lane,lone_lane,edge_lane,parked_lane"
   ]
  },
  "spec": "doc/specification.rst",

@@ -1686,13 +1686,16 @@ module prx_top_tb;
   // partition's lane 0 where it is negative): the eighth sample carries the
   // next electrode's index, samples 4 and 5 carry two other indices, the
   // last three samples are lost (no valid in their cycles), only one sample
-  // arrives (sample burst mod 8, the other seven lost), or two samples carry
-  // one other index as samples 1 and 2, 2 and 3 or 7 and 8 (by burst mod 3).
+  // arrives (sample burst mod 8, the other seven lost), two samples carry
+  // one other index as samples 1 and 2, 2 and 3 or 7 and 8 (by burst mod 3),
+  // or the whole burst carries the index of the burst one or two before it.
   localparam int GLITCH_EIGHTH = 1;
   localparam int GLITCH_PAIR = 2;
   localparam int GLITCH_SHORT = 3;
   localparam int GLITCH_LONE = 4;
   localparam int GLITCH_EDGE = 5;
+  localparam int GLITCH_BACK1 = 6;
+  localparam int GLITCH_BACK2 = 7;
 
   function automatic int marker_of(input longint sweep);
     return int'((sweep * 37 + 5) % LANE_ELECTRODES);
@@ -1737,6 +1740,12 @@ module prx_top_tb;
           if (marked_glitch[burst] == GLITCH_LONE && k != int'(burst % BURST_LEN)) afe_valid[l] = 1'b0;
           if (marked_glitch[burst] == GLITCH_EDGE && (k - edge_first(burst)) inside {0, 1}) begin
             afe_electrode[6 * l +: 6] = 6'((l % LANES) * LANE_ELECTRODES + (slot + 20) % LANE_ELECTRODES);
+          end
+          if (marked_glitch[burst] == GLITCH_BACK1) begin
+            afe_electrode[6 * l +: 6] = 6'((l % LANES) * LANE_ELECTRODES + (slot + LANE_ELECTRODES - 1) % LANE_ELECTRODES);
+          end
+          if (marked_glitch[burst] == GLITCH_BACK2) begin
+            afe_electrode[6 * l +: 6] = 6'((l % LANES) * LANE_ELECTRODES + (slot + LANE_ELECTRODES - 2) % LANE_ELECTRODES);
           end
         end
         afe_sample[12 * l +: 12] = 12'(value);
@@ -2112,19 +2121,24 @@ module prx_top_tb;
     stop_marked();
   endtask
 
-  // Lone samples and edge pairs on one partition's lane
+  // Lone samples, edge pairs and repeated bursts on one partition's lane
 
   // Every lane sweeps at full rate in the same cycles, with WINDOW = 0x01 (W =
-  // 2, F = 1). On lane 0 of one partition alone, bursts 300 to 800 cycles
-  // apart, clear of the marker bursts, each carry one fault: lone_lane keeps
-  // one sample of 28 bursts (any of the eight) and loses the other seven, each
-  // of which must still count as one burst of the sweep; edge_lane gives 27
-  // bursts two samples of one other index as samples 1 and 2, 2 and 3 or 7
-  // and 8, which must cost only their burst. Every frame must hold one
-  // window from all four partitions: read_marks fails any that mixes
-  // windows, and the run fails if frames stop.
+  // 2, F = 1). Bursts 300 to 800 cycles apart, clear of the marker bursts,
+  // each carry one fault. On lane 0 of one partition alone, lone_lane keeps
+  // one sample of 28 bursts (any of the eight) and loses the other seven,
+  // each of which must still count as one burst of the sweep, and edge_lane
+  // gives 27 bursts two samples of one other index as samples 1 and 2, 2 and
+  // 3 or 7 and 8, which must cost only their burst. On lane 0 of every
+  // partition at once, parked_lane sends three bursts in a row with the
+  // index of the first, 12 times, each of which must still count as one
+  // burst of the sweep (the eighth and sixteenth samples of a run end
+  // slots). Every frame must hold one window from all four partitions:
+  // read_marks fails any that mixes windows, and the run fails if frames
+  // stop.
   localparam int LONE_BURSTS = 28;
   localparam int EDGE_BURSTS = 27;
+  localparam int PARKED_BURSTS = 12;
 
   task automatic run_lane_faults(input int kind, input int faults, input int lane, input string what);
     int zero_delay [TOP_LANES];
@@ -2140,18 +2154,26 @@ module prx_top_tb;
     while (placed < faults) begin
       bit clear;
       clear = 1'b1;
-      for (longint b = burst - 1; b < burst + 2; b++) begin
+      for (longint b = burst - 1; b < burst + 3; b++) begin
         if (b % LANE_ELECTRODES == marker_of(b / LANE_ELECTRODES)) clear = 1'b0;
       end
       if (clear) begin
-        marked_glitch[burst] = kind;
+        if (kind == GLITCH_BACK1) begin
+          // this burst and the next carry the index of the burst before
+          marked_glitch[burst] = GLITCH_BACK1;
+          marked_glitch[burst + 1] = GLITCH_BACK2;
+          marked_glitch_lane[burst + 1] = lane;
+        end else begin
+          marked_glitch[burst] = kind;
+        end
         marked_glitch_lane[burst] = lane;
         placed++;
-        last_burst = burst;
+        last_burst = burst + 1;
       end
       burst += (300 + longint'($urandom_range(500))) / BURST_LEN;
     end
-    $display("[%0d] lane %0d: %0d bursts with %s, up to burst %0d", smp_cycle(), lane, placed, what, last_burst);
+    $display("[%0d] %s: %0d bursts with %s, up to burst %0d", smp_cycle(),
+             (lane < 0) ? "lane 0 of every partition" : $sformatf("lane %0d", lane), placed, what, last_burst);
 
     // frames until four windows after the last fault
     begin
@@ -2175,6 +2197,10 @@ module prx_top_tb;
 
   task automatic run_edge_lane();
     run_lane_faults(GLITCH_EDGE, EDGE_BURSTS, 2 * LANES, "two samples of one other index at a burst's edge");
+  endtask
+
+  task automatic run_parked_lane();
+    run_lane_faults(GLITCH_BACK1, PARKED_BURSTS, -1, "three bursts in a row with the index of the first");
   endtask
 
   // Frames cut by sys_rst_n
@@ -2358,6 +2384,7 @@ module prx_top_tb;
       "wrong_lane": run_wrong_lane();
       "lone_lane": run_lone_lane();
       "edge_lane": run_edge_lane();
+      "parked_lane": run_parked_lane();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
