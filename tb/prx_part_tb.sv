@@ -2122,7 +2122,9 @@ module prx_part_tb;
   // the other seven lost); two samples of one other index as samples 1-2,
   // 2-3 or 7-8 (electrode mod 3); two of the next index as samples 6-7, or
   // the next index and another as samples 7-8 (electrode mod 2); samples 5 to
-  // 7 with two other indices and the next
+  // 7 with two other indices and the next; one sample, 3 to 7 (electrode mod
+  // 5), with the index of the burst before; five samples arriving, the last
+  // three lost
   localparam int WRONG_EIGHTH = 100;
   localparam int WRONG_PAIR = 101;
   localparam int WRONG_SAME = 102;
@@ -2130,6 +2132,8 @@ module prx_part_tb;
   localparam int WRONG_EDGE = 104;
   localparam int WRONG_NEXT = 105;
   localparam int WRONG_THREE = 106;
+  localparam int WRONG_BEFORE = 107;
+  localparam int WRONG_SHORT = 108;
 
   function automatic int lane_index(input int lane, input int electrode, input int step);
     return lane * LANE_ELECTRODES + (electrode % LANE_ELECTRODES + step) % LANE_ELECTRODES;
@@ -2160,6 +2164,10 @@ module prx_part_tb;
         if (k == 4) index = lane_index(lane, electrode, 20);
         if (k == 5) index = lane_index(lane, electrode, 40);
         if (k == 6) index = lane_index(lane, electrode, 1);
+      end else if (wrong == WRONG_BEFORE) begin
+        if (k == 2 + electrode % 5) index = lane_index(lane, electrode, LANE_ELECTRODES - 1);
+      end else if (wrong == WRONG_SHORT) begin
+        valid = (k < BURST_LEN - 3);
       end else if (k == wrong) begin
         index = lane_index(lane, electrode, LANE_ELECTRODES / 2);
       end
@@ -2382,7 +2390,8 @@ module prx_part_tb;
   // Every judged window's trk_valid against a clean lane's: the largest
   // distance, failing any beyond the LANE_ELECTRODES - 2 cycles that the
   // tracking loop allows between partitions
-  function automatic int check_close_spread();
+  function automatic int check_close_spread(input int early_limit = LANE_ELECTRODES - 2,
+                                            input int late_limit = LANE_ELECTRODES - 2);
     int worst;
     worst = 0;
     foreach (ends_done[w]) begin
@@ -2396,7 +2405,7 @@ module prx_part_tb;
         offset = trk_edges[w] - clean_edge;
         if (offset < 0 && -offset > worst) worst = int'(-offset);
         if (offset > worst) worst = int'(offset);
-        if (offset > LANE_ELECTRODES - 2 || offset < -(LANE_ELECTRODES - 2)) begin
+        if (offset > late_limit || offset < -early_limit) begin
           fail($sformatf("window %0d closed %0d cycles from a clean lane's close (trk_valid at %0d, clean at %0d)", w,
                          offset, trk_edges[w], clean_edge));
         end
@@ -2447,21 +2456,25 @@ module prx_part_tb;
 
   // Index errors and lost samples on the lane
 
-  localparam int PATTERN_SWEEPS = 84;
-  localparam int PATTERN_KINDS = 7;
+  localparam int PATTERN_SWEEPS = 92;
+  localparam int PATTERN_KINDS = 8;
   localparam int PATTERN_WRONG [PATTERN_KINDS] = '{WRONG_EIGHTH, WRONG_PAIR, WRONG_SAME, WRONG_LONE, WRONG_EDGE,
-                                                  WRONG_NEXT, WRONG_THREE};
-  localparam int PATTERN_ERRORS [PATTERN_KINDS] = '{27, 9, 6, 8, 9, 6, 3};
+                                                  WRONG_NEXT, WRONG_THREE, WRONG_BEFORE};
+  localparam int PATTERN_ERRORS [PATTERN_KINDS] = '{27, 9, 6, 8, 9, 6, 3, 6};
+  localparam int PATTERN_END_WINDOWS [3] = '{6, 17, 29};
 
   // Bursts 300 to 800 cycles apart, clear of the markers, carry in turn 27
   // wrong eighth samples with the next index, 9 pairs of two other indices
   // and 6 of one as samples 4 and 5, 8 lone samples (seven of the burst
   // lost), 9 pairs of one other index at the burst's edges, 6 wrong samples
-  // with the next index as samples 6-7 or 7-8, and 3 runs of three wrong
-  // samples ending with the next index. Every burst still counts as one
-  // slot: the windows close as the reference's do, within LANE_ELECTRODES - 2
-  // cycles of a clean lane's close, the spread that the tracking loop allows
-  // between partitions, and report their own markers.
+  // with the next index as samples 6-7 or 7-8, 3 runs of three wrong samples
+  // ending with the next index, and 6 single wrong samples with the index of
+  // the burst before. The last bursts of windows 6 and 29 are lone samples
+  // and that of window 17 loses its last three samples. Every burst still
+  // counts as one slot: the windows report their own markers, each close
+  // comes at most 3 cycles after a clean lane's or 5 before it
+  // (specification, "Lanes and bursts"), and the drop counter counts the
+  // reference's dropped bursts.
   task automatic run_wrong_pattern();
     int errors [PATTERN_KINDS];
     int kind;
@@ -2485,8 +2498,16 @@ module prx_part_tb;
       end
       cycle += 300 + int'($urandom_range(500));
     end
-    $display("[%0d] %0d sweeps, broken bursts by kind (eighth, pair, same, lone, edge, next, three): %0d %0d %0d %0d %0d %0d %0d",
-             smp_edges, PATTERN_SWEEPS, errors[0], errors[1], errors[2], errors[3], errors[4], errors[5], errors[6]);
+    foreach (PATTERN_END_WINDOWS[i]) begin
+      int burst;
+      burst = (PATTERN_END_WINDOWS[i] + 1) * 2 * LANE_ELECTRODES - 1;
+      for (int b = burst - 2; b <= burst + 2; b++) broken.delete(b);
+      if (marked_near(burst)) fail($sformatf("the last burst of window %0d is near a marker", PATTERN_END_WINDOWS[i]));
+      broken[burst] = (i == 1) ? WRONG_SHORT : WRONG_LONE;
+    end
+    $display("[%0d] %0d sweeps, broken bursts by kind (eighth, pair, same, lone, edge, next, three, before): %0d %0d %0d %0d %0d %0d %0d %0d, and three window ends",
+             smp_edges, PATTERN_SWEEPS, errors[0], errors[1], errors[2], errors[3], errors[4], errors[5], errors[6],
+             errors[7]);
     short = 1'b0;
     foreach (errors[i]) if (errors[i] != PATTERN_ERRORS[i]) short = 1'b1;
     if (short) fail("the sweeps hold too few broken bursts");
@@ -2495,8 +2516,9 @@ module prx_part_tb;
       if (s % 2 == 1) mark_window_end(s / 2);
     end
     finish_own_checks(PATTERN_SWEEPS / 2 - 1);
-    worst = check_close_spread();
+    worst = check_close_spread(5, 3);
     $display("[%0d] %0d windows, trk_valid at most %0d cycles from a clean lane's", smp_edges, ends_done.size(), worst);
+    check_drops();
   endtask
 
   // Run dispatch
