@@ -2046,6 +2046,21 @@ module prx_top_tb;
     stop_marked();
   endtask
 
+  // Wait for the frames until four windows after the last faulty burst, and
+  // fail if fewer frames came than windows passed up to that burst.
+  task automatic wait_fault_frames(input longint last_burst, input string what);
+    int window;
+    longint last_edge;
+    window = int'(last_burst / (2 * LANE_ELECTRODES)) + 4;
+    wait_window_end(window, last_edge);
+    while (frame_edge_of(window) == NEVER && smp_edges < last_edge + 4 * SWEEP_SAMPLES) @(negedge clk_smp);
+    checks++;
+    if (marked_frames.size() < int'(last_burst / (2 * LANE_ELECTRODES))) begin
+      fail($sformatf("%0d frames for %0d windows of %s", marked_frames.size(), last_burst / (2 * LANE_ELECTRODES), what));
+    end
+    $display("[%0d] %0d frames, %0d mixing windows", smp_cycle(), marked_frames.size(), marked_faults);
+  endtask
+
   // Index errors and short bursts on the partitions' lanes
 
   // Every lane sweeps at full rate in the same cycles, with WINDOW = 0x01 (W =
@@ -2104,20 +2119,7 @@ module prx_top_tb;
     $display("[%0d] lane 0 of partition 0: %0d bursts whose eighth sample carries the next index, then %0d with two wrong samples; lane 0 of every partition: %0d short, and %0d wrong eighths two bursts before the marker, up to burst %0d",
              smp_cycle(), placed[0], placed[1], placed[2], placed[3], last_burst);
 
-    // frames until four windows after the last error
-    begin
-      int window;
-      longint last_edge;
-      window = int'(last_burst / (2 * LANE_ELECTRODES)) + 4;
-      wait_window_end(window, last_edge);
-      while (frame_edge_of(window) == NEVER && smp_edges < last_edge + 4 * SWEEP_SAMPLES) @(negedge clk_smp);
-    end
-    checks++;
-    if (marked_frames.size() < int'(last_burst / (2 * LANE_ELECTRODES))) begin
-      fail($sformatf("%0d frames for %0d windows of index errors", marked_frames.size(),
-                     last_burst / (2 * LANE_ELECTRODES)));
-    end
-    $display("[%0d] %0d frames, %0d mixing windows", smp_cycle(), marked_frames.size(), marked_faults);
+    wait_fault_frames(last_burst, "index errors");
     stop_marked();
   endtask
 
@@ -2175,19 +2177,7 @@ module prx_top_tb;
     $display("[%0d] %s: %0d bursts with %s, up to burst %0d", smp_cycle(),
              (lane < 0) ? "lane 0 of every partition" : $sformatf("lane %0d", lane), placed, what, last_burst);
 
-    // frames until four windows after the last fault
-    begin
-      int window;
-      longint last_edge;
-      window = int'(last_burst / (2 * LANE_ELECTRODES)) + 4;
-      wait_window_end(window, last_edge);
-      while (frame_edge_of(window) == NEVER && smp_edges < last_edge + 4 * SWEEP_SAMPLES) @(negedge clk_smp);
-    end
-    checks++;
-    if (marked_frames.size() < int'(last_burst / (2 * LANE_ELECTRODES))) begin
-      fail($sformatf("%0d frames for %0d windows of %s", marked_frames.size(), last_burst / (2 * LANE_ELECTRODES), what));
-    end
-    $display("[%0d] %0d frames, %0d mixing windows", smp_cycle(), marked_frames.size(), marked_faults);
+    wait_fault_frames(last_burst, what);
     stop_marked();
   endtask
 
