@@ -188,11 +188,12 @@ module prx_lane
     end
   end
 
-  // count the window in slots of eight samples
+  // count the window in slots, one for each burst of the sweep
   // Wrong indices take the place of samples, so a count of eight samples a
   // slot holds while only indices are wrong. Lost samples shorten a burst,
-  // and the count finds the burst boundary again from the runs of one index:
-  // the eighth sample of a run of one index is a whole burst's last and ends
+  // and the count finds the burst boundary again from the runs of one index
+  // (run_q holds a run's length less one, and after 16 counts on from 9):
+  // the eighth and sixteenth sample of a run are a whole burst's last and end
   // a slot, and samples 9 to 15 of the run are its overflow, which the count
   // skips; the third sample of a run of another index than the slot's
   // electrode ends the slot at the run's start, so a short burst of three or
