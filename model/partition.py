@@ -86,7 +86,7 @@ class Lane:
 
 
 class Slots:
-    """A lane's slots of eight samples, in which it counts its windows
+    """A lane's slots, one for each burst of the sweep, in which it counts its windows
 
     Wrong indices take the place of samples, so a count of eight samples a
     slot keeps the count while only indices are wrong. Lost samples shorten a
