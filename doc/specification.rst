@@ -102,16 +102,20 @@ The next window counts its slots from the end of that last slot. A burst of
 which one to seven samples arrive counts as one slot, and so does a burst with
 one or two wrong samples in any positions and with any indices, or three in a
 row with different indices. Where such faulty bursts stand at least one whole
-burst apart, every window holds the slots of a clean lane's window and the same
-kept bursts, however many faults come, and closes at most two samples after a
-clean lane's close. Where the window's last burst begins with a wrong sample,
-or holds two wrong samples in a row among its first five, the lane cannot tell
-them yet from a short burst and the start of the next, and closes up to five
-samples early, inside that burst, which is dropped. Not covered: faults in
-neighbouring bursts can cost or add a slot (for example two bursts in a row of
-which two samples arrive), and three or more wrong samples in a row with one
-index read as a short burst and add a slot. A stream in which every sample
-carries a new index counts one slot every eight samples.
+burst apart, every window holds the slots of a clean lane's window, however
+many faults come, and the same kept bursts, but for the burst after two wrong
+samples apart that cost it (see above). A window closes at most two samples
+after a clean lane's close, three where its last burst holds two wrong samples
+apart. Where its last burst begins with a wrong sample, or holds two wrong
+samples in a row among its first five, the lane cannot yet tell them from a
+short burst and the start of the next, and closes up to five samples early,
+inside that burst, which is dropped. Not covered: faults in neighbouring
+bursts, among them a fault in the burst after two wrong samples apart that
+cost it, can cost or add a slot (for example two bursts in a row of which two
+samples arrive), and three or more wrong samples in a row with one index read
+as a short burst and add a slot. A stream in which every sample carries a new
+index counts one slot every eight samples. The model's ``slot_patterns.py``
+runs these patterns against a clean lane.
 
 A sweep is ``LANE_ELECTRODES`` bursts (64 with one lane, 32 with two). A window
 is W sweeps, W = 2\ :sup:`w` with the code *w* of ``WINDOW`` (1 to 4), so a
@@ -261,10 +265,11 @@ reported as one. A close would wait only if a window were shorter than its
 dumps and report. A lane counts its windows in slots, one for each burst of the
 sweep (see "Lanes and bursts"), so a window of whole bursts holds W sweeps of
 samples, at least 128 slots with one lane (64 with two), which take longer
-than the at most one sweep and 25 cycles that its dumps and report take. A
-slot holds at least three samples, so only a window made of bursts of four
-samples or fewer at full rate could make a close wait, and the wait stands as
-a guard.
+than the at most one sweep and 25 cycles that its dumps and report take.
+The slot count ends at most one slot for every three samples (a run of three
+ends one; a run of eight ends at most two, with the wrap within it), so only a
+window made of bursts of four samples or fewer at full rate could make a close
+wait, and the wait stands as a guard.
 
 Reset and the end of a BIST run set every fresh bit and the discard flag, and
 cancel a waiting close. The
