@@ -1,6 +1,140 @@
 Release notes
 =============
 
+Release 2.3
+-----------
+
+Release 2.3 of Landfall-PRX is the design and flow of commit 67556e5. Both
+levels were rebuilt from a clean checkout of it and signed off in one run of
+``make signoff`` (run release-13, record "Release run"). It mends the lost
+and wrong samples that still moved a partition's windows for good in release
+2.2: a burst of which one sample arrives, and two wrong samples of one index
+at a burst's edge. Both levels keep release 2.1's outlines and taps; the
+layout pass took two flow changes, pin swaps in the partition's setup repairs
+and in the top ECO's. The pin placer chose new places for 393 of the
+top's 559 signal pins and 635 of the partition's 730 within the same
+edges and spans, so the LEF and DEF of release 2.3 define every pin. Commit
+78c60c5 after it adds checks to the partition bench's ``wrong_pattern`` run
+(run part-func-13); the commits after that hold one top bench task that two
+runs now share (run b31-top-new5), a corrected RTL comment, documents and
+records only.
+
+The design is not signed off: the top's die-area goal and the partition's
+utilization are open, and sign-off's legal-placement item gives no verdict on
+the top (a ``tool:`` row, with an own check standing in).
+
+Changed since 2.2
+~~~~~~~~~~~~~~~~~
+
+* A lane counts its windows in slots, one for each burst of the sweep, from
+  the count of valid samples and its runs of one index: the eighth sample of
+  a run ends a slot whatever the count, samples 9 to 15 of a run are not
+  counted, and the third sample of a run of another index ends a short
+  burst's slot; where the burst before may have come short, the slot end is
+  given ahead of the count at the next run's second sample. A burst of which
+  one to seven samples arrive counts as one slot, and so does a burst with
+  one or two wrong samples in any positions and with any indices, or three in
+  a row with different indices (specification, "Lanes and bursts").
+* The framing no longer takes a lone sample for a wrong first sample of the
+  next burst, so the next burst is kept; a wrong first sample now counts as
+  two dropped bursts in ``DROP_LANE``. Two wrong samples of other indices late
+  in a burst stay in it, and a burst that began with a pair which, with the
+  sample held after it, closed the burst before starts again, so two wrong
+  samples in a row cost only their burst whatever their position and index.
+* The partition's setup repairs at placement, clock tree and global route,
+  and the top ECO's setup repairs, may swap pins; the partition's may also
+  rebuild small cones. Equivalence proves the result at both levels.
+* Testbench: the top bench's ``lone_lane`` and ``edge_lane`` failed on release
+  2.2's RTL and pass now; ``parked_lane`` sends three bursts in a row with
+  one index on every partition; the partition bench's ``wrong_pattern`` runs
+  92 sweeps with 74 broken bursts of eight kinds and three broken window ends,
+  bounds every close to the specification's and reads the drop counter
+  (78c60c5). ``model/slot_patterns.py`` runs the framing and slot count over
+  every pattern against a clean lane.
+
+Signed off
+~~~~~~~~~~
+
+* ``prx_part``: SIGNOFF PASS, 28 checks, setup +0.284 ns, hold +0.039 ns,
+  DRC and LVS clean, drop 0.229%, mutants 86.7% and 80%, coverage 100% and
+  100% (release-13); ``signoff run --release``: SIGNOFF PASS, 29 checks. On 78c60c5
+  (part-func-13): bench 15 of 15, mutants 90% and 90% (survivors 19, 21 and 30 in the waiting close, 104 and 107), coverage 100% and 100%.
+* ``prx_top``: 27 checks pass (release-13): setup +0.019 ns and hold +0.049 ns
+  in every mode and corner, slew, load and fanout (28 of 28), DRC and LVS
+  clean, antennas, clocks, crossings, exceptions, drop (0.59%), equivalence,
+  the netlist simulations (24 of 24), mutants (93.3% and 75%) and coverage
+  (98.99% and 98.87%); open the die-area goal and the legal item.
+* Own checks (release-13): the flat timing across both levels in every mode
+  and corner (setup +0.019 ns, hold +0.004 ns in func and bist and +0.007 ns
+  in shift, at the fast corner), the partitions' clock levels (-0.006 to
+  +0.106 ns), the drop with both levels at 1.25 times the workload (top
+  9.94 mV of 13.5 mV, both levels 9.33 mV), current density (19.2% of the
+  limit at most), the top's utilization (58.96%), TopMetal2 spacing, the tap
+  list, the legal placement (131,340 cells), the strict antenna check of the
+  top's GDS (no marker in 31 categories), the scan-port proof and the netlist
+  simulations.
+
+Open
+~~~~
+
+Each stands in ``signoff/pending`` with its figure, cause and attempts.
+
+* The top's die-area goal (7,666,130 against 7,535,000 um², 1.74% over).
+* The partition's utilization, 66.50% of its core routed against 60.5% to
+  63.5%.
+* Sign-off's legal-placement item (``tool:``), tried again on release-13:
+  check_placement still stops with ``vector::_M_range_check`` (``__n``
+  401); ``make own-legal-placement`` passes (131,340 cells).
+
+Weaknesses found
+~~~~~~~~~~~~~~~~
+
+* Where a window's last burst begins with a wrong sample, or holds two wrong
+  samples in a row among its first five, the lane closes up to five samples
+  early, inside that burst, which is dropped; a burst with two wrong samples
+  apart can close three samples late.
+* Two wrong samples apart in one burst, the eighth and the first or a third
+  with the previous burst's index, cost the burst after as well (15 of 336
+  cases of two wrong samples apart in ``model/slot_patterns.py``).
+* Faults in neighbouring bursts can cost or add a slot, as can a fault in the
+  burst after two wrong samples apart that cost it; three or more wrong
+  samples in a row with one index read as a short burst and add a slot.
+* Wrong samples at the end of a burst that carry the next burst's index are
+  kept in that burst in place of its last ones.
+* A wrong first sample counts as two dropped bursts.
+* The waiting close and its join can be reached only by a window made of
+  bursts of four samples or fewer: partition survivors 19, 21 and 30 sit in
+  them. Partition survivors 104 (the
+  record of the burst before written also in cycles without a sample, which
+  only a burst's start reads) and 107 (the record of the sample before held
+  as known, which moves the first slot end after a reset by one sample) change
+  no port. Top survivors 19, 30, 94, 96 and 106 are in the BIST and
+  configuration logic, as before; 98 (a slot's first index rewritten with
+  every sample, in ``u_part3``) gives slot ends ahead of the count that move
+  a close only inside a dropped burst, and 102 (a run of sixteen counting on
+  from 10, not 9, in ``u_part2``) moves the third slot end of a longer run
+  one sample earlier within that run, neither visible at the top's ports.
+* Timing margins are thin: top setup +0.019 ns on the partitions' views
+  (release-13), and the flat timing's fast hold +0.004 ns in func and bist
+  and +0.007 ns in shift.
+* The flat reference's offset in the ECO counts the partitions' registers at
+  their clock pin plus a mean taken in the view's own session, with an ideal
+  clock edge at the pin; it matched a flat session within 0.03 ns on release
+  2.2's trial29.
+* The frame-pending level's extra synchronizer stage covers the link reset
+  only if both synchronizers resolve alike. A frame taken whole within about
+  three cycles before ``sys_rst_n`` can be counted as cut.
+* The ``WINDOW`` tag is right only while every window that each partition
+  closes reaches the top as a window event or a drop. With the lanes of one
+  partition stopped, the top's count falls behind.
+* The path from the transmit FIFO's pointer to the writer's overrun counter
+  crosses the strip twice and is among the top's weakest.
+* No make target runs the RTL benches in the simulator outside the sign-off
+  command.
+* ``make own-utilization`` prints only its pass and fail lines, so the
+  partition's pending line stands in the check's log alone
+  (``build/own_layout/logs/utilization_prx_part.log``).
+
 Release 2.2
 -----------
 
@@ -81,11 +215,6 @@ Each stands in ``signoff/pending`` with its figure, cause and attempts.
 Weaknesses found
 ~~~~~~~~~~~~~~~~
 
-* A burst of which only one sample arrives is not counted, so its window
-  closes a burst later than the sweep; two wrong samples in a row with one
-  index as samples 1 and 2, 2 and 3 or 7 and 8 of a burst read as a burst of
-  two samples and can count one slot more. Three or more of one index can
-  cost more.
 * A wrong eighth sample that carries the next burst's index is still kept in
   that burst in place of its last sample.
 * The waiting close and its join can no longer be reached from the ports:

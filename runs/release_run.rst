@@ -1,6 +1,94 @@
 Release run
 ===========
 
+Release 2.3 (run release-13)
+----------------------------
+
+Run release-13 is ``make -j2 signoff SIGNOFF_ARGS=--record SIGNOFF_CORES=12``
+in a clean clone of commit 67556e5, with its build folder empty at the start.
+It ran from 05:34 to 08:00 UTC (8,708 s) and exited 0: both levels from
+synthesis to GDS with the partition's abstract, the partition's sign-off
+(SIGNOFF PASS), then the top's (SIGNOFF OPEN), then the own checks and their
+fault tests. The partition's mutants run beside it on the same RTL with the
+benches of 78c60c5 (run part-func-13), and CI (run ci-13, on 8dea8b9) ran
+beside it at a lower priority. After the release run,
+``signoff run signoff/prx_part.toml --release`` on the same build gave
+SIGNOFF PASS, 29 checks (run rel13-part-release), and ``make views check-views
+test-check-views`` on the same build passed at both levels with every fault
+failing (run views-10).
+
+The final DEFs are those of run t31e3 byte for byte, after its top ECO with
+pin swaps (t31e5): md5 4c4ee9ca for the partition, 4f353e60 for the top.
+``runs/signoff.csv`` holds the run's figures.
+
+Sign-off of release 2.3
+~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 64
+
+   * - Level
+     - Verdict
+     - Checks
+   * - ``prx_part``
+     - SIGNOFF PASS
+     - 28 passed, DRC and LVS clean; setup +0.284 ns, hold +0.039 ns, drop 0.229%,
+       mutants 86.7% (26 of 30) and 80% (16 of 20), coverage 100% and 100%, bench 15 of
+       15, gatesim 24 of 24, power 44.8 mW, 29,782 logic cells; ``--release``:
+       SIGNOFF PASS, 29 checks
+   * - ``prx_top``
+     - SIGNOFF OPEN
+     - 27 passed: setup +0.019 ns and hold +0.049 ns in every mode and corner,
+       electrical 28 of 28, DRC and LVS clean, crossings, bench 17 of 17, gatesim 24 of
+       24, mutants 93.3% (28 of 30) and 75% (15 of 20), coverage 98.99% and 98.87%, drop
+       0.59% (6.32 mV), power 214.2 mW; open the die-area goal and the placement check's
+       legal item (a ``tool:`` row)
+
+Open at the top::
+
+   OPEN  placement    2 of 3 items passed, 73 s
+           error legal: check_placement gave no verdict; see build/signoff/prx_top/placement/legal.log [open: tool: ...]
+   OPEN  goals        4 of 5 items passed, 0 s
+           fail die_area_um2: 7.6661e+06 (at most 7.535e+06) [open: ...]
+   SIGNOFF OPEN prx_top (not signed off): 27 passed; open: placement, goals; not applicable: lock, frozen, rebuilt, faults, record
+
+The legal item's log holds only
+``RESULT 1 vector::_M_range_check: __n (which is 401) >= this->size() (which is 131)``,
+so the ``tool:`` row was tried again and stays. ``make own-legal-placement``
+in the same run: ``check_placement found no placement violation among 131340
+cells`` and ``LEGAL PLACEMENT PASS``.
+
+The partition's mutants left 19, 21 and 30 (the waiting close), 28 (the late
+pair's count with bit 0 held at 1), 94 (the return rule without its *k* = 2
+term), 101 (no slot end ahead of the count), 104 and 107; the checks of
+78c60c5 catch 28, 94 and 101 (run part-func-13: 90% and 90%). The top's left
+19, 30, 94, 96 and 106 in the BIST and configuration logic, and 98 and 102 in
+one partition's slot count, which move no frame at the top's ports (release
+notes, "Weaknesses found").
+
+Own checks of release-13
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff-own`` in the same run: the flat timing (FLAT TIMING PASS, every
+mode and corner), drop (top 9.94 mV VDD and 8.67 mV VSS against 13.50 mV, both
+levels 9.33 mV VSS and 8.31 mV VDD, IR DROP PASS), current density (19.2% at
+most, TopMetal2, CURRENT DENSITY PASS), utilization (top 58.96%, UTILIZATION
+PASS, with the partition's 66.50% printed as pending), clock levels (-0.006 to
++0.106 ns in func and bist, CLOCK LEVELS PASS), TopMetal2 spacing, the tap list
+and the legal placement, the netlist simulations (X-propagation, March C+ from
+both start paths, scan shift and the test-mode sequence), the final netlists'
+equivalence, the scan-port proof and the strict antenna check of the top's GDS
+(no marker in 31 categories, 2,368 s). Every fault test failed on its fault,
+as it must.
+
+The flat timing::
+
+   pass: func slow setup slack 0.019 ns, total 0.000 ns, 0 endpoints
+   pass: func fast hold slack 0.004 ns, total 0.000 ns, 0 endpoints
+   pass: shift fast hold slack 0.007 ns, total 0.000 ns, 0 endpoints
+   FLAT TIMING PASS
+
 Release 2.2 (run release-12)
 ----------------------------
 

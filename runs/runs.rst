@@ -1360,3 +1360,193 @@ last column.
      - n/a
      - n/a
      - release_run
+   * - b31-top-old
+     - prx_top
+     - ``signoff run --only design,bench`` on release 2.2's RTL with the new top bench: 16 of 17 items; the run stops in lone_lane at frame 5 (partition 1 a window late)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - lane_faults
+   * - b31-top-old-edge
+     - prx_top
+     - the same bench's edge_lane alone on release 2.2's RTL: frame 2 holds sweep 4 alone from partition 2
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - lane_faults
+   * - b31-top-new2
+     - prx_top
+     - top bench on the mended RTL (0931b68): 17 of 17; lone_lane and edge_lane without a mixed frame
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - lane_faults
+   * - b31-part-new2
+     - prx_part
+     - partition bench on the mended RTL (0931b68): 15 of 15; wrong_pattern 68 broken bursts in 84 sweeps, every close within 4 cycles
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - lane_faults
+   * - trial31
+     - prx_part
+     - the mended RTL through release 2.2's flow: ECO -0.390 ns before, -0.417 ns after three rounds, stopped (merge adder path over 1.44 mm)
+     - -0.417
+     - -9.989
+     - +0.028
+     - 0
+     - 0
+     - n/a
+     - lane_faults
+   * - t31e1
+     - prx_part
+     - trial31 with area priced lower in the ECO: -0.417 ns, dropped
+     - -0.417
+     - n/a
+     - n/a
+     - 0
+     - 0
+     - n/a
+     - lane_faults
+   * - t31e2
+     - prx_part
+     - trial31 with the merge controls clocked two levels early: finish -0.083 ns, dropped
+     - -0.083
+     - -0.264
+     - +0.106
+     - 0
+     - 0
+     - n/a
+     - lane_faults
+   * - t31e3
+     - both
+     - pin swaps and rebuilt cones in the partition's setup repairs: partition finish +0.283 ns; top on it -0.044 ns at finish with release 2.2's top ECO
+     - +0.283 (part)
+     - 0.000
+     - +0.152
+     - 0, 0
+     - 0
+     - n/a
+     - lane_faults
+   * - t31e5
+     - prx_top
+     - t31e3's top ECO with pin swaps: finish +0.019 ns; sign-off slack partition +0.284/+0.039, top +0.019/+0.049 ns; equivalence passes at both levels; make own-flat-timing passes
+     - +0.019
+     - 0.000
+     - +0.049
+     - 0
+     - 0
+     - n/a
+     - lane_faults
+   * - top-func-13a
+     - prx_top
+     - ``signoff run --only design,bench,coverage,mutants`` on the files of 0931b68: bench 17 of 17, coverage 98.99%/98.78%, mutants 93.3%/75% (survivors 19, 30, 94, 96, 98, 102, 106)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - lane_faults
+   * - b31-top-new4
+     - prx_top
+     - top bench at 67556e5 with parked_lane: 17 of 17
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - lane_faults
+   * - b31-top-mut102
+     - prx_top
+     - the same bench with the run-length wrap constant 15 made 14 in every partition: parked_lane and the bursts case fail, as they must
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - lane_faults
+   * - b31-part-new3
+     - prx_part
+     - partition bench at 78c60c5: 15 of 15; wrong_pattern 74 broken bursts and three broken window ends in 92 sweeps, closes within 4 cycles, drop counter as the reference
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - lane_faults
+   * - part-func-13
+     - prx_part
+     - ``signoff run --only design,bench,coverage,mutants`` at 78c60c5 (release-13's RTL): bench 15 of 15, coverage 100%/100%, mutants 90%/90% (survivors 19, 21, 30, 104, 107)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - release_run
+   * - b31-top-new5
+     - prx_top
+     - top bench at e43987f (one frame-waiting task): 17 of 17
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - lane_faults
+   * - release-13
+     - both
+     - ``make -j2 signoff SIGNOFF_ARGS=--record SIGNOFF_CORES=12`` in a clean clone of 67556e5 (release 2.3), 8,708 s, exit 0: partition SIGNOFF PASS (28), top SIGNOFF OPEN (27 pass; open the die-area goal and the legal item, a tool: row); own checks pass, the flat timing among them; final DEFs 4c4ee9ca and 4f353e60, those of t31e3
+     - +0.019
+     - 0.000
+     - +0.049
+     - 0, 0
+     - 0
+     - 830,017 (top cells)
+     - release_run
+   * - views-10
+     - both
+     - make views check-views test-check-views on release-13's layouts: check-views passes at both levels (2132 arcs within 0.050 ns of flat), and every fault fails
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - release_run
+   * - rel13-part-release
+     - prx_part
+     - ``signoff run signoff/prx_part.toml --release`` on release-13's build: SIGNOFF PASS, 29 checks
+     - +0.284
+     - 0.000
+     - +0.039
+     - n/a
+     - 0
+     - 1,314,085 (partition die)
+     - release_run
+   * - ci-13
+     - both
+     - bash .ci/run in a clean clone of 8dea8b9 with an empty home: 15 of 15 steps pass (3,464 s, niced beside release-13 and its --release run)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - release_run
