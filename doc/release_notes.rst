@@ -16,8 +16,8 @@ top's 559 signal pins and 635 of the partition's 730 within the same
 edges and spans, so the LEF and DEF of release 2.3 define every pin. Commit
 78c60c5 after it adds checks to the partition bench's ``wrong_pattern`` run
 (run part-func-13); the commits after that hold one top bench task that two
-runs now share (run b31-top-new5), a corrected RTL comment, documents and
-records only.
+runs now share (run b31-top-new5), a corrected RTL comment, the model script
+of the run record, documents and records only.
 
 The design is not signed off: the top's die-area goal and the partition's
 utilization are open, and sign-off's legal-placement item gives no verdict on
