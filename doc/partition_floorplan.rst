@@ -197,9 +197,12 @@ clock skew (Specification, "SRAM read path"). Left to
 itself, timing-driven placement set these registers up to 177 um away and put
 buffers in front of some. Global placement then puts a buffer on every port,
 places for timing at a target density of 0.70 and repairs slew, capacitance
-and fanout. A setup repair on the placement's wires follows, with the logic
-left as synthesized, and a second one after legalization wins back what
-legalization costs. Placement runs use 8 threads. Signals are routed on Metal1
+and fanout. A setup repair on the placement's wires follows, which may swap
+pins and rebuild small cones of logic, and a second one after legalization
+wins back what legalization costs. Kept to sizing and buffering, these
+repairs left the accumulator's merge adders spread over 1.4 mm for 0.38 mm of
+distance and the partition 0.39 ns short of setup before its ECO (run record
+"Lost and wrong samples, release 2.3"). Placement runs use 8 threads. Signals are routed on Metal1
 to Metal5.
 
 Timing is reported after each placement stage at the slow corner, with the

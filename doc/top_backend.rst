@@ -215,7 +215,7 @@ ECO
 ``flow/prx_top/eco.tcl`` extracts the routed top, writes the slow and fast
 corners' parasitics (the nominal extraction with its capacitance scaled, as
 in the finish stage), takes the fill out, and repairs setup at the slow
-corner where it misses 50 ps, without pin swaps or buffer removal. It then
+corner where it misses 50 ps, with pin swaps and without buffer removal. It then
 reads the fast corner's views and parasitics and repairs hold with 30 ps
 added to the hold uncertainty and no cell sized down, since that repair
 cannot see the slow corner. The common ``flow/eco_edit.tcl`` places the new
