@@ -1550,3 +1550,23 @@ last column.
      - n/a
      - n/a
      - release_run
+   * - part-func-13a
+     - prx_part
+     - ``signoff run --only design,bench,coverage,mutants`` on the files of 0931b68: bench 15 of 15, coverage 100%/100%, mutants 86.7%/80% (survivors 19, 21, 28, 30, 94, 101, 104, 107), which 78c60c5's checks answer
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - lane_faults
+   * - ci-12
+     - both
+     - bash .ci/run started twice and not a result: first with the machine's environment stripped (synthesis found no kit path, 4 of 15), then in a folder that a stopped earlier attempt still wrote into (function-prx_part refused the folder, 14 of 15); ci-13 is the run of record
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - release_run
