@@ -297,7 +297,7 @@ def test_alignment():
     for kind, errors in (("eighth", 27), ("pair", 9), ("same", 6), ("lost", 20), ("lone", 28), ("edges", 27),
                          ("next", 27)):
         offsets = alignment_run(kind, errors, 3)
-        within = all(o is not None and (-(arith.BURST_LEN - 2) if broken else -2) <= o <= 2 for o, broken in offsets)
+        within = all(o is not None and (-5 if broken else -2) <= o <= 2 for o, broken in offsets)
         check("windows stay aligned through %d %s errors" % (errors, kind), within,
               "(close offsets %s)" % sorted(set(offsets), key=lambda o: (o[0] is None, o)))
 
