@@ -2,7 +2,7 @@
 
 BUILD_ROOT ?= build
 MODEL_PYTHON ?= python3
-MODEL_INJECTIONS := table cordic advance loop guard drops cut end_guard tag framing merge slots whole overflow early wrong_first late_pairs return
+MODEL_INJECTIONS := table cordic advance loop guard drops cut end_guard tag framing merge slots whole overflow split take_back wrong_first late_pairs return
 CASE_PATTERNS := 'tests/cases/part_*' 'tests/cases/top_*'
 
 .PHONY: model cases

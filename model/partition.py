@@ -93,80 +93,155 @@ class Slots:
     burst, and the lane finds the burst boundary again from the runs of one
     index (Specification, "Lanes and bursts"):
 
-    * A run of eight samples of one index is a whole burst, and its eighth
-      sample ends a slot: where the count does not end one there, that sample
-      ends one more. Samples that continue such a run are overflow of that
-      burst, and the count skips them until the run reaches sixteen.
-    * The third sample of a run whose index differs from the slot's electrode
-      (the index of the slot's first run of three) ends the slot at the run's
-      first sample, so that short bursts of three or more samples count one
-      slot each.
-
-    These ends are the count itself. Where a run of two starts after one or
-    more samples of another index than the slot's first, the burst before may
-    have come short, and the slot end is given at once, ahead of the count;
-    the count's next end then stands for it and is not given again.
+    * The eighth and sixteenth sample of a run end a slot, whatever the
+      count; samples 9 to 15 of a run are not counted.
+    * A split ends the slot where a new burst may have begun: at the second
+      sample of a run of another index than the slot's electrode, or at a
+      sample of a third index after a run of two or more of the slot's
+      electrode and one sample of another. The new slot holds the two
+      samples.
+    * Where the slot's electrode before the split returns within three
+      samples, the split is taken back: the count goes on from the slot
+      before, whose end was given already, so its next end is not given.
+    * Where the slot before the split began at a whole burst's end and both
+      slots hold eight samples together, they were one burst with wrong
+      samples at its edge: the slot ends there and its end is not given
+      again. A sample of another index that makes the eighth is judged at the
+      next sample.
     """
 
     def __init__(self):
-        self.fill = 0           # samples in the current slot
-        self.electrode = None   # the slot's electrode, once a run of three has shown it
-        self.first = None       # the index of the slot's first sample
+        self.fill = 0           # counted samples in the current slot
+        self.electrode = None   # the slot's electrode
         self.last = None        # the index of the sample before
         self.run = 0            # samples in the run of that index, 1 to 16
-        self.ahead = False      # a slot end was given ahead of the count
-
-    def take(self, index):
-        """Take one sample; return the number of slots that it ends (0 or 1)"""
-        same = self.last is not None and index == self.last
-        run = (9 if self.run == 16 else self.run + 1) if same else 1
-        fill = self.fill
-        first = self.first
-        ends = False
-        if self.overflow(run):
-            pass
-        elif run == 3 and self.electrode is not None and index != self.electrode:
-            ends = True
-            self.fill = 3
-            self.electrode = index
-            self.first = index
-        else:
-            if run == 3 and self.electrode is None:
-                self.electrode = index
-            if self.first is None:
-                self.first = index
-            self.fill += 1
-            if self.fill == BURST_LEN or self.whole(run):
-                ends = True
-                self.fill = 0
-                self.electrode = None
-                self.first = None
-        early = same and run == 2 and not ends and self.early(fill, first, index)
-        self.last = index
-        self.run = run
-        given = 0
-        if ends:
-            if self.ahead:
-                self.ahead = False
-            else:
-                given = 1
-        if early:
-            given = 1
-            self.ahead = True
-        return given
+        self.prior_long = False  # the run before that one held two or more samples
+        self.prior = None       # and its index
+        self.hard = True        # the slot began at the end of a whole burst
+        self.tentative = False  # the slot began at a split
+        self.pair = False       # at a run of two, not at two single samples
+        self.before_fill = 0    # the slot before the split: counted samples
+        self.before_total = 0   # and with the uncounted ones at its start
+        self.before_slot = None  # and its electrode
+        self.before_hard = False  # and whether it began at a whole burst's end
+        self.given = False      # the slot's end was given already
+        self.over = 0           # uncounted samples while the slot is empty
+        self.pending = False    # the sample before may have been a wrong last one
+        self.pending_split = False
 
     @staticmethod
     def overflow(run):
-        # samples 9 to 15 of a run continue a whole burst
+        # samples 9 to 15 of a run are not counted
         return 9 <= run <= 15
 
     @staticmethod
     def whole(run):
         return run in (BURST_LEN, 2 * BURST_LEN)
 
-    def early(self, fill, first, index):
-        # a run of two after samples of another index than the slot's first
-        return not self.ahead and fill >= 2 and first is not None and index != first
+    def splits(self):
+        return True
+
+    def takes_back(self):
+        return True
+
+    def end(self, hard):
+        given = 0 if self.given else 1
+        self.given = False
+        self.fill = 0
+        self.over = 0
+        self.tentative = False
+        self.hard = hard
+        return given
+
+    def split(self, electrode, head):
+        # the slot before the split ends with `head` samples; this one holds two
+        given = 0 if self.given else 1
+        self.given = False
+        if self.tentative and self.before_hard and self.before_total + head == BURST_LEN:
+            # the slot before the split and this one held one burst
+            self.tentative = False
+            self.fill = 2
+            self.electrode = electrode
+            self.hard = False
+            return 0
+        self.before_fill = head
+        self.before_total = head + self.over
+        self.over = 0
+        self.before_slot = self.electrode
+        self.before_hard = self.hard
+        self.tentative = True
+        self.pair = True
+        self.fill = 2
+        self.electrode = electrode
+        self.hard = False
+        if self.before_hard and self.before_total + 2 == BURST_LEN:
+            self.pending = True
+            self.pending_split = True
+        return given
+
+    def take(self, index):
+        """Take one sample; return the number of slots that it ends (0 or 1)"""
+        same = self.last is not None and index == self.last
+        run = (9 if self.run == 16 else self.run + 1) if same else 1
+        last, last_run = self.last, self.run
+        prior_long, prior = self.prior_long, self.prior
+        if not same:
+            self.prior_long = self.last is not None and self.run >= 2
+            self.prior = self.last
+        self.last = index
+        self.run = run
+        if self.overflow(run):
+            if self.fill == 0:
+                self.over = min(self.over + 1, 7)
+            return 0
+        whole = self.whole(run)
+        back = self.takes_back() and self.tentative and not same and index == self.before_slot
+        if self.pending:
+            self.pending = False
+            pending_split, self.pending_split = self.pending_split, False
+            if back and self.fill <= 3:
+                pass
+            elif not same or self.before_total == 1 or pending_split:
+                # the sample before was the wrong last sample of the burst
+                self.given = True
+                self.end(False)
+                if same:
+                    # the next burst goes on with that sample
+                    self.fill = 1
+                    self.electrode = index
+        back = self.takes_back() and self.tentative and not same and index == self.before_slot and self.fill <= 3
+        if back:
+            # the electrode before the split returns: the split is taken back
+            self.fill = self.before_fill + self.fill + 1
+            self.electrode = self.before_slot
+            self.given = True
+            self.tentative = False
+            self.hard = self.before_hard
+            if self.fill >= BURST_LEN or whole:
+                return self.end(True)
+            return 0
+        if self.splits():
+            if same and run == 2 and self.fill >= 2 and index != self.electrode:
+                return self.split(index, self.fill - 1)
+            if (not same and last is not None and self.fill >= 3 and last != self.electrode
+                    and index != self.electrode and last_run == 1 and prior_long and prior == self.electrode):
+                given = self.split(last, self.fill - 1)
+                self.pair = False
+                return given
+        if self.fill == 0:
+            self.electrode = index
+        self.fill += 1
+        ended = False
+        if self.tentative and self.before_hard and self.before_total + self.fill == BURST_LEN:
+            if (index == self.electrode) if self.pair else (self.fill <= 3):
+                # one burst with wrong samples at its edge, whose end was given
+                ended = True
+                self.given = True
+            elif self.pair and not whole:
+                self.pending = True
+        if ended or self.fill >= BURST_LEN or whole:
+            return self.end(not ended)
+        return 0
 
 
 class Partition:

@@ -242,12 +242,17 @@ def alignment_run(kind, errors, seed):
     # and the last burst of window 3 and the first of window 5
     window_bursts = (1 << code) * LANE_ELECTRODES
     broken |= {4 * window_bursts - 1, 5 * window_bursts}
+    if kind == "twos":
+        broken = set(range(bursts))
+    seconds = {}
     indices = []
     window_ends = []
     for b in range(bursts):
         e = b % LANE_ELECTRODES
         other = (e + 20) % LANE_ELECTRODES
         samples = [e] * 8
+        if b in seconds:
+            samples = samples[:seconds[b]]
         if b in broken:
             if kind == "eighth":
                 samples[7] = (e + 1) % LANE_ELECTRODES
@@ -266,6 +271,21 @@ def alignment_run(kind, errors, seed):
                 first = (0, 1, 6)[len(window_ends) % 3]
                 samples[first] = other
                 samples[first + 1] = other
+            elif kind == "adjacent":
+                # two short bursts in a row: two samples and two to five, or
+                # two to five and two
+                turn = len(seconds) % 8
+                first, second = (2, 2 + turn // 2) if turn % 2 == 0 else (2 + turn // 2, 2)
+                samples = samples[:first]
+                seconds[b + 1] = second
+            elif kind == "three":
+                # three wrong samples of one index with the burst's own on
+                # both sides: samples 2-4, 3-5, 4-6 or 5-7
+                first = 1 + (b % 4)
+                samples[first:first + 3] = [other] * 3
+            elif kind == "twos":
+                # a storm of two-sample bursts
+                samples = samples[:2]
             elif kind == "next":
                 # two samples of the next index as samples 6-7 or 7-8
                 first = (5, 6)[b % 2]
@@ -273,7 +293,9 @@ def alignment_run(kind, errors, seed):
                 samples[first + 1] = (e + 1) % LANE_ELECTRODES
         indices += samples
         if (b + 1) % ((1 << code) * LANE_ELECTRODES) == 0:
-            window_ends.append((len(indices) - 1, b in broken))
+            window_ends.append((len(indices) - 1, b in broken or b in seconds))
+    # a burst after the last window, whose samples end a short last burst
+    indices += [bursts % LANE_ELECTRODES] * 8
     start = 100
     lanes = Lanes(LANES, start + len(indices) + 100)
     for offset, index in enumerate(indices):
@@ -295,7 +317,7 @@ def test_alignment():
     # closes within two samples after its last burst, or, where that burst
     # is broken, earlier within it.
     for kind, errors in (("eighth", 27), ("pair", 9), ("same", 6), ("lost", 20), ("lone", 28), ("edges", 27),
-                         ("next", 27)):
+                         ("next", 27), ("adjacent", 27), ("three", 27), ("twos", 0)):
         offsets = alignment_run(kind, errors, 3)
         within = all(o is not None and (-5 if broken else -2) <= o <= 2 for o, broken in offsets)
         check("windows stay aligned through %d %s errors" % (errors, kind), within,
@@ -543,7 +565,7 @@ def main():
     parser = argparse.ArgumentParser(description="Self-test of the reference model.")
     parser.add_argument("--inject",
                         choices=["table", "cordic", "advance", "loop", "guard", "drops", "cut", "end_guard", "tag", "framing",
-                                 "merge", "slots", "whole", "overflow", "early", "wrong_first",
+                                 "merge", "slots", "whole", "overflow", "split", "take_back", "wrong_first",
                                  "late_pairs", "return"],
                         help="break one value on purpose to see the test fail")
     arguments = parser.parse_args()
@@ -575,9 +597,12 @@ def main():
     if arguments.inject == "overflow":
         # samples that continue a whole run count as samples of the next slot
         partition.Slots.overflow = staticmethod(lambda run: False)
-    if arguments.inject == "early":
-        # no slot end ahead of the count
-        partition.Slots.early = lambda self, fill, first, index: False
+    if arguments.inject == "split":
+        # no slot ends where a new burst may have begun
+        partition.Slots.splits = lambda self: False
+    if arguments.inject == "take_back":
+        # a split is never taken back
+        partition.Slots.takes_back = lambda self: False
     if arguments.inject == "wrong_first":
         partition.Partition.frame = framing_with_wrong_first
     if arguments.inject == "late_pairs":

@@ -70,24 +70,41 @@ module prx_lane
   logic                 keep3_q;
   logic [INDEX_W-1:0]   electrode3_q;
 
-  logic [COUNT_W-1:0]   fill_q;
-  logic                 slot_known_q;
+  logic [FILL_W-1:0]    fill_q;
+  logic [FILL_W-1:0]    fill_d;
   logic [INDEX_W-1:0]   slot_electrode_q;
-  logic                 first_known_q;
-  logic [INDEX_W-1:0]   first_electrode_q;
+  logic [INDEX_W-1:0]   slot_electrode_d;
   logic                 last_known_q;
   logic [INDEX_W-1:0]   last_electrode_q;
   logic [RUN_W-1:0]     run_q;
-  logic                 ahead_q;
+  logic                 prior_long_q;
+  logic [INDEX_W-1:0]   prior_electrode_q;
+  logic                 hard_q;
+  logic                 hard_d;
+  logic                 tentative_q;
+  logic                 tentative_d;
+  logic                 pair_q;
+  logic                 pair_d;
+  logic [2:0]           before_fill_q;
+  logic [2:0]           before_fill_d;
+  logic [4:0]           before_total_q;
+  logic [4:0]           before_total_d;
+  logic [INDEX_W-1:0]   before_slot_q;
+  logic [INDEX_W-1:0]   before_slot_d;
+  logic                 before_hard_q;
+  logic                 before_hard_d;
+  logic                 given_q;
+  logic                 given_d;
+  logic [2:0]           over_q;
+  logic [2:0]           over_d;
+  logic                 pending_q;
+  logic                 pending_d;
+  logic                 pending_split_q;
+  logic                 pending_split_d;
   logic                 same_last;
   logic [RUN_W-1:0]     run_next;
   logic                 overflow;
   logic                 whole;
-  logic                 split;
-  logic [FILL_W-1:0]    fill_next;
-  logic                 wraps;
-  logic                 counted;
-  logic                 early;
   logic                 slot_ends;
   logic                 slot2_q;
   logic                 slot3_q;
@@ -193,69 +210,215 @@ module prx_lane
   // slot holds while only indices are wrong. Lost samples shorten a burst,
   // and the count finds the burst boundary again from the runs of one index
   // (run_q holds a run's length less one, and after 16 counts on from 9):
-  // the eighth and sixteenth sample of a run are a whole burst's last and end
-  // a slot, and samples 9 to 15 of the run are its overflow, which the count
-  // skips; the third sample of a run of another index than the slot's
-  // electrode ends the slot at the run's start, so a short burst of three or
-  // more samples counts as one. Where a run of two follows samples of another
-  // index than the slot's first, the burst before may have come short, and
-  // the slot end is given ahead of the count, whose next end then stands for
-  // it (Specification, "Lanes and bursts").
+  // * the eighth and sixteenth sample of a run end a slot, and samples 9 to
+  //   15 of a run are not counted (kept in over_q while the slot is empty);
+  // * a split ends the slot at once where a new burst may have begun: at the
+  //   second sample of a run of another index than the slot's electrode, or
+  //   at a sample of a third index after a run of two or more of the
+  //   slot's electrode and one sample of another; the new slot holds the
+  //   two samples and remembers the slot before (before_fill_q, before_q);
+  // * where the electrode before the split returns within three samples,
+  //   the split is taken back: the count goes on from the slot before, whose
+  //   end was given already (given_q), so its next end is not given again;
+  // * where the slot before began at a whole burst's end and both slots hold
+  //   eight samples together, they were one burst with wrong samples at its
+  //   edge: the count ends there without giving the end again (a sample of
+  //   another index that makes the eighth is judged at the next sample).
+  // (Specification, "Lanes and bursts")
   assign same_last = last_known_q & (sample_electrode == last_electrode_q);
   assign run_next = same_last ? ((run_q == RUN_W'(15)) ? RUN_W'(8) : run_q + 1'b1) : '0;
   assign overflow = (run_next >= RUN_W'(8)) & (run_next != RUN_W'(15));
   assign whole = (run_next == RUN_W'(7)) | (run_next == RUN_W'(15));
-  assign split = (run_next == RUN_W'(2)) & slot_known_q & (sample_electrode != slot_electrode_q);
-  assign fill_next = FILL_W'(fill_q) + 1'b1;
-  assign wraps = ~overflow & ~split & ((fill_next == FILL_W'(BURST_LEN)) | whole);
-  assign counted = split | wraps;
-  assign early = same_last & (run_next == RUN_W'(1)) & ~ahead_q & ~counted & (fill_q >= COUNT_W'(2)) &
-                 first_known_q & (sample_electrode != first_electrode_q);
-  assign slot_ends = accepted & ((counted & ~ahead_q) | early);
+
+  always_comb begin : slot_count
+    logic [FILL_W-1:0] fill;
+    logic [FILL_W-1:0] head;
+    logic [FILL_W:0]   total;
+    logic              given;
+    logic              ended;
+    logic              pend_split;
+    logic              split_pair;
+    logic              split_singles;
+    logic              takes_back;
+
+    fill_d = fill_q;
+    slot_electrode_d = slot_electrode_q;
+    hard_d = hard_q;
+    tentative_d = tentative_q;
+    pair_d = pair_q;
+    before_fill_d = before_fill_q;
+    before_total_d = before_total_q;
+    before_slot_d = before_slot_q;
+    before_hard_d = before_hard_q;
+    given_d = given_q;
+    over_d = over_q;
+    pending_d = pending_q;
+    pending_split_d = pending_split_q;
+    slot_ends = 1'b0;
+    fill = '0;
+    head = '0;
+    total = '0;
+    given = 1'b0;
+    ended = 1'b0;
+    pend_split = 1'b0;
+
+    if (overflow) begin
+      if (fill_q == '0 && over_q != '1) begin
+        over_d = over_q + 1'b1;
+      end
+    end else begin
+      // a sample of another index that made the eighth with the slot before
+      // the split was the burst's wrong last sample
+      if (pending_q) begin
+        pending_d = 1'b0;
+        pending_split_d = 1'b0;
+        pend_split = pending_split_q;
+        if (tentative_d && !same_last && sample_electrode == before_slot_d && fill_d <= FILL_W'(3)) begin
+          // judged below as a take-back
+        end else if (!same_last || before_total_d == 5'd1 || pend_split) begin
+          fill_d = '0;
+          tentative_d = 1'b0;
+          hard_d = 1'b0;
+          given_d = 1'b0;
+          over_d = '0;
+          if (same_last) begin
+            // the next burst goes on with that sample
+            fill_d = FILL_W'(1);
+            slot_electrode_d = sample_electrode;
+          end
+        end
+      end
+
+      takes_back = tentative_d & ~same_last & (sample_electrode == before_slot_d) & (fill_d <= FILL_W'(3));
+      split_pair = same_last & (run_next == RUN_W'(1)) & (fill_d >= FILL_W'(2)) &
+                   (sample_electrode != slot_electrode_d);
+      split_singles = ~same_last & last_known_q & (fill_d >= FILL_W'(3)) &
+                      (last_electrode_q != slot_electrode_d) & (sample_electrode != slot_electrode_d) &
+                      (run_q == '0) & prior_long_q & (prior_electrode_q == slot_electrode_d);
+
+      if (takes_back) begin
+        fill_d = FILL_W'(before_fill_d) + fill_d + 1'b1;
+        slot_electrode_d = before_slot_d;
+        given_d = 1'b1;
+        tentative_d = 1'b0;
+        hard_d = before_hard_d;
+        if (fill_d >= FILL_W'(BURST_LEN) || whole) begin
+          fill_d = '0;
+          given_d = 1'b0;
+          over_d = '0;
+          tentative_d = 1'b0;
+          hard_d = 1'b1;
+        end
+      end else if (split_pair || split_singles) begin
+        head = fill_d - 1'b1;
+        given = ~given_d;
+        given_d = 1'b0;
+        total = {1'b0, before_total_d} + {1'b0, head};
+        if (tentative_d && before_hard_d && total == 6'(BURST_LEN)) begin
+          // the slot before the split and this one held one burst
+          given = 1'b0;
+          tentative_d = 1'b0;
+          fill_d = FILL_W'(2);
+          slot_electrode_d = split_pair ? sample_electrode : last_electrode_q;
+          hard_d = 1'b0;
+        end else begin
+          before_fill_d = head[2:0];
+          before_total_d = 5'(head) + 5'(over_d);
+          over_d = '0;
+          before_slot_d = slot_electrode_d;
+          before_hard_d = hard_d;
+          tentative_d = 1'b1;
+          pair_d = split_pair;
+          fill_d = FILL_W'(2);
+          slot_electrode_d = split_pair ? sample_electrode : last_electrode_q;
+          hard_d = 1'b0;
+          if (before_hard_d && (before_total_d + 5'd2) == 5'(BURST_LEN)) begin
+            pending_d = 1'b1;
+            pending_split_d = 1'b1;
+          end
+        end
+        slot_ends = given;
+      end else begin
+        fill = fill_d + 1'b1;
+        if (fill_d == '0) begin
+          slot_electrode_d = sample_electrode;
+        end
+        fill_d = fill;
+        total = {1'b0, before_total_d} + {2'b0, fill};
+        ended = 1'b0;
+        if (tentative_d && before_hard_d && total == 6'(BURST_LEN)) begin
+          if (pair_d ? (sample_electrode == slot_electrode_d) : (fill <= FILL_W'(3))) begin
+            // one burst with wrong samples at its edge, whose end was given
+            ended = 1'b1;
+            given_d = 1'b1;
+          end else if (pair_d && !whole) begin
+            pending_d = 1'b1;
+          end
+        end
+        if (ended || fill >= FILL_W'(BURST_LEN) || whole) begin
+          slot_ends = ~given_d;
+          given_d = 1'b0;
+          fill_d = '0;
+          over_d = '0;
+          tentative_d = 1'b0;
+          hard_d = ~ended;
+        end
+      end
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       fill_q <= '0;
-      slot_known_q <= 1'b0;
       slot_electrode_q <= '0;
-      first_known_q <= 1'b0;
-      first_electrode_q <= '0;
       last_known_q <= 1'b0;
       last_electrode_q <= '0;
       run_q <= '0;
-      ahead_q <= 1'b0;
+      prior_long_q <= 1'b0;
+      prior_electrode_q <= '0;
+      hard_q <= 1'b1;
+      tentative_q <= 1'b0;
+      pair_q <= 1'b0;
+      before_fill_q <= '0;
+      before_total_q <= '0;
+      before_slot_q <= '0;
+      before_hard_q <= 1'b0;
+      given_q <= 1'b0;
+      over_q <= '0;
+      pending_q <= 1'b0;
+      pending_split_q <= 1'b0;
     end else if (blocked) begin
       fill_q <= '0;
-      slot_known_q <= 1'b0;
-      first_known_q <= 1'b0;
       last_known_q <= 1'b0;
       run_q <= '0;
-      ahead_q <= 1'b0;
+      prior_long_q <= 1'b0;
+      hard_q <= 1'b1;
+      tentative_q <= 1'b0;
+      given_q <= 1'b0;
+      over_q <= '0;
+      pending_q <= 1'b0;
+      pending_split_q <= 1'b0;
     end else if (accepted) begin
       last_known_q <= 1'b1;
       last_electrode_q <= sample_electrode;
       run_q <= run_next;
-      ahead_q <= early | (ahead_q & ~counted);
-      if (split) begin
-        fill_q <= COUNT_W'(3);
-        slot_electrode_q <= sample_electrode;
-        first_known_q <= 1'b1;
-        first_electrode_q <= sample_electrode;
-      end else if (wraps) begin
-        fill_q <= '0;
-        slot_known_q <= 1'b0;
-        first_known_q <= 1'b0;
-      end else if (!overflow) begin
-        fill_q <= COUNT_W'(fill_next);
-        if (run_next == RUN_W'(2) && !slot_known_q) begin
-          slot_known_q <= 1'b1;
-          slot_electrode_q <= sample_electrode;
-        end
-        if (!first_known_q) begin
-          first_known_q <= 1'b1;
-          first_electrode_q <= sample_electrode;
-        end
+      if (!same_last) begin
+        prior_long_q <= last_known_q & (run_q != '0);
+        prior_electrode_q <= last_electrode_q;
       end
+      fill_q <= fill_d;
+      slot_electrode_q <= slot_electrode_d;
+      hard_q <= hard_d;
+      tentative_q <= tentative_d;
+      pair_q <= pair_d;
+      before_fill_q <= before_fill_d;
+      before_total_q <= before_total_d;
+      before_slot_q <= before_slot_d;
+      before_hard_q <= before_hard_d;
+      given_q <= given_d;
+      over_q <= over_d;
+      pending_q <= pending_d;
+      pending_split_q <= pending_split_d;
     end
   end
 
@@ -285,7 +448,7 @@ module prx_lane
       event3_q <= event2_q;
       keep3_q <= keep2_q;
       electrode3_q <= electrode2_q;
-      slot2_q <= slot_ends;
+      slot2_q <= accepted & slot_ends;
       slot3_q <= slot2_q;
     end
   end

@@ -230,14 +230,23 @@ module prx_part_tb;
 
   // lane slot state, in which the window is counted
   int ref_fill [LANES];
-  bit ref_slot_known [LANES];
   int ref_slot_electrode [LANES];
-  bit ref_first_known [LANES];
-  int ref_first_electrode [LANES];
   bit ref_last_known [LANES];
   int ref_last_electrode [LANES];
   int ref_run [LANES];
-  bit ref_ahead [LANES];
+  bit ref_prior_long [LANES];
+  int ref_prior [LANES];
+  bit ref_hard [LANES];
+  bit ref_tentative [LANES];
+  bit ref_pair [LANES];
+  int ref_before_fill [LANES];
+  int ref_before_total [LANES];
+  int ref_before_slot [LANES];
+  bit ref_before_hard [LANES];
+  bit ref_given [LANES];
+  int ref_over [LANES];
+  bit ref_pending [LANES];
+  bit ref_pending_split [LANES];
   int ref_slots [LANES];
   bit ref_due [LANES];
   int ref_code [LANES];
@@ -329,11 +338,15 @@ module prx_part_tb;
       ref_bursts[l] = 0;
       ref_window[l] = 0;
       ref_fill[l] = 0;
-      ref_slot_known[l] = 1'b0;
-      ref_first_known[l] = 1'b0;
       ref_last_known[l] = 1'b0;
       ref_run[l] = 0;
-      ref_ahead[l] = 1'b0;
+      ref_prior_long[l] = 1'b0;
+      ref_hard[l] = 1'b1;
+      ref_tentative[l] = 1'b0;
+      ref_given[l] = 1'b0;
+      ref_over[l] = 0;
+      ref_pending[l] = 1'b0;
+      ref_pending_split[l] = 1'b0;
       ref_slots[l] = 0;
       ref_due[l] = 1'b0;
       ref_exact[l] = 1'b1;
@@ -433,64 +446,130 @@ module prx_part_tb;
   endfunction
 
   // One sample into the lane's slots of eight samples (Specification, "Lanes
-  // and bursts"). The count ends a slot at its eighth sample, at the eighth
-  // sample of a run of one index (a whole burst), and at the third sample of a
-  // run of another index than the slot's electrode (the slot then began with
-  // that run); samples 9 to 15 of a run are that burst's overflow and are not
-  // counted. A run of two after samples of another index than the slot's
-  // first gives the slot end ahead of the count, whose next end it stands for.
+  // and bursts"). A slot ends at its eighth counted sample and at the eighth
+  // and sixteenth sample of a run; samples 9 to 15 of a run are not counted.
+  // A split ends the slot where a new burst may have begun (the second sample
+  // of a run of another index than the slot's electrode, or a third index
+  // after a run of two or more of it and one other sample), and is taken back
+  // where the electrode before it returns within three samples. Where the
+  // slot before the split began at a whole burst's end and both hold eight
+  // samples together, they were one burst, whose end is not given again.
+  function automatic void ref_slot_end(input int lane, input bit hard);
+    ref_given[lane] = 1'b0;
+    ref_fill[lane] = 0;
+    ref_over[lane] = 0;
+    ref_tentative[lane] = 1'b0;
+    ref_hard[lane] = hard;
+  endfunction
+
+  function automatic int ref_slot_split(input int lane, input int electrode, input int head);
+    int given;
+    given = ref_given[lane] ? 0 : 1;
+    ref_given[lane] = 1'b0;
+    if (ref_tentative[lane] && ref_before_hard[lane] && ref_before_total[lane] + head == BURST_LEN) begin
+      ref_tentative[lane] = 1'b0;
+      ref_fill[lane] = 2;
+      ref_slot_electrode[lane] = electrode;
+      ref_hard[lane] = 1'b0;
+      return 0;
+    end
+    ref_before_fill[lane] = head;
+    ref_before_total[lane] = head + ref_over[lane];
+    ref_over[lane] = 0;
+    ref_before_slot[lane] = ref_slot_electrode[lane];
+    ref_before_hard[lane] = ref_hard[lane];
+    ref_tentative[lane] = 1'b1;
+    ref_pair[lane] = 1'b1;
+    ref_fill[lane] = 2;
+    ref_slot_electrode[lane] = electrode;
+    ref_hard[lane] = 1'b0;
+    if (ref_before_hard[lane] && ref_before_total[lane] + 2 == BURST_LEN) begin
+      ref_pending[lane] = 1'b1;
+      ref_pending_split[lane] = 1'b1;
+    end
+    return given;
+  endfunction
+
   function automatic int ref_slot_take(input int lane, input int electrode);
     bit same;
-    bit ends;
-    bit early;
+    bit whole;
+    bit back;
+    bit ended;
+    bit pending_split;
+    bit prior_long;
     int run;
-    int fill;
-    bit first_known;
-    int first_electrode;
+    int last;
+    int last_run;
+    int prior;
+    int given;
     same = ref_last_known[lane] && electrode == ref_last_electrode[lane];
     run = same ? ((ref_run[lane] == 16) ? 9 : ref_run[lane] + 1) : 1;
-    fill = ref_fill[lane];
-    first_known = ref_first_known[lane];
-    first_electrode = ref_first_electrode[lane];
-    ends = 1'b0;
-    if (run >= 9 && run <= 15) begin
-      // overflow of a whole burst
-    end else if (run == 3 && ref_slot_known[lane] && electrode != ref_slot_electrode[lane]) begin
-      ends = 1'b1;
-      ref_fill[lane] = 3;
-      ref_slot_electrode[lane] = electrode;
-      ref_first_known[lane] = 1'b1;
-      ref_first_electrode[lane] = electrode;
-    end else begin
-      if (run == 3 && !ref_slot_known[lane]) begin
-        ref_slot_known[lane] = 1'b1;
-        ref_slot_electrode[lane] = electrode;
-      end
-      if (!ref_first_known[lane]) begin
-        ref_first_known[lane] = 1'b1;
-        ref_first_electrode[lane] = electrode;
-      end
-      ref_fill[lane]++;
-      if (ref_fill[lane] == BURST_LEN || run == BURST_LEN || run == 2 * BURST_LEN) begin
-        ends = 1'b1;
-        ref_fill[lane] = 0;
-        ref_slot_known[lane] = 1'b0;
-        ref_first_known[lane] = 1'b0;
-      end
+    last = ref_last_known[lane] ? ref_last_electrode[lane] : -1;
+    last_run = ref_run[lane];
+    prior_long = ref_prior_long[lane];
+    prior = ref_prior[lane];
+    if (!same) begin
+      ref_prior_long[lane] = ref_last_known[lane] && ref_run[lane] >= 2;
+      ref_prior[lane] = last;
     end
-    early = same && run == 2 && !ref_ahead[lane] && !ends && fill >= 2 && first_known && electrode != first_electrode;
     ref_last_known[lane] = 1'b1;
     ref_last_electrode[lane] = electrode;
     ref_run[lane] = run;
-    if (early) begin
-      ref_ahead[lane] = 1'b1;
-      return 1;
-    end
-    if (ends && ref_ahead[lane]) begin
-      ref_ahead[lane] = 1'b0;
+    if (run >= 9 && run <= 15) begin
+      if (ref_fill[lane] == 0 && ref_over[lane] < 7) ref_over[lane]++;
       return 0;
     end
-    return ends ? 1 : 0;
+    whole = run == BURST_LEN || run == 2 * BURST_LEN;
+    back = ref_tentative[lane] && !same && electrode == ref_before_slot[lane] && ref_fill[lane] <= 3;
+    if (ref_pending[lane]) begin
+      ref_pending[lane] = 1'b0;
+      pending_split = ref_pending_split[lane];
+      ref_pending_split[lane] = 1'b0;
+      if (!back && (!same || ref_before_total[lane] == 1 || pending_split)) begin
+        // the sample before was the wrong last sample of the burst
+        ref_slot_end(lane, 1'b0);
+        if (same) begin
+          ref_fill[lane] = 1;
+          ref_slot_electrode[lane] = electrode;
+        end
+      end
+    end
+    back = ref_tentative[lane] && !same && electrode == ref_before_slot[lane] && ref_fill[lane] <= 3;
+    if (back) begin
+      ref_fill[lane] = ref_before_fill[lane] + ref_fill[lane] + 1;
+      ref_slot_electrode[lane] = ref_before_slot[lane];
+      ref_given[lane] = 1'b1;
+      ref_tentative[lane] = 1'b0;
+      ref_hard[lane] = ref_before_hard[lane];
+      if (ref_fill[lane] >= BURST_LEN || whole) ref_slot_end(lane, 1'b1);
+      return 0;
+    end
+    if (same && run == 2 && ref_fill[lane] >= 2 && electrode != ref_slot_electrode[lane]) begin
+      return ref_slot_split(lane, electrode, ref_fill[lane] - 1);
+    end
+    if (!same && last >= 0 && ref_fill[lane] >= 3 && last != ref_slot_electrode[lane] &&
+        electrode != ref_slot_electrode[lane] && last_run == 1 && prior_long && prior == ref_slot_electrode[lane]) begin
+      given = ref_slot_split(lane, last, ref_fill[lane] - 1);
+      ref_pair[lane] = 1'b0;
+      return given;
+    end
+    if (ref_fill[lane] == 0) ref_slot_electrode[lane] = electrode;
+    ref_fill[lane]++;
+    ended = 1'b0;
+    if (ref_tentative[lane] && ref_before_hard[lane] && ref_before_total[lane] + ref_fill[lane] == BURST_LEN) begin
+      if (ref_pair[lane] ? (electrode == ref_slot_electrode[lane]) : (ref_fill[lane] <= 3)) begin
+        ended = 1'b1;
+        ref_given[lane] = 1'b1;
+      end else if (ref_pair[lane] && !whole) begin
+        ref_pending[lane] = 1'b1;
+      end
+    end
+    if (ended || ref_fill[lane] >= BURST_LEN || whole) begin
+      given = ref_given[lane] ? 0 : 1;
+      ref_slot_end(lane, !ended);
+      return given;
+    end
+    return 0;
   endfunction
 
   function automatic void ref_drop(input int lane, input longint capture_edge);
