@@ -104,7 +104,7 @@
    "+test=bursts",
    "+test=bist_end,bist_end_loop,bist_end_gap",
    "+test=full_scale",
-   "+test=pause",
+   "+test=pause,short_pairs,three_wrong,pair_storm",
    "+test=window_skew,frame_cut,wrong_lane,lone_lane,edge_lane,parked_lane"
   ]
  },

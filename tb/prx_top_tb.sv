@@ -659,6 +659,10 @@ module prx_top_tb;
     end else begin
       $display("[%0d] frame %0d/%0d, not listed, framing checked", smp_cycle(), tx_epoch, tx_header[23:16]);
     end
+    if (marked_lanes) begin
+      frame_made_edge.push_back(smp_edges);
+      frame_made_number.push_back(int'(tx_header[23:16]));
+    end
     if (marked_check) read_marks();
     clean_frame_words = tx_words;
     clean_frames++;
@@ -1681,6 +1685,10 @@ module prx_top_tb;
   int marked_faults;
   int marked_glitch [longint];
   int marked_glitch_lane [longint];
+  bit [BURST_LEN-1:0] marked_arrive [longint];
+  int marked_burst_len = BURST_LEN;
+  longint frame_made_edge [$];
+  int frame_made_number [$];
 
   // Errors by burst, on the lane that marked_glitch_lane names (every
   // partition's lane 0 where it is negative): the eighth sample carries the
@@ -1696,9 +1704,16 @@ module prx_top_tb;
   localparam int GLITCH_EDGE = 5;
   localparam int GLITCH_BACK1 = 6;
   localparam int GLITCH_BACK2 = 7;
+  localparam int GLITCH_ARRIVE = 8;
+  localparam int GLITCH_THREE = 9;
 
   function automatic int marker_of(input longint sweep);
     return int'((sweep * 37 + 5) % LANE_ELECTRODES);
+  endfunction
+
+  // first of three wrong samples: samples 3-5, 4-6 or 5-7 (from 0: 2, 3, 4)
+  function automatic int three_first(input longint burst);
+    return 2 + int'(burst % 3);
   endfunction
 
   // first sample of an edge pair: samples 1-2, 2-3 or 7-8 (from 0)
@@ -1723,7 +1738,7 @@ module prx_top_tb;
         longint sweep;
         int slot;
         int value;
-        burst = marked_sent[l] / BURST_LEN;
+        burst = marked_sent[l] / marked_burst_len;
         sweep = burst / LANE_ELECTRODES;
         slot = int'(burst % LANE_ELECTRODES);
         value = int'($urandom_range(16)) - 8;
@@ -1732,7 +1747,7 @@ module prx_top_tb;
         afe_electrode[6 * l +: 6] = 6'((l % LANES) * LANE_ELECTRODES + slot);
         if (marked_glitch.exists(burst) && (marked_glitch_lane[burst] == l || (marked_glitch_lane[burst] < 0 && l % LANES == 0))) begin
           int k;
-          k = int'(marked_sent[l] % BURST_LEN);
+          k = int'(marked_sent[l] % marked_burst_len);
           if (marked_glitch[burst] == GLITCH_SHORT && k >= BURST_LEN - 3) afe_valid[l] = 1'b0;
           if (marked_glitch[burst] == GLITCH_EIGHTH && k == BURST_LEN - 1) afe_electrode[6 * l +: 6] = 6'((slot + 1) % LANE_ELECTRODES);
           if (marked_glitch[burst] == GLITCH_PAIR && k == 3) afe_electrode[6 * l +: 6] = 6'((slot + 20) % LANE_ELECTRODES);
@@ -1744,13 +1759,17 @@ module prx_top_tb;
           if (marked_glitch[burst] == GLITCH_BACK1) begin
             afe_electrode[6 * l +: 6] = 6'((l % LANES) * LANE_ELECTRODES + (slot + LANE_ELECTRODES - 1) % LANE_ELECTRODES);
           end
+          if (marked_glitch[burst] == GLITCH_ARRIVE && !marked_arrive[burst][k]) afe_valid[l] = 1'b0;
+          if (marked_glitch[burst] == GLITCH_THREE && (k - three_first(burst)) inside {0, 1, 2}) begin
+            afe_electrode[6 * l +: 6] = 6'((l % LANES) * LANE_ELECTRODES + (slot + 20) % LANE_ELECTRODES);
+          end
           if (marked_glitch[burst] == GLITCH_BACK2) begin
             afe_electrode[6 * l +: 6] = 6'((l % LANES) * LANE_ELECTRODES + (slot + LANE_ELECTRODES - 2) % LANE_ELECTRODES);
           end
         end
         afe_sample[12 * l +: 12] = 12'(value);
         marked_sent[l]++;
-        if (marked_sent[l] % SWEEP_SAMPLES == 0) sweep_end[l * 65536 + sweep] = capture;
+        if (marked_sent[l] % (LANE_ELECTRODES * marked_burst_len) == 0) sweep_end[l * 65536 + sweep] = capture;
       end else begin
         afe_valid[l] = 1'b0;
         afe_electrode[6 * l +: 6] = 6'($urandom);
@@ -1835,6 +1854,9 @@ module prx_top_tb;
     sweep_end.delete();
     marked_glitch.delete();
     marked_glitch_lane.delete();
+    marked_arrive.delete();
+    frame_made_edge.delete();
+    frame_made_number.delete();
     marked_frames.delete();
     marked_faults = 0;
     marked_check = 1'b1;
@@ -1843,7 +1865,7 @@ module prx_top_tb;
   endtask
 
   task automatic stop_marked();
-    while (marked_sent[0] % BURST_LEN != 0) @(negedge clk_smp);
+    while (marked_sent[0] % marked_burst_len != 0) @(negedge clk_smp);
     marked_lanes = 1'b0;
     marked_check = 1'b0;
   endtask
@@ -2141,6 +2163,8 @@ module prx_top_tb;
   localparam int LONE_BURSTS = 28;
   localparam int EDGE_BURSTS = 27;
   localparam int PARKED_BURSTS = 12;
+  localparam int SHORT_PAIRS = 27;
+  localparam int THREE_WRONG = 27;
 
   task automatic run_lane_faults(input int kind, input int faults, input int lane, input string what);
     int zero_delay [TOP_LANES];
@@ -2160,7 +2184,23 @@ module prx_top_tb;
         if (b % LANE_ELECTRODES == marker_of(b / LANE_ELECTRODES)) clear = 1'b0;
       end
       if (clear) begin
-        if (kind == GLITCH_BACK1) begin
+        if (kind == GLITCH_ARRIVE) begin
+          // two samples of this burst arrive and two to five of the next, or
+          // two to five of this one and two of the next, in any positions
+          int counts [2];
+          int long_count;
+          long_count = 2 + int'($urandom_range(3));
+          counts[0] = (placed % 2 == 0) ? 2 : long_count;
+          counts[1] = (placed % 2 == 0) ? long_count : 2;
+          for (int j = 0; j < 2; j++) begin
+            bit [BURST_LEN-1:0] arrive;
+            arrive = '0;
+            while ($countones(arrive) < counts[j]) arrive[$urandom_range(BURST_LEN - 1)] = 1'b1;
+            marked_glitch[burst + j] = GLITCH_ARRIVE;
+            marked_glitch_lane[burst + j] = lane;
+            marked_arrive[burst + j] = arrive;
+          end
+        end else if (kind == GLITCH_BACK1) begin
           // this burst and the next carry the index of the burst before
           marked_glitch[burst] = GLITCH_BACK1;
           marked_glitch[burst + 1] = GLITCH_BACK2;
@@ -2191,6 +2231,58 @@ module prx_top_tb;
 
   task automatic run_parked_lane();
     run_lane_faults(GLITCH_BACK1, PARKED_BURSTS, -1, "three bursts in a row with the index of the first");
+  endtask
+
+  task automatic run_short_pairs();
+    run_lane_faults(GLITCH_ARRIVE, SHORT_PAIRS, 3 * LANES, "two short bursts in a row");
+  endtask
+
+  task automatic run_three_wrong();
+    run_lane_faults(GLITCH_THREE, THREE_WRONG, 0, "three wrong samples of one index inside a burst");
+  endtask
+
+  // A storm of two-sample bursts on every lane
+
+  // Every lane sends bursts of two samples, valid in every cycle, the index
+  // moving on to the next electrode every two samples, with WINDOW = 0x01 (W
+  // = 2, F = 1). Each burst is one slot of the sweep, so a window holds 128
+  // bursts and lasts 256 cycles: the frame numbers must advance by one every
+  // 256 cycles (one frame a window) over the storm, whether or not the link
+  // takes every frame. No burst is kept, so the frames carry no markers.
+  localparam int STORM_SWEEPS = 40;
+
+  task automatic run_pair_storm();
+    int zero_delay [TOP_LANES];
+    longint first_edge;
+    longint last_edge;
+    int made;
+    int expected;
+    foreach (zero_delay[l]) zero_delay[l] = 0;
+    start_marked_run();
+    marked_burst_len = 2;
+    start_marked(zero_delay);
+    marked_check = 1'b0;
+    while (marked_sent[0] < longint'(STORM_SWEEPS) * LANE_ELECTRODES * 2) @(negedge clk_smp);
+    stop_marked();
+    marked_burst_len = BURST_LEN;
+    checks++;
+    if (frame_made_edge.size() < 8) begin
+      fail($sformatf("storm of two-sample bursts: %0d frames in %0d cycles", frame_made_edge.size(),
+                     STORM_SWEEPS * LANE_ELECTRODES * 2));
+      return;
+    end
+    // from the third frame on, clear of the start
+    first_edge = frame_made_edge[2];
+    last_edge = frame_made_edge[$];
+    made = (frame_made_number[$] - frame_made_number[2] + 256) % 256;
+    expected = int'((last_edge - first_edge + 128) / 256);
+    if (made != expected) begin
+      fail($sformatf("storm of two-sample bursts: frame numbers advanced by %0d in %0d cycles, not %0d (one a 256 cycles)",
+                     made, last_edge - first_edge, expected));
+    end else begin
+      $display("[%0d] storm of two-sample bursts: %0d frames, numbers advanced by %0d in %0d cycles", smp_cycle(),
+               frame_made_edge.size(), made, last_edge - first_edge);
+    end
   endtask
 
   // Frames cut by sys_rst_n
@@ -2375,6 +2467,9 @@ module prx_top_tb;
       "lone_lane": run_lone_lane();
       "edge_lane": run_edge_lane();
       "parked_lane": run_parked_lane();
+      "short_pairs": run_short_pairs();
+      "three_wrong": run_three_wrong();
+      "pair_storm": run_pair_storm();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
