@@ -94,7 +94,9 @@ class Slots:
     index (Specification, "Lanes and bursts"):
 
     * The eighth and sixteenth sample of a run end a slot, whatever the
-      count; samples 9 to 15 of a run are not counted.
+      count; samples 9 to 15 of a run are not counted. Where the slot before
+      ended with eight counted samples, those at the empty slot's start are
+      noted as the next burst's, else as the last burst's own.
     * A split ends the slot where a new burst may have begun: at the second
       sample of a run of another index than the slot's electrode, or at a
       sample of a third index after a run of two or more of the slot's
@@ -126,6 +128,7 @@ class Slots:
         self.before_hard = False  # and whether it began at a whole burst's end
         self.given = False      # the slot's end was given already
         self.over = 0           # uncounted samples while the slot is empty
+        self.full = True        # the slot before ended with eight counted samples
         self.pending = False    # the sample before may have been a wrong last one
         self.pending_split = False
 
@@ -144,9 +147,15 @@ class Slots:
     def takes_back(self):
         return True
 
+    def eight(self, count):
+        # the slot before the split, with the uncounted samples at its start,
+        # and `count` samples hold eight
+        return self.before_total + count == BURST_LEN
+
     def end(self, hard):
         given = 0 if self.given else 1
         self.given = False
+        self.full = self.fill >= BURST_LEN
         self.fill = 0
         self.over = 0
         self.tentative = False
@@ -157,7 +166,7 @@ class Slots:
         # the slot before the split ends with `head` samples; this one holds two
         given = 0 if self.given else 1
         self.given = False
-        if self.tentative and self.before_hard and self.before_total + head == BURST_LEN:
+        if self.tentative and self.before_hard and self.eight(head):
             # the slot before the split and this one held one burst
             self.tentative = False
             self.fill = 2
@@ -174,7 +183,7 @@ class Slots:
         self.fill = 2
         self.electrode = electrode
         self.hard = False
-        if self.before_hard and self.before_total + 2 == BURST_LEN:
+        if self.before_hard and self.eight(2):
             self.pending = True
             self.pending_split = True
         return given
@@ -191,7 +200,7 @@ class Slots:
         self.last = index
         self.run = run
         if self.overflow(run):
-            if self.fill == 0:
+            if self.fill == 0 and self.full:
                 self.over = min(self.over + 1, 7)
             return 0
         whole = self.whole(run)
@@ -232,7 +241,7 @@ class Slots:
             self.electrode = index
         self.fill += 1
         ended = False
-        if self.tentative and self.before_hard and self.before_total + self.fill == BURST_LEN:
+        if self.tentative and self.before_hard and self.eight(self.fill):
             if (index == self.electrode) if self.pair else (self.fill <= 3):
                 # one burst with wrong samples at its edge, whose end was given
                 ended = True

@@ -97,6 +97,8 @@ module prx_lane
   logic                 given_d;
   logic [2:0]           over_q;
   logic [2:0]           over_d;
+  logic                 full_q;
+  logic                 full_d;
   logic                 pending_q;
   logic                 pending_d;
   logic                 pending_split_q;
@@ -211,7 +213,9 @@ module prx_lane
   // and the count finds the burst boundary again from the runs of one index
   // (run_q holds a run's length less one, and after 16 counts on from 9):
   // * the eighth and sixteenth sample of a run end a slot, and samples 9 to
-  //   15 of a run are not counted (kept in over_q while the slot is empty);
+  //   15 of a run are not counted; while the slot is empty after a slot of
+  //   eight counted samples (full_q) they are noted in over_q as the next
+  //   burst's, else they were the last burst's own;
   // * a split ends the slot at once where a new burst may have begun: at the
   //   second sample of a run of another index than the slot's electrode, or
   //   at a sample of a third index after a run of two or more of the
@@ -252,6 +256,7 @@ module prx_lane
     before_hard_d = before_hard_q;
     given_d = given_q;
     over_d = over_q;
+    full_d = full_q;
     pending_d = pending_q;
     pending_split_d = pending_split_q;
     slot_ends = 1'b0;
@@ -263,7 +268,7 @@ module prx_lane
     pend_split = 1'b0;
 
     if (overflow) begin
-      if (fill_q == '0 && over_q != '1) begin
+      if (fill_q == '0 && full_q && over_q != '1) begin
         over_d = over_q + 1'b1;
       end
     end else begin
@@ -276,6 +281,7 @@ module prx_lane
         if (tentative_d && !same_last && sample_electrode == before_slot_d && fill_d <= FILL_W'(3)) begin
           // judged below as a take-back
         end else if (!same_last || before_total_d == 5'd1 || pend_split) begin
+          full_d = 1'b0;
           fill_d = '0;
           tentative_d = 1'b0;
           hard_d = 1'b0;
@@ -303,6 +309,7 @@ module prx_lane
         tentative_d = 1'b0;
         hard_d = before_hard_d;
         if (fill_d >= FILL_W'(BURST_LEN) || whole) begin
+          full_d = fill_d >= FILL_W'(BURST_LEN);
           fill_d = '0;
           given_d = 1'b0;
           over_d = '0;
@@ -356,6 +363,7 @@ module prx_lane
           end
         end
         if (ended || fill >= FILL_W'(BURST_LEN) || whole) begin
+          full_d = fill >= FILL_W'(BURST_LEN);
           slot_ends = ~given_d;
           given_d = 1'b0;
           fill_d = '0;
@@ -385,6 +393,7 @@ module prx_lane
       before_hard_q <= 1'b0;
       given_q <= 1'b0;
       over_q <= '0;
+      full_q <= 1'b1;
       pending_q <= 1'b0;
       pending_split_q <= 1'b0;
     end else if (blocked) begin
@@ -396,6 +405,7 @@ module prx_lane
       tentative_q <= 1'b0;
       given_q <= 1'b0;
       over_q <= '0;
+      full_q <= 1'b1;
       pending_q <= 1'b0;
       pending_split_q <= 1'b0;
     end else if (accepted) begin
@@ -417,6 +427,7 @@ module prx_lane
       before_hard_q <= before_hard_d;
       given_q <= given_d;
       over_q <= over_d;
+      full_q <= full_d;
       pending_q <= pending_d;
       pending_split_q <= pending_split_d;
     end

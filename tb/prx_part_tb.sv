@@ -245,6 +245,7 @@ module prx_part_tb;
   bit ref_before_hard [LANES];
   bit ref_given [LANES];
   int ref_over [LANES];
+  bit ref_full [LANES];
   bit ref_pending [LANES];
   bit ref_pending_split [LANES];
   int ref_slots [LANES];
@@ -345,6 +346,7 @@ module prx_part_tb;
       ref_tentative[l] = 1'b0;
       ref_given[l] = 1'b0;
       ref_over[l] = 0;
+      ref_full[l] = 1'b1;
       ref_pending[l] = 1'b0;
       ref_pending_split[l] = 1'b0;
       ref_slots[l] = 0;
@@ -456,6 +458,7 @@ module prx_part_tb;
   // samples together, they were one burst, whose end is not given again.
   function automatic void ref_slot_end(input int lane, input bit hard);
     ref_given[lane] = 1'b0;
+    ref_full[lane] = ref_fill[lane] >= BURST_LEN;
     ref_fill[lane] = 0;
     ref_over[lane] = 0;
     ref_tentative[lane] = 1'b0;
@@ -516,7 +519,7 @@ module prx_part_tb;
     ref_last_electrode[lane] = electrode;
     ref_run[lane] = run;
     if (run >= 9 && run <= 15) begin
-      if (ref_fill[lane] == 0 && ref_over[lane] < 7) ref_over[lane]++;
+      if (ref_fill[lane] == 0 && ref_full[lane] && ref_over[lane] < 7) ref_over[lane]++;
       return 0;
     end
     whole = run == BURST_LEN || run == 2 * BURST_LEN;
