@@ -68,9 +68,11 @@ Ports of ``prx_top``
      - Electrode index within the partition, 6 bits per lane. The index frames the samples
        into bursts. Each lane counts its windows in slots, one for each burst of the sweep,
        from the count of valid samples and the runs of one index, so that a burst of which
-       one to seven samples arrive, or with one or two wrong indices, counts as one burst
-       where such bursts stand at least one whole burst apart (specification, "Lanes and
-       bursts", which lists the patterns not covered)
+       one to seven samples arrive counts as one burst, also beside another short burst, and
+       so does a burst with up to three wrong indices, three of one index among them; faulty
+       bursts that stand at least one whole burst apart keep the windows in step
+       (specification, "Lanes and bursts", which lists the patterns that the count reads as
+       one burst too few)
    * - ``afe_sample[48*LANES-1:0]``
      - in
      - clk_smp

@@ -53,8 +53,8 @@ For each valid sample with index *x*:
 Partial and bad bursts are dropped and counted, and so is a complete burst
 whose electrode is not owned by the lane. Cycles without ``valid`` neither end
 a burst nor release a held sample. One wrong index in any position of a burst,
-two in a row with any indices, and three in a row with different indices cost
-only that burst. Two wrong samples apart, one of them the eighth and the
+two in a row with any indices, and three in a row with different indices or
+with one index cost only that burst. Two wrong samples apart, one of them the eighth and the
 other the first or a third that carries the index of the burst before, can
 also cost the burst after: the first leaves *k* one sample behind, so the
 eighth and the next burst's first sample read as two wrong samples late in
@@ -73,48 +73,89 @@ ended bursts. Wrong indices take the place of samples, so while only indices
 are wrong a count of eight samples a slot follows the bursts. Lost samples
 shorten a burst, and the lane finds the burst boundary again from its *runs*,
 the samples in a row that carry one index. The lane keeps the number *f* of
-samples in the current slot, the slot's electrode *r* (the index of the first
-run of three in the slot), the index *v* of the slot's first sample, and the
-length of the current run. For each valid sample *x*:
+counted samples in the current slot, the slot's electrode *r* (the index of
+its first sample, or the one that a split gave it), the length of the current
+run, and, after a split, the slot before it: its count *p*, its count *q* with
+the uncounted samples at its start, its electrode *r'*, and whether it began
+at a *whole end* (an end at *f* = 8 or at a run's eighth sample). For each
+valid sample *x*:
 
+* Samples 9 to 15 of a run are that burst's overflow, or wrong samples of a
+  neighbouring burst that carry its index, and are not counted; while the
+  slot is empty they are noted as uncounted samples at its start.
 * The eighth and the sixteenth sample of a run are the last of a whole burst,
-  and the slot ends there, whatever *f*. Samples 9 to 15 of a run are that
-  burst's overflow, or wrong samples of a neighbouring burst that carry its
-  index, and are not counted.
-* The third sample of a run with an index other than *r* ends the slot at the
-  run's first sample: the slot's burst came short. The next slot then holds
-  the run's three samples (*f* = 3), with *r* = *v* = *x*.
+  and the slot ends there, whatever *f*.
+* A *split* ends the slot where a new burst may have begun, and its end is
+  given at once: at the second sample of a run of an index other than *r*
+  that begins after one or more samples of the slot, and at a sample of a
+  third index that follows one sample of another index after a run of two or
+  more of *r*. The slot before keeps the samples before those two (*p*), and
+  the new slot holds the two (*f* = 2), with the index of the first as *r*.
+* Where *r'* returns while the new slot holds at most three samples, the
+  split is *taken back*: those samples were wrong samples of the slot before,
+  which goes on with *f* = *p* + those samples + 1, and whose end, given at
+  the split, is not given again at its next end.
+* Where the slot before a split began at a whole end and both slots hold
+  eight samples together (*q* + *f* = 8), they were one burst with wrong
+  samples at its edge, and the slot ends without its end being given again:
+  at a sample of the split's index, or, after a split at two single samples,
+  while the new slot holds at most three. A sample of another index that
+  makes the eighth is the burst's wrong last sample if the next sample has
+  another index again or *q* = 1, and otherwise starts the next burst. Where
+  both slots hold eight at the split itself, the burst ends there, unless
+  *r'* returns at the next sample.
 * Any other sample adds one to *f*, and at *f* = 8 the slot ends.
-* When a slot ends, *f* = 0, and *r* and *v* are unknown until samples show
-  them.
 
-These ends are the count, which may end the slot of a short burst only at the
-third or eighth sample of the next burst. The lane therefore gives one end
-ahead of the count where the burst before may have come short: at the second
-sample of a run that begins after one or more samples of the slot, when the
-slot's first sample *v* has another index than *x*. The count's next end
-stands for it and is not given again, and no further end is given ahead
-until then.
+Two runs of two indices between whole bursts that hold fewer than eight
+samples together thus count as two short bursts, since a burst whose only
+fault is wrong samples holds eight, and two runs that hold eight together
+(one and seven, two and six, and so on) count as one burst with wrong samples
+at its edge.
 
 A window ends with its last slot, and the first burst that ends in that
 sample or later is the window's last burst: the lane closes the window with it.
 The next window counts its slots from the end of that last slot. A burst of
 which one to seven samples arrive counts as one slot, and so does a burst with
-one or two wrong samples in any positions and with any indices, or three in a
-row with different indices. Where such faulty bursts stand at least one whole
-burst apart, every window holds the slots of a clean lane's window, however
-many faults come, and the same kept bursts, but for the burst after two wrong
-samples apart that cost it (see above). A window closes at most two samples
-after a clean lane's close, three where its last burst holds two wrong samples
-apart. Where its last burst begins with a wrong sample, or holds two wrong
-samples in a row among its first five, the lane cannot yet tell them from a
-short burst and the start of the next, and closes up to five samples early,
-inside that burst, which is dropped. Not covered: faults in neighbouring
-bursts, among them a fault in the burst after two wrong samples apart that
-cost it, can cost or add a slot (for example two bursts in a row of which two
-samples arrive), and three or more wrong samples in a row with one index read
-as a short burst and add a slot. A stream in which every sample carries a new
-index counts one slot every eight samples. The model's ``slot_patterns.py``
+one or two wrong samples in any positions and with any indices, three in a
+row with different indices, or three in a row with one index, at its edge or
+with its own electrode on both sides. Two short bursts in a row count as two
+slots where they hold fewer than eight samples together, but for the patterns
+listed below, and a storm of bursts that each come short with two, three,
+five, six or seven samples counts one slot a burst. Where faulty bursts stand
+at least one whole burst apart, every window holds the slots of a clean
+lane's window, however many faults come, and the same kept bursts, but for the
+burst after two wrong samples apart that cost it (see above). A window closes
+at most two samples after a clean lane's close, counted in samples that
+arrive, three where its last burst holds two wrong samples apart. Where its
+last burst begins with a wrong sample, or holds two or three wrong samples in
+a row among its first five, the lane cannot yet tell them from a short burst
+and the start of the next, and closes up to five samples early, inside that
+burst, which is dropped.
+
+Where a stream can be read as one fault or as two, the slot count takes the
+reading with one fault. The following patterns are therefore counted as one
+slot too few, which moves the lane's later windows by one burst for good
+(until a reset or BIST), so that frames mix windows:
+
+* two short bursts in a row that hold eight samples together (one and seven,
+  two and six, up to seven and one), read as one burst with wrong samples at
+  its edge;
+* a burst of which one sample arrives followed by a burst of which one or six
+  arrive, read as one burst with wrong first samples;
+* a burst of which six samples arrive followed by one of which one arrives,
+  read as one burst with two wrong samples as its seventh and eighth;
+* a storm of four-sample bursts after a whole burst, whose first two hold
+  eight samples together;
+* a stream in which every sample carries a new index, which counts one slot
+  every eight samples.
+
+Two short bursts in a row of four or five samples and then one sample count
+as two slots, but the framing reads the single sample and the next burst's
+first as two wrong samples late in the burst, and the burst after them is
+dropped. Faults in neighbouring bursts can also cost or add a slot, among them
+a fault in the burst after two wrong samples apart that cost it, and a burst
+of seven samples followed, one whole burst later, by three wrong samples whose
+first carries the index of the burst before. The model's ``slot_patterns.py``
 runs these patterns against a clean lane.
 
 A sweep is ``LANE_ELECTRODES`` bursts (64 with one lane, 32 with two). A window
@@ -982,6 +1023,13 @@ windows: a burst of which one sample arrives, and two wrong samples of one
 index at a burst's edge. The top bench's ``lone_lane`` and ``edge_lane`` tests
 failed before the change and pass after it. Both levels were laid out again
 on the same outlines.
+
+Release 2.4 changes the slot count of the lanes ("Lanes and bursts") for
+patterns that release 2.3 counted one slot off: two short bursts in a row,
+three wrong samples of one index inside a burst, and a storm of two-sample
+bursts. The top bench's ``short_pairs``, ``three_wrong`` and ``pair_storm``
+tests failed before the change and pass after it. Both levels were laid out
+again on the same outlines.
 
 .. list-table::
    :header-rows: 1

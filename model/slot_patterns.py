@@ -9,7 +9,7 @@ of slots drifts, how far each close lies from the clean close (in cycles of
 a full-rate lane that keeps its timing when samples are lost), and whether
 any burst that the clean lane keeps moves to another window or is lost. A
 second part draws faults at random from those lists, at random spacings. The tables go to stdout
-as reStructuredText; the run record "Lost and wrong samples, release 2.3"
+as reStructuredText; the run record "Lost and wrong samples, release 2.4"
 holds its output.
 """
 
@@ -69,6 +69,12 @@ def run(stream):
     return closes
 
 
+def place(faults, burst, fault):
+    """Put a fault into `faults` at `burst`; a list holds one for each burst in a row"""
+    for offset, one in enumerate(fault if isinstance(fault, list) else [fault]):
+        faults[burst + offset] = one
+
+
 def sweep(faults):
     samples = []
     for burst in range(BURSTS):
@@ -109,6 +115,15 @@ def patterns():
         if len({a, b, c}) == 3]
     yield "three wrong in a row, one index", [
         lambda e, k=k: ("wrong", [(k, e + 20), (k + 1, e + 20), (k + 2, e + 20)]) for k in range(BURST_LEN - 2)]
+    for first in range(1, BURST_LEN):
+        yield "two short bursts in a row, %d samples first" % first, [
+            lambda e, a=first, b=second: [("lost", list(range(a))), ("lost", list(range(b)))]
+            for second in range(1, BURST_LEN) if first + second != BURST_LEN]
+    yield "two short bursts in a row holding eight together", [
+        lambda e, a=first: [("lost", list(range(a))), ("lost", list(range(BURST_LEN - a)))] for first in range(1, BURST_LEN)]
+    for arrive in range(1, BURST_LEN):
+        yield "twenty bursts in a row of which %d samples arrive" % arrive, [
+            lambda e, n=arrive: [("lost", list(range(n)))] * 20]
 
 
 def judge(clean, closes, broken):
@@ -123,14 +138,16 @@ def judge(clean, closes, broken):
         early = max(early, clean_cycle - cycle)
         if set(kept) - broken != set(clean_kept) - broken:
             moved += 1
-    return drift, late, early, moved
+    # a slot lost or added for good leaves the later windows out of step
+    stepped = len(closes) != len(clean) or abs(closes[-2][0] - clean[-2][0]) >= BURST_LEN
+    return drift, late, early, moved, stepped
 
 
 def pattern_table():
     clean = run(sweep({}))
     print(".. list-table::")
     print("   :header-rows: 1")
-    print("   :widths: 40 12 12 12 12 12")
+    print("   :widths: 40 10 10 10 10 10 10")
     print()
     print("   * - Pattern")
     print("     - Cases")
@@ -138,24 +155,28 @@ def pattern_table():
     print("     - Latest close")
     print("     - Earliest close")
     print("     - Moving or losing a kept burst")
+    print("     - Out of step at the end")
     for name, builders in patterns():
         drifting = 0
         late = 0
         early = 0
         moving = 0
+        stepping = 0
         for build in builders:
             worst_moved = 0
             for phase in range(WINDOW_SLOTS + 2):
                 faults = {}
                 burst = 20 + phase
-                while burst < BURSTS - 20:
-                    faults[burst] = build(burst % LANE_ELECTRODES)
-                    burst += SPACING
+                while burst < BURSTS - 40:
+                    fault = build(burst % LANE_ELECTRODES)
+                    place(faults, burst, fault)
+                    burst += max(SPACING, len(fault) + 10) if isinstance(fault, list) else SPACING
                 result = judge(clean, run(sweep(faults)), set(faults))
                 drifting += result[0]
                 late = max(late, result[1])
                 early = max(early, result[2])
                 worst_moved = max(worst_moved, result[3])
+                stepping += result[4]
             moving += worst_moved > 0
         print("   * - %s" % name)
         print("     - %d" % len(builders))
@@ -163,19 +184,22 @@ def pattern_table():
         print("     - %+d" % late)
         print("     - %+d" % -early)
         print("     - %d" % moving)
+        print("     - %d" % stepping)
 
 
 def random_table():
-    named = [(name, build) for name, builders in patterns() for build in builders]
+    named = [(name, build) for name, builders in patterns() for build in builders
+             if "twenty" not in name and "eight together" not in name]
     pools = [
-        ("every pattern but three of one index", [b for n, b in named if "one index" not in n]),
-        ("without two wrong apart", [b for n, b in named if "one index" not in n and "apart" not in n]),
+        ("every pattern", [b for n, b in named]),
+        ("one burst each", [b for n, b in named if "short bursts" not in n]),
+        ("one burst each, without two wrong apart", [b for n, b in named if "apart" not in n and "short bursts" not in n]),
     ]
     clean = run(sweep({}))
     print()
     print(".. list-table::")
     print("   :header-rows: 1")
-    print("   :widths: 30 16 12 12 12 18")
+    print("   :widths: 30 14 10 10 10 14 12")
     print()
     print("   * - Patterns drawn")
     print("     - Faulty bursts apart")
@@ -183,30 +207,35 @@ def random_table():
     print("     - Latest close")
     print("     - Earliest close")
     print("     - Windows with a kept burst moved or lost")
+    print("     - Draws out of step at the end")
     for pool_name, pool in pools:
         for low, high in ((1, 1), (2, 8), (9, 16)):
             drifting = 0
             late = 0
             early = 0
             moved = 0
+            stepping = 0
             for seed in range(20):
                 rng = random.Random(seed)
                 faults = {}
                 burst = 10
                 while burst < BURSTS - 10:
-                    faults[burst] = rng.choice(pool)(burst % LANE_ELECTRODES)
-                    burst += rng.randint(low, high)
+                    fault = rng.choice(pool)(burst % LANE_ELECTRODES)
+                    place(faults, burst, fault)
+                    burst += rng.randint(low, high) + (len(fault) - 1 if isinstance(fault, list) else 0)
                 result = judge(clean, run(sweep(faults)), set(faults))
                 drifting += result[0]
                 late = max(late, result[1])
                 early = max(early, result[2])
                 moved += result[3]
+                stepping += result[4]
             print("   * - %s" % pool_name)
             print("     - %d to %d" % (low, high))
             print("     - %d" % drifting)
             print("     - %+d" % late)
             print("     - %+d" % -early)
             print("     - %d" % moved)
+            print("     - %d" % stepping)
 
 
 if __name__ == "__main__":
