@@ -1570,3 +1570,63 @@ last column.
      - n/a
      - n/a
      - release_run
+   * - b35-top-old
+     - prx_top
+     - ``signoff run --only design,bench`` with the bench of fa321f0 on release 2.3's RTL (a8c6db9): 16 of 17, ``pause,short_pairs,three_wrong,pair_storm`` stops in ``short_pairs`` at cycle 38923 (frame 5 mixes windows)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - short_bursts
+   * - b35-top-old3
+     - prx_top
+     - the same bench and RTL with each new test in a run of its own: ``short_pairs`` (cycle 13950, frame 5), ``three_wrong`` (cycle 10790, frame 2) and ``pair_storm`` (4 frames in 5120 cycles) all fail
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - short_bursts
+   * - b35-top-new2
+     - prx_top
+     - ``signoff run --only design,bench`` on the files of 39d7812: 17 of 17, tracking latency 22 cycles
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - short_bursts
+   * - b35-part-new
+     - prx_part
+     - ``signoff run --only design,bench`` on the files of 39d7812: 15 of 15, ``wrong_pattern`` 46 windows within 4 cycles of a clean lane's
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - short_bursts
+   * - t35
+     - prx_part
+     - ``make route-prx_part abstract-prx_part`` on fa321f0 (mended RTL before the full-slot flag), then ``signoff run --only slack,electrical,equiv``: equivalence, electrical 28 of 28 and slack 63 of 63 pass
+     - +0.090
+     - 0.000
+     - +0.023
+     - n/a
+     - n/a
+     - n/a
+     - short_bursts
+   * - t35-top
+     - prx_top
+     - ``make route-prx_top`` on t35's partition: detailed route -0.041 ns, ECO three rounds to +0.052 ns, final +0.068 ns setup, slow hold +0.184 ns, fast hold +0.039 ns (flow's own figures, not the sign-off command's)
+     - +0.068
+     - 0.000
+     - +0.184
+     - n/a
+     - n/a
+     - n/a
+     - short_bursts
