@@ -1,6 +1,128 @@
 Release notes
 =============
 
+Release 2.4
+-----------
+
+Release 2.4 of Landfall-PRX is the design and flow of commit ab08d77. Both
+levels were rebuilt from a clean checkout of it and signed off in one run of
+``make signoff`` (run release-14, record "Release run"). It mends the slot
+count of the lanes, which moved a partition's windows for good in release 2.3
+for two short bursts in a row, three wrong samples of one index inside a
+burst, and a storm of two-sample bursts (run record "Short bursts in a row
+and three wrong samples, release 2.4"). Both levels keep release 2.1's
+outlines and taps and release 2.3's flow; the pin placer chose the pins anew
+within the same edges and spans. The commits after ab08d77 hold documents and
+records only.
+
+The design is not signed off: the top's die-area goal and the partition's
+utilization are open, and sign-off's legal-placement item gives no verdict on
+the top (a ``tool:`` row, with an own check standing in).
+
+Changed since 2.3
+~~~~~~~~~~~~~~~~~
+
+* A lane's slot count splits the slot at once where a new burst may have
+  begun (the second sample of a run of another index than the slot's
+  electrode, or a third index after a run of two or more of it and one other
+  sample), takes the split back where the electrode before it returns within
+  three samples, and reads two slots that hold eight samples together after a
+  whole burst as one burst with wrong samples at its edge; it no longer gives
+  ends ahead of the count. Two short bursts in a row that hold fewer than
+  eight samples together count as two slots, three wrong samples of one index
+  count as one burst, and a storm of two-sample bursts counts one slot a burst
+  (specification, "Lanes and bursts").
+* Testbench: the top bench's ``short_pairs``, ``three_wrong`` and
+  ``pair_storm`` failed on release 2.3's RTL (runs b35-top-old, b35-top-old3)
+  and pass now; they share the run with ``pause``. The partition bench's
+  reference follows the new count. ``model/slot_patterns.py`` adds two short
+  bursts in a row, storms of twenty bursts and a column for windows left out
+  of step; the model self-test adds alignment runs for the three patterns.
+
+Signed off
+~~~~~~~~~~
+
+* ``prx_part``: SIGNOFF PASS, 28 checks, setup +0.333 ns, hold +0.040 ns,
+  DRC and LVS clean, drop 0.29%, mutants 90% (27 of 30) and 90% (18 of 20),
+  coverage 99.22% and 98.75%, bench 15 of 15, power 44.7 mW, 30,093 logic
+  cells (release-14).
+* ``prx_top``: 27 checks pass (release-14): setup +0.024 ns and hold +0.049 ns
+  in every mode and corner, slew, load and fanout (28 of 28), DRC and LVS
+  clean, antennas, clocks, crossings, exceptions, drop (0.60%), equivalence,
+  bench 17 of 17, the netlist simulations (24 of 24), mutants (90% and 75%)
+  and coverage (98.74% and 98.44%); open the die-area goal and the legal item.
+* Own checks (release-14): the flat timing across both levels in every mode
+  and corner (setup +0.023 ns, hold +0.040 ns in func and bist and +0.013 ns
+  in shift, at the fast corner), the partitions' clock levels (+0.050 to
+  +0.110 ns), the drop with both levels at 1.25 times the workload (top
+  8.69 mV of 13.5 mV, both levels 9.97 mV), current density (19.2% of the
+  limit at most), the top's utilization (60.41%), TopMetal2 spacing, the tap
+  list, the legal placement (128,831 cells), the strict antenna check of the top's
+  GDS (no marker in 31 categories), the scan-port proof
+  and the netlist simulations.
+
+Open
+~~~~
+
+Each stands in ``signoff/pending`` with its figure, cause and attempts.
+
+* The top's die-area goal (7,666,130 against 7,535,000 um², 1.74% over).
+* The partition's utilization, 66.73% of its core routed against 60.5% to
+  63.5%.
+* Sign-off's legal-placement item (``tool:``), tried again on release-14:
+  check_placement still stops with ``vector::_M_range_check`` (``__n``
+  389); ``make own-legal-placement`` passes (128,831 cells).
+
+Weaknesses found
+~~~~~~~~~~~~~~~~
+
+* The slot count reads some short bursts beside each other as one burst, one
+  slot too few, which moves the lane's later windows by one burst until a
+  reset or BIST: two short bursts in a row that hold eight samples together,
+  one sample followed by one or six, six followed by one, the first two
+  bursts of a storm of four-sample bursts after a whole burst, and a stream
+  with a new index in every sample (one slot every eight samples). Where a
+  stream can be read as one fault or as two, the count takes the reading with
+  one fault, so these are the price of counting wrong samples at a burst's
+  edge as one burst; they are faults that this release does not mend.
+* Four or five samples followed by a burst of one sample count as two slots,
+  but the framing reads the single sample and the next burst's first as two
+  wrong samples late in the burst, and drops the burst after them.
+* Faults in neighbouring bursts can cost or add a slot, as can a fault in the
+  burst after two wrong samples apart that cost it. In the model's random
+  draws of single-burst faults two to eight bursts apart, one draw of 20
+  ends out of step, with or without two wrong samples apart (a burst of seven
+  samples and, one whole burst later, three wrong samples whose first carries
+  the index of the burst before); release 2.3 had no such draw without two
+  wrong samples apart.
+* Where a window's last burst begins with a wrong sample, or holds two or
+  three wrong samples in a row among its first five, the lane closes up to
+  five samples early, inside that burst, which is dropped; a burst with two
+  wrong samples apart can close three samples late.
+* Two wrong samples apart in one burst, the eighth and the first or a third
+  with the previous burst's index, cost the burst after as well (15 of 336
+  cases in ``model/slot_patterns.py``).
+* Wrong samples at the end of a burst that carry the next burst's index are
+  kept in that burst in place of its last ones; a wrong first sample counts
+  as two dropped bursts.
+* Mutant survivors in the new slot logic, not yet answered with tests:
+  partition 4 (a BIST start that meets a pending split leaves the split's
+  flag set) and 106 (a take-back compare held true in the cone of the saved
+  count only); top 0 (every split marks the pending flag as a split's, in
+  ``u_part1``) and 95 (a merged split keeps the saved count, in ``u_part1``),
+  which the top's faults on that lane do not reach; these two mutants were not
+  run against the partition bench. Partition 20 and 23 sit in the waiting close, which only
+  windows of short bursts reach and which the partition bench's runs do not
+  check, and 105 in the framing's record
+  of the burst before; top 19, 30, 94, 97 and 106 in the BIST and
+  configuration logic, and 102 (a run of sixteen counting on from 10, not 9)
+  as in release 2.3.
+* The partition's coverage fell from 100% to 99.22% of lines and 98.75% of
+  branches with the new slot logic.
+* Timing margins are thin: top setup +0.024 ns on the partitions' views and
+  the flat timing's shift hold +0.013 ns (release-14).
+* The flat reference's offset in the ECO is an estimate, as in release 2.3.
+
 Release 2.3
 -----------
 

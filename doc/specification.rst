@@ -307,10 +307,11 @@ dumps and report. A lane counts its windows in slots, one for each burst of the
 sweep (see "Lanes and bursts"), so a window of whole bursts holds W sweeps of
 samples, at least 128 slots with one lane (64 with two), which take longer
 than the at most one sweep and 25 cycles that its dumps and report take.
-The slot count ends at most one slot for every three samples (a run of three
-ends one; a run of eight ends at most two, with the wrap within it), so only a
-window made of bursts of four samples or fewer at full rate could make a close
-wait, and the wait stands as a guard.
+A split can end a slot at any sample, so only a window made of short bursts
+can make a close wait: a storm of two-sample bursts does (128 slots in 256
+cycles at W = 2 with one lane), and the top bench's ``pair_storm`` sees one
+frame every 256 cycles through it. The wait and its join were not otherwise
+exercised by a test.
 
 Reset and the end of a BIST run set every fresh bit and the discard flag, and
 cancel a waiting close. The

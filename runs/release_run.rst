@@ -1,6 +1,101 @@
 Release run
 ===========
 
+Release 2.4 (run release-14)
+----------------------------
+
+Run release-14 is ``make -j2 signoff SIGNOFF_ARGS=--record SIGNOFF_CORES=12``
+in a clean clone of commit ab08d77, with its build folder empty at the start.
+It ran from 00:37 to 04:02 UTC (12,283 s) and exited 0: both levels
+from synthesis to GDS with the partition's abstract, the partition's sign-off
+(SIGNOFF PASS), then the top's (SIGNOFF OPEN), then the own checks and their
+fault tests. Release 2.3's layouts were rebuilt beside it from 67556e5 (run
+rebuild-23: DEF md5 4c4ee9ca and 4f353e60, release-13's byte for byte) for
+the pin comparison of the integration notes, and CI (run ci-14, on 9e48a4e:
+15 of 15, 4,186 s) ran beside it from 02:46 UTC at a lower priority. ``signoff run --release`` and
+``make views check-views`` were not run on this build.
+
+The final DEFs have md5 974b1891 (partition) and bb4d02d8 (top).
+``runs/signoff.csv`` holds the run's figures.
+
+Sign-off of release 2.4
+~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 64
+
+   * - Level
+     - Verdict
+     - Checks
+   * - ``prx_part``
+     - SIGNOFF PASS
+     - 28 passed, DRC and LVS clean; setup +0.333 ns, hold +0.040 ns, drop 0.29%,
+       mutants 90% (27 of 30) and 90% (18 of 20), coverage 99.22% and 98.75%, bench 15
+       of 15, gatesim 24 of 24, power 44.7 mW, 30,093 logic cells
+   * - ``prx_top``
+     - SIGNOFF OPEN
+     - 27 passed: setup +0.024 ns and hold +0.049 ns in every mode and corner,
+       electrical 28 of 28, DRC and LVS clean, crossings, bench 17 of 17, gatesim 24 of
+       24, mutants 90% (27 of 30) and 75% (15 of 20), coverage 98.74% and 98.44%, drop
+       0.60%, power 214.7 mW; open the die-area goal and the placement check's legal item
+       (a ``tool:`` row)
+
+Open at the top::
+
+   OPEN  placement    2 of 3 items passed, 134 s
+           error legal: check_placement gave no verdict; see build/signoff/prx_top/placement/legal.log [open: tool: ...]
+   OPEN  goals        4 of 5 items passed, 0 s
+           fail die_area_um2: 7.6661e+06 (at most 7.535e+06) [open: ...]
+   SIGNOFF OPEN prx_top (not signed off): 27 passed; open: placement, goals; not applicable: lock, frozen, rebuilt, faults, record
+
+The legal item's log holds
+``vector::_M_range_check: __n (which is 389)``, so the ``tool:`` row was
+tried again and stays. ``make own-legal-placement`` in the same run:
+``check_placement found no placement violation among 128831 cells`` and
+``LEGAL PLACEMENT PASS``.
+
+Mutant survivors::
+
+   prx_part  4 (all)      rtl/prx_lane.sv:399: blocked stuck at 0 in the logic of pending_split_q
+   prx_part 20 (all)      rtl/prx_accum_ctrl.sv:193: in the logic of u_accum.u_ctrl.settled_q
+   prx_part 23 (all)      rtl/prx_accum_ctrl.sv:191: '~settled_q[l]' inverted, in close_wait_q
+   prx_part 105 (control) rtl/prx_lane.sv:152: accepted stuck at 1 in the logic of before_q
+   prx_part 106 (control) rtl/prx_lane.sv:298: the take-back compare stuck at 1, in before_fill_d
+   prx_top   0 (all)      rtl/prx_lane.sv:319: pending_split_d set at every split, in u_part1
+   prx_top  19 (all)      rtl/prx_sram_1p64x64.sv:104: bist_fail, in u_part0
+   prx_top  30 (all)      rtl/prx_bist_ctrl.sv:81: busy_seen[1] inverted
+   prx_top  94 (control)  rtl/prx_part_cfg.sv:110: skid_write_q stuck at 0, in u_part3
+   prx_top  95 (control)  rtl/prx_lane.sv:324: the eight-together compare stuck at 1 in before_fill_d, in u_part1
+   prx_top  97 (control)  rtl/prx_part_cfg.sv:72: ready_seen_q stuck at 1, in u_part1
+   prx_top 102 (control)  rtl/prx_lane.sv:233: the run wrap constant 8 made 9, in u_part2
+   prx_top 106 (control)  rtl/prx_sram_2p256x32.sv:102: bist_wen stuck at 0 in a_dout
+
+The survivors in the new slot logic (partition 4 and 106, top 0 and 95) are
+not yet answered with tests (release notes, "Weaknesses found").
+
+Own checks of release-14
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff-own`` in the same run: the flat timing (FLAT TIMING PASS, every
+mode and corner), drop (top 8.39 mV VDD and 8.69 mV VSS against 13.50 mV, both
+levels 9.97 mV VDD and 9.01 mV VSS, IR DROP PASS), current density (19.2% at
+most, TopMetal2, CURRENT DENSITY PASS), utilization (top 60.41%, UTILIZATION
+PASS, with the partition's 66.73% printed as pending), clock levels (+0.050 to
++0.110 ns in func and bist, CLOCK LEVELS PASS), TopMetal2 spacing, the tap list
+and the legal placement, the netlist simulations (X-propagation, March C+ from
+both start paths, scan shift and the test-mode sequence), the final netlists'
+equivalence, the scan-port proof and the strict antenna check of the top's GDS
+(no marker in 31 categories, 2,958 s). Every fault test failed on
+its fault, as it must.
+
+The flat timing::
+
+   pass: func slow setup slack 0.023 ns, total 0.000 ns, 0 endpoints
+   pass: func fast hold slack 0.040 ns, total 0.000 ns, 0 endpoints
+   pass: shift fast hold slack 0.013 ns, total 0.000 ns, 0 endpoints
+   FLAT TIMING PASS
+
 Release 2.3 (run release-13)
 ----------------------------
 

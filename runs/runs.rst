@@ -1630,3 +1630,33 @@ last column.
      - n/a
      - n/a
      - short_bursts
+   * - release-14
+     - both
+     - ``make -j2 signoff SIGNOFF_ARGS=--record SIGNOFF_CORES=12`` in a clean clone of ab08d77 (release 2.4), 12,283 s, exit 0: partition SIGNOFF PASS (28), top SIGNOFF OPEN (27 pass; open the die-area goal and the legal item, a tool: row); own checks pass, the flat timing among them; final DEFs 974b1891 and bb4d02d8
+     - +0.024
+     - 0.000
+     - +0.049
+     - 0, 0
+     - 0
+     - 859,830 (top cells)
+     - release_run
+   * - rebuild-23
+     - both
+     - ``make route-prx_top`` in a worktree of 67556e5 on this machine: DEF md5 4c4ee9ca and 4f353e60, release-13's byte for byte; read for the pin comparison of release 2.4
+     - +0.019
+     - 0.000
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - release_run
+   * - ci-14
+     - both
+     - bash .ci/run in a clean clone of 9e48a4e with an empty home, at a lower priority beside release-14: 15 of 15 pass, 4,186 s
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - release_run

@@ -458,4 +458,7 @@ partition closed at +0.090 ns setup and +0.023 ns hold under the sign-off
 command (slack, electrical and equivalence pass), and the top's ECO reached
 +0.052 ns after three rounds and +0.068 ns at the finish (the flow's figures).
 With timing met at both levels, no flow change was made, and the release run
-followed on ab08d77.
+followed on ab08d77: run release-14 (record "Release run") gave the partition
+SIGNOFF PASS at +0.333 ns setup and +0.040 ns hold, and the top 27 checks at
++0.024 ns and +0.049 ns, with the top bench's three new tests passing in it
+(bench 17 of 17).
