@@ -82,7 +82,9 @@ valid sample *x*:
 
 * Samples 9 to 15 of a run are that burst's overflow, or wrong samples of a
   neighbouring burst that carry its index, and are not counted; while the
-  slot is empty they are noted as uncounted samples at its start.
+  slot is empty after a slot that ended with eight counted samples, they are
+  noted as uncounted samples at its start (after a shorter one they were
+  that burst's own).
 * The eighth and the sixteenth sample of a run are the last of a whole burst,
   and the slot ends there, whatever *f*.
 * A *split* ends the slot where a new burst may have begun, and its end is
