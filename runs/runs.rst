@@ -1660,3 +1660,13 @@ last column.
      - n/a
      - n/a
      - release_run
+   * - b35-top-new
+     - prx_top
+     - ``signoff run --only design,bench`` on the working files before fa321f0, with the three new tests in the lane-fault run: 16 of 17, the run passed ``short_pairs`` (19 frames, none mixing) and stopped at the bench's 200,000-cycle watchdog in ``three_wrong``; the tests moved to the run with ``pause``
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - short_bursts
